@@ -1,0 +1,61 @@
+package rru_pkg;
+
+  localparam int SOURCES = 32;
+  localparam int SLOT_BITS = 11;
+  localparam int SEQ_BITS = 16;
+  localparam int CELL_BITS = 296;
+  localparam int DATA_BITS = 256;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int SCAN_CHAINS = 16;
+
+  // slot: {bank, address}
+  typedef logic [SLOT_BITS-1:0] slot_t;
+
+  // write queue entry, one cell bound for its pre-allocated slot
+  typedef struct packed {
+    slot_t                slot;
+    slot_t                next;
+    logic                 last;
+    logic [5:0]           bytes;
+    logic [DATA_BITS-1:0] data;
+  } entry_t;
+
+  // packet report from a plane to the reorder manager
+  typedef enum logic [1:0] {
+    REPORT_COMPLETE = 2'd0,
+    REPORT_LOST     = 2'd1,
+    REPORT_DISCARD  = 2'd2
+  } report_kind_t;
+
+  typedef struct packed {
+    report_kind_t  kind;
+    logic [4:0]    source;
+    logic [15:0]   sequence;
+    slot_t         head;
+    logic [7:0]    cells_minus_one;
+    logic [5:0]    last_bytes;
+  } report_t;
+
+  // packet handed from the reorder manager to the egress reader
+  typedef struct packed {
+    logic          discard;
+    logic [4:0]    source;
+    logic [15:0]   sequence;
+    slot_t         head;
+    logic [7:0]    cells_minus_one;
+    logic [5:0]    last_bytes;
+    logic [1:0]    plane;
+  } release_t;
+
+  // drop and loss events of one plane in one core cycle
+  typedef struct packed {
+    logic crc;
+    logic source;
+    logic format;
+    logic too_long;
+    logic no_slot;
+    logic resync;
+    logic lost;
+  } plane_events_t;
+
+endpackage
