@@ -1,0 +1,796 @@
+===================
+Louny-RRU interface
+===================
+
+The slice ``rru`` receives 32-byte cells from ``PLANES`` fabric planes, rebuilds the packets of the 32
+sources that it owns, and sends them to the egress queue manager in sequence order for each source.
+Every cell carries a 40-bit header with its source, packet sequence, last-cell flag, byte count and
+CRC-8. A source sends every cell of one packet down one plane, so its packets can arrive out of order
+across planes, and the slice puts them back in order within a window of 16 packets per source.
+
+This document specifies what is seen at the ports and in the registers. It is written so that the
+testbench and the reference model can be derived from it without reading the RTL.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - name
+     - value
+     - meaning
+   * - ``PLANES``
+     - 4 (2 to 4)
+     - fabric planes served by the slice
+   * - ``BANKS``
+     - ``PLANES`` + 2
+     - cell-buffer banks of 256 slots each (1,536 slots at ``PLANES`` = 4)
+   * - sources
+     - 32
+     - sources owned by the slice, local index = header source [4:0]
+   * - window
+     - 16
+     - packets held per source for reordering
+   * - scan chains
+     - 16
+     - chain 0 on ``mgmt_clk``, chains 1 to 6 on ``fab_clk``, chains 7 to 15 on ``core_clk``
+
+Ports
+=====
+
+Every input is sampled and every output is driven on the rising edge of the clock given in the table.
+Resets are active low and are asserted asynchronously at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 14 12 46
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 678 ps
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 1000 ps, asynchronous to the others
+   * - ``mgmt_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 4000 ps, asynchronous to the others
+   * - ``core_rst_n``, ``fab_rst_n``, ``mgmt_rst_n``
+     - in
+     - 1 each
+     - async
+     - reset of each clock domain
+   * - ``pl_valid``
+     - in
+     - ``PLANES``
+     - ``fab_clk``
+     - bit p high: a cell is on plane p's slice of ``pl_cell``
+   * - ``pl_cell``
+     - in
+     - 296 x ``PLANES``
+     - ``fab_clk``
+     - plane p at bits [296p+295:296p], header in the low 40 bits, payload in the high 256
+   * - ``pl_credit``
+     - out
+     - ``PLANES``
+     - ``fab_clk``
+     - bit p high for one cycle returns one crossing-FIFO entry to plane p's sender
+   * - ``eg_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a beat is offered
+   * - ``eg_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the beat transfers in a cycle where ``eg_valid`` and ``eg_ready`` are both high
+   * - ``eg_data``
+     - out
+     - 256
+     - ``core_clk``
+     - payload of one cell
+   * - ``eg_desc``
+     - out
+     - 48
+     - ``core_clk``
+     - packet descriptor, constant over the beats of a packet
+   * - ``eg_first``, ``eg_last``
+     - out
+     - 1 each
+     - ``core_clk``
+     - first and last beat of a packet (both high on a one-cell packet)
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - 1 each
+     - ``mgmt_clk``
+     - request and direction (1 = write), held until acknowledged
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 16, 32
+     - ``mgmt_clk``
+     - byte address and write data, held until acknowledged
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``mgmt_clk``
+     - high for one cycle when the access is done
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``mgmt_clk``
+     - read data, valid in the ``cfg_ack`` cycle of a read, zero otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - per chain
+     - scan chain data, stitched after synthesis (``scan_out`` is tied low in RTL)
+
+After reset, ``pl_credit``, ``eg_valid``, ``eg_first``, ``eg_last`` and ``cfg_ack`` are never unknown.
+``eg_first`` and ``eg_last`` are low whenever ``eg_valid`` is low. ``eg_data`` and ``eg_desc`` are
+meaningful only while ``eg_valid`` is high.
+
+Cells
+=====
+
+Header
+------
+
+Plane p's header is ``pl_cell[296p+39:296p]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - rule
+   * - [39:32]
+     - CRC
+     - CRC-8 over bits [31:0]
+   * - [31:25]
+     - source
+     - 7-bit source, whose bits [6:5] select the slice and bits [4:0] give the local index
+   * - [24:9]
+     - sequence
+     - packet sequence of the source, modulo 2\ :sup:`16`
+   * - [8]
+     - last
+     - 1 on the packet's last cell
+   * - [7:2]
+     - bytes
+     - valid bytes in this cell, 1 to 32, and exactly 32 on every cell whose last flag is 0
+   * - [1:0]
+     - reserved
+     - sent as zero, covered by the CRC, otherwise ignored
+
+The CRC uses polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1 (0x07), initial value 0, no reflection and no
+final XOR. It is computed over header bits [31:0] taken from bit 31 down to bit 0, which is the same
+as CRC-8/SMBUS over the bytes [31:24], [23:16], [15:8] and [7:0] in that order. A cell is good when
+its received CRC field equals the value computed from its received bits [31:0].
+
+.. list-table:: Worked header values
+   :header-rows: 1
+
+   * - source
+     - sequence
+     - last
+     - bytes
+     - bits [31:0]
+     - CRC
+     - header [39:0]
+   * - 0x00
+     - 0x0000
+     - 1
+     - 32
+     - 0x0000_0180
+     - 0x9C
+     - 0x9C_0000_0180
+   * - 0x25
+     - 0x1234
+     - 0
+     - 32
+     - 0x4A24_6880
+     - 0x3B
+     - 0x3B_4A24_6880
+   * - 0x7F
+     - 0xFFFF
+     - 1
+     - 1
+     - 0xFFFF_FF04
+     - 0x31
+     - 0x31_FFFF_FF04
+
+Payload
+-------
+
+``pl_cell[296p+295:296p+40]`` is carried unchanged to ``eg_data[255:0]``. Bytes beyond the valid
+count of a last cell are carried as received. A packet has 1 to 256 cells, and its length in bytes
+is (cells - 1) x 32 + the valid bytes of its last cell.
+
+Plane ports and credits
+=======================
+
+Each plane has a crossing FIFO of 16 entries. A cell is transferred in every ``fab_clk`` cycle in
+which ``pl_valid[p]`` is high, and the sender may set ``pl_valid[p]`` only while it holds a credit for
+plane p, using one credit per cell. Every cycle with ``pl_credit[p]`` high returns one credit.
+
+After ``fab_rst_n`` is released, and once the slice is ready (see Resets), the slice grants 16
+credits to each plane in 16 consecutive ``fab_clk`` cycles. From then on it returns one credit for
+each entry that its core side has read. At every moment the sender's credits, the cells on their way
+into the FIFO, the FIFO's entries and the credits not yet returned add up to exactly 16 for each
+plane. A cell sent without a credit is a sender error, and the slice may then lose that cell or an
+unread one.
+
+While the core side keeps up, the credit of a cell is returned on ``pl_credit`` no later than the
+tenth ``fab_clk`` cycle after the cycle in which the cell was on ``pl_valid``. The link layer uses a
+credit at most 6 cycles after it is returned, so the loop takes at most 16 cycles and one cell per
+``fab_clk`` cycle can be sustained on every plane.
+
+Egress port
+===========
+
+Handshake
+---------
+
+A beat transfers in a ``core_clk`` cycle in which ``eg_valid`` and ``eg_ready`` are both high. Once
+``eg_valid`` is high it stays high, with ``eg_data``, ``eg_desc``, ``eg_first`` and ``eg_last``
+unchanged, until the beat transfers. The only exception is a core reset, which drops ``eg_valid``
+at once. ``eg_ready`` may change in any cycle and only reaches registers, so ``eg_valid`` never
+depends on ``eg_ready`` in the same cycle.
+
+The beats of one packet are sent in cell order and are never interleaved with another packet's beats.
+Gaps with ``eg_valid`` low can occur between beats of a packet.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - value
+   * - [6:0]
+     - source
+     - full 7-bit source, {``CONTROL.SLICE``, local index}
+   * - [22:7]
+     - sequence
+     - packet sequence
+   * - [36:23]
+     - length
+     - length in bytes, 1 to 8,192
+   * - [45:37]
+     - cells
+     - cell count, 1 to 256
+   * - [47:46]
+     - plane
+     - plane on which the packet arrived
+
+The source field takes ``CONTROL.SLICE`` as it is when the packet is released. ``CONTROL.SLICE``
+should therefore be changed only while no traffic is in the slice.
+
+Order
+-----
+
+The packets of one source leave in increasing sequence order, modulo 2\ :sup:`16`, starting from the
+sequence that the source was synchronized to. Sequences that were lost, discarded or passed by the
+timeout are missing from that order. The order between packets of different sources is free (release
+is round-robin over the sources that have a packet ready). Discarded packets produce no beats.
+
+Register port
+=============
+
+Protocol
+--------
+
+An access starts in a ``mgmt_clk`` cycle in which ``cfg_req`` is high and the port is idle. The
+master holds ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``. ``cfg_ack``
+is high for exactly one cycle, and ``cfg_rdata`` holds the read data in that cycle (zero for a write).
+In the cycle after ``cfg_ack`` the port is idle again, so a ``cfg_req`` that is still high then starts
+the next access with the address and data present in that cycle.
+
+The access itself is performed in the core domain through a four-phase handshake. A write has taken
+effect, and a read has been sampled, before its ``cfg_ack``. With both domains out of reset,
+``cfg_ack`` follows within 12 ``mgmt_clk`` cycles of the first cycle of the request.
+
+Addresses are byte addresses of 32-bit registers and bits [1:0] are ignored. An unmapped address reads
+as zero, ignores writes and is acknowledged. Writes to read-only registers are ignored.
+
+Register map
+------------
+
+The reset values are loaded by ``core_rst_n``. ``mgmt_rst_n`` and ``fab_rst_n`` leave every register
+as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5252_0604
+     - [31:16] 0x5252, [15:8] ``BANKS``, [7:0] ``PLANES`` (the reset value is for ``PLANES`` = 4)
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0000
+     - [1:0] ``SLICE``, the slice number compared with source bits [6:5]
+   * - 0x0008
+     - ``TIMEOUT``
+     - RW
+     - 0x0000_4000
+     - [23:0] timeout period in ``core_clk`` cycles, 0 disables every timeout
+   * - 0x000C
+     - ``RESERVE``
+     - RW
+     - 0x0000_0100
+     - [10:0] free slots kept back for packets in progress
+   * - 0x0010
+     - ``STATUS``
+     - RO
+     - 0x0600_0000
+     - [0] ``READY``, [26:16] ``FREE_SLOTS``
+   * - 0x0020
+     - ``DROP_CRC``
+     - counter
+     - 0
+     - cells dropped for a bad CRC
+   * - 0x0024
+     - ``DROP_SOURCE``
+     - counter
+     - 0
+     - cells from a source outside the slice
+   * - 0x0028
+     - ``DROP_FORMAT``
+     - counter
+     - 0
+     - cells with a bad byte count
+   * - 0x002C
+     - ``DROP_LONG``
+     - counter
+     - 0
+     - cells dropped because their packet exceeded 256 cells
+   * - 0x0030
+     - ``DROP_NOSLOT``
+     - counter
+     - 0
+     - cells dropped for lack of a slot or refused by ``RESERVE``
+   * - 0x0034
+     - ``DROP_RESYNC``
+     - counter
+     - 0
+     - cells dropped while their source resynchronizes, or after their packet was discarded
+   * - 0x0038
+     - ``LOST``
+     - counter
+     - 0
+     - packets ended as lost at ingress
+   * - 0x003C
+     - ``DROP_WINDOW``
+     - counter
+     - 0
+     - completed packets discarded by the reorder manager
+   * - 0x0040
+     - ``TIMEOUT_SKIP``
+     - counter
+     - 0
+     - sequences passed by the release timeout
+   * - 0x0044
+     - ``PKT_OUT``
+     - counter
+     - 0
+     - packets sent on egress, counted on the transfer of the first beat
+   * - 0x0048
+     - ``CELL_OUT``
+     - counter
+     - 0
+     - beats transferred on egress
+   * - 0x004C
+     - ``CELL_IN``
+     - counter
+     - 0
+     - cells written into the cell buffer, including cells of packets discarded later
+
+``STATUS.READY`` is 1 once the contexts of every plane have been rewritten after the last core reset.
+The credit grant follows it in the fab domain. ``STATUS.FREE_SLOTS`` counts the slots that hold no
+cell, are not pre-allocated in a context as a head or tail, and belong to no packet that is waiting,
+stored or being read. It starts at 256 x ``BANKS`` (1,536) after a core reset and settles at 256 x ``BANKS`` - 32 x ``PLANES``
+(1,408) once the contexts are rewritten. It returns to that value whenever the slice is empty and idle.
+While traffic flows, a read returns a value that was exact in some core cycle of the access.
+
+Counters
+--------
+
+Counters are 32 bits wide and wrap. A write to a counter clears it and its data is ignored. Events in
+the same core cycle as the clear are counted after it, so the counter then holds their number. A read
+returns the value at the start of the core cycle in which it is sampled. Events of several planes in
+one core cycle are all counted.
+
+Every cell that the core side takes from a FIFO is counted exactly once, either in ``CELL_IN`` or in
+one of the six cell drop counters, by the first rule that applies:
+
+1. ``DROP_CRC``: the CRC is bad.
+2. ``DROP_SOURCE``: source bits [6:5] differ from ``CONTROL.SLICE``.
+3. ``DROP_RESYNC`` (or ``DROP_LONG`` after a packet that was too long): the source resynchronizes, or
+   drops the rest of a discarded packet of this sequence.
+4. ``DROP_FORMAT``: the byte count is 0, above 32, or below 32 on a cell that is not last.
+5. ``DROP_LONG``: the cell would be the 257th of its packet.
+6. ``DROP_NOSLOT``: the cell starts a packet that ``RESERVE`` refuses, or no slot is free for it.
+
+Cells discarded by a reset in a FIFO are not counted. ``LOST``, ``DROP_WINDOW`` and ``TIMEOUT_SKIP``
+count packets or sequences, one for each report, discard or pass.
+
+Ingress behaviour
+=================
+
+States
+------
+
+Each plane keeps a context for each of the 32 local sources. The context holds the packet in progress
+and one of these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - state
+     - meaning
+   * - ``IDLE``
+     - no packet in progress
+   * - ``ACTIVE(s)``
+     - packet of sequence s in progress, with 1 to 256 cells written or queued
+   * - ``DROPPING(s)``
+     - the rest of packet s is dropped up to and including its last cell
+   * - ``RESYNC``
+     - every cell is dropped up to and including the source's next last cell
+
+A source leaves ``DROPPING(s)`` or ``RESYNC`` on its next last cell, which is dropped. A
+``DROPPING(s)`` source that receives a cell of another sequence treats it as in ``IDLE``.
+
+A sequence "reported lost" is counted once in ``LOST`` and tells the reorder manager that the packet
+will not arrive. A packet "discarded" is reported lost and its written cells are freed without beats.
+
+Cells with a good header
+------------------------
+
+The source must belong to the slice. A cell whose source bits [6:5] differ from ``CONTROL.SLICE`` is
+dropped (``DROP_SOURCE``) and no context is touched. Otherwise the cell is handled by its source's
+context on its plane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - state
+     - cell of sequence t
+     - outcome
+   * - ``IDLE``
+     - admitted
+     - a new packet starts, ``ACTIVE(t)``, or the packet is complete at once if the cell is last
+   * - ``IDLE``
+     - refused
+     - dropped (``DROP_NOSLOT``), t reported lost, then ``DROPPING(t)`` unless the cell is last
+   * - ``ACTIVE(s)``
+     - t = s, cells 2 to 256
+     - appended, and the packet is complete if the cell is last
+   * - ``ACTIVE(s)``
+     - t = s, 257th cell
+     - dropped (``DROP_LONG``), s discarded, then ``DROPPING(s)`` counting ``DROP_LONG`` unless last
+   * - ``ACTIVE(s)``
+     - t = s, no free slot
+     - dropped (``DROP_NOSLOT``), s discarded, then ``DROPPING(s)`` unless the cell is last
+   * - ``ACTIVE(s)``
+     - t differs from s
+     - s discarded, then the cell is handled as in ``IDLE``
+   * - ``DROPPING(s)``
+     - t = s
+     - dropped (``DROP_RESYNC``, or ``DROP_LONG`` after a packet that was too long)
+   * - ``DROPPING(s)``
+     - t differs from s
+     - handled as in ``IDLE``
+   * - ``RESYNC``
+     - any
+     - dropped (``DROP_RESYNC``), and a last cell reports t lost and returns the source to ``IDLE``
+
+A cell with a bad byte count is dropped (``DROP_FORMAT``). If its source is ``ACTIVE(s)`` with s
+different from t, packet s is discarded first. Packet t is discarded if it is in progress, and
+otherwise reported lost, and the source goes to ``DROPPING(t)`` unless the cell is last.
+
+When a source is marked ``RESYNC`` while a packet s is in progress, packet s is discarded no later
+than the source's next cell on that plane, a context timeout or a kill that names it. A last cell that
+ends ``RESYNC`` reports nothing more if its sequence is the one that the context last reported lost
+(the packet discarded at the mark, or the packet that a ``DROPPING`` state was dropping), so each
+sequence is reported lost at most once per mark.
+
+Cells with a bad CRC
+--------------------
+
+A cell with a bad CRC is dropped (``DROP_CRC``). Its source field cannot be trusted, so every local
+source on that plane is marked ``RESYNC``. The other planes are not affected.
+
+Admission and slots
+-------------------
+
+Every written cell takes exactly one new slot, from a bank other than the bank of its own slot. The
+slot taken by a last cell stays in the context as the head of the source's next packet on that plane.
+
+The first cell of a packet is admitted only if ``STATUS.FREE_SLOTS`` is at least ``RESERVE``, so that
+packets already admitted can normally complete. Later cells of an admitted packet are not subject to
+``RESERVE``. The free count used for admission may lag the true count by a few cycles and several
+planes can admit in one cycle, so the outcome is free while ``FREE_SLOTS`` is within 2 x ``PLANES`` of
+``RESERVE``.
+
+A cell is dropped for lack of a slot (``DROP_NOSLOT``), and its packet discarded, only when no slot is
+free outside the bank of its own slot. While such a slot exists but none is offered yet, the plane
+waits a few cycles for the allocator to refill its pools, and the FIFO absorbs the wait. A cell is
+therefore never dropped for lack of a slot while ``FREE_SLOTS`` is 256 or more, and always while it is
+0. Apart from these short waits, a plane never stops for an error or for lack of slots. A packet is reported to the reorder manager,
+complete or discarded, only after every one of its cells that was admitted has been written into the
+cell buffer.
+
+Context timeout
+---------------
+
+A free-running counter gives a tick every ``TIMEOUT`` core cycles. A packet in progress that has
+received no cell during a whole period between two ticks is discarded, and its source goes to
+``DROPPING(s)``. Such a packet is therefore discarded between ``TIMEOUT`` and 2 x ``TIMEOUT`` core
+cycles after its last cell reached the context. ``TIMEOUT`` = 0 stops the tick.
+
+Reorder-timeout kill
+--------------------
+
+When the reorder manager passes sequence s of a source by timeout, every plane whose context for that
+source is ``ACTIVE(s)`` discards the packet and goes to ``DROPPING(s)``. A context in another state is
+left alone.
+
+Reorder behaviour
+=================
+
+Window
+------
+
+For each source the reorder manager keeps a synchronized flag, an expected sequence E and a window of
+16 entries. Entry i belongs to the sequence that equals i modulo 16 within E to E + 15, and is empty,
+complete or lost. A completed packet of sequence t has the distance d = (t - E) modulo 2\ :sup:`16`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - completed packet
+     - outcome
+   * - d = 0, window empty
+     - released at once
+   * - d = 0 with entries pending, or 1 to 15
+     - stored as complete, or discarded (``DROP_WINDOW``) if its entry is already complete or lost
+   * - d of 16 or more
+     - discarded (``DROP_WINDOW``), which covers packets behind E
+
+The release side walks the window from E. A complete entry is released and E advances. A lost entry
+is passed without beats and E advances. An empty entry stops the walk.
+
+A lost report with d from 0 to 15 marks its entry lost unless it is already complete, and otherwise
+changes nothing. Any other lost report is ignored. A discarded packet's cells are freed at once,
+whether it was discarded at ingress or by the window.
+
+Release timeout
+---------------
+
+When entry E is empty while a later entry in the window is complete, and this has lasted ``TIMEOUT``
+core cycles with the same E, sequence E is passed (``TIMEOUT_SKIP``), E advances, and the kill for that source and
+sequence is sent to every plane. Each passed sequence counts once. When the waiting packet is the
+first later packet of its source to complete, and nothing else is queued for egress, its first beat
+appears between ``TIMEOUT`` and ``TIMEOUT`` + 64 core cycles after its last cell was on ``pl_cell``.
+
+Synchronization
+---------------
+
+Core reset clears every source's synchronized flag and empties every window. A source without the
+flag adopts the sequence of its next completed packet: that packet is released, E becomes its
+sequence + 1 and the flag is set. Lost reports for an unsynchronized source are ignored. Packets of
+that source which complete later behind the adopted one are discarded as behind E.
+
+A synchronized source loses its flag at a tick of the timeout counter if, during the whole period
+since the previous tick, at least one of its completed packets was discarded for d of 16 or more and
+none was stored or released. It then first releases every complete entry of its window in sequence
+order, passes the lost and empty ones without counting them, and empties the window. Only then does it
+adopt the sequence of its next completed packet. Completions of that source that arrive during this
+drain wait until it is done.
+
+Overload
+========
+
+The planes can deliver up to ``PLANES`` x 1.0 / 1.475 cells per core cycle (2.71 at four planes),
+while egress takes one. When the buffer fills, ``RESERVE`` refuses new packets at their first cell, so
+slots go to packets already admitted, and those complete. A refused packet is reported lost at once,
+so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,
+delivered packets must still take at least 90% of the egress cycles.
+
+Back-pressure on ``eg_ready`` does not stop the planes either. Packets that find no slot, or whose
+source's window is full, are dropped and counted, and which ones is free. Packets that do leave are
+complete, correct and in order.
+
+Release latency
+===============
+
+Release latency is counted in ``core_clk`` cycles from the cycle in which the last cell of a packet is
+written into its cell macro (the cell macro's write enable is sampled at the end of that cycle) to the
+first cycle in which the packet's first beat has ``eg_valid`` high. It is at most 8 cycles for a packet
+whose sequence is the source's expected one with an empty window, when the egress reader is idle,
+``eg_ready`` is high and no other traffic is present.
+
+Resets
+======
+
+Effect of each reset alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``fab_rst_n``
+     - The input registers and the write side of every plane FIFO are emptied, and cells in them are
+       lost uncounted. ``pl_valid`` is ignored and ``pl_credit`` stays low. The core side clears its
+       read pointers and reads nothing, and every context of every plane is marked ``RESYNC``. After
+       release, each plane grants 16 credits once it sees its read pointer at zero and the contexts
+       ready. Buffer, windows, egress and registers are not affected, and complete packets keep
+       leaving. The link layer's sender must be reset with it.
+   * - ``core_rst_n``
+     - Registers and counters take their reset values. The buffer, the windows and the egress reader
+       are emptied without beats, and a packet being sent is cut off without ``eg_last``. Every
+       context of every plane is marked ``RESYNC`` and every source loses its synchronized flag. The
+       read pointers are kept, and the core side discards every FIFO entry while it is in reset. The
+       credits of those entries are returned once ``READY``, so the sender needs no reset. Cells that
+       arrive after the release wait in the FIFO until ``READY``. After release the planes rewrite all
+       32 contexts in 32 cycles, each with an empty packet and a fresh head slot, and ``READY`` is set
+       when they are done. Register requests wait, and ``cfg_ack`` stays low.
+   * - ``mgmt_rst_n``
+     - Only the mgmt side of the register port is reset. A request in progress is abandoned without
+       ``cfg_ack``, and whether its write took effect is free. The core half of the handshake returns
+       to idle before the next request is taken. Registers, counters and traffic are not affected.
+
+Resets may overlap in any way, and their effects then add up. At power-up all three resets must be
+asserted together with every clock running.
+
+Ports during reset
+------------------
+
+No port accepts or offers a transfer while the logic behind it is in reset. From the third rising edge
+of its own clock after the governing reset pin is asserted, until that reset has been released and the
+slice is ready again, each output holds its idle value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - output
+     - idle value
+     - held by
+   * - ``pl_credit``
+     - 0
+     - ``fab_rst_n`` or ``core_rst_n``, and until the grant after ``READY``
+   * - ``eg_valid``, ``eg_first``, ``eg_last``
+     - 0
+     - ``core_rst_n``
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 0
+     - ``mgmt_rst_n`` or ``core_rst_n``
+
+Before that third edge, an acknowledge or a credit for work done before the reset may still appear.
+The plane FIFOs' write side belongs to the fab domain, so a cell sent with a credit during a core
+reset is taken and discarded, and its credit is returned after ``READY``. A cell sent within 8
+``fab_clk`` cycles after the release of ``core_rst_n`` may be discarded uncounted or processed, and its
+credit is returned either way.
+
+Minimum lengths
+---------------
+
+Each reset must stay asserted for at least the cycles given below of every clock it must clear.
+Reset synchronizers need four edges of their own clock, and the rest is margin for the pipelines and
+handshakes behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``core_clk`` cycles
+     - ``fab_clk`` cycles
+     - ``mgmt_clk`` cycles
+   * - ``fab_rst_n``
+     - 8
+     - 8
+     -
+   * - ``core_rst_n``
+     - 8
+     - 8
+     -
+   * - ``mgmt_rst_n``
+     - 8
+     -
+     - 8
+
+A core reset is caught in the mgmt domain at any length, because the synchronizers clear
+asynchronously. After the last reset is released, ``READY`` is set within 48 core cycles, and the
+credit grant starts within 8 ``fab_clk`` cycles after that.
+
+Colliding events
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - events in the same cycle or window
+     - outcome
+   * - two planes complete packets of one source
+     - The reorder manager takes them in plane order, lowest first, and each is handled by the window
+       rules. A testbench cannot see which arrives first, so for two different sequences it accepts
+       either order of the window rules (this matters only for an unsynchronized source), and for the
+       same sequence it accepts either one released and the other discarded.
+   * - a lost report and a completion of one sequence
+     - The first to reach the window wins. A complete entry ignores the lost report, and a lost entry
+       discards the completion (``DROP_WINDOW``).
+   * - the release timeout and a late completion of the passed sequence
+     - The sequence never leaves. Either the kill finds the packet in progress (``LOST``) or the
+       completion arrives behind E (``DROP_WINDOW``), so exactly one of the two counts.
+   * - a kill or a context timeout and a cell of that packet at the context stage
+     - The kill or timeout takes effect first, so the cell is dropped (``DROP_RESYNC``) and a last cell
+       ends ``DROPPING(s)``. Seen from the ports the crossing hides the cycle, so either outcome of the
+       race is accepted.
+   * - a register write and a counter event
+     - The write clears first and the event is counted after it.
+   * - a register read and a counter event
+     - The read returns the value before the event.
+   * - a register access and a core reset
+     - The access waits and is performed after the core reset. A write then applies to the reset
+       value.
+   * - ``CONTROL.SLICE`` written while cells arrive
+     - Each cell is checked against the value seen at its header check, and the order is free.
+   * - ``TIMEOUT`` written while timers run
+     - The new value applies from the next tick or timer start, and the order is free.
+   * - a free-list push and an egress read on one bank
+     - The egress read goes first and the push waits. The reader pauses for a cycle when a bank's pool
+       of ready slots is full, so freed slots are never lost.
+
+Testbench tolerances
+====================
+
+The crossings make the core cycle of a cell's arrival unknown to the testbench by a few cycles. The
+checks that depend on it use these bounds:
+
+* context timeout between ``TIMEOUT`` and 2 x ``TIMEOUT`` + 64 core cycles after the packet's last
+  cell was on ``pl_cell``,
+* release timeout as given under Release timeout,
+* loss of the synchronized flag between one and two ``TIMEOUT`` periods after the first out-of-window
+  packet,
+* admission within 2 x ``PLANES`` of ``RESERVE`` free.
+
+Outside those bounds the outcome is exact and the reference model gives it.
