@@ -1,0 +1,199 @@
+===========================
+Louny-RRU integration notes
+===========================
+
+The slice ``rru`` is a hard block in a long, narrow slot of about 4:1 between the fabric link layer,
+along its north edge, and the egress queue manager, along its south edge. The chip carries four of
+them, each owning a quarter of the 128 source line cards. The ports and registers are specified in
+the Louny-RRU interface document and the implementation in the Louny-RRU design plan. This note gives
+what the chip and the neighbouring blocks must provide, and what the block delivers.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``core_clk``
+     - chip PLL
+     - 678 ps
+     - shared with the egress queue manager
+   * - ``fab_clk``
+     - fabric link layer
+     - 1000 ps
+     - shared with the link layer's sender, asynchronous to ``core_clk``
+   * - ``mgmt_clk``
+     - chip management clock
+     - 4000 ps
+     - asynchronous to both, used by the register port only
+
+No phase relation between the three clocks is assumed, and every crossing is synchronized inside the
+block. Each clock enters at its own pin and no divided clock enters the block. In scan shift the
+tester drives all three pins at 5 ns with ``scan_en`` high.
+
+The block's insertion delay is at most 380 ps on every clock. Port timing is referenced to the mean
+clock arrival at the block's port registers, and the Liberty model carries that arrival, so the chip
+balances its tree to the block's clock pins with the model's figures. The planned nominal insertion is
+about 300 ps, and the measured values at SS and FF will be given in the table under Measured figures.
+
+Resets
+======
+
+The three resets are active low, may be asserted asynchronously, and are released through
+synchronizers inside the block, so their release needs no timing relation to any clock. At power-up
+all three must be asserted together while every clock runs, for at least the minimum lengths given in
+the interface document (Resets, Minimum lengths). They may be released in any order. Each may also be
+asserted alone at any time.
+
+The neighbours must follow these rules:
+
+* ``fab_rst_n`` must also reset the link layer's sender of the plane ports. The sender clears its
+  credits and keeps ``pl_valid`` low until new credits arrive. A fab reset alone empties the crossing
+  FIFOs and the slice then grants 16 fresh credits per plane, so a sender that kept its old credits
+  would overrun the FIFO.
+* ``core_rst_n`` needs no reset of the sender, because the slice returns the credits of the cells that
+  it discards. It cuts off a packet that is on the egress bus, so the egress queue manager must drop a
+  partial packet that ends without ``eg_last``, or be reset with the core.
+* ``mgmt_rst_n`` abandons a register access in progress without an acknowledge. The master issues it
+  again after the reset.
+
+Plane ports
+===========
+
+Each plane's sender starts with no credits after ``fab_rst_n`` and receives 16, one per ``fab_clk``
+cycle, once the slice is ready. It sends one cell per credit. The link layer's turnaround, from the
+cycle in which ``pl_credit`` is high to the first cycle in which that credit can be used on
+``pl_valid``, must be at most 6 ``fab_clk`` cycles. The slice returns a credit within 10 cycles of its
+cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
+
+Port timing
+===========
+
+The budgets below are the specification's locked limits. Input delays are the time after the clock
+edge at which the input is stable, and output delays the time before the next edge that the
+neighbour needs. Both count from the mean clock arrival at the block's port registers. Every port is
+registered at the boundary, behind one buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 16 30
+
+   * - ports
+     - clock
+     - input, min and max
+     - output, min and max
+     - left for the block, of the period
+   * - ``pl_valid``, ``pl_cell``, ``pl_credit``
+     - ``fab_clk``
+     - 0, 400 ps
+     - 0, 400 ps
+     - 600 ps in, 600 ps out, of 1000
+   * - ``eg_*``
+     - ``core_clk``
+     - 0, 340 ps
+     - 0, 300 ps
+     - 338 ps in, 378 ps out, of 678
+   * - ``cfg_*``
+     - ``mgmt_clk``
+     - 0, 2.0 ns
+     - 0, 2.0 ns
+     - 2.0 ns in, 2.0 ns out, of 4.0
+
+Setup uncertainty is 20 ps on ``core_clk``, 30 ps on ``fab_clk`` and 100 ps on ``mgmt_clk``, and hold
+uncertainty is 8 ps. Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with 5% OCV. The
+port budgets apply in the functional mode only.
+
+Pins and layers
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edge
+     - ports
+     - neighbour
+   * - north
+     - ``pl_valid``, ``pl_cell`` and ``pl_credit`` of each plane in plane order from west to east,
+       ``fab_clk``, ``fab_rst_n``, scan chains 1 to 6
+     - fabric link layer
+   * - south
+     - ``eg_*`` near the middle of the edge, ``core_clk``, ``core_rst_n``, scan chains 7 to 15
+     - egress queue manager
+   * - west
+     - ``cfg_*``, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_en``, scan chain 0
+     - register master
+
+The block uses layers up to M7 for signals and supply. M8 and M9 belong to the chip, which may route
+over the whole block on them. The block's supply pins are its M7 straps.
+
+Power
+=====
+
+The supply enters where the chip's M8 straps cross the block's M7 straps. The IR analysis assumes
+chip M8 straps of each supply every 21.6 um along the block's height, with VDD and VSS alternating at
+10.8 um, each crossing every M7 strap of its own net. Because the chip's M8 and M9 grid adds its own
+drop above those points, the block's grid is designed for at most 2% static drop, and the remaining
+1% of the 3% limit is the chip's share. The analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW
+per 32x46 macro at full rate. A chip grid with a coarser M8 pitch must be checked against the block's
+figure again.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block merged with the standard cells and macros of the PDK
+   * - LEF
+     - outline, pins and obstructions on M1 to M7
+   * - Liberty
+     - port timing at SS and FF in the functional mode, including clock insertion
+   * - netlist
+     - routed Verilog netlist with scan stitched
+   * - SPEF
+     - parasitics of the routed block at the slow and fast corners
+   * - SDC
+     - one file for the functional mode and one for scan shift
+   * - skew table
+     - every flop or macro clock pin given an offset, with the offset and the worst setup and hold
+       slack on each side at SS and FF
+
+The macros have typical-only timing views, so every timing figure through them is an estimate.
+
+Measured figures
+================
+
+The figures below are filled in from the signed-off database. None has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - target
+     - measured
+   * - clock insertion, each clock, SS and FF
+     - at most 380 ps
+     - not yet measured
+   * - clock skew without offsets
+     - at most 60 ps
+     - not yet measured
+   * - largest offset from nominal
+     - at most 120 ps
+     - not yet measured
+   * - static IR drop of the block's grid
+     - at most 2% (limit 3%)
+     - not yet measured
+   * - hold-buffer share of standard-cell area
+     - under 7%
+     - not yet measured

@@ -1,0 +1,637 @@
+=====================
+Louny-RRU design plan
+=====================
+
+The slice is one flat block, ``rru``, with 18 SRAM macros and a planned 80,000 standard cells on
+ASAP7. Four plane ingress units take cells from the fabric clock domain into the core clock domain,
+check their headers and write them into a six-bank cell buffer, linking the cells of each packet as
+they arrive. A reorder manager keeps a 16-packet window for each of the 32 sources and releases
+packets in sequence. An egress reader follows each released packet's list at one cell per core cycle
+onto the egress bus. The behaviour at the ports and registers is specified in the Louny-RRU interface
+document. This plan gives the implementation, its sizes and its physical design.
+
+Cell counts and the outline are planned figures until trial synthesis. Timing figures for the macros
+come from their typical-only views and are estimates.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - unit (module)
+     - count
+     - contents
+   * - plane ingress (``rru_plane_ingress``)
+     - ``PLANES``
+     - input register, crossing FIFO of 16 x 296 bits with credit return, header check, context
+       stage with its 32x46 macro, per-source state flops, write queue of 4 cells
+   * - cell buffer (``rru_cell_buffer``)
+     - 1
+     - ``BANKS`` banks, each a 256x256 cell macro and a 256x32 link macro, bank arbitration,
+       fixed-lag registers, write crossbar, egress read mux
+   * - allocator (``rru_allocator``)
+     - 1
+     - per bank a free list threaded through its link macro, a pool of 8 ready slots and a counter of
+       never-used addresses, slot offers to the planes, free-slot count
+   * - reorder manager (``rru_reorder``)
+     - 1
+     - per-source windows, expected sequences, synchronized flags and timers in flops, reorder entries
+       in two 256x32 macros interleaved by sequence, release arbiter, timeout kill
+   * - egress reader (``rru_egress``)
+     - 1
+     - descriptor queue, chase loop, output FIFO, slot return, counters of packets and beats
+   * - registers (``rru_regs``, ``rru_cfg_port``)
+     - 1
+     - core-domain registers, counters and timeout tick, mgmt-domain port with a four-phase handshake
+   * - wrappers
+     -
+     - ``rru_sync``, ``rru_reset_sync``, ``rru_clock_gate``, ``rru_sram_cell``, ``rru_sram_256x32``,
+       ``rru_sram_ctx``
+
+Data flow
+=========
+
+Ingress
+-------
+
+The input register captures ``pl_valid`` and ``pl_cell`` on ``fab_clk`` and writes the crossing FIFO.
+Its storage is fab-domain flops behind one clock gate per entry, and its read side is a 16-way mux
+read from the core domain. The write and read pointers are 5-bit Gray counts, each crossing through a
+two-flop ``rru_sync``. Every entry read on the core side advances the read pointer, and the fab side
+turns each step of the synchronized read pointer into one ``pl_credit`` pulse.
+
+The core side of each plane is a short pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - work
+   * - read
+     - FIFO entry registered
+   * - check
+     - CRC-8 over header bits [31:0], slice and byte-count checks, state flops of the source looked up,
+       context macro read issued at the local source
+   * - context
+     - context word (or the forwarded result of the previous cell of the same source) updated, one
+       offered slot taken, context write issued at the next edge, write-queue entry formed
+   * - queue
+     - entry waits in the 4-entry write queue for a grant
+
+The state of each (plane, source) pair (``IDLE``, ``ACTIVE``, ``DROPPING``, ``RESYNC``, the drop
+reason and a pending-discard flag for a packet caught by a ``RESYNC`` mark) is kept in flops, so a CRC
+error marks all 32 sources in one cycle without touching the macro. The sequence of a ``DROPPING``
+packet is kept in the context word.
+
+Allocation
+----------
+
+Every cell takes one slot as the next tail of its packet. The allocator offers each plane two ready
+slots from two different banks, and the plane takes the one whose bank differs from the cell's own
+slot. Offers rotate over the banks. Each bank keeps a pool of up to 8 ready slots in flops. A pool with
+2 or fewer slots pops its free list, and a pool with 7 or more pushes three slots onto it in a cycle
+when its link macro is otherwise idle. After a core reset each bank first hands out its 256 addresses
+from a counter, so no list needs initializing. The free-slot count is a registered counter.
+
+Cell buffer
+-----------
+
+A bank serves one link operation and one cell operation per cycle. The link macro is accessed first
+and the cell macro exactly two cycles later at the same slot, from registered grants. The lag is the
+same for every bank and every operation, and every cell macro's inputs and read data are registered
+once at the bank. A pipeline register that is added later goes into every bank's path alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - write of a queued cell
+     - egress read
+   * - 0
+     - link write of {next slot, last, bytes} at the cell's slot, cancelled if the egress names the
+       bank
+     - link read at the slot from the chase loop
+   * - 1
+     - result back to the plane, cell data selected by the crossbar and registered at the bank
+     - cell address registered at the bank
+   * - 2
+     - cell macro write, only after a link write that was not cancelled
+     - cell macro read
+   * - 3
+     -
+     - read data registered at the bank
+   * - 4
+     -
+     - read mux, output FIFO
+
+The egress has priority at every link macro. Other link operations (next-pointer writes, pops and
+pushes) are issued at once and cancelled when the egress next pointer names the same bank. Each plane
+gets at most one write grant per cycle and may be granted any of its 4 queued entries, since each
+entry's slot is fixed. A packet is reported to the reorder manager only after the last of its cells
+has a link write that was not cancelled, and the same holds for a packet discarded part-way.
+
+Reorder
+-------
+
+A completion equal to the source's expected sequence, with an empty window, goes straight to release
+and touches no macro. Any other stored completion writes a 27-bit entry at (source, sequence mod 16).
+The two reorder macros are interleaved by sequence bit 0 at address {source, sequence[3:1]}, each with
+a 4-entry flop queue and a read bypass in front, so that a source's consecutive packets alternate
+between them. The bitmaps, expected sequences, synchronized flags and timers are flops. The window
+compare and the round-robin choice among ready sources take one stage.
+
+Egress
+------
+
+The reader takes a released descriptor, bypassing its 4-entry descriptor queue when that is empty, and
+follows the packet's list one cell per cycle. The link read data passes a six-way bank select (by the
+registered current bank) and a two-way select between the next slot and the next packet's head (by a
+registered end-of-packet flag from the cell count), and returns to the link macro addresses. Cell data
+goes through a 6-entry output FIFO, so ``eg_ready`` reaches only registers and never the loop. Every
+cell read returns its slot to its bank's pool. When that pool is full the reader pauses one cycle on
+the bank, so that a push can proceed. A discarded packet is followed in the same way without beats.
+
+Storage formats
+===============
+
+A slot is {bank[2:0], address[7:0]}, 11 bits, and there are 256 x ``BANKS`` of them.
+
+.. list-table:: Link word of a cell (256x32 link macro)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [10:0]
+     - next slot
+   * - [11]
+     - last
+   * - [17:12]
+     - valid bytes
+   * - [31:18]
+     - zero
+
+.. list-table:: Link word of a free-list node
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [7:0]
+     - address of the next node in the same bank
+   * - [15:8]
+     - first spare free address
+   * - [23:16]
+     - second spare free address
+   * - [31:24]
+     - zero
+
+A pop reads one node and yields three slots (the node and its two spare addresses). A push writes one
+node holding two more, so it returns three. The list length is a per-bank count in flops, so a node
+needs no end marker.
+
+.. list-table:: Context word (32x46 macro, one per plane, address = local source)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [10:0]
+     - head slot of the packet in progress, or of the next packet
+   * - [21:11]
+     - tail slot, into which the next cell is written
+   * - [29:22]
+     - cells written minus one
+   * - [45:30]
+     - sequence of the packet in progress or being dropped
+
+.. list-table:: Reorder entry (256x32 macro)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [10:0]
+     - head slot
+   * - [18:11]
+     - cell count minus one
+   * - [24:19]
+     - valid bytes of the last cell
+   * - [26:25]
+     - plane
+   * - [31:27]
+     - zero
+
+The descriptor's length is rebuilt at release as (cells - 1) x 32 + last-cell bytes. A write-queue
+entry holds {slot 11, next slot 11, last 1, bytes 6, data 256}, 285 bits.
+
+One-cycle loops
+===============
+
+Three loops must close in one core cycle. Each starts and ends at one macro's clock pin whenever it
+stays in one bank, so no clock offset can help, and each is closed by logic and placement alone. The
+macros' typical-only views give 218 ps from clock to output and 50 ps of input setup, which take the
+10% derate for a typical-only view:
+
+.. math::
+
+   (678 - 1.1 \times 218 - 1.1 \times 50 - 20) / 1.05 = (678 - 240 - 55 - 20) / 1.05 = 346\ \text{ps}
+
+The division by 1.05 is the 5% OCV derate on the logic and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - loop
+     - path
+     - 346 ps spent on
+   * - chase
+     - link read data, six-way bank select, two-way select against the next head, bank decode and
+       the egress-first address mux, back to every link macro's address
+     - about 150 ps of logic and about 100 um of wire between the six link macros
+   * - pop
+     - link read data of the free-list head, next head, address mux, back to the same link macro
+     - a few gates and local wire, placed at the macro's pins
+   * - context
+     - context read data or the forwarded result, sequence compare, count increment, tail and slot
+       choice, back to the result register and the macro's write port
+     - about 200 ps of logic, placed at the context macro
+
+The six link macros sit together in the spine with the chase logic between their pin channels, so the
+chase wire stays near 100 um.
+
+Sizes
+=====
+
+Crossing FIFO
+-------------
+
+A FIFO entry can be reused only after its credit has gone round the loop. Counted in ``fab_clk``
+cycles for one cell at the worst phase of the two clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - fab cycles
+   * - input register
+     - 1
+   * - FIFO write and write-pointer update
+     - 1
+   * - write pointer through two core flops, with up to one core cycle of phase
+     - 2.0
+   * - core read and read-pointer update
+     - 0.7
+   * - read pointer through two fab flops, with up to one cycle of phase
+     - 3
+   * - credit register to ``pl_credit``
+     - 1
+   * - link-layer turnaround
+     - up to 6
+   * - total
+     - about 15
+
+Sixteen entries therefore sustain one cell per ``fab_clk`` cycle on every plane, with about one cycle
+of margin. The slice's own part of the loop is about 9 cycles, inside the 10 allowed by the interface.
+
+Write queue
+-----------
+
+The write-queue depth comes from the bank model (the cycle-level model of the cell buffer's link
+macros, pools and free lists), rerun with free-list pops of three slots, pools of 8, the different-bank
+rule and the chase pause. With 4 entries per plane and any entry eligible, every plane took its full
+0.678 cells per core cycle in a four-plane burst from empty pools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - run
+     - accepted per plane
+     - queue full
+     - slots lost
+   * - burst, pools empty, any of 4 entries eligible
+     - 0.678 of 0.678
+     - 0.0%
+     - 0
+   * - same burst, head entry only
+     - 0.678 of 0.678
+     - 0.1%
+     - 0
+   * - burst while egress reads at one cell per cycle
+     - 0.678 of 0.678
+     - 0.1%
+     - 0
+   * - sustained 0.25 per plane, 80,000 cells out
+     - 0.250 of 0.250
+     - 0.0%
+     - 0
+   * - six sources on one plane, 200-cell packets, two rounds
+     - 0.678 of 0.678
+     - 0.0%
+     - 0
+   * - same, without the different-bank rule and the pause
+     - 0.405 of 0.678
+     - 7.1%
+     - 1,174
+
+In the burst the link macros carried 0.43 egress reads, 2.70 writes and 0.77 pops per cycle out of 6.
+The head-only run now also keeps up, but any entry stays eligible for margin. The last row shows why
+the different-bank rule and the chase pause are kept. The model leaves out ``RESERVE`` and assumes that
+``eg_ready`` stays high.
+
+Release latency
+---------------
+
+Counted from the cycle W in which the last cell is written into its cell macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - step
+   * - W - 2
+     - link write of the last cell, not cancelled
+   * - W - 1
+     - result back to the plane
+   * - W
+     - cell macro write, completion report valid
+   * - W + 1
+     - release valid after the window compare and round-robin
+   * - W + 2
+     - head slot registered in the reader, past the empty descriptor queue
+   * - W + 3
+     - link read of the head slot
+   * - W + 5
+     - cell macro read
+   * - W + 6
+     - read data registered at the bank, read mux into the output register
+   * - W + 7
+     - ``eg_valid`` high with the first beat
+
+This leaves one cycle of the 8 allowed, which the reorder manager may use for its release.
+
+Clocking
+========
+
+The three clocks are asynchronous to each other, and every crossing goes through ``rru_sync`` or the
+Gray-coded FIFO pointers. Each domain has its own tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - clock
+     - pin
+     - tree
+   * - ``core_clk``
+     - south edge, at the spine
+     - root at the centre of the block, trunks east and west along the length to the bank row, the
+       spine and the planes' core-side stages at both ends
+   * - ``fab_clk``
+     - north edge, at the centre
+     - root under the pin, trunks east and west through the north band
+   * - ``mgmt_clk``
+     - west edge
+     - small tree for the register port at the west end
+
+The trees target about 300 ps of nominal insertion at SS, with at most 380 ps and at most 60 ps of
+skew among flops that have no scheduled offset. Offsets are scheduled only for the paths between the
+banks and the spine and stay within 120 ps of nominal. They are early by preference, because a macro
+output holds for about 196 ps at FF, so an early macro clock costs no hold. A late offset adds hold
+buffers at macro inputs that already need 50 ps, and nominal insertion plus any late offset stays
+within 380 ps, which limits a late offset to about 80 ps. Registers on port paths get no offset and
+stay within 30 ps of the mean arrival. Every offset is listed in the skew table.
+
+Hold-buffer budget
+==================
+
+Hold buffers must stay under 7% of standard-cell area, about 1,850 um\ :sup:`2` of the planned
+26,400 um\ :sup:`2`. The estimate below is made before the tree is built, with HB1xp67 buffers of
+0.058 um\ :sup:`2` that give about 14 ps each at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - source
+     - basis
+     - um\ :sup:`2`
+     - share
+   * - macro inputs
+     - 2,164 pins at 50 ps, 4 buffers each
+     - 505
+     - 1.9%
+   * - input ports with zero minimum delay
+     - 1,239 pins at about 40 ps, 3 buffers each
+     - 217
+     - 0.8%
+   * - scan shift
+     - a tenth of about 36,000 flops, 2 buffers each
+     - 420
+     - 1.6%
+   * - total
+     -
+     - 1,142
+     - 4.3%
+
+The macro pin count leaves out the context macros' write masks, which are tied. A late offset of
+60 ps on all six cell banks would add about 370 um\ :sup:`2` (1.4%), which is why offsets are early.
+The rest of the budget covers functional hold paths between offset clocks.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macros take 19,976 um\ :sup:`2` (six 33.25 x 84.0 um cell macros, eight 8.36 x 42.0 um link and
+reorder macros, four 6.08 x 16.8 um context macros). With a planned 26,400 um\ :sup:`2` of standard
+cells (80,000 cells at 0.33 um\ :sup:`2` on average, since flops are about 45% of them) at 62%
+utilization outside the macros, the core needs about 62,600 um\ :sup:`2`, which at 4:1 gives about
+500 x 125 um. The outline is set from trial synthesis by the same rule.
+
+Placement
+---------
+
+Every macro keeps orientation R0 or MY, because its pins are on one vertical edge on M4. Pairs of
+macros face their pins to a shared channel. Coordinates are planned, in um from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - macros
+     - x
+     - orientation
+     - pins face
+   * - cell bank W2
+     - 100 to 133
+     - MY
+     - east, channel with W1
+   * - cell bank W1
+     - 147 to 180
+     - R0
+     - west, channel with W2
+   * - cell bank W0
+     - 181 to 214
+     - MY
+     - east, the spine
+   * - spine, six link and two reorder macros
+     - 214 to 286
+     - R0 and MY
+     - two channels, in four columns of two macros
+   * - cell banks E0, E1, E2
+     - mirror of the west side
+     - R0, MY, R0
+     - the spine, and the E1 and E2 channel
+   * - context macros of planes 0 and 3
+     - 0 to 100, 400 to 500
+     - R0 or MY
+     - their own plane's core-side stage
+   * - context macros of planes 1 and 2
+     - north band beside the spine
+     - R0 or MY
+     - their own plane's core-side stage
+
+The cell banks sit flush with the south edge and take 300 um, 60% of the length, so both ends of the
+block are free at full height. The north band above the bank row is 41 um high and holds each plane's
+input register and crossing FIFO under its own pins. Planes 0 and 3 keep their core-side stages at the
+free ends. Planes 1 and 2 place their core-side stages beside the spine. The register port and the
+registers sit at the west end. The write crossbar sits in the spine, so each cell bank gets one
+256-bit write bus from the spine, and one read bus runs from each side's banks to the spine.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - edge
+     - ports
+     - layer
+   * - north
+     - ``pl_*`` of each plane in plane order from west to east, ``fab_clk``, ``fab_rst_n``, scan chains
+       1 to 6
+     - M5, and M7 where needed
+   * - south
+     - ``eg_*`` at the spine, ``core_clk``, ``core_rst_n``, scan chains 7 to 15
+     - M5, and M7 where needed
+   * - west
+     - ``cfg_*``, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_en``, scan chain 0
+     - M4 and M6
+
+Wires across the bank row
+-------------------------
+
+Over the macros only M5 to M7 are free, so horizontal wires there run on M6. With a 0.064 um pitch,
+the 125 um height holds 1,953 M6 tracks. The M6 power straps (see Power grid) take 69 of them, which
+leaves 1,884. In the north band M4 also runs horizontally (0.048 um pitch, 854 tracks), and half of it
+is counted as usable because the plane FIFOs there route locally. The usable total is about 2,310
+tracks, and every cut is kept under 60% of it (about 1,390 wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - cut
+     - wires
+     - count
+     - share
+   * - over W2
+     - plane 0 write bus 285, plane 0 control 153, registers 90
+     - 528
+     - 23%
+   * - over W1 or W0
+     - as above, with two bank write buses 512, their controls 20 and the west read bus 256
+     - 1,316
+     - 57%
+   * - spine centre
+     - plane 0 and plane 3 write buses toward the far crossbar inputs, read buses into the read mux
+     - about 600
+     - 26%
+   * - over E0 or E1
+     - plane 3 write bus and control, two bank write buses, controls, east read bus
+     - 1,226
+     - 53%
+
+Note that M6 alone would carry the worst cut at 70%, so the plan depends on the north band's M4. A
+plane bus broadcast to every bank would put four write buses and a read bus across every cut, about
+1,450 wires, which is why the crossbar is in the spine. The trial placement's congestion map checks
+these figures. If it shows overflow over the bank row, the M6 straps there are thinned first.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - rails along the standard-cell rows
+   * - M5
+     - vertical
+     - straps 0.12 um wide, a VDD and VSS pair every 4.32 um, also across the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - straps 0.288 um wide, a pair every 21.6 um, joining M5 to M7
+   * - M7
+     - vertical
+     - straps 0.576 um wide, a pair every 10.8 um, which are the block's supply pins
+
+M7 is the top layer of the block. The supply enters where the chip's M8 straps cross the M7 straps, at
+the pitch stated in the Louny-RRU integration notes. The chip's M8 and M9 add their own drop above
+those points, so the block's grid is designed for at most 2% static drop against the 3% limit. The IR
+analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW per 32x46 macro. The M6 pitch is the one
+kept coarse for the routing count above, and the drop is checked on the placed design before routing.
+
+Threshold voltages
+==================
+
+LVT is the main threshold voltage. SLVT is used only where timing needs it and stays at most 32% of
+cells, mainly in the three loops and the ingress check stage.
+
+Scan and test modes
+===================
+
+Scan uses mux-D flops (SDFH), swapped in after the floorplan and stitched by placement after global
+placement. Each chain holds flops of one clock domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - chains
+     - clock
+     - contents, planned length
+   * - 0
+     - ``mgmt_clk``
+     - register port, about 150 flops
+   * - 1 to 6
+     - ``fab_clk``
+     - input registers, FIFO storage and credit logic, about 3,400 flops each
+   * - 7 to 15
+     - ``core_clk``
+     - everything on the core clock, about 1,750 flops each
+
+The first two flops of every ``rru_reset_sync`` clear asynchronously and have no scan twin. Every other
+flop is reset synchronously or not at all, so scan shift needs no reset control. Clock gates take
+their test enable from ``scan_en``. The macros stay connected during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - mode
+     - settings
+   * - ``func``
+     - ``scan_en`` low, ``core_clk`` 678 ps, ``fab_clk`` 1000 ps, ``mgmt_clk`` 4000 ps
+   * - ``shift``
+     - ``scan_en`` held high, all three clocks at 5 ns, resets inactive
