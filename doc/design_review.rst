@@ -1,0 +1,156 @@
+=======================
+Louny-RRU design review
+=======================
+
+The plan was worked through case by case against the requirements, and each fault below was shown
+with a concrete failing case. Every fault was fixed in the plan without easing a requirement. The
+last column names the testbench run (by its plusarg) or the physical run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One-cell packets of sources 0 to 15 arrive out of order across planes. Each stored completion
+       is written and later read in one single-port reorder macro, so release falls to 0.5 to 0.67
+       packets per cycle.
+     - serious
+     - In-order completions bypass the macros. The two macros are interleaved by sequence bit 0,
+       each with a flop queue and read bypass.
+     - ``+test=workload`` (one-cell phase, egress rate)
+   * - R2
+     - After a core reset the unreset context of source 5 still names a tail slot that the counter
+       hands to another packet, so one slot has two owners.
+     - serious
+     - The planes rewrite all 32 contexts with fresh head slots before ``READY`` and before credits.
+     - ``+test=resets``, slot-ownership assertions
+   * - R3
+     - A packet discarded part-way reaches the egress reader while some of its cells are still
+       queued, so the chase follows an unwritten link word into the free list.
+     - serious
+     - A discarded packet is handed on only after all its queued cells are written.
+     - ``+test=full``, slot-ownership assertions
+   * - R4
+     - After a core reset the expected sequence is 0, so a source at sequence 41,000, or one that
+       restarts its numbering, has every packet discarded until its sequence wraps.
+     - serious
+     - A synchronized flag per source, cleared by core reset and by a timeout period of only
+       out-of-window arrivals. An unsynchronized source adopts its next completed packet.
+     - ``+test=resets``, ``+test=errors``
+   * - R5
+     - The reorder entry of head, length, cell count and plane needs 36 bits in a 32-bit word.
+     - minor
+     - The entry keeps cell count minus one and last-cell bytes (27 bits), and the length is rebuilt
+       at release.
+     - descriptor checks in ``+test=workload``
+   * - R6
+     - A first cell fails its CRC while its source is idle, and the next cells form a headless packet
+       that is released as good. A reset alone leaves the same holes.
+     - serious
+     - A CRC error marks every source of its plane for resynchronization, and either reset marks every
+       context. A sequence change ends the packet in progress as lost.
+     - ``+test=errors``, ``+test=resets``
+   * - R7
+     - A fab reset alone at FIFO pointers 9 and 9 makes the core side see 23 entries, replay stale
+       cells and return 23 credits on top of 16.
+     - serious
+     - The core side clears its read pointer on a synchronized fab reset, and credits wait until the
+       fab side sees it at zero. A core reset keeps the pointer and discards entries.
+     - ``+test=reset_min``, ``+test=resets``, sender credit check
+   * - R8
+     - A source stops in mid-packet on every plane. The timeout passes its sequence, but the partial
+       packets keep 600 slots, and a second such source starves the buffer.
+     - serious
+     - Passing a sequence by timeout kills any packet of it still in progress.
+     - ``+test=errors``, free count back to full
+   * - R9
+     - The plane stages of planes 1 and 2 fill the band above the banks, and passing buses need about
+       1,600 of about 1,000 usable tracks at one cut.
+     - serious
+     - One write grant per plane per cycle, one read bus per side, the bank row at 60% of the length,
+       planes 1 and 2's core-side stages beside the spine, the write crossbar in the spine, and a
+       counted cut table.
+     - cut count in the design plan, the trial placement's congestion map
+   * - R10
+     - A pipeline register added on a far bank's path makes a write meet a read on one single-port
+       macro, or two reads reach the read mux together.
+     - serious
+     - A fixed two-cycle lag between link and cell access for every bank and operation, with every
+       cell macro's ports registered once at the bank.
+     - one-operation-per-macro assertions in every run
+   * - R11
+     - A bank clocked 120 ps late on a 300 ps tree passes the 380 ps insertion limit, and late
+       offsets take the hold-buffer share from about 6.6% to 9%.
+     - serious
+     - Offsets early by preference, late ones kept within 380 ps of insertion, a 300 ps tree from a
+       central root, and a hold-buffer budget made before the tree.
+     - the routed database's clock scripts (insertion, skew, offsets, hold-buffer share)
+   * - R12
+     - The block's own grid would use all of the 3% IR limit while the chip's M8 and M9 add drop
+       above the feed points.
+     - minor
+     - The block's grid is designed for 2% from stated feed points. The limit stays 3%.
+     - sign-off IR analysis with the stated sources
+   * - R13
+     - The three one-cycle loops start and end at one macro's clock pin within a bank, so no offset
+       helps them.
+     - minor
+     - The loops close by logic and placement, with 346 ps for the chase loop's logic and wire.
+     - placed and routed timing of the loops at SS
+   * - R14
+     - The bank model left out free-list pops, which a four-plane burst with empty pools needs, and
+       the link macros then need about 5.4 operations per cycle of 6.
+     - serious
+     - A free-list node carries two spare free addresses, so one pop yields three slots. The bank
+       model was rerun with pops and kept every plane at full rate.
+     - ``+test=burst`` (``ingress_plane_gbps``), the bank model
+   * - R15
+     - Two sources are pulled with 176 cells received on each of four planes. Their partial packets
+       hold all 1,408 free slots, no later packet completes to start a timeout, and the other 30
+       sources lose every packet until a core reset.
+     - serious
+     - A packet in progress that receives no cell for a timeout period is ended as lost and its cells
+       are freed.
+     - ``+test=full``, free count back to full
+   * - R16
+     - A reset asserted asynchronously just before a core edge changes the FIFO read pointer inside
+       its setup window. Core reset keeps that pointer, so the error stays and the sender overruns
+       the FIFO.
+     - serious
+     - Each reset synchronizer adds two flops without asynchronous clear, and logic uses only their
+       output, so assertion is synchronous too.
+     - recovery and removal timing of the synchronizers, ``+test=reset_min``
+   * - R17
+     - Six sources interleaved on one plane put each 200-cell packet in one bank. Egress then reads
+       that bank for 200 cycles, no push can run and the pool overflows, or a plane's write queue
+       blocks.
+     - serious
+     - A cell's next slot comes from a different bank, and the chase pauses a cycle when a pool is
+       full so that a push can run.
+     - ``+test=full``, the bank model (six-source runs)
+   * - R18
+     - A source loses its synchronized flag with packet 19 still held behind a missing 18, then
+       adopts 80. Entry 3 either releases old 19 as 83 or leaks its cells.
+     - serious
+     - When the flag is cleared, the window's complete packets are released in order and the window
+       is emptied before a new sequence is adopted.
+     - ``+test=errors``
+   * - R19
+     - A fab reset alone while the sender holds 10 unused credits leaves it with 26 after the slice
+       grants 16, and a later core stall lets it overwrite unread cells.
+     - serious
+     - The fab reset also resets the link layer's sender, which clears its credits and keeps
+       ``pl_valid`` low until new credits arrive. The integration notes require it.
+     - ``+test=resets``, sender credit check
+   * - R20
+     - All planes at peak with interleaved 47-cell packets fill the buffer, only 9% of packets
+       complete, and discard chases leave about 92 Gb/s of delivered output.
+     - serious
+     - First cells are refused while free slots are below ``RESERVE``, so admitted packets complete.
+       The delivered egress rate in overload is measured.
+     - ``+test=full`` (delivered rate in overload)
