@@ -1,0 +1,83 @@
+CHECKS_BUILD := build/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RESULTS ?= build/flow/results/asap7/rru/base
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.csv
+SKEW_SCHEDULE ?= $(FLOW_RESULTS)/skew_schedule.csv
+FUNC_SDC ?= constraints/rru_func.sdc
+HOLD_BUFFER_PREFIX ?= hold
+CHECK_SEED ?= 1
+
+# The tools make include defines SIM_CMD and layout_run, which runs a script in the place-and-route
+# tool. The scripts fill in the {files}, {top} and {seed} of SIM_CMD.
+SIM_CMD ?=
+
+CHECK_MACROS := fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46
+CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
+check-libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))) \
+	$(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+NETLIST_MODELS := $(foreach macro,$(CHECK_MACROS),tb/macros/$(macro).sv)
+RTL_MODELS := $(wildcard tb/macros/*.sv)
+
+CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
+CHECK_RUN = mkdir -p $(CHECKS_BUILD) && set -o pipefail &&
+
+.PHONY: checks check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift \
+	check-xprop check-xprop-netlist check-selftest
+
+checks: check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift check-xprop \
+	check-xprop-netlist
+
+check-floorplan:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
+	  --platform-config $(CHECK_PLATFORM)/config.mk --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) \
+	  | tee $(CHECKS_BUILD)/floorplan.log
+
+# one timer session for each corner, since a session with both mixes their clock latencies
+clock-session = CLOCK_CORNER=$(1) CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(call check-libs,$(2))" \
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SCHEDULE=$(SKEW_SCHEDULE) \
+	CLOCK_OUT=$(CHECKS_BUILD)/clocks/$(1) $(call layout_run,scripts/clock_corner.tcl,$(CHECKS_BUILD)/clocks/$(1).log) \
+	|| echo "the $(2) timer session stopped, see $(CHECKS_BUILD)/clocks/$(1).log"
+
+check-clocks:
+	@test -n "$(strip $(call layout_run,x,y))" || { echo "FAIL  layout_run is not defined"; exit 1; }
+	rm -rf $(CHECKS_BUILD)/clocks && mkdir -p $(CHECKS_BUILD)/clocks
+	$(call clock-session,ss,SS)
+	$(call clock-session,ff,FF)
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/clock_check.py --sessions $(CHECKS_BUILD)/clocks --schedule $(SKEW_SCHEDULE) \
+	  --table $(CHECKS_BUILD)/skew_table.csv | tee $(CHECKS_BUILD)/clocks.log
+
+check-hold-share:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/hold_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) \
+	  --prefix $(HOLD_BUFFER_PREFIX) | tee $(CHECKS_BUILD)/hold_share.log
+
+check-slvt-share:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/slvt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) \
+	  | tee $(CHECKS_BUILD)/slvt_share.log
+
+check-scan-shift:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --platform-dir $(CHECK_PLATFORM) --models $(NETLIST_MODELS) --sim-cmd '$(SIM_CMD)' \
+	  --out $(CHECKS_BUILD)/scan_shift --seed $(CHECK_SEED) | tee $(CHECKS_BUILD)/scan_shift.log
+
+check-xprop:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/xprop.py --design design.json --models $(RTL_MODELS) \
+	  --harness scripts/xprop_tb.sv --sim-cmd '$(SIM_CMD)' --out $(CHECKS_BUILD)/xprop_rtl \
+	  --seed $(CHECK_SEED) | tee $(CHECKS_BUILD)/xprop_rtl.log
+
+check-xprop-netlist:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/xprop.py --netlist $(FINAL_NETLIST) --platform-dir $(CHECK_PLATFORM) \
+	  --models $(NETLIST_MODELS) --harness scripts/xprop_tb.sv --sim-cmd '$(SIM_CMD)' \
+	  --out $(CHECKS_BUILD)/xprop_netlist --seed $(CHECK_SEED) | tee $(CHECKS_BUILD)/xprop_netlist.log
+
+# every check is run on small inputs that it must pass and bad ones that it must fail
+check-selftest:
+	$(CHECK_RUN) SIM_CMD='$(SIM_CMD)' LAYOUT_RUN='$(call layout_run,{script},{log})' CHECK_PLATFORM='$(CHECK_PLATFORM)' \
+	  $(CHECK_PYTHON) -m pytest -q -p no:cacheprovider tests/cases/checks --basetemp=$(CHECKS_BUILD)/selftest \
+	  | tee $(CHECKS_BUILD)/selftest.log
