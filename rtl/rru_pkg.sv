@@ -30,7 +30,7 @@ package rru_pkg;
   typedef struct packed {
     report_kind_t  kind;
     logic [4:0]    source;
-    logic [15:0]   sequence;
+    logic [15:0]   sequence_number;
     slot_t         head;
     logic [7:0]    cells_minus_one;
     logic [5:0]    last_bytes;
@@ -40,7 +40,7 @@ package rru_pkg;
   typedef struct packed {
     logic          discard;
     logic [4:0]    source;
-    logic [15:0]   sequence;
+    logic [15:0]   sequence_number;
     slot_t         head;
     logic [7:0]    cells_minus_one;
     logic [5:0]    last_bytes;
@@ -57,5 +57,35 @@ package rru_pkg;
     logic resync;
     logic lost;
   } plane_events_t;
+
+  // cell buffer
+  localparam int MAX_BANKS = 6;
+  localparam int BANK_SLOTS = 256;
+
+  // link word of a stored cell, with its next bank decoded for the chase
+  typedef struct packed {
+    logic [10:0]          reserved;
+    logic [5:0]           bytes;
+    logic                 last;
+    logic [MAX_BANKS-1:0] next_bank;
+    logic [7:0]           next_address;
+  } link_cell_t;
+
+  // link word of a free-list node, which carries two more free slots of its bank
+  typedef struct packed {
+    logic [7:0] reserved;
+    logic [7:0] spare_second;
+    logic [7:0] spare_first;
+    logic [7:0] next_node;
+  } link_free_t;
+
+  // egress descriptor on eg_desc
+  typedef struct packed {
+    logic [1:0]  plane;
+    logic [8:0]  cells;
+    logic [13:0] length;
+    logic [15:0] sequence_number;
+    logic [6:0]  source;
+  } descriptor_t;
 
 endpackage
