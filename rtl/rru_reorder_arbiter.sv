@@ -1,0 +1,32 @@
+module rru_reorder_arbiter #(
+  parameter int WIDTH = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] request,
+  output logic [WIDTH-1:0] grant
+);
+
+  logic [WIDTH-1:0] above;
+  logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] first_masked;
+  logic [WIDTH-1:0] first_any;
+
+  // lowest request above the last grant, else the lowest of all
+  assign masked = request & above;
+  assign first_masked = masked & (~masked + WIDTH'(1));
+  assign first_any = request & (~request + WIDTH'(1));
+  assign grant = (masked != '0) ? first_masked : first_any;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      above <= '0;
+    end else if (request != '0) begin
+      above <= ~((grant - WIDTH'(1)) | grant);
+    end
+  end
+
+  grant_one_hot: assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (reset) (grant & ~request) == '0);
+
+endmodule

@@ -1,0 +1,181 @@
+module rru_reorder_source (
+  input  logic        clk,
+  input  logic        reset,
+
+  // report stage
+  input  logic        report_here,
+  input  logic        report_complete,
+  input  logic [15:0] report_sequence,
+  input  logic [11:0] report_upper_less,
+  input  logic [15:0] report_next,
+  input  logic        in_flight,
+  input  logic        accepting,
+
+  // release stage
+  input  logic        grant,
+  input  logic        room,
+  input  logic        tick,
+  input  logic        timer_enable,
+  input  logic        kill_busy,
+  input  logic [23:0] now,
+  input  logic [23:0] deadline_start,
+
+  output logic        request,
+  output logic        head_complete,
+  output logic        timeout,
+  output logic        hold_next,
+  output logic        release_now,
+  output logic        store,
+  output logic        discard,
+  output logic [15:0] expected
+);
+
+  logic        synchronized;
+  logic [15:0] complete_map;
+  logic [15:0] lost_map;
+  logic        in_window_seen;
+  logic        out_of_window_seen;
+  logic        armed;
+  logic        expired;
+  logic [23:0] deadline;
+
+  logic        head_lost;
+  logic        head_empty;
+  logic        draining;
+  logic        waiting;
+  logic        eligible;
+  logic        own;
+  logic        taken;
+  logic        straight;
+  logic        adopt;
+  logic        advance;
+  logic        in_window_now;
+  logic        out_of_window_now;
+  logic        suspect;
+  logic [15:0] complete_merged;
+  logic [15:0] lost_merged;
+  logic        borrow;
+  logic [3:0]  offset;
+  logic        report_in_window;
+  logic        report_at_head;
+  logic [15:0] report_slot;
+
+  // window head, bit 0 of each map is the expected sequence
+  assign head_complete = complete_map[0];
+  assign head_lost = lost_map[0];
+  assign head_empty = !head_complete && !head_lost;
+  assign draining = !synchronized && complete_map != '0;
+  assign eligible = synchronized || draining;
+  assign waiting = synchronized && head_empty && complete_map[15:1] != '0;
+
+  // d = sequence - expected is below 16 when the upper bits match after the
+  // borrow of the low four, which saves a full subtraction
+  assign borrow = report_sequence[3:0] < expected[3:0];
+  assign offset = report_sequence[3:0] - expected[3:0];
+  assign report_in_window = borrow ? report_upper_less == expected[15:4] : report_sequence[15:4] == expected[15:4];
+  assign report_at_head = report_sequence == expected;
+  assign report_slot = 16'd1 << offset;
+
+  // report outcomes
+  assign own = report_here && synchronized;
+  assign taken = (report_slot & (complete_map | lost_map)) != '0;
+  assign straight = own && report_complete && report_at_head && head_empty && !in_flight;
+  assign adopt = report_here && !synchronized && !draining && report_complete;
+  assign release_now = straight || adopt;
+  assign store = own && report_complete && report_in_window && !taken && !straight;
+  assign discard = own && report_complete && (!report_in_window || taken);
+
+  // a report at an empty head is released or passed at once, except a
+  // completion while this source's previous release is still being read
+  assign advance = grant || (own && report_at_head && head_empty && (!report_complete || !in_flight));
+
+  // window maps
+  assign complete_merged = complete_map | ((own && report_complete && report_in_window) ? report_slot & ~lost_map : '0);
+  assign lost_merged = lost_map | ((own && !report_complete && report_in_window) ? report_slot & ~complete_map : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset || adopt) begin
+      complete_map <= '0;
+      lost_map <= '0;
+    end else if (advance) begin
+      complete_map <= {1'b0, complete_merged[15:1]};
+      lost_map <= {1'b0, lost_merged[15:1]};
+    end else begin
+      complete_map <= complete_merged;
+      lost_map <= lost_merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adopt) begin
+      expected <= report_next;
+    end else if (advance) begin
+      expected <= expected + 16'd1;
+    end
+  end
+
+  // synchronized flag
+  assign in_window_now = straight || store || adopt;
+  assign out_of_window_now = own && report_complete && !report_in_window;
+  assign suspect = tick && synchronized && out_of_window_seen && !in_window_seen;
+
+  // reports wait next cycle if a drain may start at this tick or is still on
+  assign hold_next = (!synchronized || suspect) && complete_map != '0;
+
+  // the flag stays in a cycle that takes a report of this source, so that
+  // no report meets its own source's drain
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      synchronized <= 1'b0;
+    end else if (adopt) begin
+      synchronized <= 1'b1;
+    end else if (suspect && !report_here && !accepting) begin
+      synchronized <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_window_seen <= 1'b0;
+      out_of_window_seen <= 1'b0;
+    end else if (tick) begin
+      in_window_seen <= in_window_now;
+      out_of_window_seen <= out_of_window_now;
+    end else begin
+      in_window_seen <= in_window_seen || in_window_now;
+      out_of_window_seen <= out_of_window_seen || out_of_window_now;
+    end
+  end
+
+  // release timer, restarted by every advance
+  always_ff @(posedge clk) begin
+    if (reset || !waiting || advance) begin
+      armed <= 1'b0;
+      expired <= 1'b0;
+    end else if (!armed) begin
+      armed <= timer_enable;
+    end else if (now == deadline) begin
+      expired <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (waiting && !armed && timer_enable) begin
+      deadline <= deadline_start;
+    end
+  end
+
+  // release requests
+  assign timeout = waiting && expired && timer_enable && !kill_busy && !report_here;
+  assign request = (eligible && head_complete && room)
+                || (eligible && head_lost)
+                || timeout
+                || (draining && head_empty && !report_here);
+
+  one_state_per_entry: assert property (@(posedge clk) disable iff (reset) (complete_map & lost_map) == '0);
+  no_report_while_draining: assert property (@(posedge clk) disable iff (reset) report_here |-> !draining);
+  one_advance: assert property (@(posedge clk) disable iff (reset)
+    !(grant && own && report_at_head && head_empty));
+  adopt_in_order: assert property (@(posedge clk) disable iff (reset) adopt |-> !in_flight);
+
+endmodule
