@@ -584,9 +584,9 @@ complete or lost. A completed packet of sequence t has the distance d = (t - E) 
 
    * - completed packet
      - outcome
-   * - d = 0, window empty
-     - released at once
-   * - d = 0 with entries pending, or 1 to 15
+   * - d = 0, entry E empty
+     - released at once, even with later entries pending
+   * - d = 0 with entry E already complete or lost, or 1 to 15
      - stored as complete, or discarded (``DROP_WINDOW``) if its entry is already complete or lost
    * - d of 16 or more
      - discarded (``DROP_WINDOW``), which covers packets behind E
@@ -619,8 +619,9 @@ A synchronized source loses its flag at a tick of the timeout counter if, during
 since the previous tick, at least one of its completed packets was discarded for d of 16 or more and
 none was stored or released. It then first releases every complete entry of its window in sequence
 order, passes the lost and empty ones without counting them, and empties the window. Only then does it
-adopt the sequence of its next completed packet. Completions of that source that arrive during this
-drain wait until it is done.
+adopt the sequence of its next completed packet. Completions of every source wait while a drain is in
+progress, which is seen only as added latency. A source whose report is being accepted in the cycle
+of a tick keeps its flag at that tick, and the check moves to the next tick.
 
 Overload
 ========
