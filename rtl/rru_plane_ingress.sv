@@ -1,0 +1,128 @@
+module rru_plane_ingress
+  import rru_pkg::*;
+#(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int PLANE = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic                 fab_clk,
+  input  logic                 core_clk,
+  input  logic                 fab_reset,
+  input  logic                 core_reset,
+  input  logic                 fab_reset_in_core,
+  input  logic                 core_reset_in_fab,
+  input  logic                 scan_en,
+
+  input  logic                 pl_valid,
+  input  logic [295:0]         pl_cell,
+  output logic                 pl_credit,
+
+  input  logic [1:0]           slice,
+  input  logic [10:0]          reserve,
+  input  logic                 timeout_tick,
+  input  logic [10:0]          free_slots,
+  output logic                 ready,
+
+  input  logic [1:0]           offer_valid,
+  input  slot_t [1:0]          offer_slot,
+  output logic [1:0]           offer_take,
+
+  output logic [3:0]           queue_valid,
+  output logic [3:0][2:0]      queue_bank,
+  input  logic                 grant,
+  input  logic [1:0]           grant_entry,
+  output entry_t               grant_data,
+  input  logic                 result_valid,
+  input  logic                 result_ok,
+  input  logic [1:0]           result_entry,
+
+  output logic                 report_valid,
+  input  logic                 report_ready,
+  output report_t              report,
+
+  input  logic                 kill_valid,
+  input  logic [4:0]           kill_source,
+  input  logic [15:0]          kill_sequence,
+  output logic                 kill_ready,
+
+  output plane_events_t        events
+);
+
+  logic         read_valid;
+  logic [295:0] read_cell;
+  logic         read_taken;
+  logic         queue_room;
+  logic         entry_fill;
+  entry_t       entry_data;
+  logic         report_room;
+  logic         report_push;
+  report_t      report_data;
+
+  rru_ingress_fifo u_fifo (
+    .fab_clk          (fab_clk),
+    .core_clk         (core_clk),
+    .fab_reset        (fab_reset),
+    .core_reset       (core_reset),
+    .fab_reset_in_core(fab_reset_in_core),
+    .core_reset_in_fab(core_reset_in_fab),
+    .scan_en          (scan_en),
+    .pl_valid         (pl_valid),
+    .pl_cell          (pl_cell),
+    .pl_credit        (pl_credit),
+    .ready            (ready),
+    .read_taken       (read_taken),
+    .read_valid       (read_valid),
+    .read_cell        (read_cell)
+  );
+
+  rru_ingress_context u_context (
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .fab_reset_in_core   (fab_reset_in_core),
+    .slice               (slice),
+    .reserve             (reserve),
+    .free_slots          (free_slots),
+    .timeout_tick        (timeout_tick),
+    .ready               (ready),
+    .read_valid          (read_valid),
+    .read_cell           (read_cell),
+    .read_taken          (read_taken),
+    .offer_valid         (offer_valid),
+    .offer_slot          (offer_slot),
+    .offer_take          (offer_take),
+    .queue_room          (queue_room),
+    .entry_fill          (entry_fill),
+    .entry_data          (entry_data),
+    .report_room         (report_room),
+    .report_push         (report_push),
+    .report_data         (report_data),
+    .kill_valid          (kill_valid),
+    .kill_source         (kill_source),
+    .kill_sequence       (kill_sequence),
+    .kill_ready          (kill_ready),
+    .events              (events)
+  );
+
+  rru_ingress_queue u_queue (
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .queue_room          (queue_room),
+    .entry_fill          (entry_fill),
+    .entry_data          (entry_data),
+    .report_room         (report_room),
+    .report_push         (report_push),
+    .report_data         (report_data),
+    .queue_valid         (queue_valid),
+    .queue_bank          (queue_bank),
+    .grant               (grant),
+    .grant_entry         (grant_entry),
+    .grant_data          (grant_data),
+    .result_valid        (result_valid),
+    .result_ok           (result_ok),
+    .result_entry        (result_entry),
+    .report_valid        (report_valid),
+    .report_ready        (report_ready),
+    .report              (report)
+  );
+
+endmodule
