@@ -1,5 +1,7 @@
 package rru_pkg;
 
+  // planes per slice, chosen at trial synthesis (2 to 4 accepted)
+  localparam int PLANES = 2;
   localparam int SOURCES = 32;
   localparam int SLOT_BITS = 11;
   localparam int SEQ_BITS = 16;
