@@ -4,7 +4,10 @@ Louny-RRU design review
 
 The plan was worked through case by case against the requirements, and each fault below was shown
 with a concrete failing case. Every fault was fixed in the plan without easing a requirement. The
-last column names the testbench run (by its plusarg) or the physical run that covers the fix.
+plan then had four planes. Rows R11 and R15 give their figures for the two planes that the slice is
+built with, R9 adds the two-plane count to its four-plane case, and the other rows keep the figures of
+the four-plane plan. The last column names the testbench run (by its plusarg) or the physical run that
+covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -22,26 +25,26 @@ last column names the testbench run (by its plusarg) or the physical run that co
      - serious
      - In-order completions bypass the macros. The two macros are interleaved by sequence bit 0,
        each with a flop queue and read bypass.
-     - ``+test=workload`` (one-cell phase, egress rate)
+     - ``+test=small`` (one-cell packets of 16 sources, egress rate), ``+test=workload``
    * - R2
      - After a core reset the unreset context of source 5 still names a tail slot that the counter
        hands to another packet, so one slot has two owners.
      - serious
      - The planes rewrite all 32 contexts with fresh head slots before ``READY`` and before credits.
-     - ``+test=resets``, slot-ownership assertions
+     - ``+test=resets``, the allocator's slot assertions
    * - R3
      - A packet discarded part-way reaches the egress reader while some of its cells are still
        queued, so the chase follows an unwritten link word into the free list.
      - serious
      - A discarded packet is handed on only after all its queued cells are written.
-     - ``+test=full``, slot-ownership assertions
+     - ``+test=full``, the allocator's slot assertions
    * - R4
      - After a core reset the expected sequence is 0, so a source at sequence 41,000, or one that
        restarts its numbering, has every packet discarded until its sequence wraps.
      - serious
      - A synchronized flag per source, cleared by core reset and by a timeout period of only
        out-of-window arrivals. An unsynchronized source adopts its next completed packet.
-     - ``+test=resets``, ``+test=errors``
+     - ``+test=resets``, ``+test=stall`` (sequence jump)
    * - R5
      - The reorder entry of head, length, cell count and plane needs 36 bits in a 32-bit word.
      - minor
@@ -67,14 +70,15 @@ last column names the testbench run (by its plusarg) or the physical run that co
        packets keep 600 slots, and a second such source starves the buffer.
      - serious
      - Passing a sequence by timeout kills any packet of it still in progress.
-     - ``+test=errors``, free count back to full
+     - ``+test=stall`` (kill), free count back to full
    * - R9
-     - The plane stages of planes 1 and 2 fill the band above the banks, and passing buses need about
-       1,600 of about 1,000 usable tracks at one cut.
+     - At four planes the plane stages of planes 1 and 2 fill the band above the banks, and passing
+       buses need about 1,600 of about 1,000 usable tracks at one cut.
      - serious
      - One write grant per plane per cycle, one read bus per side, the bank row at 60% of the length,
-       planes 1 and 2's core-side stages beside the spine, the write crossbar in the spine, and a
-       counted cut table.
+       middle planes' core-side stages beside the spine, the write crossbar in the spine, and a
+       counted cut table. At two planes both plane stages sit at the free ends, and the worst cut
+       carries 1,052 wires, 56% of about 1,870 usable tracks.
      - cut count in the design plan, the trial placement's congestion map
    * - R10
      - A pipeline register added on a far bank's path makes a write meet a read on one single-port
@@ -84,8 +88,9 @@ last column names the testbench run (by its plusarg) or the physical run that co
        cell macro's ports registered once at the bank.
      - one-operation-per-macro assertions in every run
    * - R11
-     - A bank clocked 120 ps late on a 300 ps tree passes the 380 ps insertion limit, and late
-       offsets take the hold-buffer share from about 6.6% to 9%.
+     - A bank clocked 120 ps late on a 300 ps tree passes the 380 ps insertion limit. A late offset
+       of 60 ps on the four cell banks adds about 4 hold buffers to each of their 1,064 input pins,
+       which takes the estimated hold-buffer share from 5.0% to 6.6% against the 7% limit.
      - serious
      - Offsets early by preference, late ones kept within 380 ps of insertion, a 300 ps tree from a
        central root, and a hold-buffer budget made before the tree.
@@ -110,13 +115,13 @@ last column names the testbench run (by its plusarg) or the physical run that co
        model was rerun with pops and kept every plane at full rate.
      - ``+test=burst`` (``ingress_plane_gbps``), the bank model
    * - R15
-     - Two sources are pulled with 176 cells received on each of four planes. Their partial packets
-       hold all 1,408 free slots, no later packet completes to start a timeout, and the other 30
-       sources lose every packet until a core reset.
+     - Two sources are pulled with 240 cells received on each of the two planes. Their partial
+       packets hold all 960 free slots, no later packet completes to start a timeout, and the other
+       30 sources lose every packet until a core reset.
      - serious
      - A packet in progress that receives no cell for a timeout period is ended as lost and its cells
        are freed.
-     - ``+test=full``, free count back to full
+     - ``+test=stall`` (stalled sources), free count back to full
    * - R16
      - A reset asserted asynchronously just before a core edge changes the FIFO read pointer inside
        its setup window. Core reset keeps that pointer, so the error stays and the sender overruns
@@ -139,7 +144,7 @@ last column names the testbench run (by its plusarg) or the physical run that co
      - serious
      - When the flag is cleared, the window's complete packets are released in order and the window
        is emptied before a new sequence is adopted.
-     - ``+test=errors``
+     - ``+test=stall`` (window drain)
    * - R19
      - A fab reset alone while the sender holds 10 unused credits leaves it with 26 after the slice
        grants 16, and a later core stall lets it overwrite unread cells.

@@ -22,11 +22,11 @@ Parameters
      - value
      - meaning
    * - ``PLANES``
-     - 4 (2 to 4)
+     - 2 (2 to 4)
      - fabric planes served by the slice
    * - ``BANKS``
      - ``PLANES`` + 2
-     - cell-buffer banks of 256 slots each (1,536 slots at ``PLANES`` = 4)
+     - cell-buffer banks of 256 slots each (1,024 slots at ``PLANES`` = 2)
    * - sources
      - 32
      - sources owned by the slice, local index = header source [4:0]
@@ -333,8 +333,8 @@ as it is.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5252_0604
-     - [31:16] 0x5252, [15:8] ``BANKS``, [7:0] ``PLANES`` (the reset value is for ``PLANES`` = 4)
+     - 0x5252_0402
+     - [31:16] 0x5252, [15:8] ``BANKS``, [7:0] ``PLANES`` (the reset value is for ``PLANES`` = 2)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -353,8 +353,8 @@ as it is.
    * - 0x0010
      - ``STATUS``
      - RO
-     - 0x0600_0000
-     - [0] ``READY``, [26:16] ``FREE_SLOTS``
+     - 0x0400_0000
+     - [0] ``READY``, [26:16] ``FREE_SLOTS`` (the reset value is for ``PLANES`` = 2)
    * - 0x0020
      - ``DROP_CRC``
      - counter
@@ -419,8 +419,9 @@ as it is.
 ``STATUS.READY`` is 1 once the contexts of every plane have been rewritten after the last core reset.
 The credit grant follows it in the fab domain. ``STATUS.FREE_SLOTS`` counts the slots that hold no
 cell, are not pre-allocated in a context as a head or tail, and belong to no packet that is waiting,
-stored or being read. It starts at 256 x ``BANKS`` (1,536) after a core reset and settles at 256 x ``BANKS`` - 32 x ``PLANES``
-(1,408) once the contexts are rewritten. It returns to that value whenever the slice is empty and idle.
+stored or being read. It starts at 256 x ``BANKS`` (1,024) after a core reset and settles at
+256 x ``BANKS`` - 32 x ``PLANES`` (960) once the contexts are rewritten. It returns to that value
+whenever the slice is empty and idle.
 While traffic flows, a read returns a value that was exact in some core cycle of the access.
 
 Counters
@@ -626,7 +627,7 @@ of a tick keeps its flag at that tick, and the check moves to the next tick.
 Overload
 ========
 
-The planes can deliver up to ``PLANES`` x 1.0 / 1.475 cells per core cycle (2.71 at four planes),
+The planes can deliver up to ``PLANES`` x 1.0 / 1.475 cells per core cycle (1.36 at two planes),
 while egress takes one. When the buffer fills, ``RESERVE`` refuses new packets at their first cell, so
 slots go to packets already admitted, and those complete. A refused packet is reported lost at once,
 so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,

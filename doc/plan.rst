@@ -2,16 +2,64 @@
 Louny-RRU design plan
 =====================
 
-The slice is one flat block, ``rru``, with 18 SRAM macros and a planned 80,000 standard cells on
-ASAP7. Four plane ingress units take cells from the fabric clock domain into the core clock domain,
-check their headers and write them into a six-bank cell buffer, linking the cells of each packet as
-they arrive. A reorder manager keeps a 16-packet window for each of the 32 sources and releases
-packets in sequence. An egress reader follows each released packet's list at one cell per core cycle
-onto the egress bus. The behaviour at the ports and registers is specified in the Louny-RRU interface
-document. This plan gives the implementation, its sizes and its physical design.
+The slice is one flat block, ``rru``, on ASAP7. Its RTL is parameterized for 2 to 4 fabric planes,
+and the slice is built with two (see Sizing), which gives a four-bank cell buffer, 12 SRAM macros and
+about 79,500 standard cells. Each plane ingress unit takes cells from the fabric clock domain into the
+core clock domain, checks their headers and writes them into the cell buffer, linking the cells of
+each packet as they arrive. A reorder manager keeps a 16-packet window for each of the 32 sources and
+releases packets in sequence. An egress reader follows each released packet's list at one cell per
+core cycle onto the egress bus. The behaviour at the ports and registers is specified in the
+Louny-RRU interface document. This plan gives the implementation, its sizes and its physical design.
 
-Cell counts and the outline are planned figures until trial synthesis. Timing figures for the macros
-come from their typical-only views and are estimates.
+Cell counts come from trial synthesis. The outline, the macro placement and the wire counts are
+planned figures until the placed run gives them. Timing figures for the macros come from their
+typical-only views and are estimates.
+
+Sizing
+======
+
+The plane count moves the size most, because each plane brings its own ingress unit, context macro
+and cell bank (``BANKS`` = ``PLANES`` + 2). Trial synthesis of this design at the SS corner, with every
+register kept, gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PLANES``
+     - banks
+     - macros
+     - cells
+     - registers
+   * - 4
+     - 6
+     - 18
+     - 126,873
+     - 46,009
+   * - 3
+     - 5
+     - 15
+     - 103,142
+     - 36,523
+   * - 2
+     - 4
+     - 12
+     - 79,511
+     - 27,040
+
+Four planes would exceed the roughly 110,000 cells that the sign-off run fits on one machine. Two
+planes come nearest the planned 80,000 cells, so the slice is built at ``PLANES`` = 2 with these
+macros:
+
+* 4 fakeram7_256x256 cell macros,
+* 4 fakeram7_256x32 link macros and 2 fakeram7_256x32 reorder macros,
+* 2 fakeregfile_32x46 context macros.
+
+The buffer then holds 1,024 slots, of which 64 are context heads at rest. The cell counts above
+include the macros. At two planes synthesis reports 26,587 um\ :sup:`2`, of which 13,236 um\ :sup:`2`
+is the Liberty area of the 12 macros, so the 79,499 standard cells take 13,350 um\ :sup:`2`.
+
+Ingress peaks at 256 Gb/s per plane, 512 Gb/s for the two planes, against 377 Gb/s of egress. The
+credit loop, the release latency and the three one-cycle loops do not depend on the plane count.
 
 Units
 =====
@@ -24,12 +72,12 @@ Units
      - count
      - contents
    * - plane ingress (``rru_plane_ingress``)
-     - ``PLANES``
+     - ``PLANES`` (2)
      - input register, crossing FIFO of 16 x 296 bits with credit return, header check, context
        stage with its 32x46 macro, per-source state flops, write queue of 4 cells
    * - cell buffer (``rru_cell_buffer``)
      - 1
-     - ``BANKS`` banks, each a 256x256 cell macro and a 256x32 link macro, bank arbitration,
+     - ``BANKS`` banks (4), each a 256x256 cell macro and a 256x32 link macro, bank arbitration,
        fixed-lag registers, write crossbar, egress read mux
    * - allocator (``rru_allocator``)
      - 1
@@ -71,20 +119,35 @@ The core side of each plane is a short pipeline:
    * - stage
      - work
    * - read
-     - FIFO entry registered
+     - FIFO entry registered in the read register
    * - check
-     - CRC-8 over header bits [31:0], slice and byte-count checks, state flops of the source looked up,
-       context macro read issued at the local source
+     - CRC-8 over header bits [31:0], slice and byte-count checks, the source's state flops looked up
+       and its sequence compared, with the decision of the previous operation forwarded when it is
+       for the same source
+   * - decide
+     - outcome chosen and the state flops updated, one offered slot taken from a bank other than the
+       tail bank, context macro read issued at the local source
    * - context
-     - context word (or the forwarded result of the previous cell of the same source) updated, one
-       offered slot taken, context write issued at the next edge, write-queue entry formed
+     - head and tail from the macro's read data (or the word forwarded from the previous operation
+       on the same source), new head and tail chosen and the macro written, write-queue entry ready,
+       report pushed toward the reorder manager
    * - queue
      - entry waits in the 4-entry write queue for a grant
 
-The state of each (plane, source) pair (``IDLE``, ``ACTIVE``, ``DROPPING``, ``RESYNC``, the drop
-reason and a pending-discard flag for a packet caught by a ``RESYNC`` mark) is kept in flops, so a CRC
-error marks all 32 sources in one cycle without touching the macro. The sequence of a ``DROPPING``
-packet is kept in the context word.
+Context initialization after a core reset, kills from the reorder manager and context timeouts pass
+through the same stages, ahead of cells.
+
+Each (plane, source) pair keeps in flops beside the macro its state, the sequence of its packet in
+progress or being dropped, its cell count, the bank of its tail slot and a two-bit age for the context
+timeout. The states are ``IDLE``, ``ACTIVE``, ``DROPPING`` and ``RESYNC``, with variants for a packet
+dropped as too long, for a packet in progress that a ``RESYNC`` mark has yet to discard, and for a
+``RESYNC`` whose sequence has already been reported lost. A CRC error therefore marks all 32 sources in
+one cycle without touching the macro. The sequence compare, the count increment and the choice of a
+slot from another bank work on flops in the decide stage. The macro still holds head, tail, count and
+sequence, but only head and tail are read back, so the context loop through the macro holds only two
+multiplexers: the forwarding select and the choice of new head and tail. The age counts ticks of the
+timeout counter and is cleared by every cell of the source, and a packet in progress whose age reaches
+two ticks is discarded.
 
 Allocation
 ----------
@@ -137,23 +200,40 @@ has a link write that was not cancelled, and the same holds for a packet discard
 Reorder
 -------
 
-A completion equal to the source's expected sequence, with an empty window, goes straight to release
-and touches no macro. Any other stored completion writes a 27-bit entry at (source, sequence mod 16).
-The two reorder macros are interleaved by sequence bit 0 at address {source, sequence[3:1]}, each with
-a 4-entry flop queue and a read bypass in front, so that a source's consecutive packets alternate
-between them. The bitmaps, expected sequences, synchronized flags and timers are flops. The window
-compare and the round-robin choice among ready sources take one stage.
+A completion of the expected sequence E whose entry is empty goes straight to release and touches no
+macro, even while later entries of the window are pending. The exception is a completion that meets
+its own source's previous release still being read from a macro, which is stored and released behind
+it. Any other completion in the window writes a 27-bit entry at (source, sequence mod 16). The two
+reorder macros are interleaved by sequence bit 0 at address {source, sequence[3:1]}, each with a
+4-entry flop queue and a read bypass in front, so that a source's consecutive packets alternate
+between them. The bitmaps, expected sequences and synchronized flags are flops. The window compare and
+the round-robin choice among ready sources take one stage.
+
+The release timeout is timed exactly for each source, unlike the context timeout, which counts ticks.
+When a source's entry E is empty while a later entry is complete, it sets a deadline ``TIMEOUT``
+cycles ahead on a free-running 24-bit cycle count that all sources share, and E is passed when the
+count reaches it. Every advance of E restarts the timer, and ``TIMEOUT`` = 0 stops it. A pass sends
+the kill for that source and sequence to every plane, and the next pass waits until every plane has
+taken it.
+
+A source that loses its synchronized flag drains its window before it adopts a new sequence. While any
+source drains, or may start a drain at the coming tick, the reports of every source wait at the input
+of the reorder manager. Drains are rare, and a hold per source would put a 32-way lookup on the late
+report path. A source whose report is being accepted in the cycle of a tick keeps its flag at that
+tick, so that no report meets its own source's drain, and the check moves to the next tick.
 
 Egress
 ------
 
 The reader takes a released descriptor, bypassing its 4-entry descriptor queue when that is empty, and
-follows the packet's list one cell per cycle. The link read data passes a six-way bank select (by the
-registered current bank) and a two-way select between the next slot and the next packet's head (by a
-registered end-of-packet flag from the cell count), and returns to the link macro addresses. Cell data
-goes through a 6-entry output FIFO, so ``eg_ready`` reaches only registers and never the loop. Every
-cell read returns its slot to its bank's pool. When that pool is full the reader pauses one cycle on
-the bank, so that a push can proceed. A discarded packet is followed in the same way without beats.
+follows the packet's list one cell per cycle. The link read data passes a bank select over the
+``BANKS`` link macros (by the registered one-hot current bank) and a two-way select between the next
+slot and the next packet's head (by a registered end-of-packet flag from the cell count), and returns
+to the link macro addresses and enables. The link word holds the next bank one-hot, so no decoder sits
+in the loop. Cell data goes through a 6-entry output FIFO, so ``eg_ready`` reaches only registers and
+never the loop. Every cell read returns its slot to its bank's pool. When that pool is full the reader
+pauses one cycle on the bank, so that a push can proceed. A discarded packet is followed in the same
+way without beats.
 
 Storage formats
 ===============
@@ -165,13 +245,15 @@ A slot is {bank[2:0], address[7:0]}, 11 bits, and there are 256 x ``BANKS`` of t
 
    * - bits
      - field
-   * - [10:0]
-     - next slot
-   * - [11]
+   * - [7:0]
+     - address of the next slot
+   * - [13:8]
+     - bank of the next slot, one-hot (bit 8 + b for bank b)
+   * - [14]
      - last
-   * - [17:12]
+   * - [20:15]
      - valid bytes
-   * - [31:18]
+   * - [31:21]
      - zero
 
 .. list-table:: Link word of a free-list node
@@ -206,19 +288,22 @@ needs no end marker.
    * - [45:30]
      - sequence of the packet in progress or being dropped
 
+The count and sequence fields are written with every context write but not read back, since the
+state flops hold the live copies.
+
 .. list-table:: Reorder entry (256x32 macro)
    :header-rows: 1
 
    * - bits
      - field
-   * - [10:0]
-     - head slot
-   * - [18:11]
-     - cell count minus one
-   * - [24:19]
-     - valid bytes of the last cell
-   * - [26:25]
+   * - [1:0]
      - plane
+   * - [7:2]
+     - valid bytes of the last cell
+   * - [15:8]
+     - cell count minus one
+   * - [26:16]
+     - head slot
    * - [31:27]
      - zero
 
@@ -247,19 +332,19 @@ The division by 1.05 is the 5% OCV derate on the logic and wire.
      - path
      - 346 ps spent on
    * - chase
-     - link read data, six-way bank select, two-way select against the next head, bank decode and
-       the egress-first address mux, back to every link macro's address
-     - about 150 ps of logic and about 100 um of wire between the six link macros
+     - link read data, bank select by the registered one-hot bank, two-way select against the next
+       head, each bank's egress-first address mux, back to every link macro's address and enable
+     - about 150 ps of logic and about 100 um of wire between the four link macros
    * - pop
      - link read data of the free-list head, next head, address mux, back to the same link macro
      - a few gates and local wire, placed at the macro's pins
    * - context
-     - context read data or the forwarded result, sequence compare, count increment, tail and slot
-       choice, back to the result register and the macro's write port
-     - about 200 ps of logic, placed at the context macro
+     - context read data or the forwarded word, new head and tail select, back to the macro's write
+       port and the forwarding registers
+     - two multiplexers and local wire, placed at the context macro
 
-The six link macros sit together in the spine with the chase logic between their pin channels, so the
-chase wire stays near 100 um.
+The four link macros sit in the spine's two inner columns, facing a central channel that holds the
+chase logic, so the chase wire stays near 100 um.
 
 Sizes
 =====
@@ -301,7 +386,10 @@ Write queue
 The write-queue depth comes from the bank model (the cycle-level model of the cell buffer's link
 macros, pools and free lists), rerun with free-list pops of three slots, pools of 8, the different-bank
 rule and the chase pause. With 4 entries per plane and any entry eligible, every plane took its full
-0.678 cells per core cycle in a four-plane burst from empty pools.
+0.678 cells per core cycle in a four-plane burst from empty pools. The model's standard runs below are
+at four planes. Two planes put fewer operations on each link macro. With the egress at one cell per
+cycle and one pop for every three cells written, a link macro carries about 0.70 operations per cycle
+at two planes, against 0.77 at four.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +480,8 @@ Gray-coded FIFO pointers. Each domain has its own tree.
        spine and the planes' core-side stages at both ends
    * - ``fab_clk``
      - north edge, at the centre
-     - root under the pin, trunks east and west through the north band
+     - root under the pin, trunks east and west through the north band to the two planes at the
+       free ends
    * - ``mgmt_clk``
      - west edge
      - small tree for the register port at the west end
@@ -408,9 +497,10 @@ stay within 30 ps of the mean arrival. Every offset is listed in the skew table.
 Hold-buffer budget
 ==================
 
-Hold buffers must stay under 7% of standard-cell area, about 1,850 um\ :sup:`2` of the planned
-26,400 um\ :sup:`2`. The estimate below is made before the tree is built, with HB1xp67 buffers of
-0.058 um\ :sup:`2` that give about 14 ps each at FF.
+Hold buffers must stay under 7% of standard-cell area. The standard cells take about
+15,320 um\ :sup:`2` once the flops are swapped to their scan twins (see Outline), so the budget is
+about 1,070 um\ :sup:`2` before the clock tree and repair add cells. The estimate below is made before
+the tree is built, with HB1xp67 buffers of 0.058 um\ :sup:`2` that give about 14 ps each at FF.
 
 .. list-table::
    :header-rows: 1
@@ -421,25 +511,26 @@ Hold buffers must stay under 7% of standard-cell area, about 1,850 um\ :sup:`2` 
      - um\ :sup:`2`
      - share
    * - macro inputs
-     - 2,164 pins at 50 ps, 4 buffers each
-     - 505
-     - 1.9%
+     - 1,432 pins at 50 ps, 4 buffers each
+     - 334
+     - 2.2%
    * - input ports with zero minimum delay
-     - 1,239 pins at about 40 ps, 3 buffers each
-     - 217
-     - 0.8%
+     - 645 pins at about 40 ps, 3 buffers each
+     - 113
+     - 0.7%
    * - scan shift
-     - a tenth of about 36,000 flops, 2 buffers each
-     - 420
-     - 1.6%
+     - a tenth of the 27,026 scan flops, 2 buffers each
+     - 315
+     - 2.1%
    * - total
      -
-     - 1,142
-     - 4.3%
+     - 762
+     - 5.0%
 
-The macro pin count leaves out the context macros' write masks, which are tied. A late offset of
-60 ps on all six cell banks would add about 370 um\ :sup:`2` (1.4%), which is why offsets are early.
-The rest of the budget covers functional hold paths between offset clocks.
+The macro inputs are 266 on each cell macro, 42 on each link and reorder macro and 58 on each context
+macro, whose write masks are tied and left out. A late offset of 60 ps on all four cell banks would
+add about 250 um\ :sup:`2` (1.6%) and take the estimate to 6.6%, which is why offsets are early. The
+remaining 310 um\ :sup:`2` covers functional hold paths between offset clocks.
 
 Floorplan
 =========
@@ -447,17 +538,36 @@ Floorplan
 Outline
 -------
 
-The macros take 19,976 um\ :sup:`2` (six 33.25 x 84.0 um cell macros, eight 8.36 x 42.0 um link and
-reorder macros, four 6.08 x 16.8 um context macros). With a planned 26,400 um\ :sup:`2` of standard
-cells (80,000 cells at 0.33 um\ :sup:`2` on average, since flops are about 45% of them) at 62%
-utilization outside the macros, the core needs about 62,600 um\ :sup:`2`, which at 4:1 gives about
-500 x 125 um. The outline is set from trial synthesis by the same rule.
+The outline is sized at 62% utilization, counted as standard cells and macros over the core area.
+Flops are counted at the area of their SDFH scan twins, because the swap follows the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - um\ :sup:`2`
+   * - 79,499 standard cells at synthesis
+     - 13,350
+   * - scan twins, 0.073 um\ :sup:`2` more for each of the 27,026 flops
+     - 1,970
+   * - 4 cell macros of 33.25 x 84.0 um
+     - 11,172
+   * - 6 link and reorder macros of 8.36 x 42.0 um
+     - 2,107
+   * - 2 context macros of 6.08 x 16.8 um
+     - 204
+   * - total
+     - 28,803
+
+At 62% the core needs 28,803 / 0.62, about 46,460 um\ :sup:`2`, which at 4:1 gives about 431 x 108 um.
+This outline is planned until the placed run gives it.
 
 Placement
 ---------
 
-Every macro keeps orientation R0 or MY, because its pins are on one vertical edge on M4. Pairs of
-macros face their pins to a shared channel. Coordinates are planned, in um from the south-west corner.
+Every macro keeps orientation R0 or MY, because its pins are on one vertical edge on M4. Coordinates
+are planned, in um from the south-west corner of the core.
 
 .. list-table::
    :header-rows: 1
@@ -467,41 +577,44 @@ macros face their pins to a shared channel. Coordinates are planned, in um from 
      - x
      - orientation
      - pins face
-   * - cell bank W2
-     - 100 to 133
-     - MY
-     - east, channel with W1
    * - cell bank W1
-     - 147 to 180
+     - 86 to 119
      - R0
-     - west, channel with W2
+     - west, toward plane 0's core-side stage
    * - cell bank W0
-     - 181 to 214
+     - 120 to 154
      - MY
-     - east, the spine
-   * - spine, six link and two reorder macros
-     - 214 to 286
+     - east, channel to the spine
+   * - spine, four link and two reorder macros
+     - 183 to 248
      - R0 and MY
-     - two channels, in four columns of two macros
-   * - cell banks E0, E1, E2
-     - mirror of the west side
-     - R0, MY, R0
-     - the spine, and the E1 and E2 channel
-   * - context macros of planes 0 and 3
-     - 0 to 100, 400 to 500
+     - link macros two high in each inner column, facing a 30 um central channel, and one reorder
+       macro in each outer column, facing its side's bank
+   * - cell bank E0
+     - 277 to 311
+     - R0
+     - west, channel to the spine
+   * - cell bank E1
+     - 312 to 345
+     - MY
+     - east, toward plane 1's core-side stage
+   * - context macro of plane 0
+     - west free end, 0 to 86
      - R0 or MY
-     - their own plane's core-side stage
-   * - context macros of planes 1 and 2
-     - north band beside the spine
+     - plane 0's core-side stage
+   * - context macro of plane 1
+     - east free end, 345 to 431
      - R0 or MY
-     - their own plane's core-side stage
+     - plane 1's core-side stage
 
-The cell banks sit flush with the south edge and take 300 um, 60% of the length, so both ends of the
-block are free at full height. The north band above the bank row is 41 um high and holds each plane's
-input register and crossing FIFO under its own pins. Planes 0 and 3 keep their core-side stages at the
-free ends. Planes 1 and 2 place their core-side stages beside the spine. The register port and the
-registers sit at the west end. The write crossbar sits in the spine, so each cell bank gets one
-256-bit write bus from the spine, and one read bus runs from each side's banks to the spine.
+The cell banks sit flush with the south edge, and with the spine and its two 29 um channels the bank
+row takes 259 um, 60% of the length. Both ends of the block are therefore free at full height, about
+86 um each. Plane 0's input register and crossing FIFO sit at the west end of the north band under its
+pins, with its core-side stage (context macro, context stage, write queue) beside them at the west
+free end. Plane 1 mirrors it at the east end. The register port and the registers sit at the west end
+beside plane 0. The band above the bank row is about 24 um high (108 less the 84 um banks). The write
+crossbar sits in the spine, so each cell bank gets one 256-bit write bus from the spine, and one read
+bus runs from each side's banks to the spine.
 
 Pins
 ----
@@ -514,8 +627,8 @@ Pins
      - ports
      - layer
    * - north
-     - ``pl_*`` of each plane in plane order from west to east, ``fab_clk``, ``fab_rst_n``, scan chains
-       1 to 6
+     - ``pl_*`` of each plane in plane order from west to east, plane 0 over the west free end and
+       plane 1 over the east free end, ``fab_clk``, ``fab_rst_n``, scan chains 1 to 6
      - M5, and M7 where needed
    * - south
      - ``eg_*`` at the spine, ``core_clk``, ``core_rst_n``, scan chains 7 to 15
@@ -528,10 +641,15 @@ Wires across the bank row
 -------------------------
 
 Over the macros only M5 to M7 are free, so horizontal wires there run on M6. With a 0.064 um pitch,
-the 125 um height holds 1,953 M6 tracks. The M6 power straps (see Power grid) take 69 of them, which
-leaves 1,884. In the north band M4 also runs horizontally (0.048 um pitch, 854 tracks), and half of it
-is counted as usable because the plane FIFOs there route locally. The usable total is about 2,310
-tracks, and every cut is kept under 60% of it (about 1,390 wires).
+the 108 um height holds about 1,680 M6 tracks. The M6 power straps (see Power grid) take 60 of them,
+which leaves about 1,620. In the band above the banks M4 also runs horizontally (0.048 um pitch, about
+490 tracks over 24 um), and half of it is counted as usable because the cells placed in the band need
+the rest. The usable total is about 1,870 tracks, and every cut is kept under 60% of it (about 1,120
+wires).
+
+W1 and E1 face the free ends, so their write buses and read data cross both banks of their side on
+the way to the spine. A plane's control is its slot offers, grants, queue state, reports, kills,
+events and register values, 155 wires.
 
 .. list-table::
    :header-rows: 1
@@ -541,27 +659,26 @@ tracks, and every cut is kept under 60% of it (about 1,390 wires).
      - wires
      - count
      - share
-   * - over W2
-     - plane 0 write bus 285, plane 0 control 153, registers 90
-     - 528
-     - 23%
    * - over W1 or W0
-     - as above, with two bank write buses 512, their controls 20 and the west read bus 256
-     - 1,316
-     - 57%
+     - plane 0 write bus 285, plane 0 control 155, registers 90, W1's write bus and control 266, west
+       read bus 256
+     - 1,052
+     - 56%
    * - spine centre
-     - plane 0 and plane 3 write buses toward the far crossbar inputs, read buses into the read mux
-     - about 600
-     - 26%
+     - at most both plane write buses toward the far crossbar inputs and one read bus into the read
+       mux
+     - 826
+     - 44%
    * - over E0 or E1
-     - plane 3 write bus and control, two bank write buses, controls, east read bus
-     - 1,226
-     - 53%
+     - plane 1 write bus 285, plane 1 control 155, E1's write bus and control 266, east read bus 256
+     - 962
+     - 51%
 
-Note that M6 alone would carry the worst cut at 70%, so the plan depends on the north band's M4. A
-plane bus broadcast to every bank would put four write buses and a read bus across every cut, about
-1,450 wires, which is why the crossbar is in the spine. The trial placement's congestion map checks
-these figures. If it shows overflow over the bank row, the M6 straps there are thinned first.
+Note that M6 alone would carry the worst cut at 65%, so the plan depends on the band's M4. At two
+planes a plane bus broadcast to every bank would give nearly the same worst cut (about 1,080 wires),
+and the crossbar stays in the spine so that the count does not grow with the plane count. The trial
+placement's congestion map checks these figures. If it shows overflow over the bank row, the M6 straps
+there are thinned first.
 
 Power grid
 ==========
@@ -602,7 +719,9 @@ Scan and test modes
 ===================
 
 Scan uses mux-D flops (SDFH), swapped in after the floorplan and stitched by placement after global
-placement. Each chain holds flops of one clock domain only.
+placement. Each chain holds flops of one clock domain only. The chain lengths below divide the
+synthesized flops of each clock (80 on ``mgmt_clk``, 10,128 on ``fab_clk`` and 16,818 on
+``core_clk``) over its chains.
 
 .. list-table::
    :header-rows: 1
@@ -610,16 +729,16 @@ placement. Each chain holds flops of one clock domain only.
 
    * - chains
      - clock
-     - contents, planned length
+     - contents, length
    * - 0
      - ``mgmt_clk``
-     - register port, about 150 flops
+     - register port, 80 flops
    * - 1 to 6
      - ``fab_clk``
-     - input registers, FIFO storage and credit logic, about 3,400 flops each
+     - input registers, FIFO storage and credit logic, about 1,690 flops each
    * - 7 to 15
      - ``core_clk``
-     - everything on the core clock, about 1,750 flops each
+     - everything on the core clock, about 1,870 flops each
 
 The first two flops of every ``rru_reset_sync`` clear asynchronously and have no scan twin. Every other
 flop is reset synchronously or not at all, so scan shift needs no reset control. Clock gates take
