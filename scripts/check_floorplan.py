@@ -12,7 +12,6 @@ SETTING_TOLERANCE = 0.5
 # rows and sites round the core down, and placement repair and the scan swap add cells
 PLACED_BELOW = 3.0
 PLACED_ABOVE = 10.0
-MACROS = {"fakeram7_256x256": 6, "fakeram7_256x32": 8, "fakeregfile_32x46": 4}
 ORIENTATIONS = {"N", "FN"}
 TOP_LAYER = "M7"
 CELL_BITS = 296
@@ -68,16 +67,22 @@ def check_outline(checklist, design, library, settings):
     return core
 
 
-def check_macros(checklist, design, library, settings, core):
+def expected_macros(planes):
+    banks = planes + 2
+    return {"fakeram7_256x256": banks, "fakeram7_256x32": banks + 2, "fakeregfile_32x46": planes}
+
+
+def check_macros(checklist, design, library, settings, core, planes):
+    expected = expected_macros(planes)
     macros = [c for c in design.components.values() if library.master(c.master).is_block]
     counts = {}
     for macro in macros:
         counts[macro.master] = counts.get(macro.master, 0) + 1
-    text = ", ".join(f"{counts.get(name, 0)} {name}" for name in MACROS)
-    extra = sorted(set(counts) - set(MACROS))
+    text = ", ".join(f"{counts.get(name, 0)} {name}" for name in expected)
+    extra = sorted(set(counts) - set(expected))
     if extra:
         text += ", unexpected: " + ", ".join(f"{counts[name]} {name}" for name in extra)
-    checklist.rule("macro count", counts == MACROS, f"{len(macros)} macros ({text})")
+    checklist.rule("macro count", counts == expected, f"{len(macros)} macros ({text})")
 
     unplaced = [m.name for m in macros if m.status not in ("PLACED", "FIXED")]
     checklist.rule("macros placed", not unplaced,
@@ -311,6 +316,7 @@ def main(checklist):
     parser.add_argument("--platform-config")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--planes", type=int, required=True)
     arguments = parser.parse_args()
 
     library = read_library(arguments.lef)
@@ -320,7 +326,7 @@ def main(checklist):
                    f"{len(design.nets)} nets")
 
     core = check_outline(checklist, design, library, settings)
-    check_macros(checklist, design, library, settings, core)
+    check_macros(checklist, design, library, settings, core, arguments.planes)
     check_pins(checklist, design, library)
     check_layers(checklist, design, library, settings)
     check_scan(checklist, design, library, arguments.chains)

@@ -11,6 +11,7 @@ SKEW_SCHEDULE ?= $(FLOW_RESULTS)/skew_schedule.csv
 FUNC_SDC ?= constraints/rru_func.sdc
 HOLD_BUFFER_PREFIX ?= hold
 CHECK_SEED ?= 1
+PLANES ?= $(shell sed -n 's/.*localparam int PLANES = \([0-9]*\);.*/\1/p' rtl/rru_pkg.sv)
 
 # The tools make include defines SIM_CMD and layout_run, which runs a script in the place-and-route
 # tool. The scripts fill in the {files}, {top} and {seed} of SIM_CMD.
@@ -36,7 +37,7 @@ checks: check-floorplan check-clocks check-hold-share check-slvt-share check-sca
 
 check-floorplan:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
-	  --platform-config $(CHECK_PLATFORM)/config.mk --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) \
+	  --platform-config $(CHECK_PLATFORM)/config.mk --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) --planes $(PLANES) \
 	  | tee $(CHECKS_BUILD)/floorplan.log
 
 # one timer session for each corner, since a session with both mixes their clock latencies

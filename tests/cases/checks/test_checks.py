@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 sys.path.insert(0, HERE)
 
-from layout_case import Layout, um  # noqa: E402
+from layout_case import PLANES, Layout, um  # noqa: E402
 
 PLATFORM = os.environ.get("CHECK_PLATFORM") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 MACROS = ["fakeram7_256x256", "fakeram7_256x32", "fakeregfile_32x46"]
@@ -51,7 +51,8 @@ def passed(result):
 def check_floorplan(layout, folder, chains=True):
     layout.write(folder)
     arguments = ["--def", f"{folder}/rru.def", "--config", f"{folder}/config.mk",
-                 "--platform-config", os.path.join(PLATFORM, "config.mk"), "--lef", *LEFS]
+                 "--platform-config", os.path.join(PLATFORM, "config.mk"), "--lef", *LEFS,
+                 "--planes", str(PLANES)]
     if chains:
         arguments += ["--chains", f"{folder}/scan_chains.csv"]
     return run("check_floorplan.py", *arguments)
@@ -162,7 +163,7 @@ def test_floorplan_fails_on_bad_listing(tmp_path):
     with open(f"{folder}/scan_chains.csv", "a") as handle:
         handle.write("3,core_clk,x,chain3_reg0\n")
     result = run("check_floorplan.py", "--def", f"{folder}/rru.def", "--config", f"{folder}/config.mk",
-                 "--lef", *LEFS, "--chains", f"{folder}/scan_chains.csv")
+                 "--lef", *LEFS, "--chains", f"{folder}/scan_chains.csv", "--planes", str(PLANES))
     assert failed(result, "input")
 
 
