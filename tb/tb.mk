@@ -1,0 +1,43 @@
+TB_BUILD ?= build/tb
+TB_PERIOD_NS ?= 0.678
+TB_SEED ?= 1
+TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
+
+# one run per line, as the design description lists them
+TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+$(TB_BUILD)/verilator/rru_tb: $(TB_FILES) tb/files.f
+	mkdir -p $(TB_BUILD)/verilator
+	verilator --binary --timing -j 8 -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	  -Mdir $(TB_BUILD)/verilator -f tb/files.f -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
+	  || (tail -20 $(TB_BUILD)/verilator.log; exit 1)
+
+.PHONY: sim sim-poppy
+
+sim: $(TB_BUILD)/verilator/rru_tb
+	mkdir -p $(TB_BUILD)/log
+	@failed=0; \
+	$(TB_RUNS) | { while read -r entry; do \
+	  name=$$(echo "$$entry" | sed 's/+//g; s/ /,/g'); \
+	  log=$(TB_BUILD)/log/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/verilator/rru_tb $$entry +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-24s %-4s %6.2f s  %s\n' "$$name" $$result $$seconds "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+	done; exit $$failed; }
+
+# the four-state simulator's command and options come from tools/tools.mk
+sim-poppy:
+	@test -n "$(FOUR_STATE_SIM)" || { echo "FOUR_STATE_SIM is not set (tools/tools.mk)"; exit 1; }
+	mkdir -p $(TB_BUILD)/log4
+	@failed=0; \
+	$(TB_RUNS) | { while read -r entry; do \
+	  name=$$(echo "$$entry" | sed 's/+//g; s/ /,/g'); \
+	  log=$(TB_BUILD)/log4/$$name.log; \
+	  $(FOUR_STATE_SIM) -f tb/files.f $(FOUR_STATE_FLAGS) $$entry +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
+	  else result=FAIL; failed=1; fi; \
+	  printf '%-24s %s\n' "$$name" $$result; \
+	done; exit $$failed; }
