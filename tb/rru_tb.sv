@@ -65,6 +65,35 @@ module rru_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // The simulator that sign-off uses does not wake the design's logic when a class method writes a
+  // module variable, so module processes copy the driven values onto the ports twice a cycle.
+  logic [PLANES-1:0] pl_valid_pin = '0;
+  logic [CELL_BITS*PLANES-1:0] pl_cell_pin = '0;
+  logic eg_ready_pin = 1'b0;
+  logic cfg_req_pin = 1'b0;
+  logic cfg_write_pin = 1'b0;
+  logic [15:0] cfg_addr_pin = '0;
+  logic [31:0] cfg_wdata_pin = '0;
+
+  always @(posedge fab_clk or negedge fab_clk) begin
+    #0.002;
+    pl_valid_pin = pl_valid;
+    pl_cell_pin = pl_cell;
+  end
+
+  always @(posedge core_clk or negedge core_clk) begin
+    #0.002;
+    eg_ready_pin = eg_ready;
+  end
+
+  always @(posedge mgmt_clk or negedge mgmt_clk) begin
+    #0.002;
+    cfg_req_pin = cfg_req;
+    cfg_write_pin = cfg_write;
+    cfg_addr_pin = cfg_addr;
+    cfg_wdata_pin = cfg_wdata;
+  end
+
   rru dut (
     .core_clk(core_clk),
     .fab_clk(fab_clk),
@@ -72,19 +101,19 @@ module rru_tb;
     .core_rst_n(core_rst_n),
     .fab_rst_n(fab_rst_n),
     .mgmt_rst_n(mgmt_rst_n),
-    .pl_valid(pl_valid),
-    .pl_cell(pl_cell),
+    .pl_valid(pl_valid_pin),
+    .pl_cell(pl_cell_pin),
     .pl_credit(pl_credit),
     .eg_valid(eg_valid),
-    .eg_ready(eg_ready),
+    .eg_ready(eg_ready_pin),
     .eg_data(eg_data),
     .eg_desc(eg_desc),
     .eg_first(eg_first),
     .eg_last(eg_last),
-    .cfg_req(cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_req(cfg_req_pin),
+    .cfg_write(cfg_write_pin),
+    .cfg_addr(cfg_addr_pin),
+    .cfg_wdata(cfg_wdata_pin),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
     .scan_en(scan_en),
@@ -787,7 +816,9 @@ module rru_tb;
 
     static task drive_request(input bit request, input bit write, input logic [15:0] address,
                               input logic [31:0] data, input bit now);
-        if (now) begin
+      // drive just after the edge, so that no simulator can order these writes against the edge's reads
+      #0.001;
+      if (now) begin
         cfg_req <= request;
         cfg_write <= write;
         cfg_addr <= address;
