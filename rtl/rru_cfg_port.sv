@@ -96,8 +96,28 @@ module rru_cfg_port (
     end
   end
 
-  ack_one_cycle: assert property (@(posedge mgmt_clk) cfg_ack |=> !cfg_ack);
-  ack_not_in_reset: assert property (@(posedge mgmt_clk) mgmt_reset || core_reset_in_mgmt |=> !cfg_ack);
-  access_one_cycle: assert property (@(posedge core_clk) access |=> !access);
+  // checks wait for the first reset of their domain, because the flops hold
+  // anything before it
+  bit mgmt_checking;
+  bit core_checking;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (mgmt_reset) begin
+      mgmt_checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_checking <= 1'b1;
+    end
+  end
+
+  ack_one_cycle: assert property (@(posedge mgmt_clk) disable iff (!mgmt_checking)
+    cfg_ack |=> !cfg_ack);
+  ack_not_in_reset: assert property (@(posedge mgmt_clk) disable iff (!mgmt_checking)
+    mgmt_reset || core_reset_in_mgmt |=> !cfg_ack);
+  access_one_cycle: assert property (@(posedge core_clk) disable iff (!core_checking)
+    access |=> !access);
 
 endmodule

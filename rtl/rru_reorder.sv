@@ -21,8 +21,8 @@ module rru_reorder #(
 
   import rru_pkg::*;
 
-  localparam int OUTPUT_DEPTH = 8;
-  localparam int STORE_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 10;
+  localparam int STORE_DEPTH = 6;
 
   // descriptor as kept in a window macro
   typedef struct packed {
@@ -85,6 +85,8 @@ module rru_reorder #(
   logic [4:0]         s2_source;
   logic [15:0]        s2_expected;
   logic [15:0]        s2_sequence;
+  logic [3:0]         s2_low;
+  logic [3:0]         s2_sequence_low;
   logic        s3_valid;
   logic        s3_bypass;
   logic        s3_bank;
@@ -106,11 +108,11 @@ module rru_reorder #(
   // output queue
   logic       room;
   logic       report_room;
-  logic [3:0] output_count_base;
+  logic [3:0] output_count;
   logic [3:0] output_claimed;
   logic [1:0] late_claims;
-  logic [3:0] room_for;
-  logic [3:0] report_room_for;
+  logic [2:0] room_for;
+  logic [2:0] report_room_for;
   logic       kill_pending;
   logic       kill_done;
   logic [PLANES-1:0] kill_seen;
@@ -301,8 +303,19 @@ module rru_reorder #(
 
   assign s2_sequence = s2_expected - 16'd1;
 
-  assign lookup_valid[0] = s2_valid && !s2_sequence[0];
-  assign lookup_valid[1] = s2_valid && s2_sequence[0];
+  // the window address takes only the low bits, to keep the full
+  // subtraction off the macro and bypass paths
+  always_comb begin
+    s2_low = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      s2_low = s2_low | (s2_onehot[s] ? source_expected[s][3:0] : 4'd0);
+    end
+  end
+
+  assign s2_sequence_low = s2_low - 4'd1;
+
+  assign lookup_valid[0] = s2_valid && !s2_sequence_low[0];
+  assign lookup_valid[1] = s2_valid && s2_sequence_low[0];
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     rru_reorder_bank #(
@@ -316,7 +329,7 @@ module rru_reorder #(
       .store_data    (r_stored),
       .store_room    (store_room[b]),
       .lookup_valid  (lookup_valid[b]),
-      .lookup_address({s2_source, s2_sequence[3:1]}),
+      .lookup_address({s2_source, s2_sequence_low[3:1]}),
       .bypass        (bypass[b]),
       .bypass_data   (bypass_data[b]),
       .read_data     (read_data[b])
@@ -325,9 +338,9 @@ module rru_reorder #(
 
   always_ff @(posedge clk) begin
     if (s2_valid) begin
-      s3_bank <= s2_sequence[0];
-      s3_bypass <= bypass[s2_sequence[0]];
-      s3_data <= bypass_data[s2_sequence[0]];
+      s3_bank <= s2_sequence_low[0];
+      s3_bypass <= bypass[s2_sequence_low[0]];
+      s3_data <= bypass_data[s2_sequence_low[0]];
       s3_source <= s2_source;
       s3_sequence <= s2_sequence;
     end
@@ -354,20 +367,21 @@ module rru_reorder #(
     .newer_offer   (r_valid),
     .newer_valid   (r_produce),
     .newer         (r_item),
-    .count_base    (output_count_base),
+    .count         (output_count),
     .release_valid (release_valid),
     .release_ready (release_ready),
     .release_packet(release_packet)
   );
 
-  // window reads leave one entry for a report of the same cycle, so reports
-  // keep flowing when the queue fills, and the late claims of this cycle
-  // only pick among thresholds worked out from registers
-  assign output_claimed = output_count_base + 4'(s2_valid);
-  assign late_claims = 2'(r_produce) + 2'(s1_release) + 2'(accept);
+  // releases leave one entry free for a discard chase, so reports keep
+  // flowing when the queue fills. The claim count ignores this cycle's pop
+  // and takes the report stage as producing, so it comes from registers
+  // alone and the late grants only pick among its thresholds.
+  assign output_claimed = output_count + 4'(s3_valid) + 4'(s2_valid) + 4'(r_valid);
+  assign late_claims = 2'(s1_release) + 2'(accept);
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       room_for[k] = output_claimed + 4'(k) <= 4'(OUTPUT_DEPTH - 2);
       report_room_for[k] = output_claimed + 4'(k) <= 4'(OUTPUT_DEPTH - 1);
     end
@@ -417,14 +431,23 @@ module rru_reorder #(
     end
   end
 
-  report_kind_known: assert property (@(posedge clk) disable iff (reset) r_valid |-> r_report.kind != 2'd3);
-  one_outcome: assert property (@(posedge clk) disable iff (reset)
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  report_kind_known: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) r_valid |-> r_report.kind != 2'd3);
+  one_outcome: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $onehot0({r_release, source_discard != '0, r_store}));
-  outcome_for_own_report: assert property (@(posedge clk) disable iff (reset)
+  outcome_for_own_report: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     ((source_release_now | source_store | source_discard) & ~report_here) == '0);
-  kill_held: assert property (@(posedge clk) disable iff (reset)
+  kill_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     kill_valid && !kill_done |=> kill_valid && $stable({kill_source, kill_sequence}));
-  no_timeout_while_killing: assert property (@(posedge clk) disable iff (reset) s1_timeout |-> !kill_valid && !kill_pending);
-  one_grant_kind: assert property (@(posedge clk) disable iff (reset) !(s1_release && s1_timeout));
+  no_timeout_while_killing: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) s1_timeout |-> !kill_valid && !kill_pending);
+  one_grant_kind: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(s1_release && s1_timeout));
 
 endmodule

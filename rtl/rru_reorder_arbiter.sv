@@ -26,7 +26,16 @@ module rru_reorder_arbiter #(
     end
   end
 
-  grant_one_hot: assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (reset) (grant & ~request) == '0);
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  grant_one_hot: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) (grant & ~request) == '0);
 
 endmodule

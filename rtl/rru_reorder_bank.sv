@@ -15,21 +15,21 @@ module rru_reorder_bank #(
   output logic [26:0] read_data
 );
 
-
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] offered;
+  logic             offered_kept;
+  logic [DEPTH-1:0] drain;
   logic [7:0]       address [DEPTH];
   logic [26:0]      data [DEPTH];
   logic [DEPTH-1:0] hit;
-  logic [DEPTH-1:0] pending;
-  logic [DEPTH-1:0] drain;
   logic [DEPTH-1:0] free;
   logic [DEPTH-1:0] valid_next;
   logic             read;
   logic             write;
   logic [7:0]       drain_address;
   logic [26:0]      drain_data;
-  logic [DEPTH-1:0] kept;
-  logic [2:0]       fill_kept;
+  logic [DEPTH-1:0] taken;
+  logic [3:0]       fill;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]      macro_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -48,11 +48,8 @@ module rru_reorder_bank #(
   // every lookup reads the macro, so its address never waits for the
   // compare, and a queue hit replaces the read data and drops the entry,
   // which is dead once read, so addresses in the queue stay unique
-  assign pending = valid & ~hit;
-  assign drain = valid & (~valid + DEPTH'(1));
-  assign free = ~valid & (valid + DEPTH'(1));
   assign read = lookup_valid;
-  assign write = !lookup_valid && valid != '0;
+  assign write = !lookup_valid && drain != '0;
 
   always_comb begin
     drain_address = '0;
@@ -63,29 +60,42 @@ module rru_reorder_bank #(
     end
   end
 
-  // queue state, the late store decision picking last
-  assign kept = pending & ~(write ? drain : '0);
-  assign valid_next = kept | (store_valid ? free : '0);
+  // An offered entry is written into a free slot at once, and the late
+  // decision to keep it is registered and sets its valid bit a cycle later.
+  // The slot counts as taken meanwhile. A lookup cannot reach it before,
+  // because its source requests the release only after the store.
+  assign taken = valid | (offered_kept ? offered : '0);
+  assign free = ~taken & (taken + DEPTH'(1));
+  assign valid_next = (valid & ~hit & ~(write ? drain : '0)) | (offered_kept ? offered : '0);
 
+  // room is counted without this cycle's hits and writes, so it can lag
   always_comb begin
-    fill_kept = '0;
+    fill = 4'(store_offer);
     for (int i = 0; i < DEPTH; i++) begin
-      fill_kept = fill_kept + 3'(kept[i]);
+      fill = fill + 4'(taken[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
+      offered_kept <= 1'b0;
+      drain <= '0;
       store_room <= 1'b1;
     end else begin
       valid <= valid_next;
-      store_room <= store_valid ? fill_kept <= 3'(DEPTH - 3) : fill_kept <= 3'(DEPTH - 2);
+      offered_kept <= store_valid;
+      drain <= valid_next & (~valid_next + DEPTH'(1));
+      store_room <= fill <= 4'(DEPTH - 2);
     end
   end
 
-  // an offered entry is written into the free slot at once, and only its
-  // valid bit waits for the late decision to store it
+  always_ff @(posedge clk) begin
+    if (store_offer) begin
+      offered <= free;
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     always_ff @(posedge clk) begin
       if (store_offer && free[i]) begin
@@ -107,12 +117,24 @@ module rru_reorder_bank #(
 
   assign read_data = macro_data[26:0];
 
-  store_has_space: assert property (@(posedge clk) disable iff (reset) store_valid |-> free != '0);
-  store_offered: assert property (@(posedge clk) disable iff (reset) store_valid |-> store_offer);
-  single_hit: assert property (@(posedge clk) disable iff (reset) $onehot0(hit));
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  store_has_space: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) store_valid |-> free != '0);
+  store_offered: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) store_valid |-> store_offer);
+  single_hit: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) $onehot0(hit));
+  drain_valid: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) (drain & ~valid) == '0);
   for (genvar i = 0; i < DEPTH; i++) begin : gen_check
-    store_unique: assert property (@(posedge clk) disable iff (reset)
-      store_valid && pending[i] |-> address[i] != store_address);
+    store_unique: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      store_valid && taken[i] && !hit[i] |-> address[i] != store_address);
+    offered_not_looked_up: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      offered_kept && offered[i] && lookup_valid |-> address[i] != lookup_address);
   end
 
 endmodule

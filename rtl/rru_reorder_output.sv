@@ -8,40 +8,40 @@ module rru_reorder_output #(
   input  logic              newer_offer,
   input  logic              newer_valid,
   input  rru_pkg::release_t newer,
-  output logic [3:0]        count_base,
+  output logic [3:0]        count,
   output logic              release_valid,
   input  logic              release_ready,
   output rru_pkg::release_t release_packet
 );
 
   rru_pkg::release_t entry [DEPTH];
-  logic [3:0]        count;
+  logic [3:0]        held;
+  logic              newer_kept;
   logic              pop;
   logic [3:0]        base;
   logic [3:0]        newer_place;
-  logic [3:0]        count_next;
 
+  // an offered newer item is written into the first free entry even when it
+  // is not kept, and the late keep decision is only registered, so it joins
+  // the count a cycle later
+  assign count = held + 4'(newer_kept);
   assign pop = release_valid && release_ready;
   assign base = count - 4'(pop);
   assign newer_place = base + 4'(older_valid);
-  assign count_base = newer_place;
-  assign count_next = newer_valid ? newer_place + 4'd1 : newer_place;
-  assign release_valid = count != '0;
+  assign release_valid = held != '0 || newer_kept;
   assign release_packet = entry[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= '0;
+      held <= '0;
+      newer_kept <= 1'b0;
     end else begin
-      count <= count_next;
+      held <= newer_place;
+      newer_kept <= newer_valid;
     end
   end
 
   // the head stays in entry 0, so the outputs come straight from flops
-  //
-  // an offered newer item is written into the first free entry even when it
-  // is not kept, because newer_valid arrives late, and only the count waits
-  // for it
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     always_ff @(posedge clk) begin
       if (newer_offer && newer_place == 4'(i)) begin
@@ -54,9 +54,19 @@ module rru_reorder_output #(
     end
   end
 
-  newer_offered: assert property (@(posedge clk) disable iff (reset) newer_valid |-> newer_offer);
-  no_overflow: assert property (@(posedge clk) disable iff (reset) count_next <= 4'(DEPTH));
-  release_held: assert property (@(posedge clk) disable iff (reset)
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  newer_offered: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) newer_valid |-> newer_offer);
+  no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    newer_place + 4'(newer_valid) <= 4'(DEPTH));
+  release_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     release_valid && !release_ready |=> release_valid && $stable(release_packet));
 
 endmodule

@@ -59,6 +59,7 @@ module rru_reorder_source (
   logic        report_in_window;
   logic        report_at_head;
   logic [15:0] report_slot;
+  logic        straight_ready;
 
   // window head, bit 0 of each map is the expected sequence
   assign head_complete = complete_map[0];
@@ -79,15 +80,18 @@ module rru_reorder_source (
   // report outcomes
   assign own = report_here && synchronized;
   assign taken = (report_slot & (complete_map | lost_map)) != '0;
-  assign straight = own && report_complete && report_at_head && head_empty && !in_flight;
+  // a completion at the head is stored like a later one when the output has
+  // no room, so that reports keep flowing while the egress is blocked
+  assign straight_ready = !in_flight && room;
+  assign straight = own && report_complete && report_at_head && head_empty && straight_ready;
   assign adopt = report_here && !synchronized && !draining && report_complete;
   assign release_now = straight || adopt;
   assign store = own && report_complete && report_in_window && !taken && !straight;
   assign discard = own && report_complete && (!report_in_window || taken);
 
   // a report at an empty head is released or passed at once, except a
-  // completion while this source's previous release is still being read
-  assign advance = grant || (own && report_at_head && head_empty && (!report_complete || !in_flight));
+  // completion that is stored instead
+  assign advance = grant || (own && report_at_head && head_empty && (!report_complete || straight_ready));
 
   // window maps
   assign complete_merged = complete_map | ((own && report_complete && report_in_window) ? report_slot & ~lost_map : '0);
@@ -166,16 +170,29 @@ module rru_reorder_source (
   end
 
   // release requests
-  assign timeout = waiting && expired && timer_enable && !kill_busy && !report_here;
-  assign request = (eligible && head_complete && room)
+  // expired implies later entries pending, and a complete head implies an
+  // eligible source, which keeps the wide map tests off the grant path
+  assign timeout = synchronized && head_empty && expired && timer_enable && !kill_busy && !report_here;
+  assign request = (head_complete && room)
                 || (eligible && head_lost)
                 || timeout
                 || (draining && head_empty && !report_here);
 
-  one_state_per_entry: assert property (@(posedge clk) disable iff (reset) (complete_map & lost_map) == '0);
-  no_report_while_draining: assert property (@(posedge clk) disable iff (reset) report_here |-> !draining);
-  one_advance: assert property (@(posedge clk) disable iff (reset)
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  one_state_per_entry: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) (complete_map & lost_map) == '0);
+  no_report_while_draining: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) report_here |-> !draining);
+  expired_waiting: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    expired && synchronized && head_empty |-> waiting);
+  one_advance: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !(grant && own && report_at_head && head_empty));
-  adopt_in_order: assert property (@(posedge clk) disable iff (reset) adopt |-> !in_flight);
+  adopt_in_order: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) adopt |-> !in_flight);
 
 endmodule
