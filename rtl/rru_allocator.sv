@@ -1,0 +1,215 @@
+module rru_allocator #(
+  parameter int PLANES = 4,
+  parameter int BANKS = PLANES + 2
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+
+  // offers to the planes
+  output logic [PLANES-1:0][1:0]              offer_valid,
+  output rru_pkg::slot_t [PLANES-1:0][1:0]    offer_slot,
+  input  logic [PLANES-1:0][1:0]              offer_take,
+  output logic [10:0]                         free_slots,
+
+  // slots returned by the egress reader
+  input  logic                                return_valid,
+  input  logic [BANKS-1:0]                    return_bank,
+  input  logic [7:0]                          return_address,
+  output logic                                return_ready,
+
+  // free lists in the link macros
+  input  logic [BANKS-1:0]                    link_busy,
+  input  logic [BANKS-1:0]                    link_cancel,
+  input  logic [BANKS-1:0][31:0]              link_read_data,
+  output logic [BANKS-1:0]                    list_valid,
+  output logic [BANKS-1:0]                    list_urgent,
+  output logic [BANKS-1:0]                    list_write,
+  output logic [BANKS-1:0][7:0]               list_address,
+  output logic [BANKS-1:0][31:0]              list_write_data
+);
+
+  import rru_pkg::*;
+
+  logic [PLANES-1:0][BANKS-1:0] candidate;
+  logic [PLANES-1:0][1:0]       fill_want;
+  logic [BANKS-1:0]             refill_request;
+  logic [BANKS-1:0]             refill_take;
+  logic [BANKS-1:0][7:0]        refill_address;
+  logic [BANKS-1:0]             full;
+  logic [PLANES-1:0]            filled;
+  logic [PLANES-1:0][7:0]       fill_address;
+  logic [PLANES-1:0][2:0]       fill_bank;
+  logic [2:0]                   take_count;
+  logic [2:0]                   taken;
+  logic                         returned;
+
+  // each plane refills one offer a cycle from its candidate bank, and the
+  // candidates rotate and never coincide, so a pool serves one plane a cycle
+  // and a plane's consecutive cells move through the banks
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      fill_want[p][0] = !offer_valid[p][0]
+                        && !(offer_valid[p][1] && |(candidate[p] & decode_bank(offer_slot[p][1][10:8])));
+      fill_want[p][1] = offer_valid[p][0] && !offer_valid[p][1]
+                        && !(|(candidate[p] & decode_bank(offer_slot[p][0][10:8])));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      refill_request[b] = 1'b0;
+      for (int p = 0; p < PLANES; p++) begin
+        refill_request[b] |= candidate[p][b] & (|fill_want[p]);
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      filled[p] = |(candidate[p] & refill_take);
+      fill_address[p] = '0;
+      fill_bank[p] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_address[p] |= refill_address[b] & {8{candidate[p][b]}};
+        fill_bank[p] |= candidate[p][b] ? 3'(b) : 3'd0;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_pool
+    rru_alloc_pool u_pool (
+      .clk            (clk),
+      .reset          (reset),
+      .refill_request (refill_request[b]),
+      .refill_take    (refill_take[b]),
+      .refill_address (refill_address[b]),
+      .return_valid   (return_valid & return_bank[b]),
+      .return_address (return_address),
+      .full           (full[b]),
+      .link_busy      (link_busy[b]),
+      .link_cancel    (link_cancel[b]),
+      .link_read_data (link_read_data[b]),
+      .list_valid     (list_valid[b]),
+      .list_urgent    (list_urgent[b]),
+      .list_write     (list_write[b]),
+      .list_address   (list_address[b]),
+      .list_write_data(list_write_data[b])
+    );
+  end
+
+  // a full pool holds the returned slot back for one cycle, which pauses the chase
+  assign return_ready = !(|(return_bank & full));
+
+  // offer registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_valid <= '0;
+      for (int p = 0; p < PLANES; p++) begin
+        candidate[p] <= BANKS'(1) << p;
+      end
+    end else begin
+      for (int p = 0; p < PLANES; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          offer_valid[p][k] <= (offer_valid[p][k] & !offer_take[p][k])
+                               | (filled[p] & fill_want[p][k]);
+        end
+        candidate[p] <= {candidate[p][BANKS-2:0], candidate[p][BANKS-1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (filled[p] & fill_want[p][k]) begin
+          offer_slot[p][k] <= {fill_bank[p], fill_address[p]};
+        end
+      end
+    end
+  end
+
+  // free slot count, one cycle behind the takes and returns
+  always_comb begin
+    take_count = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      take_count += 3'(offer_take[p][0]) + 3'(offer_take[p][1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= '0;
+      returned <= 1'b0;
+      free_slots <= 11'(BANKS * BANK_SLOTS);
+    end else begin
+      taken <= take_count;
+      returned <= return_valid & return_ready;
+      free_slots <= free_slots - 11'(taken) + 11'(returned);
+    end
+  end
+
+  for (genvar p = 0; p < PLANES; p++) begin : gen_check
+    assert property (@(posedge clk) disable iff (reset)
+      $onehot0(offer_take[p]) && (offer_take[p] & ~offer_valid[p]) == '0);
+    assert property (@(posedge clk) disable iff (reset)
+      &offer_valid[p] |-> offer_slot[p][0][10:8] != offer_slot[p][1][10:8]);
+  end
+
+  // candidates stay apart, and no slot is offered twice or returned while offered
+  assert property (@(posedge clk) disable iff (reset)
+    candidates_apart());
+  assert property (@(posedge clk) disable iff (reset)
+    offers_apart());
+  assert property (@(posedge clk) disable iff (reset)
+    return_valid |-> !offered(slot_t'({encode_bank(return_bank), return_address})));
+
+  assert property (@(posedge clk) disable iff (reset)
+    free_slots <= 11'(BANKS * BANK_SLOTS));
+
+  function automatic logic candidates_apart();
+    candidates_apart = 1'b1;
+    for (int p = 0; p < PLANES; p++) begin
+      if (!$onehot(candidate[p])) begin
+        candidates_apart = 1'b0;
+      end
+      for (int q = p + 1; q < PLANES; q++) begin
+        if (|(candidate[p] & candidate[q])) begin
+          candidates_apart = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic offers_apart();
+    offers_apart = 1'b1;
+    for (int i = 0; i < 2 * PLANES; i++) begin
+      for (int j = i + 1; j < 2 * PLANES; j++) begin
+        if (offer_valid[i / 2][i % 2] && offer_valid[j / 2][j % 2]
+            && offer_slot[i / 2][i % 2] == offer_slot[j / 2][j % 2]) begin
+          offers_apart = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic offered(input slot_t slot);
+    offered = 1'b0;
+    for (int p = 0; p < PLANES; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (offer_valid[p][k] && offer_slot[p][k] == slot) begin
+          offered = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [BANKS-1:0] decode_bank(input logic [2:0] bank);
+    for (int b = 0; b < BANKS; b++) begin
+      decode_bank[b] = bank == 3'(b);
+    end
+  endfunction
+
+  function automatic logic [2:0] encode_bank(input logic [BANKS-1:0] onehot);
+    encode_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (onehot[b]) begin
+        encode_bank = 3'(b);
+      end
+    end
+  endfunction
+
+endmodule
