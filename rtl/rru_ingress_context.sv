@@ -21,6 +21,7 @@ module rru_ingress_context
 
   input  logic           queue_room,
   output logic           entry_fill,
+  output logic [2:0]     entry_bank,
   output entry_t         entry_data,
 
   input  logic           report_room,
@@ -152,17 +153,16 @@ module rru_ingress_context
   logic           s2_cell_good;
   logic           s2_first_step;
   logic [1:0]     usable;
-  logic [1:0]     offer_kept;
+  logic           slot_found;
   logic [2:0]     coming_bank;
-  logic           coming_after_take;
-  logic           slot_ready;
-  logic           offer_ready;
+  logic           keep_second;
   logic           needs_slot;
   logic [3:0]     wait_count;
   logic           wait_expired;
   logic           slot_wait;
   logic           queue_wait;
   logic           init_wait;
+  logic           report_wait;
   logic           s2_go;
   logic           s2_proceed;
   logic           s2_done;
@@ -195,6 +195,7 @@ module rru_ingress_context
   logic           s3_forward;
   logic           s3_init_last;
   logic [4:0]     s3_source;
+  logic [2:0]     s3_bank;
   slot_t          s3_slot;
   head_select_t   s3_head;
   logic           s3_tail_take;
@@ -381,25 +382,16 @@ module rru_ingress_context
   end
 
   // slot choice
-  // an offer that is not taken stays, so a usable offer for the next
-  // operation is known a cycle ahead, and after a take by the same source
-  // the offer left is always in another bank
-  assign offer_kept = offer_valid & ~offer_take;
-  assign coming_bank = s2_free ? bank_table[lookup_source] : s2_bank;
-  assign coming_after_take = s2_free && forward_same && decide_take;
-
-  always_ff @(posedge core_clk) begin
-    if (coming_after_take) begin
-      slot_ready <= offer_kept != 2'b00;
-    end else begin
-      slot_ready <= (offer_kept[0] && offer_slot[0][10:8] != coming_bank)
-                    || (offer_kept[1] && offer_slot[1][10:8] != coming_bank);
-    end
-    offer_ready <= offer_kept != 2'b00;
-  end
-
+  // the offers are compared in the cycle of the decision, so an offer
+  // refilled at the edge is used at once
   assign usable[0] = offer_valid[0] && offer_slot[0][10:8] != s2_bank;
   assign usable[1] = offer_valid[1] && offer_slot[1][10:8] != s2_bank;
+  assign slot_found = usable != 2'b00;
+
+  // with both offers usable, the one in the tail bank of the next cell's
+  // source is taken, so that the offer left over suits that cell
+  assign coming_bank = bank_table[lookup_source];
+  assign keep_second = usable == 2'b11 && !forward_same && offer_slot[1][10:8] == coming_bank;
 
   assign s2_open = is_open(s2_state);
   assign s2_dropping = (s2_state == STATE_DROPPING || s2_state == STATE_TOO_LONG) && s2_equal;
@@ -415,8 +407,8 @@ module rru_ingress_context
   // for at most 16 cycles unless 256 or more slots are free, because only
   // then is a free slot certain to exist outside the cell's own bank
   assign wait_expired = wait_count == 4'd15;
-  assign slot_wait = needs_slot && !slot_ready && (slots_plenty || (slots_some && !wait_expired));
-  assign init_wait = s2_kind == OP_INIT && !offer_ready;
+  assign slot_wait = needs_slot && !slot_found && (slots_plenty || (slots_some && !wait_expired));
+  assign init_wait = s2_kind == OP_INIT && offer_valid == 2'b00;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || s2_free) begin
@@ -426,8 +418,10 @@ module rru_ingress_context
     end
   end
 
+  // only an operation that pushes a report waits for report room
   assign queue_wait = needs_slot && !queue_room;
-  assign s2_go = report_room && !slot_wait && !queue_wait && !init_wait;
+  assign report_wait = decide_report && !report_room;
+  assign s2_go = !report_wait && !slot_wait && !queue_wait && !init_wait;
   assign s2_proceed = s2_valid && s2_go && !core_reset;
   assign s2_done = s2_proceed && !decide_step;
   assign s2_free = !s2_valid || s2_done;
@@ -439,7 +433,7 @@ module rru_ingress_context
     decide_seen = 1'b0;
     decide_step = 1'b0;
     decide_take = 1'b0;
-    decide_pick = !usable[0];
+    decide_pick = !usable[0] || keep_second;
     decide_write = 1'b0;
     decide_head = HEAD_KEEP;
     decide_tail_take = 1'b0;
@@ -487,7 +481,7 @@ module rru_ingress_context
               next_state = STATE_IDLE;
             end
           end else if (s2_state == STATE_ACTIVE) begin
-            if (needs_slot && slot_ready) begin
+            if (needs_slot && slot_found) begin
               decide_take = 1'b1;
               decide_write = 1'b1;
               decide_tail_take = 1'b1;
@@ -519,7 +513,7 @@ module rru_ingress_context
             end
           end else begin
             next_sequence_own = 1'b1;
-            if (needs_slot && slot_ready) begin
+            if (needs_slot && slot_found) begin
               decide_take = 1'b1;
               decide_write = 1'b1;
               decide_tail_take = 1'b1;
@@ -638,6 +632,7 @@ module rru_ingress_context
 
   always_ff @(posedge core_clk) begin
     s3_source <= s2_source;
+    s3_bank <= s2_bank;
     s3_slot <= decide_slot;
     s3_head <= decide_head;
     s3_tail_take <= decide_tail_take;
@@ -684,6 +679,7 @@ module rru_ingress_context
 
   // write queue entry and report
   assign entry_fill = s3_enqueue;
+  assign entry_bank = s3_bank;
   assign entry_data.slot = context_tail;
   assign entry_data.next = s3_slot;
   assign entry_data.last = s3_last;
@@ -718,11 +714,13 @@ module rru_ingress_context
   one_take: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     offer_take != 2'b11 && (offer_take & ~offer_valid) == 2'b00);
 
-  slot_stays: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    !s2_valid || s2_kind == OP_INIT || !slot_ready || usable != 2'b00);
+  // two offers lie in two banks, so one of them always suits the cell
+  slot_from_pair: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !s2_valid || s2_kind == OP_INIT || offer_valid != 2'b11 || slot_found);
 
-  offer_stays: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    !s2_valid || !offer_ready || offer_valid != 2'b00);
+  // the tail bank in the state flops matches the tail read from the macro
+  bank_of_tail: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !entry_fill || entry_data.slot[10:8] == entry_bank);
 
   take_by_bank: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     offer_take == 2'b00 || s2_kind == OP_INIT || decide_slot[10:8] != s2_bank);

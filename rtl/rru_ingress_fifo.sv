@@ -35,6 +35,10 @@ module rru_ingress_fifo (
   logic               filled;
   logic               pop;
   logic               keep;
+  logic [295:0]       held [2];
+  logic [1:0]         held_count;
+  logic               held_write;
+  logic               held_read;
 
   logic [4:0]         read_gray_fab;
   logic [4:0]         read_pointer_fab;
@@ -119,7 +123,7 @@ module rru_ingress_fifo (
   // so every credit is still returned once the contexts are ready
   assign read_next = read_pointer + 5'd1;
   assign filled = write_gray_core != read_gray;
-  assign pop = filled && !fab_reset_in_core && (core_reset || (ready && (!read_valid || read_taken)));
+  assign pop = filled && !fab_reset_in_core && (core_reset || (ready && held_count != 2'd2));
   assign keep = pop && !core_reset;
 
   always_ff @(posedge core_clk) begin
@@ -132,22 +136,32 @@ module rru_ingress_fifo (
     end
   end
 
+  // two read registers
+  // the read goes on while the context stage stalls, and its enable comes
+  // from flops alone, because the stall is decided late in the cycle
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      read_valid <= 1'b0;
-    end else if (keep) begin
-      read_valid <= 1'b1;
-    end else if (read_taken) begin
-      read_valid <= 1'b0;
+      held_count <= '0;
+      held_write <= 1'b0;
+      held_read <= 1'b0;
+    end else begin
+      held_count <= held_count + 2'(keep) - 2'(read_taken);
+      held_write <= held_write ^ keep;
+      held_read <= held_read ^ read_taken;
     end
   end
 
   // entries are read only behind the synchronized write pointer
   always_ff @(posedge core_clk) begin
-    if (keep) begin
-      read_cell <= storage[read_pointer[3:0]];
+    for (int j = 0; j < 2; j++) begin
+      if (keep && held_write == 1'(j)) begin
+        held[j] <= storage[read_pointer[3:0]];
+      end
     end
   end
+
+  assign read_valid = held_count != 2'd0;
+  assign read_cell = held[held_read];
 
   // credit return
   for (genvar i = 0; i < 5; i++) begin : gen_binary

@@ -6,6 +6,7 @@ module rru_ingress_queue
 
   output logic             queue_room,
   input  logic             entry_fill,
+  input  logic [2:0]       entry_bank,
   input  entry_t           entry_data,
 
   output logic             report_room,
@@ -26,7 +27,8 @@ module rru_ingress_queue
   output report_t          report
 );
 
-  localparam int REPORT_DEPTH = 4;
+  localparam int REPORT_DEPTH = 16;
+  localparam int REPORT_BITS = $clog2(REPORT_DEPTH);
 
   typedef enum logic [1:0] {
     ENTRY_FREE    = 2'd0,
@@ -38,37 +40,49 @@ module rru_ingress_queue
   entry_t        entries [4];
   logic [3:0]    free;
   logic [3:0]    first_free;
+  logic [3:0]    free_next;
+  logic [3:0]    filling;
   logic [3:0]    flight;
   logic [3:0]    granted;
   logic [3:0]    answered;
   logic [3:0]    written;
+  logic [3:0]    cancelled;
   logic [3:0]    outstanding;
 
   report_t       report_store [REPORT_DEPTH];
   logic [3:0]    report_mask [REPORT_DEPTH];
-  logic [2:0]    report_head;
-  logic [2:0]    report_tail;
-  logic [2:0]    report_count;
+  logic [REPORT_BITS:0] report_head;
+  logic [REPORT_BITS:0] report_tail;
+  logic [REPORT_BITS:0] report_count;
   logic          report_clear;
   logic          report_take;
   logic          report_load;
 
   // entry states
+  // an entry is shown to the arbiter in the cycle it is filled, with the bank
+  // from the state flops, and again in the cycle its write is cancelled, so
+  // that the grant can follow in the next cycle when the word is stored
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       free[e] = entry_state[e] == ENTRY_FREE;
-      queue_valid[e] = entry_state[e] == ENTRY_WAITING;
       flight[e] = entry_state[e] == ENTRY_FLIGHT;
       granted[e] = grant && grant_entry == 2'(e);
       answered[e] = result_valid && result_entry == 2'(e);
       written[e] = answered[e] && result_ok;
-      queue_bank[e] = entries[e].slot[10:8];
+      cancelled[e] = answered[e] && !result_ok;
     end
     first_free = free & ~(free - 4'd1);
+    filling = entry_fill ? first_free : 4'd0;
+    for (int e = 0; e < 4; e++) begin
+      queue_valid[e] = entry_state[e] == ENTRY_WAITING || filling[e] || cancelled[e];
+      queue_bank[e] = filling[e] ? entry_bank : entries[e].slot[10:8];
+    end
   end
 
-  // room for the cell now deciding, after the one being queued
-  assign queue_room = entry_fill ? (free & ~first_free) != 4'd0 : free != 4'd0;
+  // room for the cell now deciding, after the one being queued, counting
+  // the entries whose write is confirmed in this cycle
+  assign free_next = (free & ~filling) | written;
+  assign queue_room = free_next != 4'd0;
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < 4; e++) begin
@@ -77,7 +91,7 @@ module rru_ingress_queue
       end else begin
         case (entry_state[e])
           ENTRY_FREE: begin
-            if (entry_fill && first_free[e]) begin
+            if (filling[e]) begin
               entry_state[e] <= ENTRY_WAITING;
             end
           end
@@ -98,7 +112,7 @@ module rru_ingress_queue
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (entry_fill && first_free[e]) begin
+      if (filling[e]) begin
         entries[e] <= entry_data;
       end
     end
@@ -113,14 +127,12 @@ module rru_ingress_queue
     for (int e = 0; e < 4; e++) begin
       outstanding[e] = (queue_valid[e] || flight[e]) && !written[e];
     end
-    if (entry_fill) begin
-      outstanding = outstanding | first_free;
-    end
   end
 
   assign report_count = report_tail - report_head;
-  assign report_room = 4'(report_count) + 4'(report_push) < 4'(REPORT_DEPTH);
-  assign report_clear = report_count != 3'd0 && (report_mask[report_head[1:0]] & ~written) == 4'd0;
+  assign report_room = 32'(report_count) + 32'(report_push) < REPORT_DEPTH;
+  assign report_clear = report_count != '0
+                        && (report_mask[report_head[REPORT_BITS-1:0]] & ~written) == 4'd0;
   assign report_take = !report_valid || report_ready;
   assign report_load = report_clear && report_take;
 
@@ -130,8 +142,8 @@ module rru_ingress_queue
       report_tail <= '0;
       report_valid <= 1'b0;
     end else begin
-      report_head <= report_head + 3'(report_load);
-      report_tail <= report_tail + 3'(report_push);
+      report_head <= report_head + (REPORT_BITS + 1)'(report_load);
+      report_tail <= report_tail + (REPORT_BITS + 1)'(report_push);
       if (report_take) begin
         report_valid <= report_clear;
       end
@@ -140,7 +152,7 @@ module rru_ingress_queue
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < REPORT_DEPTH; j++) begin
-      if (report_push && report_tail[1:0] == 2'(j)) begin
+      if (report_push && report_tail[REPORT_BITS-1:0] == REPORT_BITS'(j)) begin
         report_store[j] <= report_data;
         report_mask[j] <= outstanding;
       end else begin
@@ -148,7 +160,7 @@ module rru_ingress_queue
       end
     end
     if (report_take) begin
-      report <= report_store[report_head[1:0]];
+      report <= report_store[report_head[REPORT_BITS-1:0]];
     end
   end
 
@@ -162,6 +174,6 @@ module rru_ingress_queue
     !entry_fill || free != 4'd0);
 
   report_no_overflow: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    !report_push || report_count != 3'(REPORT_DEPTH));
+    !report_push || 32'(report_count) != REPORT_DEPTH);
 
 endmodule

@@ -53,6 +53,7 @@ module rru_plane_ingress
   logic         read_taken;
   logic         queue_room;
   logic         entry_fill;
+  logic [2:0]   entry_bank;
   entry_t       entry_data;
   logic         report_room;
   logic         report_push;
@@ -92,6 +93,7 @@ module rru_plane_ingress
     .offer_take          (offer_take),
     .queue_room          (queue_room),
     .entry_fill          (entry_fill),
+    .entry_bank          (entry_bank),
     .entry_data          (entry_data),
     .report_room         (report_room),
     .report_push         (report_push),
@@ -108,6 +110,7 @@ module rru_plane_ingress
     .core_reset          (core_reset),
     .queue_room          (queue_room),
     .entry_fill          (entry_fill),
+    .entry_bank          (entry_bank),
     .entry_data          (entry_data),
     .report_room         (report_room),
     .report_push         (report_push),
