@@ -175,13 +175,16 @@ module rru_alloc_pool #(
 
   // a returned slot is not already waiting in the pool
   assert property (@(posedge clk) disable iff (reset)
-    return_accept |-> !pool_holds(return_address));
+    return_accept |-> !pool_holds(return_address, slots, head, level));
 
-  function automatic logic pool_holds(input logic [7:0] address);
+  // every value is passed in, so that the assertion samples it
+  function automatic logic pool_holds(input logic [7:0] address, input logic [DEPTH-1:0][7:0] pool,
+                                      input logic [INDEX_BITS-1:0] first,
+                                      input logic [INDEX_BITS:0] count);
     pool_holds = 1'b0;
     for (int k = 0; k < DEPTH; k++) begin
-      if (INDEX_BITS'(k) < level[INDEX_BITS-1:0] || level[INDEX_BITS]) begin
-        if (slots[head + INDEX_BITS'(k)] == address) begin
+      if (INDEX_BITS'(k) < count[INDEX_BITS-1:0] || count[INDEX_BITS]) begin
+        if (pool[first + INDEX_BITS'(k)] == address) begin
           pool_holds = 1'b1;
         end
       end

@@ -149,48 +149,51 @@ module rru_allocator #(
       &offer_valid[p] |-> offer_slot[p][0][10:8] != offer_slot[p][1][10:8]);
   end
 
-  // candidates stay apart, and no slot is offered twice or returned while offered
+  // candidates stay apart, and no slot is offered twice or returned while
+  // offered, with every value passed in so that the assertions sample it
   assert property (@(posedge clk) disable iff (reset)
-    candidates_apart());
+    candidates_apart(candidate));
   assert property (@(posedge clk) disable iff (reset)
-    offers_apart());
+    offers_apart(offer_valid, offer_slot));
   assert property (@(posedge clk) disable iff (reset)
-    return_valid |-> !offered(slot_t'({encode_bank(return_bank), return_address})));
+    return_valid |-> !offered(slot_t'({encode_bank(return_bank), return_address}), offer_valid, offer_slot));
 
   assert property (@(posedge clk) disable iff (reset)
     free_slots <= 11'(BANKS * BANK_SLOTS));
 
-  function automatic logic candidates_apart();
+  function automatic logic candidates_apart(input logic [PLANES-1:0][BANKS-1:0] banks);
     candidates_apart = 1'b1;
     for (int p = 0; p < PLANES; p++) begin
-      if (!$onehot(candidate[p])) begin
+      if (!$onehot(banks[p])) begin
         candidates_apart = 1'b0;
       end
       for (int q = p + 1; q < PLANES; q++) begin
-        if (|(candidate[p] & candidate[q])) begin
+        if (|(banks[p] & banks[q])) begin
           candidates_apart = 1'b0;
         end
       end
     end
   endfunction
 
-  function automatic logic offers_apart();
+  function automatic logic offers_apart(input logic [PLANES-1:0][1:0] valid,
+                                        input slot_t [PLANES-1:0][1:0] slots);
     offers_apart = 1'b1;
     for (int i = 0; i < 2 * PLANES; i++) begin
       for (int j = i + 1; j < 2 * PLANES; j++) begin
-        if (offer_valid[i / 2][i % 2] && offer_valid[j / 2][j % 2]
-            && offer_slot[i / 2][i % 2] == offer_slot[j / 2][j % 2]) begin
+        if (valid[i / 2][i % 2] && valid[j / 2][j % 2]
+            && slots[i / 2][i % 2] == slots[j / 2][j % 2]) begin
           offers_apart = 1'b0;
         end
       end
     end
   endfunction
 
-  function automatic logic offered(input slot_t slot);
+  function automatic logic offered(input slot_t slot, input logic [PLANES-1:0][1:0] valid,
+                                   input slot_t [PLANES-1:0][1:0] slots);
     offered = 1'b0;
     for (int p = 0; p < PLANES; p++) begin
       for (int k = 0; k < 2; k++) begin
-        if (offer_valid[p][k] && offer_slot[p][k] == slot) begin
+        if (valid[p][k] && slots[p][k] == slot) begin
           offered = 1'b1;
         end
       end

@@ -166,15 +166,15 @@ module rru_egress_chase #(
   assert property (@(posedge clk) disable iff (reset)
     link_pending |-> (next_bank & read_bank) == '0);
   assert property (@(posedge clk) disable iff (reset)
-    link_pending && !current_discard |-> !link_last());
+    link_pending && !current_discard |-> !link_last(read_bank, link_word));
   assert property (@(posedge clk) disable iff (reset)
-    $past(go && last && beat) |-> link_last());
+    $past(go && last && beat) |-> link_last(read_bank, link_word));
 
-  function automatic logic link_last();
+  function automatic logic link_last(input logic [BANKS-1:0] bank, input link_cell_t [BANKS-1:0] word);
     link_last = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if (read_bank[b]) begin
-        link_last = link_word[b].last;
+      if (bank[b]) begin
+        link_last = word[b].last;
       end
     end
   endfunction
