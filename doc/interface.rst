@@ -791,8 +791,8 @@ checks that depend on it use these bounds:
 * context timeout between ``TIMEOUT`` and 2 x ``TIMEOUT`` + 64 core cycles after the packet's last
   cell was on ``pl_cell``,
 * release timeout as given under Release timeout,
-* loss of the synchronized flag between one and two ``TIMEOUT`` periods after the first out-of-window
-  packet,
+* loss of the synchronized flag within 2 x ``TIMEOUT`` + 64 core cycles after the last cell of the
+  first out-of-window packet was on ``pl_cell`` (that packet itself is always discarded),
 * admission within 2 x ``PLANES`` of ``RESERVE`` free.
 
 Outside those bounds the outcome is exact and the reference model gives it.

@@ -41,6 +41,10 @@ module rru_tb;
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
   logic mgmt_rst_n = 1'b0;
+  logic core_rst_level = 1'b0;
+  logic fab_rst_level = 1'b0;
+  logic mgmt_rst_level = 1'b0;
+  event reset_drive;
   real core_period = 0.678;
   real fab_period = 1.0;
   real mgmt_period = 4.0;
@@ -66,32 +70,18 @@ module rru_tb;
   wire [15:0] scan_out;
 
   // The simulator that sign-off uses does not wake the design's logic when a class method writes a
-  // module variable, so module processes copy the driven values onto the ports twice a cycle.
-  logic [PLANES-1:0] pl_valid_pin = '0;
-  logic [CELL_BITS*PLANES-1:0] pl_cell_pin = '0;
-  logic eg_ready_pin = 1'b0;
+  // module variable, so only module processes write the inputs. The plane and egress ports are driven at a
+  // set time after their clock edge, the register port is copied from the master's variables after each
+  // mgmt_clk edge, and the resets follow an event that class code triggers.
   logic cfg_req_pin = 1'b0;
   logic cfg_write_pin = 1'b0;
   logic [15:0] cfg_addr_pin = '0;
   logic [31:0] cfg_wdata_pin = '0;
 
-  always @(posedge fab_clk or negedge fab_clk) begin
-    #0.002;
-    pl_valid_pin = pl_valid;
-    pl_cell_pin = pl_cell;
-  end
-
-  always @(posedge core_clk or negedge core_clk) begin
-    #0.002;
-    eg_ready_pin = eg_ready;
-  end
-
-  always @(posedge mgmt_clk or negedge mgmt_clk) begin
-    #0.002;
-    cfg_req_pin = cfg_req;
-    cfg_write_pin = cfg_write;
-    cfg_addr_pin = cfg_addr;
-    cfg_wdata_pin = cfg_wdata;
+  always @(reset_drive) begin
+    core_rst_n = core_rst_level;
+    fab_rst_n = fab_rst_level;
+    mgmt_rst_n = mgmt_rst_level;
   end
 
   rru dut (
@@ -101,11 +91,11 @@ module rru_tb;
     .core_rst_n(core_rst_n),
     .fab_rst_n(fab_rst_n),
     .mgmt_rst_n(mgmt_rst_n),
-    .pl_valid(pl_valid_pin),
-    .pl_cell(pl_cell_pin),
+    .pl_valid(pl_valid),
+    .pl_cell(pl_cell),
     .pl_credit(pl_credit),
     .eg_valid(eg_valid),
-    .eg_ready(eg_ready_pin),
+    .eg_ready(eg_ready),
     .eg_data(eg_data),
     .eg_desc(eg_desc),
     .eg_first(eg_first),
@@ -219,10 +209,14 @@ module rru_tb;
   bit context_long [PLANES][LOCAL_SOURCES];
   int context_cells [PLANES][LOCAL_SOURCES];
   int context_id [PLANES][LOCAL_SOURCES];
+  real context_time [PLANES][LOCAL_SOURCES];
+  real model_capture = 0.0;
+  bit context_either [PLANES][LOCAL_SOURCES];
   bit core_window = 1'b0;
   bit model_on = 1'b1;
 
   // sender, one per plane
+  cell_t urgent [PLANES][$];
   cell_t queue [PLANES][$];
   int credits [PLANES];
   int grants_left [PLANES];
@@ -234,6 +228,11 @@ module rru_tb;
   bit hold [PLANES];
   int gap_pct [PLANES];
   bit credit_check = 1'b1;
+  logic [PLANES-1:0] fab_valid_next = '0;
+  logic [CELL_BITS*PLANES-1:0] fab_cell_next = '0;
+  real fab_drive_delay = 0.002;
+  real ready_drive_delay = 0.002;
+  real credit_exempt_until = 0.0;
   int credit_worst = 0;
   longint plane_cells [PLANES];
   real plane_first [PLANES];
@@ -410,6 +409,8 @@ module rru_tb;
         context_seq[plane][local_source] = number;
         context_cells[plane][local_source] = 1;
         context_id[plane][local_source] = item.id;
+        context_time[plane][local_source] = model_capture;
+        context_either[plane][local_source] = 1'b0;
       end
     endfunction
 
@@ -432,7 +433,8 @@ module rru_tb;
         context_state[plane][local_source] = S_IDLE;
     endfunction
 
-    static function void model_cell(input int plane, input cell_t item);
+    static function void model_cell(input int plane, input cell_t item, input real capture);
+      real gap;
       logic [39:0] header;
       logic [6:0] source;
       logic [15:0] number;
@@ -441,6 +443,7 @@ module rru_tb;
       int local_source;
       bit bad;
       header = item.bits[39:0];
+      model_capture = capture;
       cells_sent++;
       if (!model_on)
         return;
@@ -489,9 +492,31 @@ module rru_tb;
           end
         end
         S_ACTIVE: begin
+          gap = (capture - context_time[plane][local_source]) / core_period;
+          context_time[plane][local_source] = capture;
+          if (number == context_seq[plane][local_source] && timeout_cycles != 0) begin
+            if (gap > 2 * timeout_cycles + TIMEOUT_MARGIN) begin
+              discard_active(plane, local_source);
+              context_either[plane][local_source] = 1'b0;
+              context_state[plane][local_source] = last ? S_IDLE : S_DROPPING;
+              context_long[plane][local_source] = 1'b0;
+              count_event(C_RESYNC);
+              doom(item.id);
+              return;
+            end
+            // inside the band the timeout or a kill may have ended the packet
+            if (gap >= timeout_cycles && !context_either[plane][local_source]) begin
+              context_either[plane][local_source] = 1'b1;
+              make_optional(context_id[plane][local_source]);
+              count_maybe(C_SKIP);
+            end
+          end
           if (number != context_seq[plane][local_source]) begin
             discard_active(plane, local_source);
+            context_either[plane][local_source] = 1'b0;
             handle_idle(plane, local_source, item, number, last, bad);
+          end else if (context_either[plane][local_source]) begin
+            model_either(plane, local_source, item, last, bad);
           end else if (bad) begin
             count_event(C_FORMAT);
             discard_active(plane, local_source);
@@ -517,10 +542,37 @@ module rru_tb;
       endcase
     endfunction
 
+    // each cell counts in one of two counters, and the packet may leave or not
+    static function void model_either(input int plane, input int local_source, input cell_t item, input logic last,
+                                      input bit bad);
+      if (bad || context_cells[plane][local_source] == MAX_CELLS) begin
+        count_maybe(bad ? C_FORMAT : C_LONG);
+        count_maybe(C_RESYNC);
+        discard_active(plane, local_source);
+        doom(item.id);
+        context_either[plane][local_source] = 1'b0;
+        context_long[plane][local_source] = 1'b0;
+        context_state[plane][local_source] = last ? S_IDLE : S_UNKNOWN;
+        if (!last)
+          exact = 1'b0;
+        return;
+      end
+      count_maybe(C_CELL_IN);
+      count_maybe(C_RESYNC);
+      context_cells[plane][local_source]++;
+      if (last) begin
+        complete(context_id[plane][local_source]);
+        count_maybe(C_LOST);
+        context_either[plane][local_source] = 1'b0;
+        context_state[plane][local_source] = S_IDLE;
+      end
+    endfunction
+
     static function void contexts_unknown();
         for (int p = 0; p < PLANES; p++)
         for (int l = 0; l < LOCAL_SOURCES; l++) begin
           context_state[p][l] = S_UNKNOWN;
+          context_either[p][l] = 1'b0;
           context_id[p][l] = -1;
         end
     endfunction
@@ -529,6 +581,7 @@ module rru_tb;
         for (int p = 0; p < PLANES; p++)
         for (int l = 0; l < LOCAL_SOURCES; l++) begin
           context_state[p][l] = S_RESYNC;
+          context_either[p][l] = 1'b0;
           context_discarded[p][l] = 1'b0;
           context_id[p][l] = -1;
         end
@@ -612,9 +665,9 @@ module rru_tb;
         end
       end
       send_time[plane].push_back(capture);
-      send_timed[plane].push_back(!core_window && core_rst_n);
+      send_timed[plane].push_back(core_rst_n && capture > credit_exempt_until);
       since_send[plane] = 0;
-      model_cell(plane, item);
+      model_cell(plane, item, capture);
       if (plane_measure) begin
         if (plane_cells[plane] == 0)
           plane_first[plane] = capture;
@@ -623,30 +676,14 @@ module rru_tb;
       end
     endfunction
 
-    static task apply_inputs(input logic [PLANES-1:0] valid, input logic [CELL_BITS*PLANES-1:0] cells);
-      #(fab_period * (0.2 + 0.6 * rnd(100) / 100.0));
-      if (fab_rst_n) begin
-        pl_valid <= valid;
-        pl_cell <= cells;
-      end
-    endtask
-
-    // a cell driven at once, between edges, for the first cycle after a reset
-    static function bit send_now(input int plane, input int local_source);
-      cell_t item;
+    // a cell for the first cycle after a reset, driven at the next fab_clk edge that has a credit
+    static function bit send_first(input int plane, input int local_source);
       int id;
-      if (credits[plane] == 0 || !fab_rst_n || context_busy[plane][local_source])
+      if (context_busy[plane][local_source])
         return 1'b0;
       id = new_record({slice, 5'(local_source)}, next_seq[local_source]++, plane, 1, 32);
       make_optional(id);
-      item.bits = build_cell(id, 0);
-      item.id = id;
-      item.index = 0;
-      item.gap = 0;
-      credits[plane]--;
-      pl_valid[plane] <= 1'b1;
-      pl_cell[CELL_BITS*plane +: CELL_BITS] <= item.bits;
-      note_sent(plane, item, $realtime);
+      urgent[plane].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: 0});
       return 1'b1;
     endfunction
 
@@ -799,46 +836,14 @@ module rru_tb;
       egress_id = -1;
     endfunction
 
-    // eg_ready reaches registers only, so a change inside the cycle must not move an output
-    static task ready_midcycle(input bit level);
-      logic valid;
-      logic [47:0] desc;
-      logic first;
-      #(core_period * (0.2 + 0.6 * rnd(100) / 100.0));
-      valid = eg_valid;
-      desc = eg_desc;
-      first = eg_first;
-      eg_ready <= level;
-      #0.001;
-      if (checks_on && (eg_valid !== valid || eg_desc !== desc || eg_first !== first))
-        fail("egress outputs follow eg_ready inside the cycle");
-    endtask
-
+    // written just after the edge and before the port copy that follows it
     static task drive_request(input bit request, input bit write, input logic [15:0] address,
-                              input logic [31:0] data, input bit now);
-      // drive just after the edge, so that no simulator can order these writes against the edge's reads
+                              input logic [31:0] data);
       #0.001;
-      if (now) begin
-        cfg_req <= request;
-        cfg_write <= write;
-        cfg_addr <= address;
-        cfg_wdata <= data;
-      end else if (input_midcycle) begin
-        fork
-          begin
-            #(mgmt_period * (0.2 + 0.6 * rnd(100) / 100.0));
-            cfg_req <= request;
-            cfg_write <= write;
-            cfg_addr <= address;
-            cfg_wdata <= data;
-          end
-        join_none
-      end else begin
-        cfg_req <= request;
-        cfg_write <= write;
-        cfg_addr <= address;
-        cfg_wdata <= data;
-      end
+      cfg_req = request;
+      cfg_write = write;
+      cfg_addr = address;
+      cfg_wdata = data;
     endtask
 
     static task cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -852,7 +857,7 @@ module rru_tb;
         while (!mgmt_rst_n)
           @(posedge mgmt_clk);
       end
-      drive_request(1'b1, write, address, data, now);
+      drive_request(1'b1, write, address, data);
       cfg_wait = 0;
       cfg_counting = 1'b1;
       cycles = 0;
@@ -883,7 +888,7 @@ module rru_tb;
         end
       end
       cfg_counting = 1'b0;
-      drive_request(1'b0, 1'(rnd(2)), 16'(next_random()), next_random(), 1'b0);
+      drive_request(1'b0, 1'(rnd(2)), 16'(next_random()), next_random());
       cfg_busy = 1'b0;
     endtask
 
@@ -972,6 +977,10 @@ module rru_tb;
         if (which == 0) begin
         core_window = 1'b1;
         exact = 1'b0;
+        // credits due inside a core reset come back only after READY
+        for (int p = 0; p < PLANES; p++)
+          foreach (send_timed[p][k])
+            send_timed[p][k] = 1'b0;
       end else if (which == 1) begin
         exact = 1'b0;
         contexts_unknown();
@@ -984,7 +993,8 @@ module rru_tb;
     static task reset_released(input int which);
         case (which)
         0: begin
-          core_rst_n = 1'b1;
+          set_reset(0, 1'b1);
+          credit_exempt_until = $realtime + 48.0 * core_period;
           reset_expectations();
           fork
             begin
@@ -996,19 +1006,24 @@ module rru_tb;
           join_none
         end
         1: begin
-          fab_rst_n = 1'b1;
+          set_reset(1, 1'b1);
           fab_release_time = $realtime;
         end
-        default: mgmt_rst_n = 1'b1;
+        default: set_reset(2, 1'b1);
       endcase
     endtask
 
-    static task assert_reset(input int which);
-        case (which)
-        0: core_rst_n = 1'b0;
-        1: fab_rst_n = 1'b0;
-        default: mgmt_rst_n = 1'b0;
+    static function void set_reset(input int which, input logic level);
+      case (which)
+        0: core_rst_level = level;
+        1: fab_rst_level = level;
+        default: mgmt_rst_level = level;
       endcase
+      -> reset_drive;
+    endfunction
+
+    static task assert_reset(input int which);
+      set_reset(which, 1'b0);
       reset_asserted(which);
     endtask
 
@@ -1101,9 +1116,8 @@ module rru_tb;
     // all three resets together with every clock running, as at power-up
     static task power_up(input bit prime, input int timeout);
       bench_clear();
-      core_rst_n = 1'b0;
-      fab_rst_n = 1'b0;
-      mgmt_rst_n = 1'b0;
+      for (int which = 0; which < 3; which++)
+        set_reset(which, 1'b0);
       reset_asserted(0);
       reset_asserted(1);
       #(12.0 * mgmt_period + rnd(1000) / 1000.0);
@@ -1510,18 +1524,15 @@ module rru_tb;
       int l;
       bit sent;
       ready_mode = READY_HIGH;
-      eg_ready <= 1'b1;
 
       // a fab reset leaves the sender without credits, so its cell goes with the first one granted
       l = LOCAL_SOURCES - 1;
       sent = 1'b0;
       plane = rnd(PLANES);
-      for (int k = 0; k < PLANES && which != 1 && !sent; k++)
-        sent = send_now((plane + k) % PLANES, l);
-      if (!sent) begin
-        note($sformatf("the first cell after reset %0d waits for a credit", which));
+      for (int k = 0; k < PLANES && !sent; k++)
+        sent = send_first((plane + k) % PLANES, l);
+      if (!sent)
         queue_packet(plane, {slice, 5'(l)}, next_seq[l]++, 1, 32, 1'b1);
-      end
       cfg_access(1'b0, REG_ID, 32'd0, data, 1'b1);
       if (data !== ID_VALUE)
         fail($sformatf("ID read in the first cycle after reset %0d gives 0x%08h", which, data));
@@ -1629,9 +1640,8 @@ module rru_tb;
 
     static task test_reset_min();
       // start from whatever the flops hold, with the resets released
-      core_rst_n = 1'b1;
-      fab_rst_n = 1'b1;
-      mgmt_rst_n = 1'b1;
+      for (int which = 0; which < 3; which++)
+        set_reset(which, 1'b1);
       bench_clear();
       repeat (5) @(posedge mgmt_clk);
       all_resets_minimum();
@@ -1803,6 +1813,7 @@ module rru_tb;
       int distant;
       real start;
       real latency;
+      real longest;
       source = {slice, 5'(local_source)};
       expected = next_seq[local_source];
 
@@ -1814,12 +1825,15 @@ module rru_tb;
       watch_first_valid = 1'b1;
       while (!book[later].delivered && $realtime < start + (timeout_cycles + 200) * core_period)
         core_cycles(10);
-      latency = (first_valid_time - start) / core_period;
+      // eg_valid rose one edge before the bench saw it, and the last cell was on pl_cell for the fab cycle
+      // before its capture, so the bounds are taken from each end of that cycle
+      latency = (first_valid_time - core_period - start) / core_period;
+      longest = latency + fab_period / core_period;
       if (!book[later].delivered)
         fail("the packet behind a missing one was not released by the timeout");
-      else if (latency < timeout_cycles || latency > timeout_cycles + TIMEOUT_MARGIN)
-        fail($sformatf("release timeout after %0.1f core cycles, expected %0d to %0d", latency, timeout_cycles,
-                       timeout_cycles + TIMEOUT_MARGIN));
+      else if (latency < timeout_cycles || longest > timeout_cycles + TIMEOUT_MARGIN)
+        fail($sformatf("release timeout after %0.1f to %0.1f core cycles, expected %0d to %0d", latency, longest,
+                       timeout_cycles, timeout_cycles + TIMEOUT_MARGIN));
       note($sformatf("release timeout after %0.1f core cycles", latency));
       count_event(C_SKIP);
 
@@ -1874,6 +1888,25 @@ module rru_tb;
       core_cycles(100);
     endtask
 
+    // a pause inside the context timeout's band may or may not end the packet
+    static task band_case(input int local_source);
+      int id;
+      queue_packet(0, {slice, 5'(local_source)}, next_seq[local_source]++, 4, 32, 1'b0);
+      id = last_record();
+      repeat (2)
+        void'(queue[0].pop_back());
+      wait_sent();
+      core_cycles(3 * timeout_cycles / 2);
+      for (int k = 2; k < 4; k++)
+        queue[0].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
+      wait_sent();
+      drain(100);
+      if (book[id].delivered)
+        note("the packet paused inside the context timeout's band left");
+      else
+        note("the packet paused inside the context timeout's band was discarded");
+    endtask
+
     // complete packets in the window leave in order when the source loses its flag
     static task window_drain_case(input int local_source);
       logic [6:0] source;
@@ -1900,7 +1933,7 @@ module rru_tb;
         fail("complete packets in the window did not leave before the source lost its flag");
     endtask
 
-    // a source that jumps far ahead loses its flag at a tick within two timeout periods and is adopted
+    // a source that jumps far ahead loses its flag at a tick and is adopted
     static task jump_case(input int local_source);
       logic [6:0] source;
       logic [15:0] start;
@@ -1919,16 +1952,20 @@ module rru_tb;
         capture = book[id].last_capture;
         if (k == 0)
           first_time = capture;
+        // the first packet out of the window is discarded, the flag is lost within 2 x TIMEOUT + 64 core
+        // cycles after it, and each packet was on pl_cell in the fab cycle before its capture
         if (k == 0) begin
           make_optional(id);
           book[id].may = 1'b0;
           count_event(C_WINDOW);
-        end else if (capture < first_time + (2 * timeout_cycles + TIMEOUT_MARGIN) * core_period) begin
+        end else if (capture - fab_period < first_time + (2 * timeout_cycles + 64) * core_period) begin
           make_optional(id);
           count_maybe(C_WINDOW);
         end
         #((timeout_cycles * core_period) / 4.0);
       end
+      note($sformatf("sequence jump from 0x%04h: first packet captured at %0.1f ns, flag lost by %0.1f ns",
+                     start, first_time, first_time + (2 * timeout_cycles + 64) * core_period));
       next_seq[local_source] = start + 16'd16;
       drain(200);
       if (!book[ids[15]].delivered)
@@ -1963,6 +2000,8 @@ module rru_tb;
       drain(100);
       check_counters("kill");
       check_idle("after the kill");
+      band_case(23);
+      check_counters("pause inside the timeout band");
 
       // sources that lose their flag
       window_drain_case(25);
@@ -2254,10 +2293,10 @@ module rru_tb;
                      * 100 / (100 - worst_gap);
       timeout_cycles = 3 * worst_packet + 1000;
       cfg_write_register(REG_TIMEOUT, timeout_cycles);
-      note($sformatf("random: sources %0d, cells %0d to %0d, %0d%% up to %0d, interleave %0d, window %0d, backlog %0d, ready mode %0d at %0d%%, timeout %0d",
+      note($sformatf("random: sources %0d, cells %0d to %0d, %0d%% up to %0d, interleave %0d, window %0d, backlog %0d, ready mode %0d at %0d%%, timeout %0d, inputs inside the cycle %0d",
                      generator_sources, generator_min_cells, generator_max_cells, generator_long_pct,
                      generator_long_cells, generator_interleave, generator_window, generator_backlog, ready_mode,
-                     ready_pct, timeout_cycles));
+                     ready_pct, timeout_cycles, input_midcycle));
       generator_start = 1'b1;
       for (int k = 0; k < 12; k++) begin
         #(300.0 + rnd(500));
@@ -2335,13 +2374,11 @@ module rru_tb;
     cell_t item;
     bit send;
     real delay;
-    logic [PLANES-1:0] valid;
-    logic [CELL_BITS*PLANES-1:0] cells;
     fab_edge_time = $realtime;
     fab_low_fab = fab_rst_n ? 0 : fab_low_fab + 1;
     core_low_fab = core_rst_n ? 0 : core_low_fab + 1;
-    valid = '0;
-    cells = pl_cell;
+    fab_valid_next = '0;
+    fab_cell_next = pl_cell;
     for (int p = 0; p < PLANES; p++) begin
       since_send[p]++;
       if (!fab_rst_n) begin
@@ -2397,7 +2434,10 @@ module rru_tb;
 
       // next cell, directed ones first
       send = 1'b0;
-      if (credits[p] > 0 && rnd(100) >= gap_pct[p]) begin
+      if (credits[p] > 0 && urgent[p].size() > 0) begin
+        item = urgent[p].pop_front();
+        send = 1'b1;
+      end else if (credits[p] > 0 && rnd(100) >= gap_pct[p]) begin
         if (queue[p].size() > 0) begin
           if (since_send[p] >= queue[p][0].gap) begin
             item = queue[p].pop_front();
@@ -2409,26 +2449,29 @@ module rru_tb;
       end
       if (send) begin
         credits[p]--;
-        valid[p] = 1'b1;
-        cells[CELL_BITS*p +: CELL_BITS] = item.bits;
+        fab_valid_next[p] = 1'b1;
+        fab_cell_next[CELL_BITS*p +: CELL_BITS] = item.bits;
         bench::note_sent(p, item, $realtime + fab_period);
       end else begin
         // random bits while idle, because the slice must ignore pl_cell without pl_valid
-        cells[CELL_BITS*p +: CELL_BITS] = CELL_BITS'({next_random(), next_random(), next_random(), next_random(),
-                                                      next_random(), next_random(), next_random(), next_random(),
-                                                      next_random(), next_random()});
+        fab_cell_next[CELL_BITS*p +: CELL_BITS] = CELL_BITS'({next_random(), next_random(), next_random(),
+                                                              next_random(), next_random(), next_random(),
+                                                              next_random(), next_random(), next_random(),
+                                                              next_random()});
       end
     end
-    if (!fab_rst_n) begin
-      pl_valid <= '0;
-    end else if (input_midcycle) begin
-      fork
-        bench::apply_inputs(valid, cells);
-      join_none
-    end else begin
-      pl_valid <= valid;
-      pl_cell <= cells;
-    end
+
+    // a new drive time only after an idle cycle, so that every cell stays on the port for a whole cycle
+    if (pl_valid == '0)
+      fab_drive_delay = input_midcycle ? fab_period * (0.2 + 0.6 * rnd(100) / 100.0) : 0.002;
+  end
+
+  // The first step lets the sender's process at the same edge choose the cell. A sender reset drops it.
+  always @(posedge fab_clk) begin
+    #0.001;
+    #(fab_drive_delay - 0.001);
+    pl_valid = fab_rst_n ? fab_valid_next : '0;
+    pl_cell = fab_cell_next;
   end
 
   always @(posedge core_clk) begin
@@ -2477,12 +2520,35 @@ module rru_tb;
         ready_run--;
       end
     endcase
+    ready_drive_delay = input_midcycle ? core_period * (0.2 + 0.6 * rnd(100) / 100.0) : 0.002;
+  end
+
+  logic held_valid;
+  logic [47:0] held_desc;
+  logic held_first;
+
+  // eg_ready reaches registers only, so a change inside the cycle must not move an output
+  always @(posedge core_clk) begin
+    #0.001;
+    #(ready_drive_delay - 0.001);
+    held_valid = eg_valid;
+    held_desc = eg_desc;
+    held_first = eg_first;
+    eg_ready = ready_level;
+    #0.001;
+    if (checks_on && (eg_valid !== held_valid || eg_desc !== held_desc || eg_first !== held_first))
+      fail("egress outputs follow eg_ready inside the cycle");
+  end
+
+  always @(posedge mgmt_clk) begin
     if (input_midcycle)
-      fork
-        bench::ready_midcycle(ready_level);
-      join_none
+      #(mgmt_period * (0.2 + 0.6 * rnd(100) / 100.0));
     else
-      eg_ready <= ready_level;
+      #0.002;
+    cfg_req_pin = cfg_req;
+    cfg_write_pin = cfg_write;
+    cfg_addr_pin = cfg_addr;
+    cfg_wdata_pin = cfg_wdata;
   end
 
   always @(posedge mgmt_clk) begin
@@ -2498,11 +2564,11 @@ module rru_tb;
         fail($sformatf("cfg_rdata 0x%08h without cfg_ack", cfg_rdata));
       if (cfg_ack === 1'b1) begin
         // the master drops its request with the mgmt reset, while an acknowledge may still be on its way
-        if (!cfg_req && mgmt_low_mgmt == 0)
+        if (!cfg_req_pin && mgmt_low_mgmt == 0)
           fail("cfg_ack without a request");
         if (ack_previous)
           fail("cfg_ack high for two cycles");
-        if (cfg_write && cfg_rdata !== 32'd0)
+        if (cfg_write_pin && cfg_rdata !== 32'd0)
           fail("cfg_rdata not zero on a write acknowledge");
         if (mgmt_low_mgmt >= 4)
           fail("cfg_ack during mgmt reset");

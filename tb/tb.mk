@@ -3,6 +3,8 @@ TB_PERIOD_NS ?= 0.678
 TB_SEED ?= 1
 TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
 
+include tools/tools.mk
+
 # one run per line, as the design description lists them
 TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
@@ -12,7 +14,7 @@ $(TB_BUILD)/verilator/rru_tb: $(TB_FILES) tb/files.f
 	  -Mdir $(TB_BUILD)/verilator -f tb/files.f -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/verilator.log; exit 1)
 
-.PHONY: sim sim-poppy
+.PHONY: sim sim-four-state
 
 sim: $(TB_BUILD)/verilator/rru_tb
 	mkdir -p $(TB_BUILD)/log
@@ -27,17 +29,19 @@ sim: $(TB_BUILD)/verilator/rru_tb
 	  printf '%-24s %-4s %6.2f s  %s\n' "$$name" $$result $$seconds "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	done; exit $$failed; }
 
-# the four-state simulator's command and options come from tools/tools.mk
-sim-poppy:
-	@test -n "$(FOUR_STATE_SIM)" || { echo "FOUR_STATE_SIM is not set (tools/tools.mk)"; exit 1; }
+# the four-state simulator's command line comes from the tool include
+FOUR_STATE_SIM = $(subst {files},tb/files.f,$(subst {top},rru_tb,$(subst {seed},$(TB_SEED),$(SIM_CMD))))
+
+sim-four-state:
+	@test -n "$(SIM_CMD)" || { echo "SIM_CMD is not set"; exit 1; }
 	mkdir -p $(TB_BUILD)/log4
 	@failed=0; \
 	$(TB_RUNS) | { while read -r entry; do \
 	  name=$$(echo "$$entry" | sed 's/+//g; s/ /,/g'); \
 	  log=$(TB_BUILD)/log4/$$name.log; \
-	  $(FOUR_STATE_SIM) -f tb/files.f $(FOUR_STATE_FLAGS) $$entry +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(FOUR_STATE_SIM) $$entry +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
 	  else result=FAIL; failed=1; fi; \
-	  printf '%-24s %s\n' "$$name" $$result; \
+	  printf '%-24s %-4s %s\n' "$$name" $$result "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	done; exit $$failed; }
