@@ -27,6 +27,15 @@ module rru_alloc_pool #(
   output logic [31:0] list_write_data
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   import rru_pkg::*;
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -163,18 +172,18 @@ module rru_alloc_pool #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     level <= (INDEX_BITS + 1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     (INDEX_BITS + 2)'(level) + (INDEX_BITS + 2)'(item_count) <= (INDEX_BITS + 2)'(DEPTH)
     + (INDEX_BITS + 2)'(refill_take) + (push_done ? (INDEX_BITS + 2)'(3) : '0));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     push |-> item_count <= 3'd1 && !refill_take);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     list_urgent |-> !link_cancel && !push_pending && !pop_pending);
 
   // a returned slot is not already waiting in the pool
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     return_accept |-> !pool_holds(return_address, slots, head, level));
 
   // every value is passed in, so that the assertion samples it

@@ -28,6 +28,15 @@ module rru_allocator #(
   output logic [BANKS-1:0][31:0]              list_write_data
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   import rru_pkg::*;
 
   logic [PLANES-1:0][BANKS-1:0] candidate;
@@ -143,22 +152,22 @@ module rru_allocator #(
   end
 
   for (genvar p = 0; p < PLANES; p++) begin : gen_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       $onehot0(offer_take[p]) && (offer_take[p] & ~offer_valid[p]) == '0);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       &offer_valid[p] |-> offer_slot[p][0][10:8] != offer_slot[p][1][10:8]);
   end
 
   // candidates stay apart, and no slot is offered twice or returned while
   // offered, with every value passed in so that the assertions sample it
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     candidates_apart(candidate));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     offers_apart(offer_valid, offer_slot));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     return_valid |-> !offered(slot_t'({encode_bank(return_bank), return_address}), offer_valid, offer_slot));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     free_slots <= 11'(BANKS * BANK_SLOTS));
 
   function automatic logic candidates_apart(input logic [PLANES-1:0][BANKS-1:0] banks);

@@ -14,6 +14,15 @@ module rru_buffer_arbiter #(
   output logic [BANKS-1:0][PLANES-1:0]  bank_writer
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
 
   logic [PLANES-1:0][3:0][BANKS-1:0] entry_bank;
@@ -103,7 +112,7 @@ module rru_buffer_arbiter #(
 
   // one grant per bank and per plane
   for (genvar b = 0; b < BANKS; b++) begin : gen_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       $onehot0(bank_writer[b]));
   end
 

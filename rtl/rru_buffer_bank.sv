@@ -27,6 +27,15 @@ module rru_buffer_bank #(
   output logic [255:0]                  cell_read_data
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   logic        write_valid;
   logic [7:0]  writer_address;
   logic [31:0] writer_link;
@@ -145,19 +154,19 @@ module rru_buffer_bank #(
   assign cell_read_data = read_buffer;
 
   // one operation per macro per cycle
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !(list_urgent && chase_select));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !(chase_next_select && chase_early_select));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !(list_valid && !list_urgent && write_valid));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $onehot0(writer));
 
   // the cell macro follows the link macro by exactly two cycles at the same address
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     cell_enable |-> cell_address == $past(link_address, 2));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     cell_enable |-> $past(link_enable, 2) && cell_write == $past(link_write, 2));
 
 endmodule

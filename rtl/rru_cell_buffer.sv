@@ -35,6 +35,15 @@ module rru_cell_buffer #(
   output logic [BANKS-1:0]                    link_busy
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   import rru_pkg::*;
 
   logic [PLANES-1:0][BANKS-1:0]  grant_bank;
@@ -145,14 +154,14 @@ module rru_cell_buffer #(
 
   assign cell_read_valid = |bank_read_valid;
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $onehot0(bank_read_valid));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $onehot0(chase_next_select | chase_early_select));
 
   // the granted entry lies in the bank it was granted for
   for (genvar p = 0; p < PLANES; p++) begin : gen_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       grant[p] |-> grant_bank[p] == write_bank(grant_data[p].slot[10:8]));
   end
 

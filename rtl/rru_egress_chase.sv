@@ -37,6 +37,15 @@ module rru_egress_chase #(
   input  logic                          beat_done
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   import rru_pkg::*;
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -154,20 +163,20 @@ module rru_egress_chase #(
   assign issue_last = last;
   assign issue_descriptor = start ? front_descriptor : current_descriptor;
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     go |-> $onehot(chase_select));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     credits <= CREDIT_BITS'(CREDITS));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     link_pending |-> $onehot(read_bank));
 
   // within a packet the next cell lies in another bank, and only the last
   // cell of a complete packet carries the last flag
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     link_pending |-> (next_bank & read_bank) == '0);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     link_pending && !current_discard |-> !link_last(read_bank, link_word));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $past(go && last && beat) |-> link_last(read_bank, link_word));
 
   function automatic logic link_last(input logic [BANKS-1:0] bank, input link_cell_t [BANKS-1:0] word);

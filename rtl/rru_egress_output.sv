@@ -25,6 +25,15 @@ module rru_egress_output #(
   output logic                   event_cell_out
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   import rru_pkg::*;
 
   typedef struct packed {
@@ -139,15 +148,15 @@ module rru_egress_output #(
     next_index = index == INDEX_BITS'(DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     tag_valid[LATENCY-1] == cell_read_valid);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     count <= (INDEX_BITS + 1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     in_valid && held && count == (INDEX_BITS + 1)'(DEPTH) |-> output_free);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !eg_valid |-> !eg_first && !eg_last);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     eg_valid && !eg_ready |=> eg_valid && $stable(eg_data) && $stable(eg_desc)
     && $stable(eg_first) && $stable(eg_last));
 

@@ -19,6 +19,15 @@ module rru_egress_queue #(
   output rru_pkg::descriptor_t   front_descriptor
 );
 
+  // checks wait for the first reset, because the flops hold anything before it
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   import rru_pkg::*;
 
   typedef struct packed {
@@ -89,7 +98,7 @@ module rru_egress_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     front_take |-> front_valid);
 
 endmodule
