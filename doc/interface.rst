@@ -680,7 +680,10 @@ Effect of each reset alone
        to idle before the next request is taken. Registers, counters and traffic are not affected.
 
 Resets may overlap in any way, and their effects then add up. At power-up all three resets must be
-asserted together with every clock running.
+asserted together with every clock running. Every context therefore starts marked ``RESYNC``, so the
+first packet of each source on each plane after power-up is dropped up to its last cell
+(``DROP_RESYNC``) and its sequence is reported lost. A sender that must not lose it sends a one-cell
+priming packet per source and plane first.
 
 Ports during reset
 ------------------
