@@ -12,16 +12,19 @@ module rru_ingress_context
   output logic           ready,
 
   input  logic           read_valid,
-  input  logic [295:0]   read_cell,
+  input  logic [39:0]    read_header,
+  input  logic [255:0]   read_payload,
   output logic           read_taken,
+  output logic           read_done,
 
   input  logic [1:0]     offer_valid,
   input  slot_t [1:0]    offer_slot,
   output logic [1:0]     offer_take,
 
   input  logic           queue_room,
-  output logic           entry_fill,
+  output logic           entry_claim,
   output logic [2:0]     entry_bank,
+  output logic           entry_fill,
   output entry_t         entry_data,
 
   input  logic           report_room,
@@ -93,16 +96,16 @@ module rru_ingress_context
   logic           slots_some;
 
   // service operations
-  logic           kill_held;
   logic [4:0]     kill_held_source;
   logic [15:0]    kill_held_sequence;
   logic           kill_taken;
-  logic           kill_new;
+  logic           kill_taken_next;
+  logic           kill_new_next;
   logic [5:0]     init_count;
-  logic           init_pending;
-  logic           expire_valid;
-  logic           expire_cooldown;
-  logic [4:0]     expire_source;
+  logic [5:0]     init_count_next;
+  logic           init_pending_next;
+  logic           expire_valid_next;
+  logic [1:0]     expire_cooldown;
   logic [4:0]     expire_next_source;
   logic           service_valid;
   operation_t     service_kind;
@@ -117,12 +120,15 @@ module rru_ingress_context
   // lookup for the operation entering the decide stage
   logic [4:0]     lookup_source;
   logic [15:0]    lookup_sequence;
-  logic           forward_same;
-  logic           forward_sequence;
+  logic           lookup_pending;
+  logic           lookup_follow;
   source_state_t  lookup_state;
   logic [15:0]    lookup_current;
   logic           lookup_equal;
+  logic           lookup_equal_own;
+  logic           lookup_equal_current;
   logic [7:0]     lookup_count;
+  logic           lookup_full;
   logic [2:0]     lookup_bank;
   logic           lookup_expired;
   logic           mark_all;
@@ -134,17 +140,28 @@ module rru_ingress_context
   logic [15:0]    s2_sequence;
   logic           s2_last;
   logic [5:0]     s2_bytes;
-  logic [255:0]   s2_data;
   logic           s2_crc_ok;
   logic           s2_owned;
   logic           s2_format_ok;
+  logic [4:0]     s2_follow;
+  logic           s2_marked;
+  source_state_t  s2_stored_state;
+  logic [15:0]    s2_stored_current;
+  logic           s2_stored_equal;
+  logic           s2_equal_own;
+  logic           s2_equal_current;
+  logic [7:0]     s2_stored_count;
+  logic           s2_stored_full;
+  logic [2:0]     s2_stored_bank;
+  logic           s2_stored_expired;
+  source_state_t  s2_held_state;
+
   source_state_t  s2_state;
   logic [15:0]    s2_current;
   logic           s2_equal;
   logic [7:0]     s2_count;
   logic [2:0]     s2_bank;
   logic           s2_expired;
-  source_state_t  s2_held_state;
 
   logic           s2_open;
   logic           s2_dropping;
@@ -152,6 +169,8 @@ module rru_ingress_context
   logic           s2_count_full;
   logic           s2_cell_good;
   logic           s2_first_step;
+  logic [1:0]     usable_stored;
+  logic [1:0]     usable_follow;
   logic [1:0]     usable;
   logic           slot_found;
   logic [2:0]     coming_bank;
@@ -160,9 +179,11 @@ module rru_ingress_context
   logic [3:0]     wait_count;
   logic           wait_expired;
   logic           slot_wait;
-  logic           queue_wait;
   logic           init_wait;
-  logic           report_wait;
+  logic [1:0]     hold_stored;
+  logic [1:0]     hold_follow;
+  logic           s2_wait;
+  logic           s2_step;
   logic           s2_go;
   logic           s2_proceed;
   logic           s2_done;
@@ -183,6 +204,7 @@ module rru_ingress_context
   plane_events_t  decide_events;
   slot_t          decide_slot;
   source_state_t  next_state;
+  source_state_t  next_state_marked;
   logic           next_sequence_own;
   logic [15:0]    next_sequence;
   logic [7:0]     next_count;
@@ -192,15 +214,25 @@ module rru_ingress_context
   logic           s3_write;
   logic           s3_enqueue;
   logic           s3_report;
-  logic           s3_forward;
+  logic [1:0]     s3_forward;
   logic           s3_init_last;
+  logic           s3_update;
+  logic           s3_seen;
   logic [4:0]     s3_source;
+  logic [31:0]    s3_entry;
   logic [2:0]     s3_bank;
   slot_t          s3_slot;
   head_select_t   s3_head;
   logic           s3_tail_take;
+  source_state_t  s3_state;
   logic [7:0]     s3_count;
   logic [15:0]    s3_sequence;
+  logic           s3_sequence_own;
+  logic [2:0]     s3_next_bank;
+  source_state_t  s3_table_state;
+  logic [15:0]    s3_table_sequence;
+  logic [7:0]     s3_table_count;
+  logic [2:0]     s3_table_bank;
   report_kind_t   s3_kind;
   logic           s3_last;
   logic [5:0]     s3_bytes;
@@ -219,7 +251,7 @@ module rru_ingress_context
   slot_t          forward_tail;
 
   rru_ingress_check u_check (
-    .header   (read_cell[39:0]),
+    .header   (read_header),
     .slice    (slice),
     .crc_ok   (check_crc_ok),
     .owned    (check_owned),
@@ -234,15 +266,15 @@ module rru_ingress_context
   end
 
   // kill capture
+  assign kill_taken_next = (kill_taken || take_kill) && kill_valid && kill_source == kill_held_source
+                           && kill_sequence == kill_held_sequence;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      kill_held <= 1'b0;
       kill_taken <= 1'b0;
       kill_ready <= 1'b0;
     end else begin
-      kill_held <= kill_valid;
-      kill_taken <= (kill_taken || take_kill) && kill_valid && kill_source == kill_held_source
-                    && kill_sequence == kill_held_sequence;
+      kill_taken <= kill_taken_next;
       kill_ready <= take_kill;
     end
   end
@@ -252,16 +284,14 @@ module rru_ingress_context
     kill_held_sequence <= kill_sequence;
   end
 
-  assign kill_new = kill_held && !kill_taken;
-
   // context initialization
-  assign init_pending = !init_count[5];
+  assign init_count_next = take_init ? init_count + 6'd1 : init_count;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       init_count <= '0;
-    end else if (take_init) begin
-      init_count <= init_count + 6'd1;
+    end else begin
+      init_count <= init_count_next;
     end
   end
 
@@ -278,38 +308,45 @@ module rru_ingress_context
     end
   end
 
-  // the table is written one edge after a take, so the candidate is held
-  // off for two cycles to avoid issuing the same source twice
+  // the table is written two edges after a take, so the candidate is held
+  // off for three cycles to avoid issuing the same source twice
+  assign expire_valid_next = |expired && !take_expire && expire_cooldown == 2'b00;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      expire_valid <= 1'b0;
-      expire_cooldown <= 1'b0;
+      expire_cooldown <= '0;
     end else begin
-      expire_valid <= |expired && !take_expire && !expire_cooldown;
-      expire_cooldown <= take_expire;
+      expire_cooldown <= {expire_cooldown[0], take_expire};
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    expire_source <= expire_next_source;
-  end
-
   // service operations before cells
-  assign service_valid = init_pending || kill_new || expire_valid;
+  // the choice is registered from the next values of the flops above, so
+  // that the lookup select comes from a flop
+  assign init_pending_next = !init_count_next[5];
+  assign kill_new_next = kill_valid && !kill_taken_next;
 
-  always_comb begin
-    if (init_pending) begin
-      service_kind = OP_INIT;
-      service_source = init_count[4:0];
-      service_sequence = '0;
-    end else if (kill_new) begin
-      service_kind = OP_KILL;
-      service_source = kill_held_source;
-      service_sequence = kill_held_sequence;
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      service_valid <= 1'b1;
+      service_kind <= OP_INIT;
+      service_source <= '0;
+      service_sequence <= '0;
+    end else if (init_pending_next) begin
+      service_valid <= 1'b1;
+      service_kind <= OP_INIT;
+      service_source <= init_count_next[4:0];
+      service_sequence <= '0;
+    end else if (kill_new_next) begin
+      service_valid <= 1'b1;
+      service_kind <= OP_KILL;
+      service_source <= kill_source;
+      service_sequence <= kill_sequence;
     end else begin
-      service_kind = OP_EXPIRE;
-      service_source = expire_source;
-      service_sequence = '0;
+      service_valid <= expire_valid_next;
+      service_kind <= OP_EXPIRE;
+      service_source <= expire_next_source;
+      service_sequence <= '0;
     end
   end
 
@@ -319,38 +356,33 @@ module rru_ingress_context
   assign take_kill = take_service && service_kind == OP_KILL;
   assign take_expire = take_service && service_kind == OP_EXPIRE;
   assign read_taken = take_cell;
+  assign read_done = s2_done && s2_kind == OP_CELL;
 
-  // state lookup, with the result of the operation now deciding
-  assign lookup_source = service_valid ? service_source : read_cell[29:25];
-  assign lookup_sequence = service_valid ? service_sequence : read_cell[24:9];
-  assign forward_same = s2_update && s2_source == lookup_source;
-  assign forward_sequence = forward_same && next_sequence_own;
+  // state lookup
+  // the lookup works on flops only: the table, and the decision in the
+  // context stage that the table has yet to take. the decision now being
+  // made is applied in the decide stage, from the context stage registers
+  assign lookup_source = service_valid ? service_source : read_header[29:25];
+  assign lookup_sequence = service_valid ? service_sequence : read_header[24:9];
+  assign lookup_pending = s3_update && s3_source == lookup_source;
+  assign lookup_follow = s2_update && s2_source == lookup_source;
   assign mark_all = fab_reset_in_core || (s2_valid && s2_kind == OP_CELL && !s2_crc_ok);
 
   always_comb begin
-    lookup_state = forward_same ? next_state : state_table[lookup_source];
-    if (mark_all) begin
-      lookup_state = mark(lookup_state);
-    end
-    lookup_current = forward_sequence ? s2_sequence : sequence_table[lookup_source];
-    if (forward_sequence) begin
-      lookup_equal = s2_sequence == lookup_sequence;
-    end else begin
-      lookup_equal = sequence_table[lookup_source] == lookup_sequence;
-    end
-    lookup_count = forward_same ? next_count : count_table[lookup_source];
-    lookup_bank = forward_same ? next_bank : bank_table[lookup_source];
-    lookup_expired = !(forward_same && decide_seen) && age_table[lookup_source] == 2'd2;
+    lookup_state = lookup_pending ? s3_state : state_table[lookup_source];
+    lookup_current = lookup_pending ? s3_sequence : sequence_table[lookup_source];
+    lookup_equal = lookup_pending ? s3_sequence == lookup_sequence
+                                  : sequence_table[lookup_source] == lookup_sequence;
+    lookup_count = lookup_pending ? s3_count : count_table[lookup_source];
+    lookup_full = lookup_pending ? s3_count == 8'd255 : count_table[lookup_source] == 8'd255;
+    lookup_bank = lookup_pending ? s3_next_bank : bank_table[lookup_source];
+    lookup_expired = !(lookup_pending && s3_seen) && age_table[lookup_source] == 2'd2;
+    lookup_equal_own = s2_sequence == lookup_sequence;
+    lookup_equal_current = s2_current == lookup_sequence;
   end
 
   // decide stage registers
-  always_comb begin
-    s2_held_state = s2_proceed && decide_step ? next_state : s2_state;
-    if (mark_all) begin
-      s2_held_state = mark(s2_held_state);
-    end
-  end
-
+  // an operation that stays writes its own resolved values back
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       s2_valid <= 1'b0;
@@ -359,45 +391,83 @@ module rru_ingress_context
     end
   end
 
+  always_comb begin
+    s2_held_state = s2_proceed && decide_step ? next_state : s2_state;
+    if (mark_all) begin
+      s2_held_state = mark(s2_held_state);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (s2_free) begin
       s2_kind <= service_valid ? service_kind : OP_CELL;
       s2_source <= lookup_source;
       s2_sequence <= lookup_sequence;
-      s2_last <= !service_valid && read_cell[8];
-      s2_bytes <= service_valid ? 6'd0 : read_cell[7:2];
-      s2_data <= read_cell[295:40];
+      s2_last <= !service_valid && read_header[8];
+      s2_bytes <= service_valid ? 6'd0 : read_header[7:2];
       s2_crc_ok <= check_crc_ok;
       s2_owned <= check_owned;
       s2_format_ok <= check_format_ok;
-      s2_state <= lookup_state;
-      s2_current <= lookup_current;
-      s2_equal <= lookup_equal;
-      s2_count <= lookup_count;
-      s2_bank <= lookup_bank;
-      s2_expired <= lookup_expired;
+      s2_follow <= {5{lookup_follow}};
+      s2_marked <= mark_all;
+      s2_stored_state <= lookup_state;
+      s2_stored_current <= lookup_current;
+      s2_stored_equal <= lookup_equal;
+      s2_equal_own <= lookup_equal_own;
+      s2_equal_current <= lookup_equal_current;
+      s2_stored_count <= lookup_count;
+      s2_stored_full <= lookup_full;
+      s2_stored_bank <= lookup_bank;
+      s2_stored_expired <= lookup_expired;
     end else begin
-      s2_state <= s2_held_state;
+      s2_follow <= '0;
+      s2_marked <= 1'b0;
+      s2_stored_state <= s2_held_state;
+      s2_stored_current <= s2_current;
+      s2_stored_equal <= s2_equal;
+      s2_stored_count <= s2_count;
+      s2_stored_full <= s2_count_full;
+      s2_stored_bank <= s2_bank;
+      s2_stored_expired <= s2_expired;
     end
   end
 
+  // the previous operation's decision, when it was for the same source
+  // the select is held in five equal flops to spread its load
+  always_comb begin
+    s2_state = s2_follow[0] ? s3_state : s2_stored_state;
+    if (s2_marked) begin
+      s2_state = mark(s2_state);
+    end
+    s2_equal = s2_follow[0] ? (s3_sequence_own ? s2_equal_own : s2_equal_current) : s2_stored_equal;
+    s2_count = s2_follow[1] ? s3_count : s2_stored_count;
+    s2_count_full = s2_follow[1] ? s3_count == 8'd255 : s2_stored_full;
+    s2_expired = s2_stored_expired && !(s2_follow[1] && s3_seen);
+    s2_bank = s2_follow[2] ? s3_next_bank : s2_stored_bank;
+    s2_current = s2_follow[3] ? s3_sequence : s2_stored_current;
+  end
+
   // slot choice
-  // the offers are compared in the cycle of the decision, so an offer
-  // refilled at the edge is used at once
-  assign usable[0] = offer_valid[0] && offer_slot[0][10:8] != s2_bank;
-  assign usable[1] = offer_valid[1] && offer_slot[1][10:8] != s2_bank;
+  // the offers are compared with both possible tail banks before the select
+  assign usable_stored[0] = offer_valid[0] && offer_slot[0][10:8] != s2_stored_bank;
+  assign usable_stored[1] = offer_valid[1] && offer_slot[1][10:8] != s2_stored_bank;
+  assign usable_follow[0] = offer_valid[0] && offer_slot[0][10:8] != s3_next_bank;
+  assign usable_follow[1] = offer_valid[1] && offer_slot[1][10:8] != s3_next_bank;
+  assign usable = s2_follow[2] ? usable_follow : usable_stored;
   assign slot_found = usable != 2'b00;
 
   // with both offers usable, the one in the tail bank of the next cell's
-  // source is taken, so that the offer left over suits that cell
-  assign coming_bank = bank_table[lookup_source];
-  assign keep_second = usable == 2'b11 && !forward_same && offer_slot[1][10:8] == coming_bank;
+  // source is taken, so that the offer left over suits that cell. a stale
+  // bank costs one cycle at most
+  assign coming_bank = s3_update && s3_source == read_header[29:25] ? s3_next_bank
+                                                                    : bank_table[read_header[29:25]];
+  assign keep_second = usable == 2'b11 && s2_source != read_header[29:25]
+                       && offer_slot[1][10:8] == coming_bank;
 
   assign s2_open = is_open(s2_state);
   assign s2_dropping = (s2_state == STATE_DROPPING || s2_state == STATE_TOO_LONG) && s2_equal;
   assign s2_fresh = s2_state == STATE_IDLE
                     || ((s2_state == STATE_DROPPING || s2_state == STATE_TOO_LONG) && !s2_equal);
-  assign s2_count_full = s2_count == 8'd255;
   assign s2_cell_good = s2_kind == OP_CELL && s2_crc_ok && s2_owned;
   assign s2_first_step = s2_cell_good && s2_open && (s2_state == STATE_RESYNC_PENDING || !s2_equal);
   assign needs_slot = s2_cell_good && !s2_first_step && s2_format_ok
@@ -418,12 +488,54 @@ module rru_ingress_context
     end
   end
 
-  // only an operation that pushes a report waits for report room
-  assign queue_wait = needs_slot && !queue_room;
-  assign report_wait = decide_report && !report_room;
-  assign s2_go = !report_wait && !slot_wait && !queue_wait && !init_wait;
-  assign s2_proceed = s2_valid && s2_go && !core_reset;
-  assign s2_done = s2_proceed && !decide_step;
+  // stall
+  // the wait is worked out for the stored values and for the previous
+  // decision alike, and the follow select comes last, because the wait
+  // reaches every stage register. only an operation that pushes a report
+  // waits for report room
+  function automatic logic [1:0] hold(input source_state_t state, input logic equal, input logic full,
+                                      input logic slot_ok, input logic timed_out);
+    logic good;
+    logic first;
+    logic fresh;
+    logic needs;
+    logic reports;
+    good = s2_kind == OP_CELL && s2_crc_ok && s2_owned;
+    first = good && is_open(state) && (state == STATE_RESYNC_PENDING || !equal);
+    fresh = state == STATE_IDLE || ((state == STATE_DROPPING || state == STATE_TOO_LONG) && !equal);
+    needs = good && !first && s2_format_ok && ((state == STATE_ACTIVE && !full) || (fresh && admit_ok));
+    case (s2_kind)
+      OP_CELL: begin
+        if (!good) begin
+          reports = 1'b0;
+        end else if (first) begin
+          reports = 1'b1;
+        end else if (state == STATE_RESYNC || state == STATE_RESYNC_REPORTED) begin
+          reports = s2_last && (state == STATE_RESYNC || !equal);
+        end else if ((state == STATE_DROPPING || state == STATE_TOO_LONG) && equal) begin
+          reports = 1'b0;
+        end else begin
+          reports = !(needs && slot_ok) || s2_last;
+        end
+      end
+      OP_KILL:   reports = is_open(state) && equal;
+      OP_EXPIRE: reports = is_open(state) && timed_out;
+      default:   reports = 1'b0;
+    endcase
+    return {first, (reports && !report_room) || (needs && !queue_room) || init_wait
+                   || (needs && !slot_ok && (slots_plenty || (slots_some && !wait_expired)))};
+  endfunction
+
+  assign hold_stored = hold(s2_marked ? mark(s2_stored_state) : s2_stored_state, s2_stored_equal,
+                            s2_stored_full, usable_stored != 2'b00, s2_stored_expired);
+  assign hold_follow = hold(s2_marked ? mark(s3_state) : s3_state,
+                            s3_sequence_own ? s2_equal_own : s2_equal_current, s3_count == 8'd255,
+                            usable_follow != 2'b00, s2_stored_expired && !s3_seen);
+  assign {s2_step, s2_wait} = s2_follow[4] ? hold_follow : hold_stored;
+
+  assign s2_go = !s2_wait;
+  assign s2_proceed = s2_valid && s2_go;
+  assign s2_done = s2_proceed && !s2_step;
   assign s2_free = !s2_valid || s2_done;
   assign s2_update = s2_proceed && decide_update;
 
@@ -570,11 +682,17 @@ module rru_ingress_context
   assign offer_take[0] = s2_proceed && decide_take && !decide_pick;
   assign offer_take[1] = s2_proceed && decide_take && decide_pick;
 
+  assign next_state_marked = mark_all ? mark(next_state) : next_state;
+
   // state table
+  // a decision is written from the context stage registers, a cycle after
+  // it is made, so that the late stall reaches no table flop. the table is
+  // loaded from its own copies of those registers, which keeps its load off
+  // the copies that feed the decide stage
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      selected[i] = s2_update && s2_source == 5'(i);
-      state_update[i] = selected[i] ? next_state : state_table[i];
+      selected[i] = s3_update && s3_entry[i];
+      state_update[i] = selected[i] ? s3_table_state : state_table[i];
       if (mark_all) begin
         state_update[i] = mark(state_update[i]);
       end
@@ -595,7 +713,7 @@ module rru_ingress_context
     for (int i = 0; i < 32; i++) begin
       if (core_reset) begin
         age_table[i] <= '0;
-      end else if (selected[i] && decide_seen) begin
+      end else if (selected[i] && s3_seen) begin
         age_table[i] <= '0;
       end else if (timeout_tick && age_table[i] != 2'd2) begin
         age_table[i] <= age_table[i] + 2'd1;
@@ -606,9 +724,9 @@ module rru_ingress_context
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 32; i++) begin
       if (selected[i]) begin
-        sequence_table[i] <= next_sequence;
-        count_table[i] <= next_count;
-        bank_table[i] <= next_bank;
+        sequence_table[i] <= s3_table_sequence;
+        count_table[i] <= s3_table_count;
+        bank_table[i] <= s3_table_bank;
       end
     end
   end
@@ -619,38 +737,50 @@ module rru_ingress_context
       s3_write <= 1'b0;
       s3_enqueue <= 1'b0;
       s3_report <= 1'b0;
-      s3_forward <= 1'b0;
+      s3_forward <= '0;
       s3_init_last <= 1'b0;
+      s3_update <= 1'b0;
     end else begin
       s3_write <= s2_proceed && decide_write;
       s3_enqueue <= s2_proceed && decide_enqueue;
       s3_report <= s2_proceed && decide_report;
-      s3_forward <= s2_proceed && s3_write && s3_source == s2_source;
+      s3_forward <= {2{s2_proceed && s3_write && s3_source == s2_source}};
       s3_init_last <= s2_proceed && s2_kind == OP_INIT && s2_source == 5'd31;
+      s3_update <= s2_update;
     end
   end
 
   always_ff @(posedge core_clk) begin
     s3_source <= s2_source;
+    s3_entry <= 32'd1 << s2_source;
     s3_bank <= s2_bank;
     s3_slot <= decide_slot;
     s3_head <= decide_head;
     s3_tail_take <= decide_tail_take;
+    s3_seen <= decide_seen;
+    s3_state <= next_state_marked;
     s3_count <= next_count;
     s3_sequence <= next_sequence;
+    s3_sequence_own <= next_sequence_own;
+    s3_next_bank <= next_bank;
+    s3_table_state <= next_state_marked;
+    s3_table_sequence <= next_sequence;
+    s3_table_count <= next_count;
+    s3_table_bank <= next_bank;
     s3_kind <= decide_kind;
     s3_last <= s2_last;
     s3_bytes <= s2_bytes;
-    s3_data <= s2_data;
+    s3_data <= read_payload;
   end
 
   // context read-modify-write
-  // read data is the old word when the previous operation writes the same
-  // source at the edge of this read, so that word comes from the forwarding
-  // registers instead
+  // the macro is read in every cycle that holds an operation, so the read
+  // at the edge where it proceeds is the one used. read data is the old word
+  // when the previous operation writes the same source at that edge, so
+  // that word comes from the forwarding registers instead
   rru_sram_ctx u_context (
     .clk          (core_clk),
-    .read         (s2_proceed),
+    .read         (s2_valid),
     .read_address (s2_source),
     .read_data    (context_read),
     .write        (s3_write),
@@ -658,8 +788,10 @@ module rru_ingress_context
     .write_data   (context_write)
   );
 
-  assign context_head = s3_forward ? forward_head : context_read[10:0];
-  assign context_tail = s3_forward ? forward_tail : context_read[21:11];
+  // the forward select is held in two equal flops, one for head and one for
+  // tail, to shorten the context loop
+  assign context_head = s3_forward[0] ? forward_head : context_read[10:0];
+  assign context_tail = s3_forward[1] ? forward_tail : context_read[21:11];
 
   always_comb begin
     case (s3_head)
@@ -678,8 +810,11 @@ module rru_ingress_context
   end
 
   // write queue entry and report
+  // the entry is claimed as the cell leaves the decide stage, so that the
+  // arbiter sees it while its word is filled
+  assign entry_claim = s2_proceed && decide_enqueue;
+  assign entry_bank = s2_bank;
   assign entry_fill = s3_enqueue;
-  assign entry_bank = s3_bank;
   assign entry_data.slot = context_tail;
   assign entry_data.next = s3_slot;
   assign entry_data.last = s3_last;
@@ -720,7 +855,13 @@ module rru_ingress_context
 
   // the tail bank in the state flops matches the tail read from the macro
   bank_of_tail: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    !entry_fill || entry_data.slot[10:8] == entry_bank);
+    !entry_fill || entry_data.slot[10:8] == s3_bank);
+
+  // the early stall agrees with the decision
+  stall_agrees: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !s2_valid || (s2_step == decide_step
+                  && s2_wait == ((decide_report && !report_room) || slot_wait
+                                 || (needs_slot && !queue_room) || init_wait)));
 
   take_by_bank: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     offer_take == 2'b00 || s2_kind == OP_INIT || decide_slot[10:8] != s2_bank);

@@ -13,11 +13,15 @@ module rru_ingress_fifo (
 
   input  logic         ready,
   input  logic         read_taken,
+  input  logic         read_done,
   output logic         read_valid,
-  output logic [295:0] read_cell
+  output logic [39:0]  read_header,
+  output logic [255:0] read_payload
 );
 
   localparam int DEPTH = 16;
+  localparam int READ_DEPTH = 4;
+  localparam int READ_BITS = $clog2(READ_DEPTH);
 
   logic               in_valid;
   logic [295:0]       in_cell;
@@ -35,10 +39,16 @@ module rru_ingress_fifo (
   logic               filled;
   logic               pop;
   logic               keep;
-  logic [295:0]       held [2];
-  logic [1:0]         held_count;
-  logic               held_write;
-  logic               held_read;
+  logic [DEPTH-1:0]   read_select;
+  logic [295:0]       read_word;
+  logic [295:0]       read_cell [READ_DEPTH];
+  logic [39:0]        read_cell_next;
+  logic [READ_BITS-1:0] read_after_next;
+  logic [READ_BITS:0] read_count;
+  logic [READ_BITS:0] read_waiting;
+  logic [READ_BITS-1:0] read_fill;
+  logic [READ_BITS-1:0] read_next_cell;
+  logic [READ_BITS-1:0] read_oldest;
 
   logic [4:0]         read_gray_fab;
   logic [4:0]         read_pointer_fab;
@@ -47,6 +57,10 @@ module rru_ingress_fifo (
   logic [4:0]         credit_limit;
   logic [4:0]         credit_open;
   logic               credit_grant;
+
+  function automatic logic [READ_BITS-1:0] step(input logic [READ_BITS-1:0] index);
+    return index == READ_BITS'(READ_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
 
   // input register
   always_ff @(posedge fab_clk) begin
@@ -123,45 +137,82 @@ module rru_ingress_fifo (
   // so every credit is still returned once the contexts are ready
   assign read_next = read_pointer + 5'd1;
   assign filled = write_gray_core != read_gray;
-  assign pop = filled && !fab_reset_in_core && (core_reset || (ready && held_count != 2'd2));
+  assign pop = filled && !fab_reset_in_core
+               && (core_reset || (ready && read_count != (READ_BITS + 1)'(READ_DEPTH)));
   assign keep = pop && !core_reset;
 
   always_ff @(posedge core_clk) begin
     if (fab_reset_in_core) begin
       read_pointer <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
     end else if (pop) begin
       read_pointer <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
-  // two read registers
-  // the read goes on while the context stage stalls, and its enable comes
-  // from flops alone, because the stall is decided late in the cycle
+  // the entry mux is selected by a one-hot copy of the read pointer, which
+  // keeps the pointer's decode off the crossing path
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_word |= storage[i] & {296{read_select[i]}};
+    end
+  end
+
+  // read registers
+  // a cell stays in its read register until it leaves the decide stage, so
+  // the pop and the register enables come from flops alone and the payload
+  // never waits on the late stall
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      held_count <= '0;
-      held_write <= 1'b0;
-      held_read <= 1'b0;
+      read_count <= '0;
+      read_waiting <= '0;
+      read_fill <= '0;
+      read_next_cell <= '0;
+      read_oldest <= '0;
     end else begin
-      held_count <= held_count + 2'(keep) - 2'(read_taken);
-      held_write <= held_write ^ keep;
-      held_read <= held_read ^ read_taken;
+      read_count <= read_count + (READ_BITS + 1)'(keep) - (READ_BITS + 1)'(read_done);
+      read_waiting <= read_waiting + (READ_BITS + 1)'(keep) - (READ_BITS + 1)'(read_taken);
+      if (keep) begin
+        read_fill <= step(read_fill);
+      end
+      if (read_taken) begin
+        read_next_cell <= step(read_next_cell);
+      end
+      if (read_done) begin
+        read_oldest <= step(read_oldest);
+      end
     end
   end
 
   // entries are read only behind the synchronized write pointer
   always_ff @(posedge core_clk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (keep && held_write == 1'(j)) begin
-        held[j] <= storage[read_pointer[3:0]];
+    for (int j = 0; j < READ_DEPTH; j++) begin
+      if (keep && read_fill == READ_BITS'(j)) begin
+        read_cell[j] <= read_word;
       end
     end
   end
 
-  assign read_valid = held_count != 2'd0;
-  assign read_cell = held[held_read];
+  // header of the next cell to look up
+  // a copy is kept in its own register, so the lookup starts from a flop
+  assign read_after_next = step(read_next_cell);
+
+  always_ff @(posedge core_clk) begin
+    if (read_taken && read_waiting != (READ_BITS + 1)'(1)) begin
+      read_cell_next <= read_cell[read_after_next][39:0];
+    end else if (keep && (read_taken || read_waiting == '0)) begin
+      read_cell_next <= read_word[39:0];
+    end
+  end
+
+  // the cell in the decide stage is always the oldest one held
+  assign read_valid = read_waiting != '0;
+  assign read_header = read_cell_next;
+  assign read_payload = read_cell[read_oldest][295:40];
 
   // credit return
   for (genvar i = 0; i < 5; i++) begin : gen_binary
@@ -189,5 +240,11 @@ module rru_ingress_fifo (
 
   taken_when_valid: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !read_taken || read_valid);
+
+  done_when_taken: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !read_done || read_count != read_waiting);
+
+  header_copy: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !read_valid || read_cell_next == read_cell[read_next_cell][39:0]);
 
 endmodule

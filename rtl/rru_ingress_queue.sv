@@ -5,8 +5,9 @@ module rru_ingress_queue
   input  logic             core_reset,
 
   output logic             queue_room,
-  input  logic             entry_fill,
+  input  logic             entry_claim,
   input  logic [2:0]       entry_bank,
+  input  logic             entry_fill,
   input  entry_t           entry_data,
 
   output logic             report_room,
@@ -30,19 +31,15 @@ module rru_ingress_queue
   localparam int REPORT_DEPTH = 16;
   localparam int REPORT_BITS = $clog2(REPORT_DEPTH);
 
-  typedef enum logic [1:0] {
-    ENTRY_FREE    = 2'd0,
-    ENTRY_WAITING = 2'd1,
-    ENTRY_FLIGHT  = 2'd2
-  } entry_state_t;
-
-  entry_state_t  entry_state [4];
   entry_t        entries [4];
-  logic [3:0]    free;
-  logic [3:0]    first_free;
-  logic [3:0]    free_next;
-  logic [3:0]    filling;
+  logic [3:0]    waiting;
   logic [3:0]    flight;
+  logic [3:0]    free;
+  logic [3:0]    open;
+  logic [3:0]    first_open;
+  logic [3:0]    claiming;
+  logic [3:0]    filling;
+  logic [1:0]    fill_entry;
   logic [3:0]    granted;
   logic [3:0]    answered;
   logic [3:0]    written;
@@ -56,56 +53,52 @@ module rru_ingress_queue
   logic [REPORT_BITS:0] report_count;
   logic          report_clear;
   logic          report_take;
-  logic          report_load;
+  logic [REPORT_BITS:0] report_head_next;
+  report_t       report_next;
 
   // entry states
-  // an entry is shown to the arbiter in the cycle it is filled, with the bank
-  // from the state flops, and again in the cycle its write is cancelled, so
-  // that the grant can follow in the next cycle when the word is stored
+  // an entry is claimed as its cell leaves the decide stage and is shown to
+  // the arbiter from then on, while its word is written a cycle later in
+  // time for the earliest grant
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      free[e] = entry_state[e] == ENTRY_FREE;
-      flight[e] = entry_state[e] == ENTRY_FLIGHT;
+      free[e] = !waiting[e] && !flight[e];
       granted[e] = grant && grant_entry == 2'(e);
       answered[e] = result_valid && result_entry == 2'(e);
       written[e] = answered[e] && result_ok;
       cancelled[e] = answered[e] && !result_ok;
+      filling[e] = entry_fill && fill_entry == 2'(e);
     end
-    first_free = free & ~(free - 4'd1);
-    filling = entry_fill ? first_free : 4'd0;
-    for (int e = 0; e < 4; e++) begin
-      queue_valid[e] = entry_state[e] == ENTRY_WAITING || filling[e] || cancelled[e];
-      queue_bank[e] = filling[e] ? entry_bank : entries[e].slot[10:8];
+    open = free | written;
+    first_open = open & ~(open - 4'd1);
+    claiming = entry_claim ? first_open : 4'd0;
+  end
+
+  // an entry whose write is confirmed in this cycle can be claimed at once,
+  // and one whose write is cancelled is offered again at once, decoded from
+  // the buffer's result flops
+  assign queue_room = open != 4'd0;
+  assign queue_valid = waiting | cancelled;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      waiting <= '0;
+      flight <= '0;
+    end else begin
+      waiting <= (waiting & ~granted) | claiming | (cancelled & ~granted);
+      flight <= (flight & ~answered) | (waiting & granted);
     end
   end
 
-  // room for the cell now deciding, after the one being queued, counting
-  // the entries whose write is confirmed in this cycle
-  assign free_next = (free & ~filling) | written;
-  assign queue_room = free_next != 4'd0;
-
+  // bank and entry index are loaded whether or not the claim is made, so
+  // the late claim only reaches the state flops
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (core_reset) begin
-        entry_state[e] <= ENTRY_FREE;
-      end else begin
-        case (entry_state[e])
-          ENTRY_FREE: begin
-            if (filling[e]) begin
-              entry_state[e] <= ENTRY_WAITING;
-            end
-          end
-          ENTRY_WAITING: begin
-            if (granted[e]) begin
-              entry_state[e] <= ENTRY_FLIGHT;
-            end
-          end
-          default: begin
-            if (answered[e]) begin
-              entry_state[e] <= result_ok ? ENTRY_FREE : ENTRY_WAITING;
-            end
-          end
-        endcase
+      if (open[e]) begin
+        queue_bank[e] <= entry_bank;
+      end
+      if (first_open[e]) begin
+        fill_entry <= 2'(e);
       end
     end
   end
@@ -125,16 +118,29 @@ module rru_ingress_queue
   // pushed, which covers all written cells of its packet
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      outstanding[e] = (queue_valid[e] || flight[e]) && !written[e];
+      outstanding[e] = (waiting[e] || flight[e]) && !written[e];
     end
   end
 
   assign report_count = report_tail - report_head;
-  assign report_room = 32'(report_count) + 32'(report_push) < REPORT_DEPTH;
+
+  // room is registered for the operation after the one now pushing, which
+  // may itself push a report, so it keeps one entry more in hand
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      report_room <= 1'b1;
+    end else begin
+      report_room <= 32'(report_count) + 32'(report_push) + 2 <= REPORT_DEPTH;
+    end
+  end
   assign report_clear = report_count != '0
                         && (report_mask[report_head[REPORT_BITS-1:0]] & ~written) == 4'd0;
   assign report_take = !report_valid || report_ready;
-  assign report_load = report_clear && report_take;
+
+  // the head moves and the output loads on report_ready, which arrives late
+  // from the reorder manager, so everything behind it is prepared from flops
+  assign report_head_next = report_head + (REPORT_BITS + 1)'(report_clear);
+  assign report_next = report_store[report_head[REPORT_BITS-1:0]];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -142,9 +148,9 @@ module rru_ingress_queue
       report_tail <= '0;
       report_valid <= 1'b0;
     end else begin
-      report_head <= report_head + (REPORT_BITS + 1)'(report_load);
       report_tail <= report_tail + (REPORT_BITS + 1)'(report_push);
       if (report_take) begin
+        report_head <= report_head_next;
         report_valid <= report_clear;
       end
     end
@@ -160,7 +166,7 @@ module rru_ingress_queue
       end
     end
     if (report_take) begin
-      report <= report_store[report_head[REPORT_BITS-1:0]];
+      report <= report_next;
     end
   end
 
@@ -170,8 +176,12 @@ module rru_ingress_queue
   result_in_flight: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !result_valid || flight[result_entry]);
 
-  fill_free: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    !entry_fill || free != 4'd0);
+  claim_open: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !entry_claim || open != 4'd0);
+
+  // a word is written only into the entry claimed for it, before any grant
+  fill_claimed: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !entry_fill || waiting[fill_entry]);
 
   report_no_overflow: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !report_push || 32'(report_count) != REPORT_DEPTH);

@@ -49,11 +49,14 @@ module rru_plane_ingress
 );
 
   logic         read_valid;
-  logic [295:0] read_cell;
+  logic [39:0]  read_header;
+  logic [255:0] read_payload;
   logic         read_taken;
+  logic         read_done;
   logic         queue_room;
-  logic         entry_fill;
+  logic         entry_claim;
   logic [2:0]   entry_bank;
+  logic         entry_fill;
   entry_t       entry_data;
   logic         report_room;
   logic         report_push;
@@ -72,8 +75,10 @@ module rru_plane_ingress
     .pl_credit        (pl_credit),
     .ready            (ready),
     .read_taken       (read_taken),
+    .read_done        (read_done),
     .read_valid       (read_valid),
-    .read_cell        (read_cell)
+    .read_header      (read_header),
+    .read_payload     (read_payload)
   );
 
   rru_ingress_context u_context (
@@ -86,14 +91,17 @@ module rru_plane_ingress
     .timeout_tick        (timeout_tick),
     .ready               (ready),
     .read_valid          (read_valid),
-    .read_cell           (read_cell),
+    .read_header         (read_header),
+    .read_payload        (read_payload),
     .read_taken          (read_taken),
+    .read_done           (read_done),
     .offer_valid         (offer_valid),
     .offer_slot          (offer_slot),
     .offer_take          (offer_take),
     .queue_room          (queue_room),
-    .entry_fill          (entry_fill),
+    .entry_claim         (entry_claim),
     .entry_bank          (entry_bank),
+    .entry_fill          (entry_fill),
     .entry_data          (entry_data),
     .report_room         (report_room),
     .report_push         (report_push),
@@ -109,8 +117,9 @@ module rru_plane_ingress
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .queue_room          (queue_room),
-    .entry_fill          (entry_fill),
+    .entry_claim         (entry_claim),
     .entry_bank          (entry_bank),
+    .entry_fill          (entry_fill),
     .entry_data          (entry_data),
     .report_room         (report_room),
     .report_push         (report_push),
