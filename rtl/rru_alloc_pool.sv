@@ -7,8 +7,8 @@ module rru_alloc_pool #(
   input  logic        reset,
 
   // refill of one plane's offer
-  input  logic        refill_request,
-  output logic        refill_take,
+  input  logic        refill_take,
+  output logic        refill_ready,
   output logic [7:0]  refill_address,
 
   // slot returned by the egress reader
@@ -83,7 +83,7 @@ module rru_alloc_pool #(
   assign pop = fresh_done & list_nodes != '0 & !pop_pending & !push_pending & !link_busy
                & level <= (INDEX_BITS + 1)'(POP_LEVEL);
   assign fresh = !fresh_done & level <= (INDEX_BITS + 1)'(PUSH_LEVEL - 2);
-  assign refill_take = refill_request & level != '0 & !push;
+  assign refill_ready = level != '0 & !push;
 
   // an urgent push comes with a paused chase, so only a plain one is cancelled
   assign push_done = push & !link_cancel;
@@ -179,6 +179,8 @@ module rru_alloc_pool #(
     + (INDEX_BITS + 2)'(refill_take) + (push_done ? (INDEX_BITS + 2)'(3) : '0));
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     push |-> item_count <= 3'd1 && !refill_take);
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    refill_take |-> refill_ready);
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     list_urgent |-> !link_cancel && !push_pending && !pop_pending);
 

@@ -39,42 +39,66 @@ module rru_allocator #(
 
   import rru_pkg::*;
 
-  logic [PLANES-1:0][BANKS-1:0] candidate;
-  logic [PLANES-1:0][1:0]       fill_want;
-  logic [BANKS-1:0]             refill_request;
-  logic [BANKS-1:0]             refill_take;
-  logic [BANKS-1:0][7:0]        refill_address;
-  logic [BANKS-1:0]             full;
-  logic [PLANES-1:0]            filled;
-  logic [PLANES-1:0][7:0]       fill_address;
-  logic [PLANES-1:0][2:0]       fill_bank;
-  logic [2:0]                   take_count;
-  logic [2:0]                   taken;
-  logic                         returned;
+  // two candidate banks a plane where the banks allow it, one otherwise
+  localparam int WAYS = BANKS >= 2 * PLANES ? 2 : 1;
 
-  // each plane refills one offer a cycle from its candidate bank, and the
-  // candidates rotate and never coincide, so a pool serves one plane a cycle
-  // and a plane's consecutive cells move through the banks
+  logic [PLANES-1:0][WAYS-1:0][BANKS-1:0] candidate;
+  logic [PLANES-1:0][WAYS-1:0]            way_ready;
+  logic [PLANES-1:0][WAYS-1:0]            way_take;
+  logic [PLANES-1:0][WAYS-1:0][7:0]       way_address;
+  logic [PLANES-1:0][WAYS-1:0][2:0]       way_bank;
+  logic [PLANES-1:0][1:0][WAYS-1:0]       fill_way;
+  logic [PLANES-1:0][1:0]                 fill;
+  logic [PLANES-1:0][1:0][WAYS-1:0]       way_clash;
+  logic [BANKS-1:0]                       refill_ready;
+  logic [BANKS-1:0]                       refill_take;
+  logic [BANKS-1:0][7:0]                  refill_address;
+  logic [BANKS-1:0]                       full;
+  logic [2:0]                             take_count;
+  logic [2:0]                             taken;
+  logic                                   returned;
+
+  // every empty offer of a plane is filled from its own candidates in the
+  // same cycle. candidates of different planes never share a bank, so a
+  // pool serves one offer a cycle and no slot can be handed out twice
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      fill_want[p][0] = !offer_valid[p][0]
-                        && !(offer_valid[p][1] && |(candidate[p] & decode_bank(offer_slot[p][1][10:8])));
-      fill_want[p][1] = offer_valid[p][0] && !offer_valid[p][1]
-                        && !(|(candidate[p] & decode_bank(offer_slot[p][0][10:8])));
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      refill_request[b] = 1'b0;
-      for (int p = 0; p < PLANES; p++) begin
-        refill_request[b] |= candidate[p][b] & (|fill_want[p]);
+      for (int w = 0; w < WAYS; w++) begin
+        way_ready[p][w] = |(candidate[p][w] & refill_ready);
+        way_address[p][w] = '0;
+        way_bank[p][w] = encode_bank(candidate[p][w]);
+        for (int b = 0; b < BANKS; b++) begin
+          way_address[p][w] |= refill_address[b] & {8{candidate[p][w][b]}};
+        end
+        for (int k = 0; k < 2; k++) begin
+          way_clash[p][k][w] = offer_valid[p][1 - k]
+                               && |(candidate[p][w] & decode_bank(offer_slot[p][1 - k][10:8]));
+        end
       end
     end
+
     for (int p = 0; p < PLANES; p++) begin
-      filled[p] = |(candidate[p] & refill_take);
-      fill_address[p] = '0;
-      fill_bank[p] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        fill_address[p] |= refill_address[b] & {8{candidate[p][b]}};
-        fill_bank[p] |= candidate[p][b] ? 3'(b) : 3'd0;
+      way_take[p] = '0;
+      for (int k = 0; k < 2; k++) begin
+        fill_way[p][k] = '0;
+        if (!offer_valid[p][k]) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if (fill_way[p][k] == '0 && way_ready[p][w] && !way_take[p][w] && !way_clash[p][k][w]) begin
+              fill_way[p][k][w] = 1'b1;
+            end
+          end
+        end
+        way_take[p] |= fill_way[p][k];
+        fill[p][k] = |fill_way[p][k];
+      end
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      refill_take[b] = 1'b0;
+      for (int p = 0; p < PLANES; p++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          refill_take[b] |= candidate[p][w][b] & way_take[p][w];
+        end
       end
     end
   end
@@ -83,8 +107,8 @@ module rru_allocator #(
     rru_alloc_pool u_pool (
       .clk            (clk),
       .reset          (reset),
-      .refill_request (refill_request[b]),
       .refill_take    (refill_take[b]),
+      .refill_ready   (refill_ready[b]),
       .refill_address (refill_address[b]),
       .return_valid   (return_valid & return_bank[b]),
       .return_address (return_address),
@@ -104,19 +128,24 @@ module rru_allocator #(
   assign return_ready = !(|(return_bank & full));
 
   // offer registers
+  // a taken offer is cleared at the take and refilled in the next cycle,
+  // because offer_take comes late and may only reach flops
   always_ff @(posedge clk) begin
     if (reset) begin
       offer_valid <= '0;
       for (int p = 0; p < PLANES; p++) begin
-        candidate[p] <= BANKS'(1) << p;
+        for (int w = 0; w < WAYS; w++) begin
+          candidate[p][w] <= BANKS'(1) << (p * WAYS + w);
+        end
       end
     end else begin
       for (int p = 0; p < PLANES; p++) begin
         for (int k = 0; k < 2; k++) begin
-          offer_valid[p][k] <= (offer_valid[p][k] & !offer_take[p][k])
-                               | (filled[p] & fill_want[p][k]);
+          offer_valid[p][k] <= (offer_valid[p][k] & !offer_take[p][k]) | fill[p][k];
         end
-        candidate[p] <= {candidate[p][BANKS-2:0], candidate[p][BANKS-1]};
+        for (int w = 0; w < WAYS; w++) begin
+          candidate[p][w] <= {candidate[p][w][BANKS-2:0], candidate[p][w][BANKS-1]};
+        end
       end
     end
   end
@@ -124,8 +153,10 @@ module rru_allocator #(
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLANES; p++) begin
       for (int k = 0; k < 2; k++) begin
-        if (filled[p] & fill_want[p][k]) begin
-          offer_slot[p][k] <= {fill_bank[p], fill_address[p]};
+        for (int w = 0; w < WAYS; w++) begin
+          if (fill_way[p][k][w]) begin
+            offer_slot[p][k] <= {way_bank[p][w], way_address[p][w]};
+          end
         end
       end
     end
@@ -170,13 +201,13 @@ module rru_allocator #(
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     free_slots <= 11'(BANKS * BANK_SLOTS));
 
-  function automatic logic candidates_apart(input logic [PLANES-1:0][BANKS-1:0] banks);
+  function automatic logic candidates_apart(input logic [PLANES*WAYS-1:0][BANKS-1:0] banks);
     candidates_apart = 1'b1;
-    for (int p = 0; p < PLANES; p++) begin
+    for (int p = 0; p < PLANES * WAYS; p++) begin
       if (!$onehot(banks[p])) begin
         candidates_apart = 1'b0;
       end
-      for (int q = p + 1; q < PLANES; q++) begin
+      for (int q = p + 1; q < PLANES * WAYS; q++) begin
         if (|(banks[p] & banks[q])) begin
           candidates_apart = 1'b0;
         end
