@@ -61,6 +61,8 @@ module rru_reorder #(
   report_t           accepted;
   logic [1:0]        accepted_plane;
   logic [SOURCES-1:0] accepted_onehot;
+  logic [11:0]        accepted_upper_less;
+  logic [15:0]        accepted_next;
 
   // report stage
   logic               r_valid;
@@ -82,6 +84,7 @@ module rru_reorder #(
   logic               s1_timeout;
   logic               s2_valid;
   logic [SOURCES-1:0] s2_onehot;
+  logic [SOURCES-1:0] s2_flight;
   logic [4:0]         s2_source;
   logic [15:0]        s2_expected;
   logic [15:0]        s2_sequence;
@@ -172,14 +175,19 @@ module rru_reorder #(
   assign report_ready = plane_grant;
   assign accept = plane_grant != '0;
 
+  // the sums are taken from the held plane reports ahead of the grant
   always_comb begin
     accepted = '0;
     accepted_plane = '0;
     accepted_onehot = '0;
+    accepted_upper_less = '0;
+    accepted_next = '0;
     for (int p = 0; p < PLANES; p++) begin
       accepted = accepted | (plane_grant[p] ? report[p] : '0);
       accepted_plane = accepted_plane | (plane_grant[p] ? 2'(p) : 2'd0);
       accepted_onehot = accepted_onehot | (plane_grant[p] ? SOURCES'(1) << report[p].source : '0);
+      accepted_upper_less = accepted_upper_less | (plane_grant[p] ? report[p].sequence_number[15:4] - 12'd1 : '0);
+      accepted_next = accepted_next | (plane_grant[p] ? report[p].sequence_number + 16'd1 : '0);
     end
   end
 
@@ -191,19 +199,19 @@ module rru_reorder #(
     end
   end
 
+  // loaded every cycle, because the grant is too late for an enable and
+  // the mux gives zeros without one
   always_ff @(posedge clk) begin
-    if (accept) begin
-      r_report <= accepted;
-      r_plane <= accepted_plane;
-      r_onehot <= accepted_onehot;
-    end
+    r_report <= accepted;
+    r_plane <= accepted_plane;
+    r_onehot <= accepted_onehot;
+    r_upper_less <= accepted_upper_less;
+    r_next <= accepted_next;
   end
 
   // report stage
-  assign r_upper_less = r_report.sequence_number[15:4] - 12'd1;
   assign r_complete = r_report.kind == REPORT_COMPLETE;
-  assign r_next = r_report.sequence_number + 16'd1;
-  assign report_here = r_valid ? r_onehot : '0;
+  assign report_here = r_onehot;
 
   // report stage outcomes
   assign r_release = source_release_now != '0;
@@ -230,7 +238,7 @@ module rru_reorder #(
   assign store_valid[1] = r_store && r_report.sequence_number[0];
 
   // sources
-  assign in_flight = s2_valid ? s2_onehot : '0;
+  assign in_flight = s2_flight;
 
   for (genvar s = 0; s < SOURCES; s++) begin : gen_source
     rru_reorder_source u_source (
@@ -288,8 +296,11 @@ module rru_reorder #(
     end
   end
 
+  // in_flight has its own copy, to keep the wide s2_valid fan-out off the
+  // report-stage decisions
   always_ff @(posedge clk) begin
     s2_onehot <= grant;
+    s2_flight <= grant & source_head_complete;
   end
 
   always_comb begin
@@ -337,13 +348,11 @@ module rru_reorder #(
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_bank <= s2_sequence_low[0];
-      s3_bypass <= bypass[s2_sequence_low[0]];
-      s3_data <= bypass_data[s2_sequence_low[0]];
-      s3_source <= s2_source;
-      s3_sequence <= s2_sequence;
-    end
+    s3_bank <= s2_sequence_low[0];
+    s3_bypass <= bypass[s2_sequence_low[0]];
+    s3_data <= bypass_data[s2_sequence_low[0]];
+    s3_source <= s2_source;
+    s3_sequence <= s2_sequence;
   end
 
   assign s3_entry = s3_bypass ? s3_data : read_data[s3_bank];

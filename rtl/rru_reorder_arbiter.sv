@@ -11,18 +11,24 @@ module rru_reorder_arbiter #(
   logic [WIDTH-1:0] masked;
   logic [WIDTH-1:0] first_masked;
   logic [WIDTH-1:0] first_any;
+  logic [WIDTH-1:0] negated_masked;
+  logic [WIDTH-1:0] negated_any;
 
   // lowest request above the last grant, else the lowest of all
   assign masked = request & above;
-  assign first_masked = masked & (~masked + WIDTH'(1));
-  assign first_any = request & (~request + WIDTH'(1));
+  assign negated_masked = ~masked + WIDTH'(1);
+  assign negated_any = ~request + WIDTH'(1);
+  assign first_masked = masked & negated_masked;
+  assign first_any = request & negated_any;
   assign grant = (masked != '0) ? first_masked : first_any;
 
+  // x ^ -x marks the bits above the lowest set bit of x, so the next mask
+  // is formed beside the grant rather than after it
   always_ff @(posedge clk) begin
     if (reset) begin
       above <= '0;
     end else if (request != '0) begin
-      above <= ~((grant - WIDTH'(1)) | grant);
+      above <= (masked != '0) ? masked ^ negated_masked : request ^ negated_any;
     end
   end
 

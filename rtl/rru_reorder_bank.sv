@@ -21,6 +21,7 @@ module rru_reorder_bank #(
   logic [DEPTH-1:0] drain;
   logic [7:0]       address [DEPTH];
   logic [26:0]      data [DEPTH];
+  logic [DEPTH-1:0] match;
   logic [DEPTH-1:0] hit;
   logic [DEPTH-1:0] free;
   logic [DEPTH-1:0] valid_next;
@@ -35,11 +36,14 @@ module rru_reorder_bank #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // lookup and bypass
+  // the data mux leaves out lookup_valid, which arrives late, because valid
+  // addresses are unique and the data is used only on a hit
   always_comb begin
     bypass_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      hit[i] = lookup_valid && valid[i] && address[i] == lookup_address;
-      bypass_data = bypass_data | (hit[i] ? data[i] : '0);
+      match[i] = valid[i] && address[i] == lookup_address;
+      hit[i] = lookup_valid && match[i];
+      bypass_data = bypass_data | (match[i] ? data[i] : '0);
     end
   end
 
