@@ -36,3 +36,31 @@ export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+# the tree is built from the register sinks alone, then the SRAMs, the port budgets and the
+# timing repair follow in the hook, with the constraints read again in their post-tree form
+export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
+export POST_CTS_TCL = $(flow_dir)/cts.tcl
+export FLOW_SDC = $(project_dir)/constraints/rru_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L $(CTS_TOOL_ARGS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+# The repair's last steps on a near miss move register clocks, which took the skew among
+# registers without an offset to 67 ps, so they are left out.
+export SKIP_LAST_GASP = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/grt_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -verbose
+# routed wires come out longer than global routes, so repairs keep a tenth of each limit in hand
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# finishing
+# static IR drop is judged by the sign-off run, from the chip's feed points
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -2,8 +2,16 @@ FLOW_BUILD ?= build/flow
 RTL_SOURCES ?= rtl/rru_pkg.sv $(filter-out rtl/rru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 flow_netlist = $(FLOW_BUILD)/synth/rru.v
-PLACED_DEF = $(FLOW_BUILD)/placed.def
 flow_results = $(FLOW_BUILD)/results/asap7/rru/base
+flow_logs = $(FLOW_BUILD)/logs/asap7/rru/base
+flow_reports = $(FLOW_BUILD)/reports/asap7/rru/base
+PLACED_DEF = $(FLOW_BUILD)/placed.def
+FINAL_DEF = $(flow_results)/6_final.def
+FINAL_NETLIST = $(flow_results)/6_final.v
+FINAL_SPEF = $(flow_results)/6_final.spef
+FINAL_GDS = $(flow_results)/6_final.gds
+SCAN_CHAINS = $(flow_results)/scan_chains.csv
+SKEW_SCHEDULE = $(flow_results)/skew_schedule.csv
 flow_stamps = $(FLOW_BUILD)/stamps
 flow_platform = $(FLOW_HOME)/platforms/asap7
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -11,18 +19,25 @@ flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
-  DONT_USE_CELLS='$(flow_dont_use)'
+  DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts grt route final views eco eco-round flow-ci FORCE
+.NOTPARALLEL: eco
 
 synth: $(flow_netlist)
 floorplan: $(flow_results)/2_floorplan.odb
 place: $(PLACED_DEF) $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/placed_timing.txt
+cts: $(flow_results)/4_cts.odb $(FLOW_BUILD)/cts_figures.txt
+grt: $(flow_results)/5_1_grt.odb
+route: $(flow_results)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/final_figures.txt
+view_dir = $(FLOW_BUILD)/views
+views: $(addprefix $(view_dir)/,rru.lef rru_ss.lib rru_tt.lib rru_ff.lib rru.v rru.spef rru.gds rru_func.sdc rru_shift.sdc)
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their
 # checksums and the settings of flow/config.mk up to the next stage's heading, and is
 # rewritten only when that text differs
-settings = sed '/^\# $(next_stage)$$/,$$d' flow/config.mk; echo '$(orfs)'
+settings = sed '/^\# $(next_stage)$$/,$$d' flow/config.mk; echo "$(orfs)"
 $(flow_stamps)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); $(settings); } > $@.new
@@ -84,3 +99,91 @@ $(FLOW_BUILD)/placed_timing.txt: $(flow_results)/3_place.odb flow/report.tcl $(w
 	DATABASE=$< REPORT=$@ CONGESTION=$(FLOW_BUILD)/placed_congestion.rpt SDC=constraints/rru_func.sdc \
 	  PLATFORM_DIR=$(flow_platform) \
 	  $(call layout_run,flow/report.tcl,$(FLOW_BUILD)/placed_timing.log)
+
+# clock tree, with the timing repair behind it
+$(flow_stamps)/4_cts.sum: next_stage = routing
+$(flow_stamps)/4_cts.sum: $(flow_results)/3_place.odb flow/cts_prepare.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+$(flow_results)/4_cts.odb: $(flow_stamps)/4_cts.sum
+	$(orfs) do-4_1_cts do-4_cts
+
+$(FLOW_BUILD)/cts_figures.txt: $(flow_results)/4_cts.odb flow/report.tcl flow/figures.tcl
+	DATABASE=$< REPORT=$@ SDC=constraints/rru_func.sdc STAGE=cts PLATFORM_DIR=$(flow_platform) \
+	  $(call layout_run,flow/report.tcl,$(FLOW_BUILD)/cts_figures.log)
+
+# global route, with its repair and figures
+$(flow_stamps)/5_1_grt.sum: next_stage = finishing
+$(flow_stamps)/5_1_grt.sum: $(flow_results)/4_cts.odb flow/route_prepare.tcl flow/grt_report.tcl flow/figures.tcl
+$(flow_results)/5_1_grt.odb: $(flow_stamps)/5_1_grt.sum
+	$(orfs) do-5_1_grt
+
+# detailed routing starts only from a global route without overflow and with setup nearly met
+$(FLOW_BUILD)/route_gate.txt: $(flow_results)/5_1_grt.odb flow/gate.py
+	python3 flow/gate.py route --figures $(flow_reports)/5_1_grt_figures.txt --grt-log $(flow_logs)/5_1_grt.log > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(flow_stamps)/5_route.sum: next_stage = finishing
+$(flow_stamps)/5_route.sum: $(flow_results)/5_1_grt.odb $(FLOW_BUILD)/route_gate.txt
+$(flow_results)/5_route.odb: $(flow_stamps)/5_route.sum
+	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics, then the GDS and a picture
+$(flow_stamps)/6_final.sum: next_stage = views
+$(flow_stamps)/6_final.sum: $(flow_results)/5_route.odb
+$(FINAL_DEF): $(flow_stamps)/6_final.sum
+	$(orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(orfs) do-gds
+
+$(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PLATFORM_DIR=$(flow_platform) \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/final_picture.log 2>&1
+
+$(FLOW_BUILD)/final_figures.txt: $(FINAL_DEF) flow/report.tcl flow/figures.tcl $(wildcard constraints/*.sdc)
+	DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) REPORT=$@ SDC=constraints/rru_func.sdc STAGE=final \
+	  PLATFORM_DIR=$(flow_platform) $(call layout_run,flow/report.tcl,$(FLOW_BUILD)/final_figures.log)
+
+# hand-off views of the final database: abstract, Liberty at each corner, netlist, parasitics,
+# GDS and the constraints of both modes
+view_inputs = $(FINAL_DEF) flow/views.tcl constraints/rru_common.sdc constraints/rru_crossings.sdc constraints/rru_func.sdc
+view_session = mkdir -p $(view_dir) && DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) VIEW_DIR=$(view_dir) \
+  PLATFORM_DIR=$(flow_platform)
+
+$(view_dir)/rru_ss.lib $(view_dir)/rru.lef: $(view_inputs)
+	$(view_session) VIEW_CORNER=SS VIEW_LEF=$(view_dir)/rru.lef $(call layout_run,flow/views.tcl,$(view_dir)/ss.log)
+
+$(view_dir)/rru_%.lib: $(view_inputs)
+	$(view_session) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_run,flow/views.tcl,$(view_dir)/$*.log)
+
+$(view_dir)/rru_%.sdc: $(FINAL_DEF) flow/write_sdc.tcl $(wildcard constraints/*.sdc)
+	$(view_session) SDC=constraints/rru_$*.sdc OUT=$@ $(call layout_run,flow/write_sdc.tcl,$(view_dir)/$*_sdc.log)
+
+$(view_dir)/rru.v: $(FINAL_NETLIST)
+	mkdir -p $(@D) && cp $< $@
+
+$(view_dir)/rru.spef: $(FINAL_DEF)
+	mkdir -p $(@D) && cp $(FINAL_SPEF) $@
+
+$(view_dir)/rru.gds: $(FINAL_GDS)
+	mkdir -p $(@D) && cp $< $@
+
+# one ECO round on the final database, with the sign-off run's parasitics where they are newer
+# than the database, and the final views again
+ECO_PARASITICS ?= build/signoff/slack/parasitics
+# the margin that flat timing at the chip takes from hold inside the block
+ECO_HOLD_MARGIN = 5
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+eco: eco-round final views
+
+eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
+	PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
+	  $(if $(shell test $(ECO_PARASITICS)/SS.spef -nt $(FINAL_DEF) && echo newer),SIGNOFF_SPEF_DIR=$(ECO_PARASITICS)) \
+	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(LAYOUT_ECO_REPAIR) \
+	  $(foreach name,SLEW_MARGIN CAP_MARGIN,$(name)=$(call flow_setting,$(name))) DONT_USE_CELLS='$(flow_dont_use)' \
+	  FILL_CELLS='$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))' \
+	  $(call layout_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log)
+
+# the landing check: the flow at full size through detailed routing, judged by its own reports
+flow-ci: $(FLOW_BUILD)/final_figures.txt flow/gate.py
+	python3 flow/gate.py ci --figures $< --sdc-log $(FLOW_BUILD)/final_figures.log --drc $(flow_reports)/5_route_drc.rpt

@@ -2,6 +2,7 @@
 set bank_row_share 0.60
 set min_channel 18.0
 set gap 1.0
+set pin_clearance 6.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,7 +13,9 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 set center_x [expr {($core_lx + $core_ux) / 2}]
 
-# the central channel opens over the egress pins, so that none escapes under a macro
+# The central channel opens over the egress pins with room for their port buffers beside them.
+# With 1 um between the last pins and the SRAMs, the buffers spilled under the SRAM corners and
+# global routing overflowed there.
 set egress_west $core_ux
 set egress_east $core_lx
 foreach bterm [$block getBTerms] {
@@ -22,7 +25,7 @@ foreach bterm [$block getBTerms] {
     set egress_east [expr {max($egress_east, double([$box xMax]) / $dbu)}]
   }
 }
-set spine_channel [expr {max($min_channel, 2 * max($center_x - $egress_west, $egress_east - $center_x) + 2 * $gap)}]
+set spine_channel [expr {max($min_channel, 2 * max($center_x - $egress_west, $egress_east - $center_x) + 2 * $pin_clearance)}]
 
 # instances of one macro, in the order of the first index in their names
 proc macros_of {block master} {

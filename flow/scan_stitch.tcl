@@ -3,6 +3,7 @@ set chains {mgmt_clk {0} fab_clk {1 2 3 4 5 6} core_clk {7 8 9 10 11 12 13 14 15
 set synchronizer_first *.stage1*
 
 set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 proc center_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -132,19 +133,29 @@ dict for {clock numbers} $chains {
       incr stitched
     }
 
-    # scan_out is tied low in the RTL
+    # scan_out is tied low in the RTL; the chain's end drives it through a buffer at the pin
     set scan_out [$block findBTerm "scan_out\[$number\]"]
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
       $scan_out disconnect
       remove_unread $old
     }
-    $scan_out connect $net
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$number"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out\[$number\]"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    $buffer setLocation {*}[center_of [$scan_out getBBox]]
+    $buffer setPlacementStatus PLACED
   }
 }
 close $listing
+global_connect
 puts "scan: $stitched flops in [llength [concat {*}[dict values $chains]]] chains"
 
-# scan_en is under case analysis, which the placement repair leaves unbuffered
+# scan_en is under case analysis, which the placement repair leaves unbuffered, so the repair
+# runs once with the case lifted
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
