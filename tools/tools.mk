@@ -15,4 +15,11 @@ SIM_CMD = $(SIMULATOR) sim -f {files} --top {top} --seed {seed}
 # a script of OpenROAD commands in the layout tool: $(call layout_run,SCRIPT,LOG)
 layout_run = $(LAYOUT) -exit $(1) > $(2) 2>&1
 
+# options of the layout tool's own, handed to the flow's stages
+# the tree builder spends skew on setup unless it is bounded, and routing adds some of its own
+LAYOUT_FLOW_ARGS = CTS_TOOL_ARGS='-max_skew 40'
+
+# the layout tool's repair of routed timing, which the ECO round sources in place of its own steps
+LAYOUT_ECO_REPAIR = tools/eco_repair.tcl
+
 endif
