@@ -30,6 +30,9 @@ export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(flow_dir)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock trunks are sized on M5 wires, and on M4 they detoured round the crowded rows beside the
+# spine, which put 60 ps of skew on the egress registers.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl

@@ -116,9 +116,12 @@ $(flow_stamps)/5_1_grt.sum: $(flow_results)/4_cts.odb flow/route_prepare.tcl flo
 $(flow_results)/5_1_grt.odb: $(flow_stamps)/5_1_grt.sum
 	$(orfs) do-5_1_grt
 
-# detailed routing starts only from a global route without overflow and with setup nearly met
+# Detailed routing starts only from a global route without overflow and with setup nearly met.
+# Routed and extracted setup came out up to 65 ps better than on global routes, so the reach is a
+# tenth of the period.
 $(FLOW_BUILD)/route_gate.txt: $(flow_results)/5_1_grt.odb flow/gate.py
-	python3 flow/gate.py route --figures $(flow_reports)/5_1_grt_figures.txt --grt-log $(flow_logs)/5_1_grt.log > $@.new \
+	python3 flow/gate.py route --figures $(flow_reports)/5_1_grt_figures.txt --grt-log $(flow_logs)/5_1_grt.log \
+	  --setup-reach -68 > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
