@@ -12,17 +12,17 @@ equiv_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/
 equiv: $(EQUIV_NETLIST) $(flow_netlist)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top rru $(foreach lib,$(equiv_libs),--lib $(lib)) \
-	  --blackbox fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46 --ignore-assertions \
+	  $(foreach macro,fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46,--blackbox $(macro)) --ignore-assertions \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_SOURCES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	python3 flow/strip_scan_out.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(dir $(flow_netlist))stages $(EQUIV_DIR)/in/stages
-	{ echo "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]"; \
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: rru"; echo "verilog_design2_top: rru"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(equiv_libs),'$(lib)'))]"; \
 	  echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, fab_clk, mgmt_clk]"; echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0}"; echo "reset: {core_rst_n: 0, fab_rst_n: 0, mgmt_rst_n: 0}"; echo "reset_cycles: 8"; echo "clock_gates: as_enables"; \
 	  echo "hints: ['in/stages']"; echo "budget_wall_s: 1800"; echo "threads: 8"; \
 	  echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
