@@ -156,3 +156,42 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "register addresses are byte addresses whose bits [1:0] are ignored, and no register has a field above bit 23"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_plane[*].u_ingress.u_context.ready", "gen_plane[*].u_ingress.u_fifo.read_gray", "gen_plane[*].u_ingress.u_fifo.write_gray", "u_cfg_port.acknowledge", "u_cfg_port.request"]
+reason = "Gray-coded FIFO pointers, the ready flag and the register port's four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset.release1", "u_mgmt_reset.release2", "u_mgmt_reset_core.release1", "u_mgmt_reset_core.release2"]
+reason = "outside reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.release1", "u_fab_reset.release2", "u_fab_reset_core.release1", "u_fab_reset_core.release2"]
+reason = "outside reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release1", "u_core_reset.release2", "u_core_reset_fab.release1", "u_core_reset_fab.release2", "u_core_reset_mgmt.release1", "u_core_reset_mgmt.release2"]
+reason = "outside reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.access_data", "u_cfg_port.access_word", "u_cfg_port.access_write"]
+reason = "held in the mgmt domain from the start of a request until its acknowledge, and read only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held in the core domain while the acknowledge is high, and sampled only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_plane[*].u_ingress.u_fifo.gen_entry[*].word"]
+reason = "FIFO entries are read only behind the synchronized Gray write pointer, and stay unchanged until the read pointer passes them"
