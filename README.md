@@ -43,7 +43,7 @@ with 5% OCV; hold at SS and FF.
 The RTL is complete at two planes and synthesizes to about 89,000 cells. The testbench passes six of
 its twelve runs; the other six fail on late credits (the crossing FIFO's credits come back later
 than the 10 fab cycles the specification allows while both planes run at full rate). Those runs are
-listed in `tb/pending`, and every sign-off check that needs the workload run (power, IR drop,
+listed in `signoff/pending`, and every sign-off check that needs the workload run (power, IR drop,
 coverage, mutants, gate-level simulation) fails for the same reason. The GDS written by the flow does
 not yet match the final database, so LVS fails. Each open item stands in `signoff/pending` with its
 figure.
