@@ -45,9 +45,19 @@ something is listed below the table.
      - 1,294
      - not routed
      - 90,889 (placed)
+   * - routed
+     - two planes, two candidate banks
+     - detailed routing, GDS
+     - +31.1
+     - 0
+     - +4.1
+     - 0 to 18 tracks over the reserve, none short
+     - 0 router violations
+     - 115,553 (routed)
 
 Records
 -------
 
 * `Trial synthesis and the number of planes <trial-synthesis.rst>`_
 * `Trial placement <trial-placement.rst>`_
+* `Routed slice and first sign-off run <routed.rst>`_
