@@ -72,5 +72,14 @@ It failed on these, each listed in ``signoff/pending``:
 * crossings: 40,490 crossings had no entry. The entries were written after this run and are not
   judged yet.
 
-Not checked in this run: static IR drop, the clocks, sdc, drc and antenna results where the list
-above does not name them, and the shift mode beyond its slack.
+It also passed exceptions, constrained, clocks (clock latency 278 ps, skew 36.6 ps, clock-pin slew
+26.5 ps at TT, port skew 14.0 ps) and sdc, with a setup slack of +37.1 ps and a hold slack of +9.8 ps
+over both modes and corners. Antenna was not applicable (the kit has no antenna rules). The goals
+check could not judge ``bench_egress_gbps``, which the failing workload run does not record, and the
+record check found no ``runs/signoff.csv``::
+
+  SIGNOFF FAIL rru (not signed off): 18 passed; failed: bench, coverage, mutants, gatesim,
+  crossings, power, ir, drc, lvs, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not checked in this run: static IR drop and power (no workload activity), DRC rules (the deck's
+comparison of GDS and database failed first), and the crossing entries written afterwards.

@@ -21,12 +21,14 @@ with 5% OCV; hold at SS and FF.
 
 | target | specification | measured | source |
 |---|---|---|---|
+| setup, both modes, SS | 678 / 1000 / 4000 ps | +37.1 ps worst | sign-off run, slack check |
+| hold, both modes, SS and FF | 8 ps uncertainty | +9.8 ps worst | sign-off run, slack check |
 | core_clk setup | 678 ps, 20 ps uncertainty | +31.1 ps WNS, TNS 0 | routed database, layout tool timing |
 | fab_clk setup | 1000 ps, 30 ps uncertainty | +194.6 ps | same |
 | mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1534.6 ps | same |
 | hold, SS and FF | 8 ps uncertainty | +4.1 ps worst (fab_clk, SS) | same |
-| insertion delay | at most 380 ps | 269 ps core, 320 ps fab, 139 ps mgmt (SS) | same |
-| skew without offsets | at most 60 ps | 30.7 ps core, 40.9 ps fab (SS) | same |
+| insertion delay | at most 380 ps | 269 ps core, 320 ps fab, 139 ps mgmt (SS); 278 ps latency in sign-off | same |
+| skew without offsets | at most 60 ps | 30.7 ps core, 40.9 ps fab (SS); 36.6 ps in sign-off | same |
 | scheduled offsets | within 120 ps | none scheduled | same |
 | hold-buffer share | under 7% of cell area | 4.23% (829 of 19,583 um2) | same |
 | SLVT share | at most 32% of cells | 8.2% | same |
