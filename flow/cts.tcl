@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# planned clock offsets of SRAM clock pins from the nominal arrival, in ps, early negative
+# Planned clock offsets of SRAM clock pins from the nominal arrival, as pattern and ps, early
+# negative. The table is empty: every path between the banks and the spine closed without one.
 set offsets {}
 
 proc late_arrival {pin {corner slow}} {
@@ -46,7 +47,7 @@ proc tree_nets {block clock} {
   return $found
 }
 
-# nominal arrival: the mean late arrival over the register clock pins at the slow corner
+# nominal arrival: the mean late arrival over a sample of the register clock pins, at each corner
 estimate_parasitics -placement
 set registers [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
 set step [expr {max(1, [llength $registers] / 2000)}]

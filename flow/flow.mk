@@ -22,7 +22,6 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
 .PHONY: synth floorplan place cts grt route final views eco eco-round flow-ci FORCE
-.NOTPARALLEL: eco
 
 synth: $(flow_netlist)
 floorplan: $(flow_results)/2_floorplan.odb
@@ -136,6 +135,8 @@ $(flow_stamps)/6_final.sum: $(flow_results)/5_route.odb
 $(FINAL_DEF): $(flow_stamps)/6_final.sum
 	$(orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+$(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF) ;
+
 $(FINAL_GDS): $(FINAL_DEF)
 	$(orfs) do-gds
 
@@ -177,7 +178,9 @@ ECO_PARASITICS ?= build/signoff/slack/parasitics
 # the margin that flat timing at the chip takes from hold inside the block
 ECO_HOLD_MARGIN = 5
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-eco: eco-round final views
+# the views follow in a make of their own, which sees the database that the round rewrote
+eco: eco-round
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final views
 
 eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
 	PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
@@ -190,3 +193,4 @@ eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
 # the landing check: the flow at full size through detailed routing, judged by its own reports
 flow-ci: $(FLOW_BUILD)/final_figures.txt flow/gate.py
 	python3 flow/gate.py ci --figures $< --sdc-log $(FLOW_BUILD)/final_figures.log --drc $(flow_reports)/5_route_drc.rpt
+

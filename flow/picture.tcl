@@ -8,8 +8,10 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46} {
 }
 read_def $::env(DEF)
 
+# cells, macros and the clock wires, with the fill left out
 save_image -width 1600 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock true} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   -display_option [list "Misc/Detailed view" true] \
   $::env(IMAGE)
