@@ -2,10 +2,14 @@ include = "signoff/rru.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's build folder, which a trial run moves with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rru.v"
-def = "build/flow/results/asap7/rru/base/6_final.def"
-gds = "build/flow/results/asap7/rru/base/6_final.gds"
+synth = "$flow/synth/rru.v"
+def = "$flow/results/asap7/rru/base/6_final.def"
+gds = "$flow/results/asap7/rru/base/6_final.gds"
 
 # The supply enters where the chip's M8 straps cross the block's M7 straps (Louny-RRU integration
 # notes, Power): one M8 strap of each supply every 21.6 um up the block, VDD and VSS 10.8 um apart,
