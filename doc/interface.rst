@@ -244,6 +244,11 @@ tenth ``fab_clk`` cycle after the cycle in which the cell was on ``pl_valid``. T
 credit at most 6 cycles after it is returned, so the loop takes at most 16 cycles and one cell per
 ``fab_clk`` cycle can be sustained on every plane.
 
+The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells
+sent during the grant are returned after it, one a cycle and in order, and a full-rate sender keeps
+that backlog until its traffic has gaps. The 10-cycle bound therefore applies to cells sent after the
+first cycle, after the grant, in which ``pl_credit[p]`` is low.
+
 Egress port
 ===========
 

@@ -111,14 +111,14 @@ module rru #(
   logic [PLANES-1:0][1:0]        offer_valid;
   slot_t [PLANES-1:0][1:0]       offer_slot;
   logic [PLANES-1:0][1:0]        offer_take;
-  logic [PLANES-1:0][3:0]        queue_valid;
-  logic [PLANES-1:0][3:0][2:0]   queue_bank;
+  logic [PLANES-1:0][QUEUE_DEPTH-1:0]        queue_valid;
+  logic [PLANES-1:0][QUEUE_DEPTH-1:0][2:0]   queue_bank;
   logic [PLANES-1:0]             grant;
-  logic [PLANES-1:0][1:0]        grant_entry;
+  logic [PLANES-1:0][QUEUE_BITS-1:0]        grant_entry;
   entry_t [PLANES-1:0]           grant_data;
   logic [PLANES-1:0]             result_valid;
   logic [PLANES-1:0]             result_ok;
-  logic [PLANES-1:0][1:0]        result_entry;
+  logic [PLANES-1:0][QUEUE_BITS-1:0]        result_entry;
   logic [PLANES-1:0]             report_valid;
   logic [PLANES-1:0]             report_ready;
   report_t [PLANES-1:0]          report;
@@ -143,6 +143,7 @@ module rru #(
   logic [7:0]              chase_early_address;
   logic [BANKS-1:0]        chase_select;
   logic                    chase_cell;
+  logic [BANKS-1:0]        chase_safe;
   logic [BANKS-1:0][31:0]  link_read_data;
   logic                    cell_read_valid;
   logic [255:0]            cell_read_data;
@@ -244,6 +245,7 @@ module rru #(
     .chase_early_select (chase_early_select),
     .chase_early_address(chase_early_address),
     .chase_cell         (chase_cell),
+    .chase_safe         (chase_safe),
     .link_read_data     (link_read_data),
     .cell_read_valid    (cell_read_valid),
     .cell_read_data     (cell_read_data),
@@ -291,6 +293,7 @@ module rru #(
     .chase_early_address(chase_early_address),
     .chase_select       (chase_select),
     .chase_cell         (chase_cell),
+    .chase_safe         (chase_safe),
     .link_read_data     (link_read_data),
     .cell_read_valid    (cell_read_valid),
     .cell_read_data     (cell_read_data),

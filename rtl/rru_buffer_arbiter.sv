@@ -1,17 +1,24 @@
-module rru_buffer_arbiter #(
+module rru_buffer_arbiter
+  import rru_pkg::*;
+#(
   parameter int PLANES = 4,
   parameter int BANKS = PLANES + 2
 ) (
   input  logic                          clk,
   input  logic                          reset,
 
-  input  logic [PLANES-1:0][3:0]        queue_valid,
-  input  logic [PLANES-1:0][3:0][2:0]   queue_bank,
+  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0]      queue_valid,
+  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0][2:0] queue_bank,
+
+  // the bank that the chase reads now while inside a packet, which its next
+  // read cannot use, so a write there is never cancelled by the chase
+  input  logic [BANKS-1:0]              safe_bank,
 
   output logic [PLANES-1:0]             grant,
-  output logic [PLANES-1:0][1:0]        grant_entry,
+  output logic [PLANES-1:0][QUEUE_BITS-1:0] grant_entry,
   output logic [PLANES-1:0][BANKS-1:0]  grant_bank,
-  output logic [BANKS-1:0][PLANES-1:0]  bank_writer
+  output logic [BANKS-1:0][PLANES-1:0]  bank_writer,
+  output logic [BANKS-1:0]              bank_claimed
 );
 
   // checks wait for the first reset, because the flops hold anything before it
@@ -24,36 +31,81 @@ module rru_buffer_arbiter #(
   end
 
   localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
+  localparam int BANK_BITS = $clog2(BANKS);
 
-  logic [PLANES-1:0][3:0][BANKS-1:0] entry_bank;
-  logic [BANKS-1:0][PLANES-1:0]      request;
-  logic [BANKS-1:0][PLANES-1:0]      bank_pick;
-  logic [PLANES-1:0][3:0]            hit;
-  logic [PLANES-1:0]                 grant_next;
-  logic [PLANES-1:0][1:0]            entry_next;
-  logic [PLANES-1:0][BANKS-1:0]      bank_next;
-  logic [1:0]                        entry_first;
-  logic [PLANE_BITS-1:0]             plane_first;
+  // a candidate for each bank: the plane that the bank picked and that
+  // plane's first entry in it
+  logic [BANKS-1:0]                        candidate_valid;
+  logic [BANKS-1:0][PLANES-1:0]            candidate_plane;
+  logic [BANKS-1:0][QUEUE_BITS-1:0]        candidate_entry;
 
-  // requests, without the entry granted last cycle
+  logic [PLANES-1:0][BANKS-1:0]            mine;
+  logic [PLANES-1:0][BANKS-1:0]            mine_safe;
+  logic [PLANES-1:0][BANKS-1:0]            choice;
+  logic [PLANES-1:0][QUEUE_DEPTH-1:0][BANKS-1:0] entry_bank;
+  logic [BANKS-1:0][PLANES-1:0]            request;
+  logic [BANKS-1:0][PLANES-1:0]            bank_pick;
+  logic [BANKS-1:0]                        pick_next;
+  logic [BANKS-1:0][QUEUE_BITS-1:0]        entry_next;
+  logic [QUEUE_BITS-1:0]                   entry_first;
+  logic [PLANE_BITS-1:0]                   plane_first;
+  logic [BANK_BITS-1:0]                    bank_first;
+
+  // the grant of this cycle: each plane writes one of its candidate banks,
+  // the one that the chase cannot take where it has it, decided from flops
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      for (int e = 0; e < 4; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        mine[p][b] = candidate_valid[b] && candidate_plane[b][p];
+      end
+      mine_safe[p] = mine[p] & safe_bank;
+      choice[p] = '0;
+      for (int k = BANKS - 1; k >= 0; k--) begin
+        if (mine[p][(int'(bank_first) + k) % BANKS]) begin
+          choice[p] = '0;
+          choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
+        end
+      end
+      if (mine_safe[p] != '0) begin
+        choice[p] = mine_safe[p];
+      end
+      grant[p] = mine[p] != '0;
+      grant_bank[p] = choice[p];
+      grant_entry[p] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        grant_entry[p] |= candidate_entry[b] & {QUEUE_BITS{choice[p][b]}};
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_claimed[b] = candidate_valid[b];
+      for (int p = 0; p < PLANES; p++) begin
+        bank_writer[b][p] = choice[p][b];
+      end
+    end
+  end
+
+  // requests, without the entry granted in this cycle
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
         for (int b = 0; b < BANKS; b++) begin
           entry_bank[p][e][b] = queue_valid[p][e] && queue_bank[p][e] == 3'(b)
-                                && !(grant[p] && grant_entry[p] == 2'(e));
+                                && !(grant[p] && grant_entry[p] == QUEUE_BITS'(e));
         end
       end
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PLANES; p++) begin
-        request[b][p] = |{entry_bank[p][3][b], entry_bank[p][2][b],
-                          entry_bank[p][1][b], entry_bank[p][0][b]};
+        request[b][p] = 1'b0;
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          request[b][p] |= entry_bank[p][e][b];
+        end
       end
     end
   end
 
-  // each bank picks a plane, starting from a different plane per bank
+  // each bank picks a plane, starting from a different plane per bank, and
+  // that plane's first entry in the bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_pick[b] = '0;
@@ -63,57 +115,47 @@ module rru_buffer_arbiter #(
           bank_pick[b][(int'(plane_first) + b + k) % PLANES] = 1'b1;
         end
       end
-    end
-  end
-
-  // each plane takes one of the banks that picked it
-  always_comb begin
-    for (int p = 0; p < PLANES; p++) begin
-      for (int e = 0; e < 4; e++) begin
-        hit[p][e] = 1'b0;
-        for (int b = 0; b < BANKS; b++) begin
-          hit[p][e] |= entry_bank[p][e][b] & bank_pick[b][p];
+      pick_next[b] = request[b] != '0;
+      entry_next[b] = '0;
+      for (int k = QUEUE_DEPTH - 1; k >= 0; k--) begin
+        for (int p = 0; p < PLANES; p++) begin
+          if (bank_pick[b][p] && entry_bank[p][(int'(entry_first) + k) % QUEUE_DEPTH][b]) begin
+            entry_next[b] = QUEUE_BITS'(int'(entry_first) + k);
+          end
         end
       end
-      grant_next[p] = |hit[p];
-      entry_next[p] = '0;
-      for (int k = 3; k >= 0; k--) begin
-        if (hit[p][(int'(entry_first) + k) % 4]) begin
-          entry_next[p] = 2'(int'(entry_first) + k);
-        end
-      end
-      bank_next[p] = entry_bank[p][entry_next[p]] & {BANKS{grant_next[p]}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      grant <= '0;
-      bank_writer <= '0;
-      grant_bank <= '0;
+      candidate_valid <= '0;
+      candidate_plane <= '0;
       plane_first <= '0;
       entry_first <= '0;
+      bank_first <= '0;
     end else begin
-      grant <= grant_next;
-      grant_bank <= bank_next;
-      for (int b = 0; b < BANKS; b++) begin
-        for (int p = 0; p < PLANES; p++) begin
-          bank_writer[b][p] <= bank_next[p][b];
-        end
-      end
+      candidate_valid <= pick_next;
+      candidate_plane <= bank_pick;
       plane_first <= plane_first == PLANE_BITS'(PLANES - 1) ? '0 : plane_first + 1'b1;
       entry_first <= entry_first + 1'b1;
+      bank_first <= bank_first == BANK_BITS'(BANKS - 1) ? '0 : bank_first + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    grant_entry <= entry_next;
+    candidate_entry <= entry_next;
   end
 
-  // one grant per bank and per plane
+  // one writer per bank and one bank per plane
   for (genvar b = 0; b < BANKS; b++) begin : gen_check
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       $onehot0(bank_writer[b]));
+  end
+
+  for (genvar p = 0; p < PLANES; p++) begin : gen_plane_check
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      $onehot0(choice[p]) && grant[p] == (choice[p] != '0));
   end
 
 endmodule

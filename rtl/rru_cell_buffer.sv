@@ -1,4 +1,6 @@
-module rru_cell_buffer #(
+module rru_cell_buffer
+  import rru_pkg::*;
+#(
   parameter int PLANES = 4,
   parameter int BANKS = PLANES + 2
 ) (
@@ -6,14 +8,14 @@ module rru_cell_buffer #(
   input  logic                                reset,
 
   // write queues of the planes
-  input  logic [PLANES-1:0][3:0]              queue_valid,
-  input  logic [PLANES-1:0][3:0][2:0]         queue_bank,
+  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0]  queue_valid,
+  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0][2:0] queue_bank,
   output logic [PLANES-1:0]                   grant,
-  output logic [PLANES-1:0][1:0]              grant_entry,
+  output logic [PLANES-1:0][QUEUE_BITS-1:0]   grant_entry,
   input  rru_pkg::entry_t [PLANES-1:0]        grant_data,
   output logic [PLANES-1:0]                   result_valid,
   output logic [PLANES-1:0]                   result_ok,
-  output logic [PLANES-1:0][1:0]              result_entry,
+  output logic [PLANES-1:0][QUEUE_BITS-1:0]   result_entry,
   output logic [PLANES-1:0]                   event_cell_in,
 
   // chase from the egress reader
@@ -22,6 +24,7 @@ module rru_cell_buffer #(
   input  logic [BANKS-1:0]                    chase_early_select,
   input  logic [7:0]                          chase_early_address,
   input  logic                                chase_cell,
+  input  logic [BANKS-1:0]                    chase_safe,
   output logic [BANKS-1:0][31:0]              link_read_data,
   output logic                                cell_read_valid,
   output logic [255:0]                        cell_read_data,
@@ -44,8 +47,6 @@ module rru_cell_buffer #(
     end
   end
 
-  import rru_pkg::*;
-
   logic [PLANES-1:0][BANKS-1:0]  grant_bank;
   logic [BANKS-1:0][PLANES-1:0]  bank_writer;
   logic [PLANES-1:0][7:0]        write_address;
@@ -64,10 +65,12 @@ module rru_cell_buffer #(
     .reset      (reset),
     .queue_valid(queue_valid),
     .queue_bank (queue_bank),
+    .safe_bank  (chase_safe),
     .grant      (grant),
     .grant_entry(grant_entry),
     .grant_bank (grant_bank),
-    .bank_writer(bank_writer)
+    .bank_writer(bank_writer),
+    .bank_claimed(link_busy)
   );
 
   // link words of the granted entries
@@ -118,8 +121,6 @@ module rru_cell_buffer #(
       .cell_read_valid(bank_read_valid[b]),
       .cell_read_data (bank_read_data[b])
     );
-
-    assign link_busy[b] = |bank_writer[b];
   end
 
   // write results

@@ -22,6 +22,7 @@ module rru_egress_chase #(
   output logic [7:0]                    chase_early_address,
   output logic [BANKS-1:0]              chase_select,
   output logic                          chase_cell,
+  output logic [BANKS-1:0]              chase_safe,
 
   // slot return
   output logic                          return_valid,
@@ -103,6 +104,8 @@ module rru_egress_chase #(
   assign chase_select = chase_next_select | chase_early_select;
   assign chase_address = link_pending ? next_address : early_address;
   assign chase_cell = beat;
+  // inside a packet the next read lies in another bank than the current one
+  assign chase_safe = read_bank & {BANKS{link_pending}};
   assign front_take = go & start;
 
   // packet state

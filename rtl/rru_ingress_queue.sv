@@ -14,14 +14,14 @@ module rru_ingress_queue
   input  logic             report_push,
   input  report_t          report_data,
 
-  output logic [3:0]       queue_valid,
-  output logic [3:0][2:0]  queue_bank,
+  output logic [QUEUE_DEPTH-1:0] queue_valid,
+  output logic [QUEUE_DEPTH-1:0][2:0] queue_bank,
   input  logic             grant,
-  input  logic [1:0]       grant_entry,
+  input  logic [QUEUE_BITS-1:0] grant_entry,
   output entry_t           grant_data,
   input  logic             result_valid,
   input  logic             result_ok,
-  input  logic [1:0]       result_entry,
+  input  logic [QUEUE_BITS-1:0] result_entry,
 
   output logic             report_valid,
   input  logic             report_ready,
@@ -31,23 +31,23 @@ module rru_ingress_queue
   localparam int REPORT_DEPTH = 16;
   localparam int REPORT_BITS = $clog2(REPORT_DEPTH);
 
-  entry_t        entries [4];
-  logic [3:0]    waiting;
-  logic [3:0]    flight;
-  logic [3:0]    free;
-  logic [3:0]    open;
-  logic [3:0]    first_open;
-  logic [3:0]    claiming;
-  logic [3:0]    filling;
-  logic [1:0]    fill_entry;
-  logic [3:0]    granted;
-  logic [3:0]    answered;
-  logic [3:0]    written;
-  logic [3:0]    cancelled;
-  logic [3:0]    outstanding;
+  entry_t        entries [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] waiting;
+  logic [QUEUE_DEPTH-1:0] flight;
+  logic [QUEUE_DEPTH-1:0] free;
+  logic [QUEUE_DEPTH-1:0] open;
+  logic [QUEUE_DEPTH-1:0] first_open;
+  logic [QUEUE_DEPTH-1:0] claiming;
+  logic [QUEUE_DEPTH-1:0] filling;
+  logic [QUEUE_BITS-1:0] fill_entry;
+  logic [QUEUE_DEPTH-1:0] granted;
+  logic [QUEUE_DEPTH-1:0] answered;
+  logic [QUEUE_DEPTH-1:0] written;
+  logic [QUEUE_DEPTH-1:0] cancelled;
+  logic [QUEUE_DEPTH-1:0] outstanding;
 
   report_t       report_store [REPORT_DEPTH];
-  logic [3:0]    report_mask [REPORT_DEPTH];
+  logic [QUEUE_DEPTH-1:0] report_mask [REPORT_DEPTH];
   logic [REPORT_BITS:0] report_head;
   logic [REPORT_BITS:0] report_tail;
   logic [REPORT_BITS:0] report_count;
@@ -61,23 +61,23 @@ module rru_ingress_queue
   // the arbiter from then on, while its word is written a cycle later in
   // time for the earliest grant
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
       free[e] = !waiting[e] && !flight[e];
-      granted[e] = grant && grant_entry == 2'(e);
-      answered[e] = result_valid && result_entry == 2'(e);
+      granted[e] = grant && grant_entry == QUEUE_BITS'(e);
+      answered[e] = result_valid && result_entry == QUEUE_BITS'(e);
       written[e] = answered[e] && result_ok;
       cancelled[e] = answered[e] && !result_ok;
-      filling[e] = entry_fill && fill_entry == 2'(e);
+      filling[e] = entry_fill && fill_entry == QUEUE_BITS'(e);
     end
     open = free | written;
-    first_open = open & ~(open - 4'd1);
-    claiming = entry_claim ? first_open : 4'd0;
+    first_open = open & ~(open - QUEUE_DEPTH'(1));
+    claiming = entry_claim ? first_open : '0;
   end
 
   // an entry whose write is confirmed in this cycle can be claimed at once,
   // and one whose write is cancelled is offered again at once, decoded from
   // the buffer's result flops
-  assign queue_room = open != 4'd0;
+  assign queue_room = open != '0;
   assign queue_valid = waiting | cancelled;
 
   always_ff @(posedge core_clk) begin
@@ -93,18 +93,18 @@ module rru_ingress_queue
   // bank and entry index are loaded whether or not the claim is made, so
   // the late claim only reaches the state flops
   always_ff @(posedge core_clk) begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (open[e]) begin
         queue_bank[e] <= entry_bank;
       end
       if (first_open[e]) begin
-        fill_entry <= 2'(e);
+        fill_entry <= QUEUE_BITS'(e);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (filling[e]) begin
         entries[e] <= entry_data;
       end
@@ -117,7 +117,7 @@ module rru_ingress_queue
   // a report waits for every entry that was queued or in flight when it was
   // pushed, which covers all written cells of its packet
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
       outstanding[e] = (waiting[e] || flight[e]) && !written[e];
     end
   end
@@ -134,7 +134,7 @@ module rru_ingress_queue
     end
   end
   assign report_clear = report_count != '0
-                        && (report_mask[report_head[REPORT_BITS-1:0]] & ~written) == 4'd0;
+                        && (report_mask[report_head[REPORT_BITS-1:0]] & ~written) == '0;
   assign report_take = !report_valid || report_ready;
 
   // the head moves and the output loads on report_ready, which arrives late
@@ -177,7 +177,7 @@ module rru_ingress_queue
     !result_valid || flight[result_entry]);
 
   claim_open: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    !entry_claim || open != 4'd0);
+    !entry_claim || open != '0);
 
   // a word is written only into the entry claimed for it, before any grant
   fill_claimed: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)

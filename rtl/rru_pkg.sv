@@ -7,7 +7,8 @@ package rru_pkg;
   localparam int SEQ_BITS = 16;
   localparam int CELL_BITS = 296;
   localparam int DATA_BITS = 256;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int SCAN_CHAINS = 16;
 
   // slot: {bank, address}

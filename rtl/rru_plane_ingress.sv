@@ -27,14 +27,14 @@ module rru_plane_ingress
   input  slot_t [1:0]          offer_slot,
   output logic [1:0]           offer_take,
 
-  output logic [3:0]           queue_valid,
-  output logic [3:0][2:0]      queue_bank,
+  output logic [QUEUE_DEPTH-1:0] queue_valid,
+  output logic [QUEUE_DEPTH-1:0][2:0] queue_bank,
   input  logic                 grant,
-  input  logic [1:0]           grant_entry,
+  input  logic [QUEUE_BITS-1:0] grant_entry,
   output entry_t               grant_data,
   input  logic                 result_valid,
   input  logic                 result_ok,
-  input  logic [1:0]           result_entry,
+  input  logic [QUEUE_BITS-1:0] result_entry,
 
   output logic                 report_valid,
   input  logic                 report_ready,

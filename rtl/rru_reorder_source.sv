@@ -48,6 +48,8 @@ module rru_reorder_source (
   logic        taken;
   logic        straight;
   logic        adopt;
+  logic        adopt_release;
+  logic        adopt_store;
   logic        advance;
   logic        in_window_now;
   logic        out_of_window_now;
@@ -84,9 +86,14 @@ module rru_reorder_source (
   // no room, so that reports keep flowing while the egress is blocked
   assign straight_ready = !in_flight && room;
   assign straight = own && report_complete && report_at_head && head_empty && straight_ready;
+  // an unsynchronized source adopts the sequence of its first completion,
+  // which is released at once or, when the output has no room, stored at the
+  // head of the new window
   assign adopt = report_here && !synchronized && !draining && report_complete;
-  assign release_now = straight || adopt;
-  assign store = own && report_complete && report_in_window && !taken && !straight;
+  assign adopt_release = adopt && straight_ready;
+  assign adopt_store = adopt && !straight_ready;
+  assign release_now = straight || adopt_release;
+  assign store = (own && report_complete && report_in_window && !taken && !straight) || adopt_store;
   assign discard = own && report_complete && (!report_in_window || taken);
 
   // a report at an empty head is released or passed at once, except a
@@ -98,8 +105,11 @@ module rru_reorder_source (
   assign lost_merged = lost_map | ((own && !report_complete && report_in_window) ? report_slot & ~complete_map : '0);
 
   always_ff @(posedge clk) begin
-    if (reset || adopt) begin
+    if (reset) begin
       complete_map <= '0;
+      lost_map <= '0;
+    end else if (adopt) begin
+      complete_map <= {15'd0, adopt_store};
       lost_map <= '0;
     end else if (advance) begin
       complete_map <= {1'b0, complete_merged[15:1]};
@@ -112,7 +122,7 @@ module rru_reorder_source (
 
   always_ff @(posedge clk) begin
     if (adopt) begin
-      expected <= report_next;
+      expected <= adopt_store ? report_sequence : report_next;
     end else if (advance) begin
       expected <= expected + 16'd1;
     end

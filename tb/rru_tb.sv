@@ -222,6 +222,9 @@ module rru_tb;
   int grants_left [PLANES];
   int grant_run [PLANES];
   bit await_grant [PLANES];
+  // the 16 grants after a fab reset hold the credit wire, so the credits of cells sent meanwhile
+  // follow them one a cycle; the bound applies again once pl_credit is low after the grant
+  bit grant_backlog [PLANES];
   int since_send [PLANES];
   real send_time [PLANES][$];
   bit send_timed [PLANES][$];
@@ -665,7 +668,7 @@ module rru_tb;
         end
       end
       send_time[plane].push_back(capture);
-      send_timed[plane].push_back(core_rst_n && capture > credit_exempt_until);
+      send_timed[plane].push_back(core_rst_n && capture > credit_exempt_until && !grant_backlog[plane]);
       since_send[plane] = 0;
       model_cell(plane, item, capture);
       if (plane_measure) begin
@@ -2387,6 +2390,7 @@ module rru_tb;
         grants_left[p] = FIFO_DEPTH;
         grant_run[p] = 0;
         await_grant[p] = 1'b1;
+        grant_backlog[p] = 1'b1;
         send_time[p].delete();
         send_timed[p].delete();
         if (checks_on && fab_low_fab >= 4 && pl_credit[p] !== 1'b0)
@@ -2399,6 +2403,8 @@ module rru_tb;
         fail($sformatf("pl_credit[%0d] unknown", p));
       if (checks_on && core_low_fab >= 4 && pl_credit[p] === 1'b1)
         fail($sformatf("pl_credit[%0d] high during core reset", p));
+      if (pl_credit[p] !== 1'b1 && grants_left[p] == 0)
+        grant_backlog[p] = 1'b0;
       if (pl_credit[p] === 1'b1) begin
         credits[p]++;
         if (await_grant[p]) begin
