@@ -133,7 +133,7 @@ module rru #(
   logic        release_valid;
   logic        release_ready;
   release_t    release_packet;
-  logic        event_drop_window;
+  logic [1:0]  event_drop_window;
   logic        event_timeout_skip;
 
   // buffer, allocator and egress

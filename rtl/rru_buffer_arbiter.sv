@@ -1,25 +1,25 @@
-module rru_buffer_arbiter
-  import rru_pkg::*;
-#(
+module rru_buffer_arbiter #(
   parameter int PLANES = 4,
   parameter int BANKS = PLANES + 2
 ) (
   input  logic                          clk,
   input  logic                          reset,
 
-  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0]      queue_valid,
-  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0][2:0] queue_bank,
+  input  logic [PLANES-1:0][rru_pkg::QUEUE_DEPTH-1:0]      queue_valid,
+  input  logic [PLANES-1:0][rru_pkg::QUEUE_DEPTH-1:0][2:0] queue_bank,
 
   // the bank that the chase reads now while inside a packet, which its next
   // read cannot use, so a write there is never cancelled by the chase
   input  logic [BANKS-1:0]              safe_bank,
 
   output logic [PLANES-1:0]             grant,
-  output logic [PLANES-1:0][QUEUE_BITS-1:0] grant_entry,
+  output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0] grant_entry,
   output logic [PLANES-1:0][BANKS-1:0]  grant_bank,
   output logic [BANKS-1:0][PLANES-1:0]  bank_writer,
   output logic [BANKS-1:0]              bank_claimed
 );
+
+  import rru_pkg::*;
 
   // checks wait for the first reset, because the flops hold anything before it
   bit checking;

@@ -1,6 +1,4 @@
-module rru_cell_buffer
-  import rru_pkg::*;
-#(
+module rru_cell_buffer #(
   parameter int PLANES = 4,
   parameter int BANKS = PLANES + 2
 ) (
@@ -8,14 +6,14 @@ module rru_cell_buffer
   input  logic                                reset,
 
   // write queues of the planes
-  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0]  queue_valid,
-  input  logic [PLANES-1:0][QUEUE_DEPTH-1:0][2:0] queue_bank,
+  input  logic [PLANES-1:0][rru_pkg::QUEUE_DEPTH-1:0]  queue_valid,
+  input  logic [PLANES-1:0][rru_pkg::QUEUE_DEPTH-1:0][2:0] queue_bank,
   output logic [PLANES-1:0]                   grant,
-  output logic [PLANES-1:0][QUEUE_BITS-1:0]   grant_entry,
+  output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0]   grant_entry,
   input  rru_pkg::entry_t [PLANES-1:0]        grant_data,
   output logic [PLANES-1:0]                   result_valid,
   output logic [PLANES-1:0]                   result_ok,
-  output logic [PLANES-1:0][QUEUE_BITS-1:0]   result_entry,
+  output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0]   result_entry,
   output logic [PLANES-1:0]                   event_cell_in,
 
   // chase from the egress reader
@@ -37,6 +35,8 @@ module rru_cell_buffer
   input  logic [BANKS-1:0][31:0]              list_write_data,
   output logic [BANKS-1:0]                    link_busy
 );
+
+  import rru_pkg::*;
 
   // checks wait for the first reset, because the flops hold anything before it
   bit checking;

@@ -22,7 +22,7 @@ module rru_regs #(
   input  logic [10:0]                         free_slots,
   input  rru_pkg::plane_events_t [PLANES-1:0] plane_events,
   input  logic [PLANES-1:0]                   event_cell_in,
-  input  logic                                event_drop_window,
+  input  logic [1:0]                          event_drop_window,
   input  logic                                event_timeout_skip,
   input  logic                                event_pkt_out,
   input  logic                                event_cell_out

@@ -15,14 +15,15 @@ module rru_reorder #(
   output logic                          release_valid,
   input  logic                          release_ready,
   output rru_pkg::release_t             release_packet,
-  output logic                          event_drop_window,
+  output logic [1:0]                    event_drop_window,
   output logic                          event_timeout_skip
 );
 
   import rru_pkg::*;
 
-  localparam int OUTPUT_DEPTH = 10;
-  localparam int STORE_DEPTH = 6;
+  localparam int OUTPUT_DEPTH = 15;
+  localparam int LANES = PLANES > 1 ? 2 : 1;
+  localparam int STORE_DEPTH = 12;
 
   // descriptor as kept in a window macro
   typedef struct packed {
@@ -52,32 +53,48 @@ module rru_reorder #(
   logic        timer_enable;
   logic        tick;
 
-  // acceptance
+  // acceptance, in up to two lanes
   logic              holding;
   logic [PLANES-1:0] blocked;
   logic [PLANES-1:0] plane_request;
+  logic [PLANES-1:0] plane_second;
   logic [PLANES-1:0] plane_grant;
-  logic              accept;
-  report_t           accepted;
-  logic [1:0]        accepted_plane;
-  logic [SOURCES-1:0] accepted_onehot;
-  logic [11:0]        accepted_upper_less;
-  logic [15:0]        accepted_next;
+  logic [PLANES-1:0] first_grant;
+  logic [PLANES-1:0] second_grant;
+  logic [LANES-1:0][PLANES-1:0] lane_grant;
+  logic [1:0]        accept_count;
+  report_t            accepted [LANES];
+  logic [1:0]         accepted_plane [LANES];
+  logic [SOURCES-1:0] accepted_onehot [LANES];
+  logic [11:0]        accepted_upper_less [LANES];
+  logic [15:0]        accepted_next [LANES];
+  logic [SOURCES-1:0] accepting;
 
   // report stage
-  logic               r_valid;
-  report_t            r_report;
-  logic [1:0]         r_plane;
-  logic [SOURCES-1:0] r_onehot;
-  logic [11:0]        r_upper_less;
-  logic               r_complete;
-  logic [15:0]        r_next;
-  logic               r_release;
-  logic               r_chase;
-  logic               r_produce;
-  logic               r_store;
-  release_t           r_item;
-  stored_t            r_stored;
+  logic [LANES-1:0]   r_valid;
+  report_t            r_report [LANES];
+  logic [1:0]         r_plane [LANES];
+  logic [SOURCES-1:0] r_onehot [LANES];
+  logic [11:0]        r_upper_less [LANES];
+  logic [15:0]        r_next [LANES];
+  logic [LANES-1:0]   r_complete;
+  logic [LANES-1:0]   r_release;
+  logic [LANES-1:0]   r_discard;
+  logic [LANES-1:0]   r_chase;
+  logic [LANES-1:0]   r_produce;
+  logic [LANES-1:0]   r_store;
+  release_t           r_item [LANES];
+  stored_t            r_stored [LANES];
+  logic [SOURCES-1:0] source_lane;
+  logic [SOURCES-1:0] source_complete;
+  logic [15:0]        source_sequence [SOURCES];
+  logic [11:0]        source_upper_less [SOURCES];
+  logic [15:0]        source_next [SOURCES];
+  logic [1:0][LANES-1:0] store_lane;
+
+  // second lane, written into the output queue a cycle later
+  logic               d_valid;
+  release_t           d_item;
 
   // release stage and read pipeline
   logic               s1_release;
@@ -100,8 +117,10 @@ module rru_reorder #(
   release_t    s3_item;
 
   // window macros
-  logic [1:0] store_offer;
-  logic [1:0] store_valid;
+  logic [1:0][1:0] store_offer;
+  logic [1:0][1:0] store_valid;
+  logic [1:0][1:0][7:0]  store_address;
+  logic [1:0][1:0][26:0] store_data;
   logic [1:0] store_room;
   logic [1:0] lookup_valid;
   logic [1:0] bypass;
@@ -111,11 +130,12 @@ module rru_reorder #(
   // output queue
   logic       room;
   logic       report_room;
+  logic       report_room_two;
   logic [3:0] output_count;
-  logic [3:0] output_claimed;
+  logic [4:0] output_claimed;
   logic [1:0] late_claims;
-  logic [2:0] room_for;
-  logic [2:0] report_room_for;
+  logic [3:0] room_for;
+  logic [3:0] report_room_for;
   logic       kill_pending;
   logic       kill_done;
   logic [PLANES-1:0] kill_seen;
@@ -148,7 +168,8 @@ module rru_reorder #(
     end
   end
 
-  // one report a cycle, lowest plane first among reports of one source
+  // up to two reports a cycle from different planes, lowest plane first among
+  // reports of one source
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
@@ -169,73 +190,138 @@ module rru_reorder #(
     .clk    (clk),
     .reset  (reset),
     .request(plane_request),
-    .grant  (plane_grant)
+    .grant  (first_grant)
   );
 
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      plane_second[p] = plane_request[p] && !first_grant[p] && report_room_two;
+    end
+    second_grant = '0;
+    if (first_grant != '0) begin
+      for (int p = PLANES - 1; p >= 0; p--) begin
+        if (plane_second[p]) begin
+          second_grant = '0;
+          second_grant[p] = 1'b1;
+        end
+      end
+    end
+    if (LANES == 1) begin
+      second_grant = '0;
+    end
+  end
+
+  assign lane_grant[0] = first_grant;
+  if (LANES > 1) begin : gen_second_lane
+    assign lane_grant[1] = second_grant;
+  end
+  assign plane_grant = first_grant | second_grant;
   assign report_ready = plane_grant;
-  assign accept = plane_grant != '0;
+  assign accept_count = 2'(first_grant != '0) + 2'(second_grant != '0);
 
   // the sums are taken from the held plane reports ahead of the grant
   always_comb begin
-    accepted = '0;
-    accepted_plane = '0;
-    accepted_onehot = '0;
-    accepted_upper_less = '0;
-    accepted_next = '0;
-    for (int p = 0; p < PLANES; p++) begin
-      accepted = accepted | (plane_grant[p] ? report[p] : '0);
-      accepted_plane = accepted_plane | (plane_grant[p] ? 2'(p) : 2'd0);
-      accepted_onehot = accepted_onehot | (plane_grant[p] ? SOURCES'(1) << report[p].source : '0);
-      accepted_upper_less = accepted_upper_less | (plane_grant[p] ? report[p].sequence_number[15:4] - 12'd1 : '0);
-      accepted_next = accepted_next | (plane_grant[p] ? report[p].sequence_number + 16'd1 : '0);
+    accepting = '0;
+    for (int l = 0; l < LANES; l++) begin
+      accepted[l] = '0;
+      accepted_plane[l] = '0;
+      accepted_onehot[l] = '0;
+      accepted_upper_less[l] = '0;
+      accepted_next[l] = '0;
+      for (int p = 0; p < PLANES; p++) begin
+        accepted[l] = accepted[l] | (lane_grant[l][p] ? report[p] : '0);
+        accepted_plane[l] = accepted_plane[l] | (lane_grant[l][p] ? 2'(p) : 2'd0);
+        accepted_onehot[l] = accepted_onehot[l] | (lane_grant[l][p] ? SOURCES'(1) << report[p].source : '0);
+        accepted_upper_less[l] = accepted_upper_less[l]
+                                 | (lane_grant[l][p] ? report[p].sequence_number[15:4] - 12'd1 : '0);
+        accepted_next[l] = accepted_next[l] | (lane_grant[l][p] ? report[p].sequence_number + 16'd1 : '0);
+      end
+      accepting = accepting | accepted_onehot[l];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      r_valid <= 1'b0;
+      r_valid <= '0;
     end else begin
-      r_valid <= accept;
+      for (int l = 0; l < LANES; l++) begin
+        r_valid[l] <= lane_grant[l] != '0;
+      end
     end
   end
 
   // loaded every cycle, because the grant is too late for an enable and
   // the mux gives zeros without one
   always_ff @(posedge clk) begin
-    r_report <= accepted;
-    r_plane <= accepted_plane;
-    r_onehot <= accepted_onehot;
-    r_upper_less <= accepted_upper_less;
-    r_next <= accepted_next;
+    for (int l = 0; l < LANES; l++) begin
+      r_report[l] <= accepted[l];
+      r_plane[l] <= accepted_plane[l];
+      r_onehot[l] <= accepted_onehot[l];
+      r_upper_less[l] <= accepted_upper_less[l];
+      r_next[l] <= accepted_next[l];
+    end
   end
 
-  // report stage
-  assign r_complete = r_report.kind == REPORT_COMPLETE;
-  assign report_here = r_onehot;
+  // report stage, one report of a source in one lane at most
+  always_comb begin
+    for (int src = 0; src < SOURCES; src++) begin
+      source_lane[src] = LANES > 1 && r_onehot[LANES-1][src];
+      report_here[src] = r_onehot[0][src] || r_onehot[LANES-1][src];
+    end
+  end
 
-  // report stage outcomes
-  assign r_release = source_release_now != '0;
-  assign r_chase = r_valid && (r_report.kind == REPORT_DISCARD || source_discard != '0);
-  assign r_produce = r_release || r_chase;
-  assign r_store = source_store != '0;
+  always_comb begin
+    for (int src = 0; src < SOURCES; src++) begin
+      source_complete[src] = r_report[source_lane[src]].kind == REPORT_COMPLETE;
+      source_sequence[src] = r_report[source_lane[src]].sequence_number;
+      source_upper_less[src] = r_upper_less[source_lane[src]];
+      source_next[src] = r_next[source_lane[src]];
+    end
+  end
 
-  assign r_item.discard = !r_release;
-  assign r_item.source = r_report.source;
-  assign r_item.sequence_number = r_report.sequence_number;
-  assign r_item.head = r_report.head;
-  assign r_item.cells_minus_one = r_report.cells_minus_one;
-  assign r_item.last_bytes = r_report.last_bytes;
-  assign r_item.plane = r_plane;
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    assign r_complete[l] = r_report[l].kind == REPORT_COMPLETE;
+    assign r_release[l] = (source_release_now & r_onehot[l]) != '0;
+    assign r_discard[l] = (source_discard & r_onehot[l]) != '0;
+    assign r_store[l] = (source_store & r_onehot[l]) != '0;
+    assign r_chase[l] = r_valid[l] && (r_report[l].kind == REPORT_DISCARD || r_discard[l]);
+    assign r_produce[l] = r_release[l] || r_chase[l];
 
-  assign r_stored.head = r_report.head;
-  assign r_stored.cells_minus_one = r_report.cells_minus_one;
-  assign r_stored.last_bytes = r_report.last_bytes;
-  assign r_stored.plane = r_plane;
+    assign r_item[l].discard = !r_release[l];
+    assign r_item[l].source = r_report[l].source;
+    assign r_item[l].sequence_number = r_report[l].sequence_number;
+    assign r_item[l].head = r_report[l].head;
+    assign r_item[l].cells_minus_one = r_report[l].cells_minus_one;
+    assign r_item[l].last_bytes = r_report[l].last_bytes;
+    assign r_item[l].plane = r_plane[l];
 
-  assign store_offer[0] = r_valid && r_complete && !r_report.sequence_number[0];
-  assign store_offer[1] = r_valid && r_complete && r_report.sequence_number[0];
-  assign store_valid[0] = r_store && !r_report.sequence_number[0];
-  assign store_valid[1] = r_store && r_report.sequence_number[0];
+    assign r_stored[l].head = r_report[l].head;
+    assign r_stored[l].cells_minus_one = r_report[l].cells_minus_one;
+    assign r_stored[l].last_bytes = r_report[l].last_bytes;
+    assign r_stored[l].plane = r_plane[l];
+
+    for (genvar b = 0; b < 2; b++) begin : gen_bank_lane
+      assign store_lane[b][l] = r_valid[l] && r_complete[l] && r_report[l].sequence_number[0] == 1'(b);
+    end
+  end
+
+  // each window macro takes a store from each lane that holds a completion
+  // of its parity
+  for (genvar b = 0; b < 2; b++) begin : gen_store
+    for (genvar l = 0; l < 2; l++) begin : gen_store_lane
+      if (l < LANES) begin : gen_used
+        assign store_offer[b][l] = store_lane[b][l];
+        assign store_valid[b][l] = store_lane[b][l] && r_store[l];
+        assign store_address[b][l] = {r_report[l].source, r_report[l].sequence_number[3:1]};
+        assign store_data[b][l] = r_stored[l];
+      end else begin : gen_unused
+        assign store_offer[b][l] = 1'b0;
+        assign store_valid[b][l] = 1'b0;
+        assign store_address[b][l] = '0;
+        assign store_data[b][l] = '0;
+      end
+    end
+  end
 
   // sources
   assign in_flight = s2_flight;
@@ -245,12 +331,12 @@ module rru_reorder #(
       .clk             (clk),
       .reset           (reset),
       .report_here     (report_here[s]),
-      .report_complete (r_complete),
-      .report_sequence (r_report.sequence_number),
-      .report_upper_less(r_upper_less),
-      .report_next     (r_next),
+      .report_complete (source_complete[s]),
+      .report_sequence (source_sequence[s]),
+      .report_upper_less(source_upper_less[s]),
+      .report_next     (source_next[s]),
       .in_flight       (in_flight[s]),
-      .accepting       (accepted_onehot[s]),
+      .accepting       (accepting[s]),
       .grant           (grant[s]),
       .room            (room),
       .tick            (tick),
@@ -336,8 +422,8 @@ module rru_reorder #(
       .reset         (reset),
       .store_offer   (store_offer[b]),
       .store_valid   (store_valid[b]),
-      .store_address ({r_report.source, r_report.sequence_number[3:1]}),
-      .store_data    (r_stored),
+      .store_address (store_address[b]),
+      .store_data    (store_data[b]),
       .store_room    (store_room[b]),
       .lookup_valid  (lookup_valid[b]),
       .lookup_address({s2_source, s2_sequence_low[3:1]}),
@@ -364,6 +450,21 @@ module rru_reorder #(
   assign s3_item.last_bytes = s3_entry.last_bytes;
   assign s3_item.plane = s3_entry.plane;
 
+  // the second lane's item is registered and joins the queue a cycle later,
+  // between the window release and the first lane, which keeps each source
+  // in order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= LANES > 1 && r_produce[LANES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_item <= r_item[LANES-1];
+  end
+
   // a window release is older than a report-stage release of the same
   // cycle, so it goes first
   rru_reorder_output #(
@@ -373,26 +474,29 @@ module rru_reorder #(
     .reset         (reset),
     .older_valid   (s3_valid),
     .older         (s3_item),
-    .newer_offer   (r_valid),
-    .newer_valid   (r_produce),
-    .newer         (r_item),
+    .middle_valid  (d_valid),
+    .middle        (d_item),
+    .newer_offer   (r_valid[0]),
+    .newer_valid   (r_produce[0]),
+    .newer         (r_item[0]),
     .count         (output_count),
     .release_valid (release_valid),
     .release_ready (release_ready),
     .release_packet(release_packet)
   );
 
-  // releases leave one entry free for a discard chase, so reports keep
-  // flowing when the queue fills. The claim count ignores this cycle's pop
-  // and takes the report stage as producing, so it comes from registers
-  // alone and the late grants only pick among its thresholds.
-  assign output_claimed = output_count + 4'(s3_valid) + 4'(s2_valid) + 4'(r_valid);
-  assign late_claims = 2'(s1_release) + 2'(accept);
+  // releases leave room for the reports in flight in both lanes, so reports
+  // keep flowing when the queue fills. The claim count ignores this cycle's
+  // pop and takes every report in the report stage as producing, so it comes
+  // from registers alone and the late grants only pick among its thresholds.
+  assign output_claimed = 5'(output_count) + 5'(s3_valid) + 5'(s2_valid) + 5'(d_valid)
+                          + 5'(r_valid[0]) + 5'(r_valid[LANES-1] && LANES > 1);
+  assign late_claims = 2'(s1_release) + accept_count;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      room_for[k] = output_claimed + 4'(k) <= 4'(OUTPUT_DEPTH - 2);
-      report_room_for[k] = output_claimed + 4'(k) <= 4'(OUTPUT_DEPTH - 1);
+    for (int k = 0; k < 4; k++) begin
+      room_for[k] = output_claimed + 5'(k) <= 5'(OUTPUT_DEPTH - 2 * LANES - 2);
+      report_room_for[k] = output_claimed + 5'(k) <= 5'(OUTPUT_DEPTH - 1);
     end
   end
 
@@ -400,9 +504,11 @@ module rru_reorder #(
     if (reset) begin
       room <= 1'b1;
       report_room <= 1'b1;
+      report_room_two <= 1'b1;
     end else begin
       room <= room_for[late_claims];
       report_room <= report_room_for[late_claims];
+      report_room_two <= late_claims != 2'd3 && report_room_for[late_claims + 2'd1];
     end
   end
 
@@ -432,10 +538,12 @@ module rru_reorder #(
   // counter events
   always_ff @(posedge clk) begin
     if (reset) begin
-      event_drop_window <= 1'b0;
+      event_drop_window <= '0;
       event_timeout_skip <= 1'b0;
     end else begin
-      event_drop_window <= source_discard != '0;
+      for (int l = 0; l < LANES; l++) begin
+        event_drop_window[l] <= r_discard[l];
+      end
       event_timeout_skip <= s1_timeout;
     end
   end
@@ -449,9 +557,15 @@ module rru_reorder #(
     end
   end
 
-  report_kind_known: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) r_valid |-> r_report.kind != 2'd3);
-  one_outcome: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    $onehot0({r_release, source_discard != '0, r_store}));
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane_check
+    report_kind_known: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      r_valid[l] |-> r_report[l].kind != 2'd3);
+    one_outcome: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      $onehot0({r_release[l], r_discard[l], r_store[l]}));
+  end
+  lanes_apart: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    (r_onehot[0] & r_onehot[LANES-1]) == '0 || LANES == 1 || !r_valid[LANES-1]);
+
   outcome_for_own_report: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     ((source_release_now | source_store | source_discard) & ~report_here) == '0);
   kill_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)

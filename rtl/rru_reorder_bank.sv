@@ -3,10 +3,10 @@ module rru_reorder_bank #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        store_offer,
-  input  logic        store_valid,
-  input  logic [7:0]  store_address,
-  input  logic [26:0] store_data,
+  input  logic [1:0]        store_offer,
+  input  logic [1:0]        store_valid,
+  input  logic [1:0][7:0]   store_address,
+  input  logic [1:0][26:0]  store_data,
   output logic        store_room,
   input  logic        lookup_valid,
   input  logic [7:0]  lookup_address,
@@ -16,14 +16,16 @@ module rru_reorder_bank #(
 );
 
   logic [DEPTH-1:0] valid;
-  logic [DEPTH-1:0] offered;
-  logic             offered_kept;
+  logic [1:0][DEPTH-1:0] offered;
+  logic [1:0]       offered_kept;
   logic [DEPTH-1:0] drain;
   logic [7:0]       address [DEPTH];
   logic [26:0]      data [DEPTH];
   logic [DEPTH-1:0] match;
   logic [DEPTH-1:0] hit;
   logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] free_second;
+  logic [DEPTH-1:0] kept;
   logic [DEPTH-1:0] valid_next;
   logic             read;
   logic             write;
@@ -49,11 +51,11 @@ module rru_reorder_bank #(
 
   assign bypass = hit != '0;
 
-  // every lookup reads the macro, so its address never waits for the
-  // compare, and a queue hit replaces the read data and drops the entry,
-  // which is dead once read, so addresses in the queue stay unique
-  assign read = lookup_valid;
-  assign write = !lookup_valid && drain != '0;
+  // a lookup that hits the queue takes the entry from there and leaves the
+  // macro free for a write, and the hit drops the entry, which is dead once
+  // read, so addresses in the queue stay unique
+  assign read = lookup_valid && !bypass;
+  assign write = !read && drain != '0;
 
   always_comb begin
     drain_address = '0;
@@ -68,13 +70,15 @@ module rru_reorder_bank #(
   // decision to keep it is registered and sets its valid bit a cycle later.
   // The slot counts as taken meanwhile. A lookup cannot reach it before,
   // because its source requests the release only after the store.
-  assign taken = valid | (offered_kept ? offered : '0);
+  assign kept = (offered_kept[0] ? offered[0] : '0) | (offered_kept[1] ? offered[1] : '0);
+  assign taken = valid | kept;
   assign free = ~taken & (taken + DEPTH'(1));
-  assign valid_next = (valid & ~hit & ~(write ? drain : '0)) | (offered_kept ? offered : '0);
+  assign free_second = ~(taken | free) & ((taken | free) + DEPTH'(1));
+  assign valid_next = (valid & ~hit & ~(write ? drain : '0)) | kept;
 
   // room is counted without this cycle's hits and writes, so it can lag
   always_comb begin
-    fill = 4'(store_offer);
+    fill = 4'(store_offer[0]) + 4'(store_offer[1]);
     for (int i = 0; i < DEPTH; i++) begin
       fill = fill + 4'(taken[i]);
     end
@@ -83,28 +87,30 @@ module rru_reorder_bank #(
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
-      offered_kept <= 1'b0;
+      offered_kept <= '0;
       drain <= '0;
       store_room <= 1'b1;
     end else begin
       valid <= valid_next;
       offered_kept <= store_valid;
       drain <= valid_next & (~valid_next + DEPTH'(1));
-      store_room <= fill <= 4'(DEPTH - 2);
+      store_room <= fill <= 4'(DEPTH - 3);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store_offer) begin
-      offered <= free;
-    end
+    offered[0] <= store_offer[0] ? free : '0;
+    offered[1] <= store_offer[1] ? (store_offer[0] ? free_second : free) : '0;
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     always_ff @(posedge clk) begin
-      if (store_offer && free[i]) begin
-        address[i] <= store_address;
-        data[i] <= store_data;
+      if (store_offer[0] && free[i]) begin
+        address[i] <= store_address[0];
+        data[i] <= store_data[0];
+      end else if (store_offer[1] && (store_offer[0] ? free_second[i] : free[i])) begin
+        address[i] <= store_address[1];
+        data[i] <= store_data[1];
       end
     end
   end
@@ -130,15 +136,17 @@ module rru_reorder_bank #(
     end
   end
 
-  store_has_space: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) store_valid |-> free != '0);
-  store_offered: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) store_valid |-> store_offer);
+  store_has_space: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    (!store_valid[0] || free != '0) && (!store_valid[1] || (store_offer[0] ? free_second : free) != '0));
+  store_offered: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) (store_valid & ~store_offer) == '0);
   single_hit: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) $onehot0(hit));
   drain_valid: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) (drain & ~valid) == '0);
   for (genvar i = 0; i < DEPTH; i++) begin : gen_check
     store_unique: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-      store_valid && taken[i] && !hit[i] |-> address[i] != store_address);
+      taken[i] && !hit[i] |-> !(store_valid[0] && address[i] == store_address[0])
+                              && !(store_valid[1] && address[i] == store_address[1]));
     offered_not_looked_up: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-      offered_kept && offered[i] && lookup_valid |-> address[i] != lookup_address);
+      kept[i] && lookup_valid |-> address[i] != lookup_address);
   end
 
 endmodule

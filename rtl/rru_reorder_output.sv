@@ -5,6 +5,8 @@ module rru_reorder_output #(
   input  logic              reset,
   input  logic              older_valid,
   input  rru_pkg::release_t older,
+  input  logic              middle_valid,
+  input  rru_pkg::release_t middle,
   input  logic              newer_offer,
   input  logic              newer_valid,
   input  rru_pkg::release_t newer,
@@ -19,6 +21,7 @@ module rru_reorder_output #(
   logic              newer_kept;
   logic              pop;
   logic [3:0]        base;
+  logic [3:0]        middle_place;
   logic [3:0]        newer_place;
 
   // an offered newer item is written into the first free entry even when it
@@ -27,7 +30,8 @@ module rru_reorder_output #(
   assign count = held + 4'(newer_kept);
   assign pop = release_valid && release_ready;
   assign base = count - 4'(pop);
-  assign newer_place = base + 4'(older_valid);
+  assign middle_place = base + 4'(older_valid);
+  assign newer_place = middle_place + 4'(middle_valid);
   assign release_valid = held != '0 || newer_kept;
   assign release_packet = entry[0];
 
@@ -46,6 +50,8 @@ module rru_reorder_output #(
     always_ff @(posedge clk) begin
       if (newer_offer && newer_place == 4'(i)) begin
         entry[i] <= newer;
+      end else if (middle_valid && middle_place == 4'(i)) begin
+        entry[i] <= middle;
       end else if (older_valid && base == 4'(i)) begin
         entry[i] <= older;
       end else if (pop && i < DEPTH - 1) begin
