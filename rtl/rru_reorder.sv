@@ -131,9 +131,12 @@ module rru_reorder #(
   logic       room;
   logic       report_room;
   logic       report_room_two;
-  logic [3:0] output_count;
-  logic [4:0] output_claimed;
+  logic [3:0] output_held;
+  logic       output_newer;
+  logic [2:0] output_pending;
   logic [1:0] late_claims;
+  logic [9:0] room_at;
+  logic [9:0] report_room_at;
   logic [3:0] room_for;
   logic [3:0] report_room_for;
   logic       kill_pending;
@@ -479,7 +482,8 @@ module rru_reorder #(
     .newer_offer   (r_valid[0]),
     .newer_valid   (r_produce[0]),
     .newer         (r_item[0]),
-    .count         (output_count),
+    .held          (output_held),
+    .newer_kept    (output_newer),
     .release_valid (release_valid),
     .release_ready (release_ready),
     .release_packet(release_packet)
@@ -489,14 +493,20 @@ module rru_reorder #(
   // keep flowing when the queue fills. The claim count ignores this cycle's
   // pop and takes every report in the report stage as producing, so it comes
   // from registers alone and the late grants only pick among its thresholds.
-  assign output_claimed = 5'(output_count) + 5'(s3_valid) + 5'(s2_valid) + 5'(d_valid)
-                          + 5'(r_valid[0]) + 5'(r_valid[LANES-1] && LANES > 1);
+  // the held count is compared with each threshold at once, and the
+  // pending items then pick the result, ahead of the late claims
+  assign output_pending = 3'(output_newer) + 3'(s3_valid) + 3'(s2_valid) + 3'(d_valid)
+                          + 3'(r_valid[0]) + 3'(r_valid[LANES-1] && LANES > 1);
   assign late_claims = 2'(s1_release) + accept_count;
 
   always_comb begin
+    for (int j = 0; j < 10; j++) begin
+      room_at[j] = 5'(output_held) + 5'(j) <= 5'(OUTPUT_DEPTH - 2 * LANES - 2);
+      report_room_at[j] = 5'(output_held) + 5'(j) <= 5'(OUTPUT_DEPTH - 1);
+    end
     for (int k = 0; k < 4; k++) begin
-      room_for[k] = output_claimed + 5'(k) <= 5'(OUTPUT_DEPTH - 2 * LANES - 2);
-      report_room_for[k] = output_claimed + 5'(k) <= 5'(OUTPUT_DEPTH - 1);
+      room_for[k] = room_at[int'(output_pending) + k];
+      report_room_for[k] = report_room_at[int'(output_pending) + k];
     end
   end
 

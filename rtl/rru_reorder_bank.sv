@@ -51,11 +51,11 @@ module rru_reorder_bank #(
 
   assign bypass = hit != '0;
 
-  // a lookup that hits the queue takes the entry from there and leaves the
-  // macro free for a write, and the hit drops the entry, which is dead once
-  // read, so addresses in the queue stay unique
-  assign read = lookup_valid && !bypass;
-  assign write = !read && drain != '0;
+  // every lookup reads the macro, so its address never waits for the
+  // compare, and a queue hit replaces the read data and drops the entry,
+  // which is dead once read, so addresses in the queue stay unique
+  assign read = lookup_valid;
+  assign write = !lookup_valid && drain != '0;
 
   always_comb begin
     drain_address = '0;

@@ -10,15 +10,15 @@ module rru_reorder_output #(
   input  logic              newer_offer,
   input  logic              newer_valid,
   input  rru_pkg::release_t newer,
-  output logic [3:0]        count,
+  output logic [3:0]        held,
+  output logic              newer_kept,
   output logic              release_valid,
   input  logic              release_ready,
   output rru_pkg::release_t release_packet
 );
 
   rru_pkg::release_t entry [DEPTH];
-  logic [3:0]        held;
-  logic              newer_kept;
+  logic [3:0]        count;
   logic              pop;
   logic [3:0]        base;
   logic [3:0]        middle_place;
