@@ -6,8 +6,8 @@ The plan was worked through case by case against the requirements, and each faul
 with a concrete failing case. Every fault was fixed in the plan without easing a requirement. The
 plan then had four planes. Rows R11 and R15 give their figures for the two planes that the slice is
 built with, R9 adds the two-plane count to its four-plane case, and the other rows keep the figures of
-the four-plane plan. The last column names the testbench run (by its plusarg) or the physical run that
-covers the fix.
+the four-plane plan. Rows R21 to R23 were found later by the testbench on the RTL. The last column
+names the testbench run (by its plusarg) or the physical run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,28 @@ covers the fix.
      - First cells are refused while free slots are below ``RESERVE``, so admitted packets complete.
        The delivered egress rate in overload is measured.
      - ``+test=full`` (delivered rate in overload)
+   * - R21
+     - Both planes at full rate while the egress reads one cell per cycle. A quarter of the buffer
+       writes are cancelled by the egress, each write holds its queue entry for three cycles, and the
+       4-entry write queues stay full, so credits return up to 25 fab cycles after their cells.
+     - serious
+     - The write queue holds 8 entries. The arbiter registers a candidate per bank, and each plane
+       writes the bank that the egress reads now where it holds one, which the egress cannot take in
+       the next cycle.
+     - ``+test=workload``, ``+test=regs``
+   * - R22
+     - One-cell packets at full rate on both planes offer 1.36 reports per core cycle against one
+       accepted, and while ``eg_ready`` is low every report waits for room in the release queue, so
+       the planes stop and credits return up to 35 fab cycles late.
+     - serious
+     - The reorder manager accepts two reports a cycle, each window queue takes two stores, releases
+       leave room for the reports in flight, and a first completion without room is stored at the
+       head of its new window. The window macros still pass at most one stored packet per cycle, so
+       one-cell packets held at the egress rate keep the planes waiting. That case stays open.
+     - ``+test=ready``; ``+test=small`` fails
+   * - R23
+     - The 16 credits granted after a fab reset hold ``pl_credit`` for 16 cycles, so a cell sent with
+       the first of them cannot have its credit back within 10 cycles.
+     - minor
+     - The interface specification starts the 10-cycle bound after the grant backlog has cleared.
+     - ``+test=resets``, ``+test=reset_min``

@@ -4,7 +4,8 @@ Louny-RRU design plan
 
 The slice is one flat block, ``rru``, on ASAP7. Its RTL is parameterized for 2 to 4 fabric planes,
 and the slice is built with two (see Sizing), which gives a four-bank cell buffer, 12 SRAM macros and
-about 79,500 standard cells. Each plane ingress unit takes cells from the fabric clock domain into the
+about 79,500 standard cells at trial synthesis. The deeper write queues and the two-lane reorder
+manager that the testbench called for bring synthesis to 104,788 cells, 33,558 of them registers. Each plane ingress unit takes cells from the fabric clock domain into the
 core clock domain, checks their headers and writes them into the cell buffer, linking the cells of
 each packet as they arrive. A reorder manager keeps a 16-packet window for each of the 32 sources and
 releases packets in sequence. An egress reader follows each released packet's list at one cell per
@@ -74,7 +75,7 @@ Units
    * - plane ingress (``rru_plane_ingress``)
      - ``PLANES`` (2)
      - input register, crossing FIFO of 16 x 296 bits with credit return, header check, context
-       stage with its 32x46 macro, per-source state flops, write queue of 4 cells
+       stage with its 32x46 macro, per-source state flops, write queue of 8 cells
    * - cell buffer (``rru_cell_buffer``)
      - 1
      - ``BANKS`` banks (4), each a 256x256 cell macro and a 256x32 link macro, bank arbitration,
@@ -132,7 +133,7 @@ The core side of each plane is a short pipeline:
        on the same source), new head and tail chosen and the macro written, write-queue entry ready,
        report pushed toward the reorder manager
    * - queue
-     - entry waits in the 4-entry write queue for a grant
+     - entry waits in the 8-entry write queue for a grant
 
 Context initialization after a core reset, kills from the reorder manager and context timeouts pass
 through the same stages, ahead of cells.
@@ -193,9 +194,16 @@ once at the bank. A pipeline register that is added later goes into every bank's
 
 The egress has priority at every link macro. Other link operations (next-pointer writes, pops and
 pushes) are issued at once and cancelled when the egress next pointer names the same bank. Each plane
-gets at most one write grant per cycle and may be granted any of its 4 queued entries, since each
+gets at most one write grant per cycle and may be granted any of its 8 queued entries, since each
 entry's slot is fixed. A packet is reported to the reorder manager only after the last of its cells
 has a link write that was not cancelled, and the same holds for a packet discarded part-way.
+
+The arbiter registers one candidate for each bank: the plane that the bank picked and that plane's
+first entry in it. In the next cycle each plane writes one of its candidate banks. Inside a packet the
+egress reads its next cell from another bank than the one it reads now, so a write to the bank that
+the egress reads in this cycle cannot be cancelled, and a plane takes that bank whenever it holds its
+candidate. The choice uses registers alone (the chase's current bank and its in-packet flag). A bank
+with a candidate takes no plain free-list operation in that cycle.
 
 Reorder
 -------
@@ -205,9 +213,23 @@ macro, even while later entries of the window are pending. The exception is a co
 its own source's previous release still being read from a macro, which is stored and released behind
 it. Any other completion in the window writes a 27-bit entry at (source, sequence mod 16). The two
 reorder macros are interleaved by sequence bit 0 at address {source, sequence[3:1]}, each with a
-4-entry flop queue and a read bypass in front, so that a source's consecutive packets alternate
+12-entry flop queue and a read bypass in front, so that a source's consecutive packets alternate
 between them. The bitmaps, expected sequences and synchronized flags are flops. The window compare and
 the round-robin choice among ready sources take one stage.
+
+The planes can deliver up to 1.36 one-cell packets per core cycle, so the reorder manager accepts up
+to two reports a cycle, from two planes and of two sources. The first lane is the round-robin choice;
+the second takes another plane's report when the release queue has room for both. Each flop queue
+takes a store from each lane in one cycle. The second lane's release or discard item is registered
+and joins the 15-entry release queue a cycle later, between the window release and the first lane,
+so a source's packets stay in order and a single report keeps the release latency below. Releases
+stop while the queue has fewer free entries than the reports in flight can take, so that reports keep
+flowing while the egress is blocked. A source without its synchronized flag whose first completion
+finds no room in the release queue adopts its sequence and stores it at the head of its window.
+
+A store and a release each take one access of a window macro, so the two macros pass at most one
+stored packet per core cycle. With one-cell packets held at the egress rate that is the limit of the
+reorder manager, and the planes then wait for report room, so their credits return late.
 
 The release timeout is timed exactly for each source, unlike the context timeout, which counts ticks.
 When a source's entry E is empty while a later entry is complete, it sets a deadline ``TIMEOUT``
@@ -383,10 +405,17 @@ of margin. The slice's own part of the loop is about 9 cycles, inside the 10 all
 Write queue
 -----------
 
-The write-queue depth comes from the bank model (the cycle-level model of the cell buffer's link
-macros, pools and free lists), rerun with free-list pops of three slots, pools of 8, the different-bank
-rule and the chase pause. With 4 entries per plane and any entry eligible, every plane took its full
-0.678 cells per core cycle in a four-plane burst from empty pools. The model's standard runs below are
+The write queue holds 8 entries. The bank model (the cycle-level model of the cell buffer's link
+macros, pools and free lists) first gave 4, and the table below is its result. The model lets an
+entry go at its grant, while the RTL holds it until the result comes back three cycles later, and
+the model's cancellations were fewer than the quarter of all writes that the testbench saw at two
+planes. With 4 entries the queues stayed full in the workload run and credits returned up to 25 fab
+cycles late. With 8 entries and the candidate per bank, writes to the bank that the egress reads are
+never cancelled (2 of 3,050 in the workload run), cancellations fall to about one in five, and every
+credit of the workload run returns within 7 fab cycles. The model was run with free-list pops of three
+slots, pools of 8, the different-bank rule and the chase pause. With 4 entries per plane and any entry
+eligible, every plane took its full 0.678 cells per core cycle in a four-plane burst from empty
+pools. The model's standard runs below are
 at four planes. Two planes put fewer operations on each link macro. With the egress at one cell per
 cycle and one pop for every three cells written, a link macro carries about 0.70 operations per cycle
 at two planes, against 0.77 at four.
