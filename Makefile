@@ -28,7 +28,7 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 rtl-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/rtl
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/rtl
 
 # an unproved equivalence fails unless signoff/pending lists it under the key equiv
 equiv-gate:
