@@ -36,14 +36,17 @@ views: $(addprefix $(view_dir)/,rru.lef rru_ss.lib rru_tt.lib rru_ff.lib rru.v r
 # a stage reruns only when the content of its inputs changes: its stamp holds their
 # checksums and the settings of flow/config.mk up to the next stage's heading, and is
 # rewritten only when that text differs
-settings = sed '/^\# $(next_stage)$$/,$$d' flow/config.mk; echo "$(orfs)"
+# paths in a stamp are relative to the checkout and the build folder, so that a copied
+# build folder reruns nothing
+stamp_paths = sed 's|$(CURDIR)/||g; s|$(FLOW_BUILD)\([/ ]\)|$$(FLOW_BUILD)\1|g'
+settings = sed '/^\# $(next_stage)$$/,$$d' flow/config.mk; echo "$(orfs)" | $(stamp_paths)
 $(flow_stamps)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(settings); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | $(stamp_paths); $(settings); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
-$(flow_stamps)/synth.sum: settings = echo '$(call synthesize,$(dir $(flow_netlist)),constraints/rru_func.sdc,$(RTL_SOURCES))'
+$(flow_stamps)/synth.sum: settings = echo '$(call synthesize,$(dir $(flow_netlist)),constraints/rru_func.sdc,$(RTL_SOURCES))' | $(stamp_paths)
 $(flow_stamps)/synth.sum: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
 $(flow_netlist): $(flow_stamps)/synth.sum
 	mkdir -p $(@D)
@@ -137,7 +140,11 @@ $(FINAL_DEF): $(flow_stamps)/6_final.sum
 
 $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF) ;
 
-$(FINAL_GDS): $(FINAL_DEF)
+# The GDS is streamed from the final DEF whenever the database's content changes, so that it
+# follows the last fill and every ECO round, which rewrite the database in place.
+$(flow_stamps)/6_gds.sum: next_stage = views
+$(flow_stamps)/6_gds.sum: $(FINAL_DEF) $(flow_results)/6_final.odb
+$(FINAL_GDS): $(flow_stamps)/6_gds.sum
 	$(orfs) do-gds
 
 $(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
@@ -150,14 +157,18 @@ $(FLOW_BUILD)/final_figures.txt: $(FINAL_DEF) flow/report.tcl flow/figures.tcl $
 
 # hand-off views of the final database: abstract, Liberty at each corner, netlist, parasitics,
 # GDS and the constraints of both modes
-view_inputs = $(FINAL_DEF) flow/views.tcl constraints/rru_common.sdc constraints/rru_crossings.sdc constraints/rru_func.sdc
 view_session = mkdir -p $(view_dir) && DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) VIEW_DIR=$(view_dir) \
   PLATFORM_DIR=$(flow_platform)
 
-$(view_dir)/rru_ss.lib $(view_dir)/rru.lef: $(view_inputs)
+# liberty views, one session a corner
+$(flow_stamps)/views.sum: private settings = :
+$(flow_stamps)/views.sum: $(FINAL_DEF) $(flow_results)/6_final.odb $(FINAL_SPEF) flow/views.tcl \
+  constraints/rru_common.sdc constraints/rru_crossings.sdc constraints/rru_func.sdc
+
+$(view_dir)/rru_ss.lib $(view_dir)/rru.lef &: $(flow_stamps)/views.sum
 	$(view_session) VIEW_CORNER=SS VIEW_LEF=$(view_dir)/rru.lef $(call layout_run,flow/views.tcl,$(view_dir)/ss.log)
 
-$(view_dir)/rru_%.lib: $(view_inputs)
+$(view_dir)/rru_tt.lib $(view_dir)/rru_ff.lib: $(view_dir)/rru_%.lib: $(flow_stamps)/views.sum
 	$(view_session) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_run,flow/views.tcl,$(view_dir)/$*.log)
 
 $(view_dir)/rru_%.sdc: $(FINAL_DEF) flow/write_sdc.tcl $(wildcard constraints/*.sdc)
