@@ -37,7 +37,9 @@ if {[info exists ::env(SIGNOFF_SPEF_DIR)] && [file exists $::env(SIGNOFF_SPEF_DI
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/eco_before.spef
-  read_spef $results/eco_before.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/eco_before.spef
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -118,6 +120,8 @@ write_def $results/6_final.def
 write_verilog -remove_cells $physical $results/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
