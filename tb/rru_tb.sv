@@ -2141,6 +2141,8 @@ module rru_tb;
       end
       #(800.0);
       drain(200);
+      // a packet in progress that a CRC error marks may wait for the context timeout to be discarded
+      core_cycles(2 * timeout_cycles + TIMEOUT_MARGIN);
       check_counters("counters");
       for (int c = 0; c < C_COUNT; c++) begin
         cfg_write_register(counter_address(c), 32'hFFFF_FFFF);
