@@ -70,12 +70,12 @@ check-scan-shift:
 check-xprop:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/xprop.py --design design.json --models $(RTL_MODELS) \
 	  --harness scripts/xprop_tb.sv --sim-cmd '$(SIM_CMD)' --out $(CHECKS_BUILD)/xprop_rtl \
-	  --seed $(CHECK_SEED) | tee $(CHECKS_BUILD)/xprop_rtl.log
+	  --seed $(CHECK_SEED) --planes $(PLANES) | tee $(CHECKS_BUILD)/xprop_rtl.log
 
 check-xprop-netlist:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/xprop.py --netlist $(FINAL_NETLIST) --platform-dir $(CHECK_PLATFORM) \
 	  --models $(NETLIST_MODELS) --harness scripts/xprop_tb.sv --sim-cmd '$(SIM_CMD)' \
-	  --out $(CHECKS_BUILD)/xprop_netlist --seed $(CHECK_SEED) | tee $(CHECKS_BUILD)/xprop_netlist.log
+	  --out $(CHECKS_BUILD)/xprop_netlist --seed $(CHECK_SEED) --planes $(PLANES) | tee $(CHECKS_BUILD)/xprop_netlist.log
 
 # every check is run on small inputs that it must pass and bad ones that it must fail
 check-selftest:

@@ -22,6 +22,7 @@ def main(checklist):
     parser.add_argument("--sim-cmd", default=os.environ.get("SIM_CMD", ""))
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--planes", type=int, required=True, help="plane count of the design under test")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
@@ -43,7 +44,12 @@ def main(checklist):
         sources.append(arguments.netlist)
         checklist.note(f"netlist {arguments.netlist}")
 
-    files = arguments.models + sources + [arguments.harness]
+    # the harness sizes the plane ports from this package, since a netlist carries no parameter
+    os.makedirs(arguments.out, exist_ok=True)
+    config = os.path.join(arguments.out, "xprop_config.sv")
+    with open(config, "w") as handle:
+        handle.write(f"package xprop_config;\n  localparam int PLANES = {arguments.planes};\nendpackage\n")
+    files = [config] + arguments.models + sources + [arguments.harness]
     code, log, log_path = simulate(arguments.sim_cmd, files, "xprop_tb", arguments.seed,
                                    arguments.out, arguments.timeout)
     checklist.note(f"simulation log: {log_path}")

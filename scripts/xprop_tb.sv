@@ -2,7 +2,7 @@
 
 module xprop_tb;
 
-  localparam int PLANES = 4;
+  localparam int PLANES = xprop_config::PLANES;
   localparam int REPORT_LIMIT = 20;
 
   logic                    core_clk = 1'b0;

@@ -296,7 +296,7 @@ def check_xprop(folder, rtl=None, netlist=None):
     else:
         source = ["--netlist", netlist, "--platform-dir", PLATFORM, "--models", *NETLIST_MODELS]
     return run("xprop.py", *source, "--harness", os.path.join(SCRIPTS, "xprop_tb.sv"), "--out", folder,
-               environment=environment)
+               "--planes", "4", environment=environment)
 
 
 def test_xprop_passes_on_rtl(tmp_path):
