@@ -54,6 +54,33 @@ something is listed below the table.
      - 0 to 18 tracks over the reserve, none short
      - 0 router violations
      - 115,553 (routed)
+   * - routed-2
+     - 8-entry write queues, two-lane reorder (83dcbd6)
+     - detailed routing, GDS
+     - -8.7
+     - -38.5
+     - +4.0
+     - 3 tracks over the reserve
+     - 0 router violations
+     - 136,559 (routed)
+   * - routed-3
+     - RTL freeze (cd9ec1f)
+     - detailed routing, GDS
+     - +18.4
+     - 0
+     - +2.2
+     - 1 track over the reserve
+     - 0 router violations
+     - 136,870 (routed)
+   * - routed-3, ECO round
+     - RTL freeze (cd9ec1f)
+     - ECO on the routed database, GDS, views
+     - +2.0
+     - 0
+     - +11.0
+     - not rerun
+     - 0 router violations
+     - 142,141 (routed)
 
 Records
 -------
@@ -61,3 +88,4 @@ Records
 * `Trial synthesis and the number of planes <trial-synthesis.rst>`_
 * `Trial placement <trial-placement.rst>`_
 * `Routed slice and first sign-off run <routed.rst>`_
+* `Late credits, the second routed slice and its sign-off run <credits.rst>`_

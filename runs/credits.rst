@@ -1,0 +1,149 @@
+Late credits, the second routed slice and its sign-off run
+===========================================================
+
+The first sign-off run left six testbench runs failing on credits returned later than 10 fab cycles
+after their cells. Probes bound into the testbench counted, for each plane, the cycles in which its
+context stage waited and why. Three causes were found, each fixed and rerun through the flow.
+
+Causes and fixes
+----------------
+
+Write queue.
+  In the workload run the plane waited on write-queue room in 915 of 8,000 core cycles, with a
+  quarter of buffer writes cancelled by the egress chase and every entry held three cycles from its
+  claim to the write result. The queue now holds 8 entries, and the arbiter registers one candidate
+  per bank, so that a plane writes the bank that the egress reads in this cycle where it holds one.
+  The egress's next read lies in another bank, so such a write is never cancelled (2 of 3,050 in the
+  workload run). Queue-full waits fell from 915 to none, and the worst credit to 7 fab cycles.
+
+Report rate.
+  One-cell packets on both planes offer 1.36 reports per core cycle. The reorder manager took one,
+  and while ``eg_ready`` was low it took none once a release queue entry had gone to a first
+  completion. It now accepts two reports a cycle from two planes, each window queue takes two
+  stores, releases leave room for the reports in flight, and a first completion that finds no room
+  is stored at the head of its new window. The ready run now passes.
+
+Grant backlog.
+  After a fab reset the 16 granted credits hold ``pl_credit`` for 16 cycles, so a cell sent with the
+  first of them cannot see its credit within 10 cycles. The interface specification now starts the
+  bound after that backlog (design review R23), and the testbench follows it.
+
+The regs run then failed on seeds 1, 6 and 9 of 1 to 9 with FREE_SLOTS 2 to 6 short. A CRC error
+marks every source of its plane, and a packet in progress whose source sends no later cell on that
+plane is discarded at the context timeout, which the specification allows. The run checked at rest
+before that timeout, and now waits two timeout periods as the errors run does. All nine seeds pass.
+
+The small run still fails. With one-cell packets of 16 sources held at the egress rate, 5,399 of
+5,686 completions in the run were stored in a window, most of them ahead of their source's expected
+packet, and a stored packet was read back 128 to 256 cycles later, far beyond any flop queue. A store and a release each take an access of a
+single-port window macro, so the two macros pass at most one stored packet per core cycle, and a
+probe measured 0.95 accesses per macro per cycle. The report queues then fill and credits return up
+to 23 fab cycles late. The requirements fix the window at two 256x32 macros, so this stays open.
+
+.. list-table:: Testbench runs (Verilator, 0.678 ns)
+   :header-rows: 1
+
+   * - run
+     - first sign-off run
+     - now
+   * - workload
+     - fail, credits 25 cycles late
+     - pass, 377.4 Gb/s egress, worst credit 7 cycles
+   * - small
+     - fail, 31 cycles
+     - fail, 23 cycles
+   * - resets, reset_min
+     - fail, 15 and 30 cycles
+     - pass
+   * - regs
+     - fail, 25 cycles
+     - pass
+   * - ready
+     - fail, 20 cycles
+     - pass
+   * - burst, errors, stall, full, latency, random
+     - pass
+     - pass (256.0 Gb/s per plane, 377.5 Gb/s in overload, 17.4 cycles port latency)
+
+Flow runs
+---------
+
+The new RTL synthesizes to 104,788 cells (33,558 registers), against 89,145 before. Its first run
+(RTL 83dcbd6) placed at -282 ps on core_clk, with the report-room register and the window macro
+address worst after the clock tree, and routed at -8.7 ps on nine ``eg_ready`` paths that carried
+three hold buffers each. The room decision was rebuilt from the held count and the pending flops, and
+the window macro's read no longer waits for the queue compare (RTL cd9ec1f). That run routed with
+every path met::
+
+  setup slow core_clk: wns 18.4 ps, tns 0.0 ps, 0 failing of 48352
+  setup slow fab_clk: wns 188.2 ps, tns 0.0 ps, 0 failing of 20286
+  hold slow fab_clk: wns 2.2 ps, tns 0.0 ps, 0 failing of 20286
+  hold fast core_clk: wns 9.5 ps, tns 0.0 ps, 0 failing of 48352
+  cells 136870: LVT 20395, RVT 102819, SLVT 13656 (10.0%)
+  hold buffers 12570, 836.6 um2 of 22413.6 um2 (3.73%)
+  clock core_clk slow: 23354 pins, insertion 295.1 ps, mean 257.0 ps, spread 54.0 ps
+
+The scripted ECO round (``make eco``) then ran on the routed database, with a hold margin of 5 ps.
+It reran the flow from the clock tree first, because the stage stamps had changed format. The
+round's own extraction read -31.9 ps of setup and +4.5 ps of hold before it and +2.0 and +11.0 ps
+after. The final database::
+
+  setup slow core_clk: wns 2.0 ps, tns 0.0 ps, 0 failing of 48352
+  setup slow fab_clk: wns 129.6 ps, tns 0.0 ps, 0 failing of 20286
+  hold fast core_clk: wns 11.0 ps, tns 0.0 ps, 0 failing of 48352
+  hold fast fab_clk: wns 13.0 ps, tns 0.0 ps, 0 failing of 20286
+  cells 142141: LVT 19462, RVT 108388, SLVT 14291 (10.1%)
+  hold buffers 17653, 1208.8 um2 of 22853.7 um2 (5.29%)
+  utilization 67.4%
+  clock core_clk slow: 23354 pins, insertion 325.2 ps, mean 288.0 ps, spread 60.0 ps
+  clock fab_clk slow: 10132 pins, insertion 313.6 ps, mean 293.6 ps, spread 42.6 ps
+
+.. image:: pictures/routed_2.png
+   :width: 900
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (first sign-off run)
+     - RTL 83dcbd6
+     - RTL cd9ec1f
+     - after the ECO round
+   * - core_clk WNS (ps)
+     - +31.1
+     - -8.7
+     - +18.4
+     - +2.0
+   * - core_clk TNS (ps)
+     - 0
+     - -38.5
+     - 0
+     - 0
+   * - worst hold (ps)
+     - +4.1
+     - +4.0
+     - +2.2
+     - +11.0
+   * - core_clk skew, SS (ps)
+     - 30.7
+     - 53.0
+     - 54.0
+     - 60.0
+   * - hold buffers
+     - 4.23%
+     - 4.50%
+     - 3.73%
+     - 5.29%
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Own checks on the final database: hold-buffer share 5.29% and SLVT share 10.05% pass, the scan shift
+passes through all 16 chains, and the four-state run leaves no control output unknown after reset on
+the RTL and on the routed netlist. The clock check fails on core_clk skew at SS, 60.1 ps from the
+context macro's write clock (265.1 ps) to a write-queue entry (325.2 ps), against 60 ps; at FF it is
+53.2 ps. Insertion is 325.2 ps at SS. No offset is scheduled. The equivalence checker proves the
+routed netlist equal to the RTL in about 30 seconds, once the job lets an x of the RTL (a read past
+the end of an array) take any value.

@@ -7,50 +7,58 @@ at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRA
 1.475 GHz (core_clk), 1.0 GHz (fab_clk) and 250 MHz (mgmt_clk). It is built with two fabric planes,
 the count that trial synthesis put nearest the planned 80,000 cells (see runs/trial-synthesis.rst).
 
-![routed layout](runs/pictures/routed_small.png)
+![routed layout](runs/pictures/routed_2_small.png)
 
-The slice is **not signed off**. The routed database meets setup and hold at both corners in the
-layout tool's own timing, but the sign-off run still fails on the items listed in `signoff/pending`
-(see Status below).
+The slice is **not signed off**. The routed database meets setup and hold at both corners, and
+lvs, drc, crossings, equivalence and slack pass in the sign-off run, but the run still fails on the
+items listed in `signoff/pending` (see Status below).
 
 ## Targets and results
 
-Figures are from the flow run recorded in runs/routed.rst (commit of the RTL: 2232e8a and the
-allocator change before it) and from the sign-off run recorded there. Setup is at SS 0.63 V 100 C
-with 5% OCV; hold at SS and FF.
+Figures are from the flow run and the sign-off run recorded in runs/credits.rst (RTL frozen at
+cd9ec1f, then the scripted ECO round on the routed database). Setup is at SS 0.63 V 100 C with 5% OCV;
+hold at SS and FF.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS | 678 / 1000 / 4000 ps | +37.1 ps worst | sign-off run, slack check |
-| hold, both modes, SS and FF | 8 ps uncertainty | +9.8 ps worst | sign-off run, slack check |
-| core_clk setup | 678 ps, 20 ps uncertainty | +31.1 ps WNS, TNS 0 | routed database, layout tool timing |
-| fab_clk setup | 1000 ps, 30 ps uncertainty | +194.6 ps | same |
-| mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1534.6 ps | same |
-| hold, SS and FF | 8 ps uncertainty | +4.1 ps worst (fab_clk, SS) | same |
-| insertion delay | at most 380 ps | 269 ps core, 320 ps fab, 139 ps mgmt (SS); 278 ps latency in sign-off | same |
-| skew without offsets | at most 60 ps | 30.7 ps core, 40.9 ps fab (SS); 36.6 ps in sign-off | same |
-| scheduled offsets | within 120 ps | none scheduled | same |
-| hold-buffer share | under 7% of cell area | 4.23% (829 of 19,583 um2) | same |
-| SLVT share | at most 32% of cells | 8.2% | same |
-| starting utilization | 62% | 62% outline, 66.5% routed | same |
-| router violations | none | 0 | same |
-| sustained egress | 377 Gb/s | 377.3 Gb/s | testbench, +test=workload, Verilator |
+| setup, both modes, SS | 678 / 1000 / 4000 ps | SIGNOFF_SETUP | sign-off run, slack check (42 of 42 items) |
+| hold, both modes, SS and FF | 8 ps uncertainty | SIGNOFF_HOLD | same |
+| core_clk setup | 678 ps, 20 ps uncertainty | +2.0 ps WNS, TNS 0 | final database, layout tool timing |
+| fab_clk setup | 1000 ps, 30 ps uncertainty | +129.6 ps | same |
+| mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1538.7 ps | same |
+| hold, SS and FF | 8 ps uncertainty | +11.0 ps worst (core_clk, FF) | same |
+| insertion delay | at most 380 ps | 325.2 ps core, 313.6 ps fab, 136.0 ps mgmt (SS) | own clock check |
+| skew without offsets | at most 60 ps | **60.1 ps core at SS (fails)**, 53.2 ps at FF; 42.6 ps fab | own clock check |
+| scheduled offsets | within 120 ps | none scheduled | own clock check |
+| hold-buffer share | under 7% of cell area | 5.29% (1,208.8 of 22,853.7 um2) | own check |
+| SLVT share | at most 32% of cells | 10.05% | own check |
+| starting utilization | 62% | 63.9% placed, 67.4% routed | flow figures |
+| router violations | none | 0 | router report |
+| static IR drop | 3% per rail | **16.7% VDD, 19.9% VSS (fails)**; 1.4% to 5.3% away from the context macros | sign-off run, ir check |
+| DRC, LVS | clean | clean (no class beyond the stock block's) | sign-off run |
+| sustained egress | 377 Gb/s | 377.4 Gb/s | testbench, +test=workload, Verilator |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | testbench, +test=burst, Verilator |
-| release latency | 8 core cycles | not measured from its reference point by a committed bench; 17.5 cycles from `pl_cell` to the first beat, crossing included | testbench, +test=latency |
-| static IR drop | 3% per rail | not measured: the power run needs a passing workload on the netlist | sign-off run |
-| DRC, LVS | clean | LVS fails on GDS against database | sign-off run |
+| release latency | 8 core cycles | not measured from its reference point by a committed bench; 17.4 cycles from `pl_cell` to the first beat, crossing included | testbench, +test=latency |
+| credit return | 10 fab cycles | 7 cycles worst in eleven runs; 23 cycles in +test=small (fails) | testbench |
 
 ## Status
 
-The RTL is complete at two planes and synthesizes to about 89,000 cells. The testbench passes six of
-its twelve runs; the other six fail on late credits (the crossing FIFO's credits come back later
-than the 10 fab cycles the specification allows while both planes run at full rate). Those runs are
-listed in `signoff/pending`, and every sign-off check that needs the workload run (power, IR drop,
-coverage, mutants, gate-level simulation) fails for the same reason. The GDS written by the flow does
-not yet match the final database, so LVS fails. Each open item stands in `signoff/pending` with its
-figure.
+The RTL is frozen at commit cd9ec1f. Later RTL changes need a reason from a report, a review or a
+failing test. It synthesizes to 104,788 cells, 33,558 of them registers. Eleven of the twelve
+testbench runs pass. The small run fails: with one-cell packets held at the egress rate, nearly every
+packet is stored in the reorder window and read back, and the two single-port window macros pass at
+most one stored packet per core cycle, so the planes wait and their credits return up to 23 fab
+cycles late. Mutants, coverage and gate-level simulation need every run to pass and are open on it.
 
-The RTL is not frozen.
+The block is flat, so its one level is its flat timing: the requirements' flat timing across a
+hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
+
+The static IR drop misses its limit. Both context macros (fakeregfile_32x46) sit on 6 um of width
+with few M5 straps over their M4 pins, and the rest of the grid drops up to 5.3% at 189 mW. The power
+grid needs denser M5 straps and a macro grid of its own over those macros. The core_clk skew is
+0.1 ps over its limit after the ECO round (54.0 ps before it). From an all-ones start, the reset_min
+run on both netlists sees `pl_credit[0]` high in the fourth cycle of a fab reset; from random starts
+and on the RTL it passes. Each open item stands in `signoff/pending` with its figure.
 
 ## Building and checking
 
@@ -60,7 +68,7 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: reference-model tests, `signoff run --only lock,design,bench`, the flow through detailed routing with its gate, the early sign-off on the placed DEF, the floorplan and scan check, and the self-tests of the project's own checks |
+| `make ci` | the landing check: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed routing with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator |
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
