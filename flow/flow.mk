@@ -201,7 +201,10 @@ eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
 	  FILL_CELLS='$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))' \
 	  $(call layout_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log)
 
-# the landing check: the flow at full size through detailed routing, judged by its own reports
-flow-ci: $(FLOW_BUILD)/final_figures.txt flow/gate.py
-	python3 flow/gate.py ci --figures $< --sdc-log $(FLOW_BUILD)/final_figures.log --drc $(flow_reports)/5_route_drc.rpt
+# the landing check: the flow at full size through detailed routing and the ECO round, judged by
+# its own reports
+flow-ci: flow/gate.py
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco
+	python3 flow/gate.py ci --figures $(FLOW_BUILD)/final_figures.txt --sdc-log $(FLOW_BUILD)/final_figures.log \
+	  --drc $(flow_reports)/5_route_drc.rpt $(flow_reports)/eco_drc.rpt
 

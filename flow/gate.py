@@ -67,7 +67,7 @@ def main():
     parser.add_argument("--figures", required=True)
     parser.add_argument("--grt-log")
     parser.add_argument("--sdc-log", help="log of a session that read the SDC")
-    parser.add_argument("--drc", help="the router's violation report")
+    parser.add_argument("--drc", nargs="+", default=[], help="the router's violation reports")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--setup-reach", type=float, default=-35.0,
                         help="worst setup slack, ps, from which detailed routing may start")
@@ -92,7 +92,7 @@ def main():
         unmatched = unmatched_constraints(arguments.sdc_log)
         results.append(("constraints that match nothing", not unmatched,
                         f"{len(unmatched)}" + (f" ({unmatched[0]})" if unmatched else "")))
-        markers = router_markers(arguments.drc)
+        markers = sum(router_markers(path) for path in arguments.drc)
         results.append(("router violations", markers == 0, f"{markers}"))
         for (check, corner, group), value in sorted(slacks.items()):
             key = f"flow_{check}_{group}"
