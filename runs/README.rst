@@ -64,7 +64,7 @@ something is listed below the table.
      - 0 router violations
      - 136,559 (routed)
    * - routed-3
-     - RTL freeze (cd9ec1f)
+     - cd9ec1f with a trial context change, dropped
      - detailed routing, GDS
      - +18.4
      - 0
@@ -72,7 +72,16 @@ something is listed below the table.
      - 1 track over the reserve
      - 0 router violations
      - 136,870 (routed)
-   * - routed-3, ECO round
+   * - routed-4
+     - RTL freeze (cd9ec1f)
+     - detailed routing, GDS
+     - -31.9
+     - -53.5
+     - +4.5
+     - 8 tracks over the reserve
+     - 0 router violations
+     - 139,536 (routed)
+   * - routed-4, ECO round
      - RTL freeze (cd9ec1f)
      - ECO on the routed database, GDS, views
      - +2.0

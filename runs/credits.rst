@@ -72,8 +72,9 @@ The new RTL synthesizes to 104,788 cells (33,558 registers), against 89,145 befo
 (RTL 83dcbd6) placed at -282 ps on core_clk, with the report-room register and the window macro
 address worst after the clock tree, and routed at -8.7 ps on nine ``eg_ready`` paths that carried
 three hold buffers each. The room decision was rebuilt from the held count and the pending flops, and
-the window macro's read no longer waits for the queue compare (RTL cd9ec1f). That run routed with
-every path met::
+the window macro's read no longer waits for the queue compare (RTL cd9ec1f). A run of that RTL routed
+with every path met, but its working tree also held a trial change to the context stage, which was
+dropped afterwards, so its figures do not belong to the frozen RTL::
 
   setup slow core_clk: wns 18.4 ps, tns 0.0 ps, 0 failing of 48352
   setup slow fab_clk: wns 188.2 ps, tns 0.0 ps, 0 failing of 20286
@@ -83,10 +84,17 @@ every path met::
   hold buffers 12570, 836.6 um2 of 22413.6 um2 (3.73%)
   clock core_clk slow: 23354 pins, insertion 295.1 ps, mean 257.0 ps, spread 54.0 ps
 
-The scripted ECO round (``make eco``) then ran on the routed database, with a hold margin of 5 ps.
-It reran the flow from the clock tree first, because the stage stamps had changed format. The
-round's own extraction read -31.9 ps of setup and +4.5 ps of hold before it and +2.0 and +11.0 ps
-after. The final database::
+The frozen RTL alone (cd9ec1f) routes with core_clk 31.9 ps short on eight paths, the same in the
+flow that ``make eco`` reran and in the landing check's run from a fresh checkout::
+
+  setup slow core_clk: wns -31.9 ps, tns -53.5 ps, 8 failing of 48352
+  hold fast fab_clk: wns 4.5 ps, tns 0.0 ps, 0 failing of 20286
+  cells 139536: LVT 19470, RVT 105769, SLVT 14297 (10.2%)
+  hold buffers 15048, 1057.8 um2 of 22702.7 um2 (4.66%)
+  clock core_clk slow: 23354 pins, insertion 325.2 ps, mean 288.0 ps, spread 60.0 ps
+
+The scripted ECO round (``make eco``) on the routed database, with a hold margin of 5 ps, closes
+it. The landing check now runs that round too. The final database::
 
   setup slow core_clk: wns 2.0 ps, tns 0.0 ps, 0 failing of 48352
   setup slow fab_clk: wns 129.6 ps, tns 0.0 ps, 0 failing of 20286
@@ -112,27 +120,27 @@ after. The final database::
    * - core_clk WNS (ps)
      - +31.1
      - -8.7
-     - +18.4
+     - -31.9
      - +2.0
    * - core_clk TNS (ps)
      - 0
      - -38.5
-     - 0
+     - -53.5
      - 0
    * - worst hold (ps)
      - +4.1
      - +4.0
-     - +2.2
+     - +4.5
      - +11.0
    * - core_clk skew, SS (ps)
      - 30.7
      - 53.0
-     - 54.0
+     - 60.0
      - 60.0
    * - hold buffers
      - 4.23%
      - 4.50%
-     - 3.73%
+     - 4.66%
      - 5.29%
    * - router violations
      - 0

@@ -56,7 +56,7 @@ hierarchy is the sign-off run's own slack check on this layout, and no separate 
 The static IR drop misses its limit. Both context macros (fakeregfile_32x46) sit on 6 um of width
 with few M5 straps over their M4 pins, and the rest of the grid drops up to 5.3% at 189 mW. The power
 grid needs denser M5 straps and a macro grid of its own over those macros. The core_clk skew is
-0.1 ps over its limit after the ECO round (54.0 ps before it). From an all-ones start, the reset_min
+0.1 ps over its limit at SS, before and after the ECO round. From an all-ones start, the reset_min
 run on both netlists sees `pl_credit[0]` high in the fourth cycle of a fab reset; from random starts
 and on the RTL it passes. Each open item stands in `signoff/pending` with its figure.
 
