@@ -155,3 +155,39 @@ context macro's write clock (265.1 ps) to a write-queue entry (325.2 ps), agains
 53.2 ps. Insertion is 325.2 ps at SS. No offset is scheduled. The equivalence checker proves the
 routed netlist equal to the RTL in about 30 seconds, once the job lets an x of the RTL (a read past
 the end of an array) take any value.
+
+Sign-off run
+------------
+
+``signoff run signoff/rru.toml -j 4 --record`` on the final database took 103 minutes and wrote
+``runs/signoff.csv``::
+
+  SIGNOFF FAIL rru (not signed off): 21 passed; failed: power, goals, record; open: bench, coverage,
+  mutants, gatesim, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power, goals and record failed only because their rows in ``signoff/pending`` no longer covered a
+failure; the rows are removed. The goals are met (377.4 Gb/s egress against 377, 256 Gb/s per plane
+against 253). Passed, among others::
+
+  PASS  crossings    9 of 9 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  clocks       22 of 22 items passed
+
+with setup slack +5.6 ps (func, SS) and hold slack +10.7 ps (FF), clock latency 274 ps, skew
+56.3 ps, clock slew 27.0 ps, port skew 21.8 ps and 188.9 mW of power, of which 100.0 mW is in the
+macros. drc judged 55,979 markers in 16 rules that stock blocks break too as not failing. Open:
+
+* bench, coverage and mutants: the small run fails, and the other two need every run to pass.
+* gatesim: the small run fails on both netlists; reset_min from an all-ones start sees
+  ``pl_credit[0]`` high in the fourth cycle of a fab reset, on both netlists, while it passes from
+  three random starts and on the RTL. The cause is not found.
+* ir: 16.7% on VDD and 19.9% on VSS, worst at the two context macros, to which the analysis gives
+  9.1 mW each (their Liberty power of 8.1 mW added to the 1 mW of the limits). Cells elsewhere drop
+  1.4% to 5.3%. The grid needs denser M5 straps and a macro grid of its own over the 6 um wide
+  context macros, which is the next work on the layout.
+
+The project's clock check measures 60.1 ps of core_clk skew at SS over every register and macro clock
+pin, where the sign-off reads 56.3 ps; both figures stand in the README.

@@ -9,9 +9,10 @@ the count that trial synthesis put nearest the planned 80,000 cells (see runs/tr
 
 ![routed layout](runs/pictures/routed_2_small.png)
 
-The slice is **not signed off**. The routed database meets setup and hold at both corners, and
-lvs, drc, crossings, equivalence and slack pass in the sign-off run, but the run still fails on the
-items listed in `signoff/pending` (see Status below).
+The slice is **not signed off**. The last sign-off run ended SIGNOFF FAIL with 21 checks passed,
+among them slack, clocks, lvs, drc, crossings, equivalence and power. It is open on bench, coverage,
+mutants, gatesim and ir, each listed in `signoff/pending` (see Status below), and failed power, goals
+and record only on stale rows of that list, which are removed since.
 
 ## Targets and results
 
@@ -21,14 +22,14 @@ hold at SS and FF.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS | 678 / 1000 / 4000 ps | SIGNOFF_SETUP | sign-off run, slack check (42 of 42 items) |
-| hold, both modes, SS and FF | 8 ps uncertainty | SIGNOFF_HOLD | same |
+| setup, both modes, SS | 678 / 1000 / 4000 ps | +5.6 ps worst (func, SS) | sign-off run, slack check (42 of 42 items) |
+| hold, both modes, SS and FF | 8 ps uncertainty | +10.7 ps worst (FF) | same |
 | core_clk setup | 678 ps, 20 ps uncertainty | +2.0 ps WNS, TNS 0 | final database, layout tool timing |
 | fab_clk setup | 1000 ps, 30 ps uncertainty | +129.6 ps | same |
 | mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1538.7 ps | same |
 | hold, SS and FF | 8 ps uncertainty | +11.0 ps worst (core_clk, FF) | same |
-| insertion delay | at most 380 ps | 325.2 ps core, 313.6 ps fab, 136.0 ps mgmt (SS) | own clock check |
-| skew without offsets | at most 60 ps | **60.1 ps core at SS (fails)**, 53.2 ps at FF; 42.6 ps fab | own clock check |
+| insertion delay | at most 380 ps | 325.2 ps core, 313.6 ps fab, 136.0 ps mgmt (SS); latency 274 ps in sign-off | own clock check, sign-off clocks check |
+| skew without offsets | at most 60 ps | **60.1 ps core at SS (fails)**, 53.2 ps at FF; 42.6 ps fab; 56.3 ps in sign-off (passes) | own clock check, sign-off clocks check |
 | scheduled offsets | within 120 ps | none scheduled | own clock check |
 | hold-buffer share | under 7% of cell area | 5.29% (1,208.8 of 22,853.7 um2) | own check |
 | SLVT share | at most 32% of cells | 10.05% | own check |
