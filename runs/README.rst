@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full-size slice. Setup figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the specification's uncertainties; hold is
 the worst of SS and FF. Overflow is the global router's total. A record of each run that decided
-something is listed below the table.
+something is listed below the table. ``signoff.csv`` holds the main figures of the last whole
+sign-off run, written by ``signoff run signoff/rru.toml --record``, against which the sign-off's
+record check holds later runs.
 
 .. list-table::
    :header-rows: 1
