@@ -78,7 +78,19 @@ module rru_tb;
   logic [15:0] cfg_addr_pin = '0;
   logic [31:0] cfg_wdata_pin = '0;
 
+  // a clock edge in the same time step as a reset assertion is not after it, whichever process
+  // runs first, so the edge counters below skip it
+  real core_assert_time = -1.0;
+  real fab_assert_time = -1.0;
+  real mgmt_assert_time = -1.0;
+
   always @(reset_drive) begin
+    if (core_rst_n && !core_rst_level)
+      core_assert_time = $realtime;
+    if (fab_rst_n && !fab_rst_level)
+      fab_assert_time = $realtime;
+    if (mgmt_rst_n && !mgmt_rst_level)
+      mgmt_assert_time = $realtime;
     core_rst_n = core_rst_level;
     fab_rst_n = fab_rst_level;
     mgmt_rst_n = mgmt_rst_level;
@@ -2380,8 +2392,8 @@ module rru_tb;
     bit send;
     real delay;
     fab_edge_time = $realtime;
-    fab_low_fab = fab_rst_n ? 0 : fab_low_fab + 1;
-    core_low_fab = core_rst_n ? 0 : core_low_fab + 1;
+    fab_low_fab = fab_rst_n || $realtime == fab_assert_time ? 0 : fab_low_fab + 1;
+    core_low_fab = core_rst_n || $realtime == core_assert_time ? 0 : core_low_fab + 1;
     fab_valid_next = '0;
     fab_cell_next = pl_cell;
     for (int p = 0; p < PLANES; p++) begin
@@ -2484,7 +2496,7 @@ module rru_tb;
 
   always @(posedge core_clk) begin
     core_edge_time = $realtime;
-    core_low_core = core_rst_n ? 0 : core_low_core + 1;
+    core_low_core = core_rst_n || $realtime == core_assert_time ? 0 : core_low_core + 1;
     if (checks_on) begin
       if ($isunknown(eg_valid) || (eg_valid === 1'b1 && $isunknown({eg_first, eg_last})))
         fail("egress control unknown");
@@ -2561,8 +2573,8 @@ module rru_tb;
 
   always @(posedge mgmt_clk) begin
     mgmt_edge_time = $realtime;
-    mgmt_low_mgmt = mgmt_rst_n ? 0 : mgmt_low_mgmt + 1;
-    core_low_mgmt = core_rst_n ? 0 : core_low_mgmt + 1;
+    mgmt_low_mgmt = mgmt_rst_n || $realtime == mgmt_assert_time ? 0 : mgmt_low_mgmt + 1;
+    core_low_mgmt = core_rst_n || $realtime == core_assert_time ? 0 : core_low_mgmt + 1;
     mgmt_high_mgmt = !mgmt_rst_n ? 0 : (mgmt_high_mgmt < 1000 ? mgmt_high_mgmt + 1 : mgmt_high_mgmt);
     core_high_mgmt = !core_rst_n ? 0 : (core_high_mgmt < 1000 ? core_high_mgmt + 1 : core_high_mgmt);
     if (checks_on) begin
