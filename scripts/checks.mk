@@ -30,10 +30,10 @@ CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_RUN = mkdir -p $(CHECKS_BUILD) && set -o pipefail &&
 
 .PHONY: checks check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift \
-	check-xprop check-xprop-netlist check-selftest
+	check-xprop check-xprop-netlist check-selftest check-power-sources power-sources
 
 checks: check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift check-xprop \
-	check-xprop-netlist
+	check-xprop-netlist check-power-sources
 
 check-floorplan:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
@@ -53,6 +53,14 @@ check-clocks:
 	$(call clock-session,ff,FF)
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/clock_check.py --sessions $(CHECKS_BUILD)/clocks --schedule $(SKEW_SCHEDULE) \
 	  --table $(CHECKS_BUILD)/skew_table.csv | tee $(CHECKS_BUILD)/clocks.log
+
+# the IR analysis's feed points follow the M7 straps of the final layout
+power-sources:
+	$(CHECK_PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config $(CONFIG) --write
+
+check-power-sources:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config $(CONFIG) --check \
+	  | tee $(CHECKS_BUILD)/power_sources.log
 
 check-hold-share:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/hold_share.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) \

@@ -384,3 +384,53 @@ def test_clocks_fail_without_parasitics(tmp_path):
 def test_clocks_fail_on_bad_schedule(tmp_path):
     result = check_clocks(Layout(), str(tmp_path), schedule_text="pin,offset_ps\ncore_reg5/CLK,early\n")
     assert failed(result, "input")
+
+
+# supply feed points of the IR analysis
+
+def power_layout():
+    layout = Layout()
+    layout.special["VDD"].append(("M7", 5000, 0, 5000, 90000))
+    layout.special["VSS"] = [("M7", 15000, 0, 15000, 90000), ("M7", 25000, 0, 25000, 90000)]
+    return layout
+
+
+def power_config(folder, vdd_lines=("  [\"M7\", 1.0, 5.4],",)):
+    path = f"{folder}/rru.toml"
+    with open(path, "w") as handle:
+        handle.write("[power]\nsources.VDD = [\n" + "\n".join(vdd_lines) + "\n]\nsources.VSS = [\n]\n")
+    return path
+
+
+def check_sources(layout, folder, config, mode="--check"):
+    layout.write(folder)
+    return run("power_sources.py", "--def", f"{folder}/rru.def", "--config", config, mode)
+
+
+def test_power_sources_pass_once_written(tmp_path):
+    layout = power_layout()
+    config = power_config(tmp_path)
+    assert check_sources(layout, str(tmp_path), config, "--write")[0] == 0
+    assert passed(check_sources(layout, str(tmp_path), config))
+    with open(config) as handle:
+        text = handle.read()
+    assert '["M7", 5.000, 5.4], ["M7", 5.000, 27.0], ["M7", 5.000, 48.6], ["M7", 5.000, 70.2]' in text
+    assert '["M7", 15.000, 16.2]' in text and '["M7", 25.000, 81.0]' in text
+
+
+def test_power_sources_fail_on_a_stale_list(tmp_path):
+    assert failed(check_sources(power_layout(), str(tmp_path), power_config(tmp_path)), "power sources")
+
+
+def test_power_sources_fail_without_a_strap(tmp_path):
+    layout = power_layout()
+    del layout.special["VSS"]
+    config = power_config(tmp_path)
+    assert failed(check_sources(layout, str(tmp_path), config, "--write"), "power sources")
+
+
+def test_power_sources_fail_without_a_list(tmp_path):
+    config = f"{tmp_path}/rru.toml"
+    with open(config, "w") as handle:
+        handle.write("[power]\n")
+    assert failed(check_sources(power_layout(), str(tmp_path), config), "power sources")
