@@ -670,11 +670,12 @@ Wires across the bank row
 -------------------------
 
 Over the macros only M5 to M7 are free, so horizontal wires there run on M6. With a 0.064 um pitch,
-the 108 um height holds about 1,680 M6 tracks. The M6 power straps (see Power grid) take 60 of them,
-which leaves about 1,620. In the band above the banks M4 also runs horizontally (0.048 um pitch, about
-490 tracks over 24 um), and half of it is counted as usable because the cells placed in the band need
-the rest. The usable total is about 1,870 tracks, and every cut is kept under 60% of it (about 1,120
-wires).
+the 108 um height holds about 1,680 M6 tracks. The M6 power straps over the banks (see Power grid)
+take about 120 of them, which leaves about 1,560. In the band above the banks M4 also runs
+horizontally (0.048 um pitch, about 490 tracks over 24 um), and half of it is counted as usable
+because the cells placed in the band need the rest. The usable total is about 1,800 tracks, and every
+cut is kept under 60% of it (about 1,080 wires). Over the spine the core grid's M6 straps take about
+200 tracks, which leaves about 1,720 there.
 
 W1 and E1 face the free ends, so their write buses and read data cross both banks of their side on
 the way to the spine. A plane's control is its slot offers, grants, queue state, reports, kills,
@@ -692,18 +693,18 @@ events and register values, 155 wires.
      - plane 0 write bus 285, plane 0 control 155, registers 90, W1's write bus and control 266, west
        read bus 256
      - 1,052
-     - 56%
+     - 58%
    * - spine centre
      - at most both plane write buses toward the far crossbar inputs and one read bus into the read
        mux
      - 826
-     - 44%
+     - 48%
    * - over E0 or E1
      - plane 1 write bus 285, plane 1 control 155, E1's write bus and control 266, east read bus 256
      - 962
-     - 51%
+     - 53%
 
-Note that M6 alone would carry the worst cut at 65%, so the plan depends on the band's M4. At two
+Note that M6 alone would carry the worst cut at 67%, so the plan depends on the band's M4. At two
 planes a plane bus broadcast to every bank would give nearly the same worst cut (about 1,080 wires),
 and the crossbar stays in the spine so that the count does not grow with the plane count. The trial
 placement's congestion map checks these figures. If it shows overflow over the bank row, the M6 straps
@@ -724,19 +725,25 @@ Power grid
      - rails along the standard-cell rows
    * - M5
      - vertical
-     - straps 0.12 um wide, a VDD and VSS pair every 4.32 um, also across the macros' M4 supply pins
+     - straps 0.12 um wide, a VDD and VSS pair every 5.4 um, also across the macros' M4 supply pins
    * - M6
      - horizontal
-     - straps 0.288 um wide, a pair every 21.6 um, joining M5 to M7
+     - straps 0.16 um wide, a pair every 5.4 um, and 0.288 um wide every 10.8 um over the cell
+       banks, joining M5 to M7
    * - M7
      - vertical
-     - straps 0.576 um wide, a pair every 10.8 um, which are the block's supply pins
+     - straps 0.544 um wide, a pair every 10.8 um, which are the block's supply pins
 
 M7 is the top layer of the block. The supply enters where the chip's M8 straps cross the M7 straps, at
 the pitch stated in the Louny-RRU integration notes. The chip's M8 and M9 add their own drop above
 those points, so the block's grid is designed for at most 2% static drop against the 3% limit. The IR
-analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW per 32x46 macro. The M6 pitch is the one
-kept coarse for the routing count above, and the drop is checked on the placed design before routing.
+analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW per 32x46 macro, and adds each macro's
+Liberty power to it.
+
+A context macro takes 9 mW in the analysis on 6 x 17 um, mostly the Liberty power of its two clock
+pins. It gets an M5 pair every 0.96 um and M7 pairs of its own every 2.16 um, which the chip's M8
+straps cross, and the 5.4 um M6 pitch joins them three times a net. Over the cell banks M6 is the only
+horizontal layer for the plane buses (see Routing), so the straps there are fewer.
 
 Threshold voltages
 ==================
