@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 .PHONY: ci model-test rtl-signoff equiv-gate early signoff clean
 
-CI_STEPS := model-test rtl-signoff flow-ci equiv-gate early check-floorplan check-selftest
+CI_STEPS := model-test rtl-signoff flow-ci equiv-gate early check-floorplan check-power-sources check-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -39,8 +39,14 @@ equiv-gate:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early
 
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# the whole sign-off at four jobs fits in 48 GB
+SIGNOFF_JOBS ?= 4
+
+signoff: eco
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

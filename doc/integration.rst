@@ -140,8 +140,43 @@ chip M8 straps of each supply every 21.6 um along the block's height, with VDD a
 10.8 um, each crossing every M7 strap of its own net. Because the chip's M8 and M9 grid adds its own
 drop above those points, the block's grid is designed for at most 2% static drop, and the remaining
 1% of the 3% limit is the chip's share. The analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW
-per 32x46 macro at full rate. A chip grid with a coarser M8 pitch must be checked against the block's
-figure again.
+per 32x46 macro at full rate, each added to the macro's Liberty power. A chip grid with a coarser M8
+pitch must be checked against the block's figure again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - rail
+     - static drop
+     - worst place
+   * - VDD
+     - 2.55%
+     - link macros in the spine; standard cells at most 1.69%
+   * - VSS
+     - 2.74%
+     - link macros in the spine; standard cells at most 2.65%, near the bottom edge of the spine
+
+The drops are those of the sign-off IR check on the routed layout in the run record "Power grid for
+the IR limit". The block exceeds its 2% share on both rails, so the chip's M8 and M9 grid may add at
+most 0.26% of VSS drop above the feed points for the 3% limit to hold at the worst point.
+
+Each context macro has three short M7 straps of each supply of its own, 0.544 um wide, and the chip's
+M8 straps must join them too where they cross them. They are not pins of the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - supply
+     - centre lines (um)
+     - extent (um)
+   * - VDD
+     - x = 46.559, 48.719, 50.879, 418.295, 420.455, 422.615
+     - y = 2.977 to 13.937
+   * - VSS
+     - x = 45.887, 48.047, 50.207, 417.623, 419.783, 421.943
+     - y = 2.593 to 18.953
 
 Views
 =====

@@ -92,6 +92,15 @@ record check holds later runs.
      - not rerun
      - 0 router violations
      - 142,141 (routed)
+   * - routed-5
+     - RTL freeze (cd9ec1f), power grid rebuilt
+     - detailed routing, ECO round (nothing to repair), GDS, views
+     - +16.9
+     - 0
+     - +6.1
+     - 32 tracks over the reserve
+     - 0 router violations
+     - 140,261 (routed)
 
 Records
 -------
@@ -100,3 +109,4 @@ Records
 * `Trial placement <trial-placement.rst>`_
 * `Routed slice and first sign-off run <routed.rst>`_
 * `Late credits, the second routed slice and its sign-off run <credits.rst>`_
+* `Power grid for the IR limit <power-grid.rst>`_

@@ -7,7 +7,7 @@ at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRA
 1.475 GHz (core_clk), 1.0 GHz (fab_clk) and 250 MHz (mgmt_clk). It is built with two fabric planes,
 the count that trial synthesis put nearest the planned 80,000 cells (see runs/trial-synthesis.rst).
 
-![routed layout](runs/pictures/routed_2_small.png)
+![routed layout](runs/pictures/routed_5_small.png)
 
 The slice is **not signed off**. The last sign-off run ended SIGNOFF FAIL with 21 checks passed,
 among them slack, clocks, lvs, drc, crossings, equivalence and power. It is open on bench, coverage,
@@ -50,16 +50,15 @@ testbench runs pass. The small run fails: with one-cell packets held at the egre
 packet is stored in the reorder window and read back, and the two single-port window macros pass at
 most one stored packet per core cycle, so the planes wait and their credits return up to 23 fab
 cycles late. Mutants, coverage and gate-level simulation need every run to pass and are open on it.
+The same cause shows in reset_min with seeds 4 and 5, which the sign-off does not run: the one-cell
+packets that prime the sources return credits 13 to 18 fab cycles late.
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
 
-The static IR drop misses its limit. Both context macros (fakeregfile_32x46) sit on 6 um of width
-with few M5 straps over their M4 pins, and the rest of the grid drops up to 5.3% at 189 mW. The power
-grid needs denser M5 straps and a macro grid of its own over those macros. The core_clk skew is
-0.1 ps over its limit at SS, before and after the ECO round. From an all-ones start, the reset_min
-run on both netlists sees `pl_credit[0]` high in the fourth cycle of a fab reset; from random starts
-and on the RTL it passes. Each open item stands in `signoff/pending` with its figure.
+The static IR drop meets its 3% limit, but not the block's own 2% share of it (design review R12):
+2.55% on VDD and 2.74% on VSS, worst at the link macros in the spine. The integration notes give the
+figures and the chip's remaining share. Each open item stands in `signoff/pending` with its figure.
 
 ## Building and checking
 
@@ -69,13 +68,14 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed routing with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, and the self-tests of the project's own checks |
+| `make ci` | the landing check: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed routing with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator |
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make equiv` | equivalence of the routed netlist with the RTL |
-| `make checks` | the project's own checks of clocks, hold-buffer and SLVT shares, scan shift and four-state reset |
-| `make signoff` | the whole sign-off on the final layout |
+| `make checks` | the project's own checks of clocks, hold-buffer and SLVT shares, scan shift, four-state reset and the IR analysis's feed points |
+| `make power-sources` | writes the IR analysis's feed points from the final layout into the sign-off configuration |
+| `make signoff` | the layout to GDS with its ECO round, the whole sign-off on it, and the project's own checks |
 
 Build results go to `build/`.
 
