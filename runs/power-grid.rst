@@ -123,3 +123,56 @@ equal to the RTL (exit 0).
 
 .. image:: pictures/routed_5.png
    :width: 900
+
+Sign-off run
+------------
+
+``signoff run signoff/rru.toml -j 4 --record`` on this database took 95 minutes, peaked at about
+35 GB, and rewrote ``runs/signoff.csv``::
+
+  SIGNOFF OPEN rru (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  clocks       22 of 22 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  OPEN  gatesim      22 of 24 items passed
+          fail synth/test=small: fails from seed1, seed2, seed3, ones
+          fail final/test=small: fails from seed1, seed2, seed3, ones
+
+.. list-table:: Slack in the sign-off run (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +20.7
+     - +118.8
+     - +153.7
+     - +20.7
+     - +14.1
+     - +3.1
+   * - shift
+     - +2217.5
+     - +2435.9
+     - +2551.6
+     - +20.7
+     - +14.1
+     - +3.1
+
+No endpoint fails, so every TNS is 0. Clock latency is 298.5 ps, skew 47.4 ps, clock slew 26.2 ps and
+port skew 25.4 ps. Power is 189.7 mW, 100.0 mW of it in the macros. The drop is 2.55% on VDD and
+2.74% on VSS (19.2 mV). drc judged 56,566 markers in rules that stock blocks break too as not failing.
+
+Everything open comes from the small run, as before. The all-ones reset_min failure of the previous
+run is gone: the testbench had counted a clock edge in the same time step as the reset assertion as
+the first edge after it, and a reset swept onto a fab_clk edge (3.000 ns after it) was checked one
+edge early. A copy of the design that clears ``pl_credit`` one cycle later is still caught. RTL
+reset_min with seeds 4 and 5, which the sign-off does not run, returns credits 13 to 18 fab cycles
+late while one-cell packets prime the sources, the cause of the small run.

@@ -5,37 +5,38 @@ Louny-RRU is the packet reassembly and reorder slice of a line-card fabric inter
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
 at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, clocked at
 1.475 GHz (core_clk), 1.0 GHz (fab_clk) and 250 MHz (mgmt_clk). It is built with two fabric planes,
-the count that trial synthesis put nearest the planned 80,000 cells (see runs/trial-synthesis.rst).
+the count that trial synthesis put nearest the planned 80,000 cells (see the run record "Trial
+synthesis and the number of planes" in runs/).
 
 ![routed layout](runs/pictures/routed_5_small.png)
 
-The slice is **not signed off**. The last sign-off run ended SIGNOFF FAIL with 21 checks passed,
-among them slack, clocks, lvs, drc, crossings, equivalence and power. It is open on bench, coverage,
-mutants, gatesim and ir, each listed in `signoff/pending` (see Status below), and failed power, goals
-and record only on stale rows of that list, which are removed since.
+The slice is **not signed off**. The last sign-off run ended SIGNOFF OPEN with 24 checks passed,
+among them slack, clocks, ir, lvs, drc, crossings, equivalence and power. Everything that failed is
+the one failing testbench run (small) and the checks that need every run to pass: bench, coverage,
+mutants and gatesim, each listed in `signoff/pending` (see Status below).
 
 ## Targets and results
 
-Figures are from the flow run and the sign-off run recorded in runs/credits.rst (RTL frozen at
-cd9ec1f, then the scripted ECO round on the routed database). Setup is at SS 0.63 V 100 C with 5% OCV;
-hold at SS and FF.
+Figures are from the flow run and the sign-off run of the run record "Power grid for the IR limit" (RTL frozen at
+cd9ec1f, power grid rebuilt, then the scripted ECO round on the routed database, which found nothing
+to repair). Setup is at SS 0.63 V 100 C with 5% OCV; hold at SS and FF.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS | 678 / 1000 / 4000 ps | +5.6 ps worst (func, SS) | sign-off run, slack check (42 of 42 items) |
-| hold, both modes, SS and FF | 8 ps uncertainty | +10.7 ps worst (FF) | same |
-| core_clk setup | 678 ps, 20 ps uncertainty | +2.0 ps WNS, TNS 0 | final database, layout tool timing |
-| fab_clk setup | 1000 ps, 30 ps uncertainty | +129.6 ps | same |
-| mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1538.7 ps | same |
-| hold, SS and FF | 8 ps uncertainty | +11.0 ps worst (core_clk, FF) | same |
-| insertion delay | at most 380 ps | 325.2 ps core, 313.6 ps fab, 136.0 ps mgmt (SS); latency 274 ps in sign-off | own clock check, sign-off clocks check |
-| skew without offsets | at most 60 ps | **60.1 ps core at SS (fails)**, 53.2 ps at FF; 42.6 ps fab; 56.3 ps in sign-off (passes) | own clock check, sign-off clocks check |
+| setup, both modes, SS | 678 / 1000 / 4000 ps | +20.7 ps worst (func, SS); shift +2217.5 ps | sign-off run, slack check (42 of 42 items) |
+| hold, both modes, SS and FF | 8 ps uncertainty | +3.1 ps worst (FF, both modes) | same |
+| core_clk setup | 678 ps, 20 ps uncertainty | +16.9 ps WNS, TNS 0 | final database, layout tool timing |
+| fab_clk setup | 1000 ps, 30 ps uncertainty | +114.6 ps | same |
+| mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1514.0 ps | same |
+| hold, SS and FF | 8 ps uncertainty | +6.1 ps worst (fab_clk, FF) | same |
+| insertion delay | at most 380 ps | 299.9 ps core, 333.9 ps fab, 148.2 ps mgmt (SS); latency 298.5 ps in sign-off | own clock check, sign-off clocks check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 44.6 ps fab, 10.6 ps mgmt at SS; 41.8 ps core at FF; 47.4 ps in sign-off | own clock check, sign-off clocks check |
 | scheduled offsets | within 120 ps | none scheduled | own clock check |
-| hold-buffer share | under 7% of cell area | 5.29% (1,208.8 of 22,853.7 um2) | own check |
-| SLVT share | at most 32% of cells | 10.05% | own check |
-| starting utilization | 62% | 63.9% placed, 67.4% routed | flow figures |
+| hold-buffer share | under 7% of cell area | 4.59% (1,046.1 of 22,776.3 um2) | own check |
+| SLVT share | at most 32% of cells | 10.40% | own check |
+| starting utilization | 62% | 63.9% placed, 67.2% routed | flow figures |
 | router violations | none | 0 | router report |
-| static IR drop | 3% per rail | **16.7% VDD, 19.9% VSS (fails)**; 1.4% to 5.3% away from the context macros | sign-off run, ir check |
+| static IR drop | 3% per rail (2% the block's share) | 2.55% VDD, 2.74% VSS; **over the 2% share** | sign-off run, ir check |
 | DRC, LVS | clean | clean (no class beyond the stock block's) | sign-off run |
 | sustained egress | 377 Gb/s | 377.4 Gb/s | testbench, +test=workload, Verilator |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | testbench, +test=burst, Verilator |
