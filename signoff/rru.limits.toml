@@ -86,3 +86,8 @@ min = 377.0
 [[goal]]
 figure = "bench_ingress_plane_gbps"
 min = 253.0
+
+# outline at RTL freeze: the frozen netlist at 62% starting utilization, 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 56500.0
