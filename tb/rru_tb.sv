@@ -1987,6 +1987,190 @@ module rru_tb;
         fail("the source did not adopt its new sequence");
     endtask
 
+    // a cell of the next sequence ends the packet in progress on its plane, which is reported lost
+    static task restart_case(input int plane, input int local_source);
+      logic [6:0] source;
+      int cut;
+      int next;
+      source = {slice, 5'(local_source)};
+      queue_packet(plane, source, next_seq[local_source]++, 6, 32, 1'b0);
+      cut = last_record();
+      repeat (3)
+        void'(queue[plane].pop_back());
+      wait_sent();
+      core_cycles(20);
+      queue_packet(plane, source, next_seq[local_source]++, 2, rnd_between(1, 32), 1'b0);
+      next = last_record();
+      wait_sent();
+      drain(100);
+      if (book[cut].delivered || !book[next].delivered)
+        fail($sformatf("source %0d: a new sequence on plane %0d did not end the packet in progress", local_source,
+                       plane));
+    endtask
+
+    // every source stops in mid-packet on every plane, and each plane ends the stalled packets one at a time
+    static task stall_every_source();
+      logic [31:0] data;
+      real stop_time;
+      int ids [PLANES][LOCAL_SOURCES];
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        for (int p = 0; p < PLANES; p++) begin
+          queue_packet(p, {slice, 5'(l)}, next_seq[l]++, 5, 32, 1'b0);
+          ids[p][l] = last_record();
+          repeat (2)
+            void'(queue[p].pop_back());
+        end
+      wait_sent();
+      stop_time = $realtime;
+      core_cycles(100);
+      cfg_read(REG_STATUS, data);
+      if (data[26:16] != SLOTS_IDLE - PLANES * LOCAL_SOURCES * 3)
+        fail($sformatf("FREE_SLOTS %0d while every source holds 3 cells on each plane", data[26:16]));
+
+      // the specification bounds a single stalled packet, so the check waits a whole period more
+      while ($realtime < stop_time + (3 * timeout_cycles + TIMEOUT_MARGIN) * core_period)
+        core_cycles(10);
+      cfg_read(REG_STATUS, data);
+      if (data[26:16] != SLOTS_IDLE)
+        fail($sformatf("FREE_SLOTS %0d after every source timed out, expected %0d", data[26:16], SLOTS_IDLE));
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        for (int p = 0; p < PLANES; p++) begin
+          count_event(C_LOST);
+          doom(ids[p][l]);
+          context_state[p][l] = S_DROPPING;
+          context_seq[p][l] = book[ids[p][l]].sequence_number;
+          context_long[p][l] = 1'b0;
+          for (int k = 3; k < 5; k++)
+            queue[p].push_back('{bits: build_cell(ids[p][l], k), id: ids[p][l], index: k, gap: 0});
+        end
+      wait_sent();
+    endtask
+
+    // one packet per source that must leave, after which every source is synchronized at next_seq
+    static task sync_every_source();
+      int ids [LOCAL_SOURCES];
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        queue_packet(l % PLANES, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+        ids[l] = last_record();
+      end
+      wait_sent();
+      drain(100);
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        if (!book[ids[l]].delivered)
+          fail($sformatf("probe of source %0d never left", l));
+    endtask
+
+    // every source misses its expected packet, and each later one waits for the release timeout
+    static task release_timeout_every_source();
+      int ids [LOCAL_SOURCES];
+      real released [LOCAL_SOURCES];
+      real latency;
+      real shortest;
+      real longest;
+      int left;
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        queue_packet((l + 1) % PLANES, {slice, 5'(l)}, next_seq[l] + 16'd1, 1 + l % 3, rnd_between(1, 32), 1'b0);
+        ids[l] = last_record();
+        released[l] = 0.0;
+        next_seq[l] += 16'd2;
+      end
+      wait_sent();
+      left = LOCAL_SOURCES;
+      for (int cycles = 0; left > 0 && cycles < 3 * timeout_cycles; cycles++) begin
+        @(posedge core_clk);
+        for (int l = 0; l < LOCAL_SOURCES; l++)
+          if (released[l] == 0.0 && book[ids[l]].delivered) begin
+            released[l] = $realtime;
+            left--;
+          end
+      end
+      shortest = 1.0e9;
+      longest = 0.0;
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        count_event(C_SKIP);
+        latency = (released[l] - core_period - book[ids[l]].last_capture) / core_period;
+        if (released[l] == 0.0) begin
+          fail($sformatf("source %0d: the packet behind a missing one was not released by the timeout", l));
+          continue;
+        end
+        if (latency < timeout_cycles)
+          fail($sformatf("source %0d: released after %0.1f core cycles, before the timeout of %0d", l, latency,
+                         timeout_cycles));
+        // the kills leave one at a time, so each source may add a few cycles to the bound of a single packet
+        if (latency > timeout_cycles + TIMEOUT_MARGIN + 4 * LOCAL_SOURCES)
+          fail($sformatf("source %0d: released after %0.1f core cycles, timeout %0d", l, latency, timeout_cycles));
+        shortest = latency < shortest ? latency : shortest;
+        longest = latency > longest ? latency : longest;
+      end
+      note($sformatf("release timeouts of every source after %0.1f to %0.1f core cycles", shortest, longest));
+    endtask
+
+    // every source restarts its numbering at the complement of its sequence, so every bit of it changes
+    static task jump_every_source(input int timeout);
+      logic [15:0] start [LOCAL_SOURCES];
+      real first_time [LOCAL_SOURCES];
+      int ids [LOCAL_SOURCES];
+      logic [15:0] distance;
+      logic [6:0] source;
+      real capture;
+      timeout_cycles = timeout;
+      cfg_write_register(REG_TIMEOUT, timeout_cycles);
+      core_cycles(timeout_cycles + 10);
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        start[l] = ~next_seq[l];
+        distance = start[l] - next_seq[l];
+        if (distance < 16'd32 || distance > 16'hFFE0)
+          start[l] ^= 16'h0080;
+        // numbering that goes back is not out of order
+        have_delivered[{slice, 5'(l)}] = 1'b0;
+      end
+      for (int k = 0; k < 16; k++) begin
+        for (int l = 0; l < LOCAL_SOURCES; l++) begin
+          source = {slice, 5'(l)};
+          queue_packet(rnd(PLANES), source, start[l] + 16'(k), 1 + rnd(2), rnd_between(1, 32), 1'b0);
+          ids[l] = last_record();
+        end
+        wait_sent();
+        for (int l = 0; l < LOCAL_SOURCES; l++) begin
+          capture = book[ids[l]].last_capture;
+          if (k == 0) begin
+            first_time[l] = capture;
+            make_optional(ids[l]);
+            book[ids[l]].may = 1'b0;
+            count_event(C_WINDOW);
+          end else if (capture - fab_period < first_time[l] + (2 * timeout_cycles + 64) * core_period) begin
+            make_optional(ids[l]);
+            count_maybe(C_WINDOW);
+          end
+        end
+        #((timeout_cycles * core_period) / 4.0);
+      end
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        next_seq[l] = start[l] + 16'd16;
+      drain(200);
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        if (!book[ids[l]].delivered)
+          fail($sformatf("source %0d did not adopt its new numbering from 0x%04h", l, start[l]));
+    endtask
+
+    // the cases above on every source at once, with an odd timeout for the jump, because a tick period of
+    // either parity must decide the flag
+    static task every_source_cases();
+      restart_case(0, 21);
+      restart_case(PLANES - 1, 22);
+      check_counters("new sequence in mid-packet");
+      stall_every_source();
+      drain(100);
+      check_counters("every source stalled");
+      check_idle("after every source stalled");
+      sync_every_source();
+      release_timeout_every_source();
+      drain(100);
+      check_counters("release timeout on every source");
+      jump_every_source(timeout_cycles + 1);
+      check_counters("every source jumped");
+    endtask
+
     static task test_stall();
       power_up(1'b1, 500);
       generator_sources = 20;
@@ -2025,6 +2209,7 @@ module rru_tb;
       #(1000.0);
       drain(200);
       check_counters("sequence jump");
+      every_source_cases();
       check_idle("stall at rest");
     endtask
 
