@@ -2153,6 +2153,66 @@ module rru_tb;
           fail($sformatf("source %0d did not adopt its new numbering from 0x%04h", l, start[l]));
     endtask
 
+    // Half of the sources release whole windows, a round of even sequences and then a round of odd ones,
+    // while the other half store completions at the full rate of both planes, so the even window macro's
+    // queue fills while lookups keep it from draining.
+    static task window_fill_case(input int releasing);
+      int ids [LOCAL_SOURCES][16];
+      int id;
+      int saved;
+      bit first [LOCAL_SOURCES];
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        first[l] = l / (LOCAL_SOURCES / 2) == releasing;
+
+      // stored completions wait for their expected packets far longer than a release timeout of this run
+      saved = timeout_cycles;
+      timeout_cycles = 8000;
+      cfg_write_register(REG_TIMEOUT, timeout_cycles);
+
+      // the releasing half starts at even sequences, so that each round of its releases reads one macro
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        if (first[l] && next_seq[l][0])
+          queue_packet(l % PLANES, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(50);
+
+      // records in sequence order, as the scoreboard expects them
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        for (int d = 0; d < 16; d++)
+          ids[l][d] = new_record({slice, 5'(l)}, next_seq[l] + 16'(d), l % PLANES, 1, rnd_between(1, 32));
+        next_seq[l] += 16'd16;
+      end
+
+      // whole windows behind the releasing half's expected packets
+      for (int d = 1; d < 16; d++)
+        for (int l = 0; l < LOCAL_SOURCES; l++)
+          if (first[l])
+            queue[l % PLANES].push_back('{bits: build_cell(ids[l][d], 0), id: ids[l][d], index: 0, gap: 0});
+      wait_sent();
+      core_cycles(100);
+
+      // their expected packets, then the other half's windows, even sequences first
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        if (first[l])
+          queue[l % PLANES].push_back('{bits: build_cell(ids[l][0], 0), id: ids[l][0], index: 0, gap: 0});
+      for (int parity = 0; parity < 2; parity++)
+        for (int d = 1; d < 16; d++)
+          for (int l = 0; l < LOCAL_SOURCES; l++) begin
+            id = ids[l][d];
+            if (!first[l] && book[id].sequence_number[0] == 1'(parity))
+              queue[l % PLANES].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: 0});
+          end
+      wait_sent();
+      core_cycles(100);
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        if (!first[l])
+          queue[l % PLANES].push_back('{bits: build_cell(ids[l][0], 0), id: ids[l][0], index: 0, gap: 0});
+      wait_sent();
+      drain(200);
+      timeout_cycles = saved;
+      cfg_write_register(REG_TIMEOUT, timeout_cycles);
+    endtask
+
     // the cases above on every source at once, with an odd timeout for the jump, because a tick period of
     // either parity must decide the flag
     static task every_source_cases();
@@ -2167,6 +2227,9 @@ module rru_tb;
       release_timeout_every_source();
       drain(100);
       check_counters("release timeout on every source");
+      window_fill_case(0);
+      window_fill_case(1);
+      check_counters("every window filled");
       jump_every_source(timeout_cycles + 1);
       check_counters("every source jumped");
     endtask
