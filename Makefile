@@ -13,22 +13,46 @@ include scripts/checks.mk
 
 .PHONY: ci model-test rtl-signoff equiv-gate early signoff clean
 
-CI_STEPS := model-test rtl-signoff flow-ci equiv-gate early check-floorplan check-power-sources check-selftest
+# The RTL checks (bench, coverage, mutants) and the layout chain run side by side, each step's
+# output kept in build/ci/STEP.log and printed as each step ends.
+CI_RTL_STEPS := model-test rtl-signoff
+CI_LAYOUT_STEPS := flow-ci equiv-gate early check-floorplan check-power-sources check-selftest
+CI_LOG := build/ci
+
+.PHONY: ci-rtl ci-layout
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-rtl ci-layout; \
+	passed=$$(cat $(CI_LOG)/*.status | grep -c '^pass'); \
+	failed=$$(cat $(CI_LOG)/*.status | grep -c '^fail'); \
+	steps=$$(echo $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS) | wc -w); \
+	echo "ci: $$passed passed, $$failed failed, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$steps ]
+
+ci_chain = for step in $(1); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then echo pass > $(CI_LOG)/$$step.status; \
+	  else echo fail > $(CI_LOG)/$$step.status; fi; \
+	  cat $(CI_LOG)/$$step.log; \
+	  echo "== $$step $$(cat $(CI_LOG)/$$step.status)"; \
+	done
+
+ci-rtl:
+	@$(call ci_chain,$(CI_RTL_STEPS))
+
+ci-layout:
+	@$(call ci_chain,$(CI_LAYOUT_STEPS))
 
 model-test:
 	python3 -m pytest -q model/test_model.py
 
+# beside the layout chain, which takes eight threads
+RTL_JOBS ?= 6
+
 rtl-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/rtl
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(RTL_JOBS) --out build/signoff/rtl
 
 # an unproved equivalence fails unless signoff/pending lists it under the key equiv
 equiv-gate:
