@@ -30,8 +30,15 @@ cts: $(flow_results)/4_cts.odb $(FLOW_BUILD)/cts_figures.txt
 grt: $(flow_results)/5_1_grt.odb
 route: $(flow_results)/5_route.odb
 final: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/final_figures.txt
+# The hand-off views: the abstract, the netlist and GDS, and for each corner a timing model, the
+# parasitics and the constraints of both modes. The PDK has one set of extraction rules, so the
+# parasitics files of the three corners are copies of one extraction.
 view_dir = $(FLOW_BUILD)/views
-views: $(addprefix $(view_dir)/,rru.lef rru_ss.lib rru_tt.lib rru_ff.lib rru.v rru.spef rru.gds rru_func.sdc rru_shift.sdc)
+view_work = $(FLOW_BUILD)/view_work
+view_corners = ss tt ff
+view_modes = func shift
+views: $(addprefix $(view_dir)/,rru.lef rru.v rru.gds $(foreach corner,$(view_corners),rru_$(corner).lib \
+  rru_$(corner).spef $(foreach mode,$(view_modes),rru_$(mode)_$(corner).sdc)))
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their
 # checksums and the settings of flow/config.mk up to the next stage's heading, and is
@@ -155,29 +162,36 @@ $(FLOW_BUILD)/final_figures.txt: $(FINAL_DEF) flow/report.tcl flow/figures.tcl $
 	DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) REPORT=$@ SDC=constraints/rru_func.sdc STAGE=final \
 	  PLATFORM_DIR=$(flow_platform) $(call layout_run,flow/report.tcl,$(FLOW_BUILD)/final_figures.log)
 
-# hand-off views of the final database: abstract, Liberty at each corner, netlist, parasitics,
-# GDS and the constraints of both modes
-view_session = mkdir -p $(view_dir) && DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) VIEW_DIR=$(view_dir) \
-  PLATFORM_DIR=$(flow_platform)
+# hand-off views of the final database, each session writing to a new file that replaces the view
+# only when the session ends well
+view_session = mkdir -p $(view_dir) $(view_work) && DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) \
+  VIEW_WORK=$(view_work) PLATFORM_DIR=$(flow_platform)
+upper_case = $(shell echo $(1) | tr a-z A-Z)
 
-# liberty views, one session a corner
 $(flow_stamps)/views.sum: private settings = :
-$(flow_stamps)/views.sum: $(FINAL_DEF) $(flow_results)/6_final.odb $(FINAL_SPEF) flow/views.tcl \
-  constraints/rru_common.sdc constraints/rru_crossings.sdc constraints/rru_func.sdc
+$(flow_stamps)/views.sum: $(FINAL_DEF) $(flow_results)/6_final.odb $(FINAL_SPEF) flow/views.tcl flow/abstract.tcl \
+  constraints/rru_common.sdc constraints/rru_crossings.sdc constraints/rru_func.sdc constraints/rru_shift.sdc
 
-$(view_dir)/rru_ss.lib $(view_dir)/rru.lef &: $(flow_stamps)/views.sum
-	$(view_session) VIEW_CORNER=SS VIEW_LEF=$(view_dir)/rru.lef $(call layout_run,flow/views.tcl,$(view_dir)/ss.log)
+$(view_dir)/rru.lef: $(flow_stamps)/views.sum
+	$(view_session) VIEW_LEF=$@.new $(call layout_run,flow/abstract.tcl,$(view_work)/abstract.log)
+	mv $@.new $@
 
-$(view_dir)/rru_tt.lib $(view_dir)/rru_ff.lib: $(view_dir)/rru_%.lib: $(flow_stamps)/views.sum
-	$(view_session) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_run,flow/views.tcl,$(view_dir)/$*.log)
+# timing model, one session a corner
+$(view_dir)/rru_%.lib: $(flow_stamps)/views.sum
+	$(view_session) VIEW_MODE=func VIEW_CORNER=$(call upper_case,$*) VIEW_LIB=$@.new \
+	  $(call layout_run,flow/views.tcl,$(view_work)/model_$*.log)
+	mv $@.new $@
 
-$(view_dir)/rru_%.sdc: $(FINAL_DEF) flow/write_sdc.tcl $(wildcard constraints/*.sdc)
-	$(view_session) SDC=constraints/rru_$*.sdc OUT=$@ $(call layout_run,flow/write_sdc.tcl,$(view_dir)/$*_sdc.log)
+# constraints of a mode at a corner, named rru_MODE_CORNER.sdc
+$(view_dir)/rru_%.sdc: $(flow_stamps)/views.sum
+	$(view_session) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(call upper_case,$(word 2,$(subst _, ,$*))) \
+	  VIEW_SDC=$@.new $(call layout_run,flow/views.tcl,$(view_work)/sdc_$*.log)
+	mv $@.new $@
 
 $(view_dir)/rru.v: $(FINAL_NETLIST)
 	mkdir -p $(@D) && cp $< $@
 
-$(view_dir)/rru.spef: $(FINAL_DEF)
+$(view_dir)/rru_%.spef: $(FINAL_DEF)
 	mkdir -p $(@D) && cp $(FINAL_SPEF) $@
 
 $(view_dir)/rru.gds: $(FINAL_GDS)
