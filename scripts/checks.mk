@@ -9,6 +9,8 @@ FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.csv
 SKEW_SCHEDULE ?= $(FLOW_RESULTS)/skew_schedule.csv
 FUNC_SDC ?= constraints/rru_func.sdc
+VIEW_DIR ?= build/flow/views
+VIEW_WORK ?= build/flow/view_work
 HOLD_BUFFER_PREFIX ?= hold
 CHECK_SEED ?= 1
 PLANES ?= $(shell sed -n 's/.*localparam int PLANES = \([0-9]*\);.*/\1/p' rtl/rru_pkg.sv)
@@ -30,10 +32,10 @@ CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_RUN = mkdir -p $(CHECKS_BUILD) && set -o pipefail &&
 
 .PHONY: checks check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift \
-	check-xprop check-xprop-netlist check-selftest check-power-sources power-sources
+	check-xprop check-xprop-netlist check-selftest check-power-sources power-sources check-views
 
 checks: check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift check-xprop \
-	check-xprop-netlist check-power-sources
+	check-xprop-netlist check-power-sources check-views
 
 check-floorplan:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
@@ -53,6 +55,41 @@ check-clocks:
 	$(call clock-session,ff,FF)
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/clock_check.py --sessions $(CHECKS_BUILD)/clocks --schedule $(SKEW_SCHEDULE) \
 	  --table $(CHECKS_BUILD)/skew_table.csv | tee $(CHECKS_BUILD)/clocks.log
+
+# The hand-off views of make views, read back. The timer reads the netlist, parasitics and constraints
+# of each mode and corner with the libraries that the views were written with.
+view-libs = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(filter-out %_250407.lib.gz,\
+	$(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))) \
+	$(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+VIEW_CORNERS := ss tt ff
+upper-case = $(shell echo $(1) | tr a-z A-Z)
+VIEW_MODES := func shift
+view-readback = mkdir -p $(CHECKS_BUILD)/views/$(1)_$(2) && VIEWS_LIBS="$(call view-libs,$(call upper-case,$(2)))" \
+	VIEWS_NETLIST=$(VIEW_DIR)/rru.v VIEWS_SPEF=$(VIEW_DIR)/rru_$(2).spef VIEWS_SDC=$(VIEW_DIR)/rru_$(1)_$(2).sdc \
+	VIEWS_OUT=$(CHECKS_BUILD)/views/$(1)_$(2) \
+	$(call layout_run,scripts/views_timing.tcl,$(CHECKS_BUILD)/views/$(1)_$(2)/session.log) \
+	|| echo "the $(1) $(2) timer session stopped, see $(CHECKS_BUILD)/views/$(1)_$(2)/session.log";
+views-check = $(CHECK_PYTHON) scripts/check_views.py $(1) | tee -a $(CHECKS_BUILD)/views.log || status=1;
+
+check-views:
+	@test -n "$(strip $(call layout_run,x,y))" || { echo "FAIL  layout_run is not defined"; exit 1; }
+	rm -rf $(CHECKS_BUILD)/views $(CHECKS_BUILD)/views.log && mkdir -p $(CHECKS_BUILD)/views
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view-readback,$(mode),$(corner))))
+	@set -o pipefail; status=0; \
+	$(call views-check,lef --lef $(VIEW_DIR)/rru.lef --tech-lef $(firstword $(CHECK_LEFS)) --def $(FINAL_DEF)) \
+	$(foreach corner,$(VIEW_CORNERS),$(call views-check,liberty --liberty $(VIEW_DIR)/rru_$(corner).lib \
+	  --arrivals $(VIEW_WORK)/model_references_$(call upper-case,$(corner)).csv \
+	  --layout-slack $(VIEW_WORK)/ports_func_$(call upper-case,$(corner)).csv \
+	  --driver-lib $(call view-libs,$(call upper-case,$(corner))) --sdc $(VIEW_DIR)/rru_func_$(corner).sdc \
+	  --def $(FINAL_DEF) \
+	  --limits signoff/rru.limits.toml --config $(CONFIG))) \
+	$(call views-check,sdc --sdc $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  $(VIEW_DIR)/rru_$(mode)_$(corner).sdc)) --limits signoff/rru.limits.toml) \
+	$(call views-check,timing --work $(VIEW_WORK) --readback $(foreach mode,$(VIEW_MODES),\
+	  $(foreach corner,$(VIEW_CORNERS),$(CHECKS_BUILD)/views/$(mode)_$(corner)))) \
+	$(call views-check,files --def $(FINAL_DEF) --netlist $(VIEW_DIR)/rru.v --lef $(VIEW_DIR)/rru.lef \
+	  --gds $(VIEW_DIR)/rru.gds --spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rru_$(corner).spef)) \
+	exit $$status
 
 # the IR analysis's feed points follow the M7 straps of the final layout
 power-sources:

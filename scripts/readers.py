@@ -29,6 +29,8 @@ class Master:
         self.width = None
         self.height = None
         self.pins = {}
+        self.shapes = {}
+        self.obstructions = []
 
     @property
     def area(self):
@@ -66,6 +68,7 @@ class Library:
         block = []
         master = None
         pin = None
+        layer = None
         quoted = False
         for number, raw in enumerate(lines, 1):
             # multi-line property strings hold rule text that is not LEF syntax
@@ -130,6 +133,26 @@ class Library:
                     master.pins[pin][1] = words[1]
                 elif key == "PORT":
                     block.append(("PORT", ""))
+            elif kind in ("PORT", "OBS") and master is not None:
+                # shapes of pins and obstructions, each as its layer and bounding box
+                if key == "LAYER":
+                    layer = words[1]
+                elif key in ("RECT", "POLYGON"):
+                    values = [w for w in words[1:] if w != ";"]
+                    if values[:1] == ["MASK"]:
+                        values = values[2:]
+                    try:
+                        xs = [float(v) for v in values[0::2]]
+                        ys = [float(v) for v in values[1::2]]
+                    except ValueError:
+                        raise InputError(f"{path}:{number}: cannot read '{line}'")
+                    if len(xs) < 2 or len(xs) != len(ys):
+                        raise InputError(f"{path}:{number}: cannot read '{line}'")
+                    box = (layer, min(xs), min(ys), max(xs), max(ys))
+                    if kind == "PORT":
+                        master.shapes.setdefault(pin, []).append(box)
+                    else:
+                        master.obstructions.append(box)
             elif key in ("PORT", "OBS") and kind in ("PIN", "MACRO"):
                 block.append((key, ""))
         if block:
@@ -674,3 +697,89 @@ def read_chains(path, clocks):
     if not chains:
         raise InputError(f"{path}: no chains listed")
     return chains
+
+
+# liberty
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    @property
+    def name(self):
+        return self.arguments[0] if self.arguments else ""
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+def liberty_tokens(path):
+    with open_text(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\\\r?\n", " ", text)
+    for match in LIBERTY_TOKEN.finditer(text):
+        token = match.group(0)
+        yield token[1:-1] if token.startswith('"') else token
+
+
+def read_liberty(path):
+    tokens = list(liberty_tokens(path))
+    position = 0
+
+    def fail(message):
+        near = " ".join(tokens[max(0, position - 4):position + 4])
+        raise InputError(f"{path}: {message} near '{near}'")
+
+    def statement(parent):
+        nonlocal position
+        name = tokens[position]
+        position += 1
+        if position >= len(tokens):
+            fail("file ends inside a statement")
+        if tokens[position] == ":":
+            # a simple attribute has one value, and some files leave out its semicolon
+            if position + 1 >= len(tokens):
+                fail(f"no value for {name}")
+            parent.attributes[name] = tokens[position + 1]
+            position += 2
+            if position < len(tokens) and tokens[position] == ";":
+                position += 1
+            return
+        if tokens[position] != "(":
+            fail(f"'(' or ':' expected after {name}")
+        position += 1
+        arguments = []
+        while position < len(tokens) and tokens[position] != ")":
+            if tokens[position] != ",":
+                arguments.append(tokens[position])
+            position += 1
+        position += 1
+        if position < len(tokens) and tokens[position] == "{":
+            position += 1
+            group = Group(name, arguments)
+            while position < len(tokens) and tokens[position] != "}":
+                statement(group)
+            if position >= len(tokens):
+                fail(f"group {name} is not closed")
+            position += 1
+            parent.groups.append(group)
+            return
+        if position < len(tokens) and tokens[position] == ";":
+            position += 1
+        parent.complex.setdefault(name, []).append(arguments)
+
+    root = Group("", [])
+    while position < len(tokens):
+        statement(root)
+    libraries = root.children("library")
+    if len(libraries) != 1:
+        raise InputError(f"{path}: {len(libraries)} library groups, expected one")
+    return libraries[0]
