@@ -8,6 +8,8 @@ FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.csv
 SKEW_SCHEDULE ?= $(FLOW_RESULTS)/skew_schedule.csv
+# the skew table, which a run record can take with SKEW_TABLE=runs/FILE
+SKEW_TABLE ?= $(CHECKS_BUILD)/skew_table.csv
 FUNC_SDC ?= constraints/rru_func.sdc
 VIEW_DIR ?= build/flow/views
 VIEW_WORK ?= build/flow/view_work
@@ -54,7 +56,8 @@ check-clocks:
 	$(call clock-session,ss,SS)
 	$(call clock-session,ff,FF)
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/clock_check.py --sessions $(CHECKS_BUILD)/clocks --schedule $(SKEW_SCHEDULE) \
-	  --table $(CHECKS_BUILD)/skew_table.csv | tee $(CHECKS_BUILD)/clocks.log
+	  --table $(SKEW_TABLE) --source $(FINAL_DEF) $(FINAL_SPEF) $(SKEW_SCHEDULE) \
+	  --commit "$$(git describe --always --dirty 2>/dev/null || echo unknown)" | tee $(CHECKS_BUILD)/clocks.log
 
 # The hand-off views of make views, read back. The timer reads the netlist, parasitics and constraints
 # of each mode and corner with the libraries that the views were written with.

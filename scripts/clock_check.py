@@ -2,6 +2,8 @@
 
 import argparse
 import csv
+import hashlib
+import math
 import os
 import statistics
 
@@ -13,6 +15,7 @@ SKEW_LIMIT_PS = 60.0
 OFFSET_LIMIT_PS = 120.0
 CORNERS = ("ss", "ff")
 SIDES = ("setup_launch_ps", "setup_capture_ps", "hold_launch_ps", "hold_capture_ps")
+NO_OFFSET = "# no flop or macro clock pin has a scheduled offset"
 
 
 def read_schedule(path):
@@ -65,7 +68,15 @@ def read_corner(folder, corner):
                 slacks[row["pin"]] = {side: float(row[side]) for side in SIDES}
             except (KeyError, TypeError, ValueError):
                 raise InputError(f"{folder}/{corner}/slacks.csv: cannot read {row}")
-    return summary, arrivals, slacks
+    macro_paths = []
+    with open_text(os.path.join(folder, corner, "macro_paths.csv")) as handle:
+        for row in csv.DictReader(handle):
+            try:
+                macro_paths.append((row["check"], row["side"], float(row["slack_ps"]), row["macro"],
+                                    row["clock_pins"], row["start"], row["end"]))
+            except (KeyError, TypeError, ValueError):
+                raise InputError(f"{folder}/{corner}/macro_paths.csv: cannot read {row}")
+    return summary, arrivals, slacks, macro_paths
 
 
 def check_corner(checklist, corner, schedule, summary, arrivals):
@@ -92,14 +103,15 @@ def check_corner(checklist, corner, schedule, summary, arrivals):
     if not arrivals:
         return {}
 
-    worst = max(arrivals, key=lambda pin: arrivals[pin][0][2])
-    latest = arrivals[worst][0][2]
-    checklist.rule(f"{label} insertion delay", latest <= INSERTION_LIMIT_PS,
-                   f"{latest:.1f} ps at {worst} (limit {INSERTION_LIMIT_PS:g})")
-
     nominal = {}
     clocks = sorted({entries[0][0] for entries in arrivals.values()})
     for clock in clocks:
+        sinks = [pin for pin, entries in arrivals.items() if entries[0][0] == clock]
+        worst = max(sinks, key=lambda pin: arrivals[pin][0][2])
+        latest = arrivals[worst][0][2]
+        checklist.rule(f"{label} {clock} insertion delay", latest <= INSERTION_LIMIT_PS,
+                       f"{latest:.1f} ps at {worst}, earliest {min(arrivals[pin][0][1] for pin in sinks):.1f} ps "
+                       f"(limit {INSERTION_LIMIT_PS:g})")
         free = {pin: entries[0] for pin, entries in arrivals.items()
                 if entries[0][0] == clock and pin not in schedule}
         if not free:
@@ -133,7 +145,39 @@ def check_corner(checklist, corner, schedule, summary, arrivals):
     return offsets
 
 
-def write_table(path, schedule, offsets, slacks):
+def check_macros(checklist, corner, macro_paths):
+    # the worst path on each side of the macros, which shows whether any bank needs an offset
+    label = corner.upper()
+    macros = {entry[3] for entry in macro_paths}
+    timed = {entry[3] for entry in macro_paths if math.isfinite(entry[2])}
+    checklist.rule(f"{label} macro paths", len(timed) > 0,
+                   f"{len(timed)} of {len(macros)} macros with timed paths")
+    for check in ("setup", "hold"):
+        for side in ("launch", "capture"):
+            entries = [entry for entry in macro_paths if entry[:2] == (check, side) and math.isfinite(entry[2])]
+            if not entries:
+                checklist.note(f"{label} {check} {side}: no timed path at a macro")
+                continue
+            _, _, slack, macro, pins, start, end = min(entries, key=lambda entry: entry[2])
+            checklist.note(f"{label} worst {check} path on the {side} side of a macro: {slack:.1f} ps at {macro} "
+                           f"({pins}), from {start} to {end}")
+
+
+def provenance(sources, commit):
+    parts = []
+    for path in sources:
+        if not os.path.isfile(path):
+            raise InputError(f"missing file: {path}")
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 22), b""):
+                digest.update(chunk)
+        parts.append(f"{path} (sha256 {digest.hexdigest()[:16]})")
+    return (f"# written by scripts/clock_check.py (make check-clocks) at commit {commit}, from "
+            + ", ".join(parts))
+
+
+def write_table(path, schedule, offsets, slacks, first_line):
     columns = ["pin", "clock", "scheduled_ps"]
     for corner in CORNERS:
         columns.append(f"offset_{corner}_ps")
@@ -148,9 +192,12 @@ def write_table(path, schedule, offsets, slacks):
             row += [f"{values[side]:.1f}" if side in values else "" for side in SIDES]
         rows.append(row)
     with open(path, "w", newline="") as handle:
+        handle.write(first_line + "\n")
         writer = csv.writer(handle)
         writer.writerow(columns)
         writer.writerows(rows)
+        if not rows:
+            handle.write(NO_OFFSET + "\n")
     return columns, rows
 
 
@@ -159,7 +206,10 @@ def main(checklist):
     parser.add_argument("--sessions", required=True, help="folder with one subfolder per corner")
     parser.add_argument("--schedule", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--source", nargs="+", required=True, help="the layout files that the sessions read")
+    parser.add_argument("--commit", required=True, help="the checkout's commit")
     arguments = parser.parse_args()
+    first_line = provenance(arguments.source, arguments.commit)
 
     schedule = read_schedule(arguments.schedule)
     checklist.note(f"{len(schedule)} scheduled pins in {arguments.schedule}")
@@ -170,13 +220,17 @@ def main(checklist):
     offsets = {}
     slacks = {}
     for corner in CORNERS:
-        summary, arrivals, slacks[corner] = read_corner(arguments.sessions, corner)
+        summary, arrivals, slacks[corner], macro_paths = read_corner(arguments.sessions, corner)
         offsets[corner] = check_corner(checklist, corner, schedule, summary, arrivals)
+        check_macros(checklist, corner, macro_paths)
 
-    columns, rows = write_table(arguments.table, schedule, offsets, slacks)
+    columns, rows = write_table(arguments.table, schedule, offsets, slacks, first_line)
     checklist.note(f"skew table: {arguments.table} ({len(rows)} pins)")
+    checklist.note(first_line)
     for row in rows[:20]:
         checklist.note("  ".join(f"{column}={value}" for column, value in zip(columns, row)))
+    if not rows:
+        checklist.note(NO_OFFSET[2:])
     unmeasured = [row[0] for row in rows if "" in row[3:]]
     checklist.rule("skew table complete", not unmeasured,
                    f"{len(rows) - len(unmeasured)} of {len(rows)} rows with every offset and slack"

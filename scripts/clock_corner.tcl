@@ -155,6 +155,44 @@ while {[gets $schedule line] >= 0} {
 close $schedule
 close $slacks
 
+# worst path on each side of every macro, the evidence for or against an offset
+proc worst_path {check arguments} {
+  set paths [find_timing_paths {*}$arguments -path_delay $check]
+  if {![llength $paths]} {
+    return [list INF ""]
+  }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]
+}
+
+set block [ord::get_db_block]
+set macros [dict create]
+foreach pin $sinks {
+  set cell [get_cells -of_objects $pin]
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    dict lappend macros [get_full_name $cell] [get_property $pin lib_pin_name]
+  }
+}
+set macro_paths [open $env(CLOCK_OUT)/macro_paths.csv w]
+puts $macro_paths "macro,clock_pins,check,side,slack_ps,start,end"
+dict for {name clock_pins} $macros {
+  set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  set inputs [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 0"]
+  foreach check {max min} {
+    set side_path(launch) [worst_path $check [list -from $cell]]
+    set side_path(capture) [worst_path $check [list -to $inputs]]
+    foreach side {launch capture} {
+      lassign $side_path($side) slack start end
+      set ends [list [expr {$start eq "" ? "" : [get_full_name $start]}] [expr {$end eq "" ? "" : [get_full_name $end]}]]
+      puts $macro_paths [join [list $name [join $clock_pins " "] [expr {$check eq "max" ? "setup" : "hold"}] $side $slack \
+        {*}$ends] ,]
+    }
+  }
+}
+close $macro_paths
+puts $summary "macros [dict size $macros]"
+
 puts $summary "done"
 close $summary
 puts "CLOCK DONE $env(CLOCK_CORNER)"

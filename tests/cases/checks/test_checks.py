@@ -346,11 +346,12 @@ def check_clocks(layout, folder, spef=True, schedule_text=None):
         with open(log) as handle:
             print(handle.read()[-3000:])
     return run("clock_check.py", "--sessions", f"{folder}/sessions", "--schedule", f"{folder}/skew_schedule.csv",
-               "--table", f"{folder}/skew_table.csv")
+               "--table", f"{folder}/skew_table.csv", "--source", f"{folder}/rru.def", f"{folder}/rru.spef",
+               "--commit", "test")
 
 
 CLOCK_CASES = {
-    "insertion": (lambda layout: layout.delay_source("core_clk", 3), "SS insertion delay"),
+    "insertion": (lambda layout: layout.delay_source("core_clk", 3), "SS core_clk insertion delay"),
     "skew": (lambda layout: layout.delay_terminal(("core_reg3", "CLK"), 5), "SS core_clk skew"),
     "offset": (lambda layout: layout.delay_terminal(("core_reg5", "CLK"), 5), "SS offsets"),
     "offset planned too far": (lambda layout: layout.schedule.update({"core_reg5/CLK": 150}),
@@ -366,7 +367,27 @@ def test_clocks_pass(tmp_path):
     assert passed(result)
     with open(tmp_path / "skew_table.csv") as handle:
         rows = handle.read().splitlines()
-    assert len(rows) == 3 and rows[0].startswith("pin,clock,scheduled_ps,offset_ss_ps")
+    assert rows[0].startswith("# written by scripts/clock_check.py (make check-clocks) at commit test, from ")
+    assert rows[1].startswith("pin,clock,scheduled_ps,offset_ss_ps") and len(rows) == 4
+    assert rows[2].startswith("core_reg5/CLK,core_clk,60,") and rows[3].startswith("u_spine.link1/clk,core_clk,-70,")
+    assert "worst setup path on the capture side of a macro" in result[1]
+
+
+def test_clocks_say_when_no_pin_has_an_offset(tmp_path):
+    # the two pins that the small layout clocks apart go back to the tree
+    layout = Layout()
+    layout.schedule = {}
+    layout.cell("clkbuf_link1", "BUFx4_ASAP7_75t_R", 199, (212000 - 1080) // 54)
+    layout.connect("core_clk", ("clkbuf_link1", "A"))
+    layout.move_terminal(("u_spine.link1", "clk"), "core_clk_link1")
+    layout.connect("core_clk_link1", ("clkbuf_link1", "Y"))
+    layout.move_terminal(("core_reg5", "CLK"), "core_clk_leaf")
+    result = check_clocks(layout, str(tmp_path))
+    assert passed(result)
+    with open(tmp_path / "skew_table.csv") as handle:
+        rows = handle.read().splitlines()
+    assert len(rows) == 3 and rows[1].startswith("pin,clock,")
+    assert rows[2] == "# no flop or macro clock pin has a scheduled offset"
 
 
 @pytest.mark.parametrize("case", sorted(CLOCK_CASES))
@@ -375,6 +396,15 @@ def test_clocks_fail(tmp_path, case):
     layout = Layout()
     change(layout)
     assert failed(check_clocks(layout, str(tmp_path)), rule)
+
+
+def test_clocks_fail_without_macro_paths(tmp_path):
+    layout = Layout()
+    for name in list(layout.macros):
+        remove = [terminals for terminals in layout.nets.values() if any(t[0] == name for t in terminals)]
+        for terminals in remove:
+            terminals[:] = [t for t in terminals if t[0] != name or t[1] in ("clk", "rclk", "wclk")]
+    assert failed(check_clocks(layout, str(tmp_path)), "SS macro paths")
 
 
 def test_clocks_fail_without_parasitics(tmp_path):
