@@ -169,9 +169,9 @@ def test_floorplan_fails_on_bad_listing(tmp_path):
 
 # hold buffer and SLVT shares
 
-def add_hold_buffers(layout, count, master="BUFx2_ASAP7_75t_R"):
+def add_hold_buffers(layout, count, master="BUFx2_ASAP7_75t_R", name="hold{}"):
     for index in range(count):
-        layout.cell(f"hold{100 + index}", master, 250 + index % 60, 4000 + 20 * (index // 60))
+        layout.cell(name.format(100 + index), master, 250 + index % 60, 4000 + 20 * (index // 60))
 
 
 def check_hold(layout, folder):
@@ -187,6 +187,22 @@ def test_hold_share_fails_over_budget(tmp_path):
     layout = Layout()
     add_hold_buffers(layout, 20)
     assert failed(check_hold(layout, str(tmp_path)), "hold buffer share")
+
+
+def test_hold_share_counts_repair_names_alone(tmp_path):
+    # buffers of a register named hold_q are no hold buffers, though they share the prefix
+    layout = Layout()
+    add_hold_buffers(layout, 20, name="hold_q_{}")
+    result = check_hold(layout, str(tmp_path))
+    assert passed(result) and "20 other instances start with the prefix" in result[1]
+
+
+def test_hold_share_fails_on_delay_cells_of_other_names(tmp_path):
+    # the ECO round's hold repair turned these port and repair buffers into delay cells
+    layout = Layout()
+    add_hold_buffers(layout, 20, master="HB4xp67_ASAP7_75t_R", name="input{}")
+    result = check_hold(layout, str(tmp_path))
+    assert failed(result, "hold share with delay cells") and "PASS  hold buffer share:" in result[1]
 
 
 def test_hold_share_fails_without_hold_buffers(tmp_path):
