@@ -25,11 +25,12 @@ read_def $env(CLOCK_DEF)
 # every figure below is in picoseconds, whichever library came first
 set_cmd_units -time ps
 
-# the constraints take their post-tree form, with propagated clocks
+# The constraints take their post-tree form, with propagated clocks. The parasitics come first,
+# because the port delays count from a reference register that is chosen while they are read.
+read_spef $env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $env(CLOCK_SPEF)
 report_worst_slack -max
 
 file mkdir $env(CLOCK_OUT)
