@@ -13,7 +13,8 @@ include scripts/checks.mk
 
 .PHONY: ci model-test rtl-signoff equiv-gate early signoff clean
 
-CI_STEPS := model-test rtl-signoff flow-ci equiv-gate early check-floorplan check-power-sources check-selftest
+CI_STEPS := model-test rtl-signoff flow-ci equiv-gate early check-floorplan check-power-sources check-release-latency \
+	check-selftest
 
 ci:
 	@passed=0; failed=0; \

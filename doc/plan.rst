@@ -472,23 +472,30 @@ Counted from the cycle W in which the last cell is written into its cell macro:
    * - W - 2
      - link write of the last cell, not cancelled
    * - W - 1
-     - result back to the plane
+     - result back to the plane, report cleared to leave its queue
    * - W
-     - cell macro write, completion report valid
+     - cell macro write, report valid and accepted by the reorder manager
    * - W + 1
-     - release valid after the window compare and round-robin
+     - report stage: window compare, straight release into the release queue
    * - W + 2
-     - head slot registered in the reader, past the empty descriptor queue
+     - release valid, descriptor queue bypassed, link read of the head slot
    * - W + 3
-     - link read of the head slot
-   * - W + 5
+     - cell address registered at the bank
+   * - W + 4
      - cell macro read
+   * - W + 5
+     - read data registered at the bank
    * - W + 6
-     - read data registered at the bank, read mux into the output register
+     - read mux into the output FIFO
    * - W + 7
      - ``eg_valid`` high with the first beat
 
-This leaves one cycle of the 8 allowed, which the reorder manager may use for its release.
+This leaves one cycle of the 8 allowed. The sign-off testbench sees only the ports, where the crossing
+and the ingress pipeline add to this, so the latency is measured by the project's own check
+(``make check-release-latency``, see Own checks, section Release latency). A monitor bound into the RTL
+times each packet of ``+test=latency`` from the cycle in which the reorder manager accepts its
+completion at the head of an empty window, which is W when nothing else is in the slice, to its first
+cycle on ``eg_valid``. All 16 packets of that run took 7 cycles.
 
 Clocking
 ========

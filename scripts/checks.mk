@@ -30,10 +30,10 @@ CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 CHECK_RUN = mkdir -p $(CHECKS_BUILD) && set -o pipefail &&
 
 .PHONY: checks check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift \
-	check-xprop check-xprop-netlist check-selftest check-power-sources power-sources
+	check-xprop check-xprop-netlist check-selftest check-power-sources power-sources check-release-latency
 
 checks: check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift check-xprop \
-	check-xprop-netlist check-power-sources
+	check-xprop-netlist check-power-sources check-release-latency
 
 check-floorplan:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
@@ -84,6 +84,13 @@ check-xprop-netlist:
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/xprop.py --netlist $(FINAL_NETLIST) --platform-dir $(CHECK_PLATFORM) \
 	  --models $(NETLIST_MODELS) --harness scripts/xprop_tb.sv --sim-cmd '$(SIM_CMD)' \
 	  --out $(CHECKS_BUILD)/xprop_netlist --seed $(CHECK_SEED) --planes $(PLANES) | tee $(CHECKS_BUILD)/xprop_netlist.log
+
+# the testbench with a monitor bound into the reorder manager and the egress, which the sign-off
+# bench may not be, since it must run on netlists too
+check-release-latency:
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/release_latency.py --files tb/files.f --monitor tb/rru_release_monitor.sv \
+	  --sim-cmd '$(SIM_CMD)' --period-ns $(TB_PERIOD_NS) --out $(CHECKS_BUILD)/release_latency --seed $(CHECK_SEED) \
+	  | tee $(CHECKS_BUILD)/release_latency.log
 
 # every check is run on small inputs that it must pass and bad ones that it must fail
 check-selftest:

@@ -36,7 +36,7 @@ def cell_models(platform_dir, folder):
     return paths
 
 
-def simulate(template, files, top, seed, folder, timeout):
+def simulate(template, files, top, seed, folder, timeout, plusargs=()):
     if not template or not template.strip():
         raise InputError("no simulator command given (SIM_CMD in the tools make include)")
     for field in ("{files}", "{top}", "{seed}"):
@@ -50,6 +50,8 @@ def simulate(template, files, top, seed, folder, timeout):
     with open(file_list, "w") as handle:
         handle.writelines(os.path.abspath(path) + "\n" for path in files)
     command = template.format(files=shlex.quote(file_list), top=top, seed=seed)
+    if plusargs:
+        command += " " + " ".join(shlex.quote(argument) for argument in plusargs)
     log_path = os.path.join(folder, "simulation.log")
     try:
         result = subprocess.run(command, shell=True, cwd=folder, capture_output=True, text=True,

@@ -434,3 +434,25 @@ def test_power_sources_fail_without_a_list(tmp_path):
     with open(config, "w") as handle:
         handle.write("[power]\n")
     assert failed(check_sources(power_layout(), str(tmp_path), config), "power sources")
+
+
+# release latency
+
+def check_release(folder, *options, monitor=True):
+    environment = dict(os.environ, SIM_CMD=SIM_CMD)
+    files = ["--files", os.path.join(ROOT, "tb", "files.f"), "--root", ROOT]
+    if monitor:
+        files += ["--monitor", os.path.join(ROOT, "tb", "rru_release_monitor.sv")]
+    return run("release_latency.py", *files, "--out", folder, *options, environment=environment)
+
+
+def test_release_latency_passes(tmp_path):
+    assert passed(check_release(str(tmp_path)))
+
+
+def test_release_latency_fails_over_limit(tmp_path):
+    assert failed(check_release(str(tmp_path), "--limit", "1"), "release latency")
+
+
+def test_release_latency_fails_without_measurement(tmp_path):
+    assert failed(check_release(str(tmp_path), monitor=False), "packets measured")
