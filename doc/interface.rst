@@ -239,15 +239,42 @@ into the FIFO, the FIFO's entries and the credits not yet returned add up to exa
 plane. A cell sent without a credit is a sender error, and the slice may then lose that cell or an
 unread one.
 
-While the core side keeps up, the credit of a cell is returned on ``pl_credit`` no later than the
-tenth ``fab_clk`` cycle after the cycle in which the cell was on ``pl_valid``. The link layer uses a
-credit at most 6 cycles after it is returned, so the loop takes at most 16 cycles and one cell per
-``fab_clk`` cycle can be sustained on every plane.
+How soon a credit comes back depends on the load that the reorder windows carry. A packet that
+completes ahead of its source's expected sequence is stored in its window, and so is an in-order
+packet while about ten released packets already wait for the egress. A stored packet takes two
+accesses of one single-port window macro, so the windows are certain to keep up with one stored
+packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high, credit return falls into one of two
+regimes, by the traffic at the plane ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - regime
+     - traffic, summed over the planes and averaged over any 32 core cycles
+     - credit on ``pl_credit`` no later than
+     - delivered at the egress
+   * - within the window limit
+     - At most one stored packet every two core cycles (0.74 per ``fab_clk`` cycle). Packets of three
+       cells or more always meet this. One-cell packets meet it while the out-of-order ones come no
+       faster than one every two core cycles and all their cells no faster than one per core cycle.
+     - the 10th ``fab_clk`` cycle after the one with the cell on ``pl_valid``
+     - every packet
+   * - saturating the windows
+     - One-cell packets of many sources, spread over the planes, beyond either of those rates, up to
+       the full rate of every plane.
+     - the 47th ``fab_clk`` cycle after it
+     - at least one cell every two core cycles, 188.8 Gb/s
+
+In the first regime the link layer uses a credit at most 6 cycles after it is returned, so the loop
+takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on every plane. Packets of
+two cells beyond the egress rate, and longer packets beyond it that fill the buffer (see Overload),
+belong to neither regime, and their credit return is not bounded here.
 
 The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells
 sent during the grant are returned after it, one a cycle and in order, and a full-rate sender keeps
-that backlog until its traffic has gaps. The 10-cycle bound therefore applies to cells sent after the
-first cycle, after the grant, in which ``pl_credit[p]`` is low.
+that backlog until its traffic has gaps. Both bounds therefore apply to cells sent after the first
+cycle, after the grant, in which ``pl_credit[p]`` is low.
 
 Egress port
 ===========

@@ -227,9 +227,17 @@ stop while the queue has fewer free entries than the reports in flight can take,
 flowing while the egress is blocked. A source without its synchronized flag whose first completion
 finds no room in the release queue adopts its sequence and stores it at the head of its window.
 
-A store and a release each take one access of a window macro, so the two macros pass at most one
-stored packet per core cycle. With one-cell packets held at the egress rate that is the limit of the
-reorder manager, and the planes then wait for report room, so their credits return late.
+A completion of E is also stored, rather than released, while the release queue holds 10 or more
+items counting those in flight, so that a busy egress does not hold up the reports. A store and a
+release each take one access of a window macro, and the release's read has priority over the store's
+write. A completion that is read while it still waits in its flop queue is taken from the bypass and
+never written. The arbitration does not balance the two macros, and in the worst pattern that it
+allows every stored packet falls into one macro, which then does two accesses for each while the
+other stays idle. The windows therefore pass at least one stored packet every two core cycles, and up
+to one a cycle when the macros are evenly loaded. One-cell packets offered at the egress rate keep the
+egress behind, so nearly all of them are stored, and they then fill both macros. The reorder manager
+is then the limit, the planes wait for report room and their credits return late. The two regimes
+of credit return that follow are derived under Sizes, Credit return.
 
 The release timeout is timed exactly for each source, unlike the context timeout, which counts ticks.
 When a source's entry E is empty while a later entry is complete, it sets a deadline ``TIMEOUT``
@@ -400,7 +408,100 @@ cycles for one cell at the worst phase of the two clocks:
      - about 15
 
 Sixteen entries therefore sustain one cell per ``fab_clk`` cycle on every plane, with about one cycle
-of margin. The slice's own part of the loop is about 9 cycles, inside the 10 allowed by the interface.
+of margin. The slice's own part of the loop is about 9 cycles by this count, and 7 counted edge by
+edge under Credit return, inside the 10 allowed by the interface.
+
+Credit return
+-------------
+
+A credit is returned when the read side takes its cell from the FIFO, and the read side takes a cell
+only while one of its four read registers is free. The registers hold each cell until it leaves the
+decide stage, so the credit waits whenever the decide stage holds cells. For a cell on ``pl_valid`` in
+``fab_clk`` cycle t, read at the first core edge that can see it, the times in fab cycles from the
+start of cycle t are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - event
+     - no later than
+   * - input register, FIFO write and write pointer
+     - t + 2
+   * - write pointer through two core flops, read at the third core edge
+     - t + 4.03
+   * - read pointer in the first fab flop, at the next fab edge
+     - t + 5
+   * - second flop, then the credit register: ``pl_credit`` high
+     - t + 7
+
+A read that comes up to 3.97 fab cycles (5 core cycles) late still returns the credit in cycle
+t + 10, the interface's bound. Every credit of the workload run (seed 1) returns by cycle t + 7.
+
+Below the window limit
+^^^^^^^^^^^^^^^^^^^^^^
+
+The decide stage waits for report room only when its plane's 16-entry report queue is full, which
+takes a reorder manager that refuses reports for a while. The planes deliver at most ``PLANES`` x
+1000 / 678 = 1.36 reports per core cycle and the two lanes take up to two, so the lanes are never the
+limit. A report is refused when the release queue is full, which takes an egress that is far behind,
+or when the flop queue of its macro holds 10 stores. In the worst macro pattern, one stored packet
+every two core cycles keeps that macro at one access per cycle. Averaged over any 32 core cycles this
+admits a burst of 16 stores, which arrive over at least 12 cycles at 1.36 a cycle. The flop queue
+takes 10 of them and the other 6 wait in the report queues, far from full, while the macro catches up
+within the 32 cycles.
+
+The same averaging for the cells of all planes together at one per core cycle lets 32 cells arrive in
+no less than 23.5 cycles, while the egress sends 23.5 of them, so fewer than 10 items ever wait in the
+release queue and no completion of E is stored for want of room. The decide stage then waits only for
+a slot offer now and then, a cycle at a time, each read is taken within the margin above, and every
+credit returns by cycle t + 10.
+
+Saturating the windows
+^^^^^^^^^^^^^^^^^^^^^^
+
+Beyond those rates the reports of one-cell packets back up into the planes and the FIFOs fill. Two
+figures are then guaranteed.
+
+The delivered rate is bounded by the window macros. Every delivered packet was stored at worst, and
+the macro that carries the work is never idle while it holds a store or a read, because a read goes
+first and a store is written in every cycle without one. In the worst macro pattern that is one packet
+every two core cycles, so the egress carries at least 0.5 cells per core cycle, 256 bits x 0.5 /
+678 ps = 188.8 Gb/s.
+
+The credit return is bounded by each plane's share. The first lane is round-robin over the planes
+whose reports are eligible, so each plane is given at least every second accepted report, 0.25
+packets per core cycle at two planes. The 16 credits cover the cell itself and every cell ahead of it
+in the FIFO, so it finds at most 15 there and 4 more in the read registers, and it is read once 16 of
+those 19 have left the decide stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - event
+     - no later than
+   * - 16 cells of the plane leave the decide stage at 0.25 per core cycle, 64 core cycles from the
+       first core edge after t
+     - t + 44.1
+   * - read at the next core edge
+     - t + 44.8
+   * - read pointer in the first fab flop, at the next fab edge
+     - t + 45
+   * - second flop, then the credit register: ``pl_credit`` high
+     - t + 47
+
+The share assumes that each plane's oldest report is eligible about as often as the other's, as with
+one-cell packets of many sources spread over the planes. A plane whose reports keep meeting the other
+plane's report of the same source, which goes first, or a full flop queue of their macro gets less
+than its share, and its credits can then take longer.
+
+The small run (``+test=small``, seed 1) checks both regimes. Below the window limit it sends pairs of
+one-cell packets, the later sequence first on one plane and its partner 4 cycles later on the other,
+0.4 stored packets per core cycle, all of them in one macro, and every credit returns by cycle t + 7.
+Its standing backlog of one-cell packets from 16 sources then saturates the windows, delivers
+374.7 Gb/s and returns every credit by cycle t + 24. Seeds 1 to 240 of that run gave at most 41 cycles
+and at least 373.6 Gb/s.
 
 Write queue
 -----------
