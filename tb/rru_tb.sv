@@ -12,6 +12,13 @@ module rru_tb;
   localparam logic [31:0] STATUS_IDLE = {5'd0, 11'(SLOTS_IDLE), 15'd0, 1'b1};
   localparam int CFG_ACK_LIMIT = 12;
   localparam int CREDIT_LIMIT = 10;
+  // one-cell packets beyond the window limit, from the interface's regimes of credit return
+  localparam int SATURATED_CREDIT_LIMIT = 47;
+  localparam real SATURATED_CELLS_PER_CYCLE = 0.5;
+  // the small run's pairs of one-cell packets below that limit
+  localparam int WINDOW_PAIRS = 400;
+  localparam int WINDOW_PAIR_DELAY = 4;
+  localparam real WINDOW_STORED_PER_CYCLE = 0.4;
   localparam int TIMEOUT_MARGIN = 64;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -239,7 +246,9 @@ module rru_tb;
   bit grant_backlog [PLANES];
   int since_send [PLANES];
   real send_time [PLANES][$];
-  bit send_timed [PLANES][$];
+  // each cell keeps the credit bound of the traffic that it was sent in, 0 where none applies
+  int send_limit [PLANES][$];
+  int credit_bound = CREDIT_LIMIT;
   bit hold [PLANES];
   int gap_pct [PLANES];
   bit credit_check = 1'b1;
@@ -249,6 +258,8 @@ module rru_tb;
   real ready_drive_delay = 0.002;
   real credit_exempt_until = 0.0;
   int credit_worst = 0;
+  int credit_worst_saturated = 0;
+  int credit_phase_worst = 0;
   longint plane_cells [PLANES];
   real plane_first [PLANES];
   real plane_last [PLANES];
@@ -680,7 +691,8 @@ module rru_tb;
         end
       end
       send_time[plane].push_back(capture);
-      send_timed[plane].push_back(core_rst_n && capture > credit_exempt_until && !grant_backlog[plane]);
+      send_limit[plane].push_back(core_rst_n && capture > credit_exempt_until && !grant_backlog[plane]
+                                  ? credit_bound : 0);
       since_send[plane] = 0;
       model_cell(plane, item, capture);
       if (plane_measure) begin
@@ -994,8 +1006,8 @@ module rru_tb;
         exact = 1'b0;
         // credits due inside a core reset come back only after READY
         for (int p = 0; p < PLANES; p++)
-          foreach (send_timed[p][k])
-            send_timed[p][k] = 1'b0;
+          foreach (send_limit[p][k])
+            send_limit[p][k] = 0;
       end else if (which == 1) begin
         exact = 1'b0;
         contexts_unknown();
@@ -1340,7 +1352,7 @@ module rru_tb;
       expect_register(REG_STATUS, STATUS_IDLE, when);
     endtask
 
-    static task play_model_case(input string name);
+    static task play_model_case(input string name, input int bound = CREDIT_LIMIT);
       string path;
       int count;
       logic [31:0] data;
@@ -1391,7 +1403,9 @@ module rru_tb;
                                                           gap: int'(case_stimulus[k][311:296])});
       for (int p = 0; p < PLANES; p++)
         since_send[p] = 0;
+      credit_bound = bound;
       wait_sent();
+      credit_bound = CREDIT_LIMIT;
       drain(200);
       for (int k = 0; !$isunknown(case_totals[k]) && case_totals[k] != '1; k++) begin
         cfg_read(case_totals[k][47:32], data);
@@ -1514,22 +1528,87 @@ module rru_tb;
       fail("the generator's budget was not sent");
     endtask
 
+    // one-cell packets in pairs, the later sequence first on one plane and its partner a few cycles
+    // later on the other, so that the later one is stored; every stored sequence is odd, which puts
+    // all of them into one window macro
+    static task window_pairs(input int pairs, input int stored_plane, input real stored_per_cycle);
+      int partner_plane;
+      int start;
+      int last_send [PLANES];
+      int id;
+      int l;
+      real spacing;
+      logic [15:0] number;
+      partner_plane = (stored_plane + 1) % PLANES;
+      spacing = core_period / fab_period / stored_per_cycle;
+
+      // each source starts at an even sequence
+      for (l = 0; l < generator_sources; l++)
+        if (next_seq[l][0])
+          queue_packet(l % PLANES, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(100);
+
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      for (int k = 0; k < pairs; k++) begin
+        l = k % generator_sources;
+        number = next_seq[l];
+        next_seq[l] += 2;
+        start = 1 + int'($floor(k * spacing));
+        id = new_record({slice, 5'(l)}, number, partner_plane, 1, rnd_between(1, 32));
+        queue[partner_plane].push_back('{bits: build_cell(id, 0), id: id, index: 0,
+                                         gap: start + WINDOW_PAIR_DELAY - last_send[partner_plane]});
+        last_send[partner_plane] = start + WINDOW_PAIR_DELAY;
+        id = new_record({slice, 5'(l)}, number + 16'd1, stored_plane, 1, rnd_between(1, 32));
+        queue[stored_plane].push_back('{bits: build_cell(id, 0), id: id, index: 0,
+                                        gap: start - last_send[stored_plane]});
+        last_send[stored_plane] = start;
+      end
+      wait_sent();
+      drain(100);
+    endtask
+
     static task test_small();
       real gbps;
-      play_model_case("one_cell");
+      real guaranteed;
+      // the case sends one-cell packets at the full rate of every plane, beyond the egress rate
+      play_model_case("one_cell", SATURATED_CREDIT_LIMIT);
       power_up(1'b1, TIMEOUT_RESET);
       generator_sources = 16;
+
+      // out-of-order packets below the window limit keep the 10-cycle bound
+      credit_phase_worst = 0;
+      window_pairs(WINDOW_PAIRS, 0, WINDOW_STORED_PER_CYCLE);
+      window_pairs(WINDOW_PAIRS, 1 % PLANES, WINDOW_STORED_PER_CYCLE);
+      wait_credits();
+      $display("FIGURE small_window_credit_cycles %0d", credit_phase_worst);
+      check_counters("small below the window limit");
+
+      // a standing backlog of one-cell packets saturates the windows
+      clear_counters();
       generator_min_cells = 1;
       generator_max_cells = 1;
       generator_interleave = 1;
       generator_start_pct = 100;
       generator_backlog = 500;
+      credit_phase_worst = 0;
+      credit_bound = SATURATED_CREDIT_LIMIT;
       generator_start = 1'b1;
-      measure_egress(1000, 5000, gbps);
+      measure_egress(beats_total + 1000, 5000, gbps);
       $display("FIGURE small_egress_gbps %0.1f", gbps);
+      guaranteed = SATURATED_CELLS_PER_CYCLE * 256.0 / core_period;
+      if (gbps < guaranteed)
+        fail($sformatf("%0.1f Gb/s delivered with the windows saturated, at least %0.1f guaranteed", gbps,
+                       guaranteed));
       drain(400);
+      credit_bound = CREDIT_LIMIT;
       check_counters("small");
       check_idle("small at rest");
+      $display("FIGURE small_saturated_credit_cycles %0d", credit_phase_worst);
     endtask
 
     // an access on every port in the first cycle after a reset ends
@@ -2331,7 +2410,8 @@ module rru_tb;
     endtask
 
     static function void finish_run();
-      $display("%s: %0d beats, worst credit return %0d fab cycles", test_name, beats_total, credit_worst);
+      $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate", test_name,
+               beats_total, credit_worst, credit_worst_saturated);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -2406,7 +2486,7 @@ module rru_tb;
         await_grant[p] = 1'b1;
         grant_backlog[p] = 1'b1;
         send_time[p].delete();
-        send_timed[p].delete();
+        send_limit[p].delete();
         if (checks_on && fab_low_fab >= 4 && pl_credit[p] !== 1'b0)
           fail($sformatf("pl_credit[%0d] high during fab reset", p));
         continue;
@@ -2433,14 +2513,19 @@ module rru_tb;
           grant_run[p]++;
         end else if (send_time[p].size() > 0) begin
           delay = ($realtime - send_time[p][0]) / fab_period;
-          if (send_timed[p][0] && credit_check) begin
-            if (int'(delay + 0.01) > credit_worst)
+          if (send_limit[p][0] != 0 && credit_check) begin
+            if (send_limit[p][0] == CREDIT_LIMIT && int'(delay + 0.01) > credit_worst)
               credit_worst = int'(delay + 0.01);
-            if (delay > CREDIT_LIMIT + 0.01)
-              fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell", p, delay));
+            if (send_limit[p][0] != CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
+              credit_worst_saturated = int'(delay + 0.01);
+            if (int'(delay + 0.01) > credit_phase_worst)
+              credit_phase_worst = int'(delay + 0.01);
+            if (delay > send_limit[p][0] + 0.01)
+              fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell, limit %0d", p, delay,
+                             send_limit[p][0]));
           end
           void'(send_time[p].pop_front());
-          void'(send_timed[p].pop_front());
+          void'(send_limit[p].pop_front());
         end else if (checks_on) begin
           fail($sformatf("plane %0d credit with no cell outstanding", p));
         end
