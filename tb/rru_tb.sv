@@ -1178,9 +1178,14 @@ module rru_tb;
       flush_contexts();
       bench_defaults();
       generator_max_cells = 1;
+      // one-cell packets at the full rate of every plane exceed the egress rate, so the windows
+      // saturate and these cells are held to that regime's credit bound
+      credit_bound = SATURATED_CREDIT_LIMIT;
       generator_start = 1'b1;
       for (int cycles = 0; cycles < 20000 && !all_synced(); cycles++)
         @(posedge core_clk);
+      generator_start = 1'b0;
+      credit_bound = CREDIT_LIMIT;
       drain(100);
       for (int l = 0; l < LOCAL_SOURCES; l++)
         if (!synced[l])
