@@ -503,6 +503,12 @@ Its standing backlog of one-cell packets from 16 sources then saturates the wind
 374.7 Gb/s and returns every credit by cycle t + 24. Seeds 1 to 240 of that run gave at most 41 cycles
 and at least 373.6 Gb/s.
 
+The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
+from what it sends. The priming traffic after every power-up and the reference case ``one_cell`` both
+send one-cell packets at the full rate of every plane, so their cells are held to t + 47. Every other
+cell is held to t + 10. The priming credits of ``+test=reset_min`` at seeds 4 and 5, outside the
+sign-off runs, take up to 18 and 16 cycles.
+
 Write queue
 -----------
 
