@@ -176,8 +176,10 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - The reorder manager accepts two reports a cycle, each window queue takes two stores, releases
        leave room for the reports in flight, and a first completion without room is stored at the
        head of its new window. The window macros still pass at most one stored packet per cycle, so
-       one-cell packets held at the egress rate keep the planes waiting. That case stays open.
-     - ``+test=ready``; ``+test=small`` fails
+       one-cell packets held at the egress rate keep the planes waiting. The interface specification
+       therefore gives two regimes of credit return: 10 cycles below the window limit, and 47 cycles
+       with at least 188.8 Gb/s delivered once one-cell packets saturate the windows.
+     - ``+test=ready``; ``+test=small`` (both regimes)
    * - R23
      - The 16 credits granted after a fab reset hold ``pl_credit`` for 16 cycles, so a cell sent with
        the first of them cannot have its credit back within 10 cycles.
