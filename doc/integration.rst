@@ -68,8 +68,10 @@ Plane ports
 Each plane's sender starts with no credits after ``fab_rst_n`` and receives 16, one per ``fab_clk``
 cycle, once the slice is ready. It sends one cell per credit. The link layer's turnaround, from the
 cycle in which ``pl_credit`` is high to the first cycle in which that credit can be used on
-``pl_valid``, must be at most 6 ``fab_clk`` cycles. The slice returns a credit within 10 cycles of its
-cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
+``pl_valid``, must be at most 6 ``fab_clk`` cycles. Below the window limit the slice returns a credit
+within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
+One-cell packets beyond that limit saturate the reorder windows, and their credits return within 47
+cycles while at least 188.8 Gb/s is delivered (Louny-RRU interface, Plane ports and credits).
 
 Port timing
 ===========
