@@ -243,8 +243,8 @@ How soon a credit comes back depends on the load that the reorder windows carry.
 completes ahead of its source's expected sequence is stored in its window, and so is an in-order
 packet while about ten released packets already wait for the egress. A stored packet takes two
 accesses of one single-port window macro, so the windows are certain to keep up with one stored
-packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high, credit return falls into one of two
-regimes, by the traffic at the plane ports:
+packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high, credit
+return falls into one of two regimes, by the traffic at the plane ports:
 
 .. list-table::
    :header-rows: 1

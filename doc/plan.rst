@@ -597,12 +597,12 @@ Counted from the cycle W in which the last cell is written into its cell macro:
    * - W + 7
      - ``eg_valid`` high with the first beat
 
-This leaves one cycle of the 8 allowed. The sign-off testbench sees only the ports, where the crossing
-and the ingress pipeline add to this, so the latency is measured by the project's own check
-(``make check-release-latency``, see Own checks, section Release latency). A monitor bound into the RTL
-times each packet of ``+test=latency`` from the cycle in which the reorder manager accepts its
-completion at the head of an empty window, which is W when nothing else is in the slice, to its first
-cycle on ``eg_valid``. All 16 packets of that run took 7 cycles.
+This leaves one cycle of the 8 allowed. The sign-off testbench sees only the ports, where the
+crossing and the ingress pipeline add to this, so the latency is measured by the project's own check
+(``make check-release-latency``, see Own checks, section Release latency). A monitor bound into the
+RTL times each packet of ``+test=latency`` from the cycle in which the reorder manager accepts its
+completion at the head of an empty window, which is W when nothing else is in the slice, to its
+first cycle on ``eg_valid``. All 16 packets of that run took 7 cycles.
 
 Clocking
 ========
