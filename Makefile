@@ -66,9 +66,12 @@ early: place
 # the whole sign-off at four jobs fits in 48 GB
 SIGNOFF_JOBS ?= 4
 
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: eco
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
