@@ -204,6 +204,17 @@ module rru_tb;
   longint cells_sent = 0;
   longint outstanding = 0;
 
+  // a discarded packet keeps its slots until the egress reader follows it, behind the packets
+  // released before it, so the generator counts its cells until every packet begun earlier has
+  // left and the chase has had time to run
+  typedef struct {
+    longint cells;
+    int before_id;
+    real free_time;
+  } discard_hold_t;
+  discard_hold_t discard_holds [$];
+  longint discard_held = 0;
+
   function automatic int record_key(input logic [6:0] source, input logic [15:0] number);
       return int'({9'd0, source, number});
   endfunction
@@ -364,10 +375,67 @@ module rru_tb;
     endfunction
 
     static function void release_cells(input int id);
+      longint cells;
         if (id >= 0 && book[id].counted) begin
-        outstanding -= book[id].sent - book[id].beats;
+        cells = book[id].sent - book[id].beats;
+        outstanding -= cells;
         book[id].counted = 1'b0;
+        if (cells > 0) begin
+          discard_holds.push_back('{cells: cells, before_id: next_id, free_time: -1.0});
+          discard_held += cells;
+        end
       end
+    endfunction
+
+    static function int oldest_live();
+      int oldest;
+      oldest = next_id;
+      for (int s = 0; s < SOURCES; s++)
+        foreach (pending[s][k])
+          if (book[pending[s][k]].counted) begin
+            if (pending[s][k] < oldest)
+              oldest = pending[s][k];
+            break;
+          end
+      return oldest;
+    endfunction
+
+    // the chase takes a cycle per cell and may pause once per cell for a full pool
+    static function void update_holds();
+      int oldest;
+      if (discard_holds.size() == 0)
+        return;
+      oldest = oldest_live();
+      for (int k = discard_holds.size() - 1; k >= 0; k--) begin
+        if (discard_holds[k].free_time < 0.0 && (oldest >= discard_holds[k].before_id || outstanding == 0))
+          discard_holds[k].free_time = $realtime + (2 * discard_holds[k].cells + 32) * core_period;
+        if (discard_holds[k].free_time >= 0.0 && $realtime >= discard_holds[k].free_time) begin
+          discard_held -= discard_holds[k].cells;
+          discard_holds.delete(k);
+        end
+      end
+    endfunction
+
+    static function void clear_holds();
+      discard_holds.delete();
+      discard_held = 0;
+    endfunction
+
+    // error packets wait for the same room as the generator's, or RESERVE may refuse them
+    static task wait_slots();
+      update_holds();
+      while (outstanding + discard_held + queued_cells() >= BACKLOG_LIMIT) begin
+        @(posedge core_clk);
+        update_holds();
+      end
+    endtask
+
+    static function int queued_cells();
+      int cells;
+      cells = 0;
+      for (int p = 0; p < PLANES; p++)
+        cells += queue[p].size();
+      return cells;
     endfunction
 
     static function void doom(input int id);
@@ -659,8 +727,10 @@ module rru_tb;
       int k;
       int id;
       bit may_start;
+      update_holds();
       may_start = generator_start && generator_plane_mask[plane] && generator_budget[plane] != 0
-                  && outstanding < generator_backlog && (generator_optional || outstanding < BACKLOG_LIMIT)
+                  && outstanding < generator_backlog
+                  && (generator_optional || outstanding + discard_held + queued_cells() < BACKLOG_LIMIT)
                   && active[plane].size() < generator_interleave;
       if (may_start && (active[plane].size() == 0 || rnd(100) < generator_start_pct))
         start_packet(plane);
@@ -859,6 +929,7 @@ module rru_tb;
         pending[s].delete();
       end
       outstanding = 0;
+      clear_holds();
       egress_busy = 1'b0;
       egress_id = -1;
     endfunction
@@ -1121,6 +1192,7 @@ module rru_tb;
       book.delete();
       key_map.delete();
       outstanding = 0;
+      clear_holds();
       egress_busy = 1'b0;
       reset_expectations();
     endfunction
@@ -2649,8 +2721,10 @@ module rru_tb;
       generator_start = 1'b1;
       for (int k = 0; k < 12; k++) begin
         #(300.0 + rnd(500));
-        if (rnd(3) == 0)
+        if (rnd(3) == 0) begin
+          wait_slots();
           send_error_packet(rnd(6), rnd(PLANES), generator_sources + rnd(LOCAL_SOURCES - generator_sources));
+        end
         if (rnd(4) == 0)
           expect_register(REG_ID, ID_VALUE, "ID in traffic");
       end
