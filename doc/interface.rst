@@ -628,8 +628,11 @@ The release side walks the window from E. A complete entry is released and E adv
 is passed without beats and E advances. An empty entry stops the walk.
 
 A lost report with d from 0 to 15 marks its entry lost unless it is already complete, and otherwise
-changes nothing. Any other lost report is ignored. A discarded packet's cells are freed at once,
-whether it was discarded at ingress or by the window.
+changes nothing. Any other lost report is ignored. A discarded packet gives no beats, whether it
+was discarded at ingress or by the window. It joins the release queue behind the packets already
+released, and its cells return to ``FREE_SLOTS`` one a cycle as the egress reader follows it. While
+``eg_ready`` holds the egress back, its slots therefore stay out of ``FREE_SLOTS`` until the packets
+ahead of it have left.
 
 Release timeout
 ---------------
