@@ -2687,6 +2687,8 @@ module rru_tb;
     static task test_random();
       int worst_packet;
       int worst_gap;
+      int kind;
+      int plane;
       power_up(1'b1, TIMEOUT_RESET);
       generator_sources = rnd_between(4, 24);
       generator_min_cells = rnd_between(1, 4);
@@ -2705,13 +2707,16 @@ module rru_tb;
       ready_pct = rnd_between(30, 100);
       input_midcycle = rnd(2);
 
-      // the timeout must stay longer than the slowest packet takes to arrive
+      // the timeout must stay longer than the slowest packet takes to arrive. An error packet goes out
+      // ahead of the generator's cells on its plane, so one of 257 cells adds to that time, and the
+      // release timeout would pass a packet held back behind it while a later one of its source
+      // completes on the other plane
       worst_gap = 0;
       for (int p = 0; p < PLANES; p++)
         if (gap_pct[p] > worst_gap)
           worst_gap = gap_pct[p];
-      worst_packet = (generator_long_pct > 0 ? generator_long_cells : generator_max_cells) * generator_interleave
-                     * 100 / (100 - worst_gap);
+      worst_packet = ((generator_long_pct > 0 ? generator_long_cells : generator_max_cells) * generator_interleave
+                      + MAX_CELLS + 1) * 100 / (100 - worst_gap);
       timeout_cycles = 3 * worst_packet + 1000;
       cfg_write_register(REG_TIMEOUT, timeout_cycles);
       note($sformatf("random: sources %0d, cells %0d to %0d, %0d%% up to %0d, interleave %0d, window %0d, backlog %0d, ready mode %0d at %0d%%, timeout %0d, inputs inside the cycle %0d",
@@ -2721,9 +2726,14 @@ module rru_tb;
       generator_start = 1'b1;
       for (int k = 0; k < 12; k++) begin
         #(300.0 + rnd(500));
+        // one error packet at most waits on a plane, so that the timeout above covers the hold-back
         if (rnd(3) == 0) begin
+          kind = rnd(6);
+          plane = rnd(PLANES);
+          while (queue[plane].size() > 0)
+            @(posedge fab_clk);
           wait_slots();
-          send_error_packet(rnd(6), rnd(PLANES), generator_sources + rnd(LOCAL_SOURCES - generator_sources));
+          send_error_packet(kind, plane, generator_sources + rnd(LOCAL_SOURCES - generator_sources));
         end
         if (rnd(4) == 0)
           expect_register(REG_ID, ID_VALUE, "ID in traffic");
