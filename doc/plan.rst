@@ -504,10 +504,12 @@ Its standing backlog of one-cell packets from 16 sources then saturates the wind
 and at least 373.6 Gb/s.
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
-from what it sends. The priming traffic after every power-up and the reference case ``one_cell`` both
-send one-cell packets at the full rate of every plane, so their cells are held to t + 47. Every other
-cell is held to t + 10. The priming credits of ``+test=reset_min`` at seeds 4 and 5, outside the
-sign-off runs, take up to 18 and 16 cycles.
+from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
+plane, so its cells are held to t + 47. Every other cell is held to t + 10. The priming traffic after
+every power-up sends its one-cell packets one every 8 ``fab_clk`` cycles on each plane, at most 12 in
+any 32 core cycles, which keeps it within the window limit. Sent at the full rate of every plane, it
+had returned credits up to 18 cycles late in ``+test=reset_min`` at seeds 4 and 5. In the twelve
+runs and in ``+test=reset_min`` at seeds 1 to 8, every credit now returns by t + 7.
 
 Write queue
 -----------

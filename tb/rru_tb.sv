@@ -15,6 +15,8 @@ module rru_tb;
   // one-cell packets beyond the window limit, from the interface's regimes of credit return
   localparam int SATURATED_CREDIT_LIMIT = 47;
   localparam real SATURATED_CELLS_PER_CYCLE = 0.5;
+  // fab cycles from one priming cell to the next on a plane: 4 planes send 12 in 32 core cycles at most
+  localparam int PRIME_SPACING = 8;
   // the small run's pairs of one-cell packets below that limit
   localparam int WINDOW_PAIRS = 400;
   localparam int WINDOW_PAIR_DELAY = 4;
@@ -286,6 +288,7 @@ module rru_tb;
   int generator_backlog = 600;
   int generator_budget [PLANES];
   int generator_plane_mask = '1;
+  int generator_spacing = 1;
 
   // egress sink and scoreboard
   int ready_mode = READY_HIGH;
@@ -1091,6 +1094,7 @@ module rru_tb;
       generator_window = 12;
       generator_backlog = 600;
       generator_plane_mask = '1;
+      generator_spacing = 1;
       for (int p = 0; p < PLANES; p++) begin
         generator_budget[p] = -1;
         gap_pct[p] = 0;
@@ -1178,14 +1182,12 @@ module rru_tb;
       flush_contexts();
       bench_defaults();
       generator_max_cells = 1;
-      // one-cell packets at the full rate of every plane exceed the egress rate, so the windows
-      // saturate and these cells are held to that regime's credit bound
-      credit_bound = SATURATED_CREDIT_LIMIT;
+      // one cell in 8 fab cycles on each plane keeps the one-cell packets within the window limit
+      // however many of them are stored, so their credits are held to the 10-cycle bound
+      generator_spacing = PRIME_SPACING;
       generator_start = 1'b1;
       for (int cycles = 0; cycles < 20000 && !all_synced(); cycles++)
         @(posedge core_clk);
-      generator_start = 1'b0;
-      credit_bound = CREDIT_LIMIT;
       drain(100);
       for (int l = 0; l < LOCAL_SOURCES; l++)
         if (!synced[l])
@@ -2801,7 +2803,7 @@ module rru_tb;
             item = queue[p].pop_front();
             send = 1'b1;
           end
-        end else if (!hold[p]) begin
+        end else if (!hold[p] && since_send[p] >= generator_spacing) begin
           send = bench::generate_cell(p, item);
         end
       end
