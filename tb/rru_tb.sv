@@ -1739,6 +1739,28 @@ module rru_tb;
       cfg_write_register(REG_TIMEOUT, timeout_cycles);
     endtask
 
+    // a read that meets a reset returns the register's value, sampled before or after the reset, and
+    // a write just before it makes an acknowledge without a read show as zero
+    static task handshake_read_point(input int which, input real offset);
+      logic [31:0] data;
+      cfg_write_register(REG_TIMEOUT, timeout_cycles);
+      fork
+        cfg_read(REG_ID, data);
+        begin
+          @(posedge mgmt_clk);
+          #(offset);
+          minimum_reset(which);
+        end
+      join
+      if (data !== ID_VALUE)
+        fail($sformatf("ID reads 0x%08h across reset %0d at %0.3f ns into the handshake", data, which, offset));
+      if (which == 0) begin
+        wait_ready();
+        cfg_write_register(REG_CONTROL, {30'd0, slice});
+        cfg_write_register(REG_TIMEOUT, timeout_cycles);
+      end
+    endtask
+
     static task test_reset_min();
       // start from whatever the flops hold, with the resets released
       for (int which = 0; which < 3; which++)
@@ -1788,6 +1810,8 @@ module rru_tb;
       for (int k = 0; k < 20; k++) begin
         handshake_point(2, k * core_period + rnd(100) / 1000.0);
         handshake_point(0, k * core_period + rnd(100) / 1000.0);
+        handshake_read_point(2, k * core_period + rnd(100) / 1000.0);
+        handshake_read_point(0, k * core_period + rnd(100) / 1000.0);
       end
       check_idle("at the end of the sweeps");
     endtask
