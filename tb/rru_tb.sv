@@ -15,6 +15,8 @@ module rru_tb;
   // one-cell packets beyond the window limit, from the interface's regimes of credit return
   localparam int SATURATED_CREDIT_LIMIT = 47;
   localparam real SATURATED_CELLS_PER_CYCLE = 0.5;
+  // fab cycles from one priming cell to the next on a plane: 4 planes send 12 in 32 core cycles at most
+  localparam int PRIME_SPACING = 8;
   // the small run's pairs of one-cell packets below that limit
   localparam int WINDOW_PAIRS = 400;
   localparam int WINDOW_PAIR_DELAY = 4;
@@ -297,6 +299,7 @@ module rru_tb;
   int generator_backlog = 600;
   int generator_budget [PLANES];
   int generator_plane_mask = '1;
+  int generator_spacing = 1;
 
   // egress sink and scoreboard
   int ready_mode = READY_HIGH;
@@ -1162,6 +1165,7 @@ module rru_tb;
       generator_window = 12;
       generator_backlog = 600;
       generator_plane_mask = '1;
+      generator_spacing = 1;
       for (int p = 0; p < PLANES; p++) begin
         generator_budget[p] = -1;
         gap_pct[p] = 0;
@@ -1250,14 +1254,12 @@ module rru_tb;
       flush_contexts();
       bench_defaults();
       generator_max_cells = 1;
-      // one-cell packets at the full rate of every plane exceed the egress rate, so the windows
-      // saturate and these cells are held to that regime's credit bound
-      credit_bound = SATURATED_CREDIT_LIMIT;
+      // one cell in 8 fab cycles on each plane keeps the one-cell packets within the window limit
+      // however many of them are stored, so their credits are held to the 10-cycle bound
+      generator_spacing = PRIME_SPACING;
       generator_start = 1'b1;
       for (int cycles = 0; cycles < 20000 && !all_synced(); cycles++)
         @(posedge core_clk);
-      generator_start = 1'b0;
-      credit_bound = CREDIT_LIMIT;
       drain(100);
       for (int l = 0; l < LOCAL_SOURCES; l++)
         if (!synced[l])
@@ -1809,6 +1811,28 @@ module rru_tb;
       cfg_write_register(REG_TIMEOUT, timeout_cycles);
     endtask
 
+    // a read that meets a reset returns the register's value, sampled before or after the reset, and
+    // a write just before it makes an acknowledge without a read show as zero
+    static task handshake_read_point(input int which, input real offset);
+      logic [31:0] data;
+      cfg_write_register(REG_TIMEOUT, timeout_cycles);
+      fork
+        cfg_read(REG_ID, data);
+        begin
+          @(posedge mgmt_clk);
+          #(offset);
+          minimum_reset(which);
+        end
+      join
+      if (data !== ID_VALUE)
+        fail($sformatf("ID reads 0x%08h across reset %0d at %0.3f ns into the handshake", data, which, offset));
+      if (which == 0) begin
+        wait_ready();
+        cfg_write_register(REG_CONTROL, {30'd0, slice});
+        cfg_write_register(REG_TIMEOUT, timeout_cycles);
+      end
+    endtask
+
     static task test_reset_min();
       // start from whatever the flops hold, with the resets released
       for (int which = 0; which < 3; which++)
@@ -1858,6 +1882,8 @@ module rru_tb;
       for (int k = 0; k < 20; k++) begin
         handshake_point(2, k * core_period + rnd(100) / 1000.0);
         handshake_point(0, k * core_period + rnd(100) / 1000.0);
+        handshake_read_point(2, k * core_period + rnd(100) / 1000.0);
+        handshake_read_point(0, k * core_period + rnd(100) / 1000.0);
       end
       check_idle("at the end of the sweeps");
     endtask
@@ -2885,7 +2911,7 @@ module rru_tb;
             item = queue[p].pop_front();
             send = 1'b1;
           end
-        end else if (!hold[p]) begin
+        end else if (!hold[p] && since_send[p] >= generator_spacing) begin
           send = bench::generate_cell(p, item);
         end
       end
