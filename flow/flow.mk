@@ -13,6 +13,8 @@ FINAL_GDS = $(flow_results)/6_final.gds
 SCAN_CHAINS = $(flow_results)/scan_chains.csv
 SKEW_SCHEDULE = $(flow_results)/skew_schedule.csv
 flow_stamps = $(FLOW_BUILD)/stamps
+# threads of each session of the layout tool that the flow's own scripts run
+export LAYOUT_THREADS ?= 8
 flow_platform = $(FLOW_HOME)/platforms/asap7
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 

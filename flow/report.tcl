@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count $::env(LAYOUT_THREADS)
 
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count $::env(LAYOUT_THREADS)
 
 # one corner a session, since a session with several gives the fast view the slow clock-to-output
 set platform $::env(PLATFORM_DIR)

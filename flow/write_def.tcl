@@ -1,3 +1,3 @@
-set_thread_count 8
+set_thread_count $::env(LAYOUT_THREADS)
 read_db $::env(DATABASE)
 write_def $::env(DEF)

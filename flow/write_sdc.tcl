@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count $::env(LAYOUT_THREADS)
 
 # a mode's constraints in their post-tree form, flattened for the chip's timing
 set platform $::env(PLATFORM_DIR)
