@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
   DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route final views eco eco-round flow-ci FORCE
+.PHONY: synth floorplan place cts grt route final views paths eco eco-round flow-ci FORCE
 
 synth: $(flow_netlist)
 floorplan: $(flow_results)/2_floorplan.odb
@@ -184,6 +184,21 @@ $(view_dir)/rru.spef: $(FINAL_DEF)
 
 $(view_dir)/rru.gds: $(FINAL_GDS)
 	mkdir -p $(@D) && cp $< $@
+
+# the sign-off run's parasitics, where its report names the final DEF as it is now
+SIGNOFF_OUT ?= build/signoff/rru
+signoff_parasitics = $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef \
+  && grep -q "$$(sha256sum < $(FINAL_DEF) | cut -c1-64)" $(SIGNOFF_OUT)/report.json && echo $(SIGNOFF_OUT)/parasitics)
+
+# the three loops, the worst core_clk paths and both sides of every macro clock pin, on the
+# flow's parasitics and on the sign-off run's
+paths_session = DATABASE=$(flow_results)/6_final.odb SDC=constraints/rru_func.sdc PLATFORM_DIR=$(flow_platform)
+paths: $(FINAL_DEF) flow/report_paths.tcl
+	$(paths_session) SPEF=$(FINAL_SPEF) REPORT=$(FLOW_BUILD)/paths_flow.txt \
+	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_flow.log)
+	$(if $(signoff_parasitics),$(paths_session) SPEF_DIR=$(signoff_parasitics) REPORT=$(FLOW_BUILD)/paths_signoff.txt \
+	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_signoff.log), \
+	  echo "paths: $(SIGNOFF_OUT) holds no sign-off parasitics of this database"; exit 1)
 
 # one ECO round on the final database, with the sign-off run's parasitics where they are newer
 # than the database, and the final views again
