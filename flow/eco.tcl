@@ -24,7 +24,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# parasitics of the sign-off run where there are some, else an extraction of our own
+# Parasitics of the sign-off run where there are some, else an extraction of our own. They set only
+# the figures before the round, since the layout tool's repair extracts again on its own.
 set block [ord::get_db_block]
 if {[info exists ::env(SIGNOFF_SPEF_DIR)] && [file exists $::env(SIGNOFF_SPEF_DIR)]} {
   foreach {corner tag} {slow SS fast FF} {

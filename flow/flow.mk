@@ -200,11 +200,11 @@ paths: $(FINAL_DEF) flow/report_paths.tcl
 	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_signoff.log), \
 	  echo "paths: $(SIGNOFF_OUT) holds no sign-off parasitics of this database"; exit 1)
 
-# one ECO round on the final database, with the sign-off run's parasitics where they are newer
-# than the database, and the final views again
-ECO_PARASITICS ?= build/signoff/slack/parasitics
-# the margin that flat timing at the chip takes from hold inside the block
-ECO_HOLD_MARGIN = 5
+# one ECO round on the final database, with the sign-off run's parasitics where they are of this
+# database, and the final views again
+# On the power grid run, sign-off's own extraction put hold at FF up to 6.3 ps below the flow's at
+# endpoints under 20 ps, and flat timing at the chip takes up to 5 ps more, so the round aims at 12.
+ECO_HOLD_MARGIN = 12
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 # the views follow in a make of their own, which sees the database that the round rewrote
 eco: eco-round
@@ -212,7 +212,7 @@ eco: eco-round
 
 eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
 	PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
-	  $(if $(shell test $(ECO_PARASITICS)/SS.spef -nt $(FINAL_DEF) && echo newer),SIGNOFF_SPEF_DIR=$(ECO_PARASITICS)) \
+	  $(if $(signoff_parasitics),SIGNOFF_SPEF_DIR=$(signoff_parasitics)) \
 	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(LAYOUT_ECO_REPAIR) \
 	  $(foreach name,SLEW_MARGIN CAP_MARGIN,$(name)=$(call flow_setting,$(name))) DONT_USE_CELLS='$(flow_dont_use)' \
 	  FILL_CELLS='$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))' \
