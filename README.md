@@ -73,6 +73,7 @@ which tool runs each step.
 | `make sim` | the testbench's twelve runs in Verilator |
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make paths` | the worst paths of the three one-cycle loops, the 20 worst core_clk paths and the slack on both sides of every macro clock pin at SS, on the flow's parasitics and on those of the last sign-off run of the same DEF |
 | `make equiv` | equivalence of the routed netlist with the RTL |
 | `make checks` | the project's own checks of clocks, hold-buffer and SLVT shares, scan shift, four-state reset and the IR analysis's feed points |
 | `make power-sources` | writes the IR analysis's feed points from the final layout into the sign-off configuration |
