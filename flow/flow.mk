@@ -13,6 +13,8 @@ FINAL_GDS = $(flow_results)/6_final.gds
 SCAN_CHAINS = $(flow_results)/scan_chains.csv
 SKEW_SCHEDULE = $(flow_results)/skew_schedule.csv
 flow_stamps = $(FLOW_BUILD)/stamps
+# threads of each session of the layout tool that the flow's own scripts run
+export LAYOUT_THREADS ?= 8
 flow_platform = $(FLOW_HOME)/platforms/asap7
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
@@ -21,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
   DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route final views eco eco-round flow-ci FORCE
+.PHONY: synth floorplan place cts grt route final views paths eco eco-round flow-ci FORCE
 
 synth: $(flow_netlist)
 floorplan: $(flow_results)/2_floorplan.odb
@@ -197,11 +199,26 @@ $(view_dir)/rru_%.spef: $(FINAL_DEF)
 $(view_dir)/rru.gds: $(FINAL_GDS)
 	mkdir -p $(@D) && cp $< $@
 
-# one ECO round on the final database, with the sign-off run's parasitics where they are newer
-# than the database, and the final views again
-ECO_PARASITICS ?= build/signoff/slack/parasitics
-# the margin that flat timing at the chip takes from hold inside the block
-ECO_HOLD_MARGIN = 5
+# the sign-off run's parasitics, where its report names the final DEF as it is now
+SIGNOFF_OUT ?= build/signoff/rru
+signoff_parasitics = $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef \
+  && grep -q "$$(sha256sum < $(FINAL_DEF) | cut -c1-64)" $(SIGNOFF_OUT)/report.json && echo $(SIGNOFF_OUT)/parasitics)
+
+# the three loops, the worst core_clk paths and both sides of every macro clock pin, on the
+# flow's parasitics and on the sign-off run's
+paths_session = DATABASE=$(flow_results)/6_final.odb SDC=constraints/rru_func.sdc PLATFORM_DIR=$(flow_platform)
+paths: $(FINAL_DEF) flow/report_paths.tcl
+	$(paths_session) SPEF=$(FINAL_SPEF) REPORT=$(FLOW_BUILD)/paths_flow.txt \
+	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_flow.log)
+	$(if $(signoff_parasitics),$(paths_session) SPEF_DIR=$(signoff_parasitics) REPORT=$(FLOW_BUILD)/paths_signoff.txt \
+	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_signoff.log), \
+	  echo "paths: $(SIGNOFF_OUT) holds no sign-off parasitics of this database"; exit 1)
+
+# one ECO round on the final database, with the sign-off run's parasitics where they are of this
+# database, and the final views again
+# On the power grid run, sign-off's own extraction put hold at FF up to 6.3 ps below the flow's at
+# endpoints under 20 ps, and flat timing at the chip takes up to 5 ps more, so the round aims at 12.
+ECO_HOLD_MARGIN = 12
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 # the views follow in a make of their own, which sees the database that the round rewrote
 eco: eco-round
@@ -209,7 +226,7 @@ eco: eco-round
 
 eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
 	PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
-	  $(if $(shell test $(ECO_PARASITICS)/SS.spef -nt $(FINAL_DEF) && echo newer),SIGNOFF_SPEF_DIR=$(ECO_PARASITICS)) \
+	  $(if $(signoff_parasitics),SIGNOFF_SPEF_DIR=$(signoff_parasitics)) \
 	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(LAYOUT_ECO_REPAIR) \
 	  $(foreach name,SLEW_MARGIN CAP_MARGIN,$(name)=$(call flow_setting,$(name))) DONT_USE_CELLS='$(flow_dont_use)' \
 	  FILL_CELLS='$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))' \
