@@ -499,9 +499,19 @@ than its share, and its credits can then take longer.
 The small run (``+test=small``, seed 1) checks both regimes. Below the window limit it sends pairs of
 one-cell packets, the later sequence first on one plane and its partner 4 cycles later on the other,
 0.4 stored packets per core cycle, all of them in one macro, and every credit returns by cycle t + 7.
-Its standing backlog of one-cell packets from 16 sources then saturates the windows, delivers
-374.7 Gb/s and returns every credit by cycle t + 24. Seeds 1 to 240 of that run gave at most 41 cycles
-and at least 373.6 Gb/s.
+It then sends 300 bursts at the window limit itself. In each burst both planes send one-cell packets
+at their full rate for 16 fab cycles, 32 cells of 16 sources. Each plane first sends the later
+sequence of 8 pairs and then the earlier sequence of the pairs that the other plane began, 8 cycles
+after their partners, so that 16 packets of odd sequence are stored in one macro. A burst starts every
+23 fab cycles, one more than the shortest period that keeps any 32 core cycles (21.7 ns) at 32 cells,
+so the 16 stores arrive in 8 fab cycles (11.8 core cycles) and the 32 cells in 23.6 core cycles. The
+run measures the most cells and stored packets sent in any 32 core cycles, 32 and 16, fails if either
+is exceeded, and every credit returns by cycle t + 7. A period of 22 fab cycles, with no cycle to
+spare, still returned every credit by t + 7, while 21 (34 cells and 18 stores in 32 core cycles, above
+the egress rate on average) returned them up to 27 cycles late. Its standing backlog of one-cell
+packets from 16 sources then saturates the windows, delivers 375.3 Gb/s and returns every credit by
+cycle t + 22. Seeds 1 to 240 of that run gave every credit of the bursts by t + 7 and, once the
+windows saturate, at most 39 cycles and at least 373.7 Gb/s.
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every

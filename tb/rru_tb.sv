@@ -21,6 +21,11 @@ module rru_tb;
   localparam int WINDOW_PAIRS = 400;
   localparam int WINDOW_PAIR_DELAY = 4;
   localparam real WINDOW_STORED_PER_CYCLE = 0.4;
+  // and its bursts at that limit: 32 cells from all planes at full rate, half of them stored, then a
+  // pause that keeps any 32 core cycles at 32 cells and 16 stores with one fab cycle to spare
+  localparam int WINDOW_BURSTS = 300;
+  localparam int BURST_CELLS = 32;
+  localparam int BURST_MARGIN = 1;
   localparam int TIMEOUT_MARGIN = 64;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -278,6 +283,10 @@ module rru_tb;
   real plane_last [PLANES];
   bit plane_measure = 1'b0;
   real fab_release_time = 0.0;
+  int burst_margin = BURST_MARGIN;
+  bit burst_record = 1'b0;
+  real burst_cells [$];
+  real burst_stored [$];
 
   // generator
   int active [PLANES][$];
@@ -767,6 +776,11 @@ module rru_tb;
       send_limit[plane].push_back(core_rst_n && capture > credit_exempt_until && !grant_backlog[plane]
                                   ? credit_bound : 0);
       since_send[plane] = 0;
+      if (burst_record && item.id >= 0) begin
+        burst_cells.push_back(capture);
+        if (book[item.id].sequence_number[0] && !sent_partner(item.id))
+          burst_stored.push_back(capture);
+      end
       model_cell(plane, item, capture);
       if (plane_measure) begin
         if (plane_cells[plane] == 0)
@@ -774,6 +788,28 @@ module rru_tb;
         plane_last[plane] = capture;
         plane_cells[plane]++;
       end
+    endfunction
+
+    // whether the earlier sequence of a pair has gone before this packet
+    static function bit sent_partner(input int id);
+      int key;
+      key = record_key(book[id].source, book[id].sequence_number - 16'd1);
+      return !key_map.exists(key) || book[key_map[key]].sent > 0;
+    endfunction
+
+    // the most captures that fall into any 32 core cycles
+    static function int window_peak(input real times [$]);
+      int peak;
+      int last;
+      peak = 0;
+      last = 0;
+      for (int first = 0; first < times.size(); first++) begin
+        while (last < times.size() && times[last] < times[first] + 32.0 * core_period)
+          last++;
+        if (last - first > peak)
+          peak = last - first;
+      end
+      return peak;
     endfunction
 
     // a cell for the first cycle after a reset, driven at the next fab_clk edge that has a credit
@@ -1651,9 +1687,72 @@ module rru_tb;
       drain(100);
     endtask
 
+    // one-cell packets in bursts at the window limit: every plane sends at full rate, first the later
+    // sequence of its pairs and then the earlier sequence of the pairs that the plane before it began, so
+    // that every later sequence is stored, and all of them odd, into one window macro; the pause makes
+    // the burst period one fab cycle longer than any 32 core cycles
+    static task window_bursts(input int bursts);
+      int length;
+      int half;
+      int period;
+      int start;
+      int last_send [PLANES];
+      int l;
+      int id;
+      int partner_plane;
+      int partner [PLANES][$];
+      length = BURST_CELLS / PLANES;
+      half = length / 2;
+      period = int'($floor(32.0 * core_period / fab_period)) + 1 + burst_margin;
+
+      // each source starts at an even sequence
+      for (l = 0; l < LOCAL_SOURCES; l++)
+        if (next_seq[l][0])
+          queue_packet(l % PLANES, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(100);
+
+      burst_cells.delete();
+      burst_stored.delete();
+      burst_record = 1'b1;
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      l = 0;
+      for (int k = 0; k < bursts; k++) begin
+        start = 1 + k * period;
+        for (int i = 0; i < half; i++)
+          for (int p = 0; p < PLANES; p++) begin
+            partner[p].push_back(new_record({slice, 5'(l)}, next_seq[l], (p + 1) % PLANES, 1, rnd_between(1, 32)));
+            id = new_record({slice, 5'(l)}, next_seq[l] + 16'd1, p, 1, rnd_between(1, 32));
+            next_seq[l] += 2;
+            queue[p].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: start + i - last_send[p]});
+            last_send[p] = start + i;
+            l = (l + 1) % LOCAL_SOURCES;
+          end
+        for (int i = 0; i < half; i++)
+          for (int p = 0; p < PLANES; p++) begin
+            partner_plane = (p + 1) % PLANES;
+            id = partner[p][i];
+            queue[partner_plane].push_back('{bits: build_cell(id, 0), id: id, index: 0,
+                                             gap: start + half + i - last_send[partner_plane]});
+            last_send[partner_plane] = start + half + i;
+          end
+        for (int p = 0; p < PLANES; p++)
+          partner[p].delete();
+      end
+      wait_sent();
+      burst_record = 1'b0;
+      drain(100);
+    endtask
+
     static task test_small();
       real gbps;
       real guaranteed;
+      int cells;
+      int stored;
       // the case sends one-cell packets at the full rate of every plane, beyond the egress rate
       play_model_case("one_cell", SATURATED_CREDIT_LIMIT);
       power_up(1'b1, TIMEOUT_RESET);
@@ -1666,6 +1765,20 @@ module rru_tb;
       wait_credits();
       $display("FIGURE small_window_credit_cycles %0d", credit_phase_worst);
       check_counters("small below the window limit");
+
+      // bursts at the window limit keep it too
+      credit_phase_worst = 0;
+      window_bursts(WINDOW_BURSTS);
+      wait_credits();
+      cells = window_peak(burst_cells);
+      stored = window_peak(burst_stored);
+      $display("FIGURE small_burst_peak_cells %0d", cells);
+      $display("FIGURE small_burst_peak_stored %0d", stored);
+      $display("FIGURE small_burst_credit_cycles %0d", credit_phase_worst);
+      if (cells > 32 || stored > 16)
+        fail($sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the window limit",
+                       cells, stored));
+      check_counters("small in bursts at the window limit");
 
       // a standing backlog of one-cell packets saturates the windows
       clear_counters();
@@ -2797,6 +2910,9 @@ module rru_tb;
       ;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
+    // a negative margin breaks the window limit, for the check's own test
+    if ($value$plusargs("burst_margin=%d", burst_margin))
+      ;
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;

@@ -1,0 +1,23 @@
+import os
+import subprocess
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
+BENCH = os.path.join(ROOT, "build", "tb", "verilator", "rru_tb")
+
+
+def run_small(*arguments):
+    subprocess.run(["make", "-C", ROOT, "--no-print-directory", "build/tb/verilator/rru_tb"], check=True,
+                   capture_output=True, timeout=1800)
+    result = subprocess.run([BENCH, "+test=small", *arguments, "+period_ns=0.678"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=300)
+    print(result.stdout[-4000:])
+    return result.stdout
+
+
+# bursts of the small run, one fab cycle too close, break the window limit
+def test_bursts_beyond_window_limit_fail():
+    output = run_small("+burst_margin=-1")
+    assert "FIGURE small_burst_peak_cells 34" in output
+    assert "beyond the window limit" in output
+    assert "BENCH FAIL" in output
