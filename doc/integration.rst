@@ -183,29 +183,55 @@ M8 straps must join them too where they cross them. They are not pins of the abs
 Views
 =====
 
+``make views`` writes the hand-off views from the final database into ``build/flow/views``, and
+``make check-views`` reads each one back.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - view
      - contents
-   * - GDS
-     - the routed block merged with the standard cells and macros of the PDK
-   * - LEF
-     - outline, pins and obstructions on M1 to M7
-   * - Liberty
-     - port timing at SS and FF in the functional mode, including clock insertion
-   * - netlist
-     - routed Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics of the routed block at the slow and fast corners
-   * - SDC
-     - one file for the functional mode and one for scan shift
+   * - ``rru.gds``
+     - the routed block merged with the standard cells of the PDK. The SRAM macros are references
+       without layout, as the PDK gives them.
+   * - ``rru.lef``
+     - outline, every signal pin on its edge and layer, the supply pins on M7, and obstructions over
+       the whole outline on M1 to M7
+   * - ``rru_ss.lib``, ``rru_tt.lib``, ``rru_ff.lib``
+     - port timing in the functional mode, one corner a file (see Timing model)
+   * - ``rru.v``
+     - routed netlist with the scan chains stitched, without taps and fill
+   * - ``rru_ss.spef``, ``rru_tt.spef``, ``rru_ff.spef``
+     - parasitics of the routed block. The PDK has one set of extraction rules, so the three files
+       are one extraction.
+   * - ``rru_func_CORNER.sdc``, ``rru_shift_CORNER.sdc``
+     - the constraints of both modes as signed off, one file a corner, with the port clock arrivals
+       written in as values. They source nothing and name no path.
    * - skew table
      - every flop or macro clock pin given an offset, with the offset and the worst setup and hold
-       slack on each side at SS and FF
+       slack on each side at SS and FF (``make check-clocks``). No pin has an offset, and the table
+       says so.
 
-The macros have typical-only timing views, so every timing figure through them is an estimate.
+Timing model
+------------
+
+The Liberty models are extracted from the routed database with its own parasitics, one corner a
+session, in the functional mode and without the port drivers of the sign-off constraints. Each input
+of ``pl_*``, ``eg_ready`` and ``cfg_*`` has a setup and a hold arc against its own clock, each output a
+clock-to-output arc, and each clock pin its minimum and maximum tree path, minimum period and minimum
+pulse width. The setup and hold arcs hold the block's 5% on-chip variation, but the delay arcs and tree
+paths are nominal, so the chip's timer must derate the instance by 5% as it does its own cells. A
+port's wire appears as pin capacitance (up to 29 fF on ``pl_cell``), and output tables count the pin's
+own capacitance (up to 20 fF on ``eg_*``) into the load. With those settings the model's port margins
+agree with the routed block's port slack to within 48 ps at SS.
+
+The model leaves out the paths inside the block, which the block's sign-off covers, the crossing
+bounds and the other exceptions, the scan shift mode and the scan ports, and the ten register-port
+inputs that the block never reads. The resets carry only the bound of their maximum delay. Crosstalk
+is not modelled, and neither is the credit for the clock path that a port register shares with the
+block's mean arrival, so the model is slightly pessimistic. Timing through the SRAM macros rests on
+typical-only views with a 10% derate and is an estimate.
 
 Measured figures
 ================

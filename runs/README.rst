@@ -110,5 +110,6 @@ Records
 * `Routed slice and first sign-off run <routed.rst>`_
 * `Late credits, the second routed slice and its sign-off run <credits.rst>`_
 * `Power grid for the IR limit <power-grid.rst>`_
+* `Credit regimes, test quality and release latency <credit-regimes.rst>`_
 * `Hold at FF in the flow and in sign-off <hold-margin.rst>`_
 * `Loops, worst paths and macro clock offsets <paths.rst>`_
