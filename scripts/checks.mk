@@ -39,7 +39,7 @@ CHECK_RUN = mkdir -p $(CHECKS_BUILD) && set -o pipefail &&
 checks: check-floorplan check-clocks check-hold-share check-slvt-share check-scan-shift check-xprop \
 	check-xprop-netlist check-power-sources check-views check-release-latency
 
-check-floorplan:
+check-floorplan: $(PLACED_DEF)
 	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
 	  --platform-config $(CHECK_PLATFORM)/config.mk --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) --planes $(PLANES) \
 	  | tee $(CHECKS_BUILD)/floorplan.log
