@@ -6,18 +6,20 @@ The plan was worked through case by case against the requirements, and each faul
 with a concrete failing case. Every fault was fixed in the plan without easing a requirement. The
 plan then had four planes. Rows R11 and R15 give their figures for the two planes that the slice is
 built with, R9 adds the two-plane count to its four-plane case, and the other rows keep the figures of
-the four-plane plan. Rows R21 to R23 were found later by the testbench on the RTL. The last column
-names the testbench run (by its plusarg) or the physical run that covers the fix.
+the four-plane plan. Rows R21 to R23 were found later by the testbench on the RTL. The last two
+columns name the testbench run (by its plusarg) or the physical run that covers the fix, and its
+result in the release run (run record "Release 1.0 sign-off").
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 31 20
+   :widths: 5 30 8 27 15 15
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - result
    * - R1
      - One-cell packets of sources 0 to 15 arrive out of order across planes. Each stored completion
        is written and later read in one single-port reorder macro, so release falls to 0.5 to 0.67
@@ -26,18 +28,22 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - In-order completions bypass the macros. The two macros are interleaved by sequence bit 0,
        each with a flop queue and read bypass.
      - ``+test=small`` (one-cell packets of 16 sources, egress rate), ``+test=workload``
+     - partly met. The workload gives 377.3 Gb/s, but one-cell packets behind a standing backlog
+       give 375.3 Gb/s, because the two single-port window macros pass one stored packet a cycle.
    * - R2
      - After a core reset the unreset context of source 5 still names a tail slot that the counter
        hands to another packet, so one slot has two owners.
      - serious
      - The planes rewrite all 32 contexts with fresh head slots before ``READY`` and before credits.
      - ``+test=resets``, the allocator's slot assertions
+     - passes
    * - R3
      - A packet discarded part-way reaches the egress reader while some of its cells are still
        queued, so the chase follows an unwritten link word into the free list.
      - serious
      - A discarded packet is handed on only after all its queued cells are written.
      - ``+test=full``, the allocator's slot assertions
+     - passes
    * - R4
      - After a core reset the expected sequence is 0, so a source at sequence 41,000, or one that
        restarts its numbering, has every packet discarded until its sequence wraps.
@@ -45,12 +51,14 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - A synchronized flag per source, cleared by core reset and by a timeout period of only
        out-of-window arrivals. An unsynchronized source adopts its next completed packet.
      - ``+test=resets``, ``+test=stall`` (sequence jump)
+     - passes
    * - R5
      - The reorder entry of head, length, cell count and plane needs 36 bits in a 32-bit word.
      - minor
      - The entry keeps cell count minus one and last-cell bytes (27 bits), and the length is rebuilt
        at release.
      - descriptor checks in ``+test=workload``
+     - passes
    * - R6
      - A first cell fails its CRC while its source is idle, and the next cells form a headless packet
        that is released as good. A reset alone leaves the same holes.
@@ -58,6 +66,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - A CRC error marks every source of its plane for resynchronization, and either reset marks every
        context. A sequence change ends the packet in progress as lost.
      - ``+test=errors``, ``+test=resets``
+     - passes
    * - R7
      - A fab reset alone at FIFO pointers 9 and 9 makes the core side see 23 entries, replay stale
        cells and return 23 credits on top of 16.
@@ -65,12 +74,14 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - The core side clears its read pointer on a synchronized fab reset, and credits wait until the
        fab side sees it at zero. A core reset keeps the pointer and discards entries.
      - ``+test=reset_min``, ``+test=resets``, sender credit check
+     - passes
    * - R8
      - A source stops in mid-packet on every plane. The timeout passes its sequence, but the partial
        packets keep 600 slots, and a second such source starves the buffer.
      - serious
      - Passing a sequence by timeout kills any packet of it still in progress.
      - ``+test=stall`` (kill), free count back to full
+     - passes
    * - R9
      - At four planes the plane stages of planes 1 and 2 fill the band above the banks, and passing
        buses need about 1,600 of about 1,000 usable tracks at one cut.
@@ -80,6 +91,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
        counted cut table. At two planes both plane stages sit at the free ends, and the worst cut
        carries 1,052 wires, 56% of about 1,870 usable tracks.
      - cut count in the design plan, the trial placement's congestion map
+     - routed with no global-route overflow and 0 router violations
    * - R10
      - A pipeline register added on a far bank's path makes a write meet a read on one single-port
        macro, or two reads reach the read mux together.
@@ -87,6 +99,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - A fixed two-cycle lag between link and cell access for every bank and operation, with every
        cell macro's ports registered once at the bank.
      - one-operation-per-macro assertions in every run
+     - passes in every run
    * - R11
      - A bank clocked 120 ps late on a 300 ps tree passes the 380 ps insertion limit. A late offset
        of 60 ps on the four cell banks adds about 4 hold buffers to each of their 1,064 input pins,
@@ -95,18 +108,21 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - Offsets early by preference, late ones kept within 380 ps of insertion, a 300 ps tree from a
        central root, and a hold-buffer budget made before the tree.
      - the routed database's clock scripts (insertion, skew, offsets, hold-buffer share)
+     - insertion 299.9 ps (core, SS), no offset scheduled, hold buffers 5.51%
    * - R12
      - The block's own grid would use all of the 3% IR limit while the chip's M8 and M9 add drop
        above the feed points.
      - minor
      - The block's grid is designed for 2% from stated feed points. The limit stays 3%.
      - sign-off IR analysis with the stated sources
+     - open: 2.55% VDD and 2.74% VSS against the 2% share, within the 3% limit
    * - R13
      - The three one-cycle loops start and end at one macro's clock pin within a bank, so no offset
        helps them.
      - minor
      - The loops close by logic and placement, with 346 ps for the chase loop's logic and wire.
      - placed and routed timing of the loops at SS
+     - met at SS: chase +43.7 ps, pop +79.8 ps, context +123.2 ps
    * - R14
      - The bank model left out free-list pops, which a four-plane burst with empty pools needs, and
        the link macros then need about 5.4 operations per cycle of 6.
@@ -114,6 +130,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - A free-list node carries two spare free addresses, so one pop yields three slots. The bank
        model was rerun with pops and kept every plane at full rate.
      - ``+test=burst`` (``ingress_plane_gbps``), the bank model
+     - passes, 256.0 Gb/s a plane
    * - R15
      - Two sources are pulled with 240 cells received on each of the two planes. Their partial
        packets hold all 960 free slots, no later packet completes to start a timeout, and the other
@@ -122,6 +139,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - A packet in progress that receives no cell for a timeout period is ended as lost and its cells
        are freed.
      - ``+test=stall`` (stalled sources), free count back to full
+     - passes
    * - R16
      - A reset asserted asynchronously just before a core edge changes the FIFO read pointer inside
        its setup window. Core reset keeps that pointer, so the error stays and the sender overruns
@@ -130,6 +148,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - Each reset synchronizer adds two flops without asynchronous clear, and logic uses only their
        output, so assertion is synchronous too.
      - recovery and removal timing of the synchronizers, ``+test=reset_min``
+     - passes, recovery and removal met
    * - R17
      - Six sources interleaved on one plane put each 200-cell packet in one bank. Egress then reads
        that bank for 200 cycles, no push can run and the pool overflows, or a plane's write queue
@@ -138,6 +157,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - A cell's next slot comes from a different bank, and the chase pauses a cycle when a pool is
        full so that a push can run.
      - ``+test=full``, the bank model (six-source runs)
+     - passes
    * - R18
      - A source loses its synchronized flag with packet 19 still held behind a missing 18, then
        adopts 80. Entry 3 either releases old 19 as 83 or leaks its cells.
@@ -145,6 +165,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - When the flag is cleared, the window's complete packets are released in order and the window
        is emptied before a new sequence is adopted.
      - ``+test=stall`` (window drain)
+     - passes
    * - R19
      - A fab reset alone while the sender holds 10 unused credits leaves it with 26 after the slice
        grants 16, and a later core stall lets it overwrite unread cells.
@@ -152,6 +173,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - The fab reset also resets the link layer's sender, which clears its credits and keeps
        ``pl_valid`` low until new credits arrive. The integration notes require it.
      - ``+test=resets``, sender credit check
+     - passes
    * - R20
      - All planes at peak with interleaved 47-cell packets fill the buffer, only 9% of packets
        complete, and discard chases leave about 92 Gb/s of delivered output.
@@ -159,6 +181,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
      - First cells are refused while free slots are below ``RESERVE``, so admitted packets complete.
        The delivered egress rate in overload is measured.
      - ``+test=full`` (delivered rate in overload)
+     - passes, 377.5 Gb/s delivered in overload
    * - R21
      - Both planes at full rate while the egress reads one cell per cycle. A quarter of the buffer
        writes are cancelled by the egress, each write holds its queue entry for three cycles, and the
@@ -168,6 +191,7 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
        writes the bank that the egress reads now where it holds one, which the egress cannot take in
        the next cycle.
      - ``+test=workload``, ``+test=regs``
+     - passes, credits within 7 cycles
    * - R22
      - One-cell packets at full rate on both planes offer 1.36 reports per core cycle against one
        accepted, and while ``eg_ready`` is low every report waits for room in the release queue, so
@@ -180,9 +204,12 @@ names the testbench run (by its plusarg) or the physical run that covers the fix
        therefore gives two regimes of credit return: 10 cycles below the window limit, and 47 cycles
        with at least 188.8 Gb/s delivered once one-cell packets saturate the windows.
      - ``+test=ready``; ``+test=small`` (both regimes)
+     - passes: 7 cycles below the window limit and at its bursts, 22 cycles and 375.3 Gb/s
+       saturated
    * - R23
      - The 16 credits granted after a fab reset hold ``pl_credit`` for 16 cycles, so a cell sent with
        the first of them cannot have its credit back within 10 cycles.
      - minor
      - The interface specification starts the 10-cycle bound after the grant backlog has cleared.
      - ``+test=resets``, ``+test=reset_min``
+     - passes

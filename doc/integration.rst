@@ -38,8 +38,32 @@ tester drives all three pins at 5 ns with ``scan_en`` high.
 
 The block's insertion delay is at most 380 ps on every clock. Port timing is referenced to the mean
 clock arrival at the block's port registers, and the Liberty model carries that arrival, so the chip
-balances its tree to the block's clock pins with the model's figures. The planned nominal insertion is
-about 300 ps, and the measured values at SS and FF will be given in the table under Measured figures.
+balances its tree to the block's clock pins with the model's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock
+     - mean arrival at the port registers, SS / TT / FF
+     - latest sink, SS / FF
+     - skew, SS / FF
+   * - ``core_clk``
+     - 256.1 / 194.1 / 159.6 ps
+     - 299.9 / 193.4 ps
+     - 49.0 / 41.8 ps
+   * - ``fab_clk``
+     - 298.5 / 226.3 / 185.7 ps
+     - 334.0 / 213.8 ps
+     - 44.7 / 41.6 ps
+   * - ``mgmt_clk``
+     - 133.5 / 104.8 / 88.8 ps
+     - 148.2 / 96.9 ps
+     - 10.6 / 7.2 ps
+
+The arrivals are those of the sign-off run and the latest sinks and skews those of the project's
+clock check, both on the release database (run record "Release 1.0 sign-off"). No flop or macro clock
+pin has a scheduled offset.
 
 Resets
 ======
@@ -236,27 +260,51 @@ typical-only views with a 10% derate and is an estimate.
 Measured figures
 ================
 
-The figures below are filled in from the signed-off database. None has been measured yet.
+The figures below are from the release run on the routed block (run record "Release 1.0 sign-off").
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 25 35
 
    * - figure
      - target
      - measured
-   * - clock insertion, each clock, SS and FF
+   * - setup, func at SS
+     - met
+     - +20.7 ps (shift +2217.4 ps)
+   * - hold, both modes, at SS, TT and FF
+     - met
+     - +27.2, +21.7, +13.5 ps
+   * - clock insertion, latest sink
      - at most 380 ps
-     - not yet measured
+     - 334.0 ps (``fab_clk``, SS)
    * - clock skew without offsets
      - at most 60 ps
-     - not yet measured
+     - 49.0 ps (``core_clk``, SS)
    * - largest offset from nominal
      - at most 120 ps
-     - not yet measured
+     - none scheduled
    * - static IR drop of the block's grid
      - at most 2% (limit 3%)
-     - not yet measured
+     - 2.55% VDD, 2.74% VSS
    * - hold-buffer share of standard-cell area
      - under 7%
-     - not yet measured
+     - 5.51%
+   * - power at full rate (workload run, TT)
+     - none given
+     - 188.3 mW on VDD, of which 100.0 mW in the macros
+
+The whole supply current enters on VDD and returns on VSS, so the power is given once. It is made of
+113.7 mW internal, 30.9 mW switching and 1.8 mW leakage power at TT, with the workload run's activity,
+and the 42 mW that the specification adds for the macros at full rate. The macros take 100.0 mW of the
+total. Leakage at SS is several times higher.
+
+Known limits
+============
+
+* One-cell packets held at the egress rate behind a standing backlog are delivered at 375.3 Gb/s
+  rather than 377 Gb/s, and their credits follow the saturating regime (within 47 ``fab_clk``
+  cycles, at least 188.8 Gb/s). The link layer must not count on the 10-cycle bound for such traffic.
+* The block's own IR drop exceeds its 2% share, so the chip's M8 and M9 grid may add at most 0.26% of
+  VSS drop above the feed points.
+* Timing through the SRAM macros rests on their typical-only views and is an estimate.

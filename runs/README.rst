@@ -101,6 +101,15 @@ record check holds later runs.
      - 32 tracks over the reserve
      - 0 router violations
      - 140,261 (routed)
+   * - release-1.0
+     - 5a124f2 (RTL cd9ec1f), ECO hold margin 12 ps, clean checkout
+     - detailed routing, ECO round, GDS, views, whole sign-off
+     - +16.9
+     - 0
+     - +13.7 (flow), +13.5 (sign-off)
+     - 32 tracks over the reserve
+     - 0 router violations
+     - 144,106 (routed)
 
 Records
 -------
@@ -113,3 +122,4 @@ Records
 * `Credit regimes, test quality and release latency <credit-regimes.rst>`_
 * `Hold at FF in the flow and in sign-off <hold-margin.rst>`_
 * `Loops, worst paths and macro clock offsets <paths.rst>`_
+* `Release 1.0 sign-off <release-1.0.rst>`_

@@ -4,9 +4,11 @@ Loops, worst paths and macro clock offsets
 ``make paths`` (``flow/report_paths.tcl``) reports the worst path of each of the three one-cycle loops,
 the 20 worst ``core_clk`` paths and the slack on both sides of every macro clock pin at SS. It runs on
 the flow's own parasitics and, where the last sign-off report names the same final DEF by its
-checksum, on the sign-off's. The figures below are from the database of the power grid run (RTL
-cd9ec1f), which the sign-off run of the run record "Power grid for the IR limit" judged. With two
-planes there are four banks, so the chase loop's bank select is four-way.
+checksum, on the sign-off's. The figures below are from the release run's database (run record
+"Release 1.0 sign-off", commit 5a124f2, after the ECO round with its 12 ps hold margin), on the
+sign-off's parasitics, with the flow's own beside them from the power grid run's database, which
+differs only by that round's hold buffers. With two planes there are four banks, so the chase loop's
+bank select is four-way.
 
 The three loops
 ---------------
@@ -17,11 +19,11 @@ The three loops
    * - loop (start to end)
      - sign-off parasitics (ps)
      - flow's parasitics (ps)
-   * - chase, link read to link address (bank 3 ``rd_out[9]`` to bank 1 ``addr_in[3]``)
-     - +44.6
+   * - chase, link read to link address (bank 3 ``rd_out[8]`` to bank 0 ``addr_in[1]``)
+     - +43.7
      - +38.2
    * - chase, link read to cell address register
-     - +60.6
+     - +60.7
      - +61.4
    * - free-list pop, link read to pool registers (bank 1 ``rd_out[10]`` to ``gen_pool[1].slots[26]``)
      - +79.8
@@ -35,18 +37,21 @@ The three loops
    * - context, read to forwarding registers
      - +131.4
      - +131.0
+   * - context, forwarding registers to ``wdata_in``
+     - +231.5
+     - +223.4
 
 The chase loop's worst path carries a hold buffer of about 33 ps at SS in front of the link macro
-address, because those macro pins need 50 ps of hold. After the ECO round of the run record "Hold at
-FF in the flow and in sign-off" it reads +43.7 ps.
+address, because those macro pins need 50 ps of hold. Before the ECO round of the run record "Hold
+at FF in the flow and in sign-off" it read +44.6 ps.
 
 The 20 worst core_clk paths
 ---------------------------
 
 On the sign-off's parasitics the worst paths are the reorder manager's expected-sequence increments
-(+20.0 to +25.4 ps), the egress output registers to their ports (``eg_data[165]`` +22.5, ``eg_valid``
-+23.7), reads of reorder window macro 1 into the release queue entries (+22.7 to +29.6), and the
-arbiter's candidate registers into the allocator (+26.7 and +27.8).
+(+20.0 to +25.4 ps), the egress output registers to their ports (``eg_data[165]`` +22.4, ``eg_valid``
++23.6), reads of reorder window macro 1 into the release queue entries (+22.7 to +29.2), and the
+arbiter's candidate registers into the allocator (+26.6 and +27.7).
 
 .. list-table::
    :header-rows: 1
@@ -57,84 +62,84 @@ arbiter's candidate registers into the allocator (+26.7 and +27.8).
      - slack (ps)
    * - 1
      - ``u_reorder.gen_source[21].u_source.expected[1]``
-     - ``expected[13]``
+     - ``u_reorder.gen_source[21].u_source.expected[13]``
      - +20.0
    * - 2
-     - ``gen_source[9].expected[1]``
-     - ``expected[14]``
+     - ``u_reorder.gen_source[9].u_source.expected[1]``
+     - ``u_reorder.gen_source[9].u_source.expected[14]``
      - +21.7
    * - 3
-     - ``gen_source[31].expected[0]``
-     - ``expected[14]``
+     - ``u_reorder.gen_source[31].u_source.expected[0]``
+     - ``u_reorder.gen_source[31].u_source.expected[14]``
      - +21.9
    * - 4
      - ``u_egress.u_output.eg_data[165]``
      - port ``eg_data[165]``
-     - +22.5
+     - +22.4
    * - 5
      - reorder window macro 1 ``rd_out[22]``
      - ``u_reorder.u_output.entry[1][22]``
      - +22.7
    * - 6
-     - ``gen_source[0].expected[0]``
-     - ``expected[13]``
+     - ``u_reorder.gen_source[0].u_source.expected[0]``
+     - ``u_reorder.gen_source[0].u_source.expected[13]``
      - +23.0
    * - 7
      - reorder window macro 1 ``rd_out[22]``
-     - ``entry[4][22]``
-     - +23.1
+     - ``u_reorder.u_output.entry[4][22]``
+     - +23.0
    * - 8
-     - ``eg_valid`` register
+     - ``u_egress.u_output.eg_valid``
      - port ``eg_valid``
-     - +23.7
+     - +23.6
    * - 9
      - reorder window macro 1 ``rd_out[4]``
-     - ``entry[8][4]``
-     - +24.8
+     - ``u_reorder.u_output.entry[8][4]``
+     - +24.7
    * - 10
      - reorder window macro 1 ``rd_out[4]``
-     - ``entry[11][4]``
-     - +25.3
+     - ``u_reorder.u_output.entry[11][4]``
+     - +25.2
    * - 11
      - reorder window macro 1 ``rd_out[22]``
-     - ``entry[9][22]``
-     - +25.4
+     - ``u_reorder.u_output.entry[9][22]``
+     - +25.3
    * - 12
-     - ``gen_source[16].expected[0]``
-     - ``expected[13]``
+     - ``u_reorder.gen_source[16].u_source.expected[0]``
+     - ``u_reorder.gen_source[16].u_source.expected[13]``
      - +25.4
    * - 13
      - reorder window macro 1 ``rd_out[4]``
-     - ``entry[10][4]``
-     - +25.9
+     - ``u_reorder.u_output.entry[10][4]``
+     - +25.8
    * - 14
      - ``u_buffer.u_arbiter.candidate_valid[0]``
      - ``u_allocator.gen_pool[0].u_pool.level[3]``
-     - +26.7
+     - +26.6
    * - 15
      - ``gen_plane[1].u_ingress.u_fifo.read_cell_next[21]``
-     - ``u_context.s2_crc_ok``
+     - ``gen_plane[1].u_ingress.u_context.s2_crc_ok``
      - +26.9
    * - 16
-     - ``candidate_valid[2]``
-     - ``candidate_entry[3]``
-     - +27.8
+     - ``gen_plane[0].u_ingress.u_fifo.read_cell_next[28]``
+     - ``gen_plane[0].u_ingress.u_context.s3_slot[3]``
+     - +26.9
    * - 17
-     - reorder window macro 1 ``rd_out[22]``
-     - ``entry[11][22]``
-     - +29.3
+     - ``u_buffer.u_arbiter.candidate_valid[2]``
+     - ``u_buffer.u_arbiter.candidate_entry[3]``
+     - +27.7
    * - 18
-     - plane 0 ``s2_follow[0]``
-     - ``s2_stored_state[1]``
-     - +29.4
-   * - 19
-     - plane 1 ``age_table[29][1]``
-     - ``service_source[0]``
-     - +29.5
-   * - 20
      - reorder window macro 1 ``rd_out[22]``
-     - ``entry[5][22]``
-     - +29.6
+     - ``u_reorder.u_output.entry[11][22]``
+     - +29.2
+   * - 19
+     - ``gen_plane[0].u_ingress.u_context.s2_follow[0]``
+     - ``gen_plane[0].u_ingress.u_context.s2_stored_state[1]``
+     - +29.4
+   * - 20
+     - ``gen_plane[1].u_ingress.u_context.age_table[29][1]``
+     - ``gen_plane[1].u_ingress.u_context.service_source[0]``
+     - +29.5
 
 On the flow's own parasitics the worst is +16.9 ps on the same expected-sequence paths, then
 ``eg_valid`` +18.0 and ``eg_data[165]`` +18.6. No macro path is among its 20 worst. On the same

@@ -1,20 +1,26 @@
 name,figure,value
-rru,bench_egress_gbps,377.4
-rru,bench_egress_window_end_ns,5503.1
-rru,bench_egress_window_start_ns,1433.1
+rru,bench_egress_gbps,377.3
+rru,bench_egress_window_end_ns,5954.7
+rru,bench_egress_window_start_ns,1884
 rru,bench_ingress_plane_gbps,256
-rru,bench_overload_egress_gbps,377.5
-rru,bench_port_latency_cycles,17.4
-rru,cell_area_um2,22776.3
+rru,bench_overload_egress_gbps,377.6
+rru,bench_port_latency_cycles,17.5
+rru,bench_small_burst_credit_cycles,7
+rru,bench_small_burst_peak_cells,32
+rru,bench_small_burst_peak_stored,16
+rru,bench_small_egress_gbps,375.3
+rru,bench_small_saturated_credit_cycles,22
+rru,bench_small_window_credit_cycles,7
+rru,cell_area_um2,22997
 rru,core_area_um2,53948.2
 rru,die_area_um2,56475.8
 rru,excepted_endpoints,10396
 rru,exceptions,11
-rru,hold_slack_ns,0.003136
+rru,hold_slack_ns,0.013496
 rru,max_delays_ns,5.678
 rru,period_ns,0.678
-rru,power_mw,189.716
+rru,power_mw,188.309
 rru,setup_slack_ns,0.020658
 rru,synth_cells,106839
 rru,timed_endpoints,137742
-rru,wire_length_um,1.29726e+06
+rru,wire_length_um,1.3e+06

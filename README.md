@@ -8,58 +8,89 @@ at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRA
 the count that trial synthesis put nearest the planned 80,000 cells (see the run record "Trial
 synthesis and the number of planes" in runs/).
 
-![routed layout](runs/pictures/routed_5_small.png)
+![routed layout](runs/pictures/release_1_0_small.png)
 
-The slice is **not signed off**. The last sign-off run ended SIGNOFF OPEN with 24 checks passed,
-among them slack, clocks, ir, lvs, drc, crossings, equivalence and power. Everything that failed is
-the one failing testbench run (small) and the checks that need every run to pass: bench, coverage,
-mutants and gatesim, each listed in `signoff/pending` (see Status below).
+The slice is **not signed off**. The release run of commit 5a124f2 (run record "Release 1.0
+sign-off") ended SIGNOFF OPEN with 27 checks passed, among them bench, coverage, gatesim, slack in
+both modes at SS, TT and FF, clocks, ir, drc, lvs, equivalence and power. The one open check is the
+mutant score, 25 of 30 against 26, with five survivors that no test within the interface's bounds
+reaches. It stands in `signoff/pending` with its reasons.
 
 ## Targets and results
 
-Figures are from the flow run and the sign-off run of the run record "Power grid for the IR limit" (RTL frozen at
-cd9ec1f, power grid rebuilt, then the scripted ECO round on the routed database, which found nothing
-to repair). Setup is at SS 0.63 V 100 C with 5% OCV; hold at SS and FF.
+Figures are from the release run: `make signoff` from a clean checkout of 5a124f2 (RTL frozen at
+cd9ec1f), through the flow, the ECO round, the hand-off views, the whole sign-off and the project's
+own checks. Setup is at SS 0.63 V 100 C with 5% OCV, and hold at SS and FF.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS | 678 / 1000 / 4000 ps | +20.7 ps worst (func, SS); shift +2217.5 ps | sign-off run, slack check (42 of 42 items) |
-| hold, both modes, SS and FF | 8 ps uncertainty | +3.1 ps worst (FF, both modes) | same |
-| core_clk setup | 678 ps, 20 ps uncertainty | +16.9 ps WNS, TNS 0 | final database, layout tool timing |
-| fab_clk setup | 1000 ps, 30 ps uncertainty | +114.6 ps | same |
-| mgmt_clk setup | 4000 ps, 100 ps uncertainty | +1514.0 ps | same |
-| hold, SS and FF | 8 ps uncertainty | +6.1 ps worst (fab_clk, FF) | same |
-| insertion delay | at most 380 ps | 299.9 ps core, 333.9 ps fab, 148.2 ps mgmt (SS); latency 298.5 ps in sign-off | own clock check, sign-off clocks check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 44.6 ps fab, 10.6 ps mgmt at SS; 41.8 ps core at FF; 47.4 ps in sign-off | own clock check, sign-off clocks check |
-| scheduled offsets | within 120 ps | none scheduled | own clock check |
-| hold-buffer share | under 7% of cell area | 4.59% (1,046.1 of 22,776.3 um2) | own check |
-| SLVT share | at most 32% of cells | 10.40% | own check |
-| starting utilization | 62% | 63.9% placed, 67.2% routed | flow figures |
-| router violations | none | 0 | router report |
-| static IR drop | 3% per rail (2% the block's share) | 2.55% VDD, 2.74% VSS; **over the 2% share** | sign-off run, ir check |
-| DRC, LVS | clean | clean (no class beyond the stock block's) | sign-off run |
-| sustained egress | 377 Gb/s | 377.4 Gb/s | testbench, +test=workload, Verilator |
-| ingress per plane | 253 Gb/s | 256.0 Gb/s | testbench, +test=burst, Verilator |
-| release latency | 8 core cycles | not measured from its reference point by a committed bench; 17.4 cycles from `pl_cell` to the first beat, crossing included | testbench, +test=latency |
-| credit return | 10 fab cycles | 7 cycles worst in eleven runs; 23 cycles in +test=small (fails) | testbench |
+| setup, func, SS / TT / FF | 678 / 1000 / 4000 ps, 5% OCV | +20.7 / +118.8 / +153.9 ps, TNS 0 | sign-off run, slack check (42 of 42 items) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2217.4 / +2435.8 / +2551.5 ps, TNS 0 | same |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.2 / +21.7 / +13.5 ps, TNS 0 | same |
+| core_clk setup in the flow | 678 ps, 20 ps uncertainty | +16.9 ps WNS, TNS 0 | final database, layout tool timing |
+| fab_clk, mgmt_clk setup in the flow | 1000 ps, 4000 ps | +114.6 ps, +1508.2 ps | same |
+| hold at FF in the flow | ECO margin 12 ps | +13.7 ps core, +14.5 fab, +14.8 mgmt | same |
+| three loops at SS | met | chase +43.7 ps, free-list pop +79.8 ps, context +123.2 ps | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 ps core, 334.0 ps fab, 148.2 ps mgmt (SS); 298.5 ps latency in sign-off | own clock check, sign-off clocks check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 44.7 ps fab, 10.6 ps mgmt at SS; 41.8 ps core at FF; 47.4 ps in sign-off | same |
+| scheduled offsets | within 120 ps | none scheduled (`runs/skew-table.csv`) | own clock check |
+| hold-buffer share | under 7% of cell area | 5.51% (1,266.8 of 22,997.0 um2) | own check |
+| SLVT share | at most 32% of cells | 10.12% | own check |
+| starting utilization | 62% | 63.9% placed, 67.9% routed | flow and sign-off figures |
+| die area | at most 56,500 um2 | 56,475.8 um2 (469.0 x 120.4 um) | sign-off placement check |
+| router violations | none | 0 | router report, sign-off routing check |
+| static IR drop | 3% per rail (2% the block's share) | 2.55% VDD, 2.74% VSS; **over the 2% share** | sign-off ir check |
+| DRC, LVS | clean | clean (no class beyond the stock block's) | sign-off drc and lvs checks |
+| power | none given | 188.3 mW at TT, 100.0 mW of it in the macros | sign-off power check |
+| sustained egress | 377 Gb/s | 377.3 Gb/s | +test=workload, sign-off bench |
+| one-cell packets behind a standing backlog | 377 Gb/s | **375.3 Gb/s**, limited by the two single-port window macros | +test=small, sign-off bench |
+| ingress per plane | 253 Gb/s | 256.0 Gb/s | +test=burst, sign-off bench |
+| release latency | 8 core cycles | 7 core cycles | `make check-release-latency` |
+| credit return | 10 fab cycles within the window limit; 47 when one-cell packets saturate the windows | 7 cycles in every run and phase within the limit; 22 cycles saturated | sign-off bench |
+| coverage | 90% of lines and branches | 99.14% lines, 98.95% branches | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | **25 of 30**, 20 of 20 | sign-off mutants check |
 
 ## Status
 
-The RTL is frozen at commit cd9ec1f. Later RTL changes need a reason from a report, a review or a
-failing test. It synthesizes to 104,788 cells, 33,558 of them registers. Eleven of the twelve
-testbench runs pass. The small run fails: with one-cell packets held at the egress rate, nearly every
-packet is stored in the reorder window and read back, and the two single-port window macros pass at
-most one stored packet per core cycle, so the planes wait and their credits return up to 23 fab
-cycles late. Mutants, coverage and gate-level simulation need every run to pass and are open on it.
-The same cause shows in reset_min with seeds 4 and 5, which the sign-off does not run: the one-cell
-packets that prime the sources return credits 13 to 18 fab cycles late.
+The RTL is frozen at commit cd9ec1f and synthesizes to 104,788 cells, 33,558 of them registers. The
+routed block has 144,106 cells. All twelve testbench runs pass on the RTL and on both netlists, and
+coverage reaches 99.1% of lines and 99.0% of branches.
+
+Open items:
+
+- Mutants: 25 of 30 caught over all modules, against 26 (20 of 20 in control logic). Two survivors
+  are redundant logic, one moves a FIFO entry's write half a fab cycle with the same data, and two
+  lower throughput only where one-cell packets saturate the reorder windows, within that regime's
+  bound. Three rounds of tests were aimed at them (run record "Credit regimes, test quality and
+  release latency").
+- One-cell packets behind a standing backlog are delivered at 375.3 Gb/s, against 377 Gb/s. The
+  requirements fix the reorder window at two single-port macros, which pass one stored packet per
+  core cycle, and nearly every such packet is stored. The interface states credit return in two
+  regimes: within 10 fab cycles below the window limit, and within 47 fab cycles with at least
+  188.8 Gb/s once one-cell packets saturate the windows.
+- The static IR drop meets its 3% limit but not the block's own 2% share (design review R12):
+  2.55% on VDD and 2.74% on VSS, worst at the link macros in the spine. The integration notes
+  give the chip's remaining share.
+
+Known weaknesses: the 10-cycle regime is tested with steady pairs and with bursts into one window
+macro, not with every traffic shape that its averaged condition allows. Packets of two cells beyond
+the egress rate fall in neither credit regime. The bench with random initial values of Verilator's
+mode 2 stops at time 0 on an assertion of the ingress context that is evaluated before reset.
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
 
-The static IR drop meets its 3% limit, but not the block's own 2% share of it (design review R12):
-2.55% on VDD and 2.74% on VSS, worst at the link macros in the spine. The integration notes give the
-figures and the chip's remaining share. Each open item stands in `signoff/pending` with its figure.
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its layout, views and sign-off figures are those of the release run
+of commit 5a124f2. The commits between that commit and the tag change documents and run records,
+and make the floorplan check build the placed DEF that it reads, which `make signoff` had not built
+(the check passed in the release checkout once that DEF was written). It is not signed off, because
+the mutant check stays open. Signed off within it: function on the RTL and
+both netlists, coverage, equivalence, crossings, setup and hold in both modes at SS, TT and FF,
+clocks, electrical rules, the power grid and IR drop against 3%, routing, DRC and LVS. Listed: the
+mutant score, one-cell packets behind a standing backlog, and the block's 2% IR share. The hand-off
+views are built by `make views` and read back by `make check-views`; none is committed.
 
 ## Building and checking
 
@@ -69,15 +100,15 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed routing with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
+| `make ci` | the landing check: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator |
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
-| `make final`, `make views` | the layout to GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make paths` | the worst paths of the three one-cycle loops, the 20 worst core_clk paths and the slack on both sides of every macro clock pin at SS, on the flow's parasitics and on those of the last sign-off run of the same DEF |
 | `make equiv` | equivalence of the routed netlist with the RTL |
-| `make checks` | the project's own checks of clocks, hold-buffer and SLVT shares, scan shift, four-state reset and the IR analysis's feed points |
+| `make checks` | the project's own checks of clocks and the skew table, hold-buffer and SLVT shares, scan shift, four-state reset, the IR analysis's feed points, the views and the release latency |
 | `make power-sources` | writes the IR analysis's feed points from the final layout into the sign-off configuration |
-| `make signoff` | the layout to GDS with its ECO round, the whole sign-off on it, and the project's own checks |
+| `make signoff` | the layout to GDS with its ECO round and views, the whole sign-off on it, and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 
 Build results go to `build/`.
 
@@ -86,13 +117,13 @@ Build results go to `build/`.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking testbench, and simulation models of the SRAM macros |
+| tb/ | the self-checking testbench, the release-latency monitor, and simulation models of the SRAM macros |
 | model/ | Python reference model, bank model and Murphi models |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO and view scripts |
+| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO, report and view scripts |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | scripts/ | the project's own checks, for what the sign-off does not measure |
 | signoff/ | sign-off limits, configuration and open items |
 | doc/ | specification, plan, integration notes and design review |
-| runs/ | the table of runs and their records |
+| runs/ | the table of runs, their records and the skew table |
 | tests/ | test inputs: model cases and the checks' bad inputs |
