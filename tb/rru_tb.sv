@@ -1900,6 +1900,8 @@ module rru_tb;
     endtask
 
     static task test_errors();
+      int worst_packet;
+      int plane;
       play_model_case("crc");
       play_model_case("format");
       play_model_case("source");
@@ -1913,15 +1915,31 @@ module rru_tb;
         gap_pct[p] = 50;
       ready_mode = READY_RANDOM;
       ready_pct = 90;
+
+      // a queued packet of 256 or 257 cells holds a generated packet on its plane back for about 760 core
+      // cycles, and the release timeout would pass that packet if a later one of its source completed on the
+      // other plane meanwhile, so the timeout is sized as in the random run
+      worst_packet = (generator_max_cells * generator_interleave + MAX_CELLS + 1) * 100 / (100 - gap_pct[0]);
+      timeout_cycles = 3 * worst_packet + 1000;
+      cfg_write_register(REG_TIMEOUT, timeout_cycles);
+      note($sformatf("errors: timeout %0d core cycles", timeout_cycles));
       generator_start = 1'b1;
+
+      // one queued packet at most waits on a plane, so that the timeout above covers the hold-back
       for (int round = 0; round < 3; round++)
         for (int kind = 0; kind < 6; kind++) begin
           #(300.0 + rnd(300));
-          send_error_packet(kind, rnd(PLANES), 24 + rnd(8));
+          plane = rnd(PLANES);
+          while (queue[plane].size() > 0)
+            @(posedge fab_clk);
+          send_error_packet(kind, plane, 24 + rnd(8));
         end
 
       // exactly 256 cells is still a good packet
-      queue_packet(rnd(PLANES), {slice, 5'd31}, next_seq[31]++, MAX_CELLS, rnd_between(1, 32), 1'b0);
+      plane = rnd(PLANES);
+      while (queue[plane].size() > 0)
+        @(posedge fab_clk);
+      queue_packet(plane, {slice, 5'd31}, next_seq[31]++, MAX_CELLS, rnd_between(1, 32), 1'b0);
       #(500.0);
       drain(300);
       core_cycles(2 * timeout_cycles + TIMEOUT_MARGIN);
