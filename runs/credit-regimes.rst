@@ -183,6 +183,13 @@ The run's own 257-cell error packets also held a generated packet back on its pl
 the release timeout, which rightly passed it (seeds 204 and 334). After both fixes seeds 1 to 400
 pass.
 
+The errors run failed at 13 of seeds 1 to 300 for the same reason: a generated packet held behind the
+run's 257-cell error packet and the 256-cell packet after it for longer than the run's fixed timeout
+of 800 cycles. After release 1.0 the run's timeout follows the random run's rule (2,662 cycles), and
+each long packet waits for its plane's queue to empty. Seeds 1 to 300 pass, and the twelve sign-off
+runs give the same figures. The mutant check on that bench gave the same score and survivors
+(``signoff run --only lock,design,bench,coverage,mutants``).
+
 Not run or open
 ---------------
 
