@@ -1,28 +1,23 @@
 # make ci runs what every landing must pass; make signoff is the full sign-off
 SHELL := /bin/bash
-CONFIG := signoff/rru.toml
+CONFIG := signoff/rru-1g55.toml
 SIGNOFF := signoff
 JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco1.mk
-include eco/eco.mk
 include tools/equiv.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/ir_share.mk
 
-.PHONY: ci model-test rtl-signoff rtl-signoff-eco1 equiv-gate early signoff clean
+.PHONY: ci model-test rtl-signoff equiv-gate early signoff clean
 
 # The RTL checks (bench, coverage, mutants) and the layout chain run side by side, each step's
 # output kept in build/ci/STEP.log and printed as each step ends.
-# Release 1.1's chain follows each side: the patched copy and its bench on the RTL side, and the
-# ECO stage on the release database with its equivalence proof on the layout side.
-CI_RTL_STEPS := model-test eco1-src sim-random-start rtl-signoff check-release-latency rtl-signoff-eco1
-CI_LAYOUT_STEPS := flow-ci equiv-gate early check-floorplan check-power-sources check-selftest \
-  eco1-synth eco1 equiv-eco1
+CI_RTL_STEPS := model-test sim-random-start rtl-signoff check-release-latency
+CI_LAYOUT_STEPS := flow-ci equiv-gate early check-floorplan check-power-sources check-selftest
 CI_LOG := build/ci
 
 .PHONY: ci-rtl ci-layout
@@ -60,12 +55,6 @@ RTL_JOBS ?= 6
 rtl-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(RTL_JOBS) --out build/signoff/rtl
 
-# the ECO's patched bench on the patched RTL; its mutants and coverage run in make signoff
-ECO1_CONFIG := signoff/rru-eco1.toml
-
-rtl-signoff-eco1: eco1-src
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench -j $(RTL_JOBS) --out build/signoff/rtl-eco1
-
 # an unproved equivalence fails unless signoff/pending lists it under the key equiv
 equiv-gate:
 	@if $(MAKE) --no-print-directory equiv; then echo "equivalence proved"; \
@@ -81,18 +70,11 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.0's database first, then the ECO on it, and each configuration's sign-off and own
-# checks. The two sign-off runs go in turn: each holds about 18 GB in its own process.
-SIGNOFF_CONFIGS ?= $(CONFIG) $(ECO1_CONFIG)
-
+# The flow with its ECO round and views, then the whole sign-off and the project's own checks.
 signoff: eco
 	@status=0; \
-	$(MAKE) --no-print-directory eco1-src eco1-synth eco1 views-eco1 || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$(basename $$config .toml) || status=1; \
-	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k checks-eco1 || status=1; \
 	exit $$status
 
 clean:

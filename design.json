@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.678,
-      "target_ns": 0.678
+      "period_ns": 0.645,
+      "target_ns": 0.645
     },
     {
       "port": "fab_clk",
@@ -79,18 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=burst",
-      "+test=small",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=errors",
-      "+test=stall",
-      "+test=full",
-      "+test=regs",
-      "+test=latency",
-      "+test=ready",
-      "+test=random +seed=7"
+      "+test=workload +period_ns=0.645",
+      "+test=burst +period_ns=0.645",
+      "+test=small +period_ns=0.645",
+      "+test=resets +period_ns=0.645",
+      "+test=reset_min +period_ns=0.645",
+      "+test=errors +period_ns=0.645",
+      "+test=stall +period_ns=0.645",
+      "+test=full +period_ns=0.645",
+      "+test=regs +period_ns=0.645",
+      "+test=latency +period_ns=0.645",
+      "+test=ready +period_ns=0.645",
+      "+test=random +seed=7 +period_ns=0.645"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,4 @@
-set core_period 678
+set core_period 645
 set fab_period 1000
 set mgmt_period 4000
 

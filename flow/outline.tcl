@@ -1,7 +1,10 @@
-# core outline from the netlist's area
-# flops count at the size of their scan twin, since the swap to SDFH follows the floorplan
-set utilization 0.62
-set aspect 4.0
+# core outline: release 1.x's die, so that the block keeps its slot, pins and pin order
+# The core is 8605 sites by 430 rows (464.670 x 116.100 um) inside a 2.16 um margin, a die of
+# 468.990 x 120.420 um (56,475.8 um2, against the 56,500 um2 bar). It is no longer sized from the
+# netlist's area: a synthesis aimed at a shorter period needs more cell area than the three site
+# columns that the bar leaves. The starting utilization that results is reported here.
+set core_sites 8605
+set core_rows 430
 set margin 2.16
 
 set db [ord::get_db]
@@ -15,6 +18,7 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
+# flops count at the size of their scan twin, since the swap to SDFH follows the floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,14 +37,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-utl::info FLW 901 [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+utl::info FLW 901 [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]

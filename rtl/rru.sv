@@ -125,6 +125,7 @@ module rru #(
   logic [PLANES-1:0]             kill_ready;
   plane_events_t [PLANES-1:0]    plane_events;
   logic [PLANES-1:0]             event_cell_in;
+  logic [PLANES-1:0]             plane_overrun;
 
   // reorder
   logic        kill_valid;
@@ -174,6 +175,7 @@ module rru #(
       .pl_valid         (pl_valid[p]),
       .pl_cell          (pl_cell[CELL_BITS*p +: CELL_BITS]),
       .pl_credit        (pl_credit[p]),
+      .overrun_core     (plane_overrun[p]),
       .slice            (slice),
       .reserve          (reserve),
       .timeout_tick     (timeout_tick),
@@ -329,6 +331,7 @@ module rru #(
     .event_timeout_skip(event_timeout_skip),
     .event_pkt_out    (event_pkt_out),
     .event_cell_out   (event_cell_out),
+    .overrun          (plane_overrun),
     .access           (access),
     .access_write     (access_write),
     .access_word      (access_word),

@@ -10,6 +10,7 @@ module rru_ingress_fifo (
   input  logic         pl_valid,
   input  logic [295:0] pl_cell,
   output logic         pl_credit,
+  output logic         overrun_core,
 
   input  logic         ready,
   input  logic         read_taken,
@@ -25,6 +26,9 @@ module rru_ingress_fifo (
 
   logic               in_valid;
   logic [295:0]       in_cell;
+  logic [4:0]         sender_credits;
+  logic               overrun_now;
+  logic               overrun;
   logic [4:0]         write_pointer;
   logic [4:0]         write_next;
   logic [4:0]         write_gray;
@@ -62,12 +66,20 @@ module rru_ingress_fifo (
     return index == READ_BITS'(READ_DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
+  // credits held by the sender, less the cell in the input register
+  assign sender_credits = credit_limit - write_pointer - 5'(in_valid);
+  assign overrun_now = pl_valid && sender_credits == 5'd0;
+
   // input register
+  // a cell sent without a credit is dropped here, because it would
+  // otherwise overwrite the oldest unread entry
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       in_valid <= 1'b0;
+      overrun <= 1'b0;
     end else begin
-      in_valid <= pl_valid;
+      in_valid <= pl_valid && !overrun_now;
+      overrun <= overrun_now;
     end
   end
 
@@ -130,6 +142,16 @@ module rru_ingress_fifo (
     .clk     (fab_clk),
     .data_in (ready),
     .data_out(ready_fab)
+  );
+
+  // the overrun crosses as a level, since one fab cycle outlasts a core
+  // cycle, and not as a toggle, which a fab reset would flip falsely
+  rru_sync #(
+    .WIDTH(1)
+  ) u_overrun_sync (
+    .clk     (core_clk),
+    .data_in (overrun),
+    .data_out(overrun_core)
   );
 
   // read side
@@ -253,6 +275,9 @@ module rru_ingress_fifo (
   // a cell sent without a credit would overwrite an unread entry
   no_overflow: assert property (@(posedge fab_clk) disable iff (!fab_checking || fab_reset !== 1'b0)
     !in_valid || write_pointer - read_pointer_fab != 5'd16);
+
+  written_with_credit: assert property (@(posedge fab_clk) disable iff (!fab_checking || fab_reset !== 1'b0)
+    !in_valid || credit_limit - write_pointer - 5'd1 < 5'd16);
 
   taken_when_valid: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
     !read_taken || read_valid);

@@ -16,6 +16,7 @@ module rru_plane_ingress
   input  logic                 pl_valid,
   input  logic [295:0]         pl_cell,
   output logic                 pl_credit,
+  output logic                 overrun_core,
 
   input  logic [1:0]           slice,
   input  logic [10:0]          reserve,
@@ -73,6 +74,7 @@ module rru_plane_ingress
     .pl_valid         (pl_valid),
     .pl_cell          (pl_cell),
     .pl_credit        (pl_credit),
+    .overrun_core     (overrun_core),
     .ready            (ready),
     .read_taken       (read_taken),
     .read_done        (read_done),

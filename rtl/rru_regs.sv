@@ -25,7 +25,8 @@ module rru_regs #(
   input  logic [1:0]                          event_drop_window,
   input  logic                                event_timeout_skip,
   input  logic                                event_pkt_out,
-  input  logic                                event_cell_out
+  input  logic                                event_cell_out,
+  input  logic [PLANES-1:0]                   overrun
 );
 
   localparam int COUNTERS = 12;
@@ -44,6 +45,9 @@ module rru_regs #(
   logic [COUNTERS-1:0][2:0]        increment;
   logic [COUNTERS-1:0]             clear;
   logic [31:0]                     counter [COUNTERS];
+
+  logic [PLANES-1:0]               error;
+  logic [PLANES-1:0]               error_clear;
 
   function automatic logic [2:0] count_ones(input logic [PLANES-1:0] bits);
     count_ones = '0;
@@ -120,6 +124,18 @@ module rru_regs #(
     end
   end
 
+  // plane overrun flags
+  // an overrun in the cycle of a clear leaves its bit set
+  assign error_clear = (write && access_word == 14'd5) ? access_data[PLANES-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error <= '0;
+    end else begin
+      error <= (error & ~error_clear) | overrun;
+    end
+  end
+
   // read
   always_comb begin
     read_value = '0;
@@ -129,6 +145,7 @@ module rru_regs #(
       14'd2: read_value = {8'd0, timeout};
       14'd3: read_value = {21'd0, reserve};
       14'd4: read_value = {5'd0, free_copy, 15'd0, ready_copy};
+      14'd5: read_value = 32'(error);
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin
           if (access_word == 14'(FIRST_COUNTER + i)) begin

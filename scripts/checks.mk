@@ -91,9 +91,9 @@ check-views:
 	  --layout-slack $(VIEW_WORK)/ports_func_$(call upper-case,$(corner)).csv \
 	  --driver-lib $(call view-libs,$(call upper-case,$(corner))) --sdc $(VIEW_DIR)/rru_func_$(corner).sdc \
 	  --def $(FINAL_DEF) \
-	  --limits signoff/rru.limits.toml --config $(CONFIG))) \
+	  --limits signoff/rru-1g55.limits.toml --config $(CONFIG))) \
 	$(call views-check,sdc --sdc $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	  $(VIEW_DIR)/rru_$(mode)_$(corner).sdc)) --limits signoff/rru.limits.toml) \
+	  $(VIEW_DIR)/rru_$(mode)_$(corner).sdc)) --limits signoff/rru-1g55.limits.toml) \
 	$(call views-check,timing --work $(VIEW_WORK) --readback $(foreach mode,$(VIEW_MODES),\
 	  $(foreach corner,$(VIEW_CORNERS),$(CHECKS_BUILD)/views/$(mode)_$(corner)))) \
 	$(call views-check,files --def $(FINAL_DEF) --netlist $(VIEW_DIR)/rru.v --lef $(VIEW_DIR)/rru.lef \

@@ -1,6 +1,6 @@
 # the block's grid against its share of the IR limit, with the macros at the configuration's figures
 IR_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
-IR_POWER ?= build/signoff/rru/power/instances.tsv
+IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
 IR_CONFIG ?= $(CONFIG)
 IR_LIMIT_PCT ?= 2
 IR_THREADS ?= 4

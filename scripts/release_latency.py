@@ -26,7 +26,7 @@ def main(checklist):
     parser.add_argument("--root", default=os.getcwd(), help="folder that the file list's paths start from")
     parser.add_argument("--top", default="rru_tb")
     parser.add_argument("--test", default="latency")
-    parser.add_argument("--period-ns", type=float, default=0.678)
+    parser.add_argument("--period-ns", type=float, default=0.645)
     parser.add_argument("--limit", type=int, default=8, help="core cycles allowed")
     parser.add_argument("--sim-cmd", default=os.environ.get("SIM_CMD", ""))
     parser.add_argument("--out", required=True)

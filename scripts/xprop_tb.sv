@@ -33,7 +33,8 @@ module xprop_tb;
   logic checking = 1'b0;
   int   unknowns = 0;
 
-  always #0.339 core_clk = !core_clk;
+  // half of 645 ps; the 1 ps time step rounds it up, so the clock runs at 646 ps as in the testbench
+  always #0.3225 core_clk = !core_clk;
   always #0.5 fab_clk = !fab_clk;
   always #2.0 mgmt_clk = !mgmt_clk;
 

@@ -13,6 +13,7 @@ package rru_tb_pkg;
   localparam logic [15:0] REG_TIMEOUT = 16'h0008;
   localparam logic [15:0] REG_RESERVE = 16'h000C;
   localparam logic [15:0] REG_STATUS = 16'h0010;
+  localparam logic [15:0] REG_ERROR = 16'h0014;
   localparam logic [15:0] REG_DROP_CRC = 16'h0020;
   localparam logic [15:0] REG_DROP_SOURCE = 16'h0024;
   localparam logic [15:0] REG_DROP_FORMAT = 16'h0028;

@@ -1,5 +1,5 @@
 TB_BUILD ?= build/tb
-TB_PERIOD_NS ?= 0.678
+TB_PERIOD_NS ?= 0.645
 TB_SEED ?= 1
 TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
 
@@ -29,7 +29,7 @@ sim: sim-zero-start sim-random-start
 # run_bench,BINARY,LOG_DIR,EXTRA_PLUSARGS
 run_bench = mkdir -p $(2) && failed=0; \
 	$(TB_RUNS) | { while read -r entry; do \
-	  name=$$(echo "$$entry" | sed 's/+//g; s/ /,/g'); \
+	  name=$$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//; s/+//g; s/ /,/g'); \
 	  log=$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(1) $$entry $(3) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
@@ -55,7 +55,7 @@ sim-four-state:
 	mkdir -p $(TB_BUILD)/log4
 	@failed=0; \
 	$(TB_RUNS) | { while read -r entry; do \
-	  name=$$(echo "$$entry" | sed 's/+//g; s/ /,/g'); \
+	  name=$$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//; s/+//g; s/ /,/g'); \
 	  log=$(TB_BUILD)/log4/$$name.log; \
 	  $(FOUR_STATE_SIM) $$entry +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \

@@ -333,7 +333,7 @@ class Layout:
 
     def sdc_text(self):
         return "\n".join([
-            "create_clock -name core_clk -period 678 [get_ports core_clk]",
+            "create_clock -name core_clk -period 645 [get_ports core_clk]",
             "create_clock -name fab_clk -period 1000 [get_ports fab_clk]",
             "create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]",
             "set_clock_groups -asynchronous -group core_clk -group fab_clk -group mgmt_clk",

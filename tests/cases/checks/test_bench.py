@@ -9,7 +9,7 @@ BENCH = os.path.join(ROOT, "build", "tb", "verilator", "rru_tb")
 def run_small(*arguments):
     subprocess.run(["make", "-C", ROOT, "--no-print-directory", "build/tb/verilator/rru_tb"], check=True,
                    capture_output=True, timeout=1800)
-    result = subprocess.run([BENCH, "+test=small", *arguments, "+period_ns=0.678"], cwd=ROOT,
+    result = subprocess.run([BENCH, "+test=small", *arguments, "+period_ns=0.645"], cwd=ROOT,
                             capture_output=True, text=True, timeout=300)
     print(result.stdout[-4000:])
     return result.stdout

@@ -15,8 +15,8 @@ from layout_case import Layout  # noqa: E402
 from test_checks import LAYOUT_RUN, PLATFORM, failed, libraries, passed, run  # noqa: E402
 
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
-LIMITS = os.path.join(ROOT, "signoff", "rru.limits.toml")
-CONFIG = os.path.join(ROOT, "signoff", "rru.toml")
+LIMITS = os.path.join(ROOT, "signoff", "rru-1g55.limits.toml")
+CONFIG = os.path.join(ROOT, "signoff", "rru-1g55.toml")
 
 
 def edit(path, old, new, count=1):
@@ -139,11 +139,11 @@ SDC_CASES = {
                          "func SS names no file"),
     "a helper's command": (lambda path: edit(path, "current_design rru\n", "current_design rru\nset outside [at_mean_arrival core_clk]\n"),
                            "func SS SDC commands only"),
-    "a variable": (lambda path: edit(path, "-period 678.0000", "-period $core_period"), "func SS SDC commands only"),
+    "a variable": (lambda path: edit(path, "-period 645.0000", "-period $core_period"), "func SS SDC commands only"),
     "a reference pin": (lambda path: edit(path, "-min -add_delay [get_ports {eg_ready}]",
                                           "-min -add_delay -reference_pin [get_pins {u_regs.counter_q/CLK}] "
                                           "[get_ports {eg_ready}]"), "func SS delays as numbers"),
-    "another period": (lambda path: edit(path, "-period 678.0000", "-period 700.0000"), "func SS mode"),
+    "another period": (lambda path: edit(path, "-period 645.0000", "-period 700.0000"), "func SS mode"),
     "scan shift enabled": (lambda path: edit(path, "set_case_analysis 0", "set_case_analysis 1"), "func SS mode"),
 }
 

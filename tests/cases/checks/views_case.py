@@ -23,7 +23,7 @@ ROUTING = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 # (early, late) clock arrival at the reference register, and the clock tree range of the model
 REFERENCES = {"core_clk": (230.0, 270.0), "fab_clk": (250.0, 290.0), "mgmt_clk": (120.0, 140.0)}
 TREES = {"core_clk": (200.0, 300.0), "fab_clk": (220.0, 320.0), "mgmt_clk": (100.0, 160.0)}
-PERIODS = {"core_clk": 678, "fab_clk": 1000, "mgmt_clk": 4000}
+PERIODS = {"core_clk": 645, "fab_clk": 1000, "mgmt_clk": 4000}
 # setup and hold of inputs, clock to output of outputs, in ps
 SETUP = {"fab_clk": 100.0, "core_clk": 0.0, "mgmt_clk": 200.0}
 HOLD = {"fab_clk": 200.0, "core_clk": 180.0, "mgmt_clk": 100.0}
