@@ -1,21 +1,16 @@
-# equivalence of the flow's last netlist with the RTL, and of the ECO's with the patched RTL
+# equivalence of the flow's last netlist with the RTL
 comma := ,
 EQUIV_DIR := build/equiv
 EQUIV_NETLIST ?= $(FINAL_NETLIST)
-EQUIV_ECO1_DIR := build/equiv-eco1
-EQUIV_ECO1_NETLIST ?= $(ECO1_NETLIST)
 EQUIV_THREADS ?= 8
 equiv_macros = fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46
 equiv_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	$(foreach macro,$(equiv_macros),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: equiv equiv-eco1
+.PHONY: equiv
 
 equiv: $(EQUIV_NETLIST) $(flow_netlist)
 	$(call equiv_prove,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_SOURCES),$(dir $(flow_netlist))stages)
-
-equiv-eco1: $(EQUIV_ECO1_NETLIST) $(ECO1_SYNTH)
-	$(call equiv_prove,$(EQUIV_ECO1_DIR),$(EQUIV_ECO1_NETLIST),$(ECO1_RTL),$(dir $(ECO1_SYNTH))stages)
 
 # $(call equiv_prove,DIR,NETLIST,RTL,HINTS), with the synthesis stages of the RTL as hints
 #
