@@ -35,7 +35,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -49,7 +49,9 @@ export FLOW_SDC = $(project_dir)/constraints/rru_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L $(CTS_TOOL_ARGS)
-export SETUP_SLACK_MARGIN = 0
+# the sign-off extracts its own parasitics and differs from the flow by a few ps either way, so
+# setup repairs aim 10 ps over
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # The repair's last steps on a near miss move register clocks, which took the skew among
 # registers without an offset to 67 ps, so they are left out.

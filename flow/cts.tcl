@@ -2,7 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Planned clock offsets of SRAM clock pins from the nominal arrival, as pattern and ps, early
-# negative. The table is empty: every path between the banks and the spine closed without one.
+# negative. None is planned: a common late offset on the link macros (+10 ps) left them within
+# 10 ps of their target in a trial, and the chase's and the pools' paths into them missed by more.
+# Register groups with an offset are listed where their clock pins are held back.
 set offsets {}
 
 proc late_arrival {pin {corner slow}} {
@@ -84,10 +86,9 @@ foreach entry [tree_nets $block core_clk] {
 set schedule [open $::env(RESULTS_DIR)/skew_schedule.csv w]
 puts $schedule "pin,offset_ps"
 set number 0
+set sinks {}
 foreach entry $::macro_clock_pins {
   lassign $entry name terminal
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm $terminal]
   set pin_name "[string map {\\ ""} $name]/$terminal"
   set offset 0.0
   foreach {pattern value} $offsets {
@@ -95,14 +96,37 @@ foreach entry $::macro_clock_pins {
       set offset $value
     }
   }
+  lappend sinks [list $pin_name $offset [list [list $name $terminal]]]
+}
+foreach entry $::register_clock_pins {
+  lassign $entry group offset members
+  lappend sinks [list $group $offset $members]
+}
+
+# a register group's buffer sits at the middle of its registers, and its arrival is read at the first
+foreach sink $sinks {
+  lassign $sink pin_name offset members
+  set iterms [lmap member $members { [$block findInst [lindex $member 0]] findITerm [lindex $member 1] }]
+  lassign [lindex $members 0] name terminal
+  set iterm [lindex $iterms 0]
+  set pin_x 0
+  set pin_y 0
+  foreach member_iterm $iterms {
+    lassign [location $member_iterm] x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
   set target [expr {$nominal(slow) + $offset}]
-  lassign [location $iterm] pin_x pin_y
 
   set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$number"]
   set pin_net [odb::dbNet_create $block "clknet_macro_$number"]
   $pin_net setSigType CLOCK
   [$buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
+  foreach member_iterm $iterms {
+    $member_iterm connect $pin_net
+  }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set input [$buffer findITerm A]
@@ -143,7 +167,9 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 942 [format "clock tree: %s from %s, %+.1f ps from its target at the worse corner" $pin_name \
     [$best getName] $best_error]
   if {$offset != 0.0} {
-    puts $schedule "$pin_name,[format %g $offset]"
+    foreach member $members {
+      puts $schedule "[string map {\\ ""} [lindex $member 0]]/[lindex $member 1],[format %g $offset]"
+    }
   }
 }
 global_connect

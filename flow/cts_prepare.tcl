@@ -18,3 +18,33 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 940 "clock tree: [llength $::macro_clock_pins] SRAM clock pins held back"
+
+# Registers with a planned offset are held back too, and each group is hung on a buffer of its own.
+# At 645 ps the buffer arbiter's grant, decided from its candidate registers, missed by up to 8 ps
+# into the link macros, the write bus and the candidate entries, while every path into those
+# registers had 46 ps or more and their hold 42 ps or more. The chase's link_pending and read_bank
+# select the link macros' read address and missed by up to 20 ps there, with 42 ps and more into
+# them and 82 ps of hold from them. Both groups are clocked 20 ps early.
+set ::register_groups {
+  arbiter -20.0 {u_buffer.u_arbiter.candidate_valid* u_buffer.u_arbiter.candidate_plane* u_buffer.u_arbiter.bank_first*}
+  chase -20.0 {u_egress.u_chase.link_pending* u_egress.u_chase.read_bank*}
+}
+set ::register_clock_pins {}
+foreach {group offset patterns} $::register_groups {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend members [list [$inst getName] CLK]
+        [$inst findITerm CLK] disconnect
+        break
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 945 "clock tree: no register matches group $group"
+  }
+  lappend ::register_clock_pins [list $group $offset $members]
+  utl::info FLW 944 "clock tree: [llength $members] registers of group $group held back for an offset of $offset ps"
+}

@@ -90,7 +90,7 @@ $(flow_results)/2_floorplan.odb: $(flow_stamps)/2_4_floorplan_pdn.sum
 
 # placement
 $(flow_stamps)/3_global.sum: next_stage = clock tree
-$(flow_stamps)/3_global.sum: $(flow_results)/2_floorplan.odb flow/scan_stitch.tcl
+$(flow_stamps)/3_global.sum: $(flow_results)/2_floorplan.odb flow/global_place.tcl flow/place_sync.tcl flow/scan_stitch.tcl
 $(flow_results)/3_3_place_gp.odb: $(flow_stamps)/3_global.sum
 	$(orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -221,11 +221,34 @@ paths: $(FINAL_DEF) flow/report_paths.tcl
 	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_signoff.log), \
 	  echo "paths: $(SIGNOFF_OUT) holds no sign-off parasitics of this database"; exit 1)
 
+# Setup endpoints within ENDPOINT_BOUND ps at the slow corner alone, counted by class, and the
+# synchronizers' first stages. They read the final database and its extraction, or another routed
+# database with a sign-off run's SS.spef (ENDPOINT_DATABASE, ENDPOINT_SPEF).
+ENDPOINT_DATABASE ?= $(flow_results)/6_final.odb
+ENDPOINT_SPEF ?= $(FINAL_SPEF)
+ENDPOINT_BOUND ?= 10
+ENDPOINT_OUT ?= $(FLOW_BUILD)/endpoints
+endpoint_session = DATABASE=$(ENDPOINT_DATABASE) SPEF=$(ENDPOINT_SPEF) SDC=constraints/rru_func.sdc PLATFORM_DIR=$(flow_platform)
+
+.PHONY: endpoints sync-report
+endpoints: flow/grade_start.tcl flow/endpoint_classes.py
+	mkdir -p $(ENDPOINT_OUT)
+	$(endpoint_session) SLACK_BOUND=$(ENDPOINT_BOUND) REPORT=$(ENDPOINT_OUT)/endpoints.tsv \
+	  $(call layout_run,flow/grade_start.tcl,$(ENDPOINT_OUT)/endpoints.log)
+	python3 flow/endpoint_classes.py $(ENDPOINT_OUT)/endpoints.tsv | tee $(ENDPOINT_OUT)/classes.txt
+
+sync-report: flow/report_sync.tcl
+	mkdir -p $(ENDPOINT_OUT)
+	$(endpoint_session) REPORT=$(ENDPOINT_OUT)/synchronizers.tsv \
+	  $(call layout_run,flow/report_sync.tcl,$(ENDPOINT_OUT)/synchronizers.log)
+	column -t -s "$$(printf '\t')" $(ENDPOINT_OUT)/synchronizers.tsv
+
 # one ECO round on the final database, with the sign-off run's parasitics where they are of this
 # database, and the final views again
 # On the power grid run, sign-off's own extraction put hold at FF up to 6.3 ps below the flow's at
 # endpoints under 20 ps, and flat timing at the chip takes up to 5 ps more, so the round aims at 12.
 ECO_HOLD_MARGIN = 12
+ECO_SETUP_MARGIN = 10
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 # the views follow in a make of their own, which sees the database that the round rewrote
 eco: eco-round
@@ -234,7 +257,7 @@ eco: eco-round
 eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
 	PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
 	  $(if $(signoff_parasitics),SIGNOFF_SPEF_DIR=$(signoff_parasitics)) \
-	  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(LAYOUT_ECO_REPAIR) \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(LAYOUT_ECO_REPAIR) \
 	  $(foreach name,SLEW_MARGIN CAP_MARGIN,$(name)=$(call flow_setting,$(name))) DONT_USE_CELLS='$(flow_dont_use)' \
 	  FILL_CELLS='$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))' \
 	  $(call layout_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log)
