@@ -25,7 +25,7 @@ REFERENCES = {"core_clk": (230.0, 270.0), "fab_clk": (250.0, 290.0), "mgmt_clk":
 TREES = {"core_clk": (200.0, 300.0), "fab_clk": (220.0, 320.0), "mgmt_clk": (100.0, 160.0)}
 PERIODS = {"core_clk": 645, "fab_clk": 1000, "mgmt_clk": 4000}
 # setup and hold of inputs, clock to output of outputs, in ps
-SETUP = {"fab_clk": 100.0, "core_clk": 0.0, "mgmt_clk": 200.0}
+SETUP = {"fab_clk": 100.0, "core_clk": -40.0, "mgmt_clk": 200.0}
 HOLD = {"fab_clk": 200.0, "core_clk": 180.0, "mgmt_clk": 100.0}
 CLOCK_TO_OUTPUT = {"fab_clk": 500.0, "core_clk": 450.0, "mgmt_clk": 400.0}
 
