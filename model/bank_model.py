@@ -10,7 +10,7 @@ import argparse
 import collections
 import sys
 
-CORE_PS = 678
+CORE_PS = 645
 FAB_PS = 1000
 ADDRESSES = 256
 CONTEXT_SOURCES = 32
