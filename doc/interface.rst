@@ -9,7 +9,10 @@ CRC-8. A source sends every cell of one packet down one plane, so its packets ca
 across planes, and the slice puts them back in order within a window of 16 packets per source.
 
 This document specifies what is seen at the ports and in the registers. It is written so that the
-testbench and the reference model can be derived from it without reading the RTL.
+testbench and the reference model can be derived from it without reading the RTL. It describes
+release 2.0, the 1.55 GHz grade, whose core clock runs at 645 ps. Releases 1.0 and 1.1 run it at
+678 ps (1.475 GHz), so their rates per ``fab_clk`` cycle and in Gb/s are lower by that ratio, and
+release 1.0 has no overrun drop (see Error register).
 
 Parameters
 ==========
@@ -56,7 +59,7 @@ Resets are active low and are asserted asynchronously at the pin.
      - in
      - 1
      -
-     - core clock, 678 ps
+     - core clock, 645 ps
    * - ``fab_clk``
      - in
      - 1
@@ -265,7 +268,7 @@ return falls into one of two regimes, by the traffic at the plane ports:
      - credit on ``pl_credit`` no later than
      - delivered at the egress
    * - within the window limit
-     - At most one stored packet every two core cycles (0.74 per ``fab_clk`` cycle). Packets of three
+     - At most one stored packet every two core cycles (0.78 per ``fab_clk`` cycle). Packets of three
        cells or more always meet this. One-cell packets meet it while the out-of-order ones come no
        faster than one every two core cycles and all their cells no faster than one per core cycle.
      - the 10th ``fab_clk`` cycle after the one with the cell on ``pl_valid``
@@ -274,7 +277,7 @@ return falls into one of two regimes, by the traffic at the plane ports:
      - One-cell packets of many sources, spread over the planes, beyond either of those rates, up to
        the full rate of every plane.
      - the 47th ``fab_clk`` cycle after it
-     - at least one cell every two core cycles, 188.8 Gb/s
+     - at least one cell every two core cycles, 198.4 Gb/s
 
 In the first regime the link layer uses a credit at most 6 cycles after it is returned, so the loop
 takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on every plane. Packets of
@@ -300,6 +303,12 @@ depends on ``eg_ready`` in the same cycle.
 
 The beats of one packet are sent in cell order and are never interleaved with another packet's beats.
 Gaps with ``eg_valid`` low can occur between beats of a packet.
+
+At most one beat transfers per core cycle, so the egress carries up to 256 bits in 645 ps,
+396.9 Gb/s. The testbench steps time in 1 ps and rounds the half period up, so its core clock runs
+at 646 ps and its ceiling is 396.3 Gb/s. Its workload run (``+test=workload``) must deliver at least
+395.6 Gb/s with ``eg_ready`` high, which keeps the 1.475 GHz grade's allowance of about 0.15% below
+the ceiling (377.0 of 377.6 Gb/s there).
 
 Descriptor
 ----------
@@ -728,8 +737,8 @@ of a tick keeps its flag at that tick, and the check moves to the next tick.
 Overload
 ========
 
-The planes can deliver up to ``PLANES`` x 1.0 / 1.475 cells per core cycle (1.36 at two planes),
-while egress takes one. When the buffer fills, ``RESERVE`` refuses new packets at their first cell, so
+The planes can deliver up to ``PLANES`` x 0.645 cells per core cycle (1.29 at two planes), while
+egress takes one. When the buffer fills, ``RESERVE`` refuses new packets at their first cell, so
 slots go to packets already admitted, and those complete. A refused packet is reported lost at once,
 so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,
 delivered packets must still take at least 90% of the egress cycles.
