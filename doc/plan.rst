@@ -17,6 +17,12 @@ Cell counts come from trial synthesis. The outline, the macro placement and the 
 planned figures until the placed run gives them. Timing figures for the macros come from their
 typical-only views and are estimates.
 
+Release 2.0 is the 1.55 GHz grade and runs ``core_clk`` at 645 ps, against 678 ps (1.475 GHz) in
+releases 1.0 and 1.1. Figures that follow from the core period are given at 645 ps. A figure measured
+at 678 ps says so. The testbench steps time in 1 ps and rounds the half period up, so its core clock
+runs at 646 ps, and the testbench figures below come from ``make sim`` at that clock unless a run at
+678 ps is named.
+
 Sizing
 ======
 
@@ -60,7 +66,7 @@ The buffer then holds 1,024 slots, of which 64 are context heads at rest. The ce
 include the macros. At two planes synthesis reports 26,587 um\ :sup:`2`, of which 13,236 um\ :sup:`2`
 is the Liberty area of the 12 macros, so the 79,499 standard cells take 13,350 um\ :sup:`2`.
 
-Ingress peaks at 256 Gb/s per plane, 512 Gb/s for the two planes, against 377 Gb/s of egress. The
+Ingress peaks at 256 Gb/s per plane, 512 Gb/s for the two planes, against 396.9 Gb/s of egress. The
 credit loop, the release latency and the three one-cycle loops do not depend on the plane count.
 
 Units
@@ -218,7 +224,7 @@ reorder macros are interleaved by sequence bit 0 at address {source, sequence[3:
 between them. The bitmaps, expected sequences and synchronized flags are flops. The window compare and
 the round-robin choice among ready sources take one stage.
 
-The planes can deliver up to 1.36 one-cell packets per core cycle, so the reorder manager accepts up
+The planes can deliver up to 1.29 one-cell packets per core cycle, so the reorder manager accepts up
 to two reports a cycle, from two planes and of two sources. The first lane is the round-robin choice;
 the second takes another plane's report when the release queue has room for both. Each flop queue
 takes a store from each lane in one cycle. The second lane's release or discard item is registered
@@ -351,9 +357,9 @@ macros' typical-only views give 218 ps from clock to output and 50 ps of input s
 
 .. math::
 
-   (678 - 1.1 \times 218 - 1.1 \times 50 - 20) / 1.05 = (678 - 240 - 55 - 20) / 1.05 = 346\ \text{ps}
+   (645 - 1.1 \times 218 - 1.1 \times 50 - 20) / 1.05 = (645 - 240 - 55 - 20) / 1.05 = 314\ \text{ps}
 
-The division by 1.05 is the 5% OCV derate on the logic and wire.
+The division by 1.05 is the 5% OCV derate on the logic and wire. At 678 ps the same budget is 346 ps.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +367,7 @@ The division by 1.05 is the 5% OCV derate on the logic and wire.
 
    * - loop
      - path
-     - 346 ps spent on
+     - 314 ps spent on
    * - chase
      - link read data, bank select by the registered one-hot bank, two-way select against the next
        head, each bank's egress-first address mux, back to every link macro's address and enable
@@ -396,9 +402,9 @@ cycles for one cell at the worst phase of the two clocks:
    * - FIFO write and write-pointer update
      - 1
    * - write pointer through two core flops, with up to one core cycle of phase
-     - 2.0
+     - 1.9
    * - core read and read-pointer update
-     - 0.7
+     - 0.6
    * - read pointer through two fab flops, with up to one cycle of phase
      - 3
    * - credit register to ``pl_credit``
@@ -409,7 +415,7 @@ cycles for one cell at the worst phase of the two clocks:
      - about 15
 
 Sixteen entries therefore sustain one cell per ``fab_clk`` cycle on every plane, with about one cycle
-of margin. The slice's own part of the loop is about 9 cycles by this count, and 7 counted edge by
+of margin. The slice's own part of the loop is about 9 cycles by this count, and 6 counted edge by
 edge under Credit return, inside the 10 allowed by the interface.
 
 Credit return
@@ -430,30 +436,32 @@ start of cycle t are:
    * - input register, FIFO write and write pointer
      - t + 2
    * - write pointer through two core flops, read at the third core edge
-     - t + 4.03
+     - t + 3.94
    * - read pointer in the first fab flop, at the next fab edge
-     - t + 5
+     - t + 4
    * - second flop, then the credit register: ``pl_credit`` high
-     - t + 7
+     - t + 6
 
-A read that comes up to 3.97 fab cycles (5 core cycles) late still returns the credit in cycle
-t + 10, the interface's bound. Every credit of the workload run (seed 1) returns by cycle t + 7.
+A read that comes up to 4.06 fab cycles (6 core cycles) late still returns the credit in cycle
+t + 10, the interface's bound. Every credit of the workload run (seed 1) returns by cycle t + 6, and
+so does every credit below the window limit in the other runs. At 678 ps the third core edge falls
+after t + 4, so the same count gives t + 7, which release 1.x's runs measured.
 
 Below the window limit
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The decide stage waits for report room only when its plane's 16-entry report queue is full, which
 takes a reorder manager that refuses reports for a while. The planes deliver at most ``PLANES`` x
-1000 / 678 = 1.36 reports per core cycle and the two lanes take up to two, so the lanes are never the
+645 / 1000 = 1.29 reports per core cycle and the two lanes take up to two, so the lanes are never the
 limit. A report is refused when the release queue is full, which takes an egress that is far behind,
 or when the flop queue of its macro holds 10 stores. In the worst macro pattern, one stored packet
 every two core cycles keeps that macro at one access per cycle. Averaged over any 32 core cycles this
-admits a burst of 16 stores, which arrive over at least 12 cycles at 1.36 a cycle. The flop queue
+admits a burst of 16 stores, which arrive over at least 12.4 cycles at 1.29 a cycle. The flop queue
 takes 10 of them and the other 6 wait in the report queues, far from full, while the macro catches up
 within the 32 cycles.
 
 The same averaging for the cells of all planes together at one per core cycle lets 32 cells arrive in
-no less than 23.5 cycles, while the egress sends 23.5 of them, so fewer than 10 items ever wait in the
+no less than 24.8 cycles, while the egress sends 24.8 of them, so fewer than 10 items ever wait in the
 release queue and no completion of E is stored for want of room. The decide stage then waits only for
 a slot offer now and then, a cycle at a time, each read is taken within the margin above, and every
 credit returns by cycle t + 10.
@@ -468,7 +476,7 @@ The delivered rate is bounded by the window macros. Every delivered packet was s
 the macro that carries the work is never idle while it holds a store or a read, because a read goes
 first and a store is written in every cycle without one. In the worst macro pattern that is one packet
 every two core cycles, so the egress carries at least 0.5 cells per core cycle, 256 bits x 0.5 /
-678 ps = 188.8 Gb/s.
+645 ps = 198.4 Gb/s (188.8 Gb/s at 678 ps).
 
 The credit return is bounded by each plane's share. The first lane is round-robin over the planes
 whose reports are eligible, so each plane is given at least every second accepted report, 0.25
@@ -484,13 +492,16 @@ those 19 have left the decide stage:
      - no later than
    * - 16 cells of the plane leave the decide stage at 0.25 per core cycle, 64 core cycles from the
        first core edge after t
-     - t + 44.1
+     - t + 41.9
    * - read at the next core edge
-     - t + 44.8
+     - t + 42.6
    * - read pointer in the first fab flop, at the next fab edge
-     - t + 45
+     - t + 43
    * - second flop, then the credit register: ``pl_credit`` high
-     - t + 47
+     - t + 45
+
+The same count at 678 ps gives t + 47, which is the interface's bound, so the bound holds at both
+grades with two cycles to spare at 645 ps.
 
 The share assumes that each plane's oldest report is eligible about as often as the other's, as with
 one-cell packets of many sources spread over the planes. A plane whose reports keep meeting the other
@@ -499,28 +510,40 @@ than its share, and its credits can then take longer.
 
 The small run (``+test=small``, seed 1) checks both regimes. Below the window limit it sends pairs of
 one-cell packets, the later sequence first on one plane and its partner 4 cycles later on the other,
-0.4 stored packets per core cycle, all of them in one macro, and every credit returns by cycle t + 7.
+0.4 stored packets per core cycle, all of them in one macro, and every credit returns by cycle t + 6.
 It then sends 300 bursts at the window limit itself. In each burst both planes send one-cell packets
 at their full rate for 16 fab cycles, 32 cells of 16 sources. Each plane first sends the later
 sequence of 8 pairs and then the earlier sequence of the pairs that the other plane began, 8 cycles
 after their partners, so that 16 packets of odd sequence are stored in one macro. A burst starts every
-23 fab cycles, one more than the shortest period that keeps any 32 core cycles (21.7 ns) at 32 cells,
-so the 16 stores arrive in 8 fab cycles (11.8 core cycles) and the 32 cells in 23.6 core cycles. The
+22 fab cycles, one more than the shortest period (21) that keeps any 32 core cycles (20.6 ns) at 32
+cells, so the 16 stores arrive in 8 fab cycles (12.4 core cycles) and the 32 cells in 24.8 core
+cycles. The testbench derives the period from the core period, so at 678 ps it is 23 fab cycles. The
 run measures the most cells and stored packets sent in any 32 core cycles, 32 and 16, fails if either
-is exceeded, and every credit returns by cycle t + 7. A period of 22 fab cycles, with no cycle to
-spare, still returned every credit by t + 7, while 21 (34 cells and 18 stores in 32 core cycles, above
-the egress rate on average) returned them up to 27 cycles late. Its standing backlog of one-cell
-packets from 16 sources then saturates the windows, delivers 375.3 Gb/s and returns every credit by
-cycle t + 22. Seeds 1 to 240 of that run gave every credit of the bursts by t + 7 and, once the
-windows saturate, at most 39 cycles and at least 373.7 Gb/s.
+is exceeded, and every credit returns by cycle t + 6. A period of 21 fab cycles
+(``+burst_margin=0``), with no cycle to spare, still returned every credit by t + 6. With 20
+(``+burst_margin=-1``) 34 cells and 18 stores fall in 32 core cycles, above the egress rate on
+average, and seeds 2 to 30 fail the window check with credits up to 36 cycles late. Its standing
+backlog of one-cell packets from 16 sources then saturates the windows, delivers 393.7 Gb/s and
+returns every credit by cycle t + 29. Seeds 1 to 240 of that run gave every credit of the bursts by
+t + 7 and, once the windows saturate, at most 40 cycles and at least 393.0 Gb/s. At 678 ps release
+1.x's sign-off run of seed 1 gave 375.3 Gb/s and t + 22 for the backlog, and seeds 1 to 240 gave at
+most 39 cycles and at least 373.7 Gb/s.
+
+Bursts beyond the window limit are not always handled as the interface states for the saturating
+regime. At seed 1 with ``+burst_margin=-1``, ten sources each miss one packet, which is never
+delivered or reported lost, and the release timeout passes its sequence after ``TIMEOUT`` core cycles,
+so the run ends at its watchdog. Seed 26 with the same margin at 678 ps, and every seed from 1 to 30
+with ``+burst_margin=-2`` at either period, end the same way. The twelve runs send no such bursts, and
+the cause is open.
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
 plane, so its cells are held to t + 47. Every other cell is held to t + 10. The priming traffic after
 every power-up sends its one-cell packets one every 8 ``fab_clk`` cycles on each plane, at most 12 in
 any 32 core cycles, which keeps it within the window limit. Sent at the full rate of every plane, it
-had returned credits up to 18 cycles late in ``+test=reset_min`` at seeds 4 and 5. In the twelve
-runs and in ``+test=reset_min`` at seeds 1 to 8, every credit now returns by t + 7.
+had returned credits up to 18 cycles late in ``+test=reset_min`` at seeds 4 and 5 at 678 ps. In the
+twelve runs, from zero and from a random start, and in ``+test=reset_min`` at seeds 1 to 16, every
+credit now returns by t + 6.
 
 Write queue
 -----------
@@ -529,16 +552,16 @@ The write queue holds 8 entries. The bank model (the cycle-level model of the ce
 macros, pools and free lists) first gave 4, and the table below is its result. The model lets an
 entry go at its grant, while the RTL holds it until the result comes back three cycles later, and
 the model's cancellations were fewer than the quarter of all writes that the testbench saw at two
-planes. With 4 entries the queues stayed full in the workload run and credits returned up to 25 fab
-cycles late. With 8 entries and the candidate per bank, writes to the bank that the egress reads are
-never cancelled (2 of 3,050 in the workload run), cancellations fall to about one in five, and every
-credit of the workload run returns within 7 fab cycles. The model was run with free-list pops of three
-slots, pools of 8, the different-bank rule and the chase pause. With 4 entries per plane and any entry
-eligible, every plane took its full 0.678 cells per core cycle in a four-plane burst from empty
-pools. The model's standard runs below are
-at four planes. Two planes put fewer operations on each link macro. With the egress at one cell per
-cycle and one pop for every three cells written, a link macro carries about 0.70 operations per cycle
-at two planes, against 0.77 at four.
+planes. In the workload run at 678 ps, with 4 entries the queues stayed full and credits returned up
+to 25 fab cycles late. With 8 entries and the candidate per bank, writes to the bank that the egress
+reads were never cancelled (2 of 3,050 in that run), and cancellations fell to about one in five.
+Every credit of the workload run returns within 6 fab cycles (7 at 678 ps). The model was run with
+free-list pops of three slots, pools of 8, the different-bank rule and the chase pause. With 4 entries
+per plane and any entry eligible, every plane took its full 0.645 cells per core cycle in a four-plane
+burst from empty pools. The model's standard runs below are at four planes. Two planes put fewer
+operations on each link macro. With the egress at one cell per cycle and one pop for every three
+cells written, a link macro carries about 0.68 operations per cycle at two planes, against 0.74 at
+four.
 
 .. list-table::
    :header-rows: 1
@@ -549,34 +572,34 @@ at two planes, against 0.77 at four.
      - queue full
      - slots lost
    * - burst, pools empty, any of 4 entries eligible
-     - 0.678 of 0.678
+     - 0.645 of 0.645
      - 0.0%
      - 0
    * - same burst, head entry only
-     - 0.678 of 0.678
-     - 0.1%
+     - 0.643 of 0.645
+     - 2.0%
      - 0
    * - burst while egress reads at one cell per cycle
-     - 0.678 of 0.678
-     - 0.1%
+     - 0.645 of 0.645
+     - 0.2%
      - 0
    * - sustained 0.25 per plane, 80,000 cells out
      - 0.250 of 0.250
      - 0.0%
      - 0
    * - six sources on one plane, 200-cell packets, two rounds
-     - 0.678 of 0.678
+     - 0.645 of 0.645
      - 0.0%
      - 0
    * - same, without the different-bank rule and the pause
-     - 0.405 of 0.678
+     - 0.385 of 0.645
      - 7.1%
      - 1,174
 
-In the burst the link macros carried 0.43 egress reads, 2.70 writes and 0.77 pops per cycle out of 6.
-The head-only run now also keeps up, but any entry stays eligible for margin. The last row shows why
-the different-bank rule and the chase pause are kept. The model leaves out ``RESERVE`` and assumes that
-``eg_ready`` stays high.
+In the burst the link macros carried 0.43 egress reads, 2.57 writes and 0.73 pops per cycle out of
+6. The head-only run kept up at 678 ps but falls just short at 645 ps, so any entry stays eligible.
+The last row shows why the different-bank rule and the chase pause are kept. The model leaves out
+``RESERVE`` and assumes that ``eg_ready`` stays high.
 
 Release latency
 ---------------
@@ -615,7 +638,7 @@ crossing and the ingress pipeline add to this, so the latency is measured by the
 (``make check-release-latency``, see Own checks, section Release latency). A monitor bound into the
 RTL times each packet of ``+test=latency`` from the cycle in which the reorder manager accepts its
 completion at the head of an empty window, which is W when nothing else is in the slice, to its
-first cycle on ``eg_valid``. All 16 packets of that run took 7 cycles.
+first cycle on ``eg_valid``. All 16 packets of that run took 7 cycles at 645 ps, as at 678 ps.
 
 Clocking
 ========
@@ -687,10 +710,10 @@ Crossing of the overrun
 
 ``overrun`` crosses into ``core_clk`` as a level, through ``u_overrun_sync`` (two core flops), and
 sets ``error`` one core edge later. The level is held for at least one fab cycle. Since 1000 ps
-exceeds the core period of 678 ps plus a flop's setup and hold, at least one core edge samples it
-cleanly. When only one core edge falls in the level's cycle, it lies at least 1000 - 678 = 322 ps
-from either transition. When two do, at offsets t and t + 678 ps with t below 322 ps, the first is t
-and the second 322 - t from the nearer transition, so one of them has at least 161 ps. A level seen
+exceeds the core period of 645 ps plus a flop's setup and hold, at least one core edge samples it
+cleanly. When only one core edge falls in the level's cycle, it lies at least 1000 - 645 = 355 ps
+from either transition. When two do, at offsets t and t + 645 ps with t below 355 ps, the first is t
+and the second 355 - t from the nearer transition, so one of them has at least 177 ps. A level seen
 at two edges sets ``error`` twice, which changes nothing.
 
 A toggle, flipped by each overrun and compared on the core side, would carry the event as well, but
@@ -723,14 +746,14 @@ in port edges only. The derivation below uses ideal clocks at the ports. F is th
    * - register read (``read_data``) or written (``error`` cleared)
      - next core edge, A
    * - ``acknowledge`` set
-     - A + 678 ps
+     - A + 645 ps
    * - ``acknowledge`` through two mgmt flops, ``cfg_ack`` driven
-     - third or fourth mgmt edge after A + 678 ps
+     - third or fourth mgmt edge after A + 645 ps
    * - ``cfg_ack`` sampled high
      - K, one mgmt edge later
 
-A therefore lies after M + 4000 + 2 x 678 = M + 5356 ps and at most M + 4000 + 4 x 678 =
-M + 6712 ps, and K lies more than A + 678 + 3 x 4000 = A + 12,678 ps.
+A therefore lies after M + 4000 + 2 x 645 = M + 5290 ps and at most M + 4000 + 4 x 645 =
+M + 6580 ps, and K lies more than A + 645 + 3 x 4000 = A + 12,645 ps.
 
 .. list-table:: Overrun from its fab edge F
    :header-rows: 1
@@ -745,7 +768,7 @@ M + 6712 ps, and K lies more than A + 678 + 3 x 4000 = A + 12,678 ps.
    * - second flop
      - one core edge later
    * - ``error`` set
-     - next core edge, E, after F + 1356 ps and at most F + 2356 ps
+     - next core edge, E, after F + 1290 ps and at most F + 2290 ps
 
 A read at A sees the bit when E comes before A, since it reads the flop's output before A. A clear at
 A leaves the bit clear when every set edge E comes before A, and leaves it set when one comes at or
@@ -761,25 +784,27 @@ the outcome is fixed once the bounds separate them:
      - stated
      - margin
    * - read sees the bit, clear leaves it clear
-     - F + 2356 <= M + 5356, so F <= M + 3000 ps
+     - F + 2290 <= M + 5290, so F <= M + 3000 ps
      - F <= M
      - 3000 ps
    * - read misses the bit, clear leaves it set
-     - F + 1356 >= A, for which F > K - 14,034 ps is enough
+     - F + 1290 >= A, for which F > K - 13,935 ps is enough
      - F > K
-     - 14,034 ps
+     - 13,935 ps
    * - overrun recorded after a core reset
-     - F >= R + 2712 ps, where R is the release of ``core_rst_n``
+     - F >= R + 2580 ps, where R is the release of ``core_rst_n``
      - 8 ``fab_clk`` cycles
-     - 5288 ps
+     - 5420 ps
 
 After a core reset, ``reset`` ends at the fourth core edge after R, or at the fifth after a
-metastable sample, so by R + 3390 ps, and ``error`` takes a set from the next edge on. The earliest E
-of an overrun at R + 2712 ps comes after R + 4068 ps and is taken. The margins cover what the ideal clocks leave out: the flops'
-clock-to-output, setup and hold, and the difference between the insertion delays of the three trees,
-which is below the 380 ps limit of each. Between the two first rows the outcome depends on the core
-cycle of the access and on the core edge that first samples the overrun, which the ports do not show,
-so the interface leaves it free and states no rule in core cycles.
+metastable sample, so by R + 3225 ps, and ``error`` takes a set from the next edge on. The earliest
+E of an overrun at R + 2580 ps comes after R + 3870 ps and is taken. At 678 ps the same derivation
+gives margins of 3000, 14,034 and 5288 ps, so both grades keep the stated windows. The margins cover
+what the ideal clocks leave out: the flops' clock-to-output, setup and hold, and the difference
+between the insertion delays of the three trees, which is below the 380 ps limit of each. Between
+the two first rows the outcome depends on the core cycle of the access and on the core edge that
+first samples the overrun, which the ports do not show, so the interface leaves it free and states
+no rule in core cycles.
 
 Hold-buffer budget
 ==================
@@ -995,13 +1020,15 @@ Power grid
 M7 is the top layer of the block. The supply enters where the chip's M8 straps cross the M7 straps, at
 the pitch stated in the Louny-RRU integration notes. The chip's M8 and M9 add their own drop above
 those points, so the block's grid is designed for at most 2% static drop against the 3% limit. The IR
-analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW per 32x46 macro, and adds each macro's
-Liberty power to it.
+analysis uses 7.36 mW per 256x256, 2.11 mW per 256x32 and 1.06 mW per 32x46 macro, and adds each
+macro's Liberty power to it. These are the requirements' 7, 2 and 1 mW at 678 ps, scaled by 678 / 645
+for one access per 645 ps cycle and rounded up.
 
-A context macro takes 9 mW in the analysis on 6 x 17 um, mostly the Liberty power of its two clock
-pins. It gets an M5 pair every 0.96 um and M7 pairs of its own every 2.16 um, which the chip's M8
-straps cross, and the 5.4 um M6 pitch joins them three times a net. Over the cell banks M6 is the only
-horizontal layer for the plane buses (see Routing), so the straps there are fewer.
+A context macro took 9 mW in release 1.x's analysis at 678 ps on 6 x 17 um, mostly the Liberty power
+of its two clock pins. It gets an M5 pair every 0.96 um and M7 pairs of its own every 2.16 um, which
+the chip's M8 straps cross, and the 5.4 um M6 pitch joins them three times a net. Over the cell
+banks M6 is the only horizontal layer for the plane buses (see Routing), so the straps there are
+fewer.
 
 Threshold voltages
 ==================
@@ -1045,6 +1072,6 @@ their test enable from ``scan_en``. The macros stay connected during shift.
    * - mode
      - settings
    * - ``func``
-     - ``scan_en`` low, ``core_clk`` 678 ps, ``fab_clk`` 1000 ps, ``mgmt_clk`` 4000 ps
+     - ``scan_en`` low, ``core_clk`` 645 ps, ``fab_clk`` 1000 ps, ``mgmt_clk`` 4000 ps
    * - ``shift``
      - ``scan_en`` held high, all three clocks at 5 ns, resets inactive
