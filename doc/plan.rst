@@ -530,11 +530,12 @@ t + 7 and, once the windows saturate, at most 40 cycles and at least 393.0 Gb/s.
 most 39 cycles and at least 373.7 Gb/s.
 
 Bursts beyond the window limit are not always handled as the interface states for the saturating
-regime. At seed 1 with ``+burst_margin=-1``, ten sources each miss one packet, which is never
-delivered or reported lost, and the release timeout passes its sequence after ``TIMEOUT`` core cycles,
-so the run ends at its watchdog. Seed 26 with the same margin at 678 ps, and every seed from 1 to 30
-with ``+burst_margin=-2`` at either period, end the same way. The twelve runs send no such bursts, and
-the cause is open.
+regime. At seed 1 with ``+burst_margin=-1``, ten sources stop delivering their packets of odd
+sequence, which the bursts store in one window macro. The release timeout passes one of them per
+source every ``TIMEOUT`` core cycles, and the run ends at its watchdog, also with the watchdog moved
+to 60 us. Seed 26 with the same margin at 678 ps, and every seed from 1 to 30 with
+``+burst_margin=-2`` at either period, end the same way, so release 1.x behaves alike. The twelve
+runs send no such bursts, and the cause is open.
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
