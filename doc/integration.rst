@@ -8,6 +8,11 @@ them, each owning a quarter of the 128 source line cards. The ports and register
 the Louny-RRU interface document and the implementation in the Louny-RRU design plan. This note gives
 what the chip and the neighbouring blocks must provide, and what the block delivers.
 
+The block comes in two speed grades. Releases 1.0 and 1.1 run ``core_clk`` at 1.475 GHz (678 ps), and
+release 2.0 at 1.55 GHz (645 ps). Release 2.0 keeps the slot, outline, pins, pin order, supply pins
+and interface of release 1.1, so the chip can take either. Where a figure differs between the grades,
+this note gives both or names the release it belongs to.
+
 Clocks
 ======
 
@@ -21,7 +26,7 @@ Clocks
      - relation
    * - ``core_clk``
      - chip PLL
-     - 678 ps
+     - 645 ps (release 2.0), 678 ps (releases 1.0 and 1.1)
      - shared with the egress queue manager
    * - ``fab_clk``
      - fabric link layer
@@ -62,8 +67,10 @@ balances its tree to the block's clock pins with the model's figures.
      - 10.6 / 7.2 ps
 
 The arrivals are those of the sign-off run and the latest sinks and skews those of the project's
-clock check, both on the release database (run record "Release 1.0 sign-off"). No flop or macro clock
-pin has a scheduled offset.
+clock check, both on the release database (run record "Release 1.0 sign-off"), and hold for releases
+1.0 and 1.1. No flop or macro clock pin of those releases has a scheduled offset. Release 2.0 has its
+own clock tree, and its arrivals, skews and any offsets in its skew table are given once its sign-off
+has run.
 
 Resets
 ======
@@ -96,7 +103,8 @@ cycle in which ``pl_credit`` is high to the first cycle in which that credit can
 ``pl_valid``, must be at most 6 ``fab_clk`` cycles. Below the window limit the slice returns a credit
 within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
 One-cell packets beyond that limit saturate the reorder windows, and their credits return within 47
-cycles while at least 188.8 Gb/s is delivered (Louny-RRU interface, Plane ports and credits).
+cycles while at least 198.4 Gb/s is delivered, or 188.8 Gb/s in releases 1.0 and 1.1 (Louny-RRU
+interface, Plane ports and credits).
 
 From release 1.1 the slice counts the credits that each sender holds. A cell sent while that count is
 zero is dropped at the port, counted nowhere, and sets the plane's bit in ``ERROR`` (0x0014). Every
@@ -123,10 +131,11 @@ header is delivered. Chips built on release 1.0 must keep every sender within it
 Port timing
 ===========
 
-The budgets below are the specification's locked limits. Input delays are the time after the clock
-edge at which the input is stable, and output delays the time before the next edge that the
-neighbour needs. Both count from the mean clock arrival at the block's port registers. Every port is
-registered at the boundary, behind one buffer.
+The budgets below are the specification's locked limits, the same in both grades, since they are the
+neighbours' own paths. Input delays are the time after the clock edge at which the input is stable,
+and output delays the time before the next edge that the neighbour needs. Both count from the mean
+clock arrival at the block's port registers. Every port is registered at the boundary, behind one
+buffer.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +155,7 @@ registered at the boundary, behind one buffer.
      - ``core_clk``
      - 0, 340 ps
      - 0, 300 ps
-     - 338 ps in, 378 ps out, of 678
+     - 305 ps in, 345 ps out, of 645 (338 and 378 ps of 678 in releases 1.0 and 1.1)
    * - ``cfg_*``
      - ``mgmt_clk``
      - 0, 2.0 ns
@@ -188,9 +197,10 @@ The supply enters where the chip's M8 straps cross the block's M7 straps. The IR
 chip M8 straps of each supply every 21.6 um along the block's height, with VDD and VSS alternating at
 10.8 um, each crossing every M7 strap of its own net. Because the chip's M8 and M9 grid adds its own
 drop above those points, the block's grid is designed for at most 2% static drop, and the remaining
-1% of the 3% limit is the chip's share. The analysis uses 7 mW per 256x256, 2 mW per 256x32 and 1 mW
-per 32x46 macro at full rate, each added to the macro's Liberty power. A chip grid with a coarser M8
-pitch must be checked against the block's figure again.
+1% of the 3% limit is the chip's share. The analysis adds to each macro's Liberty power its power at
+full rate: 7 mW per 256x256, 2 mW per 256x32 and 1 mW per 32x46 macro in releases 1.0 and 1.1, and
+7.36, 2.11 and 1.06 mW in release 2.0, which accesses them once per 645 ps. A chip grid with a coarser
+M8 pitch must be checked against the block's figure again.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +216,11 @@ pitch must be checked against the block's figure again.
      - 2.74%
      - link macros in the spine; standard cells at most 2.65%, near the bottom edge of the spine
 
-The drops are those of the sign-off IR check on the routed layout in the run record "Power grid for
-the IR limit". The block exceeds its 2% share on both rails, so the chip's M8 and M9 grid may add at
-most 0.26% of VSS drop above the feed points for the 3% limit to hold at the worst point.
+The drops are those of the sign-off IR check on the routed layout of releases 1.0 and 1.1 in the run
+record "Power grid for the IR limit". The block exceeds its 2% share on both rails, so the chip's M8
+and M9 grid may add at most 0.26% of VSS drop above the feed points for the 3% limit to hold at the
+worst point. Release 2.0's grid is designed to keep the sign-off's figure at or below these, so that
+the same allowance holds, and its drops are given once its sign-off has run.
 
 Each context macro has three short M7 straps of each supply of its own, 0.544 um wide, and the chip's
 M8 straps must join them too where they cross them. They are not pins of the abstract.
@@ -235,6 +247,8 @@ Views
 the ECO's database into ``build/eco1/views``, and ``make checks-eco1`` reads them back. The release 1.1
 views keep release 1.0's outline, pins, pin order and supply pins (the sign-off's frozen check), and
 their timing models were read back against the port budgets (run record "Release 1.1 sign-off").
+Release 2.0's views come from its own layout through ``make views``, with the same outline, pins, pin
+order and supply pins, and its timing models are made at 645 ps.
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +287,8 @@ clock-to-output arc, and each clock pin its minimum and maximum tree path, minim
 pulse width. The setup and hold arcs hold the block's 5% on-chip variation, but the delay arcs and tree
 paths are nominal, so the chip's timer must derate the instance by 5% as it does its own cells. A
 port's wire appears as pin capacitance (up to 29 fF on ``pl_cell``), and output tables count the pin's
-own capacitance (up to 20 fF on ``eg_*``) into the load. With those settings the model's port margins
-agree with the routed block's port slack to within 48 ps at SS.
+own capacitance (up to 20 fF on ``eg_*``) into the load. With those settings the release 1.0 model's
+port margins agree with the routed block's port slack to within 48 ps at SS.
 
 The model leaves out the paths inside the block, which the block's sign-off covers, the crossing
 bounds and the other exceptions, the scan shift mode and the scan ports, and the ten register-port
@@ -286,7 +300,8 @@ typical-only views with a 10% derate and is an estimate.
 Measured figures
 ================
 
-The figures below are from the release run on the routed block (run record "Release 1.0 sign-off").
+The figures below are release 1.0's at 1.475 GHz, from the release run on the routed block (run
+record "Release 1.0 sign-off"). Release 2.0's layout figures are given once its sign-off has run.
 
 .. list-table::
    :header-rows: 1
@@ -325,12 +340,51 @@ The whole supply current enters on VDD and returns on VSS, so the power is given
 and the 42 mW that the specification adds for the macros at full rate. The macros take 100.0 mW of the
 total. Leakage at SS is several times higher.
 
+Release 2.0's simulation figures come from ``make sim``, the twelve testbench runs from a zero and
+from a random start state, at the testbench's core clock of 646 ps (its 1 ps time step rounds the
+645 ps half period up). Every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure (release 2.0, run)
+     - target
+     - measured
+   * - egress rate (``+test=workload``)
+     - at least 395.6 Gb/s
+     - 396.2 Gb/s
+   * - ingress rate per plane (``+test=burst``)
+     - at least 253.0 Gb/s
+     - 256.0 Gb/s
+   * - delivered rate in overload (``+test=full``)
+     - at least 90% of the egress cycles
+     - 396.2 Gb/s
+   * - one-cell packets behind a standing backlog (``+test=small``)
+     - at least 198.4 Gb/s
+     - 393.7 Gb/s
+   * - credit return below the window limit (every run)
+     - 10 ``fab_clk`` cycles
+     - 6 cycles
+   * - credit return with the windows saturated (``+test=small``)
+     - 47 ``fab_clk`` cycles
+     - 29 cycles
+   * - release latency (``make check-release-latency``)
+     - at most 8 core cycles
+     - 7 cycles
+
 Known limits
 ============
 
-* One-cell packets held at the egress rate behind a standing backlog are delivered at 375.3 Gb/s
-  rather than 377 Gb/s, and their credits follow the saturating regime (within 47 ``fab_clk``
-  cycles, at least 188.8 Gb/s). The link layer must not count on the 10-cycle bound for such traffic.
-* The block's own IR drop exceeds its 2% share, so the chip's M8 and M9 grid may add at most 0.26% of
-  VSS drop above the feed points.
+* One-cell packets held at the egress rate behind a standing backlog are delivered below the
+  egress ceiling, at 393.7 rather than 396.3 Gb/s in release 2.0 (``make sim``, ``+test=small``, at
+  646 ps), and at 375.3 rather than 377.6 Gb/s in releases 1.0 and 1.1 (their sign-off runs at
+  678 ps). Their credits follow the saturating regime (within 47 ``fab_clk`` cycles, at least
+  198.4 Gb/s, or 188.8 Gb/s in releases 1.0 and 1.1). The link layer must not count on the 10-cycle
+  bound for such traffic.
+* Bursts of one-cell packets beyond the window limit have been seen to hold back some sources'
+  packets until the release timeout passes them, in both grades. The cause is open (Louny-RRU design
+  plan, Credit return).
+* The block's own IR drop in releases 1.0 and 1.1 exceeds its 2% share, so the chip's M8 and M9 grid
+  may add at most 0.26% of VSS drop above the feed points.
 * Timing through the SRAM macros rests on their typical-only views and is an estimate.
