@@ -3,12 +3,14 @@ Louny-RRU design review
 =======================
 
 The plan was worked through case by case against the requirements, and each fault below was shown
-with a concrete failing case. Every fault was fixed in the plan without easing a requirement. The
-plan then had four planes. Rows R11 and R15 give their figures for the two planes that the slice is
-built with, R9 adds the two-plane count to its four-plane case, and the other rows keep the figures of
-the four-plane plan. Rows R21 to R23 were found later by the testbench on the RTL. The last two
-columns name the testbench run (by its plusarg) or the physical run that covers the fix, and its
-result in the release run (run record "Release 1.0 sign-off").
+with a concrete failing case. Every fault was fixed in the plan without easing a requirement. Rows
+R1 to R23 belong to release 1.0, rows R24 and E1 to E3 to release 1.1 (section Release 1.1 change),
+and rows G1 to G5 to release 2.0, the 1.55 GHz speed grade (section Release 2.0 speed grade). The
+release 1.0 plan then had four planes. Rows R11 and R15 give their figures for the two planes that
+the slice is built with, R9 adds the two-plane count to its four-plane case, and the other rows keep
+the figures of the four-plane plan. Rows R21 to R23 were found later by the testbench on the RTL.
+The last two columns name the testbench run (by its plusarg) or the physical run that covers the
+fix, and its result in the release run (run record "Release 1.0 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +286,85 @@ checked: it lints clean, and all twelve runs pass on it with senders that keep w
      - overrun phase of the errors run (clears outside and inside the window)
      - met: 58 reads and clears swept over the window pass (release 1.1 sign-off run). A clear and a
        set in the same core cycle cannot be told apart at the ports and stay untested
+
+Release 2.0 speed grade
+=======================
+
+Release 2.0 runs ``core_clk`` at 645 ps (1.55 GHz) in place of 678 ps, with release 1.1's function
+and testbench, and keeps the slot, outline, pins and interface so that the chip can take either grade.
+Its plan was reviewed in one round against the budgets, by reading the requirements, the design plan,
+the grade's limits, and release 1.1's paths, constraints, testbench and run records. Rows G1 to G5 came
+of it, and the plan and the grade's limits were fixed as stated. No requirement was eased. The checks
+that need the grade's layout have not run yet, and their rows say RESULT-PENDING.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - G1
+     - The flow sizes the outline from the netlist area at 62% utilization. Release 1.x's die is 8,605
+       sites by 430 rows, 56,475.8 um\ :sup:`2` against the 56,500 um\ :sup:`2` goal, so three more site
+       columns pass and a fourth fails (56,501.8 um\ :sup:`2`). A synthesis aimed at 645 ps adds far
+       more than the 23 to 31 um\ :sup:`2` of cell area that this leaves, so the die and the pins would
+       move and the grade could no longer replace release 1.x in the chip.
+     - serious
+     - The grade takes release 1.x's die and core outline as set values instead of deriving them from
+       the netlist, and states the starting utilization that results.
+     - the sign-off's placement check and die-area goal, and the project's floorplan check
+     - RESULT-PENDING
+   * - G2
+     - The testbench steps time in 1 ps, so ``+period_ns=0.645`` gives a 323 ps half period and a
+       646 ps core clock. One cell per cycle is then 396.3 Gb/s, and a bar of 396.0 Gb/s fails after
+       about five idle cycles in the workload's 6,000 beats.
+     - serious
+     - The bar is 395.6 Gb/s, the 1.475 GHz grade's allowance of about 0.15% (377.0 of 377.6 Gb/s)
+       below the 646 ps ceiling. The interface (Egress port, Handshake) and the design plan state the
+       646 ps clock.
+     - ``+test=workload`` (``egress_gbps``) against the grade's goal
+     - passes in ``make sim`` at 646 ps: 396.2 Gb/s from a zero and from a random start. The
+       sign-off's bench check has not run for the grade.
+   * - G3
+     - The grid was aimed at the worst spot of the 2% share (VSS 2.37% in the bottom rows, with the
+       requirements' macro figures alone). The figure that the integration notes publish is the
+       sign-off's, which adds the views' power: 2.74% VSS at the spine's link macros at 678 ps, and
+       about 2.88% at 645 ps with the grid unchanged. That would shrink the chip's allowance of 0.26%
+       and break the swap of grades.
+     - serious
+     - The grid is designed for both figures: the sign-off's at or below release 1.x's, and the 2%
+       share on both rails. Each candidate grid is priced at global route against the chase loop
+       before the chase's slack is counted on.
+     - the sign-off ir check, ``make ir-share`` on both rails, and the grid's global-route timing in
+       the run record "Speed grade 1.55 GHz"
+     - RESULT-PENDING
+   * - G4
+     - The known failing paths came from release 1.0's 20 worst at SS (down to +29.5 ps), which are
+       not every endpoint within the 33 ps that the period loses, and left out the path-delay group.
+       The held register access ``u_cfg_port.access_word`` to ``u_regs.read_data[0]`` has +24.1 ps
+       against its 678 ps bound, about -8.9 ps at 645 ps, and the bound ignores clock latency, so no
+       clock offset reaches it.
+     - serious
+     - The grade starts by timing release 1.1's routed database at 645 ps on the sign-off's parasitics
+       in every path group, ports and path delays included, and chooses its means by class from that
+       count. The held read is closed by logic.
+     - the grade's starting path count by class in the run record "Speed grade 1.55 GHz", and the
+       sign-off slack check
+     - RESULT-PENDING
+   * - G5
+     - Files outside the plan still carried 678 ps: the simulation makefile's default period (used by
+       the zero-start, random-start and four-state runs), the four-state testbench's clock, the design
+       description, the functional constraints, and figures derived from the period in the interface
+       and the integration notes.
+     - minor
+     - Each moves to 645 ps for the grade. The figures that follow from the period are derived again
+       at 645 ps in the interface, the integration notes, the design plan and the bank model. Figures
+       measured at 678 ps keep that label, and the grade's own come from its runs at 646 ps.
+     - the grade's simulation runs and its SDC check
+     - the simulation runs pass: all twelve in ``make sim`` from a zero and from a random start, all
+       twelve four-state runs (``make sim-four-state``) and the four-state reset check (``make
+       check-xprop``), each at a 645 ps period. The SDC check has not run for the grade.
