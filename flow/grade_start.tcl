@@ -19,8 +19,11 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46} {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# the port budgets count from the mean clock arrival, which the constraints find from the
+# parasitics at hand, so these are read first
 read_spef $::env(SPEF)
+read_sdc $::env(SDC)
 
 set bound $::env(SLACK_BOUND)
 set report [open $::env(REPORT) w]

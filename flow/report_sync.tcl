@@ -17,8 +17,8 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeregfile_32x46} {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
