@@ -167,4 +167,7 @@ puts "IR SOURCES $count on $net_name"
 
 analyze_power_grid -net $net_name -vsrc $vsrc_path -voltage_file $out/$net_name.voltage.csv \
   -error_file $out/$net_name.errors
+if {[info exists ::env(IR_SPICE)] && $::env(IR_SPICE) ne ""} {
+  write_pg_spice -net $net_name -vsrc $vsrc_path $out/$net_name.sp
+}
 puts "IR DONE $net_name"

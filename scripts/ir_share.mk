@@ -18,3 +18,11 @@ ir-share:
 	  --rc $(CHECK_PLATFORM)/setRC.tcl --liberty $(firstword $(call check-libs,TT)) --limit $(IR_LIMIT_PCT) \
 	  --threads $(IR_THREADS) --layout-run '$(call layout_run,{script},{log})' --out $(IR_OUT) $(IR_FLAGS) \
 	  | tee $(IR_OUT).log
+
+# each rail's drop split by layer and via, along the largest current from the worst pins to a feed
+# point, with the grid written out as a SPICE deck and solved again
+IR_LAYERS_FLAGS ?=
+.PHONY: ir-layers
+ir-layers:
+	-$(MAKE) --no-print-directory ir-share IR_FLAGS='$(IR_FLAGS) --spice'
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/ir_layers.py --out $(IR_OUT) $(IR_LAYERS_FLAGS) | tee $(IR_OUT)_layers.log

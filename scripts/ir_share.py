@@ -200,6 +200,7 @@ def main():
     parser.add_argument("--limit", type=float, default=2.0, help="worst drop allowed, percent of supply")
     parser.add_argument("--add-view-power", action="store_true",
                         help="add the macro views' own power to their figures, as the sign-off does")
+    parser.add_argument("--spice", action="store_true", help="also write each net's grid as a SPICE deck")
     parser.add_argument("--layout-run", required=True, help="command with {script} and {log}")
     parser.add_argument("--script", default="flow/ir_share.tcl")
     parser.add_argument("--threads", type=int, default=4)
@@ -257,13 +258,13 @@ def main():
             for x, y in points[net]:
                 handle.write(f"{x} {y}\n")
         log_path = os.path.join(arguments.out, f"{net}.log")
-        for stale in (log_path, os.path.join(arguments.out, f"{net}.voltage.csv")):
+        for stale in (log_path, *(os.path.join(arguments.out, f"{net}.{kind}") for kind in ("voltage.csv", "sp"))):
             if os.path.exists(stale):
                 os.remove(stale)
         environment = dict(os.environ, IR_DATABASE=arguments.database, IR_LEFS=" ".join(arguments.lef),
                            IR_NET=net, IR_VOLTS=str(volts), IR_POWER=power_path, IR_SOURCES=sources_path,
                            IR_RESISTANCE=resistance_path, IR_OUT=arguments.out,
-                           IR_THREADS=str(arguments.threads))
+                           IR_THREADS=str(arguments.threads), IR_SPICE="1" if arguments.spice else "")
         command = arguments.layout_run.format(script=shlex.quote(arguments.script), log=shlex.quote(log_path))
         run = subprocess.run(command, shell=True, env=environment, executable="/bin/bash")
         try:
