@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
   DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route final views paths eco eco-round flow-ci FORCE
+.PHONY: synth floorplan place cts grt route final views paths paths-grt eco eco-round flow-ci FORCE
 
 synth: $(flow_netlist)
 floorplan: $(flow_results)/2_floorplan.odb
@@ -220,6 +220,12 @@ paths: $(FINAL_DEF) flow/report_paths.tcl
 	$(if $(signoff_parasitics),$(paths_session) SPEF_DIR=$(signoff_parasitics) REPORT=$(FLOW_BUILD)/paths_signoff.txt \
 	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_signoff.log), \
 	  echo "paths: $(SIGNOFF_OUT) holds no sign-off parasitics of this database"; exit 1)
+
+# the same report on the global-routed database and its global routes, to price a grid before
+# detailed routing
+paths-grt: $(flow_results)/5_1_grt.odb flow/report_paths.tcl
+	DATABASE=$< SDC=constraints/rru_func.sdc PLATFORM_DIR=$(flow_platform) REPORT=$(FLOW_BUILD)/paths_grt.txt \
+	  $(call layout_run,flow/report_paths.tcl,$(FLOW_BUILD)/paths_grt.log)
 
 # one ECO round on the final database, with the sign-off run's parasitics where they are of this
 # database, and the final views again

@@ -26,11 +26,16 @@ if {[info exists ::env(SPEF_DIR)]} {
   foreach {corner tag} {slow SS fast FF} {
     read_spef -corner $corner $::env(SPEF_DIR)/$tag.spef
   }
-} else {
+} elseif {[info exists ::env(SPEF)]} {
   set parasitics $::env(SPEF)
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF)
   }
+} else {
+  # a global-routed database, whose grid is priced before detailed routing
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
 }
 
 set report [open $::env(REPORT) w]
