@@ -182,6 +182,7 @@ def main():
             drop, representative, iterations = solve(len(labels), first, second, ohms, sinks, fixed,
                                      arguments.tolerance, arguments.iterations)
             pins = {}
+            worst_pin = 0.0
             with open(os.path.join(arguments.out, f"{net}.voltage.csv")) as handle:
                 reader = csv.reader(handle)
                 next(reader)
@@ -189,6 +190,7 @@ def main():
                     key = (round(float(fields[3]) * 1000), round(float(fields[4]) * 1000))
                     value = abs(float(fields[5]) - (arguments.volts if net == "VDD" else 0.0))
                     pins[key] = None if key in pins else value
+                    worst_pin = max(worst_pin, value)
         except (InputError, OSError, StopIteration, ValueError, IndexError) as error:
             print(f"FAIL  ir layers {net}: {error}")
             status = 1
@@ -202,7 +204,6 @@ def main():
             found = pins.get((labels[node][1], labels[node][2]))
             if found is not None:
                 differences.append(abs(drop[node] - found))
-        worst_pin = max(value for value in pins.values() if value is not None)
         worst_sink = max(drop[node] for node in sinks)
         spread = numpy.percentile(differences, 99.9) if differences else float("nan")
         if not differences or not spread < 5e-5 or abs(worst_pin - worst_sink) > 5e-5:
