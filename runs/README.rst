@@ -135,3 +135,4 @@ Records
 * `Static IR drop against the block's share <ir-share.rst>`_
 * `Plane overrun ECO <eco1.rst>`_
 * `Release 1.1 sign-off <release-1.1.rst>`_
+* `Power grid of the 1.55 GHz grade <grid-1g55.rst>`_

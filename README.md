@@ -151,10 +151,12 @@ which tool runs each step.
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make paths` | the worst paths of the three one-cycle loops, the 20 worst core_clk paths and the slack on both sides of every macro clock pin at SS, on the flow's parasitics and on those of the last sign-off run of the same DEF |
+| `make paths-grt` | the three loops and the worst core_clk paths on the global-routed database, to price a grid |
 | `make equiv` | equivalence of the routed netlist with the RTL |
 | `make checks` | the project's own checks of clocks and the skew table, hold-buffer and SLVT shares, scan shift, four-state reset, the IR analysis's feed points, the views and the release latency |
 | `make power-sources` | writes the IR analysis's feed points from the final layout into `signoff/rru.common.toml`, which every sign-off configuration of the slice includes |
 | `make ir-share` | the static IR drop of the block's grid against its 2% share, with the macros at the requirements' figures, on `IR_DATABASE` and the sign-off run's per-instance power `IR_POWER` |
+| `make ir-layers` | the same drop split by layer and via along the largest current from the worst pins to a feed point |
 | `make eco1-src`, `make eco1-synth` | the copy of the RTL and testbench with the release 1.1 patches, and its synthesis |
 | `make eco1`, `make views-eco1` | the release 1.1 ECO on the routed release 1.0 database, with its report (`build/eco1/flow/eco1_report.txt`) and picture, and its hand-off views |
 | `make equiv-eco1`, `make checks-eco1` | equivalence of the ECO's netlist with the patched RTL, and the project's own checks on the ECO |
