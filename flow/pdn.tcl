@@ -13,7 +13,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 every 3.6 um keeps the rails' last stack within 3.6 um of the cells at row ends beside the
 # macros, where clock buffers draw most, and puts two or three pairs over each link and reorder
 # macro. The offset keeps the pairs clear of the 1 um gaps between the banks and between the
-# spine's columns, which pdngen otherwise repairs with M7 straps of its own that no M8 strap feeds.
+# spine's columns, which pdngen otherwise bridges with narrow M7 straps of its own, outside the
+# pattern that the chip's M8 straps feed.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 2.17
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.224 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 -extend_to_boundary
