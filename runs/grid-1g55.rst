@@ -207,9 +207,10 @@ C2 was routed with its ECO round (``make eco``)::
   hold fast core_clk: wns 13.9 ps, tns 0.0 ps, 0 failing of 48362
   hold buffers 20053, 1376.2 um2 of 23100.6 um2 (5.96%)
 
-The router reports no violation after the round. A second ``make eco`` from the floorplan, after
-the grid's comment was written, gave the same figures and a final DEF that differs from the measured
-one (sha256 4d1b407f...) only in the order of the pins listed for four nets. The first layout ended its round at -4.5 ps and
+The router reports no violation after the round. Two more runs of ``make eco`` from the floorplan,
+after the grid's comment was written, gave the same figures and final DEFs that differ from the
+measured one (sha256 4d1b407f...) only in the order of the pins listed for one to four nets, and the
+same share figures. The first layout ended its round at -4.5 ps and
 -13.8 ps with 7 failing endpoints, and C, routed once, at -3.0 ps. The failing paths run from the
 arbiter's candidates into the link macros' addresses and the write bus. On the flow's parasitics the
 chase ends at +8.0 ps (link read to link address) and +13.5 ps (to the cell address), against +12.8
