@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
   DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
-.PHONY: synth floorplan place cts grt route final views paths paths-grt eco eco-round flow-ci FORCE
+.PHONY: synth floorplan place cts grt route final offset-picture views paths paths-grt eco eco-round flow-ci FORCE
 
 synth: $(flow_netlist)
 floorplan: $(flow_results)/2_floorplan.odb
@@ -32,6 +32,7 @@ cts: $(flow_results)/4_cts.odb $(FLOW_BUILD)/cts_figures.txt
 grt: $(flow_results)/5_1_grt.odb
 route: $(flow_results)/5_route.odb
 final: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/final_figures.txt
+offset-picture: $(FLOW_BUILD)/offsets.png
 # The hand-off views: the abstract, the netlist and GDS, and for each corner a timing model, the
 # parasitics and the constraints of both modes. The PDK has one set of extraction rules, so the
 # parasitics files of the three corners are copies of one extraction.
@@ -160,6 +161,11 @@ $(FINAL_GDS): $(flow_stamps)/6_gds.sum
 $(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PLATFORM_DIR=$(flow_platform) \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/final_picture.log 2>&1
+
+# the layout with every register of the clock schedule marked
+$(FLOW_BUILD)/offsets.png: $(FINAL_DEF) $(SKEW_SCHEDULE) flow/offset_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< SCHEDULE=$(SKEW_SCHEDULE) IMAGE=$@ PLATFORM_DIR=$(flow_platform) \
+	  openroad -no_splash -exit flow/offset_picture.tcl > $(FLOW_BUILD)/offsets_picture.log 2>&1
 
 $(FLOW_BUILD)/final_figures.txt: $(FINAL_DEF) flow/report.tcl flow/figures.tcl $(wildcard constraints/*.sdc)
 	DATABASE=$(flow_results)/6_final.odb SPEF=$(FINAL_SPEF) REPORT=$@ SDC=constraints/rru_func.sdc STAGE=final \
