@@ -667,12 +667,20 @@ Gray-coded FIFO pointers. Each domain has its own tree.
      - small tree for the register port at the west end
 
 The trees target about 300 ps of nominal insertion at SS, with at most 380 ps and at most 60 ps of
-skew among flops that have no scheduled offset. Offsets are scheduled only for the paths between the
-banks and the spine and stay within 120 ps of nominal. They are early by preference, because a macro
-output holds for about 196 ps at FF, so an early macro clock costs no hold. A late offset adds hold
-buffers at macro inputs that already need 50 ps, and nominal insertion plus any late offset stays
-within 380 ps, which limits a late offset to about 80 ps. Registers on port paths get no offset and
-stay within 30 ps of the mean arrival. Every offset is listed in the skew table.
+skew among flops that have no scheduled offset. Offsets stay within 120 ps of nominal. They are early
+by preference, because a macro output holds for about 196 ps at FF, so an early macro clock costs no
+hold. A late offset adds hold buffers at macro inputs that already need 50 ps, and nominal insertion
+plus any late offset stays within 380 ps, which limits a late offset to about 80 ps. Registers on
+port paths get no offset and stay within 30 ps of the mean arrival. Every offset is listed in the
+skew table.
+
+At 645 ps two groups of registers are clocked 20 ps early. The buffer arbiter's candidate, plane and
+bank-pointer registers (14 flops) decide the grant that drives the link macros' address and write
+data, the write bus and the next candidate entry. The chase's ``link_pending`` and ``read_bank``
+(5 flops) select the link macros' read address. The link macros take those paths behind a 50 ps
+setup time, so they were the last to miss, while every path into the two groups had 42 ps or more in
+hand and every hold path out of them 42 ps or more. Paths within a group keep their timing, and the
+chase loop, which runs from link macro to link macro, is not touched.
 
 Plane overrun
 =============
@@ -851,8 +859,16 @@ Floorplan
 Outline
 -------
 
-The outline is sized at 62% utilization, counted as standard cells and macros over the core area.
-Flops are counted at the area of their SDFH scan twins, because the swap follows the floorplan.
+Release 1.x sized the outline at 62% utilization, counted as standard cells and macros over the core
+area, with flops at the area of their SDFH scan twins, because the swap follows the floorplan. That
+gave a core of 8605 sites by 430 rows (464.67 x 116.10 um) in a die of 468.99 x 120.42 um,
+56,475.8 um\ :sup:`2` against the 56,500 um\ :sup:`2` bar. Release 2.0 keeps that die and core,
+set as such, so that the chip can take either grade in the same slot: three more site columns would
+still pass the bar and a fourth would not, while a synthesis aimed at 645 ps needs more cell area.
+At 645 ps synthesis fills the core to 62.0% (19,974 um\ :sup:`2` of cells and 13,483 um\ :sup:`2`
+of macros).
+
+The sizing of release 1.x follows.
 
 .. list-table::
    :header-rows: 1
@@ -1009,7 +1025,7 @@ Power grid
      - rails along the standard-cell rows
    * - M5
      - vertical
-     - straps 0.12 um wide, a VDD and VSS pair every 5.4 um, also across the macros' M4 supply pins
+     - straps 0.12 um wide, a VDD and VSS pair every 3.6 um, also across the macros' M4 supply pins
    * - M6
      - horizontal
      - straps 0.16 um wide, a pair every 5.4 um, and 0.288 um wide every 10.8 um over the cell
@@ -1024,6 +1040,13 @@ those points, so the block's grid is designed for at most 2% static drop against
 analysis uses 7.36 mW per 256x256, 2.11 mW per 256x32 and 1.06 mW per 32x46 macro, and adds each
 macro's Liberty power to it. These are the requirements' 7, 2 and 1 mW at 678 ps, scaled by 678 / 645
 for one access per 645 ps cycle and rounded up.
+
+Release 1.x had an M5 pair every 5.4 um. At 645 ps the link macros, with one pair of each net over
+them, passed all their current through one V5 array and 3.7 um of thin M6 to the nearest M7 strap,
+and cells at row ends beside the macros were fed from one side along the rails. A pair every 3.6 um
+puts two or three pairs over each link and reorder macro and a stack within 3.6 um of every row end
+(run record "Power grid of the 1.55 GHz grade"). The straps stand clear of the 1 um gaps between the
+banks, so that no strap outside the chip's pattern is added on M7.
 
 A context macro took 9 mW in release 1.x's analysis at 678 ps on 6 x 17 um, mostly the Liberty power
 of its two clock pins. It gets an M5 pair every 0.96 um and M7 pairs of its own every 2.16 um, which
