@@ -295,7 +295,7 @@ and testbench, and keeps the slot, outline, pins and interface so that the chip 
 Its plan was reviewed in one round against the budgets, by reading the requirements, the design plan,
 the grade's limits, and release 1.1's paths, constraints, testbench and run records. Rows G1 to G5 came
 of it, and the plan and the grade's limits were fixed as stated. No requirement was eased. The checks
-that need the grade's layout have not run yet, and their rows say RESULT-PENDING.
+that need the grade's layout give the release run's results (run record "Release 2.0 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +317,8 @@ that need the grade's layout have not run yet, and their rows say RESULT-PENDING
      - The grade takes release 1.x's die and core outline as set values instead of deriving them from
        the netlist, and states the starting utilization that results.
      - the sign-off's placement check and die-area goal, and the project's floorplan check
-     - RESULT-PENDING
+     - passes in the release run (run record "Release 2.0 sign-off"): die 468.99 x 120.42 um
+       (56,475.8 um\ :sup:`2`), 62.0% at the floorplan, 68.0% routed
    * - G2
      - The testbench steps time in 1 ps, so ``+period_ns=0.645`` gives a 323 ps half period and a
        646 ps core clock. One cell per cycle is then 396.3 Gb/s, and a bar of 396.0 Gb/s fails after
@@ -327,8 +328,8 @@ that need the grade's layout have not run yet, and their rows say RESULT-PENDING
        below the 646 ps ceiling. The interface (Egress port, Handshake) and the design plan state the
        646 ps clock.
      - ``+test=workload`` (``egress_gbps``) against the grade's goal
-     - passes in ``make sim`` at 646 ps: 396.2 Gb/s from a zero and from a random start. The
-       sign-off's bench check has not run for the grade.
+     - passes: 396.2 Gb/s in ``make sim`` at 646 ps from a zero and from a random start, and in the
+       release run's bench check (17 of 17)
    * - G3
      - The grid was aimed at the worst spot of the 2% share (VSS 2.37% in the bottom rows, with the
        requirements' macro figures alone). The figure that the integration notes publish is the
@@ -341,7 +342,8 @@ that need the grade's layout have not run yet, and their rows say RESULT-PENDING
        before the chase's slack is counted on.
      - the sign-off ir check, ``make ir-share`` on both rails, and the grid's global-route timing in
        the run record "Speed grade 1.55 GHz"
-     - RESULT-PENDING
+     - passes: sign-off 2.39% VDD and 2.42% VSS in the release run, share 1.15% VDD and 1.29% VSS
+       (``make ir-share`` on the release database), core M5 every 3.6 um
    * - G4
      - The known failing paths came from release 1.0's 20 worst at SS (down to +29.5 ps), which are
        not every endpoint within the 33 ps that the period loses, and left out the path-delay group.
@@ -354,7 +356,9 @@ that need the grade's layout have not run yet, and their rows say RESULT-PENDING
        count. The held read is closed by logic.
      - the grade's starting path count by class in the run record "Speed grade 1.55 GHz", and the
        sign-off slack check
-     - RESULT-PENDING
+     - passes: 188 endpoints within 10 ps, 49 failing, counted by class; slack 42 of 42 in the
+       release run, +9.9 ps at SS. The held read closed by synthesis at 645 ps (+65.1 ps in the flow),
+       not by an RTL change
    * - G5
      - Files outside the plan still carried 678 ps: the simulation makefile's default period (used by
        the zero-start, random-start and four-state runs), the four-state testbench's clock, the design
@@ -367,4 +371,4 @@ that need the grade's layout have not run yet, and their rows say RESULT-PENDING
      - the grade's simulation runs and its SDC check
      - the simulation runs pass: all twelve in ``make sim`` from a zero and from a random start, all
        twelve four-state runs (``make sim-four-state``) and the four-state reset check (``make
-       check-xprop``), each at a 645 ps period. The SDC check has not run for the grade.
+       check-xprop``), each at a 645 ps period, and the release run's sdc check passes (22 of 22).

@@ -69,8 +69,11 @@ balances its tree to the block's clock pins with the model's figures.
 The arrivals are those of the sign-off run and the latest sinks and skews those of the project's
 clock check, both on the release database (run record "Release 1.0 sign-off"), and hold for releases
 1.0 and 1.1. No flop or macro clock pin of those releases has a scheduled offset. Release 2.0 has its
-own clock tree, and its arrivals, skews and any offsets in its skew table are given once its sign-off
-has run.
+own clock tree. Its sign-off run gives clock arrivals of 244.2 ps (``core_clk``), 292.9 ps
+(``fab_clk``) and 91.1 ps (``mgmt_clk``) at SS, and the project's clock check latest sinks of 283.4,
+338.9 and 101.4 ps at SS (175.1, 216.9 and 62.1 ps at FF) with skews of 35.4, 43.9 and 4.4 ps at SS
+(26.9, 40.4 and 3.5 ps at FF). 19 registers inside the block are clocked about 12 to 21 ps early,
+none of them at a port (``runs/skew-table.csv``, run record "Release 2.0 sign-off").
 
 Resets
 ======
@@ -204,23 +207,28 @@ M8 pitch must be checked against the block's figure again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 20 20 40
 
    * - rail
-     - static drop
-     - worst place
+     - releases 1.0 and 1.1
+     - release 2.0
+     - worst place in release 2.0
    * - VDD
      - 2.55%
-     - link macros in the spine; standard cells at most 1.69%
+     - 2.39%
+     - west context macro
    * - VSS
      - 2.74%
-     - link macros in the spine; standard cells at most 2.65%, near the bottom edge of the spine
+     - 2.42%
+     - west context macro
 
-The drops are those of the sign-off IR check on the routed layout of releases 1.0 and 1.1 in the run
-record "Power grid for the IR limit". The block exceeds its 2% share on both rails, so the chip's M8
-and M9 grid may add at most 0.26% of VSS drop above the feed points for the 3% limit to hold at the
-worst point. Release 2.0's grid is designed to keep the sign-off's figure at or below these, so that
-the same allowance holds, and its drops are given once its sign-off has run.
+The drops are those of the sign-off IR check on each release's routed layout (run records "Power
+grid for the IR limit" and "Release 2.0 sign-off"). Releases 1.0 and 1.1 exceed the block's 2% share
+on both rails, so the chip's M8 and M9 grid may add at most 0.26% of VSS drop above the feed points
+for the 3% limit to hold at the worst point, and that allowance is kept for either grade. Release
+2.0's grid has its core M5 straps every 3.6 um instead of 5.4 um, with the same M7 straps and feed
+points, and meets the 2% share with the grade's macro figures alone (1.15% VDD, 1.29% VSS, ``make ir-share`` on
+the release database).
 
 Each context macro has three short M7 straps of each supply of its own, 0.544 um wide, and the chip's
 M8 straps must join them too where they cross them. They are not pins of the abstract.
@@ -300,45 +308,56 @@ typical-only views with a 10% derate and is an estimate.
 Measured figures
 ================
 
-The figures below are release 1.0's at 1.475 GHz, from the release run on the routed block (run
-record "Release 1.0 sign-off"). Release 2.0's layout figures are given once its sign-off has run.
+The figures below are release 1.0's at 1.475 GHz, from its release run (run record "Release 1.0
+sign-off"), and release 2.0's at 1.55 GHz, from its release run (run record "Release 2.0 sign-off").
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 30 18 26 26
 
    * - figure
      - target
-     - measured
+     - release 1.0
+     - release 2.0
    * - setup, func at SS
      - met
      - +20.7 ps (shift +2217.4 ps)
+     - +9.9 ps (shift +2406.9 ps)
    * - hold, both modes, at SS, TT and FF
      - met
      - +27.2, +21.7, +13.5 ps
+     - +18.3, +12.7, +9.6 ps
    * - clock insertion, latest sink
      - at most 380 ps
      - 334.0 ps (``fab_clk``, SS)
+     - 338.9 ps (``fab_clk``, SS)
    * - clock skew without offsets
      - at most 60 ps
      - 49.0 ps (``core_clk``, SS)
+     - 43.9 ps (``fab_clk``, SS), 35.4 ps (``core_clk``)
    * - largest offset from nominal
      - at most 120 ps
      - none scheduled
+     - -20.6 ps, 19 registers, none at a port
    * - static IR drop of the block's grid
      - at most 2% (limit 3%)
      - 2.55% VDD, 2.74% VSS
+     - 2.39% VDD, 2.42% VSS
    * - hold-buffer share of standard-cell area
      - under 7%
      - 5.51%
+     - 5.47%
    * - power at full rate (workload run, TT)
      - none given
      - 188.3 mW on VDD, of which 100.0 mW in the macros
+     - 196.8 mW on VDD, of which 105.4 mW in the macros
 
 The whole supply current enters on VDD and returns on VSS, so the power is given once. It is made of
-113.7 mW internal, 30.9 mW switching and 1.8 mW leakage power at TT, with the workload run's activity,
-and the 42 mW that the specification adds for the macros at full rate. The macros take 100.0 mW of the
-total. Leakage at SS is several times higher.
+113.7 mW internal, 30.9 mW switching and 1.8 mW leakage power at TT in release 1.0, with the workload
+run's activity, and the 42 mW that the specification adds for the macros at full rate. The macros take
+100.0 mW of the total. In release 2.0 it is 119.0 mW internal, 31.8 mW switching and 1.8 mW leakage,
+and 44.2 mW added for the macros at 645 ps, of which the macros take 105.4 mW. Leakage at SS is
+several times higher.
 
 Release 2.0's simulation figures come from ``make sim``, the twelve testbench runs from a zero and
 from a random start state, at the testbench's core clock of 646 ps (its 1 ps time step rounds the
@@ -386,5 +405,5 @@ Known limits
   packets until the release timeout passes them, in both grades. The cause is open (Louny-RRU design
   plan, Credit return).
 * The block's own IR drop in releases 1.0 and 1.1 exceeds its 2% share, so the chip's M8 and M9 grid
-  may add at most 0.26% of VSS drop above the feed points.
+  may add at most 0.26% of VSS drop above the feed points. Release 2.0 stays within that allowance.
 * Timing through the SRAM macros rests on their typical-only views and is an estimate.

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full-size slice. Setup figures are at the
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the specification's uncertainties; hold is
 the worst of SS and FF. Overflow is the global router's total. A record of each run that decided
 something is listed below the table. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run signoff/rru.toml --record``, against which the sign-off's
+sign-off run, written by ``signoff run CONFIG --record`` (the grade's ``rru-1g55`` rows by the release 2.0 run), against which the sign-off's
 record check holds later runs.
 
 .. list-table::
@@ -119,6 +119,15 @@ record check holds later runs.
      - not rerun (incremental routing)
      - 0 router violations
      - 144,189 (routed, 83 added)
+   * - release-2.0
+     - release 1.1's function, synthesis at 645 ps, from a clean clone of 72bad5a
+     - whole flow with the ECO round, GDS, views, whole sign-off of ``rru-1g55``
+     - +10.3
+     - 0
+     - +14.1 (flow), +9.6 (sign-off)
+     - 17 tracks over the reserve
+     - 0 router violations
+     - 145,227 (routed)
 
 Records
 -------
@@ -136,3 +145,5 @@ Records
 * `Plane overrun ECO <eco1.rst>`_
 * `Release 1.1 sign-off <release-1.1.rst>`_
 * `Power grid of the 1.55 GHz grade <grid-1g55.rst>`_
+* `Speed grade 1.55 GHz <speed-grade-1g55.rst>`_
+* `Release 2.0 sign-off <release-2.0.rst>`_

@@ -24,6 +24,31 @@ rru,setup_slack_ns,0.020658
 rru,synth_cells,106839
 rru,timed_endpoints,137742
 rru,wire_length_um,1.3e+06
+rru-1g55,bench_egress_gbps,396.2
+rru-1g55,bench_egress_window_end_ns,5872.6
+rru-1g55,bench_egress_window_start_ns,1995.9
+rru-1g55,bench_ingress_plane_gbps,256
+rru-1g55,bench_overload_egress_gbps,396.2
+rru-1g55,bench_port_latency_cycles,17.6
+rru-1g55,bench_small_burst_credit_cycles,6
+rru-1g55,bench_small_burst_peak_cells,32
+rru-1g55,bench_small_burst_peak_stored,16
+rru-1g55,bench_small_egress_gbps,393.7
+rru-1g55,bench_small_saturated_credit_cycles,29
+rru-1g55,bench_small_window_credit_cycles,6
+rru-1g55,cell_area_um2,23050.3
+rru-1g55,core_area_um2,53948.2
+rru-1g55,die_area_um2,56475.8
+rru-1g55,excepted_endpoints,10412
+rru-1g55,exceptions,11
+rru-1g55,hold_slack_ns,0.009617
+rru-1g55,max_delays_ns,5.645
+rru-1g55,period_ns,0.645
+rru-1g55,power_mw,196.844
+rru-1g55,setup_slack_ns,0.009857
+rru-1g55,synth_cells,106744
+rru-1g55,timed_endpoints,137774
+rru-1g55,wire_length_um,1.2642e+06
 rru-eco1,bench_egress_gbps,377.3
 rru-eco1,bench_egress_window_end_ns,5954.7
 rru-eco1,bench_egress_window_start_ns,1884

@@ -3,140 +3,133 @@
 Louny-RRU is the packet reassembly and reorder slice of a line-card fabric interface chip. It takes
 32-byte cells from the fabric planes, rebuilds the packets of the 32 sources that it owns in a banked
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
-at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, clocked at
-1.475 GHz (core_clk), 1.0 GHz (fab_clk) and 250 MHz (mgmt_clk). It is built with two fabric planes,
-the count that trial synthesis put nearest the planned 80,000 cells (see the run record "Trial
-synthesis and the number of planes" in runs/).
+at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, built with
+two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.0 is
+its 1.55 GHz speed grade: `core_clk` at 645 ps, `fab_clk` at 1.0 GHz and `mgmt_clk` at 250 MHz, in
+release 1.x's slot with the same outline, pins and pin order, so that the chip can take either
+grade.
 
-![routed layout](runs/pictures/release_1_0_small.png)
+![routed layout, release 2.0](runs/pictures/release_2_0.png)
 
-Release 1.1 (run record "Release 1.1 sign-off") adds the plane overrun flag as an ECO on the routed
-release 1.0 database. Its sign-off configuration `rru-eco1` ended **SIGNOFF PASS** with 29 checks
-passed, the mutant score among them (26 of 30 on the patched RTL). Setup in func mode is +20.7,
-+118.7 and +153.9 ps at SS, TT and FF, hold +27.8, +21.7 and +13.5 ps, 83 cells were added and none
-moved. The block's own 2% share of the IR drop is still missed on VSS (2.36%, `make ir-share`).
-The release 1.0 configuration below stays open on its mutant score.
+Release 2.0 is **not signed off**. Its release run (`make signoff` from a clean clone of 72bad5a,
+run record "Release 2.0 sign-off") ended **SIGNOFF OPEN** with 26 checks passed: every check but the
+mutant score, which is open at 25 of 30 against 26 with the locked testbench, so that no test can be
+added for its five survivors (`signoff/pending`). Setup in func mode is +9.9, +90.6 and +126.5 ps at
+SS, TT and FF, hold +18.3, +12.7 and +9.6 ps, and the static IR drop 2.39% on VDD and 2.42% on VSS,
+under release 1.x's figures, with the block's 2% share met on both rails. One of the project's own
+checks fails: the SS timing model's `eg_ready` input leaves -2.2 ps of its 340 ps budget.
 
-The slice is **not signed off**. The release run of commit 5a124f2 (run record "Release 1.0
-sign-off") ended SIGNOFF OPEN with 27 checks passed, among them bench, coverage, gatesim, slack in
-both modes at SS, TT and FF, clocks, ir, drc, lvs, equivalence and power. The one open check is the
-mutant score, 25 of 30 against 26, with five survivors that no test within the interface's bounds
-reaches. It stands in `signoff/pending` with its reasons.
+Release 1.1 (tag `v1.1`) **is signed off** at 1.475 GHz: its configuration `rru-eco1` ended SIGNOFF
+PASS with 29 checks passed (run record "Release 1.1 sign-off"). Its open items were the block's 2%
+IR share on VSS and one-cell packets behind a standing backlog. Release 1.0 (tag `v1.0`) is not
+signed off: its mutant score stays open at 25 of 30.
 
 ## Targets and results
 
-Figures are from the release run: `make signoff` from a clean checkout of 5a124f2 (RTL frozen at
-cd9ec1f), through the flow, the ECO round, the hand-off views, the whole sign-off and the project's
-own checks. Setup is at SS 0.63 V 100 C with 5% OCV, and hold at SS and FF.
+Release 2.0's figures are from its release run (run record "Release 2.0 sign-off"): `make signoff`
+from a clean clone of 72bad5a, through synthesis, the flow with its ECO round, the hand-off views,
+the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks. Release 1.1's are from
+its release run (run record "Release 1.1 sign-off", configuration `rru-eco1`). Setup is at SS
+0.63 V 100 C with 5% OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the
+project's check of `make checks`, "bench" the testbench run that the sign-off's bench check reads.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup, func, SS / TT / FF | 678 / 1000 / 4000 ps, 5% OCV | +20.7 / +118.8 / +153.9 ps, TNS 0 | sign-off run, slack check (42 of 42 items) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2217.4 / +2435.8 / +2551.5 ps, TNS 0 | same |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.2 / +21.7 / +13.5 ps, TNS 0 | same |
-| core_clk setup in the flow | 678 ps, 20 ps uncertainty | +16.9 ps WNS, TNS 0 | final database, layout tool timing |
-| fab_clk, mgmt_clk setup in the flow | 1000 ps, 4000 ps | +114.6 ps, +1508.2 ps | same |
-| hold at FF in the flow | ECO margin 12 ps | +13.7 ps core, +14.5 fab, +14.8 mgmt | same |
-| three loops at SS | met | chase +43.7 ps, free-list pop +79.8 ps, context +123.2 ps | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 ps core, 334.0 ps fab, 148.2 ps mgmt (SS); 298.5 ps latency in sign-off | own clock check, sign-off clocks check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 44.7 ps fab, 10.6 ps mgmt at SS; 41.8 ps core at FF; 47.4 ps in sign-off | same |
-| scheduled offsets | within 120 ps | none scheduled (`runs/skew-table.csv`) | own clock check |
-| hold-buffer share | under 7% of cell area | 5.51% (1,266.8 of 22,997.0 um2) | own check |
-| SLVT share | at most 32% of cells | 10.12% | own check |
-| starting utilization | 62% | 63.9% placed, 67.9% routed | flow and sign-off figures |
-| die area | at most 56,500 um2 | 56,475.8 um2 (469.0 x 120.4 um) | sign-off placement check |
-| router violations | none | 0 | router report, sign-off routing check |
-| static IR drop | 3% per rail (2% the block's share) | 2.55% VDD, 2.74% VSS; **over the 2% share** | sign-off ir check |
-| DRC, LVS | clean | clean (no class beyond the stock block's) | sign-off drc and lvs checks |
-| power | none given | 188.3 mW at TT, 100.0 mW of it in the macros | sign-off power check |
-| sustained egress | 377 Gb/s | 377.3 Gb/s | +test=workload, sign-off bench |
-| one-cell packets behind a standing backlog | 377 Gb/s | **375.3 Gb/s**, limited by the two single-port window macros | +test=small, sign-off bench |
-| ingress per plane | 253 Gb/s | 256.0 Gb/s | +test=burst, sign-off bench |
-| release latency | 8 core cycles | 7 core cycles | `make check-release-latency` |
-| credit return | 10 fab cycles within the window limit; 47 when one-cell packets saturate the windows | 7 cycles in every run and phase within the limit; 22 cycles saturated | sign-off bench |
-| coverage | 90% of lines and branches | 99.14% lines, 98.95% branches | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control logic | **25 of 30**, 20 of 20 | sign-off mutants check |
+| target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | source |
+|---|---|---|---|---|
+| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | sign-off slack |
+| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | flow's final report after the ECO round |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | own check |
+| SLVT share | at most 32% of cells | 10.12% | 12.04% | own check |
+| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | flow log, own floorplan check, sign-off |
+| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | sign-off placement |
+| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | bench, `+test=small` |
+| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | bench |
+| release latency | 8 core cycles | 7 | 7 | `make check-release-latency` |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | sign-off mutants |
+| equivalence | proved | proved | proved (6 of 6) | sign-off equiv |
+| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | own views check |
+| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | sign-off |
 
 ## Status
 
-The RTL is frozen at commit cd9ec1f and synthesizes to 106,851 cells, 33,558 of them registers, in
-the release run of release 1.0 (a clean checkout of 5a124f2; the sign-off counts 106,839 cells in
-that netlist). The
-routed block has 144,106 cells. All twelve testbench runs pass on the RTL and on both netlists, and
-coverage reaches 99.1% of lines and 99.0% of branches.
+Open items of release 2.0:
 
-Open items:
+- Mutants: 25 of 30 caught over all modules, against 26 (8 of 8 in control logic). The testbench is
+  release 1.1's and locked for this grade. The survivors are release 1.0's at the same places: a
+  redundant sequence compare, an output-queue entry marked live beyond the live ones, a FIFO entry's
+  clock gate inverted with the same data written, and two that lower throughput only where one-cell
+  packets saturate the windows.
+- The hand-off views check fails on the SS Liberty's `eg_ready` setup arc, which leaves -2.2 ps of
+  the 340 ps input budget, while the layout has +18.5 ps on that port. The model is pessimistic
+  there by about 20 ps, and the port has little margin at 645 ps.
+- One-cell packets behind a standing backlog are delivered at 393.7 Gb/s at the bench's 646 ps
+  clock, against one cell per core cycle (396.3). The reorder window is two single-port macros.
+- Bursts of one-cell packets beyond the window limit hold back some sources' packets of odd
+  sequence until the release timeout passes them, at 645 and 678 ps alike (Louny-RRU design plan,
+  Credit return). The self-test that sends such bursts at seed 1 stays in as an expected failure.
+- The held register read closes by synthesis (+65.1 ps in the flow), not by a core-side register of
+  the decode, and the plane 0 ready synchronizer's first stage lies 64.2 um from its flop.
 
-- Mutants: 25 of 30 caught over all modules, against 26 (20 of 20 in control logic). Two survivors
-  are redundant logic, one moves a FIFO entry's write half a fab cycle with the same data, and two
-  lower throughput only where one-cell packets saturate the reorder windows, within that regime's
-  bound. Three rounds of tests were aimed at them (run record "Credit regimes, test quality and
-  release latency").
-- One-cell packets behind a standing backlog are delivered at 375.3 Gb/s, against 377 Gb/s. The
-  requirements fix the reorder window at two single-port macros, which pass one stored packet per
-  core cycle, and nearly every such packet is stored. The interface states credit return in two
-  regimes: within 10 fab cycles below the window limit, and within 47 fab cycles with at least
-  188.8 Gb/s once one-cell packets saturate the windows.
-- The static IR drop meets its 3% limit but not the block's own 2% share (design review R12):
-  2.55% on VDD and 2.74% on VSS, worst at the link macros in the spine. With the macros at the
-  requirements' 42 mW for IR analysis (`make ir-share`, run record "Static IR drop against the
-  block's share"), VDD meets the share at 1.81% and VSS misses it at 2.37%, at cells along the
-  bottom edge. The integration notes give the chip's remaining share.
-
-Known weaknesses: the 10-cycle regime is tested with steady pairs and with bursts into one window
+Known weaknesses: the 10-cycle credit regime is tested with steady pairs and bursts into one window
 macro, not with every traffic shape that its averaged condition allows. Packets of two cells beyond
-the egress rate fall in neither credit regime. In release 1.1, a clear and an overrun that meet in
-the same core cycle leave the bit set, which the ports cannot show, so no test covers that order.
-The eight flops of the ECO are on no scan chain, so no scan test reaches them.
+the egress rate fall in neither credit regime. A clear and an overrun that meet in the same core
+cycle leave the `ERROR` bit set, which the ports cannot show, so no test covers that order. Layout
+runs at one thread count repeat exactly, but small changes scatter core_clk setup by 10 to 20 ps
+(run record "Speed grade 1.55 GHz").
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is the tag `v1.0`. Its layout, views and sign-off figures are those of the release run
-of commit 5a124f2. The commits between that commit and the tag change documents and run records,
-and make the floorplan check build the placed DEF that it reads, which `make signoff` had not built
-(the check passed in the release checkout once that DEF was written). It is not signed off, because
-the mutant check stays open. Signed off within it: function on the RTL and
-both netlists, coverage, equivalence, crossings, setup and hold in both modes at SS, TT and FF,
-clocks, electrical rules, the power grid and IR drop against 3%, routing, DRC and LVS. Listed: the
-mutant score, one-cell packets behind a standing backlog, and the block's 2% IR share. The hand-off
-views are built by `make views` and read back by `make check-views`; none is committed.
+Release 2.0 has release 1.1's function and testbench: the overrun drop and `ERROR` register are
+part of the RTL, and the testbench is release 1.1's, unchanged for the grade. What changed:
 
-The released interface text on sender errors is wrong for release 1.0 as built. It says that a cell
-sent without a credit may cost that cell or an unread one, but such a cell overwrites the oldest unread
-FIFO entry, so duplicated or torn cells can follow, not only a lost one. The integration notes
-(Louny-RRU integration notes, Sender errors in release 1.0) describe what happens. Release 1.1 drops
-such a cell at the port and flags it in the `ERROR` register.
+- `core_clk` is 645 ps in the design description (each of the twelve bench runs with
+  `+period_ns=0.645`), the functional constraints, the simulation makefile and the four-state bench.
+  The bench steps time in 1 ps, so its core clock runs at 646 ps and its ceiling is 396.3 Gb/s. The
+  interface, plan and integration notes give the derived figures at 645 ps, and the integration notes
+  give both grades where they differ.
+- The outline is release 1.x's die and core, set as such (`flow/outline.tcl`), no longer sized from
+  the netlist. Synthesis at 645 ps fills it to 62.0% at the floorplan.
+- Two register groups are clocked 20 ps early: the buffer arbiter's candidate registers and the
+  chase's link-read select (`flow/cts_prepare.tcl`, skew table `runs/skew-table.csv`). Setup repair
+  aims 10 ps over the period.
+- The core M5 straps are every 3.6 um instead of 5.4 um (run record "Power grid of the 1.55 GHz
+  grade"), which brings both rails under release 1.x's sign-off IR figures and under the block's 2%
+  share.
+- Every synchronizer's two stages are placed beside the flop that launches the crossing
+  (`flow/place_sync.tcl`), and the eight flops of the overrun change are on the scan chains.
+- The run record "Speed grade 1.55 GHz" gives the starting path count by class on release 1.1's
+  database at 645 ps, each fix with its gain, the loops, the offsets and the before-and-after table.
 
-## Release 1.1
+## Releases 1.0 and 1.1
 
-Release 1.1 is release 1.0 plus a functional ECO on its routed database: a cell that a sender
-transfers without a credit is dropped at the port and sets its plane's bit in the new `ERROR`
-register at 0x0014 (Louny-RRU interface, Plane ports and credits and Error register). The frozen
-RTL, testbench and flow are unchanged, and `make eco` rebuilds the release 1.0 database bit for bit.
-The change is `eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy in `build/eco1/src`,
-and a scripted stage (`make eco1`, `flow/eco1_edit.tcl`) that edits the routed database, places the
-new cells among the locked ones, routes incrementally and writes the DEF, GDS and views. Its sign-off
-configuration is `signoff/rru-eco1.toml`, with the same locked limits, a frozen table against the
-release 1.0 DEF, the overrun crossing and the ECO's own goals.
+Both stay buildable from their tags; `main` no longer holds their patches, ECO stage or
+configurations.
 
-Changed since release 1.0:
-
-- the overrun drop and `ERROR`, with the interface's read bound and clear window in port edges, the
-  plan's derivation of the crossing, the reference model, and an overrun phase in the errors run that
-  every other run backs with a read of `ERROR` at its end
-- the ingress assertions wait for the first reset of their domain, and `make sim` and CI run the
-  bench from Verilator's random initial values as well (the synthesized netlist is byte-identical)
-- `make ir-share` measures the grid against the block's 2% share with the macros at the
-  requirements' figures
-- the hand-off views of the ECO (`make views-eco1`), its own checks (`make checks-eco1`) and its
-  equivalence proof against the resynthesized patched RTL (`make equiv-eco1`)
-- the settings that both sign-off configurations share stand in `signoff/rru.common.toml`
-
-Still open: the mutant score of both configurations, the static IR drop on VSS against the block's
-2% share, and one-cell packets behind a standing backlog (see Status).
+- Release 1.0 is the tag `v1.0` (commit 346ea2f): `make signoff` there builds it and runs
+  `signoff/rru.toml`. It is not signed off: its mutant score stays open at 25 of 30. The released
+  interface text on sender errors is wrong for release 1.0 as built (Louny-RRU integration notes,
+  Sender errors in release 1.0).
+- Release 1.1 is the tag `v1.1` (commit c23742e): release 1.0 plus the plane overrun flag as an ECO
+  on its routed database. `make eco`, then `make eco1-src eco1-synth eco1` there rebuild its database;
+  `signoff run signoff/rru-eco1.toml` signs it off (SIGNOFF PASS, 29 passed). A rebuild from a fresh
+  checkout of `v1.1` in this release's work gave the ECO DEF sha256 3825bdf6... and release 1.0's
+  final DEF aaba8466..., both unchanged.
 
 ## Building and checking
 
@@ -146,21 +139,20 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage`, the release-latency check and the ECO's patched bench beside the flow through detailed routing and the hold round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, the self-tests of the project's own checks, and the ECO stage with its equivalence proof |
+| `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state |
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
-| `make paths` | the worst paths of the three one-cycle loops, the 20 worst core_clk paths and the slack on both sides of every macro clock pin at SS, on the flow's parasitics and on those of the last sign-off run of the same DEF |
-| `make paths-grt` | the three loops and the worst core_clk paths on the global-routed database, to price a grid |
+| `make eco` | one ECO round on the routed database, then the final database, GDS and views again |
+| `make paths`, `make paths-grt` | the three one-cycle loops, the 20 worst core_clk paths and the slack on both sides of every macro clock pin at SS, on the flow's parasitics and on those of the last sign-off run of the same DEF, or on a global-routed database |
+| `make endpoints` | every setup endpoint within `ENDPOINT_BOUND` ps at SS, counted by class, on the final database or on `ENDPOINT_DATABASE` with a sign-off run's `ENDPOINT_SPEF` |
+| `make sync-report` | each synchronizer's first stage: the slew at its data pin, its distance from the launching flop and the crossing's slack |
+| `make offset-picture` | the layout with the registers of the clock schedule marked |
 | `make equiv` | equivalence of the routed netlist with the RTL |
 | `make checks` | the project's own checks of clocks and the skew table, hold-buffer and SLVT shares, scan shift, four-state reset, the IR analysis's feed points, the views and the release latency |
-| `make power-sources` | writes the IR analysis's feed points from the final layout into `signoff/rru.common.toml`, which every sign-off configuration of the slice includes |
-| `make ir-share` | the static IR drop of the block's grid against its 2% share, with the macros at the requirements' figures, on `IR_DATABASE` and the sign-off run's per-instance power `IR_POWER` |
-| `make ir-layers` | the same drop split by layer and via along the largest current from the worst pins to a feed point |
-| `make eco1-src`, `make eco1-synth` | the copy of the RTL and testbench with the release 1.1 patches, and its synthesis |
-| `make eco1`, `make views-eco1` | the release 1.1 ECO on the routed release 1.0 database, with its report (`build/eco1/flow/eco1_report.txt`) and picture, and its hand-off views |
-| `make equiv-eco1`, `make checks-eco1` | equivalence of the ECO's netlist with the patched RTL, and the project's own checks on the ECO |
-| `make signoff` | release 1.0 to GDS with its hold round and views, the ECO on it, both sign-off configurations in turn, and the project's own checks on each (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make power-sources` | writes the IR analysis's feed points from the final layout into `signoff/rru.common.toml` |
+| `make ir-share`, `make ir-layers` | the static IR drop of the block's grid against its 2% share, with the macros at the grade's figures, on `IR_DATABASE` and the sign-off run's per-instance power `IR_POWER`, and the same drop split by layer and via |
+| `make signoff` | synthesis, the flow with its ECO round and views, the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 
 Build results go to `build/`.
 
@@ -172,7 +164,7 @@ Build results go to `build/`.
 | tb/ | the self-checking testbench, the release-latency monitor, and simulation models of the SRAM macros |
 | model/ | Python reference model, bank model and Murphi models |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO, report and view scripts |
+| flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO, report, picture and view scripts |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | scripts/ | the project's own checks, for what the sign-off does not measure |
 | signoff/ | sign-off limits, configuration and open items |
