@@ -108,5 +108,7 @@ it::
 Not run
 -------
 
+``.ci/run`` on a fresh clone of bccb7ee with an empty HOME, after the release run, ended
+``ci: 10 passed, 0 failed, 14 minutes``; the commits after it change documents and run records only.
 The hand-off views were built by ``make signoff`` and read back by ``make check-views``;
 none is committed.
