@@ -105,8 +105,8 @@ it::
   PASS  ir share VDD: worst drop 1.15% of 0.7 V (8.0 mV) against 2.0%, at (376.245, 86.130) um on M1
   PASS  ir share VSS: worst drop 1.29% of 0.7 V (9.0 mV) against 2.0%, at (376.164, 4.860) um on M1
 
-Not run
--------
+Landing check and views
+-----------------------
 
 ``.ci/run`` on a fresh clone of bccb7ee with an empty HOME, after the release run, ended
 ``ci: 10 passed, 0 failed, 14 minutes``; the commits after it change documents and run records only.
