@@ -38,6 +38,9 @@ module rru_reorder #(
   logic [SOURCES-1:0] source_head_complete;
   logic [SOURCES-1:0] source_timeout;
   logic [SOURCES-1:0] source_hold_next;
+  logic [SOURCES-1:0] source_crowded;
+  logic [SOURCES-1:0] crowded_request;
+  logic [SOURCES-1:0] release_request;
   logic [SOURCES-1:0] source_release_now;
   logic [SOURCES-1:0] source_store;
   logic [SOURCES-1:0] source_discard;
@@ -122,6 +125,7 @@ module rru_reorder #(
   logic [1:0][1:0][7:0]  store_address;
   logic [1:0][1:0][26:0] store_data;
   logic [1:0] store_room;
+  logic [1:0] store_pair;
   logic [1:0] lookup_valid;
   logic [1:0] bypass;
   stored_t    bypass_data [2];
@@ -171,8 +175,9 @@ module rru_reorder #(
     end
   end
 
-  // up to two reports a cycle from different planes, lowest plane first among
-  // reports of one source
+  // Up to two reports a cycle from different planes, lowest plane first among
+  // reports of one source. A report of a crowded window waits until the
+  // window is released, which its flag, read from registers alone, allows.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
@@ -182,6 +187,7 @@ module rru_reorder #(
       plane_request[p] = report_valid[p]
                       && !blocked[p]
                       && !holding
+                      && !source_crowded[report[p].source]
                       && report_room
                       && (report[p].kind != REPORT_COMPLETE || store_room[report[p].sequence_number[0]]);
     end
@@ -193,6 +199,7 @@ module rru_reorder #(
     .clk    (clk),
     .reset  (reset),
     .request(plane_request),
+    .keep   (second_grant != '0),
     .grant  (first_grant)
   );
 
@@ -326,6 +333,13 @@ module rru_reorder #(
     end
   end
 
+  // both lanes granted completions for one window macro
+  for (genvar b = 0; b < 2; b++) begin : gen_pair
+    assign store_pair[b] = LANES > 1 && first_grant != '0 && second_grant != '0
+                        && accepted[0].kind == REPORT_COMPLETE && accepted[LANES-1].kind == REPORT_COMPLETE
+                        && accepted[0].sequence_number[0] == 1'(b) && accepted[LANES-1].sequence_number[0] == 1'(b);
+  end
+
   // sources
   assign in_flight = s2_flight;
 
@@ -351,6 +365,7 @@ module rru_reorder #(
       .head_complete   (source_head_complete[s]),
       .timeout         (source_timeout[s]),
       .hold_next       (source_hold_next[s]),
+      .crowded         (source_crowded[s]),
       .release_now     (source_release_now[s]),
       .store           (source_store[s]),
       .discard         (source_discard[s]),
@@ -358,13 +373,16 @@ module rru_reorder #(
     );
   end
 
-  // release stage, round robin over sources
+  // release stage, round robin over sources, crowded windows first
+  assign crowded_request = source_request & source_crowded;
+  assign release_request = crowded_request != '0 ? crowded_request : source_request;
   rru_reorder_arbiter #(
     .WIDTH(SOURCES)
   ) u_source_arbiter (
     .clk    (clk),
     .reset  (reset),
-    .request(source_request),
+    .request(release_request),
+    .keep   (1'b0),
     .grant  (grant)
   );
 
@@ -427,6 +445,7 @@ module rru_reorder #(
       .store_valid   (store_valid[b]),
       .store_address (store_address[b]),
       .store_data    (store_data[b]),
+      .store_pair    (store_pair[b]),
       .store_room    (store_room[b]),
       .lookup_valid  (lookup_valid[b]),
       .lookup_address({s2_source, s2_sequence_low[3:1]}),

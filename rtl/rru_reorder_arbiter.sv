@@ -4,6 +4,7 @@ module rru_reorder_arbiter #(
   input  logic             clk,
   input  logic             reset,
   input  logic [WIDTH-1:0] request,
+  input  logic             keep,
   output logic [WIDTH-1:0] grant
 );
 
@@ -23,11 +24,13 @@ module rru_reorder_arbiter #(
   assign grant = (masked != '0) ? first_masked : first_any;
 
   // x ^ -x marks the bits above the lowest set bit of x, so the next mask
-  // is formed beside the grant rather than after it
+  // is formed beside the grant rather than after it. A cycle that also
+  // serves a second request elsewhere keeps the turn, or the cycles with a
+  // single grant would always favour the same plane.
   always_ff @(posedge clk) begin
     if (reset) begin
       above <= '0;
-    end else if (request != '0) begin
+    end else if (request != '0 && !keep) begin
       above <= (masked != '0) ? masked ^ negated_masked : request ^ negated_any;
     end
   end

@@ -7,6 +7,7 @@ module rru_reorder_bank #(
   input  logic [1:0]        store_valid,
   input  logic [1:0][7:0]   store_address,
   input  logic [1:0][26:0]  store_data,
+  input  logic        store_pair,
   output logic        store_room,
   input  logic        lookup_valid,
   input  logic [7:0]  lookup_address,
@@ -76,7 +77,10 @@ module rru_reorder_bank #(
   assign free_second = ~(taken | free) & ((taken | free) + DEPTH'(1));
   assign valid_next = (valid & ~hit & ~(write ? drain : '0)) | kept;
 
-  // room is counted without this cycle's hits and writes, so it can lag
+  // Room is counted without this cycle's hits and writes, so it can lag.
+  // The reports granted in the cycle that reads it and in the one before are
+  // not in the fill either. Two stores granted in one cycle therefore close
+  // the queue for the next, and at most three arrive on a fill of 9.
   always_comb begin
     fill = 4'(store_offer[0]) + 4'(store_offer[1]);
     for (int i = 0; i < DEPTH; i++) begin
@@ -94,7 +98,7 @@ module rru_reorder_bank #(
       valid <= valid_next;
       offered_kept <= store_valid;
       drain <= valid_next & (~valid_next + DEPTH'(1));
-      store_room <= fill <= 4'(DEPTH - 3);
+      store_room <= fill <= 4'(DEPTH - 3) && !store_pair;
     end
   end
 

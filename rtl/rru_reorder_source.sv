@@ -24,6 +24,7 @@ module rru_reorder_source (
   output logic        head_complete,
   output logic        timeout,
   output logic        hold_next,
+  output logic        crowded,
   output logic        release_now,
   output logic        store,
   output logic        discard,
@@ -132,6 +133,12 @@ module rru_reorder_source (
   assign in_window_now = straight || store || adopt;
   assign out_of_window_now = own && report_complete && !report_in_window;
   assign suspect = tick && synchronized && out_of_window_seen && !in_window_seen;
+
+  // A window whose head is complete moves only as fast as the release stage
+  // serves it. While it also holds an entry 11 or more ahead, its reports
+  // wait and it is released ahead of the others, so the one report granted
+  // before the flag is seen still falls inside the window.
+  assign crowded = head_complete && complete_map[15:11] != '0;
 
   // reports wait next cycle if a drain may start at this tick or is still on
   assign hold_next = (!synchronized || suspect) && complete_map != '0;
