@@ -311,6 +311,15 @@ def check_liberty(checklist, arguments):
     def values(timings, kinds, at):
         return [tables.value(table, at) for timing in timings for table in timing.groups if table.kind in kinds]
 
+    # The timer adds only the driver's delay at the pin's load less its delay at no load, since the
+    # input delay holds the rest, and derates that part as a net.
+    def drive(edge, capacitance):
+        at = {"input_net_transition": 0.0, "total_output_net_capacitance": capacitance}
+        unloaded = dict(at, total_output_net_capacitance=0.0)
+        delay = driver_library.value(driver[f"cell_{edge}"], at)
+        intrinsic = driver_library.value(driver[f"cell_{edge}"], unloaded)
+        return delay - intrinsic, driver_library.value(driver[f"{edge}_transition"], at)
+
     sharp = {"input_net_transition": 0.0, "related_pin_transition": 0.0, "total_output_net_capacitance": load}
     insertion = {}
     for clock in CLOCKS:
@@ -384,14 +393,12 @@ def check_liberty(checklist, arguments):
                     setup = hold = None
                     for edge in ("rise", "fall"):
                         capacitance = float(pin.attributes.get(f"{edge}_capacitance", pin.attributes["capacitance"]))
-                        at = {"input_net_transition": 0.0, "total_output_net_capacitance": capacitance}
-                        delay = driver_library.value(driver[f"cell_{edge}"], at)
-                        slew = driver_library.value(driver[f"{edge}_transition"], at)
+                        delay, slew = drive(edge, capacitance)
                         data = {"related_pin_transition": 0.0, "constrained_pin_transition": slew}
                         required = max(values(setups, (f"{edge}_constraint",), data))
                         held = max(values(holds, (f"{edge}_constraint",), data))
-                        edge_setup = period - setup_uncertainty - (high + late + delay + required)
-                        edge_hold = low + early + delay - (held + hold_uncertainty)
+                        edge_setup = period - setup_uncertainty - (high + late + delay * derates["late"] + required)
+                        edge_hold = low + early + delay * derates["early"] - (held + hold_uncertainty)
                         setup = edge_setup if setup is None else min(setup, edge_setup)
                         hold = edge_hold if hold is None else min(hold, edge_hold)
                 else:
