@@ -393,11 +393,16 @@ def check_liberty(checklist, arguments):
                     setup = hold = None
                     for edge in ("rise", "fall"):
                         capacitance = float(pin.attributes.get(f"{edge}_capacitance", pin.attributes["capacitance"]))
-                        delay, slew = drive(edge, capacitance)
+                        # the timer loads the driver with the top of the pin's range for setup, the bottom for hold
+                        extent = [float(value) for value in
+                                  pin.complex.get(f"{edge}_capacitance_range", [[capacitance]])[0]]
+                        delay, slew = drive(edge, max(extent))
                         data = {"related_pin_transition": 0.0, "constrained_pin_transition": slew}
                         required = max(values(setups, (f"{edge}_constraint",), data))
-                        held = max(values(holds, (f"{edge}_constraint",), data))
                         edge_setup = period - setup_uncertainty - (high + late + delay * derates["late"] + required)
+                        delay, slew = drive(edge, min(extent))
+                        data = {"related_pin_transition": 0.0, "constrained_pin_transition": slew}
+                        held = max(values(holds, (f"{edge}_constraint",), data))
                         edge_hold = low + early + delay * derates["early"] - (held + hold_uncertainty)
                         setup = edge_setup if setup is None else min(setup, edge_setup)
                         hold = edge_hold if hold is None else min(hold, edge_hold)
