@@ -1,8 +1,10 @@
 import glob
 import os
+import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 import pytest
 
@@ -104,6 +106,59 @@ def test_liberty_fails(tmp_path, case):
     change, rule = LIBERTY_CASES[case]
     change(views_case.write_liberty(str(tmp_path)))
     assert failed(check_liberty(str(tmp_path)), rule)
+
+
+# The small model read by the timer as a cell, with the sign-off's port driver, uncertainty and
+# derates, gives the eg_ready slack that the check's budget margins must repeat. The edge cases
+# move one arc until the timer reads the given slack, so a model that misses its budget by 1 ps is
+# judged by the timer, not by the check.
+def timed_model(folder, **arcs):
+    assert "{script}" in LAYOUT_RUN, "LAYOUT_RUN is not set, so the timer cannot run"
+    views_case.write_liberty(folder, **arcs)
+    entries = {}
+    for path in (LIMITS, os.path.join(ROOT, "signoff", "rru.common.toml")):
+        with open(path, "rb") as handle:
+            for kind, rows in tomllib.load(handle).get("timing", {}).items():
+                for row in rows:
+                    if "func" in row.get("modes", ["func"]):
+                        entries.setdefault((kind, row["name"]), row)
+    clock = entries["clock", "core_clk"]
+    budget = entries["port", "eg_*"]["input_ns"]
+    driver = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM", "asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*")))
+    session = views_case.write_model_session(folder, driver, entries["port", "*"]["driver"],
+                                             [value * 1000 for value in budget],
+                                             [value * 1000 for value in clock["uncertainty_ns"]])
+    if os.path.exists(f"{folder}/model_slack.csv"):
+        os.remove(f"{folder}/model_slack.csv")
+    subprocess.run(LAYOUT_RUN.format(script=session, log=f"{folder}/model_session.log"), shell=True, timeout=600)
+    with open(f"{folder}/model_slack.csv") as handle:
+        return tuple(float(value) for value in handle.read().split(","))
+
+
+def input_margins(result):
+    line = next(line for line in result[1].splitlines() if "eg_* inputs budget:" in line)
+    match = re.search(r"setup margin (\S+) ps at eg_ready, hold margin (\S+) ps at eg_ready", line)
+    assert match, line
+    return float(match.group(1)), float(match.group(2))
+
+
+def test_liberty_input_margins_are_the_timers(tmp_path):
+    slack = timed_model(str(tmp_path))
+    assert input_margins(check_liberty(str(tmp_path))) == pytest.approx(slack, abs=0.06)
+
+
+@pytest.mark.parametrize("side, target", [("setup", -1.0), ("setup", 1.0), ("hold", -1.0), ("hold", 1.0)])
+def test_liberty_budget_at_its_edge(tmp_path, side, target):
+    index = 0 if side == "setup" else 1
+    base = {"setup": views_case.SETUP, "hold": views_case.HOLD}[side]["core_clk"]
+    slack = timed_model(str(tmp_path))[index]
+    moved = timed_model(str(tmp_path), **{side: {"core_clk": base + slack - target}})
+    assert moved[index] == pytest.approx(target, abs=0.01)
+    result = check_liberty(str(tmp_path))
+    if target < 0:
+        assert failed(result, "eg_* inputs budget")
+    else:
+        assert passed(result)
 
 
 # the port driver stands in a file that the configuration includes

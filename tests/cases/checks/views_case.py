@@ -88,17 +88,24 @@ def table(kind, template, rows):
             "        }"]
 
 
-def write_liberty(folder):
+def write_liberty(folder, setup=None, hold=None):
+    setup = dict(SETUP, **(setup or {}))
+    hold = dict(HOLD, **(hold or {}))
     lines = ["library (rru_ss) {", "  delay_model : table_lookup;", '  time_unit : "1ps";',
-             "  capacitive_load_unit (1,fF);",
-             "  lu_table_template(constraint) {", "    variable_1 : related_pin_transition;",
-             "    variable_2 : constrained_pin_transition;", '    index_1("0,40,80");', '    index_2("0,40,80");', "  }",
-             "  lu_table_template(delay) {", "    variable_1 : input_net_transition;",
-             "    variable_2 : total_output_net_capacitance;", '    index_1("0,40,80");', '    index_2("1,10,20");', "  }",
-             "  lu_table_template(tree) {", "    variable_1 : input_net_transition;", '    index_1("0,40,80");', "  }",
-             '  cell ("rru") {', "    area : 2500;"]
+             "  capacitive_load_unit (1,fF);"]
+    for edge in ("rise", "fall"):
+        lines += [f"  input_threshold_pct_{edge} : 50;", f"  output_threshold_pct_{edge} : 50;",
+                  f"  slew_lower_threshold_pct_{edge} : 10;", f"  slew_upper_threshold_pct_{edge} : 90;"]
+    lines += ["  lu_table_template(constraint) {", "    variable_1 : related_pin_transition;",
+              "    variable_2 : constrained_pin_transition;", '    index_1("0,40,80");', '    index_2("0,40,80");', "  }",
+              "  lu_table_template(delay) {", "    variable_1 : input_net_transition;",
+              "    variable_2 : total_output_net_capacitance;", '    index_1("0,40,80");', '    index_2("1,10,20");', "  }",
+              "  lu_table_template(tree) {", "    variable_1 : input_net_transition;", '    index_1("0,40,80");', "  }",
+              '  cell ("rru") {', "    area : 2500;"]
     for name, direction, _, _ in PORTS:
         lines += [f'    pin("{name}") {{', f"      direction : {direction.lower()};", "      capacitance : 1.5;"]
+        if direction == "INPUT":
+            lines += ["      rise_capacitance_range (1.1, 1.5);", "      fall_capacitance_range (1.3, 1.5);"]
         clock = clock_of(name)
         if name in PERIODS:
             early, late = TREES[name]
@@ -111,7 +118,7 @@ def write_liberty(folder):
                 lines += ["      timing() {", "        timing_sense : positive_unate;", f"        timing_type : {kind};"]
                 lines += table("cell_rise", "tree", [f"{value:g},{value + 5:g},{value + 10:g}"]) + ["      }"]
         elif clock and direction == "INPUT" and name not in UNREAD:
-            for kind, value in (("setup_rising", SETUP[clock]), ("hold_rising", HOLD[clock])):
+            for kind, value in (("setup_rising", setup[clock]), ("hold_rising", hold[clock])):
                 lines += ["      timing() {", f'        related_pin : "{clock}";', f"        timing_type : {kind};"]
                 rows = [f"{value:g},{value - 2:g},{value - 4:g}", f"{value + 5:g},{value + 3:g},{value + 1:g}",
                         f"{value + 10:g},{value + 8:g},{value + 6:g}"]
@@ -126,6 +133,32 @@ def write_liberty(folder):
         lines.append("    }")
     lines += ["  }", "}"]
     return write(folder, "rru_ss.lib", lines)
+
+
+# A timer session that reads the model as a cell, with the port driver, uncertainty and derates of
+# the sign-off constraints and the eg_ready budget counted from the model's reference arrival, and
+# writes the setup and hold slack of eg_ready.
+def write_model_session(folder, libraries, driver, budget, uncertainty):
+    write(folder, "top.v", ["module top (core_clk, eg_ready);", "  input core_clk, eg_ready;",
+                            "  rru block (.core_clk(core_clk), .eg_ready(eg_ready));", "endmodule"])
+    early, late = REFERENCES["core_clk"]
+    low, high = budget
+    hold_uncertainty, setup_uncertainty = uncertainty
+    lines = [f"read_liberty {library}" for library in libraries]
+    lines += [f"read_liberty {folder}/rru_ss.lib", f"read_verilog {folder}/top.v", "link_design top",
+              "set_cmd_units -time ps",
+              f"create_clock -name core_clk -period {PERIODS['core_clk']} [get_ports core_clk]",
+              "set_propagated_clock [get_clocks core_clk]",
+              f"set_clock_uncertainty -setup {setup_uncertainty:g} [get_clocks core_clk]",
+              f"set_clock_uncertainty -hold {hold_uncertainty:g} [get_clocks core_clk]",
+              f"set_input_delay {high + late:g} -max -clock core_clk [get_ports eg_ready]",
+              f"set_input_delay {low + early:g} -min -clock core_clk [get_ports eg_ready]",
+              f"set_driving_cell -lib_cell {driver} -pin Y [get_ports eg_ready]",
+              "set_timing_derate -early 0.95 -cell_delay", "set_timing_derate -late 1.05 -cell_delay",
+              "set_timing_derate -early 0.95 -net_delay", "set_timing_derate -late 1.05 -net_delay",
+              "set port [get_ports eg_ready]", f"set output [open {folder}/model_slack.csv w]",
+              'puts $output "[get_property $port slack_max],[get_property $port slack_min]"', "close $output"]
+    return write(folder, "model_session.tcl", lines)
 
 
 def write_references(folder):
