@@ -295,15 +295,19 @@ clock-to-output arc, and each clock pin its minimum and maximum tree path, minim
 pulse width. The setup and hold arcs hold the block's 5% on-chip variation, but the delay arcs and tree
 paths are nominal, so the chip's timer must derate the instance by 5% as it does its own cells. A
 port's wire appears as pin capacitance (up to 29 fF on ``pl_cell``), and output tables count the pin's
-own capacitance (up to 20 fF on ``eg_*``) into the load. With those settings the release 1.0 model's
-port margins agree with the routed block's port slack to within 48 ps at SS.
+own capacitance (up to 20 fF on ``eg_*``) into the load. A timer that reads the release 2.0 model with
+the port driver of the block's constraints, counting the driver's load-dependent delay alone, finds
+port margins within 18 ps of the routed block's port slack at SS, and within 4 ps on ``eg_ready``.
 
 The model leaves out the paths inside the block, which the block's sign-off covers, the crossing
 bounds and the other exceptions, the scan shift mode and the scan ports, and the ten register-port
 inputs that the block never reads. The resets carry only the bound of their maximum delay. Crosstalk
 is not modelled, and neither is the credit for the clock path that a port register shares with the
-block's mean arrival, so the model is slightly pessimistic. Timing through the SRAM macros rests on
-typical-only views with a 10% derate and is an estimate.
+block's mean arrival, so the model is slightly pessimistic there. The block's constraints drive its
+clock ports as well, where the model's clock pins see a sharp edge, so the block's own input slack
+can lie a few picoseconds under the model's margins (18.5 against 22.0 ps of setup on ``eg_ready``
+at SS). Timing through the SRAM macros rests on typical-only views with a 10% derate and is an
+estimate.
 
 Measured figures
 ================
