@@ -147,3 +147,4 @@ Records
 * `Power grid of the 1.55 GHz grade <grid-1g55.rst>`_
 * `Speed grade 1.55 GHz <speed-grade-1g55.rst>`_
 * `Release 2.0 sign-off <release-2.0.rst>`_
+* `Egress input margin of the timing models <views-egress-input.rst>`_
