@@ -1,6 +1,7 @@
 TB_BUILD ?= build/tb
 TB_PERIOD_NS ?= 0.645
 TB_SEED ?= 1
+TB_JOBS ?= 8
 TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
 
 include tools/tools.mk
@@ -10,14 +11,14 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 
 $(TB_BUILD)/verilator/rru_tb: $(TB_FILES) tb/files.f
 	mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -j 8 -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
 	  -Mdir $(TB_BUILD)/verilator -f tb/files.f -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/verilator.log; exit 1)
 
 # every flop and memory starts from a random value, which the two-state runs otherwise set to zero
 $(TB_BUILD)/random_start/rru_tb: $(TB_FILES) tb/files.f
 	mkdir -p $(TB_BUILD)/random_start
-	verilator --binary --timing -j 8 -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
 	  --x-assign unique --x-initial unique \
 	  -Mdir $(TB_BUILD)/random_start -f tb/files.f -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/random_start.log; exit 1)
