@@ -15,6 +15,8 @@ module rru_tb;
   // one-cell packets beyond the window limit, from the interface's regimes of credit return
   localparam int SATURATED_CREDIT_LIMIT = 47;
   localparam real SATURATED_CELLS_PER_CYCLE = 0.5;
+  // two-cell packets beyond the egress rate fall in neither regime, so their credits are measured only
+  localparam int CREDIT_UNBOUNDED = -1;
   // fab cycles from one priming cell to the next on a plane: 4 planes send 12 in 32 core cycles at most
   localparam int PRIME_SPACING = 8;
   // the small run's pairs of one-cell packets below that limit
@@ -26,6 +28,7 @@ module rru_tb;
   localparam int WINDOW_BURSTS = 300;
   localparam int BURST_CELLS = 32;
   localparam int BURST_MARGIN = 1;
+  localparam int BURST_PACKET_CELLS = 1;
   localparam int TIMEOUT_MARGIN = 64;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -33,6 +36,7 @@ module rru_tb;
 
   typedef enum int {S_IDLE, S_ACTIVE, S_DROPPING, S_RESYNC, S_UNKNOWN} context_e;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTY} ready_e;
+  typedef enum int {BURSTS_WITHIN_LIMIT, BURSTS_SATURATING, BURSTS_BEYOND_EGRESS} burst_regime_e;
 
   typedef struct {
     logic [CELL_BITS-1:0] bits;
@@ -206,6 +210,7 @@ module rru_tb;
   // expected counters as a range, because some races are free
   longint count_low [C_COUNT];
   longint count_high [C_COUNT];
+  longint count_read [C_COUNT];
   bit exact = 1'b1;
   int lazy_marks = 0;
   longint cells_sent = 0;
@@ -277,6 +282,7 @@ module rru_tb;
   real credit_exempt_until = 0.0;
   int credit_worst = 0;
   int credit_worst_saturated = 0;
+  int credit_worst_unbounded = -1;
   int credit_phase_worst = 0;
   longint plane_cells [PLANES];
   real plane_first [PLANES];
@@ -284,6 +290,10 @@ module rru_tb;
   bit plane_measure = 1'b0;
   real fab_release_time = 0.0;
   int burst_margin = BURST_MARGIN;
+  int burst_packet_cells = BURST_PACKET_CELLS;
+  int burst_regime = BURSTS_WITHIN_LIMIT;
+  longint burst_start_cycle = 0;
+  longint burst_start_beats = 0;
   bit burst_record = 1'b0;
   real burst_cells [$];
   real burst_stored [$];
@@ -343,6 +353,8 @@ module rru_tb;
   longint packets = 0;
   longint beats_total = 0;
   real last_beat_time = 0.0;
+  longint core_cycle = 0;
+  longint last_beat_cycle = 0;
   real first_valid_time = 0.0;
   bit watch_first_valid = 1'b0;
   bit model_mode = 1'b0;
@@ -796,7 +808,7 @@ module rru_tb;
       since_send[plane] = 0;
       if (burst_record && item.id >= 0) begin
         burst_cells.push_back(capture);
-        if (book[item.id].sequence_number[0] && !sent_partner(item.id))
+        if (book[item.id].sequence_number[0] && item.index == book[item.id].cells - 1 && !sent_partner(item.id))
           burst_stored.push_back(capture);
       end
       model_cell(plane, item, capture);
@@ -808,11 +820,11 @@ module rru_tb;
       end
     endfunction
 
-    // whether the earlier sequence of a pair has gone before this packet
+    // whether the earlier sequence of a pair has gone whole before this packet
     static function bit sent_partner(input int id);
       int key;
       key = record_key(book[id].source, book[id].sequence_number - 16'd1);
-      return !key_map.exists(key) || book[key_map[key]].sent > 0;
+      return !key_map.exists(key) || book[key_map[key]].sent == book[key_map[key]].cells;
     endfunction
 
     // the most captures that fall into any 32 core cycles
@@ -926,6 +938,7 @@ module rru_tb;
       beats++;
       beats_total++;
       last_beat_time = $realtime;
+      last_beat_cycle = core_cycle;
       if (eg_first === 1'b1)
         packets++;
       if (!egress_busy) begin
@@ -1437,8 +1450,10 @@ module rru_tb;
     static task check_counters(input string when);
       logic [31:0] value [C_COUNT];
       longint drops;
-      for (int c = 0; c < C_COUNT; c++)
+      for (int c = 0; c < C_COUNT; c++) begin
         cfg_read(counter_address(c), value[c]);
+        count_read[c] = longint'(value[c]);
+      end
       drops = 0;
       for (int c = C_CRC; c <= C_RESYNC; c++)
         drops += value[c];
@@ -1707,14 +1722,16 @@ module rru_tb;
       drain(100);
     endtask
 
-    // one-cell packets in bursts at the window limit: every plane sends at full rate, first the later
-    // sequence of its pairs and then the earlier sequence of the pairs that the plane before it began, so
-    // that every later sequence is stored, and all of them odd, into one window macro; the pause makes
-    // the burst period one fab cycle longer than any 32 core cycles
+    // Bursts of one- or two-cell packets: every plane sends at full rate, first the later sequence of its
+    // pairs and then the earlier sequence of the pairs that the plane before it began, so that every later
+    // sequence is stored, and all of them odd, into one window macro. The period is the shortest that
+    // keeps any 32 core cycles at 32 cells, plus the margin.
     static task window_bursts(input int bursts);
       int length;
       int half;
+      int shortest;
       int period;
+      string regime;
       int start;
       int last_send [PLANES];
       int l;
@@ -1722,8 +1739,31 @@ module rru_tb;
       int partner_plane;
       int partner [PLANES][$];
       length = BURST_CELLS / PLANES;
-      half = length / 2;
-      period = int'($floor(32.0 * core_period / fab_period)) + 1 + burst_margin;
+      half = length / burst_packet_cells / 2;
+      shortest = int'($floor(32.0 * core_period / fab_period)) + 1;
+      period = shortest + burst_margin;
+
+      // the regime follows from the period, since every burst sends the same cells and stores
+      if (period >= shortest)
+        burst_regime = BURSTS_WITHIN_LIMIT;
+      else if (burst_packet_cells == 1)
+        burst_regime = BURSTS_SATURATING;
+      else
+        burst_regime = BURSTS_BEYOND_EGRESS;
+      case (burst_regime)
+        BURSTS_WITHIN_LIMIT:
+          regime = $sformatf("within the window limit, credits held to %0d fab cycles", CREDIT_LIMIT);
+        BURSTS_SATURATING: begin
+          regime = $sformatf("above the window limit, the windows saturate, credits held to %0d fab cycles",
+                             SATURATED_CREDIT_LIMIT);
+          regime = $sformatf("%s and at least %0.2f cells per core cycle delivered", regime,
+                             SATURATED_CELLS_PER_CYCLE);
+        end
+        default:
+          regime = "above the egress rate, in neither regime, credits and delivered rate measured only";
+      endcase
+      note($sformatf("bursts of %0d-cell packets every %0d fab cycles (%0d at the window limit): %s",
+                     burst_packet_cells, period, shortest, regime));
 
       // each source starts at an even sequence
       for (l = 0; l < LOCAL_SOURCES; l++)
@@ -1735,7 +1775,13 @@ module rru_tb;
       burst_cells.delete();
       burst_stored.delete();
       burst_record = 1'b1;
+      if (burst_regime == BURSTS_SATURATING)
+        credit_bound = SATURATED_CREDIT_LIMIT;
+      else if (burst_regime == BURSTS_BEYOND_EGRESS)
+        credit_bound = CREDIT_UNBOUNDED;
       @(posedge fab_clk);
+      burst_start_cycle = core_cycle;
+      burst_start_beats = beats_total;
       for (int p = 0; p < PLANES; p++) begin
         last_send[p] = 0;
         since_send[p] = 0;
@@ -1745,34 +1791,44 @@ module rru_tb;
         start = 1 + k * period;
         for (int i = 0; i < half; i++)
           for (int p = 0; p < PLANES; p++) begin
-            partner[p].push_back(new_record({slice, 5'(l)}, next_seq[l], (p + 1) % PLANES, 1, rnd_between(1, 32)));
-            id = new_record({slice, 5'(l)}, next_seq[l] + 16'd1, p, 1, rnd_between(1, 32));
+            partner[p].push_back(new_record({slice, 5'(l)}, next_seq[l], (p + 1) % PLANES, burst_packet_cells,
+                                            rnd_between(1, 32)));
+            id = new_record({slice, 5'(l)}, next_seq[l] + 16'd1, p, burst_packet_cells, rnd_between(1, 32));
             next_seq[l] += 2;
-            queue[p].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: start + i - last_send[p]});
-            last_send[p] = start + i;
+            queue_burst_packet(p, id, start + i * burst_packet_cells, last_send[p]);
             l = (l + 1) % LOCAL_SOURCES;
           end
         for (int i = 0; i < half; i++)
           for (int p = 0; p < PLANES; p++) begin
             partner_plane = (p + 1) % PLANES;
-            id = partner[p][i];
-            queue[partner_plane].push_back('{bits: build_cell(id, 0), id: id, index: 0,
-                                             gap: start + half + i - last_send[partner_plane]});
-            last_send[partner_plane] = start + half + i;
+            queue_burst_packet(partner_plane, partner[p][i], start + (half + i) * burst_packet_cells,
+                               last_send[partner_plane]);
           end
         for (int p = 0; p < PLANES; p++)
           partner[p].delete();
       end
       wait_sent();
+      credit_bound = CREDIT_LIMIT;
       burst_record = 1'b0;
       drain(100);
     endtask
+
+    // the cells of one packet in consecutive fab cycles from the first one given
+    static function void queue_burst_packet(input int plane, input int id, input int first, inout int last_send);
+      for (int k = 0; k < book[id].cells; k++) begin
+        queue[plane].push_back('{bits: build_cell(id, k), id: id, index: k, gap: first + k - last_send});
+        last_send = first + k;
+      end
+    endfunction
 
     static task test_small();
       real gbps;
       real guaranteed;
       int cells;
       int stored;
+      string limit;
+      string beyond;
+      longint earlier [C_COUNT];
       // the case sends one-cell packets at the full rate of every plane, beyond the egress rate
       play_model_case("one_cell", SATURATED_CREDIT_LIMIT);
       power_up(1'b1, TIMEOUT_RESET);
@@ -1786,7 +1842,8 @@ module rru_tb;
       $display("FIGURE small_window_credit_cycles %0d", credit_phase_worst);
       check_counters("small below the window limit");
 
-      // bursts at the window limit keep it too
+      // bursts at the window limit keep it too, and bursts above it get what their regime promises
+      earlier = count_read;
       credit_phase_worst = 0;
       window_bursts(WINDOW_BURSTS);
       wait_credits();
@@ -1795,10 +1852,22 @@ module rru_tb;
       $display("FIGURE small_burst_peak_cells %0d", cells);
       $display("FIGURE small_burst_peak_stored %0d", stored);
       $display("FIGURE small_burst_credit_cycles %0d", credit_phase_worst);
-      if (cells > 32 || stored > 16)
-        fail($sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the window limit",
-                       cells, stored));
-      check_counters("small in bursts at the window limit");
+      limit = burst_packet_cells == 1 || stored > 16 ? "window limit" : "egress rate";
+      beyond = $sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the %s", cells,
+                         stored, limit);
+      if (burst_regime == BURSTS_WITHIN_LIMIT) begin
+        if (cells > 32 || stored > 16)
+          fail(beyond);
+        check_counters("small in bursts at the window limit");
+      end else begin
+        if (cells > 32 || stored > 16)
+          note(beyond);
+        else
+          fail($sformatf("bursts meant to go above the limit sent %0d cells and %0d stored packets in 32 core cycles",
+                         cells, stored));
+        check_counters("small in bursts above the window limit");
+        check_bursts_above(earlier);
+      end
 
       // a standing backlog of one-cell packets saturates the windows
       clear_counters();
@@ -1822,6 +1891,37 @@ module rru_tb;
       check_idle("small at rest");
       $display("FIGURE small_saturated_credit_cycles %0d", credit_phase_worst);
     endtask
+
+    // Bursts above the limit must still deliver every packet in order, which the scoreboard checks,
+    // with no sequence passed or dropped. One-cell bursts must keep half the egress rate.
+    static function void check_bursts_above(input longint earlier [C_COUNT]);
+      longint sent;
+      longint delivered;
+      longint cycles;
+      real rate;
+      sent = longint'(burst_cells.size());
+      delivered = beats_total - burst_start_beats;
+      cycles = last_beat_cycle - burst_start_cycle;
+      rate = cycles > 0 ? real'(delivered) / real'(cycles) : 0.0;
+      $display("FIGURE small_burst_cells_per_cycle %0.3f", rate);
+      note($sformatf("bursts: %0d cells sent, %0d delivered in %0d core cycles", sent, delivered, cycles));
+      if (delivered != sent)
+        fail($sformatf("bursts delivered %0d of the %0d cells sent", delivered, sent));
+      if (count_read[C_SKIP] != earlier[C_SKIP])
+        fail($sformatf("TIMEOUT_SKIP counted %0d passes during the bursts",
+                       count_read[C_SKIP] - earlier[C_SKIP]));
+      foreach (earlier[c])
+        if ((c == C_LOST || c == C_WINDOW || c == C_NOSLOT) && count_read[c] != earlier[c])
+          fail($sformatf("%s counted %0d during the bursts", counter_name(c), count_read[c] - earlier[c]));
+      if (burst_regime == BURSTS_SATURATING && rate < SATURATED_CELLS_PER_CYCLE)
+        fail($sformatf("bursts delivered %0.3f cells per core cycle with the windows saturated, %0.2f guaranteed",
+                       rate, SATURATED_CELLS_PER_CYCLE));
+
+      // no credit bound applies, so only a run shorter than the release timeout shows that none passed
+      if (burst_regime == BURSTS_BEYOND_EGRESS && cycles >= longint'(timeout_cycles))
+        fail($sformatf("bursts took %0d core cycles, TIMEOUT %0d, so a release timeout cannot be ruled out", cycles,
+                       timeout_cycles));
+    endfunction
 
     // an access on every port in the first cycle after a reset ends
     static task first_cycle_accesses(input int which);
@@ -3284,8 +3384,9 @@ module rru_tb;
     endtask
 
     static function void finish_run();
-      $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate", test_name,
-               beats_total, credit_worst, credit_worst_saturated);
+      $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate%s", test_name,
+               beats_total, credit_worst, credit_worst_saturated,
+               credit_worst_unbounded < 0 ? "" : $sformatf(", %0d in neither regime", credit_worst_unbounded));
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -3308,9 +3409,14 @@ module rru_tb;
       ;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
-    // a negative margin breaks the window limit, for the check's own test
+    // a negative margin sends the small run's bursts above the window limit
     if ($value$plusargs("burst_margin=%d", burst_margin))
       ;
+    if ($value$plusargs("burst_packet_cells=%d", burst_packet_cells) && burst_packet_cells != 1
+        && burst_packet_cells != 2) begin
+      fail($sformatf("+burst_packet_cells=%0d, only 1 and 2 are sent", burst_packet_cells));
+      burst_packet_cells = 1;
+    end
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
@@ -3394,11 +3500,13 @@ module rru_tb;
           if (send_limit[p][0] != 0 && credit_check) begin
             if (send_limit[p][0] == CREDIT_LIMIT && int'(delay + 0.01) > credit_worst)
               credit_worst = int'(delay + 0.01);
-            if (send_limit[p][0] != CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
+            if (send_limit[p][0] == SATURATED_CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
               credit_worst_saturated = int'(delay + 0.01);
+            if (send_limit[p][0] == CREDIT_UNBOUNDED && int'(delay + 0.01) > credit_worst_unbounded)
+              credit_worst_unbounded = int'(delay + 0.01);
             if (int'(delay + 0.01) > credit_phase_worst)
               credit_phase_worst = int'(delay + 0.01);
-            if (delay > send_limit[p][0] + 0.01)
+            if (send_limit[p][0] > 0 && delay > send_limit[p][0] + 0.01)
               fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell, limit %0d", p, delay,
                              send_limit[p][0]));
           end
@@ -3484,6 +3592,7 @@ module rru_tb;
 
   always @(posedge core_clk) begin
     core_edge_time = $realtime;
+    core_cycle++;
     core_low_core = core_rst_n || $realtime == core_assert_time ? 0 : core_low_core + 1;
     if (checks_on) begin
       if ($isunknown(eg_valid) || (eg_valid === 1'b1 && $isunknown({eg_first, eg_last})))
