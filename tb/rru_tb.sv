@@ -295,6 +295,8 @@ module rru_tb;
   longint burst_start_cycle = 0;
   longint burst_start_beats = 0;
   bit burst_record = 1'b0;
+  bit burst_lose_packet = 1'b0;
+  int lost_id = -1;
   real burst_cells [$];
   real burst_stored [$];
   real grant_time [PLANES];
@@ -793,7 +795,7 @@ module rru_tb;
       return 1'b1;
     endfunction
 
-    static function void note_sent(input int plane, input cell_t item, input real capture);
+    static function void note_sent(input int plane, input cell_t item, input real capture, input bit lost = 1'b0);
         if (item.id >= 0) begin
         book[item.id].sent++;
         book[item.id].last_capture = capture;
@@ -802,9 +804,11 @@ module rru_tb;
           book[item.id].counted = 1'b1;
         end
       end
-      send_time[plane].push_back(capture);
-      send_limit[plane].push_back(core_rst_n && capture > credit_exempt_until && !grant_backlog[plane]
-                                  ? credit_bound : 0);
+      if (!lost) begin
+        send_time[plane].push_back(capture);
+        send_limit[plane].push_back(core_rst_n && capture > credit_exempt_until && !grant_backlog[plane]
+                                    ? credit_bound : 0);
+      end
       since_send[plane] = 0;
       if (burst_record && item.id >= 0) begin
         burst_cells.push_back(capture);
@@ -866,9 +870,12 @@ module rru_tb;
         front = pending[source].pop_front();
         if (front == id)
           return;
-        if (book[front].must && !book[front].delivered)
+        // reported once, so that a drain does not wait for it
+        if (book[front].must && !book[front].delivered) begin
           fail($sformatf("source 0x%02h sequence 0x%04h was passed over by 0x%04h", source,
                          book[front].sequence_number, book[id].sequence_number));
+          book[front].must = 1'b0;
+        end
         book[front].resolved = 1'b1;
         release_cells(front);
       end
@@ -1793,6 +1800,8 @@ module rru_tb;
           for (int p = 0; p < PLANES; p++) begin
             partner[p].push_back(new_record({slice, 5'(l)}, next_seq[l], (p + 1) % PLANES, burst_packet_cells,
                                             rnd_between(1, 32)));
+            if (burst_lose_packet && k == bursts - 1 && i == 0 && p == 0)
+              lost_id = partner[p][0];
             id = new_record({slice, 5'(l)}, next_seq[l] + 16'd1, p, burst_packet_cells, rnd_between(1, 32));
             next_seq[l] += 2;
             queue_burst_packet(p, id, start + i * burst_packet_cells, last_send[p]);
@@ -3412,6 +3421,8 @@ module rru_tb;
     // a negative margin sends the small run's bursts above the window limit
     if ($value$plusargs("burst_margin=%d", burst_margin))
       ;
+    // the earlier sequence of the last burst's first pair never reaches the port, so it is passed
+    burst_lose_packet = $test$plusargs("burst_lose_packet");
     if ($value$plusargs("burst_packet_cells=%d", burst_packet_cells) && burst_packet_cells != 1
         && burst_packet_cells != 2) begin
       fail($sformatf("+burst_packet_cells=%0d, only 1 and 2 are sent", burst_packet_cells));
@@ -3562,6 +3573,11 @@ module rru_tb;
         end else if (!hold[p] && since_send[p] >= generator_spacing) begin
           send = bench::generate_cell(p, item);
         end
+      end
+      // a cell lost before the port, which the scoreboard still expects, for the checks' own test
+      if (send && item.id >= 0 && item.id == lost_id) begin
+        bench::note_sent(p, item, $realtime + fab_period, 1'b1);
+        send = 1'b0;
       end
       if (send) begin
         credits[p]--;
