@@ -23,9 +23,9 @@ $(TB_BUILD)/random_start/rru_tb: $(TB_FILES) tb/files.f
 	  -Mdir $(TB_BUILD)/random_start -f tb/files.f -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/random_start.log; exit 1)
 
-.PHONY: sim sim-zero-start sim-random-start sim-four-state
+.PHONY: sim sim-zero-start sim-random-start sim-beyond sim-four-state
 
-sim: sim-zero-start sim-random-start
+sim: sim-zero-start sim-random-start sim-beyond
 
 # run_bench,BINARY,LOG_DIR,EXTRA_PLUSARGS
 run_bench = mkdir -p $(2) && failed=0; \
@@ -41,6 +41,29 @@ run_bench = mkdir -p $(2) && failed=0; \
 
 sim-zero-start: $(TB_BUILD)/verilator/rru_tb
 	@$(call run_bench,$<,$(TB_BUILD)/log,)
+
+# The small run's bursts above the window limit, each at every seed. A run passes only on what the
+# interface promises for its regime, so the window-limit message alone is no failure.
+BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-1 +burst_packet_cells=2'
+BEYOND_SEEDS ?= $(shell seq 1 30)
+
+sim-beyond: $(TB_BUILD)/verilator/rru_tb
+	@mkdir -p $(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)
+	@runs=0; passed=0; \
+	for plusargs in $(BEYOND_PLUSARGS); do \
+	  for seed in $(BEYOND_SEEDS); do \
+	    name=$$(echo "$$plusargs +seed=$$seed" | sed 's/+//g; s/ /,/g'); \
+	    log=$(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)/$$name.log; \
+	    $< +test=small $$plusargs +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    runs=$$((runs + 1)); \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; fi; \
+	    printf '%-44s %-4s %s%s\n' "$$name" $$result "$$(grep '^FIGURE small_burst' $$log | cut -d' ' -f2- | tr '\n' ' ')" \
+	      "$$(grep -m1 ' ERROR ' $$log | cut -d' ' -f4- | cut -c1-90)"; \
+	  done; \
+	done; \
+	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns"; \
+	[ $$passed -eq $$runs ]
 
 RANDOM_START_SEED ?= 1
 
