@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 
 import pytest
@@ -6,6 +7,13 @@ import pytest
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 BENCH = os.path.join(ROOT, "build", "tb", "verilator", "rru_tb")
+
+SATURATED_CREDIT_LIMIT = 47
+SATURATED_CELLS_PER_CYCLE = 0.5
+SATURATING = "above the window limit, the windows saturate"
+BEYOND_EGRESS = "above the egress rate, in neither regime"
+COUNTERS = re.compile(r"ns (small [a-z ]+): in \d+ out \d+ packets \d+ crc \d+ source \d+ format \d+ long \d+ "
+                      r"noslot (\d+) resync \d+ lost (\d+) window (\d+) skip (\d+)")
 
 
 def run_small(*arguments):
@@ -17,19 +25,84 @@ def run_small(*arguments):
     return result.stdout
 
 
-# bursts of the small run, one fab cycle too close, break the window limit
-# At 645 ps and seed 1 ten sources stall on packets of odd sequence until the release timeout, and
-# the run ends at its watchdog before it reports the peak (a listed weakness, cause open).
-@pytest.mark.xfail(strict=True, reason="bursts beyond the window limit stall packets of odd sequence at seed 1")
-def test_bursts_beyond_window_limit_fail():
+def release_2_0_rtl():
+    result = subprocess.run(["git", "-C", ROOT, "diff", "--quiet", "v2.0", "--", "rtl"], capture_output=True)
+    if result.returncode not in (0, 1):
+        raise RuntimeError("rtl/ could not be compared with v2.0: " + result.stderr.decode())
+    return result.returncode == 0
+
+
+def figure(output, name):
+    found = re.findall(rf"^FIGURE {name} (\S+)$", output, re.MULTILINE)
+    return float(found[-1]) if found else None
+
+
+def counters(output, phase):
+    for match in COUNTERS.finditer(output):
+        if match.group(1) == phase:
+            noslot, lost, window, skip = (int(value) for value in match.group(2, 3, 4, 5))
+            return {"noslot": noslot, "lost": lost, "window": window, "skip": skip}
+    return None
+
+
+# what the interface promises for bursts above the window limit, as a list of what the run broke
+def above_limit_misses(output, regime):
+    misses = []
+    if regime not in output:
+        misses.append("regime not reported")
+    if "BENCH PASS" not in output or "BENCH FAIL" in output:
+        misses.append("bench verdict not a pass")
+    if " ERROR " in output:
+        misses.append("errors reported")
+    if "was passed over" in output:
+        misses.append("a sequence was passed over")
+    before = counters(output, "small below the window limit")
+    after = counters(output, "small in bursts above the window limit")
+    if before is None or after is None:
+        misses.append("counter lines missing")
+    else:
+        misses += [f"{name} rose by {after[name] - before[name]} in the bursts" for name in after
+                   if after[name] != before[name]]
+    cells = figure(output, "small_burst_peak_cells")
+    if cells is None or cells <= 32:
+        misses.append("bursts not above the window limit")
+    rate = figure(output, "small_burst_cells_per_cycle")
+    if rate is None or rate < SATURATED_CELLS_PER_CYCLE:
+        misses.append(f"delivered {rate} cells per core cycle")
+    credit = figure(output, "small_burst_credit_cycles")
+    if credit is None or (regime == SATURATING and credit > SATURATED_CREDIT_LIMIT):
+        misses.append(f"credit returned after {credit} fab cycles")
+    return misses
+
+
+# Release 2.0 stalls ten sources here at 645 ps until the release timeout passes their sequences. Its
+# fix is carried as a patch, so the test fails on release 2.0's RTL and passes on the patched RTL.
+@pytest.mark.xfail(release_2_0_rtl(), strict=True, reason="release 2.0 stalls sources at seed 1")
+def test_bursts_beyond_window_limit():
     output = run_small("+burst_margin=-1")
     assert "FIGURE small_burst_peak_cells 34" in output
     assert "beyond the window limit" in output
-    assert "BENCH FAIL" in output
+    assert above_limit_misses(output, SATURATING) == []
 
 
-def test_bursts_beyond_window_limit_fail_seed_2():
+def test_bursts_beyond_window_limit_seed_2():
     output = run_small("+burst_margin=-1", "+seed=2")
     assert "FIGURE small_burst_peak_cells 34" in output
     assert "beyond the window limit" in output
+    assert above_limit_misses(output, SATURATING) == []
+
+
+def test_two_cell_bursts_beyond_egress_rate():
+    output = run_small("+burst_margin=-1", "+burst_packet_cells=2")
+    assert "beyond the egress rate" in output
+    assert above_limit_misses(output, BEYOND_EGRESS) == []
+
+
+# a packet lost before the port is passed by the release timeout, which the checks must catch
+def test_timeout_pass_fails_bursts_beyond_window_limit():
+    output = run_small("+burst_margin=-1", "+seed=2", "+burst_lose_packet")
+    misses = above_limit_misses(output, SATURATING)
+    assert "a sequence was passed over" in misses
+    assert "skip rose by 1 in the bursts" in misses
     assert "BENCH FAIL" in output
+    assert "TIMEOUT_SKIP counted 1 passes during the bursts" in output
