@@ -1,6 +1,7 @@
 TB_BUILD ?= build/tb
 TB_PERIOD_NS ?= 0.645
 TB_SEED ?= 1
+TB_JOBS ?= 8
 TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
 
 include tools/tools.mk
@@ -10,21 +11,21 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 
 $(TB_BUILD)/verilator/rru_tb: $(TB_FILES) tb/files.f
 	mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -j 8 -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
 	  -Mdir $(TB_BUILD)/verilator -f tb/files.f -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/verilator.log; exit 1)
 
 # every flop and memory starts from a random value, which the two-state runs otherwise set to zero
 $(TB_BUILD)/random_start/rru_tb: $(TB_FILES) tb/files.f
 	mkdir -p $(TB_BUILD)/random_start
-	verilator --binary --timing -j 8 -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
 	  --x-assign unique --x-initial unique \
 	  -Mdir $(TB_BUILD)/random_start -f tb/files.f -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/random_start.log; exit 1)
 
-.PHONY: sim sim-zero-start sim-random-start sim-four-state
+.PHONY: sim sim-zero-start sim-random-start sim-beyond sim-four-state
 
-sim: sim-zero-start sim-random-start
+sim: sim-zero-start sim-random-start sim-beyond
 
 # run_bench,BINARY,LOG_DIR,EXTRA_PLUSARGS
 run_bench = mkdir -p $(2) && failed=0; \
@@ -40,6 +41,29 @@ run_bench = mkdir -p $(2) && failed=0; \
 
 sim-zero-start: $(TB_BUILD)/verilator/rru_tb
 	@$(call run_bench,$<,$(TB_BUILD)/log,)
+
+# The small run's bursts above the window limit, each at every seed. A run passes only on what the
+# interface promises for its regime, so the window-limit message alone is no failure.
+BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-1 +burst_packet_cells=2'
+BEYOND_SEEDS ?= $(shell seq 1 30)
+
+sim-beyond: $(TB_BUILD)/verilator/rru_tb
+	@mkdir -p $(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)
+	@runs=0; passed=0; \
+	for plusargs in $(BEYOND_PLUSARGS); do \
+	  for seed in $(BEYOND_SEEDS); do \
+	    name=$$(echo "$$plusargs +seed=$$seed" | sed 's/+//g; s/ /,/g'); \
+	    log=$(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)/$$name.log; \
+	    $< +test=small $$plusargs +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    runs=$$((runs + 1)); \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; fi; \
+	    printf '%-44s %-4s %s%s\n' "$$name" $$result "$$(grep '^FIGURE small_burst' $$log | cut -d' ' -f2- | tr '\n' ' ')" \
+	      "$$(grep -m1 ' ERROR ' $$log | cut -d' ' -f4- | cut -c1-90)"; \
+	  done; \
+	done; \
+	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns"; \
+	[ $$passed -eq $$runs ]
 
 RANDOM_START_SEED ?= 1
 
