@@ -90,7 +90,13 @@
       "+test=regs +period_ns=0.645",
       "+test=latency +period_ns=0.645",
       "+test=ready +period_ns=0.645",
-      "+test=random +seed=7 +period_ns=0.645"
+      "+test=random +seed=7 +period_ns=0.645",
+      "+test=small +burst_margin=-2 +seed=1 +period_ns=0.645",
+      "+test=small +burst_margin=-2 +seed=2 +period_ns=0.645",
+      "+test=small +burst_margin=-2 +seed=3 +period_ns=0.645",
+      "+test=small +burst_margin=-1 +seed=1 +period_ns=0.645",
+      "+test=small +burst_margin=-1 +seed=26 +period_ns=0.645",
+      "+test=small +burst_margin=-1 +burst_packet_cells=2 +seed=1 +period_ns=0.645"
     ]
   },
   "spec": "doc/interface.rst",

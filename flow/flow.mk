@@ -213,7 +213,7 @@ $(eval $(call view_rules,$(view_dir),$(view_work),$(flow_stamps)/views.sum,$(flo
   $(FINAL_NETLIST),$(FINAL_SPEF),$(FINAL_GDS)))
 
 # the sign-off run's parasitics, where its report names the final DEF as it is now
-SIGNOFF_OUT ?= build/signoff/rru-1g55
+SIGNOFF_OUT ?= build/signoff/rru-1g55-eco1
 signoff_parasitics = $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef \
   && grep -q "$$(sha256sum < $(FINAL_DEF) | cut -c1-64)" $(SIGNOFF_OUT)/report.json && echo $(SIGNOFF_OUT)/parasitics)
 

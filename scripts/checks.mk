@@ -19,6 +19,8 @@ CHECK_FILE_LIST ?= tb/files.f
 RELEASE_MONITOR ?= tb/rru_release_monitor.sv
 # the included part of the sign-off configurations that holds the IR analysis's feed points
 POWER_CONFIG ?= signoff/rru.common.toml
+# the limits that the views check holds the timing models to
+CHECK_LIMITS ?= signoff/rru-1g55.limits.toml
 HOLD_BUFFER_PREFIX ?= hold
 CHECK_SEED ?= 1
 PLANES ?= $(shell sed -n 's/.*localparam int PLANES = \([0-9]*\);.*/\1/p' rtl/rru_pkg.sv)
@@ -91,9 +93,9 @@ check-views:
 	  --layout-slack $(VIEW_WORK)/ports_func_$(call upper-case,$(corner)).csv \
 	  --driver-lib $(call view-libs,$(call upper-case,$(corner))) --sdc $(VIEW_DIR)/rru_func_$(corner).sdc \
 	  --def $(FINAL_DEF) \
-	  --limits signoff/rru-1g55.limits.toml --config $(CONFIG))) \
+	  --limits $(CHECK_LIMITS) --config $(CONFIG))) \
 	$(call views-check,sdc --sdc $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	  $(VIEW_DIR)/rru_$(mode)_$(corner).sdc)) --limits signoff/rru-1g55.limits.toml) \
+	  $(VIEW_DIR)/rru_$(mode)_$(corner).sdc)) --limits $(CHECK_LIMITS)) \
 	$(call views-check,timing --work $(VIEW_WORK) --readback $(foreach mode,$(VIEW_MODES),\
 	  $(foreach corner,$(VIEW_CORNERS),$(CHECKS_BUILD)/views/$(mode)_$(corner)))) \
 	$(call views-check,files --def $(FINAL_DEF) --netlist $(VIEW_DIR)/rru.v --lef $(VIEW_DIR)/rru.lef \

@@ -108,14 +108,6 @@ sources.VSS = [
   ["M7", 457.760, 16.2], ["M7", 457.760, 37.8], ["M7", 457.760, 59.4], ["M7", 457.760, 81.0], ["M7", 457.760, 102.6],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/rru_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rru_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -171,6 +163,12 @@ reason = "register addresses are byte addresses whose bits [1:0] are ignored, an
 scheme = "synchroniser"
 from = ["gen_plane[*].u_ingress.u_context.ready", "gen_plane[*].u_ingress.u_fifo.read_gray", "gen_plane[*].u_ingress.u_fifo.write_gray", "u_cfg_port.acknowledge", "u_cfg_port.request"]
 reason = "Gray-coded FIFO pointers, the ready flag and the register port's four-phase handshake, each through two flops"
+
+# the overrun level of each plane crosses from fab_clk into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_plane[*].u_ingress.u_fifo.overrun"]
+reason = "a level held for at least one fab_clk cycle (1000 ps), longer than a core_clk cycle, so a two-flop synchronizer sees it at one core edge at least"
 
 [[crossing]]
 scheme = "reset"

@@ -47,23 +47,20 @@ sim-zero-start: $(TB_BUILD)/verilator/rru_tb
 BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-1 +burst_packet_cells=2'
 BEYOND_SEEDS ?= $(shell seq 1 30)
 
+SIM_JOBS ?= 8
+
 sim-beyond: $(TB_BUILD)/verilator/rru_tb
 	@mkdir -p $(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)
-	@runs=0; passed=0; \
-	for plusargs in $(BEYOND_PLUSARGS); do \
-	  for seed in $(BEYOND_SEEDS); do \
-	    name=$$(echo "$$plusargs +seed=$$seed" | sed 's/+//g; s/ /,/g'); \
-	    log=$(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)/$$name.log; \
-	    $< +test=small $$plusargs +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
-	    runs=$$((runs + 1)); \
-	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; passed=$$((passed + 1)); \
-	    else result=FAIL; fi; \
-	    printf '%-44s %-4s %s%s\n' "$$name" $$result "$$(grep '^FIGURE small_burst' $$log | cut -d' ' -f2- | tr '\n' ' ')" \
-	      "$$(grep -m1 ' ERROR ' $$log | cut -d' ' -f4- | cut -c1-90)"; \
-	  done; \
-	done; \
+	@for plusargs in $(BEYOND_PLUSARGS); do for seed in $(BEYOND_SEEDS); do echo "$$plusargs +seed=$$seed"; done; done | \
+	xargs -P $(SIM_JOBS) -I{} sh -c 'name=$$(echo "{}" | sed "s/+//g; s/ /,/g"); \
+	  log=$(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)/$$name.log; \
+	  $< +test=small {} +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
+	  printf "%-44s %-4s %s%s\n" "$$name" $$result "$$(grep "^FIGURE small_burst" $$log | cut -d" " -f2- | tr "\n" " ")" \
+	    "$$(grep -m1 " ERROR " $$log | cut -d" " -f4- | cut -c1-90)"' | sort -V | tee $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt
+	@runs=$$(wc -l < $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt); passed=$$(grep -c " pass " $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt); \
 	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns"; \
-	[ $$passed -eq $$runs ]
+	[ $$runs -eq $$(( $(words $(BEYOND_SEEDS)) * 3 )) ] && [ $$passed -eq $$runs ]
 
 RANDOM_START_SEED ?= 1
 

@@ -25,13 +25,6 @@ def run_small(*arguments):
     return result.stdout
 
 
-def release_2_0_rtl():
-    result = subprocess.run(["git", "-C", ROOT, "diff", "--quiet", "v2.0", "--", "rtl"], capture_output=True)
-    if result.returncode not in (0, 1):
-        raise RuntimeError("rtl/ could not be compared with v2.0: " + result.stderr.decode())
-    return result.returncode == 0
-
-
 def figure(output, name):
     found = re.findall(rf"^FIGURE {name} (\S+)$", output, re.MULTILINE)
     return float(found[-1]) if found else None
@@ -75,9 +68,7 @@ def above_limit_misses(output, regime):
     return misses
 
 
-# Release 2.0 stalls ten sources here at 645 ps until the release timeout passes their sequences. Its
-# fix is carried as a patch, so the test fails on release 2.0's RTL and passes on the patched RTL.
-@pytest.mark.xfail(release_2_0_rtl(), strict=True, reason="release 2.0 stalls sources at seed 1")
+# Release 2.0 stalled ten sources here at 645 ps until the release timeout passed their sequences
 def test_bursts_beyond_window_limit():
     output = run_small("+burst_margin=-1")
     assert "FIGURE small_burst_peak_cells 34" in output
