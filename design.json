@@ -96,7 +96,7 @@
       "+test=small +burst_margin=-2 +seed=3 +period_ns=0.645",
       "+test=small +burst_margin=-1 +seed=1 +period_ns=0.645",
       "+test=small +burst_margin=-1 +seed=26 +period_ns=0.645",
-      "+test=small +burst_margin=-1 +burst_packet_cells=2 +seed=1 +period_ns=0.645"
+      "+test=small +burst_margin=-4 +burst_packet_cells=2 +seed=1 +period_ns=0.645"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,8 +39,10 @@ module rru_reorder #(
   logic [SOURCES-1:0] source_timeout;
   logic [SOURCES-1:0] source_hold_next;
   logic [SOURCES-1:0] source_crowded;
-  logic [SOURCES-1:0] crowded_request;
-  logic [SOURCES-1:0] release_request;
+  logic [PLANES-1:0]  head_crowded;
+  logic               jump;
+  logic               jump_turn;
+  logic [4:0]         jump_source;
   logic [SOURCES-1:0] source_release_now;
   logic [SOURCES-1:0] source_store;
   logic [SOURCES-1:0] source_discard;
@@ -200,6 +202,8 @@ module rru_reorder #(
     .reset  (reset),
     .request(plane_request),
     .keep   (second_grant != '0),
+    .jump   (1'b0),
+    .jump_to('0),
     .grant  (first_grant)
   );
 
@@ -373,16 +377,39 @@ module rru_reorder #(
     );
   end
 
-  // release stage, round robin over sources, crowded windows first
-  assign crowded_request = source_request & source_crowded;
-  assign release_request = crowded_request != '0 ? crowded_request : source_request;
+  // Release stage, round robin over sources. A crowded window that holds a
+  // report at the head of a plane is served next: the round robin's turn
+  // jumps to it, so the request and grant paths stay as they are. Two such
+  // windows take turns.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      head_crowded[p] = report_valid[p] && source_crowded[report[p].source];
+    end
+    jump = head_crowded != '0;
+    jump_source = report[0].source;
+    for (int p = PLANES - 1; p >= 0; p--) begin
+      if (head_crowded[p] && (!jump_turn || p == 0 || !head_crowded[0])) begin
+        jump_source = report[p].source;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      jump_turn <= 1'b0;
+    end else if (jump) begin
+      jump_turn <= !jump_turn;
+    end
+  end
   rru_reorder_arbiter #(
     .WIDTH(SOURCES)
   ) u_source_arbiter (
     .clk    (clk),
     .reset  (reset),
-    .request(release_request),
+    .request(source_request),
     .keep   (1'b0),
+    .jump   (jump),
+    .jump_to(jump_source),
     .grant  (grant)
   );
 

@@ -5,6 +5,8 @@ module rru_reorder_arbiter #(
   input  logic             reset,
   input  logic [WIDTH-1:0] request,
   input  logic             keep,
+  input  logic             jump,
+  input  logic [$clog2(WIDTH)-1:0] jump_to,
   output logic [WIDTH-1:0] grant
 );
 
@@ -30,6 +32,8 @@ module rru_reorder_arbiter #(
   always_ff @(posedge clk) begin
     if (reset) begin
       above <= '0;
+    end else if (jump) begin
+      above <= ~((WIDTH'(1) << jump_to) - WIDTH'(1));
     end else if (request != '0 && !keep) begin
       above <= (masked != '0) ? masked ^ negated_masked : request ^ negated_any;
     end

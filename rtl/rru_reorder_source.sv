@@ -135,10 +135,10 @@ module rru_reorder_source (
   assign suspect = tick && synchronized && out_of_window_seen && !in_window_seen;
 
   // A window whose head is complete moves only as fast as the release stage
-  // serves it. While it also holds an entry 11 or more ahead, its reports
+  // serves it. While it also holds an entry 9 or more ahead, its reports
   // wait and it is released ahead of the others, so the one report granted
   // before the flag is seen still falls inside the window.
-  assign crowded = head_complete && complete_map[15:11] != '0;
+  assign crowded = head_complete && complete_map[15:9] != '0;
 
   // reports wait next cycle if a drain may start at this tick or is still on
   assign hold_next = (!synchronized || suspect) && complete_map != '0;

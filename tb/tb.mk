@@ -44,7 +44,7 @@ sim-zero-start: $(TB_BUILD)/verilator/rru_tb
 
 # The small run's bursts above the window limit, each at every seed. A run passes only on what the
 # interface promises for its regime, so the window-limit message alone is no failure.
-BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-1 +burst_packet_cells=2'
+BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-4 +burst_packet_cells=2'
 BEYOND_SEEDS ?= $(shell seq 1 30)
 
 SIM_JOBS ?= 8
