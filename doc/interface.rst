@@ -277,12 +277,26 @@ return falls into one of two regimes, by the traffic at the plane ports:
      - One-cell packets of many sources, spread over the planes, beyond either of those rates, up to
        the full rate of every plane.
      - the 47th ``fab_clk`` cycle after it
-     - at least one cell every two core cycles, 198.4 Gb/s
+     - every packet, at least one cell every two core cycles (198.4 Gb/s)
 
 In the first regime the link layer uses a credit at most 6 cycles after it is returned, so the loop
-takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on every plane. Packets of
-two cells beyond the egress rate, and longer packets beyond it that fill the buffer (see Overload),
-belong to neither regime, and their credit return is not bounded here.
+takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on every plane.
+
+In the second regime the reports run ahead of the releases and the windows fill. A source is crowded
+while its expected packet is complete and its window holds a complete entry 9 or more ahead of it.
+The report of a crowded source waits at the head of its plane, and the release stage serves that
+source next, so the window moves on before the report is taken. Every packet is then delivered, in
+order and without a release timeout, as long as each packet completes at most two sequences ahead of
+the oldest packet of its source that is not yet complete, as when the packets of a source alternate
+between two planes. A report granted in the cycle before its source turns crowded is still taken, so
+the farthest entry that a window can reach is 8 + 3 + 3 = 14, one short of its end. The design
+plan derives this regime's credit return as 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, so
+the bound of 47 holds at the slower grade with about a quarter of a ``fab_clk`` cycle to spare.
+
+Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
+is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
+of them up to eight cycles above the window limit returned credits after up to 181 ``fab_clk``
+cycles. Longer packets beyond the egress rate fill the buffer too (see Overload).
 
 The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells
 sent during the grant are returned after it, one a cycle and in order, and a full-rate sender keeps
@@ -743,9 +757,10 @@ slots go to packets already admitted, and those complete. A refused packet is re
 so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,
 delivered packets must still take at least 90% of the egress cycles.
 
-Back-pressure on ``eg_ready`` does not stop the planes either. Packets that find no slot, or whose
-source's window is full, are dropped and counted, and which ones is free. Packets that do leave are
-complete, correct and in order.
+Back-pressure on ``eg_ready`` does not stop the planes either, except at the report of a crowded
+source (see Plane ports and credits), which waits at the head of its plane until the egress moves
+again. Packets that find no slot, or whose source's window is full, are dropped and counted, and which
+ones is free. Packets that do leave are complete, correct and in order.
 
 Release latency
 ===============

@@ -226,8 +226,14 @@ the round-robin choice among ready sources take one stage.
 
 The planes can deliver up to 1.29 one-cell packets per core cycle, so the reorder manager accepts up
 to two reports a cycle, from two planes and of two sources. The first lane is the round-robin choice;
-the second takes another plane's report when the release queue has room for both. Each flop queue
-takes a store from each lane in one cycle. The second lane's release or discard item is registered
+the second takes another plane's report when the release queue has room for both. A cycle that grants
+both planes leaves the round robin's turn where it was, since the single grants that follow a double
+one would otherwise always go to plane 0 and starve plane 1 of credits. Each flop queue takes a store
+from each lane in one cycle. Its room flag is registered from the entries held and the stores offered
+in that cycle, so the stores granted in the cycle that reads the flag and in the one before are not in
+the count. The queue is therefore refused at a fill of 10, and for one cycle after both lanes are
+granted stores for it. At most three stores then arrive on a fill of 9, and the 12 entries always
+hold them. The second lane's release or discard item is registered
 and joins the 15-entry release queue a cycle later, between the window release and the first lane,
 so a source's packets stay in order and a single report keeps the release latency below. Releases
 stop while the queue has fewer free entries than the reports in flight can take, so that reports keep
@@ -245,6 +251,16 @@ to one a cycle when the macros are evenly loaded. One-cell packets offered at th
 egress behind, so nearly all of them are stored, and they then fill both macros. The reorder manager
 is then the limit, the planes wait for report room and their credits return late. The two regimes
 of credit return that follow are derived under Sizes, Credit return.
+
+Nothing else slows the reports down to the releases. When more packets are offered than the egress
+takes, the windows fill until the next completion of a source lands 16 or more ahead of its E and is
+discarded. A source is therefore crowded while its entry E is complete and an entry 9 or more ahead is
+complete too. A report of a crowded source waits at the head of its plane, and the release stage's
+round robin jumps to that source, so the window moves on at once instead of after a full turn over the
+sources. The crowded flags are read from registers and the jump changes only the round robin's turn,
+so neither the report grant nor the release grant gets longer. A report granted in the cycle before
+its source turns crowded is still taken, and the window limit of the interface (each packet at most
+two sequences ahead of its source's oldest incomplete one) keeps the farthest entry at 14.
 
 The release timeout is timed exactly for each source, unlike the context timeout, which counts ticks.
 When a source's entry E is empty while a later entry is complete, it sets a deadline ``TIMEOUT``
