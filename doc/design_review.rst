@@ -372,3 +372,56 @@ that need the grade's layout give the release run's results (run record "Release
      - the simulation runs pass: all twelve in ``make sim`` from a zero and from a random start, all
        twelve four-state runs (``make sim-four-state``) and the four-state reset check (``make
        check-xprop``), each at a 645 ps period, and the release run's sdc check passes (22 of 22).
+
+Release 2.1 saturation fix
+==========================
+
+Release 2.1 fixes bursts of one-cell packets above the window limit, which stalled sources of release
+2.0 until the release timeout (run record "Release 2.1 saturation fix"). Its plan was reviewed in one
+round for failures at limits, errors and mode changes, by reading the requirements, the plan's section
+on the fix, the design plan and the interface, and the reorder manager's RTL. Rows H1 to H3 came of it.
+The review did not find the cause of the stall. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - H1
+     - A window macro's flop queue can take more stores than its 12 entries. Its room flag is
+       registered from the entries held and the stores offered in one cycle, so the stores granted in
+       the cycle that reads the flag and in the one before are not counted: four stores on a fill of 9.
+       The second lane's store is then written nowhere while its bitmap bit is set, and the release
+       reads a stale macro word.
+     - serious
+     - The case is real, though no run hit it (``store_has_space`` never fired at the failing seed).
+       The flag now also closes the queue for the cycle after both lanes are granted stores for it,
+       so at most three stores arrive on a fill of 9. The design plan's "refusal at 10" says so.
+     - the reorder pipeline model (switch ``STORE_ROOM_LATE``) and ``store_has_space`` in every run
+     - see the run record "Release 2.1 sign-off"
+   * - H2
+     - The self-test of bursts above the limit checked only the peak figure, the window-limit message
+       and the failing verdict. It failed only because the stall outlasted the run's deadline, and a
+       partial fix with one timeout pass per stalled source would have passed with packets lost.
+     - serious
+     - A run above the limit passes only if the window-limit message is its only error and it shows no
+       timeout pass, no lost or duplicated packet, every source in order, at least 0.5 cells per core
+       cycle and every credit within the saturating regime's bound.
+     - ``test_bench.py`` (seeds 1 and 2, two-cell bursts, and ``+burst_lose_packet`` to see it fail),
+       and the bench's checks of every run above the limit
+     - the self-tests pass on release 2.1 and fail on release 2.0's RTL and on a lost packet
+   * - H3
+     - No run above the limit was in the sign-off's run list, so both bins could pass with the defect.
+       ``+burst_margin=-1`` stalled at one seed in 30 (1 at 645 ps, 26 at 678 ps), and a fix moves the
+       cycle alignment.
+     - serious
+     - Six runs join the run list of both bins: ``+burst_margin=-2`` at seeds 1 to 3,
+       ``+burst_margin=-1`` at seeds 1 and 26, and two-cell bursts four cycles above the limit. ``make
+       sim`` runs thirty seeds of each.
+     - the bench checks of ``rru-1g55-eco1`` and ``rru-1g475-eco1``, and ``make sim-beyond``
+     - see the run record "Release 2.1 sign-off"

@@ -521,8 +521,12 @@ grades with two cycles to spare at 645 ps.
 
 The share assumes that each plane's oldest report is eligible about as often as the other's, as with
 one-cell packets of many sources spread over the planes. A plane whose reports keep meeting the other
-plane's report of the same source, which goes first, or a full flop queue of their macro gets less
-than its share, and its credits can then take longer.
+plane's report of the same source, which goes first, a full flop queue of their macro, or a crowded
+source gets less than its share, and its credits can then take longer. Above the window limit every
+window crowds in turn, and each report of a crowded source waits until the release stage's jump has
+moved its window on. Thirty seeds of each run above the limit (``make sim-beyond``) returned every
+credit within 46 cycles at 645 ps, but at 678 ps three of 90 runs took 48, 50 and 56 cycles, so the
+bound is not met there in every run (run record "Release 2.1 saturation fix").
 
 The small run (``+test=small``, seed 1) checks both regimes. Below the window limit it sends pairs of
 one-cell packets, the later sequence first on one plane and its partner 4 cycles later on the other,
@@ -538,20 +542,20 @@ run measures the most cells and stored packets sent in any 32 core cycles, 32 an
 is exceeded, and every credit returns by cycle t + 6. A period of 21 fab cycles
 (``+burst_margin=0``), with no cycle to spare, still returned every credit by t + 6. With 20
 (``+burst_margin=-1``) 34 cells and 18 stores fall in 32 core cycles, above the egress rate on
-average, and seeds 2 to 30 fail the window check with credits up to 36 cycles late. Its standing
+average, and the bench judges the bursts by the saturating regime instead. Its standing
 backlog of one-cell packets from 16 sources then saturates the windows, delivers 393.7 Gb/s and
 returns every credit by cycle t + 29. Seeds 1 to 240 of that run gave every credit of the bursts by
 t + 7 and, once the windows saturate, at most 40 cycles and at least 393.0 Gb/s. At 678 ps release
 1.x's sign-off run of seed 1 gave 375.3 Gb/s and t + 22 for the backlog, and seeds 1 to 240 gave at
 most 39 cycles and at least 373.7 Gb/s.
 
-Bursts beyond the window limit are not always handled as the interface states for the saturating
-regime. At seed 1 with ``+burst_margin=-1``, ten sources stop delivering their packets of odd
-sequence, which the bursts store in one window macro. The release timeout passes one of them per
-source every ``TIMEOUT`` core cycles, and the run ends at its watchdog, also with the watchdog moved
-to 60 us. Seed 26 with the same margin at 678 ps, and every seed from 1 to 30 with
-``+burst_margin=-2`` at either period, end the same way (572 of the 695 passed sequences are odd),
-so release 1.x behaves alike. The twelve runs send no such bursts, and the cause is open.
+Releases 1.x and 2.0 stalled sources in bursts above the window limit, because nothing held the
+reports back to the releases and full windows discarded legal packets (run record "Release 2.1
+saturation fix"). The crowded windows of Reorder fix it. Six runs above the limit are in both bins'
+run lists: ``+burst_margin=-2`` at seeds 1 to 3, ``+burst_margin=-1`` at seeds 1 and 26, and two-cell
+bursts four cycles above the limit (``+burst_packet_cells=2``), which fill the buffer rather than the
+windows. In these the bench expects every packet, in order, no release timeout, at least 0.5 cells
+per core cycle and, for one-cell packets, every credit within t + 47.
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every

@@ -84,3 +84,18 @@ sim-four-state:
 	  else result=FAIL; failed=1; fi; \
 	  printf '%-24s %-4s %s\n' "$$name" $$result "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	done; exit $$failed; }
+
+# One source's reports, releases and window state, with the reports taken against the packets released,
+# for RTL in TRACE_RTL (release 2.0's is build/release-2.0/rtl after make release-2.0).
+TRACE_RTL ?= rtl
+TRACE_ARGS ?= +test=small +burst_margin=-1 +seed=1 +trace_source=0
+
+.PHONY: trace-reorder
+trace-reorder:
+	mkdir -p $(TB_BUILD)/trace
+	sed 's|^rtl/|$(TRACE_RTL)/|' tb/files.f > $(TB_BUILD)/trace/files.f && echo tb/rru_reorder_trace.sv >> $(TB_BUILD)/trace/files.f
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	  -Mdir $(TB_BUILD)/trace -f $(TB_BUILD)/trace/files.f -o rru_tb > $(TB_BUILD)/trace.log 2>&1 \
+	  || (tail -20 $(TB_BUILD)/trace.log; exit 1)
+	$(TB_BUILD)/trace/rru_tb $(TRACE_ARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/trace/run.log 2>&1; \
+	  grep TRACE $(TB_BUILD)/trace/run.log > $(TB_BUILD)/trace/trace.txt; wc -l < $(TB_BUILD)/trace/trace.txt
