@@ -10,8 +10,11 @@ what the chip and the neighbouring blocks must provide, and what the block deliv
 
 The block comes in two speed grades. Releases 1.0 and 1.1 run ``core_clk`` at 1.475 GHz (678 ps), and
 release 2.0 at 1.55 GHz (645 ps). Release 2.0 keeps the slot, outline, pins, pin order, supply pins
-and interface of release 1.1, so the chip can take either. Where a figure differs between the grades,
-this note gives both or names the release it belongs to.
+and interface of release 1.1, so the chip can take either. Release 2.1 fixes bursts of one-cell
+packets above the window limit, which stalled sources in every earlier release, and is one layout
+signed off in both bins, at 645 ps and at 678 ps, with release 2.0's outline, pins and pin order.
+Where a figure differs between the grades, this note gives both or names the release it belongs
+to.
 
 Clocks
 ======
@@ -107,7 +110,12 @@ cycle in which ``pl_credit`` is high to the first cycle in which that credit can
 within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
 One-cell packets beyond that limit saturate the reorder windows, and their credits return within 47
 cycles while at least 198.4 Gb/s is delivered, or 188.8 Gb/s in releases 1.0 and 1.1 (Louny-RRU
-interface, Plane ports and credits).
+interface, Plane ports and credits). Before release 2.1, bursts of them could stall a source until
+the release timeout passed a packet. From release 2.1 every packet is delivered in order as long as
+each packet completes at most two sequences ahead of its source's oldest incomplete one, and a report
+of a source whose window is crowded waits at its plane, so that plane's credits wait with it, also
+while ``eg_ready`` holds the egress back. Three of 90 runs above the limit at 678 ps returned a credit
+after 48 to 56 cycles (run record "Release 2.1 saturation fix").
 
 From release 1.1 the slice counts the credits that each sender holds. A cell sent while that count is
 zero is dropped at the port, counted nowhere, and sets the plane's bit in ``ERROR`` (0x0014). Every
