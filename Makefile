@@ -99,12 +99,13 @@ design-1g475: $(DESIGN_1G475)
 $(DESIGN_1G475): design.json scripts/design_for_period.py
 	python3 scripts/design_for_period.py --design design.json --core-period 0.678 --out $@
 
-signoff-1g475: $(DESIGN_1G475)
+signoff-1g475: $(DESIGN_1G475) views-1g475
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG_1G475) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rru-1g475-eco1 || status=1; \
 	$(MAKE) --no-print-directory -k checks CONFIG=$(CONFIG_1G475) CHECK_LIMITS=signoff/rru.limits.toml \
 	  CHECKS_BUILD=build/checks-1g475 CHECK_DESIGN=$(DESIGN_1G475) TB_PERIOD_NS=0.678 \
-	  FUNC_SDC=constraints/bins/rru_func_1g475.sdc || status=1; \
+	  FUNC_SDC=constraints/bins/rru_func_1g475.sdc VIEW_DIR=$(view_dir_1g475) VIEW_WORK=$(view_work_1g475) \
+	  || status=1; \
 	exit $$status
 
 # The fix as an ECO on release 2.0's routed database: the registers whose next state it changes and the

@@ -113,8 +113,8 @@ cycles while at least 198.4 Gb/s is delivered, or 188.8 Gb/s in releases 1.0 and
 interface, Plane ports and credits). Before release 2.1, bursts of them could stall a source until
 the release timeout passed a packet. From release 2.1 every packet is delivered in order as long as
 each packet completes at most two sequences ahead of its source's oldest incomplete one, and a report
-of a source whose window is crowded waits at its plane, so that plane's credits wait with it, also
-while ``eg_ready`` holds the egress back. Three of 90 runs above the limit at 678 ps returned a credit
+of a source whose window is crowded waits at its plane while packets are being released, so that
+plane's credits wait with it. Three of 90 runs above the limit at 678 ps returned a credit
 after 48 to 56 cycles (run record "Release 2.1 saturation fix").
 
 From release 1.1 the slice counts the credits that each sender holds. A cell sent while that count is

@@ -285,7 +285,8 @@ takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on e
 In the second regime the reports run ahead of the releases and the windows fill. A source is crowded
 while its expected packet is complete and its window holds a complete entry 9 or more ahead of it.
 The report of a crowded source waits at the head of its plane, and the release stage serves that
-source next, so the window moves on before the report is taken. Every packet is then delivered, in
+source next, so the window moves on before the report is taken. While ``eg_ready`` holds the egress
+back for more than 7 core cycles, the reports no longer wait (see Overload). Every packet is then delivered, in
 order and without a release timeout, as long as each packet completes at most two sequences ahead of
 the oldest packet of its source that is not yet complete, as when the packets of a source alternate
 between two planes. A report granted in the cycle before its source turns crowded is still taken, so
@@ -757,10 +758,10 @@ slots go to packets already admitted, and those complete. A refused packet is re
 so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,
 delivered packets must still take at least 90% of the egress cycles.
 
-Back-pressure on ``eg_ready`` does not stop the planes either, except at the report of a crowded
-source (see Plane ports and credits), which waits at the head of its plane until the egress moves
-again. Packets that find no slot, or whose source's window is full, are dropped and counted, and which
-ones is free. Packets that do leave are complete, correct and in order.
+Back-pressure on ``eg_ready`` does not stop the planes either. A report of a crowded source (see Plane
+ports and credits) waits only while packets are being released, and no longer than 7 core cycles
+after the last release. Packets that find no slot, or whose source's window is full, are dropped and
+counted, and which ones is free. Packets that do leave are complete, correct and in order.
 
 Release latency
 ===============

@@ -258,7 +258,10 @@ discarded. A source is therefore crowded while its entry E is complete and an en
 complete too. A report of a crowded source waits at the head of its plane, and the release stage's
 round robin jumps to that source, so the window moves on at once instead of after a full turn over the
 sources. The crowded flags are read from registers and the jump changes only the round robin's turn,
-so neither the report grant nor the release grant gets longer. A report granted in the cycle before
+so neither the report grant nor the release grant gets longer. A report waits only while releases go
+on: once 7 cycles pass without a release, as when ``eg_ready`` holds the egress back, the reports flow
+again and a full window drops them, as it did before, so that the planes never stop for the egress.
+That costs the ready run nothing, which returned credits after up to 516 cycles with the wait held. A report granted in the cycle before
 its source turns crowded is still taken, and the window limit of the interface (each packet at most
 two sequences ahead of its source's oldest incomplete one) keeps the farthest entry at 14.
 

@@ -212,6 +212,20 @@ endef
 $(eval $(call view_rules,$(view_dir),$(view_work),$(flow_stamps)/views.sum,$(flow_results)/6_final.odb,$(FINAL_DEF),\
   $(FINAL_NETLIST),$(FINAL_SPEF),$(FINAL_GDS)))
 
+# The 1.475 GHz bin's hand-off: the same views with the func constraints at 678 ps, each written by a
+# session of its own beside a copy of the work folder.
+view_dir_1g475 = $(FLOW_BUILD)/views_1g475
+view_work_1g475 = $(FLOW_BUILD)/view_work_1g475
+.PHONY: views-1g475
+views-1g475: views constraints/bins/rru_func_1g475.sdc
+	rm -rf $(view_dir_1g475) $(view_work_1g475) && cp -r $(view_dir) $(view_dir_1g475) && cp -r $(view_work) $(view_work_1g475)
+	for corner in ss tt ff; do \
+	  $(call view_session,$(view_dir_1g475),$(view_work_1g475),$(flow_results)/6_final.odb,$(FINAL_SPEF)) \
+	    VIEW_MODE=func VIEW_CORNER=$$(echo $$corner | tr a-z A-Z) VIEW_MODE_SDC=constraints/bins/rru_func_1g475.sdc \
+	    VIEW_SDC=$(view_dir_1g475)/rru_func_$$corner.sdc $(call layout_run,flow/views.tcl,$(view_work_1g475)/sdc_func_$$corner.log) \
+	    || exit 1; \
+	done
+
 # the sign-off run's parasitics, where its report names the final DEF as it is now
 SIGNOFF_OUT ?= build/signoff/rru-1g55-eco1
 signoff_parasitics = $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef \

@@ -22,6 +22,11 @@ set_cmd_units -time ps
 set ::clock_tree_built 1
 set work $::env(VIEW_WORK)
 set mode $::env(VIEW_MODE)
+# a speed bin's own constraints for the mode, where the hand-off names them
+set mode_constraints constraints/rru_$mode.sdc
+if {[info exists ::env(VIEW_MODE_SDC)]} {
+  set mode_constraints $::env(VIEW_MODE_SDC)
+}
 file mkdir $work
 
 # Port delays count from the clock arrival at a reference register, which only a session with the
@@ -90,7 +95,7 @@ if {[info exists ::env(VIEW_LIB)]} {
     utl::error FLW 960 "constraints/rru_common.sdc has no set_driving_cell line to take out"
   }
   set mode_sdc $work/rru_${mode}_$corner.sdc
-  without_drivers constraints/rru_$mode.sdc $mode_sdc [list constraints/rru_common.sdc $common]
+  without_drivers $mode_constraints $mode_sdc [list constraints/rru_common.sdc $common]
   read_sdc $mode_sdc
   write_timing_model -library_name rru_[string tolower $corner] -cell_name rru $::env(VIEW_LIB)
   write_sdc -no_timestamp $work/model_${mode}_${corner}_written.sdc
@@ -99,7 +104,7 @@ if {[info exists ::env(VIEW_LIB)]} {
 }
 
 # the hand-off constraints: the mode's own, read as the sign-off run reads them
-read_sdc constraints/rru_$mode.sdc
+read_sdc $mode_constraints
 
 # port slack as signed off, which the read-back of the hand-off copy compares against
 set ports [open $work/ports_${mode}_$corner.csv w]

@@ -40,6 +40,8 @@ module rru_reorder #(
   logic [SOURCES-1:0] source_hold_next;
   logic [SOURCES-1:0] source_crowded;
   logic [PLANES-1:0]  head_crowded;
+  logic [2:0]         release_gap;
+  logic               releasing;
   logic               jump;
   logic               jump_turn;
   logic [4:0]         jump_source;
@@ -180,6 +182,9 @@ module rru_reorder #(
   // Up to two reports a cycle from different planes, lowest plane first among
   // reports of one source. A report of a crowded window waits until the
   // window is released, which its flag, read from registers alone, allows.
+  // It waits only while releases go on: with the egress held back for 7
+  // cycles, reports flow and a full window drops them, so that the planes
+  // never stop for the egress.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
@@ -189,7 +194,7 @@ module rru_reorder #(
       plane_request[p] = report_valid[p]
                       && !blocked[p]
                       && !holding
-                      && !source_crowded[report[p].source]
+                      && !(releasing && source_crowded[report[p].source])
                       && report_room
                       && (report[p].kind != REPORT_COMPLETE || store_room[report[p].sequence_number[0]]);
     end
@@ -401,6 +406,16 @@ module rru_reorder #(
       jump_turn <= !jump_turn;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset || s1_release) begin
+      release_gap <= '0;
+    end else if (release_gap != 3'd7) begin
+      release_gap <= release_gap + 3'd1;
+    end
+  end
+
+  assign releasing = release_gap != 3'd7;
   rru_reorder_arbiter #(
     .WIDTH(SOURCES)
   ) u_source_arbiter (

@@ -33,7 +33,7 @@ run_bench = mkdir -p $(2) && failed=0; \
 	  name=$$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//; s/+//g; s/ /,/g'); \
 	  log=$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(1) $$entry $(3) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(1) $$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//') $(3) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=FAIL; failed=1; fi; \
 	  printf '%-24s %-4s %6.2f s  %s\n' "$$name" $$result $$seconds "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
@@ -78,7 +78,7 @@ sim-four-state:
 	$(TB_RUNS) | { while read -r entry; do \
 	  name=$$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//; s/+//g; s/ /,/g'); \
 	  log=$(TB_BUILD)/log4/$$name.log; \
-	  $(FOUR_STATE_SIM) $$entry +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(FOUR_STATE_SIM) $$(echo "$$entry" | sed 's/ *+period_ns=[^ ]*//') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; \
 	  else result=FAIL; failed=1; fi; \
