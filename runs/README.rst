@@ -148,3 +148,4 @@ Records
 * `Speed grade 1.55 GHz <speed-grade-1g55.rst>`_
 * `Release 2.0 sign-off <release-2.0.rst>`_
 * `Egress input margin of the timing models <views-egress-input.rst>`_
+* `Mutant score of release 2.1 <mutants-2.1.rst>`_
