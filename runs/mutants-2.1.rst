@@ -14,7 +14,10 @@ its two scored items in ``report.json``)::
   control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
 The check failed only on its pending row, which listed release 2.0's score of 25, so the row was
-removed from ``signoff/pending``. The whole check took 8 min 47 s at four jobs.
+removed from ``signoff/pending``. The whole check took 8 min 47 s at four jobs. Run again after the
+removal, it passed (``PASS  mutants  2 of 2 items passed, 498 s``, 8 min 21 s) with the same five
+survivors. ``make sim-zero-start`` passes all 18 runs of the list in 43 s, the bench's build
+included.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +104,8 @@ cells against the bench's 10. Release 2.0's RTL passes seeds 1 to 10 of that run
 seed 1, the run in the sign-off list, passes. ``+test=small +burst_margin=-2`` fails at 8 of seeds
 1 to 30 at 645 ps on the saturating credit bound (worst credits of 70 to 86 fab cycles against 47),
 as ``make sim-beyond`` reports too. Seeds 1 to 3, the runs in the sign-off list, pass.
+
+``make sim-zero-start TB_PERIOD_NS=0.678`` runs the list at 645 ps, because every run of the list
+carries ``+period_ns=0.645`` and the bench reads the first one (the workload gives 396.2 Gb/s). The
+list at 678 ps was therefore run with that argument taken out, and all 18 runs pass (workload
+377.3 Gb/s).
