@@ -408,7 +408,7 @@ module rru_reorder #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset || s1_release) begin
+    if (reset || s2_valid) begin
       release_gap <= '0;
     end else if (release_gap != 3'd7) begin
       release_gap <= release_gap + 3'd1;
