@@ -296,7 +296,7 @@ the bound of 47 holds at the slower grade with about a quarter of a ``fab_clk`` 
 
 Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
 is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
-of them up to eight cycles above the window limit returned credits after up to 181 ``fab_clk``
+of them up to eight cycles above the window limit returned credits after up to 190 ``fab_clk``
 cycles. Longer packets beyond the egress rate fill the buffer too (see Overload).
 
 The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells

@@ -261,7 +261,7 @@ sources. The crowded flags are read from registers and the jump changes only the
 so neither the report grant nor the release grant gets longer. A report waits only while releases go
 on: once 7 cycles pass without a release, as when ``eg_ready`` holds the egress back, the reports flow
 again and a full window drops them, as it did before, so that the planes never stop for the egress.
-That costs the ready run nothing, which returned credits after up to 516 cycles with the wait held. A report granted in the cycle before
+The gap is counted from the second release stage, a register, to keep the grant off its path. A report granted in the cycle before
 its source turns crowded is still taken, and the window limit of the interface (each packet at most
 two sequences ahead of its source's oldest incomplete one) keeps the farthest entry at 14.
 

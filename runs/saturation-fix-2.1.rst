@@ -48,10 +48,14 @@ store found no store into a full queue at this seed (``store_has_space`` never f
 Fix
 ===
 
-Four changes in the reorder manager (``rtl/rru_reorder*.sv``, 55 lines):
+Five changes in the reorder manager (``rtl/rru_reorder*.sv``, about 70 lines):
 
 * A source is crowded while its expected packet is complete and its window holds a complete entry 9 or
   more ahead. A report of a crowded source waits at the head of its plane.
+* It waits only while packets are being released. After 7 cycles without a release, as when
+  ``eg_ready`` holds the egress back, reports flow again and a full window drops them, as before.
+  With the wait held, the ready run's bursty ``eg_ready`` returned credits after up to 516 cycles at
+  seeds 2, 4, 5, 8 and 10, where release 2.0 returned them within 7.
 * A crowded source whose report waits at a plane's head is released next: the release round robin's
   turn jumps to it. Without this the report waited for a whole turn over the sources, up to 32 cycles
   with every window crowded, and bursts two cycles above the limit returned credits up to 86 cycles
@@ -81,9 +85,17 @@ with release 2.0's outline, pins and pin order (the sign-off's frozen table). An
 release 2.0's database first, and its copied cones missed setup by up to 417 ps at SS, on the flop
 queue's room flag.
 
-The layout of the fixed RTL closed on the flow's own parasitics at +12.1 ps setup at SS and +14.0 ps
-hold at FF (``final_figures.txt``), 142,298 cells, 67.5% utilization, 13.0% SLVT. Synthesis estimated
--38 ps against release 2.0's -53 ps.
+Layouts of the fixed RTL scattered widely with small changes of the netlist, through the clock tree.
+The fix without the release gap closed at +12.1 ps setup at SS. With the gap counted from the late
+release grant, global route read -72.9 ps: the tree builder had put a BUFx4 on a trunk (35 fF at
+122 ps slew) and core_clk spread 88 ps at SS against release 2.0's 54 ps, so the launch of a bank's
+read-valid flag came 96 ps after the capture of the egress data it selects. Taking BUFx4 out of the
+tree's buffers still left an 81 ps spread and -58.6 ps after the flow's ECO round, so the tree's
+list was kept. Counting the gap from ``s2_valid``, a register one cycle later, closed at +11.5 ps
+setup at SS and +13.5 ps hold at FF on the flow's parasitics (``final_figures.txt``, 141 thousand
+cells, core_clk spread 67 ps), and the release run rebuilt that layout. A gap of 3 cycles, tried
+beside it, closed too but let the two-cell bursts pass sequences again (0 of 30), since those
+release a packet every two cycles with longer gaps at times.
 
 Runs above the window limit
 ===========================
@@ -100,27 +112,30 @@ above it, where they fill the cell buffer.
      - release 2.1, 645 ps
      - release 2.1, 678 ps
    * - ``+burst_margin=-2``
-     - R20_M2_645
-     - R20_M2_678
+     - 0
+     - 0
      - 30, worst credit 46
      - 28, worst credit 50
    * - ``+burst_margin=-1``
-     - R20_M1_645
-     - R20_M1_678
+     - 29 (seed 1 fails)
+     - 29 (seed 26 fails)
      - 30, worst credit 43
      - 29, worst credit 56
    * - ``+burst_margin=-4 +burst_packet_cells=2``
-     - R20_TWO_645
-     - R20_TWO_678
-     - 30
-     - 30
+     - 0
+     - 0
+     - 30, worst credit 178
+     - 30, worst credit 190
+
+Release 2.0 was run with its own RTL (commit 97aed6e) and release 2.1's testbench. Its failures are
+the stall: sequences passed by the release timeout and the run's watchdog.
 
 Release 2.1 delivers every packet in every run, in order and with no timeout pass. Three runs at
 678 ps miss the saturating regime's credit bound of 47 cycles (48, 50 and 56), and seed 1 two cycles
 above the limit comes within one cycle of it (46). They are listed as open. The sign-off's run list
 holds ``+burst_margin=-2`` at seeds 1 to 3, ``+burst_margin=-1`` at seeds 1 and 26 and the two-cell
 bursts at seed 1, which all pass at both periods. The credits of the two-cell bursts are not bounded
-by the interface, and came back after up to 181 cycles at margins down to -8.
+by the interface, and came back after up to 190 cycles.
 
 Not run or not checked
 ======================
