@@ -159,6 +159,13 @@ module rru_tb;
     return random_state;
   endfunction
 
+  function automatic void reseed(input int unsigned value);
+    random_state = 32'h2545_F491 ^ (value * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    void'(next_random());
+  endfunction
+
   function automatic int rnd(input int range);
       if (range <= 1)
       return 0;
@@ -1831,12 +1838,12 @@ module rru_tb;
     endfunction
 
     static task test_small();
+      small_traffic("small", "small_burst", 1'b1);
+    endtask
+
+    static task small_traffic(input string name, input string burst_name, input bit backlog);
       real gbps;
       real guaranteed;
-      int cells;
-      int stored;
-      string limit;
-      string beyond;
       longint earlier [C_COUNT];
       // the case sends one-cell packets at the full rate of every plane, beyond the egress rate
       play_model_case("one_cell", SATURATED_CREDIT_LIMIT);
@@ -1848,34 +1855,17 @@ module rru_tb;
       window_pairs(WINDOW_PAIRS, 0, WINDOW_STORED_PER_CYCLE);
       window_pairs(WINDOW_PAIRS, 1 % PLANES, WINDOW_STORED_PER_CYCLE);
       wait_credits();
-      $display("FIGURE small_window_credit_cycles %0d", credit_phase_worst);
-      check_counters("small below the window limit");
+      $display("FIGURE %s_window_credit_cycles %0d", name, credit_phase_worst);
+      check_counters({name, " below the window limit"});
 
       // bursts at the window limit keep it too, and bursts above it get what their regime promises
       earlier = count_read;
       credit_phase_worst = 0;
       window_bursts(WINDOW_BURSTS);
-      wait_credits();
-      cells = window_peak(burst_cells);
-      stored = window_peak(burst_stored);
-      $display("FIGURE small_burst_peak_cells %0d", cells);
-      $display("FIGURE small_burst_peak_stored %0d", stored);
-      $display("FIGURE small_burst_credit_cycles %0d", credit_phase_worst);
-      limit = burst_packet_cells == 1 || stored > 16 ? "window limit" : "egress rate";
-      beyond = $sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the %s", cells,
-                         stored, limit);
-      if (burst_regime == BURSTS_WITHIN_LIMIT) begin
-        if (cells > 32 || stored > 16)
-          fail(beyond);
-        check_counters("small in bursts at the window limit");
-      end else begin
-        if (cells > 32 || stored > 16)
-          note(beyond);
-        else
-          fail($sformatf("bursts meant to go above the limit sent %0d cells and %0d stored packets in 32 core cycles",
-                         cells, stored));
-        check_counters("small in bursts above the window limit");
-        check_bursts_above(earlier);
+      judge_bursts(burst_name, {name, " in bursts"}, earlier);
+      if (!backlog) begin
+        check_idle({name, " at rest"});
+        return;
       end
 
       // a standing backlog of one-cell packets saturates the windows
@@ -1889,21 +1879,51 @@ module rru_tb;
       credit_bound = SATURATED_CREDIT_LIMIT;
       generator_start = 1'b1;
       measure_egress(beats_total + 1000, 5000, gbps);
-      $display("FIGURE small_egress_gbps %0.1f", gbps);
+      $display("FIGURE %s_egress_gbps %0.1f", name, gbps);
       guaranteed = SATURATED_CELLS_PER_CYCLE * 256.0 / core_period;
       if (gbps < guaranteed)
         fail($sformatf("%0.1f Gb/s delivered with the windows saturated, at least %0.1f guaranteed", gbps,
                        guaranteed));
       drain(400);
       credit_bound = CREDIT_LIMIT;
-      check_counters("small");
-      check_idle("small at rest");
-      $display("FIGURE small_saturated_credit_cycles %0d", credit_phase_worst);
+      check_counters(name);
+      check_idle({name, " at rest"});
+      $display("FIGURE %s_saturated_credit_cycles %0d", name, credit_phase_worst);
+    endtask
+
+    // the most cells and stores in any 32 core cycles tell whether the bursts went above the window limit
+    static task judge_bursts(input string name, input string when, input longint earlier [C_COUNT]);
+      int cells;
+      int stored;
+      string limit;
+      string beyond;
+      wait_credits();
+      cells = window_peak(burst_cells);
+      stored = window_peak(burst_stored);
+      $display("FIGURE %s_peak_cells %0d", name, cells);
+      $display("FIGURE %s_peak_stored %0d", name, stored);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      limit = burst_packet_cells == 1 || stored > 16 ? "window limit" : "egress rate";
+      beyond = $sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the %s", cells,
+                         stored, limit);
+      if (burst_regime == BURSTS_WITHIN_LIMIT) begin
+        if (cells > 32 || stored > 16)
+          fail(beyond);
+        check_counters({when, " at the window limit"});
+      end else begin
+        if (cells > 32 || stored > 16)
+          note(beyond);
+        else
+          fail($sformatf("bursts meant to go above the limit sent %0d cells and %0d stored packets in 32 core cycles",
+                         cells, stored));
+        check_counters({when, " above the window limit"});
+        check_bursts_above(name, earlier);
+      end
     endtask
 
     // Bursts above the limit must still deliver every packet in order, which the scoreboard checks,
     // with no sequence passed or dropped. One-cell bursts must keep half the egress rate.
-    static function void check_bursts_above(input longint earlier [C_COUNT]);
+    static function void check_bursts_above(input string name, input longint earlier [C_COUNT]);
       longint sent;
       longint delivered;
       longint cycles;
@@ -1912,7 +1932,7 @@ module rru_tb;
       delivered = beats_total - burst_start_beats;
       cycles = last_beat_cycle - burst_start_cycle;
       rate = cycles > 0 ? real'(delivered) / real'(cycles) : 0.0;
-      $display("FIGURE small_burst_cells_per_cycle %0.3f", rate);
+      $display("FIGURE %s_cells_per_cycle %0.3f", name, rate);
       note($sformatf("bursts: %0d cells sent, %0d delivered in %0d core cycles", sent, delivered, cycles));
       if (delivered != sent)
         fail($sformatf("bursts delivered %0d of the %0d cells sent", delivered, sent));
@@ -3428,10 +3448,7 @@ module rru_tb;
       fail($sformatf("+burst_packet_cells=%0d, only 1 and 2 are sent", burst_packet_cells));
       burst_packet_cells = 1;
     end
-    random_state = random_state ^ (seed * 32'h9E37_79B9);
-    if (random_state == 0)
-      random_state = 1;
-    void'(next_random());
+    reseed(seed);
     fork
       begin
         #(core_period * rnd(1000) / 1000.0);
