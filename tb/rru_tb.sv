@@ -30,6 +30,12 @@ module rru_tb;
   localparam int BURST_MARGIN = 1;
   localparam int BURST_PACKET_CELLS = 1;
   localparam int TIMEOUT_MARGIN = 64;
+  // the runs above the window limit that +beyond appends to the small run: margin, cells per packet, seed
+  localparam int BEYOND_PHASES = 6;
+  localparam int BEYOND_MARGIN [BEYOND_PHASES] = '{-2, -2, -2, -1, -1, -4};
+  localparam int BEYOND_PACKET_CELLS [BEYOND_PHASES] = '{1, 1, 1, 1, 1, 2};
+  localparam int BEYOND_SEED [BEYOND_PHASES] = '{1, 2, 3, 1, 26, 1};
+  localparam real BEYOND_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
   localparam int BACKLOG_LIMIT = SLOTS_IDLE - 256 - 100;
@@ -150,6 +156,10 @@ module rru_tb;
   logic [1:0] slice = 2'd0;
   int timeout_cycles = 32'h4000;
   bit input_midcycle = 1'b0;
+  bit small_beyond = 1'b0;
+  event clocks_restart;
+  bit clocks_stop = 1'b0;
+  int clocks_running = 0;
   int unsigned random_state = 32'h2545_F491;
 
   function automatic int unsigned next_random();
@@ -1839,6 +1849,8 @@ module rru_tb;
 
     static task test_small();
       small_traffic("small", "small_burst", 1'b1);
+      if (small_beyond)
+        beyond_phases();
     endtask
 
     static task small_traffic(input string name, input string burst_name, input bit backlog);
@@ -1951,6 +1963,48 @@ module rru_tb;
         fail($sformatf("bursts took %0d core cycles, TIMEOUT %0d, so a release timeout cannot be ruled out", cycles,
                        timeout_cycles));
     endfunction
+
+    // Every reset asserted and every clock stopped low, then the clocks started again at phases drawn from
+    // the new seed, as at time zero. A run that follows is then the one that the seed gives on its own.
+    static task restart(input int unsigned new_seed);
+      for (int which = 0; which < 3; which++)
+        set_reset(which, 1'b0);
+      reset_asserted(0);
+      reset_asserted(1);
+      clocks_stop = 1'b1;
+      #(2.0 * mgmt_period);
+      if (clocks_running != 0)
+        fail($sformatf("%0d clocks still running after their stop", clocks_running));
+      clocks_stop = 1'b0;
+      core_low_core = 0;
+      core_low_fab = 0;
+      core_low_mgmt = 0;
+      core_high_mgmt = 0;
+      fab_low_fab = 0;
+      mgmt_low_mgmt = 0;
+      mgmt_high_mgmt = 0;
+      reseed(new_seed);
+      -> clocks_restart;
+      #0.001;
+    endtask
+
+    // the runs above the window limit that sign-off judges, each replayed after a restart with its seed
+    static task beyond_phases();
+      string name;
+      int errors_before;
+      for (int k = 0; k < BEYOND_PHASES; k++) begin
+        name = $sformatf("small_beyond_m%0d%s_s%0d", -BEYOND_MARGIN[k],
+                         BEYOND_PACKET_CELLS[k] == 1 ? "" : $sformatf("_c%0d", BEYOND_PACKET_CELLS[k]), BEYOND_SEED[k]);
+        note($sformatf("%s: the small run to its bursts with +burst_margin=%0d +burst_packet_cells=%0d +seed=%0d",
+                       name, BEYOND_MARGIN[k], BEYOND_PACKET_CELLS[k], BEYOND_SEED[k]));
+        errors_before = errors;
+        burst_margin = BEYOND_MARGIN[k];
+        burst_packet_cells = BEYOND_PACKET_CELLS[k];
+        restart(BEYOND_SEED[k]);
+        small_traffic(name, name, 1'b0);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+      end
+    endtask
 
     // an access on every port in the first cycle after a reset ends
     static task first_cycle_accesses(input int which);
@@ -3429,7 +3483,37 @@ module rru_tb;
 
   endclass
 
-  // clocks start at random phases
+  // clocks start at random phases, at time zero and after each restart, and a stop leaves them low
+  task automatic start_clocks();
+    real core_delay;
+    real fab_delay;
+    real mgmt_delay;
+    core_delay = core_period * rnd(1000) / 1000.0;
+    fab_delay = fab_period * rnd(1000) / 1000.0;
+    mgmt_delay = mgmt_period * rnd(1000) / 1000.0;
+    clocks_running = 3;
+    fork
+      begin
+        #(core_delay);
+        while (!clocks_stop || core_clk)
+          #(core_period / 2.0) core_clk = ~core_clk;
+        clocks_running--;
+      end
+      begin
+        #(fab_delay);
+        while (!clocks_stop || fab_clk)
+          #(fab_period / 2.0) fab_clk = ~fab_clk;
+        clocks_running--;
+      end
+      begin
+        #(mgmt_delay);
+        while (!clocks_stop || mgmt_clk)
+          #(mgmt_period / 2.0) mgmt_clk = ~mgmt_clk;
+        clocks_running--;
+      end
+    join_none
+  endtask
+
   initial begin
     real value;
     if ($value$plusargs("test=%s", test_name))
@@ -3448,22 +3532,15 @@ module rru_tb;
       fail($sformatf("+burst_packet_cells=%0d, only 1 and 2 are sent", burst_packet_cells));
       burst_packet_cells = 1;
     end
+    small_beyond = $test$plusargs("beyond");
+    if (small_beyond && test_name != "small")
+      fail($sformatf("+beyond is for the small run, not %s", test_name));
     reseed(seed);
-    fork
-      begin
-        #(core_period * rnd(1000) / 1000.0);
-        forever #(core_period / 2.0) core_clk = ~core_clk;
-      end
-      begin
-        #(fab_period * rnd(1000) / 1000.0);
-        forever #(fab_period / 2.0) fab_clk = ~fab_clk;
-      end
-      begin
-        #(mgmt_period * rnd(1000) / 1000.0);
-        forever #(mgmt_period / 2.0) mgmt_clk = ~mgmt_clk;
-      end
-    join_none
+    start_clocks();
   end
+
+  always @(clocks_restart)
+    start_clocks();
 
   // every output is driven on the rising edge of its own clock
   always @(eg_valid or eg_first or eg_last or eg_desc or eg_data)
@@ -3769,6 +3846,8 @@ module rru_tb;
       "errors", "full", "random": deadline_ns = 60000.0;
       default: deadline_ns = 100000.0;
     endcase
+    if (test_name == "small" && small_beyond)
+      deadline_ns += BEYOND_PHASES * BEYOND_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
