@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=workload +period_ns=0.645",
       "+test=burst +period_ns=0.645",
-      "+test=small +period_ns=0.645",
+      "+test=small +beyond +period_ns=0.645",
       "+test=resets +period_ns=0.645",
       "+test=reset_min +period_ns=0.645",
       "+test=errors +period_ns=0.645",
@@ -90,13 +90,7 @@
       "+test=regs +period_ns=0.645",
       "+test=latency +period_ns=0.645",
       "+test=ready +period_ns=0.645",
-      "+test=random +seed=7 +period_ns=0.645",
-      "+test=small +burst_margin=-2 +seed=1 +period_ns=0.645",
-      "+test=small +burst_margin=-2 +seed=2 +period_ns=0.645",
-      "+test=small +burst_margin=-2 +seed=3 +period_ns=0.645",
-      "+test=small +burst_margin=-1 +seed=1 +period_ns=0.645",
-      "+test=small +burst_margin=-1 +seed=26 +period_ns=0.645",
-      "+test=small +burst_margin=-4 +burst_packet_cells=2 +seed=1 +period_ns=0.645"
+      "+test=random +seed=7 +period_ns=0.645"
     ]
   },
   "spec": "doc/interface.rst",

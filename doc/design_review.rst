@@ -421,7 +421,8 @@ The review did not find the cause of the stall. No requirement was eased.
        cycle alignment.
      - serious
      - Six runs join the run list of both bins: ``+burst_margin=-2`` at seeds 1 to 3,
-       ``+burst_margin=-1`` at seeds 1 and 26, and two-cell bursts four cycles above the limit. ``make
-       sim`` runs thirty seeds of each.
+       ``+burst_margin=-1`` at seeds 1 and 26, and two-cell bursts four cycles above the limit, as
+       phases of ``+test=small +beyond`` that each replay its run exactly. ``make sim`` runs thirty
+       seeds of each.
      - the bench checks of ``rru-1g55-eco1`` and ``rru-1g475-eco1``, and ``make sim-beyond``
      - see the run record "Release 2.1 sign-off"

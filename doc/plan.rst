@@ -554,11 +554,18 @@ most 39 cycles and at least 373.7 Gb/s.
 
 Releases 1.x and 2.0 stalled sources in bursts above the window limit, because nothing held the
 reports back to the releases and full windows discarded legal packets (run record "Release 2.1
-saturation fix"). The crowded windows of Reorder fix it. Six runs above the limit are in both bins'
-run lists: ``+burst_margin=-2`` at seeds 1 to 3, ``+burst_margin=-1`` at seeds 1 and 26, and two-cell
+saturation fix"). The crowded windows of Reorder fix it. Six runs above the limit are judged in both
+bins: ``+burst_margin=-2`` at seeds 1 to 3, ``+burst_margin=-1`` at seeds 1 and 26, and two-cell
 bursts four cycles above the limit (``+burst_packet_cells=2``), which fill the buffer rather than the
 windows. In these the bench expects every packet, in order, no release timeout, at least 0.5 cells
 per core cycle and, for one-cell packets, every credit within t + 47.
+
+The sign-off takes at most twelve runs, so the six are phases of one run, ``+test=small +beyond``,
+after the small run itself. Before each phase the testbench asserts every reset, stops every clock
+low, reseeds its random source with the phase's seed and starts the clocks again with the offsets
+that this seed draws at time zero. It then replays the small run up to the end of its bursts, so each
+phase sends exactly the traffic of the run alone and prints the same figures under its own name (for
+example ``small_beyond_m2_s1_credit_cycles``).
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
