@@ -93,6 +93,34 @@ runs at one thread count repeat exactly, but small changes scatter core_clk setu
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
 
+## Release 2.1
+
+Release 2.1 fixes a fault that every earlier release shares: bursts of one-cell packets above the
+window limit let the reports run ahead of the releases until a full window discarded a legal packet,
+and its source then waited for the release timeout (run record "Release 2.1 saturation fix"). The
+interface promises every such packet delivered in order. What changed:
+
+- The reorder manager holds the reports of a crowded window, whose expected packet is complete and
+  which holds an entry 9 or more ahead, while packets are being released. The release round robin
+  jumps to a crowded window that holds a plane's head report. A window macro's flop queue is closed
+  for a cycle after both lanes are granted stores for it, so no store can find it full, and the plane
+  arbiter keeps its turn in two-grant cycles so that plane 1 gets its share of reports.
+- The interface states the outcome above the window limit for one-cell and two-cell packets, and the
+  design plan the flop queue's refusal and the crowded windows.
+- The testbench judges bursts above the limit by the saturating regime's promises, and the sign-off's
+  run lists of both bins hold them. `make sim-beyond` runs thirty seeds of each.
+- The fix changes the report and release grants, whose fan-out reaches 404 register inputs, so it
+  is a new layout rather than an ECO on release 2.0's database (`make eco-size`). The layout keeps
+  release 2.0's outline, pins and pin order, which the sign-off's frozen table holds.
+- The views check counts only the load-dependent part of the port driver's delay, as the timer does
+  (run record "Egress input margin of the timing models"). The SS model's `eg_ready` setup margin
+  reads +22.0 ps, where it read -2.2 ps.
+- Plane 0's ready synchronizer's first stage lies 3.4 um from its launching flop in the new layout
+  (`make sync-report`), and every first stage lies within 3.4 um of its flop, but its data pin sees a
+  slew of 117.9 ps at SS against 21.0 to 93.2 ps at the others.
+- The same layout is signed off in the 1.475 GHz bin: `rru-1g475-eco1` with release 1.x's limits and
+  the bench at 678 ps (`make signoff-1g475`, with the func constraints of `constraints/bins/`).
+
 ## Release 2.0
 
 Release 2.0 has release 1.1's function and testbench: the overrun drop and `ERROR` register are
@@ -140,7 +168,7 @@ which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
-| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state |
+| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, and `make sim-beyond` |
 | `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make eco` | one ECO round on the routed database, then the final database, GDS and views again |
@@ -152,7 +180,12 @@ which tool runs each step.
 | `make checks` | the project's own checks of clocks and the skew table, hold-buffer and SLVT shares, scan shift, four-state reset, the IR analysis's feed points, the views and the release latency |
 | `make power-sources` | writes the IR analysis's feed points from the final layout into `signoff/rru.common.toml` |
 | `make ir-share`, `make ir-layers` | the static IR drop of the block's grid against its 2% share, with the macros at the grade's figures, on `IR_DATABASE` and the sign-off run's per-instance power `IR_POWER`, and the same drop split by layer and via |
-| `make signoff` | synthesis, the flow with its ECO round and views, the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | synthesis, the flow with its ECO round and views, release 2.0's database from its commit, the whole sign-off of `signoff/rru-1g55-eco1.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-1g475` | after `make signoff`, the 1.475 GHz bin on the same layout: the func constraints at 678 ps in the views, the whole sign-off of `signoff/rru-1g475-eco1.toml` and the project's own checks at 678 ps |
+| `make release-2.0` | release 2.0's database, rebuilt from its commit in `build/release-2.0` |
+| `make eco-size` | the register inputs whose next state the change since release 2.0 touches, and the cells that copying their cones onto release 2.0's database would take |
+| `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS` |
+| `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 
 Build results go to `build/`.
 
