@@ -134,7 +134,9 @@ Release 2.1 delivers every packet in every run, in order and with no timeout pas
 678 ps miss the saturating regime's credit bound of 47 cycles (48, 50 and 56), and seed 1 two cycles
 above the limit comes within one cycle of it (46). They are listed as open. The sign-off's run list
 holds ``+burst_margin=-2`` at seeds 1 to 3, ``+burst_margin=-1`` at seeds 1 and 26 and the two-cell
-bursts at seed 1, which all pass at both periods. The credits of the two-cell bursts are not bounded
+bursts at seed 1, as phases of one run (``+test=small +beyond``), since the sign-off takes at most
+twelve runs. Each phase restarts the clocks and replays its standalone run's traffic, and prints the
+same lines; the run passes at both periods and fails on release 2.0's RTL and on an injected loss. The credits of the two-cell bursts are not bounded
 by the interface, and came back after up to 190 cycles.
 
 Not run or not checked
