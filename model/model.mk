@@ -11,7 +11,7 @@ MODEL_DEADLOCK_rru_reorder_stores := stuttering
 # the store run of the reorder model: five packets of one source and three of the other
 REORDER_STORES := PACKETS=5 OTHER_PACKETS=3
 
-.PHONY: model model-python model-cases
+.PHONY: model model-switches model-python model-cases
 
 model: $(MODELS:%=$(MODEL_BUILD)/%)
 	@for name in $(MODELS); do \
@@ -39,6 +39,37 @@ $(MODEL_BUILD)/rru_reorder_stores.m: $(MODEL_SOURCE)/rru_reorder.m model/murphi/
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# each fix of the reorder model switched off, the release gap switched on, or the sender let
+# overtake, on the run named first, with the error that the run must end in (none: no error)
+REORDER_SWITCHES := rru_reorder:CROWD_WAIT=false:DROP_WINDOW \
+                    rru_reorder:CROWD_JUMP=false:none \
+                    rru_reorder:PLANE_TURN_KEPT=false:none \
+                    rru_reorder:RELEASE_GAP=true,EGRESS_STALLS=false:DROP_WINDOW \
+                    rru_reorder:OVERTAKE=true:DROP_WINDOW \
+                    rru_reorder_stores:STORE_PAIR=false:no.free.flop-queue.entry
+
+model-switches: $(MODEL_BUILD)/rru_reorder_stores.m
+	@for switch in $(REORDER_SWITCHES); do \
+	  base=$${switch%%:*}; rest=$${switch#*:}; change=$${rest%%:*}; expect=$${rest#*:}; \
+	  variant=$(MODEL_BUILD)/$${base}_$${change%%=*}; \
+	  if [ $$base = rru_reorder ]; then source=$(MODEL_SOURCE)/$$base.m; else source=$(MODEL_BUILD)/$$base.m; fi; \
+	  sh model/murphi/resize.sh $$source $$variant.m $$(echo $$change | tr , ' ') || exit 1; \
+	  rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$variant.c $$variant.m > /dev/null || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $$variant $$variant.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_SECONDS) $$variant > $$variant.log 2>&1; \
+	  if [ $$? -eq 124 ]; then echo "model $$base $$change: FAIL (over $(MODEL_SECONDS) s)"; exit 1; fi; \
+	  result="$$(grep -o '[0-9]* states,' $$variant.log | tail -1) $$(( $$(date +%s) - start )) s"; \
+	  if [ $$expect = none ]; then \
+	    grep -q "No error found" $$variant.log || { echo "model $$base $$change: FAIL (error found)"; exit 1; }; \
+	    echo "model $$base $$change: no error as expected, $$result"; \
+	  else \
+	    grep -A2 "error trace for the error" $$variant.log | grep -q "$$expect" \
+	      || { echo "model $$base $$change: FAIL (no $$expect error)"; exit 1; }; \
+	    echo "model $$base $$change: $$expect as expected, $$result, $$(grep -c '"core cycle"' $$variant.log) cycles"; \
+	  fi; \
+	done
 
 model-python:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
