@@ -145,3 +145,23 @@ Not run or not checked
 The four-state simulation was not run on the runs above the limit. Single runs move by many cycles of
 credit return with small changes of event order: a build of the testbench with the trace bound in gave
 22 cycles at the seed where the plain build gave 56.
+
+Model and weaknesses
+====================
+
+The reorder pipeline model (``model/murphi/rru_reorder.m``, make model) checks the window and the flop
+queues cycle by cycle at a window of 8 (model README, Reorder model). With the crowd wait switched off
+it gives release 2.0's overflow in 9 cycles (DROP_WINDOW), and with the pair count switched off the
+flop queue's overflow of design review H1 in 6 cycles, so H1 is real in principle although no run
+reached it. With every fix on and the release gap off it finds no error in 10,910,002 states.
+
+It also found three weaknesses of release 2.1, which stay open:
+
+* The release gap counts releases from the windows only. With the egress ready but the release queue
+  kept without room by the reports in flight for 7 cycles, a crowded source's report is taken and the
+  model discards a packet 8 ahead. No full-size run showed it.
+* A source's report waiting at plane 1 can be passed in every cycle by its later reports on plane 0,
+  which go first, until the window fills behind the empty head, which is never crowded. The
+  interface's rule of at most two ahead allows that sender.
+* When both planes' heads are crowded, the jump always takes plane 0's source: the turn that should
+  alternate them has no effect. Plane 1's source is still served by the round robin.
