@@ -162,6 +162,14 @@ $(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PLATFORM_DIR=$(flow_platform) \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/final_picture.log 2>&1
 
+# the routed layout with the registers of the clock schedule and of the saturation fix marked
+RELEASE_MARK = u_reorder.release_gap* u_reorder.jump_turn*
+.PHONY: release-picture
+release-picture: $(FLOW_BUILD)/release.png
+$(FLOW_BUILD)/release.png: $(FINAL_DEF) $(SKEW_SCHEDULE) flow/release_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< SCHEDULE=$(SKEW_SCHEDULE) MARK='$(RELEASE_MARK)' IMAGE=$@ PLATFORM_DIR=$(flow_platform) \
+	  openroad -no_splash -exit flow/release_picture.tcl > $(FLOW_BUILD)/release_picture.log 2>&1
+
 # the layout with every register of the clock schedule marked
 $(FLOW_BUILD)/offsets.png: $(FINAL_DEF) $(SKEW_SCHEDULE) flow/offset_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< SCHEDULE=$(SKEW_SCHEDULE) IMAGE=$@ PLATFORM_DIR=$(flow_platform) \
