@@ -128,6 +128,33 @@ record check holds later runs.
      - 17 tracks over the reserve
      - 0 router violations
      - 145,227 (routed)
+   * - fix-2.1-a
+     - the saturation fix without the release gap
+     - whole flow with the ECO round, GDS, views
+     - +12.1
+     - 0
+     - +14.0 (flow)
+     - route gate passed
+     - 0 router violations
+     - 142,298 (routed)
+   * - fix-2.1-b
+     - the release gap counted from the late grant; then BUFx8 and up in the clock tree
+     - global route; the whole flow with its ECO round
+     - -72.9 (global route); -58.6
+     - -12,044.5; -5,661.6
+     - +6.6 (global route); +13.8
+     - route gate failed on setup, then passed at -65.4
+     - 0 router violations
+     - 141,725 (routed)
+   * - release-2.1
+     - the release gap counted from ``s2_valid``, from a clean clone of cdc4b53
+     - whole flow with the ECO round, GDS, views, whole sign-off of ``rru-1g55-eco1``
+     - +11.5
+     - 0
+     - +13.5 (flow)
+     - route gate passed
+     - 0 router violations
+     - 140,191 (routed)
 
 Records
 -------
@@ -148,4 +175,6 @@ Records
 * `Speed grade 1.55 GHz <speed-grade-1g55.rst>`_
 * `Release 2.0 sign-off <release-2.0.rst>`_
 * `Egress input margin of the timing models <views-egress-input.rst>`_
+* `Release 2.1 saturation fix <saturation-fix-2.1.rst>`_
+* `Release 2.1 sign-off <release-2.1.rst>`_
 * `Mutant score of release 2.1 <mutants-2.1.rst>`_

@@ -4,91 +4,94 @@ Louny-RRU is the packet reassembly and reorder slice of a line-card fabric inter
 32-byte cells from the fabric planes, rebuilds the packets of the 32 sources that it owns in a banked
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
 at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, built with
-two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.0 is
-its 1.55 GHz speed grade: `core_clk` at 645 ps, `fab_clk` at 1.0 GHz and `mgmt_clk` at 250 MHz, in
-release 1.x's slot with the same outline, pins and pin order, so that the chip can take either
-grade.
+two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.1 runs
+`core_clk` at 645 ps (1.55 GHz), `fab_clk` at 1.0 GHz and `mgmt_clk` at 250 MHz, in release 1.x's
+slot with the same outline, pins and pin order, and the same layout serves the 1.475 GHz bin at
+678 ps.
 
-![routed layout, release 2.0](runs/pictures/release_2_0.png)
+![routed layout, release 2.1](runs/pictures/release_2_1.png)
 
-Release 2.0 is **not signed off**. Its release run (`make signoff` from a clean clone of 72bad5a,
-run record "Release 2.0 sign-off") ended **SIGNOFF OPEN** with 26 checks passed: every check but the
-mutant score, which is open at 25 of 30 against 26 with the locked testbench, so that no test can be
-added for its five survivors (`signoff/pending`). Setup in func mode is +9.9, +90.6 and +126.5 ps at
-SS, TT and FF, hold +18.3, +12.7 and +9.6 ps, and the static IR drop 2.39% on VDD and 2.42% on VSS,
-under release 1.x's figures, with the block's 2% share met on both rails. One of the project's own
-checks fails: the SS timing model's `eg_ready` input leaves -2.2 ps of its 340 ps budget.
+Release 2.1's release run (`make signoff` from a clean clone of cdc4b53, run record "Release 2.1
+sign-off") gave VERDICT_1G55 for the 1.55 GHz bin (`rru-1g55-eco1`), with the lock check run and
+release 2.0's outline, pins and pin order held by its frozen table. Setup in func mode is SETUP_1G55
+at SS, TT and FF, hold HOLD_1G55, and every run above the window limit in the list passes. The
+1.475 GHz bin (`rru-1g475-eco1`) is **not signed off**: two sign-off runs side by side did not fit
+in memory, and there was no time for its whole run after the first. Every check that depends on the
+bin passed in a run of its own (PARTIAL_1G475), and the others read the same layout and RTL as the
+1.55 GHz run.
 
-Release 1.1 (tag `v1.1`) **is signed off** at 1.475 GHz: its configuration `rru-eco1` ended SIGNOFF
-PASS with 29 checks passed (run record "Release 1.1 sign-off"). Its open items were the block's 2%
-IR share on VSS and one-cell packets behind a standing backlog. Release 1.0 (tag `v1.0`) is not
-signed off: its mutant score stays open at 25 of 30.
+Release 2.0 (tag `v2.0`) is not signed off: SIGNOFF OPEN on its mutant score, 25 of 30 with the
+locked testbench, and it stalls sources in bursts above the window limit. Release 1.1 (tag `v1.1`)
+**is signed off** at 1.475 GHz (`rru-eco1`, SIGNOFF PASS, 29 checks), with the same stall. Release
+1.0 (tag `v1.0`) is not signed off.
 
 ## Targets and results
 
-Release 2.0's figures are from its release run (run record "Release 2.0 sign-off"): `make signoff`
-from a clean clone of 72bad5a, through synthesis, the flow with its ECO round, the hand-off views,
-the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks. Release 1.1's are from
+Release 2.1's figures are from its release run (run record "Release 2.1 sign-off"): `make signoff`
+from a clean clone of cdc4b53, through synthesis, the flow with its ECO round, the hand-off views,
+release 2.0's database, the whole sign-off of `signoff/rru-1g55-eco1.toml` and the project's own
+checks. Release 2.0's are from its own release run (run record "Release 2.0 sign-off", clone of
+72bad5a). Release 1.1's are from
 its release run (run record "Release 1.1 sign-off", configuration `rru-eco1`). Setup is at SS
 0.63 V 100 C with 5% OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the
 project's check of `make checks`, "bench" the testbench run that the sign-off's bench check reads.
 
-| target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | source |
-|---|---|---|---|---|
-| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | sign-off slack (42 of 42) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | sign-off slack |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | sign-off slack |
-| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | flow's final report after the ECO round |
-| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | own clock check |
-| scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | sign-off clocks |
-| hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | own check |
-| SLVT share | at most 32% of cells | 10.12% | 12.04% | own check |
-| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | flow log, own floorplan check, sign-off |
-| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | sign-off placement |
-| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | sign-off ir |
-| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | bench, `+test=small` |
-| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | bench |
-| release latency | 8 core cycles | 7 | 7 | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | sign-off coverage |
-| mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | sign-off mutants |
-| equivalence | proved | proved | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | own views check |
-| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | sign-off |
+| target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | release 2.1 (1.55 GHz) | source |
+|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | @SETUP_FUNC@ | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | @SETUP_SHIFT@ | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | @HOLD@ | sign-off slack |
+| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | +11.5 ps, TNS 0 | flow's final report after the ECO round |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | not measured | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | @INSERTION@ | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | @SKEW@ | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the same groups | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | @LATENCY@ | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | 5.25% (1,201.7 of 22,868.8 um2) | own check |
+| SLVT share | at most 32% of cells | 10.12% | 12.04% | 13.4% (flow) | own check |
+| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | @UTIL@ | flow log, own floorplan check, sign-off |
+| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
+| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | @IR@ | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | not measured | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | @POWER@ | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | @EGRESS@ | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | @SMALL@ | bench, `+test=small` |
+| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | @INGRESS@ | bench, `+test=burst` |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | @CREDIT@ | bench |
+| release latency | 8 core cycles | 7 | 7 | @RELLAT@ | `make check-release-latency` |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | @COVERAGE@ | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | 26 of 30 (survivors 1, 12, 20, 23) | sign-off mutants |
+| equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
+| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | @VIEWS@ | own views check |
+| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | @CELLS@ | sign-off |
 
 ## Status
 
-Open items of release 2.0:
+Open items of release 2.1:
 
-- Mutants: 25 of 30 caught over all modules, against 26 (8 of 8 in control logic). The testbench is
-  release 1.1's and locked for this grade. The survivors are release 1.0's at the same places: a
-  redundant sequence compare, an output-queue entry marked live beyond the live ones, a FIFO entry's
-  clock gate inverted with the same data written, and two that lower throughput only where one-cell
-  packets saturate the windows.
-- The hand-off views check fails on the SS Liberty's `eg_ready` setup arc, which leaves -2.2 ps of
-  the 340 ps input budget, while the layout has +18.5 ps on that port. The model is pessimistic
-  there by about 20 ps, and the port has little margin at 645 ps.
-- One-cell packets behind a standing backlog are delivered at 393.7 Gb/s at the bench's 646 ps
-  clock, against one cell per core cycle (396.3). The reorder window is two single-port macros.
-- Bursts of one-cell packets beyond the window limit hold back some sources' packets of odd
-  sequence until the release timeout passes them, at 645 and 678 ps alike (Louny-RRU design plan,
-  Credit return). The self-test that sends such bursts at seed 1 stays in as an expected failure.
-- The held register read closes by synthesis (+65.1 ps in the flow), not by a core-side register of
-  the decode, and the plane 0 ready synchronizer's first stage lies 64.2 um from its flop.
+- The 1.475 GHz bin has no whole sign-off run (see above).
+- Above the window limit at 678 ps, 3 of 90 runs of `make sim-beyond` returned a credit after 48, 50
+  and 56 fab cycles, against the saturating regime's bound of 47, and the listed margin -2 run at
+  seed 1 takes 46. At 645 ps all 90 stay within 46 (run record "Release 2.1 saturation fix").
+- The reorder model found three weaknesses of the fix: the release gap counts only window releases,
+  a source's report on plane 1 can be passed by its later ones on plane 0 until its window fills, and
+  the jump between two crowded plane heads always takes plane 0 (same record, Model and weaknesses).
+- Mutant 12, a report-arbiter cycle lost after a lone grant, survives with no test that reaches it;
+  the score of 26 of 30 meets the bar (run record "Mutant score of release 2.1").
+- Two-cell packets beyond the egress rate are all delivered, but their credits are not bounded (up to
+  190 fab cycles measured).
+- Plane 0's ready synchronizer's first stage sees a slew of 117.9 ps at its data pin.
+- One-cell packets behind a standing backlog are delivered at about 393 Gb/s against the 396.3 Gb/s
+  ceiling, as in release 2.0, and the held register read still closes by synthesis, not by logic.
+- The loops on the sign-off parasitics and the block's 2% IR share were not measured on release 2.1's
+  layout.
 
 Known weaknesses: the 10-cycle credit regime is tested with steady pairs and bursts into one window
-macro, not with every traffic shape that its averaged condition allows. Packets of two cells beyond
-the egress rate fall in neither credit regime. A clear and an overrun that meet in the same core
+macro, not with every traffic shape that its averaged condition allows. A clear and an overrun that meet in the same core
 cycle leave the `ERROR` bit set, which the ports cannot show, so no test covers that order. Layout
-runs at one thread count repeat exactly, but small changes scatter core_clk setup by 10 to 20 ps
-(run record "Speed grade 1.55 GHz").
+runs at one thread count repeat exactly, but small changes of the netlist scattered release 2.1's
+core_clk setup from +12 to -59 ps through the clock tree (run record "Release 2.1 saturation fix").
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
