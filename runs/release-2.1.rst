@@ -7,7 +7,7 @@ so that the sign-off's lock check ran too, with ``build/`` linked to an empty fo
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3``, ran synthesis at 645 ps, the flow with its
 ECO round, the GDS and the hand-off views, release 2.0's database from its commit (``make
 release-2.0``), the whole sign-off of ``signoff/rru-1g55-eco1.toml`` at three jobs and then ``make
-checks``. VERDICT_LINE
+checks``. Its verdict is added below when the run ends.
 
 Release 2.0's final DEF rebuilt from commit 97aed6e with sha256 e0743df0...9923736, the same in two
 fresh checkouts built beforehand and in the release run, so the frozen table compares with release
@@ -36,9 +36,7 @@ FF, 140,191 cells, router violations 0::
   PASS  gatesim      24 of 24 items passed, 4322 s
   PASS  drc          3 of 3 items passed, 5593 s
   PASS  mutants      2 of 2 items passed, 6038 s
-CLOCKS_LINES
 
-FIGURES_1G55
 
 1.475 GHz bin
 -------------
@@ -52,7 +50,6 @@ in a run of their own beside the 1.55 GHz run, at two jobs::
 
   signoff run signoff/rru-1g475-eco1.toml -j 2 --only design,bench,coverage,mutants,gatesim,power,ir,
     corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals,lock
-LINES_1G475
 
 The other checks (size, placement, structure, crossings, frozen, macros, grid, routing, drc, lvs,
 equiv and rtl) read only the layout and the RTL, which are the 1.55 GHz run's, and passed there. The
