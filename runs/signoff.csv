@@ -49,6 +49,61 @@ rru-1g55,setup_slack_ns,0.009857
 rru-1g55,synth_cells,106744
 rru-1g55,timed_endpoints,137774
 rru-1g55,wire_length_um,1.2642e+06
+rru-1g55-eco1,bench_egress_gbps,396.2
+rru-1g55-eco1,bench_egress_window_end_ns,5872.6
+rru-1g55-eco1,bench_egress_window_start_ns,1995.9
+rru-1g55-eco1,bench_ingress_plane_gbps,256
+rru-1g55-eco1,bench_overload_egress_gbps,396.2
+rru-1g55-eco1,bench_port_latency_cycles,17.6
+rru-1g55-eco1,bench_small_beyond_m1_s1_cells_per_cycle,0.99
+rru-1g55-eco1,bench_small_beyond_m1_s1_credit_cycles,40
+rru-1g55-eco1,bench_small_beyond_m1_s1_peak_cells,34
+rru-1g55-eco1,bench_small_beyond_m1_s1_peak_stored,18
+rru-1g55-eco1,bench_small_beyond_m1_s1_window_credit_cycles,6
+rru-1g55-eco1,bench_small_beyond_m1_s26_cells_per_cycle,0.967
+rru-1g55-eco1,bench_small_beyond_m1_s26_credit_cycles,22
+rru-1g55-eco1,bench_small_beyond_m1_s26_peak_cells,34
+rru-1g55-eco1,bench_small_beyond_m1_s26_peak_stored,18
+rru-1g55-eco1,bench_small_beyond_m1_s26_window_credit_cycles,6
+rru-1g55-eco1,bench_small_beyond_m2_s1_cells_per_cycle,0.97
+rru-1g55-eco1,bench_small_beyond_m2_s1_credit_cycles,25
+rru-1g55-eco1,bench_small_beyond_m2_s1_peak_cells,36
+rru-1g55-eco1,bench_small_beyond_m2_s1_peak_stored,20
+rru-1g55-eco1,bench_small_beyond_m2_s1_window_credit_cycles,6
+rru-1g55-eco1,bench_small_beyond_m2_s2_cells_per_cycle,0.99
+rru-1g55-eco1,bench_small_beyond_m2_s2_credit_cycles,35
+rru-1g55-eco1,bench_small_beyond_m2_s2_peak_cells,36
+rru-1g55-eco1,bench_small_beyond_m2_s2_peak_stored,20
+rru-1g55-eco1,bench_small_beyond_m2_s2_window_credit_cycles,6
+rru-1g55-eco1,bench_small_beyond_m2_s3_cells_per_cycle,0.991
+rru-1g55-eco1,bench_small_beyond_m2_s3_credit_cycles,37
+rru-1g55-eco1,bench_small_beyond_m2_s3_peak_cells,36
+rru-1g55-eco1,bench_small_beyond_m2_s3_peak_stored,20
+rru-1g55-eco1,bench_small_beyond_m2_s3_window_credit_cycles,6
+rru-1g55-eco1,bench_small_beyond_m4_c2_s1_cells_per_cycle,0.995
+rru-1g55-eco1,bench_small_beyond_m4_c2_s1_credit_cycles,122
+rru-1g55-eco1,bench_small_beyond_m4_c2_s1_peak_cells,40
+rru-1g55-eco1,bench_small_beyond_m4_c2_s1_peak_stored,12
+rru-1g55-eco1,bench_small_beyond_m4_c2_s1_window_credit_cycles,6
+rru-1g55-eco1,bench_small_burst_credit_cycles,6
+rru-1g55-eco1,bench_small_burst_peak_cells,32
+rru-1g55-eco1,bench_small_burst_peak_stored,16
+rru-1g55-eco1,bench_small_egress_gbps,393.1
+rru-1g55-eco1,bench_small_saturated_credit_cycles,32
+rru-1g55-eco1,bench_small_window_credit_cycles,6
+rru-1g55-eco1,cell_area_um2,22868.8
+rru-1g55-eco1,core_area_um2,53948.2
+rru-1g55-eco1,die_area_um2,56475.8
+rru-1g55-eco1,excepted_endpoints,10412
+rru-1g55-eco1,exceptions,11
+rru-1g55-eco1,hold_slack_ns,0.012646
+rru-1g55-eco1,max_delays_ns,5.645
+rru-1g55-eco1,period_ns,0.645
+rru-1g55-eco1,power_mw,196.688
+rru-1g55-eco1,setup_slack_ns,0.010037
+rru-1g55-eco1,synth_cells,102097
+rru-1g55-eco1,timed_endpoints,137786
+rru-1g55-eco1,wire_length_um,1.26033e+06
 rru-eco1,bench_egress_gbps,377.3
 rru-eco1,bench_egress_window_end_ns,5954.7
 rru-eco1,bench_egress_window_start_ns,1884

@@ -12,13 +12,18 @@ slot with the same outline, pins and pin order, and the same layout serves the 1
 ![routed layout, release 2.1](runs/pictures/release_2_1.png)
 
 Release 2.1's release run (`make signoff` from a clean clone of cdc4b53, run record "Release 2.1
-sign-off") is under way for the 1.55 GHz bin (`rru-1g55-eco1`), with the lock check run and
-release 2.0's outline, pins and pin order held by its frozen table. Every run above the window limit in the list
-passed its bench check. The
-1.475 GHz bin (`rru-1g475-eco1`) is **not signed off**: two sign-off runs side by side did not fit
-in memory, and there was no time for its whole run after the first. Every check that depends on the
-bin passed in a run of its own , and the others read the same layout and RTL as the
-1.55 GHz run.
+sign-off") gave **SIGNOFF PASS** for the 1.55 GHz bin (`rru-1g55-eco1`, 29 checks passed), with the
+lock check run and release 2.0's outline, pins and pin order held by its frozen table. Setup in func
+mode is +10.0, +85.3 and +121.3 ps at SS, TT and FF, hold +32.8, +20.7 and +12.6 ps, the static IR
+drop 2.39% on VDD and 2.42% on VSS, and every run above the window limit in the list passed. One of
+the project's own checks fails: core_clk skew among the registers without an offset is 61.5 ps at SS
+against 60 ps (`signoff/pending`, row `clocks`). The 1.475 GHz bin (`rru-1g475-eco1`) is **not
+signed off**: two sign-off runs side by side did not fit in memory, and there was no time for its
+whole run after the first. Of the checks that depend on the bin, design, bench (with the runs above
+the limit at 678 ps), coverage, mutants, gatesim, power, ir, corners, parasitics, slack and
+electrical passed in a run of their own; clocks, sdc, constrained, exceptions and goals had not
+ended when this release closed. The other checks read the same layout and RTL as the 1.55 GHz
+run.
 
 Release 2.0 (tag `v2.0`) is not signed off: SIGNOFF OPEN on its mutant score, 25 of 30 with the
 locked testbench, and it stalls sources in bursts above the window limit. Release 1.1 (tag `v1.1`)
@@ -38,33 +43,33 @@ project's check of `make checks`, "bench" the testbench run that the sign-off's 
 
 | target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | release 2.1 (1.55 GHz) | source |
 |---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | not read yet | sign-off slack (42 of 42) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | not read yet | sign-off slack |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | not read yet | sign-off slack |
+| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | +10.0 / +85.3 / +121.3 ps, TNS 0 | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | +2236.7 / +2440.3 / +2549.1 ps | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | +32.8 / +20.7 / +12.6 ps | sign-off slack |
 | core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | +11.5 ps, TNS 0 | flow's final report after the ECO round |
 | three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | not measured | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | not read yet | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | not read yet | own clock check |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | 312.9 core, 320.7 fab, 113.7 mgmt ps (SS) | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | **61.5 ps core** (SS, own check fails), 41.7 ps fab; 46.0 ps core (FF) | own clock check |
 | scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the same groups | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | not read yet | sign-off clocks |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | 276.6, 60.3, 20.7 ps | sign-off clocks |
 | hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | 5.25% (1,201.7 of 22,868.8 um2) | own check |
 | SLVT share | at most 32% of cells | 10.12% | 12.04% | 13.4% (flow) | own check |
-| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | not read yet | flow log, own floorplan check, sign-off |
+| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | 67.7% routed | flow log, own floorplan check, sign-off |
 | die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
 | router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | not read yet | sign-off ir |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | 2.39% VDD, 2.42% VSS | sign-off ir |
 | static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | not measured | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | not read yet | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | not read yet | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | not read yet | bench, `+test=small` |
-| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | not read yet | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | not read yet | bench |
-| release latency | 8 core cycles | 7 | 7 | not read yet | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | not read yet | sign-off coverage |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | 196.7 mW, 105.0 in the macros | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | 396.2 Gb/s | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | **393.1 Gb/s** | bench, `+test=small` |
+| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | 6; 32; above the limit 40 at most in the listed runs | bench |
+| release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | 99.17%, 98.80% | sign-off coverage |
 | mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | 26 of 30 (survivors 1, 12, 20, 23) | sign-off mutants |
 | equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | not read yet | own views check |
-| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | not read yet | sign-off |
+| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | pass (`eg_ready` +22.0 ps at SS) | own views check |
+| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | 102,097 synthesized, 140,191 placed, 33,569 registers | sign-off |
 
 ## Status
 
