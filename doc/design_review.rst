@@ -402,8 +402,9 @@ The review did not find the cause of the stall. No requirement was eased.
      - The case is real, though no run hit it (``store_has_space`` never fired at the failing seed).
        The flag now also closes the queue for the cycle after both lanes are granted stores for it,
        so at most three stores arrive on a fill of 9. The design plan's "refusal at 10" says so.
-     - the reorder pipeline model (switch ``STORE_ROOM_LATE``) and ``store_has_space`` in every run
-     - see the run record "Release 2.1 sign-off"
+     - the reorder pipeline model (switch ``STORE_PAIR``) and ``store_has_space`` in every run
+     - met: the model overflows the queue in 6 cycles without the pair count and finds no error with
+       it; the release run's bench passed (17 of 17)
    * - H2
      - The self-test of bursts above the limit checked only the peak figure, the window-limit message
        and the failing verdict. It failed only because the stall outlasted the run's deadline, and a
@@ -425,4 +426,6 @@ The review did not find the cause of the stall. No requirement was eased.
        phases of ``+test=small +beyond`` that each replay its run exactly. ``make sim`` runs thirty
        seeds of each.
      - the bench checks of ``rru-1g55-eco1`` and ``rru-1g475-eco1``, and ``make sim-beyond``
-     - see the run record "Release 2.1 sign-off"
+     - met in the 1.55 GHz release run (bench 17 of 17) and in the 1.475 GHz bin's own bench run (17
+       of 17); ``make sim-beyond`` passes 90 of 90 at 645 ps and 87 of 90 at 678 ps, where three runs
+       miss the credit bound (listed)
