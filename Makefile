@@ -1,7 +1,7 @@
 # make ci runs what every landing must pass; make signoff is the full sign-off
 SHELL := /bin/bash
-CONFIG := signoff/rru-1g55-eco1.toml
-CONFIG_1G475 := signoff/rru-1g475-eco1.toml
+CONFIG := signoff/rru-1g55.toml
+CONFIG_1G475 := signoff/rru-1g475.toml
 SIGNOFF := signoff
 JOBS ?= 8
 
@@ -71,49 +71,60 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 2.0's database, rebuilt from its commit, which the sign-off's frozen table compares with
-RELEASE_20_COMMIT := 97aed6efe65ee2cc0966bc049149ff2e3886f013
-release_20 = build/release-2.0
-.PHONY: release-2.0 design-1g475 signoff-1g475 eco-size
-release-2.0:
-	@if [ ! -f $(release_20)/built ]; then \
-	  rm -rf $(release_20) && mkdir -p $(release_20)/build && \
-	  git archive $(RELEASE_20_COMMIT) | tar -x -C $(release_20) && \
-	  $(MAKE) --no-print-directory -C $(release_20) eco > $(release_20)/build.log 2>&1 && \
-	  sha256sum $(release_20)/build/flow/results/asap7/rru/base/6_final.def > $(release_20)/built || \
-	  { tail -20 $(release_20)/build.log; exit 1; }; fi
-	@cat $(release_20)/built
+# An earlier release's database, rebuilt from its commit in build/release-VERSION: release 2.1's is the
+# start of the sign-off's frozen table and of make eco-size. The marker holds the final DEF's sha256.
+RELEASE_COMMIT_2.0 := 97aed6efe65ee2cc0966bc049149ff2e3886f013
+RELEASE_COMMIT_2.1 := efc0f6050e6b0983a377ba24f21bf9d8f2c84128
+release_21 = build/release-2.1
+.PHONY: release-2.0 release-2.1 design-1g475 signoff-1g475 eco-size check-def
+release-2.0 release-2.1: release-%:
+	@if [ ! -f build/release-$*/built ]; then \
+	  rm -rf build/release-$* && mkdir -p build/release-$*/build && \
+	  git archive $(RELEASE_COMMIT_$*) | tar -x -C build/release-$* && \
+	  $(MAKE) --no-print-directory -C build/release-$* eco > build/release-$*/build.log 2>&1 && \
+	  sha256sum build/release-$*/build/flow/results/asap7/rru/base/6_final.def > build/release-$*/built || \
+	  { tail -20 build/release-$*/build.log; exit 1; }; fi
+	@cat build/release-$*/built
 
-# The layout with its ECO round and views, release 2.0's database, then the whole sign-off of the
-# 1.55 GHz bin and the project's own checks.
-signoff: eco release-2.0
+# A second bin's run from another checkout gives the first run's DEF sha256 in EXPECT_DEF, so that a
+# layout that differs stops before its sign-off starts.
+EXPECT_DEF ?=
+check-def: eco
+	@actual=$$(sha256sum < $(FINAL_DEF) | cut -c1-64); echo "final DEF sha256 $$actual"; \
+	if [ -n "$(EXPECT_DEF)" ] && [ "$$actual" != "$(EXPECT_DEF)" ]; then \
+	  echo "final DEF differs from the expected $(EXPECT_DEF)"; exit 1; fi
+
+# Each bin builds the same chain: synthesis, the layout with its one ECO round, release 2.1's database,
+# the bin's views, then its whole sign-off and the project's own checks. The sign-off holds about 18 GB,
+# so the two bins run in turn.
+signoff: check-def release-2.1
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-# The 1.475 GHz bin on the same layout, run after make signoff: the sign-off one run at a time holds
-# about 18 GB, so the two bins go in turn.
 DESIGN_1G475 = build/design_1g475.json
 design-1g475: $(DESIGN_1G475)
 $(DESIGN_1G475): design.json scripts/design_for_period.py
 	python3 scripts/design_for_period.py --design design.json --core-period 0.678 --out $@
 
-signoff-1g475: $(DESIGN_1G475) views-1g475
+SIGNOFF_OUT_1G475 = build/signoff/rru-1g475
+signoff-1g475: check-def release-2.1 $(DESIGN_1G475)
+	$(MAKE) --no-print-directory views-1g475
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG_1G475) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rru-1g475-eco1 || status=1; \
+	$(SIGNOFF) run $(CONFIG_1G475) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1G475) || status=1; \
 	$(MAKE) --no-print-directory -k checks CONFIG=$(CONFIG_1G475) CHECK_LIMITS=signoff/rru.limits.toml \
-	  CHECKS_BUILD=build/checks-1g475 CHECK_DESIGN=$(DESIGN_1G475) TB_PERIOD_NS=0.678 \
+	  CHECKS_BUILD=build/checks-1g475 CHECK_DESIGN=$(DESIGN_1G475) TB_PERIOD_NS=0.678 SIGNOFF_OUT=$(SIGNOFF_OUT_1G475) \
 	  FUNC_SDC=constraints/bins/rru_func_1g475.sdc VIEW_DIR=$(view_dir_1g475) VIEW_WORK=$(view_work_1g475) \
 	  || status=1; \
 	exit $$status
 
-# The fix as an ECO on release 2.0's routed database: the registers whose next state it changes and the
-# cells of their new fan-in cones, which settled it as a new layout
-eco-size: release-2.0 synth
+# The change as an ECO on release 2.1's routed database: the registers whose next state it changes and
+# the cells of their new fan-in cones
+eco-size: release-2.1 synth
 	mkdir -p build/eco-size
-	python3 flow/eco_cones.py --release $(release_20)/build/flow/synth/rru.v --patched $(flow_netlist) \
-	  --start $(release_20)/build/flow/results/asap7/rru/base/6_final.v \
+	python3 flow/eco_cones.py --release $(release_21)/build/flow/synth/rru.v --patched $(flow_netlist) \
+	  --start $(release_21)/build/flow/results/asap7/rru/base/6_final.v \
 	  --liberty $(foreach vt,LVT RVT SLVT,$(filter-out %_250407.lib.gz,$(wildcard $(flow_platform)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	  --out build/eco-size/cones.txt > build/eco-size/cones.log; status=$$?; tail -c 400 build/eco-size/cones.log; exit $$status
 

@@ -235,7 +235,7 @@ views-1g475: views constraints/bins/rru_func_1g475.sdc
 	done
 
 # the sign-off run's parasitics, where its report names the final DEF as it is now
-SIGNOFF_OUT ?= build/signoff/rru-1g55-eco1
+SIGNOFF_OUT ?= build/signoff/rru-1g55
 signoff_parasitics = $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef \
   && grep -q "$$(sha256sum < $(FINAL_DEF) | cut -c1-64)" $(SIGNOFF_OUT)/report.json && echo $(SIGNOFF_OUT)/parasitics)
 
@@ -277,24 +277,30 @@ sync-report: flow/report_sync.tcl
 	  $(call layout_run,flow/report_sync.tcl,$(ENDPOINT_OUT)/synchronizers.log)
 	column -t -s "$$(printf '\t')" $(ENDPOINT_OUT)/synchronizers.tsv
 
-# one ECO round on the final database, with the sign-off run's parasitics where they are of this
-# database, and the final views again
+# One ECO round on the final database with the flow's parasitics, then the final views again. The
+# round rewrites the database in place, so its stamp holds the sha256 of the DEF that it wrote: the
+# round runs again only on a new final database, and never rewrites a DEF that a sign-off has read.
 # On the power grid run, sign-off's own extraction put hold at FF up to 6.3 ps below the flow's at
 # endpoints under 20 ps, and flat timing at the chip takes up to 5 ps more, so the round aims at 12.
 ECO_HOLD_MARGIN = 12
 ECO_SETUP_MARGIN = 10
+eco_stamp = $(flow_stamps)/eco.sum
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 # the views follow in a make of their own, which sees the database that the round rewrote
 eco: eco-round
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final views
 
 eco-round: $(FINAL_DEF) flow/eco.tcl $(LAYOUT_ECO_REPAIR)
-	PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
-	  $(if $(signoff_parasitics),SIGNOFF_SPEF_DIR=$(signoff_parasitics)) \
+	@if [ -f $(eco_stamp) ] && sha256sum --quiet -c $(eco_stamp) 2>/dev/null; then \
+	  echo "eco-round: $(FINAL_DEF) is the round's own output"; \
+	else \
+	  PLATFORM_DIR=$(flow_platform) RESULTS_DIR=$(flow_results) REPORTS_DIR=$(flow_reports) SDC=constraints/rru_func.sdc \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(LAYOUT_ECO_REPAIR) \
 	  $(foreach name,SLEW_MARGIN CAP_MARGIN,$(name)=$(call flow_setting,$(name))) DONT_USE_CELLS='$(flow_dont_use)' \
 	  FILL_CELLS='$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))' \
-	  $(call layout_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log)
+	  $(call layout_run,flow/eco.tcl,$(FLOW_BUILD)/eco.log) && \
+	  sha256sum $(FINAL_DEF) $(flow_results)/6_final.odb $(flow_results)/6_final.v $(flow_results)/6_final.spef > $(eco_stamp); \
+	fi
 
 # the landing check: the flow at full size through detailed routing and the ECO round, judged by
 # its own reports

@@ -86,7 +86,7 @@ sim-four-state:
 	done; exit $$failed; }
 
 # One source's reports, releases and window state, with the reports taken against the packets released,
-# for RTL in TRACE_RTL (release 2.0's is build/release-2.0/rtl after make release-2.0).
+# for RTL in TRACE_RTL (release 2.1's is build/release-2.1/rtl after make release-2.1).
 TRACE_RTL ?= rtl
 TRACE_ARGS ?= +test=small +burst_margin=-1 +seed=1 +trace_source=0
 

@@ -18,7 +18,7 @@ from test_checks import LAYOUT_RUN, PLATFORM, failed, libraries, passed, run  # 
 
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 LIMITS = os.path.join(ROOT, "signoff", "rru-1g55.limits.toml")
-CONFIG = os.path.join(ROOT, "signoff", "rru-1g55-eco1.toml")
+CONFIG = os.path.join(ROOT, "signoff", "rru-1g55.toml")
 
 
 def edit(path, old, new, count=1):

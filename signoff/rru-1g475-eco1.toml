@@ -1,31 +1,0 @@
-# Release 2.1, the saturation fix, signed off in the 1.475 GHz bin of release 1.x on the layout of the
-# 1.55 GHz bin, with the testbench at 678 ps (make design-1g475 writes its design description). The
-# name is the plan's, although the fix is a new layout of the design rather than an ECO.
-include = ["signoff/rru.limits.toml", "signoff/rru.common.toml"]
-name = "rru-1g475-eco1"
-design = "build/design_1g475.json"
-
-# the flow's build folder, which a trial run moves with -D flow=FOLDER
-[vars]
-flow = "build/flow"
-release_2_0 = "build/release-2.0/build/flow"
-
-[files]
-synth = "$flow/synth/rru.v"
-def = "$flow/results/asap7/rru/base/6_final.def"
-gds = "$flow/results/asap7/rru/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bins/rru_func_1g475.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rru_shift.sdc"]
-
-# Chip integration holds release 2.0's abstract, so the new layout keeps its ports, pin shapes, pin
-# order and outline (make release-2.0 rebuilds that database from its commit).
-[frozen]
-start = "$release_2_0/results/asap7/rru/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the block is dropped into release 2.0's slot and abstract"
