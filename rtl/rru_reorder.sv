@@ -407,8 +407,11 @@ module rru_reorder #(
     end
   end
 
+  // The gap restarts on every window release and on every packet handed to
+  // the egress reader, so that a release queue kept full by the reports in
+  // flight does not end the wait while the egress still drains it.
   always_ff @(posedge clk) begin
-    if (reset || s2_valid) begin
+    if (reset || s2_valid || (release_valid && release_ready)) begin
       release_gap <= '0;
     end else if (release_gap != 3'd7) begin
       release_gap <= release_gap + 3'd1;
