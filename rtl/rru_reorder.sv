@@ -24,6 +24,16 @@ module rru_reorder #(
   localparam int OUTPUT_DEPTH = 15;
   localparam int LANES = PLANES > 1 ? 2 : 1;
   localparam int STORE_DEPTH = 12;
+  localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
+
+  // q comes before p in the order that starts at the turn
+  function automatic logic plane_ahead(int q, int p, logic [PLANE_BITS-1:0] turn);
+    return (q + PLANES - int'(turn)) % PLANES < (p + PLANES - int'(turn)) % PLANES;
+  endfunction
+
+  function automatic logic [PLANE_BITS-1:0] next_plane(logic [PLANE_BITS-1:0] plane);
+    return PLANE_BITS'((int'(plane) + 1) % PLANES);
+  endfunction
 
   // descriptor as kept in a window macro
   typedef struct packed {
@@ -63,6 +73,8 @@ module rru_reorder #(
   // acceptance, in up to two lanes
   logic              holding;
   logic [PLANES-1:0] blocked;
+  logic [PLANE_BITS-1:0] tie_turn;
+  logic              tie_pass;
   logic [PLANES-1:0] plane_request;
   logic [PLANES-1:0] plane_second;
   logic [PLANES-1:0] plane_grant;
@@ -179,17 +191,22 @@ module rru_reorder #(
     end
   end
 
-  // Up to two reports a cycle from different planes, lowest plane first among
-  // reports of one source. A report of a crowded window waits until the
-  // window is released, which its flag, read from registers alone, allows.
-  // It waits only while releases go on: with the egress held back for 7
-  // cycles, reports flow and a full window drops them, so that the planes
-  // never stop for the egress.
+  // Up to two reports a cycle from different planes. Among reports of one
+  // source the plane named by the tie turn goes first, and the turn passes on
+  // once it is taken, so a waiting report is passed by at most one report of
+  // its source. A report of a crowded window waits until the window is
+  // released, which its flag, read from registers alone, allows. It waits
+  // only while releases go on: with the egress held back for 7 cycles,
+  // reports flow and a full window drops them, so that the planes never stop
+  // for the egress.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
-      for (int q = 0; q < p; q++) begin
-        blocked[p] = blocked[p] || (report_valid[q] && report[q].source == report[p].source);
+      for (int q = 0; q < PLANES; q++) begin
+        if (q != p) begin
+          blocked[p] = blocked[p] || (report_valid[q] && report[q].source == report[p].source
+                                      && plane_ahead(q, p, tie_turn));
+        end
       end
       plane_request[p] = report_valid[p]
                       && !blocked[p]
@@ -197,6 +214,25 @@ module rru_reorder #(
                       && !(releasing && source_crowded[report[p].source])
                       && report_room
                       && (report[p].kind != REPORT_COMPLETE || store_room[report[p].sequence_number[0]]);
+    end
+  end
+
+  // tie turn
+  always_comb begin
+    tie_pass = 1'b0;
+    for (int q = 0; q < PLANES; q++) begin
+      if (q != int'(tie_turn)) begin
+        tie_pass = tie_pass || (report_valid[q] && report[q].source == report[tie_turn].source);
+      end
+    end
+    tie_pass = tie_pass && plane_grant[tie_turn];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tie_turn <= '0;
+    end else if (tie_pass) begin
+      tie_turn <= next_plane(tie_turn);
     end
   end
 
@@ -646,5 +682,18 @@ module rru_reorder #(
     kill_valid && !kill_done |=> kill_valid && $stable({kill_source, kill_sequence}));
   no_timeout_while_killing: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) s1_timeout |-> !kill_valid && !kill_pending);
   one_grant_kind: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(s1_release && s1_timeout));
+
+  // a waiting report is passed by at most one report of its source from the
+  // other plane
+  if (PLANES == 2) begin : gen_turn_check
+    for (genvar p = 0; p < 2; p++) begin : gen_plane
+      tie_turn_to_waiting: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+        report_valid[p] && !report_ready[p]
+        && (tie_turn == 1'(p) || (report_ready[1-p] && report[1-p].source == report[p].source))
+        |=> tie_turn == 1'(p));
+      tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+        tie_turn == 1'(p) && report_valid[p] && report[1-p].source == report[p].source |-> !report_ready[1-p]);
+    end
+  end
 
 endmodule
