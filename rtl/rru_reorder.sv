@@ -53,7 +53,9 @@ module rru_reorder #(
   logic [2:0]         release_gap;
   logic               releasing;
   logic               jump;
-  logic               jump_turn;
+  logic               jump_pass;
+  logic [PLANE_BITS-1:0] jump_turn;
+  logic [PLANE_BITS-1:0] jump_plane;
   logic [4:0]         jump_source;
   logic [SOURCES-1:0] source_release_now;
   logic [SOURCES-1:0] source_store;
@@ -420,26 +422,29 @@ module rru_reorder #(
 
   // Release stage, round robin over sources. A crowded window that holds a
   // report at the head of a plane is served next: the round robin's turn
-  // jumps to it, so the request and grant paths stay as they are. Two such
-  // windows take turns.
+  // jumps to it, so the request and grant paths stay as they are. With
+  // several heads crowded the jump starts its search at the jump turn, which
+  // then passes beyond the plane served.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       head_crowded[p] = report_valid[p] && source_crowded[report[p].source];
     end
     jump = head_crowded != '0;
-    jump_source = report[0].source;
-    for (int p = PLANES - 1; p >= 0; p--) begin
-      if (head_crowded[p] && (!jump_turn || p == 0 || !head_crowded[0])) begin
-        jump_source = report[p].source;
+    jump_pass = (head_crowded & (head_crowded - PLANES'(1))) != '0;
+    jump_plane = jump_turn;
+    for (int i = PLANES - 1; i >= 0; i--) begin
+      if (head_crowded[(int'(jump_turn) + i) % PLANES]) begin
+        jump_plane = PLANE_BITS'((int'(jump_turn) + i) % PLANES);
       end
     end
+    jump_source = report[jump_plane].source;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      jump_turn <= 1'b0;
-    end else if (jump) begin
-      jump_turn <= !jump_turn;
+      jump_turn <= '0;
+    end else if (jump_pass) begin
+      jump_turn <= next_plane(jump_plane);
     end
   end
 
@@ -683,10 +688,14 @@ module rru_reorder #(
   no_timeout_while_killing: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) s1_timeout |-> !kill_valid && !kill_pending);
   one_grant_kind: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(s1_release && s1_timeout));
 
-  // a waiting report is passed by at most one report of its source from the
-  // other plane
+  // a crowded head that stays waits through at most one jump to another
+  // source, and a waiting report is passed by at most one report of its
+  // source from the other plane
   if (PLANES == 2) begin : gen_turn_check
     for (genvar p = 0; p < 2; p++) begin : gen_plane
+      crowded_head_served: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+        head_crowded[p] && !report_ready[p] && jump_source != report[p].source
+        |=> !head_crowded[p] || jump_source == report[p].source);
       tie_turn_to_waiting: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
         report_valid[p] && !report_ready[p]
         && (tie_turn == 1'(p) || (report_ready[1-p] && report[1-p].source == report[p].source))
