@@ -258,12 +258,28 @@ discarded. A source is therefore crowded while its entry E is complete and an en
 complete too. A report of a crowded source waits at the head of its plane, and the release stage's
 round robin jumps to that source, so the window moves on at once instead of after a full turn over the
 sources. The crowded flags are read from registers and the jump changes only the round robin's turn,
-so neither the report grant nor the release grant gets longer. A report waits only while releases go
-on: once 7 cycles pass without a release, as when ``eg_ready`` holds the egress back, the reports flow
-again and a full window drops them, as it did before, so that the planes never stop for the egress.
-The gap is counted from the second release stage, a register, to keep the grant off its path. A report granted in the cycle before
-its source turns crowded is still taken, and the window limit of the interface (each packet at most
-two sequences ahead of its source's oldest incomplete one) keeps the farthest entry at 14.
+so neither the report grant nor the release grant gets longer. When both planes' heads are crowded,
+the jump takes the plane named by a jump turn, which then passes to the other plane. A crowded head
+therefore waits through at most one jump to the other plane's source before a jump to its own, and
+the assertion ``crowded_head_served`` holds this in every run.
+
+A report waits only while packets leave: once 7 cycles pass without a window release and without a
+packet handed from the release queue to the egress reader, as when ``eg_ready`` holds the egress
+back, the reports flow again and a full window drops them, so that the planes never stop for the
+egress. The hand-offs count because the reports in flight can keep the release queue without room
+while the egress still drains it, and the windows then cannot release. The gap is counted from the
+second release stage and from the release queue's registered handshake, to keep the grants off its
+path. A report granted in the cycle before its source turns crowded is still taken, and the window
+limit of the interface (each packet at most two sequences ahead of its source's oldest incomplete
+one) keeps the farthest entry at 14.
+
+Reports of one source at both planes' heads are taken one at a time. A tie turn names the plane that
+goes first, and it passes to the other plane once the named plane's report is taken. A report waiting
+at a plane's head is therefore passed by at most one report of its own source from the other plane,
+whatever that plane sends behind it. Before release 2.2 plane 0 always went first, and a sender whose
+later packets all went to plane 0 could hold plane 1's report until the window filled behind its empty
+head and the next report fell out of it. The assertions ``tie_turn_to_waiting`` and
+``tie_turn_first`` hold the bound in every run.
 
 The release timeout is timed exactly for each source, unlike the context timeout, which counts ticks.
 When a source's entry E is empty while a later entry is complete, it sets a deadline ``TIMEOUT``
