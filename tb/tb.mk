@@ -1,26 +1,43 @@
+# BENCH_RTL runs the bench on another tree's RTL, such as build/rtl-v2.1/rtl (a tag's, made below) or
+# a worktree's rtl folder, in a build folder of its own
+BENCH_RTL ?= rtl
+ifeq ($(BENCH_RTL),rtl)
 TB_BUILD ?= build/tb
+else
+TB_BUILD ?= build/tb-$(notdir $(patsubst %/,%,$(dir $(abspath $(BENCH_RTL)))))
+endif
 TB_PERIOD_NS ?= 0.645
 TB_SEED ?= 1
 TB_JOBS ?= 8
-TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
+TB_FILE_LIST := $(TB_BUILD)/files.f
+TB_FILES := $(wildcard $(shell sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f | grep -v '^ *$$'))
 
 include tools/tools.mk
 
 # one run per line, as the design description lists them
 TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-$(TB_BUILD)/verilator/rru_tb: $(TB_FILES) tb/files.f
+$(TB_FILE_LIST): tb/files.f | $(BENCH_RTL)
+	mkdir -p $(TB_BUILD)
+	sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f > $@
+
+# a tag's RTL, for BENCH_RTL=build/rtl-TAG/rtl
+build/rtl-%/rtl:
+	mkdir -p build/rtl-$*
+	git archive $* rtl | tar -x -C build/rtl-$*
+
+$(TB_BUILD)/verilator/rru_tb: $(TB_FILES) $(TB_FILE_LIST)
 	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
-	  -Mdir $(TB_BUILD)/verilator -f tb/files.f -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
+	  -Mdir $(TB_BUILD)/verilator -f $(TB_FILE_LIST) -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/verilator.log; exit 1)
 
 # every flop and memory starts from a random value, which the two-state runs otherwise set to zero
-$(TB_BUILD)/random_start/rru_tb: $(TB_FILES) tb/files.f
+$(TB_BUILD)/random_start/rru_tb: $(TB_FILES) $(TB_FILE_LIST)
 	mkdir -p $(TB_BUILD)/random_start
 	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
 	  --x-assign unique --x-initial unique \
-	  -Mdir $(TB_BUILD)/random_start -f tb/files.f -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
+	  -Mdir $(TB_BUILD)/random_start -f $(TB_FILE_LIST) -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/random_start.log; exit 1)
 
 .PHONY: sim sim-zero-start sim-random-start sim-beyond sim-four-state
