@@ -89,7 +89,7 @@
       "+test=full +period_ns=0.645",
       "+test=regs +period_ns=0.645",
       "+test=latency +period_ns=0.645",
-      "+test=ready +period_ns=0.645",
+      "+test=ready +phases +period_ns=0.645",
       "+test=random +seed=7 +period_ns=0.645"
     ]
   },

@@ -36,6 +36,10 @@ module rru_tb;
   localparam int BEYOND_PACKET_CELLS [BEYOND_PHASES] = '{1, 1, 1, 1, 1, 2};
   localparam int BEYOND_SEED [BEYOND_PHASES] = '{1, 2, 3, 1, 26, 1};
   localparam real BEYOND_PHASE_DEADLINE_NS = 20000.0;
+  // seeds of the ready run that +phases appends to it, each replayed after a restart
+  localparam int READY_PHASES = 5;
+  localparam int READY_SEED [READY_PHASES] = '{2, 4, 5, 8, 10};
+  localparam real READY_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
   localparam int BACKLOG_LIMIT = SLOTS_IDLE - 256 - 100;
@@ -157,6 +161,7 @@ module rru_tb;
   int timeout_cycles = 32'h4000;
   bit input_midcycle = 1'b0;
   bit small_beyond = 1'b0;
+  bit run_phases = 1'b0;
   event clocks_restart;
   bit clocks_stop = 1'b0;
   int clocks_running = 0;
@@ -3379,6 +3384,15 @@ module rru_tb;
     endtask
 
     static task test_ready();
+      ready_traffic("ready");
+      if (run_phases)
+        ready_phases();
+    endtask
+
+    // Bursty eg_ready holds the egress back for long stretches while the planes go on. A crowded report
+    // may then wait only 7 core cycles after the last release, so every credit keeps its bound.
+    static task ready_traffic(input string name);
+      credit_phase_worst = 0;
       ready_mode = READY_BURSTY;
       play_model_case("inorder");
       play_model_case("reorder");
@@ -3400,8 +3414,26 @@ module rru_tb;
       ready_mode = READY_HIGH;
       drain(300);
       input_midcycle = 1'b0;
-      check_counters("ready");
-      check_idle("ready at rest");
+      check_counters(name);
+      check_idle({name, " at rest"});
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+    endtask
+
+    // each seed's ready pattern and traffic from a restart, as in the run of that seed alone
+    static task ready_phases();
+      string name;
+      int errors_before;
+      for (int k = 0; k < READY_PHASES; k++) begin
+        name = $sformatf("ready_s%0d", READY_SEED[k]);
+        note($sformatf("%s: the ready run with +seed=%0d", name, READY_SEED[k]));
+        errors_before = errors;
+        ready_mode = READY_HIGH;
+        ready_level = 1'b1;
+        ready_run = 0;
+        restart(READY_SEED[k]);
+        ready_traffic(name);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+      end
     endtask
 
     static task test_random();
@@ -3535,6 +3567,9 @@ module rru_tb;
     small_beyond = $test$plusargs("beyond");
     if (small_beyond && test_name != "small")
       fail($sformatf("+beyond is for the small run, not %s", test_name));
+    run_phases = $test$plusargs("phases");
+    if (run_phases && test_name != "ready")
+      fail($sformatf("+phases is for the ready run, not %s", test_name));
     reseed(seed);
     start_clocks();
   end
@@ -3848,6 +3883,8 @@ module rru_tb;
     endcase
     if (test_name == "small" && small_beyond)
       deadline_ns += BEYOND_PHASES * BEYOND_PHASE_DEADLINE_NS;
+    if (run_phases)
+      deadline_ns += READY_PHASES * READY_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
