@@ -14,6 +14,9 @@ module rru_tb;
   localparam int CREDIT_LIMIT = 10;
   // one-cell packets beyond the window limit, from the interface's regimes of credit return
   localparam int SATURATED_CREDIT_LIMIT = 47;
+  // +credit_margin takes fab cycles off that bound for the saturating bursts, as the margin that the
+  // design must keep at the slower grade
+  localparam int CREDIT_MARGIN_MAX = SATURATED_CREDIT_LIMIT - CREDIT_LIMIT - 1;
   localparam real SATURATED_CELLS_PER_CYCLE = 0.5;
   // two-cell packets beyond the egress rate fall in neither regime, so their credits are measured only
   localparam int CREDIT_UNBOUNDED = -1;
@@ -306,6 +309,9 @@ module rru_tb;
   int credit_worst_saturated = 0;
   int credit_worst_unbounded = -1;
   int credit_phase_worst = 0;
+  int credit_plane_worst [PLANES];
+  real credit_plane_sent [PLANES];
+  int credit_margin = 0;
   longint plane_cells [PLANES];
   real plane_first [PLANES];
   real plane_last [PLANES];
@@ -1784,7 +1790,9 @@ module rru_tb;
           regime = $sformatf("within the window limit, credits held to %0d fab cycles", CREDIT_LIMIT);
         BURSTS_SATURATING: begin
           regime = $sformatf("above the window limit, the windows saturate, credits held to %0d fab cycles",
-                             SATURATED_CREDIT_LIMIT);
+                             SATURATED_CREDIT_LIMIT - credit_margin);
+          if (credit_margin != 0)
+            regime = $sformatf("%s (%0d less a margin of %0d)", regime, SATURATED_CREDIT_LIMIT, credit_margin);
           regime = $sformatf("%s and at least %0.2f cells per core cycle delivered", regime,
                              SATURATED_CELLS_PER_CYCLE);
         end
@@ -1805,7 +1813,7 @@ module rru_tb;
       burst_stored.delete();
       burst_record = 1'b1;
       if (burst_regime == BURSTS_SATURATING)
-        credit_bound = SATURATED_CREDIT_LIMIT;
+        credit_bound = SATURATED_CREDIT_LIMIT - credit_margin;
       else if (burst_regime == BURSTS_BEYOND_EGRESS)
         credit_bound = CREDIT_UNBOUNDED;
       @(posedge fab_clk);
@@ -1868,7 +1876,7 @@ module rru_tb;
       generator_sources = 16;
 
       // out-of-order packets below the window limit keep the 10-cycle bound
-      credit_phase_worst = 0;
+      phase_credits_clear();
       window_pairs(WINDOW_PAIRS, 0, WINDOW_STORED_PER_CYCLE);
       window_pairs(WINDOW_PAIRS, 1 % PLANES, WINDOW_STORED_PER_CYCLE);
       wait_credits();
@@ -1877,7 +1885,7 @@ module rru_tb;
 
       // bursts at the window limit keep it too, and bursts above it get what their regime promises
       earlier = count_read;
-      credit_phase_worst = 0;
+      phase_credits_clear();
       window_bursts(WINDOW_BURSTS);
       judge_bursts(burst_name, {name, " in bursts"}, earlier);
       if (!backlog) begin
@@ -1892,7 +1900,7 @@ module rru_tb;
       generator_interleave = 1;
       generator_start_pct = 100;
       generator_backlog = 500;
-      credit_phase_worst = 0;
+      phase_credits_clear();
       credit_bound = SATURATED_CREDIT_LIMIT;
       generator_start = 1'b1;
       measure_egress(beats_total + 1000, 5000, gbps);
@@ -1906,7 +1914,26 @@ module rru_tb;
       check_counters(name);
       check_idle({name, " at rest"});
       $display("FIGURE %s_saturated_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures({name, "_saturated"});
     endtask
+
+    static function void phase_credits_clear();
+      credit_phase_worst = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        credit_plane_worst[p] = 0;
+        credit_plane_sent[p] = 0.0;
+      end
+    endfunction
+
+    // each plane's worst credit since the last clear, with the capture of the cell that it returned
+    static function void plane_credit_figures(input string name);
+      for (int p = 0; p < PLANES; p++) begin
+        $display("FIGURE %s_plane%0d_credit_cycles %0d", name, p, credit_plane_worst[p]);
+        if (credit_plane_worst[p] > 0)
+          note($sformatf("%s: plane %0d worst credit %0d fab cycles, for the cell captured at %0.3f ns", name, p,
+                         credit_plane_worst[p], credit_plane_sent[p]));
+      end
+    endfunction
 
     // the most cells and stores in any 32 core cycles tell whether the bursts went above the window limit
     static task judge_bursts(input string name, input string when, input longint earlier [C_COUNT]);
@@ -1920,6 +1947,7 @@ module rru_tb;
       $display("FIGURE %s_peak_cells %0d", name, cells);
       $display("FIGURE %s_peak_stored %0d", name, stored);
       $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
       limit = burst_packet_cells == 1 || stored > 16 ? "window limit" : "egress rate";
       beyond = $sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the %s", cells,
                          stored, limit);
@@ -3392,7 +3420,7 @@ module rru_tb;
     // Bursty eg_ready holds the egress back for long stretches while the planes go on. A crowded report
     // may then wait only 7 core cycles after the last release, so every credit keeps its bound.
     static task ready_traffic(input string name);
-      credit_phase_worst = 0;
+      phase_credits_clear();
       ready_mode = READY_BURSTY;
       play_model_case("inorder");
       play_model_case("reorder");
@@ -3564,6 +3592,11 @@ module rru_tb;
       fail($sformatf("+burst_packet_cells=%0d, only 1 and 2 are sent", burst_packet_cells));
       burst_packet_cells = 1;
     end
+    if ($value$plusargs("credit_margin=%d", credit_margin)
+        && (credit_margin < 0 || credit_margin > CREDIT_MARGIN_MAX)) begin
+      fail($sformatf("+credit_margin=%0d, 0 to %0d fab cycles are taken", credit_margin, CREDIT_MARGIN_MAX));
+      credit_margin = 0;
+    end
     small_beyond = $test$plusargs("beyond");
     if (small_beyond && test_name != "small")
       fail($sformatf("+beyond is for the small run, not %s", test_name));
@@ -3638,17 +3671,23 @@ module rru_tb;
         end else if (send_time[p].size() > 0) begin
           delay = ($realtime - send_time[p][0]) / fab_period;
           if (send_limit[p][0] != 0 && credit_check) begin
+            // every bound above the 10-cycle one is the saturating regime's, less any margin
             if (send_limit[p][0] == CREDIT_LIMIT && int'(delay + 0.01) > credit_worst)
               credit_worst = int'(delay + 0.01);
-            if (send_limit[p][0] == SATURATED_CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
+            if (send_limit[p][0] > CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
               credit_worst_saturated = int'(delay + 0.01);
             if (send_limit[p][0] == CREDIT_UNBOUNDED && int'(delay + 0.01) > credit_worst_unbounded)
               credit_worst_unbounded = int'(delay + 0.01);
             if (int'(delay + 0.01) > credit_phase_worst)
               credit_phase_worst = int'(delay + 0.01);
+            if (int'(delay + 0.01) > credit_plane_worst[p]) begin
+              credit_plane_worst[p] = int'(delay + 0.01);
+              credit_plane_sent[p] = send_time[p][0];
+            end
             if (send_limit[p][0] > 0 && delay > send_limit[p][0] + 0.01)
-              fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell, limit %0d", p, delay,
-                             send_limit[p][0]));
+              fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell, limit %0d%s", p, delay,
+                             send_limit[p][0], send_limit[p][0] > CREDIT_LIMIT && send_limit[p][0] < SATURATED_CREDIT_LIMIT
+                             ? $sformatf(" (%0d less a margin of %0d)", SATURATED_CREDIT_LIMIT, credit_margin) : ""));
           end
           void'(send_time[p].pop_front());
           void'(send_limit[p].pop_front());

@@ -63,6 +63,8 @@ sim-zero-start: $(TB_BUILD)/verilator/rru_tb
 # interface promises for its regime, so the window-limit message alone is no failure.
 BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-4 +burst_packet_cells=2'
 BEYOND_SEEDS ?= $(shell seq 1 30)
+# fab cycles that the saturating bursts must keep below the interface's credit bound
+BEYOND_CREDIT_MARGIN ?= 2
 
 SIM_JOBS ?= 8
 
@@ -71,12 +73,12 @@ sim-beyond: $(TB_BUILD)/verilator/rru_tb
 	@for plusargs in $(BEYOND_PLUSARGS); do for seed in $(BEYOND_SEEDS); do echo "$$plusargs +seed=$$seed"; done; done | \
 	xargs -P $(SIM_JOBS) -I{} sh -c 'name=$$(echo "{}" | sed "s/+//g; s/ /,/g"); \
 	  log=$(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)/$$name.log; \
-	  $< +test=small {} +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $< +test=small {} +credit_margin=$(BEYOND_CREDIT_MARGIN) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
 	  printf "%-44s %-4s %s%s\n" "$$name" $$result "$$(grep "^FIGURE small_burst" $$log | cut -d" " -f2- | tr "\n" " ")" \
 	    "$$(grep -m1 " ERROR " $$log | cut -d" " -f4- | cut -c1-90)"' | sort -V | tee $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt
 	@runs=$$(wc -l < $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt); passed=$$(grep -c " pass " $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt); \
-	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns"; \
+	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns, with saturating credits held $(BEYOND_CREDIT_MARGIN) fab cycles inside the bound"; \
 	[ $$runs -eq $$(( $(words $(BEYOND_SEEDS)) * 3 )) ] && [ $$passed -eq $$runs ]
 
 RANDOM_START_SEED ?= 1
