@@ -85,7 +85,7 @@
       "+test=resets +period_ns=0.645",
       "+test=reset_min +period_ns=0.645",
       "+test=errors +period_ns=0.645",
-      "+test=stall +period_ns=0.645",
+      "+test=stall +phases +period_ns=0.645",
       "+test=full +period_ns=0.645",
       "+test=regs +period_ns=0.645",
       "+test=latency +period_ns=0.645",

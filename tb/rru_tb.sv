@@ -43,6 +43,14 @@ module rru_tb;
   localparam int READY_PHASES = 5;
   localparam int READY_SEED [READY_PHASES] = '{2, 4, 5, 8, 10};
   localparam real READY_PHASE_DEADLINE_NS = 20000.0;
+  // the stall run's phase of a sender that overtakes on plane 0: the wait of plane 0 in the burst and the
+  // fab cycles after it at which E goes on plane 1, for each of its runs, and the seed, at which release
+  // 2.1 loses a packet at both core periods
+  localparam int OVERTAKE_RUNS = 16;
+  localparam int OVERTAKE_WAIT [OVERTAKE_RUNS] = '{4, 4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 6, 7, 7, 7, 7};
+  localparam int OVERTAKE_LATER [OVERTAKE_RUNS] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
+  localparam int OVERTAKE_SEED = 6;
+  localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
   localparam int BACKLOG_LIMIT = SLOTS_IDLE - 256 - 100;
@@ -165,6 +173,9 @@ module rru_tb;
   bit input_midcycle = 1'b0;
   bit small_beyond = 1'b0;
   bit run_phases = 1'b0;
+  int unsigned overtake_seed = OVERTAKE_SEED;
+  int overtake_later = 0;
+  int overtake_wait = -1;
   event clocks_restart;
   bit clocks_stop = 1'b0;
   int clocks_running = 0;
@@ -285,6 +296,8 @@ module rru_tb;
   // sender, one per plane
   cell_t urgent [PLANES][$];
   cell_t queue [PLANES][$];
+  // a queued packet that waits until another one has been sent whole, on whichever plane
+  int send_after [int];
   int credits [PLANES];
   int grants_left [PLANES];
   int grant_run [PLANES];
@@ -3176,6 +3189,21 @@ module rru_tb;
       check_counters("sequence jump");
       every_source_cases();
       check_idle("stall at rest");
+      if (run_phases)
+        stall_phases();
+    endtask
+
+    // directed cases of the reorder manager's hazards, each from a restart with its own seed
+    static task stall_phases();
+      string name;
+      int errors_before;
+      name = $sformatf("stall_overtake_s%0d", overtake_seed);
+      note($sformatf("%s: a sender that overtakes its expected packet on plane 0, with +seed=%0d", name, overtake_seed));
+      errors_before = errors;
+      restart(overtake_seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      overtake_bursts(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     static task test_full();
@@ -3526,6 +3554,143 @@ module rru_tb;
       check_idle("random at rest");
     endtask
 
+    static function bit may_send(input int id);
+      int earlier;
+      if (id < 0 || !send_after.exists(id))
+        return 1'b1;
+      earlier = send_after[id];
+      return book[earlier].sent == book[earlier].cells;
+    endfunction
+
+    // cells queued for a plane at a fab cycle counted from the start edge of a directed sequence
+    static function void send_at(input int plane, input int id, input int cycle, inout int last_send);
+      queue[plane].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: cycle - last_send});
+      last_send = cycle;
+    endfunction
+
+    // One-cell bursts two fab cycles above the window limit from the pairs of half the sources, with a run of
+    // 16 packets of one source of the other half on plane 0 every fourth burst, after the wait given. Its
+    // expected packet E goes on plane 1 the given cycles later, once E + 1 and E + 2 are sent, and E + 3 on
+    // only after E, so the sender keeps the interface's rule of two sequences ahead. E's report can then
+    // reach plane 1's head while plane 0 shows a report of its source in every cycle.
+    static function int overtake_wait_of(input int run);
+      return overtake_wait >= 0 ? overtake_wait : OVERTAKE_WAIT[run];
+    endfunction
+
+    static task overtake_bursts(input string name);
+      int period;
+      int start;
+      int attempt;
+      int last_send [PLANES];
+      int partner [PLANES][$];
+      int order [$];
+      int runs [$][$];
+      int ids [$];
+      int id;
+      int l;
+      int source;
+      int position;
+      int missing;
+      logic [15:0] expected;
+      period = int'($floor(32.0 * core_period / fab_period)) - 1;
+      for (l = 0; l < LOCAL_SOURCES; l++)
+        if (next_seq[l][0])
+          queue_packet(l % PLANES, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(100);
+      note($sformatf("%s: bursts every %0d fab cycles, %0d runs of an overtaking sender", name, period, OVERTAKE_RUNS));
+      phase_credits_clear();
+      credit_bound = SATURATED_CREDIT_LIMIT;
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      l = 0;
+      attempt = 0;
+      for (int k = 0; k < 8 + 4 * OVERTAKE_RUNS; k++) begin
+        start = 1 + k * period;
+        if (k >= 8 && k % 4 == 0) begin
+          source = LOCAL_SOURCES - OVERTAKE_RUNS + attempt;
+          expected = next_seq[source];
+          next_seq[source] += 17;
+          ids.delete();
+          for (int j = 0; j < 17; j++)
+            ids.push_back(new_record({slice, 5'(source)}, expected + 16'(j), j == 0 ? 1 : 0, 1, rnd_between(1, 32)));
+          runs.push_back(ids);
+          send_at(0, ids[1], start + overtake_wait_of(attempt), last_send[0]);
+          send_at(0, ids[2], start + overtake_wait_of(attempt) + 1, last_send[0]);
+          for (int j = 3; j < 17; j++) begin
+            send_after[ids[j]] = ids[0];
+            send_at(0, ids[j], start + overtake_wait_of(attempt) + j - 1, last_send[0]);
+          end
+
+          // plane 1 sends 7 pairs of its own, later packets first, with E among them
+          order.delete();
+          for (int i = 0; i < 7; i++) begin
+            partner[1].push_back(new_record({slice, 5'(l)}, next_seq[l], 1, 1, rnd_between(1, 32)));
+            order.push_back(new_record({slice, 5'(l)}, next_seq[l] + 16'd1, 1, 1, rnd_between(1, 32)));
+            next_seq[l] += 2;
+            l = (l + 1) % (LOCAL_SOURCES - OVERTAKE_RUNS);
+          end
+          foreach (partner[1][i])
+            order.push_back(partner[1][i]);
+          position = overtake_wait_of(attempt) + OVERTAKE_LATER[attempt] + overtake_later;
+          order.insert(position < order.size() ? position : order.size(), ids[0]);
+          foreach (order[i])
+            send_at(1, order[i], start + i, last_send[1]);
+          partner[1].delete();
+          attempt++;
+          continue;
+        end
+        for (int i = 0; i < 8; i++)
+          for (int p = 0; p < PLANES; p++) begin
+            partner[p].push_back(new_record({slice, 5'(l)}, next_seq[l], (p + 1) % PLANES, 1, rnd_between(1, 32)));
+            id = new_record({slice, 5'(l)}, next_seq[l] + 16'd1, p, 1, rnd_between(1, 32));
+            next_seq[l] += 2;
+            send_at(p, id, start + i, last_send[p]);
+            l = (l + 1) % (LOCAL_SOURCES - OVERTAKE_RUNS);
+          end
+        for (int i = 0; i < 8; i++)
+          for (int p = 0; p < PLANES; p++)
+            send_at((p + 1) % PLANES, partner[p][i], start + 8 + i, last_send[(p + 1) % PLANES]);
+        for (int p = 0; p < PLANES; p++)
+          partner[p].delete();
+      end
+      wait_sent();
+      credit_bound = CREDIT_LIMIT;
+
+      // every packet of the runs must leave; a lost one is reported once, so the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !runs_delivered(runs); cycles++)
+        @(posedge core_clk);
+      foreach (runs[a]) begin
+        missing = 0;
+        foreach (runs[a][j])
+          if (!book[runs[a][j]].delivered) begin
+            fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, run %0d of the sender whose E 0x%04h went on plane 1",
+                           name, book[runs[a][j]].source, book[runs[a][j]].sequence_number, a,
+                           book[runs[a][0]].sequence_number));
+            doom(runs[a][j]);
+            missing++;
+          end
+        if (missing > 0)
+          note($sformatf("%s: run %0d (plane 0 waiting %0d fab cycles, E %0d later) lost %0d of 17 packets", name, a,
+                         overtake_wait_of(a), OVERTAKE_LATER[a] + overtake_later, missing));
+      end
+      send_after.delete();
+      drain(100);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    static function bit runs_delivered(input int runs [$][$]);
+      foreach (runs[a, j])
+        if (!book[runs[a][j]].delivered)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     static function void finish_run();
       $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate%s", test_name,
                beats_total, credit_worst, credit_worst_saturated,
@@ -3601,8 +3766,19 @@ module rru_tb;
     if (small_beyond && test_name != "small")
       fail($sformatf("+beyond is for the small run, not %s", test_name));
     run_phases = $test$plusargs("phases");
-    if (run_phases && test_name != "ready")
-      fail($sformatf("+phases is for the ready run, not %s", test_name));
+    // another seed for the overtaking phase, and fab cycles more before its E goes on plane 1
+    if ($value$plusargs("overtake_seed=%d", overtake_seed))
+      ;
+    if ($value$plusargs("overtake_later=%d", overtake_later) && (overtake_later < 0 || overtake_later > 16)) begin
+      fail($sformatf("+overtake_later=%0d, 0 to 16 fab cycles are taken", overtake_later));
+      overtake_later = 0;
+    end
+    if ($value$plusargs("overtake_wait=%d", overtake_wait) && (overtake_wait < 0 || overtake_wait > 8)) begin
+      fail($sformatf("+overtake_wait=%0d, 0 to 8 fab cycles are taken", overtake_wait));
+      overtake_wait = -1;
+    end
+    if (run_phases && test_name != "ready" && test_name != "stall")
+      fail($sformatf("+phases is for the ready and stall runs, not %s", test_name));
     reseed(seed);
     start_clocks();
   end
@@ -3734,7 +3910,7 @@ module rru_tb;
         send = 1'b1;
       end else if (credits[p] > 0 && rnd(100) >= gap_pct[p]) begin
         if (queue[p].size() > 0) begin
-          if (since_send[p] >= queue[p][0].gap) begin
+          if (since_send[p] >= queue[p][0].gap && bench::may_send(queue[p][0].id)) begin
             item = queue[p].pop_front();
             send = 1'b1;
           end
@@ -3923,7 +4099,7 @@ module rru_tb;
     if (test_name == "small" && small_beyond)
       deadline_ns += BEYOND_PHASES * BEYOND_PHASE_DEADLINE_NS;
     if (run_phases)
-      deadline_ns += READY_PHASES * READY_PHASE_DEADLINE_NS;
+      deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
