@@ -50,6 +50,13 @@ module rru_tb;
   localparam int OVERTAKE_WAIT [OVERTAKE_RUNS] = '{4, 4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 6, 7, 7, 7, 7};
   localparam int OVERTAKE_LATER [OVERTAKE_RUNS] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
   localparam int OVERTAKE_SEED = 6;
+  // and its phase that keeps the release queue without room while eg_ready is high: packet length of the
+  // traffic around, the senders of one-cell packets in order and their rounds
+  localparam int RELEASE_GAP_CELLS = 6;
+  localparam int RELEASE_GAP_SENDERS = 4;
+  localparam int RELEASE_GAP_ROUNDS = 6;
+  localparam int RELEASE_GAP_SEED = 1;
+  localparam int STALL_PHASES = 2;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -3204,6 +3211,15 @@ module rru_tb;
       power_up(1'b1, TIMEOUT_RESET);
       overtake_bursts(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      name = $sformatf("stall_release_gap_s%0d", RELEASE_GAP_SEED);
+      note($sformatf("%s: the release queue without room while eg_ready is high, with +seed=%0d", name,
+                     RELEASE_GAP_SEED));
+      errors_before = errors;
+      restart(RELEASE_GAP_SEED);
+      power_up(1'b1, TIMEOUT_RESET);
+      release_gap_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     static task test_full();
@@ -3691,6 +3707,70 @@ module rru_tb;
       return 1'b1;
     endfunction
 
+    // Six-cell packets of 28 sources at the full rate of both planes keep the release queue without room
+    // while eg_ready stays high, and each of the other 4 sources sends 17 one-cell packets in order on
+    // plane 0. Their windows fill behind a head that waits for room, so each turns crowded, and its
+    // reports must keep waiting while the egress drains the queue.
+    static task release_gap_traffic(input string name);
+      int ids [$];
+      logic [15:0] first;
+      int missing;
+      generator_sources = LOCAL_SOURCES - RELEASE_GAP_SENDERS;
+      generator_min_cells = RELEASE_GAP_CELLS;
+      generator_max_cells = RELEASE_GAP_CELLS;
+      generator_interleave = 8;
+      generator_start_pct = 100;
+      generator_window = 15;
+      generator_backlog = 100000;
+      ready_mode = READY_HIGH;
+      note($sformatf("%s: %0d-cell packets of %0d sources at full rate, with %0d senders of one-cell packets in order",
+                     name, RELEASE_GAP_CELLS, generator_sources, RELEASE_GAP_SENDERS));
+      // traffic beyond the egress rate has no credit bound, so credits are measured only
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      generator_start = 1'b1;
+      #(300.0);
+      for (int round = 0; round < RELEASE_GAP_ROUNDS; round++)
+        for (int l = generator_sources; l < LOCAL_SOURCES; l++) begin
+          first = next_seq[l];
+          next_seq[l] += 17;
+          for (int j = 0; j < 17; j++) begin
+            ids.push_back(new_record({slice, 5'(l)}, first + 16'(j), 0, 1, rnd_between(1, 32)));
+            queue[0].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: 0});
+          end
+          wait_sent();
+          #(60.0);
+        end
+      generator_start = 1'b0;
+      credit_bound = CREDIT_LIMIT;
+
+      // a lost packet is reported once, so that the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+        @(posedge core_clk);
+      missing = 0;
+      foreach (ids[k])
+        if (!book[ids[k]].delivered) begin
+          if (missing < 4)
+            fail($sformatf("%s: source 0x%02h sequence 0x%04h of an in-order sender never left, with eg_ready high",
+                           name, book[ids[k]].source, book[ids[k]].sequence_number));
+          doom(ids[k]);
+          missing++;
+        end
+      if (missing > 0)
+        fail($sformatf("%s: %0d of the %0d packets of the in-order senders never left", name, missing, ids.size()));
+      drain(200);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    static function bit all_delivered(input int ids [$]);
+      foreach (ids[k])
+        if (!book[ids[k]].delivered)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     static function void finish_run();
       $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate%s", test_name,
                beats_total, credit_worst, credit_worst_saturated,
@@ -4099,7 +4179,7 @@ module rru_tb;
     if (test_name == "small" && small_beyond)
       deadline_ns += BEYOND_PHASES * BEYOND_PHASE_DEADLINE_NS;
     if (run_phases)
-      deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASE_DEADLINE_NS;
+      deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
