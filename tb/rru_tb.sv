@@ -56,7 +56,13 @@ module rru_tb;
   localparam int RELEASE_GAP_SENDERS = 4;
   localparam int RELEASE_GAP_ROUNDS = 6;
   localparam int RELEASE_GAP_SEED = 1;
-  localparam int STALL_PHASES = 2;
+  // and its phase of crowded heads on both planes: crowded windows reported at plane 0's head and at plane
+  // 1's, and rounds of one-cell packets of the other sources behind plane 1's
+  localparam int CROWDED_PLANE0 = 22;
+  localparam int CROWDED_PLANE1 = 3;
+  localparam int CROWDED_ROUNDS = 6;
+  localparam int CROWDED_SEED = 1;
+  localparam int STALL_PHASES = 3;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -183,6 +189,7 @@ module rru_tb;
   int unsigned overtake_seed = OVERTAKE_SEED;
   int overtake_later = 0;
   int overtake_wait = -1;
+  int unsigned crowded_seed = CROWDED_SEED;
   event clocks_restart;
   bit clocks_stop = 1'b0;
   int clocks_running = 0;
@@ -3220,6 +3227,14 @@ module rru_tb;
       power_up(1'b1, TIMEOUT_RESET);
       release_gap_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      name = $sformatf("stall_crowded_jump_s%0d", crowded_seed);
+      note($sformatf("%s: crowded heads on both planes, with +seed=%0d", name, crowded_seed));
+      errors_before = errors;
+      restart(crowded_seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      crowded_jump_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     static task test_full();
@@ -3764,6 +3779,57 @@ module rru_tb;
       check_counters(name);
     endtask
 
+    // Crowded heads on both planes. With eg_ready low the windows of the crowded sources fill to 15 complete
+    // packets behind a stored head. Once releases go on, each of them shows one further report, 22 at plane
+    // 0's head and then 3 at plane 1's, with 42 packets of the other sources behind plane 1's. Each report
+    // waits for at most 6 releases of its source, until no entry 9 or more ahead is complete. While a plane's
+    // head is crowded at most one jump goes to the other plane's crowded source before one to its own, so
+    // plane 1's source is released at least every second core cycle and each of its reports is taken within
+    // 12 core cycles and about 3 of release pipeline, 45 for the three, 31 fab cycles at 678 ps. A cell
+    // behind them waits that long at most on top of the 10 of the first regime, so its credit keeps inside
+    // the saturating bound of 47. If plane 0's crowded head always wins the jump, plane 1's source is
+    // released only in the cycles that take plane 0's reports, each after 6 releases of its own, so plane 1's
+    // three reports wait through 18 of plane 0's, about 126 core cycles, and its credits overrun 47.
+    static task crowded_jump_traffic(input string name);
+      int l;
+      int filler_first;
+      filler_first = CROWDED_PLANE0 + CROWDED_PLANE1;
+      note($sformatf("%s: %0d crowded windows reported at plane 0's head and %0d at plane 1's, %0d packets behind",
+                     name, CROWDED_PLANE0, CROWDED_PLANE1, CROWDED_ROUNDS * (LOCAL_SOURCES - filler_first)));
+      phase_credits_clear();
+      credit_bound = SATURATED_CREDIT_LIMIT;
+      ready_mode = READY_LOW;
+
+      // release queue full first, so that every crowded window keeps its expected packet
+      for (int k = 0; k < 4; k++)
+        for (l = filler_first; l < LOCAL_SOURCES; l++)
+          queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      core_cycles(100);
+
+      // crowded windows
+      for (int k = 0; k < 15; k++)
+        for (l = 0; l < filler_first; l++)
+          queue_packet(l < CROWDED_PLANE0 ? 0 : 1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      core_cycles(100);
+
+      // further reports once releases go on
+      ready_mode = READY_HIGH;
+      core_cycles(20);
+      for (l = 0; l < filler_first; l++)
+        queue_packet(l < CROWDED_PLANE0 ? 0 : 1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      for (int k = 0; k < CROWDED_ROUNDS; k++)
+        for (l = filler_first; l < LOCAL_SOURCES; l++)
+          queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(200);
+      credit_bound = CREDIT_LIMIT;
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
     static function bit all_delivered(input int ids [$]);
       foreach (ids[k])
         if (!book[ids[k]].delivered)
@@ -3857,6 +3923,8 @@ module rru_tb;
       fail($sformatf("+overtake_wait=%0d, 0 to 8 fab cycles are taken", overtake_wait));
       overtake_wait = -1;
     end
+    // and another seed for the crowded jump phase
+    void'($value$plusargs("crowded_seed=%d", crowded_seed));
     if (run_phases && test_name != "ready" && test_name != "stall")
       fail($sformatf("+phases is for the ready and stall runs, not %s", test_name));
     reseed(seed);
