@@ -3757,7 +3757,6 @@ module rru_tb;
           #(60.0);
         end
       generator_start = 1'b0;
-      credit_bound = CREDIT_LIMIT;
 
       // a lost packet is reported once, so that the drain does not wait for it
       for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
@@ -3774,6 +3773,7 @@ module rru_tb;
       if (missing > 0)
         fail($sformatf("%s: %0d of the %0d packets of the in-order senders never left", name, missing, ids.size()));
       drain(200);
+      credit_bound = CREDIT_LIMIT;
       $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
       plane_credit_figures(name);
       check_counters(name);
