@@ -189,6 +189,7 @@ module rru_tb;
   int unsigned overtake_seed = OVERTAKE_SEED;
   int overtake_later = 0;
   int overtake_wait = -1;
+  int release_gap_cells = RELEASE_GAP_CELLS;
   int unsigned crowded_seed = CROWDED_SEED;
   event clocks_restart;
   bit clocks_stop = 1'b0;
@@ -3731,15 +3732,15 @@ module rru_tb;
       logic [15:0] first;
       int missing;
       generator_sources = LOCAL_SOURCES - RELEASE_GAP_SENDERS;
-      generator_min_cells = RELEASE_GAP_CELLS;
-      generator_max_cells = RELEASE_GAP_CELLS;
+      generator_min_cells = release_gap_cells;
+      generator_max_cells = release_gap_cells;
       generator_interleave = 8;
       generator_start_pct = 100;
       generator_window = 15;
       generator_backlog = 100000;
       ready_mode = READY_HIGH;
       note($sformatf("%s: %0d-cell packets of %0d sources at full rate, with %0d senders of one-cell packets in order",
-                     name, RELEASE_GAP_CELLS, generator_sources, RELEASE_GAP_SENDERS));
+                     name, release_gap_cells, generator_sources, RELEASE_GAP_SENDERS));
       // traffic beyond the egress rate has no credit bound, so credits are measured only
       phase_credits_clear();
       credit_bound = CREDIT_UNBOUNDED;
@@ -3922,6 +3923,12 @@ module rru_tb;
     if ($value$plusargs("overtake_wait=%d", overtake_wait) && (overtake_wait < 0 || overtake_wait > 8)) begin
       fail($sformatf("+overtake_wait=%0d, 0 to 8 fab cycles are taken", overtake_wait));
       overtake_wait = -1;
+    end
+    // the release gap phase with longer packets around, beyond the egress rate
+    if ($value$plusargs("release_gap_cells=%d", release_gap_cells)
+        && (release_gap_cells < 1 || release_gap_cells > 256)) begin
+      fail($sformatf("+release_gap_cells=%0d, 1 to 256 cells are taken", release_gap_cells));
+      release_gap_cells = RELEASE_GAP_CELLS;
     end
     // and another seed for the crowded jump phase
     void'($value$plusargs("crowded_seed=%d", crowded_seed));
