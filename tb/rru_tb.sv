@@ -14,6 +14,9 @@ module rru_tb;
   localparam int CREDIT_LIMIT = 10;
   // one-cell packets beyond the window limit, from the interface's regimes of credit return
   localparam int SATURATED_CREDIT_LIMIT = 47;
+  // +credit_margin takes fab cycles off that bound for the saturating bursts, as the margin that the
+  // design must keep at the slower grade
+  localparam int CREDIT_MARGIN_MAX = SATURATED_CREDIT_LIMIT - CREDIT_LIMIT - 1;
   localparam real SATURATED_CELLS_PER_CYCLE = 0.5;
   // two-cell packets beyond the egress rate fall in neither regime, so their credits are measured only
   localparam int CREDIT_UNBOUNDED = -1;
@@ -36,6 +39,31 @@ module rru_tb;
   localparam int BEYOND_PACKET_CELLS [BEYOND_PHASES] = '{1, 1, 1, 1, 1, 2};
   localparam int BEYOND_SEED [BEYOND_PHASES] = '{1, 2, 3, 1, 26, 1};
   localparam real BEYOND_PHASE_DEADLINE_NS = 20000.0;
+  // seeds of the ready run that +phases appends to it, each replayed after a restart
+  localparam int READY_PHASES = 5;
+  localparam int READY_SEED [READY_PHASES] = '{2, 4, 5, 8, 10};
+  localparam real READY_PHASE_DEADLINE_NS = 20000.0;
+  // the stall run's phase of a sender that overtakes on plane 0: the wait of plane 0 in the burst and the
+  // fab cycles after it at which E goes on plane 1, for each of its runs, and the seed, at which release
+  // 2.1 loses a packet at both core periods
+  localparam int OVERTAKE_RUNS = 16;
+  localparam int OVERTAKE_WAIT [OVERTAKE_RUNS] = '{4, 4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 6, 7, 7, 7, 7};
+  localparam int OVERTAKE_LATER [OVERTAKE_RUNS] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
+  localparam int OVERTAKE_SEED = 6;
+  // and its phase that keeps the release queue without room while eg_ready is high: packet length of the
+  // traffic around, the senders of one-cell packets in order and their rounds
+  localparam int RELEASE_GAP_CELLS = 6;
+  localparam int RELEASE_GAP_SENDERS = 4;
+  localparam int RELEASE_GAP_ROUNDS = 6;
+  localparam int RELEASE_GAP_SEED = 1;
+  // and its phase of crowded heads on both planes: crowded windows reported at plane 0's head and at plane
+  // 1's, and rounds of one-cell packets of the other sources behind plane 1's
+  localparam int CROWDED_PLANE0 = 22;
+  localparam int CROWDED_PLANE1 = 3;
+  localparam int CROWDED_ROUNDS = 6;
+  localparam int CROWDED_SEED = 1;
+  localparam int STALL_PHASES = 3;
+  localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
   localparam int BACKLOG_LIMIT = SLOTS_IDLE - 256 - 100;
@@ -157,6 +185,12 @@ module rru_tb;
   int timeout_cycles = 32'h4000;
   bit input_midcycle = 1'b0;
   bit small_beyond = 1'b0;
+  bit run_phases = 1'b0;
+  int unsigned overtake_seed = OVERTAKE_SEED;
+  int overtake_later = 0;
+  int overtake_wait = -1;
+  int release_gap_cells = RELEASE_GAP_CELLS;
+  int unsigned crowded_seed = CROWDED_SEED;
   event clocks_restart;
   bit clocks_stop = 1'b0;
   int clocks_running = 0;
@@ -277,6 +311,8 @@ module rru_tb;
   // sender, one per plane
   cell_t urgent [PLANES][$];
   cell_t queue [PLANES][$];
+  // a queued packet that waits until another one has been sent whole, on whichever plane
+  int send_after [int];
   int credits [PLANES];
   int grants_left [PLANES];
   int grant_run [PLANES];
@@ -301,6 +337,9 @@ module rru_tb;
   int credit_worst_saturated = 0;
   int credit_worst_unbounded = -1;
   int credit_phase_worst = 0;
+  int credit_plane_worst [PLANES];
+  real credit_plane_sent [PLANES];
+  int credit_margin = 0;
   longint plane_cells [PLANES];
   real plane_first [PLANES];
   real plane_last [PLANES];
@@ -1779,7 +1818,9 @@ module rru_tb;
           regime = $sformatf("within the window limit, credits held to %0d fab cycles", CREDIT_LIMIT);
         BURSTS_SATURATING: begin
           regime = $sformatf("above the window limit, the windows saturate, credits held to %0d fab cycles",
-                             SATURATED_CREDIT_LIMIT);
+                             SATURATED_CREDIT_LIMIT - credit_margin);
+          if (credit_margin != 0)
+            regime = $sformatf("%s (%0d less a margin of %0d)", regime, SATURATED_CREDIT_LIMIT, credit_margin);
           regime = $sformatf("%s and at least %0.2f cells per core cycle delivered", regime,
                              SATURATED_CELLS_PER_CYCLE);
         end
@@ -1800,7 +1841,7 @@ module rru_tb;
       burst_stored.delete();
       burst_record = 1'b1;
       if (burst_regime == BURSTS_SATURATING)
-        credit_bound = SATURATED_CREDIT_LIMIT;
+        credit_bound = SATURATED_CREDIT_LIMIT - credit_margin;
       else if (burst_regime == BURSTS_BEYOND_EGRESS)
         credit_bound = CREDIT_UNBOUNDED;
       @(posedge fab_clk);
@@ -1863,7 +1904,7 @@ module rru_tb;
       generator_sources = 16;
 
       // out-of-order packets below the window limit keep the 10-cycle bound
-      credit_phase_worst = 0;
+      phase_credits_clear();
       window_pairs(WINDOW_PAIRS, 0, WINDOW_STORED_PER_CYCLE);
       window_pairs(WINDOW_PAIRS, 1 % PLANES, WINDOW_STORED_PER_CYCLE);
       wait_credits();
@@ -1872,7 +1913,7 @@ module rru_tb;
 
       // bursts at the window limit keep it too, and bursts above it get what their regime promises
       earlier = count_read;
-      credit_phase_worst = 0;
+      phase_credits_clear();
       window_bursts(WINDOW_BURSTS);
       judge_bursts(burst_name, {name, " in bursts"}, earlier);
       if (!backlog) begin
@@ -1887,7 +1928,7 @@ module rru_tb;
       generator_interleave = 1;
       generator_start_pct = 100;
       generator_backlog = 500;
-      credit_phase_worst = 0;
+      phase_credits_clear();
       credit_bound = SATURATED_CREDIT_LIMIT;
       generator_start = 1'b1;
       measure_egress(beats_total + 1000, 5000, gbps);
@@ -1901,7 +1942,26 @@ module rru_tb;
       check_counters(name);
       check_idle({name, " at rest"});
       $display("FIGURE %s_saturated_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures({name, "_saturated"});
     endtask
+
+    static function void phase_credits_clear();
+      credit_phase_worst = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        credit_plane_worst[p] = 0;
+        credit_plane_sent[p] = 0.0;
+      end
+    endfunction
+
+    // each plane's worst credit since the last clear, with the capture of the cell that it returned
+    static function void plane_credit_figures(input string name);
+      for (int p = 0; p < PLANES; p++) begin
+        $display("FIGURE %s_plane%0d_credit_cycles %0d", name, p, credit_plane_worst[p]);
+        if (credit_plane_worst[p] > 0)
+          note($sformatf("%s: plane %0d worst credit %0d fab cycles, for the cell captured at %0.3f ns", name, p,
+                         credit_plane_worst[p], credit_plane_sent[p]));
+      end
+    endfunction
 
     // the most cells and stores in any 32 core cycles tell whether the bursts went above the window limit
     static task judge_bursts(input string name, input string when, input longint earlier [C_COUNT]);
@@ -1915,6 +1975,7 @@ module rru_tb;
       $display("FIGURE %s_peak_cells %0d", name, cells);
       $display("FIGURE %s_peak_stored %0d", name, stored);
       $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
       limit = burst_packet_cells == 1 || stored > 16 ? "window limit" : "egress rate";
       beyond = $sformatf("bursts sent %0d cells and %0d stored packets in 32 core cycles, beyond the %s", cells,
                          stored, limit);
@@ -3143,6 +3204,38 @@ module rru_tb;
       check_counters("sequence jump");
       every_source_cases();
       check_idle("stall at rest");
+      if (run_phases)
+        stall_phases();
+    endtask
+
+    // directed cases of the reorder manager's hazards, each from a restart with its own seed
+    static task stall_phases();
+      string name;
+      int errors_before;
+      name = $sformatf("stall_overtake_s%0d", overtake_seed);
+      note($sformatf("%s: a sender that overtakes its expected packet on plane 0, with +seed=%0d", name, overtake_seed));
+      errors_before = errors;
+      restart(overtake_seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      overtake_bursts(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      name = $sformatf("stall_release_gap_s%0d", RELEASE_GAP_SEED);
+      note($sformatf("%s: the release queue without room while eg_ready is high, with +seed=%0d", name,
+                     RELEASE_GAP_SEED));
+      errors_before = errors;
+      restart(RELEASE_GAP_SEED);
+      power_up(1'b1, TIMEOUT_RESET);
+      release_gap_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      name = $sformatf("stall_crowded_jump_s%0d", crowded_seed);
+      note($sformatf("%s: crowded heads on both planes, with +seed=%0d", name, crowded_seed));
+      errors_before = errors;
+      restart(crowded_seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      crowded_jump_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     static task test_full();
@@ -3379,6 +3472,15 @@ module rru_tb;
     endtask
 
     static task test_ready();
+      ready_traffic("ready");
+      if (run_phases)
+        ready_phases();
+    endtask
+
+    // Bursty eg_ready holds the egress back for long stretches while the planes go on. A crowded report
+    // may then wait only 7 core cycles after the last release, so every credit keeps its bound.
+    static task ready_traffic(input string name);
+      phase_credits_clear();
       ready_mode = READY_BURSTY;
       play_model_case("inorder");
       play_model_case("reorder");
@@ -3400,8 +3502,26 @@ module rru_tb;
       ready_mode = READY_HIGH;
       drain(300);
       input_midcycle = 1'b0;
-      check_counters("ready");
-      check_idle("ready at rest");
+      check_counters(name);
+      check_idle({name, " at rest"});
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+    endtask
+
+    // each seed's ready pattern and traffic from a restart, as in the run of that seed alone
+    static task ready_phases();
+      string name;
+      int errors_before;
+      for (int k = 0; k < READY_PHASES; k++) begin
+        name = $sformatf("ready_s%0d", READY_SEED[k]);
+        note($sformatf("%s: the ready run with +seed=%0d", name, READY_SEED[k]));
+        errors_before = errors;
+        ready_mode = READY_HIGH;
+        ready_level = 1'b1;
+        ready_run = 0;
+        restart(READY_SEED[k]);
+        ready_traffic(name);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+      end
     endtask
 
     static task test_random();
@@ -3465,6 +3585,258 @@ module rru_tb;
       check_counters("random");
       check_idle("random at rest");
     endtask
+
+    static function bit may_send(input int id);
+      int earlier;
+      if (id < 0 || !send_after.exists(id))
+        return 1'b1;
+      earlier = send_after[id];
+      return book[earlier].sent == book[earlier].cells;
+    endfunction
+
+    // cells queued for a plane at a fab cycle counted from the start edge of a directed sequence
+    static function void send_at(input int plane, input int id, input int cycle, inout int last_send);
+      queue[plane].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: cycle - last_send});
+      last_send = cycle;
+    endfunction
+
+    // One-cell bursts two fab cycles above the window limit from the pairs of half the sources, with a run of
+    // 16 packets of one source of the other half on plane 0 every fourth burst, after the wait given. Its
+    // expected packet E goes on plane 1 the given cycles later, once E + 1 and E + 2 are sent, and E + 3 on
+    // only after E, so the sender keeps the interface's rule of two sequences ahead. E's report can then
+    // reach plane 1's head while plane 0 shows a report of its source in every cycle.
+    static function int overtake_wait_of(input int run);
+      return overtake_wait >= 0 ? overtake_wait : OVERTAKE_WAIT[run];
+    endfunction
+
+    static task overtake_bursts(input string name);
+      int period;
+      int start;
+      int attempt;
+      int last_send [PLANES];
+      int partner [PLANES][$];
+      int order [$];
+      int runs [$][$];
+      int ids [$];
+      int id;
+      int l;
+      int source;
+      int position;
+      int missing;
+      logic [15:0] expected;
+      period = int'($floor(32.0 * core_period / fab_period)) - 1;
+      for (l = 0; l < LOCAL_SOURCES; l++)
+        if (next_seq[l][0])
+          queue_packet(l % PLANES, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(100);
+      note($sformatf("%s: bursts every %0d fab cycles, %0d runs of an overtaking sender", name, period, OVERTAKE_RUNS));
+      phase_credits_clear();
+      credit_bound = SATURATED_CREDIT_LIMIT;
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      l = 0;
+      attempt = 0;
+      for (int k = 0; k < 8 + 4 * OVERTAKE_RUNS; k++) begin
+        start = 1 + k * period;
+        if (k >= 8 && k % 4 == 0) begin
+          source = LOCAL_SOURCES - OVERTAKE_RUNS + attempt;
+          expected = next_seq[source];
+          next_seq[source] += 17;
+          ids.delete();
+          for (int j = 0; j < 17; j++)
+            ids.push_back(new_record({slice, 5'(source)}, expected + 16'(j), j == 0 ? 1 : 0, 1, rnd_between(1, 32)));
+          runs.push_back(ids);
+          send_at(0, ids[1], start + overtake_wait_of(attempt), last_send[0]);
+          send_at(0, ids[2], start + overtake_wait_of(attempt) + 1, last_send[0]);
+          for (int j = 3; j < 17; j++) begin
+            send_after[ids[j]] = ids[0];
+            send_at(0, ids[j], start + overtake_wait_of(attempt) + j - 1, last_send[0]);
+          end
+
+          // plane 1 sends 7 pairs of its own, later packets first, with E among them
+          order.delete();
+          for (int i = 0; i < 7; i++) begin
+            partner[1].push_back(new_record({slice, 5'(l)}, next_seq[l], 1, 1, rnd_between(1, 32)));
+            order.push_back(new_record({slice, 5'(l)}, next_seq[l] + 16'd1, 1, 1, rnd_between(1, 32)));
+            next_seq[l] += 2;
+            l = (l + 1) % (LOCAL_SOURCES - OVERTAKE_RUNS);
+          end
+          foreach (partner[1][i])
+            order.push_back(partner[1][i]);
+          position = overtake_wait_of(attempt) + OVERTAKE_LATER[attempt] + overtake_later;
+          order.insert(position < order.size() ? position : order.size(), ids[0]);
+          foreach (order[i])
+            send_at(1, order[i], start + i, last_send[1]);
+          partner[1].delete();
+          attempt++;
+          continue;
+        end
+        for (int i = 0; i < 8; i++)
+          for (int p = 0; p < PLANES; p++) begin
+            partner[p].push_back(new_record({slice, 5'(l)}, next_seq[l], (p + 1) % PLANES, 1, rnd_between(1, 32)));
+            id = new_record({slice, 5'(l)}, next_seq[l] + 16'd1, p, 1, rnd_between(1, 32));
+            next_seq[l] += 2;
+            send_at(p, id, start + i, last_send[p]);
+            l = (l + 1) % (LOCAL_SOURCES - OVERTAKE_RUNS);
+          end
+        for (int i = 0; i < 8; i++)
+          for (int p = 0; p < PLANES; p++)
+            send_at((p + 1) % PLANES, partner[p][i], start + 8 + i, last_send[(p + 1) % PLANES]);
+        for (int p = 0; p < PLANES; p++)
+          partner[p].delete();
+      end
+      wait_sent();
+      credit_bound = CREDIT_LIMIT;
+
+      // every packet of the runs must leave; a lost one is reported once, so the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !runs_delivered(runs); cycles++)
+        @(posedge core_clk);
+      foreach (runs[a]) begin
+        missing = 0;
+        foreach (runs[a][j])
+          if (!book[runs[a][j]].delivered) begin
+            fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, run %0d of the sender whose E 0x%04h went on plane 1",
+                           name, book[runs[a][j]].source, book[runs[a][j]].sequence_number, a,
+                           book[runs[a][0]].sequence_number));
+            doom(runs[a][j]);
+            missing++;
+          end
+        if (missing > 0)
+          note($sformatf("%s: run %0d (plane 0 waiting %0d fab cycles, E %0d later) lost %0d of 17 packets", name, a,
+                         overtake_wait_of(a), OVERTAKE_LATER[a] + overtake_later, missing));
+      end
+      send_after.delete();
+      drain(100);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    static function bit runs_delivered(input int runs [$][$]);
+      foreach (runs[a, j])
+        if (!book[runs[a][j]].delivered)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Six-cell packets of 28 sources at the full rate of both planes keep the release queue without room
+    // while eg_ready stays high, and each of the other 4 sources sends 17 one-cell packets in order on
+    // plane 0. Their windows fill behind a head that waits for room, so each turns crowded, and its
+    // reports must keep waiting while the egress drains the queue.
+    static task release_gap_traffic(input string name);
+      int ids [$];
+      logic [15:0] first;
+      int missing;
+      generator_sources = LOCAL_SOURCES - RELEASE_GAP_SENDERS;
+      generator_min_cells = release_gap_cells;
+      generator_max_cells = release_gap_cells;
+      generator_interleave = 8;
+      generator_start_pct = 100;
+      generator_window = 15;
+      generator_backlog = 100000;
+      ready_mode = READY_HIGH;
+      note($sformatf("%s: %0d-cell packets of %0d sources at full rate, with %0d senders of one-cell packets in order",
+                     name, release_gap_cells, generator_sources, RELEASE_GAP_SENDERS));
+      // traffic beyond the egress rate has no credit bound, so credits are measured only
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      generator_start = 1'b1;
+      #(300.0);
+      for (int round = 0; round < RELEASE_GAP_ROUNDS; round++)
+        for (int l = generator_sources; l < LOCAL_SOURCES; l++) begin
+          first = next_seq[l];
+          next_seq[l] += 17;
+          for (int j = 0; j < 17; j++) begin
+            ids.push_back(new_record({slice, 5'(l)}, first + 16'(j), 0, 1, rnd_between(1, 32)));
+            queue[0].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: 0});
+          end
+          wait_sent();
+          #(60.0);
+        end
+      generator_start = 1'b0;
+
+      // a lost packet is reported once, so that the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+        @(posedge core_clk);
+      missing = 0;
+      foreach (ids[k])
+        if (!book[ids[k]].delivered) begin
+          if (missing < 4)
+            fail($sformatf("%s: source 0x%02h sequence 0x%04h of an in-order sender never left, with eg_ready high",
+                           name, book[ids[k]].source, book[ids[k]].sequence_number));
+          doom(ids[k]);
+          missing++;
+        end
+      if (missing > 0)
+        fail($sformatf("%s: %0d of the %0d packets of the in-order senders never left", name, missing, ids.size()));
+      drain(200);
+      credit_bound = CREDIT_LIMIT;
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    // Crowded heads on both planes. With eg_ready low the windows of the crowded sources fill to 15 complete
+    // packets behind a stored head. Once releases go on, each of them shows one further report, 22 at plane
+    // 0's head and then 3 at plane 1's, with 42 packets of the other sources behind plane 1's. Each report
+    // waits for at most 6 releases of its source, until no entry 9 or more ahead is complete. While a plane's
+    // head is crowded at most one jump goes to the other plane's crowded source before one to its own, so
+    // plane 1's source is released at least every second core cycle and each of its reports is taken within
+    // 12 core cycles and about 3 of release pipeline, 45 for the three, 31 fab cycles at 678 ps. A cell
+    // behind them waits that long at most on top of the 10 of the first regime, so its credit keeps inside
+    // the saturating bound of 47. If plane 0's crowded head always wins the jump, plane 1's source is
+    // released only in the cycles that take plane 0's reports, each after 6 releases of its own, so plane 1's
+    // three reports wait through 18 of plane 0's, about 126 core cycles, and its credits overrun 47.
+    static task crowded_jump_traffic(input string name);
+      int l;
+      int filler_first;
+      filler_first = CROWDED_PLANE0 + CROWDED_PLANE1;
+      note($sformatf("%s: %0d crowded windows reported at plane 0's head and %0d at plane 1's, %0d packets behind",
+                     name, CROWDED_PLANE0, CROWDED_PLANE1, CROWDED_ROUNDS * (LOCAL_SOURCES - filler_first)));
+      phase_credits_clear();
+      credit_bound = SATURATED_CREDIT_LIMIT;
+      ready_mode = READY_LOW;
+
+      // release queue full first, so that every crowded window keeps its expected packet
+      for (int k = 0; k < 4; k++)
+        for (l = filler_first; l < LOCAL_SOURCES; l++)
+          queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      core_cycles(100);
+
+      // crowded windows
+      for (int k = 0; k < 15; k++)
+        for (l = 0; l < filler_first; l++)
+          queue_packet(l < CROWDED_PLANE0 ? 0 : 1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      core_cycles(100);
+
+      // further reports once releases go on
+      ready_mode = READY_HIGH;
+      core_cycles(20);
+      for (l = 0; l < filler_first; l++)
+        queue_packet(l < CROWDED_PLANE0 ? 0 : 1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      for (int k = 0; k < CROWDED_ROUNDS; k++)
+        for (l = filler_first; l < LOCAL_SOURCES; l++)
+          queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      drain(200);
+      credit_bound = CREDIT_LIMIT;
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    static function bit all_delivered(input int ids [$]);
+      foreach (ids[k])
+        if (!book[ids[k]].delivered)
+          return 1'b0;
+      return 1'b1;
+    endfunction
 
     static function void finish_run();
       $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate%s", test_name,
@@ -3532,9 +3904,36 @@ module rru_tb;
       fail($sformatf("+burst_packet_cells=%0d, only 1 and 2 are sent", burst_packet_cells));
       burst_packet_cells = 1;
     end
+    if ($value$plusargs("credit_margin=%d", credit_margin)
+        && (credit_margin < 0 || credit_margin > CREDIT_MARGIN_MAX)) begin
+      fail($sformatf("+credit_margin=%0d, 0 to %0d fab cycles are taken", credit_margin, CREDIT_MARGIN_MAX));
+      credit_margin = 0;
+    end
     small_beyond = $test$plusargs("beyond");
     if (small_beyond && test_name != "small")
       fail($sformatf("+beyond is for the small run, not %s", test_name));
+    run_phases = $test$plusargs("phases");
+    // another seed for the overtaking phase, and fab cycles more before its E goes on plane 1
+    if ($value$plusargs("overtake_seed=%d", overtake_seed))
+      ;
+    if ($value$plusargs("overtake_later=%d", overtake_later) && (overtake_later < 0 || overtake_later > 16)) begin
+      fail($sformatf("+overtake_later=%0d, 0 to 16 fab cycles are taken", overtake_later));
+      overtake_later = 0;
+    end
+    if ($value$plusargs("overtake_wait=%d", overtake_wait) && (overtake_wait < 0 || overtake_wait > 8)) begin
+      fail($sformatf("+overtake_wait=%0d, 0 to 8 fab cycles are taken", overtake_wait));
+      overtake_wait = -1;
+    end
+    // the release gap phase with longer packets around, beyond the egress rate
+    if ($value$plusargs("release_gap_cells=%d", release_gap_cells)
+        && (release_gap_cells < 1 || release_gap_cells > 256)) begin
+      fail($sformatf("+release_gap_cells=%0d, 1 to 256 cells are taken", release_gap_cells));
+      release_gap_cells = RELEASE_GAP_CELLS;
+    end
+    // and another seed for the crowded jump phase
+    void'($value$plusargs("crowded_seed=%d", crowded_seed));
+    if (run_phases && test_name != "ready" && test_name != "stall")
+      fail($sformatf("+phases is for the ready and stall runs, not %s", test_name));
     reseed(seed);
     start_clocks();
   end
@@ -3603,17 +4002,23 @@ module rru_tb;
         end else if (send_time[p].size() > 0) begin
           delay = ($realtime - send_time[p][0]) / fab_period;
           if (send_limit[p][0] != 0 && credit_check) begin
+            // every bound above the 10-cycle one is the saturating regime's, less any margin
             if (send_limit[p][0] == CREDIT_LIMIT && int'(delay + 0.01) > credit_worst)
               credit_worst = int'(delay + 0.01);
-            if (send_limit[p][0] == SATURATED_CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
+            if (send_limit[p][0] > CREDIT_LIMIT && int'(delay + 0.01) > credit_worst_saturated)
               credit_worst_saturated = int'(delay + 0.01);
             if (send_limit[p][0] == CREDIT_UNBOUNDED && int'(delay + 0.01) > credit_worst_unbounded)
               credit_worst_unbounded = int'(delay + 0.01);
             if (int'(delay + 0.01) > credit_phase_worst)
               credit_phase_worst = int'(delay + 0.01);
+            if (int'(delay + 0.01) > credit_plane_worst[p]) begin
+              credit_plane_worst[p] = int'(delay + 0.01);
+              credit_plane_sent[p] = send_time[p][0];
+            end
             if (send_limit[p][0] > 0 && delay > send_limit[p][0] + 0.01)
-              fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell, limit %0d", p, delay,
-                             send_limit[p][0]));
+              fail($sformatf("plane %0d credit returned %0.0f fab cycles after its cell, limit %0d%s", p, delay,
+                             send_limit[p][0], send_limit[p][0] > CREDIT_LIMIT && send_limit[p][0] < SATURATED_CREDIT_LIMIT
+                             ? $sformatf(" (%0d less a margin of %0d)", SATURATED_CREDIT_LIMIT, credit_margin) : ""));
           end
           void'(send_time[p].pop_front());
           void'(send_limit[p].pop_front());
@@ -3660,7 +4065,7 @@ module rru_tb;
         send = 1'b1;
       end else if (credits[p] > 0 && rnd(100) >= gap_pct[p]) begin
         if (queue[p].size() > 0) begin
-          if (since_send[p] >= queue[p][0].gap) begin
+          if (since_send[p] >= queue[p][0].gap && bench::may_send(queue[p][0].id)) begin
             item = queue[p].pop_front();
             send = 1'b1;
           end
@@ -3848,6 +4253,8 @@ module rru_tb;
     endcase
     if (test_name == "small" && small_beyond)
       deadline_ns += BEYOND_PHASES * BEYOND_PHASE_DEADLINE_NS;
+    if (run_phases)
+      deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)

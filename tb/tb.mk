@@ -1,26 +1,43 @@
+# BENCH_RTL runs the bench on another tree's RTL, such as build/rtl-v2.1/rtl (a tag's, made below) or
+# a worktree's rtl folder, in a build folder of its own
+BENCH_RTL ?= rtl
+ifeq ($(BENCH_RTL),rtl)
 TB_BUILD ?= build/tb
+else
+TB_BUILD ?= build/tb-$(notdir $(patsubst %/,%,$(dir $(abspath $(BENCH_RTL)))))
+endif
 TB_PERIOD_NS ?= 0.645
 TB_SEED ?= 1
 TB_JOBS ?= 8
-TB_FILES := $(shell grep -v '^ *$$' tb/files.f)
+TB_FILE_LIST := $(TB_BUILD)/files.f
+TB_FILES := $(wildcard $(shell sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f | grep -v '^ *$$'))
 
 include tools/tools.mk
 
 # one run per line, as the design description lists them
 TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-$(TB_BUILD)/verilator/rru_tb: $(TB_FILES) tb/files.f
+$(TB_FILE_LIST): tb/files.f | $(BENCH_RTL)
+	mkdir -p $(TB_BUILD)
+	sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f > $@
+
+# a tag's RTL, for BENCH_RTL=build/rtl-TAG/rtl
+build/rtl-%/rtl:
+	mkdir -p build/rtl-$*
+	git archive $* rtl | tar -x -C build/rtl-$*
+
+$(TB_BUILD)/verilator/rru_tb: $(TB_FILES) $(TB_FILE_LIST)
 	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
-	  -Mdir $(TB_BUILD)/verilator -f tb/files.f -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
+	  -Mdir $(TB_BUILD)/verilator -f $(TB_FILE_LIST) -o rru_tb > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/verilator.log; exit 1)
 
 # every flop and memory starts from a random value, which the two-state runs otherwise set to zero
-$(TB_BUILD)/random_start/rru_tb: $(TB_FILES) tb/files.f
+$(TB_BUILD)/random_start/rru_tb: $(TB_FILES) $(TB_FILE_LIST)
 	mkdir -p $(TB_BUILD)/random_start
 	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
 	  --x-assign unique --x-initial unique \
-	  -Mdir $(TB_BUILD)/random_start -f tb/files.f -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
+	  -Mdir $(TB_BUILD)/random_start -f $(TB_FILE_LIST) -o rru_tb > $(TB_BUILD)/random_start.log 2>&1 \
 	  || (tail -20 $(TB_BUILD)/random_start.log; exit 1)
 
 .PHONY: sim sim-zero-start sim-random-start sim-beyond sim-four-state
@@ -46,6 +63,8 @@ sim-zero-start: $(TB_BUILD)/verilator/rru_tb
 # interface promises for its regime, so the window-limit message alone is no failure.
 BEYOND_PLUSARGS = '+burst_margin=-2' '+burst_margin=-1' '+burst_margin=-4 +burst_packet_cells=2'
 BEYOND_SEEDS ?= $(shell seq 1 30)
+# fab cycles that the saturating bursts must keep below the interface's credit bound
+BEYOND_CREDIT_MARGIN ?= 2
 
 SIM_JOBS ?= 8
 
@@ -54,12 +73,12 @@ sim-beyond: $(TB_BUILD)/verilator/rru_tb
 	@for plusargs in $(BEYOND_PLUSARGS); do for seed in $(BEYOND_SEEDS); do echo "$$plusargs +seed=$$seed"; done; done | \
 	xargs -P $(SIM_JOBS) -I{} sh -c 'name=$$(echo "{}" | sed "s/+//g; s/ /,/g"); \
 	  log=$(TB_BUILD)/log_beyond_$(TB_PERIOD_NS)/$$name.log; \
-	  $< +test=small {} +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $< +test=small {} +credit_margin=$(BEYOND_CREDIT_MARGIN) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
 	  printf "%-44s %-4s %s%s\n" "$$name" $$result "$$(grep "^FIGURE small_burst" $$log | cut -d" " -f2- | tr "\n" " ")" \
 	    "$$(grep -m1 " ERROR " $$log | cut -d" " -f4- | cut -c1-90)"' | sort -V | tee $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt
 	@runs=$$(wc -l < $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt); passed=$$(grep -c " pass " $(TB_BUILD)/beyond_$(TB_PERIOD_NS).txt); \
-	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns"; \
+	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns, with saturating credits held $(BEYOND_CREDIT_MARGIN) fab cycles inside the bound"; \
 	[ $$runs -eq $$(( $(words $(BEYOND_SEEDS)) * 3 )) ] && [ $$passed -eq $$runs ]
 
 RANDOM_START_SEED ?= 1
