@@ -144,6 +144,9 @@ module rru_reorder #(
   logic [1:0][1:0][26:0] store_data;
   logic [1:0] store_room;
   logic [1:0] store_pair;
+  logic [1:0] store_waiting;
+  logic [1:0][1:0] store_shut;
+  logic [1:0] write_first;
   logic [1:0] lookup_valid;
   logic [1:0] bypass;
   stored_t    bypass_data [2];
@@ -403,6 +406,7 @@ module rru_reorder #(
       .accepting       (accepting[s]),
       .grant           (grant[s]),
       .room            (room),
+      .write_first     (write_first),
       .tick            (tick),
       .timer_enable    (timer_enable),
       .kill_busy       (kill_valid || kill_pending),
@@ -520,6 +524,37 @@ module rru_reorder #(
 
   assign lookup_valid[0] = s2_valid && !s2_sequence_low[0];
   assign lookup_valid[1] = s2_valid && s2_sequence_low[0];
+
+  // A flop queue shut for 3 cycles to a report that could otherwise go gets
+  // its macro's next cycles: releases that would read that macro wait,
+  // except a crowded source's, until the queue opens again. Reads otherwise
+  // win every cycle while the release stage serves sources whose expected
+  // packets share a parity, and the queue stays shut to both planes for as
+  // long as that run of releases lasts.
+  always_comb begin
+    store_waiting = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (report_valid[p] && report[p].kind == REPORT_COMPLETE && !source_crowded[report[p].source]) begin
+        store_waiting[report[p].sequence_number[0]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_shut <= '0;
+      write_first <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (!store_waiting[b] || store_room[b]) begin
+          store_shut[b] <= '0;
+        end else if (store_shut[b] != 2'd3) begin
+          store_shut[b] <= store_shut[b] + 2'd1;
+        end
+        write_first[b] <= store_waiting[b] && !store_room[b] && store_shut[b] == 2'd3;
+      end
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     rru_reorder_bank #(

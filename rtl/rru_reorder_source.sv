@@ -14,6 +14,7 @@ module rru_reorder_source (
   // release stage
   input  logic        grant,
   input  logic        room,
+  input  logic [1:0]  write_first,
   input  logic        tick,
   input  logic        timer_enable,
   input  logic        kill_busy,
@@ -190,7 +191,7 @@ module rru_reorder_source (
   // expired implies later entries pending, and a complete head implies an
   // eligible source, which keeps the wide map tests off the grant path
   assign timeout = synchronized && head_empty && expired && timer_enable && !kill_busy && !report_here;
-  assign request = (head_complete && room)
+  assign request = (head_complete && room && (!write_first[expected[0]] || crowded))
                 || (eligible && head_lost)
                 || timeout
                 || (draining && head_empty && !report_here);
