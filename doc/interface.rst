@@ -291,8 +291,14 @@ order and without a release timeout, as long as each packet completes at most tw
 the oldest packet of its source that is not yet complete, as when the packets of a source alternate
 between two planes. A report granted in the cycle before its source turns crowded is still taken, so
 the farthest entry that a window can reach is 8 + 3 + 3 = 14, one short of its end. The design
-plan derives this regime's credit return as 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, so
-the bound of 47 holds at the slower grade with about a quarter of a ``fab_clk`` cycle to spare.
+plan derives this regime's credit return from one report of the plane taken every 4 core cycles,
+which the window macros and the crowded wait each give when both planes' head reports meet them at
+once: 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, with a quarter of a ``fab_clk`` cycle to
+spare at the slower grade. It holds while the 16 reports ahead of a cell meet no same-source tie, lost
+lane turn, second jump, shut flop queue or full release queue. While both planes' heads are crowded,
+the release stage serves them in turn, so a crowded head waits through at most one jump to the other
+plane's source before one to its own. A report waiting at a plane's head is passed by at most one
+report of its own source from the other plane.
 
 Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
 is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
@@ -759,9 +765,12 @@ so its source does not wait for a timeout. With sustained overload on every plan
 delivered packets must still take at least 90% of the egress cycles.
 
 Back-pressure on ``eg_ready`` does not stop the planes either. A report of a crowded source (see Plane
-ports and credits) waits only while packets are being released, and no longer than 7 core cycles
-after the last release. Packets that find no slot, or whose source's window is full, are dropped and
-counted, and which ones is free. Packets that do leave are complete, correct and in order.
+ports and credits) waits only while packets leave, and no longer than 7 core cycles after the last
+window release or the last packet handed to the egress reader. Packets longer than about 7 cells are
+handed over less often than that, so beyond the egress rate their traffic lets the reports of crowded
+sources through with ``eg_ready`` high, too. Packets that find no slot, or whose source's window is
+full, are dropped and counted, and which ones is free. Packets that do leave are complete, correct
+and in order.
 
 Release latency
 ===============

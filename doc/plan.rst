@@ -513,11 +513,13 @@ first and a store is written in every cycle without one. In the worst macro patt
 every two core cycles, so the egress carries at least 0.5 cells per core cycle, 256 bits x 0.5 /
 645 ps = 198.4 Gb/s (188.8 Gb/s at 678 ps).
 
-The credit return is bounded by each plane's share. The first lane is round-robin over the planes
-whose reports are eligible, so each plane is given at least every second accepted report, 0.25
-packets per core cycle at two planes. The 16 credits cover the cell itself and every cell ahead of it
-in the FIFO, so it finds at most 15 there and 4 more in the read registers, and it is read once 16 of
-those 19 have left the decide stage:
+The credit return is bounded by the rate at which the reorder manager takes each plane's reports. In
+this regime the decide stage leaves only when its plane's 16-entry report queue has room, so each of
+the 16 cells that must leave before a cell is read needs one report of its plane taken. The 16
+credits cover the cell itself and every cell ahead of it in the FIFO, so it finds at most 15 there and
+4 more in the read registers, and it is read once 16 of those 19 have left the decide stage. The
+credit of a cell on ``pl_valid`` in cycle t therefore returns at the first core edge after t, plus N
+core cycles for 16 reports, plus the read at the next core edge, the next fab edge and two fab cycles:
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +527,8 @@ those 19 have left the decide stage:
 
    * - event
      - no later than
-   * - 16 cells of the plane leave the decide stage at 0.25 per core cycle, 64 core cycles from the
-       first core edge after t
+   * - 16 reports of the plane taken, one every 4 core cycles, 64 core cycles from the first core
+       edge after t
      - t + 41.9
    * - read at the next core edge
      - t + 42.6
@@ -535,17 +537,62 @@ those 19 have left the decide stage:
    * - second flop, then the credit register: ``pl_credit`` high
      - t + 45
 
-The same count at 678 ps gives t + 47, which is the interface's bound, so the bound holds at both
-grades with two cycles to spare at 645 ps.
+The same count at 678 ps gives t + 47, the interface's bound, with a quarter of a fab cycle to spare.
+A return by t + 45 at 678 ps would need the 16 reports in 61 core cycles, 3.81 cycles each.
 
-The share assumes that each plane's oldest report is eligible about as often as the other's, as with
-one-cell packets of many sources spread over the planes. A plane whose reports keep meeting the other
-plane's report of the same source, which goes first, a full flop queue of their macro, or a crowded
-source gets less than its share, and its credits can then take longer. Above the window limit every
-window crowds in turn, and each report of a crowded source waits until the release stage's jump has
-moved its window on. Thirty seeds of each run above the limit (``make sim-beyond``) returned every
-credit within 46 cycles at 645 ps, but at 678 ps three of 90 runs took 48, 50 and 56 cycles, so the
-bound is not met there in every run (run record "Release 2.1 saturation fix").
+Two limits each give one report of a plane every 4 core cycles when both planes' head reports meet
+them at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - limit
+     - core cycles per report of one plane
+   * - window macro
+     - A stored packet takes a write and a read of its macro, so a macro that both heads need takes one
+       store every two cycles, half of them for each plane: 4.
+   * - crowded wait
+     - The head is seen crowded, the jump serves the other plane's crowded head first and then its
+       own, the source is released, its flag clears and the report is taken, and the next report
+       reaches the head a cycle later: 4.
+
+Every other wait adds to the report that it meets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - wait
+     - bound
+   * - lane turn
+     - one report of the other plane, when the second lane has no room: 1 cycle
+   * - same-source tie
+     - one report of the other plane's same source goes first, and it may itself wait a turn: 4 cycles
+   * - jump
+     - one jump to the other plane's crowded head before its own, and up to 6 releases each when the
+       window's farthest entry is 14: 14 cycles in place of 4
+   * - flop-queue room
+     - 3 cycles shut, after which releases that would read the macro wait (crowded sources' excepted):
+       9 cycles, and one more for each crowded source released from that macro meanwhile
+   * - release-queue room
+     - with ``eg_ready`` high the egress takes an item every cycle: 3 cycles
+   * - drain hold
+     - none, since no source loses its flag within the window limit
+
+One cycle of wait costs 0.68 fab cycles at 678 ps and one lost report 2.7, so the count passes t + 47
+once the 16 reports ahead of a cell meet any of these waits. Nothing in the design limits how many of
+the 16 meet them, so t + 47 is the count of the steady pattern, not a worst case over every wait. The
+margin of 2 fab cycles at 678 ps cannot be reached while two single-port window macros carry every
+stored packet: each of the two limits alone is 4 cycles a report. Two shorter crowd loops were tried
+and dropped because the two-cell bursts then lost packets for want of slots (run record "Release 2.2
+reorder hazards").
+
+Before release 2.2 the release stage could read one macro for up to 13 cycles in a row while both
+planes' heads waited on that macro's shut flop queue, and a credit took 56 cycles at 678 ps. A flop
+queue shut for 3 cycles to a report that is not crowded now holds the releases that would read its
+macro, except a crowded source's, until it opens. Thirty seeds of each run above the limit
+(``make sim-beyond``) are judged against t + 45, the bound less 2 fab cycles, at both periods.
 
 The small run (``+test=small``, seed 1) checks both regimes. Below the window limit it sends pairs of
 one-cell packets, the later sequence first on one plane and its partner 4 cycles later on the other,
