@@ -68,20 +68,41 @@ foreach corner {slow fast} {
 utl::info FLW 941 [format "clock tree: core_clk nominal arrival %.1f ps at SS and %.1f ps at FF over %d sampled register pins" \
   $nominal(slow) $nominal(fast) $count]
 
+proc pin_of {iterm} {
+  get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the tree net whose arrival
 # brings the pin nearest its nominal arrival plus offset at both corners; the best of the nearest
 # few is kept.
 # On a leaf net the pin came 15 to 25 ps late, behind the leaf's load and the wire to the pin.
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffer_delay 30.0
+# A tap loads its net with the wire to the buffer. Taps on the second level's trunks, up to 220 um
+# from them, put 160 ps of slew on a third of the tree and made it 30 ps late, so the wire that a
+# tap adds is priced beyond 40 um, and a tap may delay the net's own loads by 2 ps at most.
+# The size of the buffer sets its delay into the pin, in steps finer than a level of the tree, and
+# each size's guess is corrected by what it measured.
+set buffer_delays {BUFx2_ASAP7_75t_L 90.0 BUFx3_ASAP7_75t_L 80.0 BUFx4_ASAP7_75t_L 70.0 BUFx6f_ASAP7_75t_L 58.0
+  BUFx8_ASAP7_75t_L 52.0 BUFx12f_ASAP7_75t_L 46.0}
 set wire_delay 0.1
+set tap_reach 40.0
+set load_delay_limit 2.0
 set candidates {}
 foreach entry [tree_nets $block core_clk] {
   lassign $entry net driver
-  set arrival [late_arrival [get_pins [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]]
-  if {$arrival ne ""} {
-    lappend candidates [list $net {*}[location $driver] $arrival]
+  set arrival [late_arrival [pin_of $driver]]
+  if {$arrival eq ""} {
+    continue
   }
+  set places {}
+  set watched {}
+  foreach iterm [$net getITerms] {
+    lappend places [location $iterm]
+    if {[$iterm isInputSignal] && [llength $watched] < 3} {
+      set pin [pin_of $iterm]
+      lappend watched [list $pin [late_arrival $pin]]
+    }
+  }
+  lappend candidates [list $net $arrival $places $watched]
 }
 set schedule [open $::env(RESULTS_DIR)/skew_schedule.csv w]
 puts $schedule "pin,offset_ps"
@@ -120,7 +141,7 @@ foreach sink $sinks {
   set pin_y [expr {$pin_y / [llength $iterms]}]
   set target [expr {$nominal(slow) + $offset}]
 
-  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$number"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_macro_$number"]
   set pin_net [odb::dbNet_create $block "clknet_macro_$number"]
   $pin_net setSigType CLOCK
   [$buffer findITerm Y] connect $pin_net
@@ -132,40 +153,61 @@ foreach sink $sinks {
   set input [$buffer findITerm A]
   incr number
 
-  # each try corrects the guess of the buffer's delay by what it measured
   set best ""
-  set best_error 1e30
+  set best_score 1e30
+  set best_error 0.0
+  set best_load 0.0
   set tried {}
-  for {set try 0} {$try < 8 && abs($best_error) >= 3.0} {incr try} {
+  for {set try 0} {$try < 12 && $best_score >= 3.0} {incr try} {
     set ranked {}
     foreach candidate $candidates {
-      lassign $candidate net x y arrival
-      if {[$net getName] in $tried} {
-        continue
+      lassign $candidate net arrival places
+      set reach 1e30
+      foreach place $places {
+        lassign $place x y
+        set reach [expr {min($reach, double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu)}]
       }
-      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      lappend ranked [list [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $target)}] \
-        $net $arrival $distance]
+      dict for {master delay} $buffer_delays {
+        if {[list [$net getName] $master] in $tried} {
+          continue
+        }
+        lappend ranked [list [expr {abs($arrival + $delay + $wire_delay * $reach - $target) \
+          + max(0.0, $reach - $tap_reach)}] $master $candidate]
+      }
     }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] score net arrival distance
-    lappend tried [$net getName]
+    lassign [lindex [lsort -real -index 0 $ranked] 0] guess master candidate
+    lassign $candidate net arrival places watched
+    lappend tried [list [$net getName] $master]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
     $input connect $net
     estimate_parasitics -placement
     set error [expr {[late_arrival [get_pins $name/$terminal]] - $target}]
-    set buffer_delay [expr {$buffer_delay + $error}]
+    dict set buffer_delays $master [expr {[dict get $buffer_delays $master] + $error}]
     set fast_error [expr {[late_arrival [get_pins $name/$terminal] fast] - $nominal(fast) - $offset}]
     if {abs($fast_error) > abs($error)} {
       set error $fast_error
     }
-    if {abs($error) < abs($best_error)} {
+
+    # the delay that the net's loads took on, from the tree before any tap
+    set load_delay 0.0
+    foreach load $watched {
+      lassign $load pin before
+      set load_delay [expr {max($load_delay, [late_arrival $pin] - $before)}]
+    }
+    set score [expr {abs($error) + ($load_delay > $load_delay_limit ? 100.0 + $load_delay : 0.0)}]
+    if {$score < $best_score} {
       set best $net
+      set best_master $master
+      set best_score $score
       set best_error $error
+      set best_load $load_delay
     }
     $input disconnect
   }
+  $buffer swapMaster [[ord::get_db] findMaster $best_master]
   $input connect $best
-  utl::info FLW 942 [format "clock tree: %s from %s, %+.1f ps from its target at the worse corner" $pin_name \
-    [$best getName] $best_error]
+  utl::info FLW 942 [format "clock tree: %s from %s by %s, %+.1f ps from its target at the worse corner, its loads %+.1f ps" \
+    $pin_name [$best getName] $best_master $best_error $best_load]
   if {$offset != 0.0} {
     foreach member $members {
       puts $schedule "[string map {\\ ""} [lindex $member 0]]/[lindex $member 1],[format %g $offset]"
