@@ -13,14 +13,14 @@ FINAL_GDS = $(flow_results)/6_final.gds
 SCAN_CHAINS = $(flow_results)/scan_chains.csv
 SKEW_SCHEDULE = $(flow_results)/skew_schedule.csv
 flow_stamps = $(FLOW_BUILD)/stamps
-# threads of each session of the layout tool that the flow's own scripts run
+# threads of each session of the layout tool, in the flow and in its own scripts
 export LAYOUT_THREADS ?= 8
 flow_platform = $(FLOW_HOME)/platforms/asap7
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
-  OPENROAD_EXE=$(LAYOUT) NUM_CORES=8 SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(flow_netlist) \
   DONT_USE_CELLS='$(flow_dont_use)' $(LAYOUT_FLOW_ARGS)
 
 .PHONY: synth floorplan place cts grt route final offset-picture views paths paths-grt eco eco-round flow-ci FORCE
