@@ -78,14 +78,14 @@ proc pin_of {iterm} {
 # On a leaf net the pin came 15 to 25 ps late, behind the leaf's load and the wire to the pin.
 # A tap loads its net with the wire to the buffer. Taps on the second level's trunks, up to 220 um
 # from them, put 160 ps of slew on a third of the tree and made it 30 ps late, so the wire that a
-# tap adds is priced beyond 40 um, and a tap may delay the net's own loads by 2 ps at most.
+# tap adds is priced beyond 40 um, and the delay that a tap gives the net's own loads counts as
+# skew, like the pin's own error.
 # The size of the buffer sets its delay into the pin, in steps finer than a level of the tree, and
 # each size's guess is corrected by what it measured.
 set buffer_delays {BUFx2_ASAP7_75t_L 90.0 BUFx3_ASAP7_75t_L 80.0 BUFx4_ASAP7_75t_L 70.0 BUFx6f_ASAP7_75t_L 58.0
   BUFx8_ASAP7_75t_L 52.0 BUFx12f_ASAP7_75t_L 46.0}
 set wire_delay 0.1
 set tap_reach 40.0
-set load_delay_limit 2.0
 set candidates {}
 foreach entry [tree_nets $block core_clk] {
   lassign $entry net driver
@@ -194,7 +194,7 @@ foreach sink $sinks {
       lassign $load pin before
       set load_delay [expr {max($load_delay, [late_arrival $pin] - $before)}]
     }
-    set score [expr {abs($error) + ($load_delay > $load_delay_limit ? 100.0 + $load_delay : 0.0)}]
+    set score [expr {max(abs($error), $load_delay)}]
     if {$score < $best_score} {
       set best $net
       set best_master $master
