@@ -80,10 +80,10 @@ proc pin_of {iterm} {
 # from them, put 160 ps of slew on a third of the tree and made it 30 ps late, so the wire that a
 # tap adds is priced beyond 40 um, and the delay that a tap gives the net's own loads counts as
 # skew, like the pin's own error.
-# The size of the buffer sets its delay into the pin, in steps finer than a level of the tree, and
-# each size's guess is corrected by what it measured.
-set buffer_delays {BUFx2_ASAP7_75t_L 90.0 BUFx3_ASAP7_75t_L 80.0 BUFx4_ASAP7_75t_L 70.0 BUFx6f_ASAP7_75t_L 58.0
-  BUFx8_ASAP7_75t_L 52.0 BUFx12f_ASAP7_75t_L 46.0}
+# The size and threshold of the buffer set its delay into the pins, in steps finer than a level of
+# the tree, and each cell's guess is corrected by what it measured.
+set buffer_delays {BUFx2_ASAP7_75t_R 100.0 BUFx2_ASAP7_75t_L 90.0 BUFx3_ASAP7_75t_R 88.0 BUFx3_ASAP7_75t_L 80.0
+  BUFx4_ASAP7_75t_R 77.0 BUFx4_ASAP7_75t_L 70.0 BUFx6f_ASAP7_75t_L 58.0 BUFx8_ASAP7_75t_L 52.0 BUFx12f_ASAP7_75t_L 46.0}
 set wire_delay 0.1
 set tap_reach 40.0
 set candidates {}
@@ -158,7 +158,7 @@ foreach sink $sinks {
   set best_error 0.0
   set best_load 0.0
   set tried {}
-  for {set try 0} {$try < 12 && $best_score >= 3.0} {incr try} {
+  for {set try 0} {$try < 16 && $best_score >= 3.0} {incr try} {
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net arrival places
