@@ -24,10 +24,12 @@ utl::info FLW 940 "clock tree: [llength $::macro_clock_pins] SRAM clock pins hel
 # into the link macros, the write bus and the candidate entries, while every path into those
 # registers had 46 ps or more and their hold 42 ps or more. The chase's link_pending and read_bank
 # select the link macros' read address and missed by up to 20 ps there, with 42 ps and more into
-# them and 82 ps of hold from them. Both groups are clocked 20 ps early.
+# them and 82 ps of hold from them. Release 2.1's tree clocked the groups 38 and 34 ps early at SS
+# through its own imbalance, where 20 were planned, and its setup rested on that. With a balanced
+# tree and 20 ps the flow ended 12.4 ps short, so the groups are clocked 40 and 35 ps early.
 set ::register_groups {
-  arbiter -20.0 {u_buffer.u_arbiter.candidate_valid* u_buffer.u_arbiter.candidate_plane* u_buffer.u_arbiter.bank_first*}
-  chase -20.0 {u_egress.u_chase.link_pending* u_egress.u_chase.read_bank*}
+  arbiter -40.0 {u_buffer.u_arbiter.candidate_valid* u_buffer.u_arbiter.candidate_plane* u_buffer.u_arbiter.bank_first*}
+  chase -35.0 {u_egress.u_chase.link_pending* u_egress.u_chase.read_bank*}
 }
 set ::register_clock_pins {}
 foreach {group offset patterns} $::register_groups {
