@@ -704,13 +704,19 @@ plus any late offset stays within 380 ps, which limits a late offset to about 80
 port paths get no offset and stay within 30 ps of the mean arrival. Every offset is listed in the
 skew table.
 
-At 645 ps two groups of registers are clocked 20 ps early. The buffer arbiter's candidate, plane and
-bank-pointer registers (14 flops) decide the grant that drives the link macros' address and write
-data, the write bus and the next candidate entry. The chase's ``link_pending`` and ``read_bank``
-(5 flops) select the link macros' read address. The link macros take those paths behind a 50 ps
-setup time, so they were the last to miss, while every path into the two groups had 42 ps or more in
-hand and every hold path out of them 42 ps or more. Paths within a group keep their timing, and the
-chase loop, which runs from link macro to link macro, is not touched.
+The SRAM clock pins and the groups with an offset are left out when the tree is built, and each is
+then hung on a buffer of its own, fed from a third- or fourth-level net near it. A tap adds wire and
+load to its net, so the delay that it gives the net's other loads is counted as skew, like the pin's
+own error, and no tap goes on a second-level trunk.
+
+At 645 ps two groups of registers are clocked early. The buffer arbiter's candidate, plane and
+bank-pointer registers (14 flops), 40 ps early, decide the grant that drives the link macros' address
+and write data, the write bus and the next candidate entry. The chase's ``link_pending`` and
+``read_bank`` (5 flops), 35 ps early, select the link macros' read address. The link macros take those
+paths behind a 50 ps setup time, so they were the last to miss, while every path into the two groups
+had 42 ps or more in hand and every hold path out of them 42 ps or more. Paths within a group keep
+their timing, and the chase loop, which runs from link macro to link macro, is not touched. Release
+2.1 planned both groups at 20 ps, and its unbalanced tree clocked them 38 and 34 ps early at SS.
 
 Plane overrun
 =============

@@ -155,6 +155,15 @@ record check holds later runs.
      - route gate passed
      - 0 router violations
      - 140,191 (routed)
+   * - clock-tree
+     - release 2.1's netlist, with the clock taps, group offsets and synchronizer drivers of 1cf39b5
+     - whole flow with its ECO round
+     - -39.1 (global route); -4.9
+     - -929.5 (global route); -6.0
+     - +10.1 (global route); +13.7
+     - route gate passed
+     - 0 router violations
+     - 138,082 (routed)
 
 Records
 -------
@@ -178,3 +187,4 @@ Records
 * `Release 2.1 saturation fix <saturation-fix-2.1.rst>`_
 * `Release 2.1 sign-off <release-2.1.rst>`_
 * `Mutant score of release 2.1 <mutants-2.1.rst>`_
+* `Clock tree of release 2.2 <clock-tree-2.2.rst>`_
