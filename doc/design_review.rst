@@ -429,3 +429,74 @@ The review did not find the cause of the stall. No requirement was eased.
      - met in the 1.55 GHz release run (bench 17 of 17) and in the 1.475 GHz bin's own bench run (17
        of 17); ``make sim-beyond`` passes 90 of 90 at 645 ps and 87 of 90 at 678 ps, where three runs
        miss the credit bound (listed)
+
+Release 2.2 reorder hazards
+===========================
+
+Release 2.2 removes three hazards of the reorder manager that release 2.1's model showed once it
+carried the RTL's own release gap and a sender that the interface allows, and signs the new layout
+off in both bins (run records "Release 2.2 reorder hazards" and "Release 2.2 sign-off"). Its plan was
+reviewed in one round for failures at limits, errors and mode changes, by reading the reorder RTL,
+the model's documents, the testbench's credit bounds and the make targets. Rows K1 to K5 came of it.
+No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - K1
+     - A wait held for as long as the release queue has no room stops a plane for every low stretch of
+       ``eg_ready``, against the interface's 7-cycle clause, and a gap that counts window releases only
+       lets a crowded source's report through while the egress still drains a queue kept full by the
+       reports in flight. The listed ready run is seed 1, which passes either way.
+     - serious
+     - The 7-cycle lapse stays and restarts on every packet handed to the egress reader as well as on
+       window releases. The model keeps the RTL's room relation. Ready-run seeds 2, 4, 5, 8 and 10
+       are phases of the listed run, and the release queue kept without room with ``eg_ready`` high
+       is a phase of the stall run.
+     - ``+test=ready +phases``, ``+test=stall +phases`` (``stall_release_gap_s1``), the reorder model
+     - RESULT_K1
+   * - K2
+     - With both planes' heads crowded the jump took plane 0 whatever the turn, so plane 1's crowded
+       head waited through plane 0's crowded sources one after another. The model left the turn out.
+     - serious
+     - The jump alternates between the planes' crowded heads, so a crowded head waits through at most
+       one jump to the other plane; the RTL assertion ``crowded_head_served`` holds it in every run,
+       and the model carries the turn with the bound as an error.
+     - the assertion in every listed run, ``stall_crowded_jump_s1``, the reorder model
+     - RESULT_K2
+   * - K3
+     - At 678 ps the saturating credit derivation lands on t + 47 with a quarter of a fab cycle to
+       spare, each turn that plane 1 loses costs 2.7 fab cycles, and three of 90 runs took 48, 50 and
+       56 cycles. The trace build gave 22 where the plain build gave 56.
+     - serious
+     - The cause was found in the plain build with the bench's per-plane credit figures and a probe
+       build. A shut flop queue now holds the releases that would read its macro. The derivation was
+       redone with every wait; it cannot close with 2 fab cycles of margin at 678 ps while two
+       single-port window macros carry every stored packet, and stays open.
+     - ``make sim-beyond`` at both periods against t + 45, and the derivation in the design plan
+     - RESULT_K3
+   * - K4
+     - ``make signoff-1g475`` built the final database without the ECO round and the frozen table's
+       start database, and a rerun of the ECO round after sign-off rewrote a signed DEF with the
+       sign-off's parasitics.
+     - serious
+     - Each bin's target builds the same chain from a fresh clone: synthesis, the flow, one ECO round
+       behind a stamp of the DEF it wrote, release 2.1's database, the bin's views, the whole sign-off
+       and the own checks. ``EXPECT_DEF`` stops a second bin's run whose DEF differs.
+     - the two release runs' DEF sha256
+     - RESULT_K4
+   * - K5
+     - The run list already held the sign-off's twelve runs, release 2.1's mutant 12 was no longer
+       seen by the released fix, and release 2.2 edits the arbiter and the jump, so the draw changes.
+     - serious
+     - Every new test is a phase of a listed run. The mutants were drawn again on release 2.2's RTL
+       before tests were chosen, and each survivor has a test or a written reason.
+     - the sign-off's design and mutants checks
+     - RESULT_K5
