@@ -185,6 +185,7 @@ slack or more.
 Not checked
 ===========
 
-No sign-off run was made on this layout. The equivalence of the routed netlist with its copied
-drivers was not run, nor the crossings check. Release 2.2's RTL has not yet been run through these
-scripts.
+No whole sign-off run was made on this layout. The sign-off's crossings check alone passed on it
+(``signoff run signoff/rru-1g55-eco1.toml --only crossings``, 10 of 10), so the copied drivers keep
+the synchronizers' structure. The equivalence of the routed netlist was not checked, and release
+2.2's RTL has not yet been run through these scripts.
