@@ -5,7 +5,8 @@ cones for the layout edit.
 The release's synthesized netlist and the patched RTL's are compared register by register. A
 register whose D cone differs in structure has its cone copied from the patched netlist into the
 edit: its cells, the nets between them, and the start's nets that feed it, named by the register,
-macro or port that drives them. The start's old cone cells that then load nothing are listed too.
+macro or port that drives them. The start's old cone cells that then load nothing are listed too. A register that the patch adds is
+listed with the cones of its inputs.
 """
 
 import argparse
@@ -271,10 +272,10 @@ def main():
         start = Netlist(arguments.start)
         old_registers = set(release.registers())
         new_registers = set(patched.registers())
-        if old_registers != new_registers:
-            added = sorted(new_registers - old_registers)
-            removed = sorted(old_registers - new_registers)
-            raise InputError(f"the patch adds registers {added[:8]} or removes {removed[:8]}, which this edit does not do")
+        added_registers = sorted(new_registers - old_registers)
+        if old_registers - new_registers:
+            gone = sorted(old_registers - new_registers)
+            raise InputError(f"the patch removes registers {gone[:8]}, which this edit does not do")
         functions = read_functions(arguments.liberty)
         # A change shows as other values on random leaves, or as other leaves. A change that random
         # values never reach and that reads the same leaves is left to the equivalence proof.
@@ -283,7 +284,7 @@ def main():
         old_full = {}
         new_full = {}
         changed = []
-        for register in sorted(new_registers):
+        for register in sorted(new_registers & old_registers):
             old_pins = release.cells[register][1]
             new_pins = patched.cells[register][1]
             if input_pins(old_pins) != input_pins(new_pins):
@@ -294,7 +295,7 @@ def main():
                         or release.support(old_pins[pin], old_full, float("inf")) \
                         != patched.support(new_pins[pin], new_full, float("inf")):
                     changed.append((register, pin))
-        if not changed:
+        if not changed and not added_registers:
             raise InputError("no register's next-state logic changed")
 
         # Every function of at most SUPPORT leaves that the start already computes is taken from the
@@ -366,10 +367,17 @@ def main():
         # each cell is placed first beside the register whose cone reaches it first
         for group, (register, pin) in enumerate(changed):
             sinks.append(f"sink {{{register}}} {pin} {walk(patched.cells[register][1][pin])}")
+        # a register that the patch adds is a cell of the edit, with the cones of its inputs
+        for register in added_registers:
+            group += 1
+            master, pins = patched.cells[register]
+            connections = " ".join(f"{pin} {walk(net)}" for pin, net in sorted(pins.items())
+                                   if pin in input_pins(pins))
+            lines.append(f"register {{{register}}} {master} {group} {{{connections}}}")
         lines.extend(cone_cells)
         lines.extend(sinks)
         for net, leaf in sorted(leaves.items()):
-            if leaf[0] == "register" and leaf[1] not in start.cells:
+            if leaf[0] == "register" and leaf[1] not in start.cells and leaf[1] not in added_registers:
                 raise InputError(f"cone leaf {leaf[1]} is not in the start database")
             lines.append(f"leaf {net} {leaf[0]} " + " ".join(f"{{{part}}}" for part in leaf[1:]))
 
@@ -397,6 +405,8 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eco cones: {len(changed)} register inputs changed: " + ", ".join(f"{r}/{p}" for r, p in changed))
+    if added_registers:
+        print(f"eco cones: {len(added_registers)} registers added: " + ", ".join(added_registers))
     print(f"eco cones: {len(cone_cells)} cells in their new cones, {len(leaves)} start nets read "
           f"({len(reused)} of them computed by start logic), "
           f"{len(removed)} start cells left without load")
