@@ -302,8 +302,8 @@ report of its own source from the other plane.
 
 Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
 is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
-of them up to eight cycles above the window limit returned credits after up to 190 ``fab_clk``
-cycles. Longer packets beyond the egress rate fill the buffer too (see Overload).
+of them four cycles above the window limit returned credits after up to 46 ``fab_clk`` cycles in
+thirty seeds at each grade (up to 190 in release 2.1). Longer packets beyond the egress rate fill the buffer too (see Overload).
 
 The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells
 sent during the grant are returned after it, one a cycle and in order, and a full-rate sender keeps
