@@ -177,7 +177,7 @@ which tool runs each step.
 |---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, and `make sim-beyond` |
-| `make model` | the Murphi models of the protocol and the pipeline (not in CI) |
+| `make model`, `make model-switches` | the Murphi models of the protocol, the pipeline and the reorder manager, and the reorder model with release 2.1's logic switched back in, which shows each hazard's counterexample (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make eco` | one ECO round on the routed database, then the final database, GDS and views again |
 | `make paths`, `make paths-grt` | the three one-cycle loops, the 20 worst core_clk paths and the slack on both sides of every macro clock pin at SS, on the flow's parasitics and on those of the last sign-off run of the same DEF, or on a global-routed database |
@@ -188,11 +188,11 @@ which tool runs each step.
 | `make checks` | the project's own checks of clocks and the skew table, hold-buffer and SLVT shares, scan shift, four-state reset, the IR analysis's feed points, the views and the release latency |
 | `make power-sources` | writes the IR analysis's feed points from the final layout into `signoff/rru.common.toml` |
 | `make ir-share`, `make ir-layers` | the static IR drop of the block's grid against its 2% share, with the macros at the grade's figures, on `IR_DATABASE` and the sign-off run's per-instance power `IR_POWER`, and the same drop split by layer and via |
-| `make signoff` | synthesis, the flow with its ECO round and views, release 2.0's database from its commit, the whole sign-off of `signoff/rru-1g55-eco1.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-1g475` | after `make signoff`, the 1.475 GHz bin on the same layout: the func constraints at 678 ps in the views, the whole sign-off of `signoff/rru-1g475-eco1.toml` and the project's own checks at 678 ps |
-| `make release-2.0` | release 2.0's database, rebuilt from its commit in `build/release-2.0` |
-| `make eco-size` | the register inputs whose next state the change since release 2.0 touches, and the cells that copying their cones onto release 2.0's database would take |
-| `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS` |
+| `make signoff` | the 1.55 GHz bin from a fresh clone: synthesis, the flow with its one ECO round (behind a stamp of the DEF it wrote, so that no rerun rewrites a signed DEF) and views, release 2.1's database from its commit, the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-1g475` | the 1.475 GHz bin through the same chain, with the func constraints at 678 ps in the views, the whole sign-off of `signoff/rru-1g475.toml` and the project's own checks at 678 ps; `EXPECT_DEF=SHA256` stops it before the sign-off if the final DEF differs from the other bin's |
+| `make release-2.1`, `make release-2.0` | an earlier release's database, rebuilt from its commit in `build/release-VERSION`, with the final DEF's sha256 |
+| `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
+| `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 
 Build results go to `build/`.
