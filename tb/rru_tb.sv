@@ -45,11 +45,13 @@ module rru_tb;
   localparam real READY_PHASE_DEADLINE_NS = 20000.0;
   // the stall run's phase of a sender that overtakes on plane 0: the wait of plane 0 in the burst and the
   // fab cycles after it at which E goes on plane 1, for each of its runs, and the seed, at which release
-  // 2.1 loses a packet at both core periods
+  // 2.1 loses a packet at both core periods, and a second seed, at which a window macro whose flop queue is
+  // never held for its stores drops a packet of plane 0's run as out of window
   localparam int OVERTAKE_RUNS = 16;
   localparam int OVERTAKE_WAIT [OVERTAKE_RUNS] = '{4, 4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 6, 7, 7, 7, 7};
   localparam int OVERTAKE_LATER [OVERTAKE_RUNS] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
-  localparam int OVERTAKE_SEED = 6;
+  localparam int OVERTAKE_PHASES = 2;
+  localparam int OVERTAKE_SEED [OVERTAKE_PHASES] = '{6, 21};
   // and its phase that keeps the release queue without room while eg_ready is high: packet length of the
   // traffic around, the senders of one-cell packets in order and their rounds
   localparam int RELEASE_GAP_CELLS = 6;
@@ -62,7 +64,7 @@ module rru_tb;
   localparam int CROWDED_PLANE1 = 3;
   localparam int CROWDED_ROUNDS = 6;
   localparam int CROWDED_SEED = 1;
-  localparam int STALL_PHASES = 3;
+  localparam int STALL_PHASES = 4;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -186,7 +188,7 @@ module rru_tb;
   bit input_midcycle = 1'b0;
   bit small_beyond = 1'b0;
   bit run_phases = 1'b0;
-  int unsigned overtake_seed = OVERTAKE_SEED;
+  int unsigned overtake_seed = 0;
   int overtake_later = 0;
   int overtake_wait = -1;
   int release_gap_cells = RELEASE_GAP_CELLS;
@@ -3212,13 +3214,20 @@ module rru_tb;
     static task stall_phases();
       string name;
       int errors_before;
-      name = $sformatf("stall_overtake_s%0d", overtake_seed);
-      note($sformatf("%s: a sender that overtakes its expected packet on plane 0, with +seed=%0d", name, overtake_seed));
-      errors_before = errors;
-      restart(overtake_seed);
-      power_up(1'b1, TIMEOUT_RESET);
-      overtake_bursts(name);
-      note($sformatf("%s: %0d errors", name, errors - errors_before));
+      int unsigned seed_of_phase;
+      for (int k = 0; k < OVERTAKE_PHASES; k++) begin
+        seed_of_phase = overtake_seed != 0 ? overtake_seed : OVERTAKE_SEED[k];
+        name = $sformatf("stall_overtake_s%0d", seed_of_phase);
+        note($sformatf("%s: a sender that overtakes its expected packet on plane 0, with +seed=%0d", name,
+                       seed_of_phase));
+        errors_before = errors;
+        restart(seed_of_phase);
+        power_up(1'b1, TIMEOUT_RESET);
+        overtake_bursts(name);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+        if (overtake_seed != 0)
+          break;
+      end
 
       name = $sformatf("stall_release_gap_s%0d", RELEASE_GAP_SEED);
       note($sformatf("%s: the release queue without room while eg_ready is high, with +seed=%0d", name,
@@ -3913,7 +3922,7 @@ module rru_tb;
     if (small_beyond && test_name != "small")
       fail($sformatf("+beyond is for the small run, not %s", test_name));
     run_phases = $test$plusargs("phases");
-    // another seed for the overtaking phase, and fab cycles more before its E goes on plane 1
+    // one seed for the overtaking phase in place of its list, and fab cycles more before its E goes on plane 1
     if ($value$plusargs("overtake_seed=%d", overtake_seed))
       ;
     if ($value$plusargs("overtake_later=%d", overtake_later) && (overtake_later < 0 || overtake_later > 16)) begin
