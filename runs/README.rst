@@ -188,3 +188,4 @@ Records
 * `Release 2.1 sign-off <release-2.1.rst>`_
 * `Mutant score of release 2.1 <mutants-2.1.rst>`_
 * `Clock tree of release 2.2 <clock-tree-2.2.rst>`_
+* `Mutant score of release 2.2 <mutants-2.2.rst>`_
