@@ -40,19 +40,16 @@ $(MODEL_BUILD)/rru_reorder_stores.m: $(MODEL_SOURCE)/rru_reorder.m model/murphi/
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
-# each fix of the reorder model switched off, the release gap switched on, or the sender let
-# overtake, on the run named first, with the error that the run must end in (none: no error)
-REORDER_SWITCHES := rru_reorder:CROWD_WAIT=false:DROP_WINDOW \
-                    rru_reorder:CROWD_JUMP=false:none \
-                    rru_reorder:PLANE_TURN_KEPT=false:none \
-                    rru_reorder:RELEASE_GAP=true,EGRESS_STALLS=false:DROP_WINDOW \
-                    rru_reorder:OVERTAKE=true:DROP_WINDOW \
-                    rru_reorder_stores:STORE_PAIR=false:no.free.flop-queue.entry
+# release 2.1's logic in place of each fix of release 2.2, on the run named first, with the error
+# that the run must end in; the jump run stores its expected packets by an 8-entry release queue
+REORDER_SWITCHES := rru_reorder:TIE_TURN=false:overtaking.bound \
+                    rru_reorder:TIE_TURN=false,BOUNDS=false:DROP_WINDOW \
+                    rru_reorder:JUMP_TURN=false,PACKETS=4,OTHER_PACKETS=4,OUTPUT_DEPTH=8:jump.bound
 
 model-switches: $(MODEL_BUILD)/rru_reorder_stores.m
 	@for switch in $(REORDER_SWITCHES); do \
 	  base=$${switch%%:*}; rest=$${switch#*:}; change=$${rest%%:*}; expect=$${rest#*:}; \
-	  variant=$(MODEL_BUILD)/$${base}_$${change%%=*}; \
+	  variant=$(MODEL_BUILD)/$${base}_$$(printf %s $$change$$expect | tr -c 'a-zA-Z0-9' '_'); \
 	  if [ $$base = rru_reorder ]; then source=$(MODEL_SOURCE)/$$base.m; else source=$(MODEL_BUILD)/$$base.m; fi; \
 	  sh model/murphi/resize.sh $$source $$variant.m $$(echo $$change | tr , ' ') || exit 1; \
 	  rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$variant.c $$variant.m > /dev/null || exit 1; \

@@ -1,4 +1,4 @@
--- reorder manager of release 2.1, one rule firing per core cycle
+-- reorder manager of release 2.2, one rule firing per core cycle
 
 const
   SOURCES: 2;
@@ -8,18 +8,30 @@ const
   WINDOW: 8;
   CROWD_AT: 1;
   DEPTH: 4;
-  OUTPUT_DEPTH: 8;
+  OUTPUT_DEPTH: 15;
 
-  -- sender and egress
+  -- egress, which holds a waiting packet back for at most EGRESS_HOLD cycles in a row
   EGRESS_STALLS: true;
-  OVERTAKE: false;
+  EGRESS_HOLD: 6;
+  EGRESS_SLOWEST: false;
+
+  -- a smaller sender for counterexample runs: sequences at most this far ahead
+  SENDER_AHEAD: 2;
+  SOURCE_ON_OWN_PLANE: false;
 
   -- fixes of release 2.1, each of which can be switched off
   CROWD_WAIT: true;
-  RELEASE_GAP: false;
   CROWD_JUMP: true;
   STORE_PAIR: true;
   PLANE_TURN_KEPT: true;
+
+  -- fixes of release 2.2
+  GAP_ON_HANDOFF: true;
+  TIE_TURN: true;
+  JUMP_TURN: true;
+
+  -- the overtaking and jump bounds as errors
+  BOUNDS: true;
 
 type
   plane_t: 0..1;
@@ -75,6 +87,8 @@ var
   room: boolean;
   report_room: boolean;
   report_room_two: boolean;
+  tie_turn: plane_t;
+  passed: array [plane_t] of 0..1;
 
   -- report stage and windows
   lane: array [lane_t] of report_t;
@@ -83,6 +97,8 @@ var
   -- release and window macros
   source_above: 0..SOURCES;
   release_gap: 0..7;
+  jump_turn: plane_t;
+  jumped: array [plane_t] of 0..1;
   s2_valid: boolean;
   s2_source: source_t;
   s3: item_t;
@@ -92,6 +108,7 @@ var
   -- release queue
   held: 0..OUTPUT_DEPTH;
   newer_kept: boolean;
+  stall: 0..EGRESS_HOLD;
 
   -- sender and checks
   sender: array [source_t] of sender_t;
@@ -163,17 +180,23 @@ begin
   return window[x].map[0] & exists i: CROWD_AT..WINDOW-1 do window[x].map[i] endexists;
 end;
 
--- acceptance: plane 1 waits behind a report of its source on plane 0, and a crowded source's
--- report waits, with RELEASE_GAP only while a window release came in the last 7 cycles
+-- acceptance: of two plane heads of one source the tie turn's goes first (plane 0 in release
+-- 2.1), and a crowded source's report waits while the release gap is open
 function request_plane(p: plane_t): boolean;
+var tie: boolean;
 begin
   if !head[p].valid | !report_room | !bank[head[p].sequence % 2].store_room then
     return false;
   endif;
-  if CROWD_WAIT & !(RELEASE_GAP & release_gap = 7) & crowded(head[p].source) then
+  if CROWD_WAIT & release_gap != 7 & crowded(head[p].source) then
     return false;
   endif;
-  return p = 0 | !head[0].valid | head[0].source != head[1].source;
+  tie := head[1 - p].valid & head[1 - p].source = head[p].source;
+  if TIE_TURN then
+    return !tie | tie_turn = p;
+  else
+    return !tie | p = 0;
+  endif;
 end;
 
 -- round robin: the lowest request above the last grant, else the lowest
@@ -209,13 +232,19 @@ begin
   return -1;
 end;
 
--- the release turn jumps to a crowded source whose report waits at a plane head, plane 0 first
-function jump_source(): -1..SOURCES-1;
+function head_crowded(p: plane_t): boolean;
+begin
+  return head[p].valid & crowded(head[p].source);
+end;
+
+-- the release turn jumps to a crowded source whose report waits at a plane head, of two such
+-- heads the jump turn's (plane 0 in release 2.1)
+function jump_plane(): -1..1;
 begin
   if !CROWD_JUMP then return -1; endif;
-  for p: plane_t do
-    if head[p].valid & crowded(head[p].source) then return head[p].source; endif;
-  endfor;
+  if head_crowded(0) & head_crowded(1) & JUMP_TURN then return jump_turn; endif;
+  if head_crowded(0) then return 0; endif;
+  if head_crowded(1) then return 1; endif;
   return -1;
 end;
 
@@ -271,8 +300,15 @@ begin
     endfor;
   endfor;
   plane_above := 2;
+  tie_turn := 0;
   source_above := SOURCES;
   release_gap := 0;
+  jump_turn := 0;
+  for p: plane_t do
+    passed[p] := 0;
+    jumped[p] := 0;
+  endfor;
+  stall := 0;
   room := true;
   report_room := true;
   report_room_two := true;
@@ -292,7 +328,8 @@ end;
 
 ruleset ready: boolean do
 rule "core cycle"
-  EGRESS_STALLS | ready
+  (ready | EGRESS_STALLS & (held > 0 | newer_kept) & stall < EGRESS_HOLD)
+  & !(EGRESS_SLOWEST & ready & (held > 0 | newer_kept) & stall < EGRESS_HOLD)
 ==>
 var any_request: boolean;
 var first: -1..1;
@@ -300,6 +337,8 @@ var other: -1..1;
 var accepts: 0..2;
 var next_lane: array [lane_t] of report_t;
 var grant: -1..SOURCES-1;
+var jump_from: -1..1;
+var both_crowded: boolean;
 var jump: -1..SOURCES-1;
 var pair: array [bank_t] of boolean;
 var straight: array [lane_t] of boolean;
@@ -352,7 +391,34 @@ begin
 
   -- release choice, from registers
   grant := granted_source();
-  jump := jump_source();
+  jump_from := jump_plane();
+  both_crowded := head_crowded(0) & head_crowded(1);
+  if jump_from != -1 then
+    jump := head[jump_from].source;
+  else
+    jump := -1;
+  endif;
+
+  -- a crowded plane head sees at most one jump to the other plane's source before one to its own
+  for p: plane_t do
+    if !head_crowded(p) then
+      jumped[p] := 0;
+    elsif jump = head[p].source then
+      jumped[p] := 0;
+    else
+      assert !BOUNDS | jumped[p] = 0 "a crowded plane head waits beyond the jump bound";
+      jumped[p] := 1;
+    endif;
+  endfor;
+
+  -- a waiting plane head is passed by at most one report of its source from the other plane
+  for p: plane_t do
+    if head[p].valid & first != p & other != p
+       & (first = 1 - p | other = 1 - p) & head[1 - p].source = head[p].source then
+      assert !BOUNDS | passed[p] = 0 "a plane head is passed beyond the overtaking bound";
+      passed[p] := 1;
+    endif;
+  endfor;
 
   -- report stage: window compare
   next_window := window;
@@ -490,7 +556,8 @@ begin
   endif;
   assert place + (newer_valid ? 1 : 0) <= OUTPUT_DEPTH "the release queue overflows";
 
-  -- room for every item in flight, each report counted as one
+  -- room for every item in flight, each report counted as one; the pending and late
+  -- items reach 9 at most, so the room closes only while an item is held
   pending := 0;
   if newer_kept then pending := pending + 1; endif;
   if s3.valid then pending := pending + 1; endif;
@@ -502,11 +569,18 @@ begin
   late := accepts;
   if grant != -1 then late := late + 1; endif;
   total := held + pending + late;
+  assert OUTPUT_DEPTH != 15 | total <= OUTPUT_DEPTH - 6 | held > 0
+         "the release queue's room closes with no item held";
 
   -- registers
   room := total <= OUTPUT_DEPTH - 6;
   report_room := total <= OUTPUT_DEPTH - 1;
   report_room_two := late != 3 & total + 1 <= OUTPUT_DEPTH - 1;
+  if (held > 0 | newer_kept) & !ready then
+    stall := stall + 1;
+  else
+    stall := 0;
+  endif;
   held := place;
   newer_kept := newer_valid;
 
@@ -526,7 +600,7 @@ begin
     s3.source := s2_source;
     s3.sequence := s2_sequence;
   endif;
-  if s2_valid | !RELEASE_GAP then
+  if s2_valid | GAP_ON_HANDOFF & pop then
     release_gap := 0;
   elsif release_gap != 7 then
     release_gap := release_gap + 1;
@@ -544,34 +618,42 @@ begin
   if any_request & !(PLANE_TURN_KEPT & other != -1) then
     plane_above := first + 1;
   endif;
+  if JUMP_TURN & both_crowded then
+    jump_turn := 1 - jump_turn;
+  endif;
   if jump != -1 then
     source_above := jump;
   elsif grant != -1 then
     source_above := grant + 1;
   endif;
 
+  -- the tie turn passes on when its plane's report is taken while the other head holds the
+  -- same source
+  if TIE_TURN & (first = tie_turn | other = tie_turn) & head[1 - tie_turn].valid
+     & head[1 - tie_turn].source = head[tie_turn].source then
+    tie_turn := 1 - tie_turn;
+  endif;
+
   -- accepted reports leave their plane heads
-  if first != -1 then
-    undefine head[first];
-    head[first].valid := false;
-  endif;
-  if other != -1 then
-    undefine head[other];
-    head[other].valid := false;
-  endif;
+  for p: plane_t do
+    if first = p | other = p then
+      undefine head[p];
+      head[p].valid := false;
+      passed[p] := 0;
+      jumped[p] := 0;
+    endif;
+  endfor;
   lane := next_lane;
 end;
 end;
 
 
 -- the sender completes a packet of source x, k above its lowest one not yet complete, and the
--- report waits at the head of plane p's queue from the next cycle on. Unless OVERTAKE, it does not
--- join a plane while an earlier packet of its source waits at the other plane's head.
+-- report waits at the head of plane p's queue from the next cycle on, whatever waits at the
+-- other plane's head
 ruleset p: plane_t; x: source_t; k: 0..DISORDER-1 do
 rule "completion"
-  !head[p].valid & legal(x, k)
-  & (OVERTAKE | !head[1 - p].valid | head[1 - p].source != x
-     | head[1 - p].sequence > sender[x].low + k)
+  !head[p].valid & legal(x, k) & k <= SENDER_AHEAD & (!SOURCE_ON_OWN_PLANE | p = x)
 ==>
 begin
   head[p].valid := true;
