@@ -1,15 +1,19 @@
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model/murphi
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 3
 MODEL_SECONDS ?= 300
-MODELS := rru_protocol rru_pipeline rru_reorder rru_reorder_stores
+MODELS := rru_protocol rru_pipeline rru_reorder_window rru_reorder_pair rru_reorder_held
 
 # the reorder model restarts a finished workload, so a state that no cycle changes is a deadlock
-MODEL_DEADLOCK_rru_reorder := stuttering
-MODEL_DEADLOCK_rru_reorder_stores := stuttering
+MODEL_DEADLOCK_rru_reorder_window := stuttering
+MODEL_DEADLOCK_rru_reorder_pair := stuttering
+MODEL_DEADLOCK_rru_reorder_held := stuttering
 
-# the store run of the reorder model: five packets of one source and three of the other
-REORDER_STORES := PACKETS=5 OTHER_PACKETS=3
+# the reorder model's workloads: one source across a whole window, two sources with the egress
+# always ready, and two sources with egress holds
+REORDER_window := PACKETS=9 OTHER_PACKETS=0
+REORDER_pair := PACKETS=4 OTHER_PACKETS=4 EGRESS_STALLS=false
+REORDER_held := PACKETS=3 OTHER_PACKETS=3
 
 .PHONY: model model-switches model-python model-cases
 
@@ -33,24 +37,24 @@ $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(or $(MODEL_DEADLOCK_$*),off) --output $@ $<
 
-$(MODEL_BUILD)/rru_reorder_stores.m: $(MODEL_SOURCE)/rru_reorder.m model/murphi/resize.sh model/model.mk
+$(MODEL_BUILD)/rru_reorder_%.m: $(MODEL_SOURCE)/rru_reorder.m model/murphi/resize.sh model/model.mk
 	mkdir -p $(MODEL_BUILD)
-	sh model/murphi/resize.sh $< $@ $(REORDER_STORES)
+	sh model/murphi/resize.sh $< $@ $(REORDER_$*)
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # release 2.1's logic in place of each fix of release 2.2, on the run named first, with the error
-# that the run must end in; the jump run stores its expected packets by an 8-entry release queue
-REORDER_SWITCHES := rru_reorder:TIE_TURN=false:overtaking.bound \
-                    rru_reorder:TIE_TURN=false,BOUNDS=false:DROP_WINDOW \
-                    rru_reorder:JUMP_TURN=false,PACKETS=4,OTHER_PACKETS=4,OUTPUT_DEPTH=8:jump.bound
+# that the run must end in
+REORDER_SWITCHES := rru_reorder_window:TIE_TURN=false:overtaking.bound \
+                    rru_reorder_window:TIE_TURN=false,BOUNDS=false:DROP_WINDOW \
+                    rru_reorder_pair:JUMP_TURN=false,OUTPUT_DEPTH=8:jump.bound
 
-model-switches: $(MODEL_BUILD)/rru_reorder_stores.m
+model-switches: $(MODEL_BUILD)/rru_reorder_window.m $(MODEL_BUILD)/rru_reorder_pair.m $(MODEL_BUILD)/rru_reorder_held.m
 	@for switch in $(REORDER_SWITCHES); do \
 	  base=$${switch%%:*}; rest=$${switch#*:}; change=$${rest%%:*}; expect=$${rest#*:}; \
 	  variant=$(MODEL_BUILD)/$${base}_$$(printf %s $$change$$expect | tr -c 'a-zA-Z0-9' '_'); \
-	  if [ $$base = rru_reorder ]; then source=$(MODEL_SOURCE)/$$base.m; else source=$(MODEL_BUILD)/$$base.m; fi; \
+	  source=$(MODEL_BUILD)/$$base.m; \
 	  sh model/murphi/resize.sh $$source $$variant.m $$(echo $$change | tr , ' ') || exit 1; \
 	  rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$variant.c $$variant.m > /dev/null || exit 1; \
 	  cc -std=c11 -O2 -mcx16 -o $$variant $$variant.c -lpthread || exit 1; \
