@@ -101,6 +101,30 @@ core_clk setup from +12 to -59 ps through the clock tree (run record "Release 2.
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
 
+## Release 2.2
+
+Release 2.2 removes three hazards of release 2.1's reorder manager, two of which lost a legal packet,
+and brings the clock tree back under its skew limit (run records "Release 2.2 reorder hazards" and
+"Clock tree of release 2.2"). What changed:
+
+- The 7-cycle release gap restarts on every packet handed to the egress reader as well as on every
+  window release, so that a release queue kept full by the reports in flight no longer ends the wait
+  of a crowded source's report while the egress still drains it.
+- A tie turn decides which plane goes first among reports of one source, so a waiting report is
+  passed by at most one report of its source from the other plane.
+- With both planes' heads crowded the release jump alternates between them, so a crowded head waits
+  through at most one jump to the other plane (assertion `crowded_head_served`).
+- A window macro's flop queue that stays shut for 3 cycles holds the releases that would read its
+  macro, which removed the late credits of 49 and 56 fab cycles above the window limit.
+- Each hazard is a phase of the listed stall run that fails on release 2.1's RTL; the ready run has
+  seeds 2, 4, 5, 8 and 10 as phases; `make sim-beyond` judges the saturating bursts 2 fab cycles inside
+  the bound and reports each plane's worst credit.
+- The clock tree's SRAM and register-group taps are judged by what they do to the tree's other loads,
+  the two register groups are clocked 40 and 35 ps early, and each synchronizer's first stage gets its
+  own copy of a shared data driver.
+- The changes reach 2,083 register inputs and add eight registers, so release 2.2 is a new layout of
+  the design (`make eco-size`), held to release 2.1's outline, pins and pin order by the frozen table.
+
 ## Release 2.1
 
 Release 2.1 fixes a fault that every earlier release shares: bursts of one-cell packets above the
