@@ -9,10 +9,13 @@ foreach first [$block getInsts] {
   if {![string match *.stage1* [$first getName]]} {
     continue
   }
-  # back from the data pin through inverters and buffers to the launching flop
+  # Back from the data pin through inverters and buffers to the launching flop. The floorplan's
+  # repair can put a chain of buffers between a high-fanout flop and the first stage, as it did to
+  # plane 0's ready, so the walk goes up to 8 cells deep and counts their inversions.
   set data [[$first findITerm D] getNet]
   set source ""
-  for {set step 0} {$step < 4 && $source eq "" && $data ne "NULL"} {incr step} {
+  set inversions 0
+  for {set step 0} {$step < 8 && $source eq "" && $data ne "NULL"} {incr step} {
     set driver ""
     foreach iterm [$data getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -24,9 +27,13 @@ foreach first [$block getInsts] {
     }
     if {[[$driver getMaster] isSequential]} {
       set source $driver
+      set source_net $data
     } else {
       set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
       set data [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        incr inversions
+      }
     }
   }
   if {$source eq ""} {
@@ -62,9 +69,10 @@ foreach first [$block getInsts] {
     $second setLocation $x [expr {$y + 2 * $row_height}]
   }
 
-  # A first stage whose data net has other loads gets a copy of the net's driver for itself, beside
-  # it and kept from the repairs, so that its edge no longer follows the wire to those loads. Plane
-  # 0's ready shared an inverter with a gate 28 um away and its first stage saw 118 ps of slew.
+  # A first stage whose data net has other loads gets a driver of its own, fed from the launching
+  # flop's output net, beside it and kept from the repairs, so that its edge no longer follows the
+  # wire to those loads. Plane 0's ready shared an inverter with a gate 28 um away and its first stage
+  # saw 118 ps of slew. The driver is an inverter or a buffer, as the chain it replaces inverts or not.
   set data [$first findITerm D]
   set driver ""
   foreach iterm [[$data getNet] getITerms] {
@@ -72,14 +80,14 @@ foreach first [$block getInsts] {
       set driver [$iterm getInst]
     }
   }
-  set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength [[$data getNet] getITerms]] > 2 && ![[$driver getMaster] isSequential] && [llength $inputs] == 1} {
-    set copy [odb::dbInst_create $block [$driver getMaster] "sync_driver_$copies"]
+  if {[llength [[$data getNet] getITerms]] > 2 && ![[$driver getMaster] isSequential]} {
+    set master [expr {$inversions % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sync_driver_$copies"]
     set private [odb::dbNet_create $block "sync_data_$copies"]
     incr copies
     foreach iterm [$copy getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect [[lindex $inputs 0] getNet]
+        $iterm connect $source_net
       } elseif {[$iterm isOutputSignal]} {
         $iterm connect $private
       }
@@ -90,7 +98,7 @@ foreach first [$block getInsts] {
     $copy setPlacementStatus PLACED
     $copy setDoNotTouch 1
     $private setDoNotTouch 1
-    utl::info FLW 933 "[$first getName]: data from [$copy getName], a copy of [$driver getName]"
+    utl::info FLW 933 "[$first getName]: data from [$copy getName] ($master), fed by [$source getName] past [$driver getName]"
   }
   utl::info FLW 931 [format "%s and its second stage placed beside %s" [$first getName] [$source getName]]
 }

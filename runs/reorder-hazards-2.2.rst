@@ -83,7 +83,77 @@ Seeds 1 to 8 of the phase (``+crowded_seed``) gave 59 to 72 cycles on release 2.
 release 2.2. With the jump turn frozen in a copy of release 2.2's RTL, the phase fails with the same 62
 and 67 cycles and no other phase fails.
 
-MODEL_SECTION
+Model
+=====
+
+The reorder model (``model/murphi/rru_reorder.m``) now carries the RTL's 3-bit release gap, restarted
+by window releases and, in release 2.2's logic, by hand-offs to the egress reader; the 15-entry
+release queue with the RTL's room relation, in which the room closes only while an item is held
+(an assertion checks it); a sender that may overtake within the two-ahead rule; the tie turn and the
+jump turn; and the overtaking and jump bounds as errors. The egress may hold a waiting packet for up
+to 6 cycles in a row, so that the 2.2 gap lapses only with the queue empty and the interface's drops
+after a 7-cycle hold are not errors. The full two-source workload (9 and 2 packets) reached 73.4
+million states in 1,598 s without an error and did not end, so ``make model`` proves release 2.2's
+logic in three runs that each end within five minutes (3 threads):
+
+.. list-table:: ``make model``
+   :header-rows: 1
+
+   * - run
+     - workload
+     - states
+     - time
+     - result
+   * - window
+     - 9 packets of one source, egress holds up to 6 cycles: every tie and overtaking case, the crowd
+       wait, the gap and the room as one source fills them
+     - 4,593,075
+     - 74 s
+     - pass
+   * - pair
+     - 4 and 4 packets, egress always ready: both sources crowded at once, the jump turn and its bound
+     - 9,758,708
+     - 113 s
+     - pass
+   * - held
+     - 3 and 3 packets, egress holds up to 6 cycles: the room closing while both sources store
+     - 2,315,389
+     - 35 s
+     - pass
+
+``make model-switches`` puts release 2.1's logic back, one fix at a time:
+
+.. list-table:: ``make model-switches``
+   :header-rows: 1
+
+   * - switch
+     - run
+     - states, time
+     - error
+   * - ``TIE_TURN=false``
+     - window
+     - 650, 1 s
+     - overtaking bound, 6 cycles
+   * - ``TIE_TURN=false,BOUNDS=false``
+     - window
+     - 499,050, 4 s
+     - ``DROP_WINDOW``, 7 cycles: source 0's packet 0 waits at plane 1's head while plane 0 shows 3, 5,
+       4 and 8, and 8 is dropped
+   * - ``JUMP_TURN=false,OUTPUT_DEPTH=8``
+     - pair
+     - 4,514,887, 30 s
+     - jump bound, 5 cycles: both sources turn crowded and the jump takes plane 0's source twice
+
+The jump's counterexample needs an 8-entry release queue, so that the room closes and both windows
+store their first packet; at the RTL's 15 entries the room closes only under egress holds, and 3 and
+3 packets with holds end without an error while 4 and 4 do not end in time. The bench's
+``stall_crowded_jump_s1`` closes the room by holding ``eg_ready`` low instead. The release gap's hazard
+has no counterexample in the model: with two sources and plane queues one report deep, the room stays
+closed only while 6 or more packets are held, and the window can be at most 3 ahead when its expected
+packet is stored. The bench shows the hazard at full size, where 28 sources, 16-deep report queues and
+discarded reports break those limits. The model leaves out lost and discarded reports, the
+synchronized flag and drains, the kill, resets, the descriptor, the egress reader, holds of 7 cycles
+or more, plane queues beyond their heads and sources beyond two (``model/README.rst``).
 
 Credits above the window limit
 ==============================
