@@ -4010,6 +4010,8 @@ module rru_tb;
           grant_run[p]++;
         end else if (send_time[p].size() > 0) begin
           delay = ($realtime - send_time[p][0]) / fab_period;
+          if (send_limit[p][0] != 0 && credit_check && credit_probe != null)
+            credit_probe.returned(p, send_time[p][0], delay);
           if (send_limit[p][0] != 0 && credit_check) begin
             // every bound above the 10-cycle one is the saturating regime's, less any margin
             if (send_limit[p][0] == CREDIT_LIMIT && int'(delay + 0.01) > credit_worst)

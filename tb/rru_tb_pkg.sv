@@ -129,4 +129,11 @@ package rru_tb_pkg;
     realtime last_capture;
   } packet_t;
 
+  // a probe build's hook on every credit return that the bench checks
+  virtual class credit_listener;
+    pure virtual function void returned(input int plane, input real sent, input real delay);
+  endclass
+
+  credit_listener credit_probe;
+
 endpackage
