@@ -118,3 +118,27 @@ trace-reorder:
 	  || (tail -20 $(TB_BUILD)/trace.log; exit 1)
 	$(TB_BUILD)/trace/rru_tb $(TRACE_ARGS) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/trace/run.log 2>&1; \
 	  grep TRACE $(TB_BUILD)/trace/run.log > $(TB_BUILD)/trace/trace.txt; wc -l < $(TB_BUILD)/trace/trace.txt
+
+# Late plane credits, each with what kept the head report from its grant over the cell's wait, for the
+# RTL in BENCH_RTL (release 2.1's is build/rtl-v2.1/rtl). The probe reads the design's internal signals,
+# which a netlist does not have, so it is bound in only in this build of its own.
+PROBE_ARGS ?= +test=small +burst_margin=-1 +seed=21 +credit_probe=45 +period_ns=0.678
+PROBE_BUILD = $(TB_BUILD)/credit_probe
+
+$(PROBE_BUILD)/files.f: $(TB_FILE_LIST)
+	mkdir -p $(PROBE_BUILD)
+	cat $< > $@ && echo tb/rru_credit_probe.sv >> $@
+
+$(PROBE_BUILD)/rru_tb: $(TB_FILES) tb/rru_credit_probe.sv $(PROBE_BUILD)/files.f
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
+	  -Mdir $(PROBE_BUILD) -f $(PROBE_BUILD)/files.f -o rru_tb > $(TB_BUILD)/credit_probe.log 2>&1 \
+	  || (tail -20 $(TB_BUILD)/credit_probe.log; exit 1)
+
+# A failing run ends on the bench's closing $$error, which would stop the simulator ahead of the probe's
+# summary, so errors do not stop it here.
+.PHONY: credit-probe
+credit-probe: $(PROBE_BUILD)/rru_tb
+	$< +verilator+error+limit+1000 $(PROBE_ARGS) > $(PROBE_BUILD)/run.log 2>&1; \
+	  grep -E '^PROBE|^FIGURE|^BENCH' $(PROBE_BUILD)/run.log; \
+	  grep -q '^PROBE plane 0 worst credit' $(PROBE_BUILD)/run.log \
+	  || { echo "no probe summary in $(PROBE_BUILD)/run.log"; exit 1; }

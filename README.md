@@ -218,6 +218,7 @@ which tool runs each step.
 | `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
+| `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
 Build results go to `build/`.
 
