@@ -182,10 +182,55 @@ first stages got one.
 Every first stage stays within 2.5 um of its launching flop, and the crossings keep 369.9 ps of
 slack or more.
 
+Release 2.2's netlist through the same scripts
+==============================================
+
+The same clock tree scripts ran on release 2.2's netlist twice. The first layout (commit 69be2d1) met
+the skew limit with less margin than release 2.1's netlist did, and left plane 0's ready synchronizer
+29.3 um from its flop at 104.2 ps of slew: the floorplan's repair had put four buffers between the
+ready flop and the first stage, deeper than the placement script's walk of four cells, which then left
+the stage where the placer had put it. The walk now goes eight cells deep and feeds the first stage's
+own driver from the flop's output net, an inverter or a buffer as the chain inverts or not. The second
+layout (commit db87670) is release 2.2's.
+
+.. list-table:: core_clk tree and timing after the ECO round, flow's parasitics
+   :header-rows: 1
+
+   * - figure
+     - release 2.1's netlist (1cf39b5)
+     - release 2.2, first layout (69be2d1)
+     - release 2.2 (db87670)
+   * - skew without offsets at SS, FF, check-clocks
+     - 33.7, 29.3 ps
+     - 48.0, 34.4 ps
+     - 25.6, 20.9 ps
+   * - insertion at SS, FF
+     - 282.9, 176.5 ps
+     - 293.0, 181.8 ps
+     - 271.5, 166.1 ps
+   * - setup WNS at SS
+     - -4.9 ps
+     - +10.7 ps
+     - +10.7 ps
+   * - hold WNS at FF
+     - +13.7 ps
+     - +14.1 ps
+     - +13.3 ps
+   * - plane 0 ready synchronizer, slew and distance
+     - 34.1 ps
+     - 104.2 ps, 29.3 um
+     - 21.9 ps, 1.5 um
+
+Small netlist changes still move the tree: the two layouts of release 2.2 differ by one synchronizer
+driver and its placement, and their core_clk skew differs by 22 ps. Setup after the ECO round came out
+at +10.7 ps in both, and at -4.9 ps on release 2.1's netlist, so setup still moves by about 15 ps
+between netlists, against 71 ps (+12 to -59) before. The first stages' slew on release 2.2 is 13.4 to
+53.7 ps, every first stage within 4.8 um of its launching flop.
+
 Not checked
 ===========
 
-No whole sign-off run was made on this layout. The sign-off's crossings check alone passed on it
-(``signoff run signoff/rru-1g55-eco1.toml --only crossings``, 10 of 10), so the copied drivers keep
-the synchronizers' structure. The equivalence of the routed netlist was not checked, and release
-2.2's RTL has not yet been run through these scripts.
+No whole sign-off run was made on the layout of release 2.1's netlist. The sign-off's crossings check
+alone passed on it (``signoff run signoff/rru-1g55-eco1.toml --only crossings``, 10 of 10), so the
+copied drivers keep the synchronizers' structure. The sign-off of release 2.2's layout is in the record
+"Release 2.2 sign-off".
