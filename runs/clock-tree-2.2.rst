@@ -224,7 +224,7 @@ layout (commit db87670) is release 2.2's.
 Small netlist changes still move the tree: the two layouts of release 2.2 differ by one synchronizer
 driver and its placement, and their core_clk skew differs by 22 ps. Setup after the ECO round came out
 at +10.7 ps in both, and at -4.9 ps on release 2.1's netlist, so setup still moves by about 15 ps
-between netlists, against 71 ps (+12 to -59) before. The first stages' slew on release 2.2 is 13.4 to
+between netlists, against 71 ps (+12 to -59) before. The first stages' slew on release 2.2 is 15.7 to
 53.7 ps, every first stage within 4.8 um of its launching flop.
 
 Not checked
