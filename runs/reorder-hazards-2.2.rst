@@ -232,4 +232,21 @@ Two bench findings on release 2.2 lie outside the twelve runs:
   than 7 cycles apart, so the gap lapses. Packets of 6 to 12 cells pass, 14 cells or more fail. The
   interface's Overload section now says that such traffic lets crowded reports through.
 
-LAYOUT_SECTION
+New layout
+==========
+
+``make eco-size`` measured the changes against release 2.1's database, rebuilt from its commit: 2,083
+register inputs change, since the report grants feed the ingress report queues of both planes, and
+eight registers are added (``tie_turn``, ``jump_turn``, ``store_shut`` and ``write_first``). Copying
+their cones would add 4,928 cells, 3,685 of the 4,382 nets they read being computed by release 2.1's
+logic already, and would leave 4,985 cells without load. Release 2.2 is therefore a new layout of the
+design, held to release 2.1's outline, pins and pin order by the frozen table of both configurations.
+
+Release 2.1's database rebuilds unchanged from its commit: ``make release-2.1`` gave the final DEF
+sha256 ``94debb2b24cda90c8dd8aa9c71a3eae33a3ee5f5f2d7a69aeb834637e7d26bf2``, the sha256 that release
+2.1's sign-off run recorded for its DEF. The release runs of release 2.2 rebuilt it again (record
+"Release 2.2 sign-off").
+
+The clock tree's cause and fix, and the figures of both netlists through the same scripts, are in the
+record "Clock tree of release 2.2". The layout of release 2.2 came out at +10.7 ps of core_clk setup
+and +13.3 ps of hold in the flow, with 25.6 ps of core_clk skew without offsets at SS.
