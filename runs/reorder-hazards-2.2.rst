@@ -160,8 +160,19 @@ Credits above the window limit
 
 At 678 ps release 2.1 returned credits after 48, 50 and 56 fab cycles in 3 of 90 runs of
 ``make sim-beyond``. The plain build reproduces them. The bench now reports each plane's worst credit,
-and a probe build, off unless ``+credit_probe=N``, counted per core cycle what kept each plane's head
-report from its grant. The probe left every credit figure of the 90 runs unchanged.
+and a probe build (``make credit-probe``, which binds ``tb/rru_credit_probe.sv`` into a bench build
+of its own, on the RTL in ``BENCH_RTL``) counts per core cycle what kept each plane's head report from
+its grant. The probe left every credit figure of the 90 runs unchanged. On release 2.1's RTL
+(``make credit-probe BENCH_RTL=build/rtl-v2.1/rtl``, margin -1, seed 21, 678 ps) it prints:
+
+.. code-block:: text
+
+   PROBE 9758350 plane 0 credit 56 fab cycles, cell at 9702.350 ns, 83 core cycles
+   PROBE   plane 0: first 8 second 13 ... tie 0 crowd_own 0 crowd_other 0 report_room 0 store_room 61 ...
+   PROBE   plane 1: first 18 second 5 ... tie 0 crowd_own 0 crowd_other 0 report_room 0 store_room 57 ...
+   PROBE   shared: read_even 42 write_even 16 read_odd 41 write_odd 26 window_release 83 straight_release 2 jump 0
+
+On release 2.2's RTL the same case returns every credit within 34 fab cycles.
 
 Two causes were found. At margin -1, seed 21 (plane 0, 56 cycles), both planes' head reports waited on
 the same window macro's flop queue for 61 and 57 of the cell's 83 core cycles, while the release stage
