@@ -164,6 +164,34 @@ record check holds later runs.
      - route gate passed
      - 0 router violations
      - 138,082 (routed)
+   * - trial-2.2
+     - release 2.2's tie and jump turns and release gap, release 2.1's clock tree scripts (64729e4)
+     - global route
+     - -131.9 (global route)
+     - -601.9 (global route)
+     - +10.0 (global route)
+     - route gate failed on setup
+     - not routed
+     - 137,992 (global route)
+   * - fix-2.2-a
+     - release 2.2's RTL with the flop-queue hold and the new clock tree scripts (69be2d1); the first
+       release run was stopped after its flow, whose DEF matched this one's
+     - whole flow with the ECO round, GDS, views, own checks
+     - -19.9 (global route); +10.7
+     - -60.4 (global route); 0
+     - +10.1 (global route); +14.1
+     - route gate passed
+     - 0 router violations
+     - 140,447 (routed)
+   * - release-2.2
+     - fix-2.2-a with the synchronizer walk 8 cells deep (db87670)
+     - whole flow with the ECO round, GDS, views, own checks; the release runs of both bins
+     - -52.9 (global route); +10.7
+     - -239.4 (global route); 0
+     - +10.1 (global route); +13.3
+     - route gate passed
+     - 0 router violations
+     - 139,857 (routed)
 
 Records
 -------
@@ -189,3 +217,4 @@ Records
 * `Mutant score of release 2.1 <mutants-2.1.rst>`_
 * `Clock tree of release 2.2 <clock-tree-2.2.rst>`_
 * `Mutant score of release 2.2 <mutants-2.2.rst>`_
+* `Release 2.2 reorder hazards <reorder-hazards-2.2.rst>`_
