@@ -621,7 +621,8 @@ saturation fix"). The crowded windows of Reorder fix it. Six runs above the limi
 bins: ``+burst_margin=-2`` at seeds 1 to 3, ``+burst_margin=-1`` at seeds 1 and 26, and two-cell
 bursts four cycles above the limit (``+burst_packet_cells=2``), which fill the buffer rather than the
 windows. In these the bench expects every packet, in order, no release timeout, at least 0.5 cells
-per core cycle and, for one-cell packets, every credit within t + 47.
+per core cycle and, for one-cell packets, every credit within t + 47. ``make sim-beyond`` runs thirty
+seeds of each at a period and holds the one-cell bursts to t + 45, two fab cycles inside the bound.
 
 The sign-off takes at most twelve runs, so the six are phases of one run, ``+test=small +beyond``,
 after the small run itself. Before each phase the testbench asserts every reset, stops every clock
@@ -629,6 +630,18 @@ low, reseeds its random source with the phase's seed and starts the clocks again
 that this seed draws at time zero. It then replays the small run up to the end of its bursts, so each
 phase sends exactly the traffic of the run alone and prints the same figures under its own name (for
 example ``small_beyond_m2_s1_credit_cycles``).
+
+The reorder manager's arbitration has phases of two other listed runs in the same way. The stall run
+(``+test=stall +phases``) adds the plane overtaking case at seeds 6 and 21, in which a sender's
+expected packet goes on plane 1 while its next 16 go on plane 0 inside one-cell bursts two cycles
+above the window limit; the release gap case, in which six-cell packets of 28 sources at the full rate
+of both planes keep the release queue without room while ``eg_ready`` stays high and four senders send
+one-cell packets in order on plane 0; and the crowded jump case, in which 25 windows are filled to 15
+complete packets behind a low ``eg_ready`` and both planes then report crowded sources. Every packet
+must leave in order, no window may drop one and every credit must meet its bound. The ready run
+(``+test=ready +phases``) repeats its bursty ``eg_ready`` at seeds 2, 4, 5, 8 and 10 and holds every
+credit to t + 10. Each of these phases fails on release 2.1's reorder manager (run record "Release 2.2
+reorder hazards").
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
