@@ -640,8 +640,8 @@ one-cell packets in order on plane 0; and the crowded jump case, in which 25 win
 complete packets behind a low ``eg_ready`` and both planes then report crowded sources. Every packet
 must leave in order, no window may drop one and every credit must meet its bound. The ready run
 (``+test=ready +phases``) repeats its bursty ``eg_ready`` at seeds 2, 4, 5, 8 and 10 and holds every
-credit to t + 10. Each of these phases fails on release 2.1's reorder manager (run record "Release 2.2
-reorder hazards").
+credit to t + 10. The stall run's phases fail on release 2.1's reorder manager, and the ready run's on
+a wait held without its 7-cycle lapse (run record "Release 2.2 reorder hazards").
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
