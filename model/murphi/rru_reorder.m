@@ -19,6 +19,10 @@ const
   SENDER_AHEAD: 2;
   SOURCE_ON_OWN_PLANE: false;
 
+  -- a further source on each plane whose every packet is discarded at ingress; such a source never
+  -- adopts a sequence, so its reports only take a release queue entry, which needs no room
+  DISCARDING: false;
+
   -- fixes of release 2.1, each of which can be switched off
   CROWD_WAIT: true;
   CROWD_JUMP: true;
@@ -38,6 +42,7 @@ type
   lane_t: 0..1;
   bank_t: 0..1;
   source_t: 0..SOURCES-1;
+  reporter_t: 0..SOURCES+1;
   sequence_t: 0..PACKETS-1;
   number_t: 0..PACKETS+WINDOW;
   slot_t: 0..DEPTH-1;
@@ -45,7 +50,7 @@ type
 
   report_t: record
     valid: boolean;
-    source: source_t;
+    source: reporter_t;
     sequence: sequence_t;
   end;
 
@@ -175,8 +180,9 @@ begin
   return false;
 end;
 
-function crowded(x: source_t): boolean;
+function crowded(x: reporter_t): boolean;
 begin
+  if x >= SOURCES then return false; endif;
   return window[x].map[0] & exists i: CROWD_AT..WINDOW-1 do window[x].map[i] endexists;
 end;
 
@@ -185,7 +191,10 @@ end;
 function request_plane(p: plane_t): boolean;
 var tie: boolean;
 begin
-  if !head[p].valid | !report_room | !bank[head[p].sequence % 2].store_room then
+  if !head[p].valid | !report_room then
+    return false;
+  endif;
+  if head[p].source < SOURCES & !bank[head[p].sequence % 2].store_room then
     return false;
   endif;
   if CROWD_WAIT & release_gap != 7 & crowded(head[p].source) then
@@ -386,7 +395,8 @@ begin
 
   -- two completions of one parity granted together close that macro's queue for a cycle
   for b: bank_t do
-    pair[b] := first != -1 & other != -1 & head[first].sequence % 2 = b & head[other].sequence % 2 = b;
+    pair[b] := first != -1 & other != -1 & head[first].source < SOURCES & head[other].source < SOURCES
+               & head[first].sequence % 2 = b & head[other].sequence % 2 = b;
   endfor;
 
   -- release choice, from registers
@@ -428,7 +438,9 @@ begin
     straight[l] := false;
     store[l] := false;
     discard[l] := false;
-    if lane[l].valid then
+    if lane[l].valid & lane[l].source >= SOURCES then
+      discard[l] := true;
+    elsif lane[l].valid then
       x := lane[l].source;
       distance := lane[l].sequence - window[x].expected;
       in_flight := s2_valid & s2_source = x;
@@ -521,7 +533,7 @@ begin
       endif;
     endfor;
     for l: lane_t do
-      offer[l] := lane[l].valid & lane[l].sequence % 2 = b;
+      offer[l] := lane[l].valid & lane[l].source < SOURCES & lane[l].sequence % 2 = b;
       if offer[l] then fill := fill + 1; endif;
     endfor;
     for l: lane_t do
@@ -589,8 +601,10 @@ begin
   if lane[1].valid & (straight[1] | discard[1]) then
     second.valid := true;
     second.discard := discard[1];
-    second.source := lane[1].source;
-    second.sequence := lane[1].sequence;
+    if straight[1] then
+      second.source := lane[1].source;
+      second.sequence := lane[1].sequence;
+    endif;
   endif;
   undefine s3;
   s3.valid := false;
@@ -660,6 +674,19 @@ begin
   head[p].source := x;
   head[p].sequence := sender[x].low + k;
   mark_reported(x, sender[x].low + k);
+end;
+end;
+
+
+-- a packet of plane p's discarding source
+ruleset p: plane_t do
+rule "discarded packet"
+  DISCARDING & !head[p].valid
+==>
+begin
+  head[p].valid := true;
+  head[p].source := SOURCES + p;
+  head[p].sequence := 0;
 end;
 end;
 
