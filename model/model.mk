@@ -2,18 +2,21 @@ MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model/murphi
 MODEL_THREADS ?= 3
 MODEL_SECONDS ?= 300
-MODELS := rru_protocol rru_pipeline rru_reorder_window rru_reorder_pair rru_reorder_held
+MODELS := rru_protocol rru_pipeline rru_reorder_window rru_reorder_pair rru_reorder_held rru_reorder_discard
 
 # the reorder model restarts a finished workload, so a state that no cycle changes is a deadlock
 MODEL_DEADLOCK_rru_reorder_window := stuttering
 MODEL_DEADLOCK_rru_reorder_pair := stuttering
 MODEL_DEADLOCK_rru_reorder_held := stuttering
+MODEL_DEADLOCK_rru_reorder_discard := stuttering
 
 # the reorder model's workloads: one source across a whole window, two sources with the egress
-# always ready, and two sources with egress holds
+# always ready, two sources with egress holds, and one source on its own plane beside discarded
+# packets on both planes with the egress always ready
 REORDER_window := PACKETS=9 OTHER_PACKETS=0
 REORDER_pair := PACKETS=4 OTHER_PACKETS=4 EGRESS_STALLS=false
 REORDER_held := PACKETS=3 OTHER_PACKETS=3
+REORDER_discard := PACKETS=9 OTHER_PACKETS=0 EGRESS_STALLS=false DISCARDING=true SOURCE_ON_OWN_PLANE=true
 
 .PHONY: model model-switches model-python model-cases
 
@@ -45,12 +48,18 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # release 2.1's logic in place of each fix of release 2.2, on the run named first, with the error
-# that the run must end in
+# that the run must end in. The jump bound is reached at the RTL's release queue only with both
+# sources in order on their own planes and 7 packets each, so that narrowed run is also checked
+# with the fix in (none)
+JUMP_NARROW := PACKETS=7,OTHER_PACKETS=7,SENDER_AHEAD=0,SOURCE_ON_OWN_PLANE=true
 REORDER_SWITCHES := rru_reorder_window:TIE_TURN=false:overtaking.bound \
                     rru_reorder_window:TIE_TURN=false,BOUNDS=false:DROP_WINDOW \
-                    rru_reorder_pair:JUMP_TURN=false,OUTPUT_DEPTH=8:jump.bound
+                    rru_reorder_discard:GAP_ON_HANDOFF=false:DROP_WINDOW \
+                    rru_reorder_held:JUMP_TURN=false,$(JUMP_NARROW):jump.bound \
+                    rru_reorder_held:$(JUMP_NARROW):none
 
-model-switches: $(MODEL_BUILD)/rru_reorder_window.m $(MODEL_BUILD)/rru_reorder_pair.m $(MODEL_BUILD)/rru_reorder_held.m
+model-switches: $(MODEL_BUILD)/rru_reorder_window.m $(MODEL_BUILD)/rru_reorder_held.m \
+                $(MODEL_BUILD)/rru_reorder_discard.m
 	@for switch in $(REORDER_SWITCHES); do \
 	  base=$${switch%%:*}; rest=$${switch#*:}; change=$${rest%%:*}; expect=$${rest#*:}; \
 	  variant=$(MODEL_BUILD)/$${base}_$$(printf %s $$change$$expect | tr -c 'a-zA-Z0-9' '_'); \
