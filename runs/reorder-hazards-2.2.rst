@@ -94,7 +94,7 @@ jump turn; and the overtaking and jump bounds as errors. The egress may hold a w
 to 6 cycles in a row, so that the 2.2 gap lapses only with the queue empty and the interface's drops
 after a 7-cycle hold are not errors. The full two-source workload (9 and 2 packets) reached 73.4
 million states in 1,598 s without an error and did not end, so ``make model`` proves release 2.2's
-logic in three runs that each end within five minutes (3 threads):
+logic in four runs that each end within five minutes (3 threads):
 
 .. list-table:: ``make model``
    :header-rows: 1
@@ -108,20 +108,29 @@ logic in three runs that each end within five minutes (3 threads):
      - 9 packets of one source, egress holds up to 6 cycles: every tie and overtaking case, the crowd
        wait, the gap and the room as one source fills them
      - 4,593,075
-     - 74 s
+     - 73 s
      - pass
    * - pair
      - 4 and 4 packets, egress always ready: both sources crowded at once, the jump turn and its bound
      - 9,758,708
-     - 113 s
+     - 106 s
      - pass
    * - held
      - 3 and 3 packets, egress holds up to 6 cycles: the room closing while both sources store
      - 2,315,389
-     - 35 s
+     - 34 s
+     - pass
+   * - discard
+     - 9 packets of one source on plane 0, beside a source on each plane whose every packet is
+       discarded at ingress, egress always ready: the room held closed by discarded packets while the
+       egress takes an item in every cycle
+     - 2,559,546
+     - 26 s
      - pass
 
-``make model-switches`` puts release 2.1's logic back, one fix at a time:
+``make model-switches`` puts release 2.1's logic back, one fix at a time. The jump's run is narrowed
+to two sources of 7 packets in order, each on its own plane, and the same narrowed run is also
+checked with the jump turn in:
 
 .. list-table:: ``make model-switches``
    :header-rows: 1
@@ -132,28 +141,42 @@ logic in three runs that each end within five minutes (3 threads):
      - error
    * - ``TIE_TURN=false``
      - window
-     - 650, 1 s
-     - overtaking bound, 6 cycles
+     - 378, 0 s
+     - overtaking bound, 4 cycles
    * - ``TIE_TURN=false,BOUNDS=false``
      - window
-     - 499,050, 4 s
-     - ``DROP_WINDOW``, 7 cycles: source 0's packet 0 waits at plane 1's head while plane 0 shows 3, 5,
+     - 275,524, 3 s
+     - ``DROP_WINDOW``, 8 cycles: source 0's packet 0 waits at plane 1's head while plane 0 shows 3, 5,
        4 and 8, and 8 is dropped
-   * - ``JUMP_TURN=false,OUTPUT_DEPTH=8``
-     - pair
-     - 4,514,887, 30 s
-     - jump bound, 5 cycles: both sources turn crowded and the jump takes plane 0's source twice
+   * - ``GAP_ON_HANDOFF=false``
+     - discard
+     - 4,655,172, 47 s
+     - ``DROP_WINDOW``, 16 cycles: the room is closed in cycles 10 to 15 by discarded packets while the
+       egress takes an item in every cycle, the gap stands at 7, and packets 5, 3, 4 and 8 of the
+       crowded source are taken while its window still expects 0
+   * - ``JUMP_TURN=false``, narrowed
+     - held
+     - 293,119, 4 s
+     - jump bound, 11 cycles: egress holds in cycles 3 to 8 close the room at 7 or 8 items held, both
+       sources store packets 4 and 5, and the jump takes plane 0's source in cycles 10 and 11
+   * - none, narrowed
+     - held
+     - 528,430, 8 s
+     - no error
 
-The jump's counterexample needs an 8-entry release queue, so that the room closes and both windows
-store their first packet; at the RTL's 15 entries the room closes only under egress holds, and 3 and
-3 packets with holds end without an error while 4 and 4 do not end in time. The bench's
-``stall_crowded_jump_s1`` closes the room by holding ``eg_ready`` low instead. The release gap's hazard
-has no counterexample in the model: with two sources and plane queues one report deep, the room stays
-closed only while 6 or more packets are held, and the window can be at most 3 ahead when its expected
-packet is stored. The bench shows the hazard at full size, where 28 sources, 16-deep report queues and
-discarded reports break those limits. The model leaves out lost and discarded reports, the
+The jump's counterexample is now found at the RTL's 15-entry release queue, with the room closed by
+egress holds, as the bench's ``stall_crowded_jump_s1`` closes it by holding ``eg_ready`` low. With 5 or
+6 packets of each source in order it does not show, and with a sender up to one sequence ahead it
+took 17 million states and 229 s, so the sender is narrowed. The release gap's hazard does not show
+with the two checked sources alone, whose completions join the release queue only with the room
+open. Discarded reports join it with the report room alone, as in the RTL, and a source on each plane
+whose every packet is discarded holds the room closed while the egress is ready in every cycle. The
+bench shows the hazard at full size with 28 sources of six-cell packets instead. Release 2.2's logic
+passes the same discard run, but a crowded report can then wait for as long as discarded packets keep
+the room closed, and the model has no check on that wait. The model leaves out lost reports, the
 synchronized flag and drains, the kill, resets, the descriptor, the egress reader, holds of 7 cycles
-or more, plane queues beyond their heads and sources beyond two (``model/README.rst``).
+or more, plane queues beyond their heads and checked sources beyond two (the models' document,
+section Reorder model).
 
 Credits above the window limit
 ==============================
