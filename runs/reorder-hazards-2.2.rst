@@ -266,6 +266,14 @@ Two bench findings on release 2.2 lie outside the twelve runs:
   than 7 cycles apart, so the gap lapses. Packets of 6 to 12 cells pass, 14 cells or more fail. The
   interface's Overload section now says that such traffic lets crowded reports through.
 
+By reading the RTL, one more case stays open: a crowded source's report can wait for as long as
+discarded packets keep the release queue without room at the egress rate, since every hand-off
+restarts the gap, and its plane waits with it. The model has no liveness check and no run has tested
+it.
+
+The saturating credit margin of 2 fab cycles at 678 ps is met by the runs but not by the derivation
+(Credits above the window limit).
+
 New layout
 ==========
 
