@@ -266,10 +266,40 @@ Two bench findings on release 2.2 lie outside the twelve runs:
   than 7 cycles apart, so the gap lapses. Packets of 6 to 12 cells pass, 14 cells or more fail. The
   interface's Overload section now says that such traffic lets crowded reports through.
 
-By reading the RTL, one more case stays open: a crowded source's report can wait for as long as
-discarded packets keep the release queue without room at the egress rate, since every hand-off
-restarts the gap, and its plane waits with it. The model has no liveness check and no run has tested
-it.
+A third case was found by reading the RTL and then measured with a probe build of the bench (stall run,
+traffic of the release gap phase replaced by packets cut after K cells and discarded at ingress on both
+planes at their full rate, plane 1 cutting on for 2000 ns, ``eg_ready`` high; the probe's plusargs are
+not part of this release's bench). Discarded packets enter the release queue as chase items without
+the room that window releases need, and each hand-off to the egress reader restarts the gap, so the
+room stays closed, the gap never lapses and a crowded source's report holds plane 0:
+
+.. list-table:: plane 0 stopped by plane 1's discards, seeds 1 to 5
+   :header-rows: 1
+
+   * - period
+     - K
+     - plane 0 stopped
+     - worst credit, plane 0
+     - packets lost
+   * - 645 ps
+     - 7
+     - 306 to 307 fab cycles
+     - 434 to 435 fab cycles
+     - 0
+   * - 678 ps
+     - 7
+     - 354 to 356 fab cycles
+     - 489 to 490 fab cycles
+     - 0
+
+The stop grows with K (138 fab cycles at K = 3 and 645 ps) and ends when the backlog of about 24 items
+left by the two planes' fill has drained, since one plane's discards come slower than the egress
+chases them. At K = 8 the gap lapses between hand-offs and 216 of 408 in-order packets are dropped,
+as the Overload section allows. No stated credit bound covers this traffic, but the stop conflicts
+with the interface's statement that a plane never stops for an error beyond short waits, and with
+three or four planes the discards could exceed the chase rate and hold a plane for as long as they
+last (by reading; the bench is built with two planes). The model has no liveness check. This stays
+open for a later release.
 
 The saturating credit margin of 2 fab cycles at 678 ps is met by the runs but not by the derivation
 (Credits above the window limit).
