@@ -768,7 +768,10 @@ Back-pressure on ``eg_ready`` does not stop the planes either. A report of a cro
 ports and credits) waits only while packets leave, and no longer than 7 core cycles after the last
 window release or the last packet handed to the egress reader. Packets longer than about 7 cells are
 handed over less often than that, so beyond the egress rate their traffic lets the reports of crowded
-sources through with ``eg_ready`` high, too. Packets that find no slot, or whose source's window is
+sources through with ``eg_ready`` high, too. A discarded packet's chase counts as a hand-off, so discarded packets
+that keep the release queue full can hold a crowded source's report, and its plane, for as long as
+they do: with two planes and packets of 7 cells discarded at ingress on both planes, plane 0 stopped
+for up to 356 ``fab_clk`` cycles at 678 ps. This is an open item of release 2.2. Packets that find no slot, or whose source's window is
 full, are dropped and counted, and which ones is free. Packets that do leave are complete, correct
 and in order.
 
