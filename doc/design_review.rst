@@ -461,7 +461,10 @@ No requirement was eased.
        are phases of the listed run, and the release queue kept without room with ``eg_ready`` high
        is a phase of the stall run.
      - ``+test=ready +phases``, ``+test=stall +phases`` (``stall_release_gap_s1``), the reorder model
-     - RESULT_K1
+     - met: the phase fails on release 2.1 (``DROP_WINDOW``) and passes on release 2.2, the model's
+       discard run drops a packet in 16 cycles with release 2.1's gap and ends without an error with
+       release 2.2's, and the release run's bench passed (17 of 17). Open: discarded packets' chases
+       count as hand-offs and held plane 0 for up to 356 fab cycles in a probe build
    * - K2
      - With both planes' heads crowded the jump took plane 0 whatever the turn, so plane 1's crowded
        head waited through plane 0's crowded sources one after another. The model left the turn out.
@@ -470,7 +473,10 @@ No requirement was eased.
        one jump to the other plane; the RTL assertion ``crowded_head_served`` holds it in every run,
        and the model carries the turn with the bound as an error.
      - the assertion in every listed run, ``stall_crowded_jump_s1``, the reorder model
-     - RESULT_K2
+     - met: the phase returns plane 1's credits after 62 and 67 fab cycles on release 2.1 and within
+       11 and 13 on release 2.2, the model raises the jump bound in 11 cycles with release 2.1's turn
+       (narrowed sender) and none with release 2.2's, and the assertion held in the release run's
+       bench (17 of 17)
    * - K3
      - At 678 ps the saturating credit derivation lands on t + 47 with a quarter of a fab cycle to
        spare, each turn that plane 1 loses costs 2.7 fab cycles, and three of 90 runs took 48, 50 and
@@ -481,7 +487,9 @@ No requirement was eased.
        redone with every wait; it cannot close with 2 fab cycles of margin at 678 ps while two
        single-port window macros carry every stored packet, and stays open.
      - ``make sim-beyond`` at both periods against t + 45, and the derivation in the design plan
-     - RESULT_K3
+     - partly met: ``make sim-beyond`` passes 90 of 90 at both periods against t + 45 (worst 41 and
+       44 fab cycles for one-cell bursts at 645 and 678 ps); the derivation closes at t + 47 with a
+       quarter of a fab cycle at 678 ps, not with 2 (open)
    * - K4
      - ``make signoff-1g475`` built the final database without the ECO round and the frozen table's
        start database, and a rerun of the ECO round after sign-off rewrote a signed DEF with the
@@ -491,7 +499,9 @@ No requirement was eased.
        behind a stamp of the DEF it wrote, release 2.1's database, the bin's views, the whole sign-off
        and the own checks. ``EXPECT_DEF`` stops a second bin's run whose DEF differs.
      - the two release runs' DEF sha256
-     - RESULT_K4
+     - met for the 1.55 GHz bin: the release run's DEF (sha256 e229a4ba...) equals the working
+       build's, and release 2.1's DEF rebuilt with its released sha256 (94debb2b...) twice; the 1.475
+       GHz bin's run, with ``EXPECT_DEF``, is still to come
    * - K5
      - The run list already held the sign-off's twelve runs, release 2.1's mutant 12 was no longer
        seen by the released fix, and release 2.2 edits the arbiter and the jump, so the draw changes.
@@ -499,4 +509,6 @@ No requirement was eased.
      - Every new test is a phase of a listed run. The mutants were drawn again on release 2.2's RTL
        before tests were chosen, and each survivor has a test or a written reason.
      - the sign-off's design and mutants checks
-     - RESULT_K5
+     - met: 25 of 30 on the first draw, 26 of 30 with the overtaking phase at seed 21 (mutant 26),
+       survivors 1, 11, 20 and 23 and control 95 and 96 with written reasons (run record "Mutant score
+       of release 2.2"); the release run's mutants check passed
