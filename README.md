@@ -4,99 +4,109 @@ Louny-RRU is the packet reassembly and reorder slice of a line-card fabric inter
 32-byte cells from the fabric planes, rebuilds the packets of the 32 sources that it owns in a banked
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
 at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, built with
-two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.1 runs
+two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.2 runs
 `core_clk` at 645 ps (1.55 GHz), `fab_clk` at 1.0 GHz and `mgmt_clk` at 250 MHz, in release 1.x's
 slot with the same outline, pins and pin order, and the same layout serves the 1.475 GHz bin at
 678 ps.
 
-![routed layout, release 2.1](runs/pictures/release_2_1.png)
+![routed layout, release 2.2](runs/pictures/release_2_2.png)
 
-Release 2.1's release run (`make signoff` from a clean clone of cdc4b53, run record "Release 2.1
-sign-off") gave **SIGNOFF PASS** for the 1.55 GHz bin (`rru-1g55-eco1`, 29 checks passed), with the
-lock check run and release 2.0's outline, pins and pin order held by its frozen table. Setup in func
-mode is +10.0, +85.3 and +121.3 ps at SS, TT and FF, hold +32.8, +20.7 and +12.6 ps, the static IR
-drop 2.39% on VDD and 2.42% on VSS, and every run above the window limit in the list passed. One of
-the project's own checks fails: core_clk skew among the registers without an offset is 61.5 ps at SS
-against 60 ps (`signoff/pending`, row `clocks`). The 1.475 GHz bin (`rru-1g475-eco1`) is **not
-signed off**: two sign-off runs side by side did not fit in memory, and there was no time for its
-whole run after the first. Of the checks that depend on the bin, design, bench (with the runs above
-the limit at 678 ps), coverage, mutants, gatesim, power, ir, corners, parasitics, slack and
-electrical passed in a run of their own; clocks, sdc, constrained, exceptions and goals had not
-ended when this release closed. The other checks read the same layout and RTL as the 1.55 GHz
-run.
+Release 2.2 (commit db87670) is **signed off in the 1.55 GHz bin**: its release run (`make signoff`
+from a clean clone, run record "Release 2.2 sign-off") gave **SIGNOFF PASS** for `rru-1g55` with 29
+checks passed, the lock check run and release 2.1's outline, pins and pin order held by the frozen
+table, and every one of the project's own checks passed. Setup in func mode is +6.3, +90.2 and +124.0
+ps at SS, TT and FF, hold +15.0, +13.1 and +10.5 ps, the static IR drop 2.40% on VDD and 2.43% on VSS,
+and core_clk skew without offsets 25.6 ps at SS. Its final DEF has sha256 e229a4ba... Release 2.2 is
+**not yet signed off in the 1.475 GHz bin** (`rru-1g475`): its whole run is the same chain from a
+clean clone of db87670, `make signoff-1g475 EXPECT_DEF=e229a4bac1e1bf6ad73661893b77866754822550dac83dc83f477e7c80565fd7`,
+which stops before the sign-off if the layout differs. It follows the 1.55 GHz run, since the two do
+not fit in memory side by side, and did not end within this release's time.
 
-Release 2.0 (tag `v2.0`) is not signed off: SIGNOFF OPEN on its mutant score, 25 of 30 with the
-locked testbench, and it stalls sources in bursts above the window limit. Release 1.1 (tag `v1.1`)
-**is signed off** at 1.475 GHz (`rru-eco1`, SIGNOFF PASS, 29 checks), with the same stall. Release
-1.0 (tag `v1.0`) is not signed off.
+Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin (`rru-1g55-eco1`, SIGNOFF PASS, 29 checks)
+with one own check failing (61.5 ps of core_clk skew against 60), and not in the 1.475 GHz bin; its
+reorder manager has the three hazards that release 2.2 removes. Release 2.0 (tag `v2.0`) is not
+signed off: SIGNOFF OPEN on its mutant score, 25 of 30, and it stalls sources in bursts above the
+window limit. Release 1.1 (tag `v1.1`) **is signed off** at 1.475 GHz (`rru-eco1`, SIGNOFF PASS, 29
+checks), with the same stall. Release 1.0 (tag `v1.0`) is not signed off.
 
 ## Targets and results
 
-Release 2.1's figures are from its release run (run record "Release 2.1 sign-off"): `make signoff`
-from a clean clone of cdc4b53, through synthesis, the flow with its ECO round, the hand-off views,
-release 2.0's database, the whole sign-off of `signoff/rru-1g55-eco1.toml` and the project's own
-checks. Release 2.0's are from its own release run (run record "Release 2.0 sign-off", clone of
+Release 2.2's figures are from its 1.55 GHz release run (run record "Release 2.2 sign-off"): `make
+signoff` from a clean clone of db87670, through synthesis, the flow with its ECO round, the hand-off
+views, release 2.1's database, the whole sign-off of `signoff/rru-1g55.toml` and the project's own
+checks; the loops and the block's IR share come from `make paths` and `make ir-share` on that run.
+Release 2.1's are from its release run (run record "Release 2.1 sign-off", clone of cdc4b53).
+Release 2.0's are from its own release run (run record "Release 2.0 sign-off", clone of
 72bad5a). Release 1.1's are from
 its release run (run record "Release 1.1 sign-off", configuration `rru-eco1`). Setup is at SS
 0.63 V 100 C with 5% OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the
 project's check of `make checks`, "bench" the testbench run that the sign-off's bench check reads.
 
-| target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | release 2.1 (1.55 GHz) | source |
-|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | +10.0 / +85.3 / +121.3 ps, TNS 0 | sign-off slack (42 of 42) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | +2236.7 / +2440.3 / +2549.1 ps | sign-off slack |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | +32.8 / +20.7 / +12.6 ps | sign-off slack |
-| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | +11.5 ps, TNS 0 | flow's final report after the ECO round |
-| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | not measured | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | 312.9 core, 320.7 fab, 113.7 mgmt ps (SS) | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | **61.5 ps core** (SS, own check fails), 41.7 ps fab; 46.0 ps core (FF) | own clock check |
-| scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the same groups | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | 276.6, 60.3, 20.7 ps | sign-off clocks |
-| hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | 5.25% (1,201.7 of 22,868.8 um2) | own check |
-| SLVT share | at most 32% of cells | 10.12% | 12.04% | 13.4% (flow) | own check |
-| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | 67.7% routed | flow log, own floorplan check, sign-off |
-| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
-| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | 2.39% VDD, 2.42% VSS | sign-off ir |
-| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | not measured | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | 196.7 mW, 105.0 in the macros | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | 396.2 Gb/s | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | **393.1 Gb/s** | bench, `+test=small` |
-| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | 6; 32; above the limit 40 at most in the listed runs | bench |
-| release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | 99.17%, 98.80% | sign-off coverage |
-| mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | 26 of 30 (survivors 1, 12, 20, 23) | sign-off mutants |
-| equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | pass (`eg_ready` +22.0 ps at SS) | own views check |
-| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | 102,097 synthesized, 140,191 placed, 33,569 registers | sign-off |
+| target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | release 2.1 (1.55 GHz) | release 2.2 (1.55 GHz) | source |
+|---|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | +10.0 / +85.3 / +121.3 ps, TNS 0 | +6.3 / +90.2 / +124.0 ps, TNS 0 | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | +2236.7 / +2440.3 / +2549.1 ps | +2446.8 / +2570.2 / +2644.4 ps | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | +32.8 / +20.7 / +12.6 ps | +15.0 / +13.1 / +10.5 ps | sign-off slack |
+| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | +11.5 ps, TNS 0 | +10.7 ps, TNS 0 | flow's final report after the ECO round |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | not measured | chase +33.8, pop +48.0, context +95.3 ps | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | 312.9 core, 320.7 fab, 113.7 mgmt ps (SS) | 271.5 core, 316.6 fab, 86.3 mgmt ps (SS) | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | **61.5 ps core** (SS, own check fails), 41.7 ps fab; 46.0 ps core (FF) | 25.6 ps core, 33.9 ps fab (SS); 20.9 ps core (FF) | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the same groups | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, widest -45.7 ps at SS, none at a port | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | 276.6, 60.3, 20.7 ps | 277.3, 58.8, 10.0 ps | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | 5.25% (1,201.7 of 22,868.8 um2) | 4.54% (1,038.0 of 22,842.0 um2) | own check |
+| SLVT share | at most 32% of cells | 10.12% | 12.04% | 13.4% (flow) | 11.60% | own check |
+| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | 67.7% routed | 67.7% routed | flow log, own floorplan check, sign-off |
+| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
+| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | 2.39% VDD, 2.42% VSS | 2.40% VDD, 2.43% VSS | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | not measured | 1.49% VDD, 1.46% VSS | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | 196.7 mW, 105.0 in the macros | 196.2 mW, 105.0 in the macros | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | 396.2 Gb/s | 396.2 Gb/s (377.5 at 678 ps) | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | **393.1 Gb/s** | **392.6 Gb/s** (374.4 at 678 ps) | bench, `+test=small` |
+| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | 6; 32; above the limit 40 at most in the listed runs | 6; 36; above the limit 42 at most in the listed runs | bench |
+| release latency | 8 core cycles | 7 | 7 | 7 | 7 | `make check-release-latency` |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | 99.17%, 98.80% | 99.19%, 98.83% | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | 26 of 30 (survivors 1, 12, 20, 23) | 26 of 30 (survivors 1, 11, 20, 23; control 18 of 20) | sign-off mutants |
+| equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
+| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | pass (`eg_ready` +22.0 ps at SS) | pass (`eg_ready` +27.5 ps at SS) | own views check |
+| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | 102,097 synthesized, 140,191 placed, 33,569 registers | 104,787 synthesized, 139,857 placed, 33,577 registers | sign-off |
 
 ## Status
 
-Open items of release 2.1:
+Open items of release 2.2:
 
-- The 1.475 GHz bin has no whole sign-off run (see above).
-- Above the window limit at 678 ps, 3 of 90 runs of `make sim-beyond` returned a credit after 48, 50
-  and 56 fab cycles, against the saturating regime's bound of 47, and the listed margin -2 run at
-  seed 1 takes 46. At 645 ps all 90 stay within 46 (run record "Release 2.1 saturation fix").
-- The reorder model found three weaknesses of the fix: the release gap counts only window releases,
-  a source's report on plane 1 can be passed by its later ones on plane 0 until its window fills, and
-  the jump between two crowded plane heads always takes plane 0 (same record, Model and weaknesses).
-- Mutant 12, a report-arbiter cycle lost after a lone grant, survives with no test that reaches it;
-  the score of 26 of 30 meets the bar (run record "Mutant score of release 2.1").
+- The 1.475 GHz bin has no whole sign-off run yet (see above).
+- The saturating credit derivation closes at t + 47 at 678 ps with a quarter of a fab cycle to
+  spare, not with the 2 cycles asked for: while two single-port window macros carry every stored
+  packet, a plane gets one report every 4 core cycles when both planes need one macro, and t + 45
+  would need 3.81. The runs meet the margin: `make sim-beyond` passes 90 of 90 at each period against
+  t + 45, worst 41 fab cycles at 645 ps and 44 at 678 ps (run record "Release 2.2 reorder hazards").
+- Discarded packets' chases restart the release gap as hand-offs, so discards that keep the release
+  queue full hold a crowded source's report and its plane: a probe build stopped plane 0 for up to 356
+  fab cycles at 678 ps, against the interface's statement that a plane never stops for an error.
+- Plane lag: a sender that keeps the two-ahead rule at the ports can still lose E+16 when plane 1's
+  report path lags plane 0's (stall run's overtaking phase with `+overtake_seed=1 +overtake_wait=0
+  +overtake_later=9` at 678 ps, seeds 1 and 4).
+- In-order one-cell senders beside packets of 14 cells or more beyond the egress rate lose packets
+  with `eg_ready` high, because hand-offs come more than 7 cycles apart; the Overload section allows
+  it.
+- The reorder model's jump counterexample needs a narrowed sender, its discard run has no tie case,
+  and the full two-source workload does not end within five minutes (run record "Release 2.2 reorder
+  hazards", Model).
+- Mutants 1, 11, 20 and 23 and control mutants 95 and 96 survive with written reasons, and mutant 26
+  is caught by one seed of one phase (run record "Mutant score of release 2.2").
 - Two-cell packets beyond the egress rate are all delivered, but their credits are not bounded (up to
-  190 fab cycles measured).
-- Plane 0's ready synchronizer's first stage sees a slew of 117.9 ps at its data pin.
-- One-cell packets behind a standing backlog are delivered at about 393 Gb/s against the 396.3 Gb/s
-  ceiling, as in release 2.0, and the held register read still closes by synthesis, not by logic.
-- The loops on the sign-off parasitics and the block's 2% IR share were not measured on release 2.1's
-  layout.
+  46 fab cycles measured).
+- One-cell packets behind a standing backlog are delivered at 392.6 Gb/s against the 396.3 Gb/s
+  ceiling (393.1 in release 2.1), and the held register read still closes by synthesis, not by logic.
 
 Known weaknesses: the 10-cycle credit regime is tested with steady pairs and bursts into one window
 macro, not with every traffic shape that its averaged condition allows. A clear and an overrun that meet in the same core
 cycle leave the `ERROR` bit set, which the ports cannot show, so no test covers that order. Layout
-runs at one thread count repeat exactly, but small changes of the netlist scattered release 2.1's
-core_clk setup from +12 to -59 ps through the clock tree (run record "Release 2.1 saturation fix").
+runs at one thread count repeat exactly, and a fresh clone rebuilds the same DEF, but small changes of
+the netlist still move the clock tree: release 2.2's two layouts differed by 22 ps of core_clk skew
+(run record "Clock tree of release 2.2").
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
