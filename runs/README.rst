@@ -5,7 +5,7 @@ Each row is one run of the flow on the full-size slice. Setup figures are at the
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the specification's uncertainties; hold is
 the worst of SS and FF. Overflow is the global router's total. A record of each run that decided
 something is listed below the table. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run CONFIG --record`` (the grade's ``rru-1g55`` rows by the release 2.0 run), against which the sign-off's
+sign-off run, written by ``signoff run CONFIG --record`` (the grade's ``rru-1g55`` rows by release 2.2's 1.55 GHz release run), against which the sign-off's
 record check holds later runs.
 
 .. list-table::
@@ -218,3 +218,4 @@ Records
 * `Clock tree of release 2.2 <clock-tree-2.2.rst>`_
 * `Mutant score of release 2.2 <mutants-2.2.rst>`_
 * `Release 2.2 reorder hazards <reorder-hazards-2.2.rst>`_
+* `Release 2.2 sign-off <release-2.2.rst>`_
