@@ -11,8 +11,10 @@ what the chip and the neighbouring blocks must provide, and what the block deliv
 The block comes in two speed grades. Releases 1.0 and 1.1 run ``core_clk`` at 1.475 GHz (678 ps), and
 release 2.0 at 1.55 GHz (645 ps). Release 2.0 keeps the slot, outline, pins, pin order, supply pins
 and interface of release 1.1, so the chip can take either. Release 2.1 fixes bursts of one-cell
-packets above the window limit, which stalled sources in every earlier release, and is one layout
-signed off in both bins, at 645 ps and at 678 ps, with release 2.0's outline, pins and pin order.
+packets above the window limit, which stalled sources in every earlier release. Release 2.2 removes
+three hazards of that fix in the reorder manager and is one layout for both bins, at 645 ps and at
+678 ps, with the outline, pins and pin order of releases 2.0 and 2.1. It is signed off at 645 ps; its
+run at 678 ps is still to come.
 Where a figure differs between the grades, this note gives both or names the release it belongs
 to.
 
@@ -114,8 +116,12 @@ interface, Plane ports and credits). Before release 2.1, bursts of them could st
 the release timeout passed a packet. From release 2.1 every packet is delivered in order as long as
 each packet completes at most two sequences ahead of its source's oldest incomplete one, and a report
 of a source whose window is crowded waits at its plane while packets are being released, so that
-plane's credits wait with it. Three of 90 runs above the limit at 678 ps returned a credit
-after 48 to 56 cycles (run record "Release 2.1 saturation fix").
+plane's credits wait with it. In release 2.1 three of 90 runs above the limit at 678 ps returned a
+credit after 48 to 56 cycles. In release 2.2 the planes take turns at same-source ties and at
+crowded windows, and thirty seeds of each run above the limit returned every one-cell credit within
+44 cycles at 678 ps and 41 at 645 ps (run record "Release 2.2 reorder hazards"). The design's own
+count of this bound has a quarter of a cycle to spare at 678 ps, so the link layer should not count
+on more than the interface's 47.
 
 From release 1.1 the slice counts the credits that each sender holds. A cell sent while that count is
 zero is dropped at the port, counted nowhere, and sets the plane's bit in ``ERROR`` (0x0014). Every

@@ -132,8 +132,17 @@ and brings the clock tree back under its skew limit (run records "Release 2.2 re
 - The clock tree's SRAM and register-group taps are judged by what they do to the tree's other loads,
   the two register groups are clocked 40 and 35 ps early, and each synchronizer's first stage gets its
   own copy of a shared data driver.
+- Each synchronizer's first stage gets its own driver from the launching flop, found through up to 8
+  buffers: plane 0's ready first stage now sees 21.9 ps of slew 1.5 um from its flop (117.9 ps in
+  release 2.1), and every first stage lies within 4.8 um of its flop.
 - The changes reach 2,083 register inputs and add eight registers, so release 2.2 is a new layout of
   the design (`make eco-size`), held to release 2.1's outline, pins and pin order by the frozen table.
+- Each bin's target builds the whole chain from a clean clone, with one ECO round behind a stamp of the
+  DEF it wrote and release 2.1's database rebuilt from its commit, and `EXPECT_DEF` stops the second
+  bin's run before its sign-off if its layout differs from the first's.
+- The reorder model carries the RTL's release gap and room, an overtaking sender, discarded packets and
+  both turns, with the overtaking and jump bounds as errors, and `make model-switches` shows each
+  hazard on release 2.1's logic.
 
 ## Release 2.1
 
@@ -160,8 +169,9 @@ interface promises every such packet delivered in order. What changed:
 - Plane 0's ready synchronizer's first stage lies 3.4 um from its launching flop in the new layout
   (`make sync-report`), and every first stage lies within 3.4 um of its flop, but its data pin sees a
   slew of 117.9 ps at SS against 21.0 to 93.2 ps at the others.
-- The same layout is signed off in the 1.475 GHz bin: `rru-1g475-eco1` with release 1.x's limits and
-  the bench at 678 ps (`make signoff-1g475`, with the func constraints of `constraints/bins/`).
+- The same layout serves the 1.475 GHz bin (`rru-1g475-eco1` with release 1.x's limits and the bench
+  at 678 ps, with the func constraints of `constraints/bins/`), but no whole sign-off run of that bin
+  was made.
 
 ## Release 2.0
 
