@@ -109,4 +109,15 @@ output registers, +6.3 ps, followed by window macro 1's read data into the relea
 1.475 GHz bin
 -------------
 
-BIN_1G475
+The 1.475 GHz bin reads the same layout with ``signoff/rru-1g475.toml``: release 1.x's limits, the
+func constraints at 678 ps in the views and the list's twelve runs at 678 ps. Its release run started
+from a second clean clone of db87670 after the first had ended, with ``make signoff-1g475
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 EXPECT_DEF=e229a4ba...``. Its flow rebuilt the same layout and
+the comparison passed before the sign-off::
+
+  final DEF sha256 e229a4bac1e1bf6ad73661893b77866754822550dac83dc83f477e7c80565fd7
+
+The run then stopped after 14 minutes, in the views of the bin, when the disk filled (``No space left
+on device`` while copying the views), before its sign-off started. Space was freed, but a whole run
+takes about two hours and did not fit in this release's time after that, so the bin is **not signed
+off** in this release. Its run is the same command from a clean clone of db87670.
