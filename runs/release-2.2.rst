@@ -121,3 +121,18 @@ The run then stopped after 14 minutes, in the views of the bin, when the disk fi
 on device`` while copying the views), before its sign-off started. Space was freed, but a whole run
 takes about two hours and did not fit in this release's time after that, so the bin is **not signed
 off** in this release. Its run is the same command from a clean clone of db87670.
+
+To learn early whether the bin's own limits hold, the checks that depend on its limits, constraints
+or bench period ran on the working build of the same DEF (``signoff run signoff/rru-1g475.toml --only
+lock,design,bench,parasitics,slack,corners,power,ir,electrical -j 3``, 47 minutes). All passed, and
+the verdict was SIGNOFF PARTIAL, as a partial run's must be::
+
+  PASS  bench        17 of 17 items passed, 70 s
+  PASS  electrical   13 of 13 items passed, 2079 s
+  PASS  slack        42 of 42 items passed, 2089 s
+  PASS  power        5 of 5 items passed, 2336 s
+
+Setup in func mode at 678 ps is +39.3, +123.2 and +157.0 ps at SS, TT and FF, hold +15.0, +13.1 and
++10.5 ps, the static IR drop 2.28% on VDD and 2.31% on VSS, power 187.8 mW at TT, and the bench at
+678 ps gives 377.5 Gb/s of egress and 374.4 Gb/s for one-cell packets behind a backlog. Coverage,
+mutants, gatesim, clocks, sdc, constrained, exceptions and goals of this bin did not run.
