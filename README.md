@@ -20,7 +20,10 @@ and core_clk skew without offsets 25.6 ps at SS. Its final DEF has sha256 e229a4
 **not yet signed off in the 1.475 GHz bin** (`rru-1g475`): its whole run is the same chain from a
 clean clone of db87670, `make signoff-1g475 EXPECT_DEF=e229a4bac1e1bf6ad73661893b77866754822550dac83dc83f477e7c80565fd7`,
 which stops before the sign-off if the layout differs. It follows the 1.55 GHz run, since the two do
-not fit in memory side by side, and did not end within this release's time.
+not fit in memory side by side; its release run rebuilt the same DEF and then stopped on a full disk
+before its sign-off. A partial run on the same DEF passed the bin's bench, slack (+39.3 ps setup at
+SS, +10.5 ps hold at FF), electrical, power and IR checks at 678 ps (run record "Release 2.2
+sign-off").
 
 Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin (`rru-1g55-eco1`, SIGNOFF PASS, 29 checks)
 with one own check failing (61.5 ps of core_clk skew against 60), and not in the 1.475 GHz bin; its
