@@ -126,6 +126,9 @@ module rru #(
   plane_events_t [PLANES-1:0]    plane_events;
   logic [PLANES-1:0]             event_cell_in;
   logic [PLANES-1:0]             plane_overrun;
+  stamp_t                        fab_stamp;
+  logic [PLANES-1:0]             path_busy;
+  stamp_t [PLANES-1:0]           path_stamp;
 
   // reorder
   logic        kill_valid;
@@ -136,6 +139,8 @@ module rru #(
   release_t    release_packet;
   logic [1:0]  event_drop_window;
   logic        event_timeout_skip;
+  logic [PLANES-1:0] event_hold_full;
+  logic        egress_discard;
 
   // buffer, allocator and egress
   logic [BANKS-1:0]        chase_next_select;
@@ -161,6 +166,16 @@ module rru #(
   logic                    event_pkt_out;
   logic                    event_cell_out;
 
+  // Cell stamps count fab cycles and restart only with the core, so that a
+  // reset of fab_clk alone keeps them in arrival order across it.
+  always_ff @(posedge fab_clk) begin
+    if (core_reset_in_fab) begin
+      fab_stamp <= '0;
+    end else begin
+      fab_stamp <= fab_stamp + 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PLANES; p++) begin : gen_plane
     rru_plane_ingress #(
       .PLANE(p)
@@ -174,6 +189,7 @@ module rru #(
       .scan_en          (scan_en),
       .pl_valid         (pl_valid[p]),
       .pl_cell          (pl_cell[CELL_BITS*p +: CELL_BITS]),
+      .stamp            (fab_stamp),
       .pl_credit        (pl_credit[p]),
       .overrun_core     (plane_overrun[p]),
       .slice            (slice),
@@ -195,6 +211,8 @@ module rru #(
       .report_valid     (report_valid[p]),
       .report_ready     (report_ready[p]),
       .report           (report[p]),
+      .path_busy        (path_busy[p]),
+      .path_stamp       (path_stamp[p]),
       .kill_valid       (kill_valid),
       .kill_source      (kill_source),
       .kill_sequence    (kill_sequence),
@@ -269,6 +287,8 @@ module rru #(
     .report_valid     (report_valid),
     .report_ready     (report_ready),
     .report           (report),
+    .path_busy        (path_busy),
+    .path_stamp       (path_stamp),
     .kill_valid       (kill_valid),
     .kill_source      (kill_source),
     .kill_sequence    (kill_sequence),
@@ -276,8 +296,10 @@ module rru #(
     .release_valid    (release_valid),
     .release_ready    (release_ready),
     .release_packet   (release_packet),
+    .egress_discard   (egress_discard),
     .event_drop_window (event_drop_window),
-    .event_timeout_skip(event_timeout_skip)
+    .event_timeout_skip(event_timeout_skip),
+    .event_hold_full  (event_hold_full)
   );
 
   rru_egress #(
@@ -289,6 +311,7 @@ module rru #(
     .release_valid      (release_valid),
     .release_ready      (release_ready),
     .release_packet     (release_packet),
+    .discard_held       (egress_discard),
     .chase_next_select  (chase_next_select),
     .chase_next_address (chase_next_address),
     .chase_early_select (chase_early_select),
@@ -329,6 +352,7 @@ module rru #(
     .event_cell_in    (event_cell_in),
     .event_drop_window (event_drop_window),
     .event_timeout_skip(event_timeout_skip),
+    .event_hold_full  (event_hold_full),
     .event_pkt_out    (event_pkt_out),
     .event_cell_out   (event_cell_out),
     .overrun          (plane_overrun),

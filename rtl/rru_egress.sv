@@ -9,6 +9,7 @@ module rru_egress #(
   input  logic                          release_valid,
   output logic                          release_ready,
   input  rru_pkg::release_t             release_packet,
+  output logic                          discard_held,
 
   // chase toward the cell buffer
   output logic [BANKS-1:0]              chase_next_select,
@@ -60,6 +61,8 @@ module rru_egress #(
   logic             issue_last;
   descriptor_t      issue_descriptor;
   logic             beat_done;
+  logic             discards_queued;
+  logic             discard_busy;
 
   rru_egress_queue #(
     .BANKS(BANKS),
@@ -77,8 +80,11 @@ module rru_egress #(
     .front_address        (front_address),
     .front_bank           (front_bank),
     .front_cells_minus_one(front_cells_minus_one),
-    .front_descriptor     (front_descriptor)
+    .front_descriptor     (front_descriptor),
+    .discards_queued      (discards_queued)
   );
+
+  assign discard_held = discards_queued || discard_busy;
 
   rru_egress_chase #(
     .BANKS  (BANKS),
@@ -109,7 +115,8 @@ module rru_egress #(
     .issue_first          (issue_first),
     .issue_last           (issue_last),
     .issue_descriptor     (issue_descriptor),
-    .beat_done            (beat_done)
+    .beat_done            (beat_done),
+    .discard_busy         (discard_busy)
   );
 
   rru_egress_output #(

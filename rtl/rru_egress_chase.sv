@@ -35,7 +35,8 @@ module rru_egress_chase #(
   output logic                          issue_first,
   output logic                          issue_last,
   output rru_pkg::descriptor_t          issue_descriptor,
-  input  logic                          beat_done
+  input  logic                          beat_done,
+  output logic                          discard_busy
 );
 
   // checks wait for the first reset, because the flops hold anything before it
@@ -107,6 +108,7 @@ module rru_egress_chase #(
   // inside a packet the next read lies in another bank than the current one
   assign chase_safe = read_bank & {BANKS{link_pending}};
   assign front_take = go & start;
+  assign discard_busy = in_packet & current_discard;
 
   // packet state
   always_ff @(posedge clk) begin

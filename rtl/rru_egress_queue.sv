@@ -16,7 +16,8 @@ module rru_egress_queue #(
   output logic [7:0]             front_address,
   output logic [BANKS-1:0]       front_bank,
   output logic [7:0]             front_cells_minus_one,
-  output rru_pkg::descriptor_t   front_descriptor
+  output rru_pkg::descriptor_t   front_descriptor,
+  output logic                   discards_queued
 );
 
   // checks wait for the first reset, because the flops hold anything before it
@@ -49,6 +50,7 @@ module rru_egress_queue #(
   logic                  bypass;
   logic                  push;
   logic                  pop;
+  logic [INDEX_BITS:0]   discards;
 
   // descriptor built on arrival
   always_comb begin
@@ -79,13 +81,17 @@ module rru_egress_queue #(
   assign front_bank = front.bank;
   assign front_cells_minus_one = front.cells_minus_one;
   assign front_descriptor = front.descriptor;
+  assign discards_queued = discards != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_index <= '0;
       write_index <= '0;
       count <= '0;
+      discards <= '0;
     end else begin
+      discards <= discards + (INDEX_BITS + 1)'(push && incoming.discard)
+                  - (INDEX_BITS + 1)'(pop && front.discard);
       read_index <= read_index + INDEX_BITS'(pop);
       write_index <= write_index + INDEX_BITS'(push);
       count <= count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);

@@ -14,6 +14,7 @@ module rru_ingress_context
   input  logic           read_valid,
   input  logic [39:0]    read_header,
   input  logic [255:0]   read_payload,
+  input  stamp_t         read_stamp,
   output logic           read_taken,
   output logic           read_done,
 
@@ -30,6 +31,8 @@ module rru_ingress_context
   input  logic           report_room,
   output logic           report_push,
   output report_t        report_data,
+  output logic           stage_busy,
+  output stamp_t         stage_stamp,
 
   input  logic           kill_valid,
   input  logic [4:0]     kill_source,
@@ -732,6 +735,19 @@ module rru_ingress_context
   end
 
   // context stage registers
+  // a report made without a cell carries the stamp of the plane's last cell
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      stage_busy <= 1'b0;
+      stage_stamp <= '0;
+    end else begin
+      stage_busy <= s2_valid && s2_kind == OP_CELL;
+      if (s2_valid && s2_kind == OP_CELL) begin
+        stage_stamp <= read_stamp;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       s3_write <= 1'b0;
@@ -828,6 +844,7 @@ module rru_ingress_context
   assign report_data.head = context_head;
   assign report_data.cells_minus_one = s3_count;
   assign report_data.last_bytes = s3_bytes;
+  assign report_data.stamp = stage_stamp;
 
   // ready after the last context is written
   always_ff @(posedge core_clk) begin

@@ -1,4 +1,6 @@
-module rru_ingress_fifo (
+module rru_ingress_fifo
+  import rru_pkg::*;
+(
   input  logic         fab_clk,
   input  logic         core_clk,
   input  logic         fab_reset,
@@ -9,6 +11,7 @@ module rru_ingress_fifo (
 
   input  logic         pl_valid,
   input  logic [295:0] pl_cell,
+  input  stamp_t       stamp,
   output logic         pl_credit,
   output logic         overrun_core,
 
@@ -17,15 +20,19 @@ module rru_ingress_fifo (
   input  logic         read_done,
   output logic         read_valid,
   output logic [39:0]  read_header,
-  output logic [255:0] read_payload
+  output logic [255:0] read_payload,
+  output stamp_t       read_stamp,
+  output logic         cells_busy,
+  output stamp_t       cells_stamp
 );
 
   localparam int DEPTH = 16;
   localparam int READ_DEPTH = 4;
   localparam int READ_BITS = $clog2(READ_DEPTH);
+  localparam int WORD_BITS = 296 + STAMP_BITS;
 
   logic               in_valid;
-  logic [295:0]       in_cell;
+  logic [WORD_BITS-1:0] in_cell;
   logic [4:0]         sender_credits;
   logic               overrun_now;
   logic               overrun;
@@ -34,7 +41,7 @@ module rru_ingress_fifo (
   logic [4:0]         write_gray;
   logic [DEPTH-1:0]   write_select;
   logic [DEPTH-1:0]   entry_clk;
-  logic [295:0]       storage [DEPTH];
+  logic [WORD_BITS-1:0] storage [DEPTH];
 
   logic [4:0]         write_gray_core;
   logic [4:0]         read_pointer;
@@ -44,8 +51,8 @@ module rru_ingress_fifo (
   logic               pop;
   logic               keep;
   logic [DEPTH-1:0]   read_select;
-  logic [295:0]       read_word;
-  logic [295:0]       read_cell [READ_DEPTH];
+  logic [WORD_BITS-1:0] read_word;
+  logic [WORD_BITS-1:0] read_cell [READ_DEPTH];
   logic [39:0]        read_cell_next;
   logic [READ_BITS-1:0] read_after_next;
   logic [READ_BITS:0] read_count;
@@ -84,7 +91,7 @@ module rru_ingress_fifo (
   end
 
   always_ff @(posedge fab_clk) begin
-    in_cell <= pl_cell;
+    in_cell <= {stamp, pl_cell};
   end
 
   // write side
@@ -101,7 +108,7 @@ module rru_ingress_fifo (
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic [295:0] word;
+    logic [WORD_BITS-1:0] word;
 
     assign write_select[i] = in_valid && write_pointer[3:0] == 4'(i);
 
@@ -180,7 +187,7 @@ module rru_ingress_fifo (
   always_comb begin
     read_word = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_word |= storage[i] & {296{read_select[i]}};
+      read_word |= storage[i] & {WORD_BITS{read_select[i]}};
     end
   end
 
@@ -235,6 +242,11 @@ module rru_ingress_fifo (
   assign read_valid = read_waiting != '0;
   assign read_header = read_cell_next;
   assign read_payload = read_cell[read_oldest][295:40];
+  assign read_stamp = read_cell[read_oldest][WORD_BITS-1:296];
+
+  // oldest cell held on the core side, for the reorder manager's arrival order
+  assign cells_busy = read_count != '0 || (filled && !fab_reset_in_core);
+  assign cells_stamp = read_count != '0 ? read_stamp : read_word[WORD_BITS-1:296];
 
   // credit return
   for (genvar i = 0; i < 5; i++) begin : gen_binary

@@ -25,7 +25,9 @@ module rru_ingress_queue
 
   output logic             report_valid,
   input  logic             report_ready,
-  output report_t          report
+  output report_t          report,
+  output logic             reports_busy,
+  output stamp_t           reports_stamp
 );
 
   localparam int REPORT_DEPTH = 16;
@@ -169,6 +171,10 @@ module rru_ingress_queue
       report <= report_next;
     end
   end
+
+  // oldest report not yet taken by the reorder manager
+  assign reports_busy = report_valid || report_count != '0;
+  assign reports_stamp = report_valid ? report.stamp : report_store[report_head[REPORT_BITS-1:0]].stamp;
 
   // checks wait for the first reset, because the flops hold anything before it
   bit checking;

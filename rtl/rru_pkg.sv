@@ -10,6 +10,10 @@ package rru_pkg;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int SCAN_CHAINS = 16;
+  localparam int STAMP_BITS = 10;
+
+  // fab cycle of a cell's arrival, compared modulo 2**STAMP_BITS
+  typedef logic [STAMP_BITS-1:0] stamp_t;
 
   // slot: {bank, address}
   typedef logic [SLOT_BITS-1:0] slot_t;
@@ -37,7 +41,15 @@ package rru_pkg;
     slot_t         head;
     logic [7:0]    cells_minus_one;
     logic [5:0]    last_bytes;
+    stamp_t        stamp;
   } report_t;
+
+  // a was on pl_valid before b
+  function automatic logic stamp_before(input stamp_t a, input stamp_t b);
+    stamp_t difference;
+    difference = a - b;
+    return difference[STAMP_BITS-1];
+  endfunction
 
   // packet handed from the reorder manager to the egress reader
   typedef struct packed {

@@ -15,6 +15,7 @@ module rru_plane_ingress
 
   input  logic                 pl_valid,
   input  logic [295:0]         pl_cell,
+  input  stamp_t               stamp,
   output logic                 pl_credit,
   output logic                 overrun_core,
 
@@ -40,6 +41,8 @@ module rru_plane_ingress
   output logic                 report_valid,
   input  logic                 report_ready,
   output report_t              report,
+  output logic                 path_busy,
+  output stamp_t               path_stamp,
 
   input  logic                 kill_valid,
   input  logic [4:0]           kill_source,
@@ -62,6 +65,13 @@ module rru_plane_ingress
   logic         report_room;
   logic         report_push;
   report_t      report_data;
+  stamp_t       read_stamp;
+  logic         cells_busy;
+  stamp_t       cells_stamp;
+  logic         stage_busy;
+  stamp_t       stage_stamp;
+  logic         reports_busy;
+  stamp_t       reports_stamp;
 
   rru_ingress_fifo u_fifo (
     .fab_clk          (fab_clk),
@@ -73,6 +83,7 @@ module rru_plane_ingress
     .scan_en          (scan_en),
     .pl_valid         (pl_valid),
     .pl_cell          (pl_cell),
+    .stamp            (stamp),
     .pl_credit        (pl_credit),
     .overrun_core     (overrun_core),
     .ready            (ready),
@@ -80,7 +91,10 @@ module rru_plane_ingress
     .read_done        (read_done),
     .read_valid       (read_valid),
     .read_header      (read_header),
-    .read_payload     (read_payload)
+    .read_payload     (read_payload),
+    .read_stamp       (read_stamp),
+    .cells_busy       (cells_busy),
+    .cells_stamp      (cells_stamp)
   );
 
   rru_ingress_context u_context (
@@ -95,6 +109,7 @@ module rru_plane_ingress
     .read_valid          (read_valid),
     .read_header         (read_header),
     .read_payload        (read_payload),
+    .read_stamp          (read_stamp),
     .read_taken          (read_taken),
     .read_done           (read_done),
     .offer_valid         (offer_valid),
@@ -108,6 +123,8 @@ module rru_plane_ingress
     .report_room         (report_room),
     .report_push         (report_push),
     .report_data         (report_data),
+    .stage_busy          (stage_busy),
+    .stage_stamp         (stage_stamp),
     .kill_valid          (kill_valid),
     .kill_source         (kill_source),
     .kill_sequence       (kill_sequence),
@@ -136,7 +153,26 @@ module rru_plane_ingress
     .result_entry        (result_entry),
     .report_valid        (report_valid),
     .report_ready        (report_ready),
-    .report              (report)
+    .report              (report),
+    .reports_busy        (reports_busy),
+    .reports_stamp       (reports_stamp)
   );
+
+  // oldest cell on the plane's path to the reorder manager, in path order
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      path_busy <= 1'b0;
+      path_stamp <= '0;
+    end else begin
+      path_busy <= reports_busy || stage_busy || cells_busy;
+      if (reports_busy) begin
+        path_stamp <= reports_stamp;
+      end else if (stage_busy) begin
+        path_stamp <= stage_stamp;
+      end else if (cells_busy) begin
+        path_stamp <= cells_stamp;
+      end
+    end
+  end
 
 endmodule

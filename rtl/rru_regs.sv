@@ -24,12 +24,13 @@ module rru_regs #(
   input  logic [PLANES-1:0]                   event_cell_in,
   input  logic [1:0]                          event_drop_window,
   input  logic                                event_timeout_skip,
+  input  logic [PLANES-1:0]                   event_hold_full,
   input  logic                                event_pkt_out,
   input  logic                                event_cell_out,
   input  logic [PLANES-1:0]                   overrun
 );
 
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
   localparam int FIRST_COUNTER = 8;
   localparam logic [31:0] ID = {16'h5252, 8'(PLANES + 2), 8'(PLANES)};
 
@@ -98,6 +99,7 @@ module rru_regs #(
     event_bits[9] = PLANES'(event_pkt_out);
     event_bits[10] = PLANES'(event_cell_out);
     event_bits[11] = event_cell_in;
+    event_bits[12] = event_hold_full;
   end
 
   // events and clears are registered together, so a clear and the events

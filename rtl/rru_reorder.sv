@@ -8,6 +8,8 @@ module rru_reorder #(
   input  logic [PLANES-1:0]             report_valid,
   output logic [PLANES-1:0]             report_ready,
   input  rru_pkg::report_t [PLANES-1:0] report,
+  input  logic [PLANES-1:0]             path_busy,
+  input  rru_pkg::stamp_t [PLANES-1:0]  path_stamp,
   output logic                          kill_valid,
   output logic [4:0]                    kill_source,
   output logic [15:0]                   kill_sequence,
@@ -15,13 +17,17 @@ module rru_reorder #(
   output logic                          release_valid,
   input  logic                          release_ready,
   output rru_pkg::release_t             release_packet,
+  input  logic                          egress_discard,
   output logic [1:0]                    event_drop_window,
-  output logic                          event_timeout_skip
+  output logic                          event_timeout_skip,
+  output logic [PLANES-1:0]             event_hold_full
 );
 
   import rru_pkg::*;
 
   localparam int OUTPUT_DEPTH = 15;
+  localparam int DISCARD_DEPTH = 12;
+  localparam int HOLD_DEPTH = 16 * PLANES;
   localparam int LANES = PLANES > 1 ? 2 : 1;
   localparam int STORE_DEPTH = 12;
   localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
@@ -75,6 +81,7 @@ module rru_reorder #(
   // acceptance, in up to two lanes
   logic              holding;
   logic [PLANES-1:0] blocked;
+  logic [PLANES-1:0][PLANES-1:0] ahead;
   logic [PLANE_BITS-1:0] tie_turn;
   logic              tie_pass;
   logic [PLANES-1:0] plane_request;
@@ -88,6 +95,7 @@ module rru_reorder #(
   logic [1:0]         accepted_plane [LANES];
   logic [SOURCES-1:0] accepted_onehot [LANES];
   logic [11:0]        accepted_upper_less [LANES];
+  logic [11:0]        accepted_upper_less_two [LANES];
   logic [15:0]        accepted_next [LANES];
   logic [SOURCES-1:0] accepting;
 
@@ -97,6 +105,10 @@ module rru_reorder #(
   logic [1:0]         r_plane [LANES];
   logic [SOURCES-1:0] r_onehot [LANES];
   logic [11:0]        r_upper_less [LANES];
+  logic [11:0]        r_upper_less_two [LANES];
+  logic [LANES-1:0]   r_injected;
+  logic [LANES-1:0]   r_older;
+  logic [LANES-1:0]   r_hold;
   logic [15:0]        r_next [LANES];
   logic [LANES-1:0]   r_complete;
   logic [LANES-1:0]   r_release;
@@ -110,6 +122,11 @@ module rru_reorder #(
   logic [SOURCES-1:0] source_complete;
   logic [15:0]        source_sequence [SOURCES];
   logic [11:0]        source_upper_less [SOURCES];
+  logic [11:0]        source_upper_less_two [SOURCES];
+  logic [SOURCES-1:0] source_older;
+  logic [SOURCES-1:0] source_hold;
+  logic [SOURCES-1:0] source_missing;
+  logic [SOURCES-1:0] source_head_empty;
   logic [15:0]        source_next [SOURCES];
   logic [1:0][LANES-1:0] store_lane;
 
@@ -152,6 +169,22 @@ module rru_reorder #(
   stored_t    bypass_data [2];
   stored_t    read_data [2];
 
+  // hold storage, one per plane
+  logic [PLANES-1:0] hold_push;
+  logic [PLANES-1:0] hold_pop;
+  logic [PLANES-1:0] hold_room;
+  logic [PLANES-1:0] hold_valid;
+  report_t [PLANES-1:0] hold_head;
+  logic [PLANES-1:0] hold_older;
+  logic [PLANES-1:0] hold_in_window;
+  logic [PLANES-1:0] hold_ready;
+  logic [PLANES-1:0] inject_pending;
+  logic [PLANES-1:0] inject_ok;
+  logic              inject;
+  logic [PLANE_BITS-1:0] inject_plane;
+  logic [PLANE_BITS-1:0] inject_turn;
+  report_t           inject_report;
+
   // output queue
   logic       room;
   logic       report_room;
@@ -164,6 +197,12 @@ module rru_reorder #(
   logic [9:0] report_room_at;
   logic [3:0] room_for;
   logic [3:0] report_room_for;
+  logic [3:0] discards_held;
+  logic       discard_newer;
+  logic [2:0] discard_pending;
+  logic [4:0] discard_room_at [7];
+  logic       discard_room;
+  logic       discard_room_low;
   logic       kill_pending;
   logic       kill_done;
   logic [PLANES-1:0] kill_seen;
@@ -198,26 +237,33 @@ module rru_reorder #(
 
   // Up to two reports a cycle from different planes. Among reports of one
   // source the plane named by the tie turn goes first, and the turn passes on
-  // once it is taken, so a waiting report is passed by at most one report of
-  // its source. A report of a crowded window waits until the window is
-  // released, which its flag, read from registers alone, allows. It waits
-  // only while releases go on: with the egress held back for 7 cycles,
-  // reports flow and a full window drops them, so that the planes never stop
-  // for the egress.
+  // once it is taken, so a waiting report is passed by at most PLANES - 1
+  // reports of its source. A report set aside for arrival order leaves its
+  // plane, so it never holds the turn. A report of a crowded window waits
+  // until the window is released, which its flag, read from registers alone,
+  // allows. It waits only while releases go on: with the egress held back for
+  // 7 cycles, reports flow and a full window drops them, so that the planes
+  // never stop for the egress. A plane whose hold storage is short of room
+  // takes no report.
   always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      for (int q = 0; q < PLANES; q++) begin
+        ahead[q][p] = q != p && report[q].source == report[p].source && plane_ahead(q, p, tie_turn);
+      end
+    end
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
-        if (q != p) begin
-          blocked[p] = blocked[p] || (report_valid[q] && report[q].source == report[p].source
-                                      && plane_ahead(q, p, tie_turn));
-        end
+        blocked[p] = blocked[p] || (report_valid[q] && ahead[q][p]);
       end
       plane_request[p] = report_valid[p]
                       && !blocked[p]
                       && !holding
+                      && hold_room[p]
+                      && !(inject && report[p].source == inject_report.source)
                       && !(releasing && source_crowded[report[p].source])
                       && report_room
+                      && (report[p].kind == REPORT_DISCARD ? discard_room_low : discard_room)
                       && (report[p].kind != REPORT_COMPLETE || store_room[report[p].sequence_number[0]]);
     end
   end
@@ -241,6 +287,13 @@ module rru_reorder #(
     end
   end
 
+  // waits for hold room
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      event_hold_full[p] = report_valid[p] && !hold_room[p];
+    end
+  end
+
   rru_reorder_arbiter #(
     .WIDTH(PLANES)
   ) u_plane_arbiter (
@@ -255,7 +308,7 @@ module rru_reorder #(
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      plane_second[p] = plane_request[p] && !first_grant[p] && report_room_two;
+      plane_second[p] = plane_request[p] && !first_grant[p] && report_room_two && !inject;
     end
     second_grant = '0;
     if (first_grant != '0) begin
@@ -277,9 +330,10 @@ module rru_reorder #(
   end
   assign plane_grant = first_grant | second_grant;
   assign report_ready = plane_grant;
-  assign accept_count = 2'(first_grant != '0) + 2'(second_grant != '0);
+  assign accept_count = 2'(first_grant != '0) + 2'(second_grant != '0 || inject);
 
-  // the sums are taken from the held plane reports ahead of the grant
+  // the sums are taken from the held plane reports ahead of the grant, and
+  // the second lane takes the hold's report in a cycle that injects one
   always_comb begin
     accepting = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -287,6 +341,7 @@ module rru_reorder #(
       accepted_plane[l] = '0;
       accepted_onehot[l] = '0;
       accepted_upper_less[l] = '0;
+      accepted_upper_less_two[l] = '0;
       accepted_next[l] = '0;
       for (int p = 0; p < PLANES; p++) begin
         accepted[l] = accepted[l] | (lane_grant[l][p] ? report[p] : '0);
@@ -294,7 +349,17 @@ module rru_reorder #(
         accepted_onehot[l] = accepted_onehot[l] | (lane_grant[l][p] ? SOURCES'(1) << report[p].source : '0);
         accepted_upper_less[l] = accepted_upper_less[l]
                                  | (lane_grant[l][p] ? report[p].sequence_number[15:4] - 12'd1 : '0);
+        accepted_upper_less_two[l] = accepted_upper_less_two[l]
+                                     | (lane_grant[l][p] ? report[p].sequence_number[15:4] - 12'd2 : '0);
         accepted_next[l] = accepted_next[l] | (lane_grant[l][p] ? report[p].sequence_number + 16'd1 : '0);
+      end
+      if (l == LANES - 1 && LANES > 1 && inject) begin
+        accepted[l] = accepted[l] | inject_report;
+        accepted_plane[l] = accepted_plane[l] | 2'(inject_plane);
+        accepted_onehot[l] = accepted_onehot[l] | SOURCES'(1) << inject_report.source;
+        accepted_upper_less[l] = accepted_upper_less[l] | (inject_report.sequence_number[15:4] - 12'd1);
+        accepted_upper_less_two[l] = accepted_upper_less_two[l] | (inject_report.sequence_number[15:4] - 12'd2);
+        accepted_next[l] = accepted_next[l] | (inject_report.sequence_number + 16'd1);
       end
       accepting = accepting | accepted_onehot[l];
     end
@@ -305,7 +370,8 @@ module rru_reorder #(
       r_valid <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        r_valid[l] <= lane_grant[l] != '0;
+        r_valid[l] <= lane_grant[l] != '0 || (l == LANES - 1 && LANES > 1 && inject);
+        r_injected[l] <= l == LANES - 1 && LANES > 1 && inject;
       end
     end
   end
@@ -318,6 +384,7 @@ module rru_reorder #(
       r_plane[l] <= accepted_plane[l];
       r_onehot[l] <= accepted_onehot[l];
       r_upper_less[l] <= accepted_upper_less[l];
+      r_upper_less_two[l] <= accepted_upper_less_two[l];
       r_next[l] <= accepted_next[l];
     end
   end
@@ -335,6 +402,8 @@ module rru_reorder #(
       source_complete[src] = r_report[source_lane[src]].kind == REPORT_COMPLETE;
       source_sequence[src] = r_report[source_lane[src]].sequence_number;
       source_upper_less[src] = r_upper_less[source_lane[src]];
+      source_upper_less_two[src] = r_upper_less_two[source_lane[src]];
+      source_older[src] = r_older[source_lane[src]];
       source_next[src] = r_next[source_lane[src]];
     end
   end
@@ -344,7 +413,18 @@ module rru_reorder #(
     assign r_release[l] = (source_release_now & r_onehot[l]) != '0;
     assign r_discard[l] = (source_discard & r_onehot[l]) != '0;
     assign r_store[l] = (source_store & r_onehot[l]) != '0;
-    assign r_chase[l] = r_valid[l] && (r_report[l].kind == REPORT_DISCARD || r_discard[l]);
+    assign r_hold[l] = (source_hold & r_onehot[l]) != '0;
+    assign r_chase[l] = r_valid[l] && (r_report[l].kind == REPORT_DISCARD || r_discard[l]) && !r_hold[l];
+
+    // another plane's path still holds a cell older than this report
+    always_comb begin
+      r_older[l] = 1'b0;
+      for (int q = 0; q < PLANES; q++) begin
+        if (2'(q) != r_plane[l]) begin
+          r_older[l] = r_older[l] || (path_busy[q] && stamp_before(path_stamp[q], r_report[l].stamp));
+        end
+      end
+    end
     assign r_produce[l] = r_release[l] || r_chase[l];
 
     assign r_item[l].discard = !r_release[l];
@@ -385,7 +465,7 @@ module rru_reorder #(
 
   // both lanes granted completions for one window macro
   for (genvar b = 0; b < 2; b++) begin : gen_pair
-    assign store_pair[b] = LANES > 1 && first_grant != '0 && second_grant != '0
+    assign store_pair[b] = LANES > 1 && first_grant != '0 && (second_grant != '0 || inject)
                         && accepted[0].kind == REPORT_COMPLETE && accepted[LANES-1].kind == REPORT_COMPLETE
                         && accepted[0].sequence_number[0] == 1'(b) && accepted[LANES-1].sequence_number[0] == 1'(b);
   end
@@ -401,6 +481,8 @@ module rru_reorder #(
       .report_complete (source_complete[s]),
       .report_sequence (source_sequence[s]),
       .report_upper_less(source_upper_less[s]),
+      .report_upper_less_two(source_upper_less_two[s]),
+      .report_older    (source_older[s]),
       .report_next     (source_next[s]),
       .in_flight       (in_flight[s]),
       .accepting       (accepting[s]),
@@ -420,8 +502,105 @@ module rru_reorder #(
       .release_now     (source_release_now[s]),
       .store           (source_store[s]),
       .discard         (source_discard[s]),
+      .hold_report     (source_hold[s]),
+      .missing         (source_missing[s]),
+      .head_empty      (source_head_empty[s]),
       .expected        (source_expected[s])
     );
+  end
+
+  // Hold storage. A report set aside at the report stage joins its plane's
+  // hold, and the hold's head goes back into the second lane once no older
+  // cell is left on another plane's path and the window can judge it. An
+  // injected report that would be set aside again stays at the head.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      hold_push[p] = 1'b0;
+      hold_pop[p] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (r_valid[l] && r_plane[l] == 2'(p)) begin
+          hold_push[p] = hold_push[p] || (r_hold[l] && !r_injected[l]);
+          hold_pop[p] = hold_pop[p] || (r_injected[l] && !r_hold[l]);
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PLANES; p++) begin : gen_hold
+    report_t push_report;
+
+    always_comb begin
+      push_report = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (r_valid[l] && r_plane[l] == 2'(p) && !r_injected[l]) begin
+          push_report = r_report[l];
+        end
+      end
+    end
+
+    rru_reorder_hold #(
+      .DEPTH(HOLD_DEPTH)
+    ) u_hold (
+      .clk        (clk),
+      .reset      (reset),
+      .push       (hold_push[p]),
+      .push_report(push_report),
+      .pop        (hold_pop[p]),
+      .room       (hold_room[p]),
+      .head_valid (hold_valid[p]),
+      .head       (hold_head[p])
+    );
+
+    // the head's judgement, registered, and dropped with every pop
+    logic [15:0] head_offset;
+
+    always_comb begin
+      hold_older[p] = 1'b0;
+      for (int q = 0; q < PLANES; q++) begin
+        if (q != p) begin
+          hold_older[p] = hold_older[p] || (path_busy[q] && stamp_before(path_stamp[q], hold_head[p].stamp));
+        end
+      end
+      head_offset = hold_head[p].sequence_number - source_expected[hold_head[p].source];
+      hold_in_window[p] = head_offset < 16'd16;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold_ready[p] <= 1'b0;
+        inject_pending[p] <= 1'b0;
+      end else begin
+        hold_ready[p] <= hold_valid[p] && !hold_pop[p]
+                         && (source_missing[hold_head[p].source]
+                             || (!hold_older[p]
+                                 && (hold_in_window[p] || source_head_empty[hold_head[p].source])));
+        inject_pending[p] <= inject && inject_plane == PLANE_BITS'(p);
+      end
+    end
+
+    assign inject_ok[p] = hold_ready[p] && !inject_pending[p]
+                       && (hold_head[p].kind != REPORT_COMPLETE || store_room[hold_head[p].sequence_number[0]]);
+  end
+
+  // one injection a cycle, by turn over the planes, while reports could be
+  // taken in two lanes
+  always_comb begin
+    inject_plane = inject_turn;
+    for (int i = PLANES - 1; i >= 0; i--) begin
+      if (inject_ok[(int'(inject_turn) + i) % PLANES]) begin
+        inject_plane = PLANE_BITS'((int'(inject_turn) + i) % PLANES);
+      end
+    end
+    inject = LANES > 1 && inject_ok != '0 && report_room_two && discard_room && !holding;
+    inject_report = hold_head[inject_plane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_turn <= '0;
+    end else if (inject) begin
+      inject_turn <= next_plane(inject_plane);
+    end
   end
 
   // Release stage, round robin over sources. A crowded window that holds a
@@ -611,7 +790,8 @@ module rru_reorder #(
   // a window release is older than a report-stage release of the same
   // cycle, so it goes first
   rru_reorder_output #(
-    .DEPTH(OUTPUT_DEPTH)
+    .DEPTH        (OUTPUT_DEPTH),
+    .DISCARD_DEPTH(DISCARD_DEPTH)
   ) u_output (
     .clk           (clk),
     .reset         (reset),
@@ -622,8 +802,11 @@ module rru_reorder #(
     .newer_offer   (r_valid[0]),
     .newer_valid   (r_produce[0]),
     .newer         (r_item[0]),
+    .egress_discard(egress_discard),
     .held          (output_held),
     .newer_kept    (output_newer),
+    .discards_held (discards_held),
+    .newer_discard_kept(discard_newer),
     .release_valid (release_valid),
     .release_ready (release_ready),
     .release_packet(release_packet)
@@ -647,6 +830,27 @@ module rru_reorder #(
     for (int k = 0; k < 4; k++) begin
       room_for[k] = room_at[int'(output_pending) + k];
       report_room_for[k] = report_room_at[int'(output_pending) + k];
+    end
+  end
+
+  // A report may leave a discard item, so every report in flight is taken
+  // as one. Reports that are discards already keep two entries spare for
+  // the window discards of the others.
+  assign discard_pending = 3'(discard_newer) + 3'(d_valid) + 3'(r_valid[0]) + 3'(r_valid[LANES-1] && LANES > 1);
+
+  always_comb begin
+    for (int j = 0; j < 7; j++) begin
+      discard_room_at[j] = 5'(discards_held) + 5'(discard_pending) + 5'(j);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      discard_room <= 1'b1;
+      discard_room_low <= 1'b1;
+    end else begin
+      discard_room <= discard_room_at[int'(accept_count) + 2] <= 5'(DISCARD_DEPTH);
+      discard_room_low <= discard_room_at[int'(accept_count) + 4] <= 5'(DISCARD_DEPTH);
     end
   end
 
@@ -711,32 +915,63 @@ module rru_reorder #(
     report_kind_known: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       r_valid[l] |-> r_report[l].kind != 2'd3);
     one_outcome: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-      $onehot0({r_release[l], r_discard[l], r_store[l]}));
+      $onehot0({r_release[l], r_discard[l], r_store[l], r_hold[l]}));
   end
   lanes_apart: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     (r_onehot[0] & r_onehot[LANES-1]) == '0 || LANES == 1 || !r_valid[LANES-1]);
 
   outcome_for_own_report: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    ((source_release_now | source_store | source_discard) & ~report_here) == '0);
+    ((source_release_now | source_store | source_discard | source_hold) & ~report_here) == '0);
+  injected_from_head: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    inject |-> hold_valid[inject_plane] && !inject_pending[inject_plane]);
   kill_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     kill_valid && !kill_done |=> kill_valid && $stable({kill_source, kill_sequence}));
   no_timeout_while_killing: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) s1_timeout |-> !kill_valid && !kill_pending);
   one_grant_kind: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(s1_release && s1_timeout));
 
-  // a crowded head that stays waits through at most one jump to another
-  // source, and a waiting report is passed by at most one report of its
-  // source from the other plane
-  if (PLANES == 2) begin : gen_turn_check
-    for (genvar p = 0; p < 2; p++) begin : gen_plane
-      crowded_head_served: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-        head_crowded[p] && !report_ready[p] && jump_source != report[p].source
-        |=> !head_crowded[p] || jump_source == report[p].source);
-      tie_turn_to_waiting: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-        report_valid[p] && !report_ready[p]
-        && (tie_turn == 1'(p) || (report_ready[1-p] && report[1-p].source == report[p].source))
-        |=> tie_turn == 1'(p));
-      tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-        tie_turn == 1'(p) && report_valid[p] && report[1-p].source == report[p].source |-> !report_ready[1-p]);
+  // A crowded head that stays waits through at most PLANES - 1 jumps to
+  // other sources, and a waiting report is passed by at most PLANES - 1
+  // reports of its source from other planes.
+  for (genvar p = 0; p < PLANES; p++) begin : gen_turn_check
+    logic [PLANE_BITS:0] jumps_past;
+    logic [PLANE_BITS:0] ties_past;
+    logic                jumped;
+    logic                tied;
+
+    assign jumped = head_crowded[p] && !report_ready[p] && jump_source != report[p].source;
+
+    always_comb begin
+      tied = 1'b0;
+      for (int q = 0; q < PLANES; q++) begin
+        tied = tied || (q != p && report_ready[q] && report[q].source == report[p].source);
+      end
+      tied = tied && report_valid[p] && !report_ready[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        jumps_past <= '0;
+        ties_past <= '0;
+      end else begin
+        jumps_past <= jumped ? jumps_past + 1'b1 : '0;
+        if (!report_valid[p] || report_ready[p]) begin
+          ties_past <= '0;
+        end else if (tied) begin
+          ties_past <= ties_past + 1'b1;
+        end
+      end
+    end
+
+    crowded_head_served: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      jumped |-> jumps_past < (PLANE_BITS + 1)'(PLANES - 1));
+    tie_turn_to_waiting: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      tied |-> ties_past < (PLANE_BITS + 1)'(PLANES - 1));
+
+    for (genvar q = 0; q < PLANES; q++) begin : gen_other
+      if (q != p) begin : gen_pair
+        tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+          tie_turn == PLANE_BITS'(p) && report_valid[p] && report[q].source == report[p].source |-> !report_ready[q]);
+      end
     end
   end
 

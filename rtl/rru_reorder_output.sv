@@ -1,5 +1,7 @@
 module rru_reorder_output #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int DISCARD_DEPTH = 8,
+  parameter int RELEASE_SHARE = 3
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -10,53 +12,98 @@ module rru_reorder_output #(
   input  logic              newer_offer,
   input  logic              newer_valid,
   input  rru_pkg::release_t newer,
+  input  logic              egress_discard,
   output logic [3:0]        held,
   output logic              newer_kept,
+  output logic [3:0]        discards_held,
+  output logic              newer_discard_kept,
   output logic              release_valid,
   input  logic              release_ready,
   output rru_pkg::release_t release_packet
 );
 
-  rru_pkg::release_t entry [DEPTH];
-  logic [3:0]        count;
-  logic              pop;
-  logic [3:0]        base;
-  logic [3:0]        middle_place;
-  logic [3:0]        newer_place;
+  logic              release_pop;
+  logic              release_head_valid;
+  rru_pkg::release_t release_head;
+  logic              discard_pop;
+  logic              discard_head_valid;
+  rru_pkg::release_t discard_head;
+  logic              handoff;
+  logic              show_discard;
+  logic              releases_next;
+  logic              discards_next;
+  logic [1:0]        release_run;
+  logic [1:0]        release_run_next;
+  logic              egress_discard_next;
 
-  // an offered newer item is written into the first free entry even when it
-  // is not kept, and the late keep decision is only registered, so it joins
-  // the count a cycle later
-  assign count = held + 4'(newer_kept);
-  assign pop = release_valid && release_ready;
-  assign base = count - 4'(pop);
-  assign middle_place = base + 4'(older_valid);
-  assign newer_place = middle_place + 4'(middle_valid);
-  assign release_valid = held != '0 || newer_kept;
-  assign release_packet = entry[0];
+  // Window and straight releases have a queue of their own, so discarded
+  // packets never take the room that a crowded window needs to move on.
+  rru_reorder_queue #(
+    .DEPTH(DEPTH)
+  ) u_releases (
+    .clk         (clk),
+    .reset       (reset),
+    .older_valid (older_valid),
+    .older       (older),
+    .middle_valid(middle_valid && !middle.discard),
+    .middle      (middle),
+    .newer_offer (newer_offer),
+    .newer_valid (newer_valid && !newer.discard),
+    .newer       (newer),
+    .pop         (release_pop),
+    .held        (held),
+    .newer_kept  (newer_kept),
+    .head_valid  (release_head_valid),
+    .next_valid  (releases_next),
+    .head        (release_head)
+  );
+
+  rru_reorder_queue #(
+    .DEPTH(DISCARD_DEPTH)
+  ) u_discards (
+    .clk         (clk),
+    .reset       (reset),
+    .older_valid (1'b0),
+    .older       (older),
+    .middle_valid(middle_valid && middle.discard),
+    .middle      (middle),
+    .newer_offer (newer_offer),
+    .newer_valid (newer_valid && newer.discard),
+    .newer       (newer),
+    .pop         (discard_pop),
+    .held        (discards_held),
+    .newer_kept  (newer_discard_kept),
+    .head_valid  (discard_head_valid),
+    .next_valid  (discards_next),
+    .head        (discard_head)
+  );
+
+  assign release_valid = show_discard ? discard_head_valid : release_head_valid;
+  assign release_packet = show_discard ? discard_head : release_head;
+  assign handoff = release_valid && release_ready;
+  assign release_pop = handoff && !show_discard;
+  assign discard_pop = handoff && show_discard;
+
+  // hand-off share
+  // the egress reader holds one discard at most, and a discard goes only
+  // after RELEASE_SHARE releases while releases wait, so a release waits
+  // behind one chase at a time
+  assign egress_discard_next = egress_discard || discard_pop;
+  assign release_run_next = discard_pop ? 2'd0
+                          : release_run + 2'(release_pop && release_run != 2'(RELEASE_SHARE));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held <= '0;
-      newer_kept <= 1'b0;
+      show_discard <= 1'b0;
+      release_run <= '0;
     end else begin
-      held <= newer_place;
-      newer_kept <= newer_valid;
-    end
-  end
-
-  // the head stays in entry 0, so the outputs come straight from flops
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    always_ff @(posedge clk) begin
-      if (newer_offer && newer_place == 4'(i)) begin
-        entry[i] <= newer;
-      end else if (middle_valid && middle_place == 4'(i)) begin
-        entry[i] <= middle;
-      end else if (older_valid && base == 4'(i)) begin
-        entry[i] <= older;
-      end else if (pop && i < DEPTH - 1) begin
-        entry[i] <= entry[(i < DEPTH - 1) ? i + 1 : i];
+      if (release_valid && !release_ready) begin
+        show_discard <= show_discard;
+      end else begin
+        show_discard <= discards_next && !egress_discard_next
+                        && (!releases_next || release_run_next == 2'(RELEASE_SHARE));
       end
+      release_run <= release_run_next;
     end
   end
 
@@ -69,10 +116,9 @@ module rru_reorder_output #(
     end
   end
 
-  newer_offered: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) newer_valid |-> newer_offer);
-  no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    newer_place + 4'(newer_valid) <= 4'(DEPTH));
   release_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     release_valid && !release_ready |=> release_valid && $stable(release_packet));
+  one_discard_out: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    discard_pop |-> !egress_discard);
 
 endmodule

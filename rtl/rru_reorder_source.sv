@@ -7,6 +7,8 @@ module rru_reorder_source (
   input  logic        report_complete,
   input  logic [15:0] report_sequence,
   input  logic [11:0] report_upper_less,
+  input  logic [11:0] report_upper_less_two,
+  input  logic        report_older,
   input  logic [15:0] report_next,
   input  logic        in_flight,
   input  logic        accepting,
@@ -29,6 +31,9 @@ module rru_reorder_source (
   output logic        release_now,
   output logic        store,
   output logic        discard,
+  output logic        hold_report,
+  output logic        missing,
+  output logic        head_empty,
   output logic [15:0] expected
 );
 
@@ -42,7 +47,8 @@ module rru_reorder_source (
   logic [23:0] deadline;
 
   logic        head_lost;
-  logic        head_empty;
+  logic        report_next_window;
+  logic        missing_now;
   logic        draining;
   logic        waiting;
   logic        eligible;
@@ -78,6 +84,7 @@ module rru_reorder_source (
   assign borrow = report_sequence[3:0] < expected[3:0];
   assign offset = report_sequence[3:0] - expected[3:0];
   assign report_in_window = borrow ? report_upper_less == expected[15:4] : report_sequence[15:4] == expected[15:4];
+  assign report_next_window = borrow ? report_upper_less_two == expected[15:4] : report_upper_less == expected[15:4];
   assign report_at_head = report_sequence == expected;
   assign report_slot = 16'd1 << offset;
 
@@ -96,7 +103,16 @@ module rru_reorder_source (
   assign adopt_store = adopt && !straight_ready;
   assign release_now = straight || adopt_release;
   assign store = (own && report_complete && report_in_window && !taken && !straight) || adopt_store;
-  assign discard = own && report_complete && (!report_in_window || taken);
+  assign discard = own && report_complete && (!report_in_window || taken) && !hold_report;
+
+  // A report outside the window is set aside while another plane's path
+  // still holds an older cell, or while the window is about to move on. One
+  // that has neither and lands 16 to 31 ahead of an empty expected entry
+  // shows the expected packet missing, and later reports are judged at once.
+  assign hold_report = own && !report_in_window && !missing
+                    && (report_older || (report_next_window && !head_empty));
+  assign missing_now = own && !report_in_window && !missing && !report_older
+                    && report_next_window && head_empty;
 
   // a report at an empty head is released or passed at once, except a
   // completion that is stored instead
@@ -132,7 +148,7 @@ module rru_reorder_source (
 
   // synchronized flag
   assign in_window_now = straight || store || adopt;
-  assign out_of_window_now = own && report_complete && !report_in_window;
+  assign out_of_window_now = own && report_complete && !report_in_window && !hold_report;
   assign suspect = tick && synchronized && out_of_window_seen && !in_window_seen;
 
   // A window whose head is complete moves only as fast as the release stage
@@ -166,6 +182,15 @@ module rru_reorder_source (
     end else begin
       in_window_seen <= in_window_seen || in_window_now;
       out_of_window_seen <= out_of_window_seen || out_of_window_now;
+    end
+  end
+
+  // the mark ends once the expected sequence moves or its entry fills
+  always_ff @(posedge clk) begin
+    if (reset || adopt || advance || !synchronized || !head_empty) begin
+      missing <= 1'b0;
+    end else if (missing_now) begin
+      missing <= 1'b1;
     end
   end
 

@@ -20,7 +20,9 @@ rtl/rru_regs.sv
 rtl/rru_reorder.sv
 rtl/rru_reorder_arbiter.sv
 rtl/rru_reorder_bank.sv
+rtl/rru_reorder_hold.sv
 rtl/rru_reorder_output.sv
+rtl/rru_reorder_queue.sv
 rtl/rru_reorder_source.sv
 rtl/rru_reset_sync.sv
 rtl/rru_sram_256x32.sv

@@ -19,7 +19,7 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 
 $(TB_FILE_LIST): tb/files.f | $(BENCH_RTL)
 	mkdir -p $(TB_BUILD)
-	sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f > $@
+	sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f | while read -r file; do [ ! -e "$$file" ] || echo "$$file"; done > $@
 
 # a tag's RTL, for BENCH_RTL=build/rtl-TAG/rtl
 build/rtl-%/rtl:
