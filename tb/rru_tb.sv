@@ -3350,7 +3350,7 @@ module rru_tb;
       cfg_write_register(REG_ID, next_random());
       cfg_write_register(REG_STATUS, next_random());
       expect_register(REG_ID, ID_VALUE, "ID after a write");
-      unmapped = '{16'h0018, 16'h001C, 16'h0050, 16'h0054, 16'h0058, 16'h00FC, 16'h4000, 16'hFFFC};
+      unmapped = '{16'h0018, 16'h001C, 16'h0054, 16'h0058, 16'h005C, 16'h00FC, 16'h4000, 16'hFFFC};
       foreach (unmapped[k]) begin
         cfg_write_register(unmapped[k], next_random());
         expect_register(unmapped[k], 32'd0, "unmapped address");

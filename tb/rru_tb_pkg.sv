@@ -26,6 +26,8 @@ package rru_tb_pkg;
   localparam logic [15:0] REG_PKT_OUT = 16'h0044;
   localparam logic [15:0] REG_CELL_OUT = 16'h0048;
   localparam logic [15:0] REG_CELL_IN = 16'h004C;
+  // word 20, a counter from release 2.3 and unmapped before it, so it reads zero at rest in both
+  localparam logic [15:0] REG_HOLD_FULL = 16'h0050;
 
   localparam logic [31:0] TIMEOUT_RESET = 32'h0000_4000;
   localparam logic [31:0] RESERVE_RESET = 32'h0000_0100;
