@@ -43,6 +43,14 @@ module rru_tb;
   localparam int READY_PHASES = 5;
   localparam int READY_SEED [READY_PHASES] = '{2, 4, 5, 8, 10};
   localparam real READY_PHASE_DEADLINE_NS = 20000.0;
+  // the stall run's lag phases: the overtaking sender with no wait on plane 0 and E 9 to 12 fab cycles later
+  // on plane 1, each at a seed and core period at which release 2.2 drops E + 16 as out of window
+  localparam int LAG_PHASES = 4;
+  localparam int LAG_SEED [LAG_PHASES] = '{14, 33, 1, 4};
+  localparam int LAG_PERIOD_PS [LAG_PHASES] = '{645, 645, 678, 678};
+  localparam int LAG_WAIT = 0;
+  localparam int LAG_LATER = 9;
+  localparam real LAG_PHASE_DEADLINE_NS = 20000.0;
   // the stall run's phase of a sender that overtakes on plane 0: the wait of plane 0 in the burst and the
   // fab cycles after it at which E goes on plane 1, for each of its runs, and the seed, at which release
   // 2.1 loses a packet at both core periods, and a second seed, at which a window macro whose flop queue is
@@ -3228,6 +3236,7 @@ module rru_tb;
         if (overtake_seed != 0)
           break;
       end
+      lag_phases();
 
       name = $sformatf("stall_release_gap_s%0d", RELEASE_GAP_SEED);
       note($sformatf("%s: the release queue without room while eg_ready is high, with +seed=%0d", name,
@@ -3731,6 +3740,57 @@ module rru_tb;
           return 1'b0;
       return 1'b1;
     endfunction
+
+    // Each lag phase runs at its own core period, whatever the run's, so both periods' failing seeds are
+    // judged in either bin. +lag_seed=N runs one phase at N and the run's period in place of the list, and
+    // +overtake_seed leaves the list out, so that a search over overtaking seeds shows only its own seed.
+    static task lag_phases();
+      string name;
+      int errors_before;
+      int unsigned one_seed;
+      int unsigned seed_of_phase;
+      real run_period;
+      int run_wait;
+      int run_later;
+      run_period = core_period;
+      run_wait = overtake_wait;
+      run_later = overtake_later;
+      one_seed = 0;
+      void'($value$plusargs("lag_seed=%d", one_seed));
+      for (int k = 0; k < LAG_PHASES && (overtake_seed == 0 || one_seed != 0); k++) begin
+        seed_of_phase = one_seed != 0 ? one_seed : LAG_SEED[k];
+        name = $sformatf("stall_lag_s%0d", seed_of_phase);
+        core_period = one_seed != 0 ? run_period : LAG_PERIOD_PS[k] / 1000.0;
+        note($sformatf("%s: the overtaking sender with +overtake_wait=%0d +overtake_later=%0d at %0.3f ns, with +seed=%0d",
+                       name, LAG_WAIT, LAG_LATER, core_period, seed_of_phase));
+        errors_before = errors;
+        overtake_wait = LAG_WAIT;
+        overtake_later = LAG_LATER;
+        restart(seed_of_phase);
+        power_up(1'b1, TIMEOUT_RESET);
+        overtake_bursts(name);
+        lag_figures(name, 32'd0);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+        if (one_seed != 0)
+          break;
+      end
+      overtake_wait = run_wait;
+      overtake_later = run_later;
+      core_period = run_period;
+    endtask
+
+    // Both counters count from the phase's power-up, and register accesses before the traffic would move
+    // its random draws. Release 2.3's HOLD_FULL counts the cycles in which a plane's head waits for room in
+    // its hold. These phases hold a few reports at most, so it must stay at zero, which word 20 also reads
+    // in release 2.2.
+    static task lag_figures(input string name, input logic [31:0] drops_before);
+      logic [31:0] waits;
+      $display("FIGURE %s_drop_window %0d", name, 32'(count_read[C_WINDOW]) - drops_before);
+      cfg_read(REG_HOLD_FULL, waits);
+      $display("FIGURE %s_hold_full %0d", name, waits);
+      if (waits != 0)
+        fail($sformatf("%s: HOLD_FULL is %0d, expected 0", name, waits));
+    endtask
 
     // Six-cell packets of 28 sources at the full rate of both planes keep the release queue without room
     // while eg_ready stays high, and each of the other 4 sources sends 17 one-cell packets in order on
@@ -4266,6 +4326,8 @@ module rru_tb;
       deadline_ns += BEYOND_PHASES * BEYOND_PHASE_DEADLINE_NS;
     if (run_phases)
       deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
+    if (run_phases && test_name == "stall")
+      deadline_ns += LAG_PHASES * LAG_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
