@@ -50,6 +50,14 @@ module rru_tb;
   localparam int LAG_PERIOD_PS [LAG_PHASES] = '{645, 645, 678, 678};
   localparam int LAG_WAIT = 0;
   localparam int LAG_LATER = 9;
+  // and its phase of a packet lost at ingress by a bad CRC on its last cell, with the sender going on to
+  // E + 40 on the other plane. The reports beyond the window must be dropped within 100 fab cycles of their
+  // cell, which covers their own path, the drain of another full report path and a register read, and is
+  // far short of the shortened release timeout.
+  localparam int LOST_LAST_SEED = 1;
+  localparam int LOST_LAST_AHEAD = 40;
+  localparam int LOST_LAST_TIMEOUT = 2048;
+  localparam int LOST_LAST_JUDGED_LIMIT = 100;
   localparam real LAG_PHASE_DEADLINE_NS = 20000.0;
   // the stall run's phase of a sender that overtakes on plane 0: the wait of plane 0 in the burst and the
   // fab cycles after it at which E goes on plane 1, for each of its runs, and the seed, at which release
@@ -3752,6 +3760,7 @@ module rru_tb;
       real run_period;
       int run_wait;
       int run_later;
+      logic [31:0] drops_before;
       run_period = core_period;
       run_wait = overtake_wait;
       run_later = overtake_later;
@@ -3777,6 +3786,17 @@ module rru_tb;
       overtake_wait = run_wait;
       overtake_later = run_later;
       core_period = run_period;
+
+      name = $sformatf("stall_lag_lost_s%0d", LOST_LAST_SEED);
+      note($sformatf("%s: a last cell lost on plane 1 while its sender goes on on plane 0, with +seed=%0d", name,
+                     LOST_LAST_SEED));
+      errors_before = errors;
+      restart(LOST_LAST_SEED);
+      power_up(1'b1, LOST_LAST_TIMEOUT);
+      cfg_read(REG_DROP_WINDOW, drops_before);
+      lost_last_traffic(name, drops_before);
+      lag_figures(name, drops_before);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     // Both counters count from the phase's power-up, and register accesses before the traffic would move
@@ -3790,6 +3810,136 @@ module rru_tb;
       $display("FIGURE %s_hold_full %0d", name, waits);
       if (waits != 0)
         fail($sformatf("%s: HOLD_FULL is %0d, expected 0", name, waits));
+    endtask
+
+    // Packet E of one source goes on plane 1 as two cells, the last with a bad CRC, so it stays in progress
+    // there and every source of plane 1 is marked for resynchronization. Its sender goes on in order on
+    // plane 0, every second fab cycle between packets of other sources, from E + 1 to E + 40. Plane 1 carries
+    // one-cell packets of its own sources every third fab cycle throughout, so its path always holds cells.
+    // The traffic stays within the window limit, so every credit keeps the 10-cycle bound. E + 16 on are
+    // beyond the window and must be dropped, each within the limit after its cell; E + 1 to E + 15 leave
+    // once E is passed or discarded.
+    static task lost_last_traffic(input string name, input logic [31:0] drops_before);
+      int last_send [PLANES];
+      int ids [$];
+      int behind [$];
+      int lost;
+      int id;
+      int source;
+      int plane0_next;
+      int plane1_next;
+      int cycle;
+      int last_cycle;
+      int expected_drops;
+      int missing;
+      real first_judged;
+      real last_judged;
+      real give_up;
+      logic [15:0] expected;
+      logic [CELL_BITS-1:0] bits;
+      logic [31:0] drops;
+      source = LOCAL_SOURCES - 1;
+      expected = next_seq[source];
+      next_seq[source] += 16'(LOST_LAST_AHEAD + 1);
+      phase_credits_clear();
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+
+      // plane 0: E + 1 and E + 2 ahead of E, the rest once E is sent, other sources in the odd cycles
+      lost = new_record({slice, 5'(source)}, expected, 1, 2, rnd_between(1, 32));
+      for (int j = 1; j <= LOST_LAST_AHEAD; j++)
+        ids.push_back(new_record({slice, 5'(source)}, expected + 16'(j), 0, 1, rnd_between(1, 32)));
+      last_cycle = 14 + 2 * (LOST_LAST_AHEAD - 3) + 20;
+      plane0_next = 0;
+      for (cycle = 1; cycle <= last_cycle; cycle++)
+        if (cycle == 4 || cycle == 6) begin
+          send_at(0, ids[cycle / 2 - 2], cycle, last_send[0]);
+        end else if (cycle >= 14 && cycle % 2 == 0 && (cycle - 14) / 2 + 2 < LOST_LAST_AHEAD) begin
+          id = ids[(cycle - 14) / 2 + 2];
+          send_after[id] = lost;
+          send_at(0, id, cycle, last_send[0]);
+        end else if (cycle % 2 == 1) begin
+          id = new_record({slice, 5'(plane0_next)}, next_seq[plane0_next]++, 0, 1, rnd_between(1, 32));
+          send_at(0, id, cycle, last_send[0]);
+          plane0_next = (plane0_next + 1) % 15;
+        end
+
+      // plane 1: E's two cells in cycles 11 and 12, other sources every third cycle
+      plane1_next = 15;
+      for (cycle = 1; cycle <= last_cycle; cycle += 3) begin
+        if (cycle == 13) begin
+          send_at(1, lost, 11, last_send[1]);
+          bits = build_cell(lost, 1);
+          bits[39] ^= 1'b1;
+          queue[1].push_back('{bits: bits, id: lost, index: 1, gap: 1});
+          last_send[1] = 12;
+        end
+        id = new_record({slice, 5'(plane1_next)}, next_seq[plane1_next]++, 1, 1, rnd_between(1, 32));
+        send_at(1, id, cycle, last_send[1]);
+        plane1_next = plane1_next == 29 ? 15 : plane1_next + 1;
+      end
+
+      // the drops, read while the cells go out
+      expected_drops = LOST_LAST_AHEAD - 15;
+      first_judged = -1.0;
+      last_judged = -1.0;
+      give_up = $realtime + last_cycle * fab_period + (2 * timeout_cycles + TIMEOUT_MARGIN) * core_period;
+      while (last_judged < 0.0 && $realtime < give_up) begin
+        cfg_read(REG_DROP_WINDOW, drops);
+        // sending makes a packet complete, and each one beyond the window must then not leave
+        for (int j = 15; j < LOST_LAST_AHEAD; j++)
+          if (book[ids[j]].sent > 0 && !book[ids[j]].resolved) begin
+            doom(ids[j]);
+            count_event(C_WINDOW);
+          end
+        if (drops - drops_before > 32'(expected_drops))
+          break;
+        if (first_judged < 0.0 && drops != drops_before && book[ids[15]].sent > 0)
+          first_judged = ($realtime - book[ids[15]].last_capture) / fab_period;
+        if (drops - drops_before == 32'(expected_drops) && book[ids[$]].sent > 0)
+          last_judged = ($realtime - book[ids[$]].last_capture) / fab_period;
+      end
+      wait_sent();
+      send_after.delete();
+      for (int j = 15; j < LOST_LAST_AHEAD; j++)
+        if (!book[ids[j]].resolved) begin
+          doom(ids[j]);
+          count_event(C_WINDOW);
+        end
+      $display("FIGURE %s_first_judged_cycles %0.0f", name, first_judged);
+      $display("FIGURE %s_last_judged_cycles %0.0f", name, last_judged);
+      if (drops - drops_before != 32'(expected_drops))
+        fail($sformatf("%s: DROP_WINDOW rose by %0d for %0d reports beyond the window of source 0x%02h", name,
+                       drops - drops_before, expected_drops, book[lost].source));
+      else if (first_judged < 0.0 || first_judged > LOST_LAST_JUDGED_LIMIT || last_judged > LOST_LAST_JUDGED_LIMIT)
+        fail($sformatf("%s: reports beyond the window of source 0x%02h dropped %0.0f and %0.0f fab cycles after the cells of 0x%04h and 0x%04h, limit %0d",
+                       name, book[lost].source, first_judged, last_judged, book[ids[15]].sequence_number,
+                       book[ids[$]].sequence_number, LOST_LAST_JUDGED_LIMIT));
+
+      // E + 1 to E + 15 wait for E's context timeout, the kill or the release timeout
+      for (int j = 0; j < 15; j++)
+        behind.push_back(ids[j]);
+      while (!all_delivered(behind) && $realtime < book[lost].last_capture
+             + (2 * timeout_cycles + TIMEOUT_MARGIN + 200) * core_period)
+        core_cycles(10);
+      missing = 0;
+      foreach (behind[j])
+        if (!book[behind[j]].delivered) begin
+          if (missing == 0)
+            fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, in the window behind the lost 0x%04h", name,
+                           book[behind[j]].source, book[behind[j]].sequence_number, expected));
+          doom(behind[j]);
+          missing++;
+        end
+      if (missing > 0)
+        note($sformatf("%s: %0d of the 15 packets behind the lost one never left", name, missing));
+      drain(100);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
     endtask
 
     // Six-cell packets of 28 sources at the full rate of both planes keep the release queue without room
@@ -4327,7 +4477,7 @@ module rru_tb;
     if (run_phases)
       deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
     if (run_phases && test_name == "stall")
-      deadline_ns += LAG_PHASES * LAG_PHASE_DEADLINE_NS;
+      deadline_ns += (LAG_PHASES + 1) * LAG_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
