@@ -6,6 +6,9 @@ module rru_tb;
 
   localparam int PLANES = rru_pkg::PLANES;
   localparam int BANKS = PLANES + 2;
+  // Arrays of per-plane queues are sized to a power of two, because the simulator loses the pushes and
+  // pops on a queue picked by a variable index from an array of any other size (three planes).
+  localparam int PLANE_QUEUES = 1 << $clog2(PLANES);
   localparam int SOURCES = 128;
   localparam int SLOTS_IDLE = 256 * BANKS - 32 * PLANES;
   localparam logic [31:0] ID_VALUE = {16'h5252, 8'(BANKS), 8'(PLANES)};
@@ -311,8 +314,8 @@ module rru_tb;
   bit model_on = 1'b1;
 
   // sender, one per plane
-  cell_t urgent [PLANES][$];
-  cell_t queue [PLANES][$];
+  cell_t urgent [PLANE_QUEUES][$];
+  cell_t queue [PLANE_QUEUES][$];
   // a queued packet that waits until another one has been sent whole, on whichever plane
   int send_after [int];
   int credits [PLANES];
@@ -323,9 +326,9 @@ module rru_tb;
   // follow them one a cycle; the bound applies again once pl_credit is low after the grant
   bit grant_backlog [PLANES];
   int since_send [PLANES];
-  real send_time [PLANES][$];
+  real send_time [PLANE_QUEUES][$];
   // each cell keeps the credit bound of the traffic that it was sent in, 0 where none applies
-  int send_limit [PLANES][$];
+  int send_limit [PLANE_QUEUES][$];
   int credit_bound = CREDIT_LIMIT;
   bit hold [PLANES];
   int gap_pct [PLANES];
@@ -377,7 +380,7 @@ module rru_tb;
   logic [PLANES-1:0] error_bits = '0;
 
   // generator
-  int active [PLANES][$];
+  int active [PLANE_QUEUES][$];
   bit context_busy [PLANES][LOCAL_SOURCES];
   logic [15:0] next_seq [LOCAL_SOURCES];
   bit synced [LOCAL_SOURCES];
@@ -1802,7 +1805,7 @@ module rru_tb;
       int l;
       int id;
       int partner_plane;
-      int partner [PLANES][$];
+      int partner [PLANE_QUEUES][$];
       length = BURST_CELLS / PLANES;
       half = length / burst_packet_cells / 2;
       shortest = int'($floor(32.0 * core_period / fab_period)) + 1;
@@ -3623,7 +3626,7 @@ module rru_tb;
       int start;
       int attempt;
       int last_send [PLANES];
-      int partner [PLANES][$];
+      int partner [PLANE_QUEUES][$];
       int order [$];
       int runs [$][$];
       int ids [$];
