@@ -67,6 +67,20 @@ module rru_tb;
   localparam int CROWDED_PLANE1 = 3;
   localparam int CROWDED_ROUNDS = 6;
   localparam int CROWDED_SEED = 1;
+  // and its phases of packets cut after a few cells and discarded at ingress at the full rate of every
+  // plane but 0, beside the release gap phase's senders in order on plane 0: cells before the cut, how
+  // long the discards go on and their lead before the senders start, and the longest stop of plane 0 in
+  // fab cycles that they may cause. From 8 cells on the release gap lapses for a cycle between hand-offs,
+  // so crowded reports may go through and the in-order packets may be dropped, as the Overload section
+  // allows.
+  localparam int DISCARD_PHASES = 3;
+  localparam int DISCARD_CELLS [DISCARD_PHASES] = '{3, 7, 8};
+  localparam int DISCARD_LAPSE_CELLS = 8;
+  localparam int DISCARD_SEED = 1;
+  localparam real DISCARD_NS = 2000.0;
+  localparam real DISCARD_LEAD_NS = 600.0;
+  localparam int DISCARD_STOP_LIMIT = 64;
+  localparam real DISCARD_PHASE_DEADLINE_NS = 20000.0;
   localparam int STALL_PHASES = 4;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
@@ -434,6 +448,13 @@ module rru_tb;
   logic ack_previous = 1'b0;
   int cfg_wait = 0;
   bit cfg_counting = 1'b0;
+
+  // discard phases: cells before each cut, and the longest stretch of each plane without a credit
+  int discard_cells = 0;
+  bit discard_only = 1'b0;
+  bit stop_measure = 1'b0;
+  int stop_run [PLANES];
+  int stop_worst [PLANES];
 
   // reference model cases: stimulus, expected beats per source, register writes and final counters
   logic [315:0] case_stimulus [0:4095];
@@ -3170,6 +3191,10 @@ module rru_tb;
     endtask
 
     static task test_stall();
+      if (discard_only) begin
+        discard_phases();
+        return;
+      end
       power_up(1'b1, 500);
       generator_sources = 20;
       generator_max_cells = 8;
@@ -3211,6 +3236,8 @@ module rru_tb;
       check_idle("stall at rest");
       if (run_phases)
         stall_phases();
+      if (run_phases)
+        discard_phases();
     endtask
 
     // directed cases of the reorder manager's hazards, each from a restart with its own seed
@@ -3850,6 +3877,147 @@ module rru_tb;
       return 1'b1;
     endfunction
 
+    // the discard traffic at each length of the list, or at +discard_cells alone, each from a restart
+    static task discard_phases();
+      string name;
+      int errors_before;
+      int cells;
+      if (!$test$plusargs("deadline_ns="))
+        deadline_ns += DISCARD_PHASES * DISCARD_PHASE_DEADLINE_NS;
+      for (int k = 0; k < DISCARD_PHASES; k++) begin
+        cells = discard_cells != 0 ? discard_cells : DISCARD_CELLS[k];
+        name = $sformatf("stall_discard_k%0d", cells);
+        note($sformatf("%s: packets cut after %0d cells and discarded on every plane but 0, with +seed=%0d", name,
+                       cells, DISCARD_SEED));
+        errors_before = errors;
+        restart(DISCARD_SEED);
+        power_up(1'b1, TIMEOUT_RESET);
+        discard_traffic(name, cells);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+        if (discard_cells != 0)
+          break;
+      end
+    endtask
+
+    // Every plane but 0 sends packets of one source each, cut after the given cells by the first cell of
+    // the next sequence, at its full rate. Each cut packet is discarded at ingress and chased without
+    // beats. Plane 0 sends the release gap phase's one-cell packets in order with eg_ready high, whose
+    // windows fill and turn crowded while the release queue is without room.
+    static task discard_traffic(input string name, input int cells);
+      int ids [$];
+      logic [15:0] first;
+      int missing;
+      real discard_end;
+      string planes;
+      string line;
+      planes = PLANES == 2 ? "plane 1" : $sformatf("planes 1 to %0d", PLANES - 1);
+
+      // One plane's discards come slower than the egress chases them, so at two planes plane 0 discards
+      // as well during the lead, which fills the queues as two planes' discards do. Its in-order senders
+      // start once it has every credit back.
+      ready_mode = READY_HIGH;
+      credit_bound = 0;
+      discard_end = $realtime + DISCARD_NS;
+      fork
+        feed_discards(1, PLANES - 1, cells, discard_end);
+      join_none
+      if (PLANES == 2)
+        fork
+          feed_discards(0, 0, cells, $realtime + DISCARD_LEAD_NS);
+        join_none
+      #(DISCARD_LEAD_NS);
+      while (queue[0].size() > 0 || send_time[0].size() > 0)
+        @(posedge fab_clk);
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      for (int p = 0; p < PLANES; p++) begin
+        stop_run[p] = 0;
+        stop_worst[p] = 0;
+      end
+      stop_measure = 1'b1;
+
+      // in-order senders
+      for (int round = 0; round < RELEASE_GAP_ROUNDS; round++)
+        for (int l = LOCAL_SOURCES - RELEASE_GAP_SENDERS; l < LOCAL_SOURCES; l++) begin
+          first = next_seq[l];
+          next_seq[l] += 17;
+          for (int j = 0; j < 17; j++) begin
+            ids.push_back(new_record({slice, 5'(l)}, first + 16'(j), 0, 1, rnd_between(1, 32)));
+            if (cells >= DISCARD_LAPSE_CELLS) begin
+              make_optional(ids[$]);
+              count_maybe(C_WINDOW);
+              count_maybe(C_SKIP);
+            end
+            queue[0].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: 0});
+          end
+          while (queue[0].size() > 0)
+            @(posedge fab_clk);
+          #(60.0);
+        end
+
+      // a last one-cell packet of each discarding source ends its last cut one
+      while ($realtime < discard_end)
+        @(posedge fab_clk);
+      wait_sent();
+      for (int p = PLANES == 2 ? 0 : 1; p < PLANES; p++)
+        queue_packet(p, {slice, 5'(discard_source(p))}, next_seq[discard_source(p)]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+
+      // a lost packet is reported once, so that the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+        @(posedge core_clk);
+      missing = 0;
+      foreach (ids[k])
+        if (!book[ids[k]].delivered) begin
+          if (cells < DISCARD_LAPSE_CELLS && missing < 4)
+            fail($sformatf("%s: source 0x%02h sequence 0x%04h of an in-order sender never left, with eg_ready high",
+                           name, book[ids[k]].source, book[ids[k]].sequence_number));
+          doom(ids[k]);
+          missing++;
+        end
+      if (missing > 0 && cells < DISCARD_LAPSE_CELLS)
+        fail($sformatf("%s: %0d of the %0d packets of the in-order senders never left", name, missing, ids.size()));
+      drain(200);
+      stop_measure = 1'b0;
+      credit_bound = CREDIT_LIMIT;
+
+      // figures, then plane 0's stop against its limit
+      line = $sformatf("%s: %0d of %0d in-order packets lost", name, missing, ids.size());
+      for (int p = 0; p < PLANES; p++) begin
+        $display("FIGURE %s_plane%0d_stop_cycles %0d", name, p, stop_worst[p]);
+        $display("FIGURE %s_plane%0d_credit_cycles %0d", name, p, credit_plane_worst[p]);
+        line = $sformatf("%s, plane %0d stopped %0d and worst credit %0d fab cycles", line, p, stop_worst[p],
+                         credit_plane_worst[p]);
+      end
+      $display("FIGURE %s_lost_packets %0d", name, missing);
+      note(line);
+      if (stop_worst[0] > DISCARD_STOP_LIMIT)
+        fail($sformatf("%s: plane 0 stopped %0d fab cycles beside the discards of %s, limit %0d", name, stop_worst[0],
+                       planes, DISCARD_STOP_LIMIT));
+      check_counters(name);
+    endtask
+
+    // the cells of a new cut packet join each discarding plane's queue before it runs dry
+    static task feed_discards(input int first_plane, input int last_plane, input int cells, input real discard_end);
+      int id;
+      int l;
+      while ($realtime < discard_end) begin
+        for (int p = first_plane; p <= last_plane; p++)
+          if (queue[p].size() <= cells) begin
+            l = discard_source(p);
+            id = new_record({slice, 5'(l)}, next_seq[l]++, p, MAX_CELLS, 32);
+            for (int k = 0; k < cells; k++)
+              queue[p].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
+          end
+        @(posedge fab_clk);
+      end
+    endtask
+
+    // each plane discards packets of its own source
+    static function int discard_source(input int plane);
+      return (plane + PLANES - 1) % PLANES;
+    endfunction
+
     static function void finish_run();
       $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate%s", test_name,
                beats_total, credit_worst, credit_worst_saturated,
@@ -4230,6 +4398,31 @@ module rru_tb;
       else
         cfg_wait = 0;
     end
+  end
+
+  // a plane stops while it has cells out and returns no credit
+  always @(posedge fab_clk)
+    for (int p = 0; p < PLANES; p++) begin
+      stop_run[p] = pl_credit[p] === 1'b1 || send_time[p].size() == 0 ? 0 : stop_run[p] + 1;
+      if (stop_measure && stop_run[p] > stop_worst[p])
+        stop_worst[p] = stop_run[p];
+    end
+
+  // +discard_cells runs the discard phases at that length alone, and +discard_only runs the stall run
+  // as its discard phases alone
+  initial begin
+    string test;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("discard_cells=%d", discard_cells) && (discard_cells < 1 || discard_cells > MAX_CELLS - 1)) begin
+      fail($sformatf("+discard_cells=%0d, 1 to %0d cells are taken", discard_cells, MAX_CELLS - 1));
+      discard_cells = 0;
+    end
+    discard_only = $test$plusargs("discard_only");
+    if (discard_only && test != "stall")
+      fail($sformatf("+discard_only is for the stall run, not %s", test));
+    if (discard_cells != 0 && !(test == "stall" && ($test$plusargs("phases") || discard_only)))
+      fail("+discard_cells is for the stall run with +phases or +discard_only");
   end
 
   // run and watchdog
