@@ -451,6 +451,7 @@ module rru_tb;
 
   // discard phases: cells before each cut, and the longest stretch of each plane without a credit
   int discard_cells = 0;
+  int unsigned discard_seed = DISCARD_SEED;
   bit discard_only = 1'b0;
   bit stop_measure = 1'b0;
   int stop_run [PLANES];
@@ -3886,11 +3887,11 @@ module rru_tb;
         deadline_ns += DISCARD_PHASES * DISCARD_PHASE_DEADLINE_NS;
       for (int k = 0; k < DISCARD_PHASES; k++) begin
         cells = discard_cells != 0 ? discard_cells : DISCARD_CELLS[k];
-        name = $sformatf("stall_discard_k%0d", cells);
+        name = $sformatf("stall_discard_k%0d%s", cells, discard_seed == DISCARD_SEED ? "" : $sformatf("_s%0d", discard_seed));
         note($sformatf("%s: packets cut after %0d cells and discarded on every plane but 0, with +seed=%0d", name,
-                       cells, DISCARD_SEED));
+                       cells, discard_seed));
         errors_before = errors;
-        restart(DISCARD_SEED);
+        restart(discard_seed);
         power_up(1'b1, TIMEOUT_RESET);
         discard_traffic(name, cells);
         note($sformatf("%s: %0d errors", name, errors - errors_before));
@@ -4408,8 +4409,8 @@ module rru_tb;
         stop_worst[p] = stop_run[p];
     end
 
-  // +discard_cells runs the discard phases at that length alone, and +discard_only runs the stall run
-  // as its discard phases alone
+  // +discard_cells runs the discard phases at that length alone, +discard_seed with another seed, and
+  // +discard_only runs the stall run as its discard phases alone
   initial begin
     string test;
     test = "workload";
@@ -4418,6 +4419,7 @@ module rru_tb;
       fail($sformatf("+discard_cells=%0d, 1 to %0d cells are taken", discard_cells, MAX_CELLS - 1));
       discard_cells = 0;
     end
+    void'($value$plusargs("discard_seed=%d", discard_seed));
     discard_only = $test$plusargs("discard_only");
     if (discard_only && test != "stall")
       fail($sformatf("+discard_only is for the stall run, not %s", test));
