@@ -223,7 +223,7 @@ which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
-| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, and `make sim-beyond` |
+| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond` and `make sim-three-planes` |
 | `make model`, `make model-switches` | the Murphi models of the protocol, the pipeline and the reorder manager, and the reorder model with release 2.1's logic switched back in, which shows each hazard's counterexample (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make eco` | one ECO round on the routed database, then the final database, GDS and views again |
@@ -240,6 +240,7 @@ which tool runs each step.
 | `make release-2.1`, `make release-2.0` | an earlier release's database, rebuilt from its commit in `build/release-VERSION`, with the final DEF's sha256 |
 | `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
+| `make sim-three-planes` | the stall run's discard phases (`+test=stall +discard_only`) in a build of the bench at three planes, at `TB_PERIOD_NS` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
