@@ -416,12 +416,16 @@ module rru_reorder #(
     assign r_hold[l] = (source_hold & r_onehot[l]) != '0;
     assign r_chase[l] = r_valid[l] && (r_report[l].kind == REPORT_DISCARD || r_discard[l]) && !r_hold[l];
 
-    // another plane's path still holds a cell older than this report
+    // another plane's path, or any hold but the report's own place in it,
+    // still has a cell older than this report
     always_comb begin
       r_older[l] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
         if (2'(q) != r_plane[l]) begin
           r_older[l] = r_older[l] || (path_busy[q] && stamp_before(path_stamp[q], r_report[l].stamp));
+        end
+        if (!(r_injected[l] && 2'(q) == r_plane[l])) begin
+          r_older[l] = r_older[l] || (hold_valid[q] && stamp_before(hold_head[q].stamp, r_report[l].stamp));
         end
       end
     end
@@ -511,8 +515,10 @@ module rru_reorder #(
 
   // Hold storage. A report set aside at the report stage joins its plane's
   // hold, and the hold's head goes back into the second lane once no older
-  // cell is left on another plane's path and the window can judge it. An
-  // injected report that would be set aside again stays at the head.
+  // cell is left on another plane's path or in another hold and the window
+  // can judge it, so held reports are judged in arrival order over all
+  // planes. An injected report that would be set aside again stays at the
+  // head.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       hold_push[p] = 1'b0;
@@ -558,7 +564,8 @@ module rru_reorder #(
       hold_older[p] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
         if (q != p) begin
-          hold_older[p] = hold_older[p] || (path_busy[q] && stamp_before(path_stamp[q], hold_head[p].stamp));
+          hold_older[p] = hold_older[p] || (path_busy[q] && stamp_before(path_stamp[q], hold_head[p].stamp))
+                          || (hold_valid[q] && stamp_before(hold_head[q].stamp, hold_head[p].stamp));
         end
       end
       head_offset = hold_head[p].sequence_number - source_expected[hold_head[p].source];

@@ -105,10 +105,11 @@ module rru_reorder_source (
   assign store = (own && report_complete && report_in_window && !taken && !straight) || adopt_store;
   assign discard = own && report_complete && (!report_in_window || taken) && !hold_report;
 
-  // A report outside the window is set aside while another plane's path
-  // still holds an older cell, or while the window is about to move on. One
-  // that has neither and lands 16 to 31 ahead of an empty expected entry
-  // shows the expected packet missing, and later reports are judged at once.
+  // A report outside the window is set aside while an older cell is still on
+  // another plane's path or in a hold, or while the window is about to move
+  // on. One that has neither and lands 16 to 31 ahead of an empty expected
+  // entry shows the expected packet missing, and later reports are judged at
+  // once.
   assign hold_report = own && !report_in_window && !missing
                     && (report_older || (report_next_window && !head_empty));
   assign missing_now = own && !report_in_window && !missing && !report_older
