@@ -179,6 +179,7 @@ module rru_reorder #(
   logic [PLANES-1:0] hold_in_window;
   logic [PLANES-1:0] hold_ready;
   logic [PLANES-1:0] inject_pending;
+  logic [PLANES-1:0] head_of_hold;
   logic [PLANES-1:0] inject_ok;
   logic              inject;
   logic [PLANE_BITS-1:0] inject_plane;
@@ -260,7 +261,7 @@ module rru_reorder #(
                       && !blocked[p]
                       && !holding
                       && hold_room[p]
-                      && !(inject && report[p].source == inject_report.source)
+                      && !head_of_hold[p]
                       && !(releasing && source_crowded[report[p].source])
                       && report_room
                       && (report[p].kind == REPORT_DISCARD ? discard_room_low : discard_room)
@@ -284,6 +285,19 @@ module rru_reorder #(
       tie_turn <= '0;
     end else if (tie_pass) begin
       tie_turn <= next_plane(tie_turn);
+    end
+  end
+
+  // A head report of the same source as a hold's head that may be injected
+  // waits, so that one source never has two reports in the report stage. The
+  // test uses registers alone to keep it off the late grant path.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      head_of_hold[p] = 1'b0;
+      for (int q = 0; q < PLANES; q++) begin
+        head_of_hold[p] = head_of_hold[p]
+                          || (hold_ready[q] && !inject_pending[q] && hold_head[q].source == report[p].source);
+      end
     end
   end
 

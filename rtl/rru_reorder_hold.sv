@@ -18,10 +18,20 @@ module rru_reorder_hold #(
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS:0]   count;
   logic [INDEX_BITS:0]   count_next;
+  logic [INDEX_BITS-1:0] read_next;
 
   assign count_next = count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
+  assign read_next = read_index + INDEX_BITS'(pop);
   assign head_valid = count != '0;
-  assign head = entries[read_index];
+
+  // the head is kept in a register of its own, so its users start from a flop
+  always_ff @(posedge clk) begin
+    if (push && count == (INDEX_BITS + 1)'(pop)) begin
+      head <= push_report;
+    end else begin
+      head <= entries[read_next];
+    end
+  end
 
   // room for the report in the report stage and the one granted with it
   always_ff @(posedge clk) begin
@@ -31,7 +41,7 @@ module rru_reorder_hold #(
       count <= '0;
       room <= 1'b1;
     end else begin
-      read_index <= read_index + INDEX_BITS'(pop);
+      read_index <= read_next;
       write_index <= write_index + INDEX_BITS'(push);
       count <= count_next;
       room <= count_next + (INDEX_BITS + 1)'(2) <= (INDEX_BITS + 1)'(DEPTH);
