@@ -71,13 +71,14 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# An earlier release's database, rebuilt from its commit in build/release-VERSION: release 2.1's is the
+# An earlier release's database, rebuilt from its commit in build/release-VERSION: release 2.2's is the
 # start of the sign-off's frozen table and of make eco-size. The marker holds the final DEF's sha256.
 RELEASE_COMMIT_2.0 := 97aed6efe65ee2cc0966bc049149ff2e3886f013
 RELEASE_COMMIT_2.1 := efc0f6050e6b0983a377ba24f21bf9d8f2c84128
-release_21 = build/release-2.1
-.PHONY: release-2.0 release-2.1 design-1g475 signoff-1g475 eco-size check-def
-release-2.0 release-2.1: release-%:
+RELEASE_COMMIT_2.2 := db87670a83706c33be2b95bf057cc475a1f5f6cf
+release_22 = build/release-2.2
+.PHONY: release-2.0 release-2.1 release-2.2 design-1g475 signoff-1g475 eco-size check-def
+release-2.0 release-2.1 release-2.2: release-%:
 	@if [ ! -f build/release-$*/built ]; then \
 	  rm -rf build/release-$* && mkdir -p build/release-$*/build && \
 	  git archive $(RELEASE_COMMIT_$*) | tar -x -C build/release-$* && \
@@ -94,10 +95,10 @@ check-def: eco
 	if [ -n "$(EXPECT_DEF)" ] && [ "$$actual" != "$(EXPECT_DEF)" ]; then \
 	  echo "final DEF differs from the expected $(EXPECT_DEF)"; exit 1; fi
 
-# Each bin builds the same chain: synthesis, the layout with its one ECO round, release 2.1's database,
+# Each bin builds the same chain: synthesis, the layout with its one ECO round, release 2.2's database,
 # the bin's views, then its whole sign-off and the project's own checks. The sign-off holds about 18 GB,
 # so the two bins run in turn.
-signoff: check-def release-2.1
+signoff: check-def release-2.2
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
@@ -109,7 +110,7 @@ $(DESIGN_1G475): design.json scripts/design_for_period.py
 	python3 scripts/design_for_period.py --design design.json --core-period 0.678 --out $@
 
 SIGNOFF_OUT_1G475 = build/signoff/rru-1g475
-signoff-1g475: check-def release-2.1 $(DESIGN_1G475)
+signoff-1g475: check-def release-2.2 $(DESIGN_1G475)
 	$(MAKE) --no-print-directory views-1g475
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG_1G475) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1G475) || status=1; \
@@ -119,12 +120,12 @@ signoff-1g475: check-def release-2.1 $(DESIGN_1G475)
 	  || status=1; \
 	exit $$status
 
-# The change as an ECO on release 2.1's routed database: the registers whose next state it changes and
+# The change as an ECO on release 2.2's routed database: the registers whose next state it changes and
 # the cells of their new fan-in cones
-eco-size: release-2.1 synth
+eco-size: release-2.2 synth
 	mkdir -p build/eco-size
-	python3 flow/eco_cones.py --release $(release_21)/build/flow/synth/rru.v --patched $(flow_netlist) \
-	  --start $(release_21)/build/flow/results/asap7/rru/base/6_final.v \
+	python3 flow/eco_cones.py --release $(release_22)/build/flow/synth/rru.v --patched $(flow_netlist) \
+	  --start $(release_22)/build/flow/results/asap7/rru/base/6_final.v \
 	  --liberty $(foreach vt,LVT RVT SLVT,$(filter-out %_250407.lib.gz,$(wildcard $(flow_platform)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	  --out build/eco-size/cones.txt > build/eco-size/cones.log; status=$$?; tail -c 400 build/eco-size/cones.log; exit $$status
 

@@ -512,3 +512,85 @@ No requirement was eased.
      - met: 25 of 30 on the first draw, 26 of 30 with the overtaking phase at seed 21 (mutant 26),
        survivors 1, 11, 20 and 23 and control 95 and 96 with written reasons (run record "Mutant score
        of release 2.2"); the release run's mutants check passed
+
+Release 2.3 plane lag and discards
+==================================
+
+Release 2.3 removes two faults that release 2.2's bench found: a legal sender lost a packet when one
+plane's report path lagged another's, and discarded packets held a plane for as long as they lasted.
+The plan of the change was reviewed in one round by reading the reorder and ingress RTL, the
+interface, the model, the testbench and release 2.2's records. Rows L1 to L5 came of it. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - L1
+     - With a fix that holds a report at its plane's head, the held report E+16 and a same-source E
+       at the other head block each other through the tie turn until E+16 is dropped.
+     - serious
+     - A report set aside for arrival order leaves its plane's queue at the report stage and waits in
+       the plane's hold, so it never sits at a head and neither blocks nor keeps the tie turn. The
+       turn stays as in release 2.2 (a tie by sequence lost cells to the buffer reserve in 4 of 180
+       runs above the window limit); ``tie_turn_first`` and ``tie_turn_to_waiting`` hold at any plane
+       count, with a waiting report passed by at most ``PLANES`` - 1 reports of its source.
+     - ``+test=stall +phases`` (``stall_lag_s14``, ``stall_lag_s33``, ``stall_lag_s1``,
+       ``stall_lag_s4``), the assertions in every listed run, the reorder model's lag run
+     - the lag phases fail on release 2.2 (``DROP_WINDOW`` 1 or 2) and pass on release 2.3 at 645
+       and 678 ps
+   * - L2
+     - A lagging path holds up to 36 reports, so a wait at a plane's head for the lagging report
+       puts that plane's credits near t + 74 to t + 101 against t + 47.
+     - serious
+     - The held report and the reports behind it leave the plane's queue for a hold of 16 x
+       ``PLANES`` entries, so the plane's other reports keep moving. A plane whose hold is full waits
+       at its head for the rest of the lag, counted in ``HOLD_FULL``. The plan derives the lag (36
+       reports, 144 core cycles at two planes) and the hold covers 32 ``fab_clk`` cycles of it.
+     - the derivation in the design plan (Plane lag), ``make sim-beyond``, the lag phases' credit and
+       ``HOLD_FULL`` figures
+     - partly met: the lag phases keep every credit within t + 47 with ``HOLD_FULL`` at 0, and the
+       listed runs fill one hold entry at most; a lag beyond 32 ``fab_clk`` cycles of one source's
+       one-cell packets on one plane (up to 98 at 678 ps) is not covered by the hold (open)
+   * - L3
+     - A packet lost at ingress looks like a lagging one, so a wait for "an older report may still
+       come" holds the source's later packets until the release timeout.
+     - serious
+     - The wait ends by arrival order: stamps of ``fab_clk`` cycles taken at the ports, the oldest
+       cell of each path registered, held reports judged once no older cell is on another path or in
+       a hold. A report 16 to 31 ahead of an empty E with no older cell anywhere marks its source
+       missing, and its later reports outside the window are judged at once. The stamp count
+       restarts only with the core, so a reset of ``fab_clk`` alone keeps the order.
+     - ``stall_lag_lost_s1``, the reorder model's lag run with a report that never comes
+     - the phase drops E+16 to E+40 within 44 to 52 ``fab_clk`` cycles of their cells and delivers
+       E+1 to E+15
+   * - L4
+     - At three planes with 7-cell discards the release queue stays full of chase items and a plane
+       waits for as long as the discards last, and the turn assertions compiled only at two planes.
+     - serious
+     - Discard items have a queue of their own, the egress reader follows one at a time and only
+       after three releases while releases wait, and a plane whose discards outrun the chases waits
+       for its own. The plan derives the wait behind discards at two to four planes. The turn
+       assertions hold at any plane count.
+     - ``stall_discard_k3``, ``stall_discard_k7`` at two planes, the three-plane build in ``make
+       sim``, the reorder model's discard run with a bounded-wait error
+     - at two planes plane 0 stops for 9 and 19 ``fab_clk`` cycles at 645 ps (95 and 198 on release
+       2.2); at three planes 6 (1,405 and 1,505 on release 2.2)
+   * - L5
+     - At K = 8 release 2.2's gap lapses between hand-offs, so a K = 8 phase could pass by the plan's
+       own criteria, and the lag loss was recorded only at 678 ps.
+     - serious
+     - K = 8 is a boundary phase that accepts the drops that Overload allows and still bounds plane
+       0's stop. The lag seeds were run at both periods on release 2.2 and the phases pinned where it
+       fails at each.
+     - the phases' failing lines on release 2.2 in the run record "Release 2.3 plane lag and
+       discards"
+     - ``stall_discard_k8`` stops plane 0 for 22 ``fab_clk`` cycles at 645 ps on release 2.3 (110,
+       with 172 of 408 in-order packets dropped, on release 2.2); lag seeds 14 and 33 fail at 645 ps
+       and 1 and 4 at 678 ps on release 2.2

@@ -295,10 +295,22 @@ plan derives this regime's credit return from one report of the plane taken ever
 which the window macros and the crowded wait each give when both planes' head reports meet them at
 once: 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, with a quarter of a ``fab_clk`` cycle to
 spare at the slower grade. It holds while the 16 reports ahead of a cell meet no same-source tie, lost
-lane turn, second jump, shut flop queue or full release queue. While both planes' heads are crowded,
-the release stage serves them in turn, so a crowded head waits through at most one jump to the other
-plane's source before one to its own. A report waiting at a plane's head is passed by at most one
-report of its own source from the other plane.
+lane turn, second jump, shut flop queue or full release queue. While several planes' heads are crowded,
+the release stage serves them in turn, so a crowded head waits through at most ``PLANES`` - 1 jumps to
+other planes' sources before one to its own. A report waiting at a plane's head is passed by at most
+``PLANES`` - 1 reports of its own source from other planes.
+
+The window limit is kept at the ports, while the reports reach the windows through paths of different
+depth. A packet that completes within the limit is therefore never discarded because its report
+arrived ahead of an older report of its source on another plane: a report outside its window is set
+aside in its plane's hold while an older cell is still on another plane's path or in a hold, and is
+judged once it is not (see Window). The plane goes on with the reports behind it. The hold takes 16 x
+``PLANES`` reports, which covers a lag of 32 ``fab_clk`` cycles of one source's one-cell packets at two
+planes. A longer lag, which needs a single source sending nothing but one-cell packets on one plane
+while its expected packet waits behind a full path on another, makes that plane's reports wait at its
+head for the rest of the lag, up to 66 ``fab_clk`` cycles at the 1.475 GHz grade. No packet is lost
+then, each core cycle of the wait counts in ``HOLD_FULL``, and the credits of the cells behind it are
+not held to the bounds above.
 
 Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
 is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
@@ -492,6 +504,11 @@ as it is.
      - counter
      - 0
      - cells written into the cell buffer, including cells of packets discarded later
+   * - 0x0050
+     - ``HOLD_FULL``
+     - counter
+     - 0
+     - core cycles in which a plane's head report waits because its hold is full, per plane
 
 ``STATUS.READY`` is 1 once the contexts of every plane have been rewritten after the last core reset.
 The credit grant follows it in the fab domain. ``STATUS.FREE_SLOTS`` counts the slots that hold no
@@ -717,18 +734,32 @@ complete or lost. A completed packet of sequence t has the distance d = (t - E) 
      - released at once, even with later entries pending
    * - d = 0 with entry E already complete or lost, or 1 to 15
      - stored as complete, or discarded (``DROP_WINDOW``) if its entry is already complete or lost
-   * - d of 16 or more
+   * - d of 16 or more, an older cell still on another plane's path or in a hold
+     - held, and judged again once no older cell is left
+   * - d of 16 to 31, entry E complete or lost
+     - held, and judged again once entry E is empty or d is below 16
+   * - d of 16 or more otherwise
      - discarded (``DROP_WINDOW``), which covers packets behind E
+
+A cell is older than another when it was on ``pl_valid`` in an earlier ``fab_clk`` cycle. A held
+report is judged by the same table once it leaves its hold, and held reports leave in the order in
+which their last cells were on ``pl_valid``, over all planes. A report that is discarded for d of 16
+to 31 with entry E empty and no older cell left anywhere shows E lost on its way. Its source's later
+reports with d of 16 or more are then judged at once, until E advances or its entry fills. A packet
+lost at ingress (a bad last cell, a ``RESYNC``) therefore delays its source's later packets outside the
+window by the other paths' drain once, and never by the release timeout.
 
 The release side walks the window from E. A complete entry is released and E advances. A lost entry
 is passed without beats and E advances. An empty entry stops the walk.
 
 A lost report with d from 0 to 15 marks its entry lost unless it is already complete, and otherwise
-changes nothing. Any other lost report is ignored. A discarded packet gives no beats, whether it
-was discarded at ingress or by the window. It joins the release queue behind the packets already
-released, and its cells return to ``FREE_SLOTS`` one a cycle as the egress reader follows it. While
-``eg_ready`` holds the egress back, its slots therefore stay out of ``FREE_SLOTS`` until the packets
-ahead of it have left.
+changes nothing. A lost report with d of 16 or more is held as a completed packet would be, and is
+otherwise ignored. A discarded packet gives no beats, whether it was discarded at ingress or by the
+window. It waits in a discard queue of its own, and its cells return to ``FREE_SLOTS`` one a cycle as
+the egress reader follows it. The reader follows one discarded packet at a time, and while released
+packets wait it takes a discarded one only after three released ones. While ``eg_ready`` holds the
+egress back, the slots of a discarded packet therefore stay out of ``FREE_SLOTS`` until it is
+followed.
 
 Release timeout
 ---------------
@@ -768,11 +799,16 @@ Back-pressure on ``eg_ready`` does not stop the planes either. A report of a cro
 ports and credits) waits only while packets leave, and no longer than 7 core cycles after the last
 window release or the last packet handed to the egress reader. Packets longer than about 7 cells are
 handed over less often than that, so beyond the egress rate their traffic lets the reports of crowded
-sources through with ``eg_ready`` high, too. A discarded packet's chase counts as a hand-off, so discarded packets
-that keep the release queue full can hold a crowded source's report, and its plane, for as long as
-they do: with two planes and packets of 7 cells discarded at ingress on both planes, plane 0 stopped
-for up to 356 ``fab_clk`` cycles at 678 ps. This is an open item of release 2.2. Packets that find no slot, or whose source's window is
-full, are dropped and counted, and which ones is free. Packets that do leave are complete, correct
+sources through with ``eg_ready`` high, too. Discarded packets never take the room that a crowded window needs, since they wait in a queue of
+their own, and the egress reader follows at most one of them between every three released packets.
+A plane's report therefore waits behind other sources' discarded packets of K cells, sent at the full
+rate of every other plane, for at most (2 x ``PLANES`` + 1) x min(K, 7) + 6 x ``PLANES`` + 7 core
+cycles: 54 at two planes (37 ``fab_clk`` cycles at 678 ps), 74 at three and 94 at four for K of 7 or
+more. From K = 8 on, a chase hands nothing over for longer than the 7-cycle gap, so crowded reports
+flow again, and in-order packets of a crowded window may then be dropped as this section allows. A
+plane whose own discards come faster than the egress reader follows them waits for its own chases,
+and no other plane does. Packets that find no slot, or whose source's window is full, are dropped and
+counted, and which ones is free. Packets that do leave are complete, correct
 and in order.
 
 Release latency
@@ -801,11 +837,13 @@ Effect of each reset alone
        lost uncounted. ``pl_valid`` is ignored and ``pl_credit`` stays low. The core side clears its
        read pointers and reads nothing, and every context of every plane is marked ``RESYNC``. After
        release, each plane grants 16 credits once it sees its read pointer at zero and the contexts
-       ready. Buffer, windows, egress and registers are not affected, and complete packets keep
-       leaving. The link layer's sender must be reset with it.
+       ready. Buffer, windows, holds, egress and registers are not affected, and complete packets keep
+       leaving. The arrival order of cells runs on across it: a cell after the release is younger
+       than every cell and report already in the core. The link layer's sender must be reset with
+       it.
    * - ``core_rst_n``
-     - Registers and counters take their reset values. The buffer, the windows and the egress reader
-       are emptied without beats, and a packet being sent is cut off without ``eg_last``. Every
+     - Registers and counters take their reset values. The buffer, the windows, the holds and the
+       egress reader are emptied without beats, and a packet being sent is cut off without ``eg_last``. Every
        context of every plane is marked ``RESYNC`` and every source loses its synchronized flag. The
        read pointers are kept, and the core side discards every FIFO entry while it is in reset. The
        credits of those entries are returned once ``READY``, so the sender needs no reset. Cells that
@@ -894,8 +932,8 @@ Colliding events
    * - events in the same cycle or window
      - outcome
    * - two planes complete packets of one source
-     - The reorder manager takes them in plane order, lowest first, and each is handled by the window
-       rules. A testbench cannot see which arrives first, so for two different sequences it accepts
+     - The reorder manager takes them in the order of its tie turn, which passes to the other plane
+       after each such tie, and each is handled by the window rules. A testbench cannot see which arrives first, so for two different sequences it accepts
        either order of the window rules (this matters only for an unsynchronized source), and for the
        same sequence it accepts either one released and the other discarded.
    * - a lost report and a completion of one sequence

@@ -273,13 +273,65 @@ path. A report granted in the cycle before its source turns crowded is still tak
 limit of the interface (each packet at most two sequences ahead of its source's oldest incomplete
 one) keeps the farthest entry at 14.
 
-Reports of one source at both planes' heads are taken one at a time. A tie turn names the plane that
-goes first, and it passes to the other plane once the named plane's report is taken. A report waiting
-at a plane's head is therefore passed by at most one report of its own source from the other plane,
-whatever that plane sends behind it. Before release 2.2 plane 0 always went first, and a sender whose
-later packets all went to plane 0 could hold plane 1's report until the window filled behind its empty
-head and the next report fell out of it. The assertions ``tie_turn_to_waiting`` and
-``tie_turn_first`` hold the bound in every run.
+Reports of one source at several planes' heads are taken one at a time. A tie turn names the plane
+that goes first, and it passes on once the named plane's report is taken. A report waiting at a
+plane's head is therefore passed by at most ``PLANES`` - 1 reports of its own source, whatever the
+other planes send behind them. Before release 2.2 plane 0 always went first, and a sender whose later
+packets all went to plane 0 could hold plane 1's report until the window filled behind its empty head
+and the next report fell out of it. The assertions ``tie_turn_to_waiting`` and ``tie_turn_first``
+hold the bound in every run, at any plane count.
+
+Arrival order
+^^^^^^^^^^^^^
+
+The interface's window limit is kept at the ports, but the reports reach the reorder manager through
+paths of different depth, so a report can arrive ahead of an older report of its source that is still
+on a lagging path. Every cell is therefore stamped at its plane's input register with a 10-bit count
+of ``fab_clk`` cycles that all planes share, and every report carries the stamp of the cell that made
+it (a report made without a cell, after a kill or a context timeout, carries the plane's last cell's
+stamp). Each plane registers the stamp of the oldest cell on its path: the report queue's head if the
+queue holds a report, else the cell in the context stage, else the oldest cell in the read registers,
+else the crossing FIFO's head. Paths are in order, so that cell is the oldest one on the path. Stamps
+compare modulo 1,024, which is exact while two stamps lie less than 512 ``fab_clk`` cycles apart.
+
+A report outside its window is not judged at once when an older cell is still on another plane's path
+or in a hold, or when it lands 16 to 31 ahead while entry E is complete or lost and the window is
+about to move on. It is set aside instead, at the report stage, into its plane's hold, a FIFO of
+16 x ``PLANES`` entries (32 at two planes), and its plane goes on with the reports behind it. The hold's head goes
+back into the second lane once no older cell is left on another plane's path or at another hold's
+head and the window can judge it (its entry E empty, or the report now within the window). A cycle
+that injects a report makes no second-lane grant and takes no head report of the same source. The
+injected report is judged like any other: it is stored or released, or discarded, or it stays at the
+hold's head if it would be set aside again. Held reports are judged in arrival order over all planes,
+and the oldest never waits on a younger one, because a hold only takes from its own path and paths
+drain in order. A report outside its window that has no older cell anywhere and lands 16 to 31 ahead
+of an empty entry E shows that E is on no path. Its source is then marked missing and its later
+reports outside the window are judged at once, so a packet lost at ingress costs the other paths'
+drain once per source and missing sequence. The mark clears when E moves or its entry fills.
+
+A plane whose hold has fewer than two free entries takes no report until an entry leaves, so no report
+is lost to a full hold, and each core cycle in which a head report waits for it counts in
+``HOLD_FULL``. The hold is sized under Sizes, Plane lag.
+
+The stamp count restarts only with the core, from the core reset synchronized into ``fab_clk``, so a
+reset of ``fab_clk`` alone, which empties the crossing FIFOs but keeps the reports already in the
+core, leaves every stamp after it later than every stamp before it. A core reset empties the paths
+and the holds together with the count.
+
+Discard queue
+^^^^^^^^^^^^^
+
+Discarded packets, whether discarded at ingress (a ``REPORT_DISCARD``) or by the window, leave a
+chase item for the egress reader, which follows the packet's list to free its slots. These items go to
+a 12-entry discard queue of their own, and the 15-entry release queue holds released packets alone,
+so the room that a crowded window needs to move on is never taken by discards. The output hands the
+egress reader a discard only while the reader holds no discard item (in its descriptor queue or in
+its chase) and, while releases wait, only after three releases since the last discard. A report that
+is a discard is taken only while the discard queue keeps two entries spare after the reports in
+flight, which are all counted as discards, and any other report needs room for its own possible
+window discard. A plane whose discards outrun the chase therefore waits for its own chases, and no
+other plane does. The 7-cycle gap still restarts on every hand-off, discards included, so that a
+crowded window behind a run of chases waits rather than drops.
 
 The release timeout is timed exactly for each source, unlike the context timeout, which counts ticks.
 When a source's entry E is empty while a later entry is complete, it sets a deadline ``TIMEOUT``
@@ -579,6 +631,15 @@ Every other wait adds to the report that it meets:
      - with ``eg_ready`` high the egress takes an item every cycle: 3 cycles
    * - drain hold
      - none, since no source loses its flag within the window limit
+   * - injection
+     - a held report injected into the second lane takes it for one cycle and holds back a head
+       report of its source for that cycle; a plane injects at most one report every three cycles:
+       1 cycle
+   * - hold room
+     - none while the hold takes the lag derived under Plane lag; beyond it the plane waits at its
+       head for the rest of the lag
+   * - discard room
+     - none for a plane whose reports are not discards; a discarding plane waits for its own chases
 
 One cycle of wait costs 0.68 fab cycles at 678 ps and one lost report 2.7, so the count passes t + 47
 once the 16 reports ahead of a cell meet any of these waits. Nothing in the design limits how many of
@@ -651,6 +712,100 @@ any 32 core cycles, which keeps it within the window limit. Sent at the full rat
 had returned credits up to 18 cycles late in ``+test=reset_min`` at seeds 4 and 5 at 678 ps. In the
 twelve runs, from zero and from a random start, and in ``+test=reset_min`` at seeds 1 to 16, every
 credit now returns by t + 6.
+
+Plane lag
+---------
+
+A report can reach the reorder manager ahead of an older report of its source when the older one's
+path is deeper. The deepest path holds, ahead of a packet's last cell, at most 15 cells in the
+crossing FIFO (its 16 credits cover the cell itself), 4 in the read registers, 1 in the context stage
+and 16 reports in the report queue, so at most 36 reports when every packet has one cell. Each of them
+is taken at worst once every 4 core cycles at two planes (Credit return). At ``PLANES`` planes the
+window macro that every head needs takes one store every two cycles for all of them, so a plane's
+report is taken every 2 x ``PLANES`` cycles:
+
+.. list-table:: largest lag of one plane's path behind another's
+   :header-rows: 1
+
+   * - planes
+     - reports
+     - core cycles
+     - ``fab_clk`` cycles at 645 ps
+     - ``fab_clk`` cycles at 678 ps
+   * - 2
+     - 36
+     - 144
+     - 92.9
+     - 97.6
+   * - 3
+     - 36
+     - 216
+     - 139.3
+     - 146.4
+   * - 4
+     - 36
+     - 288
+     - 185.8
+     - 195.3
+
+Within that lag another plane can deliver at most one report a ``fab_clk`` cycle, and each report
+outside its window goes to the hold. The held reports of a legal sender therefore number at most the
+lag in ``fab_clk`` cycles, which a single source reaches only when it sends nothing but one-cell
+packets on one plane while its expected packet waits at the end of the deepest path on another. The
+hold of 16 x ``PLANES`` entries covers a lag of 32 ``fab_clk`` cycles at two planes, that is a path
+whose 36 reports are taken about every 1.4 core cycles. Beyond that, the plane's reports wait at its
+head until the expected report arrives, for at most the rest of the lag: 61 ``fab_clk`` cycles at
+645 ps and 66 at 678 ps at two planes. No report is lost, the wait counts in ``HOLD_FULL``, and the
+saturating credit bound of Credit return does not hold for the cells behind it. A hold sized for the
+whole lag would take 93 to 98 entries of 59 bits per plane at two planes, about 25,000 cells more, so
+this case stays open. The listed runs fill at most one entry of a hold.
+
+Waits behind discards
+---------------------
+
+A report of a crowded source waits at its plane's head until its window is no longer crowded, and the
+window moves on only while the release queue has room for its releases. Discard items have a queue of
+their own, so the wait behind other sources' discarded packets comes only from the egress reader's
+time. The reader holds one discard at most, and a discard is handed over only after three releases
+while releases wait, so every three releases meet at most one chase of K cells, and one more chase
+may be under way when the wait starts. The crowded head needs at most 6 releases of its own window
+(farthest entry 14) and waits through the jumps to the other planes' crowded heads, up to 6 releases
+each, so the releases needed number at most 6 x ``PLANES``. With one-cell releases the wait behind
+discards is then at most
+
+    (2 x ``PLANES`` + 1) x K + 6 x ``PLANES`` + 7 core cycles,
+
+the last 7 for the gap. A chase of 8 cells or more hands nothing over for longer than the gap, so the
+reports of crowded sources flow again within 7 cycles and the wait is that of K = 7 at most, while a
+crowded window can then drop packets as Overload allows. The bound does not depend on how fast the
+other planes discard, since a plane whose discards outrun the chases waits for its own.
+
+.. list-table:: wait of a plane's head behind other planes' discards, core cycles (fab cycles at 678 ps)
+   :header-rows: 1
+
+   * - K
+     - 2 planes
+     - 3 planes
+     - 4 planes
+   * - 1
+     - 24 (16.3)
+     - 32 (21.7)
+     - 40 (27.1)
+   * - 3
+     - 34 (23.1)
+     - 46 (31.2)
+     - 58 (39.3)
+   * - 7
+     - 54 (36.6)
+     - 74 (50.2)
+     - 94 (63.7)
+   * - 8 to 47
+     - 54 (36.6)
+     - 74 (50.2)
+     - 94 (63.7)
+
+The stall run's discard phases measure these waits as plane 0's longest stop with the other planes
+discarding at their full rate (Testbench).
 
 Write queue
 -----------
