@@ -275,7 +275,8 @@ def main():
         added_registers = sorted(new_registers - old_registers)
         if old_registers - new_registers:
             gone = sorted(old_registers - new_registers)
-            raise InputError(f"the patch removes registers {gone[:8]}, which this edit does not do")
+            raise InputError(f"the patch removes {len(gone)} and adds {len(added_registers)} of the release's "
+                             f"{len(old_registers)} registers, such as {gone[:4]}, which this edit does not do")
         functions = read_functions(arguments.liberty)
         # A change shows as other values on random leaves, or as other leaves. A change that random
         # values never reach and that reads the same leaves is left to the equivalence proof.

@@ -128,6 +128,7 @@ module rru #(
   logic [PLANES-1:0]             plane_overrun;
   stamp_t                        fab_stamp;
   logic [PLANES-1:0]             path_busy;
+  logic [PLANES-1:0]             path_unread;
   stamp_t [PLANES-1:0]           path_stamp;
 
   // reorder
@@ -212,6 +213,7 @@ module rru #(
       .report_ready     (report_ready[p]),
       .report           (report[p]),
       .path_busy        (path_busy[p]),
+      .path_unread      (path_unread[p]),
       .path_stamp       (path_stamp[p]),
       .kill_valid       (kill_valid),
       .kill_source      (kill_source),
@@ -288,6 +290,7 @@ module rru #(
     .report_ready     (report_ready),
     .report           (report),
     .path_busy        (path_busy),
+    .path_unread      (path_unread),
     .path_stamp       (path_stamp),
     .kill_valid       (kill_valid),
     .kill_source      (kill_source),

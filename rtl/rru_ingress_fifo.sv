@@ -23,7 +23,7 @@ module rru_ingress_fifo
   output logic [255:0] read_payload,
   output stamp_t       read_stamp,
   output logic         cells_busy,
-  output stamp_t       cells_stamp
+  output logic         cells_unread
 );
 
   localparam int DEPTH = 16;
@@ -244,9 +244,11 @@ module rru_ingress_fifo
   assign read_payload = read_cell[read_oldest][295:40];
   assign read_stamp = read_cell[read_oldest][WORD_BITS-1:296];
 
-  // oldest cell held on the core side, for the reorder manager's arrival order
-  assign cells_busy = read_count != '0 || (filled && !fab_reset_in_core);
-  assign cells_stamp = read_count != '0 ? read_stamp : read_word[WORD_BITS-1:296];
+  // Oldest cell held on the core side, for the reorder manager's arrival
+  // order. A cell still in the FIFO is read into the registers a cycle after
+  // it is seen, and its stamp is not read across the crossing before that.
+  assign cells_busy = read_count != '0;
+  assign cells_unread = read_count == '0 && filled && !fab_reset_in_core;
 
   // credit return
   for (genvar i = 0; i < 5; i++) begin : gen_binary

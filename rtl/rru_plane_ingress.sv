@@ -42,6 +42,7 @@ module rru_plane_ingress
   input  logic                 report_ready,
   output report_t              report,
   output logic                 path_busy,
+  output logic                 path_unread,
   output stamp_t               path_stamp,
 
   input  logic                 kill_valid,
@@ -67,7 +68,7 @@ module rru_plane_ingress
   report_t      report_data;
   stamp_t       read_stamp;
   logic         cells_busy;
-  stamp_t       cells_stamp;
+  logic         cells_unread;
   logic         stage_busy;
   stamp_t       stage_stamp;
   logic         reports_busy;
@@ -94,7 +95,7 @@ module rru_plane_ingress
     .read_payload     (read_payload),
     .read_stamp       (read_stamp),
     .cells_busy       (cells_busy),
-    .cells_stamp      (cells_stamp)
+    .cells_unread     (cells_unread)
   );
 
   rru_ingress_context u_context (
@@ -158,19 +159,22 @@ module rru_plane_ingress
     .reports_stamp       (reports_stamp)
   );
 
-  // oldest cell on the plane's path to the reorder manager, in path order
+  // Oldest cell on the plane's path to the reorder manager, in path order.
+  // A path whose only cell is still unread counts as older than any report.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       path_busy <= 1'b0;
+      path_unread <= 1'b0;
       path_stamp <= '0;
     end else begin
-      path_busy <= reports_busy || stage_busy || cells_busy;
+      path_busy <= reports_busy || stage_busy || cells_busy || cells_unread;
+      path_unread <= !reports_busy && !stage_busy && !cells_busy && cells_unread;
       if (reports_busy) begin
         path_stamp <= reports_stamp;
       end else if (stage_busy) begin
         path_stamp <= stage_stamp;
       end else if (cells_busy) begin
-        path_stamp <= cells_stamp;
+        path_stamp <= read_stamp;
       end
     end
   end

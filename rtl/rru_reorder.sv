@@ -9,6 +9,7 @@ module rru_reorder #(
   output logic [PLANES-1:0]             report_ready,
   input  rru_pkg::report_t [PLANES-1:0] report,
   input  logic [PLANES-1:0]             path_busy,
+  input  logic [PLANES-1:0]             path_unread,
   input  rru_pkg::stamp_t [PLANES-1:0]  path_stamp,
   output logic                          kill_valid,
   output logic [4:0]                    kill_source,
@@ -179,6 +180,9 @@ module rru_reorder #(
   logic [PLANES-1:0] hold_in_window;
   logic [PLANES-1:0] hold_ready;
   logic [PLANES-1:0] inject_pending;
+  logic [PLANES-1:0][2:0] inject_recent;
+  logic [PLANES-1:0] hold_pending;
+  report_t [PLANES-1:0] hold_pending_report;
   logic [PLANES-1:0] head_of_hold;
   logic [PLANES-1:0] inject_ok;
   logic              inject;
@@ -436,11 +440,13 @@ module rru_reorder #(
       r_older[l] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
         if (2'(q) != r_plane[l]) begin
-          r_older[l] = r_older[l] || (path_busy[q] && stamp_before(path_stamp[q], r_report[l].stamp));
+          r_older[l] = r_older[l] || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], r_report[l].stamp)));
         end
         if (!(r_injected[l] && 2'(q) == r_plane[l])) begin
           r_older[l] = r_older[l] || (hold_valid[q] && stamp_before(hold_head[q].stamp, r_report[l].stamp));
         end
+        r_older[l] = r_older[l]
+                     || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, r_report[l].stamp));
       end
     end
     assign r_produce[l] = r_release[l] || r_chase[l];
@@ -567,6 +573,8 @@ module rru_reorder #(
       .push_report(push_report),
       .pop        (hold_pop[p]),
       .room       (hold_room[p]),
+      .pending    (hold_pending[p]),
+      .pending_report(hold_pending_report[p]),
       .head_valid (hold_valid[p]),
       .head       (hold_head[p])
     );
@@ -578,26 +586,31 @@ module rru_reorder #(
       hold_older[p] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
         if (q != p) begin
-          hold_older[p] = hold_older[p] || (path_busy[q] && stamp_before(path_stamp[q], hold_head[p].stamp))
-                          || (hold_valid[q] && stamp_before(hold_head[q].stamp, hold_head[p].stamp));
+          hold_older[p] = hold_older[p] || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], hold_head[p].stamp)))
+                          || (hold_valid[q] && stamp_before(hold_head[q].stamp, hold_head[p].stamp))
+                          || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, hold_head[p].stamp));
         end
       end
       head_offset = hold_head[p].sequence_number - source_expected[hold_head[p].source];
       hold_in_window[p] = head_offset < 16'd16;
     end
 
+    // an injected report's outcome moves the hold two cycles later, so the
+    // plane injects again only once its head is known
     always_ff @(posedge clk) begin
       if (reset) begin
         hold_ready[p] <= 1'b0;
-        inject_pending[p] <= 1'b0;
+        inject_recent[p] <= '0;
       end else begin
-        hold_ready[p] <= hold_valid[p] && !hold_pop[p]
+        hold_ready[p] <= hold_valid[p]
                          && (source_missing[hold_head[p].source]
                              || (!hold_older[p]
                                  && (hold_in_window[p] || source_head_empty[hold_head[p].source])));
-        inject_pending[p] <= inject && inject_plane == PLANE_BITS'(p);
+        inject_recent[p] <= {inject_recent[p][1:0], inject && inject_plane == PLANE_BITS'(p)};
       end
     end
+
+    assign inject_pending[p] = inject_recent[p] != '0;
 
     assign inject_ok[p] = hold_ready[p] && !inject_pending[p]
                        && (hold_head[p].kind != REPORT_COMPLETE || store_room[hold_head[p].sequence_number[0]]);

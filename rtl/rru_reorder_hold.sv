@@ -7,6 +7,8 @@ module rru_reorder_hold #(
   input  rru_pkg::report_t  push_report,
   input  logic              pop,
   output logic              room,
+  output logic              pending,
+  output rru_pkg::report_t  pending_report,
   output logic              head_valid,
   output rru_pkg::report_t  head
 );
@@ -19,21 +21,30 @@ module rru_reorder_hold #(
   logic [INDEX_BITS:0]   count;
   logic [INDEX_BITS:0]   count_next;
   logic [INDEX_BITS-1:0] read_next;
+  logic                  popping;
 
-  assign count_next = count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
-  assign read_next = read_index + INDEX_BITS'(pop);
-  assign head_valid = count != '0;
-
-  // the head is kept in a register of its own, so its users start from a flop
+  // Push and pop come late from the report stage, so both are registered
+  // first and the storage moves a cycle later. The pending push is seen as
+  // part of the hold by its users.
   always_ff @(posedge clk) begin
-    if (push && count == (INDEX_BITS + 1)'(pop)) begin
-      head <= push_report;
+    if (reset) begin
+      pending <= 1'b0;
+      popping <= 1'b0;
     end else begin
-      head <= entries[read_next];
+      pending <= push;
+      popping <= pop;
     end
   end
 
-  // room for the report in the report stage and the one granted with it
+  always_ff @(posedge clk) begin
+    pending_report <= push_report;
+  end
+
+  assign count_next = count + (INDEX_BITS + 1)'(pending) - (INDEX_BITS + 1)'(popping);
+  assign read_next = read_index + INDEX_BITS'(popping);
+
+  // room for the pending push, the report in the report stage and the one
+  // granted with it
   always_ff @(posedge clk) begin
     if (reset) begin
       read_index <= '0;
@@ -42,15 +53,32 @@ module rru_reorder_hold #(
       room <= 1'b1;
     end else begin
       read_index <= read_next;
-      write_index <= write_index + INDEX_BITS'(push);
+      write_index <= write_index + INDEX_BITS'(pending);
       count <= count_next;
-      room <= count_next + (INDEX_BITS + 1)'(2) <= (INDEX_BITS + 1)'(DEPTH);
+      room <= count_next + (INDEX_BITS + 1)'(push) + (INDEX_BITS + 1)'(2) <= (INDEX_BITS + 1)'(DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_report;
+    if (pending) begin
+      entries[write_index] <= pending_report;
+    end
+  end
+
+  // the head is kept in a register of its own, so its users start from a flop
+  always_ff @(posedge clk) begin
+    if (pending && count == (INDEX_BITS + 1)'(popping)) begin
+      head <= pending_report;
+    end else begin
+      head <= entries[read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= count_next != '0;
     end
   end
 
@@ -64,7 +92,7 @@ module rru_reorder_hold #(
   end
 
   hold_no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    !push || pop || count != (INDEX_BITS + 1)'(DEPTH));
-  hold_pop_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !pop || head_valid);
+    !pending || popping || count != (INDEX_BITS + 1)'(DEPTH));
+  hold_pop_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !popping || head_valid);
 
 endmodule
