@@ -108,14 +108,16 @@ module rru_egress_chase #(
   // inside a packet the next read lies in another bank than the current one
   assign chase_safe = read_bank & {BANKS{link_pending}};
   assign front_take = go & start;
-  assign discard_busy = in_packet & current_discard;
 
   // packet state
+  // the discard flag is a cycle late, to keep the chase loop's state off it
   always_ff @(posedge clk) begin
     if (reset) begin
       link_pending <= 1'b0;
       resume_valid <= 1'b0;
+      discard_busy <= 1'b0;
     end else begin
+      discard_busy <= in_packet & current_discard;
       link_pending <= go & !last;
       resume_valid <= go ? 1'b0 : in_packet;
     end

@@ -51,6 +51,7 @@ module rru_egress_queue #(
   logic                  push;
   logic                  pop;
   logic [INDEX_BITS:0]   discards;
+  logic                  discard_taken;
 
   // descriptor built on arrival
   always_comb begin
@@ -81,6 +82,8 @@ module rru_egress_queue #(
   assign front_bank = front.bank;
   assign front_cells_minus_one = front.cells_minus_one;
   assign front_descriptor = front.descriptor;
+  // a discard counts until a cycle after the chase takes it, when the
+  // chase's own flag has caught up
   assign discards_queued = discards != '0;
 
   always_ff @(posedge clk) begin
@@ -89,9 +92,11 @@ module rru_egress_queue #(
       write_index <= '0;
       count <= '0;
       discards <= '0;
+      discard_taken <= 1'b0;
     end else begin
+      discard_taken <= pop && front.discard;
       discards <= discards + (INDEX_BITS + 1)'(push && incoming.discard)
-                  - (INDEX_BITS + 1)'(pop && front.discard);
+                  - (INDEX_BITS + 1)'(discard_taken);
       read_index <= read_index + INDEX_BITS'(pop);
       write_index <= write_index + INDEX_BITS'(push);
       count <= count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);

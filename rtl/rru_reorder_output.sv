@@ -35,6 +35,7 @@ module rru_reorder_output #(
   logic [1:0]        release_run;
   logic [1:0]        release_run_next;
   logic              egress_discard_next;
+  logic              discard_sent;
 
   // Window and straight releases have a queue of their own, so discarded
   // packets never take the room that a crowded window needs to move on.
@@ -88,7 +89,8 @@ module rru_reorder_output #(
   // the egress reader holds one discard at most, and a discard goes only
   // after RELEASE_SHARE releases while releases wait, so a release waits
   // behind one chase at a time
-  assign egress_discard_next = egress_discard || discard_pop;
+  // the reader's own flag follows a hand-off two cycles late
+  assign egress_discard_next = egress_discard || discard_pop || discard_sent;
   assign release_run_next = discard_pop ? 2'd0
                           : release_run + 2'(release_pop && release_run != 2'(RELEASE_SHARE));
 
@@ -96,7 +98,9 @@ module rru_reorder_output #(
     if (reset) begin
       show_discard <= 1'b0;
       release_run <= '0;
+      discard_sent <= 1'b0;
     end else begin
+      discard_sent <= discard_pop;
       if (release_valid && !release_ready) begin
         show_discard <= show_discard;
       end else begin
@@ -119,6 +123,6 @@ module rru_reorder_output #(
   release_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     release_valid && !release_ready |=> release_valid && $stable(release_packet));
   one_discard_out: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    discard_pop |-> !egress_discard);
+    discard_pop |-> !egress_discard && !discard_sent);
 
 endmodule
