@@ -499,9 +499,10 @@ No requirement was eased.
        behind a stamp of the DEF it wrote, release 2.1's database, the bin's views, the whole sign-off
        and the own checks. ``EXPECT_DEF`` stops a second bin's run whose DEF differs.
      - the two release runs' DEF sha256
-     - met for the 1.55 GHz bin: the release run's DEF (sha256 e229a4ba...) equals the working
-       build's, and release 2.1's DEF rebuilt with its released sha256 (94debb2b...) twice; the 1.475
-       GHz bin's run, with ``EXPECT_DEF``, is still to come
+     - met: the 1.55 GHz release run's DEF (sha256 e229a4ba...) equals the working build's, release
+       2.1's DEF rebuilt with its released sha256 (94debb2b...) twice, and the 1.475 GHz bin's run
+       from a third clean clone, with ``EXPECT_DEF``, rebuilt the same DEF and passed the comparison
+       before its sign-off (its verdict failed on mutants, run record "Release 2.2 sign-off")
    * - K5
      - The run list already held the sign-off's twelve runs, release 2.1's mutant 12 was no longer
        seen by the released fix, and release 2.2 edits the arbiter and the jump, so the draw changes.

@@ -110,29 +110,85 @@ output registers, +6.3 ps, followed by window macro 1's read data into the relea
 -------------
 
 The 1.475 GHz bin reads the same layout with ``signoff/rru-1g475.toml``: release 1.x's limits, the
-func constraints at 678 ps in the views and the list's twelve runs at 678 ps. Its release run started
-from a second clean clone of db87670 after the first had ended, with ``make signoff-1g475
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 EXPECT_DEF=e229a4ba...``. Its flow rebuilt the same layout and
-the comparison passed before the sign-off::
+func constraints at 678 ps in the views and the list's twelve runs at 678 ps.
+
+Its first release run, from a second clean clone of db87670, rebuilt the same layout and passed the
+DEF comparison, then stopped after 14 minutes in the views of the bin when the disk filled (``No
+space left on device`` while copying the views), before its sign-off started.
+
+The whole run followed in a later session, alone on the machine but for simulations and model runs.
+Before it, the build folders of earlier release runs and helper trees were deleted, which took the
+free space from 82 GB to 104 GB (``df -h /``). A third clean clone of db87670 beside the locked files,
+``build/`` linked to an empty folder under /var/cache and the environment emptied but for the tool
+paths, ran one command::
+
+  make signoff-1g475 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 \
+    EXPECT_DEF=e229a4bac1e1bf6ad73661893b77866754822550dac83dc83f477e7c80565fd7
+
+It took 119 minutes and exited with 2. The flow rebuilt release 2.1's database and the layout, and the
+comparison passed before the sign-off::
 
   final DEF sha256 e229a4bac1e1bf6ad73661893b77866754822550dac83dc83f477e7c80565fd7
 
-The run then stopped after 14 minutes, in the views of the bin, when the disk filled (``No space left
-on device`` while copying the views), before its sign-off started. Space was freed, but a whole run
-takes about two hours and did not fit in this release's time after that, so the bin is **not signed
-off** in this release. Its run is the same command from a clean clone of db87670.
+The sign-off gave **SIGNOFF FAIL** for ``rru-1g475``, with 28 checks passed and the mutant check
+failed::
 
-To learn early whether the bin's own limits hold, the checks that depend on its limits, constraints
-or bench period ran on the working build of the same DEF (``signoff run signoff/rru-1g475.toml --only
-lock,design,bench,parasitics,slack,corners,power,ir,electrical -j 3``, 47 minutes). All passed, and
-the verdict was SIGNOFF PARTIAL, as a partial run's must be::
+  PASS  frozen       4 of 4 items passed, 336 s
+  PASS  bench        17 of 17 items passed, 1624 s
+  PASS  slack        42 of 42 items passed, 2323 s
+  PASS  ir           2 of 2 items passed, 2745 s
+  PASS  gatesim      24 of 24 items passed, 3499 s
+  PASS  drc          3 of 3 items passed, 4674 s
+  FAIL  mutants      1 of 2 items passed, 5300 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+        note: survivor 26 (all): bit 1 of 'or' stuck at 0, in the logic of u_reorder.store_waiting
+  PASS  clocks       22 of 22 items passed, 6160 s
+  SIGNOFF FAIL rru-1g475 (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
-  PASS  bench        17 of 17 items passed, 70 s
-  PASS  electrical   13 of 13 items passed, 2079 s
-  PASS  slack        42 of 42 items passed, 2089 s
-  PASS  power        5 of 5 items passed, 2336 s
+Passed: lock, design 14 of 14, bench 17 of 17, coverage, gatesim 24 of 24, size, equiv 6 of 6, rtl,
+structure, crossings 10 of 10, frozen 4 of 4, placement, macros 15 of 15, grid, routing, power, ir,
+drc, lvs 7 of 7, corners 11 of 11, parasitics, slack 42 of 42, clocks 22 of 22, electrical 13 of 13,
+sdc 22 of 22, constrained 19 of 19, exceptions and goals. Failed: mutants, 25 of 30 over all modules
+against a bar of 26 (control 19 of 20). The draw is the 1.55 GHz bin's, but the bench runs at 678 ps,
+and at that period the stall run's overtaking phase at seed 21 no longer catches mutant 26, the flop
+queue's hold of window macro 1, which it catches at 645 ps. The other survivors, 1, 11, 20 and 23, are
+those of the 1.55 GHz bin, with their reasons in the run record "Mutant score of release 2.2". The
+miss stays listed in ``signoff/pending`` with this figure and cause, and no limit, constraint or test
+was changed for it. Release 2.2 is therefore **not signed off** in the 1.475 GHz bin.
 
-Setup in func mode at 678 ps is +39.3, +123.2 and +157.0 ps at SS, TT and FF, hold +15.0, +13.1 and
-+10.5 ps, the static IR drop 2.28% on VDD and 2.31% on VSS, power 187.8 mW at TT, and the bench at
-678 ps gives 377.5 Gb/s of egress and 374.4 Gb/s for one-cell packets behind a backlog. Coverage,
-mutants, gatesim, clocks, sdc, constrained, exceptions and goals of this bin did not run.
+.. list-table:: Sign-off figures, 1.475 GHz bin (same DEF as the 1.55 GHz bin)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func at SS, TT, FF (678 ps)
+     - +39.3, +123.2, +157.0 ps, TNS 0
+   * - setup, shift at SS, TT, FF
+     - +2561.2, +2669.7, +2723.5 ps
+   * - hold, both modes, at SS, TT, FF
+     - +15.0, +13.1, +10.5 ps
+   * - clock latency, skew, clock slew, port skew
+     - 277.3, 58.8, 26.8, 10.0 ps
+   * - static IR drop
+     - 2.28% VDD (16.0 mV), 2.31% VSS (16.2 mV), at plane 0's context macro
+   * - power at TT
+     - 187.8 mW: 113.5 internal, 30.5 switching, 1.8 leakage, 100.0 in the macros
+   * - bench at 678 ps
+     - egress 377.5 Gb/s, ingress 256.0 Gb/s per plane, one-cell backlog 374.4 Gb/s with credits
+       within 34 fab cycles, port latency 17.5 cycles
+   * - runs above the window limit
+     - credits 24, 32 and 41 fab cycles at margin -2 (seeds 1 to 3), 42 and 24 at margin -1 (seeds 1
+       and 26), 27 for the two-cell bursts; 0.967 to 0.995 cells per core cycle
+   * - reorder phases
+     - overtaking credits 28 and 30 fab cycles (seeds 6 and 21), release gap 9, crowded jump 13;
+       ready run 7 at seed 1 and at seeds 2, 4, 5, 8 and 10
+
+The project's own checks (``make checks`` at 678 ps) all passed: floorplan (25 rules), clocks (28
+rules, core_clk skew without offsets 25.6 ps at SS and 20.9 ps at FF, insertion 271.5 and 166.1 ps),
+hold share (4.54%), SLVT share (11.60%), scan shift, the four-state checks of the RTL and the
+netlist, the views (lef, liberty, sdc, timing, files) and the release latency (7 cycles).
+
+The run's build folder held 14 GB at its end (``du -sh``), and the machine's used memory peaked at
+36.6 GB, sampled every 10 s with the run's four sign-off jobs and the simulations beside it, so a
+release run of this design needs about 15 GB of free disk before it starts. The run wrote its figures
+into ``runs/signoff.csv`` under ``rru-1g475``.

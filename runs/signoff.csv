@@ -193,3 +193,92 @@ rru-eco1,setup_slack_ns,0.020658
 rru-eco1,synth_cells,104869
 rru-eco1,timed_endpoints,137758
 rru-eco1,wire_length_um,1.30074e+06
+rru-1g475,bench_egress_gbps,377.5
+rru-1g475,bench_egress_window_end_ns,5953.3
+rru-1g475,bench_egress_window_start_ns,1884
+rru-1g475,bench_ingress_plane_gbps,256
+rru-1g475,bench_overload_egress_gbps,377.6
+rru-1g475,bench_port_latency_cycles,17.5
+rru-1g475,bench_ready_credit_cycles,7
+rru-1g475,bench_ready_s10_credit_cycles,7
+rru-1g475,bench_ready_s2_credit_cycles,7
+rru-1g475,bench_ready_s4_credit_cycles,7
+rru-1g475,bench_ready_s5_credit_cycles,7
+rru-1g475,bench_ready_s8_credit_cycles,7
+rru-1g475,bench_small_beyond_m1_s1_cells_per_cycle,0.99
+rru-1g475,bench_small_beyond_m1_s1_credit_cycles,42
+rru-1g475,bench_small_beyond_m1_s1_peak_cells,34
+rru-1g475,bench_small_beyond_m1_s1_peak_stored,18
+rru-1g475,bench_small_beyond_m1_s1_plane0_credit_cycles,42
+rru-1g475,bench_small_beyond_m1_s1_plane1_credit_cycles,27
+rru-1g475,bench_small_beyond_m1_s1_window_credit_cycles,7
+rru-1g475,bench_small_beyond_m1_s26_cells_per_cycle,0.972
+rru-1g475,bench_small_beyond_m1_s26_credit_cycles,24
+rru-1g475,bench_small_beyond_m1_s26_peak_cells,34
+rru-1g475,bench_small_beyond_m1_s26_peak_stored,18
+rru-1g475,bench_small_beyond_m1_s26_plane0_credit_cycles,24
+rru-1g475,bench_small_beyond_m1_s26_plane1_credit_cycles,22
+rru-1g475,bench_small_beyond_m1_s26_window_credit_cycles,7
+rru-1g475,bench_small_beyond_m2_s1_cells_per_cycle,0.967
+rru-1g475,bench_small_beyond_m2_s1_credit_cycles,24
+rru-1g475,bench_small_beyond_m2_s1_peak_cells,36
+rru-1g475,bench_small_beyond_m2_s1_peak_stored,20
+rru-1g475,bench_small_beyond_m2_s1_plane0_credit_cycles,24
+rru-1g475,bench_small_beyond_m2_s1_plane1_credit_cycles,24
+rru-1g475,bench_small_beyond_m2_s1_window_credit_cycles,7
+rru-1g475,bench_small_beyond_m2_s2_cells_per_cycle,0.992
+rru-1g475,bench_small_beyond_m2_s2_credit_cycles,32
+rru-1g475,bench_small_beyond_m2_s2_peak_cells,36
+rru-1g475,bench_small_beyond_m2_s2_peak_stored,20
+rru-1g475,bench_small_beyond_m2_s2_plane0_credit_cycles,32
+rru-1g475,bench_small_beyond_m2_s2_plane1_credit_cycles,32
+rru-1g475,bench_small_beyond_m2_s2_window_credit_cycles,7
+rru-1g475,bench_small_beyond_m2_s3_cells_per_cycle,0.99
+rru-1g475,bench_small_beyond_m2_s3_credit_cycles,41
+rru-1g475,bench_small_beyond_m2_s3_peak_cells,36
+rru-1g475,bench_small_beyond_m2_s3_peak_stored,20
+rru-1g475,bench_small_beyond_m2_s3_plane0_credit_cycles,41
+rru-1g475,bench_small_beyond_m2_s3_plane1_credit_cycles,28
+rru-1g475,bench_small_beyond_m2_s3_window_credit_cycles,7
+rru-1g475,bench_small_beyond_m4_c2_s1_cells_per_cycle,0.995
+rru-1g475,bench_small_beyond_m4_c2_s1_credit_cycles,27
+rru-1g475,bench_small_beyond_m4_c2_s1_peak_cells,40
+rru-1g475,bench_small_beyond_m4_c2_s1_peak_stored,12
+rru-1g475,bench_small_beyond_m4_c2_s1_plane0_credit_cycles,23
+rru-1g475,bench_small_beyond_m4_c2_s1_plane1_credit_cycles,27
+rru-1g475,bench_small_beyond_m4_c2_s1_window_credit_cycles,7
+rru-1g475,bench_small_burst_credit_cycles,7
+rru-1g475,bench_small_burst_peak_cells,32
+rru-1g475,bench_small_burst_peak_stored,16
+rru-1g475,bench_small_burst_plane0_credit_cycles,7
+rru-1g475,bench_small_burst_plane1_credit_cycles,7
+rru-1g475,bench_small_egress_gbps,374.4
+rru-1g475,bench_small_saturated_credit_cycles,34
+rru-1g475,bench_small_saturated_plane0_credit_cycles,34
+rru-1g475,bench_small_saturated_plane1_credit_cycles,14
+rru-1g475,bench_small_window_credit_cycles,7
+rru-1g475,bench_stall_crowded_jump_s1_credit_cycles,13
+rru-1g475,bench_stall_crowded_jump_s1_plane0_credit_cycles,7
+rru-1g475,bench_stall_crowded_jump_s1_plane1_credit_cycles,13
+rru-1g475,bench_stall_overtake_s21_credit_cycles,30
+rru-1g475,bench_stall_overtake_s21_plane0_credit_cycles,30
+rru-1g475,bench_stall_overtake_s21_plane1_credit_cycles,7
+rru-1g475,bench_stall_overtake_s6_credit_cycles,28
+rru-1g475,bench_stall_overtake_s6_plane0_credit_cycles,28
+rru-1g475,bench_stall_overtake_s6_plane1_credit_cycles,7
+rru-1g475,bench_stall_release_gap_s1_credit_cycles,9
+rru-1g475,bench_stall_release_gap_s1_plane0_credit_cycles,9
+rru-1g475,bench_stall_release_gap_s1_plane1_credit_cycles,7
+rru-1g475,cell_area_um2,22842
+rru-1g475,core_area_um2,53948.2
+rru-1g475,die_area_um2,56475.8
+rru-1g475,excepted_endpoints,10412
+rru-1g475,exceptions,11
+rru-1g475,hold_slack_ns,0.010457
+rru-1g475,max_delays_ns,5.678
+rru-1g475,period_ns,0.678
+rru-1g475,power_mw,187.782
+rru-1g475,setup_slack_ns,0.039343
+rru-1g475,synth_cells,104787
+rru-1g475,timed_endpoints,137818
+rru-1g475,wire_length_um,1.2999e+06

@@ -17,13 +17,18 @@ checks passed, the lock check run and release 2.1's outline, pins and pin order 
 table, and every one of the project's own checks passed. Setup in func mode is +6.3, +90.2 and +124.0
 ps at SS, TT and FF, hold +15.0, +13.1 and +10.5 ps, the static IR drop 2.40% on VDD and 2.43% on VSS,
 and core_clk skew without offsets 25.6 ps at SS. Its final DEF has sha256 e229a4ba... Release 2.2 is
-**not yet signed off in the 1.475 GHz bin** (`rru-1g475`): its whole run is the same chain from a
-clean clone of db87670, `make signoff-1g475 EXPECT_DEF=e229a4bac1e1bf6ad73661893b77866754822550dac83dc83f477e7c80565fd7`,
-which stops before the sign-off if the layout differs. It follows the 1.55 GHz run, since the two do
-not fit in memory side by side; its release run rebuilt the same DEF and then stopped on a full disk
-before its sign-off. A partial run on the same DEF passed the bin's bench, slack (+39.3 ps setup at
-SS, +10.5 ps hold at FF), electrical, power and IR checks at 678 ps (run record "Release 2.2
-sign-off").
+**not signed off in the 1.475 GHz bin** (`rru-1g475`): its whole release run (`make signoff-1g475
+EXPECT_DEF=e229a4ba...` from a clean clone of db87670) rebuilt the same DEF and gave **SIGNOFF FAIL**,
+with 28 checks passed and the mutant check failed at 25 of 30 against 26: at the bin's bench period of
+678 ps one phase no longer catches mutant 26, which it catches at 645 ps. Setup in func mode at 678 ps
+is +39.3, +123.2 and +157.0 ps at SS, TT and FF, hold +15.0, +13.1 and +10.5 ps, the static IR drop
+2.28% on VDD and 2.31% on VSS, and every own check passed (run record "Release 2.2 sign-off"). The
+miss is listed in `signoff/pending`.
+
+Release 2.3, on main and not yet released, removes release 2.2's two open faults at their cause: a
+legal packet lost when one plane's report path lags another's, and a plane stopped behind other
+planes' discarded packets (run record "Release 2.3 plane lag and discards"). Its RTL, testbench phases
+and derivations are in place; its layout and the sign-off of both bins are still to run (see Status).
 
 Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin (`rru-1g55-eco1`, SIGNOFF PASS, 29 checks)
 with one own check failing (61.5 ps of core_clk skew against 60), and not in the 1.475 GHz bin; its
@@ -77,20 +82,36 @@ project's check of `make checks`, "bench" the testbench run that the sign-off's 
 
 ## Status
 
+Release 2.3 on main (RTL, testbench and documents; no layout or sign-off yet):
+
+- Reports outside their window wait in a hold storage per plane until no older cell is on another
+  plane's path or in a hold, by stamps of `fab_clk` cycles taken at the ports, and discarded packets
+  have a queue of their own with a share of the egress reader's hand-offs (design plan, Reorder). The
+  lag phases of the stall run fail on release 2.2 at both periods and pass on release 2.3; the discard
+  phases stop plane 0 for 11 to 24 fab cycles at two planes (95 to 198 on release 2.2) and 6 at three
+  planes (1,405 to 1,505). `make sim` passes, and `make sim-beyond` passes 90 of 90 at 645 and 678 ps
+  against t + 45.
+- The hold of 32 entries per plane covers a lag of 32 `fab_clk` cycles of one source's one-cell
+  packets on one plane; the largest lag at full depth is 93 to 98, and beyond the hold the plane's
+  reports wait at its head, counted in `HOLD_FULL`, without loss (design plan, Plane lag).
+- Release 2.3 changes 6,264 registers against release 2.2 (`make eco-size`), so it is a new layout of
+  main with release 2.2's outline, pins and pin order held by the frozen table. That layout, the
+  mutant draw on its RTL and both bins' release runs are still to come.
+
 Open items of release 2.2:
 
-- The 1.475 GHz bin has no whole sign-off run yet (see above).
+- The 1.475 GHz bin is not signed off: mutants 25 of 30 at 678 ps (see above, `signoff/pending`).
 - The saturating credit derivation closes at t + 47 at 678 ps with a quarter of a fab cycle to
   spare, not with the 2 cycles asked for: while two single-port window macros carry every stored
   packet, a plane gets one report every 4 core cycles when both planes need one macro, and t + 45
   would need 3.81. The runs meet the margin: `make sim-beyond` passes 90 of 90 at each period against
   t + 45, worst 41 fab cycles at 645 ps and 44 at 678 ps (run record "Release 2.2 reorder hazards").
+  Seed 67 of the lag phase at 678 ps returns a credit after 50 fab cycles on releases 2.2 and 2.3.
 - Discarded packets' chases restart the release gap as hand-offs, so discards that keep the release
-  queue full hold a crowded source's report and its plane: a probe build stopped plane 0 for up to 356
-  fab cycles at 678 ps, against the interface's statement that a plane never stops for an error.
+  queue full hold a crowded source's report and its plane: the stall run's discard phases stop plane 0
+  for 95 to 274 fab cycles (removed in release 2.3).
 - Plane lag: a sender that keeps the two-ahead rule at the ports can still lose E+16 when plane 1's
-  report path lags plane 0's (stall run's overtaking phase with `+overtake_seed=1 +overtake_wait=0
-  +overtake_later=9` at 678 ps, seeds 1 and 4).
+  report path lags plane 0's (seeds 14 and 33 at 645 ps, 1 and 4 at 678 ps; removed in release 2.3).
 - In-order one-cell senders beside packets of 14 cells or more beyond the egress rate lose packets
   with `eg_ready` high, because hand-offs come more than 7 cycles apart; the Overload section allows
   it.
@@ -98,7 +119,7 @@ Open items of release 2.2:
   and the full two-source workload does not end within five minutes (run record "Release 2.2 reorder
   hazards", Model).
 - Mutants 1, 11, 20 and 23 and control mutants 95 and 96 survive with written reasons, and mutant 26
-  is caught by one seed of one phase (run record "Mutant score of release 2.2").
+  is caught by one seed of one phase at 645 ps only (run record "Mutant score of release 2.2").
 - Two-cell packets beyond the egress rate are all delivered, but their credits are not bounded (up to
   46 fab cycles measured).
 - One-cell packets behind a standing backlog are delivered at 392.6 Gb/s against the 396.3 Gb/s
