@@ -28,7 +28,7 @@ module rru_reorder #(
 
   localparam int OUTPUT_DEPTH = 15;
   localparam int DISCARD_DEPTH = 12;
-  localparam int HOLD_DEPTH = 16 * PLANES;
+  localparam int HOLD_DEPTH = 8 * PLANES;
   localparam int LANES = PLANES > 1 ? 2 : 1;
   localparam int STORE_DEPTH = 12;
   localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
@@ -249,7 +249,8 @@ module rru_reorder #(
   // allows. It waits only while releases go on: with the egress held back for
   // 7 cycles, reports flow and a full window drops them, so that the planes
   // never stop for the egress. A plane whose hold storage is short of room
-  // takes no report.
+  // takes no report, and its head then gives way in a tie, since the hold
+  // may be waiting for the other plane's head to move.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       for (int q = 0; q < PLANES; q++) begin
@@ -259,7 +260,7 @@ module rru_reorder #(
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
-        blocked[p] = blocked[p] || (report_valid[q] && ahead[q][p]);
+        blocked[p] = blocked[p] || (report_valid[q] && hold_room[q] && ahead[q][p]);
       end
       plane_request[p] = report_valid[p]
                       && !blocked[p]
@@ -278,7 +279,7 @@ module rru_reorder #(
     tie_pass = 1'b0;
     for (int q = 0; q < PLANES; q++) begin
       if (q != int'(tie_turn)) begin
-        tie_pass = tie_pass || (report_valid[q] && report[q].source == report[tie_turn].source);
+        tie_pass = tie_pass || (report_valid[q] && hold_room[q] && report[q].source == report[tie_turn].source);
       end
     end
     tie_pass = tie_pass && plane_grant[tie_turn];
@@ -979,7 +980,7 @@ module rru_reorder #(
       for (int q = 0; q < PLANES; q++) begin
         tied = tied || (q != p && report_ready[q] && report[q].source == report[p].source);
       end
-      tied = tied && report_valid[p] && !report_ready[p];
+      tied = tied && report_valid[p] && hold_room[p] && !report_ready[p];
     end
 
     always_ff @(posedge clk) begin
@@ -988,7 +989,7 @@ module rru_reorder #(
         ties_past <= '0;
       end else begin
         jumps_past <= jumped ? jumps_past + 1'b1 : '0;
-        if (!report_valid[p] || report_ready[p]) begin
+        if (!report_valid[p] || report_ready[p] || !hold_room[p]) begin
           ties_past <= '0;
         end else if (tied) begin
           ties_past <= ties_past + 1'b1;
@@ -1004,7 +1005,8 @@ module rru_reorder #(
     for (genvar q = 0; q < PLANES; q++) begin : gen_other
       if (q != p) begin : gen_pair
         tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-          tie_turn == PLANE_BITS'(p) && report_valid[p] && report[q].source == report[p].source |-> !report_ready[q]);
+          tie_turn == PLANE_BITS'(p) && report_valid[p] && hold_room[p] && report[q].source == report[p].source
+          |-> !report_ready[q]);
       end
     end
   end
