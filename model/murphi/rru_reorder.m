@@ -1,4 +1,4 @@
--- reorder manager of release 2.2, one rule firing per core cycle
+-- reorder manager of release 2.3, one rule firing per core cycle
 
 const
   SOURCES: 2;
@@ -9,6 +9,8 @@ const
   CROWD_AT: 1;
   DEPTH: 4;
   OUTPUT_DEPTH: 15;
+  DISCARD_DEPTH: 12;
+  HOLD_DEPTH: 2;
 
   -- egress, which holds a waiting packet back for at most EGRESS_HOLD cycles in a row
   EGRESS_STALLS: true;
@@ -20,8 +22,15 @@ const
   SOURCE_ON_OWN_PLANE: false;
 
   -- a further source on each plane whose every packet is discarded at ingress; such a source never
-  -- adopts a sequence, so its reports only take a release queue entry, which needs no room
+  -- adopts a sequence, so its reports only take a release or discard queue entry
   DISCARDING: false;
+
+  -- each plane's path holds one more report between its port and its head, which reaches the head
+  -- at any later time, so one plane's reports can lag the other's without bound
+  LAG: false;
+
+  -- the sender may lose one packet of source 0 at ingress, whose report then never comes
+  LOST: false;
 
   -- fixes of release 2.1, each of which can be switched off
   CROWD_WAIT: true;
@@ -34,8 +43,21 @@ const
   TIE_TURN: true;
   JUMP_TURN: true;
 
+  -- fixes of release 2.3
+  HOLD: true;
+  SEQ_TIE: true;
+  DISCARD_SHARE: true;
+
+  -- a report that waits on its plane's full hold does not hold back a farther report of its
+  -- source at the other plane's head, which would otherwise close a cycle with the held report
+  -- that waits for that farther one
+  TIE_SKIPS_FULL_HOLD: true;
+
   -- the overtaking and jump bounds as errors
   BOUNDS: true;
+
+  -- a plane head of a checked source that waits more than this many cycles is an error (0: off)
+  WAIT_BOUND: 0;
 
 type
   plane_t: 0..1;
@@ -47,11 +69,17 @@ type
   number_t: 0..PACKETS+WINDOW;
   slot_t: 0..DEPTH-1;
   address_t: 0..WINDOW/2-1;
+  hold_slot_t: 0..HOLD_DEPTH-1;
 
+  -- ahead counts the reports in the other plane's path that reached their port before this one,
+  -- which is what the stamps compare; plane and injected are kept in the report lanes only
   report_t: record
     valid: boolean;
     source: reporter_t;
     sequence: sequence_t;
+    ahead: 0..2;
+    plane: plane_t;
+    injected: boolean;
   end;
 
   item_t: record
@@ -85,15 +113,26 @@ type
     ahead: array [1..DISORDER-1] of boolean;
   end;
 
+  hand_off_t: enum { NOTHING, RELEASE_ITEM, DISCARD_ITEM };
+
 var
-  -- acceptance
+  -- plane paths
+  transit: array [plane_t] of report_t;
   head: array [plane_t] of report_t;
+
+  -- acceptance
   plane_above: 0..2;
   room: boolean;
   report_room: boolean;
   report_room_two: boolean;
   tie_turn: plane_t;
   passed: array [plane_t] of 0..1;
+  waited: array [plane_t] of 0..WAIT_BOUND;
+
+  -- hold storage
+  hold: array [plane_t] of array [hold_slot_t] of report_t;
+  inject_turn: plane_t;
+  missing: array [source_t] of boolean;
 
   -- report stage and windows
   lane: array [lane_t] of report_t;
@@ -110,14 +149,20 @@ var
   second: item_t;
   bank: array [bank_t] of bank_state_t;
 
-  -- release queue
+  -- release and discard queues, and the hand-off to the egress reader
   held: 0..OUTPUT_DEPTH;
   newer_kept: boolean;
+  discards: 0..DISCARD_DEPTH;
+  offered: hand_off_t;
+  discard_busy: boolean;
+  since_discard: 0..3;
   stall: 0..EGRESS_HOLD;
 
   -- sender and checks
   sender: array [source_t] of sender_t;
   released: array [source_t] of 0..PACKETS;
+  gone: array [sequence_t] of boolean;
+  losses: 0..1;
 
 
 function budget(x: source_t): 0..PACKETS;
@@ -128,6 +173,12 @@ end;
 function address_of(s: sequence_t): address_t;
 begin
   return (s % WINDOW) / 2;
+end;
+
+-- source 0's packets lost at ingress, and those dropped because one was
+function gone_at(x: source_t; s: number_t): boolean;
+begin
+  return x = 0 & s < PACKETS & gone[s];
 end;
 
 -- sender state: every sequence below low is complete, and ahead[i] marks low + i
@@ -169,15 +220,65 @@ begin
   endif;
 end;
 
+function hold_fill(p: plane_t): 0..HOLD_DEPTH;
+var fill: 0..HOLD_DEPTH;
+begin
+  fill := 0;
+  for i: hold_slot_t do
+    if hold[p][i].valid then fill := fill + 1; endif;
+  endfor;
+  return fill;
+end;
+
+-- a plane gets no grant while its hold has fewer than two free entries
+function hold_full(p: plane_t): boolean;
+begin
+  return HOLD & hold_fill(p) > HOLD_DEPTH - 2;
+end;
+
+function path_fill(p: plane_t): 0..2;
+var fill: 0..2;
+begin
+  fill := 0;
+  if head[p].valid then fill := fill + 1; endif;
+  if transit[p].valid then fill := fill + 1; endif;
+  return fill;
+end;
+
+function same(r: report_t; x: source_t; s: sequence_t): boolean;
+begin
+  return r.valid & r.source = x & r.sequence = s;
+end;
+
 function on_its_way(x: source_t; s: sequence_t): boolean;
 begin
   for p: plane_t do
-    if head[p].valid & head[p].source = x & head[p].sequence = s then return true; endif;
+    if same(head[p], x, s) | same(transit[p], x, s) then return true; endif;
+    for i: hold_slot_t do
+      if same(hold[p][i], x, s) then return true; endif;
+    endfor;
   endfor;
   for l: lane_t do
-    if lane[l].valid & lane[l].source = x & lane[l].sequence = s then return true; endif;
+    if same(lane[l], x, s) then return true; endif;
   endfor;
   return false;
+end;
+
+-- no report of the source anywhere between its port and the report stage's outcome
+function quiet(x: source_t): boolean;
+begin
+  for p: plane_t do
+    if head[p].valid & head[p].source = x | transit[p].valid & transit[p].source = x then
+      return false;
+    endif;
+    for i: hold_slot_t do
+      if hold[p][i].valid & hold[p][i].source = x then return false; endif;
+    endfor;
+  endfor;
+  for l: lane_t do
+    if lane[l].valid & lane[l].source = x then return false; endif;
+  endfor;
+  return true;
 end;
 
 function crowded(x: reporter_t): boolean;
@@ -186,42 +287,93 @@ begin
   return window[x].map[0] & exists i: CROWD_AT..WINDOW-1 do window[x].map[i] endexists;
 end;
 
--- acceptance: of two plane heads of one source the tie turn's goes first (plane 0 in release
--- 2.1), and a crowded source's report waits while the release gap is open
-function request_plane(p: plane_t): boolean;
+-- free discard queue entries after the reports in the report stage, each of which may discard
+function discard_spare(): -2..DISCARD_DEPTH;
+var spare: -2..DISCARD_DEPTH;
+begin
+  spare := DISCARD_DEPTH - discards;
+  for l: lane_t do
+    if lane[l].valid then spare := spare - 1; endif;
+  endfor;
+  return spare;
+end;
+
+-- the hold's head is offered again once no older report is in the other plane's path (or its
+-- source is marked missing), and its source's window has moved or cannot move
+function injectable(r: plane_t): boolean;
+var h: report_t;
+var distance: -PACKETS..PACKETS;
+begin
+  if !HOLD | !hold[r][0].valid then
+    return false;
+  endif;
+  if lane[1].valid & lane[1].injected & lane[1].plane = r then
+    return false;
+  endif;
+  h := hold[r][0];
+  if h.ahead > 0 & !missing[h.source] then
+    return false;
+  endif;
+  distance := h.sequence - window[h.source].expected;
+  if window[h.source].map[0] & !(distance >= 0 & distance < WINDOW) then
+    return false;
+  endif;
+  return report_room_two & bank[h.sequence % 2].store_room & (!DISCARD_SHARE | discard_spare() >= 1);
+end;
+
+-- acceptance. A checked source's report needs room for a release and for a window discard, and a
+-- discarded report keeps two discard entries spare, counting the lane already filled in this cycle
+function request_plane(p: plane_t; claimed: 0..1; injected: -1..SOURCES-1): boolean;
 var tie: boolean;
 begin
-  if !head[p].valid | !report_room then
+  if !head[p].valid then
     return false;
   endif;
-  if head[p].source < SOURCES & !bank[head[p].sequence % 2].store_room then
+  if hold_full(p) then
     return false;
   endif;
-  if CROWD_WAIT & release_gap != 7 & crowded(head[p].source) then
+  if head[p].source < SOURCES then
+    if !report_room | !bank[head[p].sequence % 2].store_room then
+      return false;
+    endif;
+    if CROWD_WAIT & release_gap != 7 & crowded(head[p].source) then
+      return false;
+    endif;
+    if DISCARD_SHARE & discard_spare() < 1 + claimed then
+      return false;
+    endif;
+    if head[p].source = injected then
+      return false;
+    endif;
+  elsif DISCARD_SHARE then
+    if discard_spare() < 2 + claimed then
+      return false;
+    endif;
+  elsif !report_room then
     return false;
   endif;
-  tie := head[1 - p].valid & head[1 - p].source = head[p].source;
-  if TIE_TURN then
-    return !tie | tie_turn = p;
+
+  -- of two plane heads of one source the nearer goes first (the tie turn's in release 2.2,
+  -- plane 0 in release 2.1)
+  tie := head[1 - p].valid & head[1 - p].source = head[p].source
+         & !(TIE_SKIPS_FULL_HOLD & hold_full(1 - p));
+  if !tie then
+    return true;
+  elsif SEQ_TIE then
+    return head[p].sequence < head[1 - p].sequence;
+  elsif TIE_TURN then
+    return tie_turn = p;
   else
-    return !tie | p = 0;
+    return p = 0;
   endif;
 end;
 
 -- round robin: the lowest request above the last grant, else the lowest
-function first_plane(): -1..1;
+function first_plane(claimed: 0..1; injected: -1..SOURCES-1): -1..1;
 begin
-  if plane_above <= 1 & request_plane(1) then return 1; endif;
-  if request_plane(0) then return 0; endif;
-  if request_plane(1) then return 1; endif;
-  return -1;
-end;
-
-function second_plane(): -1..1;
-var first: -1..1;
-begin
-  first := first_plane();
-  if first != -1 & report_room_two & request_plane(1 - first) then return 1 - first; endif;
+  if plane_above <= 1 & request_plane(1, claimed, injected) then return 1; endif;
+  if request_plane(0, claimed, injected) then return 0; endif;
+  if request_plane(1, claimed, injected) then return 1; endif;
   return -1;
 end;
 
@@ -257,24 +409,60 @@ begin
   return -1;
 end;
 
+-- the item shown to the egress reader stays until taken. A discard goes only with no other discard
+-- in the egress and, while releases wait, after three releases
+function hand_off(): hand_off_t;
+var releases: boolean;
+begin
+  releases := held > 0 | newer_kept;
+  if !DISCARD_SHARE then
+    if releases then return RELEASE_ITEM; else return NOTHING; endif;
+  endif;
+  if offered != NOTHING then
+    return offered;
+  endif;
+  if discards > 0 & !discard_busy & (!releases | since_discard = 3) then
+    return DISCARD_ITEM;
+  endif;
+  if releases then return RELEASE_ITEM; endif;
+  return NOTHING;
+end;
+
+-- a packet lost at ingress, or dropped because one was, is skipped
 procedure release(x: source_t; s: sequence_t);
 begin
+  while released[x] < s & gone_at(x, released[x]) do
+    released[x] := released[x] + 1;
+  endwhile;
   assert s = released[x] "a source is released out of order";
   released[x] := released[x] + 1;
+end;
+
+procedure decrement_ahead(var r: report_t);
+begin
+  if r.valid & r.source < SOURCES then
+    if r.ahead > 0 then r.ahead := r.ahead - 1; endif;
+  endif;
 end;
 
 function finished(): boolean;
 begin
   for x: source_t do
-    if released[x] != budget(x) then return false; endif;
+    if !forall s: sequence_t do s < released[x] | s >= budget(x) | gone_at(x, s) endforall then
+      return false;
+    endif;
   endfor;
-  return !s2_valid & !s3.valid & !second.valid & held = 0 & !newer_kept
+  return !s2_valid & !s3.valid & !second.valid & held = 0 & !newer_kept & discards = 0
+         & offered = NOTHING & !discard_busy
          & forall b: bank_t do forall i: slot_t do bank[b].entry[i].state = FREE endforall endforall;
 end;
 
+-- a workload's start; the tie and injection turns carry over from the one before
 procedure reset();
 begin
+  undefine transit;
   undefine head;
+  undefine hold;
   undefine lane;
   undefine window;
   undefine bank;
@@ -283,8 +471,12 @@ begin
   undefine second;
   undefine sender;
   for p: plane_t do
+    transit[p].valid := false;
     head[p].valid := false;
     lane[p].valid := false;
+    for i: hold_slot_t do
+      hold[p][i].valid := false;
+    endfor;
   endfor;
   for x: source_t do
     window[x].expected := 0;
@@ -296,7 +488,12 @@ begin
       sender[x].ahead[i] := false;
     endfor;
     released[x] := 0;
+    missing[x] := false;
   endfor;
+  for s: sequence_t do
+    gone[s] := false;
+  endfor;
+  losses := 0;
   for b: bank_t do
     for i: slot_t do
       bank[b].entry[i].state := FREE;
@@ -309,13 +506,13 @@ begin
     endfor;
   endfor;
   plane_above := 2;
-  tie_turn := 0;
   source_above := SOURCES;
   release_gap := 0;
   jump_turn := 0;
   for p: plane_t do
     passed[p] := 0;
     jumped[p] := 0;
+    waited[p] := 0;
   endfor;
   stall := 0;
   room := true;
@@ -326,38 +523,86 @@ begin
   second.valid := false;
   held := 0;
   newer_kept := false;
+  discards := 0;
+  offered := NOTHING;
+  discard_busy := false;
+  since_discard := 3;
+end;
+
+-- a report enters plane p's path at its port
+procedure enter(p: plane_t; x: reporter_t; s: sequence_t);
+var r: report_t;
+begin
+  undefine r;
+  r.valid := true;
+  r.source := x;
+  r.sequence := s;
+  if HOLD & x < SOURCES then
+    r.ahead := path_fill(1 - p);
+  endif;
+  if LAG then
+    transit[p] := r;
+  else
+    head[p] := r;
+  endif;
+end;
+
+function path_free(p: plane_t): boolean;
+begin
+  if LAG then return !transit[p].valid; else return !head[p].valid; endif;
 end;
 
 
+-- the tie turn starts at either plane
+ruleset turn: plane_t do
 startstate
 begin
   reset();
+  if SEQ_TIE | !TIE_TURN then
+    undefine tie_turn;
+  else
+    tie_turn := turn;
+  endif;
+  if HOLD then
+    inject_turn := 0;
+  else
+    undefine inject_turn;
+  endif;
+end;
 end;
 
 
 ruleset ready: boolean do
 rule "core cycle"
-  (ready | EGRESS_STALLS & (held > 0 | newer_kept) & stall < EGRESS_HOLD)
-  & !(EGRESS_SLOWEST & ready & (held > 0 | newer_kept) & stall < EGRESS_HOLD)
+  (ready | EGRESS_STALLS & hand_off() != NOTHING & stall < EGRESS_HOLD)
+  & !(EGRESS_SLOWEST & ready & hand_off() != NOTHING & stall < EGRESS_HOLD)
 ==>
 var any_request: boolean;
+var inject: -1..1;
+var injected: -1..SOURCES-1;
 var first: -1..1;
 var other: -1..1;
 var accepts: 0..2;
+var release_accepts: 0..2;
 var next_lane: array [lane_t] of report_t;
 var grant: -1..SOURCES-1;
 var jump_from: -1..1;
 var both_crowded: boolean;
 var jump: -1..SOURCES-1;
 var pair: array [bank_t] of boolean;
+var offer_parity: array [lane_t] of -1..1;
 var straight: array [lane_t] of boolean;
 var store: array [lane_t] of boolean;
 var discard: array [lane_t] of boolean;
+var keep: array [lane_t] of boolean;
 var x: source_t;
 var distance: -PACKETS..PACKETS;
 var in_flight: boolean;
 var advance: boolean;
 var next_window: array [source_t] of window_t;
+var next_missing: array [source_t] of boolean;
+var next_hold: array [plane_t] of array [hold_slot_t] of report_t;
+var fill: 0..DEPTH+2;
 var s2_sequence: sequence_t;
 var lookup: boolean;
 var hit: -1..DEPTH-1;
@@ -366,37 +611,73 @@ var data: -1..PACKETS-1;
 var free: array [lane_t] of -1..DEPTH-1;
 var offer: array [lane_t] of boolean;
 var slot: -1..DEPTH-1;
-var fill: 0..DEPTH+2;
 var next_bank: array [bank_t] of bank_state_t;
+var shown: hand_off_t;
 var pop: boolean;
+var pop_discard: boolean;
 var place: 0..OUTPUT_DEPTH+3;
+var new_discards: 0..2;
 var newer_valid: boolean;
 var pending: 0..6;
 var late: 0..3;
 var total: 0..OUTPUT_DEPTH+9;
+var count: 0..HOLD_DEPTH;
 begin
-  -- acceptance, the second lane only with room for two
-  any_request := request_plane(0) | request_plane(1);
-  first := first_plane();
-  other := second_plane();
+  -- injection from the hold into the second lane, one plane a cycle by turn
+  inject := -1;
+  injected := -1;
+  if HOLD then
+    if injectable(inject_turn) then
+      inject := inject_turn;
+    elsif injectable(1 - inject_turn) then
+      inject := 1 - inject_turn;
+    endif;
+  endif;
+  if inject != -1 then
+    injected := hold[inject][0].source;
+  endif;
+
+  -- acceptance, the second lane only with room for two and no injection
+  any_request := request_plane(0, 0, -1) | request_plane(1, 0, -1);
+  first := first_plane(inject != -1 ? 1 : 0, injected);
+  other := -1;
+  if first != -1 & inject = -1 & report_room_two & request_plane(1 - first, 1, -1) then
+    other := 1 - first;
+  endif;
   accepts := 0;
+  release_accepts := 0;
   for l: lane_t do
     undefine next_lane[l];
     next_lane[l].valid := false;
+    offer_parity[l] := -1;
   endfor;
   if first != -1 then
     next_lane[0] := head[first];
-    accepts := accepts + 1;
+    next_lane[0].plane := first;
+    next_lane[0].injected := false;
   endif;
   if other != -1 then
     next_lane[1] := head[other];
-    accepts := accepts + 1;
+    next_lane[1].plane := other;
+    next_lane[1].injected := false;
+  elsif inject != -1 then
+    next_lane[1] := hold[inject][0];
+    next_lane[1].plane := inject;
+    next_lane[1].injected := true;
   endif;
+  for l: lane_t do
+    if next_lane[l].valid then
+      accepts := accepts + 1;
+      if next_lane[l].source < SOURCES then
+        release_accepts := release_accepts + 1;
+        offer_parity[l] := next_lane[l].sequence % 2;
+      endif;
+    endif;
+  endfor;
 
-  -- two completions of one parity granted together close that macro's queue for a cycle
+  -- two completions of one parity taken together close that macro's queue for a cycle
   for b: bank_t do
-    pair[b] := first != -1 & other != -1 & head[first].source < SOURCES & head[other].source < SOURCES
-               & head[first].sequence % 2 = b & head[other].sequence % 2 = b;
+    pair[b] := offer_parity[0] = b & offer_parity[1] = b;
   endfor;
 
   -- release choice, from registers
@@ -421,23 +702,38 @@ begin
     endif;
   endfor;
 
-  -- a waiting plane head is passed by at most one report of its source from the other plane
+  -- with the tie turn a waiting plane head is passed by at most one report of its source from the
+  -- other plane. The nearer-sequence tie lets only a nearer one pass
   for p: plane_t do
     if head[p].valid & first != p & other != p
        & (first = 1 - p | other = 1 - p) & head[1 - p].source = head[p].source then
-      assert !BOUNDS | passed[p] = 0 "a plane head is passed beyond the overtaking bound";
+      assert !BOUNDS | SEQ_TIE | passed[p] = 0 "a plane head is passed beyond the overtaking bound";
+      assert !SEQ_TIE | head[1 - p].sequence < head[p].sequence | TIE_SKIPS_FULL_HOLD & hold_full(p)
+             "a plane head is passed by a farther report";
       passed[p] := 1;
     endif;
   endfor;
 
-  -- report stage: window compare
+  -- a checked plane head waits a bounded time
+  for p: plane_t do
+    if WAIT_BOUND > 0 & head[p].valid & head[p].source < SOURCES & first != p & other != p then
+      assert waited[p] < WAIT_BOUND "a plane head waits beyond the wait bound";
+      waited[p] := waited[p] + 1;
+    else
+      waited[p] := 0;
+    endif;
+  endfor;
+
+  -- report stage: window compare, and the hold for a report beyond its window
   next_window := window;
+  next_missing := missing;
   assert !(lane[0].valid & lane[1].valid & lane[0].source = lane[1].source)
          "both lanes hold one source";
   for l: lane_t do
     straight[l] := false;
     store[l] := false;
     discard[l] := false;
+    keep[l] := false;
     if lane[l].valid & lane[l].source >= SOURCES then
       discard[l] := true;
     elsif lane[l].valid then
@@ -449,10 +745,20 @@ begin
         discard[l] := window[x].map[distance];
         store[l] := !discard[l] & !straight[l];
         next_window[x].map[distance] := true;
+      elsif HOLD & !missing[x]
+            & (lane[l].ahead > 0 | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
+        keep[l] := true;
       else
         discard[l] := true;
+        if HOLD & distance >= WINDOW & distance < 2 * WINDOW & !window[x].map[0] then
+          next_missing[x] := true;
+        endif;
       endif;
-      assert !discard[l] "a completion of a legal sender is discarded (DROP_WINDOW)";
+      assert !discard[l] | distance >= WINDOW & gone_at(x, window[x].expected)
+             "a completion of a legal sender is discarded (DROP_WINDOW)";
+      if discard[l] then
+        gone[lane[l].sequence] := true;
+      endif;
     endif;
   endfor;
 
@@ -471,6 +777,38 @@ begin
       endfor;
       next_window[y].map[WINDOW-1] := false;
       next_window[y].expected := window[y].expected + 1;
+    endif;
+
+    -- the missing mark ends when the expected sequence moves or its entry fills
+    if advance | next_window[y].map[0] then
+      next_missing[y] := false;
+    endif;
+  endfor;
+
+  -- hold storage: an injected report that is not held again leaves it, a newly held one joins it
+  next_hold := hold;
+  for l: lane_t do
+    if lane[l].valid & lane[l].injected & !keep[l] then
+      for i: hold_slot_t do
+        if i < HOLD_DEPTH - 1 then
+          next_hold[lane[l].plane][i] := next_hold[lane[l].plane][i + 1];
+        else
+          undefine next_hold[lane[l].plane][i];
+          next_hold[lane[l].plane][i].valid := false;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  for l: lane_t do
+    if lane[l].valid & !lane[l].injected & keep[l] then
+      count := 0;
+      for i: hold_slot_t do
+        if next_hold[lane[l].plane][i].valid then count := count + 1; endif;
+      endfor;
+      assert count < HOLD_DEPTH "a held report finds its hold full";
+      next_hold[lane[l].plane][count] := lane[l];
+      undefine next_hold[lane[l].plane][count].plane;
+      undefine next_hold[lane[l].plane][count].injected;
     endif;
   endfor;
 
@@ -549,8 +887,13 @@ begin
     next_bank[b].store_room := fill <= DEPTH - 3 & !(STORE_PAIR & pair[b]);
   endfor;
 
-  -- release queue: window release, then the second lane, then the first lane
-  pop := (held > 0 | newer_kept) & ready;
+  -- hand-off to the egress reader
+  shown := hand_off();
+  pop := shown = RELEASE_ITEM & ready;
+  pop_discard := shown = DISCARD_ITEM & ready;
+
+  -- release queue: window release, then the second lane, then the first lane; discards join
+  -- their own queue from release 2.3
   place := held;
   if newer_kept then place := place + 1; endif;
   if pop then place := place - 1; endif;
@@ -562,23 +905,32 @@ begin
     if !second.discard then release(second.source, second.sequence); endif;
     place := place + 1;
   endif;
-  newer_valid := lane[0].valid & (straight[0] | discard[0]);
+  newer_valid := lane[0].valid & (straight[0] | discard[0] & !DISCARD_SHARE);
   if lane[0].valid & straight[0] then
     release(lane[0].source, lane[0].sequence);
   endif;
   assert place + (newer_valid ? 1 : 0) <= OUTPUT_DEPTH "the release queue overflows";
 
+  new_discards := 0;
+  if DISCARD_SHARE then
+    for l: lane_t do
+      if lane[l].valid & discard[l] then new_discards := new_discards + 1; endif;
+    endfor;
+  endif;
+  assert discards - (pop_discard ? 1 : 0) + new_discards <= DISCARD_DEPTH "the discard queue overflows";
+
   -- room for every item in flight, each report counted as one; the pending and late
-  -- items reach 9 at most, so the room closes only while an item is held
+  -- items reach 9 at most, so the room closes only while an item is held. Discarded reports
+  -- count only while they share the release queue
   pending := 0;
   if newer_kept then pending := pending + 1; endif;
   if s3.valid then pending := pending + 1; endif;
   if s2_valid then pending := pending + 1; endif;
   if second.valid then pending := pending + 1; endif;
   for l: lane_t do
-    if lane[l].valid then pending := pending + 1; endif;
+    if lane[l].valid & (lane[l].source < SOURCES | !DISCARD_SHARE) then pending := pending + 1; endif;
   endfor;
-  late := accepts;
+  late := DISCARD_SHARE ? release_accepts : accepts;
   if grant != -1 then late := late + 1; endif;
   total := held + pending + late;
   assert OUTPUT_DEPTH != 15 | total <= OUTPUT_DEPTH - 6 | held > 0
@@ -588,17 +940,27 @@ begin
   room := total <= OUTPUT_DEPTH - 6;
   report_room := total <= OUTPUT_DEPTH - 1;
   report_room_two := late != 3 & total + 1 <= OUTPUT_DEPTH - 1;
-  if (held > 0 | newer_kept) & !ready then
+  if shown != NOTHING & !ready then
     stall := stall + 1;
   else
     stall := 0;
   endif;
   held := place;
   newer_kept := newer_valid;
+  discards := discards - (pop_discard ? 1 : 0) + new_discards;
+  if DISCARD_SHARE then
+    offered := (shown != NOTHING & !ready) ? shown : NOTHING;
+    discard_busy := pop_discard;
+    if pop_discard then
+      since_discard := 0;
+    elsif pop & since_discard != 3 then
+      since_discard := since_discard + 1;
+    endif;
+  endif;
 
   undefine second;
   second.valid := false;
-  if lane[1].valid & (straight[1] | discard[1]) then
+  if lane[1].valid & (straight[1] | discard[1] & !DISCARD_SHARE) then
     second.valid := true;
     second.discard := discard[1];
     if straight[1] then
@@ -614,7 +976,7 @@ begin
     s3.source := s2_source;
     s3.sequence := s2_sequence;
   endif;
-  if s2_valid | GAP_ON_HANDOFF & pop then
+  if s2_valid | GAP_ON_HANDOFF & (pop | pop_discard) then
     release_gap := 0;
   elsif release_gap != 7 then
     release_gap := release_gap + 1;
@@ -626,10 +988,12 @@ begin
     undefine s2_source;
   endif;
   window := next_window;
+  missing := next_missing;
+  hold := next_hold;
   bank := next_bank;
 
   -- arbiters; the plane turn is kept in a cycle that grants both planes
-  if any_request & !(PLANE_TURN_KEPT & other != -1) then
+  if any_request & first != -1 & !(PLANE_TURN_KEPT & other != -1) then
     plane_above := first + 1;
   endif;
   if JUMP_TURN & both_crowded then
@@ -640,21 +1004,36 @@ begin
   elsif grant != -1 then
     source_above := grant + 1;
   endif;
+  if inject != -1 & injectable(1 - inject) then
+    inject_turn := 1 - inject;
+  endif;
 
   -- the tie turn passes on when its plane's report is taken while the other head holds the
   -- same source
-  if TIE_TURN & (first = tie_turn | other = tie_turn) & head[1 - tie_turn].valid
+  if !SEQ_TIE & TIE_TURN & (first = tie_turn | other = tie_turn) & head[1 - tie_turn].valid
      & head[1 - tie_turn].source = head[tie_turn].source then
     tie_turn := 1 - tie_turn;
   endif;
 
-  -- accepted reports leave their plane heads
+  -- accepted reports leave their plane heads, and with them the other plane's older reports
   for p: plane_t do
     if first = p | other = p then
       undefine head[p];
       head[p].valid := false;
       passed[p] := 0;
       jumped[p] := 0;
+      if HOLD then
+        decrement_ahead(head[1 - p]);
+        decrement_ahead(transit[1 - p]);
+        for i: hold_slot_t do
+          decrement_ahead(hold[1 - p][i]);
+        endfor;
+        for l: lane_t do
+          if next_lane[l].valid & next_lane[l].plane = 1 - p then
+            decrement_ahead(next_lane[l]);
+          endif;
+        endfor;
+      endif;
     endif;
   endfor;
   lane := next_lane;
@@ -663,17 +1042,45 @@ end;
 
 
 -- the sender completes a packet of source x, k above its lowest one not yet complete, and the
--- report waits at the head of plane p's queue from the next cycle on, whatever waits at the
--- other plane's head
+-- report enters plane p's path, whatever waits at the other plane
 ruleset p: plane_t; x: source_t; k: 0..DISORDER-1 do
 rule "completion"
-  !head[p].valid & legal(x, k) & k <= SENDER_AHEAD & (!SOURCE_ON_OWN_PLANE | p = x)
+  path_free(p) & legal(x, k) & k <= SENDER_AHEAD & (!SOURCE_ON_OWN_PLANE | p = x)
+==>
+var s: sequence_t;
+begin
+  s := sender[x].low + k;
+  enter(p, x, s);
+  mark_reported(x, s);
+end;
+end;
+
+
+-- a packet of source 0 whose last cell is lost at ingress, so it counts as complete for the
+-- sender and no report comes
+ruleset k: 0..DISORDER-1 do
+rule "packet lost at ingress"
+  LOST & losses = 0 & legal(0, k) & k <= SENDER_AHEAD
+==>
+var s: sequence_t;
+begin
+  s := sender[0].low + k;
+  gone[s] := true;
+  losses := 1;
+  mark_reported(0, s);
+end;
+end;
+
+
+-- the report in plane p's path reaches its head
+ruleset p: plane_t do
+rule "path step"
+  LAG & transit[p].valid & !head[p].valid
 ==>
 begin
-  head[p].valid := true;
-  head[p].source := x;
-  head[p].sequence := sender[x].low + k;
-  mark_reported(x, sender[x].low + k);
+  head[p] := transit[p];
+  undefine transit[p];
+  transit[p].valid := false;
 end;
 end;
 
@@ -681,12 +1088,10 @@ end;
 -- a packet of plane p's discarding source
 ruleset p: plane_t do
 rule "discarded packet"
-  DISCARDING & !head[p].valid
+  DISCARDING & path_free(p)
 ==>
 begin
-  head[p].valid := true;
-  head[p].source := SOURCES + p;
-  head[p].sequence := 0;
+  enter(p, SOURCES + p, 0);
 end;
 end;
 
@@ -699,10 +1104,32 @@ rule "release timeout"
   & (exists i: 1..WINDOW-1 do window[x].map[i] endexists)
   & window[x].expected < budget(x)
   & reported(x, window[x].expected)
+  & !gone_at(x, window[x].expected)
   & !on_its_way(x, window[x].expected)
 ==>
 begin
   error "the release timeout passes a completion of a legal sender (TIMEOUT_SKIP)";
+end;
+end;
+
+
+-- the timeout is far longer than any report path, so it passes a packet lost at ingress only
+-- once no report of its source is still between its port and the window
+ruleset x: source_t do
+rule "release timeout passes a lost packet"
+  !window[x].map[0]
+  & (exists i: 1..WINDOW-1 do window[x].map[i] endexists)
+  & gone_at(x, window[x].expected)
+  & quiet(x)
+  & !(s2_valid & s2_source = x)
+==>
+begin
+  for i: 0..WINDOW-2 do
+    window[x].map[i] := window[x].map[i + 1];
+  endfor;
+  window[x].map[WINDOW-1] := false;
+  window[x].expected := window[x].expected + 1;
+  missing[x] := false;
 end;
 end;
 
