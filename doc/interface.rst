@@ -304,11 +304,12 @@ The window limit is kept at the ports, while the reports reach the windows throu
 depth. A packet that completes within the limit is therefore never discarded because its report
 arrived ahead of an older report of its source on another plane: a report outside its window is set
 aside in its plane's hold while an older cell is still on another plane's path or in a hold, and is
-judged once it is not (see Window). The plane goes on with the reports behind it. The hold takes 16 x
-``PLANES`` reports, which covers a lag of 32 ``fab_clk`` cycles of one source's one-cell packets at two
-planes. A longer lag, which needs a single source sending nothing but one-cell packets on one plane
-while its expected packet waits behind a full path on another, makes that plane's reports wait at its
-head for the rest of the lag, up to 66 ``fab_clk`` cycles at the 1.475 GHz grade. No packet is lost
+judged once it is not (see Window). The plane goes on with the reports behind it. The hold takes 8 x
+``PLANES`` reports, so it covers any lag during which the lagging source sends at most 16 packets
+beyond its window on the other plane at two planes. A longer lag, which needs a single source sending
+nothing but one-cell packets on one plane while its expected packet waits behind a full path on
+another, makes that plane's reports wait at its head for the rest of the lag, up to 82 ``fab_clk``
+cycles at the 1.475 GHz grade. No packet is lost
 then, each core cycle of the wait counts in ``HOLD_FULL``, and the credits of the cells behind it are
 not held to the bounds above.
 
@@ -736,8 +737,9 @@ complete or lost. A completed packet of sequence t has the distance d = (t - E) 
      - stored as complete, or discarded (``DROP_WINDOW``) if its entry is already complete or lost
    * - d of 16 or more, an older cell still on another plane's path or in a hold
      - held, and judged again once no older cell is left
-   * - d of 16 to 31, entry E complete or lost
-     - held, and judged again once entry E is empty or d is below 16
+   * - d of 16 to 31, entry E complete or lost, and releases going on
+     - held, and judged again once entry E is empty, d is below 16 or releases have stopped for 7
+       core cycles
    * - d of 16 or more otherwise
      - discarded (``DROP_WINDOW``), which covers packets behind E
 

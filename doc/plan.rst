@@ -295,11 +295,14 @@ else the crossing FIFO's head. Paths are in order, so that cell is the oldest on
 compare modulo 1,024, which is exact while two stamps lie less than 512 ``fab_clk`` cycles apart.
 
 A report outside its window is not judged at once when an older cell is still on another plane's path
-or in a hold, or when it lands 16 to 31 ahead while entry E is complete or lost and the window is
-about to move on. It is set aside instead, at the report stage, into its plane's hold, a FIFO of
-16 x ``PLANES`` entries (32 at two planes), and its plane goes on with the reports behind it. The hold's head goes
-back into the second lane once no older cell is left on another plane's path or at another hold's
-head and the window can judge it (its entry E empty, or the report now within the window). A cycle
+or in a hold, or when it lands 16 to 31 ahead while entry E is complete or lost and releases go on, so
+that the window is about to move on. It is set aside instead, at the report stage, into its plane's
+hold, a FIFO of 8 x ``PLANES`` entries (16 at two planes), and its plane goes on with the reports
+behind it. The hold's head goes back into the second lane once no older cell is left on another
+plane's path or at another hold's head and the window can judge it (its entry E empty, the report now
+within the window, or releases stopped). Once 7 cycles pass without a release, a report waits in the
+hold only for arrival order, and one that the window would still refuse is judged as in release 2.2,
+so a held egress never fills a hold and stops a plane. A cycle
 that injects a report makes no second-lane grant and takes no head report of the same source. The
 injected report is judged like any other: it is stored or released, or discarded, or it stays at the
 hold's head if it would be set aside again. Held reports are judged in arrival order over all planes,
@@ -311,7 +314,9 @@ drain once per source and missing sequence. The mark clears when E moves or its 
 
 A plane whose hold has fewer than two free entries takes no report until an entry leaves, so no report
 is lost to a full hold, and each core cycle in which a head report waits for it counts in
-``HOLD_FULL``. The hold is sized under Sizes, Plane lag.
+``HOLD_FULL``. Its head report then gives way in a same-source tie, because the hold may be waiting for
+the other plane's head to move, and the tie would otherwise close the cycle (the reorder model's lost
+run shows it). The hold is sized under Sizes, Plane lag.
 
 The stamp count restarts only with the core, from the core reset synchronized into ``fab_clk``, so a
 reset of ``fab_clk`` alone, which empties the crossing FIFOs but keeps the reports already in the
@@ -751,13 +756,15 @@ report is taken every 2 x ``PLANES`` cycles:
 Within that lag another plane can deliver at most one report a ``fab_clk`` cycle, and each report
 outside its window goes to the hold. The held reports of a legal sender therefore number at most the
 lag in ``fab_clk`` cycles, which a single source reaches only when it sends nothing but one-cell
-packets on one plane while its expected packet waits at the end of the deepest path on another. The
-hold of 16 x ``PLANES`` entries covers a lag of 32 ``fab_clk`` cycles at two planes, that is a path
-whose 36 reports are taken about every 1.4 core cycles. Beyond that, the plane's reports wait at its
-head until the expected report arrives, for at most the rest of the lag: 61 ``fab_clk`` cycles at
-645 ps and 66 at 678 ps at two planes. No report is lost, the wait counts in ``HOLD_FULL``, and the
-saturating credit bound of Credit return does not hold for the cells behind it. A hold sized for the
-whole lag would take 93 to 98 entries of 59 bits per plane at two planes, about 25,000 cells more, so
+packets on one plane while its expected packet waits at the end of the deepest path on another. Only
+the lagging source's reports go to the hold, so a hold of 8 x ``PLANES`` entries (16 at two planes)
+covers any lag during which that source sends at most 16 packets beyond its window on the other
+planes. Beyond that, the plane's reports wait at its head until the expected report arrives, for at
+most the rest of the lag: 77 ``fab_clk`` cycles at 645 ps and 82 at 678 ps at two planes. No report is
+lost, the wait counts in ``HOLD_FULL``, and the saturating credit bound of Credit return does not hold
+for the cells behind it. A hold sized for the whole lag would take 93 to 98 entries of 59 bits per
+plane at two planes. With 32 entries per plane synthesis gave 128,932 cells and the layout missed
+setup by 120 ps at global route, against 120,226 cells and 33 ps with 16, so the hold stays at 16 and
 this case stays open. The listed runs fill at most one entry of a hold.
 
 Waits behind discards

@@ -508,6 +508,7 @@ module rru_reorder #(
       .report_upper_less(source_upper_less[s]),
       .report_upper_less_two(source_upper_less_two[s]),
       .report_older    (source_older[s]),
+      .releasing       (releasing),
       .report_next     (source_next[s]),
       .in_flight       (in_flight[s]),
       .accepting       (accepting[s]),
@@ -606,7 +607,7 @@ module rru_reorder #(
         hold_ready[p] <= hold_valid[p]
                          && (source_missing[hold_head[p].source]
                              || (!hold_older[p]
-                                 && (hold_in_window[p] || source_head_empty[hold_head[p].source])));
+                                 && (hold_in_window[p] || source_head_empty[hold_head[p].source] || !releasing)));
         inject_recent[p] <= {inject_recent[p][1:0], inject && inject_plane == PLANE_BITS'(p)};
       end
     end

@@ -9,6 +9,7 @@ module rru_reorder_source (
   input  logic [11:0] report_upper_less,
   input  logic [11:0] report_upper_less_two,
   input  logic        report_older,
+  input  logic        releasing,
   input  logic [15:0] report_next,
   input  logic        in_flight,
   input  logic        accepting,
@@ -106,12 +107,12 @@ module rru_reorder_source (
   assign discard = own && report_complete && (!report_in_window || taken) && !hold_report;
 
   // A report outside the window is set aside while an older cell is still on
-  // another plane's path or in a hold, or while the window is about to move
-  // on. One that has neither and lands 16 to 31 ahead of an empty expected
-  // entry shows the expected packet missing, and later reports are judged at
-  // once.
+  // another plane's path or in a hold, or, while releases go on, when the
+  // window is about to move on. One that has neither and lands 16 to 31
+  // ahead of an empty expected entry shows the expected packet missing, and
+  // later reports are judged at once.
   assign hold_report = own && !report_in_window && !missing
-                    && (report_older || (report_next_window && !head_empty));
+                    && (report_older || (report_next_window && !head_empty && releasing));
   assign missing_now = own && !report_in_window && !missing && !report_older
                     && report_next_window && head_empty;
 

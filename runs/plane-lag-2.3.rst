@@ -21,14 +21,16 @@ in the read registers, 1 in the context stage, 16 in the report queue).
 
 Fix. Every cell is stamped at its plane's input register with a 10-bit count of ``fab_clk`` cycles
 shared by the planes, every report carries its last cell's stamp, and each plane registers the stamp
-of the oldest cell on its path. A report outside its window is set aside into its plane's hold (32
+of the oldest cell on its path. A report outside its window is set aside into its plane's hold (16
 entries at two planes) while an older cell is on another plane's path or in a hold, or while it is 16
-to 31 ahead of a complete or lost entry E. The hold's head is injected into the second lane once it
+to 31 ahead of a complete or lost entry E and releases go on. The hold's head is injected into the second lane once it
 can be judged. A report 16 to 31 ahead of an empty E with nothing older anywhere marks its source
 missing, and later reports outside the window are then judged at once. The tie turn stays: a tie by
 the nearer sequence was tried first and lost one to three cells to the buffer's ``RESERVE`` (``source
 0x30 sequence 0x09a2 was passed over``) in 4 of 180 runs of ``make sim-beyond``, all of them two-cell
-bursts, which the turn passes.
+bursts, which the turn passes. A head report whose plane's hold is full gives way in a tie, which
+breaks the cycle that the reorder model's lost run found: a full hold waiting for the other plane's
+head, and that head waiting for the full plane's head through the tie.
 
 The lag phases of the stall run (``+test=stall +phases``) are the overtaking sender with
 ``+overtake_wait=0 +overtake_later=9`` at seeds where release 2.2 fails, each at its own period. Seeds
@@ -140,7 +142,8 @@ hold, and ``HOLD_FULL`` stays 0 in every phase.
 Not covered
 -----------
 
-The hold covers a lag of 32 ``fab_clk`` cycles of one source's one-cell packets on one plane. The
-largest lag at full depth, 93 to 98 at two planes, would need a hold about three times as large, and
-no run reaches it. The saturating credit margin of 2 fab cycles at 678 ps stays unmet by the
+The hold takes 16 reports of the lagging source per plane. The largest lag at full depth, 93 to 98
+``fab_clk`` cycles at two planes, lets one source send up to 98 one-cell packets beyond its window,
+which would need a hold six times as large, and no run reaches it. A hold of 32 was tried first and
+missed setup by 120 ps at global route. The saturating credit margin of 2 fab cycles at 678 ps stays unmet by the
 derivation, as in release 2.2.
