@@ -109,6 +109,9 @@ module rru_reorder #(
   logic [11:0]        r_upper_less_two [LANES];
   logic [LANES-1:0]   r_injected;
   logic [LANES-1:0]   r_older;
+  logic [PLANES-1:0]  head_older;
+  logic               inject_older;
+  logic [LANES-1:0]   accepted_older;
   logic [LANES-1:0]   r_hold;
   logic [15:0]        r_next [LANES];
   logic [LANES-1:0]   r_complete;
@@ -384,6 +387,41 @@ module rru_reorder #(
     end
   end
 
+  // A report's arrival order is judged as it is granted, from registers, and
+  // carried to the report stage. Paths only drain in the meantime, so the
+  // answer stays on the safe side. A report now in the report stage may be
+  // going to a hold, so it counts as older too.
+  function automatic logic older_than(input stamp_t stamp, input int plane, input logic from_hold);
+    logic found;
+    found = 1'b0;
+    for (int q = 0; q < PLANES; q++) begin
+      if (q != plane) begin
+        found = found || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], stamp)));
+      end
+      if (!(from_hold && q == plane)) begin
+        found = found || (hold_valid[q] && stamp_before(hold_head[q].stamp, stamp));
+      end
+      found = found || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, stamp));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      found = found || (r_valid[l] && stamp_before(r_report[l].stamp, stamp));
+    end
+    return found;
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      head_older[p] = older_than(report[p].stamp, p, 1'b0);
+    end
+    inject_older = older_than(inject_report.stamp, int'(inject_plane), 1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      accepted_older[l] = (lane_grant[l] & head_older) != '0;
+      if (l == LANES - 1 && LANES > 1 && inject) begin
+        accepted_older[l] = accepted_older[l] || inject_older;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       r_valid <= '0;
@@ -404,6 +442,7 @@ module rru_reorder #(
       r_onehot[l] <= accepted_onehot[l];
       r_upper_less[l] <= accepted_upper_less[l];
       r_upper_less_two[l] <= accepted_upper_less_two[l];
+      r_older[l] <= accepted_older[l];
       r_next[l] <= accepted_next[l];
     end
   end
@@ -434,22 +473,6 @@ module rru_reorder #(
     assign r_store[l] = (source_store & r_onehot[l]) != '0;
     assign r_hold[l] = (source_hold & r_onehot[l]) != '0;
     assign r_chase[l] = r_valid[l] && (r_report[l].kind == REPORT_DISCARD || r_discard[l]) && !r_hold[l];
-
-    // another plane's path, or any hold but the report's own place in it,
-    // still has a cell older than this report
-    always_comb begin
-      r_older[l] = 1'b0;
-      for (int q = 0; q < PLANES; q++) begin
-        if (2'(q) != r_plane[l]) begin
-          r_older[l] = r_older[l] || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], r_report[l].stamp)));
-        end
-        if (!(r_injected[l] && 2'(q) == r_plane[l])) begin
-          r_older[l] = r_older[l] || (hold_valid[q] && stamp_before(hold_head[q].stamp, r_report[l].stamp));
-        end
-        r_older[l] = r_older[l]
-                     || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, r_report[l].stamp));
-      end
-    end
     assign r_produce[l] = r_release[l] || r_chase[l];
 
     assign r_item[l].discard = !r_release[l];

@@ -44,7 +44,8 @@ module rru_reorder_hold #(
   assign read_next = read_index + INDEX_BITS'(popping);
 
   // room for the pending push, the report in the report stage and the one
-  // granted with it
+  // granted with it, the report stage's push taken as made to keep it off
+  // the late path
   always_ff @(posedge clk) begin
     if (reset) begin
       read_index <= '0;
@@ -55,7 +56,7 @@ module rru_reorder_hold #(
       read_index <= read_next;
       write_index <= write_index + INDEX_BITS'(pending);
       count <= count_next;
-      room <= count_next + (INDEX_BITS + 1)'(push) + (INDEX_BITS + 1)'(2) <= (INDEX_BITS + 1)'(DEPTH);
+      room <= count_next + (INDEX_BITS + 1)'(3) <= (INDEX_BITS + 1)'(DEPTH);
     end
   end
 

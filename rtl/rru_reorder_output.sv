@@ -30,6 +30,7 @@ module rru_reorder_output #(
   rru_pkg::release_t discard_head;
   logic              handoff;
   logic              show_discard;
+  logic              releases_held;
   logic              releases_next;
   logic              discards_next;
   logic [1:0]        release_run;
@@ -55,7 +56,7 @@ module rru_reorder_output #(
     .held        (held),
     .newer_kept  (newer_kept),
     .head_valid  (release_head_valid),
-    .next_valid  (releases_next),
+    .next_held   (releases_held),
     .head        (release_head)
   );
 
@@ -75,7 +76,7 @@ module rru_reorder_output #(
     .held        (discards_held),
     .newer_kept  (newer_discard_kept),
     .head_valid  (discard_head_valid),
-    .next_valid  (discards_next),
+    .next_held   (discards_next),
     .head        (discard_head)
   );
 
@@ -89,7 +90,10 @@ module rru_reorder_output #(
   // the egress reader holds one discard at most, and a discard goes only
   // after RELEASE_SHARE releases while releases wait, so a release waits
   // behind one chase at a time
-  // the reader's own flag follows a hand-off two cycles late
+  // The choice reads no late keep decision: a report in the first lane is
+  // taken as a release, and its discard is shown a cycle later. The
+  // reader's own flag follows a hand-off two cycles late.
+  assign releases_next = releases_held || newer_offer;
   assign egress_discard_next = egress_discard || discard_pop || discard_sent;
   assign release_run_next = discard_pop ? 2'd0
                           : release_run + 2'(release_pop && release_run != 2'(RELEASE_SHARE));

@@ -14,7 +14,7 @@ module rru_reorder_queue #(
   output logic [3:0]        held,
   output logic              newer_kept,
   output logic              head_valid,
-  output logic              next_valid,
+  output logic              next_held,
   output rru_pkg::release_t head
 );
 
@@ -32,7 +32,7 @@ module rru_reorder_queue #(
   assign middle_place = base + 4'(older_valid);
   assign newer_place = middle_place + 4'(middle_valid);
   assign head_valid = held != '0 || newer_kept;
-  assign next_valid = newer_place != '0 || newer_valid;
+  assign next_held = newer_place != '0;
   assign head = entry[0];
 
   always_ff @(posedge clk) begin
