@@ -220,3 +220,4 @@ Records
 * `Release 2.2 reorder hazards <reorder-hazards-2.2.rst>`_
 * `Release 2.2 sign-off <release-2.2.rst>`_
 * `Release 2.3 plane lag and discards <plane-lag-2.3.rst>`_
+* `Release 2.3 trial layouts <layout-2.3.rst>`_

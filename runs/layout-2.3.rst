@@ -1,0 +1,68 @@
+Release 2.3 trial layouts
+=========================
+
+Release 2.3 adds the holds, the stamps on every cell and report, and the discard queue. ``make
+eco-size`` against release 2.2's database, rebuilt from db87670 in a clean clone (final DEF sha256
+e229a4ba..., the 1.475 GHz release run of release 2.2), stops on the patch's registers::
+
+  eco cones: the patch removes 740 and adds 4407 of the release's 33609 registers
+
+The 740 are the release queue's entries, which move into the release and discard queues, so the
+change is not a functional ECO on release 2.2's routed database, and release 2.3 is a new layout of
+main in release 2.2's outline, with its pins and pin order held by the frozen table.
+
+The layouts below ran on main with ``make eco`` at 8 threads, each from the stage that its change
+reached. The first three stopped at the route gate or missed setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells (synthesis)
+     - setup at global route
+     - setup after the ECO round
+   * - a
+     - holds of 32 entries a plane
+     - 128,932
+     - -119.9 ps, gate failed (reach -68)
+     - not routed
+   * - b
+     - holds of 16 entries a plane
+     - 120,226
+     - -32.5 ps
+     - -19.1 ps, 22 endpoints
+   * - c
+     - arrival order judged at the grant, hold room and hand-off choice off the late outcomes
+     - 122,788
+     - -77.7 ps, gate failed
+     - not routed
+   * - d
+     - a second slew and load repair after the global route's timing repair
+     - 122,788
+     - -27.8 ps
+     - +11.7 ps
+
+Run a's and c's worst paths were the cell buffer's wide buses (``u_buffer.write_bus`` to a bank's cell
+write data, a bank's read buffer to the egress output registers), whose drivers the global route's
+timing repair and power recovery had resized down after the stage's own slew repair: an INVx1 drove
+30 fF with 341 ps of slew, and 16 pins were over the 320 ps limit, the worst at 469 ps. Run b's worst
+paths ran from a plane's oldest stamp through the report stage's hold decision into the hold's room
+flag (-19.1 ps) and the output's discard choice (-14.0 ps), which run c's RTL takes off the late path.
+Run d's slew repair inserted 24 buffers on 15 violations.
+
+Run d (commit with the second slew repair)::
+
+  setup slow core_clk: wns 11.7 ps, tns 0.0 ps, 0 failing of 55017
+  hold fast core_clk: wns 13.2 ps, tns 0.0 ps, 0 failing of 55017
+  cells 161487: LVT 23991, RVT 117573, SLVT 19923 (12.3%)
+  hold buffers 16527, 1067.4 um2 of 25691.6 um2 (4.15%)
+  utilization 72.6%
+
+The own checks on run d's layout passed: floorplan (25 rules, placed utilization 69.0% of 59 to 72),
+clocks (28 rules, core_clk skew without offsets 39.8 ps at SS and 38.6 ps at FF against 60,
+insertion 288.0 and 186.5 ps), hold share (4.15%, 4.73% with other delay cells) and SLVT share
+(12.34%). The sign-off did not run on it, and the two bins' release runs of release 2.3 are still to
+come. Release 2.2's layout had 139,857 cells and 67.7% utilization.
+
+.. image:: pictures/trial_2_3.png

@@ -95,9 +95,12 @@ Release 2.3 on main (RTL, testbench and documents; no layout or sign-off yet):
   one-cell packets on one plane for the largest lag at full depth (93 to 98 fab cycles) fills it, and
   the plane's reports then wait at its head, counted in `HOLD_FULL`, without loss (design plan, Plane
   lag).
-- Release 2.3 changes 6,264 registers against release 2.2 (`make eco-size`), so it is a new layout of
-  main with release 2.2's outline, pins and pin order held by the frozen table. That layout, the
-  mutant draw on its RTL and both bins' release runs are still to come.
+- Release 2.3 adds 4,407 registers and moves 740 against release 2.2 (`make eco-size`), so it is a new
+  layout of main with release 2.2's outline, pins and pin order held by the frozen table. Its trial
+  layout on main meets setup (+11.7 ps at SS) and hold (+13.2 ps at FF) after the ECO round, with
+  161,487 cells at 72.6% utilization, and passes the own floorplan, clock (core_clk skew without
+  offsets 39.8 ps at SS), hold-share and SLVT checks (run record "Release 2.3 trial layouts"). Both
+  bins' release runs of release 2.3 are still to come.
 
 Open items of release 2.2:
 
