@@ -581,7 +581,7 @@ requirement was eased.
        assertions hold at any plane count.
      - ``stall_discard_k3``, ``stall_discard_k7`` at two planes, the three-plane build in ``make
        sim``, the reorder model's discard run with a bounded-wait error
-     - at two planes plane 0 stops for 9 and 19 ``fab_clk`` cycles at 645 ps (95 and 198 on release
+     - at two planes plane 0 stops for 11 and 22 ``fab_clk`` cycles at 645 ps (95 and 198 on release
        2.2); at three planes 6 (1,405 and 1,505 on release 2.2)
    * - L5
      - At K = 8 release 2.2's gap lapses between hand-offs, so a K = 8 phase could pass by the plan's
@@ -592,6 +592,6 @@ requirement was eased.
        fails at each.
      - the phases' failing lines on release 2.2 in the run record "Release 2.3 plane lag and
        discards"
-     - ``stall_discard_k8`` stops plane 0 for 22 ``fab_clk`` cycles at 645 ps on release 2.3 (110,
+     - ``stall_discard_k8`` stops plane 0 for 24 ``fab_clk`` cycles at 645 ps on release 2.3 (110,
        with 172 of 408 in-order packets dropped, on release 2.2); lag seeds 14 and 33 fail at 645 ps
        and 1 and 4 at 678 ps on release 2.2

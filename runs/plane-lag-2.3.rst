@@ -104,18 +104,22 @@ the lead). Plane 0's in-order senders start once it has every credit back.
      - release 2.2, 645 ps
      - release 2.2, 678 ps
      - release 2.3, 645 ps
+     - release 2.3, 678 ps
    * - ``stall_discard_k3``
      - 95 (credit 106)
      - 103 (credit 133)
-     - 9 (credit 52)
+     - 11 (credit 71)
+     - 12
    * - ``stall_discard_k7``
      - 198 (credit 269)
      - 274 (credit 389)
-     - 19 (credit 104)
+     - 22 (credit 131)
+     - 23
    * - ``stall_discard_k8``
      - 110, 172 of 408 in-order packets lost
      - 203, 172 lost
-     - 22, none lost
+     - 24, none lost
+     - 26
 
 Release 2.2's failing line at K = 3 and 645 ps is ``ERROR stall_discard_k3: plane 0 stopped 95 fab
 cycles beside the discards of plane 1, limit 64``. Seeds 1 to 8 of release 2.2 stop plane 0 for 80 to
