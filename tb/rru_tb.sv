@@ -97,10 +97,13 @@ module rru_tb;
   localparam real DISCARD_LEAD_NS = 600.0;
   localparam int DISCARD_STOP_LIMIT = 64;
   localparam real DISCARD_PHASE_DEADLINE_NS = 20000.0;
-  // and its phases of the hold storage: reports of 4 sources 16 to 23 ahead of complete windows set aside
-  // on plane 1, 30 of its 16 x PLANES entries, while eg_ready is low
+  // and its phase of the hold storage: reports of 4 sources 16 to 23 ahead of complete windows set aside
+  // on plane 1, 30 of its 16 x PLANES entries, while eg_ready is low, with a short TIMEOUT so that they stay
+  // held through whole tick periods
   localparam int HOLD_SOURCES = 4;
+  localparam int HOLD_FIRST_SOURCE = 24;
   localparam int HOLD_REPORTS = 30;
+  localparam int HOLD_TIMEOUT = 1024;
   localparam int HOLD_SEED = 1;
   // a released packet behind discarded ones: the cells of the release whose beats wait for eg_ready, the
   // discarded packets of K cells behind it and the read pipeline's cycles from eg_ready to the next beat
@@ -3313,7 +3316,7 @@ module rru_tb;
                      HOLD_REPORTS, HOLD_SEED));
       errors_before = errors;
       restart(HOLD_SEED);
-      power_up(1'b1, TIMEOUT_RESET);
+      power_up(1'b1, HOLD_TIMEOUT);
       hold_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
 
@@ -4122,49 +4125,51 @@ module rru_tb;
       check_counters(name);
     endtask
 
-    // With eg_ready low the windows of 4 sources fill on plane 0 and their heads stay complete. Plane 1 then
-    // sends their packets 16 to 23 ahead, 30 in all, which wait in plane 1's hold for the windows to move.
-    // The hold takes 16 x PLANES reports, so the packets of other sources behind them must be taken with
-    // HOLD_FULL still at zero. eg_ready then rises until the first two packets of each window have left, and
-    // falls again. At least 8 held reports are then inside their windows and leave the hold, so 6 further
-    // reports beyond the windows and more packets of other sources must again be taken without a wait.
+    // With eg_ready low the windows of 4 sources fill on plane 0 and their heads stay complete. A whole tick
+    // period later plane 1 sends their packets 16 to 23 ahead, 30 in all, which wait in plane 1's hold for
+    // the windows to move. Held reports are not discarded, so the sources keep their flags at the ticks
+    // that follow. The hold takes 16 x PLANES reports, so the packets of other sources behind them must be
+    // taken with HOLD_FULL still at zero. eg_ready then rises until the first two packets of each window
+    // have left, and falls again. At least 8 held reports are then inside their windows and leave the
+    // hold, so 6 further reports beyond the windows and more packets of other sources must again be taken
+    // without a wait. The traffic saturates the windows, and credits are held to that regime's bound.
     static task hold_traffic(input string name);
       int heads [$];
       int id;
       int held;
       logic [31:0] waits;
       phase_credits_clear();
-      credit_bound = CREDIT_UNBOUNDED;
+      credit_bound = SATURATED_CREDIT_LIMIT;
       ready_mode = READY_LOW;
 
       // release queue full first, so that every window keeps its expected packet
-      for (int k = 0; k < 4; k++)
-        for (int l = LOCAL_SOURCES - 8; l < LOCAL_SOURCES; l++)
+      for (int k = 0; k < 8; k++)
+        for (int l = HOLD_FIRST_SOURCE + HOLD_SOURCES; l < LOCAL_SOURCES; l++)
           queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
       wait_sent();
       core_cycles(100);
 
       // complete windows
       for (int k = 0; k < 16; k++)
-        for (int l = 0; l < HOLD_SOURCES; l++) begin
+        for (int l = HOLD_FIRST_SOURCE; l < HOLD_FIRST_SOURCE + HOLD_SOURCES; l++) begin
           id = new_record({slice, 5'(l)}, next_seq[l]++, 0, 1, rnd_between(1, 32));
           queue[0].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: 0});
           if (k < 2)
             heads.push_back(id);
         end
       wait_sent();
-      core_cycles(100);
+      core_cycles(2 * HOLD_TIMEOUT + 100);
 
       // beyond the windows, and other sources behind them
       held = 0;
       for (int k = 16; held < HOLD_REPORTS; k++)
-        for (int l = 0; l < HOLD_SOURCES && held < HOLD_REPORTS; l++) begin
+        for (int l = HOLD_FIRST_SOURCE; l < HOLD_FIRST_SOURCE + HOLD_SOURCES && held < HOLD_REPORTS; l++) begin
           queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
           held++;
         end
       wait_sent();
-      core_cycles(100);
-      for (int l = HOLD_SOURCES + 4; l < HOLD_SOURCES + 12; l++)
+      core_cycles(2 * HOLD_TIMEOUT + 100);
+      for (int l = 0; l < 8; l++)
         queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
       wait_sent();
       core_cycles(100);
@@ -4182,8 +4187,9 @@ module rru_tb;
         fail($sformatf("%s: the first packets of the held sources' windows did not leave with eg_ready high", name));
       core_cycles(100);
       for (int k = 0; k < 6; k++)
-        queue_packet(1, {slice, 5'(k % HOLD_SOURCES)}, next_seq[k % HOLD_SOURCES]++, 1, rnd_between(1, 32), 1'b0);
-      for (int l = HOLD_SOURCES + 12; l < HOLD_SOURCES + 20; l++)
+        queue_packet(1, {slice, 5'(HOLD_FIRST_SOURCE + k % HOLD_SOURCES)}, next_seq[HOLD_FIRST_SOURCE + k % HOLD_SOURCES]++, 1,
+                     rnd_between(1, 32), 1'b0);
+      for (int l = 8; l < 16; l++)
         queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
       wait_sent();
       core_cycles(100);
