@@ -499,9 +499,10 @@ No requirement was eased.
        behind a stamp of the DEF it wrote, release 2.1's database, the bin's views, the whole sign-off
        and the own checks. ``EXPECT_DEF`` stops a second bin's run whose DEF differs.
      - the two release runs' DEF sha256
-     - met for the 1.55 GHz bin: the release run's DEF (sha256 e229a4ba...) equals the working
-       build's, and release 2.1's DEF rebuilt with its released sha256 (94debb2b...) twice; the 1.475
-       GHz bin's run, with ``EXPECT_DEF``, is still to come
+     - met: the 1.55 GHz release run's DEF (sha256 e229a4ba...) equals the working build's, release
+       2.1's DEF rebuilt with its released sha256 (94debb2b...) twice, and the 1.475 GHz bin's run
+       from a third clean clone, with ``EXPECT_DEF``, rebuilt the same DEF and passed the comparison
+       before its sign-off (its verdict failed on mutants, run record "Release 2.2 sign-off")
    * - K5
      - The run list already held the sign-off's twelve runs, release 2.1's mutant 12 was no longer
        seen by the released fix, and release 2.2 edits the arbiter and the jump, so the draw changes.
@@ -552,12 +553,12 @@ requirement was eased.
      - The held report and the reports behind it leave the plane's queue for a hold of 16 x
        ``PLANES`` entries, so the plane's other reports keep moving. A plane whose hold is full waits
        at its head for the rest of the lag, counted in ``HOLD_FULL``. The plan derives the lag (36
-       reports, 144 core cycles at two planes) and the hold covers 32 ``fab_clk`` cycles of it.
+       reports, 144 core cycles at two planes) and the hold takes 16 reports of the lagging source.
      - the derivation in the design plan (Plane lag), ``make sim-beyond``, the lag phases' credit and
        ``HOLD_FULL`` figures
      - partly met: the lag phases keep every credit within t + 47 with ``HOLD_FULL`` at 0, and the
-       listed runs fill one hold entry at most; a lag beyond 32 ``fab_clk`` cycles of one source's
-       one-cell packets on one plane (up to 98 at 678 ps) is not covered by the hold (open)
+       listed runs fill one hold entry at most; a lag in which one source sends more than 16 one-cell
+       packets beyond its window on one plane (up to 98 at 678 ps) is not covered by the hold (open)
    * - L3
      - A packet lost at ingress looks like a lagging one, so a wait for "an older report may still
        come" holds the source's later packets until the release timeout.

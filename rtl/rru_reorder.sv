@@ -9,6 +9,7 @@ module rru_reorder #(
   output logic [PLANES-1:0]             report_ready,
   input  rru_pkg::report_t [PLANES-1:0] report,
   input  logic [PLANES-1:0]             path_busy,
+  input  logic [PLANES-1:0]             path_unread,
   input  rru_pkg::stamp_t [PLANES-1:0]  path_stamp,
   output logic                          kill_valid,
   output logic [4:0]                    kill_source,
@@ -27,7 +28,7 @@ module rru_reorder #(
 
   localparam int OUTPUT_DEPTH = 15;
   localparam int DISCARD_DEPTH = 12;
-  localparam int HOLD_DEPTH = 16 * PLANES;
+  localparam int HOLD_DEPTH = 8 * PLANES;
   localparam int LANES = PLANES > 1 ? 2 : 1;
   localparam int STORE_DEPTH = 12;
   localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
@@ -179,6 +180,9 @@ module rru_reorder #(
   logic [PLANES-1:0] hold_in_window;
   logic [PLANES-1:0] hold_ready;
   logic [PLANES-1:0] inject_pending;
+  logic [PLANES-1:0][2:0] inject_recent;
+  logic [PLANES-1:0] hold_pending;
+  report_t [PLANES-1:0] hold_pending_report;
   logic [PLANES-1:0] head_of_hold;
   logic [PLANES-1:0] inject_ok;
   logic              inject;
@@ -245,7 +249,8 @@ module rru_reorder #(
   // allows. It waits only while releases go on: with the egress held back for
   // 7 cycles, reports flow and a full window drops them, so that the planes
   // never stop for the egress. A plane whose hold storage is short of room
-  // takes no report.
+  // takes no report, and its head then gives way in a tie, since the hold
+  // may be waiting for the other plane's head to move.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       for (int q = 0; q < PLANES; q++) begin
@@ -255,7 +260,7 @@ module rru_reorder #(
     for (int p = 0; p < PLANES; p++) begin
       blocked[p] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
-        blocked[p] = blocked[p] || (report_valid[q] && ahead[q][p]);
+        blocked[p] = blocked[p] || (report_valid[q] && hold_room[q] && ahead[q][p]);
       end
       plane_request[p] = report_valid[p]
                       && !blocked[p]
@@ -274,7 +279,7 @@ module rru_reorder #(
     tie_pass = 1'b0;
     for (int q = 0; q < PLANES; q++) begin
       if (q != int'(tie_turn)) begin
-        tie_pass = tie_pass || (report_valid[q] && report[q].source == report[tie_turn].source);
+        tie_pass = tie_pass || (report_valid[q] && hold_room[q] && report[q].source == report[tie_turn].source);
       end
     end
     tie_pass = tie_pass && plane_grant[tie_turn];
@@ -436,11 +441,13 @@ module rru_reorder #(
       r_older[l] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
         if (2'(q) != r_plane[l]) begin
-          r_older[l] = r_older[l] || (path_busy[q] && stamp_before(path_stamp[q], r_report[l].stamp));
+          r_older[l] = r_older[l] || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], r_report[l].stamp)));
         end
         if (!(r_injected[l] && 2'(q) == r_plane[l])) begin
           r_older[l] = r_older[l] || (hold_valid[q] && stamp_before(hold_head[q].stamp, r_report[l].stamp));
         end
+        r_older[l] = r_older[l]
+                     || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, r_report[l].stamp));
       end
     end
     assign r_produce[l] = r_release[l] || r_chase[l];
@@ -501,6 +508,7 @@ module rru_reorder #(
       .report_upper_less(source_upper_less[s]),
       .report_upper_less_two(source_upper_less_two[s]),
       .report_older    (source_older[s]),
+      .releasing       (releasing),
       .report_next     (source_next[s]),
       .in_flight       (in_flight[s]),
       .accepting       (accepting[s]),
@@ -567,6 +575,8 @@ module rru_reorder #(
       .push_report(push_report),
       .pop        (hold_pop[p]),
       .room       (hold_room[p]),
+      .pending    (hold_pending[p]),
+      .pending_report(hold_pending_report[p]),
       .head_valid (hold_valid[p]),
       .head       (hold_head[p])
     );
@@ -578,26 +588,31 @@ module rru_reorder #(
       hold_older[p] = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
         if (q != p) begin
-          hold_older[p] = hold_older[p] || (path_busy[q] && stamp_before(path_stamp[q], hold_head[p].stamp))
-                          || (hold_valid[q] && stamp_before(hold_head[q].stamp, hold_head[p].stamp));
+          hold_older[p] = hold_older[p] || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], hold_head[p].stamp)))
+                          || (hold_valid[q] && stamp_before(hold_head[q].stamp, hold_head[p].stamp))
+                          || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, hold_head[p].stamp));
         end
       end
       head_offset = hold_head[p].sequence_number - source_expected[hold_head[p].source];
       hold_in_window[p] = head_offset < 16'd16;
     end
 
+    // an injected report's outcome moves the hold two cycles later, so the
+    // plane injects again only once its head is known
     always_ff @(posedge clk) begin
       if (reset) begin
         hold_ready[p] <= 1'b0;
-        inject_pending[p] <= 1'b0;
+        inject_recent[p] <= '0;
       end else begin
-        hold_ready[p] <= hold_valid[p] && !hold_pop[p]
+        hold_ready[p] <= hold_valid[p]
                          && (source_missing[hold_head[p].source]
                              || (!hold_older[p]
-                                 && (hold_in_window[p] || source_head_empty[hold_head[p].source])));
-        inject_pending[p] <= inject && inject_plane == PLANE_BITS'(p);
+                                 && (hold_in_window[p] || source_head_empty[hold_head[p].source] || !releasing)));
+        inject_recent[p] <= {inject_recent[p][1:0], inject && inject_plane == PLANE_BITS'(p)};
       end
     end
+
+    assign inject_pending[p] = inject_recent[p] != '0;
 
     assign inject_ok[p] = hold_ready[p] && !inject_pending[p]
                        && (hold_head[p].kind != REPORT_COMPLETE || store_room[hold_head[p].sequence_number[0]]);
@@ -966,7 +981,7 @@ module rru_reorder #(
       for (int q = 0; q < PLANES; q++) begin
         tied = tied || (q != p && report_ready[q] && report[q].source == report[p].source);
       end
-      tied = tied && report_valid[p] && !report_ready[p];
+      tied = tied && report_valid[p] && hold_room[p] && !report_ready[p];
     end
 
     always_ff @(posedge clk) begin
@@ -975,7 +990,7 @@ module rru_reorder #(
         ties_past <= '0;
       end else begin
         jumps_past <= jumped ? jumps_past + 1'b1 : '0;
-        if (!report_valid[p] || report_ready[p]) begin
+        if (!report_valid[p] || report_ready[p] || !hold_room[p]) begin
           ties_past <= '0;
         end else if (tied) begin
           ties_past <= ties_past + 1'b1;
@@ -991,7 +1006,8 @@ module rru_reorder #(
     for (genvar q = 0; q < PLANES; q++) begin : gen_other
       if (q != p) begin : gen_pair
         tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-          tie_turn == PLANE_BITS'(p) && report_valid[p] && report[q].source == report[p].source |-> !report_ready[q]);
+          tie_turn == PLANE_BITS'(p) && report_valid[p] && hold_room[p] && report[q].source == report[p].source
+          |-> !report_ready[q]);
       end
     end
   end
