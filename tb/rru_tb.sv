@@ -97,14 +97,6 @@ module rru_tb;
   localparam real DISCARD_LEAD_NS = 600.0;
   localparam int DISCARD_STOP_LIMIT = 64;
   localparam real DISCARD_PHASE_DEADLINE_NS = 20000.0;
-  // and its phase of the hold storage: reports of 4 sources 16 to 23 ahead of complete windows set aside
-  // on plane 1, 30 of its 16 x PLANES entries, while eg_ready is low, with a short TIMEOUT so that they stay
-  // held through whole tick periods
-  localparam int HOLD_SOURCES = 4;
-  localparam int HOLD_FIRST_SOURCE = 24;
-  localparam int HOLD_REPORTS = 30;
-  localparam int HOLD_TIMEOUT = 1024;
-  localparam int HOLD_SEED = 1;
   // a released packet behind discarded ones: the cells of the release whose beats wait for eg_ready, the
   // discarded packets of K cells behind it and the read pipeline's cycles from eg_ready to the next beat
   localparam int BEHIND_RELEASE_CELLS = 20;
@@ -112,9 +104,12 @@ module rru_tb;
   localparam int BEHIND_DISCARD_CELLS = 40;
   localparam int BEHIND_PIPELINE = 24;
   localparam int BEHIND_SEED = 1;
-  // and the expected packet held on plane 0 behind a discarded packet's report that waits for room
+  // and the expected packet held on plane 0 behind a discarded packet's report that waits for room: the
+  // discarded packets sent ahead of it, and its source's packets beyond the window on plane 1, as many as
+  // the interface's hold of 8 x PLANES reports covers
   localparam int LAG_DISCARDS = 12;
-  localparam int STALL_PHASES = 7;
+  localparam int LAG_BEYOND = 16;
+  localparam int STALL_PHASES = 6;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -3311,15 +3306,6 @@ module rru_tb;
       crowded_jump_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
 
-      name = $sformatf("stall_hold_s%0d", HOLD_SEED);
-      note($sformatf("%s: %0d reports beyond their windows held on plane 1 while eg_ready is low, with +seed=%0d", name,
-                     HOLD_REPORTS, HOLD_SEED));
-      errors_before = errors;
-      restart(HOLD_SEED);
-      power_up(1'b1, HOLD_TIMEOUT);
-      hold_traffic(name);
-      note($sformatf("%s: %0d errors", name, errors - errors_before));
-
       name = $sformatf("stall_behind_discards_s%0d", BEHIND_SEED);
       note($sformatf("%s: a released packet behind %0d discarded packets of %0d cells, with +seed=%0d", name,
                      BEHIND_DISCARDS, BEHIND_DISCARD_CELLS, BEHIND_SEED));
@@ -4125,86 +4111,6 @@ module rru_tb;
       check_counters(name);
     endtask
 
-    // With eg_ready low the windows of 4 sources fill on plane 0 and their heads stay complete. A whole tick
-    // period later plane 1 sends their packets 16 to 23 ahead, 30 in all, which wait in plane 1's hold for
-    // the windows to move. Held reports are not discarded, so the sources keep their flags at the ticks
-    // that follow. The hold takes 16 x PLANES reports, so the packets of other sources behind them must be
-    // taken with HOLD_FULL still at zero. eg_ready then rises until the first two packets of each window
-    // have left, and falls again. At least 8 held reports are then inside their windows and leave the
-    // hold, so 6 further reports beyond the windows and more packets of other sources must again be taken
-    // without a wait. The traffic saturates the windows, and credits are held to that regime's bound.
-    static task hold_traffic(input string name);
-      int heads [$];
-      int id;
-      int held;
-      logic [31:0] waits;
-      phase_credits_clear();
-      credit_bound = SATURATED_CREDIT_LIMIT;
-      ready_mode = READY_LOW;
-
-      // release queue full first, so that every window keeps its expected packet
-      for (int k = 0; k < 8; k++)
-        for (int l = HOLD_FIRST_SOURCE + HOLD_SOURCES; l < LOCAL_SOURCES; l++)
-          queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
-      wait_sent();
-      core_cycles(100);
-
-      // complete windows
-      for (int k = 0; k < 16; k++)
-        for (int l = HOLD_FIRST_SOURCE; l < HOLD_FIRST_SOURCE + HOLD_SOURCES; l++) begin
-          id = new_record({slice, 5'(l)}, next_seq[l]++, 0, 1, rnd_between(1, 32));
-          queue[0].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: 0});
-          if (k < 2)
-            heads.push_back(id);
-        end
-      wait_sent();
-      core_cycles(2 * HOLD_TIMEOUT + 100);
-
-      // beyond the windows, and other sources behind them
-      held = 0;
-      for (int k = 16; held < HOLD_REPORTS; k++)
-        for (int l = HOLD_FIRST_SOURCE; l < HOLD_FIRST_SOURCE + HOLD_SOURCES && held < HOLD_REPORTS; l++) begin
-          queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
-          held++;
-        end
-      wait_sent();
-      core_cycles(2 * HOLD_TIMEOUT + 100);
-      for (int l = 0; l < 8; l++)
-        queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
-      wait_sent();
-      core_cycles(100);
-      cfg_read(REG_HOLD_FULL, waits);
-      $display("FIGURE %s_hold_full %0d", name, waits);
-      if (waits != 0)
-        fail($sformatf("%s: HOLD_FULL is %0d with %0d reports held on plane 1, expected 0", name, waits, HOLD_REPORTS));
-
-      // the windows move by two or more
-      ready_mode = READY_HIGH;
-      for (int cycles = 0; cycles < 3000 && !all_delivered(heads); cycles++)
-        @(posedge core_clk);
-      ready_mode = READY_LOW;
-      if (!all_delivered(heads))
-        fail($sformatf("%s: the first packets of the held sources' windows did not leave with eg_ready high", name));
-      core_cycles(100);
-      for (int k = 0; k < 6; k++)
-        queue_packet(1, {slice, 5'(HOLD_FIRST_SOURCE + k % HOLD_SOURCES)}, next_seq[HOLD_FIRST_SOURCE + k % HOLD_SOURCES]++, 1,
-                     rnd_between(1, 32), 1'b0);
-      for (int l = 8; l < 16; l++)
-        queue_packet(1, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b0);
-      wait_sent();
-      core_cycles(100);
-      cfg_read(REG_HOLD_FULL, waits);
-      $display("FIGURE %s_moved_hold_full %0d", name, waits);
-      if (waits != 0)
-        fail($sformatf("%s: HOLD_FULL is %0d once the windows have moved, expected 0", name, waits));
-
-      ready_mode = READY_HIGH;
-      drain(200);
-      credit_bound = CREDIT_LIMIT;
-      plane_credit_figures(name);
-      check_counters(name);
-    endtask
-
     // The egress reader follows one discarded packet at a time, and while a released packet waits it takes
     // a discarded one only after three released ones, so a packet released behind discarded ones waits for
     // one chase at most. With eg_ready low a long packet's beats stall at the egress, and plane 1 sends
@@ -4257,15 +4163,17 @@ module rru_tb;
 
     // With eg_ready low a long packet stalls at the egress, and plane 0 sends discarded packets until the
     // discard queue has no room for the next one's report, which then waits at plane 0's head. Packet E of
-    // another source follows on plane 0, whose port then stays idle, and E + 1 to E + 16 go on plane 1.
-    // E + 16 is beyond the window while E's report is still on plane 0's path, so E + 16 must be held until
-    // E has been judged, and every packet of the source must leave once eg_ready rises.
+    // another source follows on plane 0, whose port then stays idle, and E + 1 to E + 31 go on plane 1.
+    // E + 16 to E + 31 are beyond the window while E's report is still on plane 0's path, so they must be
+    // held until E has been judged. That is the longest such run that the hold covers without a wait, so
+    // HOLD_FULL stays at zero, and every packet of the source must leave once eg_ready rises.
     static task lag_discard_traffic(input string name);
       int id;
       int stalled;
       int ids [$];
       int discarding;
       int late;
+      logic [31:0] waits;
       phase_credits_clear();
       credit_bound = CREDIT_UNBOUNDED;
       ready_mode = READY_LOW;
@@ -4284,11 +4192,11 @@ module rru_tb;
       queue_packet(0, {slice, 5'(discarding)}, next_seq[discarding]++, 1, rnd_between(1, 32), 1'b0);
 
       late = 2;
-      for (int j = 0; j <= 16; j++)
+      for (int j = 0; j < 16 + LAG_BEYOND; j++)
         ids.push_back(new_record({slice, 5'(late)}, next_seq[late] + 16'(j), j == 0 ? 0 : 1, 1, rnd_between(1, 32)));
-      next_seq[late] += 17;
+      next_seq[late] += 16'(16 + LAG_BEYOND);
       queue[0].push_back('{bits: build_cell(ids[0], 0), id: ids[0], index: 0, gap: 0});
-      for (int j = 1; j <= 16; j++) begin
+      for (int j = 1; j < 16 + LAG_BEYOND; j++) begin
         if (j >= 3)
           send_after[ids[j]] = ids[0];
         queue[1].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
@@ -4296,6 +4204,11 @@ module rru_tb;
       wait_sent();
       send_after.delete();
       core_cycles(200);
+      cfg_read(REG_HOLD_FULL, waits);
+      $display("FIGURE %s_hold_full %0d", name, waits);
+      if (waits != 0)
+        fail($sformatf("%s: HOLD_FULL is %0d with %0d reports beyond the window held on plane 1, expected 0", name,
+                       waits, LAG_BEYOND));
 
       ready_mode = READY_HIGH;
       for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
