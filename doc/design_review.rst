@@ -553,11 +553,12 @@ requirement was eased.
      - The held report and the reports behind it leave the plane's queue for a hold of 16 x
        ``PLANES`` entries, so the plane's other reports keep moving. A plane whose hold is full waits
        at its head for the rest of the lag, counted in ``HOLD_FULL``. The plan derives the lag (36
-       reports, 144 core cycles at two planes) and the hold takes 16 reports of the lagging source.
+       reports, 144 core cycles at two planes) and the hold of 16 keeps its plane moving with 13 of the
+       lagging source's reports held.
      - the derivation in the design plan (Plane lag), ``make sim-beyond``, the lag phases' credit and
        ``HOLD_FULL`` figures
      - partly met: the lag phases keep every credit within t + 47 with ``HOLD_FULL`` at 0, and the
-       listed runs fill one hold entry at most; a lag in which one source sends more than 16 one-cell
+       listed runs fill one hold entry at most; a lag in which one source sends more than 13 one-cell
        packets beyond its window on one plane (up to 98 at 678 ps) is not covered by the hold (open)
    * - L3
      - A packet lost at ingress looks like a lagging one, so a wait for "an older report may still

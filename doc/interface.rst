@@ -305,10 +305,11 @@ depth. A packet that completes within the limit is therefore never discarded bec
 arrived ahead of an older report of its source on another plane: a report outside its window is set
 aside in its plane's hold while an older cell is still on another plane's path or in a hold, and is
 judged once it is not (see Window). The plane goes on with the reports behind it. The hold takes 8 x
-``PLANES`` reports, so it covers any lag during which the lagging source sends at most 16 packets
+``PLANES`` reports and takes a plane's reports while three entries are free, so it covers any lag
+during which the lagging source sends at most 13 packets
 beyond its window on the other plane at two planes. A longer lag, which needs a single source sending
 nothing but one-cell packets on one plane while its expected packet waits behind a full path on
-another, makes that plane's reports wait at its head for the rest of the lag, up to 82 ``fab_clk``
+another, makes that plane's reports wait at its head for the rest of the lag, up to 85 ``fab_clk``
 cycles at the 1.475 GHz grade. No packet is lost
 then, each core cycle of the wait counts in ``HOLD_FULL``, and the credits of the cells behind it are
 not held to the bounds above.

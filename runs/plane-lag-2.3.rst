@@ -146,7 +146,7 @@ hold, and ``HOLD_FULL`` stays 0 in every phase.
 Not covered
 -----------
 
-The hold takes 16 reports of the lagging source per plane. The largest lag at full depth, 93 to 98
+The hold of 16 entries per plane keeps its plane moving with 13 reports of the lagging source held. The largest lag at full depth, 93 to 98
 ``fab_clk`` cycles at two planes, lets one source send up to 98 one-cell packets beyond its window,
 which would need a hold six times as large, and no run reaches it. A hold of 32 was tried first and
 missed setup by 120 ps at global route. The saturating credit margin of 2 fab cycles at 678 ps stays unmet by the

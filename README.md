@@ -91,10 +91,10 @@ Release 2.3 on main (RTL, testbench and documents; no layout or sign-off yet):
   phases stop plane 0 for 11 to 24 fab cycles at two planes (95 to 198 on release 2.2) and 6 at three
   planes (1,405 to 1,505). `make sim` passes, and `make sim-beyond` passes 90 of 90 at 645 and 678 ps
   against t + 45.
-- The hold of 16 entries per plane takes 16 reports of a lagging source; a single source sending only
-  one-cell packets on one plane for the largest lag at full depth (93 to 98 fab cycles) fills it, and
-  the plane's reports then wait at its head, counted in `HOLD_FULL`, without loss (design plan, Plane
-  lag).
+- The hold of 16 entries per plane keeps its plane moving with 13 reports of a lagging source held; a
+  single source sending only one-cell packets on one plane for the largest lag at full depth (93 to 98
+  fab cycles) fills it, and the plane's reports then wait at its head, counted in `HOLD_FULL`, without
+  loss (design plan, Plane lag).
 - Release 2.3 adds 4,407 registers and moves 740 against release 2.2 (`make eco-size`), so it is a new
   layout of main with release 2.2's outline, pins and pin order held by the frozen table. Its trial
   layout on main meets setup (+11.7 ps at SS) and hold (+13.2 ps at FF) after the ECO round, with
