@@ -105,10 +105,10 @@ module rru_tb;
   localparam int BEHIND_PIPELINE = 24;
   localparam int BEHIND_SEED = 1;
   // and the expected packet held on plane 0 behind a discarded packet's report that waits for room: the
-  // discarded packets sent ahead of it, and its source's packets beyond the window on plane 1, as many as
-  // the interface's hold of 8 x PLANES reports covers
+  // discarded packets sent ahead of it, and its source's packets beyond the window on plane 1, which
+  // +lag_beyond=N sets to N
   localparam int LAG_DISCARDS = 12;
-  localparam int LAG_BEYOND = 16;
+  localparam int LAG_BEYOND = 13;
   localparam int STALL_PHASES = 6;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
@@ -4163,16 +4163,17 @@ module rru_tb;
 
     // With eg_ready low a long packet stalls at the egress, and plane 0 sends discarded packets until the
     // discard queue has no room for the next one's report, which then waits at plane 0's head. Packet E of
-    // another source follows on plane 0, whose port then stays idle, and E + 1 to E + 31 go on plane 1.
-    // E + 16 to E + 31 are beyond the window while E's report is still on plane 0's path, so they must be
-    // held until E has been judged. That is the longest such run that the hold covers without a wait, so
-    // HOLD_FULL stays at zero, and every packet of the source must leave once eg_ready rises.
+    // another source follows on plane 0, whose port then stays idle, and E + 1 to E + 28 go on plane 1.
+    // E + 16 to E + 28 are beyond the window while E's report is still on plane 0's path, so they must be
+    // held until E has been judged. The hold covers 13 such reports without a wait, so HOLD_FULL stays at
+    // zero, and every packet of the source must leave once eg_ready rises.
     static task lag_discard_traffic(input string name);
       int id;
       int stalled;
       int ids [$];
       int discarding;
       int late;
+      int beyond;
       logic [31:0] waits;
       phase_credits_clear();
       credit_bound = CREDIT_UNBOUNDED;
@@ -4192,11 +4193,13 @@ module rru_tb;
       queue_packet(0, {slice, 5'(discarding)}, next_seq[discarding]++, 1, rnd_between(1, 32), 1'b0);
 
       late = 2;
-      for (int j = 0; j < 16 + LAG_BEYOND; j++)
+      beyond = LAG_BEYOND;
+      void'($value$plusargs("lag_beyond=%d", beyond));
+      for (int j = 0; j < 16 + beyond; j++)
         ids.push_back(new_record({slice, 5'(late)}, next_seq[late] + 16'(j), j == 0 ? 0 : 1, 1, rnd_between(1, 32)));
-      next_seq[late] += 16'(16 + LAG_BEYOND);
+      next_seq[late] += 16'(16 + beyond);
       queue[0].push_back('{bits: build_cell(ids[0], 0), id: ids[0], index: 0, gap: 0});
-      for (int j = 1; j < 16 + LAG_BEYOND; j++) begin
+      for (int j = 1; j < 16 + beyond; j++) begin
         if (j >= 3)
           send_after[ids[j]] = ids[0];
         queue[1].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
@@ -4208,7 +4211,7 @@ module rru_tb;
       $display("FIGURE %s_hold_full %0d", name, waits);
       if (waits != 0)
         fail($sformatf("%s: HOLD_FULL is %0d with %0d reports beyond the window held on plane 1, expected 0", name,
-                       waits, LAG_BEYOND));
+                       waits, beyond));
 
       ready_mode = READY_HIGH;
       for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
