@@ -221,3 +221,4 @@ Records
 * `Release 2.2 sign-off <release-2.2.rst>`_
 * `Release 2.3 plane lag and discards <plane-lag-2.3.rst>`_
 * `Release 2.3 trial layouts <layout-2.3.rst>`_
+* `Mutant score of release 2.3 <mutants-2.3.rst>`_

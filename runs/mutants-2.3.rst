@@ -1,0 +1,170 @@
+Mutant score of release 2.3
+===========================
+
+The mutant check drew its mutants on release 2.3's RTL as of 30717cf, with the hold storage and its
+arrival stamps, the discard queue and ``HOLD_FULL``, and caught 23 of 30 over all modules with the
+testbench of the release, against a bar of 26. Two survivors sat in logic that no listed run drove to
+a visible outcome: plane 0's path flag, which no run read while the plane's report queue held an
+older cell with its FIFO empty, and the egress reader's count of the discards it holds, which no run
+filled behind a stalled release. The check failed::
+
+  FAIL  mutants      1 of 2 items passed, 681 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+  note: survivor 0 (all): rtl/rru_ingress_context.sv:272: 'kill_sequence == kill_held_sequence' stuck at 1
+  note: survivor 7 (all): rtl/rru_pkg.sv:50: u_reorder.gen_hold[1].u_hold.pending_report[7] stuck at 0 in 'a - b', in the logic of u_reorder.hold_older
+  note: survivor 9 (all): rtl/rru_reorder.sv:619: u_reorder.hold_head[102] stuck at 1 in 'hold_head[p].sequence_number - source_expected[hold_head[p].source]'
+  note: survivor 12 (all): rtl/rru_ingress_queue.sv:74: gen_plane[1].u_ingress.u_queue.free[3] stuck at 0 in 'free | written'
+  note: survivor 19 (all): rtl/rru_plane_ingress.sv:170: 'reports_busy || stage_busy' stuck at 0 in 'reports_busy || stage_busy || cells_busy'
+  note: survivor 27 (all): rtl/rru_clock_gate.sv:8: ... clk inverted at pin CLK of gen_plane[1].u_ingress.u_fifo.gen_entry[11].u_gate.u_cell
+  note: survivor 30 (all): rtl/rru_egress.sv:87: u_egress.u_queue.discards_queued stuck at 0 in 'discards_queued || discard_busy'
+  note: survivor 96 (control): rtl/rru_reorder_source.sv:153: '!hold_report' stuck at 1 in 'own && report_complete && !report_in_window && !hold_report'
+  note: survivor 98 (control): rtl/rru_reorder.sv:790: bit 0 of 'store_shut[b] + 2'd1' stuck at 1
+  note: survivor 99 (control): rtl/rru_reorder.sv:788: '!store_waiting[b] || store_room[b]' stuck at 0
+
+Two phases were added to the stall run, whose list entry is unchanged, so the list keeps its twelve
+runs. Each starts from a restart with seed 1 and holds ``eg_ready`` low while a 20-cell packet's beats
+stall at the egress:
+
+* ``stall_behind_discards_s1`` sends four discarded packets of 40 cells on plane 1 and then a one-cell
+  packet that is released behind them. The egress reader follows one discarded packet at a time, so
+  that packet must leave within 20 + 40 + 24 core cycles after ``eg_ready`` rises: the long packet's
+  beats, one chase and the read pipeline.
+* ``stall_lag_discard_s1`` sends discarded packets on plane 0 until the next one's report waits at
+  the plane's head for discard-queue room, then packet E of another source behind it, while E + 1 to
+  E + 28 go on plane 1. The 13 packets beyond the window must be held until E has been judged, with
+  ``HOLD_FULL`` at zero (the interface's hold covers 13), and every packet of the source must leave.
+
+On the unchanged RTL both phases pass at 645 and 678 ps. The released packet leaves 61 core cycles
+after ``eg_ready`` rises at both periods, and ``HOLD_FULL`` reads 0. With ``+lag_beyond=16`` it reads
+208 at 645 ps and 204 at 678 ps, and every packet still leaves. The stall run takes 64 us of simulated
+time instead of 60 us. ``make sim`` passes its twelve runs from the zero and the random start,
+``make sim-beyond`` passes 90 of 90 and the three-plane discard run passes, at ``TB_PERIOD_NS=0.645``
+and at ``0.678``. The check with the new testbench gave::
+
+  FAIL  mutants      1 of 2 items passed, 595 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - caught or hung
+     - survived
+     - bar
+   * - all, before
+     - 23 of 30
+     - 0, 7, 9, 12, 19, 27, 30
+     - 26
+   * - all, after
+     - 25 of 30
+     - 0, 7, 9, 12, 27
+     - 26
+   * - control, before and after
+     - 17 of 20
+     - 96, 98, 99
+     - 14
+
+The bar is missed by one mutant, and the miss stands in ``signoff/pending``. The command was
+``signoff run signoff/rru-1g55.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut``.
+It took 682 s before the change and 596 s after it, of which the bench check took 34 and 51 s.
+
+Caught by the new phases
+------------------------
+
+The lines below come from the testbench built against the check's mutated RTL and run from the
+all-ones start that the check uses. Both mutants are caught at 678 ps as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - phase and failing line
+   * - 19
+     - plane 0's path flag without its report queue and context stage
+     - ``stall_lag_discard_s1``: source 0x02 sequence 0x79e7 never left (E + 16, judged at once and
+       dropped while E waited on plane 0), with the rest of the run behind it
+   * - 30
+     - the egress reader counts a discard as held only while it chases one, so discards fill its
+       queue behind a stalled release
+     - ``stall_behind_discards_s1``: the packet released behind discarded ones left 181 core cycles
+       after eg_ready rose, limit 84
+
+Survivors
+---------
+
+With survivors 7, 9 and 96 the small, stall and ready runs give the same worst credits as without a
+mutant at 645 ps: 39 and 36 fab cycles where the windows saturate in the small and stall runs, 6 in
+the ready run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test at the ports reaches it
+   * - 0
+     - plane 1's context, the sequence compare of the kill capture held true
+     - As in releases 2.1 and 2.2: the compare is redundant, because the held copy equals the kill
+       from the cycle after the kill changes, and the context cannot take the kill in that cycle.
+   * - 7
+     - plane 0's hold reads the stamp of plane 1's pending push with bit 7 cleared
+     - A report pushed into plane 1's hold that is younger by less than 128 ``fab_clk`` cycles, with
+       bit 7 of its stamp set, counts as older than plane 0's head in the one cycle that it is
+       pending, so plane 0's next injection waits a cycle. Plane 1's own head waits for plane 0's
+       older one, so plane 1's hold fills after at most 13 such pushes and the wait ends. Only the
+       time of a held report's judgement moves, by a few cycles.
+   * - 9
+     - plane 1's hold, bit 9 of its head's sequence held at 1 in the window test
+     - A held report that its window has reached, while the expected entry is complete and releases
+       go on, waits until that entry empties or releases stop for 7 cycles, where it would enter the
+       window at once. The entries ahead of it are released in order either way, and the report then
+       goes straight out, so only the hold drains later. A test would need plane 1's hold kept at
+       such a head while the source's window stays still and releases go on for other sources, with
+       reports of other sources far beyond their windows behind it, which this release did not build.
+   * - 12
+     - plane 1's write queue, entry 3 never offered while free (seven entries instead of eight)
+     - As in release 2.2: only timing changes. The small run's worst saturating credit is 41 fab
+       cycles against 39 without the mutant, within the 45 of the 1.55 GHz grade, and the stall
+       run's is 36 in both.
+   * - 27
+     - plane 1's FIFO entry 11, its clock gate on the inverted ``fab_clk``
+     - As in releases 2.1 and 2.2: the entry takes the same word half a cycle early, from flops, and
+       is read only after the write pointer has crossed.
+   * - 96
+     - source 27 counts a held report as one discarded beyond its window when its flag is checked
+     - The flag falls only after a whole ``TIMEOUT`` period in which the source's reports were all
+       held and none stored. A lag that long lets the release timeout pass E first, and a report
+       beyond a complete entry is held only while releases go on and is judged once they stop for 7
+       cycles. On 317252c, whose hold kept such reports with ``eg_ready`` low, a phase with a
+       ``TIMEOUT`` of 1024 caught it: the source drained behind the held egress and plane 1's credit
+       came back after 125 fab cycles against 47.
+   * - 98
+     - the flop-queue hold starts after 2 cycles of a shut queue instead of 3
+     - As in release 2.2 (its mutant 95): the releases held a cycle sooner are served again once the
+       queue opens. The stall run's worst saturating credit is 33 fab cycles against 36.
+   * - 99
+     - a queue once shut for 3 cycles holds the releases whenever it is shut again
+     - As in release 2.2 (its mutant 96): it costs release cycles and loses no packet. The small
+       run's worst saturating credit rises to 43 fab cycles against 39, within 45.
+
+Earlier draws
+-------------
+
+The RTL changed three times while this work went on, and each draw followed its text. On 952dc1f the
+check caught 23 of 30 (793 s). On 317252c it caught 22 of 30, and 26 of 30 with the two phases above
+and a third that held 30 reports on plane 1 with ``eg_ready`` low, which also caught a hold whose room
+fell one entry early and the window test of survivor 9. From 0a35718 on, a report beyond a complete
+entry is held only while releases go on, so that phase no longer held its reports and was removed. On
+0a35718 the release's testbench caught 23 of 30. A version of the lag phase sent 16 packets beyond
+the window, which 0a35718 held without a wait (a 17th gave ``HOLD_FULL`` 206). On 30717cf, whose hold
+takes a plane's reports only while three entries are free, it failed with ``HOLD_FULL`` 208, and the
+phase now sends 13, as the interface states.
+
+Not run or open
+---------------
+
+The bar of 26 is missed by one. Survivors 7, 9, 12, 96, 98 and 99 have no test, and 0 and 27 cannot
+have one. The survivors' figures were taken at 645 ps only, from the listed runs at one seed each. The
+check of the 1.475 GHz bin, whose bench runs at 678 ps, was not run. The new phases run at two planes
+only, since the three-plane build runs the discard phases alone.
