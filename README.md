@@ -101,6 +101,12 @@ Release 2.3 on main (RTL, testbench and documents; no layout or sign-off yet):
   161,487 cells at 72.6% utilization, and passes the own floorplan, clock (core_clk skew without
   offsets 39.8 ps at SS), hold-share and SLVT checks (run record "Release 2.3 trial layouts"). Both
   bins' release runs of release 2.3 are still to come.
+- The mutants drawn on release 2.3's RTL score 25 of 30 over all modules against the bar of 26, with
+  two new phases of the stall run; survivor 9 still needs a test, and the miss is listed in
+  `signoff/pending` (run record "Mutant score of release 2.3"). The 1.475 GHz bin's mutant check, at
+  678 ps, has not run on release 2.3.
+- With `eg_ready` held low long enough, window discards fill the discard queue and the planes wait for
+  the egress, as release 2.2's shared queue also did; this is listed and not yet bounded.
 
 Open items of release 2.2:
 
