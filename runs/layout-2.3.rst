@@ -59,7 +59,9 @@ Run d (commit with the second slew repair)::
   hold buffers 16527, 1067.4 um2 of 25691.6 um2 (4.15%)
   utilization 72.6%
 
-The own checks on run d's layout passed: floorplan (25 rules, placed utilization 69.0% of 59 to 72),
+Run d's final DEF has sha256 f7d29602ee3192648e850a33256966c73904ec17d0be2107af6b46123edac4c9, and the
+landing check (``.ci/run`` on a clean clone of main with an empty HOME, 14 minutes, 10 of 10 steps)
+rebuilt the same DEF. The own checks on run d's layout passed: floorplan (25 rules, placed utilization 69.0% of 59 to 72),
 clocks (28 rules, core_clk skew without offsets 39.8 ps at SS and 38.6 ps at FF against 60,
 insertion 288.0 and 186.5 ps), hold share (4.15%, 4.73% with other delay cells) and SLVT share
 (12.34%). The sign-off did not run on it, and the two bins' release runs of release 2.3 are still to
