@@ -639,7 +639,7 @@ Every other wait adds to the report that it meets:
      - none, since no source loses its flag within the window limit
    * - injection
      - a held report injected into the second lane takes it for one cycle and holds back a head
-       report of its source for that cycle; a plane injects at most one report every three cycles:
+       report of its source for that cycle; a plane injects at most one report every four cycles:
        1 cycle
    * - hold room
      - none while the hold takes the lag derived under Plane lag; beyond it the plane waits at its
