@@ -59,7 +59,7 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 # crowded wait, which the run without its discarding sources shows. The jump bound is reached at
 # the RTL's release queue only with both sources in order on their own planes and 7 packets each,
 # so that narrowed run is also checked with every fix in (none)
-RELEASE_22 := HOLD=false,SEQ_TIE=false,DISCARD_SHARE=false
+RELEASE_22 := HOLD=false,DISCARD_SHARE=false
 JUMP_NARROW := PACKETS=7,OTHER_PACKETS=7,SENDER_AHEAD=0,SOURCE_ON_OWN_PLANE=true
 REORDER_SWITCHES := rru_reorder_lag:$(RELEASE_22):DROP_WINDOW \
                     rru_reorder_lag:HOLD=false:DROP_WINDOW \

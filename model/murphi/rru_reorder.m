@@ -45,12 +45,10 @@ const
 
   -- fixes of release 2.3
   HOLD: true;
-  SEQ_TIE: true;
   DISCARD_SHARE: true;
 
-  -- a report that waits on its plane's full hold does not hold back a farther report of its
-  -- source at the other plane's head, which would otherwise close a cycle with the held report
-  -- that waits for that farther one
+  -- a plane head whose hold is short of room neither blocks a report of its source at the other
+  -- head nor keeps the tie turn, since the hold may wait for that other head to move
   TIE_SKIPS_FULL_HOLD: true;
 
   -- the overtaking and jump bounds as errors
@@ -321,6 +319,11 @@ begin
   return report_room_two & bank[h.sequence % 2].store_room & (!DISCARD_SHARE | discard_spare() >= 1);
 end;
 
+function skips_tie(p: plane_t): boolean;
+begin
+  return TIE_SKIPS_FULL_HOLD & hold_full(p);
+end;
+
 -- acceptance. A checked source's report needs room for a release and for a window discard, and a
 -- discarded report keeps two discard entries spare, counting the lane already filled in this cycle
 function request_plane(p: plane_t; claimed: 0..1; injected: -1..SOURCES-1): boolean;
@@ -353,14 +356,10 @@ begin
     return false;
   endif;
 
-  -- of two plane heads of one source the nearer goes first (the tie turn's in release 2.2,
-  -- plane 0 in release 2.1)
-  tie := head[1 - p].valid & head[1 - p].source = head[p].source
-         & !(TIE_SKIPS_FULL_HOLD & hold_full(1 - p));
+  -- of two plane heads of one source the tie turn's goes first (plane 0 in release 2.1)
+  tie := head[1 - p].valid & head[1 - p].source = head[p].source & !skips_tie(1 - p);
   if !tie then
     return true;
-  elsif SEQ_TIE then
-    return head[p].sequence < head[1 - p].sequence;
   elsif TIE_TURN then
     return tie_turn = p;
   else
@@ -558,7 +557,7 @@ ruleset turn: plane_t do
 startstate
 begin
   reset();
-  if SEQ_TIE | !TIE_TURN then
+  if !TIE_TURN then
     undefine tie_turn;
   else
     tie_turn := turn;
@@ -703,14 +702,18 @@ begin
   endfor;
 
   -- with the tie turn a waiting plane head is passed by at most one report of its source from the
-  -- other plane. The nearer-sequence tie lets only a nearer one pass
+  -- other plane, counted while its hold has room, and the turn's own head is never passed
   for p: plane_t do
-    if head[p].valid & first != p & other != p
-       & (first = 1 - p | other = 1 - p) & head[1 - p].source = head[p].source then
-      assert !BOUNDS | SEQ_TIE | passed[p] = 0 "a plane head is passed beyond the overtaking bound";
-      assert !SEQ_TIE | head[1 - p].sequence < head[p].sequence | TIE_SKIPS_FULL_HOLD & hold_full(p)
-             "a plane head is passed by a farther report";
+    if skips_tie(p) then
+      passed[p] := 0;
+    elsif head[p].valid & first != p & other != p
+          & (first = 1 - p | other = 1 - p) & head[1 - p].source = head[p].source then
+      assert !BOUNDS | passed[p] = 0 "a plane head is passed beyond the overtaking bound";
       passed[p] := 1;
+    endif;
+    if TIE_TURN & tie_turn = p & head[p].valid & !skips_tie(p) then
+      assert !(head[1 - p].valid & head[1 - p].source = head[p].source & (first = 1 - p | other = 1 - p))
+             "a report of its source passes the plane head that holds the tie turn";
     endif;
   endfor;
 
@@ -1009,9 +1012,9 @@ begin
   endif;
 
   -- the tie turn passes on when its plane's report is taken while the other head holds the
-  -- same source
-  if !SEQ_TIE & TIE_TURN & (first = tie_turn | other = tie_turn) & head[1 - tie_turn].valid
-     & head[1 - tie_turn].source = head[tie_turn].source then
+  -- same source and its hold has room
+  if TIE_TURN & (first = tie_turn | other = tie_turn) & head[1 - tie_turn].valid
+     & head[1 - tie_turn].source = head[tie_turn].source & !skips_tie(1 - tie_turn) then
     tie_turn := 1 - tie_turn;
   endif;
 
