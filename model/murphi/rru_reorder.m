@@ -999,13 +999,18 @@ begin
   if any_request & first != -1 & !(PLANE_TURN_KEPT & other != -1) then
     plane_above := first + 1;
   endif;
-  if JUMP_TURN & both_crowded then
-    jump_turn := 1 - jump_turn;
-  endif;
-  if jump != -1 then
-    source_above := jump;
-  elsif grant != -1 then
-    source_above := grant + 1;
+
+  -- with one checked source neither turn can change a grant, so both stay at their start to keep
+  -- the search small
+  if OTHER_PACKETS > 0 then
+    if JUMP_TURN & both_crowded then
+      jump_turn := 1 - jump_turn;
+    endif;
+    if jump != -1 then
+      source_above := jump;
+    elsif grant != -1 then
+      source_above := grant + 1;
+    endif;
   endif;
   if inject != -1 & injectable(1 - inject) then
     inject_turn := 1 - inject;
