@@ -129,7 +129,6 @@ var
 
   -- hold storage
   hold: array [plane_t] of array [hold_slot_t] of report_t;
-  inject_turn: plane_t;
   missing: array [source_t] of boolean;
 
   -- report stage and windows
@@ -456,7 +455,7 @@ begin
          & forall b: bank_t do forall i: slot_t do bank[b].entry[i].state = FREE endforall endforall;
 end;
 
--- a workload's start; the tie and injection turns carry over from the one before
+-- a workload's start; the tie turn carries over from the one before
 procedure reset();
 begin
   undefine transit;
@@ -562,19 +561,17 @@ begin
   else
     tie_turn := turn;
   endif;
-  if HOLD then
-    inject_turn := 0;
-  else
-    undefine inject_turn;
-  endif;
 end;
 end;
 
 
-ruleset ready: boolean do
+-- of two holds whose heads can be injected in one cycle either may go first, which covers the
+-- RTL's turn without keeping it
+ruleset ready: boolean; pick: plane_t do
 rule "core cycle"
   (ready | EGRESS_STALLS & hand_off() != NOTHING & stall < EGRESS_HOLD)
   & !(EGRESS_SLOWEST & ready & hand_off() != NOTHING & stall < EGRESS_HOLD)
+  & (pick = 0 | injectable(0) & injectable(1))
 ==>
 var any_request: boolean;
 var inject: -1..1;
@@ -622,15 +619,13 @@ var late: 0..3;
 var total: 0..OUTPUT_DEPTH+9;
 var count: 0..HOLD_DEPTH;
 begin
-  -- injection from the hold into the second lane, one plane a cycle by turn
+  -- injection from a hold into the second lane, one plane a cycle
   inject := -1;
   injected := -1;
-  if HOLD then
-    if injectable(inject_turn) then
-      inject := inject_turn;
-    elsif injectable(1 - inject_turn) then
-      inject := 1 - inject_turn;
-    endif;
+  if injectable(pick) then
+    inject := pick;
+  elsif injectable(1 - pick) then
+    inject := 1 - pick;
   endif;
   if inject != -1 then
     injected := hold[inject][0].source;
@@ -1011,9 +1006,6 @@ begin
     elsif grant != -1 then
       source_above := grant + 1;
     endif;
-  endif;
-  if inject != -1 & injectable(1 - inject) then
-    inject_turn := 1 - inject;
   endif;
 
   -- the tie turn passes on when its plane's report is taken while the other head holds the
