@@ -69,13 +69,14 @@ type
   address_t: 0..WINDOW/2-1;
   hold_slot_t: 0..HOLD_DEPTH-1;
 
-  -- ahead counts the reports in the other plane's path that reached their port before this one,
-  -- which is what the stamps compare; plane and injected are kept in the report lanes only
+  -- older counts the reports of the other plane that reached their port before this one and are
+  -- still in its path, its report stage or its hold, which is what the stamps compare; plane and
+  -- injected are kept in the report lanes only
   report_t: record
     valid: boolean;
     source: reporter_t;
     sequence: sequence_t;
-    ahead: 0..2;
+    older: 0..HOLD_DEPTH+3;
     plane: plane_t;
     injected: boolean;
   end;
@@ -295,9 +296,10 @@ begin
   return spare;
 end;
 
--- the hold's head is offered again once no older report is in the other plane's path (or its
--- source is marked missing), and its source's window has moved or cannot move
-function injectable(r: plane_t): boolean;
+-- the hold's head is ready once no older report of the other plane is left (or its source is
+-- marked missing) and its source's window has moved or cannot move, and the outcome of its last
+-- injection is known
+function hold_ready(r: plane_t): boolean;
 var h: report_t;
 var distance: -PACKETS..PACKETS;
 begin
@@ -308,14 +310,31 @@ begin
     return false;
   endif;
   h := hold[r][0];
-  if h.ahead > 0 & !missing[h.source] then
+  if h.older > 0 & !missing[h.source] then
     return false;
   endif;
   distance := h.sequence - window[h.source].expected;
-  if window[h.source].map[0] & !(distance >= 0 & distance < WINDOW) then
-    return false;
-  endif;
-  return report_room_two & bank[h.sequence % 2].store_room & (!DISCARD_SHARE | discard_spare() >= 1);
+  return !window[h.source].map[0] | distance >= 0 & distance < WINDOW;
+end;
+
+function injectable(r: plane_t): boolean;
+begin
+  return hold_ready(r) & report_room_two & bank[hold[r][0].sequence % 2].store_room
+         & (!DISCARD_SHARE | discard_spare() >= 1);
+end;
+
+-- a plane head of a source whose held report is ready waits, so that one source never has two
+-- reports in the report stage
+function head_of_hold(p: plane_t): boolean;
+begin
+  return exists q: plane_t do hold_ready(q) & hold[q][0].source = head[p].source endexists;
+end;
+
+-- a report in the report stage has an older one in another plane's path, report stage or hold,
+-- or, unless it was injected, any report in its own plane's hold
+function older_elsewhere(r: report_t): boolean;
+begin
+  return r.older > 0 | !r.injected & hold_fill(r.plane) > 0;
 end;
 
 function skips_tie(p: plane_t): boolean;
@@ -325,7 +344,7 @@ end;
 
 -- acceptance. A checked source's report needs room for a release and for a window discard, and a
 -- discarded report keeps two discard entries spare, counting the lane already filled in this cycle
-function request_plane(p: plane_t; claimed: 0..1; injected: -1..SOURCES-1): boolean;
+function request_plane(p: plane_t; claimed: 0..1): boolean;
 var tie: boolean;
 begin
   if !head[p].valid then
@@ -344,7 +363,7 @@ begin
     if DISCARD_SHARE & discard_spare() < 1 + claimed then
       return false;
     endif;
-    if head[p].source = injected then
+    if head_of_hold(p) then
       return false;
     endif;
   elsif DISCARD_SHARE then
@@ -367,11 +386,11 @@ begin
 end;
 
 -- round robin: the lowest request above the last grant, else the lowest
-function first_plane(claimed: 0..1; injected: -1..SOURCES-1): -1..1;
+function first_plane(claimed: 0..1): -1..1;
 begin
-  if plane_above <= 1 & request_plane(1, claimed, injected) then return 1; endif;
-  if request_plane(0, claimed, injected) then return 0; endif;
-  if request_plane(1, claimed, injected) then return 1; endif;
+  if plane_above <= 1 & request_plane(1, claimed) then return 1; endif;
+  if request_plane(0, claimed) then return 0; endif;
+  if request_plane(1, claimed) then return 1; endif;
   return -1;
 end;
 
@@ -436,10 +455,22 @@ begin
   released[x] := released[x] + 1;
 end;
 
-procedure decrement_ahead(var r: report_t);
+-- a source whose packets all fit in one window never leaves it, so its reports need no count
+function ordered(x: reporter_t): boolean;
 begin
-  if r.valid & r.source < SOURCES then
-    if r.ahead > 0 then r.ahead := r.ahead - 1; endif;
+  return HOLD & x < SOURCES & budget(x) > WINDOW;
+end;
+
+-- a report of plane q has left for good: the injected one from its hold's head, the oldest of its
+-- plane, or one taken from its head, which only that plane's held reports are older than
+procedure forget_older(var r: report_t; from_hold: boolean; from_head: boolean; held_before: 0..HOLD_DEPTH);
+var fewer: 0..2;
+begin
+  if r.valid & ordered(r.source) then
+    fewer := 0;
+    if from_hold & r.older > 0 then fewer := fewer + 1; endif;
+    if from_head & r.older > held_before then fewer := fewer + 1; endif;
+    r.older := r.older - fewer;
   endif;
 end;
 
@@ -535,8 +566,13 @@ begin
   r.valid := true;
   r.source := x;
   r.sequence := s;
-  if HOLD & x < SOURCES then
-    r.ahead := path_fill(1 - p);
+  if ordered(x) then
+    r.older := path_fill(1 - p) + hold_fill(1 - p);
+    for l: lane_t do
+      if lane[l].valid & lane[l].plane = 1 - p & !lane[l].injected then
+        r.older := r.older + 1;
+      endif;
+    endfor;
   endif;
   if LAG then
     transit[p] := r;
@@ -575,7 +611,6 @@ rule "core cycle"
 ==>
 var any_request: boolean;
 var inject: -1..1;
-var injected: -1..SOURCES-1;
 var first: -1..1;
 var other: -1..1;
 var accepts: 0..2;
@@ -618,24 +653,23 @@ var pending: 0..6;
 var late: 0..3;
 var total: 0..OUTPUT_DEPTH+9;
 var count: 0..HOLD_DEPTH;
+var gone_from_hold: array [plane_t] of boolean;
+var gone_from_head: array [plane_t] of boolean;
+var held_before: array [plane_t] of 0..HOLD_DEPTH;
 begin
   -- injection from a hold into the second lane, one plane a cycle
   inject := -1;
-  injected := -1;
   if injectable(pick) then
     inject := pick;
   elsif injectable(1 - pick) then
     inject := 1 - pick;
   endif;
-  if inject != -1 then
-    injected := hold[inject][0].source;
-  endif;
 
   -- acceptance, the second lane only with room for two and no injection
-  any_request := request_plane(0, 0, -1) | request_plane(1, 0, -1);
-  first := first_plane(inject != -1 ? 1 : 0, injected);
+  any_request := request_plane(0, 0) | request_plane(1, 0);
+  first := first_plane(inject != -1 ? 1 : 0);
   other := -1;
-  if first != -1 & inject = -1 & report_room_two & request_plane(1 - first, 1, -1) then
+  if first != -1 & inject = -1 & report_room_two & request_plane(1 - first, 1) then
     other := 1 - first;
   endif;
   accepts := 0;
@@ -744,7 +778,7 @@ begin
         store[l] := !discard[l] & !straight[l];
         next_window[x].map[distance] := true;
       elsif HOLD & !missing[x]
-            & (lane[l].ahead > 0 | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
+            & (older_elsewhere(lane[l]) | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
         keep[l] := true;
       else
         discard[l] := true;
@@ -784,6 +818,20 @@ begin
   endfor;
 
   -- hold storage: an injected report that is not held again leaves it, a newly held one joins it
+  for q: plane_t do
+    gone_from_hold[q] := false;
+    gone_from_head[q] := false;
+    held_before[q] := hold_fill(q);
+  endfor;
+  for l: lane_t do
+    if lane[l].valid & !keep[l] then
+      if lane[l].injected then
+        gone_from_hold[lane[l].plane] := true;
+      else
+        gone_from_head[lane[l].plane] := true;
+      endif;
+    endif;
+  endfor;
   next_hold := hold;
   for l: lane_t do
     if lane[l].valid & lane[l].injected & !keep[l] then
@@ -1015,28 +1063,34 @@ begin
     tie_turn := 1 - tie_turn;
   endif;
 
-  -- accepted reports leave their plane heads, and with them the other plane's older reports
+  -- accepted reports leave their plane heads
   for p: plane_t do
     if first = p | other = p then
       undefine head[p];
       head[p].valid := false;
       passed[p] := 0;
       jumped[p] := 0;
-      if HOLD then
-        decrement_ahead(head[1 - p]);
-        decrement_ahead(transit[1 - p]);
-        for i: hold_slot_t do
-          decrement_ahead(hold[1 - p][i]);
-        endfor;
-        for l: lane_t do
-          if next_lane[l].valid & next_lane[l].plane = 1 - p then
-            decrement_ahead(next_lane[l]);
-          endif;
-        endfor;
-      endif;
     endif;
   endfor;
   lane := next_lane;
+
+  -- a judged report that is not held is no longer older than the other plane's reports
+  if HOLD then
+    for q: plane_t do
+      if gone_from_hold[q] | gone_from_head[q] then
+        forget_older(head[1 - q], gone_from_hold[q], gone_from_head[q], held_before[q]);
+        forget_older(transit[1 - q], gone_from_hold[q], gone_from_head[q], held_before[q]);
+        for i: hold_slot_t do
+          forget_older(hold[1 - q][i], gone_from_hold[q], gone_from_head[q], held_before[q]);
+        endfor;
+        for l: lane_t do
+          if lane[l].valid & lane[l].plane = 1 - q then
+            forget_older(lane[l], gone_from_hold[q], gone_from_head[q], held_before[q]);
+          endif;
+        endfor;
+      endif;
+    endfor;
+  endif;
 end;
 end;
 
