@@ -56,9 +56,10 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 # an older release's logic in place of a fix, on the run named first, with the error that the run
 # must end in. Release 2.2's logic is every fix of release 2.3 switched off, and release 2.1's is
 # one fix of release 2.2 off on top of it. The discard run's wait bound of 3 cycles is its own
-# crowded wait, which the run without its discarding sources shows. The jump bound is reached at
-# the RTL's release queue only with both sources in order on their own planes and 7 packets each,
-# so that narrowed run is also checked with every fix in (none)
+# crowded wait, which the run without its discarding sources shows. Without the tie's full-hold
+# skip the lag run deadlocks, while the lost run, whose reports never lag, still passes (none).
+# The jump bound is reached at the RTL's release queue only with both sources in order on their
+# own planes and 7 packets each, so that narrowed run is also checked with every fix in (none)
 RELEASE_22 := HOLD=false,DISCARD_SHARE=false
 JUMP_NARROW := PACKETS=7,OTHER_PACKETS=7,SENDER_AHEAD=0,SOURCE_ON_OWN_PLANE=true
 REORDER_SWITCHES := rru_reorder_lag:$(RELEASE_22):DROP_WINDOW \
@@ -66,7 +67,8 @@ REORDER_SWITCHES := rru_reorder_lag:$(RELEASE_22):DROP_WINDOW \
                     rru_reorder_discard:$(RELEASE_22):wait.bound \
                     rru_reorder_discard:DISCARD_SHARE=false:wait.bound \
                     rru_reorder_discard:DISCARDING=false,WAIT_BOUND=2:wait.bound \
-                    rru_reorder_lost:TIE_SKIPS_FULL_HOLD=false:deadlock \
+                    rru_reorder_lag:TIE_SKIPS_FULL_HOLD=false:deadlock \
+                    rru_reorder_lost:TIE_SKIPS_FULL_HOLD=false:none \
                     rru_reorder_window:$(RELEASE_22),TIE_TURN=false:overtaking.bound \
                     rru_reorder_window:$(RELEASE_22),TIE_TURN=false,BOUNDS=false:DROP_WINDOW \
                     rru_reorder_discard:$(RELEASE_22),GAP_ON_HANDOFF=false,WAIT_BOUND=0:DROP_WINDOW \
