@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 80,000 cells
-cells = 160000
+# planned size, from the specification
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
