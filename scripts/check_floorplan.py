@@ -4,11 +4,13 @@ import argparse
 import re
 
 from checklist import run
-from readers import InputError, Design, flow_settings, read_chains, read_library
+from readers import InputError, Design, Netlist, flow_settings, read_chains, read_library
 
 ASPECT = (3.6, 4.4)
 UTILIZATION = 62.0
 SETTING_TOLERANCE = 0.5
+STARTING_TOLERANCE = 1.0
+STARTING_KEY = "floorplan-starting-utilization"
 # rows and sites round the core down, and placement repair and the scan swap add cells
 PLACED_BELOW = 3.0
 PLACED_ABOVE = 10.0
@@ -34,6 +36,37 @@ def inside(inner, outer):
 def bit_index(name):
     match = re.search(r"\[(\d+)\]$", name)
     return int(match.group(1)) if match else 0
+
+
+def pending_row(path, key):
+    if not path:
+        return None
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    for line in lines:
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            text = words[1] if len(words) > 1 else "no reason given"
+            return text if len(text) <= 80 else text[:77] + "..."
+    return None
+
+
+def check_starting(checklist, netlist, library, core_area, pending):
+    # the synthesized netlist in the fixed outline, before scan, repair and the clock tree add cells
+    cell_area = 0.0
+    unknown = sorted({master for master in netlist.instances.values() if master not in library.masters})
+    if unknown:
+        raise InputError(f"{netlist.path}: no LEF macro for {', '.join(unknown[:4])}")
+    for master in netlist.instances.values():
+        cell_area += library.master(master).area
+    starting = 100.0 * cell_area / core_area
+    checklist.listed_rule("starting utilization", abs(starting - UTILIZATION) <= STARTING_TOLERANCE,
+                          f"{starting:.1f}% ({len(netlist.instances)} synthesized cells and macros, {cell_area:.0f} "
+                          f"of {core_area:.0f} um2 core; target {UTILIZATION:g} +/- {STARTING_TOLERANCE:g})",
+                          pending_row(pending, STARTING_KEY))
 
 
 def check_outline(checklist, design, library, settings):
@@ -64,7 +97,7 @@ def check_outline(checklist, design, library, settings):
     checklist.rule("placed utilization", low <= placed <= high,
                    f"{placed:.1f}% ({cell_area:.0f} of {core_area:.0f} um2 core, "
                    f"cells and macros without taps or fill; allowed {low:g} to {high:g})")
-    return core
+    return core, core_area
 
 
 def expected_macros(planes):
@@ -317,6 +350,8 @@ def main(checklist):
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--planes", type=int, required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--pending")
     arguments = parser.parse_args()
 
     library = read_library(arguments.lef)
@@ -325,7 +360,8 @@ def main(checklist):
     checklist.note(f"{design.path}: {len(design.components)} instances, {len(design.pins)} pins, "
                    f"{len(design.nets)} nets")
 
-    core = check_outline(checklist, design, library, settings)
+    core, core_area = check_outline(checklist, design, library, settings)
+    check_starting(checklist, Netlist(arguments.netlist, "rru"), library, core_area, arguments.pending)
     check_macros(checklist, design, library, settings, core, arguments.planes)
     check_pins(checklist, design, library)
     check_layers(checklist, design, library, settings)

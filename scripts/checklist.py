@@ -17,6 +17,14 @@ class Checklist:
             self.failed.append(rule)
         return passed
 
+    def listed_rule(self, rule, passed, figure, listing):
+        # a miss that signoff/pending lists is shown but does not fail the check
+        if passed or not listing:
+            return self.rule(rule, passed, figure)
+        self.count += 1
+        print(f"MISS  {rule}: {figure} (listed in signoff/pending: {listing})", flush=True)
+        return passed
+
     def note(self, text):
         print(f"      {text}", flush=True)
 

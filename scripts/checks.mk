@@ -6,6 +6,7 @@ PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_NETLIST ?= $(flow_netlist)
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.csv
 SKEW_SCHEDULE ?= $(FLOW_RESULTS)/skew_schedule.csv
 # the skew table, which a run record can take with SKEW_TABLE=runs/FILE
@@ -48,8 +49,9 @@ checks: check-floorplan check-clocks check-hold-share check-slvt-share check-sca
 	check-xprop-netlist check-power-sources check-views check-release-latency
 
 check-floorplan: $(PLACED_DEF)
-	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
-	  --platform-config $(CHECK_PLATFORM)/config.mk --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) --planes $(PLANES) \
+	$(CHECK_RUN) $(CHECK_PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(CHECK_NETLIST) \
+	  --pending signoff/pending --config $(FLOW_CONFIG) --platform-config $(CHECK_PLATFORM)/config.mk \
+	  --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) --planes $(PLANES) \
 	  | tee $(CHECKS_BUILD)/floorplan.log
 
 # one timer session for each corner, since a session with both mixes their clock latencies

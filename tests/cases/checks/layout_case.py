@@ -22,7 +22,7 @@ def um(value):
 # scan chain. A test changes one thing and writes the layout out.
 class Layout:
     def __init__(self):
-        self.die = [0, 0, um(360), um(90)]
+        self.die = [0, 0, um(370), um(90)]
         self.macros = {}
         self.cells = {}
         self.pins = {}

@@ -48,13 +48,17 @@ def passed(result):
 
 # floorplan
 
-def check_floorplan(layout, folder, chains=True):
+def check_floorplan(layout, folder, chains=True, pending=None):
     layout.write(folder)
-    arguments = ["--def", f"{folder}/rru.def", "--config", f"{folder}/config.mk",
+    arguments = ["--def", f"{folder}/rru.def", "--netlist", f"{folder}/rru.v", "--config", f"{folder}/config.mk",
                  "--platform-config", os.path.join(PLATFORM, "config.mk"), "--lef", *LEFS,
                  "--planes", str(PLANES)]
     if chains:
         arguments += ["--chains", f"{folder}/scan_chains.csv"]
+    if pending is not None:
+        with open(f"{folder}/pending", "w") as handle:
+            handle.write(pending)
+        arguments += ["--pending", f"{folder}/pending"]
     return run("check_floorplan.py", *arguments)
 
 
@@ -114,7 +118,7 @@ FLOORPLAN_CASES = {
     "utilization placed": (lambda layout: resize_die(layout, 400, 100), "placed utilization"),
     "macro missing": (lambda layout: remove_instance(layout, "gen_plane[3].u_context"), "macro count"),
     "macro turned": (lambda layout: place(layout.macros, "u_spine.link2", orient="S"), "macro orientation"),
-    "macro outside": (lambda layout: place(layout.macros, "u_spine.link2", x=355), "macros inside core"),
+    "macro outside": (lambda layout: place(layout.macros, "u_spine.link2", x=365), "macros inside core"),
     "macro overlap": (lambda layout: place(layout.macros, "u_spine.link1", x=112), "macro overlap"),
     "cell in halo": (lambda layout: place(layout.cells, "core_reg0", x=100.008), "macro keep-out"),
     "pin inside": (lambda layout: layout.pins["cfg_req"].update(x=um(50)), "pins on the edge"),
@@ -158,12 +162,47 @@ def test_floorplan_fails_without_listing(tmp_path):
     assert failed(check_floorplan(Layout(), str(tmp_path), chains=False), "input")
 
 
+def add_synthesized_macro(folder):
+    # one more cell bank in the synthesized netlist than in the layout
+    path = f"{folder}/rru.v"
+    with open(path) as handle:
+        text = handle.read()
+    with open(path, "w") as handle:
+        handle.write(text.replace("endmodule", "  fakeram7_256x256 spare_bank ();\nendmodule"))
+
+
+def check_starting(folder, pending=None):
+    Layout().write(folder)
+    add_synthesized_macro(folder)
+    arguments = ["--def", f"{folder}/rru.def", "--netlist", f"{folder}/rru.v", "--config", f"{folder}/config.mk",
+                 "--platform-config", os.path.join(PLATFORM, "config.mk"), "--lef", *LEFS,
+                 "--planes", str(PLANES), "--chains", f"{folder}/scan_chains.csv"]
+    if pending is not None:
+        with open(f"{folder}/pending", "w") as handle:
+            handle.write(pending)
+        arguments += ["--pending", f"{folder}/pending"]
+    return run("check_floorplan.py", *arguments)
+
+
+def test_floorplan_fails_on_starting_utilization(tmp_path):
+    assert failed(check_starting(str(tmp_path)), "starting utilization")
+
+
+def test_floorplan_shows_a_listed_starting_utilization(tmp_path):
+    code, output = check_starting(str(tmp_path), pending="floorplan-starting-utilization 70% at start\n")
+    assert code == 0 and "MISS  starting utilization:" in output and "FAIL" not in output
+
+
+def test_floorplan_fails_on_another_listing(tmp_path):
+    assert failed(check_starting(str(tmp_path), pending="floorplan 70% at start\n"), "starting utilization")
+
+
 def test_floorplan_fails_on_bad_listing(tmp_path):
     folder = Layout().write(str(tmp_path))
     with open(f"{folder}/scan_chains.csv", "a") as handle:
         handle.write("3,core_clk,x,chain3_reg0\n")
-    result = run("check_floorplan.py", "--def", f"{folder}/rru.def", "--config", f"{folder}/config.mk",
-                 "--lef", *LEFS, "--chains", f"{folder}/scan_chains.csv", "--planes", str(PLANES))
+    result = run("check_floorplan.py", "--def", f"{folder}/rru.def", "--netlist", f"{folder}/rru.v",
+                 "--config", f"{folder}/config.mk", "--lef", *LEFS, "--chains", f"{folder}/scan_chains.csv", "--planes", str(PLANES))
     assert failed(result, "input")
 
 
