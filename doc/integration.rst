@@ -98,7 +98,8 @@ The neighbours must follow these rules:
   ``ERROR``.
 * ``core_rst_n`` needs no reset of the sender, because the slice returns the credits of the cells that
   it discards. It cuts off a packet that is on the egress bus, so the egress queue manager must drop a
-  partial packet that ends without ``eg_last``, or be reset with the core.
+  partial packet that ends without ``eg_last``, or be reset with the core. Beats still transfer at the
+  first three ``core_clk`` edges after ``core_rst_n`` falls.
 * ``mgmt_rst_n`` abandons a register access in progress without an acknowledge. The master issues it
   again after the reset.
 

@@ -332,8 +332,10 @@ Handshake
 
 A beat transfers in a ``core_clk`` cycle in which ``eg_valid`` and ``eg_ready`` are both high. Once
 ``eg_valid`` is high it stays high, with ``eg_data``, ``eg_desc``, ``eg_first`` and ``eg_last``
-unchanged, until the beat transfers. The only exception is a core reset, which drops ``eg_valid``
-at once. ``eg_ready`` may change in any cycle and only reaches registers, so ``eg_valid`` never
+unchanged, until the beat transfers. The only exception is a core reset. Beats go on transferring at
+the first three ``core_clk`` edges after ``core_rst_n`` falls, and ``eg_valid`` is low from the third
+edge on (see Ports during reset), so a beat offered before the third edge can still transfer.
+``eg_ready`` may change in any cycle and only reaches registers, so ``eg_valid`` never
 depends on ``eg_ready`` in the same cycle.
 
 The beats of one packet are sent in cell order and are never interleaved with another packet's beats.
@@ -673,7 +675,8 @@ When a source is marked ``RESYNC`` while a packet s is in progress, packet s is 
 than the source's next cell on that plane, a context timeout or a kill that names it. A last cell that
 ends ``RESYNC`` reports nothing more if its sequence is the one that the context last reported lost
 (the packet discarded at the mark, or the packet that a ``DROPPING`` state was dropping), so each
-sequence is reported lost at most once per mark.
+sequence is reported lost at most once per mark. After a core reset the first last cell of each
+context reports its sequence lost.
 
 Cells with a bad CRC
 --------------------
@@ -844,6 +847,10 @@ Effect of each reset alone
        leaving. The arrival order of cells runs on across it: a cell after the release is younger
        than every cell and report already in the core. The link layer's sender must be reset with
        it.
+       Cells that the core side read before the reset are still handled. A last cell among them that
+       is handled after the fourth ``core_clk`` edge after the release, as on a plane that waits
+       through the reset, ends its source's ``RESYNC``, so that source's next packet on that plane is
+       taken. One handled by that edge leaves the source in ``RESYNC``.
    * - ``core_rst_n``
      - Registers and counters take their reset values. The buffer, the windows, the holds and the
        egress reader are emptied without beats, and a packet being sent is cut off without ``eg_last``. Every
@@ -890,16 +897,17 @@ slice is ready again, each output holds its idle value:
 
 Before that third edge, an acknowledge or a credit for work done before the reset may still appear.
 The plane FIFOs' write side belongs to the fab domain, so a cell sent with a credit during a core
-reset is taken and discarded, and its credit is returned after ``READY``. A cell sent within 8
-``fab_clk`` cycles after the release of ``core_rst_n`` may be discarded uncounted or processed, and its
-credit is returned either way.
+reset is taken and discarded, and its credit is returned after ``READY``. A cell sent from one
+``fab_clk`` cycle before the release of ``core_rst_n`` to 8 cycles after it may be discarded uncounted
+or processed, and its credit is returned either way.
 
 Minimum lengths
 ---------------
 
 Each reset must stay asserted for at least the cycles given below of every clock it must clear.
 Reset synchronizers need four edges of their own clock, and the rest is margin for the pipelines and
-handshakes behind them.
+handshakes behind them. A core reset must also empty full crossing FIFOs, whose 16 entries are
+discarded one per core cycle while the core side is in reset (design plan, Sizes, Crossing FIFO).
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +921,7 @@ handshakes behind them.
      - 8
      -
    * - ``core_rst_n``
-     - 8
+     - 16
      - 8
      -
    * - ``mgmt_rst_n``

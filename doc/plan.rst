@@ -511,6 +511,14 @@ Sixteen entries therefore sustain one cell per ``fab_clk`` cycle on every plane,
 of margin. The slice's own part of the loop is about 9 cycles by this count, and 6 counted edge by
 edge under Credit return, inside the 10 allowed by the interface.
 
+A core reset keeps the read pointers, and the read side discards one entry per core cycle while the
+synchronized reset is seen, from the third ``core_clk`` edge after ``core_rst_n`` falls to the fourth
+after it rises. A reset that spans n core edges therefore discards n + 2 entries, or n + 1 when it
+falls too close to an edge for the synchronizer's plain stage to take it at the first. A plane that
+waits with its FIFO full holds 16 entries, which need n of 15, so the interface's minimum length of
+``core_rst_n`` is 16 core cycles. Entries left over would be read once the reset ends, against the
+contexts' fresh state.
+
 Credit return
 -------------
 
