@@ -110,7 +110,9 @@ Each plane's sender starts with no credits after ``fab_rst_n`` and receives 16, 
 cycle, once the slice is ready. It sends one cell per credit. The link layer's turnaround, from the
 cycle in which ``pl_credit`` is high to the first cycle in which that credit can be used on
 ``pl_valid``, must be at most 6 ``fab_clk`` cycles. Below the window limit the slice returns a credit
-within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
+within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle. This
+holds while 256 or more slots are free and no discarded packet waits for the egress reader, and the
+return is not bounded otherwise.
 One-cell packets beyond that limit saturate the reorder windows, and their credits return within 47
 cycles while at least 198.4 Gb/s is delivered, or 188.8 Gb/s in releases 1.0 and 1.1 (Louny-RRU
 interface, Plane ports and credits). Before release 2.1, bursts of them could stall a source until

@@ -256,8 +256,9 @@ How soon a credit comes back depends on the load that the reorder windows carry.
 completes ahead of its source's expected sequence is stored in its window, and so is an in-order
 packet while about ten released packets already wait for the egress. A stored packet takes two
 accesses of one single-port window macro, so the windows are certain to keep up with one stored
-packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high, credit
-return falls into one of two regimes, by the traffic at the plane ports:
+packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high,
+``FREE_SLOTS`` at 256 or more and no discarded packet waiting for the egress reader, credit return
+falls into one of two regimes, by the traffic at the plane ports:
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +277,15 @@ return falls into one of two regimes, by the traffic at the plane ports:
    * - saturating the windows
      - One-cell packets of many sources, spread over the planes, beyond either of those rates, up to
        the full rate of every plane.
-     - the 47th ``fab_clk`` cycle after it
+     - the 47th ``fab_clk`` cycle after it at two planes, the 69th at three and the 91st at four
      - every packet, at least one cell every two core cycles (198.4 Gb/s)
 
 In the first regime the link layer uses a credit at most 6 cycles after it is returned, so the loop
 takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on every plane.
+
+While ``FREE_SLOTS`` is below 256, a plane can wait up to 16 core cycles for each cell's slot (see
+Admission and slots), and behind discarded packets it waits as Overload states. Credit return is not
+bounded then.
 
 In the second regime the reports run ahead of the releases and the windows fill. A source is crowded
 while its expected packet is complete and its window holds a complete entry 9 or more ahead of it.
@@ -295,7 +300,9 @@ plan derives this regime's credit return from one report of the plane taken ever
 which the window macros and the crowded wait each give when both planes' head reports meet them at
 once: 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, with a quarter of a ``fab_clk`` cycle to
 spare at the slower grade. It holds while the 16 reports ahead of a cell meet no same-source tie, lost
-lane turn, second jump, shut flop queue or full release queue. While several planes' heads are crowded,
+lane turn, second jump, shut flop queue or full release queue. At three and four planes a plane's
+report is taken every 6 and 8 core cycles, and the same count gives 66 and 86 cycles at the 1.55 GHz
+grade and 69 and 91 at 1.475 GHz. While several planes' heads are crowded,
 the release stage serves them in turn, so a crowded head waits through at most ``PLANES`` - 1 jumps to
 other planes' sources before one to its own. A report waiting at a plane's head is passed by at most
 ``PLANES`` - 1 reports of its own source from other planes.
@@ -310,14 +317,17 @@ during which the lagging source sends at most 13 packets
 beyond its window on the other plane at two planes. A longer lag, which needs a single source sending
 nothing but one-cell packets on one plane while its expected packet waits behind a full path on
 another, makes that plane's reports wait at its head for the rest of the lag, up to 85 ``fab_clk``
-cycles at the 1.475 GHz grade. No packet is lost
-then, each core cycle of the wait counts in ``HOLD_FULL``, and the credits of the cells behind it are
-not held to the bounds above.
+cycles at the 1.475 GHz grade. Each core cycle of the wait counts in ``HOLD_FULL``, and the credits of
+the cells behind it are not held to the bounds above. No packet is lost then while the egress takes
+packets. While ``eg_ready`` holds the egress back, packets beyond the window are dropped as Overload
+allows.
 
-Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
-is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
-of them four cycles above the window limit returned credits after up to 46 ``fab_clk`` cycles in
-thirty seeds at each grade (up to 190 in release 2.1). Longer packets beyond the egress rate fill the buffer too (see Overload).
+Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Bursts of
+them that fit the buffer are still delivered whole and in order, at the egress rate, but their credit
+return is not bounded here: bursts four cycles above the window limit returned credits after up to 46
+``fab_clk`` cycles in thirty seeds at each grade (up to 190 in release 2.1). Sent at the full rate of
+every plane for longer, they overflow the buffer, and ``RESERVE`` refuses packets as Overload allows.
+Longer packets beyond the egress rate fill the buffer too (see Overload).
 
 The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells
 sent during the grant are returned after it, one a cycle and in order, and a full-rate sender keeps
@@ -519,7 +529,9 @@ The credit grant follows it in the fab domain. ``STATUS.FREE_SLOTS`` counts the 
 cell, are not pre-allocated in a context as a head or tail, and belong to no packet that is waiting,
 stored or being read. It starts at 256 x ``BANKS`` (1,024) after a core reset and settles at
 256 x ``BANKS`` - 32 x ``PLANES`` (960) once the contexts are rewritten. It returns to that value
-whenever the slice is empty and idle.
+whenever the slice is empty and idle. A cell's slot is freed when the egress reader reads the cell, so
+while ``eg_ready`` holds a packet back, the slots of up to 7 of its cells that wait for their beats
+(6 in the output FIFO and one on ``eg_data``) already count as free.
 While traffic flows, a read returns a value that was exact in some core cycle of the access.
 
 Counters
@@ -696,11 +708,13 @@ packets already admitted can normally complete. Later cells of an admitted packe
 planes can admit in one cycle, so the outcome is free while ``FREE_SLOTS`` is within 2 x ``PLANES`` of
 ``RESERVE``.
 
-A cell is dropped for lack of a slot (``DROP_NOSLOT``), and its packet discarded, only when no slot is
-free outside the bank of its own slot. While such a slot exists but none is offered yet, the plane
-waits a few cycles for the allocator to refill its pools, and the FIFO absorbs the wait. A cell is
-therefore never dropped for lack of a slot while ``FREE_SLOTS`` is 256 or more, and always while it is
-0. Apart from these short waits, a plane never stops for an error or for lack of slots. A packet is reported to the reorder manager,
+A cell is dropped for lack of a slot (``DROP_NOSLOT``), and its packet discarded, when no slot outside
+the bank of its own slot is offered to its plane in time. While none is offered yet, the plane waits
+for the allocator to refill its pools, and the FIFO absorbs the wait. The wait lasts until a slot is
+offered while ``FREE_SLOTS`` is 256 or more, since one is then certain to be free outside the cell's
+bank, and at most 16 core cycles below that. A cell is therefore never dropped for lack of a slot
+while ``FREE_SLOTS`` is 256 or more, may be dropped while it is 1 to 255, and is always dropped while it
+is 0. Apart from these short waits, a plane never stops for an error or for lack of slots. A packet is reported to the reorder manager,
 complete or discarded, only after every one of its cells that was admitted has been written into the
 cell buffer.
 
@@ -798,8 +812,9 @@ Overload
 The planes can deliver up to ``PLANES`` x 0.645 cells per core cycle (1.29 at two planes), while
 egress takes one. When the buffer fills, ``RESERVE`` refuses new packets at their first cell, so
 slots go to packets already admitted, and those complete. A refused packet is reported lost at once,
-so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,
-delivered packets must still take at least 90% of the egress cycles.
+so its source does not wait for a timeout. With sustained overload on every plane, 47-cell packets and
+``RESERVE`` at its reset value (256), delivered packets must still take at least 90% of the egress
+cycles.
 
 Back-pressure on ``eg_ready`` does not stop the planes either. A report of a crowded source (see Plane
 ports and credits) waits only while packets leave, and no longer than 7 core cycles after the last
@@ -985,6 +1000,7 @@ checks that depend on it use these bounds:
 * release timeout as given under Release timeout,
 * loss of the synchronized flag within 2 x ``TIMEOUT`` + 64 core cycles after the last cell of the
   first out-of-window packet was on ``pl_cell`` (that packet itself is always discarded),
-* admission within 2 x ``PLANES`` of ``RESERVE`` free.
+* admission within 2 x ``PLANES`` of ``RESERVE`` free,
+* a cell may be dropped for lack of a slot while ``FREE_SLOTS`` is 1 to 255.
 
 Outside those bounds the outcome is exact and the reference model gives it.
