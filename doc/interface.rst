@@ -355,7 +355,10 @@ At most one beat transfers per core cycle, so the egress carries up to 256 bits 
 396.9 Gb/s. The testbench steps time in 1 ps and rounds the half period up, so its core clock runs
 at 646 ps and its ceiling is 396.3 Gb/s. Its workload run (``+test=workload``) must deliver at least
 395.6 Gb/s with ``eg_ready`` high, which keeps the 1.475 GHz grade's allowance of about 0.15% below
-the ceiling (377.0 of 377.6 Gb/s there).
+the ceiling (377.0 of 377.6 Gb/s there). The run sends packets of all 32 sources on both planes at
+the rate that their credits allow, 85% of them of 1 to 12 cells and 15% of 12 to 64 cells, so about
+7% are one-cell packets, and measures 6,000 beats after the first 1,500. The bar applies to that
+mix.
 
 Descriptor
 ----------
@@ -417,7 +420,7 @@ Register map
 ------------
 
 The reset values are loaded by ``core_rst_n``. ``mgmt_rst_n`` and ``fab_rst_n`` leave every register
-as it is.
+as it is. Bits outside the fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +772,11 @@ reports with d of 16 or more are then judged at once, until E advances or its en
 lost at ingress (a bad last cell, a ``RESYNC``) therefore delays its source's later packets outside the
 window by the other paths' drain once, and never by the release timeout.
 
+A held report whose older cells have all left can still be judged after a younger report of its
+source that reached the window first, such as E's report from a loaded plane. Either order of the two
+is correct there. In that example the held report is stored and delivered in order rather than
+discarded.
+
 The release side walks the window from E. A complete entry is released and E advances. A lost entry
 is passed without beats and E advances. An empty entry stops the walk.
 
@@ -961,7 +969,10 @@ Colliding events
      - The reorder manager takes them in the order of its tie turn, which passes to the other plane
        after each such tie, and each is handled by the window rules. A testbench cannot see which arrives first, so for two different sequences it accepts
        either order of the window rules (this matters only for an unsynchronized source), and for the
-       same sequence it accepts either one released and the other discarded.
+       same sequence it accepts either one released and the other discarded. Either order is
+       accepted while the two last cells were on ``pl_valid`` at most the largest lag of one plane's
+       path behind another's apart (design plan, Sizes, Plane lag), which is 93, 140 and 186
+       ``fab_clk`` cycles at two, three and four planes (98, 147 and 196 at 678 ps).
    * - a lost report and a completion of one sequence
      - The first to reach the window wins. A complete entry ignores the lost report, and a lost entry
        discards the completion (``DROP_WINDOW``).
@@ -996,11 +1007,17 @@ The crossings make the core cycle of a cell's arrival unknown to the testbench b
 checks that depend on it use these bounds:
 
 * context timeout between ``TIMEOUT`` and 2 x ``TIMEOUT`` + 64 core cycles after the packet's last
-  cell was on ``pl_cell``,
+  cell was on ``pl_cell``, while the plane's credits meet their bounds (a plane that waits passes its
+  cells to the context later, and the timeout counts from there),
 * release timeout as given under Release timeout,
 * loss of the synchronized flag within 2 x ``TIMEOUT`` + 64 core cycles after the last cell of the
   first out-of-window packet was on ``pl_cell`` (that packet itself is always discarded),
 * admission within 2 x ``PLANES`` of ``RESERVE`` free,
-* a cell may be dropped for lack of a slot while ``FREE_SLOTS`` is 1 to 255.
+* a cell may be dropped for lack of a slot while ``FREE_SLOTS`` is 1 to 255,
+* a held report whose older cells have left may be judged before or after a younger report of its
+  source that reached the window first (see Window).
+
+A cell is counted when it leaves its plane's decide stage (``CELL_IN`` once it is written into the
+cell buffer), which can come long after its credit while the plane waits.
 
 Outside those bounds the outcome is exact and the reference model gives it.

@@ -769,6 +769,10 @@ report is taken every 2 x ``PLANES`` cycles:
      - 185.8
      - 195.3
 
+A report of one source can therefore reach the reorder manager behind a report whose last cell was on
+``pl_valid`` later, by up to this lag, so the interface accepts either order of two such completions
+while their last cells lie within it, rounded up to whole ``fab_clk`` cycles.
+
 Within that lag another plane can deliver at most one report a ``fab_clk`` cycle, and each report
 outside its window goes to the hold. The held reports of a legal sender therefore number at most the
 lag in ``fab_clk`` cycles, which a single source reaches only when it sends nothing but one-cell
