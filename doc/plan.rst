@@ -565,7 +565,9 @@ The same averaging for the cells of all planes together at one per core cycle le
 no less than 24.8 cycles, while the egress sends 24.8 of them, so fewer than 10 items ever wait in the
 release queue and no completion of E is stored for want of room. The decide stage then waits only for
 a slot offer now and then, a cycle at a time, each read is taken within the margin above, and every
-credit returns by cycle t + 10.
+credit returns by cycle t + 10. This needs 256 or more free slots, below which a cell can wait up to
+16 cycles for a slot outside its own bank, and no discard waiting for the egress reader (Waits behind
+discards).
 
 Saturating the windows
 ^^^^^^^^^^^^^^^^^^^^^^
