@@ -98,7 +98,8 @@ The neighbours must follow these rules:
   ``ERROR``.
 * ``core_rst_n`` needs no reset of the sender, because the slice returns the credits of the cells that
   it discards. It cuts off a packet that is on the egress bus, so the egress queue manager must drop a
-  partial packet that ends without ``eg_last``, or be reset with the core.
+  partial packet that ends without ``eg_last``, or be reset with the core. Beats still transfer at the
+  first three ``core_clk`` edges after ``core_rst_n`` falls.
 * ``mgmt_rst_n`` abandons a register access in progress without an acknowledge. The master issues it
   again after the reset.
 
@@ -109,7 +110,9 @@ Each plane's sender starts with no credits after ``fab_rst_n`` and receives 16, 
 cycle, once the slice is ready. It sends one cell per credit. The link layer's turnaround, from the
 cycle in which ``pl_credit`` is high to the first cycle in which that credit can be used on
 ``pl_valid``, must be at most 6 ``fab_clk`` cycles. Below the window limit the slice returns a credit
-within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle.
+within 10 cycles of its cell, so the loop stays within the 16 FIFO entries at one cell per cycle. This
+holds while 256 or more slots are free and no discarded packet waits for the egress reader, and the
+return is not bounded otherwise.
 One-cell packets beyond that limit saturate the reorder windows, and their credits return within 47
 cycles while at least 198.4 Gb/s is delivered, or 188.8 Gb/s in releases 1.0 and 1.1 (Louny-RRU
 interface, Plane ports and credits). Before release 2.1, bursts of them could stall a source until

@@ -256,8 +256,9 @@ How soon a credit comes back depends on the load that the reorder windows carry.
 completes ahead of its source's expected sequence is stored in its window, and so is an in-order
 packet while about ten released packets already wait for the egress. A stored packet takes two
 accesses of one single-port window macro, so the windows are certain to keep up with one stored
-packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high, credit
-return falls into one of two regimes, by the traffic at the plane ports:
+packet every two core cycles, whichever macros the packets fall into. With ``eg_ready`` high,
+``FREE_SLOTS`` at 256 or more and no discarded packet waiting for the egress reader, credit return
+falls into one of two regimes, by the traffic at the plane ports:
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +277,15 @@ return falls into one of two regimes, by the traffic at the plane ports:
    * - saturating the windows
      - One-cell packets of many sources, spread over the planes, beyond either of those rates, up to
        the full rate of every plane.
-     - the 47th ``fab_clk`` cycle after it
+     - the 47th ``fab_clk`` cycle after it at two planes, the 69th at three and the 91st at four
      - every packet, at least one cell every two core cycles (198.4 Gb/s)
 
 In the first regime the link layer uses a credit at most 6 cycles after it is returned, so the loop
 takes at most 16 cycles and one cell per ``fab_clk`` cycle can be sustained on every plane.
+
+While ``FREE_SLOTS`` is below 256, a plane can wait up to 16 core cycles for each cell's slot (see
+Admission and slots), and behind discarded packets it waits as Overload states. Credit return is not
+bounded then.
 
 In the second regime the reports run ahead of the releases and the windows fill. A source is crowded
 while its expected packet is complete and its window holds a complete entry 9 or more ahead of it.
@@ -295,7 +300,9 @@ plan derives this regime's credit return from one report of the plane taken ever
 which the window macros and the crowded wait each give when both planes' head reports meet them at
 once: 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, with a quarter of a ``fab_clk`` cycle to
 spare at the slower grade. It holds while the 16 reports ahead of a cell meet no same-source tie, lost
-lane turn, second jump, shut flop queue or full release queue. While several planes' heads are crowded,
+lane turn, second jump, shut flop queue or full release queue. At three and four planes a plane's
+report is taken every 6 and 8 core cycles, and the same count gives 66 and 86 cycles at the 1.55 GHz
+grade and 69 and 91 at 1.475 GHz. While several planes' heads are crowded,
 the release stage serves them in turn, so a crowded head waits through at most ``PLANES`` - 1 jumps to
 other planes' sources before one to its own. A report waiting at a plane's head is passed by at most
 ``PLANES`` - 1 reports of its own source from other planes.
@@ -310,14 +317,17 @@ during which the lagging source sends at most 13 packets
 beyond its window on the other plane at two planes. A longer lag, which needs a single source sending
 nothing but one-cell packets on one plane while its expected packet waits behind a full path on
 another, makes that plane's reports wait at its head for the rest of the lag, up to 85 ``fab_clk``
-cycles at the 1.475 GHz grade. No packet is lost
-then, each core cycle of the wait counts in ``HOLD_FULL``, and the credits of the cells behind it are
-not held to the bounds above.
+cycles at the 1.475 GHz grade. Each core cycle of the wait counts in ``HOLD_FULL``, and the credits of
+the cells behind it are not held to the bounds above. No packet is lost then while the egress takes
+packets. While ``eg_ready`` holds the egress back, packets beyond the window are dropped as Overload
+allows.
 
-Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Every packet
-is still delivered in order, at the egress rate, but their credit return is not bounded here: bursts
-of them four cycles above the window limit returned credits after up to 46 ``fab_clk`` cycles in
-thirty seeds at each grade (up to 190 in release 2.1). Longer packets beyond the egress rate fill the buffer too (see Overload).
+Packets of two cells beyond the egress rate fill the cell buffer rather than the windows. Bursts of
+them that fit the buffer are still delivered whole and in order, at the egress rate, but their credit
+return is not bounded here: bursts four cycles above the window limit returned credits after up to 46
+``fab_clk`` cycles in thirty seeds at each grade (up to 190 in release 2.1). Sent at the full rate of
+every plane for longer, they overflow the buffer, and ``RESERVE`` refuses packets as Overload allows.
+Longer packets beyond the egress rate fill the buffer too (see Overload).
 
 The 16 credits granted after ``fab_rst_n`` hold ``pl_credit`` for 16 cycles, so the credits of cells
 sent during the grant are returned after it, one a cycle and in order, and a full-rate sender keeps
@@ -332,8 +342,10 @@ Handshake
 
 A beat transfers in a ``core_clk`` cycle in which ``eg_valid`` and ``eg_ready`` are both high. Once
 ``eg_valid`` is high it stays high, with ``eg_data``, ``eg_desc``, ``eg_first`` and ``eg_last``
-unchanged, until the beat transfers. The only exception is a core reset, which drops ``eg_valid``
-at once. ``eg_ready`` may change in any cycle and only reaches registers, so ``eg_valid`` never
+unchanged, until the beat transfers. The only exception is a core reset. Beats go on transferring at
+the first three ``core_clk`` edges after ``core_rst_n`` falls, and ``eg_valid`` is low from the third
+edge on (see Ports during reset), so a beat offered before the third edge can still transfer.
+``eg_ready`` may change in any cycle and only reaches registers, so ``eg_valid`` never
 depends on ``eg_ready`` in the same cycle.
 
 The beats of one packet are sent in cell order and are never interleaved with another packet's beats.
@@ -343,7 +355,10 @@ At most one beat transfers per core cycle, so the egress carries up to 256 bits 
 396.9 Gb/s. The testbench steps time in 1 ps and rounds the half period up, so its core clock runs
 at 646 ps and its ceiling is 396.3 Gb/s. Its workload run (``+test=workload``) must deliver at least
 395.6 Gb/s with ``eg_ready`` high, which keeps the 1.475 GHz grade's allowance of about 0.15% below
-the ceiling (377.0 of 377.6 Gb/s there).
+the ceiling (377.0 of 377.6 Gb/s there). The run sends packets of all 32 sources on both planes at
+the rate that their credits allow, 85% of them of 1 to 12 cells and 15% of 12 to 64 cells, so about
+7% are one-cell packets, and measures 6,000 beats after the first 1,500. The bar applies to that
+mix.
 
 Descriptor
 ----------
@@ -405,7 +420,7 @@ Register map
 ------------
 
 The reset values are loaded by ``core_rst_n``. ``mgmt_rst_n`` and ``fab_rst_n`` leave every register
-as it is.
+as it is. Bits outside the fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +532,9 @@ The credit grant follows it in the fab domain. ``STATUS.FREE_SLOTS`` counts the 
 cell, are not pre-allocated in a context as a head or tail, and belong to no packet that is waiting,
 stored or being read. It starts at 256 x ``BANKS`` (1,024) after a core reset and settles at
 256 x ``BANKS`` - 32 x ``PLANES`` (960) once the contexts are rewritten. It returns to that value
-whenever the slice is empty and idle.
+whenever the slice is empty and idle. A cell's slot is freed when the egress reader reads the cell, so
+while ``eg_ready`` holds a packet back, the slots of up to 7 of its cells that wait for their beats
+(6 in the output FIFO and one on ``eg_data``) already count as free.
 While traffic flows, a read returns a value that was exact in some core cycle of the access.
 
 Counters
@@ -673,7 +690,8 @@ When a source is marked ``RESYNC`` while a packet s is in progress, packet s is 
 than the source's next cell on that plane, a context timeout or a kill that names it. A last cell that
 ends ``RESYNC`` reports nothing more if its sequence is the one that the context last reported lost
 (the packet discarded at the mark, or the packet that a ``DROPPING`` state was dropping), so each
-sequence is reported lost at most once per mark.
+sequence is reported lost at most once per mark. After a core reset the first last cell of each
+context reports its sequence lost.
 
 Cells with a bad CRC
 --------------------
@@ -693,11 +711,13 @@ packets already admitted can normally complete. Later cells of an admitted packe
 planes can admit in one cycle, so the outcome is free while ``FREE_SLOTS`` is within 2 x ``PLANES`` of
 ``RESERVE``.
 
-A cell is dropped for lack of a slot (``DROP_NOSLOT``), and its packet discarded, only when no slot is
-free outside the bank of its own slot. While such a slot exists but none is offered yet, the plane
-waits a few cycles for the allocator to refill its pools, and the FIFO absorbs the wait. A cell is
-therefore never dropped for lack of a slot while ``FREE_SLOTS`` is 256 or more, and always while it is
-0. Apart from these short waits, a plane never stops for an error or for lack of slots. A packet is reported to the reorder manager,
+A cell is dropped for lack of a slot (``DROP_NOSLOT``), and its packet discarded, when no slot outside
+the bank of its own slot is offered to its plane in time. While none is offered yet, the plane waits
+for the allocator to refill its pools, and the FIFO absorbs the wait. The wait lasts until a slot is
+offered while ``FREE_SLOTS`` is 256 or more, since one is then certain to be free outside the cell's
+bank, and at most 16 core cycles below that. A cell is therefore never dropped for lack of a slot
+while ``FREE_SLOTS`` is 256 or more, may be dropped while it is 1 to 255, and is always dropped while it
+is 0. Apart from these short waits, a plane never stops for an error or for lack of slots. A packet is reported to the reorder manager,
 complete or discarded, only after every one of its cells that was admitted has been written into the
 cell buffer.
 
@@ -752,6 +772,11 @@ reports with d of 16 or more are then judged at once, until E advances or its en
 lost at ingress (a bad last cell, a ``RESYNC``) therefore delays its source's later packets outside the
 window by the other paths' drain once, and never by the release timeout.
 
+A held report whose older cells have all left can still be judged after a younger report of its
+source that reached the window first, such as E's report from a loaded plane. Either order of the two
+is correct there. In that example the held report is stored and delivered in order rather than
+discarded.
+
 The release side walks the window from E. A complete entry is released and E advances. A lost entry
 is passed without beats and E advances. An empty entry stops the walk.
 
@@ -795,8 +820,9 @@ Overload
 The planes can deliver up to ``PLANES`` x 0.645 cells per core cycle (1.29 at two planes), while
 egress takes one. When the buffer fills, ``RESERVE`` refuses new packets at their first cell, so
 slots go to packets already admitted, and those complete. A refused packet is reported lost at once,
-so its source does not wait for a timeout. With sustained overload on every plane and 47-cell packets,
-delivered packets must still take at least 90% of the egress cycles.
+so its source does not wait for a timeout. With sustained overload on every plane, 47-cell packets and
+``RESERVE`` at its reset value (256), delivered packets must still take at least 90% of the egress
+cycles.
 
 Back-pressure on ``eg_ready`` does not stop the planes either. A report of a crowded source (see Plane
 ports and credits) waits only while packets leave, and no longer than 7 core cycles after the last
@@ -844,6 +870,10 @@ Effect of each reset alone
        leaving. The arrival order of cells runs on across it: a cell after the release is younger
        than every cell and report already in the core. The link layer's sender must be reset with
        it.
+       Cells that the core side read before the reset are still handled. A last cell among them that
+       is handled after the fourth ``core_clk`` edge after the release, as on a plane that waits
+       through the reset, ends its source's ``RESYNC``, so that source's next packet on that plane is
+       taken. One handled by that edge leaves the source in ``RESYNC``.
    * - ``core_rst_n``
      - Registers and counters take their reset values. The buffer, the windows, the holds and the
        egress reader are emptied without beats, and a packet being sent is cut off without ``eg_last``. Every
@@ -890,16 +920,17 @@ slice is ready again, each output holds its idle value:
 
 Before that third edge, an acknowledge or a credit for work done before the reset may still appear.
 The plane FIFOs' write side belongs to the fab domain, so a cell sent with a credit during a core
-reset is taken and discarded, and its credit is returned after ``READY``. A cell sent within 8
-``fab_clk`` cycles after the release of ``core_rst_n`` may be discarded uncounted or processed, and its
-credit is returned either way.
+reset is taken and discarded, and its credit is returned after ``READY``. A cell sent from one
+``fab_clk`` cycle before the release of ``core_rst_n`` to 8 cycles after it may be discarded uncounted
+or processed, and its credit is returned either way.
 
 Minimum lengths
 ---------------
 
 Each reset must stay asserted for at least the cycles given below of every clock it must clear.
 Reset synchronizers need four edges of their own clock, and the rest is margin for the pipelines and
-handshakes behind them.
+handshakes behind them. A core reset must also empty full crossing FIFOs, whose 16 entries are
+discarded one per core cycle while the core side is in reset (design plan, Sizes, Crossing FIFO).
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +944,7 @@ handshakes behind them.
      - 8
      -
    * - ``core_rst_n``
-     - 8
+     - 16
      - 8
      -
    * - ``mgmt_rst_n``
@@ -938,7 +969,10 @@ Colliding events
      - The reorder manager takes them in the order of its tie turn, which passes to the other plane
        after each such tie, and each is handled by the window rules. A testbench cannot see which arrives first, so for two different sequences it accepts
        either order of the window rules (this matters only for an unsynchronized source), and for the
-       same sequence it accepts either one released and the other discarded.
+       same sequence it accepts either one released and the other discarded. Either order is
+       accepted while the two last cells were on ``pl_valid`` at most the largest lag of one plane's
+       path behind another's apart (design plan, Sizes, Plane lag), which is 93, 140 and 186
+       ``fab_clk`` cycles at two, three and four planes (98, 147 and 196 at 678 ps).
    * - a lost report and a completion of one sequence
      - The first to reach the window wins. A complete entry ignores the lost report, and a lost entry
        discards the completion (``DROP_WINDOW``).
@@ -973,10 +1007,17 @@ The crossings make the core cycle of a cell's arrival unknown to the testbench b
 checks that depend on it use these bounds:
 
 * context timeout between ``TIMEOUT`` and 2 x ``TIMEOUT`` + 64 core cycles after the packet's last
-  cell was on ``pl_cell``,
+  cell was on ``pl_cell``, while the plane's credits meet their bounds (a plane that waits passes its
+  cells to the context later, and the timeout counts from there),
 * release timeout as given under Release timeout,
 * loss of the synchronized flag within 2 x ``TIMEOUT`` + 64 core cycles after the last cell of the
   first out-of-window packet was on ``pl_cell`` (that packet itself is always discarded),
-* admission within 2 x ``PLANES`` of ``RESERVE`` free.
+* admission within 2 x ``PLANES`` of ``RESERVE`` free,
+* a cell may be dropped for lack of a slot while ``FREE_SLOTS`` is 1 to 255,
+* a held report whose older cells have left may be judged before or after a younger report of its
+  source that reached the window first (see Window).
+
+A cell is counted when it leaves its plane's decide stage (``CELL_IN`` once it is written into the
+cell buffer), which can come long after its credit while the plane waits.
 
 Outside those bounds the outcome is exact and the reference model gives it.

@@ -511,6 +511,14 @@ Sixteen entries therefore sustain one cell per ``fab_clk`` cycle on every plane,
 of margin. The slice's own part of the loop is about 9 cycles by this count, and 6 counted edge by
 edge under Credit return, inside the 10 allowed by the interface.
 
+A core reset keeps the read pointers, and the read side discards one entry per core cycle while the
+synchronized reset is seen, from the third ``core_clk`` edge after ``core_rst_n`` falls to the fourth
+after it rises. A reset that spans n core edges therefore discards n + 2 entries, or n + 1 when it
+falls too close to an edge for the synchronizer's plain stage to take it at the first. A plane that
+waits with its FIFO full holds 16 entries, which need n of 15, so the interface's minimum length of
+``core_rst_n`` is 16 core cycles. Entries left over would be read once the reset ends, against the
+contexts' fresh state.
+
 Credit return
 -------------
 
@@ -557,7 +565,9 @@ The same averaging for the cells of all planes together at one per core cycle le
 no less than 24.8 cycles, while the egress sends 24.8 of them, so fewer than 10 items ever wait in the
 release queue and no completion of E is stored for want of room. The decide stage then waits only for
 a slot offer now and then, a cycle at a time, each read is taken within the margin above, and every
-credit returns by cycle t + 10.
+credit returns by cycle t + 10. This needs 256 or more free slots, below which a cell can wait up to
+16 cycles for a slot outside its own bank, and no discard waiting for the egress reader (Waits behind
+discards).
 
 Saturating the windows
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -597,6 +607,13 @@ core cycles for 16 reports, plus the read at the next core edge, the next fab ed
 
 The same count at 678 ps gives t + 47, the interface's bound, with a quarter of a fab cycle to spare.
 A return by t + 45 at 678 ps would need the 16 reports in 61 core cycles, 3.81 cycles each.
+
+At three and four planes the window macro that every head needs serves all of them, so a plane's
+report is taken every 2 x ``PLANES`` core cycles (Plane lag), 96 and 128 core cycles for the 16
+reports. The same count then reads the cell by t + 63.2 and t + 83.9 at 645 ps, and by t + 66.4 and
+t + 88.1 at 678 ps, so the credit returns by t + 66 and t + 86 at 645 ps and by t + 69 and t + 91 at
+678 ps, the interface's bounds. The saturating runs build two planes, so these bounds are derived, not
+measured.
 
 Two limits each give one report of a plane every 4 core cycles when both planes' head reports meet
 them at once:
@@ -753,6 +770,10 @@ report is taken every 2 x ``PLANES`` cycles:
      - 288
      - 185.8
      - 195.3
+
+A report of one source can therefore reach the reorder manager behind a report whose last cell was on
+``pl_valid`` later, by up to this lag, so the interface accepts either order of two such completions
+while their last cells lie within it, rounded up to whole ``fab_clk`` cycles.
 
 Within that lag another plane can deliver at most one report a ``fab_clk`` cycle, and each report
 outside its window goes to the hold. The held reports of a legal sender therefore number at most the
