@@ -1318,7 +1318,7 @@ module rru_tb;
     static task minimum_reset(input int which);
       assert_reset(which);
       fork
-        repeat (8) @(posedge core_clk);
+        repeat (which == 0 ? 16 : 8) @(posedge core_clk);
         if (which == 2)
           repeat (8) @(posedge mgmt_clk);
         else
