@@ -3,6 +3,7 @@ module rru_ingress_queue
 (
   input  logic             core_clk,
   input  logic             core_reset,
+  input  logic             scan_en,
 
   output logic             queue_room,
   input  logic             entry_claim,
@@ -50,6 +51,7 @@ module rru_ingress_queue
 
   report_t       report_store [REPORT_DEPTH];
   logic [QUEUE_DEPTH-1:0] report_mask [REPORT_DEPTH];
+  logic [REPORT_DEPTH-1:0] storing;
   logic [REPORT_BITS:0] report_head;
   logic [REPORT_BITS:0] report_tail;
   logic [REPORT_BITS:0] report_count;
@@ -105,12 +107,23 @@ module rru_ingress_queue
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (filling[e]) begin
-        entries[e] <= entry_data;
-      end
+  // entry words behind clock gates, so that no bit needs a hold mux
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
+    logic   entry_clk;
+    entry_t word;
+
+    rru_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (filling[e]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= entry_data;
     end
+
+    assign entries[e] = word;
   end
 
   assign grant_data = entries[grant_entry];
@@ -158,10 +171,29 @@ module rru_ingress_queue
     end
   end
 
+  for (genvar j = 0; j < REPORT_DEPTH; j++) begin : gen_report
+    logic    store_clk;
+    report_t word;
+
+    assign storing[j] = report_push && report_tail[REPORT_BITS-1:0] == REPORT_BITS'(j);
+
+    rru_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (storing[j]),
+      .test_enable(scan_en),
+      .gated_clk  (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      word <= report_data;
+    end
+
+    assign report_store[j] = word;
+  end
+
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < REPORT_DEPTH; j++) begin
-      if (report_push && report_tail[REPORT_BITS-1:0] == REPORT_BITS'(j)) begin
-        report_store[j] <= report_data;
+      if (storing[j]) begin
         report_mask[j] <= outstanding;
       end else begin
         report_mask[j] <= report_mask[j] & ~written;

@@ -136,6 +136,7 @@ module rru_plane_ingress
   rru_ingress_queue u_queue (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
+    .scan_en             (scan_en),
     .queue_room          (queue_room),
     .entry_claim         (entry_claim),
     .entry_bank          (entry_bank),
