@@ -3,6 +3,7 @@ module rru_egress #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic [1:0]                    slice,
 
   // released packets and discard chases
@@ -70,6 +71,7 @@ module rru_egress #(
   ) u_queue (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .slice                (slice),
     .release_valid        (release_valid),
     .release_ready        (release_ready),
@@ -125,6 +127,7 @@ module rru_egress #(
   ) u_output (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_first     (issue_first),
     .issue_last      (issue_last),
