@@ -61,7 +61,8 @@ module rru_reorder_output #(
   );
 
   rru_reorder_queue #(
-    .DEPTH(DISCARD_DEPTH)
+    .DEPTH   (DISCARD_DEPTH),
+    .DISCARDS(1'b1)
   ) u_discards (
     .clk         (clk),
     .reset       (reset),
