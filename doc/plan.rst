@@ -438,7 +438,15 @@ state flops hold the live copies.
      - zero
 
 The descriptor's length is rebuilt at release as (cells - 1) x 32 + last-cell bytes. A write-queue
-entry holds {slot 11, next slot 11, last 1, bytes 6, data 256}, 285 bits.
+entry holds {slot 11, next slot 11, last 1, bytes 6, data 256}, 285 bits. A discard-queue item holds
+only {head slot 11, cells minus one 8}, 19 bits, because a discarded packet is chased without beats.
+Its other descriptor fields reach the egress reader as zero, and a release-queue item is stored
+without its discard flag.
+
+Flop storage that is written one entry at a time sits behind one clock gate per entry, so that no bit
+needs a hold mux: the crossing FIFO's entries and its four read registers, the write queue, the
+report queue, the output FIFO and the descriptor queue. Each gate's enable comes from registers
+through a few gates, and its test enable is ``scan_en``.
 
 One-cycle loops
 ===============
