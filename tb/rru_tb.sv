@@ -851,6 +851,10 @@ module rru_tb;
       int l;
       int cells;
       int id;
+      if (backlog_on) begin
+        backlog_start(plane);
+        return;
+      end
       offset = rnd(generator_sources);
       for (int k = 0; k < generator_sources; k++) begin
         l = generator_first_source + (offset + k) % generator_sources;
@@ -882,6 +886,8 @@ module rru_tb;
       int k;
       int id;
       bit may_start;
+      if (backlog_on && !backlog_credit_ready(plane))
+        return 1'b0;
       update_holds();
       may_start = generator_start && generator_plane_mask[plane] && generator_budget[plane] != 0
                   && outstanding < generator_backlog
@@ -1945,6 +1951,7 @@ module rru_tb;
 
     static task test_small();
       small_traffic("small", "small_burst", 1'b1);
+      backlog_option();
       if (small_beyond)
         beyond_phases();
     endtask
@@ -2121,6 +2128,192 @@ module rru_tb;
         note($sformatf("%s: %0d errors", name, errors - errors_before));
       end
     endtask
+
+    // One-cell packets of every source behind a standing backlog, appended to the small run by
+    // +backlog_planes=random with each packet on a random plane, or by +backlog_planes=fixed with each
+    // source kept on plane source % PLANES. Each source's packets are drawn in sequence order with their
+    // planes, and a plane sends the oldest of its own that lies at most BACKLOG_AHEAD sequences beyond the
+    // source's oldest unsent packet, which keeps the interface's rule. A credit becomes usable 0 to
+    // BACKLOG_TURNAROUND fab cycles after the edge at which the sender counts it.
+    localparam int BACKLOG_AHEAD = 2;
+    localparam int BACKLOG_TURNAROUND = 6;
+    localparam int BACKLOG_WARMUP = 4000;
+    localparam int BACKLOG_WINDOWS = 3;
+    localparam int BACKLOG_WINDOW = 20000;
+    static bit backlog_on = 1'b0;
+    static bit backlog_fixed = 1'b0;
+    static bit backlog_stopping = 1'b0;
+    static bit backlog_counting = 1'b0;
+    static int backlog_ids [LOCAL_SOURCES][$];
+    static real backlog_usable [PLANE_QUEUES][$];
+    static longint backlog_idle [PLANES];
+
+    static task backlog_option();
+      string value;
+      string name;
+      longint start_beats;
+      real start_time;
+      real gbps;
+      real worst;
+      longint idle;
+      int cycles;
+      if (!$value$plusargs("backlog_planes=%s", value))
+        return;
+      if (value != "random" && value != "fixed") begin
+        fail($sformatf("+backlog_planes=%s, random or fixed are taken", value));
+        return;
+      end
+      name = {"small_backlog_", value};
+      backlog_fixed = value == "fixed";
+      deadline_ns += (BACKLOG_WARMUP + BACKLOG_WINDOWS * BACKLOG_WINDOW) * core_period + 20000.0;
+      note($sformatf("%s: one-cell packets of %0d sources, %s, at most %0d sequences ahead, turnaround 0 to %0d fab cycles, TIMEOUT %0d",
+                     name, LOCAL_SOURCES, backlog_fixed ? "each source on one plane" : "each packet on a random plane",
+                     BACKLOG_AHEAD, BACKLOG_TURNAROUND, timeout_cycles));
+
+      // traffic
+      clear_counters();
+      bench_defaults();
+      generator_max_cells = 1;
+      generator_interleave = 1;
+      generator_start_pct = 100;
+      generator_backlog = BACKLOG_LIMIT;
+      ready_mode = READY_HIGH;
+      for (int l = 0; l < LOCAL_SOURCES; l++)
+        backlog_ids[l].delete();
+      for (int p = 0; p < PLANES; p++) begin
+        backlog_usable[p].delete();
+        backlog_idle[p] = 0;
+      end
+      backlog_stopping = 1'b0;
+      backlog_on = 1'b1;
+      fork
+        while (backlog_on) begin
+          @(negedge fab_clk);
+          backlog_credit_edge();
+        end
+      join_none
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      generator_start = 1'b1;
+      core_cycles(BACKLOG_WARMUP);
+
+      // windows, between falling edges so that no beat of an edge is in doubt
+      worst = 1.0e9;
+      backlog_counting = 1'b1;
+      @(negedge core_clk);
+      for (int w = 1; w <= BACKLOG_WINDOWS; w++) begin
+        start_beats = beats_total;
+        start_time = $realtime;
+        repeat (BACKLOG_WINDOW) @(negedge core_clk);
+        gbps = 256.0 * (beats_total - start_beats) / ($realtime - start_time);
+        note($sformatf("%s: window %0d, %0d beats in %0d core cycles (%0.1f to %0.1f ns)", name, w,
+                       beats_total - start_beats, BACKLOG_WINDOW, start_time, $realtime));
+        $display("FIGURE %s_window%0d_gbps %0.1f", name, w, gbps);
+        if (gbps < worst)
+          worst = gbps;
+      end
+      backlog_counting = 1'b0;
+      $display("FIGURE %s_gbps %0.1f", name, worst);
+      if (worst < SATURATED_CELLS_PER_CYCLE * 256.0 / core_period)
+        fail($sformatf("%s: %0.1f Gb/s delivered with the windows saturated, at least %0.1f guaranteed", name, worst,
+                       SATURATED_CELLS_PER_CYCLE * 256.0 / core_period));
+      idle = 0;
+      for (int p = 0; p < PLANES; p++)
+        idle += backlog_idle[p];
+      $display("FIGURE %s_idle_credit_cycles %0d", name, idle);
+      if (idle > 0)
+        note($sformatf("%s: planes held a usable credit in %0d fab cycles of the windows with no packet that the rule of %0d ahead or the backlog limit let go",
+                       name, idle, BACKLOG_AHEAD));
+
+      // the packets already drawn go out before the drain
+      backlog_stopping = 1'b1;
+      cycles = 0;
+      while (!backlog_sent() && cycles < 4000) begin
+        @(posedge fab_clk);
+        cycles++;
+      end
+      if (!backlog_sent())
+        fail($sformatf("%s: the packets drawn were not sent", name));
+      drain(400);
+      backlog_on = 1'b0;
+      credit_bound = CREDIT_LIMIT;
+      check_counters(name);
+      check_idle({name, " at rest"});
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+    endtask
+
+    // the source's sent packets leave its list, and new ones are drawn up to BACKLOG_AHEAD beyond the oldest
+    static function void backlog_draw(input int l);
+      while (backlog_ids[l].size() > 0 && book[backlog_ids[l][0]].sent == book[backlog_ids[l][0]].cells)
+        void'(backlog_ids[l].pop_front());
+      while (!backlog_stopping && backlog_ids[l].size() <= BACKLOG_AHEAD) begin
+        backlog_ids[l].push_back(new_record({slice, 5'(l)}, next_seq[l], backlog_fixed ? l % PLANES : rnd(PLANES),
+                                            1, rnd_between(1, 32)));
+        next_seq[l]++;
+      end
+    endfunction
+
+    static function bit backlog_sent();
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        backlog_draw(l);
+        if (backlog_ids[l].size() > 0)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // the generator's start on a plane: the oldest unsent packet of that plane from the first source found
+    static function void backlog_start(input int plane);
+      int offset;
+      int l;
+      int id;
+      offset = rnd(LOCAL_SOURCES);
+      for (int k = 0; k < LOCAL_SOURCES; k++) begin
+        l = (offset + k) % LOCAL_SOURCES;
+        if (context_busy[plane][l] || !synced[l])
+          continue;
+        backlog_draw(l);
+        for (int j = 0; j < backlog_ids[l].size(); j++) begin
+          id = backlog_ids[l][j];
+          if (book[id].plane == plane && book[id].sent == 0) begin
+            context_busy[plane][l] = 1'b1;
+            active[plane].push_back(id);
+            return;
+          end
+        end
+      end
+    endfunction
+
+    // credits that the link layer's turnaround still holds back at an edge
+    static function int backlog_waiting(input int plane, input real edge_time);
+      int count;
+      count = 0;
+      for (int k = 0; k < backlog_usable[plane].size(); k++)
+        if (backlog_usable[plane][k] > edge_time + 0.001)
+          count++;
+      return count;
+    endfunction
+
+    static function bit backlog_credit_ready(input int plane);
+      return credits[plane] > backlog_waiting(plane, $realtime);
+    endfunction
+
+    // Run at each falling fab_clk edge, where pl_credit and pl_valid hold what the sender sees and drove at
+    // the rising edges around it. A credit seen at the next edge is usable 0 to BACKLOG_TURNAROUND edges later.
+    static function void backlog_credit_edge();
+      real last_edge;
+      last_edge = $realtime - fab_period / 2.0;
+      for (int p = 0; p < PLANES; p++) begin
+        if (backlog_counting && pl_valid[p] !== 1'b1 && credits[p] > backlog_waiting(p, last_edge))
+          backlog_idle[p]++;
+        for (int k = backlog_usable[p].size() - 1; k >= 0; k--)
+          if (backlog_usable[p][k] < $realtime)
+            backlog_usable[p].delete(k);
+        if (pl_credit[p] === 1'b1)
+          backlog_usable[p].push_back($realtime + fab_period / 2.0 + rnd(BACKLOG_TURNAROUND + 1) * fab_period);
+      end
+    endfunction
 
     // an access on every port in the first cycle after a reset ends
     static task first_cycle_accesses(input int which);
