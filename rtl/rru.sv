@@ -310,7 +310,6 @@ module rru #(
   ) u_egress (
     .clk                (core_clk),
     .reset              (core_reset),
-    .scan_en            (scan_en),
     .slice              (slice),
     .release_valid      (release_valid),
     .release_ready      (release_ready),

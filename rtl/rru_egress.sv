@@ -3,7 +3,6 @@ module rru_egress #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
-  input  logic                          scan_en,
   input  logic [1:0]                    slice,
 
   // released packets and discard chases
@@ -71,7 +70,6 @@ module rru_egress #(
   ) u_queue (
     .clk                  (clk),
     .reset                (reset),
-    .scan_en              (scan_en),
     .slice                (slice),
     .release_valid        (release_valid),
     .release_ready        (release_ready),
@@ -127,7 +125,6 @@ module rru_egress #(
   ) u_output (
     .clk             (clk),
     .reset           (reset),
-    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_first     (issue_first),
     .issue_last      (issue_last),

@@ -4,7 +4,6 @@ module rru_egress_output #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   scan_en,
 
   input  logic                   issue_valid,
   input  logic                   issue_first,
@@ -117,22 +116,10 @@ module rru_egress_output #(
   end
 
   // storage is written whether or not the beat bypasses it
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic  entry_clk;
-    beat_t word;
-
-    rru_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (in_valid && write_index == INDEX_BITS'(i)),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= incoming;
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      entries[write_index] <= incoming;
     end
-
-    assign entries[i] = word;
   end
 
   assign output_beat = held ? entries[read_index] : incoming;

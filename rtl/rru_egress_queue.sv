@@ -4,7 +4,6 @@ module rru_egress_queue #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   scan_en,
   input  logic [1:0]             slice,
 
   input  logic                   release_valid,
@@ -104,25 +103,10 @@ module rru_egress_queue #(
     end
   end
 
-  // An accepted release is written into the free entry even when it goes
-  // straight to the chase, which keeps the late take off the clock gates.
-  // That entry counts only after a push.
-  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic    entry_clk;
-    packet_t word;
-
-    rru_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (release_valid && release_ready && write_index == INDEX_BITS'(i)),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= incoming;
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_index] <= incoming;
     end
-
-    assign entries[i] = word;
   end
 
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)

@@ -218,22 +218,12 @@ module rru_ingress_fifo
   end
 
   // entries are read only behind the synchronized write pointer
-  for (genvar j = 0; j < READ_DEPTH; j++) begin : gen_read_cell
-    logic                 read_clk;
-    logic [WORD_BITS-1:0] word;
-
-    rru_clock_gate u_gate (
-      .clk        (core_clk),
-      .enable     (keep && read_fill == READ_BITS'(j)),
-      .test_enable(scan_en),
-      .gated_clk  (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-      word <= read_word;
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < READ_DEPTH; j++) begin
+      if (keep && read_fill == READ_BITS'(j)) begin
+        read_cell[j] <= read_word;
+      end
     end
-
-    assign read_cell[j] = word;
   end
 
   // header of the next cell to look up
