@@ -443,10 +443,11 @@ only {head slot 11, cells minus one 8}, 19 bits, because a discarded packet is c
 Its other descriptor fields reach the egress reader as zero, and a release-queue item is stored
 without its discard flag.
 
-Flop storage that is written one entry at a time sits behind one clock gate per entry, so that no bit
-needs a hold mux: the crossing FIFO's entries and its four read registers, the write queue, the
-report queue, the output FIFO and the descriptor queue. Each gate's enable comes from registers
-through a few gates, and its test enable is ``scan_en``.
+The crossing FIFO's entries, the write queue and the report queue are written one entry at a time
+and sit behind one clock gate per entry, so that no bit needs a hold mux. Each gate's enable comes
+from registers through a few gates, and its test enable is ``scan_en``. A gate's clock pin lies early
+in the tree, so an enable with a longer cone (the FIFO's read registers behind the pointer compare)
+keeps a hold mux instead.
 
 One-cycle loops
 ===============
