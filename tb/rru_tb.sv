@@ -62,6 +62,18 @@ module rru_tb;
   localparam int LOST_LAST_TIMEOUT = 2048;
   localparam int LOST_LAST_JUDGED_LIMIT = 100;
   localparam real LAG_PHASE_DEADLINE_NS = 20000.0;
+  // and its phases of a report beyond the window whose cell is older than its source's expected packet E:
+  // one round per count of other sources' packets sent back to back ahead of E and per plane of E, each
+  // with a source of its own, at seeds and core periods at which release 2.3 drops E + 17 or E + 18 in
+  // three to five rounds. E + 16 is beyond the limit at the ports and may be dropped, and its gap then
+  // waits for the shortened release timeout.
+  localparam int EARLY_REPORT_PHASES = 4;
+  localparam int EARLY_REPORT_SEED [EARLY_REPORT_PHASES] = '{5, 10, 7, 12};
+  localparam int EARLY_REPORT_PERIOD_PS [EARLY_REPORT_PHASES] = '{645, 645, 678, 678};
+  localparam int EARLY_REPORT_LEAD_MIN = 6;
+  localparam int EARLY_REPORT_LEAD_MAX = 14;
+  localparam int EARLY_REPORT_ROUNDS = (EARLY_REPORT_LEAD_MAX - EARLY_REPORT_LEAD_MIN + 1) * PLANES;
+  localparam int EARLY_REPORT_TIMEOUT = 1024;
   // the stall run's phase of a sender that overtakes on plane 0: the wait of plane 0 in the burst and the
   // fab cycles after it at which E goes on plane 1, for each of its runs, and the seed, at which release
   // 2.1 loses a packet at both core periods, and a second seed, at which a window macro whose flop queue is
@@ -3858,6 +3870,27 @@ module rru_tb;
       lost_last_traffic(name, drops_before);
       lag_figures(name, drops_before);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      // +early_report_seed=N runs one phase at N and the run's period in place of the list
+      one_seed = 0;
+      void'($value$plusargs("early_report_seed=%d", one_seed));
+      for (int k = 0; k < EARLY_REPORT_PHASES; k++) begin
+        seed_of_phase = one_seed != 0 ? one_seed : EARLY_REPORT_SEED[k];
+        core_period = one_seed != 0 ? run_period : EARLY_REPORT_PERIOD_PS[k] / 1000.0;
+        name = $sformatf("stall_lag_early_report_%0d_s%0d", int'(core_period * 1000.0), seed_of_phase);
+        note($sformatf("%s: a report beyond the window older than its expected packet at %0.3f ns, with +seed=%0d",
+                       name, core_period, seed_of_phase));
+        errors_before = errors;
+        restart(seed_of_phase);
+        power_up(1'b1, EARLY_REPORT_TIMEOUT);
+        cfg_read(REG_DROP_WINDOW, drops_before);
+        early_report_traffic(name);
+        lag_figures(name, drops_before);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+        if (one_seed != 0)
+          break;
+      end
+      core_period = run_period;
     endtask
 
     // Both counters count from the phase's power-up, and register accesses before the traffic would move
@@ -3997,6 +4030,100 @@ module rru_tb;
         end
       if (missing > 0)
         note($sformatf("%s: %0d of the 15 packets behind the lost one never left", name, missing));
+      drain(100);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    // Each round stores E + 1 to E + 15 of its source from plane B, then plane A sends the round's count of
+    // one-cell packets of other sources back to back and E after them in fab cycle t, while plane B sends
+    // E + 16 in t - 1, E + 17 in t + 1 and E + 18 in t + 2. Arrival order judges E + 16 ahead of E, with E's
+    // entry empty, and E + 17 and E + 18, which complete within the limit once E is sent, must wait for E.
+    // Every count runs with plane A on each plane.
+    static task early_report_traffic(input string name);
+      int last_send [PLANES];
+      int rounds [$][$];
+      int leads [$];
+      int ids [$];
+      int must_leave [$];
+      int id;
+      int lead;
+      int source;
+      int others;
+      int other;
+      int plane_a;
+      int plane_b;
+      int start;
+      int t;
+      int missing;
+      logic [15:0] expected;
+      phase_credits_clear();
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      others = LOCAL_SOURCES - EARLY_REPORT_ROUNDS;
+      other = 0;
+      start = 1;
+      for (int r = 0; r < EARLY_REPORT_ROUNDS; r++) begin
+        lead = EARLY_REPORT_LEAD_MIN + r / PLANES;
+        source = LOCAL_SOURCES - 1 - r;
+        plane_a = r % PLANES;
+        plane_b = (r + 1) % PLANES;
+        expected = next_seq[source];
+        next_seq[source] += 16'd19;
+        ids.delete();
+        for (int j = 0; j < 19; j++)
+          ids.push_back(new_record({slice, 5'(source)}, expected + 16'(j), j == 0 ? plane_a : plane_b, 1,
+                                   rnd_between(1, 32)));
+        make_optional(ids[16]);
+        count_maybe(C_WINDOW);
+        count_maybe(C_SKIP);
+        rounds.push_back(ids);
+        leads.push_back(lead);
+
+        // E + 1 to E + 15 every second cycle, stored well ahead of E
+        for (int j = 1; j < 16; j++)
+          send_at(plane_b, ids[j], start + 2 * (j - 1), last_send[plane_b]);
+        t = start + 48 + lead;
+
+        for (int i = 0; i < lead; i++) begin
+          id = new_record({slice, 5'(other)}, next_seq[other]++, plane_a, 1, rnd_between(1, 32));
+          send_at(plane_a, id, t - lead + i, last_send[plane_a]);
+          other = (other + 1) % others;
+        end
+        send_at(plane_a, ids[0], t, last_send[plane_a]);
+        send_at(plane_b, ids[16], t - 1, last_send[plane_b]);
+        send_at(plane_b, ids[17], t + 1, last_send[plane_b]);
+        send_at(plane_b, ids[18], t + 2, last_send[plane_b]);
+        start = t + 40;
+      end
+      wait_sent();
+
+      // every packet but E + 16 must leave, the last ones once the timeout passes the gap of E + 16
+      foreach (rounds[r, j])
+        if (j != 16)
+          must_leave.push_back(rounds[r][j]);
+      for (int cycles = 0; cycles < 2 * timeout_cycles + TIMEOUT_MARGIN && !all_delivered(must_leave); cycles++)
+        @(posedge core_clk);
+      foreach (rounds[r]) begin
+        missing = 0;
+        foreach (rounds[r][j])
+          if (j != 16 && !book[rounds[r][j]].delivered) begin
+            if (missing == 0)
+              fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, E 0x%04h on plane %0d after %0d packets of other sources, E + 16 one cycle ahead of it",
+                             name, book[rounds[r][j]].source, book[rounds[r][j]].sequence_number,
+                             book[rounds[r][0]].sequence_number, book[rounds[r][0]].plane,
+                             leads[r]));
+            doom(rounds[r][j]);
+            missing++;
+          end
+        if (missing > 0)
+          note($sformatf("%s: round of %0d packets ahead of E lost %0d of the 18 packets that must leave", name,
+                         leads[r], missing));
+      end
       drain(100);
       $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
       plane_credit_figures(name);
@@ -4823,7 +4950,7 @@ module rru_tb;
     if (run_phases)
       deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
     if (run_phases && test_name == "stall")
-      deadline_ns += (LAG_PHASES + 1) * LAG_PHASE_DEADLINE_NS;
+      deadline_ns += (LAG_PHASES + 1 + EARLY_REPORT_PHASES) * LAG_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
