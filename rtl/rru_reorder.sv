@@ -112,6 +112,10 @@ module rru_reorder #(
   logic [PLANES-1:0]  head_older;
   logic               inject_older;
   logic [LANES-1:0]   accepted_older;
+  logic [LANES-1:0]   r_older_elsewhere;
+  logic [PLANES-1:0]  head_older_elsewhere;
+  logic               inject_older_elsewhere;
+  logic [LANES-1:0]   accepted_older_elsewhere;
   logic [LANES-1:0]   r_hold;
   logic [15:0]        r_next [LANES];
   logic [LANES-1:0]   r_complete;
@@ -128,8 +132,8 @@ module rru_reorder #(
   logic [11:0]        source_upper_less [SOURCES];
   logic [11:0]        source_upper_less_two [SOURCES];
   logic [SOURCES-1:0] source_older;
+  logic [SOURCES-1:0] source_older_elsewhere;
   logic [SOURCES-1:0] source_hold;
-  logic [SOURCES-1:0] source_missing;
   logic [SOURCES-1:0] source_head_empty;
   logic [15:0]        source_next [SOURCES];
   logic [1:0][LANES-1:0] store_lane;
@@ -180,6 +184,7 @@ module rru_reorder #(
   logic [PLANES-1:0] hold_valid;
   report_t [PLANES-1:0] hold_head;
   logic [PLANES-1:0] hold_older;
+  logic              holds_empty;
   logic [PLANES-1:0] hold_in_window;
   logic [PLANES-1:0] hold_ready;
   logic [PLANES-1:0] inject_pending;
@@ -390,37 +395,50 @@ module rru_reorder #(
   // A report's arrival order is judged as it is granted, from registers, and
   // carried to the report stage. Paths only drain in the meantime, so the
   // answer stays on the safe side. A report now in the report stage may be
-  // going to a hold, so it counts as older too.
-  function automatic logic older_than(input stamp_t stamp, input int plane, input logic from_hold);
+  // going to a hold, so it counts as older too. The answer for other planes
+  // alone leaves out the report's own plane's hold and report stage.
+  function automatic logic older_than(input stamp_t stamp, input int plane, input logic from_hold,
+                                      input logic other_planes);
     logic found;
     found = 1'b0;
     for (int q = 0; q < PLANES; q++) begin
       if (q != plane) begin
         found = found || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], stamp)));
       end
-      if (!(from_hold && q == plane)) begin
+      if (!((from_hold || other_planes) && q == plane)) begin
         found = found || (hold_valid[q] && stamp_before(hold_head[q].stamp, stamp));
       end
-      found = found || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, stamp));
+      if (!(other_planes && q == plane)) begin
+        found = found || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, stamp));
+      end
     end
     for (int l = 0; l < LANES; l++) begin
-      found = found || (r_valid[l] && stamp_before(r_report[l].stamp, stamp));
+      if (!(other_planes && int'(r_plane[l]) == plane)) begin
+        found = found || (r_valid[l] && stamp_before(r_report[l].stamp, stamp));
+      end
     end
     return found;
   endfunction
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      head_older[p] = older_than(report[p].stamp, p, 1'b0);
+      head_older[p] = older_than(report[p].stamp, p, 1'b0, 1'b0);
+      head_older_elsewhere[p] = older_than(report[p].stamp, p, 1'b0, 1'b1);
     end
-    inject_older = older_than(inject_report.stamp, int'(inject_plane), 1'b1);
+    inject_older = older_than(inject_report.stamp, int'(inject_plane), 1'b1, 1'b0);
+    inject_older_elsewhere = older_than(inject_report.stamp, int'(inject_plane), 1'b1, 1'b1);
     for (int l = 0; l < LANES; l++) begin
       accepted_older[l] = (lane_grant[l] & head_older) != '0;
+      accepted_older_elsewhere[l] = (lane_grant[l] & head_older_elsewhere) != '0;
       if (l == LANES - 1 && LANES > 1 && inject) begin
         accepted_older[l] = accepted_older[l] || inject_older;
+        accepted_older_elsewhere[l] = accepted_older_elsewhere[l] || inject_older_elsewhere;
       end
     end
   end
+
+  // no report in any hold, nor on its way into one
+  assign holds_empty = hold_valid == '0 && hold_pending == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -443,6 +461,7 @@ module rru_reorder #(
       r_upper_less[l] <= accepted_upper_less[l];
       r_upper_less_two[l] <= accepted_upper_less_two[l];
       r_older[l] <= accepted_older[l];
+      r_older_elsewhere[l] <= accepted_older_elsewhere[l];
       r_next[l] <= accepted_next[l];
     end
   end
@@ -462,6 +481,7 @@ module rru_reorder #(
       source_upper_less[src] = r_upper_less[source_lane[src]];
       source_upper_less_two[src] = r_upper_less_two[source_lane[src]];
       source_older[src] = r_older[source_lane[src]];
+      source_older_elsewhere[src] = r_older_elsewhere[source_lane[src]];
       source_next[src] = r_next[source_lane[src]];
     end
   end
@@ -531,6 +551,8 @@ module rru_reorder #(
       .report_upper_less(source_upper_less[s]),
       .report_upper_less_two(source_upper_less_two[s]),
       .report_older    (source_older[s]),
+      .report_older_elsewhere(source_older_elsewhere[s]),
+      .holds_empty     (holds_empty),
       .releasing       (releasing),
       .report_next     (source_next[s]),
       .in_flight       (in_flight[s]),
@@ -552,7 +574,6 @@ module rru_reorder #(
       .store           (source_store[s]),
       .discard         (source_discard[s]),
       .hold_report     (source_hold[s]),
-      .missing         (source_missing[s]),
       .head_empty      (source_head_empty[s]),
       .expected        (source_expected[s])
     );
@@ -628,9 +649,8 @@ module rru_reorder #(
         inject_recent[p] <= '0;
       end else begin
         hold_ready[p] <= hold_valid[p]
-                         && (source_missing[hold_head[p].source]
-                             || (!hold_older[p]
-                                 && (hold_in_window[p] || source_head_empty[hold_head[p].source] || !releasing)));
+                         && !hold_older[p]
+                         && (hold_in_window[p] || source_head_empty[hold_head[p].source] || !releasing);
         inject_recent[p] <= {inject_recent[p][1:0], inject && inject_plane == PLANE_BITS'(p)};
       end
     end

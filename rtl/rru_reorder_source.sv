@@ -9,6 +9,8 @@ module rru_reorder_source (
   input  logic [11:0] report_upper_less,
   input  logic [11:0] report_upper_less_two,
   input  logic        report_older,
+  input  logic        report_older_elsewhere,
+  input  logic        holds_empty,
   input  logic        releasing,
   input  logic [15:0] report_next,
   input  logic        in_flight,
@@ -33,7 +35,6 @@ module rru_reorder_source (
   output logic        store,
   output logic        discard,
   output logic        hold_report,
-  output logic        missing,
   output logic        head_empty,
   output logic [15:0] expected
 );
@@ -49,7 +50,8 @@ module rru_reorder_source (
 
   logic        head_lost;
   logic        report_next_window;
-  logic        missing_now;
+  logic        expected_unheld;
+  logic        waits_older;
   logic        draining;
   logic        waiting;
   logic        eligible;
@@ -108,13 +110,14 @@ module rru_reorder_source (
 
   // A report outside the window is set aside while an older cell is still on
   // another plane's path or in a hold, or, while releases go on, when the
-  // window is about to move on. One that has neither and lands 16 to 31
-  // ahead of an empty expected entry shows the expected packet missing, and
-  // later reports are judged at once.
-  assign hold_report = own && !report_in_window && !missing
-                    && (report_older || (report_next_window && !head_empty && releasing));
-  assign missing_now = own && !report_in_window && !missing && !report_older
-                    && report_next_window && head_empty;
+  // window is about to move on. While the expected entry is empty and its
+  // report is in no hold, the older reports of the report's own plane are not
+  // waited for, because the expected packet's report, if on that plane, was
+  // judged before this one. A discard never shows the expected packet lost,
+  // since its cell may be younger than the discarded report.
+  assign waits_older = (head_empty && expected_unheld) ? report_older_elsewhere : report_older;
+  assign hold_report = own && !report_in_window
+                    && (waits_older || (report_next_window && !head_empty && releasing));
 
   // a report at an empty head is released or passed at once, except a
   // completion that is stored instead
@@ -187,12 +190,13 @@ module rru_reorder_source (
     end
   end
 
-  // the mark ends once the expected sequence moves or its entry fills
+  // The expected packet's report is within the window and never set aside,
+  // so once every hold is empty it stays out of them until the window moves.
   always_ff @(posedge clk) begin
-    if (reset || adopt || advance || !synchronized || !head_empty) begin
-      missing <= 1'b0;
-    end else if (missing_now) begin
-      missing <= 1'b1;
+    if (reset || adopt || advance || !synchronized) begin
+      expected_unheld <= 1'b0;
+    end else if (holds_empty) begin
+      expected_unheld <= 1'b1;
     end
   end
 
