@@ -746,11 +746,13 @@ complete or lost. A completed packet of sequence t has the distance d = (t - E) 
 
 A cell is older than another when it was on ``pl_valid`` in an earlier ``fab_clk`` cycle. A held
 report is judged by the same table once it leaves its hold, and held reports leave in the order in
-which their last cells were on ``pl_valid``, over all planes. A report that is discarded for d of 16
-to 31 with entry E empty and no older cell left anywhere shows E lost on its way. Its source's later
-reports with d of 16 or more are then judged at once, until E advances or its entry fills. A packet
-lost at ingress (a bad last cell, a ``RESYNC``) therefore delays its source's later packets outside the
-window by the other paths' drain once, and never by the release timeout.
+which their last cells were on ``pl_valid``, over all planes. While entry E is empty and every hold
+has been empty in some core cycle since E became the expected sequence, the reports held from a
+report's own plane do not count as older for it, because E's report is then in no hold and, if it came
+on that plane, has been judged already. From the first core cycle with every hold empty, a packet lost
+at ingress (a bad last cell, a ``RESYNC``) therefore delays each later packet of its source outside the
+window only by the older cells still on the other planes' paths and in their holds, and never by the
+release timeout.
 
 The release side walks the window from E. A complete entry is released and E advances. A lost entry
 is passed without beats and E advances. An empty entry stops the walk.

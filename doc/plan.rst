@@ -307,10 +307,18 @@ that injects a report makes no second-lane grant and takes no head report of the
 injected report is judged like any other: it is stored or released, or discarded, or it stays at the
 hold's head if it would be set aside again. Held reports are judged in arrival order over all planes,
 and the oldest never waits on a younger one, because a hold only takes from its own path and paths
-drain in order. A report outside its window that has no older cell anywhere and lands 16 to 31 ahead
-of an empty entry E shows that E is on no path. Its source is then marked missing and its later
-reports outside the window are judged at once, so a packet lost at ingress costs the other paths'
-drain once per source and missing sequence. The mark clears when E moves or its entry fills.
+drain in order. A report discarded with entry E empty does not show that E is on no path, because E's
+cell can be younger than that report, and a later report of the source can then complete within the
+limit after E. Every report outside its window is therefore judged only once no older cell is left
+elsewhere. A hold injects about one report in four core cycles, slower than a plane delivers, so once
+one report of a source whose E was lost is held, its later ones would all follow it into the hold and
+fill it. Each source therefore keeps a flag, set in a cycle in which every hold and pending push is
+empty and cleared when E moves. While it is set and entry E is empty, E's report is in no hold, since
+a report within its window is never set aside, and if it came on the report's own plane it was judged
+first. A report of that source then waits only for older cells on the other planes' paths, in their
+holds and in the report stage from them, and the grant registers this answer beside the full one. A
+packet lost at ingress thus costs each later report of its source the other planes' drain, and its
+reports no longer fill a hold.
 
 A plane whose hold has fewer than three free entries, after the push that it is writing, takes no
 report until an entry leaves, because the report in the report stage and the one granted with it may
