@@ -111,6 +111,15 @@ module rru_tb;
   localparam int LAG_BEYOND = 13;
   localparam int STALL_PHASES = 6;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
+  // tie phases, which +phases runs in builds of three planes or more: one source's consecutive one-cell
+  // packets on several planes in the same fab cycle, for a burst of fab cycles, then a pause, in rounds
+  localparam int TIE_SEEDS = 4;
+  localparam int TIE_SEED [TIE_SEEDS] = '{1, 2, 3, 4};
+  localparam int TIE_ROUNDS = 12;
+  localparam int TIE_BURST = 8;
+  localparam int TIE_PAUSE_MIN = 20;
+  localparam int TIE_PAUSE_MAX = 60;
+  localparam real TIE_PHASE_DEADLINE_NS = 10000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
   localparam int BACKLOG_LIMIT = SLOTS_IDLE - 256 - 100;
@@ -233,6 +242,7 @@ module rru_tb;
   bit input_midcycle = 1'b0;
   bit small_beyond = 1'b0;
   bit run_phases = 1'b0;
+  bit tie_only = 1'b0;
   int unsigned overtake_seed = 0;
   int overtake_later = 0;
   int overtake_wait = -1;
@@ -1461,12 +1471,23 @@ module rru_tb;
       return 1'b1;
     endfunction
 
+    // Every plane sends one source's cell in the same cycle, and their lost reports tie, so the manager
+    // takes them one a core cycle. From four planes on that backlog, about (4 - 1.55) x 32 / 4 = 20
+    // reports a plane, overruns the 16-entry report queues, so the flush's credits are measured only and
+    // the cells after it wait for every credit.
     static task flush_contexts();
+      int bound;
+      bound = credit_bound;
+      if (PLANES > 3)
+        credit_bound = CREDIT_UNBOUNDED;
         for (int l = 0; l < LOCAL_SOURCES; l++)
         for (int p = 0; p < PLANES; p++)
           if (!context_busy[p][l])
             queue_packet(p, {slice, 5'(l)}, next_seq[l]++, 1, rnd_between(1, 32), 1'b1);
       wait_sent();
+      if (PLANES > 3)
+        wait_credits();
+      credit_bound = bound;
     endtask
 
     static task queue_packet(input int plane, input logic [6:0] source, input logic [15:0] number,
@@ -3224,6 +3245,10 @@ module rru_tb;
         discard_phases();
         return;
       end
+      if (tie_only) begin
+        tie_phases();
+        return;
+      end
       power_up(1'b1, 500);
       generator_sources = 20;
       generator_max_cells = 8;
@@ -3267,6 +3292,8 @@ module rru_tb;
         stall_phases();
       if (run_phases)
         discard_phases();
+      if (run_phases && PLANES > 2)
+        tie_phases();
     endtask
 
     // directed cases of the reorder manager's hazards, each from a restart with its own seed
@@ -4377,6 +4404,100 @@ module rru_tb;
       return (plane + PLANES - 1) % PLANES;
     endfunction
 
+    // The tie phases at each number of planes from two to PLANES, each seed from a restart. +tie_seed=N
+    // runs them at that seed alone.
+    static task tie_phases();
+      string name;
+      int errors_before;
+      int unsigned one_seed;
+      int unsigned seed_of_phase;
+      one_seed = 0;
+      void'($value$plusargs("tie_seed=%d", one_seed));
+      for (int k = 0; k < TIE_SEEDS; k++) begin
+        seed_of_phase = one_seed != 0 ? one_seed : TIE_SEED[k];
+        for (int used = 2; used <= PLANES; used++) begin
+          name = $sformatf("stall_tie_p%0d_s%0d", used, seed_of_phase);
+          note($sformatf("%s: one source on %0d planes at once, with +seed=%0d", name, used, seed_of_phase));
+          errors_before = errors;
+          restart(seed_of_phase);
+          power_up(1'b1, TIMEOUT_RESET);
+          tie_traffic(name, used);
+          note($sformatf("%s: %0d errors", name, errors - errors_before));
+        end
+        if (one_seed != 0)
+          break;
+      end
+    endtask
+
+    // One synchronized source sends its packets E, E + 1 and so on, one cell each, on the given number of
+    // planes in the same fab cycle, E on the first of them. Each round has a burst of such fab cycles and
+    // then a pause. The planes and their order are drawn from the seed, so the tie turn may start at a
+    // plane that the source does not use.
+    static task tie_traffic(input string name, input int used);
+      int planes [PLANES];
+      int last_send [PLANES];
+      int ids [$];
+      int swap;
+      int pick;
+      int plane;
+      int l;
+      int start;
+      string order;
+      for (int p = 0; p < PLANES; p++)
+        planes[p] = p;
+      for (int p = PLANES - 1; p > 0; p--) begin
+        pick = rnd(p + 1);
+        swap = planes[p];
+        planes[p] = planes[pick];
+        planes[pick] = swap;
+      end
+      l = rnd(LOCAL_SOURCES);
+      order = $sformatf("%0d", planes[0]);
+      for (int j = 1; j < used; j++)
+        order = $sformatf("%s, %0d", order, planes[j]);
+      note($sformatf("%s: source 0x%02h from 0x%04h on planes %s, %0d rounds", name, {slice, 5'(l)}, next_seq[l],
+                     order, TIE_ROUNDS));
+
+      // one source's reports meet at every head, so credits are measured only
+      ready_mode = READY_HIGH;
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      // The cells are queued here rather than by send_at, because in this loop the simulator passed send_at
+      // the previous plane's last send in place of this plane's.
+      start = 1;
+      for (int round = 0; round < TIE_ROUNDS; round++) begin
+        for (int i = 0; i < TIE_BURST; i++)
+          for (int j = 0; j < used; j++) begin
+            plane = planes[j];
+            ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, plane, 1, rnd_between(1, 32)));
+            queue[plane].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0,
+                                     gap: start + i - last_send[plane]});
+            last_send[plane] = start + i;
+          end
+        start += TIE_BURST + rnd_between(TIE_PAUSE_MIN, TIE_PAUSE_MAX);
+      end
+      wait_sent();
+
+      // a lost packet is reported once, so that the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+        @(posedge core_clk);
+      foreach (ids[k])
+        if (!book[ids[k]].delivered) begin
+          fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, sent on plane %0d", name,
+                         book[ids[k]].source, book[ids[k]].sequence_number, book[ids[k]].plane));
+          doom(ids[k]);
+        end
+      drain(200);
+      credit_bound = CREDIT_LIMIT;
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      check_counters(name);
+    endtask
+
     static function void finish_run();
       $display("%s: %0d beats, worst credit return %0d fab cycles, %0d where the windows saturate%s", test_name,
                beats_total, credit_worst, credit_worst_saturated,
@@ -4767,8 +4888,8 @@ module rru_tb;
         stop_worst[p] = stop_run[p];
     end
 
-  // +discard_cells runs the discard phases at that length alone, +discard_seed with another seed, and
-  // +discard_only runs the stall run as its discard phases alone
+  // +discard_cells runs the discard phases at that length alone, +discard_seed with another seed,
+  // +discard_only runs the stall run as its discard phases alone, and +tie_only as its tie phases alone
   initial begin
     string test;
     test = "workload";
@@ -4781,6 +4902,9 @@ module rru_tb;
     discard_only = $test$plusargs("discard_only");
     if (discard_only && test != "stall")
       fail($sformatf("+discard_only is for the stall run, not %s", test));
+    tie_only = $test$plusargs("tie_only");
+    if (tie_only && test != "stall")
+      fail($sformatf("+tie_only is for the stall run, not %s", test));
     if (discard_cells != 0 && !(test == "stall" && ($test$plusargs("phases") || discard_only)))
       fail("+discard_cells is for the stall run with +phases or +discard_only");
   end
@@ -4824,6 +4948,8 @@ module rru_tb;
       deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
     if (run_phases && test_name == "stall")
       deadline_ns += (LAG_PHASES + 1) * LAG_PHASE_DEADLINE_NS;
+    if (test_name == "stall" && ((run_phases && PLANES > 2) || tie_only))
+      deadline_ns += TIE_SEEDS * (PLANES - 1) * TIE_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)

@@ -42,7 +42,7 @@ $(TB_BUILD)/random_start/rru_tb: $(TB_FILES) $(TB_FILE_LIST)
 
 .PHONY: sim sim-zero-start sim-random-start sim-beyond sim-four-state
 
-sim: sim-zero-start sim-random-start sim-beyond sim-three-planes
+sim: sim-zero-start sim-random-start sim-beyond sim-three-planes sim-four-planes
 
 # run_bench,BINARY,LOG_DIR,EXTRA_PLUSARGS
 run_bench = mkdir -p $(2) && failed=0; \
@@ -81,37 +81,53 @@ sim-beyond: $(TB_BUILD)/verilator/rru_tb
 	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns, with saturating credits held $(BEYOND_CREDIT_MARGIN) fab cycles inside the bound"; \
 	[ $$runs -eq $$(( $(words $(BEYOND_SEEDS)) * 3 )) ] && [ $$passed -eq $$runs ]
 
-# The stall run's discard phases at three planes, where two planes' discards exceed the chase. The bench
-# takes PLANES from the RTL's package, so this build compiles a copy of the package set to three planes.
-# The other runs and phases stay at two planes, since their traffic and model cases assume two.
-THREE_PLANE_BUILD = $(TB_BUILD)-planes3
+# Builds of the bench at three and four planes. The bench takes PLANES from the RTL's package, so each
+# build compiles a copy of the package set to its count. The other runs and phases stay at two planes,
+# since their traffic and model cases assume two.
+PLANE_BUILD = $(TB_BUILD)-planes
 
-$(THREE_PLANE_BUILD)/rru_pkg.sv: $(BENCH_RTL)/rru_pkg.sv
-	mkdir -p $(THREE_PLANE_BUILD)
-	sed 's/^\( *localparam int PLANES = \)[0-9]*;/\13;/' $< > $@
-	@grep -q '^ *localparam int PLANES = 3;' $@ || { echo "no PLANES to set in $<"; rm -f $@; exit 1; }
+# the copies are kept, so that a later make does not rebuild the bench
+.PRECIOUS: $(PLANE_BUILD)%/rru_pkg.sv $(PLANE_BUILD)%/files.f
 
-$(THREE_PLANE_BUILD)/files.f: $(TB_FILE_LIST) $(THREE_PLANE_BUILD)/rru_pkg.sv
-	sed 's|^$(BENCH_RTL)/rru_pkg.sv$$|$(THREE_PLANE_BUILD)/rru_pkg.sv|' $< > $@
-	@grep -qx '$(THREE_PLANE_BUILD)/rru_pkg.sv' $@ || { echo "no package in $<"; rm -f $@; exit 1; }
+$(PLANE_BUILD)%/rru_pkg.sv: $(BENCH_RTL)/rru_pkg.sv
+	mkdir -p $(@D)
+	sed 's/^\( *localparam int PLANES = \)[0-9]*;/\1$*;/' $< > $@
+	@grep -q '^ *localparam int PLANES = $*;' $@ || { echo "no PLANES to set in $<"; rm -f $@; exit 1; }
 
-$(THREE_PLANE_BUILD)/verilator/rru_tb: $(TB_FILES) $(THREE_PLANE_BUILD)/files.f
-	mkdir -p $(THREE_PLANE_BUILD)/verilator
+$(PLANE_BUILD)%/files.f: $(TB_FILE_LIST) $(PLANE_BUILD)%/rru_pkg.sv
+	sed 's|^$(BENCH_RTL)/rru_pkg.sv$$|$(PLANE_BUILD)$*/rru_pkg.sv|' $< > $@
+	@grep -qx '$(PLANE_BUILD)$*/rru_pkg.sv' $@ || { echo "no package in $<"; rm -f $@; exit 1; }
+
+$(PLANE_BUILD)%/verilator/rru_tb: $(TB_FILES) $(PLANE_BUILD)%/files.f
+	mkdir -p $(@D)
 	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module rru_tb \
-	  -Mdir $(THREE_PLANE_BUILD)/verilator -f $(THREE_PLANE_BUILD)/files.f -o rru_tb > $(THREE_PLANE_BUILD)/verilator.log 2>&1 \
-	  || (tail -20 $(THREE_PLANE_BUILD)/verilator.log; exit 1)
+	  -Mdir $(@D) -f $(PLANE_BUILD)$*/files.f -o rru_tb > $(PLANE_BUILD)$*/verilator.log 2>&1 \
+	  || (tail -20 $(PLANE_BUILD)$*/verilator.log; exit 1)
 
-.PHONY: sim-three-planes
-sim-three-planes: $(THREE_PLANE_BUILD)/verilator/rru_tb
-	@mkdir -p $(THREE_PLANE_BUILD)/log
-	@log=$(THREE_PLANE_BUILD)/log/stall_discard_$(TB_PERIOD_NS).log; start=$$(date +%s.%N); \
-	$< +test=stall +discard_only +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+# run_planes,PLANES,PLUSARGS,LOG_NAME: one run of a plane build, with its errors and failed assertions
+run_planes = mkdir -p $(PLANE_BUILD)$(1)/log; \
+	log=$(PLANE_BUILD)$(1)/log/$(3)_$(TB_PERIOD_NS).log; start=$$(date +%s.%N); \
+	$(PLANE_BUILD)$(1)/verilator/rru_tb $(2) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=FAIL; fi; \
-	printf '%-24s %-4s %6.2f s  %s\n' "planes=3,test=stall,discard_only" $$result $$seconds \
+	printf '%-24s %-4s %6.2f s  %s\n' "planes=$(1),$(subst $(space),$(comma),$(subst +,,$(2)))" $$result $$seconds \
 	  "$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
-	grep ' ERROR ' $$log | cut -d' ' -f4- | head -8; \
+	grep -E ' ERROR |Assertion failed' $$log | head -8; \
 	[ $$result = pass ]
+space := $(subst ,, )
+comma := ,
+
+# The stall run's discard phases at three planes, where two planes' discards exceed the chase, and its
+# tie phases at three and four planes, where a source may leave the plane named by the tie turn idle.
+.PHONY: sim-three-planes sim-four-planes
+sim-three-planes: $(PLANE_BUILD)3/verilator/rru_tb
+	@failed=0; \
+	$(call run_planes,3,+test=stall +discard_only,stall_discard) || failed=1; \
+	$(call run_planes,3,+test=stall +tie_only,stall_tie) || failed=1; \
+	exit $$failed
+
+sim-four-planes: $(PLANE_BUILD)4/verilator/rru_tb
+	@$(call run_planes,4,+test=stall +tie_only,stall_tie)
 
 RANDOM_START_SEED ?= 1
 
