@@ -32,10 +32,19 @@ module rru_reorder #(
   localparam int LANES = PLANES > 1 ? 2 : 1;
   localparam int STORE_DEPTH = 12;
   localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
+  localparam int PLANE_PAIRS = PLANES > 1 ? PLANES * (PLANES - 1) / 2 : 1;
 
-  // q comes before p in the order that starts at the turn
-  function automatic logic plane_ahead(int q, int p, logic [PLANE_BITS-1:0] turn);
-    return (q + PLANES - int'(turn)) % PLANES < (p + PLANES - int'(turn)) % PLANES;
+  // pairs of planes q < p, numbered row by row
+  function automatic int tie_pair(int q, int p);
+    return q * (2 * PLANES - q - 1) / 2 + p - q - 1;
+  endfunction
+
+  // q comes before p in a tie, where a pair's bit is set while its higher plane goes first
+  function automatic logic tie_ahead(int q, int p, logic [PLANE_PAIRS-1:0] turn);
+    if (q < p) begin
+      return !turn[tie_pair(q, p)];
+    end
+    return q > p && turn[tie_pair(p, q)];
   endfunction
 
   function automatic logic [PLANE_BITS-1:0] next_plane(logic [PLANE_BITS-1:0] plane);
@@ -83,8 +92,8 @@ module rru_reorder #(
   logic              holding;
   logic [PLANES-1:0] blocked;
   logic [PLANES-1:0][PLANES-1:0] ahead;
-  logic [PLANE_BITS-1:0] tie_turn;
-  logic              tie_pass;
+  logic [PLANE_PAIRS-1:0] tie_turn;
+  logic [PLANES-1:0] tie_taken;
   logic [PLANES-1:0] plane_request;
   logic [PLANES-1:0] plane_second;
   logic [PLANES-1:0] plane_grant;
@@ -244,10 +253,11 @@ module rru_reorder #(
   end
 
   // Up to two reports a cycle from different planes. Among reports of one
-  // source the plane named by the tie turn goes first, and the turn passes on
-  // once it is taken, so a waiting report is passed by at most PLANES - 1
-  // reports of its source. A report set aside for arrival order leaves its
-  // plane, so it never holds the turn. A report of a crowded window waits
+  // source the tie turn orders the planes, and a plane whose report is taken
+  // in a tie goes behind every other plane, so a waiting report is passed by
+  // at most PLANES - 1 reports of its source, whichever planes the source
+  // leaves idle. A report set aside for arrival order leaves its plane, so
+  // it never holds the turn. A report of a crowded window waits
   // until the window is released, which its flag, read from registers alone,
   // allows. It waits only while releases go on: with the egress held back for
   // 7 cycles, reports flow and a full window drops them, so that the planes
@@ -257,7 +267,7 @@ module rru_reorder #(
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       for (int q = 0; q < PLANES; q++) begin
-        ahead[q][p] = q != p && report[q].source == report[p].source && plane_ahead(q, p, tie_turn);
+        ahead[q][p] = report[q].source == report[p].source && tie_ahead(q, p, tie_turn);
       end
     end
     for (int p = 0; p < PLANES; p++) begin
@@ -279,20 +289,28 @@ module rru_reorder #(
 
   // tie turn
   always_comb begin
-    tie_pass = 1'b0;
     for (int q = 0; q < PLANES; q++) begin
-      if (q != int'(tie_turn)) begin
-        tie_pass = tie_pass || (report_valid[q] && hold_room[q] && report[q].source == report[tie_turn].source);
+      tie_taken[q] = 1'b0;
+      for (int p = 0; p < PLANES; p++) begin
+        if (p != q) begin
+          tie_taken[q] = tie_taken[q] || (report_valid[p] && hold_room[p] && report[p].source == report[q].source);
+        end
       end
+      tie_taken[q] = tie_taken[q] && plane_grant[q];
     end
-    tie_pass = tie_pass && plane_grant[tie_turn];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tie_turn <= '0;
-    end else if (tie_pass) begin
-      tie_turn <= next_plane(tie_turn);
+    end else begin
+      for (int q = 0; q < PLANES; q++) begin
+        for (int p = q + 1; p < PLANES; p++) begin
+          if (tie_taken[q] != tie_taken[p]) begin
+            tie_turn[tie_pair(q, p)] <= tie_taken[q];
+          end
+        end
+      end
     end
   end
 
@@ -1029,7 +1047,7 @@ module rru_reorder #(
     for (genvar q = 0; q < PLANES; q++) begin : gen_other
       if (q != p) begin : gen_pair
         tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-          tie_turn == PLANE_BITS'(p) && report_valid[p] && hold_room[p] && report[q].source == report[p].source
+          tie_ahead(p, q, tie_turn) && report_valid[p] && hold_room[p] && report[q].source == report[p].source
           |-> !report_ready[q]);
       end
     end
