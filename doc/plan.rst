@@ -273,12 +273,13 @@ path. A report granted in the cycle before its source turns crowded is still tak
 limit of the interface (each packet at most two sequences ahead of its source's oldest incomplete
 one) keeps the farthest entry at 14.
 
-Reports of one source at several planes' heads are taken one at a time. A tie turn names the plane
-that goes first, and it passes on once the named plane's report is taken. A report waiting at a
-plane's head is therefore passed by at most ``PLANES`` - 1 reports of its own source, whatever the
-other planes send behind them. Before release 2.2 plane 0 always went first, and a sender whose later
-packets all went to plane 0 could hold plane 1's report until the window filled behind its empty head
-and the next report fell out of it. The assertions ``tie_turn_to_waiting`` and ``tie_turn_first``
+Reports of one source at several planes' heads are taken one at a time. A tie turn orders the planes
+(one flop for each pair of planes), and a plane whose report is taken in a tie goes behind every other
+plane. A report waiting at a plane's head is therefore passed by at most ``PLANES`` - 1 reports of its
+own source, whatever the other planes send behind them and whichever planes the source leaves idle.
+Before release 2.2 plane 0 always went first, and a sender whose later packets all went to plane 0
+could hold plane 1's report until the window filled behind its empty head and the next report fell
+out of it. The assertions ``tie_turn_to_waiting`` and ``tie_turn_first``
 hold the bound in every run, at any plane count.
 
 Arrival order
