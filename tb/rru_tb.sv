@@ -109,7 +109,19 @@ module rru_tb;
   // +lag_beyond=N sets to N
   localparam int LAG_DISCARDS = 12;
   localparam int LAG_BEYOND = 13;
-  localparam int STALL_PHASES = 6;
+  // and its phases of an old report in plane 1's hold after a long stall: fab cycles after the old report's
+  // stamp at which plane 0 takes one report and then the rest, the reports that follow, the release timeout
+  // of the phase whose old report comes from a kill on an idle plane, and the core cycles that the planes
+  // then carry other sources' traffic and have to deliver it in
+  localparam int OLD_NEAR_CYCLES = 100;
+  localparam int OLD_FAR_CYCLES = 540;
+  localparam int OLD_FAR_REPORTS = 16;
+  localparam int OLD_KILL_TIMEOUT = 600;
+  localparam int OLD_TRAFFIC_CYCLES = 2000;
+  localparam int OLD_DELIVERY_CYCLES = 3000;
+  localparam int OLD_STOP_LIMIT = 200;
+  localparam int OLD_SEED = 1;
+  localparam int STALL_PHASES = 8;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
@@ -3323,6 +3335,17 @@ module rru_tb;
       power_up(1'b1, TIMEOUT_RESET);
       lag_discard_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      for (int kill = 0; kill < 2; kill++) begin
+        name = $sformatf("stall_old_%s_s%0d", kill ? "kill" : "held", OLD_SEED);
+        note($sformatf("%s: %s in plane 1's hold after a long stall with eg_ready low, with +seed=%0d", name,
+                       kill ? "a kill's report from an idle plane" : "a report held through the stall", OLD_SEED));
+        errors_before = errors;
+        restart(OLD_SEED);
+        power_up(1'b1, kill ? OLD_KILL_TIMEOUT : TIMEOUT_RESET);
+        old_report_traffic(name, kill);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+      end
     endtask
 
     static task test_full();
@@ -4228,6 +4251,194 @@ module rru_tb;
       plane_credit_figures(name);
       check_counters(name);
     endtask
+
+    // With eg_ready low a long packet stalls at the egress and plane 0 waits behind a discarded packet's
+    // report, as in the lag phases, while an old report sits in plane 1's hold: a packet of source 2 far
+    // beyond its window, held behind plane 0's older cells, or, with kill set, the report of a release
+    // timeout's kill on plane 1, which has been idle since the killed packet's first cell and so carries
+    // that cell's stamp. While the stall lasts, plane 0 takes one more far packet 100 fab cycles after the old
+    // stamp and 16 from 540 on. Once eg_ready rises, other sources send on plane 1 and then on both planes.
+    // The old report is older than every cell that follows it, so plane 0's hold, which takes the far
+    // packets behind it, must drain, and every packet of the other sources must leave.
+    static task old_report_traffic(input string name, input bit kill);
+      int stalled;
+      int id;
+      int old_id;
+      int near_id;
+      int far_ids [$];
+      int far_source;
+      int killed;
+      int generated_first;
+      int missing;
+      int cycles;
+      int stop_most;
+      int plane_most;
+      bit waiting;
+      real old_capture;
+      longint near_cycles;
+      longint far_cycles [2];
+      logic [15:0] expected;
+      logic [31:0] waits;
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      ready_mode = READY_LOW;
+      far_source = 2;
+      killed = 3;
+
+      // a released packet whose beats wait for eg_ready, and for the kill E + 1 of the killed source, so
+      // that its release timer starts before E's first cell
+      stalled = new_record({slice, 5'd0}, next_seq[0]++, 0, BEHIND_RELEASE_CELLS, rnd_between(1, 32));
+      for (int k = 0; k < BEHIND_RELEASE_CELLS; k++)
+        queue[0].push_back('{bits: build_cell(stalled, k), id: stalled, index: k, gap: 0});
+      expected = next_seq[killed];
+      if (kill) begin
+        next_seq[killed] += 2;
+        queue_packet(0, {slice, 5'(killed)}, expected + 16'd1, 1, rnd_between(1, 32), 1'b0);
+      end
+      wait_sent();
+      core_cycles(100);
+
+      // plane 0 waits behind a discarded packet's report
+      for (int d = 0; d < LAG_DISCARDS; d++) begin
+        id = new_record({slice, 5'd1}, next_seq[1]++, 0, MAX_CELLS, 32);
+        for (int k = 0; k < 2; k++)
+          queue[0].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
+      end
+      queue_packet(0, {slice, 5'd1}, next_seq[1]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      core_cycles(200);
+
+      // the old report's cell on plane 1, which is idle from then on until the stall ends
+      if (kill) begin
+        old_id = new_record({slice, 5'(killed)}, expected, 1, 2, 32);
+        queue[1].push_back('{bits: build_cell(old_id, 0), id: old_id, index: 0, gap: 0});
+      end else begin
+        old_id = far_packet(1, far_source, 0);
+      end
+      wait_sent();
+      old_capture = book[old_id].last_capture;
+
+      // far packets on plane 0, one within 512 fab cycles of the old stamp and the rest beyond
+      while ($realtime < old_capture + (OLD_NEAR_CYCLES - 2) * fab_period)
+        @(posedge fab_clk);
+      near_id = far_packet(0, far_source, 1);
+      wait_sent();
+      while ($realtime < old_capture + (OLD_FAR_CYCLES - 2) * fab_period)
+        @(posedge fab_clk);
+      for (int k = 0; k < OLD_FAR_REPORTS; k++)
+        far_ids.push_back(far_packet(0, far_source, 2 + k));
+      wait_sent();
+      near_cycles = longint'((book[near_id].last_capture - old_capture) / fab_period + 0.5);
+      far_cycles[0] = longint'((book[far_ids[0]].last_capture - old_capture) / fab_period + 0.5);
+      far_cycles[1] = longint'((book[far_ids[$]].last_capture - old_capture) / fab_period + 0.5);
+      note($sformatf("%s: far packets on plane 0 at %0d and at %0d to %0d fab cycles after the old report's cell",
+                     name, near_cycles, far_cycles[0], far_cycles[1]));
+      if (near_cycles < 1 || near_cycles > 511 || far_cycles[0] < 512 || far_cycles[1] - near_cycles > 511)
+        fail($sformatf("%s: far packets sent %0d and %0d to %0d fab cycles after the old report's cell", name,
+                       near_cycles, far_cycles[0], far_cycles[1]));
+
+      // the kill comes a release timeout after E + 1, and E's packet is then discarded on plane 1
+      if (kill) begin
+        while ($realtime < old_capture + (timeout_cycles + 100) * core_period)
+          core_cycles(10);
+        count_maybe(C_SKIP);
+        count_event(C_LOST);
+        doom(old_id);
+        context_state[1][killed] = S_DROPPING;
+        context_seq[1][killed] = expected;
+        context_long[1][killed] = 1'b0;
+      end
+      core_cycles(60);
+
+      // other sources send on plane 1 alone from shortly before the stall ends, so that its path holds
+      // cells younger than every far packet while plane 0's drains, then on both planes
+      generated_first = next_id;
+      generator_first_source = 4;
+      generator_sources = LOCAL_SOURCES - 4;
+      generator_max_cells = 8;
+      generator_plane_mask = 2;
+      generator_start = 1'b1;
+      core_cycles(100);
+      for (int p = 0; p < PLANES; p++) begin
+        stop_run[p] = 0;
+        stop_worst[p] = 0;
+      end
+      stop_measure = 1'b1;
+      ready_mode = READY_HIGH;
+      core_cycles(OLD_TRAFFIC_CYCLES / 2);
+      for (int p = 0; p < PLANES; p++)
+        gap_pct[p] = 40;
+      generator_plane_mask = '1;
+      core_cycles(OLD_TRAFFIC_CYCLES / 2);
+      generator_start = 1'b0;
+
+      // every packet of the other sources leaves, and the senders' queues empty
+      for (cycles = 0; cycles < OLD_DELIVERY_CYCLES; cycles += 10) begin
+        waiting = 1'b0;
+        for (int p = 0; p < PLANES; p++)
+          if (queue[p].size() > 0 || active[p].size() > 0 || send_time[p].size() > 0)
+            waiting = 1'b1;
+        for (int k = generated_first; k < next_id && !waiting; k++)
+          if (book[k].must && !book[k].delivered)
+            waiting = 1'b1;
+        if (!waiting)
+          break;
+        core_cycles(10);
+      end
+      stop_measure = 1'b0;
+      cfg_read(REG_HOLD_FULL, waits);
+      stop_most = 0;
+      plane_most = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        $display("FIGURE %s_plane%0d_stop_cycles %0d", name, p, stop_worst[p]);
+        if (stop_worst[p] > stop_most) begin
+          stop_most = stop_worst[p];
+          plane_most = p;
+        end
+      end
+      $display("FIGURE %s_hold_full %0d", name, waits);
+      if (waiting) begin
+        missing = 0;
+        for (int k = generated_first; k < next_id; k++)
+          if (book[k].must && !book[k].delivered) begin
+            if (missing == 0)
+              fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, %0d core cycles after the traffic ended", name,
+                             book[k].source, book[k].sequence_number, OLD_DELIVERY_CYCLES));
+            missing++;
+          end
+        fail($sformatf("%s: %0d packets never left, plane %0d returned no credit for %0d fab cycles with %0d cells out, HOLD_FULL %0d",
+                       name, missing, plane_most, stop_most, send_time[plane_most].size(), waits));
+        // the planes have stopped, so the phase ends here and the next one starts from a restart
+        for (int p = 0; p < PLANES; p++) begin
+          queue[p].delete();
+          active[p].delete();
+        end
+        foreach (book[k])
+          if (!book[k].delivered)
+            doom(k);
+        bench_defaults();
+        return;
+      end
+      if (stop_most > OLD_STOP_LIMIT)
+        fail($sformatf("%s: plane %0d returned no credit for %0d fab cycles after eg_ready rose, limit %0d", name,
+                       plane_most, stop_most, OLD_STOP_LIMIT));
+      drain(200);
+      bench_defaults();
+      credit_bound = CREDIT_LIMIT;
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
+    // a one-cell packet 100 or more sequences beyond its source's window, which is dropped once judged
+    static function int far_packet(input int plane, input int local_source, input int offset);
+      int id;
+      id = new_record({slice, 5'(local_source)}, next_seq[local_source] + 16'(100 + offset), plane, 1,
+                      rnd_between(1, 32));
+      make_optional(id);
+      count_maybe(C_WINDOW);
+      queue[plane].push_back('{bits: build_cell(id, 0), id: id, index: 0, gap: 0});
+      return id;
+    endfunction
 
     static function bit all_delivered(input int ids [$]);
       foreach (ids[k])
