@@ -127,9 +127,15 @@ module rru #(
   logic [PLANES-1:0]             event_cell_in;
   logic [PLANES-1:0]             plane_overrun;
   stamp_t                        fab_stamp;
+  stamp_t                        stamp_next;
+  stamp_step_t                   stamp_gray;
+  stamp_step_t                   stamp_gray_core;
+  stamp_step_t                   stamp_now;
   logic [PLANES-1:0]             path_busy;
   logic [PLANES-1:0]             path_unread;
   stamp_t [PLANES-1:0]           path_stamp;
+  logic [PLANES-1:0]             path_stale;
+  logic [PLANES-1:0]             report_stale;
 
   // reorder
   logic        kill_valid;
@@ -169,12 +175,29 @@ module rru #(
 
   // Cell stamps count fab cycles and restart only with the core, so that a
   // reset of fab_clk alone keeps them in arrival order across it.
+  assign stamp_next = fab_stamp + 1'b1;
+
   always_ff @(posedge fab_clk) begin
     if (core_reset_in_fab) begin
       fab_stamp <= '0;
+      stamp_gray <= '0;
     end else begin
-      fab_stamp <= fab_stamp + 1'b1;
+      fab_stamp <= stamp_next;
+      stamp_gray <= stamp_next[STAMP_BITS-1 -: STAMP_STEP_BITS] ^ (stamp_next[STAMP_BITS-1 -: STAMP_STEP_BITS] >> 1);
     end
+  end
+
+  // stamp count in core_clk, for the stamps' age
+  rru_sync #(
+    .WIDTH(STAMP_STEP_BITS)
+  ) u_stamp_sync (
+    .clk     (core_clk),
+    .data_in (stamp_gray),
+    .data_out(stamp_gray_core)
+  );
+
+  for (genvar i = 0; i < STAMP_STEP_BITS; i++) begin : gen_stamp_binary
+    assign stamp_now[i] = ^stamp_gray_core[STAMP_STEP_BITS-1:i];
   end
 
   for (genvar p = 0; p < PLANES; p++) begin : gen_plane
@@ -191,6 +214,7 @@ module rru #(
       .pl_valid         (pl_valid[p]),
       .pl_cell          (pl_cell[CELL_BITS*p +: CELL_BITS]),
       .stamp            (fab_stamp),
+      .stamp_now        (stamp_now),
       .pl_credit        (pl_credit[p]),
       .overrun_core     (plane_overrun[p]),
       .slice            (slice),
@@ -212,9 +236,11 @@ module rru #(
       .report_valid     (report_valid[p]),
       .report_ready     (report_ready[p]),
       .report           (report[p]),
+      .report_stale     (report_stale[p]),
       .path_busy        (path_busy[p]),
       .path_unread      (path_unread[p]),
       .path_stamp       (path_stamp[p]),
+      .path_stale       (path_stale[p]),
       .kill_valid       (kill_valid),
       .kill_source      (kill_source),
       .kill_sequence    (kill_sequence),
@@ -289,9 +315,12 @@ module rru #(
     .report_valid     (report_valid),
     .report_ready     (report_ready),
     .report           (report),
+    .report_stale     (report_stale),
     .path_busy        (path_busy),
     .path_unread      (path_unread),
     .path_stamp       (path_stamp),
+    .path_stale       (path_stale),
+    .stamp_now        (stamp_now),
     .kill_valid       (kill_valid),
     .kill_source      (kill_source),
     .kill_sequence    (kill_sequence),

@@ -15,6 +15,8 @@ module rru_ingress_context
   input  logic [39:0]    read_header,
   input  logic [255:0]   read_payload,
   input  stamp_t         read_stamp,
+  input  logic           read_stale,
+  input  stamp_step_t    stamp_now,
   output logic           read_taken,
   output logic           read_done,
 
@@ -33,6 +35,7 @@ module rru_ingress_context
   output report_t        report_data,
   output logic           stage_busy,
   output stamp_t         stage_stamp,
+  output logic           stage_stale,
 
   input  logic           kill_valid,
   input  logic [4:0]     kill_source,
@@ -735,15 +738,20 @@ module rru_ingress_context
   end
 
   // context stage registers
-  // a report made without a cell carries the stamp of the plane's last cell
+  // A report made without a cell carries the stamp of the plane's last cell,
+  // which may be old on an idle plane, so the stamp's age is kept up here.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       stage_busy <= 1'b0;
       stage_stamp <= '0;
+      stage_stale <= 1'b0;
     end else begin
       stage_busy <= s2_valid && s2_kind == OP_CELL;
       if (s2_valid && s2_kind == OP_CELL) begin
         stage_stamp <= read_stamp;
+        stage_stale <= read_stale;
+      end else if (stamp_stale(stage_stamp, stamp_now)) begin
+        stage_stale <= 1'b1;
       end
     end
   end

@@ -12,6 +12,7 @@ module rru_ingress_fifo
   input  logic         pl_valid,
   input  logic [295:0] pl_cell,
   input  stamp_t       stamp,
+  input  stamp_step_t  stamp_now,
   output logic         pl_credit,
   output logic         overrun_core,
 
@@ -22,6 +23,7 @@ module rru_ingress_fifo
   output logic [39:0]  read_header,
   output logic [255:0] read_payload,
   output stamp_t       read_stamp,
+  output logic         read_stale,
   output logic         cells_busy,
   output logic         cells_unread
 );
@@ -60,6 +62,16 @@ module rru_ingress_fifo
   logic [READ_BITS-1:0] read_fill;
   logic [READ_BITS-1:0] read_next_cell;
   logic [READ_BITS-1:0] read_oldest;
+
+  logic [4:0]         write_pointer_core;
+  logic [4:0]         unread;
+  logic [5:0]         cells_held;
+  logic [5:0]         cells_stale;
+  logic [5:0]         cells_stale_next;
+  logic [5:0]         cells_kept;
+  logic [4:0]         scan_unread;
+  stamp_t             scan_stamp;
+  logic               scan_hit;
 
   logic [4:0]         read_gray_fab;
   logic [4:0]         read_pointer_fab;
@@ -250,6 +262,50 @@ module rru_ingress_fifo
   assign cells_busy = read_count != '0;
   assign cells_unread = read_count == '0 && filled && !fab_reset_in_core;
 
+  // Stale cells, counted from the oldest over the read registers and then the
+  // unread entries. Stamps age in that order, so one cell is tested a cycle,
+  // the first that is not yet counted. Unread entries lie behind the
+  // synchronized write pointer, so their stamps are read like the FIFO's head.
+  for (genvar i = 0; i < 5; i++) begin : gen_write_binary
+    assign write_pointer_core[i] = ^write_gray_core[4:i];
+  end
+
+  assign unread = fab_reset_in_core ? 5'd0 : write_pointer_core - read_pointer;
+  assign cells_held = 6'(read_count) + 6'(unread);
+  assign scan_unread = 5'(cells_stale - 6'(read_count));
+
+  always_comb begin
+    if (cells_stale < 6'(read_count)) begin
+      scan_stamp = read_cell[READ_BITS'(read_oldest + READ_BITS'(cells_stale))][WORD_BITS-1:296];
+    end else begin
+      scan_stamp = storage[4'(read_pointer + scan_unread)][WORD_BITS-1:296];
+    end
+  end
+
+  assign scan_hit = cells_stale < cells_held && stamp_stale(scan_stamp, stamp_now);
+
+  // the oldest cell leaves at read_done, and a fab reset drops the unread ones
+  always_comb begin
+    cells_stale_next = cells_stale + 6'(scan_hit);
+    if (read_done && cells_stale_next != '0) begin
+      cells_stale_next = cells_stale_next - 6'd1;
+    end
+    cells_kept = 6'(read_count) - 6'(read_done);
+    if (fab_reset_in_core && cells_stale_next > cells_kept) begin
+      cells_stale_next = cells_kept;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      cells_stale <= '0;
+    end else begin
+      cells_stale <= cells_stale_next;
+    end
+  end
+
+  assign read_stale = cells_stale != '0;
+
   // credit return
   for (genvar i = 0; i < 5; i++) begin : gen_binary
     assign read_pointer_fab[i] = ^read_gray_fab[4:i];
@@ -298,6 +354,9 @@ module rru_ingress_fifo
 
   done_when_taken: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
     !read_done || read_count != read_waiting);
+
+  stale_cells_held: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
+    cells_stale <= cells_held || fab_reset_in_core);
 
   header_copy: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
     !read_valid || read_cell_next == read_cell[read_next_cell][39:0]);

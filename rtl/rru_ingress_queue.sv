@@ -13,6 +13,8 @@ module rru_ingress_queue
   output logic             report_room,
   input  logic             report_push,
   input  report_t          report_data,
+  input  logic             report_data_stale,
+  input  stamp_step_t      stamp_now,
 
   output logic [QUEUE_DEPTH-1:0] queue_valid,
   output logic [QUEUE_DEPTH-1:0][2:0] queue_bank,
@@ -26,8 +28,10 @@ module rru_ingress_queue
   output logic             report_valid,
   input  logic             report_ready,
   output report_t          report,
+  output logic             report_stale,
   output logic             reports_busy,
-  output stamp_t           reports_stamp
+  output stamp_t           reports_stamp,
+  output logic             reports_stale
 );
 
   localparam int REPORT_DEPTH = 16;
@@ -57,6 +61,11 @@ module rru_ingress_queue
   logic          report_take;
   logic [REPORT_BITS:0] report_head_next;
   report_t       report_next;
+  logic [REPORT_BITS:0] stored_stale;
+  logic [REPORT_BITS:0] stored_stale_next;
+  logic [REPORT_BITS:0] stored_stale_seen;
+  logic          scan_hit;
+  logic          pushed_stale;
 
   // entry states
   // an entry is claimed as its cell leaves the decide stage and is shown to
@@ -172,9 +181,42 @@ module rru_ingress_queue
     end
   end
 
+  // Stale reports, counted from the oldest stored one. One report is tested a
+  // cycle, the first that is not yet counted, and a report pushed stale makes
+  // every report ahead of it stale too.
+  assign scan_hit = stored_stale < report_count
+                    && stamp_stale(report_store[REPORT_BITS'(report_head + stored_stale)].stamp, stamp_now);
+  assign stored_stale_seen = stored_stale + (REPORT_BITS + 1)'(scan_hit);
+  assign pushed_stale = report_push && report_data_stale;
+
+  always_comb begin
+    stored_stale_next = stored_stale_seen;
+    if (report_take && report_clear && stored_stale_next != '0) begin
+      stored_stale_next = stored_stale_next - 1'b1;
+    end
+    if (pushed_stale) begin
+      stored_stale_next = report_count + 1'b1 - (REPORT_BITS + 1)'(report_take && report_clear);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      stored_stale <= '0;
+      report_stale <= 1'b0;
+    end else begin
+      stored_stale <= stored_stale_next;
+      if (report_take) begin
+        report_stale <= stored_stale_seen != '0 || pushed_stale;
+      end else if (pushed_stale || stamp_stale(report.stamp, stamp_now)) begin
+        report_stale <= 1'b1;
+      end
+    end
+  end
+
   // oldest report not yet taken by the reorder manager
   assign reports_busy = report_valid || report_count != '0;
   assign reports_stamp = report_valid ? report.stamp : report_store[report_head[REPORT_BITS-1:0]].stamp;
+  assign reports_stale = report_valid ? report_stale : stored_stale != '0;
 
   // checks wait for the first reset, because the flops hold anything before it
   bit checking;
@@ -197,6 +239,9 @@ module rru_ingress_queue
   // a word is written only into the entry claimed for it, before any grant
   fill_claimed: assert property (@(posedge core_clk) disable iff (!checking || core_reset !== 1'b0)
     !entry_fill || waiting[fill_entry]);
+
+  stale_reports_stored: assert property (@(posedge core_clk) disable iff (!checking || core_reset !== 1'b0)
+    stored_stale <= report_count);
 
   report_no_overflow: assert property (@(posedge core_clk) disable iff (!checking || core_reset !== 1'b0)
     !report_push || 32'(report_count) != REPORT_DEPTH);

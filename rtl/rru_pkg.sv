@@ -51,6 +51,29 @@ package rru_pkg;
     return difference[STAMP_BITS-1];
   endfunction
 
+  // Stamps age against the count's upper bits, which cross into core_clk Gray coded. A stamp turns
+  // stale 13 steps of 32 cycles after its own, 385 to 416 fab_clk cycles after the cell, and is found
+  // stale within about 60 more, well inside the 512 at which fresh stamps would compare wrongly. The
+  // count in core_clk lags the cells, so a difference of 26 steps or more is a stamp slightly ahead.
+  localparam int STAMP_STEP_BITS = 5;
+  localparam int STAMP_STALE_STEPS = 13;
+
+  typedef logic [STAMP_STEP_BITS-1:0] stamp_step_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic stamp_stale(input stamp_t stamp, input stamp_step_t now);
+    stamp_step_t steps;
+    steps = now - stamp[STAMP_BITS-1 -: STAMP_STEP_BITS];
+    return steps >= stamp_step_t'(STAMP_STALE_STEPS) && steps < stamp_step_t'(2 * STAMP_STALE_STEPS);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A stale stamp is older than any fresh one, and two stale ones are not ordered, so the relation
+  // has no cycle however long a cell waits. Fresh stamps lie less than 512 cycles apart.
+  function automatic logic stamp_older(input stamp_t a, input logic a_stale, input stamp_t b, input logic b_stale);
+    return !b_stale && (a_stale || stamp_before(a, b));
+  endfunction
+
   // packet handed from the reorder manager to the egress reader
   typedef struct packed {
     logic          discard;

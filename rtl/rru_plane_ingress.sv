@@ -16,6 +16,7 @@ module rru_plane_ingress
   input  logic                 pl_valid,
   input  logic [295:0]         pl_cell,
   input  stamp_t               stamp,
+  input  stamp_step_t          stamp_now,
   output logic                 pl_credit,
   output logic                 overrun_core,
 
@@ -41,9 +42,11 @@ module rru_plane_ingress
   output logic                 report_valid,
   input  logic                 report_ready,
   output report_t              report,
+  output logic                 report_stale,
   output logic                 path_busy,
   output logic                 path_unread,
   output stamp_t               path_stamp,
+  output logic                 path_stale,
 
   input  logic                 kill_valid,
   input  logic [4:0]           kill_source,
@@ -67,12 +70,15 @@ module rru_plane_ingress
   logic         report_push;
   report_t      report_data;
   stamp_t       read_stamp;
+  logic         read_stale;
   logic         cells_busy;
   logic         cells_unread;
   logic         stage_busy;
   stamp_t       stage_stamp;
+  logic         stage_stale;
   logic         reports_busy;
   stamp_t       reports_stamp;
+  logic         reports_stale;
 
   rru_ingress_fifo u_fifo (
     .fab_clk          (fab_clk),
@@ -85,6 +91,7 @@ module rru_plane_ingress
     .pl_valid         (pl_valid),
     .pl_cell          (pl_cell),
     .stamp            (stamp),
+    .stamp_now        (stamp_now),
     .pl_credit        (pl_credit),
     .overrun_core     (overrun_core),
     .ready            (ready),
@@ -94,6 +101,7 @@ module rru_plane_ingress
     .read_header      (read_header),
     .read_payload     (read_payload),
     .read_stamp       (read_stamp),
+    .read_stale       (read_stale),
     .cells_busy       (cells_busy),
     .cells_unread     (cells_unread)
   );
@@ -111,6 +119,8 @@ module rru_plane_ingress
     .read_header         (read_header),
     .read_payload        (read_payload),
     .read_stamp          (read_stamp),
+    .read_stale          (read_stale),
+    .stamp_now           (stamp_now),
     .read_taken          (read_taken),
     .read_done           (read_done),
     .offer_valid         (offer_valid),
@@ -126,6 +136,7 @@ module rru_plane_ingress
     .report_data         (report_data),
     .stage_busy          (stage_busy),
     .stage_stamp         (stage_stamp),
+    .stage_stale         (stage_stale),
     .kill_valid          (kill_valid),
     .kill_source         (kill_source),
     .kill_sequence       (kill_sequence),
@@ -144,6 +155,8 @@ module rru_plane_ingress
     .report_room         (report_room),
     .report_push         (report_push),
     .report_data         (report_data),
+    .report_data_stale   (stage_stale),
+    .stamp_now           (stamp_now),
     .queue_valid         (queue_valid),
     .queue_bank          (queue_bank),
     .grant               (grant),
@@ -155,18 +168,24 @@ module rru_plane_ingress
     .report_valid        (report_valid),
     .report_ready        (report_ready),
     .report              (report),
+    .report_stale        (report_stale),
     .reports_busy        (reports_busy),
-    .reports_stamp       (reports_stamp)
+    .reports_stamp       (reports_stamp),
+    .reports_stale       (reports_stale)
   );
 
   // Oldest cell on the plane's path to the reorder manager, in path order.
   // A path whose only cell is still unread counts as older than any report.
+  // The oldest cell is stale once any cell behind it is, since each part of
+  // the path finds its own stale cells.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       path_busy <= 1'b0;
       path_unread <= 1'b0;
       path_stamp <= '0;
+      path_stale <= 1'b0;
     end else begin
+      path_stale <= (reports_busy && reports_stale) || (stage_busy && stage_stale) || (cells_busy && read_stale);
       path_busy <= reports_busy || stage_busy || cells_busy || cells_unread;
       path_unread <= !reports_busy && !stage_busy && !cells_busy && cells_unread;
       if (reports_busy) begin

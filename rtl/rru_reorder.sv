@@ -8,9 +8,12 @@ module rru_reorder #(
   input  logic [PLANES-1:0]             report_valid,
   output logic [PLANES-1:0]             report_ready,
   input  rru_pkg::report_t [PLANES-1:0] report,
+  input  logic [PLANES-1:0]             report_stale,
   input  logic [PLANES-1:0]             path_busy,
   input  logic [PLANES-1:0]             path_unread,
   input  rru_pkg::stamp_t [PLANES-1:0]  path_stamp,
+  input  logic [PLANES-1:0]             path_stale,
+  input  rru_pkg::stamp_step_t          stamp_now,
   output logic                          kill_valid,
   output logic [4:0]                    kill_source,
   output logic [15:0]                   kill_sequence,
@@ -109,9 +112,11 @@ module rru_reorder #(
   logic [11:0]        r_upper_less_two [LANES];
   logic [LANES-1:0]   r_injected;
   logic [LANES-1:0]   r_older;
+  logic [LANES-1:0]   r_stale;
   logic [PLANES-1:0]  head_older;
   logic               inject_older;
   logic [LANES-1:0]   accepted_older;
+  logic [LANES-1:0]   accepted_stale;
   logic [LANES-1:0]   r_hold;
   logic [15:0]        r_next [LANES];
   logic [LANES-1:0]   r_complete;
@@ -179,6 +184,9 @@ module rru_reorder #(
   logic [PLANES-1:0] hold_room;
   logic [PLANES-1:0] hold_valid;
   report_t [PLANES-1:0] hold_head;
+  logic [PLANES-1:0] hold_head_stale;
+  logic [PLANES-1:0] hold_stale;
+  logic [PLANES-1:0][PLANES-1:0] hold_waits;
   logic [PLANES-1:0] hold_older;
   logic [PLANES-1:0] hold_in_window;
   logic [PLANES-1:0] hold_ready;
@@ -186,6 +194,7 @@ module rru_reorder #(
   logic [PLANES-1:0][2:0] inject_recent;
   logic [PLANES-1:0] hold_pending;
   report_t [PLANES-1:0] hold_pending_report;
+  logic [PLANES-1:0] hold_pending_stale;
   logic [PLANES-1:0] head_of_hold;
   logic [PLANES-1:0] inject_ok;
   logic              inject;
@@ -390,34 +399,41 @@ module rru_reorder #(
   // A report's arrival order is judged as it is granted, from registers, and
   // carried to the report stage. Paths only drain in the meantime, so the
   // answer stays on the safe side. A report now in the report stage may be
-  // going to a hold, so it counts as older too.
-  function automatic logic older_than(input stamp_t stamp, input int plane, input logic from_hold);
+  // going to a hold, so it counts as older too. Reports held from a head
+  // report's own plane, or in the report stage from it, left its path before
+  // it and are older whatever their stamps.
+  function automatic logic older_than(input stamp_t stamp, input logic stale, input int plane, input logic from_hold);
     logic found;
     found = 1'b0;
     for (int q = 0; q < PLANES; q++) begin
       if (q != plane) begin
-        found = found || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], stamp)));
+        found = found || (path_busy[q] && (path_unread[q] || stamp_older(path_stamp[q], path_stale[q], stamp, stale)))
+                      || (hold_valid[q] && stamp_older(hold_head[q].stamp, hold_stale[q], stamp, stale));
+      end else if (!from_hold) begin
+        found = found || hold_valid[q] || hold_pending[q];
       end
-      if (!(from_hold && q == plane)) begin
-        found = found || (hold_valid[q] && stamp_before(hold_head[q].stamp, stamp));
+      if (q != plane || from_hold) begin
+        found = found || (hold_pending[q] && stamp_older(hold_pending_report[q].stamp, hold_pending_stale[q], stamp, stale));
       end
-      found = found || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, stamp));
     end
     for (int l = 0; l < LANES; l++) begin
-      found = found || (r_valid[l] && stamp_before(r_report[l].stamp, stamp));
+      found = found || (r_valid[l] && ((!from_hold && r_plane[l] == 2'(plane))
+                                       || stamp_older(r_report[l].stamp, r_stale[l], stamp, stale)));
     end
     return found;
   endfunction
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      head_older[p] = older_than(report[p].stamp, p, 1'b0);
+      head_older[p] = older_than(report[p].stamp, report_stale[p], p, 1'b0);
     end
-    inject_older = older_than(inject_report.stamp, int'(inject_plane), 1'b1);
+    inject_older = older_than(inject_report.stamp, hold_stale[inject_plane], int'(inject_plane), 1'b1);
     for (int l = 0; l < LANES; l++) begin
       accepted_older[l] = (lane_grant[l] & head_older) != '0;
+      accepted_stale[l] = (lane_grant[l] & report_stale) != '0;
       if (l == LANES - 1 && LANES > 1 && inject) begin
         accepted_older[l] = accepted_older[l] || inject_older;
+        accepted_stale[l] = accepted_stale[l] || hold_stale[inject_plane];
       end
     end
   end
@@ -443,6 +459,7 @@ module rru_reorder #(
       r_upper_less[l] <= accepted_upper_less[l];
       r_upper_less_two[l] <= accepted_upper_less_two[l];
       r_older[l] <= accepted_older[l];
+      r_stale[l] <= accepted_stale[l];
       r_next[l] <= accepted_next[l];
     end
   end
@@ -577,14 +594,36 @@ module rru_reorder #(
     end
   end
 
+  // A hold's head is older than its pending push and than its plane's path,
+  // so it is stale once either of them is. A head waits for another plane
+  // while that plane's path, pending push or head is older than it.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      hold_stale[p] = hold_head_stale[p] || (hold_pending[p] && hold_pending_stale[p]) || (path_busy[p] && path_stale[p]);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      for (int q = 0; q < PLANES; q++) begin
+        hold_waits[p][q] = q != p
+                           && ((path_busy[q] && !path_unread[q]
+                                && stamp_older(path_stamp[q], path_stale[q], hold_head[p].stamp, hold_stale[p]))
+                               || (hold_valid[q] && stamp_older(hold_head[q].stamp, hold_stale[q], hold_head[p].stamp, hold_stale[p]))
+                               || (hold_pending[q]
+                                   && stamp_older(hold_pending_report[q].stamp, hold_pending_stale[q], hold_head[p].stamp, hold_stale[p])));
+      end
+    end
+  end
+
   for (genvar p = 0; p < PLANES; p++) begin : gen_hold
     report_t push_report;
+    logic    push_stale;
 
     always_comb begin
       push_report = '0;
+      push_stale = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         if (r_valid[l] && r_plane[l] == 2'(p) && !r_injected[l]) begin
           push_report = r_report[l];
+          push_stale = r_stale[l];
         end
       end
     end
@@ -596,25 +635,25 @@ module rru_reorder #(
       .reset      (reset),
       .push       (hold_push[p]),
       .push_report(push_report),
+      .push_stale (push_stale),
       .pop        (hold_pop[p]),
+      .stamp_now  (stamp_now),
       .room       (hold_room[p]),
       .pending    (hold_pending[p]),
       .pending_report(hold_pending_report[p]),
+      .pending_stale(hold_pending_stale[p]),
       .head_valid (hold_valid[p]),
-      .head       (hold_head[p])
+      .head       (hold_head[p]),
+      .head_stale (hold_head_stale[p])
     );
 
     // the head's judgement, registered, and dropped with every pop
     logic [15:0] head_offset;
 
     always_comb begin
-      hold_older[p] = 1'b0;
+      hold_older[p] = hold_waits[p] != '0;
       for (int q = 0; q < PLANES; q++) begin
-        if (q != p) begin
-          hold_older[p] = hold_older[p] || (path_busy[q] && (path_unread[q] || stamp_before(path_stamp[q], hold_head[p].stamp)))
-                          || (hold_valid[q] && stamp_before(hold_head[q].stamp, hold_head[p].stamp))
-                          || (hold_pending[q] && stamp_before(hold_pending_report[q].stamp, hold_head[p].stamp));
-        end
+        hold_older[p] = hold_older[p] || (q != p && path_busy[q] && path_unread[q]);
       end
       head_offset = hold_head[p].sequence_number - source_expected[hold_head[p].source];
       hold_in_window[p] = head_offset < 16'd16;
@@ -1032,6 +1071,33 @@ module rru_reorder #(
           tie_turn == PLANE_BITS'(p) && report_valid[p] && hold_room[p] && report[q].source == report[p].source
           |-> !report_ready[q]);
       end
+    end
+  end
+
+  // Stamps that are not stale lie less than 512 fab cycles behind the count,
+  // which keeps their order exact. A difference of 26 steps or more is a
+  // stamp slightly ahead of the count.
+  function automatic logic stamp_recent(input stamp_t stamp);
+    stamp_step_t steps;
+    steps = stamp_now - stamp[STAMP_BITS-1 -: STAMP_STEP_BITS];
+    return steps < stamp_step_t'(16) || steps >= stamp_step_t'(2 * STAMP_STALE_STEPS);
+  endfunction
+
+  for (genvar p = 0; p < PLANES; p++) begin : gen_stamp_check
+    fresh_hold_recent: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      hold_valid[p] && !hold_stale[p] |-> stamp_recent(hold_head[p].stamp));
+    fresh_path_recent: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      path_busy[p] && !path_unread[p] && !path_stale[p] |-> stamp_recent(path_stamp[p]));
+    fresh_report_recent: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      report_valid[p] && !report_stale[p] |-> stamp_recent(report[p].stamp));
+  end
+
+  // Each hold's head is the oldest report of its plane, so two holds that
+  // wait for each other's plane close a cycle that would stop both planes.
+  for (genvar p = 0; p < PLANES; p++) begin : gen_wait_check
+    for (genvar q = p + 1; q < PLANES; q++) begin : gen_pair
+      holds_wait_one_way: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+        !(hold_valid[p] && hold_valid[q] && hold_waits[p][q] && hold_waits[q][p]));
     end
   end
 

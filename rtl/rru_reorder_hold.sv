@@ -5,12 +5,16 @@ module rru_reorder_hold #(
   input  logic              reset,
   input  logic              push,
   input  rru_pkg::report_t  push_report,
+  input  logic              push_stale,
   input  logic              pop,
+  input  rru_pkg::stamp_step_t stamp_now,
   output logic              room,
   output logic              pending,
   output rru_pkg::report_t  pending_report,
+  output logic              pending_stale,
   output logic              head_valid,
-  output rru_pkg::report_t  head
+  output rru_pkg::report_t  head,
+  output logic              head_stale
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -22,6 +26,9 @@ module rru_reorder_hold #(
   logic [INDEX_BITS:0]   count_next;
   logic [INDEX_BITS-1:0] read_next;
   logic                  popping;
+  logic [INDEX_BITS:0]   stale_count;
+  logic [INDEX_BITS:0]   stale_next;
+  logic                  scan_hit;
 
   // Push and pop come late from the report stage, so both are registered
   // first and the storage moves a cycle later. The pending push is seen as
@@ -38,6 +45,7 @@ module rru_reorder_hold #(
 
   always_ff @(posedge clk) begin
     pending_report <= push_report;
+    pending_stale <= push_stale;
   end
 
   assign count_next = count + (INDEX_BITS + 1)'(pending) - (INDEX_BITS + 1)'(popping);
@@ -83,6 +91,32 @@ module rru_reorder_hold #(
     end
   end
 
+  // Stale entries, counted from the head. One entry is tested a cycle, the
+  // first that is not yet counted, and an entry written stale makes every
+  // entry ahead of it stale too. The head register follows the count.
+  assign scan_hit = stale_count < count
+                    && rru_pkg::stamp_stale(entries[INDEX_BITS'(read_index + stale_count)].stamp, stamp_now);
+
+  always_comb begin
+    stale_next = stale_count + (INDEX_BITS + 1)'(scan_hit);
+    if (popping && stale_next != '0) begin
+      stale_next = stale_next - 1'b1;
+    end
+    if (pending && pending_stale) begin
+      stale_next = count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_count <= '0;
+      head_stale <= 1'b0;
+    end else begin
+      stale_count <= stale_next;
+      head_stale <= stale_next != '0;
+    end
+  end
+
   // checks wait for the first reset, because the flops hold anything before it
   bit checking;
 
@@ -94,6 +128,7 @@ module rru_reorder_hold #(
 
   hold_no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !pending || popping || count != (INDEX_BITS + 1)'(DEPTH));
+  hold_stale_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) stale_count <= count);
   hold_pop_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !popping || head_valid);
 
 endmodule
