@@ -164,6 +164,12 @@ scheme = "synchroniser"
 from = ["gen_plane[*].u_ingress.u_context.ready", "gen_plane[*].u_ingress.u_fifo.read_gray", "gen_plane[*].u_ingress.u_fifo.write_gray", "u_cfg_port.acknowledge", "u_cfg_port.request"]
 reason = "Gray-coded FIFO pointers, the ready flag and the register port's four-phase handshake, each through two flops"
 
+# the stamp count's upper bits cross from fab_clk into core_clk to age the stamps
+[[crossing]]
+scheme = "synchroniser"
+from = ["stamp_gray"]
+reason = "Gray-coded upper bits of the stamp count, which change one bit every 32 fab_clk cycles, through two flops"
+
 # the overrun level of each plane crosses from fab_clk into core_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -201,4 +207,4 @@ reason = "held in the core domain while the acknowledge is high, and sampled onl
 [[crossing]]
 scheme = "qualified"
 from = ["gen_plane[*].u_ingress.u_fifo.gen_entry[*].word"]
-reason = "FIFO entries are read only behind the synchronized Gray write pointer, and stay unchanged until the read pointer passes them"
+reason = "FIFO entries, and the stamps that the stale cell count tests, are read only behind the synchronized Gray write pointer, and stay unchanged until the read pointer passes them"
