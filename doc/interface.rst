@@ -302,9 +302,10 @@ other planes' sources before one to its own. A report waiting at a plane's head 
 
 The window limit is kept at the ports, while the reports reach the windows through paths of different
 depth. A packet that completes within the limit is therefore never discarded because its report
-arrived ahead of an older report of its source on another plane: a report outside its window is set
-aside in its plane's hold while an older cell is still on another plane's path or in a hold, and is
-judged once it is not (see Window). The plane goes on with the reports behind it. The hold takes 8 x
+arrived ahead of an older report of its source on another plane, within the bound given under Window: a
+report outside its window is set aside in its plane's hold while an older cell is still on another
+plane's path or in a hold, and is judged once it is not (see Window). The plane goes on with the
+reports behind it. The hold takes 8 x
 ``PLANES`` reports and takes a plane's reports while three entries are free, so it covers any lag
 during which the lagging source sends at most 13 packets
 beyond its window on the other plane at two planes. A longer lag, which needs a single source sending
@@ -744,9 +745,12 @@ complete or lost. A completed packet of sequence t has the distance d = (t - E) 
    * - d of 16 or more otherwise
      - discarded (``DROP_WINDOW``), which covers packets behind E
 
-A cell is older than another when it was on ``pl_valid`` in an earlier ``fab_clk`` cycle. A held
-report is judged by the same table once it leaves its hold, and held reports leave in the order in
-which their last cells were on ``pl_valid``, over all planes. A report that is discarded for d of 16
+A cell is older than another when it was on ``pl_valid`` in an earlier ``fab_clk`` cycle. This order is
+exact while either of two cells was on ``pl_valid`` at most 384 ``fab_clk`` cycles before they are
+compared. When both waited longer, as behind a long stretch of ``eg_ready`` low, a report with d of 16
+or more may be judged, and discarded, ahead of an older report of its source, and no wait stops a plane.
+A held report is judged by the same table once it leaves its hold, and held reports leave in the order
+in which their last cells were on ``pl_valid``, over all planes. A report that is discarded for d of 16
 to 31 with entry E empty and no older cell left anywhere shows E lost on its way. Its source's later
 reports with d of 16 or more are then judged at once, until E advances or its entry fills. A packet
 lost at ingress (a bad last cell, a ``RESYNC``) therefore delays its source's later packets outside the

@@ -291,8 +291,18 @@ of ``fab_clk`` cycles that all planes share, and every report carries the stamp 
 it (a report made without a cell, after a kill or a context timeout, carries the plane's last cell's
 stamp). Each plane registers the stamp of the oldest cell on its path: the report queue's head if the
 queue holds a report, else the cell in the context stage, else the oldest cell in the read registers,
-else the crossing FIFO's head. Paths are in order, so that cell is the oldest one on the path. Stamps
-compare modulo 1,024, which is exact while two stamps lie less than 512 ``fab_clk`` cycles apart.
+else the crossing FIFO's head. Paths are in order, so that cell is the oldest one on the path.
+
+Nothing bounds how long a cell or report waits while ``eg_ready`` holds the egress back, so stamps also
+age. The count's upper five bits cross into ``core_clk`` Gray coded, each part that holds stamps in
+arrival order (read registers with the unread FIFO entries, report queue, hold) counts its stale entries
+from the oldest, testing one a cycle, and the single registers keep a stale bit. A stamp turns stale 385
+to 416 ``fab_clk`` cycles after its cell and is found within about 60 more. A stale stamp is older than
+every fresh one and two stale ones are not ordered, while fresh stamps lie less than 512 cycles apart
+and compare modulo 1,024. The order is therefore exact while either of two cells has waited at most 384
+``fab_clk`` cycles, and it has no cycle however long they wait. After a longer wait of both, a report
+beyond its window can be judged, and dropped, ahead of an older report of its source. Reports held from
+a report's own plane count as older than it whatever their stamps.
 
 A report outside its window is not judged at once when an older cell is still on another plane's path
 or in a hold, or when it lands 16 to 31 ahead while entry E is complete or lost and releases go on, so
