@@ -4257,9 +4257,9 @@ module rru_tb;
     // beyond its window, held behind plane 0's older cells, or, with kill set, the report of a release
     // timeout's kill on plane 1, which has been idle since the killed packet's first cell and so carries
     // that cell's stamp. While the stall lasts, plane 0 takes one more far packet 100 fab cycles after the old
-    // stamp and 16 from 540 on. Once eg_ready rises, other sources send on plane 1 and then on both planes.
-    // The old report is older than every cell that follows it, so plane 0's hold, which takes the far
-    // packets behind it, must drain, and every packet of the other sources must leave.
+    // stamp and 16 from 540 on. From shortly before eg_ready rises, other sources send on plane 1 and then
+    // on both planes. The old report is older than every cell that follows it, so plane 0's hold, which
+    // takes the far packets behind it, must drain, and every packet of the other sources must leave.
     static task old_report_traffic(input string name, input bit kill);
       int stalled;
       int id;
