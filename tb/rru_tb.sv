@@ -111,6 +111,16 @@ module rru_tb;
   localparam int LAG_BEYOND = 13;
   localparam int STALL_PHASES = 6;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
+  // the full run's slot phases: six sources send one long packet each on plane 0, interleaved cell by cell
+  // at the full rate, while plane 1 carries short packets of the other sources, once at each core period.
+  // The seed is one at which release 2.3 returns plane 0's credits up to 14 fab cycles late at 678 ps.
+  localparam int SLOT_PHASES = 2;
+  localparam int SLOT_PERIOD_PS [SLOT_PHASES] = '{645, 678};
+  localparam int SLOT_SOURCES = 6;
+  localparam int SLOT_CELLS = 101;
+  localparam int SLOT_OTHER_PCT = 40;
+  localparam int SLOT_SEED = 5;
+  localparam real SLOT_PHASE_DEADLINE_NS = 20000.0;
 
   // cells in flight that keep FREE_SLOTS clear of RESERVE, so no packet is refused in a clean run
   localparam int BACKLOG_LIMIT = SLOTS_IDLE - 256 - 100;
@@ -3394,6 +3404,66 @@ module rru_tb;
       credit_check = 1'b1;
       check_counters("overload");
       check_idle("overload at rest");
+      slot_phases();
+    endtask
+
+    // each at its own core period after a restart
+    static task slot_phases();
+      string name;
+      int errors_before;
+      real run_period;
+      run_period = core_period;
+      for (int k = 0; k < SLOT_PHASES; k++) begin
+        name = $sformatf("full_slot_p%0d", SLOT_PERIOD_PS[k]);
+        core_period = SLOT_PERIOD_PS[k] / 1000.0;
+        note($sformatf("%s: %0d interleaved packets of %0d cells on plane 0 at %0.3f ns, with +seed=%0d", name,
+                       SLOT_SOURCES, SLOT_CELLS, core_period, SLOT_SEED));
+        errors_before = errors;
+        restart(SLOT_SEED);
+        power_up(1'b1, TIMEOUT_RESET);
+        slot_traffic(name);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+      end
+      core_period = run_period;
+    endtask
+
+    // Cell k of every long packet goes before cell k + 1 of any, one a fab cycle, so consecutive cells
+    // belong to different sources and the bank that a cell's slot must avoid changes from one core cycle to
+    // the next. Plane 1 sends 3- to 10-cell packets of the other sources at about 0.4 cells per fab cycle.
+    // The traffic stays within the window limit, so every credit keeps the 10-cycle bound.
+    static task slot_traffic(input string name);
+      int ids [SLOT_SOURCES];
+      int other_cells;
+      int other_gap;
+      int id;
+      int l;
+      logic [31:0] data;
+      phase_credits_clear();
+      ready_mode = READY_HIGH;
+      for (int j = 0; j < SLOT_SOURCES; j++)
+        ids[j] = new_record({slice, 5'(j)}, next_seq[j]++, 0, SLOT_CELLS, rnd_between(1, 32));
+      for (int k = 0; k < SLOT_CELLS; k++)
+        for (int j = 0; j < SLOT_SOURCES; j++)
+          queue[0].push_back('{bits: build_cell(ids[j], k), id: ids[j], index: k, gap: 0});
+      other_cells = 0;
+      l = SLOT_SOURCES;
+      while (other_cells * 100 < SLOT_OTHER_PCT * SLOT_SOURCES * SLOT_CELLS) begin
+        id = new_record({slice, 5'(l)}, next_seq[l]++, 1, rnd_between(3, 10), rnd_between(1, 32));
+        for (int k = 0; k < book[id].cells; k++) begin
+          other_gap = rnd_between(1, 200 / SLOT_OTHER_PCT - 1);
+          queue[1].push_back('{bits: build_cell(id, k), id: id, index: k, gap: other_gap});
+        end
+        other_cells += book[id].cells;
+        l = l == LOCAL_SOURCES - 1 ? SLOT_SOURCES : l + 1;
+      end
+      wait_sent();
+      cfg_read(REG_STATUS, data);
+      note($sformatf("%s: FREE_SLOTS %0d after the last cell", name, data[26:16]));
+      drain(200);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      check_counters(name);
+      check_idle({name, " at rest"});
     endtask
 
     static task test_regs();
@@ -4824,6 +4894,8 @@ module rru_tb;
       deadline_ns += test_name == "ready" ? READY_PHASES * READY_PHASE_DEADLINE_NS : STALL_PHASES * STALL_PHASE_DEADLINE_NS;
     if (run_phases && test_name == "stall")
       deadline_ns += (LAG_PHASES + 1) * LAG_PHASE_DEADLINE_NS;
+    if (test_name == "full")
+      deadline_ns += SLOT_PHASES * SLOT_PHASE_DEADLINE_NS;
     if ($value$plusargs("deadline_ns=%f", deadline_ns))
       ;
     while ($realtime < deadline_ns)
