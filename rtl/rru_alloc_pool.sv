@@ -9,6 +9,7 @@ module rru_alloc_pool #(
   // refill of one plane's offer
   input  logic        refill_take,
   output logic        refill_ready,
+  output logic        nearly_full,
   output logic [7:0]  refill_address,
 
   // slot returned by the egress reader
@@ -84,6 +85,7 @@ module rru_alloc_pool #(
                & level <= (INDEX_BITS + 1)'(POP_LEVEL);
   assign fresh = !fresh_done & level <= (INDEX_BITS + 1)'(PUSH_LEVEL - 2);
   assign refill_ready = level != '0 & !push;
+  assign nearly_full = level >= (INDEX_BITS + 1)'(DEPTH - 1);
 
   // an urgent push comes with a paused chase, so only a plain one is cancelled
   assign push_done = push & !link_cancel;

@@ -50,7 +50,17 @@ module rru_allocator #(
   logic [PLANES-1:0][1:0][WAYS-1:0]       fill_way;
   logic [PLANES-1:0][1:0]                 fill;
   logic [PLANES-1:0][1:0][WAYS-1:0]       way_clash;
+  logic [PLANES-1:0]                      spare_valid;
+  slot_t [PLANES-1:0]                     spare_slot;
+  logic [PLANES-1:0][WAYS-1:0]            spare_way;
+  logic [PLANES-1:0][WAYS-1:0]            spare_clash;
+  logic [PLANES-1:0][WAYS-1:0]            spare_usable;
+  logic [PLANES-1:0][WAYS-1:0]            spare_prefer;
+  logic [PLANES-1:0]                      spare_fill;
+  logic [PLANES-1:0]                      spare_ready;
+  slot_t [PLANES-1:0]                     spare_next;
   logic [BANKS-1:0]                       refill_ready;
+  logic [BANKS-1:0]                       nearly_full;
   logic [BANKS-1:0]                       refill_take;
   logic [BANKS-1:0][7:0]                  refill_address;
   logic [BANKS-1:0]                       full;
@@ -93,11 +103,32 @@ module rru_allocator #(
       end
     end
 
+    // spare slot, loaded only while both offers are held, so that it never
+    // competes with an offer's fill for a way. a pool one slot short of full
+    // goes first, because a slot returned to a full pool pauses the chase
+    for (int p = 0; p < PLANES; p++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        spare_clash[p][w] = |(candidate[p][w] & (decode_bank(offer_slot[p][0][10:8])
+                                                 | decode_bank(offer_slot[p][1][10:8])));
+        spare_usable[p][w] = &offer_valid[p] && !spare_valid[p] && way_ready[p][w] && !spare_clash[p][w];
+        spare_prefer[p][w] = spare_usable[p][w] && |(candidate[p][w] & nearly_full);
+      end
+      spare_way[p] = lowest(spare_prefer[p] != '0 ? spare_prefer[p] : spare_usable[p]);
+      spare_next[p] = spare_slot[p];
+      for (int w = 0; w < WAYS; w++) begin
+        if (spare_way[p][w]) begin
+          spare_next[p] = {way_bank[p][w], way_address[p][w]};
+        end
+      end
+      spare_fill[p] = |spare_way[p];
+      spare_ready[p] = spare_valid[p] | spare_fill[p];
+    end
+
     for (int b = 0; b < BANKS; b++) begin
       refill_take[b] = 1'b0;
       for (int p = 0; p < PLANES; p++) begin
         for (int w = 0; w < WAYS; w++) begin
-          refill_take[b] |= candidate[p][w][b] & way_take[p][w];
+          refill_take[b] |= candidate[p][w][b] & (way_take[p][w] | spare_way[p][w]);
         end
       end
     end
@@ -109,6 +140,7 @@ module rru_allocator #(
       .reset          (reset),
       .refill_take    (refill_take[b]),
       .refill_ready   (refill_ready[b]),
+      .nearly_full    (nearly_full[b]),
       .refill_address (refill_address[b]),
       .return_valid   (return_valid & return_bank[b]),
       .return_address (return_address),
@@ -128,11 +160,14 @@ module rru_allocator #(
   assign return_ready = !(|(return_bank & full));
 
   // offer registers
-  // a taken offer is cleared at the take and refilled in the next cycle,
-  // because offer_take comes late and may only reach flops
+  // offer_take comes late and may only reach flops, so the spare, or the
+  // slot loaded into it in that cycle, replaces a taken offer at the take
+  // edge. a take with no spare clears the offer, which is refilled in the
+  // next cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       offer_valid <= '0;
+      spare_valid <= '0;
       for (int p = 0; p < PLANES; p++) begin
         for (int w = 0; w < WAYS; w++) begin
           candidate[p][w] <= BANKS'(1) << (p * WAYS + w);
@@ -141,8 +176,9 @@ module rru_allocator #(
     end else begin
       for (int p = 0; p < PLANES; p++) begin
         for (int k = 0; k < 2; k++) begin
-          offer_valid[p][k] <= (offer_valid[p][k] & !offer_take[p][k]) | fill[p][k];
+          offer_valid[p][k] <= offer_take[p][k] ? spare_ready[p] : offer_valid[p][k] | fill[p][k];
         end
+        spare_valid[p] <= spare_ready[p] && offer_take[p] == 2'b00;
         for (int w = 0; w < WAYS; w++) begin
           candidate[p][w] <= {candidate[p][w][BANKS-2:0], candidate[p][w][BANKS-1]};
         end
@@ -153,11 +189,17 @@ module rru_allocator #(
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLANES; p++) begin
       for (int k = 0; k < 2; k++) begin
+        if (offer_take[p][k]) begin
+          offer_slot[p][k] <= spare_next[p];
+        end
         for (int w = 0; w < WAYS; w++) begin
           if (fill_way[p][k][w]) begin
             offer_slot[p][k] <= {way_bank[p][w], way_address[p][w]};
           end
         end
+      end
+      if (spare_fill[p]) begin
+        spare_slot[p] <= spare_next[p];
       end
     end
   end
@@ -187,6 +229,11 @@ module rru_allocator #(
       $onehot0(offer_take[p]) && (offer_take[p] & ~offer_valid[p]) == '0);
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       &offer_valid[p] |-> offer_slot[p][0][10:8] != offer_slot[p][1][10:8]);
+
+    // a spare is held only beside two offers, and in a third bank
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      spare_valid[p] |-> &offer_valid[p] && spare_slot[p][10:8] != offer_slot[p][0][10:8]
+                         && spare_slot[p][10:8] != offer_slot[p][1][10:8]);
   end
 
   // candidates stay apart, and no slot is offered twice or returned while
@@ -194,9 +241,10 @@ module rru_allocator #(
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     candidates_apart(candidate));
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    offers_apart(offer_valid, offer_slot));
+    offers_apart(offer_valid, offer_slot, spare_valid, spare_slot));
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    return_valid |-> !offered(slot_t'({encode_bank(return_bank), return_address}), offer_valid, offer_slot));
+    return_valid |-> !offered(slot_t'({encode_bank(return_bank), return_address}), offer_valid, offer_slot,
+                              spare_valid, spare_slot));
 
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     free_slots <= 11'(BANKS * BANK_SLOTS));
@@ -215,13 +263,16 @@ module rru_allocator #(
     end
   endfunction
 
+  // a plane's spare counts as its third offer
   function automatic logic offers_apart(input logic [PLANES-1:0][1:0] valid,
-                                        input slot_t [PLANES-1:0][1:0] slots);
+                                        input slot_t [PLANES-1:0][1:0] slots,
+                                        input logic [PLANES-1:0] spares_valid,
+                                        input slot_t [PLANES-1:0] spares);
     offers_apart = 1'b1;
-    for (int i = 0; i < 2 * PLANES; i++) begin
-      for (int j = i + 1; j < 2 * PLANES; j++) begin
-        if (valid[i / 2][i % 2] && valid[j / 2][j % 2]
-            && slots[i / 2][i % 2] == slots[j / 2][j % 2]) begin
+    for (int i = 0; i < 3 * PLANES; i++) begin
+      for (int j = i + 1; j < 3 * PLANES; j++) begin
+        if (held(i, valid, spares_valid) && held(j, valid, spares_valid)
+            && slot_of(i, slots, spares) == slot_of(j, slots, spares)) begin
           offers_apart = 1'b0;
         end
       end
@@ -229,13 +280,33 @@ module rru_allocator #(
   endfunction
 
   function automatic logic offered(input slot_t slot, input logic [PLANES-1:0][1:0] valid,
-                                   input slot_t [PLANES-1:0][1:0] slots);
+                                   input slot_t [PLANES-1:0][1:0] slots,
+                                   input logic [PLANES-1:0] spares_valid,
+                                   input slot_t [PLANES-1:0] spares);
     offered = 1'b0;
-    for (int p = 0; p < PLANES; p++) begin
-      for (int k = 0; k < 2; k++) begin
-        if (valid[p][k] && slots[p][k] == slot) begin
-          offered = 1'b1;
-        end
+    for (int i = 0; i < 3 * PLANES; i++) begin
+      if (held(i, valid, spares_valid) && slot_of(i, slots, spares) == slot) begin
+        offered = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic held(input int index, input logic [PLANES-1:0][1:0] valid,
+                                input logic [PLANES-1:0] spares_valid);
+    return index % 3 == 2 ? spares_valid[index / 3] : valid[index / 3][index % 3];
+  endfunction
+
+  function automatic slot_t slot_of(input int index, input slot_t [PLANES-1:0][1:0] slots,
+                                    input slot_t [PLANES-1:0] spares);
+    return index % 3 == 2 ? spares[index / 3] : slots[index / 3][index % 3];
+  endfunction
+
+  function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] ways);
+    lowest = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (ways[w]) begin
+        lowest = '0;
+        lowest[w] = 1'b1;
       end
     end
   endfunction
