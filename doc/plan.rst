@@ -90,7 +90,7 @@ Units
    * - allocator (``rru_allocator``)
      - 1
      - per bank a free list threaded through its link macro, a pool of 8 ready slots and a counter of
-       never-used addresses, slot offers to the planes, free-slot count
+       never-used addresses, two slot offers and a spare slot per plane, free-slot count
    * - reorder manager (``rru_reorder``)
      - 1
      - per-source windows, expected sequences, synchronized flags and timers in flops, reorder entries
@@ -162,10 +162,17 @@ Allocation
 
 Every cell takes one slot as the next tail of its packet. The allocator offers each plane two ready
 slots from two different banks, and the plane takes the one whose bank differs from the cell's own
-slot. Offers rotate over the banks. Each bank keeps a pool of up to 8 ready slots in flops. A pool with
-2 or fewer slots pops its free list, and a pool with 7 or more pushes three slots onto it in a cycle
-when its link macro is otherwise idle. After a core reset each bank first hands out its 256 addresses
-from a counter, so no list needs initializing. The free-slot count is a registered counter.
+slot. Offers rotate over the banks. Each plane also holds a spare slot in a third bank, loaded from
+its candidate pools while both offers are held, and a taken offer is replaced at the take by the spare
+or by the slot that fills the spare in that cycle. The decide stage therefore finds two offers in two
+banks in every cycle, one of which suits its cell, and can take a cell in every core cycle. A take
+that finds no spare (both candidate banks held by the offers, or their pools not ready) leaves one
+offer for the next cycle, which may cost the next cell a cycle. The spare comes first from a candidate
+pool that is one slot short of full, because a slot returned to a full pool pauses the chase. Each
+bank keeps a pool of up to 8 ready slots in flops. A pool with 2 or fewer slots pops its free list,
+and a pool with 7 or more pushes three slots onto it in a cycle when its link macro is otherwise idle.
+After a core reset each bank first hands out its 256 addresses from a counter, so no list needs
+initializing. The free-slot count is a registered counter.
 
 Cell buffer
 -----------
@@ -555,9 +562,12 @@ within the 32 cycles.
 
 The same averaging for the cells of all planes together at one per core cycle lets 32 cells arrive in
 no less than 24.8 cycles, while the egress sends 24.8 of them, so fewer than 10 items ever wait in the
-release queue and no completion of E is stored for want of room. The decide stage then waits only for
-a slot offer now and then, a cycle at a time, each read is taken within the margin above, and every
-credit returns by cycle t + 10.
+release queue and no completion of E is stored for want of room. The decide stage takes a cell in
+every core cycle while the pools hold slots (see Allocation), above a plane's 0.645 cells per core
+cycle (0.678 at 678 ps), so it waits for a slot only after a take that found no spare, a cycle at a
+time. Each read is then taken within the margin above, and every credit returns by cycle t + 10.
+Without the spare, one offer would be left after each take, and six sources interleaved on one plane
+would hold the stage to about two cells in three core cycles, below a plane's rate at 678 ps.
 
 Saturating the windows
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -709,6 +719,12 @@ must leave in order, no window may drop one and every credit must meet its bound
 (``+test=ready +phases``) repeats its bursty ``eg_ready`` at seeds 2, 4, 5, 8 and 10 and holds every
 credit to t + 10. The stall run's phases fail on release 2.1's reorder manager, and the ready run's on
 a wait held without its 7-cycle lapse (run record "Release 2.2 reorder hazards").
+
+The full run (``+test=full``) ends with two slot phases, at 645 and 678 ps, each after a restart at
+seed 5. Six sources interleave one 101-cell packet each on plane 0, cell by cell at its full rate,
+while plane 1 carries 3- to 10-cell packets of the other sources at about 0.4 cells per fab cycle.
+Every credit is held to t + 10, and every one returns by t + 7 (t + 6 at 645 ps). The 678 ps phase
+fails on release 2.3's allocator, which has no spare slot, with credits up to t + 14.
 
 The testbench holds each cell to the bound of the regime that its traffic falls in, which it knows
 from what it sends. The reference case ``one_cell`` sends one-cell packets at the full rate of every
