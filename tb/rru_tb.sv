@@ -121,6 +121,9 @@ module rru_tb;
   // +lag_beyond=N sets to N
   localparam int LAG_DISCARDS = 12;
   localparam int LAG_BEYOND = 13;
+  // and, at three planes or more, that lag in rounds after one power-up, so that over the phase plane 1's
+  // hold takes more reports than its 8 x PLANES entries and than the next power of two
+  localparam int LAG_ROUNDS = 8 * PLANES / LAG_BEYOND + 2;
   // and its phases of an old report in plane 1's hold after a long stall: fab cycles after the old report's
   // stamp at which plane 0 takes one report and then the rest, the reports that follow, the release timeout
   // of the phase whose old report comes from a kill on an idle plane, and the core cycles that the planes
@@ -4846,6 +4849,85 @@ module rru_tb;
       check_counters(name);
     endtask
 
+    // The lag behind a discarded packet's report, repeated with a source of its own in each round and no
+    // reset between rounds. Each round holds its source's LAG_BEYOND reports beyond the window on plane 1
+    // until eg_ready rises, so over the rounds that hold takes more reports than it has entries.
+    static task lag_rounds_traffic(input string name);
+      int id;
+      int stalled;
+      int ids [$];
+      int discarding;
+      int late;
+      int missing;
+      logic [31:0] drops_before;
+      logic [31:0] drops;
+      logic [31:0] waits;
+      cfg_read(REG_DROP_WINDOW, drops_before);
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+      discarding = 1;
+      missing = 0;
+      for (int round = 0; round < LAG_ROUNDS; round++) begin
+        ready_mode = READY_LOW;
+        stalled = new_record({slice, 5'd0}, next_seq[0]++, 0, BEHIND_RELEASE_CELLS, rnd_between(1, 32));
+        for (int k = 0; k < BEHIND_RELEASE_CELLS; k++)
+          queue[0].push_back('{bits: build_cell(stalled, k), id: stalled, index: k, gap: 0});
+        wait_sent();
+        core_cycles(100);
+
+        for (int d = 0; d < LAG_DISCARDS; d++) begin
+          id = new_record({slice, 5'(discarding)}, next_seq[discarding]++, 0, MAX_CELLS, 32);
+          for (int k = 0; k < 2; k++)
+            queue[0].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
+        end
+        queue_packet(0, {slice, 5'(discarding)}, next_seq[discarding]++, 1, rnd_between(1, 32), 1'b0);
+
+        late = 2 + round;
+        ids.delete();
+        for (int j = 0; j < 16 + LAG_BEYOND; j++)
+          ids.push_back(new_record({slice, 5'(late)}, next_seq[late] + 16'(j), j == 0 ? 0 : 1, 1, rnd_between(1, 32)));
+        next_seq[late] += 16'(16 + LAG_BEYOND);
+        queue[0].push_back('{bits: build_cell(ids[0], 0), id: ids[0], index: 0, gap: 0});
+        for (int j = 1; j < 16 + LAG_BEYOND; j++) begin
+          if (j >= 3)
+            send_after[ids[j]] = ids[0];
+          queue[1].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
+        end
+        wait_sent();
+        send_after.delete();
+        core_cycles(200);
+
+        ready_mode = READY_HIGH;
+        for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+          @(posedge core_clk);
+        foreach (ids[j])
+          if (!book[ids[j]].delivered) begin
+            if (missing < 4)
+              fail($sformatf("%s: source 0x%02h sequence 0x%04h never left in round %0d, sent on plane %0d while E 0x%04h waited on plane 0",
+                             name, book[ids[j]].source, book[ids[j]].sequence_number, round, book[ids[j]].plane,
+                             book[ids[0]].sequence_number));
+            doom(ids[j]);
+            missing++;
+          end
+        drain(200);
+      end
+
+      // the counters from the phase's power-up
+      cfg_read(REG_DROP_WINDOW, drops);
+      cfg_read(REG_HOLD_FULL, waits);
+      $display("FIGURE %s_drop_window %0d", name, drops - drops_before);
+      $display("FIGURE %s_hold_full %0d", name, waits);
+      $display("FIGURE %s_lost_packets %0d", name, missing);
+      if (drops != drops_before)
+        fail($sformatf("%s: DROP_WINDOW rose by %0d, expected 0", name, drops - drops_before));
+      if (waits != 0)
+        fail($sformatf("%s: HOLD_FULL is %0d with %0d reports beyond the window held on plane 1 in each round, expected 0",
+                       name, waits, LAG_BEYOND));
+      credit_bound = CREDIT_LIMIT;
+      plane_credit_figures(name);
+      check_counters(name);
+    endtask
+
     // a one-cell packet 100 or more sequences beyond its source's window, which is dropped once judged
     static function int far_packet(input int plane, input int local_source, input int offset);
       int id;
@@ -4864,13 +4946,14 @@ module rru_tb;
       return 1'b1;
     endfunction
 
-    // the discard traffic at each length of the list, or at +discard_cells alone, each from a restart
+    // The discard traffic at each length of the list, or at +discard_cells alone, each from a restart. At
+    // three planes or more the lag rounds behind a discarded packet's report follow the list.
     static task discard_phases();
       string name;
       int errors_before;
       int cells;
       if (!$test$plusargs("deadline_ns="))
-        deadline_ns += DISCARD_PHASES * DISCARD_PHASE_DEADLINE_NS;
+        deadline_ns += DISCARD_PHASES * DISCARD_PHASE_DEADLINE_NS + (PLANES > 2 ? LAG_PHASE_DEADLINE_NS : 0.0);
       for (int k = 0; k < DISCARD_PHASES; k++) begin
         cells = discard_cells != 0 ? discard_cells : DISCARD_CELLS[k];
         name = $sformatf("stall_discard_k%0d%s", cells, discard_seed == DISCARD_SEED ? "" : $sformatf("_s%0d", discard_seed));
@@ -4884,6 +4967,17 @@ module rru_tb;
         if (discard_cells != 0)
           break;
       end
+      if (PLANES == 2 || discard_cells != 0)
+        return;
+
+      name = $sformatf("stall_lag_rounds_s%0d", BEHIND_SEED);
+      note($sformatf("%s: %0d rounds of an expected packet on plane 0 behind a discarded packet's report, with +seed=%0d",
+                     name, LAG_ROUNDS, BEHIND_SEED));
+      errors_before = errors;
+      restart(BEHIND_SEED);
+      power_up(1'b1, TIMEOUT_RESET);
+      lag_rounds_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     // Every plane but 0 sends packets of one source each, cut after the given cells by the first cell of

@@ -117,8 +117,9 @@ run_planes = mkdir -p $(PLANE_BUILD)$(1)/log; \
 space := $(subst ,, )
 comma := ,
 
-# The stall run's discard phases at three planes, where two planes' discards exceed the chase, and its
-# tie phases at three and four planes, where a source may leave the plane named by the tie turn idle.
+# The stall run's discard phases at three planes, where two planes' discards exceed the chase, with its
+# lag rounds, which pass more reports through one plane's hold than it has entries, and its tie phases
+# at three and four planes, where a source may leave the plane named by the tie turn idle.
 .PHONY: sim-three-planes sim-four-planes
 sim-three-planes: $(PLANE_BUILD)3/verilator/rru_tb
 	@failed=0; \

@@ -271,7 +271,7 @@ which tool runs each step.
 | `make release-2.1`, `make release-2.0` | an earlier release's database, rebuilt from its commit in `build/release-VERSION`, with the final DEF's sha256 |
 | `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
-| `make sim-three-planes` | the stall run's discard phases (`+test=stall +discard_only`) in a build of the bench at three planes, at `TB_PERIOD_NS` |
+| `make sim-three-planes` | the stall run's discard phases and lag rounds (`+test=stall +discard_only`) in a build of the bench at three planes, at `TB_PERIOD_NS` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
