@@ -19,6 +19,11 @@ module rru_reorder_hold #(
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
+  // the depth need not be a power of two (24 at three planes), so the indices wrap at it
+  function automatic logic [INDEX_BITS-1:0] next_index(logic [INDEX_BITS-1:0] index);
+    return index == INDEX_BITS'(DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
   rru_pkg::report_t      entries [DEPTH];
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS-1:0] write_index;
@@ -49,7 +54,7 @@ module rru_reorder_hold #(
   end
 
   assign count_next = count + (INDEX_BITS + 1)'(pending) - (INDEX_BITS + 1)'(popping);
-  assign read_next = read_index + INDEX_BITS'(popping);
+  assign read_next = popping ? next_index(read_index) : read_index;
 
   // room for the pending push, the report in the report stage and the one
   // granted with it, the report stage's push taken as made to keep it off
@@ -62,7 +67,7 @@ module rru_reorder_hold #(
       room <= 1'b1;
     end else begin
       read_index <= read_next;
-      write_index <= write_index + INDEX_BITS'(pending);
+      write_index <= pending ? next_index(write_index) : write_index;
       count <= count_next;
       room <= count_next + (INDEX_BITS + 1)'(3) <= (INDEX_BITS + 1)'(DEPTH);
     end
