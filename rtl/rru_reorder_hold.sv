@@ -33,6 +33,7 @@ module rru_reorder_hold #(
   logic                  popping;
   logic [INDEX_BITS:0]   stale_count;
   logic [INDEX_BITS:0]   stale_next;
+  logic [INDEX_BITS-1:0] scan_index;
   logic                  scan_hit;
 
   // Push and pop come late from the report stage, so both are registered
@@ -99,8 +100,8 @@ module rru_reorder_hold #(
   // Stale entries, counted from the head. One entry is tested a cycle, the
   // first that is not yet counted, and an entry written stale makes every
   // entry ahead of it stale too. The head register follows the count.
-  assign scan_hit = stale_count < count
-                    && rru_pkg::stamp_stale(entries[INDEX_BITS'(read_index + stale_count)].stamp, stamp_now);
+  assign scan_index = INDEX_BITS'(read_index + stale_count);
+  assign scan_hit = stale_count < count && rru_pkg::stamp_stale(entries[scan_index].stamp, stamp_now);
 
   always_comb begin
     stale_next = stale_count + (INDEX_BITS + 1)'(scan_hit);
@@ -134,6 +135,8 @@ module rru_reorder_hold #(
   hold_no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !pending || popping || count != (INDEX_BITS + 1)'(DEPTH));
   hold_stale_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) stale_count <= count);
+  hold_index_in_range: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    int'(read_index) < DEPTH && int'(write_index) < DEPTH && (stale_count >= count || int'(scan_index) < DEPTH));
   hold_pop_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !popping || head_valid);
 
 endmodule

@@ -124,6 +124,9 @@ module rru_tb;
   // and, at three planes or more, that lag in rounds after one power-up, so that over the phase plane 1's
   // hold takes more reports than its 8 x PLANES entries and than the next power of two
   localparam int LAG_ROUNDS = 8 * PLANES / LAG_BEYOND + 2;
+  // and its last round of far packets, with eg_ready rising this many fab cycles after the first, once all
+  // are found stale and well before their stamps could pass for fresh ones again
+  localparam int LAG_STALE_CYCLES = 600;
   // and its phases of an old report in plane 1's hold after a long stall: fab cycles after the old report's
   // stamp at which plane 0 takes one report and then the rest, the reports that follow, the release timeout
   // of the phase whose old report comes from a kill on an idle plane, and the core cycles that the planes
@@ -4851,37 +4854,24 @@ module rru_tb;
 
     // The lag behind a discarded packet's report, repeated with a source of its own in each round and no
     // reset between rounds. Each round holds its source's LAG_BEYOND reports beyond the window on plane 1
-    // until eg_ready rises, so over the rounds that hold takes more reports than it has entries.
+    // until eg_ready rises, so over the rounds that hold takes more reports than it has entries. A last
+    // round holds as many far packets there until they are stale, so that the hold's count of stale
+    // entries runs past its last entry as well.
     static task lag_rounds_traffic(input string name);
-      int id;
-      int stalled;
       int ids [$];
-      int discarding;
+      int far_ids [$];
       int late;
       int missing;
       logic [31:0] drops_before;
+      logic [31:0] drops_rounds;
       logic [31:0] drops;
       logic [31:0] waits;
       cfg_read(REG_DROP_WINDOW, drops_before);
       phase_credits_clear();
       credit_bound = CREDIT_UNBOUNDED;
-      discarding = 1;
       missing = 0;
       for (int round = 0; round < LAG_ROUNDS; round++) begin
-        ready_mode = READY_LOW;
-        stalled = new_record({slice, 5'd0}, next_seq[0]++, 0, BEHIND_RELEASE_CELLS, rnd_between(1, 32));
-        for (int k = 0; k < BEHIND_RELEASE_CELLS; k++)
-          queue[0].push_back('{bits: build_cell(stalled, k), id: stalled, index: k, gap: 0});
-        wait_sent();
-        core_cycles(100);
-
-        for (int d = 0; d < LAG_DISCARDS; d++) begin
-          id = new_record({slice, 5'(discarding)}, next_seq[discarding]++, 0, MAX_CELLS, 32);
-          for (int k = 0; k < 2; k++)
-            queue[0].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
-        end
-        queue_packet(0, {slice, 5'(discarding)}, next_seq[discarding]++, 1, rnd_between(1, 32), 1'b0);
-
+        stall_behind_discard();
         late = 2 + round;
         ids.delete();
         for (int j = 0; j < 16 + LAG_BEYOND; j++)
@@ -4911,21 +4901,59 @@ module rru_tb;
           end
         drain(200);
       end
+      cfg_read(REG_DROP_WINDOW, drops_rounds);
+
+      // The far packets wait in the hold behind plane 0's older report until they are stale, and most of
+      // them until eg_ready rises, because each one that leaves is discarded and the discard queue is full.
+      // The hold meanwhile counts them stale from its head, past its last entry.
+      stall_behind_discard();
+      wait_sent();
+      core_cycles(200);
+      for (int k = 0; k < LAG_BEYOND; k++)
+        far_ids.push_back(far_packet(1, 2 + LAG_ROUNDS, k));
+      wait_sent();
+      while ($realtime < book[far_ids[0]].last_capture + LAG_STALE_CYCLES * fab_period)
+        @(posedge fab_clk);
+      ready_mode = READY_HIGH;
+      drain(200);
 
       // the counters from the phase's power-up
       cfg_read(REG_DROP_WINDOW, drops);
       cfg_read(REG_HOLD_FULL, waits);
-      $display("FIGURE %s_drop_window %0d", name, drops - drops_before);
+      $display("FIGURE %s_drop_window %0d", name, drops_rounds - drops_before);
+      $display("FIGURE %s_far_drop_window %0d", name, drops - drops_rounds);
       $display("FIGURE %s_hold_full %0d", name, waits);
       $display("FIGURE %s_lost_packets %0d", name, missing);
-      if (drops != drops_before)
-        fail($sformatf("%s: DROP_WINDOW rose by %0d, expected 0", name, drops - drops_before));
+      if (drops_rounds != drops_before)
+        fail($sformatf("%s: DROP_WINDOW rose by %0d in the rounds, expected 0", name, drops_rounds - drops_before));
+      if (drops - drops_rounds != LAG_BEYOND)
+        fail($sformatf("%s: DROP_WINDOW rose by %0d for %0d far packets", name, drops - drops_rounds, LAG_BEYOND));
       if (waits != 0)
-        fail($sformatf("%s: HOLD_FULL is %0d with %0d reports beyond the window held on plane 1 in each round, expected 0",
-                       name, waits, LAG_BEYOND));
+        fail($sformatf("%s: HOLD_FULL is %0d with %0d reports held on plane 1 in each round, expected 0", name,
+                       waits, LAG_BEYOND));
       credit_bound = CREDIT_LIMIT;
       plane_credit_figures(name);
       check_counters(name);
+    endtask
+
+    // With eg_ready low a released packet stalls at the egress, and plane 0 sends discarded packets until
+    // the next one's report waits at its head for room in the discard queue.
+    static task stall_behind_discard();
+      int id;
+      int stalled;
+      ready_mode = READY_LOW;
+      stalled = new_record({slice, 5'd0}, next_seq[0]++, 0, BEHIND_RELEASE_CELLS, rnd_between(1, 32));
+      for (int k = 0; k < BEHIND_RELEASE_CELLS; k++)
+        queue[0].push_back('{bits: build_cell(stalled, k), id: stalled, index: k, gap: 0});
+      wait_sent();
+      core_cycles(100);
+
+      for (int d = 0; d < LAG_DISCARDS; d++) begin
+        id = new_record({slice, 5'd1}, next_seq[1]++, 0, MAX_CELLS, 32);
+        for (int k = 0; k < 2; k++)
+          queue[0].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
+      end
+      queue_packet(0, {slice, 5'd1}, next_seq[1]++, 1, rnd_between(1, 32), 1'b0);
     endtask
 
     // a one-cell packet 100 or more sequences beyond its source's window, which is dropped once judged
@@ -4971,7 +4999,7 @@ module rru_tb;
         return;
 
       name = $sformatf("stall_lag_rounds_s%0d", BEHIND_SEED);
-      note($sformatf("%s: %0d rounds of an expected packet on plane 0 behind a discarded packet's report, with +seed=%0d",
+      note($sformatf("%s: %0d rounds of an expected packet on plane 0 behind a discarded packet's report and one of far packets, with +seed=%0d",
                      name, LAG_ROUNDS, BEHIND_SEED));
       errors_before = errors;
       restart(BEHIND_SEED);
