@@ -24,6 +24,12 @@ module rru_reorder_hold #(
     return index == INDEX_BITS'(DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
+  function automatic logic [INDEX_BITS-1:0] index_after(logic [INDEX_BITS-1:0] index, logic [INDEX_BITS:0] steps);
+    logic [INDEX_BITS+1:0] position;
+    position = index + steps;
+    return position >= DEPTH ? INDEX_BITS'(position - DEPTH) : INDEX_BITS'(position);
+  endfunction
+
   rru_pkg::report_t      entries [DEPTH];
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS-1:0] write_index;
@@ -100,7 +106,7 @@ module rru_reorder_hold #(
   // Stale entries, counted from the head. One entry is tested a cycle, the
   // first that is not yet counted, and an entry written stale makes every
   // entry ahead of it stale too. The head register follows the count.
-  assign scan_index = INDEX_BITS'(read_index + stale_count);
+  assign scan_index = index_after(read_index, stale_count);
   assign scan_hit = stale_count < count && rru_pkg::stamp_stale(entries[scan_index].stamp, stamp_now);
 
   always_comb begin
