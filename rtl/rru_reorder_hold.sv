@@ -19,6 +19,17 @@ module rru_reorder_hold #(
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
+  // the depth need not be a power of two (24 at three planes), so the indices wrap at it
+  function automatic logic [INDEX_BITS-1:0] next_index(logic [INDEX_BITS-1:0] index);
+    return index == INDEX_BITS'(DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] index_after(logic [INDEX_BITS-1:0] index, logic [INDEX_BITS:0] steps);
+    logic [INDEX_BITS+1:0] position;
+    position = index + steps;
+    return position >= DEPTH ? INDEX_BITS'(position - DEPTH) : INDEX_BITS'(position);
+  endfunction
+
   rru_pkg::report_t      entries [DEPTH];
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS-1:0] write_index;
@@ -28,6 +39,7 @@ module rru_reorder_hold #(
   logic                  popping;
   logic [INDEX_BITS:0]   stale_count;
   logic [INDEX_BITS:0]   stale_next;
+  logic [INDEX_BITS-1:0] scan_index;
   logic                  scan_hit;
 
   // Push and pop come late from the report stage, so both are registered
@@ -49,7 +61,7 @@ module rru_reorder_hold #(
   end
 
   assign count_next = count + (INDEX_BITS + 1)'(pending) - (INDEX_BITS + 1)'(popping);
-  assign read_next = read_index + INDEX_BITS'(popping);
+  assign read_next = popping ? next_index(read_index) : read_index;
 
   // room for the pending push, the report in the report stage and the one
   // granted with it, the report stage's push taken as made to keep it off
@@ -62,7 +74,7 @@ module rru_reorder_hold #(
       room <= 1'b1;
     end else begin
       read_index <= read_next;
-      write_index <= write_index + INDEX_BITS'(pending);
+      write_index <= pending ? next_index(write_index) : write_index;
       count <= count_next;
       room <= count_next + (INDEX_BITS + 1)'(3) <= (INDEX_BITS + 1)'(DEPTH);
     end
@@ -94,8 +106,8 @@ module rru_reorder_hold #(
   // Stale entries, counted from the head. One entry is tested a cycle, the
   // first that is not yet counted, and an entry written stale makes every
   // entry ahead of it stale too. The head register follows the count.
-  assign scan_hit = stale_count < count
-                    && rru_pkg::stamp_stale(entries[INDEX_BITS'(read_index + stale_count)].stamp, stamp_now);
+  assign scan_index = index_after(read_index, stale_count);
+  assign scan_hit = stale_count < count && rru_pkg::stamp_stale(entries[scan_index].stamp, stamp_now);
 
   always_comb begin
     stale_next = stale_count + (INDEX_BITS + 1)'(scan_hit);
@@ -129,6 +141,8 @@ module rru_reorder_hold #(
   hold_no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     !pending || popping || count != (INDEX_BITS + 1)'(DEPTH));
   hold_stale_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) stale_count <= count);
+  hold_index_in_range: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+    int'(read_index) < DEPTH && int'(write_index) < DEPTH && (stale_count >= count || int'(scan_index) < DEPTH));
   hold_pop_held: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !popping || head_valid);
 
 endmodule
