@@ -340,8 +340,9 @@ reports no longer fill a hold.
 
 A plane whose hold has fewer than three free entries, after the push that it is writing, takes no
 report until an entry leaves, because the report in the report stage and the one granted with it may
-both be set aside. Up to 13 held reports therefore leave their plane moving. No report is lost to a
-full hold, and each core cycle in which a head report waits for it counts in ``HOLD_FULL``. Its head report then gives way in a same-source tie, because the hold may be waiting for
+both be set aside. Up to 8 x ``PLANES`` - 3 held reports (13 at two planes) therefore leave their plane
+moving. No report is lost to a full hold, and each core cycle in which a head report waits for it counts
+in ``HOLD_FULL``. Its head report then gives way in a same-source tie, because the hold may be waiting for
 the other plane's head to move, and the tie would otherwise close the cycle (the reorder model's lost
 run shows it). The hold is sized under Sizes, Plane lag.
 
@@ -823,9 +824,9 @@ Within that lag another plane can deliver at most one report a ``fab_clk`` cycle
 outside its window goes to the hold. The held reports of a legal sender therefore number at most the
 lag in ``fab_clk`` cycles, which a single source reaches only when it sends nothing but one-cell
 packets on one plane while its expected packet waits at the end of the deepest path on another. Only
-the lagging source's reports go to the hold, so a hold of 8 x ``PLANES`` entries (16 at two planes)
-covers any lag during which that source sends at most 13 packets beyond its window on the other
-planes. Beyond that, the plane's reports wait at its head until the expected report arrives, for at
+the lagging source's reports go to the hold, so a hold of 8 x ``PLANES`` entries covers any lag during
+which that source sends at most 8 x ``PLANES`` - 3 packets beyond its window on the other planes (13 at
+two planes). Beyond that, the plane's reports wait at its head until the expected report arrives, for at
 most the rest of the lag: 80 ``fab_clk`` cycles at 645 ps and 85 at 678 ps at two planes. No report is
 lost, the wait counts in ``HOLD_FULL``, and the saturating credit bound of Credit return does not hold
 for the cells behind it. A hold sized for the whole lag would take 93 to 98 entries of 59 bits per
