@@ -223,3 +223,4 @@ Records
 * `Release 2.3 trial layouts <layout-2.3.rst>`_
 * `Mutant score of release 2.3 <mutants-2.3.rst>`_
 * `Synthesis size of release 2.3 <size-2.3.rst>`_
+* `Release 2.3 hold indices at three planes <hold-wrap-2.3.rst>`_
