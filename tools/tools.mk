@@ -20,11 +20,8 @@ layout_run = $(LAYOUT) -exit $(1) > $(2) 2>&1
 # A write-queue entry's clock gate serves flops spread over the whole die, so the gates are copied
 # near their sinks, or the gated branches end up to 60 ps later than the rest.
 # The die is fixed and has room, so repairs may spend more area on period than by default, and
-# long late nets to the spine's macros get free tracks beside them. Repair goes on past the worst
-# end to the others within reach, which on release 2.3 left 12 endpoints at -13.8 ps behind the
-# worst at 10 units of area a period.
-LAYOUT_FLOW_ARGS = CTS_TOOL_ARGS='-max_skew 40 -clone_clock_gates' PNR_AREA_PER_PERIOD=20 PNR_WIDE_LATE_NETS=1 \
-  PNR_CLOSE_REACHABLE=1
+# long late nets to the spine's macros get free tracks beside them.
+LAYOUT_FLOW_ARGS = CTS_TOOL_ARGS='-max_skew 40 -clone_clock_gates' PNR_AREA_PER_PERIOD=10 PNR_WIDE_LATE_NETS=1
 
 # the layout tool's repair of routed timing, which the ECO round sources in place of its own steps
 LAYOUT_ECO_REPAIR = tools/eco_repair.tcl
