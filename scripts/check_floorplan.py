@@ -54,14 +54,20 @@ def pending_row(path, key):
     return None
 
 
+def scan_twin(master, library):
+    twin = re.sub(r"^DFFHQN", "SDFH", master)
+    return twin if twin != master and twin in library.masters else master
+
+
 def check_starting(checklist, netlist, library, core_area, pending):
-    # the synthesized netlist in the fixed outline, before scan, repair and the clock tree add cells
+    # The synthesized netlist in the fixed outline, before repair and the clock tree add cells. Flops
+    # count at their scan twin's size, since the swap follows the floorplan.
     cell_area = 0.0
     unknown = sorted({master for master in netlist.instances.values() if master not in library.masters})
     if unknown:
         raise InputError(f"{netlist.path}: no LEF macro for {', '.join(unknown[:4])}")
     for master in netlist.instances.values():
-        cell_area += library.master(master).area
+        cell_area += library.master(scan_twin(master, library)).area
     starting = 100.0 * cell_area / core_area
     checklist.listed_rule("starting utilization", abs(starting - UTILIZATION) <= STARTING_TOLERANCE,
                           f"{starting:.1f}% ({len(netlist.instances)} synthesized cells and macros, {cell_area:.0f} "
