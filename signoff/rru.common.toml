@@ -207,4 +207,4 @@ reason = "held in the core domain while the acknowledge is high, and sampled onl
 [[crossing]]
 scheme = "qualified"
 from = ["gen_plane[*].u_ingress.u_fifo.gen_entry[*].word"]
-reason = "FIFO entries, and the stamps that the stale cell count tests, are read only behind the synchronized Gray write pointer, and stay unchanged until the read pointer passes them"
+reason = "FIFO entries, and the stamps that the stale scan tests, are read only behind the synchronized Gray write pointer, and stay unchanged until the read pointer passes them"
