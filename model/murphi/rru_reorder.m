@@ -51,6 +51,11 @@ const
   -- head nor keeps the tie turn, since the hold may wait for that other head to move
   TIE_SKIPS_FULL_HOLD: true;
 
+  -- while the expected entry is empty and has been in no hold since it became expected, a report
+  -- beyond the window passes its own plane's held reports. Off, a discard beyond the window with
+  -- the expected entry empty marks its source missing, as before
+  EXPECTED_UNHELD: true;
+
   -- the overtaking and jump bounds as errors
   BOUNDS: true;
 
@@ -130,6 +135,7 @@ var
 
   -- hold storage
   hold: array [plane_t] of array [hold_slot_t] of report_t;
+  unheld: array [source_t] of boolean;
   missing: array [source_t] of boolean;
 
   -- report stage and windows
@@ -296,9 +302,9 @@ begin
   return spare;
 end;
 
--- the hold's head is ready once no older report of the other plane is left (or its source is
--- marked missing) and its source's window has moved or cannot move, and the outcome of its last
--- injection is known
+-- the hold's head is ready once no older report of the other plane is left (or, without
+-- EXPECTED_UNHELD, its source is marked missing) and its source's window has moved or cannot move,
+-- and the outcome of its last injection is known
 function hold_ready(r: plane_t): boolean;
 var h: report_t;
 var distance: -PACKETS..PACKETS;
@@ -310,7 +316,7 @@ begin
     return false;
   endif;
   h := hold[r][0];
-  if h.older > 0 & !missing[h.source] then
+  if h.older > 0 & (EXPECTED_UNHELD | !missing[h.source]) then
     return false;
   endif;
   distance := h.sequence - window[h.source].expected;
@@ -335,6 +341,16 @@ end;
 function older_elsewhere(r: report_t): boolean;
 begin
   return r.older > 0 | !r.injected & hold_fill(r.plane) > 0;
+end;
+
+-- while its expected entry is empty and in no hold, a report of a checked source waits only for
+-- the other plane's older reports
+function waits_older(r: report_t): boolean;
+begin
+  if EXPECTED_UNHELD & unheld[r.source] & !window[r.source].map[0] then
+    return r.older > 0;
+  endif;
+  return older_elsewhere(r);
 end;
 
 function skips_tie(p: plane_t): boolean;
@@ -517,6 +533,7 @@ begin
       sender[x].ahead[i] := false;
     endfor;
     released[x] := 0;
+    unheld[x] := false;
     missing[x] := false;
   endfor;
   for s: sequence_t do
@@ -631,6 +648,7 @@ var distance: -PACKETS..PACKETS;
 var in_flight: boolean;
 var advance: boolean;
 var next_window: array [source_t] of window_t;
+var next_unheld: array [source_t] of boolean;
 var next_missing: array [source_t] of boolean;
 var next_hold: array [plane_t] of array [hold_slot_t] of report_t;
 var fill: 0..DEPTH+2;
@@ -759,6 +777,13 @@ begin
   -- report stage: window compare, and the hold for a report beyond its window
   next_window := window;
   next_missing := missing;
+
+  -- the flag is set in a cycle that starts with every hold empty. A source that never leaves its
+  -- window keeps it clear, to keep the search small
+  for y: source_t do
+    next_unheld[y] := unheld[y]
+                      | EXPECTED_UNHELD & ordered(y) & forall q: plane_t do hold_fill(q) = 0 endforall;
+  endfor;
   assert !(lane[0].valid & lane[1].valid & lane[0].source = lane[1].source)
          "both lanes hold one source";
   for l: lane_t do
@@ -777,12 +802,13 @@ begin
         discard[l] := window[x].map[distance];
         store[l] := !discard[l] & !straight[l];
         next_window[x].map[distance] := true;
-      elsif HOLD & !missing[x]
-            & (older_elsewhere(lane[l]) | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
+      elsif HOLD & (EXPECTED_UNHELD | !missing[x])
+            & (waits_older(lane[l]) | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
         keep[l] := true;
       else
         discard[l] := true;
-        if HOLD & distance >= WINDOW & distance < 2 * WINDOW & !window[x].map[0] then
+        if HOLD & !EXPECTED_UNHELD
+           & distance >= WINDOW & distance < 2 * WINDOW & !window[x].map[0] then
           next_missing[x] := true;
         endif;
       endif;
@@ -811,7 +837,10 @@ begin
       next_window[y].expected := window[y].expected + 1;
     endif;
 
-    -- the missing mark ends when the expected sequence moves or its entry fills
+    -- the flag ends when the expected sequence moves, and the missing mark also when its entry fills
+    if advance then
+      next_unheld[y] := false;
+    endif;
     if advance | next_window[y].map[0] then
       next_missing[y] := false;
     endif;
@@ -1034,6 +1063,7 @@ begin
     undefine s2_source;
   endif;
   window := next_window;
+  unheld := next_unheld;
   missing := next_missing;
   hold := next_hold;
   bank := next_bank;
@@ -1183,6 +1213,7 @@ begin
   endfor;
   window[x].map[WINDOW-1] := false;
   window[x].expected := window[x].expected + 1;
+  unheld[x] := false;
   missing[x] := false;
 end;
 end;
