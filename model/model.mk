@@ -2,7 +2,7 @@ MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model/murphi
 MODEL_THREADS ?= 3
 MODEL_SECONDS ?= 300
-REORDER_RUNS := window pair held discard lag lost
+REORDER_RUNS := window pair held discard lag lost early
 MODELS := rru_protocol rru_pipeline $(REORDER_RUNS:%=rru_reorder_%)
 
 # the reorder model restarts a finished workload, so a state that no cycle changes is a deadlock
@@ -12,17 +12,21 @@ MODEL_DEADLOCK_rru_reorder_held := stuttering
 MODEL_DEADLOCK_rru_reorder_discard := stuttering
 MODEL_DEADLOCK_rru_reorder_lag := stuttering
 MODEL_DEADLOCK_rru_reorder_lost := stuttering
+MODEL_DEADLOCK_rru_reorder_early := stuttering
 
 # the reorder model's workloads: one source across a whole window, two sources with the egress
 # always ready, two sources with egress holds, one source on its own plane beside discarded
 # packets on both planes with the egress always ready and its plane head's wait bounded, one
-# source whose plane paths lag without bound, and one source that loses a packet at ingress
+# source whose plane paths lag without bound, one source that loses a packet at ingress, and one
+# source with lagging paths that may also send a packet beyond the limit, in a window of 4 and
+# holds of 3 so that the run ends within the limit and a plane takes reports with one held
 REORDER_window := PACKETS=9 OTHER_PACKETS=0
 REORDER_pair := PACKETS=4 OTHER_PACKETS=4 EGRESS_STALLS=false
 REORDER_held := PACKETS=3 OTHER_PACKETS=3
 REORDER_discard := PACKETS=9 OTHER_PACKETS=0 EGRESS_STALLS=false DISCARDING=true SOURCE_ON_OWN_PLANE=true WAIT_BOUND=3
 REORDER_lag := PACKETS=9 OTHER_PACKETS=0 EGRESS_STALLS=false LAG=true
 REORDER_lost := PACKETS=10 OTHER_PACKETS=0 EGRESS_STALLS=false LOST=true
+REORDER_early := PACKETS=6 OTHER_PACKETS=0 EGRESS_STALLS=false WINDOW=4 HOLD_DEPTH=3 LAG=true LOST=true EARLY=true
 
 .PHONY: model model-switches model-python model-cases
 
@@ -59,7 +63,10 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 # crowded wait, which the run without its discarding sources shows. Without the tie's full-hold
 # skip the lag run deadlocks, while the lost run, whose reports never lag, still passes (none).
 # The jump bound is reached at the RTL's release queue only with both sources in order on their
-# own planes and 7 packets each, so that narrowed run is also checked with every fix in (none)
+# own planes and 7 packets each, so that narrowed run is also checked with every fix in (none).
+# The missing mark in place of the expected entry's unheld flag drops a packet behind one sent
+# beyond the limit, and the last change shows that the early run reaches a report passing its own
+# plane's held reports
 RELEASE_22 := HOLD=false,DISCARD_SHARE=false
 JUMP_NARROW := PACKETS=7,OTHER_PACKETS=7,SENDER_AHEAD=0,SOURCE_ON_OWN_PLANE=true
 REORDER_SWITCHES := rru_reorder_lag:$(RELEASE_22):DROP_WINDOW \
@@ -73,7 +80,9 @@ REORDER_SWITCHES := rru_reorder_lag:$(RELEASE_22):DROP_WINDOW \
                     rru_reorder_window:$(RELEASE_22),TIE_TURN=false,BOUNDS=false:DROP_WINDOW \
                     rru_reorder_discard:$(RELEASE_22),GAP_ON_HANDOFF=false,WAIT_BOUND=0:DROP_WINDOW \
                     rru_reorder_held:$(RELEASE_22),JUMP_TURN=false,$(JUMP_NARROW):jump.bound \
-                    rru_reorder_held:$(JUMP_NARROW):none
+                    rru_reorder_held:$(JUMP_NARROW):none \
+                    rru_reorder_early:EXPECTED_UNHELD=false:DROP_WINDOW \
+                    rru_reorder_early:SHOW_OWN_PLANE_PASS=true:own.plane
 
 model-switches: $(REORDER_RUNS:%=$(MODEL_BUILD)/rru_reorder_%.m)
 	@for switch in $(REORDER_SWITCHES); do \

@@ -32,6 +32,10 @@ const
   -- the sender may lose one packet of source 0 at ingress, whose report then never comes
   LOST: false;
 
+  -- the sender may complete one packet of source 0 a whole window ahead of its oldest incomplete
+  -- one, beyond the limit, so that the window may drop it
+  EARLY: false;
+
   -- fixes of release 2.1, each of which can be switched off
   CROWD_WAIT: true;
   CROWD_JUMP: true;
@@ -55,6 +59,9 @@ const
   -- beyond the window passes its own plane's held reports. Off, a discard beyond the window with
   -- the expected entry empty marks its source missing, as before
   EXPECTED_UNHELD: true;
+
+  -- an error where that pass changes a report's outcome, to show that a run reaches it
+  SHOW_OWN_PLANE_PASS: false;
 
   -- the overtaking and jump bounds as errors
   BOUNDS: true;
@@ -167,6 +174,7 @@ var
   released: array [source_t] of 0..PACKETS;
   gone: array [sequence_t] of boolean;
   losses: 0..1;
+  early: -1..PACKETS-1;
 
 
 function budget(x: source_t): 0..PACKETS;
@@ -185,10 +193,13 @@ begin
   return x = 0 & s < PACKETS & gone[s];
 end;
 
--- sender state: every sequence below low is complete, and ahead[i] marks low + i
+-- sender state: every sequence below low is complete, ahead[i] marks low + i, and early is the one
+-- packet sent beyond the limit
 function reported(x: source_t; s: number_t): boolean;
 begin
-  if s < sender[x].low then
+  if x = 0 & s = early then
+    return true;
+  elsif s < sender[x].low then
     return true;
   elsif s - sender[x].low >= 1 & s - sender[x].low < DISORDER then
     return sender[x].ahead[s - sender[x].low];
@@ -200,7 +211,8 @@ end;
 -- a packet completes at most DISORDER - 1 sequences ahead of its source's oldest incomplete one
 function legal(x: source_t; k: 0..DISORDER-1): boolean;
 begin
-  return sender[x].low + k < budget(x) & (k = 0 | !sender[x].ahead[k]);
+  return sender[x].low + k < budget(x) & (k = 0 | !sender[x].ahead[k])
+         & !(x = 0 & sender[x].low + k = early);
 end;
 
 procedure mark_reported(x: source_t; s: sequence_t);
@@ -209,7 +221,7 @@ begin
   if s = sender[x].low then
     more := true;
     while more do
-      more := sender[x].ahead[1];
+      more := sender[x].ahead[1] | x = 0 & sender[x].low + 1 = early;
       for i: 1..DISORDER-1 do
         if i < DISORDER - 1 then
           sender[x].ahead[i] := sender[x].ahead[i + 1];
@@ -540,6 +552,7 @@ begin
     gone[s] := false;
   endfor;
   losses := 0;
+  early := -1;
   for b: bank_t do
     for i: slot_t do
       bank[b].entry[i].state := FREE;
@@ -807,12 +820,15 @@ begin
         keep[l] := true;
       else
         discard[l] := true;
+        assert !(SHOW_OWN_PLANE_PASS & HOLD & EXPECTED_UNHELD & older_elsewhere(lane[l]))
+               "a report passes its own plane's held reports";
         if HOLD & !EXPECTED_UNHELD
            & distance >= WINDOW & distance < 2 * WINDOW & !window[x].map[0] then
           next_missing[x] := true;
         endif;
       endif;
       assert !discard[l] | distance >= WINDOW & gone_at(x, window[x].expected)
+             | x = 0 & lane[l].sequence = early
              "a completion of a legal sender is discarded (DROP_WINDOW)";
       if discard[l] then
         gone[lane[l].sequence] := true;
@@ -1152,6 +1168,19 @@ begin
   gone[s] := true;
   losses := 1;
   mark_reported(0, s);
+end;
+end;
+
+
+-- a packet of source 0 a whole window ahead of its oldest incomplete one, beyond the limit
+ruleset p: plane_t do
+rule "packet beyond the limit"
+  EARLY & early = -1 & sender[0].low + WINDOW < budget(0)
+  & path_free(p) & (!SOURCE_ON_OWN_PLANE | p = 0)
+==>
+begin
+  early := sender[0].low + WINDOW;
+  enter(p, 0, early);
 end;
 end;
 
