@@ -32,6 +32,10 @@ const
   -- the sender may lose one packet of source 0 at ingress, whose report then never comes
   LOST: false;
 
+  -- the sender may complete one packet of source 0 a whole window ahead of its oldest incomplete
+  -- one, beyond the limit, so that the window may drop it
+  EARLY: false;
+
   -- fixes of release 2.1, each of which can be switched off
   CROWD_WAIT: true;
   CROWD_JUMP: true;
@@ -50,6 +54,14 @@ const
   -- a plane head whose hold is short of room neither blocks a report of its source at the other
   -- head nor keeps the tie turn, since the hold may wait for that other head to move
   TIE_SKIPS_FULL_HOLD: true;
+
+  -- while the expected entry is empty and has been in no hold since it became expected, a report
+  -- beyond the window passes its own plane's held reports. Off, a discard beyond the window with
+  -- the expected entry empty marks its source missing, as before
+  EXPECTED_UNHELD: true;
+
+  -- an error where that pass changes a report's outcome, to show that a run reaches it
+  SHOW_OWN_PLANE_PASS: false;
 
   -- the overtaking and jump bounds as errors
   BOUNDS: true;
@@ -130,6 +142,7 @@ var
 
   -- hold storage
   hold: array [plane_t] of array [hold_slot_t] of report_t;
+  unheld: array [source_t] of boolean;
   missing: array [source_t] of boolean;
 
   -- report stage and windows
@@ -161,6 +174,7 @@ var
   released: array [source_t] of 0..PACKETS;
   gone: array [sequence_t] of boolean;
   losses: 0..1;
+  early: -1..PACKETS-1;
 
 
 function budget(x: source_t): 0..PACKETS;
@@ -179,10 +193,13 @@ begin
   return x = 0 & s < PACKETS & gone[s];
 end;
 
--- sender state: every sequence below low is complete, and ahead[i] marks low + i
+-- sender state: every sequence below low is complete, ahead[i] marks low + i, and early is the one
+-- packet sent beyond the limit
 function reported(x: source_t; s: number_t): boolean;
 begin
-  if s < sender[x].low then
+  if x = 0 & s = early then
+    return true;
+  elsif s < sender[x].low then
     return true;
   elsif s - sender[x].low >= 1 & s - sender[x].low < DISORDER then
     return sender[x].ahead[s - sender[x].low];
@@ -194,7 +211,8 @@ end;
 -- a packet completes at most DISORDER - 1 sequences ahead of its source's oldest incomplete one
 function legal(x: source_t; k: 0..DISORDER-1): boolean;
 begin
-  return sender[x].low + k < budget(x) & (k = 0 | !sender[x].ahead[k]);
+  return sender[x].low + k < budget(x) & (k = 0 | !sender[x].ahead[k])
+         & !(x = 0 & sender[x].low + k = early);
 end;
 
 procedure mark_reported(x: source_t; s: sequence_t);
@@ -203,7 +221,7 @@ begin
   if s = sender[x].low then
     more := true;
     while more do
-      more := sender[x].ahead[1];
+      more := sender[x].ahead[1] | x = 0 & sender[x].low + 1 = early;
       for i: 1..DISORDER-1 do
         if i < DISORDER - 1 then
           sender[x].ahead[i] := sender[x].ahead[i + 1];
@@ -296,9 +314,9 @@ begin
   return spare;
 end;
 
--- the hold's head is ready once no older report of the other plane is left (or its source is
--- marked missing) and its source's window has moved or cannot move, and the outcome of its last
--- injection is known
+-- the hold's head is ready once no older report of the other plane is left (or, without
+-- EXPECTED_UNHELD, its source is marked missing) and its source's window has moved or cannot move,
+-- and the outcome of its last injection is known
 function hold_ready(r: plane_t): boolean;
 var h: report_t;
 var distance: -PACKETS..PACKETS;
@@ -310,7 +328,7 @@ begin
     return false;
   endif;
   h := hold[r][0];
-  if h.older > 0 & !missing[h.source] then
+  if h.older > 0 & (EXPECTED_UNHELD | !missing[h.source]) then
     return false;
   endif;
   distance := h.sequence - window[h.source].expected;
@@ -335,6 +353,16 @@ end;
 function older_elsewhere(r: report_t): boolean;
 begin
   return r.older > 0 | !r.injected & hold_fill(r.plane) > 0;
+end;
+
+-- while its expected entry is empty and in no hold, a report of a checked source waits only for
+-- the other plane's older reports
+function waits_older(r: report_t): boolean;
+begin
+  if EXPECTED_UNHELD & unheld[r.source] & !window[r.source].map[0] then
+    return r.older > 0;
+  endif;
+  return older_elsewhere(r);
 end;
 
 function skips_tie(p: plane_t): boolean;
@@ -517,12 +545,14 @@ begin
       sender[x].ahead[i] := false;
     endfor;
     released[x] := 0;
+    unheld[x] := false;
     missing[x] := false;
   endfor;
   for s: sequence_t do
     gone[s] := false;
   endfor;
   losses := 0;
+  early := -1;
   for b: bank_t do
     for i: slot_t do
       bank[b].entry[i].state := FREE;
@@ -631,6 +661,7 @@ var distance: -PACKETS..PACKETS;
 var in_flight: boolean;
 var advance: boolean;
 var next_window: array [source_t] of window_t;
+var next_unheld: array [source_t] of boolean;
 var next_missing: array [source_t] of boolean;
 var next_hold: array [plane_t] of array [hold_slot_t] of report_t;
 var fill: 0..DEPTH+2;
@@ -759,6 +790,13 @@ begin
   -- report stage: window compare, and the hold for a report beyond its window
   next_window := window;
   next_missing := missing;
+
+  -- the flag is set in a cycle that starts with every hold empty. A source that never leaves its
+  -- window keeps it clear, to keep the search small
+  for y: source_t do
+    next_unheld[y] := unheld[y]
+                      | EXPECTED_UNHELD & ordered(y) & forall q: plane_t do hold_fill(q) = 0 endforall;
+  endfor;
   assert !(lane[0].valid & lane[1].valid & lane[0].source = lane[1].source)
          "both lanes hold one source";
   for l: lane_t do
@@ -777,16 +815,20 @@ begin
         discard[l] := window[x].map[distance];
         store[l] := !discard[l] & !straight[l];
         next_window[x].map[distance] := true;
-      elsif HOLD & !missing[x]
-            & (older_elsewhere(lane[l]) | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
+      elsif HOLD & (EXPECTED_UNHELD | !missing[x])
+            & (waits_older(lane[l]) | distance >= WINDOW & distance < 2 * WINDOW & window[x].map[0]) then
         keep[l] := true;
       else
         discard[l] := true;
-        if HOLD & distance >= WINDOW & distance < 2 * WINDOW & !window[x].map[0] then
+        assert !(SHOW_OWN_PLANE_PASS & HOLD & EXPECTED_UNHELD & older_elsewhere(lane[l]))
+               "a report passes its own plane's held reports";
+        if HOLD & !EXPECTED_UNHELD
+           & distance >= WINDOW & distance < 2 * WINDOW & !window[x].map[0] then
           next_missing[x] := true;
         endif;
       endif;
       assert !discard[l] | distance >= WINDOW & gone_at(x, window[x].expected)
+             | x = 0 & lane[l].sequence = early
              "a completion of a legal sender is discarded (DROP_WINDOW)";
       if discard[l] then
         gone[lane[l].sequence] := true;
@@ -811,7 +853,10 @@ begin
       next_window[y].expected := window[y].expected + 1;
     endif;
 
-    -- the missing mark ends when the expected sequence moves or its entry fills
+    -- the flag ends when the expected sequence moves, and the missing mark also when its entry fills
+    if advance then
+      next_unheld[y] := false;
+    endif;
     if advance | next_window[y].map[0] then
       next_missing[y] := false;
     endif;
@@ -1034,6 +1079,7 @@ begin
     undefine s2_source;
   endif;
   window := next_window;
+  unheld := next_unheld;
   missing := next_missing;
   hold := next_hold;
   bank := next_bank;
@@ -1126,6 +1172,19 @@ end;
 end;
 
 
+-- a packet of source 0 a whole window ahead of its oldest incomplete one, beyond the limit
+ruleset p: plane_t do
+rule "packet beyond the limit"
+  EARLY & early = -1 & sender[0].low + WINDOW < budget(0)
+  & path_free(p) & (!SOURCE_ON_OWN_PLANE | p = 0)
+==>
+begin
+  early := sender[0].low + WINDOW;
+  enter(p, 0, early);
+end;
+end;
+
+
 -- the report in plane p's path reaches its head
 ruleset p: plane_t do
 rule "path step"
@@ -1183,6 +1242,7 @@ begin
   endfor;
   window[x].map[WINDOW-1] := false;
   window[x].expected := window[x].expected + 1;
+  unheld[x] := false;
   missing[x] := false;
 end;
 end;
