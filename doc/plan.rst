@@ -470,11 +470,12 @@ only {head slot 11, cells minus one 8}, 19 bits, because a discarded packet is c
 Its other descriptor fields reach the egress reader as zero, and a release-queue item is stored
 without its discard flag.
 
-The crossing FIFO's entries, the write queue and the report queue are written one entry at a time
-and sit behind one clock gate per entry, so that no bit needs a hold mux. Each gate's enable comes
-from registers through a few gates, and its test enable is ``scan_en``. A gate's clock pin lies early
-in the tree, so an enable with a longer cone (the FIFO's read registers behind the pointer compare)
-keeps a hold mux instead.
+The crossing FIFO's entries and the report queue are written one entry at a time and sit behind one
+clock gate per entry, so that no bit needs a hold mux. Each gate's enable comes from registers
+through a few gates, and its test enable is ``scan_en``. A gate's clock pin lies early in the tree,
+so an enable with a longer cone (the FIFO's read registers behind the pointer compare) keeps a hold
+mux instead. The write queue keeps its hold muxes too, because each entry's 285 flops lie across the
+whole die beside the cell buffer's banks, and their gated branches were the latest of the tree.
 
 One-cycle loops
 ===============

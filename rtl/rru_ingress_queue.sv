@@ -116,23 +116,15 @@ module rru_ingress_queue
     end
   end
 
-  // entry words behind clock gates, so that no bit needs a hold mux
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
-    logic   entry_clk;
-    entry_t word;
-
-    rru_clock_gate u_gate (
-      .clk        (core_clk),
-      .enable     (filling[e]),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= entry_data;
+  // The entry words keep hold muxes: each word's flops lie across the whole
+  // die beside the cell buffer's banks, and a gate per word left those
+  // branches the latest of the clock tree.
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (filling[e]) begin
+        entries[e] <= entry_data;
+      end
     end
-
-    assign entries[e] = word;
   end
 
   assign grant_data = entries[grant_entry];
