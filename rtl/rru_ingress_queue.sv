@@ -66,6 +66,8 @@ module rru_ingress_queue
   logic [REPORT_BITS:0] stored_stale;
   logic [REPORT_BITS:0] stored_stale_next;
   logic [REPORT_BITS:0] stored_stale_seen;
+  logic [REPORT_BITS:0] stale_counted;
+  logic          took;
   logic          scan_hit;
   logic          pushed_stale;
 
@@ -207,28 +209,23 @@ module rru_ingress_queue
 
   // Stale reports, counted from the oldest stored one. One report is tested a
   // cycle, the first that is not yet counted, and a report pushed stale makes
-  // every report ahead of it stale too.
-  assign scan_hit = stored_stale < report_count
-                    && stamp_stale(report_store[REPORT_BITS'(report_head + stored_stale)].stamp, stamp_now);
-  assign stored_stale_seen = stored_stale + (REPORT_BITS + 1)'(scan_hit);
+  // every report ahead of it stale too. A report taken from the store leaves
+  // the count a cycle later, since report_ready comes late.
+  assign stale_counted = (took && stored_stale != '0) ? stored_stale - 1'b1 : stored_stale;
+  assign scan_hit = stale_counted < report_count
+                    && stamp_stale(report_store[REPORT_BITS'(report_head + stale_counted)].stamp, stamp_now);
+  assign stored_stale_seen = stale_counted + (REPORT_BITS + 1)'(scan_hit);
   assign pushed_stale = report_push && report_data_stale;
-
-  always_comb begin
-    stored_stale_next = stored_stale_seen;
-    if (report_take && report_clear && stored_stale_next != '0) begin
-      stored_stale_next = stored_stale_next - 1'b1;
-    end
-    if (pushed_stale) begin
-      stored_stale_next = report_count + 1'b1 - (REPORT_BITS + 1)'(report_take && report_clear);
-    end
-  end
+  assign stored_stale_next = pushed_stale ? report_count + 1'b1 : stored_stale_seen;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       stored_stale <= '0;
+      took <= 1'b0;
       report_stale <= 1'b0;
     end else begin
       stored_stale <= stored_stale_next;
+      took <= report_take && report_clear;
       if (report_take) begin
         report_stale <= stored_stale_seen != '0 || pushed_stale;
       end else if (pushed_stale || stamp_stale(report.stamp, stamp_now)) begin
@@ -240,7 +237,7 @@ module rru_ingress_queue
   // oldest report not yet taken by the reorder manager
   assign reports_busy = report_valid || report_count != '0;
   assign reports_stamp = report_valid ? report.stamp : report_store[report_head[REPORT_BITS-1:0]].stamp;
-  assign reports_stale = report_valid ? report_stale : stored_stale != '0;
+  assign reports_stale = report_valid ? report_stale : stale_counted != '0;
 
   // checks wait for the first reset, because the flops hold anything before it
   bit checking;
@@ -265,7 +262,7 @@ module rru_ingress_queue
     !entry_fill || waiting[fill_entry]);
 
   stale_reports_stored: assert property (@(posedge core_clk) disable iff (!checking || core_reset !== 1'b0)
-    stored_stale <= report_count);
+    stale_counted <= report_count);
 
   report_no_overflow: assert property (@(posedge core_clk) disable iff (!checking || core_reset !== 1'b0)
     !report_push || 32'(report_count) != REPORT_DEPTH);
