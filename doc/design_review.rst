@@ -566,9 +566,10 @@ requirement was eased.
      - serious
      - The wait ends by arrival order: stamps of ``fab_clk`` cycles taken at the ports, the oldest
        cell of each path registered, held reports judged once no older cell is on another path or in
-       a hold. A report 16 to 31 ahead of an empty E with no older cell anywhere marks its source
-       missing, and its later reports outside the window are judged at once. The stamp count
-       restarts only with the core, so a reset of ``fab_clk`` alone keeps the order.
+       a hold. Each source keeps a flag, set once every hold is empty, under which its later reports
+       outside the window wait only for older cells on the other planes (row M2 replaced the missing
+       mark that first stood here). The stamp count restarts only with the core, so a reset of
+       ``fab_clk`` alone keeps the order.
      - ``stall_lag_lost_s1``, the reorder model's lag run with a report that never comes
      - the phase drops E+16 to E+40 within 44 to 52 ``fab_clk`` cycles of their cells and delivers
        E+1 to E+15
@@ -596,3 +597,65 @@ requirement was eased.
      - ``stall_discard_k8`` stops plane 0 for 24 ``fab_clk`` cycles at 645 ps on release 2.3 (110,
        with 172 of 408 in-order packets dropped, on release 2.2); lag seeds 14 and 33 fail at 645 ps
        and 1 and 4 at 678 ps on release 2.2
+
+Release 2.3 defects
+===================
+
+Directed runs on release 2.3's RTL found four defects, and a probe of the three-plane build a fifth.
+Each mend changes the reorder manager or the allocator, so each was reviewed against the interface,
+the plan and the model before it went in. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - M1
+     - ``eg_ready`` held low long enough that two compared stamps lie 512 or more fab cycles apart
+       makes the modulo order cyclic, and two holds' heads wait for each other's plane for good. A
+       report made without a cell on a long-idle plane compares wrongly too.
+     - serious
+     - Stamps age: stale entries are counted in every queue that holds stamps, single registers keep
+       a stale bit, a stale stamp is older than any fresh one and two stale ones are not ordered. The
+       order has no cycle for any wait and is exact while either cell waited at most 384 fab cycles.
+     - ``stall_old_held_s1``, ``stall_old_kill_s1``, assertion ``holds_wait_one_way``
+     - both phases stop a plane for good on release 2.3 and pass with a 6-cycle stop; after longer
+       waits of both cells a report beyond its window can be judged early (stated, open)
+   * - M2
+     - A report 16 to 31 ahead of an empty E with nothing older anywhere marked E missing, but E's
+       cell can be younger than that report, so E + 17 and E + 18 were discarded.
+     - serious
+     - The mark is gone. A source's flag, set in a cycle with every hold empty and cleared when E
+       moves, lets its reports beyond the window pass only the older reports held from their own
+       plane while entry E is empty.
+     - ``stall_lag_early_report_*`` (four phases), the reorder model's early run and its switch
+     - the phases fail in 3 to 5 of 18 rounds each on release 2.3 and pass; ``HOLD_FULL`` stays 0 in
+       the lost-cell phase
+   * - M3
+     - At three and four planes the tie turn named a plane without a report of the tied source and
+       never moved, and ``tie_turn_to_waiting`` fired.
+     - serious
+     - One order flop for each pair of planes; a plane taken in a tie goes behind every other one.
+       Two planes keep one flop with the same update.
+     - the tie phases in the three- and four-plane builds of ``make sim``
+     - the assertion fired in 7 of 8 and 9 of 12 phases at 645 ps on release 2.3; every phase passes
+   * - M4
+     - Six sources interleaved on one plane left the only spare slot offer in the next cell's bank
+       every other cell, and credits came 11 to 14 fab cycles after their cells at 678 ps.
+     - moderate
+     - A spare slot per plane in a third bank replaces a taken offer at the same edge, loaded first
+       from a pool one slot short of full.
+     - the full run's slot phases at 645 and 678 ps
+     - worst credit 14 on release 2.3, 7 after
+   * - M5
+     - At three planes the 24-entry hold's indices ran on to 31 and wrote and read entries that do
+       not exist.
+     - serious at three planes
+     - The indices and the stale scan wrap at the hold's depth; an assertion holds them below it.
+     - the lag rounds of ``make sim-three-planes``
+     - 15 packets lost and 8 dropped before, none after
