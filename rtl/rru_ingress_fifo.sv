@@ -74,6 +74,7 @@ module rru_ingress_fifo
   stamp_t             scan_stamp;
   logic               scan_hit;
   logic               scan_found;
+  logic               scan_found_next;
 
   logic [4:0]         read_gray_fab;
   logic [4:0]         read_pointer_fab;
@@ -277,8 +278,8 @@ module rru_ingress_fifo
 
   // A hit is registered and counted a cycle later, while the scan goes on
   // with the entry behind it, to keep the count's update off the stamp read.
-  // A hit on the oldest cell as it leaves is dropped with it.
-  assign scan_index = cells_stale + 6'(scan_found);
+  // A hit on the oldest cell as it leaves is dropped with it. The scan's
+  // index, the count with that hit, is kept in a register of its own.
   assign scan_unread = 5'(scan_index - 6'(read_count));
 
   always_comb begin
@@ -303,13 +304,17 @@ module rru_ingress_fifo
     end
   end
 
+  assign scan_found_next = scan_hit && !fab_reset_in_core && !(read_done && scan_index == '0);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cells_stale <= '0;
       scan_found <= 1'b0;
+      scan_index <= '0;
     end else begin
       cells_stale <= cells_stale_next;
-      scan_found <= scan_hit && !fab_reset_in_core && !(read_done && scan_index == '0);
+      scan_found <= scan_found_next;
+      scan_index <= scan_found_next ? cells_stale_next + 6'd1 : cells_stale_next;
     end
   end
 
@@ -363,6 +368,9 @@ module rru_ingress_fifo
 
   done_when_taken: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
     !read_done || read_count != read_waiting);
+
+  stale_scan_index: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
+    scan_index == cells_stale + 6'(scan_found));
 
   stale_cells_held: assert property (@(posedge core_clk) disable iff (!core_checking || core_reset !== 1'b0)
     cells_stale <= cells_held || fab_reset_in_core);
