@@ -5,7 +5,7 @@
 # Gray pointer bits within a cycle of each other and held data ahead of its qualifier, and
 # has no hold check. scan inputs of the same flops stay fully timed.
 set synchronizers [get_pins -hierarchical *.stage1*/D]
-set fifo_reads [get_pins -hierarchical {*u_fifo.read_cell*/D *u_fifo.scan_found*/D}]
+set fifo_reads [get_pins -hierarchical {*u_fifo.read_cell*/D *u_fifo.scan_found*/D *u_fifo.scan_index*/D}]
 set register_reads [get_pins -hierarchical *u_cfg_port.cfg_rdata*/D]
 set register_holds [get_cells -hierarchical *u_cfg_port.access_*]
 set core_period [get_property [get_clocks core_clk] period]
