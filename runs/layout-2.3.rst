@@ -68,3 +68,86 @@ insertion 288.0 and 186.5 ps), hold share (4.15%, 4.73% with other delay cells) 
 come. Release 2.2's layout had 139,857 cells and 67.7% utilization.
 
 .. image:: pictures/trial_2_3.png
+
+Layouts of the defect mends
+===========================
+
+The mends of release 2.3's four defects (run record "Release 2.3 defects") add aged stamps, a spare
+slot per plane and a new tie turn, and the clock-gated storage of the run record "Release 2.3 size"
+takes synthesis under its bar. All runs below are ``make eco`` on main at 8 threads, each a new
+layout in release 2.2's outline, pins and pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cells (synthesis)
+     - setup at global route
+     - setup after the ECO round
+   * - 1
+     - gated write, report and output queues, FIFO read registers and descriptor queue
+     - 103,701
+     - -91.7 ps, gate failed
+     - not routed
+   * - 2
+     - FIFO read registers, output FIFO and descriptor queue ungated again
+     - 108,721
+     - -42.3 ps
+     - +10.4 ps, core_clk skew without offsets 60.0 ps (own check fails)
+   * - 3
+     - the tree builder copies clock gates near their sinks
+     - 107,981
+     - -41.8 ps
+     - +9.9 ps, skew 49.0 ps
+   * - 4
+     - the four mends merged
+     - about 110,000
+     - -73.1 ps, gate failed
+     - not routed
+   * - 5
+     - a second setup repair on the final global routes
+     - about 110,000
+     - -32.8 ps
+     - -13.8 ps, 12 endpoints
+   * - 6
+     - area allowance 20 and repair of every end within reach
+     - about 110,000
+     - -49.0 ps
+     - -19.5 ps, 45 endpoints (taken back)
+   * - 8
+     - the FIFO's stale-scan hit registered
+     - about 110,000
+     - -114.4 ps, gate failed
+     - not routed
+   * - 9
+     - the write queue ungated again
+     - 115,860
+     - -45.6 ps
+     - -10.0 ps, 46 endpoints
+   * - 10
+     - a taken report leaves the report queue's stale count a cycle later
+     - about 116,000
+     - -40.1 ps
+     - -16.1 ps, 45 endpoints
+   * - 11
+     - the tree's skew bounded at 30 ps, ECO rounds for any gain
+     - about 116,000
+     - -60.4 ps
+     - -13.5 ps, 5 endpoints
+   * - 13
+     - the FIFO's scan index registered, the second-lane offer flag clocked 25 ps early
+     - about 116,000
+     - -78.2 ps, gate failed
+     - not routed
+
+Run 1's worst paths ended at the FIFO read registers' clock gates, whose enables come through the
+pointer compare while the gates sit about 265 ps early in the tree. Run 2's latest clock pins were
+a write-queue entry's flops, which lie across the whole die beside the banks, at 349.3 ps against a
+nominal 306.4 ps. Copying the gates (run 3) took that to 339.0 ps, but the branches stayed the
+latest of the tree. From run 4 on, the worst paths were the report stage into the window banks'
+offer flag, the FIFO's and the report queue's stale counts, and the cell buffer's buses, and most of
+them had 33 to 59 ps of clock skew against them, the capture register early. The write queue's
+gates came off in run 9. Runs 7 and 12 timed the stale scan's new registers as core_clk paths from
+fab_clk storage until the crossing bound named them, and run 13's registered index took the late
+``read_done`` into the stamp read's path, which the probe register of the next run takes off.
