@@ -27,13 +27,9 @@ utl::info FLW 940 "clock tree: [llength $::macro_clock_pins] SRAM clock pins hel
 # them and 82 ps of hold from them. Release 2.1's tree clocked the groups 38 and 34 ps early at SS
 # through its own imbalance, where 20 were planned, and its setup rested on that. With a balanced
 # tree and 20 ps the flow ended 12.4 ps short, so the groups are clocked 40 and 35 ps early.
-# Release 2.3's tree clocked the window banks' second-lane offer flag 45 ps before the report stage
-# that launches into it, and after the ECO round that path missed by 13.5 ps with 30 ps or more on
-# every path from the flag, so the flag is clocked 25 ps early instead of about 45.
 set ::register_groups {
   arbiter -40.0 {u_buffer.u_arbiter.candidate_valid* u_buffer.u_arbiter.candidate_plane* u_buffer.u_arbiter.bank_first*}
   chase -35.0 {u_egress.u_chase.link_pending* u_egress.u_chase.read_bank*}
-  store -25.0 {u_reorder.gen_bank*.u_bank.offered_kept?1?*}
 }
 set ::register_clock_pins {}
 foreach {group offset patterns} $::register_groups {
