@@ -5,7 +5,7 @@
 # Gray pointer bits within a cycle of each other and held data ahead of its qualifier, and
 # has no hold check. scan inputs of the same flops stay fully timed.
 set synchronizers [get_pins -hierarchical *.stage1*/D]
-set fifo_reads [get_pins -hierarchical {*u_fifo.read_cell*/D *u_fifo.probe_step*/D}]
+set fifo_reads [get_pins -hierarchical {*u_fifo.read_cell*/D *u_fifo.scan_found*/D}]
 set register_reads [get_pins -hierarchical *u_cfg_port.cfg_rdata*/D]
 set register_holds [get_cells -hierarchical *u_cfg_port.access_*]
 set core_period [get_property [get_clocks core_clk] period]
@@ -13,7 +13,7 @@ set fab_to_core [expr {min([get_property [get_clocks fab_clk] period], $core_per
 set mgmt_to_core [expr {min([get_property [get_clocks mgmt_clk] period], $core_period)}]
 
 # fabric into core: write pointers and the stamp count, and FIFO entries behind the write pointers into
-# read_cell and the stale scan's probe
+# read_cell and the stale scan
 set_max_delay $fab_to_core -ignore_clock_latency -from [get_clocks fab_clk] -to [concat $synchronizers $fifo_reads]
 set_false_path -hold -from [get_clocks fab_clk] -to [concat $synchronizers $fifo_reads]
 

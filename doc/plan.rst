@@ -304,9 +304,8 @@ else the crossing FIFO's head. Paths are in order, so that cell is the oldest on
 Nothing bounds how long a cell or report waits while ``eg_ready`` holds the egress back, so stamps also
 age. The count's upper five bits cross into ``core_clk`` Gray coded, each part that holds stamps in
 arrival order (read registers with the unread FIFO entries, report queue, hold) counts its stale entries
-from the oldest, testing one a cycle (the FIFO reads the stamp into a probe and tests it a cycle later,
-so a run of stale cells there is counted one every other cycle), and the single registers keep a stale
-bit. A stamp turns stale 385
+from the oldest, testing one a cycle (the FIFO registers a hit and counts it a cycle later while its
+scan goes on behind it), and the single registers keep a stale bit. A stamp turns stale 385
 to 416 ``fab_clk`` cycles after its cell and is found within about 60 more. A stale stamp is older than
 every fresh one and two stale ones are not ordered, while fresh stamps lie less than 512 cycles apart
 and compare modulo 1,024. The order is therefore exact while either of two cells has waited at most 384

@@ -69,13 +69,11 @@ module rru_ingress_fifo
   logic [5:0]         cells_stale;
   logic [5:0]         cells_stale_next;
   logic [5:0]         cells_kept;
+  logic [5:0]         scan_index;
   logic [4:0]         scan_unread;
   stamp_t             scan_stamp;
   logic               scan_hit;
-  logic [5:0]         stale_seen;
-  stamp_step_t        probe_step;
-  logic [5:0]         probe_index;
-  logic               probe_valid;
+  logic               scan_found;
 
   logic [4:0]         read_gray_fab;
   logic [4:0]         read_pointer_fab;
@@ -277,27 +275,25 @@ module rru_ingress_fifo
   assign unread = fab_reset_in_core ? 5'd0 : write_pointer_core - read_pointer;
   assign cells_held = 6'(read_count) + 6'(unread);
 
-  // The scan reads the stamp of the first cell not yet counted into a probe
-  // register and tests it a cycle later, to keep the count's update off the
-  // stamp read. The probe counts only if the count has not moved past it
-  // meanwhile, so a run of stale cells is counted one every other cycle.
-  assign scan_unread = 5'(cells_stale - 6'(read_count));
+  // A hit is registered and counted a cycle later, while the scan goes on
+  // with the entry behind it, to keep the count's update off the stamp read.
+  // A hit on the oldest cell as it leaves is dropped with it.
+  assign scan_index = cells_stale + 6'(scan_found);
+  assign scan_unread = 5'(scan_index - 6'(read_count));
 
   always_comb begin
-    if (cells_stale < 6'(read_count)) begin
-      scan_stamp = read_cell[READ_BITS'(read_oldest + READ_BITS'(cells_stale))][WORD_BITS-1:296];
+    if (scan_index < 6'(read_count)) begin
+      scan_stamp = read_cell[READ_BITS'(read_oldest + READ_BITS'(scan_index))][WORD_BITS-1:296];
     end else begin
       scan_stamp = storage[4'(read_pointer + scan_unread)][WORD_BITS-1:296];
     end
   end
 
-  assign scan_hit = probe_valid && probe_index == cells_stale && !fab_reset_in_core
-                    && stamp_stale({probe_step, (STAMP_BITS - STAMP_STEP_BITS)'(0)}, stamp_now);
-  assign stale_seen = cells_stale + 6'(scan_hit);
+  assign scan_hit = scan_index < cells_held && stamp_stale(scan_stamp, stamp_now);
 
   // the oldest cell leaves at read_done, and a fab reset drops the unread ones
   always_comb begin
-    cells_stale_next = stale_seen;
+    cells_stale_next = scan_index;
     if (read_done && cells_stale_next != '0) begin
       cells_stale_next = cells_stale_next - 6'd1;
     end
@@ -310,19 +306,14 @@ module rru_ingress_fifo
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cells_stale <= '0;
-      probe_valid <= 1'b0;
+      scan_found <= 1'b0;
     end else begin
       cells_stale <= cells_stale_next;
-      probe_valid <= cells_stale < cells_held && !fab_reset_in_core && !(read_done && cells_stale == '0);
+      scan_found <= scan_hit && !fab_reset_in_core && !(read_done && scan_index == '0);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    probe_step <= scan_stamp[STAMP_BITS-1 -: STAMP_STEP_BITS];
-    probe_index <= (read_done && cells_stale != '0) ? cells_stale - 6'd1 : cells_stale;
-  end
-
-  assign read_stale = cells_stale != '0;
+  assign read_stale = scan_index != '0;
 
   // credit return
   for (genvar i = 0; i < 5; i++) begin : gen_binary
