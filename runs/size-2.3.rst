@@ -290,3 +290,18 @@ cycles at 678 ps, but a hold's head may wait on its window while releases go on,
 Synthesis settings were left as they are. Synthesis already leaves 729 wide nets to layout and keeps
 404 buffers. ``synthesize -effort high``, which FLOW-044 suggests for the missed estimate, was not
 tried.
+
+Layout
+------
+
+The layouts of the defect mends (run record "Release 2.3 trial layouts", Layouts of the defect mends)
+kept only part of the gates. The FIFO read registers' gates take their enables through the pointer
+compare, and with the gate about 265 ps early in the tree their enables missed by up to 91.7 ps at
+global route, so those registers, the egress output FIFO and the descriptor queue (4,700 cells
+together) went back to hold muxes. A write-queue entry's 285 flops lie across the whole die beside
+the banks, and its gated branches were the latest of core_clk's tree (349.3 ps against a nominal
+306.4 ps at SS, 60.0 ps of skew without offsets) even with the gates copied near their sinks, so the
+write queue went back to hold muxes too. The crossing FIFO's entries, gated since release 1.0, and
+the report queue keep their gates. With the stamps' ageing, the spare slot and the new tie turn,
+synthesis gives 115,860 cells, against the bar of 120,000 and the 110,000 that the sign-off run is
+sized for.

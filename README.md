@@ -145,6 +145,33 @@ the netlist still move the clock tree: release 2.2's two layouts differed by 22 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
 
+## Release 2.3
+
+Release 2.3 removes release 2.2's two open faults and four defects found in its own first RTL (run
+records "Release 2.3 plane lag and discards" and "Release 2.3 defects"). What changed:
+
+- Every cell and report carries a stamp of the `fab_clk` cycle in which it reached its plane, and a
+  report outside its window waits in a hold of 8 x `PLANES` entries per plane while an older cell is
+  still on another plane's path or in a hold, so a lagging plane no longer loses a legal packet.
+- Stamps age: a stamp that has waited 385 to 416 fab cycles counts as older than every fresh one, and
+  two such stamps are not ordered, so no wait behind a held egress can stop the planes. The order is
+  exact while either of two cells has waited at most 384 fab cycles.
+- A source no longer marks its expected packet missing when a report beyond the window finds nothing
+  older; a flag set once every hold is empty lets its later reports pass only the older reports held
+  from their own plane.
+- Discarded packets have a queue of their own and at most one chase in the egress reader, so a plane
+  waits behind other sources' discards for at most 54, 74 and 94 core cycles at two, three and four
+  planes.
+- The tie turn is one order flop for each pair of planes, so at three and four planes a waiting
+  report is passed by at most `PLANES` - 1 reports of its source.
+- Each plane holds a spare slot offer in a third bank, so the decide stage takes a cell every core
+  cycle while the pools hold slots.
+- The hold's indices wrap at its depth, which is 24 at three planes.
+- The crossing FIFO's entries and the report queue sit behind one clock gate per entry, which takes
+  synthesis from 122,788 to 115,860 cells against the bar of 120,000 (run record "Synthesis size of release 2.3").
+- The bench has a four-plane build, and `make sim` runs the tie phases in it and the discard, lag and
+  tie phases in the three-plane build.
+
 ## Release 2.2
 
 Release 2.2 removes three hazards of release 2.1's reorder manager, two of which lost a legal packet,
@@ -254,7 +281,7 @@ which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
-| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond` and `make sim-three-planes` |
+| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond`, `make sim-three-planes` and `make sim-four-planes` |
 | `make model`, `make model-switches` | the Murphi models of the protocol, the pipeline and the reorder manager, and the reorder model with release 2.1's logic switched back in, which shows each hazard's counterexample (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make eco` | one ECO round on the routed database, then the final database, GDS and views again |
@@ -271,7 +298,7 @@ which tool runs each step.
 | `make release-2.1`, `make release-2.0` | an earlier release's database, rebuilt from its commit in `build/release-VERSION`, with the final DEF's sha256 |
 | `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
-| `make sim-three-planes` | the stall run's discard phases and lag rounds (`+test=stall +discard_only`) in a build of the bench at three planes, at `TB_PERIOD_NS` |
+| `make sim-three-planes`, `make sim-four-planes` | the stall run's discard phases, lag rounds and tie phases in a build of the bench at three planes, and its tie phases at four planes, at `TB_PERIOD_NS` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
