@@ -168,3 +168,46 @@ The bar of 26 is missed by one. Survivors 7, 9, 12, 96, 98 and 99 have no test, 
 have one. The survivors' figures were taken at 645 ps only, from the listed runs at one seed each. The
 check of the 1.475 GHz bin, whose bench runs at 678 ps, was not run. The new phases run at two planes
 only, since the three-plane build runs the discard phases alone.
+
+After the defect mends
+----------------------
+
+The mends of release 2.3's defects (run record "Release 2.3 defects") change the RTL that the check
+draws from, so it was run again on main (RTL of 1ddf364, the RTL of the layouts that followed, with
+its testbench) with ``signoff run signoff/rru-1g55.toml --only lock,design,bench,mutants -j 4``::
+
+  OPEN  mutants      1 of 2 items passed, 862 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+          note: survivor 0 (all): rtl/rru_reorder.sv:473: 'hold_valid == '0' stuck at 1, in the logic of u_reorder.gen_source[0].u_source.holds_empty
+          note: survivor 1 (all): rtl/rru_ingress_context.sv:275: 'kill_sequence == kill_held_sequence' stuck at 1 in 'assign kill_taken_next = ...'
+          note: survivor 8 (all): rtl/rru_pkg.sv:74: gen_plane[1].u_ingress.path_stale stuck at 0 in 'a_stale || stamp_before(a, b)', in the logic of u_reorder.inject_older_elsewhere
+          note: survivor 12 (all): rtl/rru_ingress_queue.sv:87: gen_plane[1].u_ingress.u_queue.free[3] stuck at 0 in 'free | written'
+          note: survivor 13 (all): rtl/rru_reorder_arbiter.sv:24: u_reorder.u_plane_arbiter.first_masked[1] inverted
+
+The control draw caught 16 of 20 (survivors 97, 99, 100, 104). Each survivor was built by hand on a
+copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it:
+
+* 0 sets a source's unheld flag while a hold is not empty. A report then passes older reports held
+  from its own plane, which can only be reports beyond the window of sources whose expected packet is
+  not among them, so no run shows a different outcome. It has no test.
+* 1 is equivalent: the reorder manager starts a new kill only after ``kill_valid`` has been low for two
+  cycles, which clears the taken flag, so the stale sequence compare is never reached.
+* 8 leaves plane 1's stale path out of the injected report's answer for other planes. It needs a stale
+  path, a held report and a source whose flag is set at once, which no phase builds. It has no test.
+* 12 leaves plane 1 with seven write-queue entries. Under full-rate traffic of 1 to 64 cells an entry
+  lives 3.6 to 5.1 core cycles, so seven suffice, and the slot phases moved to plane 1 gave the same
+  credits (6 and 7 fab cycles). The eighth entry matters only in the lockstep of a plane's writes with
+  the egress chase below, where the RTL itself misses.
+* 13 costs plane 1 the turn for a cycle after a lone plane-0 grant. In about 700 saturating runs its
+  worst credit was 43 fab cycles against the unmutated 44 and the bound of 47, and within the window
+  limit it differs only near one cell per core cycle.
+
+The score stays one short of the bar, and the miss is listed in ``signoff/pending`` for both bins; the
+1.475 GHz bin's check at 678 ps runs in its release run.
+
+The same probing found a miss of the unmutated RTL. In-order one-cell packets with each source on one
+plane, one plane at full rate and the other at a third to a fifth of it, stay within the window limit
+(26 to 32 cells in any 32 core cycles, ``FREE_SLOTS`` 931 or more), yet plane credits came back after
+11 to 21 fab cycles, against the interface's 10. The late plane's write queue stays full for 9 to 15
+cycles while its writes go to the bank that the egress chase reads in the same cycle, eight cycles
+running, and each is cancelled. No listed run sends this traffic, and it is listed as open.
