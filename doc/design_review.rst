@@ -601,7 +601,8 @@ requirement was eased.
 Release 2.3 defects
 ===================
 
-Directed runs on release 2.3's RTL found four defects, and a probe of the three-plane build a fifth.
+Directed runs on release 2.3's RTL found four defects, a probe of the three-plane build a fifth and a
+probe of the mutant survivors a sixth, which stays open.
 Each mend changes the reorder manager or the allocator, so each was reviewed against the interface,
 the plan and the model before it went in. No requirement was eased.
 
@@ -659,3 +660,12 @@ the plan and the model before it went in. No requirement was eased.
      - The indices and the stale scan wrap at the hold's depth; an assertion holds them below it.
      - the lag rounds of ``make sim-three-planes``
      - 15 packets lost and 8 dropped before, none after
+   * - M6
+     - In-order one-cell packets within the window limit, one plane at full rate and the other at a
+       third to a fifth of it, put a plane's writes in lockstep with the egress chase's reads of the
+       same bank, and every such write is cancelled for up to eight cycles running.
+     - moderate
+     - none yet (open): the credit comes after 11 to 21 fab cycles against the interface's 10, with no
+       packet lost
+     - a probe of the mutant survivors (run record "Mutant score of release 2.3"); no listed run
+     - open
