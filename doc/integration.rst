@@ -299,8 +299,10 @@ order and supply pins, and its timing models are made at 645 ps.
        written in as values. They source nothing and name no path.
    * - skew table
      - every flop or macro clock pin given an offset, with the offset and the worst setup and hold
-       slack on each side at SS and FF (``make check-clocks``). No pin has an offset, and the table
-       says so.
+       slack on each side at SS and FF (``make check-clocks``), written from the signed layout's own
+       DEF. Releases 2.2 and 2.3 schedule 19 registers in two groups, the buffer arbiter's candidate
+       registers at -40 ps and the chase's link-read select at -35 ps, none at a port; the table
+       gives each pin's offset as built (-44.5 to -48.3 ps at SS in the layouts of both).
 
 Timing model
 ------------
