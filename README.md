@@ -25,10 +25,9 @@ is +39.3, +123.2 and +157.0 ps at SS, TT and FF, hold +15.0, +13.1 and +10.5 ps,
 2.28% on VDD and 2.31% on VSS, and every own check passed (run record "Release 2.2 sign-off"). The
 miss is listed in `signoff/pending`.
 
-Release 2.3, on main and not yet released, removes release 2.2's two open faults at their cause: a
-legal packet lost when one plane's report path lags another's, and a plane stopped behind other
-planes' discarded packets (run record "Release 2.3 plane lag and discards"). Its RTL, testbench phases
-and derivations are in place; its layout and the sign-off of both bins are still to run (see Status).
+Release 2.3, on main and not yet released, removes release 2.2's two open faults and four defects of
+its own first RTL (see Release 2.3 and Status). Its layout meets 678 ps but misses 645 ps by 13.5 ps
+after the ECO round, and neither bin's release run has been made.
 
 Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin (`rru-1g55-eco1`, SIGNOFF PASS, 29 checks)
 with one own check failing (61.5 ps of core_clk skew against 60), and not in the 1.475 GHz bin; its
@@ -63,14 +62,14 @@ project's check of `make checks`, "bench" the testbench run that the sign-off's 
 | clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | 276.6, 60.3, 20.7 ps | 277.3, 58.8, 10.0 ps | sign-off clocks |
 | hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | 5.25% (1,201.7 of 22,868.8 um2) | 4.54% (1,038.0 of 22,842.0 um2) | own check |
 | SLVT share | at most 32% of cells | 10.12% | 12.04% | 13.4% (flow) | 11.60% | own check |
-| starting utilization | stated | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | 67.7% routed | 67.7% routed | flow log, own floorplan check, sign-off |
+| starting utilization | 62% | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | 67.7% routed | 67.7% routed | flow log, own floorplan check, sign-off |
 | die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
 | router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
 | static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | 2.39% VDD, 2.42% VSS | 2.40% VDD, 2.43% VSS | sign-off ir |
 | static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | not measured | 1.49% VDD, 1.46% VSS | `make ir-share` |
 | power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | 196.7 mW, 105.0 in the macros | 196.2 mW, 105.0 in the macros | sign-off power |
 | sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | 396.2 Gb/s | 396.2 Gb/s (377.5 at 678 ps) | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | **393.1 Gb/s** | **392.6 Gb/s** (374.4 at 678 ps) | bench, `+test=small` |
+| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | **393.1 Gb/s** | **392.6 Gb/s** (374.4 at 678 ps) | bench, `+test=small` |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
 | credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | 6; 32; above the limit 40 at most in the listed runs | 6; 36; above the limit 42 at most in the listed runs | bench |
 | release latency | 8 core cycles | 7 | 7 | 7 | 7 | `make check-release-latency` |
@@ -78,35 +77,48 @@ project's check of `make checks`, "bench" the testbench run that the sign-off's 
 | mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | 26 of 30 (survivors 1, 12, 20, 23) | 26 of 30 (survivors 1, 11, 20, 23; control 18 of 20) | sign-off mutants |
 | equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
 | hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | pass (`eg_ready` +22.0 ps at SS) | pass (`eg_ready` +27.5 ps at SS) | own views check |
-| cells | about 80,000 synthesized | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | 102,097 synthesized, 140,191 placed, 33,569 registers | 104,787 synthesized, 139,857 placed, 33,577 registers | sign-off |
+| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | 102,097 synthesized, 140,191 placed, 33,569 registers | 104,787 synthesized, 139,857 placed, 33,577 registers | sign-off |
 
 ## Status
 
-Release 2.3 on main (RTL, testbench and documents; no layout or sign-off yet):
+Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet):
 
-- Reports outside their window wait in a hold storage per plane until no older cell is on another
-  plane's path or in a hold, by stamps of `fab_clk` cycles taken at the ports, and discarded packets
-  have a queue of their own with a share of the egress reader's hand-offs (design plan, Reorder). The
-  lag phases of the stall run fail on release 2.2 at both periods and pass on release 2.3; the discard
-  phases stop plane 0 for 11 to 24 fab cycles at two planes (95 to 198 on release 2.2) and 6 at three
-  planes (1,405 to 1,505). `make sim` passes, and `make sim-beyond` passes 90 of 90 at 645 and 678 ps
-  against t + 45.
-- The hold of 16 entries per plane keeps its plane moving with 13 reports of a lagging source held; a
-  single source sending only one-cell packets on one plane for the largest lag at full depth (93 to 98
-  fab cycles) fills it, and the plane's reports then wait at its head, counted in `HOLD_FULL`, without
-  loss (design plan, Plane lag).
-- Release 2.3 adds 4,407 registers and moves 740 against release 2.2 (`make eco-size`), so it is a new
-  layout of main with release 2.2's outline, pins and pin order held by the frozen table. Its trial
-  layout on main meets setup (+11.7 ps at SS) and hold (+13.2 ps at FF) after the ECO round, with
-  161,487 cells at 72.6% utilization, and passes the own floorplan, clock (core_clk skew without
-  offsets 39.8 ps at SS), hold-share and SLVT checks (run record "Release 2.3 trial layouts"). Both
-  bins' release runs of release 2.3 are still to come.
-- The mutants drawn on release 2.3's RTL score 25 of 30 over all modules against the bar of 26, with
-  two new phases of the stall run; survivor 9 still needs a test, and the miss is listed in
-  `signoff/pending` (run record "Mutant score of release 2.3"). The 1.475 GHz bin's mutant check, at
-  678 ps, has not run on release 2.3.
-- With `eg_ready` held low long enough, window discards fill the discard queue and the planes wait for
-  the egress, as release 2.2's shared queue also did; this is listed and not yet bounded.
+- Reports outside their window wait in a hold per plane until no older cell is on another plane's
+  path or in a hold, by aged stamps of `fab_clk` cycles taken at the ports, and discarded packets have
+  a queue of their own (design plan, Arrival order). Each of release 2.3's four defects has a phase
+  that fails on its first RTL and passes now (run record "Release 2.3 defects"). `make sim` passes at
+  645 ps, and `make sim-beyond` passes 90 of 90 at 645 and 678 ps against t + 45.
+- The order of two stamps is exact while either cell has waited at most 384 fab cycles. After a
+  longer wait of both, as behind a long stretch of `eg_ready` low, a report beyond its window can be
+  judged, and discarded, ahead of an older report of its source; no wait stops a plane.
+- Synthesis gives 119,805 cells, against the planned 80,000, the bar of 120,000 that the sign-off's
+  size check applies (it passed on this netlist) and the 110,000 that the sign-off run is sized for
+  (run record "Synthesis size of release 2.3").
+- The layout (`make eco` on main, 8 threads) misses setup at SS by 13.5 ps after the ECO round, at 5
+  endpoints, with hold at +13.4 ps at FF: the report stage into the window banks' second-lane offer
+  flag and the crossing FIFO's stale count into its hit register, each with 45 to 56 ps of clock skew
+  against it. Eighteen layouts of the mends are in the run record "Release 2.3 trial layouts". The own
+  checks pass on it but for the starting utilization: core_clk skew without offsets 36.7 ps at SS and
+  23.6 ps at FF, insertion 365.3 and 220.4 ps, hold share 5.38% with delay cells, SLVT 12.67%, placed
+  utilization 68.3%. The routed netlist is proved equal to the RTL.
+- The starting utilization is 66.3% against the specification's 62%: the core is release 1.x's, which
+  the frozen table holds, and the synthesis fills it further. The floorplan check judges it and shows
+  the miss as listed in `signoff/pending`.
+- The mutants drawn on the mended RTL score 25 of 30 at 645 ps against the bar of 26; survivor 1 is
+  equivalent and the others have no test (run record "Mutant score of release 2.3"). Listed in
+  `signoff/pending` for both bins.
+- One-cell packets behind a standing backlog are delivered below one cell per core cycle (377.6 Gb/s
+  at 678 ps): in-order one-cell packets of all 32 sources, each on a random plane and at most two
+  sequences ahead of its source's oldest incomplete packet, every plane at full rate, turnarounds of 0
+  to 6 fab cycles, `eg_ready` high and TIMEOUT 16,384, give 374.6 to 375.1 Gb/s in the worst of three
+  20,000-core-cycle windows after 4,000 cycles of warm-up (seeds 1 to 12, `+test=small
+  +backlog_planes=random`), and 375.5 to 375.8 Gb/s with each source kept on one plane
+  (`+backlog_planes=fixed`). The bench's own one-cell figure is 393.5 Gb/s at 645 ps.
+- Open: in-order one-cell traffic within the window limit with one plane at full rate and the other at
+  a third to a fifth of it puts a plane's writes in lockstep with the egress chase's reads of the same
+  bank, and credits then come after 11 to 21 fab cycles against 10 (design review M6). With `eg_ready`
+  held low long enough, window discards fill the discard queue and the planes wait for the egress.
+- Both bins' release runs of release 2.3 are still to come, with the skew table of their layout.
 
 Open items of release 2.2:
 
