@@ -192,6 +192,15 @@ record check holds later runs.
      - route gate passed
      - 0 router violations
      - 139,857 (routed)
+   * - mends-2.3
+     - release 2.3 with its defect mends (run 18 of "Release 2.3 trial layouts")
+     - whole flow with the ECO round, GDS, views, own checks; no sign-off
+     - -60.4 (global route); -13.5
+     - -1,356.3 (global route); -41.1
+     - +7.6 (global route); +13.4
+     - route gate passed
+     - 0 router violations
+     - 160,223 (routed)
 
 Records
 -------
@@ -224,3 +233,4 @@ Records
 * `Mutant score of release 2.3 <mutants-2.3.rst>`_
 * `Synthesis size of release 2.3 <size-2.3.rst>`_
 * `Release 2.3 hold indices at three planes <hold-wrap-2.3.rst>`_
+* `Release 2.3 defects <defects-2.3.rst>`_

@@ -151,3 +151,23 @@ them had 33 to 59 ps of clock skew against them, the capture register early. The
 gates came off in run 9. Runs 7 and 12 timed the stale scan's new registers as core_clk paths from
 fab_clk storage until the crossing bound named them, and run 13's registered index took the late
 ``read_done`` into the stamp read's path, which the probe register of the next run takes off.
+
+The layout on main (run 18) is run 11's again: the crossing FIFO's registered hit, the tree's skew
+bounded at 30 ps and ECO rounds for any gain, with no register offsets beyond release 2.2's two
+groups. The flow repeats it exactly (run 16 and run 18 gave the same figures). Runs 14 and 15, with
+the probe, and run 17, with the offer flag and the FIFO scan on buffers of their own, missed by
+-94.6, -113.0 and -40.2 ps. Run 18's figures::
+
+  setup slow core_clk: wns -13.5 ps, tns -41.1 ps, 5 failing of 54462
+  hold fast core_clk: wns 13.4 ps, tns 0.0 ps, 0 failing of 54462
+  clock core_clk slow: 26397 pins, insertion 365.3 ps
+  synthesis: 119,805 cells
+  starting utilization 66.3% (floorplan check, listed miss), placed 68.3%
+  core_clk skew without offsets 36.7 ps at SS, 23.6 ps at FF (clock check passes)
+  hold share 5.38% with delay cells, SLVT 12.67%
+
+Its final DEF has sha256 baba5c9177040a88ede9c814d51ab5ae691e191ce3ac9fb70f1186427f0362cc, and the
+routed netlist is proved equal to the RTL (``make equiv-gate``). The setup miss at 645 ps is listed in
+``signoff/pending``; no whole sign-off has run on it.
+
+.. image:: pictures/layout_2_3_mends.png
