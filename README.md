@@ -95,7 +95,8 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
   size check applies (it passed on this netlist) and the 110,000 that the sign-off run is sized for
   (run record "Synthesis size of release 2.3").
 - The layout (`make eco` on main, 8 threads) misses setup at SS by 13.5 ps after the ECO round, at 5
-  endpoints, with hold at +13.4 ps at FF: the report stage into the window banks' second-lane offer
+  endpoints, with hold at +13.4 ps at FF (the sign-off's own slack check: -11.1 ps at 4 endpoints, 41
+  of 42 items passed): the report stage into the window banks' second-lane offer
   flag and the crossing FIFO's stale count into its hit register, each with 45 to 56 ps of clock skew
   against it. Eighteen layouts of the mends are in the run record "Release 2.3 trial layouts". The own
   checks pass on it but for the starting utilization: core_clk skew without offsets 36.7 ps at SS and
