@@ -139,7 +139,7 @@ module rru_tb;
   localparam int OLD_DELIVERY_CYCLES = 3000;
   localparam int OLD_STOP_LIMIT = 200;
   localparam int OLD_SEED = 1;
-  localparam int STALL_PHASES = 8;
+  localparam int STALL_PHASES = 9;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
   // tie phases, which +phases runs in builds of three planes or more: one source's consecutive one-cell
   // packets on several planes in the same fab cycle, for a burst of fab cycles, then a pause, in rounds
@@ -150,6 +150,10 @@ module rru_tb;
   localparam int TIE_PAUSE_MIN = 20;
   localparam int TIE_PAUSE_MAX = 60;
   localparam real TIE_PHASE_DEADLINE_NS = 10000.0;
+  // the stall run's phase of one source alternating between planes 0 and 1 within the window limit: fab
+  // cycles of its traffic, in which both planes send in two cycles of every three, and its seed
+  localparam int TIE_RATE_CYCLES = 240;
+  localparam int TIE_RATE_SEED = 1;
   // the full run's slot phases: six sources send one long packet each on plane 0, interleaved cell by cell
   // at the full rate, while plane 1 carries short packets of the other sources, once at each core period.
   // The seed is one at which release 2.3 returns plane 0's credits up to 14 fab cycles late at 678 ps.
@@ -3594,6 +3598,15 @@ module rru_tb;
         old_report_traffic(name, kill);
         note($sformatf("%s: %0d errors", name, errors - errors_before));
       end
+
+      name = $sformatf("stall_tie_rate_s%0d", TIE_RATE_SEED);
+      note($sformatf("%s: one source alternating between planes 0 and 1 within the window limit, with +seed=%0d",
+                     name, TIE_RATE_SEED));
+      errors_before = errors;
+      restart(TIE_RATE_SEED);
+      power_up(1'b1, TIMEOUT_RESET);
+      tie_rate_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     static task test_full();
@@ -5218,6 +5231,62 @@ module rru_tb;
       drain(200);
       credit_bound = CREDIT_LIMIT;
       $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      check_counters(name);
+    endtask
+
+    // One source sends E on plane 0 and E + 1 on plane 1 in the same fab cycle, in two fab cycles of every
+    // three, all one-cell packets in order. That is 0.86 cells per core cycle at 645 ps and 0.90 at 678 ps,
+    // none of them stored, so the traffic is within the window limit. Each pair meets at the heads as a
+    // same-source tie, and the reorder manager must take one report every core cycle, the planes in turn,
+    // for every credit to come back within 10 fab cycles.
+    static task tie_rate_traffic(input string name);
+      int last_send [PLANES];
+      int ids [$];
+      int l;
+      int cells;
+      int stored;
+      l = rnd(LOCAL_SOURCES);
+      note($sformatf("%s: source 0x%02h from 0x%04h, %0d fab cycles", name, {slice, 5'(l)}, next_seq[l],
+                     TIE_RATE_CYCLES));
+      ready_mode = READY_HIGH;
+      phase_credits_clear();
+      credit_bound = CREDIT_LIMIT;
+      burst_cells.delete();
+      burst_stored.delete();
+      burst_record = 1'b1;
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      for (int i = 1; i <= TIE_RATE_CYCLES; i++)
+        if (i % 3 != 0)
+          for (int p = 0; p < 2; p++) begin
+            ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, p, 1, rnd_between(1, 32)));
+            queue[p].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: i - last_send[p]});
+            last_send[p] = i;
+          end
+      wait_sent();
+      burst_record = 1'b0;
+
+      // a lost packet is reported once, so that the drain does not wait for it
+      for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+        @(posedge core_clk);
+      foreach (ids[k])
+        if (!book[ids[k]].delivered) begin
+          fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, sent on plane %0d", name,
+                         book[ids[k]].source, book[ids[k]].sequence_number, book[ids[k]].plane));
+          doom(ids[k]);
+        end
+      drain(200);
+      cells = window_peak(burst_cells);
+      stored = window_peak(burst_stored);
+      $display("FIGURE %s_peak_cells %0d", name, cells);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      if (cells > 32 || stored > 0)
+        fail($sformatf("%s: %0d cells and %0d stored packets in 32 core cycles, beyond the traffic meant", name,
+                       cells, stored));
       check_counters(name);
     endtask
 
