@@ -198,12 +198,21 @@ copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it
   lives 3.6 to 5.1 core cycles, so seven suffice, and the slot phases moved to plane 1 gave the same
   credits (6 and 7 fab cycles). The eighth entry matters only in the lockstep of a plane's writes with
   the egress chase below, where the RTL itself misses.
-* 13 costs plane 1 the turn for a cycle after a lone plane-0 grant. In about 700 saturating runs its
-  worst credit was 43 fab cycles against the unmutated 44 and the bound of 47, and within the window
-  limit it differs only near one cell per core cycle.
+* 13 costs plane 1 the turn for a cycle after a lone plane-0 grant: the plane arbiter grants nothing
+  in that cycle. In about 700 saturating runs its worst credit was 43 fab cycles against the unmutated
+  44 and the bound of 47. Same-source ties show it within the window limit, and the stall run's phase
+  ``stall_tie_rate_s1`` now catches it. One source sends E on plane 0 and E + 1 on plane 1 in the same
+  fab cycle, in two fab cycles of every three for 240 fab cycles, all one-cell packets in order (at most
+  28 cells in 32 core cycles at 645 ps and 30 at 678 ps, none stored). The RTL takes such ties one a core
+  cycle, the planes in turn, and returns every credit within 6 fab cycles at 645 ps and 7 at 678 ps. The
+  mutant takes two ties in three core cycles, so the report queues fill, and the phase fails at both
+  periods, from the zero and the all-ones start, with ``plane 0 credit returned 11 fab cycles after its
+  cell, limit 10`` and a worst credit of 31 and 32 fab cycles.
 
-The score stays one short of the bar, and the miss is listed in ``signoff/pending`` for both bins; the
-1.475 GHz bin's check at 678 ps runs in its release run.
+The score of that check stays one short of the bar, and the miss is listed in ``signoff/pending`` for
+both bins; the 1.475 GHz bin's check at 678 ps runs in its release run. The check has not been run
+again with the tie-rate phase, so no score is given for it here. The phase adds 2 us of simulated time
+to the stall run at 645 ps (86 to 88 us) and 1 us at 678 ps, about 0.3 s of its 4 s.
 
 The same probing found a miss of the unmutated RTL. In-order one-cell packets with each source on one
 plane, one plane at full rate and the other at a third to a fifth of it, stay within the window limit
