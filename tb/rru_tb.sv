@@ -5236,9 +5236,9 @@ module rru_tb;
 
     // One source sends E on plane 0 and E + 1 on plane 1 in the same fab cycle, in two fab cycles of every
     // three, all one-cell packets in order. That is 0.86 cells per core cycle at 645 ps and 0.90 at 678 ps,
-    // none of them stored, so the traffic is within the window limit. Each pair meets at the heads as a
-    // same-source tie, and the reorder manager must take one report every core cycle, the planes in turn,
-    // for every credit to come back within 10 fab cycles.
+    // none ahead of its sequence at the ports, so the traffic is within the window limit. Both heads then
+    // show the source's reports in most cycles, and the reorder manager must take one every core cycle, the
+    // planes in turn, for every credit to come back within 10 fab cycles.
     static task tie_rate_traffic(input string name);
       int last_send [PLANES];
       int ids [$];
