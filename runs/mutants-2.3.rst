@@ -203,11 +203,11 @@ copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it
   44 and the bound of 47. Same-source ties show it within the window limit, and the stall run's phase
   ``stall_tie_rate_s1`` now catches it. One source sends E on plane 0 and E + 1 on plane 1 in the same
   fab cycle, in two fab cycles of every three for 240 fab cycles, all one-cell packets in order (at most
-  28 cells in 32 core cycles at 645 ps and 30 at 678 ps, none stored). The RTL takes such ties one a core
-  cycle, the planes in turn, and returns every credit within 6 fab cycles at 645 ps and 7 at 678 ps. The
-  mutant takes two ties in three core cycles, so the report queues fill, and the phase fails at both
-  periods, from the zero and the all-ones start, with ``plane 0 credit returned 11 fab cycles after its
-  cell, limit 10`` and a worst credit of 31 and 32 fab cycles.
+  28 cells in 32 core cycles at 645 ps and 30 at 678 ps, none ahead of its sequence at the ports). The
+  RTL grants one of the source's reports every core cycle and returns every credit within 6 fab cycles
+  at 645 ps and 7 at 678 ps. The mutant takes two ties in three core cycles, so the report queues fill,
+  and the phase fails at both periods, from the zero and the all-ones start, with ``plane 0 credit
+  returned 11 fab cycles after its cell, limit 10`` and a worst credit of 31 and 32 fab cycles.
 
 The score of that check stays one short of the bar, and the miss is listed in ``signoff/pending`` for
 both bins; the 1.475 GHz bin's check at 678 ps runs in its release run. The check has not been run
@@ -220,3 +220,15 @@ plane, one plane at full rate and the other at a third to a fifth of it, stay wi
 11 to 21 fab cycles, against the interface's 10. The late plane's write queue stays full for 9 to 15
 cycles while its writes go to the bank that the egress chase reads in the same cycle, eight cycles
 running, and each is cancelled. No listed run sends this traffic, and it is listed as open.
+
+The tie-rate traffic shows a second miss of the unmutated RTL. Its seed sets the clock phases, and at
+seeds 1 to 40 the phase failed at 9 seeds at 678 ps (credits 15 to 43 fab cycles) and at 1 seed at
+645 ps (25 fab cycles), against the same 10. The reorder trace of the source shows the same picture at
+seed 1, which passes, and at seed 3, which fails at 678 ps: the report of E + 1 often reaches the
+reorder manager ahead of E's, and from then on nearly every report of the source is stored and released
+through its window (about nine in ten of them at seed 1 and 645 ps), one report granted a core cycle. What
+makes seed 3 fall behind was not traced. The phase uses seed 1, at which it passes at both periods,
+while the mutant fails at every one of seeds 1 to 12 at both periods, with worst credits of 30 to 32
+fab cycles. A change of the RTL that moves either plane's crossing by a core cycle can therefore make
+the phase fail without the mutant, and it then has to move to another seed. This miss is not yet
+listed as open.
