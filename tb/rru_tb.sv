@@ -139,7 +139,7 @@ module rru_tb;
   localparam int OLD_DELIVERY_CYCLES = 3000;
   localparam int OLD_STOP_LIMIT = 200;
   localparam int OLD_SEED = 1;
-  localparam int STALL_PHASES = 9;
+  localparam int STALL_PHASES = 11;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
   // tie phases, which +phases runs in builds of three planes or more: one source's consecutive one-cell
   // packets on several planes in the same fab cycle, for a burst of fab cycles, then a pause, in rounds
@@ -154,6 +154,13 @@ module rru_tb;
   // cycles of its traffic, in which both planes send in two cycles of every three, and its seed
   localparam int TIE_RATE_CYCLES = 240;
   localparam int TIE_RATE_SEED = 1;
+  // and its phases of an expected packet held behind the window's move: each at its own core period, with
+  // the fab cycles after eg_ready rises at which E + 17 goes on plane 0, pinned where a source whose flag
+  // of an unheld expected packet ignores the holds drops E + 17
+  localparam int UNHELD_PHASES = 2;
+  localparam int UNHELD_PERIOD_PS [UNHELD_PHASES] = '{645, 678};
+  localparam int UNHELD_OFFSET [UNHELD_PHASES] = '{25, 26};
+  localparam int UNHELD_SEED = 1;
   // the full run's slot phases: six sources send one long packet each on plane 0, interleaved cell by cell
   // at the full rate, while plane 1 carries short packets of the other sources, once at each core period.
   // The seed is one at which release 2.3 returns plane 0's credits up to 14 fab cycles late at 678 ps.
@@ -3607,6 +3614,36 @@ module rru_tb;
       power_up(1'b1, TIMEOUT_RESET);
       tie_rate_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
+
+      unheld_phases();
+    endtask
+
+    // Each unheld phase runs at its own core period, whatever the run's, and +unheld_offset=N runs one
+    // phase at N and the run's period in place of the list.
+    static task unheld_phases();
+      string name;
+      int errors_before;
+      int offset;
+      int one_offset;
+      real run_period;
+      run_period = core_period;
+      one_offset = -1;
+      void'($value$plusargs("unheld_offset=%d", one_offset));
+      for (int k = 0; k < UNHELD_PHASES; k++) begin
+        offset = one_offset >= 0 ? one_offset : UNHELD_OFFSET[k];
+        core_period = one_offset >= 0 ? run_period : UNHELD_PERIOD_PS[k] / 1000.0;
+        name = $sformatf("stall_unheld_%0d_s%0d", int'(core_period * 1000.0), UNHELD_SEED);
+        note($sformatf("%s: the expected packet held on plane 0 while its window moves to it, E + 17 sent %0d fab cycles after eg_ready rises, at %0.3f ns, with +seed=%0d",
+                       name, offset, core_period, UNHELD_SEED));
+        errors_before = errors;
+        restart(UNHELD_SEED);
+        power_up(1'b1, TIMEOUT_RESET);
+        unheld_traffic(name, offset);
+        note($sformatf("%s: %0d errors", name, errors - errors_before));
+        if (one_offset >= 0)
+          break;
+      end
+      core_period = run_period;
     endtask
 
     static task test_full();
@@ -5287,6 +5324,82 @@ module rru_tb;
       if (cells > 32 || stored > 0)
         fail($sformatf("%s: %0d cells and %0d stored packets in 32 core cycles, beyond the traffic meant", name,
                        cells, stored));
+      check_counters(name);
+    endtask
+
+    // With eg_ready low a released packet stalls at the egress, and plane 1 waits behind a discarded packet's
+    // report as in the lag discard phase. Source 0 then sends E - 16 to E - 1 on plane 1, E to E + 12 on plane
+    // 0 and E + 13 and E + 14 on plane 1. E to E + 12 are beyond the window while E - 16 to E - 1 wait on
+    // plane 1's path, so plane 0's hold takes them. Once eg_ready rises, plane 1 drains, the window moves on
+    // to E while E still waits in the hold, and the hold then releases E, E + 1 and so on, one every few
+    // core cycles. E + 17 goes on plane 0 at the given fab cycle after the rise, so that it reaches the
+    // reorder manager while E + 1 is still held, beyond the window of E + 1. It must wait behind the held
+    // reports of its plane and leave after E + 16, which follows it on plane 0 with E + 15.
+    static task unheld_traffic(input string name, input int offset);
+      int id;
+      int stalled;
+      int ids [$];
+      logic [15:0] expected;
+      ready_mode = READY_HIGH;
+      queue_packet(0, {slice, 5'd0}, next_seq[0]++, 1, rnd_between(1, 32), 1'b0);
+      wait_sent();
+      core_cycles(100);
+      phase_credits_clear();
+      credit_bound = CREDIT_UNBOUNDED;
+
+      // plane 1 waits behind a discarded packet's report
+      ready_mode = READY_LOW;
+      stalled = new_record({slice, 5'd3}, next_seq[3]++, 1, BEHIND_RELEASE_CELLS, rnd_between(1, 32));
+      for (int k = 0; k < BEHIND_RELEASE_CELLS; k++)
+        queue[1].push_back('{bits: build_cell(stalled, k), id: stalled, index: k, gap: 0});
+      wait_sent();
+      core_cycles(100);
+      for (int d = 0; d < LAG_DISCARDS; d++) begin
+        id = new_record({slice, 5'd1}, next_seq[1]++, 1, MAX_CELLS, 32);
+        for (int k = 0; k < 2; k++)
+          queue[1].push_back('{bits: build_cell(id, k), id: id, index: k, gap: 0});
+      end
+      queue_packet(1, {slice, 5'd1}, next_seq[1]++, 1, rnd_between(1, 32), 1'b0);
+
+      // ids[j] is E - 16 + j
+      expected = next_seq[0] + 16'd16;
+      for (int j = 0; j < 34; j++)
+        ids.push_back(new_record({slice, 5'd0}, expected - 16'd16 + 16'(j), j < 16 || j == 29 || j == 30 ? 1 : 0, 1,
+                                 rnd_between(1, 32)));
+      next_seq[0] += 16'd34;
+      for (int j = 0; j < 16; j++)
+        queue[1].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
+      for (int j = 16; j < 29; j++) begin
+        send_after[ids[j]] = ids[15];
+        queue[0].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
+      end
+      for (int j = 29; j < 31; j++) begin
+        send_after[ids[j]] = ids[28];
+        queue[1].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
+      end
+      wait_sent();
+      send_after.delete();
+      core_cycles(200);
+
+      // E + 17, then E + 15 and E + 16
+      ready_mode = READY_HIGH;
+      repeat (offset) @(posedge fab_clk);
+      queue[0].push_back('{bits: build_cell(ids[33], 0), id: ids[33], index: 0, gap: 0});
+      queue[0].push_back('{bits: build_cell(ids[31], 0), id: ids[31], index: 0, gap: 0});
+      queue[0].push_back('{bits: build_cell(ids[32], 0), id: ids[32], index: 0, gap: 0});
+      wait_sent();
+
+      for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
+        @(posedge core_clk);
+      foreach (ids[j])
+        if (!book[ids[j]].delivered) begin
+          fail($sformatf("%s: source 0x%02h sequence 0x%04h never left, E 0x%04h held on plane 0 while its window moved to it",
+                         name, book[ids[j]].source, book[ids[j]].sequence_number, expected));
+          doom(ids[j]);
+        end
+      drain(200);
+      credit_bound = CREDIT_LIMIT;
+      plane_credit_figures(name);
       check_counters(name);
     endtask
 
