@@ -139,7 +139,7 @@ module rru_tb;
   localparam int OLD_DELIVERY_CYCLES = 3000;
   localparam int OLD_STOP_LIMIT = 200;
   localparam int OLD_SEED = 1;
-  localparam int STALL_PHASES = 11;
+  localparam int STALL_PHASES = 10;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
   // tie phases, which +phases runs in builds of three planes or more: one source's consecutive one-cell
   // packets on several planes in the same fab cycle, for a burst of fab cycles, then a pause, in rounds
@@ -154,13 +154,12 @@ module rru_tb;
   // cycles of its traffic, in which both planes send in two cycles of every three, and its seed
   localparam int TIE_RATE_CYCLES = 240;
   localparam int TIE_RATE_SEED = 1;
-  // and its phases of an expected packet held behind the window's move: each at its own core period, with
-  // the fab cycles after eg_ready rises at which E + 17 goes on plane 0, pinned where a source whose flag
-  // of an unheld expected packet ignores the holds drops E + 17
-  localparam int UNHELD_PHASES = 2;
-  localparam int UNHELD_PERIOD_PS [UNHELD_PHASES] = '{645, 678};
-  localparam int UNHELD_OFFSET [UNHELD_PHASES] = '{25, 26};
+  // and its phase of an expected packet still held when its window reaches it: the fab cycles after eg_ready
+  // rises at which plane 0 starts the source's reports beyond the window, and the seed
+  localparam int UNHELD_OFFSET = 12;
   localparam int UNHELD_SEED = 1;
+  // the source's late packets, E + 17, E + 15, E + 16 and E + 18 to E + 21, as indices from E - 16
+  localparam int UNHELD_LATE [7] = '{33, 31, 32, 34, 35, 36, 37};
   // the full run's slot phases: six sources send one long packet each on plane 0, interleaved cell by cell
   // at the full rate, while plane 1 carries short packets of the other sources, once at each core period.
   // The seed is one at which release 2.3 returns plane 0's credits up to 14 fab cycles late at 678 ps.
@@ -3545,6 +3544,7 @@ module rru_tb;
       string name;
       int errors_before;
       int unsigned seed_of_phase;
+      int offset;
       for (int k = 0; k < OVERTAKE_PHASES; k++) begin
         seed_of_phase = overtake_seed != 0 ? overtake_seed : OVERTAKE_SEED[k];
         name = $sformatf("stall_overtake_s%0d", seed_of_phase);
@@ -3615,35 +3615,17 @@ module rru_tb;
       tie_rate_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
 
-      unheld_phases();
-    endtask
-
-    // Each unheld phase runs at its own core period, whatever the run's, and +unheld_offset=N runs one
-    // phase at N and the run's period in place of the list.
-    static task unheld_phases();
-      string name;
-      int errors_before;
-      int offset;
-      int one_offset;
-      real run_period;
-      run_period = core_period;
-      one_offset = -1;
-      void'($value$plusargs("unheld_offset=%d", one_offset));
-      for (int k = 0; k < UNHELD_PHASES; k++) begin
-        offset = one_offset >= 0 ? one_offset : UNHELD_OFFSET[k];
-        core_period = one_offset >= 0 ? run_period : UNHELD_PERIOD_PS[k] / 1000.0;
-        name = $sformatf("stall_unheld_%0d_s%0d", int'(core_period * 1000.0), UNHELD_SEED);
-        note($sformatf("%s: the expected packet held on plane 0 while its window moves to it, E + 17 sent %0d fab cycles after eg_ready rises, at %0.3f ns, with +seed=%0d",
-                       name, offset, core_period, UNHELD_SEED));
-        errors_before = errors;
-        restart(UNHELD_SEED);
-        power_up(1'b1, TIMEOUT_RESET);
-        unheld_traffic(name, offset);
-        note($sformatf("%s: %0d errors", name, errors - errors_before));
-        if (one_offset >= 0)
-          break;
-      end
-      core_period = run_period;
+      // +unheld_offset=N starts the reports beyond the window N fab cycles after eg_ready rises
+      offset = UNHELD_OFFSET;
+      void'($value$plusargs("unheld_offset=%d", offset));
+      name = $sformatf("stall_unheld_s%0d", UNHELD_SEED);
+      note($sformatf("%s: an expected packet still held on plane 0 when its window reaches it, with +seed=%0d", name,
+                     UNHELD_SEED));
+      errors_before = errors;
+      restart(UNHELD_SEED);
+      power_up(1'b1, TIMEOUT_RESET);
+      unheld_traffic(name, offset);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
     static task test_full();
@@ -5331,10 +5313,11 @@ module rru_tb;
     // report as in the lag discard phase. Source 0 then sends E - 16 to E - 1 on plane 1, E to E + 12 on plane
     // 0 and E + 13 and E + 14 on plane 1. E to E + 12 are beyond the window while E - 16 to E - 1 wait on
     // plane 1's path, so plane 0's hold takes them. Once eg_ready rises, plane 1 drains, the window moves on
-    // to E while E still waits in the hold, and the hold then releases E, E + 1 and so on, one every few
-    // core cycles. E + 17 goes on plane 0 at the given fab cycle after the rise, so that it reaches the
-    // reorder manager while E + 1 is still held, beyond the window of E + 1. It must wait behind the held
-    // reports of its plane and leave after E + 16, which follows it on plane 0 with E + 15.
+    // to E while E still waits in the hold, and the hold then hands back E, E + 1 and so on, one every four
+    // core cycles. From the given fab cycle after the rise plane 0 sends E + 17, E + 15, E + 16 and E + 18
+    // to E + 21 back to back, so that reports beyond the window of the held packet reach the reorder manager
+    // while the hold still drains. Each must wait behind the held reports of its plane, and every packet of
+    // the source must leave.
     static task unheld_traffic(input string name, input int offset);
       int id;
       int stalled;
@@ -5363,10 +5346,10 @@ module rru_tb;
 
       // ids[j] is E - 16 + j
       expected = next_seq[0] + 16'd16;
-      for (int j = 0; j < 34; j++)
+      for (int j = 0; j < 38; j++)
         ids.push_back(new_record({slice, 5'd0}, expected - 16'd16 + 16'(j), j < 16 || j == 29 || j == 30 ? 1 : 0, 1,
                                  rnd_between(1, 32)));
-      next_seq[0] += 16'd34;
+      next_seq[0] += 16'd38;
       for (int j = 0; j < 16; j++)
         queue[1].push_back('{bits: build_cell(ids[j], 0), id: ids[j], index: 0, gap: 0});
       for (int j = 16; j < 29; j++) begin
@@ -5381,12 +5364,11 @@ module rru_tb;
       send_after.delete();
       core_cycles(200);
 
-      // E + 17, then E + 15 and E + 16
+      // E + 17, E + 15, E + 16, then E + 18 to E + 21
       ready_mode = READY_HIGH;
       repeat (offset) @(posedge fab_clk);
-      queue[0].push_back('{bits: build_cell(ids[33], 0), id: ids[33], index: 0, gap: 0});
-      queue[0].push_back('{bits: build_cell(ids[31], 0), id: ids[31], index: 0, gap: 0});
-      queue[0].push_back('{bits: build_cell(ids[32], 0), id: ids[32], index: 0, gap: 0});
+      foreach (UNHELD_LATE[k])
+        queue[0].push_back('{bits: build_cell(ids[UNHELD_LATE[k]], 0), id: ids[UNHELD_LATE[k]], index: 0, gap: 0});
       wait_sent();
 
       for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
