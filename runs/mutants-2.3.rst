@@ -188,16 +188,39 @@ The control draw caught 16 of 20 (survivors 97, 99, 100, 104). Each survivor was
 copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it:
 
 * 0 sets a source's unheld flag while a hold is not empty. A report then passes older reports held
-  from its own plane, which can only be reports beyond the window of sources whose expected packet is
-  not among them, so no run shows a different outcome. It has no test.
+  from its own plane. That changes an outcome only while the source's expected packet is itself among
+  them, which happens when the window moves onto packets that the hold took while they were beyond it.
+  The stall run's phase ``stall_unheld_s1`` builds that case for source 0. With ``eg_ready`` low,
+  plane 1 waits behind a discarded packet's report, and source 0 sends E - 16 to E - 1 on plane 1,
+  E to E + 12 on plane 0 (held, since older cells wait on plane 1) and E + 13 and E + 14 on plane 1.
+  Once ``eg_ready`` rises, the window moves on to E while E is still held, and the hold hands back E,
+  E + 1 and so on, one every four core cycles. From 12 fab cycles after the rise, plane 0 sends
+  E + 17, E + 15, E + 16 and E + 18 to E + 21 back to back, all within the sender's rule. The RTL
+  holds each report beyond the window behind the held ones and delivers every packet, with credits
+  within 6 fab cycles at 645 ps and 7 at 678 ps. The mutant judges some of them at once, in the cycles
+  between two of the hold's hand-backs, and drops them, so the stall run fails at both periods, from
+  the zero and the all-ones start, with ``stall_unheld_s1: source 0x00 sequence 0xd6dd never left, E
+  0xd6cb held on plane 0 while its window moved to it`` and ``DROP_WINDOW is 3, expected 0`` at 645 ps
+  (0xd6d9 of E 0xd6c7 at 678 ps). With ``+unheld_offset=N`` the late packets start N fab cycles after
+  the rise: every even N from 0 to 28 at 645 ps and from 0 to 30 at 678 ps catches the mutant, and
+  the RTL passes at every even N from 0 to 40 at both periods. A single late packet caught it at only
+  one or two offsets.
 * 1 is equivalent: the reorder manager starts a new kill only after ``kill_valid`` has been low for two
   cycles, which clears the taken flag, so the stale sequence compare is never reached.
 * 8 leaves plane 1's stale path out of the injected report's answer for other planes. It needs a stale
-  path, a held report and a source whose flag is set at once, which no phase builds. It has no test.
+  path, a held report and a source whose flag is set at once, which no phase builds. A hold's head is
+  injected only after it was found ready a cycle before, from the same stamp compare without the
+  mutant, so the answer differs only in a cycle in which plane 1's path turns busy at once with a stale
+  stamp, as a kill's report on an idle plane does, and that kill's sequence is then behind the window.
+  A monitor of that answer on a copy of the mutant saw no such injection in the twelve listed runs at
+  645 ps. It has no test.
 * 12 leaves plane 1 with seven write-queue entries. Under full-rate traffic of 1 to 64 cells an entry
   lives 3.6 to 5.1 core cycles, so seven suffice, and the slot phases moved to plane 1 gave the same
   credits (6 and 7 fab cycles). The eighth entry matters only in the lockstep of a plane's writes with
-  the egress chase below, where the RTL itself misses.
+  the egress chase below, where the RTL itself misses. Packets of 3 to 7 cells at the full rate of
+  both planes, at seeds 1 to 3, gave the mutant a worst credit of 8 fab cycles at 645 ps. At 678 ps
+  they gave it up to 17, but the RTL itself gave up to 16 at some lengths and seeds (and 13 and 16 at
+  8, 16 and 64 cells), so no phase was drawn from them. It has no test.
 * 13 costs plane 1 the turn for a cycle after a lone plane-0 grant: the plane arbiter grants nothing
   in that cycle. In about 700 saturating runs its worst credit was 43 fab cycles against the unmutated
   44 and the bound of 47. Same-source ties show it within the window limit, and the stall run's phase
@@ -211,8 +234,9 @@ copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it
 
 The score of that check stays one short of the bar, and the miss is listed in ``signoff/pending`` for
 both bins; the 1.475 GHz bin's check at 678 ps runs in its release run. The check has not been run
-again with the tie-rate phase, so no score is given for it here. The phase adds 2 us of simulated time
-to the stall run at 645 ps (86 to 88 us) and 1 us at 678 ps, about 0.3 s of its 4 s.
+again with the tie-rate and unheld phases, so no score is given for them here. The two phases take
+the stall run from 86 to 90 us of simulated time at 645 ps and from 85 to 88 us at 678 ps, and its
+run time from about 3.5 to 4 s.
 
 The same probing found a miss of the unmutated RTL. In-order one-cell packets with each source on one
 plane, one plane at full rate and the other at a third to a fifth of it, stay within the window limit
@@ -225,9 +249,9 @@ The tie-rate traffic shows a second miss of the unmutated RTL. Its seed sets the
 seeds 1 to 40 the phase failed at 9 seeds at 678 ps (credits 15 to 43 fab cycles) and at 1 seed at
 645 ps (25 fab cycles), against the same 10. The reorder trace of the source shows the same picture at
 seed 1, which passes, and at seed 3, which fails at 678 ps: the report of E + 1 often reaches the
-reorder manager ahead of E's, and from then on nearly every report of the source is stored and released
-through its window (about nine in ten of them at seed 1 and 645 ps), one report granted a core cycle. What
-makes seed 3 fall behind was not traced. The phase uses seed 1, at which it passes at both periods,
+reorder manager ahead of E's, and from then on nearly every report of the source is stored and
+released through its window (about nine in ten of them at seed 1 and 645 ps), one report granted a
+core cycle. What makes seed 3 fall behind was not traced. The phase uses seed 1, at which it passes at both periods,
 while the mutant fails at every one of seeds 1 to 12 at both periods, with worst credits of 30 to 32
 fab cycles. A change of the RTL that moves either plane's crossing by a core cycle can therefore make
 the phase fail without the mutant, and it then has to move to another seed. This miss is not yet
