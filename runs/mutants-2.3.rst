@@ -212,15 +212,15 @@ copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it
   injected only after it was found ready a cycle before, from the same stamp compare without the
   mutant, so the answer differs only in a cycle in which plane 1's path turns busy at once with a stale
   stamp, as a kill's report on an idle plane does, and that kill's sequence is then behind the window.
-  A monitor of that answer on a copy of the mutant saw no such injection in the twelve listed runs at
-  645 ps. It has no test.
+  A monitor of that answer on a copy of the mutant saw no such injection in the release's twelve
+  listed runs at 645 ps. It has no test.
 * 12 leaves plane 1 with seven write-queue entries. Under full-rate traffic of 1 to 64 cells an entry
   lives 3.6 to 5.1 core cycles, so seven suffice, and the slot phases moved to plane 1 gave the same
   credits (6 and 7 fab cycles). The eighth entry matters only in the lockstep of a plane's writes with
   the egress chase below, where the RTL itself misses. Packets of 3 to 7 cells at the full rate of
   both planes, at seeds 1 to 3, gave the mutant a worst credit of 8 fab cycles at 645 ps. At 678 ps
-  they gave it up to 17, but the RTL itself gave up to 16 at some lengths and seeds (and 13 and 16 at
-  8, 16 and 64 cells), so no phase was drawn from them. It has no test.
+  they gave it up to 17, but the RTL itself gave up to 16 at some lengths and seeds (and 16, 16 and 13
+  at 8, 16 and 64 cells and seed 1), so no phase was drawn from them. It has no test.
 * 13 costs plane 1 the turn for a cycle after a lone plane-0 grant: the plane arbiter grants nothing
   in that cycle. In about 700 saturating runs its worst credit was 43 fab cycles against the unmutated
   44 and the bound of 47. Same-source ties show it within the window limit, and the stall run's phase
