@@ -293,6 +293,7 @@ module rru_tb;
   bit small_beyond = 1'b0;
   bit run_phases = 1'b0;
   bit tie_only = 1'b0;
+  int unsigned tie_rate_seed = 0;
   int unsigned overtake_seed = 0;
   int overtake_later = 0;
   int overtake_wait = -1;
@@ -3492,6 +3493,10 @@ module rru_tb;
         tie_phases();
         return;
       end
+      if (tie_rate_seed != 0) begin
+        tie_rate_phase(tie_rate_seed);
+        return;
+      end
       power_up(1'b1, 500);
       generator_sources = 20;
       generator_max_cells = 8;
@@ -3606,14 +3611,7 @@ module rru_tb;
         note($sformatf("%s: %0d errors", name, errors - errors_before));
       end
 
-      name = $sformatf("stall_tie_rate_s%0d", TIE_RATE_SEED);
-      note($sformatf("%s: one source alternating between planes 0 and 1 within the window limit, with +seed=%0d",
-                     name, TIE_RATE_SEED));
-      errors_before = errors;
-      restart(TIE_RATE_SEED);
-      power_up(1'b1, TIMEOUT_RESET);
-      tie_rate_traffic(name);
-      note($sformatf("%s: %0d errors", name, errors - errors_before));
+      tie_rate_phase(TIE_RATE_SEED);
 
       // +unheld_offset=N starts the reports beyond the window N fab cycles after eg_ready rises
       offset = UNHELD_OFFSET;
@@ -5253,6 +5251,19 @@ module rru_tb;
       check_counters(name);
     endtask
 
+    static task tie_rate_phase(input int unsigned seed);
+      string name;
+      int errors_before;
+      name = $sformatf("stall_tie_rate_s%0d", seed);
+      note($sformatf("%s: one source alternating between planes 0 and 1 within the window limit, with +seed=%0d",
+                     name, seed));
+      errors_before = errors;
+      restart(seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      tie_rate_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+    endtask
+
     // One source sends E on plane 0 and E + 1 on plane 1 in the same fab cycle, in two fab cycles of every
     // three, all one-cell packets in order. That is 0.86 cells per core cycle at 645 ps and 0.90 at 678 ps,
     // none ahead of its sequence at the ports, so the traffic is within the window limit. Both heads then
@@ -5776,7 +5787,8 @@ module rru_tb;
     end
 
   // +discard_cells runs the discard phases at that length alone, +discard_seed with another seed,
-  // +discard_only runs the stall run as its discard phases alone, and +tie_only as its tie phases alone
+  // +discard_only runs the stall run as its discard phases alone, +tie_only as its tie phases alone, and
+  // +tie_rate_seed as its tie-rate phase alone at that seed
   initial begin
     string test;
     test = "workload";
@@ -5792,6 +5804,9 @@ module rru_tb;
     tie_only = $test$plusargs("tie_only");
     if (tie_only && test != "stall")
       fail($sformatf("+tie_only is for the stall run, not %s", test));
+    void'($value$plusargs("tie_rate_seed=%d", tie_rate_seed));
+    if (tie_rate_seed != 0 && test != "stall")
+      fail($sformatf("+tie_rate_seed is for the stall run, not %s", test));
     if (discard_cells != 0 && !(test == "stall" && ($test$plusargs("phases") || discard_only)))
       fail("+discard_cells is for the stall run with +phases or +discard_only");
   end

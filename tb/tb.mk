@@ -81,6 +81,24 @@ sim-beyond: $(TB_BUILD)/verilator/rru_tb
 	echo "$$passed of $$runs runs above the window limit passed at $(TB_PERIOD_NS) ns, with saturating credits held $(BEYOND_CREDIT_MARGIN) fab cycles inside the bound"; \
 	[ $$runs -eq $$(( $(words $(BEYOND_SEEDS)) * 3 )) ] && [ $$passed -eq $$runs ]
 
+# The stall run's tie-rate phase at every seed: traffic within the window limit that the reorder
+# manager stores and releases through one source's window. Some seeds miss the 10-cycle credit bound, so
+# the target fails and is not part of make sim (design review, Release 2.3 defects, M7).
+TIE_RATE_SEEDS ?= $(shell seq 1 40)
+
+.PHONY: sim-tie-rate
+sim-tie-rate: $(TB_BUILD)/verilator/rru_tb
+	@mkdir -p $(TB_BUILD)/log_tie_rate_$(TB_PERIOD_NS)
+	@for seed in $(TIE_RATE_SEEDS); do echo $$seed; done | \
+	xargs -P $(SIM_JOBS) -I{} sh -c 'log=$(TB_BUILD)/log_tie_rate_$(TB_PERIOD_NS)/s{}.log; \
+	  $< +test=stall +tie_rate_seed={} +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
+	  printf "seed %-4s %-4s %s\n" {} $$result "$$(grep "^FIGURE stall_tie_rate_s{}_credit_cycles" $$log | cut -d" " -f2-)"' \
+	  | sort -V | tee $(TB_BUILD)/tie_rate_$(TB_PERIOD_NS).txt
+	@runs=$$(wc -l < $(TB_BUILD)/tie_rate_$(TB_PERIOD_NS).txt); passed=$$(grep -c " pass " $(TB_BUILD)/tie_rate_$(TB_PERIOD_NS).txt); \
+	echo "$$passed of $$runs tie-rate seeds passed at $(TB_PERIOD_NS) ns"; \
+	[ $$runs -eq $(words $(TIE_RATE_SEEDS)) ] && [ $$passed -eq $$runs ]
+
 # Builds of the bench at three and four planes. The bench takes PLANES from the RTL's package, so each
 # build compiles a copy of the package set to its count. The other runs and phases stay at two planes,
 # since their traffic and model cases assume two.
