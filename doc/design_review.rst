@@ -601,8 +601,8 @@ requirement was eased.
 Release 2.3 defects
 ===================
 
-Directed runs on release 2.3's RTL found four defects, a probe of the three-plane build a fifth and a
-probe of the mutant survivors a sixth, which stays open.
+Directed runs on release 2.3's RTL found four defects, a probe of the three-plane build a fifth and
+probes of the mutant survivors a sixth and a seventh, which stay open.
 Each mend changes the reorder manager or the allocator, so each was reviewed against the interface,
 the plan and the model before it went in. No requirement was eased.
 
@@ -668,4 +668,15 @@ the plan and the model before it went in. No requirement was eased.
      - none yet (open): the credit comes after 11 to 21 fab cycles against the interface's 10, with no
        packet lost
      - a probe of the mutant survivors (run record "Mutant score of release 2.3"); no listed run
+     - open
+   * - M7
+     - One source sends one-cell packets in order on both planes in the same fab cycles, two cycles
+       of every three, within the window limit. Its reports often reach the reorder manager out of
+       order, so most of them are stored and released through its window at one a core cycle, and
+       at some clock phases that falls behind.
+     - moderate
+     - none yet (open): credits after 15 to 43 fab cycles at 9 of 40 seeds at 678 ps and 25 at 1 of
+       40 at 645 ps, against the interface's 10, with no packet lost; the cause is not traced
+     - ``make sim-tie-rate`` (fails, not in ``make sim``); the listed stall run keeps seed 1, which
+       passes
      - open

@@ -254,5 +254,9 @@ released through its window (about nine in ten of them at seed 1 and 645 ps), on
 core cycle. What makes seed 3 fall behind was not traced. The phase uses seed 1, at which it passes at both periods,
 while the mutant fails at every one of seeds 1 to 12 at both periods, with worst credits of 30 to 32
 fab cycles. A change of the RTL that moves either plane's crossing by a core cycle can therefore make
-the phase fail without the mutant, and it then has to move to another seed. This miss is not yet
-listed as open.
+the phase fail without the mutant, and it then has to move to another seed. The miss is listed as
+open (design review M7), and ``make sim-tie-rate`` runs the phase alone at seeds 1 to 40, failing on
+the seeds above::
+
+  31 of 40 tie-rate seeds passed at 0.678 ns
+  39 of 40 tie-rate seeds passed at 0.645 ns

@@ -117,7 +117,10 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
   (`+backlog_planes=fixed`). The bench's own one-cell figure is 393.5 Gb/s at 645 ps.
 - Open: in-order one-cell traffic within the window limit with one plane at full rate and the other at
   a third to a fifth of it puts a plane's writes in lockstep with the egress chase's reads of the same
-  bank, and credits then come after 11 to 21 fab cycles against 10 (design review M6). With `eg_ready`
+  bank, and credits then come after 11 to 21 fab cycles against 10 (design review M6). One source's
+  one-cell packets on both planes in the same fab cycles, two cycles of every three, are stored and
+  released through its window, and at 9 of 40 seeds at 678 ps (1 of 40 at 645 ps) credits come after
+  15 to 43 fab cycles (design review M7, `make sim-tie-rate`, which fails). With `eg_ready`
   held low long enough, window discards fill the discard queue and the planes wait for the egress.
 - Both bins' release runs of release 2.3 are still to come, with the skew table of their layout.
 
@@ -312,6 +315,7 @@ which tool runs each step.
 | `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
 | `make sim-three-planes`, `make sim-four-planes` | the stall run's discard phases, lag rounds and tie phases in a build of the bench at three planes, and its tie phases at four planes, at `TB_PERIOD_NS` |
+| `make sim-tie-rate` | the stall run's tie-rate phase alone at seeds 1 to 40 at `TB_PERIOD_NS`; it fails on the open miss M7 of the design review and is not part of `make sim` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
