@@ -232,11 +232,19 @@ copy of the RTL and run in the bench at 645 and 678 ps, with traffic aimed at it
   and the phase fails at both periods, from the zero and the all-ones start, with ``plane 0 credit
   returned 11 fab cycles after its cell, limit 10`` and a worst credit of 31 and 32 fab cycles.
 
-The score of that check stays one short of the bar, and the miss is listed in ``signoff/pending`` for
-both bins; the 1.475 GHz bin's check at 678 ps runs in its release run. The check has not been run
-again with the tie-rate and unheld phases, so no score is given for them here. The two phases take
-the stall run from 86 to 90 us of simulated time at 645 ps and from 85 to 88 us at 678 ps, and its
-run time from about 3.5 to 4 s.
+The two phases take the stall run from 86 to 90 us of simulated time at 645 ps and from 85 to 88 us
+at 678 ps, and its run time from about 3.5 to 4 s.
+
+With them the 1.475 GHz bin's check at 678 ps (``signoff run signoff/rru-1g475.toml --only
+lock,design,bench,mutants -j 3``, RTL 1ddf364, bench 91cb828) catches 27 of 30, and both new phases
+catch their mutants inside the stall run::
+
+  PASS  all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+  PASS  control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+  0,all,caught,"test=stall,phases,period_ns=0.678",... u_reorder.gen_source[0].u_source.holds_empty
+
+Survivors 1, 8 and 12 remain, and control survivors 97, 99, 100 and 104. The same check before the
+two phases, on the same RTL, caught 25 of 30 at 678 ps with survivors 0, 1, 8, 12 and 13.
 
 The same probing found a miss of the unmutated RTL. In-order one-cell packets with each source on one
 plane, one plane at full rate and the other at a third to a fifth of it, stay within the window limit
