@@ -243,8 +243,15 @@ catch their mutants inside the stall run::
   PASS  control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
   0,all,caught,"test=stall,phases,period_ns=0.678",... u_reorder.gen_source[0].u_source.holds_empty
 
-Survivors 1, 8 and 12 remain, and control survivors 97, 99, 100 and 104. The same check before the
-two phases, on the same RTL, caught 25 of 30 at 678 ps with survivors 0, 1, 8, 12 and 13.
+The 1.55 GHz bin's check at 645 ps (``signoff run signoff/rru-1g55.toml --only
+lock,design,bench,mutants -j 3``, the same RTL and bench) gives the same score::
+
+  PASS  all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+  PASS  control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+Survivors 1, 8 and 12 remain at both periods, and control survivors 97, 99, 100 and 104. The same
+check before the two phases, on the same RTL, caught 25 of 30 at each period with survivors 0, 1, 8,
+12 and 13.
 
 The same probing found a miss of the unmutated RTL. In-order one-cell packets with each source on one
 plane, one plane at full rate and the other at a third to a fifth of it, stay within the window limit

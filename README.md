@@ -105,9 +105,9 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
 - The starting utilization is 66.3% against the specification's 62%: the core is release 1.x's, which
   the frozen table holds, and the synthesis fills it further. The floorplan check judges it and shows
   the miss as listed in `signoff/pending`.
-- The mutants drawn on the mended RTL score 25 of 30 at 645 ps against the bar of 26; survivor 1 is
-  equivalent and the others have no test (run record "Mutant score of release 2.3"). Listed in
-  `signoff/pending` for both bins.
+- The mutants drawn on the mended RTL score 27 of 30 at 645 and at 678 ps against the bar of 26,
+  with the stall run's tie-rate and unheld phases; survivor 1 is equivalent, and 8 and 12 have no
+  test (run record "Mutant score of release 2.3").
 - One-cell packets behind a standing backlog are delivered below one cell per core cycle (377.6 Gb/s
   at 678 ps): in-order one-cell packets of all 32 sources, each on a random plane and at most two
   sequences ahead of its source's oldest incomplete packet, every plane at full rate, turnarounds of 0
