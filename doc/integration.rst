@@ -13,10 +13,10 @@ release 2.0 at 1.55 GHz (645 ps). Release 2.0 keeps the slot, outline, pins, pin
 and interface of release 1.1, so the chip can take either. Release 2.1 fixes bursts of one-cell
 packets above the window limit, which stalled sources in every earlier release. Release 2.2 removes
 three hazards of that fix in the reorder manager and is one layout for both bins, at 645 ps and at
-678 ps, with the outline, pins and pin order of releases 2.0 and 2.1. It is signed off at 645 ps; its
-run at 678 ps is still to come.
-Where a figure differs between the grades, this note gives both or names the release it belongs
-to.
+678 ps, with the outline, pins and pin order of releases 2.0 and 2.1. It is signed off at 645 ps.
+Release 2.3 holds a lagging plane's reports beyond the window instead of losing their packets, and
+is again one layout for both bins with release 2.2's outline, pins and pin order. Where a figure
+differs between the grades, this note gives both or names the release it belongs to.
 
 Clocks
 ======
@@ -125,6 +125,12 @@ crowded windows, and thirty seeds of each run above the limit returned every one
 44 cycles at 678 ps and 41 at 645 ps (run record "Release 2.2 reorder hazards"). The design's own
 count of this bound has a quarter of a cycle to spare at 678 ps, so the link layer should not count
 on more than the interface's 47.
+
+Release 2.3 misses the 10-cycle return in two traffic patterns below the window limit, with no cell
+lost (Louny-RRU design review, Release 2.3 defects, M6 and M7). With in-order one-cell packets, one
+plane at full rate and the other at a third to a fifth of it, credits came after up to 21 cycles, and
+with one source's one-cell packets on both planes in the same cycles, after up to 43 cycles at 678 ps.
+The sender then waits for credits, so the plane carries less while it lasts.
 
 From release 1.1 the slice counts the credits that each sender holds. A cell sent while that count is
 zero is dropped at the port, counted nowhere, and sets the plane's bit in ``ERROR`` (0x0014). Every
