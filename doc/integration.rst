@@ -31,7 +31,8 @@ Clocks
      - relation
    * - ``core_clk``
      - chip PLL
-     - 645 ps (release 2.0), 678 ps (releases 1.0 and 1.1)
+     - 645 ps in the 1.55 GHz bin, 678 ps in the 1.475 GHz bin (releases 1.0 and 1.1 only the
+       latter)
      - shared with the egress queue manager
    * - ``fab_clk``
      - fabric link layer
@@ -59,26 +60,26 @@ balances its tree to the block's clock pins with the model's figures.
      - latest sink, SS / FF
      - skew, SS / FF
    * - ``core_clk``
-     - 256.1 / 194.1 / 159.6 ps
-     - 299.9 / 193.4 ps
-     - 49.0 / 41.8 ps
+     - 324.9 / 243.1 / 196.6 ps
+     - 365.3 / 220.4 ps
+     - 36.7 / 23.6 ps
    * - ``fab_clk``
-     - 298.5 / 226.3 / 185.7 ps
-     - 334.0 / 213.8 ps
-     - 44.7 / 41.6 ps
+     - 312.4 / 236.6 / 193.4 ps
+     - 354.4 / 224.6 ps
+     - 35.7 / 34.1 ps
    * - ``mgmt_clk``
-     - 133.5 / 104.8 / 88.8 ps
-     - 148.2 / 96.9 ps
-     - 10.6 / 7.2 ps
+     - 179.3 / 134.0 / 107.7 ps
+     - 189.8 / 115.9 ps
+     - 3.3 / 4.1 ps
 
-The arrivals are those of the sign-off run and the latest sinks and skews those of the project's
-clock check, both on the release database (run record "Release 1.0 sign-off"), and hold for releases
-1.0 and 1.1. No flop or macro clock pin of those releases has a scheduled offset. Release 2.0 has its
-own clock tree. Its sign-off run gives clock arrivals of 244.2 ps (``core_clk``), 292.9 ps
-(``fab_clk``) and 91.1 ps (``mgmt_clk``) at SS, and the project's clock check latest sinks of 283.4,
-338.9 and 101.4 ps at SS (175.1, 216.9 and 62.1 ps at FF) with skews of 35.4, 43.9 and 4.4 ps at SS
-(26.9, 40.4 and 3.5 ps at FF). 19 registers inside the block are clocked about 12 to 21 ps early,
-none of them at a port (``runs/skew-table.csv``, run record "Release 2.0 sign-off").
+The figures are release 2.3's, one layout for both bins. The arrivals are those of the sign-off run
+and the latest sinks and skews those of the project's clock check, both on the release database (run
+record "Release 2.3 sign-off"). The skews leave out the scheduled registers. 19 registers inside the
+block have a scheduled offset, none of them at a port: the buffer arbiter's candidate registers are
+planned 40 ps early and the chase's link-read select 35 ps early, and as built they arrive 44.4 to
+45.0 ps early at SS and 28.2 to 29.9 ps early at FF (``runs/skew-table.csv``). Releases 1.0 and 1.1
+have no scheduled offset, and releases 2.0 to 2.2 have clock trees of their own, given in their
+release records.
 
 Resets
 ======
@@ -306,9 +307,9 @@ order and supply pins, and its timing models are made at 645 ps.
    * - skew table
      - every flop or macro clock pin given an offset, with the offset and the worst setup and hold
        slack on each side at SS and FF (``make check-clocks``), written from the signed layout's own
-       DEF. Releases 2.2 and 2.3 schedule 19 registers in two groups, the buffer arbiter's candidate
-       registers at -40 ps and the chase's link-read select at -35 ps, none at a port; the table
-       gives each pin's offset as built (-44.5 to -48.3 ps at SS in the layouts of both).
+       DEF. Release 2.3 schedules 19 registers in two groups, the buffer arbiter's candidate
+       registers at -40 ps and the chase's link-read select at -35 ps, none at a port, and the
+       table gives each pin's offset as built, -44.4 to -45.0 ps at SS and -28.2 to -29.9 ps at FF.
 
 Timing model
 ------------
