@@ -5,7 +5,7 @@ Each row is one run of the flow on the full-size slice. Setup figures are at the
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the specification's uncertainties; hold is
 the worst of SS and FF. Overflow is the global router's total. A record of each run that decided
 something is listed below the table. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run CONFIG --record`` (the grade's ``rru-1g55`` rows by release 2.2's 1.55 GHz release run), against which the sign-off's
+sign-off run, written by ``signoff run CONFIG --record`` (the ``rru-1g55`` and ``rru-1g475`` rows by release 2.3's release runs of the two bins), against which the sign-off's
 record check holds later runs.
 
 .. list-table::
@@ -194,7 +194,8 @@ record check holds later runs.
      - 139,857 (routed)
    * - mends-2.3
      - release 2.3 with its defect mends (run 18 of "Release 2.3 trial layouts")
-     - whole flow with the ECO round, GDS, views, own checks; no sign-off
+     - whole flow with the ECO round, GDS, views, own checks; the release runs of both bins (the
+       same DEF, run record "Release 2.3 sign-off")
      - -60.4 (global route); -13.5
      - -1,356.3 (global route); -41.1
      - +7.6 (global route); +13.4
@@ -234,3 +235,4 @@ Records
 * `Synthesis size of release 2.3 <size-2.3.rst>`_
 * `Release 2.3 hold indices at three planes <hold-wrap-2.3.rst>`_
 * `Release 2.3 defects <defects-2.3.rst>`_
+* `Release 2.3 sign-off <release-2.3.rst>`_
