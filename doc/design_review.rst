@@ -676,7 +676,12 @@ the plan and the model before it went in. No requirement was eased.
        at some clock phases that falls behind.
      - moderate
      - none yet (open): credits after 15 to 43 fab cycles at 9 of 40 seeds at 678 ps and 25 at 1 of
-       40 at 645 ps, against the interface's 10, with no packet lost; the cause is not traced
+       40 at 645 ps, against the interface's 10, with no packet lost. Writes cancelled by the egress
+       chase on their bank (as in M6) put one plane's reports behind the other's, and the tie turn
+       alternates the planes whatever their distance from E, so the lag shrinks only while the other
+       plane's head is empty. Once a stored report lies 9 or more ahead of a complete E, the crowded
+       wait takes every third core cycle, and the reorder manager takes 0.67 reports a cycle against
+       0.90 offered at 678 ps.
      - ``make sim-tie-rate`` (fails, not in ``make sim``); the listed stall run keeps seed 1, which
        passes
      - open

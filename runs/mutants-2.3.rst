@@ -275,3 +275,40 @@ the seeds above::
 
   31 of 40 tie-rate seeds passed at 0.678 ns
   39 of 40 tie-rate seeds passed at 0.645 ns
+
+The cause was traced at seeds 1, 3 and 14 at 678 ps with ``make trace-reorder`` and ``make
+credit-probe`` at ``+test=stall +tie_rate_seed=N``, and with a probe of the write queues and the
+buffer arbiter in a bench build of its own. Until the source is first crowded, about one plane-0 write
+grant in four falls in a cycle in which the egress chase reads its bank, and the write is cancelled as
+in M6 (51 of 191 at seed 1, 30 of 131 at seed 3, 18 of 72 at seed 14, against 17 to 20 % on plane 1).
+At seed 14 plane 0's entry in bank 2 was granted at 924.693, 927.405 and 930.117 ns, each time with
+the chase on bank 2, and written at 931.473 ns, while its report and those behind it waited. The tie
+turn alternates the planes whatever their distance from E, so plane 0's lag shrinks only in cycles in
+which plane 1's head is empty. Once a stored report of plane 1 lies 9 or more ahead of a complete E,
+the source is crowded and both heads wait while its window releases E. The manager then repeats a
+round of three cycles, the crowded wait, plane 0's report released at the head and plane 1's report
+stored 12 ahead, and both planes move on by two sequences a round, so the lag stays. Two reports in
+three core cycles (0.67 a cycle against 0.90 offered) fill plane 0's report queue, and its crossing
+FIFO backs up. Seed 3 in ``make trace-reorder TB_PERIOD_NS=0.678 TRACE_ARGS="+test=stall
++tie_rate_seed=3 +trace_source=19"`` (each report one cycle after its grant) and ``make credit-probe
+PROBE_ARGS="+test=stall +tie_rate_seed=3 +credit_probe=14 +period_ns=0.678"``::
+
+  868357 TRACE c1269 report lane 0 plane 1 kind 0 seq 34c3: release 0 store 1 discard 0 | expected 34b7 map 0000010101010101
+  868357 TRACE c1269 release grant: head complete 1, timeout 0, expected 34b7
+  869035 TRACE c1270 state expected 34b8 map 0000101010101010
+  869713 TRACE c1271 report lane 0 plane 0 kind 0 seq 34b8: release 1 store 0 discard 0 | expected 34b8 map 0000101010101010
+  870391 TRACE c1272 report lane 0 plane 1 kind 0 seq 34c5: release 0 store 1 discard 0 | expected 34b9 map 0000010101010101
+  870391 TRACE c1272 release grant: head complete 1, timeout 0, expected 34b9
+  PROBE 925212 plane 0 credit 16 fab cycles, cell at 909.212 ns, 23 core cycles
+  PROBE   plane 0: first 8 second 0 empty 0 unwritten 0 holding 0 tie 8 crowd_own 7 crowd_other 0 ...
+
+At seed 14 the lag passes the window, plane 1's reports go to its hold, and each one's return keeps
+plane 0's head waiting for a cycle, so a round takes four cycles and both planes' credits reach 43.
+Seed 22 at 645 ps shows the three-cycle round. A crowded spell still ends if plane 1's head empties
+for a few cycles, as at seeds 12 and 16 about 100 and 120 core cycles in, but plane 1 is then served
+one cycle in three too, and its queue soon fills behind the round and holds it. The seed sets when the
+lag reaches 9. The first crowded cycle came 38 to 232 core cycles into the phase at the nine failing
+seeds, and 318 at seed 1, whose traffic ends about 354 cycles in with plane 0's report queue holding
+12 of 16 reports. A copy of the bench with 720 fab cycles of the same traffic failed at 19 of seeds 1
+to 20 at 678 ps (seed 1 among them) and at 3 at 645 ps, so the listed phase passes at seed 1 only
+because its traffic ends first. Why plane 0 is cancelled more often than plane 1 was not derived.
