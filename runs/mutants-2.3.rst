@@ -312,3 +312,11 @@ seeds, and 318 at seed 1, whose traffic ends about 354 cycles in with plane 0's 
 12 of 16 reports. A copy of the bench with 720 fab cycles of the same traffic failed at 19 of seeds 1
 to 20 at 678 ps (seed 1 among them) and at 3 at 645 ps, so the listed phase passes at seed 1 only
 because its traffic ends first. Why plane 0 is cancelled more often than plane 1 was not derived.
+
+Three changes were tried on copies of the RTL, none of them in the tree. Giving a same-source tie to
+the report nearer E passed seeds 1 to 40 at 678 ps and the 720-cycle traffic at seeds 1 to 20 at both
+periods, but fires ``tie_turn_first`` and ``tie_turn_to_waiting`` as written, and a tie by sequence
+lost cells to the buffer reserve above the window limit in release 2.3's trials (design review L1).
+A write grant that avoids the bank that the chase reads in the same cycle passed the same runs, but
+takes the chase's late bank select into the write arbiter. Leaving out the crowded wait passed the 40
+seeds, but 3 of 20 of the longer runs at 678 ps still failed, with credits of 58 to 94 fab cycles.

@@ -120,7 +120,9 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
   bank, and credits then come after 11 to 21 fab cycles against 10 (design review M6). One source's
   one-cell packets on both planes in the same fab cycles, two cycles of every three, are stored and
   released through its window, and at 9 of 40 seeds at 678 ps (1 of 40 at 645 ps) credits come after
-  15 to 43 fab cycles (design review M7, `make sim-tie-rate`, which fails). With `eg_ready`
+  15 to 43 fab cycles (design review M7, `make sim-tie-rate`, which fails): writes cancelled by the
+  egress chase put one plane behind, the tie turn keeps the lag, and the crowded wait then leaves the
+  reorder manager two reports in three core cycles. With `eg_ready`
   held low long enough, window discards fill the discard queue and the planes wait for the egress.
 - Both bins' release runs of release 2.3 are still to come, with the skew table of their layout.
 
