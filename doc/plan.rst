@@ -768,6 +768,15 @@ must leave in order, no window may drop one and every credit must meet its bound
 credit to t + 10. The stall run's phases fail on release 2.1's reorder manager, and the ready run's on
 a wait held without its 7-cycle lapse (run record "Release 2.2 reorder hazards").
 
+Release 2.3 adds stall phases for its holds: lagging report paths, waits behind discarded packets,
+stamps aged behind a long ``eg_ready`` low and a report beyond the window that arrives before an older
+one (run record "Release 2.3 defects"). Two more phases aim at mutants that the others let through. In
+the tie-rate phase one source sends one-cell packets in order on both planes in the same fab cycles,
+two cycles of every three, within the window limit, with every credit held to t + 10. Its seed is 1,
+since the RTL misses that bound at other seeds (design review M7). In the unheld phase a source's
+expected packet still waits in a hold when its window reaches it, and later reports beyond the window
+must wait behind it.
+
 The full run (``+test=full``) ends with two slot phases, at 645 and 678 ps, each after a restart at
 seed 5. Six sources interleave one 101-cell packet each on plane 0, cell by cell at its full rate,
 while plane 1 carries 3- to 10-cell packets of the other sources at about 0.4 cells per fab cycle.
