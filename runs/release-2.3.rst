@@ -108,3 +108,71 @@ offer flag (-12.4 and -11.4 ps), the crossing FIFO's stale count into its hit re
 a hold's head into its ready flag (-2.2 ps). The run's build folder held 14 GB at its end, and the
 machine's used memory peaked at 39.8 GB, sampled every 10 s, while a mutant check and testbench
 runs went on beside it.
+
+1.475 GHz bin
+-------------
+
+The release commit is cb53d0e: the RTL of the 1.55 GHz bin's run and the testbench with the stall
+run's tie-rate and unheld phases, with the pending rows of the mutant check removed. A second clean
+clone ran::
+
+  make signoff-1g475 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 \
+    EXPECT_DEF=baba5c9177040a88ede9c814d51ab5ae691e191ce3ac9fb70f1186427f0362cc
+
+It started while the 1.55 GHz bin's run was in its last checks, took 173 minutes and exited with
+0. The flow rebuilt the same layout, and the comparison passed before the sign-off::
+
+  final DEF sha256 baba5c9177040a88ede9c814d51ab5ae691e191ce3ac9fb70f1186427f0362cc
+
+The sign-off gave **SIGNOFF PASS** for ``rru-1g475``::
+
+  PASS  frozen       4 of 4 items passed, 460 s
+  PASS  equiv        6 of 6 items passed, 1783 s
+  PASS  slack        42 of 42 items passed, 2957 s
+  PASS  gatesim      24 of 24 items passed, 3918 s
+  PASS  ir           2 of 2 items passed, 4329 s
+  PASS  drc          3 of 3 items passed, 5614 s
+  PASS  mutants      2 of 2 items passed, 6616 s
+  PASS  clocks       22 of 22 items passed, 9096 s
+  PASS  sdc          22 of 22 items passed, 9097 s
+  SIGNOFF PASS rru-1g475: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 2.3 is therefore **signed off** in the 1.475 GHz bin.
+
+.. list-table:: Sign-off figures, 1.475 GHz bin (same DEF as the 1.55 GHz bin)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func at SS, TT, FF (678 ps)
+     - +21.9, +116.2, +151.6 ps, TNS 0
+   * - setup, shift at SS, TT, FF
+     - +2123.8, +2368.7, +2512.2 ps
+   * - hold, both modes, at SS, TT, FF
+     - +25.9, +19.6, +12.6 ps
+   * - clock latency, skew, clock slew, port skew
+     - 324.9, 63.7, 29.6, 12.2 ps
+   * - static IR drop
+     - 2.28% VDD (15.9 mV), 2.31% VSS (16.2 mV), at plane 0's context macro
+   * - power at TT
+     - 190.8 mW: 115.7 internal, 31.3 switching, 1.9 leakage, 100.1 in the macros
+   * - bench at 678 ps
+     - egress 377.3 Gb/s, ingress 256.0 Gb/s per plane, one-cell backlog 375.4 Gb/s with credits
+       within 37 fab cycles, port latency 17.5 cycles, tie-rate phase 7 fab cycles
+   * - runs above the window limit
+     - credits 29, 42 and 40 fab cycles at margin -2 (seeds 1 to 3), 24 and 32 at margin -1 (seeds 1
+       and 26), 41 for the two-cell bursts; 0.991 to 0.994 cells per core cycle
+
+Passed: lock, design, bench, coverage (98.99% lines, 98.59% branches), mutants (27 of 30, control
+16 of 20; survivors 1, 8 and 12), gatesim, size (119,358 cells against 120,000), equiv, rtl,
+structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. The worst setup path
+at SS is the report stage into window bank 1's second-lane offer flag, the path that misses 645 ps,
+with +21.9 ps at 678 ps.
+
+The project's own checks (``make checks`` at 678 ps) all passed, with the starting utilization shown
+as the listed miss: floorplan, clocks (the figures of the 1.55 GHz bin above, the same DEF), hold
+share (4.91%, 5.38% with delay cells), SLVT share (12.67%), scan shift, the four-state checks of the
+RTL and the netlist, the views (the SS model's core_clk minimum period 658.5 ps of 678) and the
+release latency. The run wrote its figures into ``runs/signoff.csv`` under ``rru-1g475``, and the
+1.55 GHz bin's run under ``rru-1g55``. Its build folder held 15 GB at its end.

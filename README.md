@@ -4,33 +4,31 @@ Louny-RRU is the packet reassembly and reorder slice of a line-card fabric inter
 32-byte cells from the fabric planes, rebuilds the packets of the 32 sources that it owns in a banked
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
 at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, built with
-two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.2 runs
-`core_clk` at 645 ps (1.55 GHz), `fab_clk` at 1.0 GHz and `mgmt_clk` at 250 MHz, in release 1.x's
-slot with the same outline, pins and pin order, and the same layout serves the 1.475 GHz bin at
-678 ps.
+two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.3 is
+one layout for two bins, `core_clk` at 678 ps (1.475 GHz) or 645 ps (1.55 GHz), with `fab_clk` at
+1.0 GHz and `mgmt_clk` at 250 MHz, in release 1.x's slot with the same outline, pins and pin order.
 
-![routed layout, release 2.2](runs/pictures/release_2_2.png)
+![routed layout, release 2.3](runs/pictures/release_2_3.png)
 
-Release 2.2 (commit db87670) is **signed off in the 1.55 GHz bin**: its release run (`make signoff`
-from a clean clone, run record "Release 2.2 sign-off") gave **SIGNOFF PASS** for `rru-1g55` with 29
-checks passed, the lock check run and release 2.1's outline, pins and pin order held by the frozen
-table, and every one of the project's own checks passed. Setup in func mode is +6.3, +90.2 and +124.0
-ps at SS, TT and FF, hold +15.0, +13.1 and +10.5 ps, the static IR drop 2.40% on VDD and 2.43% on VSS,
-and core_clk skew without offsets 25.6 ps at SS. Its final DEF has sha256 e229a4ba... Release 2.2 is
-**not signed off in the 1.475 GHz bin** (`rru-1g475`): its whole release run (`make signoff-1g475
-EXPECT_DEF=e229a4ba...` from a clean clone of db87670) rebuilt the same DEF and gave **SIGNOFF FAIL**,
-with 28 checks passed and the mutant check failed at 25 of 30 against 26: at the bin's bench period of
-678 ps one phase no longer catches mutant 26, which it catches at 645 ps. Setup in func mode at 678 ps
-is +39.3, +123.2 and +157.0 ps at SS, TT and FF, hold +15.0, +13.1 and +10.5 ps, the static IR drop
-2.28% on VDD and 2.31% on VSS, and every own check passed (run record "Release 2.2 sign-off"). The
-miss is listed in `signoff/pending`.
+Release 2.3 (release commit cb53d0e, tag `v2.3`) removes release 2.2's two open faults and four defects of
+its own first RTL (see Release 2.3 and Status). It is **signed off in the 1.475 GHz bin**: its
+release run (`make signoff-1g475` from a clean clone, run record "Release 2.3 sign-off") gave
+**SIGNOFF PASS** for `rru-1g475` with 29 checks passed, the lock check run and release 2.2's outline,
+pins and pin order held by the frozen table, and every one of the project's own checks passed but
+the starting utilization, which is listed. Setup in func mode at 678 ps is +21.9, +116.2 and +151.6
+ps at SS, TT and FF, hold +25.9, +19.6 and +12.6 ps, the static IR drop 2.28% on VDD and 2.31% on
+VSS, and core_clk skew without offsets 36.7 ps at SS. Its final DEF has sha256 baba5c91... It is **not signed off in the 1.55 GHz bin**: the
+release run of that bin (`make signoff` from a clean clone of 8a0881c, the same final DEF, sha256
+baba5c91...) gave SIGNOFF OPEN with 27 checks passed, setup in func mode at SS 11.1 ps short at 4
+endpoints, and the mutant score of that commit's testbench at 25 of 30 (27 of 30 with the release
+commit's, run record "Mutant score of release 2.3"). Both misses and the starting utilization of
+66.3% against 62% are listed in `signoff/pending`.
 
-Release 2.3, on main and not yet released, removes release 2.2's two open faults and four defects of
-its own first RTL (see Release 2.3 and Status). Its layout meets 678 ps but misses 645 ps by 13.5 ps
-after the ECO round, and neither bin's release run has been made.
-
-Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin (`rru-1g55-eco1`, SIGNOFF PASS, 29 checks)
-with one own check failing (61.5 ps of core_clk skew against 60), and not in the 1.475 GHz bin; its
+Release 2.2 (tag `v2.2`, release commit db87670) is signed off in the 1.55 GHz bin (`rru-1g55`,
+SIGNOFF PASS, 29 checks) and not in the 1.475 GHz bin (mutants 25 of 30 at 678 ps); it has the two
+faults and four defects that release 2.3 removes (run records "Release 2.3 plane lag and discards"
+and "Release 2.3 defects"). Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin
+(`rru-1g55-eco1`, SIGNOFF PASS, 29 checks) with one own check failing (61.5 ps of core_clk skew against 60), and not in the 1.475 GHz bin; its
 reorder manager has the three hazards that release 2.2 removes. Release 2.0 (tag `v2.0`) is not
 signed off: SIGNOFF OPEN on its mutant score, 25 of 30, and it stalls sources in bursts above the
 window limit. Release 1.1 (tag `v1.1`) **is signed off** at 1.475 GHz (`rru-eco1`, SIGNOFF PASS, 29
@@ -38,51 +36,58 @@ checks), with the same stall. Release 1.0 (tag `v1.0`) is not signed off.
 
 ## Targets and results
 
-Release 2.2's figures are from its 1.55 GHz release run (run record "Release 2.2 sign-off"): `make
-signoff` from a clean clone of db87670, through synthesis, the flow with its ECO round, the hand-off
-views, release 2.1's database, the whole sign-off of `signoff/rru-1g55.toml` and the project's own
-checks; the loops and the block's IR share come from `make paths` and `make ir-share` on that run.
-Release 2.1's are from its release run (run record "Release 2.1 sign-off", clone of cdc4b53).
-Release 2.0's are from its own release run (run record "Release 2.0 sign-off", clone of
-72bad5a). Release 1.1's are from
-its release run (run record "Release 1.1 sign-off", configuration `rru-eco1`). Setup is at SS
-0.63 V 100 C with 5% OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the
-project's check of `make checks`, "bench" the testbench run that the sign-off's bench check reads.
+Release 2.3's figures are from its 1.475 GHz release run (run record "Release 2.3 sign-off"): `make
+signoff-1g475` from a clean clone of cb53d0e, through synthesis, the flow with its ECO round, the
+hand-off views, release 2.2's database, the whole sign-off of `signoff/rru-1g475.toml` and the
+project's own checks at 678 ps. Figures at 645 ps are from the 1.55 GHz bin's release run of the same
+DEF, and the loops and the block's IR share from `make paths` and `make ir-share` on that run.
+Release 2.2's are from its 1.55 GHz release run (run record "Release 2.2 sign-off"), and release
+1.1's from its release run (run record "Release 1.1 sign-off", configuration `rru-eco1`). Releases
+2.0 and 2.1 have their figures in their own release records. Setup is at SS 0.63 V 100 C with 5%
+OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the project's check of `make
+checks`, "bench" the testbench run that the sign-off's bench check reads.
 
-| target | specification | release 1.1 (1.475 GHz) | release 2.0 (1.55 GHz) | release 2.1 (1.55 GHz) | release 2.2 (1.55 GHz) | source |
-|---|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 645 (1.1: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +9.9 / +90.6 / +126.5 ps, TNS 0 | +10.0 / +85.3 / +121.3 ps, TNS 0 | +6.3 / +90.2 / +124.0 ps, TNS 0 | sign-off slack (42 of 42) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2406.9 / +2545.8 / +2626.2 ps | +2236.7 / +2440.3 / +2549.1 ps | +2446.8 / +2570.2 / +2644.4 ps | sign-off slack |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +18.3 / +12.7 / +9.6 ps | +32.8 / +20.7 / +12.6 ps | +15.0 / +13.1 / +10.5 ps | sign-off slack |
-| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.3 ps, TNS 0 | +11.5 ps, TNS 0 | +10.7 ps, TNS 0 | flow's final report after the ECO round |
-| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +21.3, pop +39.3, context +86.1 ps | not measured | chase +33.8, pop +48.0, context +95.3 ps | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 283.4 core, 338.9 fab, 101.4 mgmt ps (SS) | 312.9 core, 320.7 fab, 113.7 mgmt ps (SS) | 271.5 core, 316.6 fab, 86.3 mgmt ps (SS) | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 35.4 ps core, 43.9 ps fab (SS); 26.9 ps core (FF) | **61.5 ps core** (SS, own check fails), 41.7 ps fab; 46.0 ps core (FF) | 25.6 ps core, 33.9 ps fab (SS); 20.9 ps core (FF) | own clock check |
-| scheduled offsets | within 120 ps, port registers none | none | 19 registers, -12.0 to -20.6 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the same groups | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, widest -45.7 ps at SS, none at a port | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 292.9, 39.4, 13.7 ps | 276.6, 60.3, 20.7 ps | 277.3, 58.8, 10.0 ps | sign-off clocks |
-| hold-buffer share | under 7% of cell area | 5.51% | 5.47% (1,260.1 of 23,050.3 um2) | 5.25% (1,201.7 of 22,868.8 um2) | 4.54% (1,038.0 of 22,842.0 um2) | own check |
-| SLVT share | at most 32% of cells | 10.12% | 12.04% | 13.4% (flow) | 11.60% | own check |
-| starting utilization | 62% | 63.9% placed (release 1.0) | 62.0% at the floorplan, 64.0% placed, 68.0% routed | 67.7% routed | 67.7% routed | flow log, own floorplan check, sign-off |
-| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2 (468.99 x 120.42 um), unchanged | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
-| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.39% VDD, 2.42% VSS | 2.39% VDD, 2.42% VSS | 2.40% VDD, 2.43% VSS | sign-off ir |
-| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.15% VDD, 1.29% VSS | not measured | 1.49% VDD, 1.46% VSS | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.8 mW, 105.4 in the macros | 196.7 mW, 105.0 in the macros | 196.2 mW, 105.0 in the macros | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (646 ps bench clock) | 396.2 Gb/s | 396.2 Gb/s (377.5 at 678 ps) | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **393.7 Gb/s** (ceiling 396.3) | **393.1 Gb/s** | **392.6 Gb/s** (374.4 at 678 ps) | bench, `+test=small` |
-| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 29 | 6; 32; above the limit 40 at most in the listed runs | 6; 36; above the limit 42 at most in the listed runs | bench |
-| release latency | 8 core cycles | 7 | 7 | 7 | 7 | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 99.16%, 98.78% | 99.17%, 98.80% | 99.19%, 98.83% | sign-off coverage |
-| mutants | 26 of 30 | 26 of 30 | **25 of 30** (control 8 of 8) | 26 of 30 (survivors 1, 12, 20, 23) | 26 of 30 (survivors 1, 11, 20, 23; control 18 of 20) | sign-off mutants |
-| equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | **fail** on the SS model's `eg_ready` setup (-2.2 ps) | pass (`eg_ready` +22.0 ps at SS) | pass (`eg_ready` +27.5 ps at SS) | own views check |
-| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 106,744 synthesized, 145,227 placed, 33,566 registers | 102,097 synthesized, 140,191 placed, 33,569 registers | 104,787 synthesized, 139,857 placed, 33,577 registers | sign-off |
+| target | specification | release 1.1 (1.475 GHz) | release 2.2 (1.55 GHz) | release 2.3 (1.475 GHz; 1.55 GHz where given) | source |
+|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 645 (1.475 GHz bin: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +6.3 / +90.2 / +124.0 ps, TNS 0 | +21.9 / +116.2 / +151.6 ps, TNS 0; at 645 ps **-11.1** (TNS -27.9, 4 endpoints) / +83.2 / +118.6 ps | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2446.8 / +2570.2 / +2644.4 ps | +2123.8 / +2368.7 / +2512.2 ps | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +15.0 / +13.1 / +10.5 ps | +25.9 / +19.6 / +12.6 ps | sign-off slack |
+| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.7 ps, TNS 0 | **-13.5 ps** at 645 ps, TNS -41.1 (listed) | flow's final report after the ECO round |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +33.8, pop +48.0, context +95.3 ps | chase +18.2, pop +43.9, context +127.8 ps (at 645 ps) | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 271.5 core, 316.6 fab, 86.3 mgmt ps (SS) | 365.3 core, 354.4 fab, 189.8 mgmt ps (SS) | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 25.6 ps core, 33.9 ps fab (SS); 20.9 ps core (FF) | 36.7 ps core, 35.7 ps fab (SS); 23.6 ps core (FF) | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, widest -45.7 ps at SS, none at a port | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -44.4 to -45.0 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 277.3, 58.8, 10.0 ps | 324.9, 63.7, 12.2 ps | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 4.54% (1,038.0 of 22,842.0 um2) | 4.91% (1,247.8 of 25,436.1 um2; 5.38% with delay cells) | own check |
+| SLVT share | at most 32% of cells | 10.12% | 11.60% | 12.67% | own check |
+| starting utilization | 62% | 63.9% placed (release 1.0) | 67.7% routed | **66.3%** at the floorplan (listed), 68.3% placed, 72.5% routed | flow log, own floorplan check, sign-off |
+| die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
+| router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.40% VDD, 2.43% VSS | 2.28% VDD, 2.31% VSS (2.39% and 2.43% at 645 ps) | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.49% VDD, 1.46% VSS | 1.35% VDD, 1.30% VSS (at 645 ps) | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.2 mW, 105.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (377.5 at 678 ps) | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **392.6 Gb/s** (374.4 at 678 ps) | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | bench, `+test=small` |
+| ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 36; above the limit 42 at most in the listed runs | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | bench |
+| release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 99.19%, 98.83% | 98.99%, 98.59% | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | 26 of 30 (survivors 1, 11, 20, 23; control 18 of 20) | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | sign-off mutants |
+| equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
+| hand-off views | read back | pass | pass (`eg_ready` +27.5 ps at SS) | pass at 678 ps (the SS model's core_clk minimum period 658.5 ps); at 645 ps the views check **fails** on it | own views check |
+| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 104,787 synthesized, 139,857 placed, 33,577 registers | 119,793 synthesized, 160,223 placed, 36,958 registers | sign-off |
 
 ## Status
 
-Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet):
+Release 2.3 (release commit cb53d0e; later commits change records and documents only):
 
+- **Signed off in the 1.475 GHz bin** (`rru-1g475`, SIGNOFF PASS, 29 checks; run record "Release 2.3 sign-off"). Not signed off in the 1.55 GHz
+  bin: the same layout misses setup at SS in func mode by 11.1 ps at 4 endpoints (`rru-1g55`, SIGNOFF
+  OPEN, 27 checks passed, listed in `signoff/pending`), on the report stage into the window banks'
+  second-lane offer flag and the crossing FIFO's stale count into its hit register, each with 45 to 56
+  ps of clock skew against it. Eighteen layouts of the mends tried to close it (run record "Release
+  2.3 trial layouts"). The 1.55 GHz bin's run also read the mutant score of its older testbench (25 of
+  30), and its views check fails on the SS model's core_clk minimum period of 658.5 ps.
 - Reports outside their window wait in a hold per plane until no older cell is on another plane's
   path or in a hold, by aged stamps of `fab_clk` cycles taken at the ports, and discarded packets have
   a queue of their own (design plan, Arrival order). Each of release 2.3's four defects has a phase
@@ -91,17 +96,9 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
 - The order of two stamps is exact while either cell has waited at most 384 fab cycles. After a
   longer wait of both, as behind a long stretch of `eg_ready` low, a report beyond its window can be
   judged, and discarded, ahead of an older report of its source; no wait stops a plane.
-- Synthesis gives 119,805 cells, against the planned 80,000, the bar of 120,000 that the sign-off's
-  size check applies (it passed on this netlist) and the 110,000 that the sign-off run is sized for
-  (run record "Synthesis size of release 2.3").
-- The layout (`make eco` on main, 8 threads) misses setup at SS by 13.5 ps after the ECO round, at 5
-  endpoints, with hold at +13.4 ps at FF (the sign-off's own slack check: -11.1 ps at 4 endpoints, 41
-  of 42 items passed): the report stage into the window banks' second-lane offer
-  flag and the crossing FIFO's stale count into its hit register, each with 45 to 56 ps of clock skew
-  against it. Eighteen layouts of the mends are in the run record "Release 2.3 trial layouts". The own
-  checks pass on it but for the starting utilization: core_clk skew without offsets 36.7 ps at SS and
-  23.6 ps at FF, insertion 365.3 and 220.4 ps, hold share 5.38% with delay cells, SLVT 12.67%, placed
-  utilization 68.3%. The routed netlist is proved equal to the RTL.
+- Synthesis gives 119,805 cells (119,358 without buffers and ties in the sign-off's size check),
+  against the planned 80,000, the sign-off's bar of 120,000 and the 110,000 that the sign-off run is
+  sized for (run record "Synthesis size of release 2.3").
 - The starting utilization is 66.3% against the specification's 62%: the core is release 1.x's, which
   the frozen table holds, and the synthesis fills it further. The floorplan check judges it and shows
   the miss as listed in `signoff/pending`.
@@ -114,7 +111,8 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
   to 6 fab cycles, `eg_ready` high and TIMEOUT 16,384, give 374.6 to 375.1 Gb/s in the worst of three
   20,000-core-cycle windows after 4,000 cycles of warm-up (seeds 1 to 12, `+test=small
   +backlog_planes=random`), and 375.5 to 375.8 Gb/s with each source kept on one plane
-  (`+backlog_planes=fixed`). The bench's own one-cell figure is 393.5 Gb/s at 645 ps.
+  (`+backlog_planes=fixed`). The bench's own one-cell figure is 375.4 Gb/s at 678 ps and 393.5 Gb/s
+  at 645 ps.
 - Open: in-order one-cell traffic within the window limit with one plane at full rate and the other at
   a third to a fifth of it puts a plane's writes in lockstep with the egress chase's reads of the same
   bank, and credits then come after 11 to 21 fab cycles against 10 (design review M6). One source's
@@ -122,9 +120,8 @@ Release 2.3 on main (RTL, testbench, documents and a layout; no release run yet)
   released through its window, and at 9 of 40 seeds at 678 ps (1 of 40 at 645 ps) credits come after
   15 to 43 fab cycles (design review M7, `make sim-tie-rate`, which fails): writes cancelled by the
   egress chase put one plane behind, the tie turn keeps the lag, and the crowded wait then leaves the
-  reorder manager two reports in three core cycles. With `eg_ready`
-  held low long enough, window discards fill the discard queue and the planes wait for the egress.
-- Both bins' release runs of release 2.3 are still to come, with the skew table of their layout.
+  reorder manager two reports in three core cycles. With `eg_ready` held low long enough, window
+  discards fill the discard queue and the planes wait for the egress.
 
 Open items of release 2.2:
 
@@ -188,7 +185,8 @@ records "Release 2.3 plane lag and discards" and "Release 2.3 defects"). What ch
 - The crossing FIFO's entries and the report queue sit behind one clock gate per entry, which takes
   synthesis from 122,788 to 115,860 cells against the bar of 120,000 (run record "Synthesis size of release 2.3").
 - The bench has a four-plane build, and `make sim` runs the tie phases in it and the discard, lag and
-  tie phases in the three-plane build.
+  tie phases in the three-plane build. The stall run's tie-rate and unheld phases catch two mutants
+  that the other runs let through.
 
 ## Release 2.2
 
@@ -297,7 +295,7 @@ with the ASAP7 platform, and the tools named in [tools/README.rst](tools/README.
 which tool runs each step.
 
 | command | what it does |
-|---|---|
+|---|---|---|---|---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond`, `make sim-three-planes` and `make sim-four-planes` |
 | `make model`, `make model-switches` | the Murphi models of the protocol, the pipeline and the reorder manager, and the reorder model with release 2.1's logic switched back in, which shows each hazard's counterexample (not in CI) |
@@ -311,10 +309,10 @@ which tool runs each step.
 | `make checks` | the project's own checks of clocks and the skew table, hold-buffer and SLVT shares, scan shift, four-state reset, the IR analysis's feed points, the views and the release latency |
 | `make power-sources` | writes the IR analysis's feed points from the final layout into `signoff/rru.common.toml` |
 | `make ir-share`, `make ir-layers` | the static IR drop of the block's grid against its 2% share, with the macros at the grade's figures, on `IR_DATABASE` and the sign-off run's per-instance power `IR_POWER`, and the same drop split by layer and via |
-| `make signoff` | the 1.55 GHz bin from a fresh clone: synthesis, the flow with its one ECO round (behind a stamp of the DEF it wrote, so that no rerun rewrites a signed DEF) and views, release 2.1's database from its commit, the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | the 1.55 GHz bin from a fresh clone: synthesis, the flow with its one ECO round (behind a stamp of the DEF it wrote, so that no rerun rewrites a signed DEF) and views, release 2.2's database from its commit, the whole sign-off of `signoff/rru-1g55.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-1g475` | the 1.475 GHz bin through the same chain, with the func constraints at 678 ps in the views, the whole sign-off of `signoff/rru-1g475.toml` and the project's own checks at 678 ps; `EXPECT_DEF=SHA256` stops it before the sign-off if the final DEF differs from the other bin's |
-| `make release-2.1`, `make release-2.0` | an earlier release's database, rebuilt from its commit in `build/release-VERSION`, with the final DEF's sha256 |
-| `make eco-size` | the register inputs whose next state the change since release 2.1 touches, the registers it adds, and the cells that copying their cones onto release 2.1's database would take |
+| `make release-2.2`, `make release-2.1`, `make release-2.0` | an earlier release's database, rebuilt from its commit in `build/release-VERSION`, with the final DEF's sha256 |
+| `make eco-size` | the register inputs whose next state the change since release 2.2 touches, the registers it adds, and the cells that copying their cones onto release 2.2's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
 | `make sim-three-planes`, `make sim-four-planes` | the stall run's discard phases, lag rounds and tie phases in a build of the bench at three planes, and its tie phases at four planes, at `TB_PERIOD_NS` |
 | `make sim-tie-rate` | the stall run's tie-rate phase alone at seeds 1 to 40 at `TB_PERIOD_NS`; it fails on the open miss M7 of the design review and is not part of `make sim` |
@@ -326,7 +324,7 @@ Build results go to `build/`.
 ## Contents
 
 | folder | contents |
-|---|---|
+|---|---|---|---|---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench, the release-latency monitor, and simulation models of the SRAM macros |
 | model/ | Python reference model, bank model and Murphi models |
