@@ -168,7 +168,8 @@ the probe, and run 17, with the offer flag and the FIFO scan on buffers of their
 
 Its final DEF has sha256 baba5c9177040a88ede9c814d51ab5ae691e191ce3ac9fb70f1186427f0362cc, and the
 routed netlist is proved equal to the RTL (``make equiv-gate``). The setup miss at 645 ps is listed in
-``signoff/pending``. No whole sign-off has run on it. A part of the 1.55 GHz bin's sign-off on it
+``signoff/pending``. Both bins' release runs rebuilt this DEF and signed it off in the 1.475 GHz bin
+(run record "Release 2.3 sign-off"). Before them, a part of the 1.55 GHz bin's sign-off on it
 (``signoff run signoff/rru-1g55.toml --only slack,clocks,electrical,size -j 4``, 32 minutes) gave::
 
   PASS  size         2 of 2 items passed, 30 s
@@ -177,6 +178,6 @@ routed netlist is proved equal to the RTL (``make equiv-gate``). The setup miss 
           fail setup/func/SS: -0.011134 ns (at least 0), u_reorder.r_report[0][35]$_DFF_P_/QN to
           u_reorder.gen_bank[1].u_bank.offered_kept[1]$_DFF_P_/D; 4 of 75330 endpoints miss, by 0.02786 ns in all
 
-Its clocks check had not ended when the session's work was landed, and was stopped.
+Its clocks check had not ended when that work was landed, and was stopped.
 
 .. image:: pictures/layout_2_3_mends.png
