@@ -682,9 +682,9 @@ the plan and the model before it went in. No requirement was eased.
        plane's head is empty. Once a stored report lies 9 or more ahead of a complete E, the crowded
        wait takes every third core cycle, and the reorder manager takes 0.67 reports a cycle against
        0.90 offered at 678 ps. On copies of the RTL, a tie given to the report nearer E and a write
-       grant that avoids the chase's bank each passed every seed, but the first is the tie by
-       sequence that L1 set aside and the second puts the chase's late bank select into the write
-       grant.
+       grant that avoids the chase's bank each kept every credit of every seed within 10 cycles,
+       but the first fires the tie assertions as written and is the tie by sequence that L1 set
+       aside, and the second puts the chase's late bank select into the write grant.
      - ``make sim-tie-rate`` (fails, not in ``make sim``); the listed stall run keeps seed 1, which
        passes
      - open
