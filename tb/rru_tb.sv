@@ -139,7 +139,7 @@ module rru_tb;
   localparam int OLD_DELIVERY_CYCLES = 3000;
   localparam int OLD_STOP_LIMIT = 200;
   localparam int OLD_SEED = 1;
-  localparam int STALL_PHASES = 10;
+  localparam int STALL_PHASES = 12;
   localparam real STALL_PHASE_DEADLINE_NS = 20000.0;
   // tie phases, which +phases runs in builds of three planes or more: one source's consecutive one-cell
   // packets on several planes in the same fab cycle, for a burst of fab cycles, then a pause, in rounds
@@ -154,6 +154,24 @@ module rru_tb;
   // cycles of its traffic, in which both planes send in two cycles of every three, and its seed
   localparam int TIE_RATE_CYCLES = 240;
   localparam int TIE_RATE_SEED = 1;
+  // and its phase of that source's pairs with E on either plane of the pair, drawn for each pair, at a seed
+  // at which release 2.3 returns credits late at both core periods, and its phase of one-cell packets in
+  // order on two planes at uneven rates, at a seed and core period at which it does
+  localparam int TIE_PAIRS_CYCLES = 4500;
+  localparam int TIE_PAIRS_SEED = 1;
+  localparam int UNEVEN_CYCLES = 3000;
+  localparam int UNEVEN_SEED = 11;
+  localparam int UNEVEN_PERIOD_PS = 678;
+  // long packets on every plane at the rate of its credits, which +long_seed runs in any build. A packet
+  // starts only while the cells that may be in the buffer stay below this limit, which keeps FREE_SLOTS
+  // above RESERVE.
+  localparam int LONG_CYCLES = 6000;
+  localparam int LONG_INTERLEAVE = 8;
+  localparam int LONG_MIN_CELLS = 3;
+  localparam int LONG_MAX_CELLS = 64;
+  localparam int LONG_AHEAD_MIN = 3;
+  localparam int LONG_AHEAD_MAX = 14;
+  localparam int LONG_BUFFER_LIMIT = SLOTS_IDLE - 256 - 2 * PLANES - LONG_MAX_CELLS;
   // and its phase of an expected packet still held when its window reaches it: the fab cycles after eg_ready
   // rises at which plane 0 starts the source's reports beyond the window, and the seed
   localparam int UNHELD_OFFSET = 12;
@@ -294,6 +312,9 @@ module rru_tb;
   bit run_phases = 1'b0;
   bit tie_only = 1'b0;
   int unsigned tie_rate_seed = 0;
+  int unsigned tie_pairs_seed = 0;
+  int unsigned uneven_seed = 0;
+  int unsigned long_seed = 0;
   int unsigned overtake_seed = 0;
   int overtake_later = 0;
   int overtake_wait = -1;
@@ -949,6 +970,8 @@ module rru_tb;
       bit may_start;
       if (backlog_on && !backlog_credit_ready(plane))
         return 1'b0;
+      if (long_on)
+        return long_cell(plane, item);
       update_holds();
       may_start = generator_start && generator_plane_mask[plane] && generator_budget[plane] != 0
                   && outstanding < generator_backlog
@@ -3497,6 +3520,18 @@ module rru_tb;
         tie_rate_phase(tie_rate_seed);
         return;
       end
+      if (tie_pairs_seed != 0) begin
+        tie_pairs_phase(tie_pairs_seed);
+        return;
+      end
+      if (uneven_seed != 0) begin
+        uneven_phase(uneven_seed, core_period);
+        return;
+      end
+      if (long_seed != 0) begin
+        long_phase(long_seed);
+        return;
+      end
       power_up(1'b1, 500);
       generator_sources = 20;
       generator_max_cells = 8;
@@ -3612,6 +3647,8 @@ module rru_tb;
       end
 
       tie_rate_phase(TIE_RATE_SEED);
+      tie_pairs_phase(TIE_PAIRS_SEED);
+      uneven_phase(UNEVEN_SEED, UNEVEN_PERIOD_PS / 1000.0);
 
       // +unheld_offset=N starts the reports beyond the window N fab cycles after eg_ready rises
       offset = UNHELD_OFFSET;
@@ -5260,7 +5297,21 @@ module rru_tb;
       errors_before = errors;
       restart(seed);
       power_up(1'b1, TIMEOUT_RESET);
-      tie_rate_traffic(name);
+      tie_rate_traffic(name, TIE_RATE_CYCLES, 1'b0);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+    endtask
+
+    // same-cycle pairs
+    static task tie_pairs_phase(input int unsigned seed);
+      string name;
+      int errors_before;
+      name = $sformatf("stall_tie_pairs_s%0d", seed);
+      note($sformatf("%s: one source's pairs on two planes within the window limit, E on either, with +seed=%0d",
+                     name, seed));
+      errors_before = errors;
+      restart(seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      tie_rate_traffic(name, TIE_PAIRS_CYCLES, 1'b1);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
     endtask
 
@@ -5268,16 +5319,25 @@ module rru_tb;
     // three, all one-cell packets in order. That is 0.86 cells per core cycle at 645 ps and 0.90 at 678 ps,
     // none ahead of its sequence at the ports, so the traffic is within the window limit. Both heads then
     // show the source's reports in most cycles, and the reorder manager must take one every core cycle, the
-    // planes in turn, for every credit to come back within 10 fab cycles.
-    static task tie_rate_traffic(input string name);
+    // planes in turn, for every credit to come back within 10 fab cycles. With pairs set, the two planes and
+    // the plane of E in each pair are drawn from the seed, so that either head may show E + 1 before E.
+    static task tie_rate_traffic(input string name, input int cycles, input bit pairs);
+      int planes [2];
       int last_send [PLANES];
       int ids [$];
       int l;
+      int first;
+      int plane;
       int cells;
-      int stored;
+      int ahead;
       l = rnd(LOCAL_SOURCES);
-      note($sformatf("%s: source 0x%02h from 0x%04h, %0d fab cycles", name, {slice, 5'(l)}, next_seq[l],
-                     TIE_RATE_CYCLES));
+      planes = '{0, 1};
+      if (pairs) begin
+        planes[0] = rnd(PLANES);
+        planes[1] = (planes[0] + 1 + rnd(PLANES - 1)) % PLANES;
+      end
+      note($sformatf("%s: source 0x%02h from 0x%04h on planes %0d and %0d, %0d fab cycles", name, {slice, 5'(l)},
+                     next_seq[l], planes[0], planes[1], cycles));
       ready_mode = READY_HIGH;
       phase_credits_clear();
       credit_bound = CREDIT_LIMIT;
@@ -5289,17 +5349,64 @@ module rru_tb;
         last_send[p] = 0;
         since_send[p] = 0;
       end
-      for (int i = 1; i <= TIE_RATE_CYCLES; i++)
-        if (i % 3 != 0)
-          for (int p = 0; p < 2; p++) begin
-            ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, p, 1, rnd_between(1, 32)));
-            queue[p].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: i - last_send[p]});
-            last_send[p] = i;
+      for (int i = 1; i <= cycles; i++)
+        if (i % 3 != 0) begin
+          first = pairs ? rnd(2) : 0;
+          for (int j = 0; j < 2; j++) begin
+            plane = planes[j ^ first];
+            ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, plane, 1, rnd_between(1, 32)));
+            if (!pairs) begin
+              queue[plane].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: i - last_send[plane]});
+              last_send[plane] = i;
+            end
           end
+        end
+      if (pairs)
+        send_pairs(ids);
       wait_sent();
       burst_record = 1'b0;
+      deliver_all(name, ids);
+      cells = window_peak(burst_cells);
+      ahead = 0;
+      for (int k = 1; k < ids.size(); k++)
+        if (book[ids[k]].last_capture < book[ids[k - 1]].last_capture)
+          ahead++;
+      $display("FIGURE %s_peak_cells %0d", name, cells);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      if (cells > 32)
+        fail($sformatf("%s: %0d cells in 32 core cycles, beyond the traffic meant", name, cells));
 
-      // a lost packet is reported once, so that the drain does not wait for it
+      // after a late credit, which has failed the phase already, E + 1 may go ahead of E
+      if (ahead > 0 && credit_phase_worst <= CREDIT_LIMIT)
+        fail($sformatf("%s: %0d packets sent ahead of their sequence, beyond the traffic meant", name, ahead));
+      else if (ahead > 0)
+        note($sformatf("%s: %0d packets sent ahead of their sequence behind the late credits", name, ahead));
+      check_counters(name);
+    endtask
+
+    // Both packets of a pair go in the same fab cycle, two cycles of every three, and a pair waits while
+    // either plane holds no credit. Each pair is queued at the falling edge before its cycle, where both
+    // credit counts stand as the sender will see them.
+    static task send_pairs(input int ids [$]);
+      int slot;
+      slot = 1;
+      for (int k = 0; k < ids.size(); ) begin
+        @(negedge fab_clk);
+        if (slot % 3 == 0) begin
+          slot++;
+        end else if (credits[book[ids[k]].plane] > 0 && credits[book[ids[k + 1]].plane] > 0) begin
+          for (int j = 0; j < 2; j++)
+            queue[book[ids[k + j]].plane].push_back('{bits: build_cell(ids[k + j], 0), id: ids[k + j], index: 0, gap: 0});
+          k += 2;
+          slot++;
+        end
+      end
+    endtask
+
+    // every packet of a phase must leave, and one that did not is reported once, so that the drain does not
+    // wait for it
+    static task deliver_all(input string name, input int ids [$]);
       for (int cycles = 0; cycles < 3000 && !all_delivered(ids); cycles++)
         @(posedge core_clk);
       foreach (ids[k])
@@ -5309,16 +5416,230 @@ module rru_tb;
           doom(ids[k]);
         end
       drain(200);
+    endtask
+
+    // uneven planes
+    static task uneven_phase(input int unsigned seed, input real period);
+      string name;
+      int errors_before;
+      real run_period;
+      run_period = core_period;
+      core_period = period;
+      name = $sformatf("stall_uneven_s%0d", seed);
+      note($sformatf("%s: in-order one-cell packets on one plane at the full rate and on another at a third to a fifth of it at %0.3f ns, with +seed=%0d",
+                     name, core_period, seed));
+      errors_before = errors;
+      restart(seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      uneven_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+      core_period = run_period;
+    endtask
+
+    // Each source sends one-cell packets in order on one plane only. The fast plane carries a cell in every
+    // fab cycle from its 4 to 16 sources in turn, and the slow plane one every 3 to 5 fab cycles from 2 to 8
+    // other sources. No packet is ahead of its sequence and the cells stay below one a core cycle, so the
+    // traffic is within the window limit. The fast plane's writes can still fall in step with the egress
+    // chase's reads of their bank.
+    static task uneven_traffic(input string name);
+      int order [LOCAL_SOURCES];
+      int last_send [PLANES];
+      int ids [$];
+      int fast;
+      int slow;
+      int fast_sources;
+      int slow_sources;
+      int spacing;
+      int pick;
+      int swap;
+      int l;
+      int cells;
+      for (int j = 0; j < LOCAL_SOURCES; j++)
+        order[j] = j;
+      for (int j = LOCAL_SOURCES - 1; j > 0; j--) begin
+        pick = rnd(j + 1);
+        swap = order[j];
+        order[j] = order[pick];
+        order[pick] = swap;
+      end
+      fast = rnd(PLANES);
+      slow = (fast + 1 + rnd(PLANES - 1)) % PLANES;
+      fast_sources = rnd_between(4, 16);
+      slow_sources = rnd_between(2, 8);
+      spacing = rnd_between(3, 5);
+      note($sformatf("%s: %0d sources on plane %0d in every fab cycle, %0d on plane %0d every %0d fab cycles, %0d fab cycles",
+                     name, fast_sources, fast, slow_sources, slow, spacing, UNEVEN_CYCLES));
+      ready_mode = READY_HIGH;
+      phase_credits_clear();
+      credit_bound = CREDIT_LIMIT;
+      burst_cells.delete();
+      burst_stored.delete();
+      burst_record = 1'b1;
+      @(posedge fab_clk);
+      for (int p = 0; p < PLANES; p++) begin
+        last_send[p] = 0;
+        since_send[p] = 0;
+      end
+      for (int i = 1; i <= UNEVEN_CYCLES; i++) begin
+        l = order[(i - 1) % fast_sources];
+        ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, fast, 1, rnd_between(1, 32)));
+        queue[fast].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: i - last_send[fast]});
+        last_send[fast] = i;
+        if (i % spacing == 0) begin
+          l = order[fast_sources + (i / spacing - 1) % slow_sources];
+          ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, slow, 1, rnd_between(1, 32)));
+          queue[slow].push_back('{bits: build_cell(ids[$], 0), id: ids[$], index: 0, gap: i - last_send[slow]});
+          last_send[slow] = i;
+        end
+      end
+      wait_sent();
+      burst_record = 1'b0;
+      deliver_all(name, ids);
       cells = window_peak(burst_cells);
-      stored = window_peak(burst_stored);
       $display("FIGURE %s_peak_cells %0d", name, cells);
       $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
       plane_credit_figures(name);
-      if (cells > 32 || stored > 0)
-        fail($sformatf("%s: %0d cells and %0d stored packets in 32 core cycles, beyond the traffic meant", name,
-                       cells, stored));
+      if (cells > 32)
+        fail($sformatf("%s: %0d cells in 32 core cycles, beyond the traffic meant", name, cells));
       check_counters(name);
     endtask
+
+    // long packets
+    static task long_phase(input int unsigned seed);
+      string name;
+      int errors_before;
+      name = $sformatf("stall_long_s%0d", seed);
+      note($sformatf("%s: packets of %0d to %0d cells on %0d planes at the rate of their credits, with +seed=%0d", name,
+                     LONG_MIN_CELLS, LONG_MAX_CELLS, PLANES, seed));
+      errors_before = errors;
+      restart(seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      long_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+    endtask
+
+    static bit long_on = 1'b0;
+    static bit long_stopping = 1'b0;
+    static int long_ahead = LONG_AHEAD_MAX;
+    static int long_plane [LOCAL_SOURCES];
+    static int long_cells [LOCAL_SOURCES];
+    static int long_open [LOCAL_SOURCES][$];
+    static int long_ids [$];
+
+    // Every source's next packet has its plane and length drawn ahead, and a plane with a credit and fewer
+    // than LONG_INTERLEAVE packets in progress starts one of a source whose next packet is drawn for it. The
+    // packet's sequence may lie at most the phase's limit beyond the source's oldest packet not yet sent whole.
+    // Each cell comes from a packet in progress on its plane, drawn at random, so the planes' packets are
+    // interleaved cell by cell. Packets of three cells or more keep the traffic within the window limit, and
+    // the buffer limit keeps FREE_SLOTS above RESERVE, which the phase reads throughout.
+    static task long_traffic(input string name);
+      logic [31:0] data;
+      real traffic_end;
+      int free_least;
+      int cycles;
+      long_ahead = rnd_between(LONG_AHEAD_MIN, LONG_AHEAD_MAX);
+      for (int l = 0; l < LOCAL_SOURCES; l++) begin
+        long_plane[l] = rnd(PLANES);
+        long_cells[l] = rnd_between(LONG_MIN_CELLS, LONG_MAX_CELLS);
+        long_open[l].delete();
+      end
+      long_ids.delete();
+      note($sformatf("%s: at most %0d sequences ahead, %0d packets interleaved on a plane, buffer limit %0d cells with %0d now, %0d fab cycles",
+                     name, long_ahead, LONG_INTERLEAVE, LONG_BUFFER_LIMIT, long_committed(), LONG_CYCLES));
+      ready_mode = READY_HIGH;
+      phase_credits_clear();
+      credit_bound = CREDIT_LIMIT;
+      long_stopping = 1'b0;
+      long_on = 1'b1;
+      free_least = SLOTS_IDLE;
+      traffic_end = $realtime + LONG_CYCLES * fab_period;
+      while ($realtime < traffic_end) begin
+        cfg_read(REG_STATUS, data);
+        if (int'(data[26:16]) < free_least)
+          free_least = int'(data[26:16]);
+      end
+
+      // the packets begun go out whole
+      long_stopping = 1'b1;
+      for (cycles = 0; cycles < 4000 && long_busy(); cycles++)
+        @(posedge fab_clk);
+      if (long_busy())
+        fail($sformatf("%s: the packets begun were not sent whole", name));
+      long_on = 1'b0;
+      deliver_all(name, long_ids);
+      $display("FIGURE %s_packets %0d", name, long_ids.size());
+      $display("FIGURE %s_free_slots %0d", name, free_least);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      if (free_least < 256)
+        fail($sformatf("%s: FREE_SLOTS fell to %0d, below RESERVE, beyond the traffic meant", name, free_least));
+      check_counters(name);
+    endtask
+
+    static function bit long_busy();
+      for (int p = 0; p < PLANES; p++)
+        if (active[p].size() > 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // cells sent and not yet delivered, and those still to come of every packet begun
+    static function int long_committed();
+      int cells;
+      cells = int'(outstanding + discard_held);
+      for (int p = 0; p < PLANES; p++)
+        foreach (active[p][k])
+          cells += book[active[p][k]].cells - book[active[p][k]].sent;
+      return cells;
+    endfunction
+
+    static function void long_start(input int plane);
+      logic [15:0] distance;
+      int offset;
+      int l;
+      int id;
+      if (long_stopping || active[plane].size() >= LONG_INTERLEAVE || long_committed() >= LONG_BUFFER_LIMIT)
+        return;
+      offset = rnd(LOCAL_SOURCES);
+      for (int k = 0; k < LOCAL_SOURCES; k++) begin
+        l = (offset + k) % LOCAL_SOURCES;
+        if (context_busy[plane][l] || long_plane[l] != plane)
+          continue;
+        while (long_open[l].size() > 0 && book[long_open[l][0]].sent == book[long_open[l][0]].cells)
+          void'(long_open[l].pop_front());
+        distance = long_open[l].size() > 0 ? next_seq[l] - book[long_open[l][0]].sequence_number : 16'd0;
+        if (int'(distance) > long_ahead)
+          continue;
+        id = new_record({slice, 5'(l)}, next_seq[l], plane, long_cells[l], rnd_between(1, 32));
+        next_seq[l]++;
+        long_open[l].push_back(id);
+        long_ids.push_back(id);
+        context_busy[plane][l] = 1'b1;
+        active[plane].push_back(id);
+        long_plane[l] = rnd(PLANES);
+        long_cells[l] = rnd_between(LONG_MIN_CELLS, LONG_MAX_CELLS);
+        return;
+      end
+    endfunction
+
+    static function bit long_cell(input int plane, output cell_t item);
+      int k;
+      int id;
+      long_start(plane);
+      if (active[plane].size() == 0)
+        return 1'b0;
+      k = rnd(active[plane].size());
+      id = active[plane][k];
+      item.bits = build_cell(id, book[id].sent);
+      item.id = id;
+      item.index = book[id].sent;
+      item.gap = 0;
+      if (book[id].sent == book[id].cells - 1) begin
+        active[plane].delete(k);
+        context_busy[plane][int'(book[id].source[4:0])] = 1'b0;
+      end
+      return 1'b1;
+    endfunction
 
     // With eg_ready low a released packet stalls at the egress, and plane 1 waits behind a discarded packet's
     // report as in the lag discard phase. Source 0 then sends E - 16 to E - 1 on plane 1, E to E + 12 on plane
@@ -5788,7 +6109,7 @@ module rru_tb;
 
   // +discard_cells runs the discard phases at that length alone, +discard_seed with another seed,
   // +discard_only runs the stall run as its discard phases alone, +tie_only as its tie phases alone, and
-  // +tie_rate_seed as its tie-rate phase alone at that seed
+  // +tie_rate_seed, +tie_pairs_seed, +uneven_seed or +long_seed as that one phase alone at that seed
   initial begin
     string test;
     test = "workload";
@@ -5807,6 +6128,15 @@ module rru_tb;
     void'($value$plusargs("tie_rate_seed=%d", tie_rate_seed));
     if (tie_rate_seed != 0 && test != "stall")
       fail($sformatf("+tie_rate_seed is for the stall run, not %s", test));
+    void'($value$plusargs("tie_pairs_seed=%d", tie_pairs_seed));
+    if (tie_pairs_seed != 0 && test != "stall")
+      fail($sformatf("+tie_pairs_seed is for the stall run, not %s", test));
+    void'($value$plusargs("uneven_seed=%d", uneven_seed));
+    if (uneven_seed != 0 && test != "stall")
+      fail($sformatf("+uneven_seed is for the stall run, not %s", test));
+    void'($value$plusargs("long_seed=%d", long_seed));
+    if (long_seed != 0 && test != "stall")
+      fail($sformatf("+long_seed is for the stall run, not %s", test));
     if (discard_cells != 0 && !(test == "stall" && ($test$plusargs("phases") || discard_only)))
       fail("+discard_cells is for the stall run with +phases or +discard_only");
   end

@@ -148,6 +148,50 @@ sim-three-planes: $(PLANE_BUILD)3/verilator/rru_tb
 sim-four-planes: $(PLANE_BUILD)4/verilator/rru_tb
 	@$(call run_planes,4,+test=stall +tie_only,stall_tie)
 
+# Traffic within the window limit that the interface holds to the 10-cycle credit bound, each shape alone at
+# many seeds: one-cell packets in order on two planes at uneven rates, one source's pairs on two planes in
+# the same fab cycle with E on either, and long packets on every plane at the rate of its credits. Release
+# 2.3 misses the bound at some seeds of each (the first two are M6 and M7 of the design review's Release 2.3
+# defects), so the target fails on it and is not part of make sim.
+CREDIT_UNEVEN_SEEDS ?= $(shell seq 1 24)
+CREDIT_UNEVEN_SEEDS_3 ?= $(shell seq 1 8)
+CREDIT_PAIRS_SEEDS ?= $(shell seq 1 24)
+CREDIT_PAIRS_SEEDS_3 ?= $(shell seq 1 4)
+CREDIT_PAIRS_SEEDS_4 ?= $(shell seq 1 4)
+CREDIT_LONG_SEEDS ?= $(shell seq 1 8)
+CREDIT_LONG_SEEDS_3 ?= $(shell seq 1 48)
+CREDIT_LONG_SEEDS_4 ?= $(shell seq 1 16)
+
+# one run a word: planes, phase and seed
+CREDIT_RUNS = $(foreach s,$(CREDIT_UNEVEN_SEEDS),2:uneven:$(s)) $(foreach s,$(CREDIT_UNEVEN_SEEDS_3),3:uneven:$(s)) \
+	$(foreach s,$(CREDIT_PAIRS_SEEDS),2:tie_pairs:$(s)) $(foreach s,$(CREDIT_PAIRS_SEEDS_3),3:tie_pairs:$(s)) \
+	$(foreach s,$(CREDIT_PAIRS_SEEDS_4),4:tie_pairs:$(s)) $(foreach s,$(CREDIT_LONG_SEEDS),2:long:$(s)) \
+	$(foreach s,$(CREDIT_LONG_SEEDS_3),3:long:$(s)) $(foreach s,$(CREDIT_LONG_SEEDS_4),4:long:$(s))
+CREDIT_LOG = $(TB_BUILD)/log_credit_$(TB_PERIOD_NS)
+CREDIT_RESULT = $(TB_BUILD)/credit_$(TB_PERIOD_NS).txt
+
+.PHONY: sim-credit
+sim-credit: $(TB_BUILD)/verilator/rru_tb $(PLANE_BUILD)3/verilator/rru_tb $(PLANE_BUILD)4/verilator/rru_tb
+	@mkdir -p $(CREDIT_LOG)
+	@for run in $(CREDIT_RUNS); do echo $$run | tr : ' '; done | \
+	xargs -P $(SIM_JOBS) -L 1 sh -c 'planes=$$0; phase=$$1; seed=$$2; \
+	  if [ $$planes = 2 ]; then binary=$(TB_BUILD)/verilator/rru_tb; else binary=$(PLANE_BUILD)$$planes/verilator/rru_tb; fi; \
+	  log=$(CREDIT_LOG)/p$${planes}_$${phase}_s$$seed.log; start=$$(date +%s.%N); \
+	  $$binary +test=stall +$${phase}_seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
+	  worst=$$(grep "^FIGURE stall_$${phase}_s$${seed}_credit_cycles " $$log | cut -d" " -f3); \
+	  printf "%-10s %-2s %-4s %-4s worst %-3s %5.2f s  %s\n" $$phase $$planes $$seed $$result "$${worst:--}" $$seconds \
+	    "$$(grep -m1 " ERROR " $$log | cut -c1-100)"' | sort -k1,1 -k2,2n -k3,3n | tee $(CREDIT_RESULT)
+	@awk '{ key = $$1 " at " $$2 " planes"; runs[key]++; if ($$4 == "pass") passed[key]++; \
+	  if ($$6 != "-" && $$6 + 0 > worst[key]) worst[key] = $$6 + 0; \
+	  if ($$4 != "pass") failed[key] = failed[key] " " $$3 } \
+	  END { for (key in runs) printf "%-22s %2d of %2d passed, worst credit %d fab cycles%s\n", key, passed[key], \
+	    runs[key], worst[key], failed[key] == "" ? "" : ", failed seeds" failed[key] }' $(CREDIT_RESULT) | sort
+	@runs=$$(wc -l < $(CREDIT_RESULT)); passed=$$(grep -c " pass " $(CREDIT_RESULT)); \
+	echo "$$passed of $$runs credit runs passed at $(TB_PERIOD_NS) ns"; \
+	[ $$runs -eq $(words $(CREDIT_RUNS)) ] && [ $$passed -eq $$runs ]
+
 RANDOM_START_SEED ?= 1
 
 sim-random-start: $(TB_BUILD)/random_start/rru_tb
