@@ -116,6 +116,8 @@ module rru #(
   logic [PLANES-1:0]             grant;
   logic [PLANES-1:0][QUEUE_BITS-1:0]        grant_entry;
   entry_t [PLANES-1:0]           grant_data;
+  logic [PLANES-1:0][1:0][QUEUE_BITS-1:0]   option_entry;
+  entry_t [PLANES-1:0][1:0]      option_data;
   logic [PLANES-1:0]             result_valid;
   logic [PLANES-1:0]             result_ok;
   logic [PLANES-1:0][QUEUE_BITS-1:0]        result_entry;
@@ -157,6 +159,7 @@ module rru #(
   logic [BANKS-1:0]        chase_select;
   logic                    chase_cell;
   logic [BANKS-1:0]        chase_safe;
+  logic [BANKS-1:0]        chase_busy;
   logic [BANKS-1:0][31:0]  link_read_data;
   logic                    cell_read_valid;
   logic [255:0]            cell_read_data;
@@ -166,6 +169,7 @@ module rru #(
   logic [BANKS-1:0][7:0]   list_address;
   logic [BANKS-1:0][31:0]  list_write_data;
   logic [BANKS-1:0]        link_busy;
+  logic [BANKS-1:0]        bank_crowded;
   logic                    return_valid;
   logic [BANKS-1:0]        return_bank;
   logic [7:0]              return_address;
@@ -230,6 +234,8 @@ module rru #(
       .grant            (grant[p]),
       .grant_entry      (grant_entry[p]),
       .grant_data       (grant_data[p]),
+      .option_entry     (option_entry[p]),
+      .option_data      (option_data[p]),
       .result_valid     (result_valid[p]),
       .result_ok        (result_ok[p]),
       .result_entry     (result_entry[p]),
@@ -264,6 +270,7 @@ module rru #(
     .return_address (return_address),
     .return_ready  (return_ready),
     .link_busy     (link_busy),
+    .bank_crowded  (bank_crowded),
     .link_cancel   (chase_select),
     .link_read_data (link_read_data),
     .list_valid    (list_valid),
@@ -284,6 +291,8 @@ module rru #(
     .grant              (grant),
     .grant_entry        (grant_entry),
     .grant_data         (grant_data),
+    .option_entry       (option_entry),
+    .option_data        (option_data),
     .result_valid       (result_valid),
     .result_ok          (result_ok),
     .result_entry       (result_entry),
@@ -294,6 +303,7 @@ module rru #(
     .chase_early_address(chase_early_address),
     .chase_cell         (chase_cell),
     .chase_safe         (chase_safe),
+    .chase_busy         (chase_busy),
     .link_read_data     (link_read_data),
     .cell_read_valid    (cell_read_valid),
     .cell_read_data     (cell_read_data),
@@ -302,7 +312,8 @@ module rru #(
     .list_write         (list_write),
     .list_address       (list_address),
     .list_write_data    (list_write_data),
-    .link_busy          (link_busy)
+    .link_busy          (link_busy),
+    .bank_crowded       (bank_crowded)
   );
 
   rru_reorder #(
@@ -351,6 +362,7 @@ module rru #(
     .chase_select       (chase_select),
     .chase_cell         (chase_cell),
     .chase_safe         (chase_safe),
+    .chase_busy         (chase_busy),
     .link_read_data     (link_read_data),
     .cell_read_valid    (cell_read_valid),
     .cell_read_data     (cell_read_data),

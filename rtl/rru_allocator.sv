@@ -19,6 +19,7 @@ module rru_allocator #(
 
   // free lists in the link macros
   input  logic [BANKS-1:0]                    link_busy,
+  input  logic [BANKS-1:0]                    bank_crowded,
   input  logic [BANKS-1:0]                    link_cancel,
   input  logic [BANKS-1:0][31:0]              link_read_data,
   output logic [BANKS-1:0]                    list_valid,
@@ -39,11 +40,16 @@ module rru_allocator #(
 
   import rru_pkg::*;
 
-  // two candidate banks a plane where the banks allow it, one otherwise
-  localparam int WAYS = BANKS >= 2 * PLANES ? 2 : 1;
+  // Every bank is a candidate of exactly one plane in each cycle, and the
+  // assignment turns every cycle. Where the banks do not divide evenly, some
+  // ways stand empty in turn, so that every plane gets every bank as often.
+  localparam int WAYS = (BANKS + PLANES - 1) / PLANES;
+  localparam int TURN = WAYS * PLANES;
 
-  logic [PLANES-1:0][WAYS-1:0][BANKS-1:0] candidate;
+  logic [PLANES-1:0][WAYS-1:0][TURN-1:0]  candidate;
+  logic [PLANES-1:0][WAYS-1:0][BANKS-1:0] way_banks;
   logic [PLANES-1:0][WAYS-1:0]            way_ready;
+  logic [PLANES-1:0][WAYS-1:0]            way_crowded;
   logic [PLANES-1:0][WAYS-1:0]            way_take;
   logic [PLANES-1:0][WAYS-1:0][7:0]       way_address;
   logic [PLANES-1:0][WAYS-1:0][2:0]       way_bank;
@@ -74,15 +80,17 @@ module rru_allocator #(
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       for (int w = 0; w < WAYS; w++) begin
-        way_ready[p][w] = |(candidate[p][w] & refill_ready);
+        way_banks[p][w] = candidate[p][w][BANKS-1:0];
+        way_ready[p][w] = |(way_banks[p][w] & refill_ready);
+        way_crowded[p][w] = |(way_banks[p][w] & bank_crowded);
         way_address[p][w] = '0;
-        way_bank[p][w] = encode_bank(candidate[p][w]);
+        way_bank[p][w] = encode_bank(way_banks[p][w]);
         for (int b = 0; b < BANKS; b++) begin
-          way_address[p][w] |= refill_address[b] & {8{candidate[p][w][b]}};
+          way_address[p][w] |= refill_address[b] & {8{way_banks[p][w][b]}};
         end
         for (int k = 0; k < 2; k++) begin
           way_clash[p][k][w] = offer_valid[p][1 - k]
-                               && |(candidate[p][w] & decode_bank(offer_slot[p][1 - k][10:8]));
+                               && |(way_banks[p][w] & decode_bank(offer_slot[p][1 - k][10:8]));
         end
       end
     end
@@ -92,9 +100,12 @@ module rru_allocator #(
       for (int k = 0; k < 2; k++) begin
         fill_way[p][k] = '0;
         if (!offer_valid[p][k]) begin
-          for (int w = 0; w < WAYS; w++) begin
-            if (fill_way[p][k] == '0 && way_ready[p][w] && !way_take[p][w] && !way_clash[p][k][w]) begin
-              fill_way[p][k][w] = 1'b1;
+          for (int pass = 0; pass < 2; pass++) begin
+            for (int w = 0; w < WAYS; w++) begin
+              if (fill_way[p][k] == '0 && way_ready[p][w] && !way_take[p][w] && !way_clash[p][k][w]
+                  && way_crowded[p][w] == (pass == 1)) begin
+                fill_way[p][k][w] = 1'b1;
+              end
             end
           end
         end
@@ -108,10 +119,11 @@ module rru_allocator #(
     // goes first, because a slot returned to a full pool pauses the chase
     for (int p = 0; p < PLANES; p++) begin
       for (int w = 0; w < WAYS; w++) begin
-        spare_clash[p][w] = |(candidate[p][w] & (decode_bank(offer_slot[p][0][10:8])
+        spare_clash[p][w] = |(way_banks[p][w] & (decode_bank(offer_slot[p][0][10:8])
                                                  | decode_bank(offer_slot[p][1][10:8])));
-        spare_usable[p][w] = &offer_valid[p] && !spare_valid[p] && way_ready[p][w] && !spare_clash[p][w];
-        spare_prefer[p][w] = spare_usable[p][w] && |(candidate[p][w] & nearly_full);
+        spare_usable[p][w] = &offer_valid[p] && !spare_valid[p] && way_ready[p][w] && !spare_clash[p][w]
+                             && !way_crowded[p][w];
+        spare_prefer[p][w] = spare_usable[p][w] && |(way_banks[p][w] & nearly_full);
       end
       spare_way[p] = lowest(spare_prefer[p] != '0 ? spare_prefer[p] : spare_usable[p]);
       spare_next[p] = spare_slot[p];
@@ -128,7 +140,7 @@ module rru_allocator #(
       refill_take[b] = 1'b0;
       for (int p = 0; p < PLANES; p++) begin
         for (int w = 0; w < WAYS; w++) begin
-          refill_take[b] |= candidate[p][w][b] & (way_take[p][w] | spare_way[p][w]);
+          refill_take[b] |= way_banks[p][w][b] & (way_take[p][w] | spare_way[p][w]);
         end
       end
     end
@@ -170,7 +182,7 @@ module rru_allocator #(
       spare_valid <= '0;
       for (int p = 0; p < PLANES; p++) begin
         for (int w = 0; w < WAYS; w++) begin
-          candidate[p][w] <= BANKS'(1) << (p * WAYS + w);
+          candidate[p][w] <= TURN'(1) << (TURN > BANKS ? w * PLANES + p : p * WAYS + w);
         end
       end
     end else begin
@@ -180,7 +192,7 @@ module rru_allocator #(
         end
         spare_valid[p] <= spare_ready[p] && offer_take[p] == 2'b00;
         for (int w = 0; w < WAYS; w++) begin
-          candidate[p][w] <= {candidate[p][w][BANKS-2:0], candidate[p][w][BANKS-1]};
+          candidate[p][w] <= {candidate[p][w][TURN-2:0], candidate[p][w][TURN-1]};
         end
       end
     end
@@ -236,10 +248,10 @@ module rru_allocator #(
                          && spare_slot[p][10:8] != offer_slot[p][1][10:8]);
   end
 
-  // candidates stay apart, and no slot is offered twice or returned while
+  // candidates stay apart and cover every bank, and no slot is offered twice or returned while
   // offered, with every value passed in so that the assertions sample it
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-    candidates_apart(candidate));
+    candidates_apart(way_banks));
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     offers_apart(offer_valid, offer_slot, spare_valid, spare_slot));
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
@@ -250,16 +262,22 @@ module rru_allocator #(
     free_slots <= 11'(BANKS * BANK_SLOTS));
 
   function automatic logic candidates_apart(input logic [PLANES*WAYS-1:0][BANKS-1:0] banks);
+    logic [BANKS-1:0] covered;
     candidates_apart = 1'b1;
+    covered = '0;
     for (int p = 0; p < PLANES * WAYS; p++) begin
-      if (!$onehot(banks[p])) begin
+      if (!$onehot0(banks[p])) begin
         candidates_apart = 1'b0;
       end
+      covered |= banks[p];
       for (int q = p + 1; q < PLANES * WAYS; q++) begin
         if (|(banks[p] & banks[q])) begin
           candidates_apart = 1'b0;
         end
       end
+    end
+    if (covered != '1) begin
+      candidates_apart = 1'b0;
     end
   endfunction
 

@@ -12,11 +12,23 @@ module rru_buffer_arbiter #(
   // read cannot use, so a write there is never cancelled by the chase
   input  logic [BANKS-1:0]              safe_bank,
 
+  // the bank of the chase's head read in this cycle, decoded late, which
+  // would cancel a write there
+  input  logic [BANKS-1:0]              busy_bank,
+
   output logic [PLANES-1:0]             grant,
   output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0] grant_entry,
+
+  // each plane's two best entries, whose words are read ahead of the late
+  // choice between them
+  output logic [PLANES-1:0][1:0][rru_pkg::QUEUE_BITS-1:0] option_entry,
+  output logic [PLANES-1:0]             option_second,
   output logic [PLANES-1:0][BANKS-1:0]  grant_bank,
   output logic [BANKS-1:0][PLANES-1:0]  bank_writer,
-  output logic [BANKS-1:0]              bank_claimed
+  output logic [BANKS-1:0]              bank_claimed,
+
+  // banks with four or more queued writes, while some other bank has fewer
+  output logic [BANKS-1:0]              bank_crowded
 );
 
   import rru_pkg::*;
@@ -42,6 +54,9 @@ module rru_buffer_arbiter #(
   logic [PLANES-1:0][BANKS-1:0]            mine;
   logic [PLANES-1:0][BANKS-1:0]            mine_safe;
   logic [PLANES-1:0][BANKS-1:0]            choice;
+  logic [PLANES-1:0][BANKS-1:0]            first_choice;
+  logic [PLANES-1:0][BANKS-1:0]            second_choice;
+  logic [PLANES-1:0][BANKS-1:0]            rest;
   logic [PLANES-1:0][QUEUE_DEPTH-1:0][BANKS-1:0] entry_bank;
   logic [BANKS-1:0][PLANES-1:0]            request;
   logic [BANKS-1:0][PLANES-1:0]            bank_pick;
@@ -51,30 +66,47 @@ module rru_buffer_arbiter #(
   logic [PLANE_BITS-1:0]                   plane_first;
   logic [BANK_BITS-1:0]                    bank_first;
 
-  // the grant of this cycle: each plane writes one of its candidate banks,
-  // the one that the chase cannot take where it has it, decided from flops
+  // The grant of this cycle: each plane writes one of its candidate banks,
+  // the one that the chase cannot take where it has it, and a second one
+  // in turn. Both are decided from flops. The chase's head read decides
+  // late, so it only switches a plane to its second bank, whose entry word
+  // is already read.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       for (int b = 0; b < BANKS; b++) begin
         mine[p][b] = candidate_valid[b] && candidate_plane[b][p];
       end
       mine_safe[p] = mine[p] & safe_bank;
-      choice[p] = '0;
+      first_choice[p] = '0;
       for (int k = BANKS - 1; k >= 0; k--) begin
         if (mine[p][(int'(bank_first) + k) % BANKS]) begin
-          choice[p] = '0;
-          choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
+          first_choice[p] = '0;
+          first_choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
         end
       end
       if (mine_safe[p] != '0) begin
-        choice[p] = mine_safe[p];
+        first_choice[p] = mine_safe[p];
       end
-      grant[p] = mine[p] != '0;
-      grant_bank[p] = choice[p];
-      grant_entry[p] = '0;
+      rest[p] = mine[p] & ~first_choice[p];
+      second_choice[p] = '0;
+      for (int k = BANKS - 1; k >= 0; k--) begin
+        if (rest[p][(int'(bank_first) + k) % BANKS]) begin
+          second_choice[p] = '0;
+          second_choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
+        end
+      end
+      option_entry[p] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        grant_entry[p] |= candidate_entry[b] & {QUEUE_BITS{choice[p][b]}};
+        option_entry[p][0] |= candidate_entry[b] & {QUEUE_BITS{first_choice[p][b]}};
+        option_entry[p][1] |= candidate_entry[b] & {QUEUE_BITS{second_choice[p][b]}};
       end
+
+      // late switch
+      option_second[p] = (first_choice[p] & busy_bank) != '0;
+      choice[p] = option_second[p] ? second_choice[p] : first_choice[p];
+      grant[p] = choice[p] != '0;
+      grant_bank[p] = choice[p];
+      grant_entry[p] = option_entry[p][option_second[p]];
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_claimed[b] = candidate_valid[b];
@@ -147,6 +179,36 @@ module rru_buffer_arbiter #(
     candidate_entry <= entry_next;
   end
 
+  // Queued writes per bank, for the allocator's offers. With fewer than two
+  // banks a plane, the planes' cells pile into a few banks, whose writes then
+  // fall behind, so the offers go to other banks first.
+  if (BANKS < 2 * PLANES) begin : gen_crowded
+    logic [BANKS-1:0][5:0] queued;
+    logic [BANKS-1:0]      heavy;
+
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        queued[b] = '0;
+        for (int p = 0; p < PLANES; p++) begin
+          for (int e = 0; e < QUEUE_DEPTH; e++) begin
+            queued[b] += 6'(queue_valid[p][e] && queue_bank[p][e] == 3'(b));
+          end
+        end
+        heavy[b] = queued[b] >= 6'd4;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bank_crowded <= '0;
+      end else begin
+        bank_crowded <= &heavy ? '0 : heavy;
+      end
+    end
+  end else begin : gen_spread
+    assign bank_crowded = '0;
+  end
+
   // one writer per bank and one bank per plane
   for (genvar b = 0; b < BANKS; b++) begin : gen_check
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
@@ -156,6 +218,10 @@ module rru_buffer_arbiter #(
   for (genvar p = 0; p < PLANES; p++) begin : gen_plane_check
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       $onehot0(choice[p]) && grant[p] == (choice[p] != '0));
+
+    // no write goes to the bank of the chase's head read
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      (choice[p] & busy_bank) == '0);
   end
 
 endmodule

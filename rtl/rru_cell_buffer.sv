@@ -11,6 +11,8 @@ module rru_cell_buffer #(
   output logic [PLANES-1:0]                   grant,
   output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0]   grant_entry,
   input  rru_pkg::entry_t [PLANES-1:0]        grant_data,
+  output logic [PLANES-1:0][1:0][rru_pkg::QUEUE_BITS-1:0] option_entry,
+  input  rru_pkg::entry_t [PLANES-1:0][1:0]   option_data,
   output logic [PLANES-1:0]                   result_valid,
   output logic [PLANES-1:0]                   result_ok,
   output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0]   result_entry,
@@ -23,6 +25,7 @@ module rru_cell_buffer #(
   input  logic [7:0]                          chase_early_address,
   input  logic                                chase_cell,
   input  logic [BANKS-1:0]                    chase_safe,
+  input  logic [BANKS-1:0]                    chase_busy,
   output logic [BANKS-1:0][31:0]              link_read_data,
   output logic                                cell_read_valid,
   output logic [255:0]                        cell_read_data,
@@ -33,7 +36,8 @@ module rru_cell_buffer #(
   input  logic [BANKS-1:0]                    list_write,
   input  logic [BANKS-1:0][7:0]               list_address,
   input  logic [BANKS-1:0][31:0]              list_write_data,
-  output logic [BANKS-1:0]                    link_busy
+  output logic [BANKS-1:0]                    link_busy,
+  output logic [BANKS-1:0]                    bank_crowded
 );
 
   import rru_pkg::*;
@@ -56,6 +60,7 @@ module rru_cell_buffer #(
   logic [BANKS-1:0]              bank_read_valid;
   logic [BANKS-1:0][255:0]       bank_read_data;
   logic [PLANES-1:0]             plane_ok;
+  logic [PLANES-1:0]             option_second;
 
   rru_buffer_arbiter #(
     .PLANES(PLANES),
@@ -66,26 +71,32 @@ module rru_cell_buffer #(
     .queue_valid(queue_valid),
     .queue_bank (queue_bank),
     .safe_bank  (chase_safe),
+    .busy_bank  (chase_busy),
     .grant      (grant),
     .grant_entry(grant_entry),
+    .option_entry(option_entry),
+    .option_second(option_second),
     .grant_bank (grant_bank),
     .bank_writer(bank_writer),
-    .bank_claimed(link_busy)
+    .bank_claimed(link_busy),
+    .bank_crowded(bank_crowded)
   );
 
-  // link words of the granted entries
+  // link words of both options, the late switch last
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      link_cell_t word;
-      word = '0;
-      word.next_address = grant_data[p].next[7:0];
-      for (int b = 0; b < BANKS; b++) begin
-        word.next_bank[b] = grant_data[p].next[10:8] == 3'(b);
+      link_cell_t [1:0] word;
+      for (int k = 0; k < 2; k++) begin
+        word[k] = '0;
+        word[k].next_address = option_data[p][k].next[7:0];
+        for (int b = 0; b < BANKS; b++) begin
+          word[k].next_bank[b] = option_data[p][k].next[10:8] == 3'(b);
+        end
+        word[k].last = option_data[p][k].last;
+        word[k].bytes = option_data[p][k].bytes;
       end
-      word.last = grant_data[p].last;
-      word.bytes = grant_data[p].bytes;
-      write_link[p] = word;
-      write_address[p] = grant_data[p].slot[7:0];
+      write_link[p] = word[option_second[p]];
+      write_address[p] = option_data[p][option_second[p]].slot[7:0];
     end
   end
 
@@ -160,10 +171,14 @@ module rru_cell_buffer #(
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $onehot0(chase_next_select | chase_early_select));
 
-  // the granted entry lies in the bank it was granted for
+  // the granted entry lies in the bank it was granted for, and its link word
+  // is the one written
   for (genvar p = 0; p < PLANES; p++) begin : gen_check
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       grant[p] |-> grant_bank[p] == write_bank(grant_data[p].slot[10:8]));
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      grant[p] |-> write_address[p] == grant_data[p].slot[7:0]
+                   && write_link[p][BANKS+7:0] == {write_bank(grant_data[p].next[10:8]), grant_data[p].next[7:0]});
   end
 
   function automatic logic [BANKS-1:0] write_bank(input logic [2:0] bank);

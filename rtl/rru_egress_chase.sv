@@ -23,6 +23,7 @@ module rru_egress_chase #(
   output logic [BANKS-1:0]              chase_select,
   output logic                          chase_cell,
   output logic [BANKS-1:0]              chase_safe,
+  output logic [BANKS-1:0]              chase_busy,
 
   // slot return
   output logic                          return_valid,
@@ -107,6 +108,9 @@ module rru_egress_chase #(
   assign chase_cell = beat;
   // inside a packet the next read lies in another bank than the current one
   assign chase_safe = read_bank & {BANKS{link_pending}};
+  // the bank of a head read that can go in this cycle, leaving out the late
+  // slot-return handshake, so that writes keep off it
+  assign chase_busy = early_bank & {BANKS{!link_pending & (in_packet | front_valid) & (!beat | credits != '0)}};
   assign front_take = go & start;
 
   // packet state

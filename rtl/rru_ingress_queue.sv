@@ -22,6 +22,8 @@ module rru_ingress_queue
   input  logic             grant,
   input  logic [QUEUE_BITS-1:0] grant_entry,
   output entry_t           grant_data,
+  input  logic [1:0][QUEUE_BITS-1:0] option_entry,
+  output entry_t [1:0]     option_data,
   input  logic             result_valid,
   input  logic             result_ok,
   input  logic [QUEUE_BITS-1:0] result_entry,
@@ -130,6 +132,8 @@ module rru_ingress_queue
   end
 
   assign grant_data = entries[grant_entry];
+  assign option_data[0] = entries[option_entry[0]];
+  assign option_data[1] = entries[option_entry[1]];
 
   // reports
   // a report waits for every entry that was queued or in flight when it was
