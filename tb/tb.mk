@@ -42,7 +42,7 @@ $(TB_BUILD)/random_start/rru_tb: $(TB_FILES) $(TB_FILE_LIST)
 
 .PHONY: sim sim-zero-start sim-random-start sim-beyond sim-four-state
 
-sim: sim-zero-start sim-random-start sim-beyond sim-three-planes sim-four-planes
+sim: sim-zero-start sim-random-start sim-beyond sim-three-planes sim-four-planes sim-tie-rate sim-credit
 
 # run_bench,BINARY,LOG_DIR,EXTRA_PLUSARGS
 run_bench = mkdir -p $(2) && failed=0; \
@@ -82,8 +82,7 @@ sim-beyond: $(TB_BUILD)/verilator/rru_tb
 	[ $$runs -eq $$(( $(words $(BEYOND_SEEDS)) * 3 )) ] && [ $$passed -eq $$runs ]
 
 # The stall run's tie-rate phase at every seed: traffic within the window limit that the reorder
-# manager stores and releases through one source's window. Some seeds miss the 10-cycle credit bound, so
-# the target fails and is not part of make sim (design review, Release 2.3 defects, M7).
+# manager stores and releases through one source's window, held to the 10-cycle credit bound.
 TIE_RATE_SEEDS ?= $(shell seq 1 40)
 
 .PHONY: sim-tie-rate
@@ -150,9 +149,7 @@ sim-four-planes: $(PLANE_BUILD)4/verilator/rru_tb
 
 # Traffic within the window limit that the interface holds to the 10-cycle credit bound, each shape alone at
 # many seeds: one-cell packets in order on two planes at uneven rates, one source's pairs on two planes in
-# the same fab cycle with E on either, and long packets on every plane at the rate of its credits. Release
-# 2.3 misses the bound at some seeds of each (the first two are M6 and M7 of the design review's Release 2.3
-# defects), so the target fails on it and is not part of make sim.
+# the same fab cycle with E on either, and long packets on every plane at the rate of its credits.
 CREDIT_UNEVEN_SEEDS ?= $(shell seq 1 24)
 CREDIT_UNEVEN_SEEDS_3 ?= $(shell seq 1 8)
 CREDIT_PAIRS_SEEDS ?= $(shell seq 1 24)
