@@ -118,6 +118,8 @@ module rru #(
   entry_t [PLANES-1:0]           grant_data;
   logic [PLANES-1:0][1:0][QUEUE_BITS-1:0]   option_entry;
   entry_t [PLANES-1:0][1:0]      option_data;
+  logic [PLANES-1:0][QUEUE_BITS-1:0]        data_entry;
+  logic [PLANES-1:0][DATA_BITS-1:0]         data_word;
   logic [PLANES-1:0]             result_valid;
   logic [PLANES-1:0]             result_ok;
   logic [PLANES-1:0][QUEUE_BITS-1:0]        result_entry;
@@ -236,6 +238,8 @@ module rru #(
       .grant_data       (grant_data[p]),
       .option_entry     (option_entry[p]),
       .option_data      (option_data[p]),
+      .data_entry       (data_entry[p]),
+      .data_word        (data_word[p]),
       .result_valid     (result_valid[p]),
       .result_ok        (result_ok[p]),
       .result_entry     (result_entry[p]),
@@ -293,6 +297,8 @@ module rru #(
     .grant_data         (grant_data),
     .option_entry       (option_entry),
     .option_data        (option_data),
+    .data_entry         (data_entry),
+    .data_word          (data_word),
     .result_valid       (result_valid),
     .result_ok          (result_ok),
     .result_entry       (result_entry),

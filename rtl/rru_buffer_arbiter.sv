@@ -56,7 +56,8 @@ module rru_buffer_arbiter #(
   logic [PLANES-1:0][BANKS-1:0]            choice;
   logic [PLANES-1:0][BANKS-1:0]            first_choice;
   logic [PLANES-1:0][BANKS-1:0]            second_choice;
-  logic [PLANES-1:0][BANKS-1:0]            rest;
+  logic [PLANES-1:0][BANKS-1:0]            turn_choice;
+  logic [PLANES-1:0][BANKS-1:0]            last_choice;
   logic [PLANES-1:0][QUEUE_DEPTH-1:0][BANKS-1:0] entry_bank;
   logic [BANKS-1:0][PLANES-1:0]            request;
   logic [BANKS-1:0][PLANES-1:0]            bank_pick;
@@ -77,23 +78,29 @@ module rru_buffer_arbiter #(
         mine[p][b] = candidate_valid[b] && candidate_plane[b][p];
       end
       mine_safe[p] = mine[p] & safe_bank;
-      first_choice[p] = '0;
+      turn_choice[p] = '0;
       for (int k = BANKS - 1; k >= 0; k--) begin
         if (mine[p][(int'(bank_first) + k) % BANKS]) begin
-          first_choice[p] = '0;
-          first_choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
+          turn_choice[p] = '0;
+          turn_choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
         end
       end
-      if (mine_safe[p] != '0) begin
-        first_choice[p] = mine_safe[p];
-      end
-      rest[p] = mine[p] & ~first_choice[p];
-      second_choice[p] = '0;
-      for (int k = BANKS - 1; k >= 0; k--) begin
-        if (rest[p][(int'(bank_first) + k) % BANKS]) begin
-          second_choice[p] = '0;
-          second_choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
+      first_choice[p] = mine_safe[p] != '0 ? mine_safe[p] : turn_choice[p];
+      // the second is the last candidate in turn, or the first where the safe
+      // bank was, found beside the first rather than after it
+      last_choice[p] = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        if (mine[p][(int'(bank_first) + k) % BANKS]) begin
+          last_choice[p] = '0;
+          last_choice[p][(int'(bank_first) + k) % BANKS] = 1'b1;
         end
+      end
+      if (first_choice[p] != turn_choice[p]) begin
+        second_choice[p] = turn_choice[p];
+      end else if (last_choice[p] != turn_choice[p]) begin
+        second_choice[p] = last_choice[p];
+      end else begin
+        second_choice[p] = '0;
       end
       option_entry[p] = '0;
       for (int b = 0; b < BANKS; b++) begin
@@ -219,9 +226,14 @@ module rru_buffer_arbiter #(
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       $onehot0(choice[p]) && grant[p] == (choice[p] != '0));
 
-    // no write goes to the bank of the chase's head read
+    // no write goes to the bank of the chase's head read, and the second
+    // entry lies in another candidate bank than the first
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       (choice[p] & busy_bank) == '0);
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      $onehot0(second_choice[p]) && (second_choice[p] & ~mine[p]) == '0
+      && (second_choice[p] & first_choice[p]) == '0
+      && (second_choice[p] != '0 || $countones(mine[p]) < 2));
   end
 
 endmodule

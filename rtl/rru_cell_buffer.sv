@@ -13,6 +13,8 @@ module rru_cell_buffer #(
   input  rru_pkg::entry_t [PLANES-1:0]        grant_data,
   output logic [PLANES-1:0][1:0][rru_pkg::QUEUE_BITS-1:0] option_entry,
   input  rru_pkg::entry_t [PLANES-1:0][1:0]   option_data,
+  output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0]   data_entry,
+  input  logic [PLANES-1:0][rru_pkg::DATA_BITS-1:0]    data_word,
   output logic [PLANES-1:0]                   result_valid,
   output logic [PLANES-1:0]                   result_ok,
   output logic [PLANES-1:0][rru_pkg::QUEUE_BITS-1:0]   result_entry,
@@ -100,12 +102,14 @@ module rru_cell_buffer #(
     end
   end
 
-  // plane write buses, one register before the banks
+  // Plane write buses, a cycle after the grant. The data is read from the
+  // granted entry then, because the late switch between a plane's two
+  // entries would otherwise reach every bit of the data mux.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PLANES; p++) begin
-      write_bus[p] <= grant_data[p].data;
-    end
+    data_entry <= grant_entry;
   end
+
+  assign write_bus = data_word;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     rru_buffer_bank #(
@@ -171,9 +175,11 @@ module rru_cell_buffer #(
   assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
     $onehot0(chase_next_select | chase_early_select));
 
-  // the granted entry lies in the bank it was granted for, and its link word
-  // is the one written
+  // the granted entry lies in the bank it was granted for, its link word is
+  // the one written, and its data is still there a cycle later
   for (genvar p = 0; p < PLANES; p++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+      grant[p] |=> write_bus[p] == $past(grant_data[p].data));
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
       grant[p] |-> grant_bank[p] == write_bank(grant_data[p].slot[10:8]));
     assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)

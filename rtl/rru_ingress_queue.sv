@@ -24,6 +24,8 @@ module rru_ingress_queue
   output entry_t           grant_data,
   input  logic [1:0][QUEUE_BITS-1:0] option_entry,
   output entry_t [1:0]     option_data,
+  input  logic [QUEUE_BITS-1:0] data_entry,
+  output logic [DATA_BITS-1:0] data_word,
   input  logic             result_valid,
   input  logic             result_ok,
   input  logic [QUEUE_BITS-1:0] result_entry,
@@ -134,6 +136,10 @@ module rru_ingress_queue
   assign grant_data = entries[grant_entry];
   assign option_data[0] = entries[option_entry[0]];
   assign option_data[1] = entries[option_entry[1]];
+
+  // the cell data of a granted entry is read in the next cycle, and the entry
+  // keeps it until it is filled again, two cycles after its write is answered
+  assign data_word = entries[data_entry].data;
 
   // reports
   // a report waits for every entry that was queued or in flight when it was
