@@ -275,9 +275,11 @@ falls into one of two regimes, by the traffic at the plane ports:
      - the 10th ``fab_clk`` cycle after the one with the cell on ``pl_valid``
      - every packet
    * - saturating the windows
-     - One-cell packets of many sources, spread over the planes, beyond either of those rates, up to
-       the full rate of every plane.
-     - the 47th ``fab_clk`` cycle after it at two planes, the 69th at three and the 91st at four
+     - One-cell packets of many sources, spread over two or three planes, beyond either of those
+       rates, up to the full rate of every plane, while the 16 reports ahead of a cell on its plane
+       meet no same-source tie, lost lane turn, second jump, shut flop queue or full release queue.
+     - the 47th ``fab_clk`` cycle after it at two planes and the 69th at three; none is given at four
+       planes
      - every packet, at least one cell every two core cycles (198.4 Gb/s)
 
 In the first regime the link layer uses a credit at most 6 cycles after it is returned, so the loop
@@ -299,11 +301,9 @@ the farthest entry that a window can reach is 8 + 3 + 3 = 14, one short of its e
 plan derives this regime's credit return from one report of the plane taken every 4 core cycles,
 which the window macros and the crowded wait each give when both planes' head reports meet them at
 once: 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, with a quarter of a ``fab_clk`` cycle to
-spare at the slower grade. It holds while the 16 reports ahead of a cell meet no same-source tie, lost
-lane turn, second jump, shut flop queue or full release queue. At three and four planes a plane's
-report is taken every 6 and 8 core cycles, and the same count gives 66 and 86 cycles at the 1.55 GHz
-grade and 69 and 91 at 1.475 GHz. While several planes' heads are crowded,
-the release stage serves them in turn, so a crowded head waits through at most ``PLANES`` - 1 jumps to
+spare at the slower grade. At three planes a plane's report is taken every 6 core cycles, and the same
+count gives 66 cycles at the 1.55 GHz grade and 69 at 1.475 GHz. No bound is given at four planes.
+While several planes' heads are crowded, the release stage serves them in turn, so a crowded head waits through at most ``PLANES`` - 1 jumps to
 other planes' sources before one to its own. A report waiting at a plane's head is passed by at most
 ``PLANES`` - 1 reports of its own source from other planes.
 

@@ -649,12 +649,11 @@ core cycles for 16 reports, plus the read at the next core edge, the next fab ed
 The same count at 678 ps gives t + 47, the interface's bound, with a quarter of a fab cycle to spare.
 A return by t + 45 at 678 ps would need the 16 reports in 61 core cycles, 3.81 cycles each.
 
-At three and four planes the window macro that every head needs serves all of them, so a plane's
-report is taken every 2 x ``PLANES`` core cycles (Plane lag), 96 and 128 core cycles for the 16
-reports. The same count then reads the cell by t + 63.2 and t + 83.9 at 645 ps, and by t + 66.4 and
-t + 88.1 at 678 ps, so the credit returns by t + 66 and t + 86 at 645 ps and by t + 69 and t + 91 at
-678 ps, the interface's bounds. The saturating runs build two planes, so these bounds are derived, not
-measured.
+At three planes the window macro that every head needs serves all three, so a plane's report is taken
+every 6 core cycles (Plane lag), 96 core cycles for the 16 reports. The same count then reads the cell
+by t + 63.2 at 645 ps and by t + 66.4 at 678 ps, so the credit returns by t + 66 and t + 69, the
+interface's bounds. The saturating runs build two planes, so these bounds are derived, not measured.
+No bound is derived at four planes.
 
 Two limits each give one report of a plane every 4 core cycles when both planes' head reports meet
 them at once:
