@@ -601,10 +601,13 @@ requirement was eased.
 Release 2.3 defects
 ===================
 
-Directed runs on release 2.3's RTL found four defects, a probe of the three-plane build a fifth and
-probes of the mutant survivors a sixth and a seventh, which stay open.
-Each mend changes the reorder manager or the allocator, so each was reviewed against the interface,
-the plan and the model before it went in. No requirement was eased.
+Directed runs on release 2.3's RTL found four defects, a probe of the three-plane build a fifth,
+probes of the mutant survivors a sixth and a seventh, and runs of long packets at three and four
+planes an eighth. Release 2.3 mends the first five and release 2.4 the other three.
+Release 2.3's mends change the reorder manager or the allocator, and each was reviewed against the
+interface, the plan and the model before it went in. Release 2.4's change the buffer arbiter and the
+allocator, which the model leaves out, and rest on the bench runs named below. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -665,26 +668,32 @@ the plan and the model before it went in. No requirement was eased.
        third to a fifth of it, put a plane's writes in lockstep with the egress chase's reads of the
        same bank, and every such write is cancelled for up to eight cycles running.
      - moderate
-     - none yet (open): the credit comes after 11 to 21 fab cycles against the interface's 10, with no
-       packet lost
-     - a probe of the mutant survivors (run record "Mutant score of release 2.3"); no listed run
-     - open
+     - Each plane offers two entries in different banks, both decided from flops and both words read
+       ahead, and the chase's head read only switches the plane to its second entry, so no write is
+       granted into the bank that the chase reads in that cycle.
+     - the stall run's uneven phase and ``make sim-credit`` (uneven traffic at two and three planes)
+     - credits after up to 21 fab cycles on release 2.3 (13 of 24 seeds late at 678 ps), within 7 after
    * - M7
      - One source sends one-cell packets in order on both planes in the same fab cycles, two cycles
-       of every three, within the window limit. Its reports often reach the reorder manager out of
-       order, so most of them are stored and released through its window at one a core cycle, and
-       at some clock phases that falls behind.
+       of every three, within the window limit. Writes cancelled by the chase put one plane's reports
+       behind the other's, the tie turn keeps the lag, and once a stored report lies 9 or more ahead of
+       a complete E the crowded wait leaves the reorder manager 0.67 reports a cycle against 0.90
+       offered at 678 ps.
      - moderate
-     - none yet (open): credits after 15 to 43 fab cycles at 9 of 40 seeds at 678 ps and 25 at 1 of
-       40 at 645 ps, against the interface's 10, with no packet lost. Writes cancelled by the egress
-       chase on their bank (as in M6) put one plane's reports behind the other's, and the tie turn
-       alternates the planes whatever their distance from E, so the lag shrinks only while the other
-       plane's head is empty. Once a stored report lies 9 or more ahead of a complete E, the crowded
-       wait takes every third core cycle, and the reorder manager takes 0.67 reports a cycle against
-       0.90 offered at 678 ps. On copies of the RTL, a tie given to the report nearer E and a write
-       grant that avoids the chase's bank each kept every credit of every seed within 10 cycles,
-       but the first fires the tie assertions as written and is the tie by sequence that L1 set
-       aside, and the second puts the chase's late bank select into the write grant.
-     - ``make sim-tie-rate`` (fails, not in ``make sim``); the listed stall run keeps seed 1, which
-       passes
-     - open
+     - The mend of M6, which removes the cancelled writes that start the lag. The tie turn and the
+       crowded wait are unchanged, so a lag between the planes' report paths from another cause is
+       still kept by the turn (open, no case found).
+     - the stall run's tie-rate and pairs phases, ``make sim-tie-rate`` and ``make sim-credit``
+       (pairs at two, three and four planes)
+     - credits after up to 56 fab cycles on release 2.3 (24 of 24 seeds late at 678 ps), within 7 after
+   * - M8
+     - At three and four planes, packets of 3 to 64 cells of 32 sources on every plane at the rate
+       of its credits pile each plane's cells into a few banks, because a plane refills its offers
+       from one rotating bank a cycle. Those banks' writes fall behind, the write queue fills and the
+       decide stage waits for it.
+     - moderate at three and four planes
+     - Every bank is a candidate of exactly one plane in each cycle, over two ways a plane in turn,
+       and banks with four or more queued writes are refilled from last.
+     - the long phase at three and four planes in ``make sim-credit``
+     - credits after up to 20 fab cycles on release 2.3; within 10 at 384 seeds at four planes and
+       128 at three at 678 ps, and 192 and 128 at 645 ps

@@ -127,12 +127,6 @@ crowded windows, and thirty seeds of each run above the limit returned every one
 count of this bound has a quarter of a cycle to spare at 678 ps, so the link layer should not count
 on more than the interface's 47.
 
-Release 2.3 misses the 10-cycle return in two traffic patterns below the window limit, with no cell
-lost (Louny-RRU design review, Release 2.3 defects, M6 and M7). With in-order one-cell packets, one
-plane at full rate and the other at a third to a fifth of it, credits came after up to 21 cycles, and
-with one source's one-cell packets on both planes in the same cycles, after up to 43 cycles at 678 ps.
-The sender then waits for credits, so the plane carries less while it lasts.
-
 From release 1.1 the slice counts the credits that each sender holds. A cell sent while that count is
 zero is dropped at the port, counted nowhere, and sets the plane's bit in ``ERROR`` (0x0014). Every
 later cell and every credit stay exact, so the link layer needs no reset, and the cell is simply lost.
