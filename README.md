@@ -106,22 +106,29 @@ Release 2.3 (release commit cb53d0e; later commits change records and documents 
   with the stall run's tie-rate and unheld phases; survivor 1 is equivalent, and 8 and 12 have no
   test (run record "Mutant score of release 2.3").
 - One-cell packets behind a standing backlog are delivered below one cell per core cycle (377.6 Gb/s
-  at 678 ps): in-order one-cell packets of all 32 sources, each on a random plane and at most two
-  sequences ahead of its source's oldest incomplete packet, every plane at full rate, turnarounds of 0
-  to 6 fab cycles, `eg_ready` high and TIMEOUT 16,384, give 374.6 to 375.1 Gb/s in the worst of three
-  20,000-core-cycle windows after 4,000 cycles of warm-up (seeds 1 to 12, `+test=small
-  +backlog_planes=random`), and 375.5 to 375.8 Gb/s with each source kept on one plane
-  (`+backlog_planes=fixed`). The bench's own one-cell figure is 375.4 Gb/s at 678 ps and 393.5 Gb/s
-  at 645 ps.
-- Open: in-order one-cell traffic within the window limit with one plane at full rate and the other at
-  a third to a fifth of it puts a plane's writes in lockstep with the egress chase's reads of the same
-  bank, and credits then come after 11 to 21 fab cycles against 10 (design review M6). One source's
-  one-cell packets on both planes in the same fab cycles, two cycles of every three, are stored and
-  released through its window, and at 9 of 40 seeds at 678 ps (1 of 40 at 645 ps) credits come after
-  15 to 43 fab cycles (design review M7, `make sim-tie-rate`, which fails): writes cancelled by the
-  egress chase put one plane behind, the tie turn keeps the lag, and the crowded wait then leaves the
-  reorder manager two reports in three core cycles. With `eg_ready` held low long enough, window
-  discards fill the discard queue and the planes wait for the egress.
+  at 678 ps, 396.3 Gb/s at the bench's 646 ps). In-order one-cell packets of all 32 sources, each on
+  a random plane and at most two sequences ahead of its source's oldest incomplete packet, every plane
+  at full rate, turnarounds of 0 to 6 fab cycles, `eg_ready` high and TIMEOUT 16,384, give at least
+  375.1 Gb/s at 678 ps and 393.6 Gb/s at 646 ps in the worst of three 20,000-core-cycle windows
+  after 4,000 cycles of warm-up, over seeds 1 to 40 (`+test=small +backlog_planes=random`), and at
+  least 375.7 and 394.2 Gb/s with each source kept on one plane (`+backlog_planes=fixed`). The
+  targets table's figure is the small run's own backlog at its default seed: one-cell packets of 16
+  sources, every plane at the rate of its credits, each source at most 11 sequences ahead of its
+  oldest undelivered packet, over 5,000 beats after the first 1,000; over seeds 1 to 40 it reads
+  374.6 to 376.2 Gb/s at 678 ps and 393.2 to 394.6 Gb/s at 646 ps (run record "Release 2.4 credit
+  return").
+- `make sim-beyond` passes 89 of 90 runs at 646 ps and 88 of 90 at 678 ps, a listed miss: two-cell
+  bursts beyond the egress rate have 1 to 3 packets refused at `RESERVE` at seeds 8, 23 and 25. These
+  bursts bring `FREE_SLOTS` to within 30 slots of `RESERVE` at every seed, and over seeds 1 to 90 at
+  678 ps release 2.3's RTL refuses at 2 seeds and release 2.4's, which returns credits sooner, at 4
+  (run record "Release 2.4 credit return").
+- The tie turn and the crowded wait are unchanged from release 2.3: release 2.4 removes the cancelled
+  writes that started the lag of design review M7, and a lag between the planes' report paths from
+  another cause would still be kept by the turn. Trial versions of the offers lost a legal packet to
+  `DROP_WINDOW` at four planes in one run each, which release 2.4's RTL did not do in 832 runs; that
+  path was not traced.
+- With `eg_ready` held low long enough, window discards fill the discard queue and the planes wait for
+  the egress.
 
 Open items of release 2.2:
 
@@ -150,8 +157,9 @@ Open items of release 2.2:
 - One-cell packets behind a standing backlog are delivered at 392.6 Gb/s against the 396.3 Gb/s
   ceiling (393.1 in release 2.1), and the held register read still closes by synthesis, not by logic.
 
-Known weaknesses: the 10-cycle credit regime is tested with steady pairs and bursts into one window
-macro, not with every traffic shape that its averaged condition allows. A clear and an overrun that meet in the same core
+Known weaknesses: the 10-cycle credit regime is tested with steady pairs, bursts into one window
+macro and the three shapes of `make sim-credit`, not with every traffic shape that its averaged
+condition allows. A clear and an overrun that meet in the same core
 cycle leave the `ERROR` bit set, which the ports cannot show, so no test covers that order. Layout
 runs at one thread count repeat exactly, and a fresh clone rebuilds the same DEF, but small changes of
 the netlist still move the clock tree: release 2.2's two layouts differed by 22 ps of core_clk skew
@@ -297,7 +305,7 @@ which tool runs each step.
 | command | what it does |
 |---|---|---|---|---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
-| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond`, `make sim-three-planes` and `make sim-four-planes` |
+| `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond`, `make sim-three-planes`, `make sim-four-planes`, `make sim-tie-rate` and `make sim-credit` |
 | `make model`, `make model-switches` | the Murphi models of the protocol, the pipeline and the reorder manager, and the reorder model with release 2.1's logic switched back in, which shows each hazard's counterexample (not in CI) |
 | `make final`, `make views` | the layout to GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes per corner) |
 | `make eco` | one ECO round on the routed database, then the final database, GDS and views again |
@@ -315,7 +323,8 @@ which tool runs each step.
 | `make eco-size` | the register inputs whose next state the change since release 2.2 touches, the registers it adds, and the cells that copying their cones onto release 2.2's database would take |
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
 | `make sim-three-planes`, `make sim-four-planes` | the stall run's discard phases, lag rounds and tie phases in a build of the bench at three planes, and its tie phases at four planes, at `TB_PERIOD_NS` |
-| `make sim-tie-rate` | the stall run's tie-rate phase alone at seeds 1 to 40 at `TB_PERIOD_NS`; it fails on the open miss M7 of the design review and is not part of `make sim` |
+| `make sim-tie-rate` | the stall run's tie-rate phase alone at seeds 1 to 40 at `TB_PERIOD_NS` |
+| `make sim-credit` | three traffic shapes within the window limit, each held to the 10-cycle credit return: in-order one-cell packets on two planes at uneven rates, one source's same-cycle pairs with E on either plane, and packets of 3 to 64 cells on every plane at the rate of its credits, at 136 seeds and plane counts of two to four at `TB_PERIOD_NS` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
