@@ -162,8 +162,12 @@ Allocation
 
 Every cell takes one slot as the next tail of its packet. The allocator offers each plane two ready
 slots from two different banks, and the plane takes the one whose bank differs from the cell's own
-slot. Offers rotate over the banks. Each plane also holds a spare slot in a third bank, loaded from
-its candidate pools while both offers are held, and a taken offer is replaced at the take by the spare
+slot. Offers rotate over the banks: in every cycle each bank is a candidate of exactly one plane,
+over ceil(``BANKS`` / ``PLANES``) ways a plane in turn, so at three and four planes a plane refills
+from 1.5 banks a cycle on average. At three and four planes a bank with four or more queued writes
+over all planes is the last that a plane's offers refill from, and the spare skips it, so that no
+plane's cells pile into the banks that the other planes write. Each plane also holds a spare slot in
+a third bank, loaded from its candidate pools while both offers are held, and a taken offer is replaced at the take by the spare
 or by the slot that fills the spare in that cycle. The decide stage therefore finds two offers in two
 banks in every cycle, one of which suits its cell, and can take a cell in every core cycle. A take
 that finds no spare (both candidate banks held by the offers, or their pools not ready) leaves one
@@ -194,7 +198,7 @@ once at the bank. A pipeline register that is added later goes into every bank's
        bank
      - link read at the slot from the chase loop
    * - 1
-     - result back to the plane, cell data selected by the crossbar and registered at the bank
+     - result back to the plane, cell data read from the granted entry and registered at the bank
      - cell address registered at the bank
    * - 2
      - cell macro write, only after a link write that was not cancelled
@@ -216,8 +220,17 @@ The arbiter registers one candidate for each bank: the plane that the bank picke
 first entry in it. In the next cycle each plane writes one of its candidate banks. Inside a packet the
 egress reads its next cell from another bank than the one it reads now, so a write to the bank that
 the egress reads in this cycle cannot be cancelled, and a plane takes that bank whenever it holds its
-candidate. The choice uses registers alone (the chase's current bank and its in-packet flag). A bank
-with a candidate takes no plain free-list operation in that cycle.
+candidate. Each plane also has a second candidate bank, the last in turn or the first in turn where
+the safe bank was chosen. Both choices use registers alone (the chase's current bank and its
+in-packet flag), and both entries' link words are read ahead. The bank of the chase's head read in
+this cycle, from the egress front and the chase state without the slot-return handshake, then
+switches a plane whose first bank it is to its second, so a write is never granted into the bank of
+a head read. A cancelled write would be offered again two cycles later, and with one-cell packets
+the chase reads the banks in the order in which they were written, so it met the chase again for up
+to eight cycles running. The cell data is read from the granted entry in the cycle after the grant,
+through a registered entry index, because the entry keeps it until it is filled again, two cycles
+after its write is answered. A bank with a candidate takes no plain free-list operation in that
+cycle.
 
 Reorder
 -------
@@ -771,10 +784,17 @@ Release 2.3 adds stall phases for its holds: lagging report paths, waits behind 
 stamps aged behind a long ``eg_ready`` low and a report beyond the window that arrives before an older
 one (run record "Release 2.3 defects"). Two more phases aim at mutants that the others let through. In
 the tie-rate phase one source sends one-cell packets in order on both planes in the same fab cycles,
-two cycles of every three, within the window limit, with every credit held to t + 10. Its seed is 1,
-since the RTL misses that bound at other seeds (design review M7). In the unheld phase a source's
-expected packet still waits in a hold when its window reaches it, and later reports beyond the window
-must wait behind it.
+two cycles of every three, within the window limit, with every credit held to t + 10. In the unheld
+phase a source's expected packet still waits in a hold when its window reaches it, and later reports
+beyond the window must wait behind it.
+
+Release 2.4 adds two stall phases of traffic within the window limit, each with every credit held to
+t + 10: in the pairs phase (seed 1) one source's consecutive one-cell packets go on two planes in the
+same fab cycle, two cycles of every three, with E on either plane of a pair, and in the uneven phase
+(seed 11, at 678 ps) 4 to 16 sources send in-order one-cell packets on one plane in every fab cycle
+and 2 to 8 others on the second plane every 3 to 5 cycles. Both fail on release 2.3's RTL (design
+review M6 and M7). ``make sim-credit`` runs them and a phase of packets of 3 to 64 cells on every
+plane at the rate of its credits at 136 seeds and plane counts from two to four.
 
 The full run (``+test=full``) ends with two slot phases, at 645 and 678 ps, each after a restart at
 seed 5. Six sources interleave one 101-cell packet each on plane 0, cell by cell at its full rate,

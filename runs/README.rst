@@ -5,7 +5,7 @@ Each row is one run of the flow on the full-size slice. Setup figures are at the
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the specification's uncertainties; hold is
 the worst of SS and FF. Overflow is the global router's total. A record of each run that decided
 something is listed below the table. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run CONFIG --record`` (the ``rru-1g55`` and ``rru-1g475`` rows by release 2.3's release runs of the two bins), against which the sign-off's
+sign-off run, written by ``signoff run CONFIG --record`` (the ``rru-1g475`` rows by release 2.4's release run, the ``rru-1g55`` rows by release 2.3's), against which the sign-off's
 record check holds later runs.
 
 .. list-table::
@@ -202,6 +202,25 @@ record check holds later runs.
      - route gate passed
      - 0 router violations
      - 160,223 (routed)
+   * - trial-2.4a
+     - two entries a plane, data mux switched late (fd844d7)
+     - whole flow with the ECO round
+     - -65.8 (global route); -36.0
+     - -49,389.1 (global route); -13,887.4
+     - +4.8 (global route); +12.2
+     - route gate passed
+     - 0 router violations
+     - 157,289 (routed)
+   * - release-2.4
+     - data read a cycle after the grant (8ea24d5, run record "Release 2.4 credit return")
+     - whole flow with the ECO round, GDS, views, own checks; the release run of the 1.475 GHz bin
+       (the same DEF, run record "Release 2.4 sign-off")
+     - -56.2 (global route); -0.7
+     - -976.9 (global route); -1.0
+     - +9.9 (global route); +13.6
+     - route gate passed
+     - 0 router violations
+     - 158,142 (routed)
 
 Records
 -------
@@ -236,3 +255,5 @@ Records
 * `Release 2.3 hold indices at three planes <hold-wrap-2.3.rst>`_
 * `Release 2.3 defects <defects-2.3.rst>`_
 * `Release 2.3 sign-off <release-2.3.rst>`_
+* `Release 2.4 credit return <credit-2.4.rst>`_
+* `Release 2.4 sign-off <release-2.4.rst>`_

@@ -4,27 +4,23 @@ Louny-RRU is the packet reassembly and reorder slice of a line-card fabric inter
 32-byte cells from the fabric planes, rebuilds the packets of the 32 sources that it owns in a banked
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
 at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, built with
-two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.3 is
+two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.4 is
 one layout for two bins, `core_clk` at 678 ps (1.475 GHz) or 645 ps (1.55 GHz), with `fab_clk` at
 1.0 GHz and `mgmt_clk` at 250 MHz, in release 1.x's slot with the same outline, pins and pin order.
 
-![routed layout, release 2.3](runs/pictures/release_2_3.png)
+![routed layout, release 2.4](runs/pictures/release_2_4.png)
 
-Release 2.3 (release commit cb53d0e, tag `v2.3`) removes release 2.2's two open faults and four defects of
-its own first RTL (see Release 2.3 and Status). It is **signed off in the 1.475 GHz bin**: its
-release run (`make signoff-1g475` from a clean clone, run record "Release 2.3 sign-off") gave
-**SIGNOFF PASS** for `rru-1g475` with 29 checks passed, the lock check run and release 2.2's outline,
-pins and pin order held by the frozen table, and every one of the project's own checks passed but
-the starting utilization, which is listed. Setup in func mode at 678 ps is +21.9, +116.2 and +151.6
-ps at SS, TT and FF, hold +25.9, +19.6 and +12.6 ps, the static IR drop 2.28% on VDD and 2.31% on
-VSS, and core_clk skew without offsets 36.7 ps at SS. Its final DEF has sha256 baba5c91... It is **not signed off in the 1.55 GHz bin**: the
-release run of that bin (`make signoff` from a clean clone of 8a0881c, the same final DEF, sha256
-baba5c91...) gave SIGNOFF OPEN with 27 checks passed, setup in func mode at SS 11.1 ps short at 4
-endpoints, and the mutant score of that commit's testbench at 25 of 30 (27 of 30 with the release
-commit's, run record "Mutant score of release 2.3"). Both misses and the starting utilization of
-66.3% against 62% are listed in `signoff/pending`.
+Release 2.4 (release commit 8032bdc, tag `v2.4`) returns every credit within the window limit by the
+10th `fab_clk` cycle in three traffic shapes that release 2.3 returned late (see Release 2.4 and
+Status). TBD-1475-VERDICT Its final DEF has sha256 697a82c9... It is **not signed off in the 1.55 GHz
+bin**: no release run of that bin was made on this layout, and the sign-off's slack check alone
+(`signoff run signoff/rru-1g55.toml --only slack` on the same DEF) gives setup in func mode at SS 3.3
+ps short, listed in `signoff/pending` with the starting utilization of TBD-UTIL against 62%.
 
-Release 2.2 (tag `v2.2`, release commit db87670) is signed off in the 1.55 GHz bin (`rru-1g55`,
+Release 2.3 (tag `v2.3`, release commit cb53d0e) is signed off in the 1.475 GHz bin (`rru-1g475`,
+SIGNOFF PASS, 29 checks) and not in the 1.55 GHz bin (setup 11.1 ps short at SS); it returns
+credits late in the three shapes that release 2.4 mends (design review, Release 2.3 defects, M6 to
+M8). Release 2.2 (tag `v2.2`, release commit db87670) is signed off in the 1.55 GHz bin (`rru-1g55`,
 SIGNOFF PASS, 29 checks) and not in the 1.475 GHz bin (mutants 25 of 30 at 678 ps); it has the two
 faults and four defects that release 2.3 removes (run records "Release 2.3 plane lag and discards"
 and "Release 2.3 defects"). Release 2.1 (tag `v2.1`) is signed off in the 1.55 GHz bin
@@ -167,6 +163,33 @@ the netlist still move the clock tree: release 2.2's two layouts differed by 22 
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
+
+## Release 2.4
+
+Release 2.4 returns every credit within the window limit by the 10th `fab_clk` cycle in three traffic
+shapes that release 2.3 returned up to 56 cycles late, at two to four planes and at both clock
+periods (design review, Release 2.3 defects, M6 to M8; run record "Release 2.4 credit return"). What
+changed:
+
+- Each plane offers the buffer arbiter two entries in different banks, both decided from flops with
+  both link words read ahead, and the egress chase's head read only switches a plane to its second
+  entry. No write is then granted into the bank that the chase reads in the same cycle and
+  cancelled, which kept one plane's writes in lockstep with the chase (M6) and let one plane's
+  reports fall behind the other's under one source's same-cycle pairs (M7).
+- A granted entry's cell data is read in the cycle after its grant through a registered entry index,
+  so the late switch reaches only the link words and write addresses, and the planes' 256-bit write
+  bus registers are gone.
+- Every bank is a candidate of exactly one plane in each cycle, over two ways a plane in turn, and at
+  three and four planes a bank with four or more queued writes is the last that a plane's offers
+  refill from, so long packets no longer pile a plane's cells into a few banks (M8). At two planes
+  the netlist is the same as without this.
+- The stall run has a phase of the first two shapes each, at seeds that release 2.3 fails, and
+  `make sim` runs `make sim-credit` (the three shapes at 136 seeds and plane counts) and
+  `make sim-tie-rate`.
+- The interface gives the saturating credit bound at two and three planes only, with its conditions
+  in the regime table, and no bound at four planes.
+- The changes reach the write path of every plane, so release 2.4 is a new layout of the design,
+  held to release 2.2's outline, pins and pin order by the frozen table.
 
 ## Release 2.3
 
