@@ -15,8 +15,11 @@ packets above the window limit, which stalled sources in every earlier release. 
 three hazards of that fix in the reorder manager and is one layout for both bins, at 645 ps and at
 678 ps, with the outline, pins and pin order of releases 2.0 and 2.1. It is signed off at 645 ps.
 Release 2.3 holds a lagging plane's reports beyond the window instead of losing their packets, and
-is again one layout for both bins with release 2.2's outline, pins and pin order. Where a figure
-differs between the grades, this note gives both or names the release it belongs to.
+is again one layout for both bins with release 2.2's outline, pins and pin order. Release 2.4
+returns every credit below the window limit within 10 cycles in traffic shapes that release 2.3
+returned late, and is a new layout with the same outline, pins and pin order, signed off at 678 ps
+only. Where a figure differs between the grades, this note gives both or names the release it
+belongs to.
 
 Clocks
 ======

@@ -32,46 +32,46 @@ checks), with the same stall. Release 1.0 (tag `v1.0`) is not signed off.
 
 ## Targets and results
 
-Release 2.3's figures are from its 1.475 GHz release run (run record "Release 2.3 sign-off"): `make
-signoff-1g475` from a clean clone of cb53d0e, through synthesis, the flow with its ECO round, the
+Release 2.4's figures are from its 1.475 GHz release run (run record "Release 2.4 sign-off"): `make
+signoff-1g475` from a clean clone of 8032bdc, through synthesis, the flow with its ECO round, the
 hand-off views, release 2.2's database, the whole sign-off of `signoff/rru-1g475.toml` and the
-project's own checks at 678 ps. Figures at 645 ps are from the 1.55 GHz bin's release run of the same
-DEF, and the loops and the block's IR share from `make paths` and `make ir-share` on that run.
-Release 2.2's are from its 1.55 GHz release run (run record "Release 2.2 sign-off"), and release
-1.1's from its release run (run record "Release 1.1 sign-off", configuration `rru-eco1`). Releases
-2.0 and 2.1 have their figures in their own release records. Setup is at SS 0.63 V 100 C with 5%
+project's own checks at 678 ps. Figures at 645 ps are from the sign-off's slack check alone on the
+same DEF (`signoff run signoff/rru-1g55.toml --only slack`, its shift run at SS only). Release
+2.3's are from its 1.475 GHz release run and its 1.55 GHz release run of the same DEF (run record
+"Release 2.3 sign-off"), and release 1.1's from its release run (run record "Release 1.1 sign-off",
+configuration `rru-eco1`). Releases 2.0 to 2.2 have their figures in their own release records. Setup is at SS 0.63 V 100 C with 5%
 OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the project's check of `make
 checks`, "bench" the testbench run that the sign-off's bench check reads.
 
-| target | specification | release 1.1 (1.475 GHz) | release 2.2 (1.55 GHz) | release 2.3 (1.475 GHz; 1.55 GHz where given) | source |
+| target | specification | release 1.1 (1.475 GHz) | release 2.3 (1.475 GHz; 1.55 GHz where given) | release 2.4 (1.475 GHz; 1.55 GHz where given) | source |
 |---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 645 (1.475 GHz bin: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +6.3 / +90.2 / +124.0 ps, TNS 0 | +21.9 / +116.2 / +151.6 ps, TNS 0; at 645 ps **-11.1** (TNS -27.9, 4 endpoints) / +83.2 / +118.6 ps | sign-off slack (42 of 42) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2446.8 / +2570.2 / +2644.4 ps | +2123.8 / +2368.7 / +2512.2 ps | sign-off slack |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +15.0 / +13.1 / +10.5 ps | +25.9 / +19.6 / +12.6 ps | sign-off slack |
-| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | +10.7 ps, TNS 0 | **-13.5 ps** at 645 ps, TNS -41.1 (listed) | flow's final report after the ECO round |
-| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +33.8, pop +48.0, context +95.3 ps | chase +18.2, pop +43.9, context +127.8 ps (at 645 ps) | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 271.5 core, 316.6 fab, 86.3 mgmt ps (SS) | 365.3 core, 354.4 fab, 189.8 mgmt ps (SS) | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 25.6 ps core, 33.9 ps fab (SS); 20.9 ps core (FF) | 36.7 ps core, 35.7 ps fab (SS); 23.6 ps core (FF) | own clock check |
-| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, widest -45.7 ps at SS, none at a port | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -44.4 to -45.0 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 277.3, 58.8, 10.0 ps | 324.9, 63.7, 12.2 ps | sign-off clocks |
-| hold-buffer share | under 7% of cell area | 5.51% | 4.54% (1,038.0 of 22,842.0 um2) | 4.91% (1,247.8 of 25,436.1 um2; 5.38% with delay cells) | own check |
-| SLVT share | at most 32% of cells | 10.12% | 11.60% | 12.67% | own check |
-| starting utilization | 62% | 63.9% placed (release 1.0) | 67.7% routed | **66.3%** at the floorplan (listed), 68.3% placed, 72.5% routed | flow log, own floorplan check, sign-off |
+| setup, func, SS / TT / FF | 645 (1.475 GHz bin: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +21.9 / +116.2 / +151.6 ps, TNS 0; at 645 ps **-11.1** (TNS -27.9, 4 endpoints) / +83.2 / +118.6 ps | +29.7 / +125.4 / +160.8 ps, TNS 0; at 645 ps **-3.3** / +92.4 / +127.8 ps (slack check alone) | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2123.8 / +2368.7 / +2512.2 ps | +2348.6 / +2495.6 / +2583.8 ps | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +25.9 / +19.6 / +12.6 ps | +29.8 / +19.9 / +11.8 ps | sign-off slack |
+| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | **-13.5 ps** at 645 ps, TNS -41.1 (listed) | **-0.7 ps** at 645 ps, TNS -1.0 (listed) | flow's final report after the ECO round |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +18.2, pop +43.9, context +127.8 ps (at 645 ps) | TBD-LOOPS | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 365.3 core, 354.4 fab, 189.8 mgmt ps (SS) | TBD-INS | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 36.7 ps core, 35.7 ps fab (SS); 23.6 ps core (FF) | TBD-SKEW | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -44.4 to -45.0 ps at SS, none at a port (`runs/skew-table.csv`) | TBD-OFFSETS | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 324.9, 63.7, 12.2 ps | TBD-CLK | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 4.91% (1,247.8 of 25,436.1 um2; 5.38% with delay cells) | TBD-HOLDSHARE | own check |
+| SLVT share | at most 32% of cells | 10.12% | 12.67% | TBD-SLVT | own check |
+| starting utilization | 62% | 63.9% placed (release 1.0) | **66.3%** at the floorplan (listed), 68.3% placed, 72.5% routed | TBD-UTILROW | flow log, own floorplan check, sign-off |
 | die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
 | router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.40% VDD, 2.43% VSS | 2.28% VDD, 2.31% VSS (2.39% and 2.43% at 645 ps) | sign-off ir |
-| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.49% VDD, 1.46% VSS | 1.35% VDD, 1.30% VSS (at 645 ps) | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 196.2 mW, 105.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 396.2 Gb/s (377.5 at 678 ps) | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **392.6 Gb/s** (374.4 at 678 ps) | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | bench, `+test=small` |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.28% VDD, 2.31% VSS (2.39% and 2.43% at 645 ps) | TBD-IR | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.35% VDD, 1.30% VSS (at 645 ps) | not run on release 2.4 | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | TBD-POWER | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | TBD-EGRESS | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | TBD-ONECELL | bench, `+test=small` |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 6; 36; above the limit 42 at most in the listed runs | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | bench |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | 7; 42; above the limit 45 at most in the listed runs (two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | bench |
 | release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 99.19%, 98.83% | 98.99%, 98.59% | sign-off coverage |
-| mutants | 26 of 30 | 26 of 30 | 26 of 30 (survivors 1, 11, 20, 23; control 18 of 20) | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | sign-off mutants |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 98.99%, 98.59% | TBD-COV | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | TBD-MUT | sign-off mutants |
 | equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | pass (`eg_ready` +27.5 ps at SS) | pass at 678 ps (the SS model's core_clk minimum period 658.5 ps); at 645 ps the views check **fails** on it | own views check |
-| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 104,787 synthesized, 139,857 placed, 33,577 registers | 119,793 synthesized, 160,223 placed, 36,958 registers | sign-off |
+| hand-off views | read back | pass | pass at 678 ps (the SS model's core_clk minimum period 658.5 ps); at 645 ps the views check **fails** on it | TBD-VIEWS | own views check |
+| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 119,793 synthesized, 160,223 placed, 36,958 registers | TBD-CELLS | sign-off |
 
 ## Status
 
