@@ -63,26 +63,26 @@ balances its tree to the block's clock pins with the model's figures.
      - latest sink, SS / FF
      - skew, SS / FF
    * - ``core_clk``
-     - 324.9 / 243.1 / 196.6 ps
-     - 365.3 / 220.4 ps
-     - 36.7 / 23.6 ps
+     - 325.4 / 244.1 / 197.8 ps
+     - 362.5 / 223.0 ps
+     - 24.6 / 21.9 ps
    * - ``fab_clk``
-     - 312.4 / 236.6 / 193.4 ps
-     - 354.4 / 224.6 ps
-     - 35.7 / 34.1 ps
+     - 315.8 / 238.4 / 194.4 ps
+     - 351.7 / 217.5 ps
+     - 24.8 / 20.9 ps
    * - ``mgmt_clk``
-     - 179.3 / 134.0 / 107.7 ps
-     - 189.8 / 115.9 ps
-     - 3.3 / 4.1 ps
+     - 198.6 / 149.2 / 120.8 ps
+     - 215.1 / 131.6 ps
+     - 7.8 / 6.1 ps
 
-The figures are release 2.3's, one layout for both bins. The arrivals are those of the sign-off run
-and the latest sinks and skews those of the project's clock check, both on the release database (run
-record "Release 2.3 sign-off"). The skews leave out the scheduled registers. 19 registers inside the
-block have a scheduled offset, none of them at a port: the buffer arbiter's candidate registers are
-planned 40 ps early and the chase's link-read select 35 ps early, and as built they arrive 44.4 to
-45.0 ps early at SS and 28.2 to 29.9 ps early at FF (``runs/skew-table.csv``). Releases 1.0 and 1.1
-have no scheduled offset, and releases 2.0 to 2.2 have clock trees of their own, given in their
-release records.
+The figures are release 2.4's. The arrivals are those of the sign-off run and the latest sinks and
+skews those of the project's clock check, both on the release database (run record "Release 2.4
+sign-off"). The skews leave out the scheduled registers. 19 registers inside the block have a
+scheduled offset, none of them at a port: the buffer arbiter's candidate registers are planned 40 ps
+early and the chase's link-read select 35 ps early, and as built they arrive 42.4 to 50.8 ps early
+at SS and 25.9 to 29.4 ps early at FF (``runs/skew-table.csv``). Releases 1.0 and 1.1 have no
+scheduled offset, and releases 2.0 to 2.3 have clock trees of their own, given in their release
+records.
 
 Resets
 ======
@@ -304,9 +304,9 @@ order and supply pins, and its timing models are made at 645 ps.
    * - skew table
      - every flop or macro clock pin given an offset, with the offset and the worst setup and hold
        slack on each side at SS and FF (``make check-clocks``), written from the signed layout's own
-       DEF. Release 2.3 schedules 19 registers in two groups, the buffer arbiter's candidate
+       DEF. Release 2.4 schedules 19 registers in two groups, the buffer arbiter's candidate
        registers at -40 ps and the chase's link-read select at -35 ps, none at a port, and the
-       table gives each pin's offset as built, -44.4 to -45.0 ps at SS and -28.2 to -29.9 ps at FF.
+       table gives each pin's offset as built, -42.4 to -50.8 ps at SS and -25.9 to -29.4 ps at FF.
 
 Timing model
 ------------

@@ -12,10 +12,15 @@ one layout for two bins, `core_clk` at 678 ps (1.475 GHz) or 645 ps (1.55 GHz), 
 
 Release 2.4 (release commit 8032bdc, tag `v2.4`) returns every credit within the window limit by the
 10th `fab_clk` cycle in three traffic shapes that release 2.3 returned late (see Release 2.4 and
-Status). TBD-1475-VERDICT Its final DEF has sha256 697a82c9... It is **not signed off in the 1.55 GHz
+Status). It is **signed off in the 1.475 GHz bin**: its release run (`make signoff-1g475` from a clean clone,
+run record "Release 2.4 sign-off") gave **SIGNOFF PASS** for `rru-1g475` with 29 checks passed, the
+lock check run and release 2.2's outline, pins and pin order held by the frozen table, and every one
+of the project's own checks passed but the starting utilization, which is listed. Setup in func mode
+at 678 ps is +29.7, +125.4 and +160.8 ps at SS, TT and FF, hold +29.8, +19.9 and +11.8 ps, the static
+IR drop 2.28% on VDD and 2.30% on VSS, and core_clk skew without offsets 24.6 ps at SS. Its final DEF has sha256 697a82c9... It is **not signed off in the 1.55 GHz
 bin**: no release run of that bin was made on this layout, and the sign-off's slack check alone
 (`signoff run signoff/rru-1g55.toml --only slack` on the same DEF) gives setup in func mode at SS 3.3
-ps short, listed in `signoff/pending` with the starting utilization of TBD-UTIL against 62%.
+ps short, listed in `signoff/pending` with the starting utilization of 65.9% against 62%.
 
 Release 2.3 (tag `v2.3`, release commit cb53d0e) is signed off in the 1.475 GHz bin (`rru-1g475`,
 SIGNOFF PASS, 29 checks) and not in the 1.55 GHz bin (setup 11.1 ps short at SS); it returns
@@ -49,57 +54,59 @@ checks`, "bench" the testbench run that the sign-off's bench check reads.
 | setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2123.8 / +2368.7 / +2512.2 ps | +2348.6 / +2495.6 / +2583.8 ps | sign-off slack |
 | hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +25.9 / +19.6 / +12.6 ps | +29.8 / +19.9 / +11.8 ps | sign-off slack |
 | core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | **-13.5 ps** at 645 ps, TNS -41.1 (listed) | **-0.7 ps** at 645 ps, TNS -1.0 (listed) | flow's final report after the ECO round |
-| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +18.2, pop +43.9, context +127.8 ps (at 645 ps) | TBD-LOOPS | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 365.3 core, 354.4 fab, 189.8 mgmt ps (SS) | TBD-INS | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 36.7 ps core, 35.7 ps fab (SS); 23.6 ps core (FF) | TBD-SKEW | own clock check |
-| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -44.4 to -45.0 ps at SS, none at a port (`runs/skew-table.csv`) | TBD-OFFSETS | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 324.9, 63.7, 12.2 ps | TBD-CLK | sign-off clocks |
-| hold-buffer share | under 7% of cell area | 5.51% | 4.91% (1,247.8 of 25,436.1 um2; 5.38% with delay cells) | TBD-HOLDSHARE | own check |
-| SLVT share | at most 32% of cells | 10.12% | 12.67% | TBD-SLVT | own check |
-| starting utilization | 62% | 63.9% placed (release 1.0) | **66.3%** at the floorplan (listed), 68.3% placed, 72.5% routed | TBD-UTILROW | flow log, own floorplan check, sign-off |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +18.2, pop +43.9, context +127.8 ps (at 645 ps) | chase +19.1, pop +38.6, context +143.0 ps (at 645 ps) | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 365.3 core, 354.4 fab, 189.8 mgmt ps (SS) | 362.5 core, 351.7 fab, 215.1 mgmt ps (SS) | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 36.7 ps core, 35.7 ps fab (SS); 23.6 ps core (FF) | 24.6 ps core, 24.8 ps fab (SS); 21.9 ps core (FF) | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -44.4 to -45.0 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -42.4 to -50.8 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 324.9, 63.7, 12.2 ps | 325.4, 64.2, 15.5 ps | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 4.91% (1,247.8 of 25,436.1 um2; 5.38% with delay cells) | 4.50% (1,136.1 of 25,242.6 um2; 4.97% with delay cells) | own check |
+| SLVT share | at most 32% of cells | 10.12% | 12.67% | 12.70% | own check |
+| starting utilization | 62% | 63.9% placed (release 1.0) | **66.3%** at the floorplan (listed), 68.3% placed, 72.5% routed | **65.9%** at the floorplan (listed), 68.0% placed, 72.1% routed | flow log, own floorplan check, sign-off |
 | die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
 | router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.28% VDD, 2.31% VSS (2.39% and 2.43% at 645 ps) | TBD-IR | sign-off ir |
-| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.35% VDD, 1.30% VSS (at 645 ps) | not run on release 2.4 | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | TBD-POWER | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | TBD-EGRESS | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | TBD-ONECELL | bench, `+test=small` |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.28% VDD, 2.31% VSS (2.39% and 2.43% at 645 ps) | 2.28% VDD, 2.30% VSS | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.35% VDD, 1.30% VSS (at 645 ps) | 1.30% VDD, 1.35% VSS (at 678 ps) | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | 192.2 mW, 100.2 in the macros | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | 377.2 Gb/s at 678 ps (396.0 at 646 ps) | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | **375.0 Gb/s** at 678 ps (393.7 at 646 ps); standing backlog at least 375.1 and 393.6 Gb/s over seeds 1 to 40 (see Status) | bench, `+test=small` |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
 | credit return | 10 fab cycles; 47 saturated | 7; 22 | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | 7; 42; above the limit 45 at most in the listed runs (two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | bench |
 | release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 98.99%, 98.59% | TBD-COV | sign-off coverage |
-| mutants | 26 of 30 | 26 of 30 | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | TBD-MUT | sign-off mutants |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 98.99%, 98.59% | 98.89%, 98.45% | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | sign-off mutants |
 | equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | pass at 678 ps (the SS model's core_clk minimum period 658.5 ps); at 645 ps the views check **fails** on it | TBD-VIEWS | own views check |
-| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 119,793 synthesized, 160,223 placed, 36,958 registers | TBD-CELLS | sign-off |
+| hand-off views | read back | pass | pass at 678 ps (the SS model's core_clk minimum period 658.5 ps); at 645 ps the views check **fails** on it | pass at 678 ps (the SS model's core_clk minimum period 646.0 ps, above 645 ps) | own views check |
+| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 119,793 synthesized, 160,223 placed, 36,958 registers | 118,917 synthesized, 158,142 placed, 36,452 registers | sign-off |
 
 ## Status
 
-Release 2.3 (release commit cb53d0e; later commits change records and documents only):
+Release 2.4 (release commit 8032bdc; later commits change records, documents and pending rows only):
 
-- **Signed off in the 1.475 GHz bin** (`rru-1g475`, SIGNOFF PASS, 29 checks; run record "Release 2.3 sign-off"). Not signed off in the 1.55 GHz
-  bin: the same layout misses setup at SS in func mode by 11.1 ps at 4 endpoints (`rru-1g55`, SIGNOFF
-  OPEN, 27 checks passed, listed in `signoff/pending`), on the report stage into the window banks'
-  second-lane offer flag and the crossing FIFO's stale count into its hit register, each with 45 to 56
-  ps of clock skew against it. Eighteen layouts of the mends tried to close it (run record "Release
-  2.3 trial layouts"). The 1.55 GHz bin's run also read the mutant score of its older testbench (25 of
-  30), and its views check fails on the SS model's core_clk minimum period of 658.5 ps.
+- **Signed off in the 1.475 GHz bin** (`rru-1g475`, SIGNOFF PASS, 29 checks; run record "Release 2.4
+  sign-off"). Not signed off in the 1.55 GHz bin: no release run of that bin was made, and the
+  sign-off's slack check alone on the same DEF gives setup at SS in func mode 3.3 ps short (listed in
+  `signoff/pending`), from the discard queue's newer flag through the egress front, the chase's
+  head-bank select and the buffer arbiter's late switch into its candidate entries. The SS timing
+  model's core_clk minimum period is 646.0 ps, above 645.
+- Within the window limit every credit returns by the 10th `fab_clk` cycle in the three shapes of
+  `make sim-credit` at two to four planes and at both periods, where release 2.3 returned them after
+  up to 56 cycles (design review, Release 2.3 defects, M6 to M8; run record "Release 2.4 credit
+  return"). `make sim` passes at 646 ps but for `make sim-beyond` below.
 - Reports outside their window wait in a hold per plane until no older cell is on another plane's
   path or in a hold, by aged stamps of `fab_clk` cycles taken at the ports, and discarded packets have
   a queue of their own (design plan, Arrival order). Each of release 2.3's four defects has a phase
-  that fails on its first RTL and passes now (run record "Release 2.3 defects"). `make sim` passes at
-  645 ps, and `make sim-beyond` passes 90 of 90 at 645 and 678 ps against t + 45.
+  that fails on its first RTL and passes now (run record "Release 2.3 defects").
 - The order of two stamps is exact while either cell has waited at most 384 fab cycles. After a
   longer wait of both, as behind a long stretch of `eg_ready` low, a report beyond its window can be
   judged, and discarded, ahead of an older report of its source; no wait stops a plane.
-- Synthesis gives 119,805 cells (119,358 without buffers and ties in the sign-off's size check),
+- Synthesis gives 118,917 cells (118,529 without buffers and ties in the sign-off's size check),
   against the planned 80,000, the sign-off's bar of 120,000 and the 110,000 that the sign-off run is
   sized for (run record "Synthesis size of release 2.3").
-- The starting utilization is 66.3% against the specification's 62%: the core is release 1.x's, which
+- The starting utilization is 65.9% against the specification's 62%: the core is release 1.x's, which
   the frozen table holds, and the synthesis fills it further. The floorplan check judges it and shows
   the miss as listed in `signoff/pending`.
-- The mutants drawn on the mended RTL score 27 of 30 at 645 and at 678 ps against the bar of 26,
-  with the stall run's tie-rate and unheld phases; survivor 1 is equivalent, and 8 and 12 have no
+- The mutants drawn on release 2.4's RTL score 27 of 30 at 678 ps (its release run) and at 645 ps
+  (`make ci`'s sign-off run) against the bar of 26; survivor 1 is equivalent, and 8 and 12 have no
   test (run record "Mutant score of release 2.3").
 - One-cell packets behind a standing backlog are delivered below one cell per core cycle (377.6 Gb/s
   at 678 ps, 396.3 Gb/s at the bench's 646 ps). In-order one-cell packets of all 32 sources, each on
