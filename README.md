@@ -68,9 +68,9 @@ checks`, "bench" the testbench run that the sign-off's bench check reads.
 | static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.35% VDD, 1.30% VSS (at 645 ps) | 1.30% VDD, 1.35% VSS (at 678 ps) | `make ir-share` |
 | power at TT | none given | 188.2 mW, 100.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | 192.2 mW, 100.2 in the macros | sign-off power |
 | sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | 377.2 Gb/s at 678 ps (396.0 at 646 ps) | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 377.6 at 678) | **375.3 Gb/s** | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | **375.0 Gb/s** at 678 ps (393.7 at 646 ps); standing backlog at least 375.1 and 393.6 Gb/s over seeds 1 to 40 (see Status) | bench, `+test=small` |
+| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 396.3 at the bench's 646 ps, 377.6 at 678) | **375.3 Gb/s** | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | **375.0 Gb/s** at 678 ps (393.7 at 646 ps); standing backlog at least 375.1 and 393.6 Gb/s over seeds 1 to 40 (see Status) | bench, `+test=small` |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | 7; 42; above the limit 45 at most in the listed runs (two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | bench |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | 7 in every run, the three credit shapes included; 36; above the limit 44 at most in the listed runs (`make sim-beyond`: 42 saturated, two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | bench |
 | release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
 | coverage | 90% lines and branches | 99.16%, 98.78% | 98.99%, 98.59% | 98.89%, 98.45% | sign-off coverage |
 | mutants | 26 of 30 | 26 of 30 | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | sign-off mutants |
