@@ -794,7 +794,13 @@ same fab cycle, two cycles of every three, with E on either plane of a pair, and
 (seed 11, at 678 ps) 4 to 16 sources send in-order one-cell packets on one plane in every fab cycle
 and 2 to 8 others on the second plane every 3 to 5 cycles. Both fail on release 2.3's RTL (design
 review M6 and M7). ``make sim-credit`` runs them and a phase of packets of 3 to 64 cells on every
-plane at the rate of its credits at 136 seeds and plane counts from two to four.
+plane at the rate of its credits. It also runs the pairs traffic in three rounds of 4,500 fab cycles
+(``+pairs_rounds_seed``), and a phase of four rounds in which six sources send one long packet each on a
+plane drawn for the round, interleaved cell by cell at the rate of its credits, while in every second
+round another plane carries 60 packets of 3 to 10 cells of other sources, one cell every 2 or 3 fab
+cycles, from about when the long packets complete (``+long_interleave_seed``). The long packets are 176
+cells at four planes and leave at least 352 slots free at every plane count. The five shapes run at
+195 seeds and plane counts from two to four.
 
 The full run (``+test=full``) ends with two slot phases, at 645 and 678 ps, each after a restart at
 seed 5. Six sources interleave one 101-cell packet each on plane 0, cell by cell at its full rate,

@@ -172,6 +172,18 @@ module rru_tb;
   localparam int LONG_AHEAD_MIN = 3;
   localparam int LONG_AHEAD_MAX = 14;
   localparam int LONG_BUFFER_LIMIT = SLOTS_IDLE - 256 - 2 * PLANES - LONG_MAX_CELLS;
+  // the pairs phase in rounds of TIE_PAIRS_CYCLES, each followed by a quiet point of up to that many fab
+  // cycles once its packets have left
+  localparam int PAIRS_ROUNDS = 3;
+  localparam int PAIRS_QUIET_MAX = 200;
+  // six long packets interleaved cell by cell on one plane, in rounds, with short packets of other sources on
+  // another plane in every second round from about when the long ones complete. The long packets leave 352
+  // slots free, which is 176 cells each at four planes.
+  localparam int INTERLEAVE_ROUNDS = 4;
+  localparam int INTERLEAVE_SOURCES = 6;
+  localparam int INTERLEAVE_CELLS = (SLOTS_IDLE - 352) / INTERLEAVE_SOURCES;
+  localparam int INTERLEAVE_OTHER_PACKETS = 60;
+  localparam int INTERLEAVE_QUIET_MAX = 200;
   // and its phase of an expected packet still held when its window reaches it: the fab cycles after eg_ready
   // rises at which plane 0 starts the source's reports beyond the window, and the seed
   localparam int UNHELD_OFFSET = 12;
@@ -315,6 +327,8 @@ module rru_tb;
   int unsigned tie_pairs_seed = 0;
   int unsigned uneven_seed = 0;
   int unsigned long_seed = 0;
+  int unsigned pairs_rounds_seed = 0;
+  int unsigned long_interleave_seed = 0;
   int unsigned overtake_seed = 0;
   int overtake_later = 0;
   int overtake_wait = -1;
@@ -3532,6 +3546,14 @@ module rru_tb;
         long_phase(long_seed);
         return;
       end
+      if (pairs_rounds_seed != 0) begin
+        pairs_rounds_phase(pairs_rounds_seed);
+        return;
+      end
+      if (long_interleave_seed != 0) begin
+        long_interleave_phase(long_interleave_seed);
+        return;
+      end
       power_up(1'b1, 500);
       generator_sources = 20;
       generator_max_cells = 8;
@@ -5641,6 +5663,179 @@ module rru_tb;
       return 1'b1;
     endfunction
 
+    // pairs in rounds
+    static task pairs_rounds_phase(input int unsigned seed);
+      string name;
+      int errors_before;
+      name = $sformatf("stall_pairs_rounds_s%0d", seed);
+      note($sformatf("%s: one source's pairs on two planes, E on either, in %0d rounds of %0d fab cycles, with +seed=%0d",
+                     name, PAIRS_ROUNDS, TIE_PAIRS_CYCLES, seed));
+      errors_before = errors;
+      restart(seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      pairs_rounds_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+    endtask
+
+    // The pairs phase's traffic from one source, again after each quiet point, so that the credit bound is
+    // held over three times as many pairs at fresh phases of the two clocks.
+    static task pairs_rounds_traffic(input string name);
+      int planes [2];
+      int ids [$];
+      int round_ids [$];
+      int l;
+      int first;
+      int cells;
+      int peak;
+      int ahead;
+      l = rnd(LOCAL_SOURCES);
+      ready_mode = READY_HIGH;
+      phase_credits_clear();
+      credit_bound = CREDIT_LIMIT;
+      peak = 0;
+      ahead = 0;
+      for (int round = 0; round < PAIRS_ROUNDS; round++) begin
+        planes[0] = rnd(PLANES);
+        planes[1] = (planes[0] + 1 + rnd(PLANES - 1)) % PLANES;
+        note($sformatf("%s: round %0d, source 0x%02h from 0x%04h on planes %0d and %0d", name, round,
+                       {slice, 5'(l)}, next_seq[l], planes[0], planes[1]));
+        burst_cells.delete();
+        burst_stored.delete();
+        burst_record = 1'b1;
+        round_ids.delete();
+        for (int i = 1; i <= TIE_PAIRS_CYCLES; i++)
+          if (i % 3 != 0) begin
+            first = rnd(2);
+            for (int j = 0; j < 2; j++)
+              round_ids.push_back(new_record({slice, 5'(l)}, next_seq[l]++, planes[j ^ first], 1, rnd_between(1, 32)));
+          end
+        @(posedge fab_clk);
+        send_pairs(round_ids);
+        wait_sent();
+        burst_record = 1'b0;
+        deliver_all(name, round_ids);
+        cells = window_peak(burst_cells);
+        if (cells > peak)
+          peak = cells;
+        for (int k = 1; k < round_ids.size(); k++)
+          if (book[round_ids[k]].last_capture < book[round_ids[k - 1]].last_capture)
+            ahead++;
+        note($sformatf("%s: round %0d, worst credit so far %0d fab cycles", name, round, credit_phase_worst));
+        foreach (round_ids[k])
+          ids.push_back(round_ids[k]);
+        repeat (rnd_between(1, PAIRS_QUIET_MAX)) @(posedge fab_clk);
+      end
+      $display("FIGURE %s_packets %0d", name, ids.size());
+      $display("FIGURE %s_peak_cells %0d", name, peak);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      if (peak > 32)
+        fail($sformatf("%s: %0d cells in 32 core cycles, beyond the traffic meant", name, peak));
+
+      // after a late credit, which has failed the phase already, E + 1 may go ahead of E
+      if (ahead > 0 && credit_phase_worst <= CREDIT_LIMIT)
+        fail($sformatf("%s: %0d packets sent ahead of their sequence, beyond the traffic meant", name, ahead));
+      else if (ahead > 0)
+        note($sformatf("%s: %0d packets sent ahead of their sequence behind the late credits", name, ahead));
+      check_counters(name);
+    endtask
+
+    // long packets interleaved
+    static task long_interleave_phase(input int unsigned seed);
+      string name;
+      int errors_before;
+      name = $sformatf("stall_long_interleave_s%0d", seed);
+      note($sformatf("%s: %0d packets of %0d cells interleaved on one plane, in %0d rounds, with +seed=%0d", name,
+                     INTERLEAVE_SOURCES, INTERLEAVE_CELLS, INTERLEAVE_ROUNDS, seed));
+      errors_before = errors;
+      restart(seed);
+      power_up(1'b1, TIMEOUT_RESET);
+      long_interleave_traffic(name);
+      note($sformatf("%s: %0d errors", name, errors - errors_before));
+    endtask
+
+    // Cell k of each of the six long packets goes before cell k + 1 of any, one a fab cycle as credits allow,
+    // and none completes before its last cell. In every second round another plane then sends 3- to 10-cell
+    // packets of the other sources, one cell every 2 or 3 fab cycles, from within the last two turns of long
+    // cells. Packets of three cells or more keep the traffic within the window limit, and FREE_SLOTS is read
+    // throughout to show that it stays at RESERVE or above.
+    static task long_interleave_traffic(input string name);
+      int order [LOCAL_SOURCES];
+      int long_packets [INTERLEAVE_SOURCES];
+      int ids [$];
+      int round_ids [$];
+      int plane;
+      int other;
+      int start_cells;
+      int pick;
+      int swap;
+      int id;
+      int l;
+      int free_least;
+      logic [31:0] data;
+      ready_mode = READY_HIGH;
+      phase_credits_clear();
+      credit_bound = CREDIT_LIMIT;
+      free_least = SLOTS_IDLE;
+      for (int round = 0; round < INTERLEAVE_ROUNDS; round++) begin
+        for (int j = 0; j < LOCAL_SOURCES; j++)
+          order[j] = j;
+        for (int j = LOCAL_SOURCES - 1; j > 0; j--) begin
+          pick = rnd(j + 1);
+          swap = order[j];
+          order[j] = order[pick];
+          order[pick] = swap;
+        end
+        plane = rnd(PLANES);
+        other = (plane + 1 + rnd(PLANES - 1)) % PLANES;
+        start_cells = rnd(2 * INTERLEAVE_SOURCES + 1);
+        note($sformatf("%s: round %0d, long packets on plane %0d%s", name, round, plane, round % 2 == 0 ? ""
+                       : $sformatf(", other sources on plane %0d from %0d long cells before the end", other, start_cells)));
+        round_ids.delete();
+        for (int j = 0; j < INTERLEAVE_SOURCES; j++) begin
+          l = order[j];
+          long_packets[j] = new_record({slice, 5'(l)}, next_seq[l]++, plane, INTERLEAVE_CELLS, rnd_between(1, 32));
+          round_ids.push_back(long_packets[j]);
+        end
+        for (int k = 0; k < INTERLEAVE_CELLS; k++)
+          for (int j = 0; j < INTERLEAVE_SOURCES; j++)
+            queue[plane].push_back('{bits: build_cell(long_packets[j], k), id: long_packets[j], index: k, gap: 0});
+        while (queue[plane].size() > (round % 2 == 0 ? 0 : start_cells)) begin
+          cfg_read(REG_STATUS, data);
+          if (int'(data[26:16]) < free_least)
+            free_least = int'(data[26:16]);
+        end
+
+        // other sources, in turn
+        if (round % 2 == 1)
+          for (int k = 0; k < INTERLEAVE_OTHER_PACKETS; k++) begin
+            l = order[INTERLEAVE_SOURCES + k % (LOCAL_SOURCES - INTERLEAVE_SOURCES)];
+            id = new_record({slice, 5'(l)}, next_seq[l]++, other, rnd_between(3, 10), rnd_between(1, 32));
+            round_ids.push_back(id);
+            for (int c = 0; c < book[id].cells; c++)
+              queue[other].push_back('{bits: build_cell(id, c), id: id, index: c, gap: rnd_between(2, 3)});
+          end
+        while (queued_cells() > 0) begin
+          cfg_read(REG_STATUS, data);
+          if (int'(data[26:16]) < free_least)
+            free_least = int'(data[26:16]);
+        end
+        deliver_all(name, round_ids);
+        foreach (round_ids[k])
+          ids.push_back(round_ids[k]);
+        note($sformatf("%s: round %0d, worst credit so far %0d fab cycles, FREE_SLOTS at least %0d", name, round,
+                       credit_phase_worst, free_least));
+        repeat (rnd_between(1, INTERLEAVE_QUIET_MAX)) @(posedge fab_clk);
+      end
+      $display("FIGURE %s_packets %0d", name, ids.size());
+      $display("FIGURE %s_free_slots %0d", name, free_least);
+      $display("FIGURE %s_credit_cycles %0d", name, credit_phase_worst);
+      plane_credit_figures(name);
+      if (free_least < 256)
+        fail($sformatf("%s: FREE_SLOTS fell to %0d, below RESERVE, beyond the traffic meant", name, free_least));
+      check_counters(name);
+    endtask
+
     // With eg_ready low a released packet stalls at the egress, and plane 1 waits behind a discarded packet's
     // report as in the lag discard phase. Source 0 then sends E - 16 to E - 1 on plane 1, E to E + 12 on plane
     // 0 and E + 13 and E + 14 on plane 1. E to E + 12 are beyond the window while E - 16 to E - 1 wait on
@@ -6109,7 +6304,8 @@ module rru_tb;
 
   // +discard_cells runs the discard phases at that length alone, +discard_seed with another seed,
   // +discard_only runs the stall run as its discard phases alone, +tie_only as its tie phases alone, and
-  // +tie_rate_seed, +tie_pairs_seed, +uneven_seed or +long_seed as that one phase alone at that seed
+  // +tie_rate_seed, +tie_pairs_seed, +uneven_seed, +long_seed, +pairs_rounds_seed or +long_interleave_seed as
+  // that one phase alone at that seed
   initial begin
     string test;
     test = "workload";
@@ -6137,6 +6333,12 @@ module rru_tb;
     void'($value$plusargs("long_seed=%d", long_seed));
     if (long_seed != 0 && test != "stall")
       fail($sformatf("+long_seed is for the stall run, not %s", test));
+    void'($value$plusargs("pairs_rounds_seed=%d", pairs_rounds_seed));
+    if (pairs_rounds_seed != 0 && test != "stall")
+      fail($sformatf("+pairs_rounds_seed is for the stall run, not %s", test));
+    void'($value$plusargs("long_interleave_seed=%d", long_interleave_seed));
+    if (long_interleave_seed != 0 && test != "stall")
+      fail($sformatf("+long_interleave_seed is for the stall run, not %s", test));
     if (discard_cells != 0 && !(test == "stall" && ($test$plusargs("phases") || discard_only)))
       fail("+discard_cells is for the stall run with +phases or +discard_only");
   end

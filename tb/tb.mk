@@ -149,7 +149,8 @@ sim-four-planes: $(PLANE_BUILD)4/verilator/rru_tb
 
 # Traffic within the window limit that the interface holds to the 10-cycle credit bound, each shape alone at
 # many seeds: one-cell packets in order on two planes at uneven rates, one source's pairs on two planes in
-# the same fab cycle with E on either, and long packets on every plane at the rate of its credits.
+# the same fab cycle with E on either, once and in three rounds, long packets on every plane at the rate of
+# its credits, and six long packets interleaved on one plane with short ones on another in four rounds.
 CREDIT_UNEVEN_SEEDS ?= $(shell seq 1 24)
 CREDIT_UNEVEN_SEEDS_3 ?= $(shell seq 1 8)
 CREDIT_PAIRS_SEEDS ?= $(shell seq 1 24)
@@ -158,12 +159,21 @@ CREDIT_PAIRS_SEEDS_4 ?= $(shell seq 1 4)
 CREDIT_LONG_SEEDS ?= $(shell seq 1 8)
 CREDIT_LONG_SEEDS_3 ?= $(shell seq 1 48)
 CREDIT_LONG_SEEDS_4 ?= $(shell seq 1 16)
+CREDIT_ROUNDS_SEEDS ?= $(shell seq 1 24) 30 47 95 158 234
+CREDIT_ROUNDS_SEEDS_3 ?= $(shell seq 1 4) 141 282
+CREDIT_INTERLEAVE_SEEDS ?= $(shell seq 1 4)
+CREDIT_INTERLEAVE_SEEDS_3 ?= $(shell seq 1 4)
+CREDIT_INTERLEAVE_SEEDS_4 ?= $(shell seq 1 16)
 
 # one run a word: planes, phase and seed
 CREDIT_RUNS = $(foreach s,$(CREDIT_UNEVEN_SEEDS),2:uneven:$(s)) $(foreach s,$(CREDIT_UNEVEN_SEEDS_3),3:uneven:$(s)) \
 	$(foreach s,$(CREDIT_PAIRS_SEEDS),2:tie_pairs:$(s)) $(foreach s,$(CREDIT_PAIRS_SEEDS_3),3:tie_pairs:$(s)) \
 	$(foreach s,$(CREDIT_PAIRS_SEEDS_4),4:tie_pairs:$(s)) $(foreach s,$(CREDIT_LONG_SEEDS),2:long:$(s)) \
-	$(foreach s,$(CREDIT_LONG_SEEDS_3),3:long:$(s)) $(foreach s,$(CREDIT_LONG_SEEDS_4),4:long:$(s))
+	$(foreach s,$(CREDIT_LONG_SEEDS_3),3:long:$(s)) $(foreach s,$(CREDIT_LONG_SEEDS_4),4:long:$(s)) \
+	$(foreach s,$(CREDIT_ROUNDS_SEEDS),2:pairs_rounds:$(s)) $(foreach s,$(CREDIT_ROUNDS_SEEDS_3),3:pairs_rounds:$(s)) \
+	$(foreach s,$(CREDIT_INTERLEAVE_SEEDS),2:long_interleave:$(s)) \
+	$(foreach s,$(CREDIT_INTERLEAVE_SEEDS_3),3:long_interleave:$(s)) \
+	$(foreach s,$(CREDIT_INTERLEAVE_SEEDS_4),4:long_interleave:$(s))
 CREDIT_LOG = $(TB_BUILD)/log_credit_$(TB_PERIOD_NS)
 CREDIT_RESULT = $(TB_BUILD)/credit_$(TB_PERIOD_NS).txt
 
@@ -178,12 +188,12 @@ sim-credit: $(TB_BUILD)/verilator/rru_tb $(PLANE_BUILD)3/verilator/rru_tb $(PLAN
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
 	  worst=$$(grep "^FIGURE stall_$${phase}_s$${seed}_credit_cycles " $$log | cut -d" " -f3); \
-	  printf "%-10s %-2s %-4s %-4s worst %-3s %5.2f s  %s\n" $$phase $$planes $$seed $$result "$${worst:--}" $$seconds \
+	  printf "%-15s %-2s %-4s %-4s worst %-3s %5.2f s  %s\n" $$phase $$planes $$seed $$result "$${worst:--}" $$seconds \
 	    "$$(grep -m1 " ERROR " $$log | cut -c1-100)"' | sort -k1,1 -k2,2n -k3,3n | tee $(CREDIT_RESULT)
 	@awk '{ key = $$1 " at " $$2 " planes"; runs[key]++; if ($$4 == "pass") passed[key]++; \
 	  if ($$6 != "-" && $$6 + 0 > worst[key]) worst[key] = $$6 + 0; \
 	  if ($$4 != "pass") failed[key] = failed[key] " " $$3 } \
-	  END { for (key in runs) printf "%-22s %2d of %2d passed, worst credit %d fab cycles%s\n", key, passed[key], \
+	  END { for (key in runs) printf "%-27s %2d of %2d passed, worst credit %d fab cycles%s\n", key, passed[key], \
 	    runs[key], worst[key], failed[key] == "" ? "" : ", failed seeds" failed[key] }' $(CREDIT_RESULT) | sort
 	@runs=$$(wc -l < $(CREDIT_RESULT)); passed=$$(grep -c " pass " $(CREDIT_RESULT)); \
 	echo "$$passed of $$runs credit runs passed at $(TB_PERIOD_NS) ns"; \

@@ -161,7 +161,7 @@ Open items of release 2.2:
   ceiling (393.1 in release 2.1), and the held register read still closes by synthesis, not by logic.
 
 Known weaknesses: the 10-cycle credit regime is tested with steady pairs, bursts into one window
-macro and the three shapes of `make sim-credit`, not with every traffic shape that its averaged
+macro and the five shapes of `make sim-credit`, not with every traffic shape that its averaged
 condition allows. A clear and an overrun that meet in the same core
 cycle leave the `ERROR` bit set, which the ports cannot show, so no test covers that order. Layout
 runs at one thread count repeat exactly, and a fresh clone rebuilds the same DEF, but small changes of
@@ -354,7 +354,7 @@ which tool runs each step.
 | `make sim-beyond` | thirty seeds of each run above the window limit at `TB_PERIOD_NS`, the saturating bursts judged 2 fab cycles inside the bound |
 | `make sim-three-planes`, `make sim-four-planes` | the stall run's discard phases, lag rounds and tie phases in a build of the bench at three planes, and its tie phases at four planes, at `TB_PERIOD_NS` |
 | `make sim-tie-rate` | the stall run's tie-rate phase alone at seeds 1 to 40 at `TB_PERIOD_NS` |
-| `make sim-credit` | three traffic shapes within the window limit, each held to the 10-cycle credit return: in-order one-cell packets on two planes at uneven rates, one source's same-cycle pairs with E on either plane, and packets of 3 to 64 cells on every plane at the rate of its credits, at 136 seeds and plane counts of two to four at `TB_PERIOD_NS` |
+| `make sim-credit` | five traffic shapes within the window limit, each held to the 10-cycle credit return: in-order one-cell packets on two planes at uneven rates, one source's same-cycle pairs with E on either plane, once and in three rounds, packets of 3 to 64 cells on every plane at the rate of its credits, and six long packets interleaved cell by cell on one plane in four rounds, with short packets on another plane in every second round, at 195 seeds and plane counts of two to four at `TB_PERIOD_NS` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
