@@ -1,7 +1,8 @@
 module rru_alloc_pool #(
   parameter int DEPTH = 8,
   parameter int POP_LEVEL = 2,
-  parameter int PUSH_LEVEL = 6
+  parameter int PUSH_LEVEL = 6,
+  parameter int LOW_NODES = 8
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -10,6 +11,7 @@ module rru_alloc_pool #(
   input  logic        refill_take,
   output logic        refill_ready,
   output logic        nearly_full,
+  output logic        list_low,
   output logic [7:0]  refill_address,
 
   // slot returned by the egress reader
@@ -86,6 +88,7 @@ module rru_alloc_pool #(
   assign fresh = !fresh_done & level <= (INDEX_BITS + 1)'(PUSH_LEVEL - 2);
   assign refill_ready = level != '0 & !push;
   assign nearly_full = level >= (INDEX_BITS + 1)'(DEPTH - 1);
+  assign list_low = fresh_done & list_nodes < 7'(LOW_NODES);
 
   // an urgent push comes with a paused chase, so only a plain one is cancelled
   assign push_done = push & !link_cancel;

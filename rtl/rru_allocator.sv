@@ -45,52 +45,96 @@ module rru_allocator #(
   // ways stand empty in turn, so that every plane gets every bank as often.
   localparam int WAYS = (BANKS + PLANES - 1) / PLANES;
   localparam int TURN = WAYS * PLANES;
+  localparam int PLANE_BITS = PLANES > 1 ? $clog2(PLANES) : 1;
+  // free-list nodes of three slots below which a bank is drawn after the others
+  localparam int LOW_NODES = 8;
 
-  logic [PLANES-1:0][WAYS-1:0][TURN-1:0]  candidate;
-  logic [PLANES-1:0][WAYS-1:0][BANKS-1:0] way_banks;
-  logic [PLANES-1:0][WAYS-1:0]            way_ready;
-  logic [PLANES-1:0][WAYS-1:0]            way_crowded;
-  logic [PLANES-1:0][WAYS-1:0]            way_take;
-  logic [PLANES-1:0][WAYS-1:0][7:0]       way_address;
-  logic [PLANES-1:0][WAYS-1:0][2:0]       way_bank;
-  logic [PLANES-1:0][1:0][WAYS-1:0]       fill_way;
-  logic [PLANES-1:0][1:0]                 fill;
-  logic [PLANES-1:0][1:0][WAYS-1:0]       way_clash;
-  logic [PLANES-1:0]                      spare_valid;
-  slot_t [PLANES-1:0]                     spare_slot;
-  logic [PLANES-1:0][WAYS-1:0]            spare_way;
-  logic [PLANES-1:0][WAYS-1:0]            spare_clash;
-  logic [PLANES-1:0][WAYS-1:0]            spare_usable;
-  logic [PLANES-1:0][WAYS-1:0]            spare_prefer;
-  logic [PLANES-1:0]                      spare_fill;
-  logic [PLANES-1:0]                      spare_ready;
-  slot_t [PLANES-1:0]                     spare_next;
-  logic [BANKS-1:0]                       refill_ready;
-  logic [BANKS-1:0]                       nearly_full;
-  logic [BANKS-1:0]                       refill_take;
-  logic [BANKS-1:0][7:0]                  refill_address;
-  logic [BANKS-1:0]                       full;
-  logic [2:0]                             take_count;
-  logic [2:0]                             taken;
-  logic                                   returned;
+  logic [PLANES-1:0][WAYS-1:0][TURN-1:0]              candidate;
+  logic [PLANES-1:0][WAYS-1:0][BANKS-1:0]             way_banks;
+  logic [PLANES-1:0][WAYS-1:0]                        way_ready;
+  logic [PLANES-1:0][WAYS-1:0][1:0]                   way_rank;
+  logic [PLANES-1:0][WAYS-1:0][7:0]                   way_address;
+  logic [PLANES-1:0][WAYS-1:0][2:0]                   way_bank;
+  logic [PLANES-1:0]                                  stocked;
+  logic [PLANES-1:0][PLANES-1:0]                      lend;
+  logic [PLANE_BITS-1:0]                              lend_step;
+  logic [PLANES-1:0][PLANES-1:0]                      usable;
+  logic [PLANES-1:0][PLANES-1:0][WAYS-1:0]            way_take;
+  logic [PLANES-1:0][1:0][PLANES-1:0][WAYS-1:0]       fill_way;
+  logic [PLANES-1:0][1:0]                             fill;
+  logic [PLANES-1:0][1:0][PLANES-1:0][WAYS-1:0]       way_clash;
+  logic [PLANES-1:0]                                  spare_valid;
+  slot_t [PLANES-1:0]                                 spare_slot;
+  logic [PLANES-1:0][PLANES-1:0][WAYS-1:0]            spare_way;
+  logic [PLANES-1:0][PLANES-1:0][WAYS-1:0]            spare_clash;
+  logic [PLANES-1:0][PLANES-1:0][WAYS-1:0]            spare_usable;
+  logic [PLANES-1:0][PLANES-1:0][WAYS-1:0]            spare_prefer;
+  logic [PLANES-1:0]                                  spare_fill;
+  logic [PLANES-1:0]                                  spare_ready;
+  slot_t [PLANES-1:0]                                 spare_next;
+  logic [BANKS-1:0]                                   refill_ready;
+  logic [BANKS-1:0]                                   nearly_full;
+  logic [BANKS-1:0]                                   list_low;
+  logic [BANKS-1:0]                                   refill_take;
+  logic [PLANES-1:0][BANKS-1:0]                       bank_take;
+  logic [BANKS-1:0][7:0]                              refill_address;
+  logic [BANKS-1:0]                                   full;
+  logic [2:0]                                         take_count;
+  logic [2:0]                                         taken;
+  logic                                               returned;
 
-  // every empty offer of a plane is filled from its own candidates in the
-  // same cycle. candidates of different planes never share a bank, so a
-  // pool serves one offer a cycle and no slot can be handed out twice
+  // A plane that holds both offers and its spare uses none of its ways, so
+  // they go to the first plane after the lend step that is short of a slot.
+  // A plane drawing alone, or one whose own banks have run dry, then sees
+  // the banks of the idle planes too. All of it comes from flops.
   always_comb begin
-    for (int p = 0; p < PLANES; p++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        way_banks[p][w] = candidate[p][w][BANKS-1:0];
-        way_ready[p][w] = |(way_banks[p][w] & refill_ready);
-        way_crowded[p][w] = |(way_banks[p][w] & bank_crowded);
-        way_address[p][w] = '0;
-        way_bank[p][w] = encode_bank(way_banks[p][w]);
-        for (int b = 0; b < BANKS; b++) begin
-          way_address[p][w] |= refill_address[b] & {8{way_banks[p][w][b]}};
+    for (int r = 0; r < PLANES; r++) begin
+      stocked[r] = &offer_valid[r] && spare_valid[r];
+    end
+    lend = '0;
+    for (int r = 0; r < PLANES; r++) begin
+      for (int i = PLANES - 1; i >= 0; i--) begin
+        if (stocked[r] && !stocked[(r + int'(lend_step) + i) % PLANES] && (r + int'(lend_step) + i) % PLANES != r) begin
+          lend[r] = '0;
+          lend[r][(r + int'(lend_step) + i) % PLANES] = 1'b1;
         end
-        for (int k = 0; k < 2; k++) begin
-          way_clash[p][k][w] = offer_valid[p][1 - k]
-                               && |(way_banks[p][w] & decode_bank(offer_slot[p][1 - k][10:8]));
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      for (int r = 0; r < PLANES; r++) begin
+        usable[p][r] = r == p || lend[r][p];
+      end
+    end
+  end
+
+  // Every empty offer of a plane is filled in the same cycle from its own
+  // candidates, then from those lent to it. Candidates never share a bank and
+  // a plane's ways go to one plane only, so a pool serves one offer a cycle
+  // and no slot can be handed out twice. Within that order a bank with a
+  // short free list goes after the others, so that one plane's draw does not
+  // empty some banks ahead of the rest, and a bank with many queued writes
+  // goes last.
+  always_comb begin
+    for (int r = 0; r < PLANES; r++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        way_banks[r][w] = candidate[r][w][BANKS-1:0];
+        way_ready[r][w] = |(way_banks[r][w] & refill_ready);
+        way_rank[r][w] = |(way_banks[r][w] & bank_crowded) ? 2'd2 : |(way_banks[r][w] & list_low) ? 2'd1 : 2'd0;
+        way_address[r][w] = '0;
+        way_bank[r][w] = encode_bank(way_banks[r][w]);
+        for (int b = 0; b < BANKS; b++) begin
+          way_address[r][w] |= refill_address[b] & {8{way_banks[r][w][b]}};
+        end
+      end
+    end
+
+    for (int p = 0; p < PLANES; p++) begin
+      for (int r = 0; r < PLANES; r++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          for (int k = 0; k < 2; k++) begin
+            way_clash[p][k][r][w] = offer_valid[p][1 - k]
+                                    && |(way_banks[r][w] & decode_bank(offer_slot[p][1 - k][10:8]));
+          end
         end
       end
     end
@@ -100,11 +144,14 @@ module rru_allocator #(
       for (int k = 0; k < 2; k++) begin
         fill_way[p][k] = '0;
         if (!offer_valid[p][k]) begin
-          for (int pass = 0; pass < 2; pass++) begin
-            for (int w = 0; w < WAYS; w++) begin
-              if (fill_way[p][k] == '0 && way_ready[p][w] && !way_take[p][w] && !way_clash[p][k][w]
-                  && way_crowded[p][w] == (pass == 1)) begin
-                fill_way[p][k][w] = 1'b1;
+          for (int rank = 0; rank < 3; rank++) begin
+            for (int i = 0; i < PLANES; i++) begin
+              for (int w = 0; w < WAYS; w++) begin
+                if (fill_way[p][k] == '0 && usable[p][(p + i) % PLANES] && way_ready[(p + i) % PLANES][w]
+                    && !way_take[p][(p + i) % PLANES][w] && !way_clash[p][k][(p + i) % PLANES][w]
+                    && way_rank[(p + i) % PLANES][w] == 2'(rank)) begin
+                  fill_way[p][k][(p + i) % PLANES][w] = 1'b1;
+                end
               end
             end
           end
@@ -118,41 +165,64 @@ module rru_allocator #(
     // competes with an offer's fill for a way. a pool one slot short of full
     // goes first, because a slot returned to a full pool pauses the chase
     for (int p = 0; p < PLANES; p++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        spare_clash[p][w] = |(way_banks[p][w] & (decode_bank(offer_slot[p][0][10:8])
-                                                 | decode_bank(offer_slot[p][1][10:8])));
-        spare_usable[p][w] = &offer_valid[p] && !spare_valid[p] && way_ready[p][w] && !spare_clash[p][w]
-                             && !way_crowded[p][w];
-        spare_prefer[p][w] = spare_usable[p][w] && |(way_banks[p][w] & nearly_full);
+      for (int r = 0; r < PLANES; r++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          spare_clash[p][r][w] = |(way_banks[r][w] & (decode_bank(offer_slot[p][0][10:8])
+                                                      | decode_bank(offer_slot[p][1][10:8])));
+          spare_usable[p][r][w] = usable[p][r] && &offer_valid[p] && !spare_valid[p] && way_ready[r][w]
+                                  && !spare_clash[p][r][w] && way_rank[r][w] != 2'd2;
+          spare_prefer[p][r][w] = spare_usable[p][r][w] && |(way_banks[r][w] & nearly_full);
+        end
       end
-      spare_way[p] = lowest(spare_prefer[p] != '0 ? spare_prefer[p] : spare_usable[p]);
+      spare_way[p] = '0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < PLANES; i++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if (spare_way[p] == '0 && (pass == 0 ? spare_prefer[p][(p + i) % PLANES][w]
+                                                 : spare_usable[p][(p + i) % PLANES][w])) begin
+              spare_way[p][(p + i) % PLANES][w] = 1'b1;
+            end
+          end
+        end
+      end
       spare_next[p] = spare_slot[p];
-      for (int w = 0; w < WAYS; w++) begin
-        if (spare_way[p][w]) begin
-          spare_next[p] = {way_bank[p][w], way_address[p][w]};
+      for (int r = 0; r < PLANES; r++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (spare_way[p][r][w]) begin
+            spare_next[p] = {way_bank[r][w], way_address[r][w]};
+          end
         end
       end
       spare_fill[p] = |spare_way[p];
       spare_ready[p] = spare_valid[p] | spare_fill[p];
     end
 
-    for (int b = 0; b < BANKS; b++) begin
-      refill_take[b] = 1'b0;
-      for (int p = 0; p < PLANES; p++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          refill_take[b] |= way_banks[p][w][b] & (way_take[p][w] | spare_way[p][w]);
+    for (int p = 0; p < PLANES; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_take[p][b] = 1'b0;
+        for (int r = 0; r < PLANES; r++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            bank_take[p][b] |= way_banks[r][w][b] & (way_take[p][r][w] | spare_way[p][r][w]);
+          end
         end
       end
+    end
+    refill_take = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      refill_take |= bank_take[p];
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_pool
-    rru_alloc_pool u_pool (
+    rru_alloc_pool #(
+      .LOW_NODES(LOW_NODES)
+    ) u_pool (
       .clk            (clk),
       .reset          (reset),
       .refill_take    (refill_take[b]),
       .refill_ready   (refill_ready[b]),
       .nearly_full    (nearly_full[b]),
+      .list_low       (list_low[b]),
       .refill_address (refill_address[b]),
       .return_valid   (return_valid & return_bank[b]),
       .return_address (return_address),
@@ -180,12 +250,14 @@ module rru_allocator #(
     if (reset) begin
       offer_valid <= '0;
       spare_valid <= '0;
+      lend_step <= PLANE_BITS'(PLANES > 1 ? 1 : 0);
       for (int p = 0; p < PLANES; p++) begin
         for (int w = 0; w < WAYS; w++) begin
           candidate[p][w] <= TURN'(1) << (TURN > BANKS ? w * PLANES + p : p * WAYS + w);
         end
       end
     end else begin
+      lend_step <= int'(lend_step) >= PLANES - 1 ? PLANE_BITS'(PLANES > 1 ? 1 : 0) : lend_step + 1'b1;
       for (int p = 0; p < PLANES; p++) begin
         for (int k = 0; k < 2; k++) begin
           offer_valid[p][k] <= offer_take[p][k] ? spare_ready[p] : offer_valid[p][k] | fill[p][k];
@@ -204,9 +276,11 @@ module rru_allocator #(
         if (offer_take[p][k]) begin
           offer_slot[p][k] <= spare_next[p];
         end
-        for (int w = 0; w < WAYS; w++) begin
-          if (fill_way[p][k][w]) begin
-            offer_slot[p][k] <= {way_bank[p][w], way_address[p][w]};
+        for (int r = 0; r < PLANES; r++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if (fill_way[p][k][r][w]) begin
+              offer_slot[p][k] <= {way_bank[r][w], way_address[r][w]};
+            end
           end
         end
       end

@@ -95,6 +95,7 @@ module rru_reorder #(
   logic              holding;
   logic [PLANES-1:0] blocked;
   logic [PLANES-1:0][PLANES-1:0] ahead;
+  logic [PLANES-1:0][PLANES-1:0] report_older;
   logic [PLANE_PAIRS-1:0] tie_turn;
   logic [PLANES-1:0] tie_taken;
   logic [PLANES-1:0] plane_request;
@@ -266,22 +267,40 @@ module rru_reorder #(
     end
   end
 
-  // Up to two reports a cycle from different planes. Among reports of one
-  // source the tie turn orders the planes, and a plane whose report is taken
-  // in a tie goes behind every other plane, so a waiting report is passed by
-  // at most PLANES - 1 reports of its source, whichever planes the source
-  // leaves idle. A report set aside for arrival order leaves its plane, so
-  // it never holds the turn. A report of a crowded window waits
+  // Up to two reports a cycle from different planes. Among head reports of one
+  // source the older stamp goes first, so a plane that has fallen behind the
+  // others catches up at the source's spare rate instead of keeping its lag.
+  // The stamps are compared a cycle ahead, off the grant path, so the order
+  // follows the heads a cycle late, which only lets a plane that has caught up
+  // go first once more. Between reports of the same fab cycle, or two stale
+  // ones, the tie turn orders the planes, and a plane whose report is taken in
+  // a tie goes behind every other plane, so a waiting report is passed by at
+  // most PLANES - 1 reports of its source that are not older, whichever planes
+  // the source leaves idle. A report set aside for arrival order leaves its
+  // plane, so it never holds the turn. A report of a crowded window waits
   // until the window is released, which its flag, read from registers alone,
   // allows. It waits only while releases go on: with the egress held back for
   // 7 cycles, reports flow and a full window drops them, so that the planes
   // never stop for the egress. A plane whose hold storage is short of room
-  // takes no report, and its head then gives way in a tie, since the hold
-  // may be waiting for the other plane's head to move.
+  // takes no report, and its head then gives way in a tie, since the hold may
+  // be waiting for the other plane's head to move.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      report_older <= '0;
+    end else begin
+      for (int p = 0; p < PLANES; p++) begin
+        for (int q = 0; q < PLANES; q++) begin
+          report_older[q][p] <= stamp_older(report[q].stamp, report_stale[q], report[p].stamp, report_stale[p]);
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       for (int q = 0; q < PLANES; q++) begin
-        ahead[q][p] = report[q].source == report[p].source && tie_ahead(q, p, tie_turn);
+        ahead[q][p] = report[q].source == report[p].source
+                      && (report_older[q][p] || (!report_older[p][q] && tie_ahead(q, p, tie_turn)));
       end
     end
     for (int p = 0; p < PLANES; p++) begin
@@ -1064,8 +1083,8 @@ module rru_reorder #(
   one_grant_kind: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(s1_release && s1_timeout));
 
   // A crowded head that stays waits through at most PLANES - 1 jumps to
-  // other sources, and a waiting report is passed by at most PLANES - 1
-  // reports of its source from other planes.
+  // other sources, and a waiting report is passed by older reports of its
+  // source and by at most PLANES - 1 others from other planes.
   for (genvar p = 0; p < PLANES; p++) begin : gen_turn_check
     logic [PLANE_BITS:0] jumps_past;
     logic [PLANE_BITS:0] ties_past;
@@ -1077,7 +1096,7 @@ module rru_reorder #(
     always_comb begin
       tied = 1'b0;
       for (int q = 0; q < PLANES; q++) begin
-        tied = tied || (q != p && report_ready[q] && report[q].source == report[p].source);
+        tied = tied || (q != p && report_ready[q] && report[q].source == report[p].source && !report_older[q][p]);
       end
       tied = tied && report_valid[p] && hold_room[p] && !report_ready[p];
     end
@@ -1104,7 +1123,10 @@ module rru_reorder #(
     for (genvar q = 0; q < PLANES; q++) begin : gen_other
       if (q != p) begin : gen_pair
         tie_turn_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
-          tie_ahead(p, q, tie_turn) && report_valid[p] && hold_room[p] && report[q].source == report[p].source
+          tie_ahead(p, q, tie_turn) && !report_older[q][p] && report_valid[p] && hold_room[p]
+          && report[q].source == report[p].source |-> !report_ready[q]);
+        older_first: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0)
+          report_older[p][q] && report_valid[p] && hold_room[p] && report[q].source == report[p].source
           |-> !report_ready[q]);
       end
     end
