@@ -84,9 +84,11 @@ module rru_allocator #(
   logic                                               returned;
 
   // A plane that holds both offers and its spare uses none of its ways, so
-  // they go to the first plane after the lend step that is short of a slot.
-  // A plane drawing alone, or one whose own banks have run dry, then sees
-  // the banks of the idle planes too. All of it comes from flops.
+  // they go to the first plane after the lend step that holds no offer at
+  // all. A plane drawing alone, or one whose own banks have run dry, then
+  // sees the banks of the idle planes too. A plane that still holds an offer
+  // can write its next cell, so it borrows nothing and keeps to its own
+  // turn. All of it comes from flops.
   always_comb begin
     for (int r = 0; r < PLANES; r++) begin
       stocked[r] = &offer_valid[r] && spare_valid[r];
@@ -94,7 +96,8 @@ module rru_allocator #(
     lend = '0;
     for (int r = 0; r < PLANES; r++) begin
       for (int i = PLANES - 1; i >= 0; i--) begin
-        if (stocked[r] && !stocked[(r + int'(lend_step) + i) % PLANES] && (r + int'(lend_step) + i) % PLANES != r) begin
+        if (stocked[r] && offer_valid[(r + int'(lend_step) + i) % PLANES] == 2'b00
+            && (r + int'(lend_step) + i) % PLANES != r) begin
           lend[r] = '0;
           lend[r][(r + int'(lend_step) + i) % PLANES] = 1'b1;
         end
