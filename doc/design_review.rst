@@ -680,9 +680,8 @@ eased.
        a complete E the crowded wait leaves the reorder manager 0.67 reports a cycle against 0.90
        offered at 678 ps.
      - moderate
-     - The mend of M6, which removes the cancelled writes that start the lag. The tie turn and the
-       crowded wait are unchanged, so a lag between the planes' report paths from another cause is
-       still kept by the turn (open, no case found).
+     - The mend of M6, which removes the cancelled writes that start the lag. A lag from another
+       cause is mended under M9.
      - the stall run's tie-rate and pairs phases, ``make sim-tie-rate`` and ``make sim-credit``
        (pairs at two, three and four planes)
      - credits after up to 56 fab cycles on release 2.3 (24 of 24 seeds late at 678 ps), within 7 after
@@ -697,3 +696,45 @@ eased.
      - the long phase at three and four planes in ``make sim-credit``
      - credits after up to 20 fab cycles on release 2.3; within 10 at 384 seeds at four planes and
        128 at three at 678 ps, and 192 and 128 at 645 ps
+
+Release 2.5 credit return
+=========================
+
+Directed runs on release 2.4's RTL found two shapes of traffic within the window limit whose credits
+return after the 10th fab cycle. No packet is lost or reordered in either. Release 2.5 mends both at
+their cause and rests on the bench runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - M9
+     - One source's consecutive one-cell packets go on two planes in the same fab cycle, two cycles of
+       every three, in three rounds of 4,500 fab cycles. Once one plane's reports fall a few behind
+       the other's, the tie turn takes the planes alternately and keeps the lag, the source turns
+       crowded and the crowded wait leaves the reorder manager less than the 0.90 reports a core
+       cycle offered at 678 ps, so both report queues fill.
+     - moderate
+     - Among head reports of one source the older stamp goes first, compared a cycle ahead off the
+       grant path, and the tie turn orders only reports of the same fab cycle. A lagging plane then
+       catches up at the source's spare rate.
+     - the stall run's pairs-rounds phase in ``make sim-credit`` at two and three planes
+     - credits after 31 to 33 fab cycles on release 2.4 (seeds 30, 47, 95, 158 and 234 of 300 at two
+       planes, 141 and 282 at three, 678 ps); within 7 after at 600 seeds
+   * - M10
+     - At four planes one plane carries six interleaved 176-cell packets at its full rate while the
+       others are idle or light. A plane's two ways over a turn of eight steps, two of them empty,
+       reach the banks that still have free slots in only about half of its cycles once its draw
+       has emptied the others, and its offers stand empty.
+     - moderate at four planes
+     - A plane that holds both offers and its spare lends its ways for the cycle to a plane that holds
+       no offer, and banks whose free lists hold fewer than 8 nodes are drawn after the others.
+     - the stall run's long-interleave phase in ``make sim-credit`` at two to four planes
+     - credits after 20 to 21 fab cycles on release 2.4 (15 of 16 seeds at four planes, 646 ps);
+       within 8 after at 200 seeds

@@ -972,8 +972,10 @@ Colliding events
    * - events in the same cycle or window
      - outcome
    * - two planes complete packets of one source
-     - The reorder manager takes them in the order of its tie turn, which passes to the other plane
-       after each such tie, and each is handled by the window rules. A testbench cannot see which arrives first, so for two different sequences it accepts
+     - The reorder manager takes first the one whose last cell was on ``pl_valid`` earlier, as the
+       heads of the planes' report queues stood a core cycle before, and those of the same
+       ``fab_clk`` cycle in the order of its tie turn, which passes to the other plane after each such
+       tie. Each is handled by the window rules. A testbench cannot see which arrives first, so for two different sequences it accepts
        either order of the window rules (this matters only for an unsynchronized source), and for the
        same sequence it accepts either one released and the other discarded. Either order is
        accepted while the two last cells were on ``pl_valid`` at most the largest lag of one plane's

@@ -164,9 +164,15 @@ Every cell takes one slot as the next tail of its packet. The allocator offers e
 slots from two different banks, and the plane takes the one whose bank differs from the cell's own
 slot. Offers rotate over the banks: in every cycle each bank is a candidate of exactly one plane,
 over ceil(``BANKS`` / ``PLANES``) ways a plane in turn, so at three and four planes a plane refills
-from 1.5 banks a cycle on average. At three and four planes a bank with four or more queued writes
-over all planes is the last that a plane's offers refill from, and the spare skips it, so that no
-plane's cells pile into the banks that the other planes write. Each plane also holds a spare slot in
+from 1.5 banks a cycle on average. A plane that holds both offers and its spare draws nothing, so in
+that cycle its ways are lent to the next plane, after a turning step, that holds no offer at all. A
+plane that draws alone, or whose own banks have run dry, then refills from the idle planes' banks too
+and keeps its full rate whatever the fill of the banks. A plane that still holds an offer can write its
+next cell and borrows nothing. A plane's offers refill first from banks whose free lists hold 8 nodes
+or more, then from shorter lists, so that one plane's draw does not empty some banks ahead of the
+rest. At three and four planes a bank with four or more queued writes over all planes is the last that
+a plane's offers refill from, and the spare skips it, so that no plane's cells pile into the banks that
+the other planes write. Each plane also holds a spare slot in
 a third bank, loaded from its candidate pools while both offers are held, and a taken offer is replaced at the take by the spare
 or by the slot that fills the spare in that cycle. The decide stage therefore finds two offers in two
 banks in every cycle, one of which suits its cell, and can take a cell in every core cycle. A take
@@ -293,14 +299,17 @@ path. A report granted in the cycle before its source turns crowded is still tak
 limit of the interface (each packet at most two sequences ahead of its source's oldest incomplete
 one) keeps the farthest entry at 14.
 
-Reports of one source at several planes' heads are taken one at a time. A tie turn orders the planes
-(one flop for each pair of planes), and a plane whose report is taken in a tie goes behind every other
-plane. A report waiting at a plane's head is therefore passed by at most ``PLANES`` - 1 reports of its
-own source, whatever the other planes send behind them and whichever planes the source leaves idle.
-Before release 2.2 plane 0 always went first, and a sender whose later packets all went to plane 0
-could hold plane 1's report until the window filled behind its empty head and the next report fell
-out of it. The assertions ``tie_turn_to_waiting`` and ``tie_turn_first``
-hold the bound in every run, at any plane count.
+Reports of one source at several planes' heads are taken one at a time, the older stamp first. The
+stamps of the heads are compared a cycle ahead into one flop for each ordered pair of planes, which
+keeps the compare off the grant path, so the order follows the heads a cycle late. A plane whose
+report path has fallen behind another's therefore catches up at the source's spare rate: at 0.90
+reports a core cycle from one source (same-cycle pairs at 678 ps) the manager takes one a cycle and
+gains 0.1 report a cycle on the lag. Reports of the same fab cycle, and two stale ones, are ordered by
+a tie turn (one flop for each pair of planes), and a plane whose report is taken in a tie goes behind
+every other plane. A report waiting at a plane's head is therefore passed by older reports of its own
+source and by at most ``PLANES`` - 1 others, whatever the other planes send behind them and whichever
+planes the source leaves idle. The assertions ``tie_turn_to_waiting``, ``tie_turn_first`` and
+``older_first`` hold this in every run, at any plane count.
 
 Arrival order
 ^^^^^^^^^^^^^
@@ -794,8 +803,11 @@ same fab cycle, two cycles of every three, with E on either plane of a pair, and
 (seed 11, at 678 ps) 4 to 16 sources send in-order one-cell packets on one plane in every fab cycle
 and 2 to 8 others on the second plane every 3 to 5 cycles. Both fail on release 2.3's RTL (design
 review M6 and M7). ``make sim-credit`` runs them and a phase of packets of 3 to 64 cells on every
-plane at the rate of its credits. It also runs the pairs traffic in three rounds of 4,500 fab cycles
-(``+pairs_rounds_seed``), and a phase of four rounds in which six sources send one long packet each on a
+plane at the rate of its credits.
+
+Release 2.5 adds two stall phases of traffic within the window limit that fail on release 2.4's RTL
+(design review M9 and M10), each with every credit held to t + 10: the pairs traffic in three rounds of
+4,500 fab cycles (``+pairs_rounds_seed``), and four rounds in which six sources send one long packet each on a
 plane drawn for the round, interleaved cell by cell at the rate of its credits, while in every second
 round another plane carries 60 packets of 3 to 10 cells of other sources, one cell every 2 or 3 fab
 cycles, from about when the long packets complete (``+long_interleave_seed``). The long packets are 176
