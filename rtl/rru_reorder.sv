@@ -272,7 +272,9 @@ module rru_reorder #(
   // others catches up at the source's spare rate instead of keeping its lag.
   // The stamps are compared a cycle ahead, off the grant path, so the order
   // follows the heads a cycle late, which only lets a plane that has caught up
-  // go first once more. Between reports of the same fab cycle, or two stale
+  // go first once more. A head that was not valid then, or that is the same
+  // plane, compares as not older, and its stamp, which reset leaves unknown,
+  // is never read. Between reports of the same fab cycle, or two stale
   // ones, the tie turn orders the planes, and a plane whose report is taken in
   // a tie goes behind every other plane, so a waiting report is passed by at
   // most PLANES - 1 reports of its source that are not older, whichever planes
@@ -290,7 +292,8 @@ module rru_reorder #(
     end else begin
       for (int p = 0; p < PLANES; p++) begin
         for (int q = 0; q < PLANES; q++) begin
-          report_older[q][p] <= stamp_older(report[q].stamp, report_stale[q], report[p].stamp, report_stale[p]);
+          report_older[q][p] <= q != p && report_valid[q] && report_valid[p]
+                                && stamp_older(report[q].stamp, report_stale[q], report[p].stamp, report_stale[p]);
         end
       end
     end
