@@ -199,6 +199,43 @@ sim-credit: $(TB_BUILD)/verilator/rru_tb $(PLANE_BUILD)3/verilator/rru_tb $(PLAN
 	echo "$$passed of $$runs credit runs passed at $(TB_PERIOD_NS) ns"; \
 	[ $$runs -eq $(words $(CREDIT_RUNS)) ] && [ $$passed -eq $$runs ]
 
+# One-cell packets of every source behind a standing backlog (+test=small +backlog_planes=MODE), each
+# run read as the worst of its three windows. The target fails on a failed run and on any run below the
+# floor that the README gives for the mode at TB_PERIOD_NS. Each floor is the worst of seeds 1 to 400
+# less three standard deviations of the runs' figures, rounded down to 0.1 Gb/s.
+BACKLOG_SEEDS ?= $(shell seq 1 400)
+BACKLOG_MODES ?= random fixed
+BACKLOG_FLOOR_random_0.678 ?= 374.3
+BACKLOG_FLOOR_fixed_0.678 ?= 375.2
+BACKLOG_FLOOR_random_0.645 ?= 392.8
+BACKLOG_FLOOR_fixed_0.645 ?= 393.7
+BACKLOG_LOG = $(TB_BUILD)/log_backlog_$(TB_PERIOD_NS)
+BACKLOG_RESULT = $(TB_BUILD)/backlog_$(TB_PERIOD_NS).txt
+
+.PHONY: sim-backlog
+sim-backlog: $(TB_BUILD)/verilator/rru_tb
+	@mkdir -p $(BACKLOG_LOG)
+	@for mode in $(BACKLOG_MODES); do for seed in $(BACKLOG_SEEDS); do echo $$mode $$seed; done; done | \
+	xargs -P $(SIM_JOBS) -L 1 sh -c 'mode=$$0; seed=$$1; log=$(BACKLOG_LOG)/$${mode}_s$$seed.log; \
+	  $< +test=small +backlog_planes=$$mode +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; fi; \
+	  gbps=$$(grep "^FIGURE small_backlog_$${mode}_gbps " $$log | cut -d" " -f3); \
+	  printf "%-7s %-4s %-4s %s\n" $$mode $$seed $$result "$${gbps:--}"' | sort -k1,1 -k2,2n > $(BACKLOG_RESULT)
+	@status=0; for mode in $(BACKLOG_MODES); do \
+	  case "$$mode:$(TB_PERIOD_NS)" in \
+	    random:0.678) floor=$(BACKLOG_FLOOR_random_0.678);; fixed:0.678) floor=$(BACKLOG_FLOOR_fixed_0.678);; \
+	    random:0.645) floor=$(BACKLOG_FLOOR_random_0.645);; fixed:0.645) floor=$(BACKLOG_FLOOR_fixed_0.645);; \
+	    *) echo "no backlog floor for $$mode at $(TB_PERIOD_NS) ns"; status=1; continue;; esac; \
+	  awk -v mode=$$mode -v floor=$$floor -v expected=$(words $(BACKLOG_SEEDS)) \
+	    '$$1 == mode { runs++; if ($$3 != "pass" || $$4 == "-") { failed++; next } \
+	      value = $$4 + 0; sum += value; squares += value * value; if (seen++ == 0 || value < worst) worst = value; \
+	      if (value < floor) below++ } \
+	    END { good = runs - failed; mean = good ? sum / good : 0; deviation = good > 1 ? sqrt((squares - good * mean * mean) / (good - 1)) : 0; \
+	      printf "%-6s %d runs, %d failed, worst %.1f Gb/s, mean %.2f, standard deviation %.2f, floor %.1f, %d below it\n", \
+	        mode, runs, failed, worst, mean, deviation, floor, below; \
+	      exit (runs == expected && failed == 0 && below == 0) ? 0 : 1 }' $(BACKLOG_RESULT) || status=1; \
+	done; exit $$status
+
 RANDOM_START_SEED ?= 1
 
 sim-random-start: $(TB_BUILD)/random_start/rru_tb
