@@ -812,7 +812,9 @@ plane drawn for the round, interleaved cell by cell at the rate of its credits, 
 round another plane carries 60 packets of 3 to 10 cells of other sources, one cell every 2 or 3 fab
 cycles, from about when the long packets complete (``+long_interleave_seed``). The long packets are 176
 cells at four planes and leave at least 352 slots free at every plane count. The five shapes run at
-195 seeds and plane counts from two to four.
+195 seeds and plane counts from two to four. The stall run (``+test=stall +phases``) also runs the
+long-interleave rounds at seed 12 and 678 ps whatever its own period, because an allocator that never
+loads a plane's spare slot returns credits after up to 15 fab cycles there and within the bound at 645 ps.
 
 The full run (``+test=full``) ends with two slot phases, at 645 and 678 ps, each after a restart at
 seed 5. Six sources interleave one 101-cell packet each on plane 0, cell by cell at its full rate,

@@ -162,6 +162,10 @@ module rru_tb;
   localparam int UNEVEN_CYCLES = 3000;
   localparam int UNEVEN_SEED = 11;
   localparam int UNEVEN_PERIOD_PS = 678;
+  // and its phase of long packets interleaved on one plane, at a seed and core period at which a plane that
+  // refills its offer only in the cycle after a take returns credits late
+  localparam int LONG_INTERLEAVE_SEED = 12;
+  localparam int LONG_INTERLEAVE_PERIOD_PS = 678;
   // long packets on every plane at the rate of its credits, which +long_seed runs in any build. A packet
   // starts only while the cells that may be in the buffer stay below this limit, which keeps FREE_SLOTS
   // above RESERVE.
@@ -3551,7 +3555,7 @@ module rru_tb;
         return;
       end
       if (long_interleave_seed != 0) begin
-        long_interleave_phase(long_interleave_seed);
+        long_interleave_phase(long_interleave_seed, core_period);
         return;
       end
       power_up(1'b1, 500);
@@ -3671,6 +3675,7 @@ module rru_tb;
       tie_rate_phase(TIE_RATE_SEED);
       tie_pairs_phase(TIE_PAIRS_SEED);
       uneven_phase(UNEVEN_SEED, UNEVEN_PERIOD_PS / 1000.0);
+      long_interleave_phase(LONG_INTERLEAVE_SEED, LONG_INTERLEAVE_PERIOD_PS / 1000.0);
 
       // +unheld_offset=N starts the reports beyond the window N fab cycles after eg_ready rises
       offset = UNHELD_OFFSET;
@@ -5741,17 +5746,21 @@ module rru_tb;
     endtask
 
     // long packets interleaved
-    static task long_interleave_phase(input int unsigned seed);
+    static task long_interleave_phase(input int unsigned seed, input real period);
       string name;
       int errors_before;
+      real run_period;
+      run_period = core_period;
+      core_period = period;
       name = $sformatf("stall_long_interleave_s%0d", seed);
-      note($sformatf("%s: %0d packets of %0d cells interleaved on one plane, in %0d rounds, with +seed=%0d", name,
-                     INTERLEAVE_SOURCES, INTERLEAVE_CELLS, INTERLEAVE_ROUNDS, seed));
+      note($sformatf("%s: %0d packets of %0d cells interleaved on one plane, in %0d rounds, at %0.3f ns, with +seed=%0d",
+                     name, INTERLEAVE_SOURCES, INTERLEAVE_CELLS, INTERLEAVE_ROUNDS, core_period, seed));
       errors_before = errors;
       restart(seed);
       power_up(1'b1, TIMEOUT_RESET);
       long_interleave_traffic(name);
       note($sformatf("%s: %0d errors", name, errors - errors_before));
+      core_period = run_period;
     endtask
 
     // Cell k of each of the six long packets goes before cell k + 1 of any, one a fab cycle as credits allow,
