@@ -163,7 +163,7 @@ $(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/final_picture.log 2>&1
 
 # the routed layout with the registers of the clock schedule and of the reorder arbitration marked
-RELEASE_MARK = u_reorder.release_gap* u_reorder.jump_turn* u_reorder.tie_turn* u_reorder.store_shut* u_reorder.write_first*
+RELEASE_MARK = u_reorder.release_gap* u_reorder.jump_turn* u_reorder.tie_turn* u_reorder.report_older* u_reorder.store_shut* u_reorder.write_first*
 .PHONY: release-picture
 release-picture: $(FLOW_BUILD)/release.png
 $(FLOW_BUILD)/release.png: $(FINAL_DEF) $(SKEW_SCHEDULE) flow/release_picture.tcl
