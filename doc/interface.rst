@@ -304,8 +304,8 @@ once: 45 cycles at the 1.55 GHz grade and 47 at 1.475 GHz, with a quarter of a `
 spare at the slower grade. At three planes a plane's report is taken every 6 core cycles, and the same
 count gives 66 cycles at the 1.55 GHz grade and 69 at 1.475 GHz. No bound is given at four planes.
 While several planes' heads are crowded, the release stage serves them in turn, so a crowded head waits through at most ``PLANES`` - 1 jumps to
-other planes' sources before one to its own. A report waiting at a plane's head is passed by at most
-``PLANES`` - 1 reports of its own source from other planes.
+other planes' sources before one to its own. A report waiting at a plane's head is passed by older
+reports of its own source from other planes and by at most ``PLANES`` - 1 others.
 
 The window limit is kept at the ports, while the reports reach the windows through paths of different
 depth. A packet that completes within the limit is therefore never discarded because its report
