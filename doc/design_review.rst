@@ -702,7 +702,8 @@ Release 2.5 credit return
 
 Directed runs on release 2.4's RTL found two shapes of traffic within the window limit whose credits
 return after the 10th fab cycle. No packet is lost or reordered in either. Release 2.5 mends both at
-their cause and rests on the bench runs named below.
+their cause and rests on the bench runs named below. Its own runs found a third, in the saturating
+regime, which stays open (M11).
 
 .. list-table::
    :header-rows: 1
@@ -738,3 +739,15 @@ their cause and rests on the bench runs named below.
      - the stall run's long-interleave phase in ``make sim-credit`` at two to four planes
      - credits after 20 to 21 fab cycles on release 2.4 (15 of 16 seeds at four planes, 646 ps);
        within 8 after at 200 seeds
+   * - M11
+     - One-cell packets saturating the windows at 678 ps, in the small run at seed 13 and in
+       ``make sim-beyond``'s two-cell run at seed 11, return one credit after 48 fab cycles against
+       the bound of t + 47. Release 2.4 returns them within 36 and 47. The older-first order of M9
+       changes which of two same-source heads goes first and shifts the tail of the saturated
+       credits over seeds 1 to 400 from 46 to 48.
+     - minor, open
+     - None yet. Updating the tie turn only in ties that it decides brings the small run's tail
+       back to 46 over 400 seeds but leaves ``make sim-beyond`` with a 48 at seed 28 (a trial, not
+       in the RTL). The cause is not traced.
+     - ``+test=small`` at 678 ps, ``make sim-beyond`` at 678 ps
+     - two failing runs (listed)

@@ -18,7 +18,10 @@ Release 2.3 holds a lagging plane's reports beyond the window instead of losing 
 is again one layout for both bins with release 2.2's outline, pins and pin order. Release 2.4
 returns every credit below the window limit within 10 cycles in traffic shapes that release 2.3
 returned late, and is a new layout with the same outline, pins and pin order, signed off at 678 ps
-only. Where a figure differs between the grades, this note gives both or names the release it
+only. Release 2.5 returns credits within 10 cycles in two more such shapes, as a new layout with the
+same outline, pins and pin order, and is not signed off: a random start state of the ingress
+crossing FIFO delays one credit after the minimum resets in the gate-level run (release 2.4 shares
+the fault). Where a figure differs between the grades, this note gives both or names the release it
 belongs to.
 
 Clocks
@@ -63,24 +66,24 @@ balances its tree to the block's clock pins with the model's figures.
      - latest sink, SS / FF
      - skew, SS / FF
    * - ``core_clk``
-     - 325.4 / 244.1 / 197.8 ps
-     - 362.5 / 223.0 ps
-     - 24.6 / 21.9 ps
+     - 303.6 / 225.8 / 181.5 ps
+     - 344.7 / 207.5 ps
+     - 32.2 / 25.6 ps
    * - ``fab_clk``
-     - 315.8 / 238.4 / 194.4 ps
-     - 351.7 / 217.5 ps
-     - 24.8 / 20.9 ps
+     - 309.3 / 233.3 / 190.6 ps
+     - 349.8 / 219.8 ps
+     - 37.8 / 32.3 ps
    * - ``mgmt_clk``
-     - 198.6 / 149.2 / 120.8 ps
-     - 215.1 / 131.6 ps
-     - 7.8 / 6.1 ps
+     - 191.2 / 142.8 / 115.0 ps
+     - 203.2 / 123.5 ps
+     - 3.3 / 3.5 ps
 
-The figures are release 2.4's. The arrivals are those of the sign-off run and the latest sinks and
-skews those of the project's clock check, both on the release database (run record "Release 2.4
+The figures are release 2.5's. The arrivals are those of the sign-off run and the latest sinks and
+skews those of the project's clock check, both on the release database (run record "Release 2.5
 sign-off"). The skews leave out the scheduled registers. 19 registers inside the block have a
 scheduled offset, none of them at a port: the buffer arbiter's candidate registers are planned 40 ps
-early and the chase's link-read select 35 ps early, and as built they arrive 42.4 to 50.8 ps early
-at SS and 25.9 to 29.4 ps early at FF (``runs/skew-table.csv``). Releases 1.0 and 1.1 have no
+early and the chase's link-read select 35 ps early, and as built they arrive 40.8 to 48.1 ps early
+at SS and 28.2 to 29.9 ps early at FF (``runs/skew-table.csv``). Releases 1.0 and 1.1 have no
 scheduled offset, and releases 2.0 to 2.3 have clock trees of their own, given in their release
 records.
 
@@ -304,9 +307,9 @@ order and supply pins, and its timing models are made at 645 ps.
    * - skew table
      - every flop or macro clock pin given an offset, with the offset and the worst setup and hold
        slack on each side at SS and FF (``make check-clocks``), written from the signed layout's own
-       DEF. Release 2.4 schedules 19 registers in two groups, the buffer arbiter's candidate
+       DEF. Release 2.5 schedules 19 registers in two groups, the buffer arbiter's candidate
        registers at -40 ps and the chase's link-read select at -35 ps, none at a port, and the
-       table gives each pin's offset as built, -42.4 to -50.8 ps at SS and -25.9 to -29.4 ps at FF.
+       table gives each pin's offset as built, -40.8 to -48.1 ps at SS and -28.2 to -29.9 ps at FF.
 
 Timing model
 ------------
