@@ -5,7 +5,7 @@ Each row is one run of the flow on the full-size slice. Setup figures are at the
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the specification's uncertainties; hold is
 the worst of SS and FF. Overflow is the global router's total. A record of each run that decided
 something is listed below the table. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run CONFIG --record`` (the ``rru-1g475`` rows by release 2.4's release run, the ``rru-1g55`` rows by release 2.3's), against which the sign-off's
+sign-off run, written by ``signoff run CONFIG --record`` (the ``rru-1g475`` rows by release 2.5's release run, the ``rru-1g55`` rows by release 2.3's), against which the sign-off's
 record check holds later runs.
 
 .. list-table::
@@ -221,6 +221,17 @@ record check holds later runs.
      - route gate passed
      - 0 router violations
      - 158,142 (routed)
+   * - release-2.5
+     - older-first report order and lent allocation ways (93a444e, run record "Release 2.5 credit
+       return")
+     - whole flow with the ECO round, GDS, views, own checks; the release run of the 1.475 GHz bin
+       (run record "Release 2.5 sign-off")
+     - -57.0 (global route); -15.7
+     - -20,956.4 (global route); -569.0
+     - +9.0 (global route); +12.6
+     - route gate passed
+     - 0 router violations
+     - 156,080 (routed)
 
 Records
 -------
@@ -257,3 +268,5 @@ Records
 * `Release 2.3 sign-off <release-2.3.rst>`_
 * `Release 2.4 credit return <credit-2.4.rst>`_
 * `Release 2.4 sign-off <release-2.4.rst>`_
+* `Release 2.5 credit return <credit-2.5.rst>`_
+* `Release 2.5 sign-off <release-2.5.rst>`_

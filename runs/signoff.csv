@@ -43,45 +43,45 @@ rru-1g475,bench_ready_s4_credit_cycles,7
 rru-1g475,bench_ready_s5_credit_cycles,7
 rru-1g475,bench_ready_s8_credit_cycles,7
 rru-1g475,bench_small_beyond_m1_s1_cells_per_cycle,0.99
-rru-1g475,bench_small_beyond_m1_s1_credit_cycles,32
+rru-1g475,bench_small_beyond_m1_s1_credit_cycles,29
 rru-1g475,bench_small_beyond_m1_s1_peak_cells,34
 rru-1g475,bench_small_beyond_m1_s1_peak_stored,18
-rru-1g475,bench_small_beyond_m1_s1_plane0_credit_cycles,26
-rru-1g475,bench_small_beyond_m1_s1_plane1_credit_cycles,32
+rru-1g475,bench_small_beyond_m1_s1_plane0_credit_cycles,29
+rru-1g475,bench_small_beyond_m1_s1_plane1_credit_cycles,27
 rru-1g475,bench_small_beyond_m1_s1_window_credit_cycles,7
 rru-1g475,bench_small_beyond_m1_s26_cells_per_cycle,0.991
-rru-1g475,bench_small_beyond_m1_s26_credit_cycles,42
+rru-1g475,bench_small_beyond_m1_s26_credit_cycles,29
 rru-1g475,bench_small_beyond_m1_s26_peak_cells,34
 rru-1g475,bench_small_beyond_m1_s26_peak_stored,18
-rru-1g475,bench_small_beyond_m1_s26_plane0_credit_cycles,42
-rru-1g475,bench_small_beyond_m1_s26_plane1_credit_cycles,24
+rru-1g475,bench_small_beyond_m1_s26_plane0_credit_cycles,28
+rru-1g475,bench_small_beyond_m1_s26_plane1_credit_cycles,29
 rru-1g475,bench_small_beyond_m1_s26_window_credit_cycles,7
-rru-1g475,bench_small_beyond_m2_s1_cells_per_cycle,0.994
-rru-1g475,bench_small_beyond_m2_s1_credit_cycles,36
+rru-1g475,bench_small_beyond_m2_s1_cells_per_cycle,0.992
+rru-1g475,bench_small_beyond_m2_s1_credit_cycles,29
 rru-1g475,bench_small_beyond_m2_s1_peak_cells,36
 rru-1g475,bench_small_beyond_m2_s1_peak_stored,20
-rru-1g475,bench_small_beyond_m2_s1_plane0_credit_cycles,36
-rru-1g475,bench_small_beyond_m2_s1_plane1_credit_cycles,27
+rru-1g475,bench_small_beyond_m2_s1_plane0_credit_cycles,27
+rru-1g475,bench_small_beyond_m2_s1_plane1_credit_cycles,29
 rru-1g475,bench_small_beyond_m2_s1_window_credit_cycles,7
-rru-1g475,bench_small_beyond_m2_s2_cells_per_cycle,0.992
-rru-1g475,bench_small_beyond_m2_s2_credit_cycles,41
+rru-1g475,bench_small_beyond_m2_s2_cells_per_cycle,0.993
+rru-1g475,bench_small_beyond_m2_s2_credit_cycles,29
 rru-1g475,bench_small_beyond_m2_s2_peak_cells,36
 rru-1g475,bench_small_beyond_m2_s2_peak_stored,20
-rru-1g475,bench_small_beyond_m2_s2_plane0_credit_cycles,41
-rru-1g475,bench_small_beyond_m2_s2_plane1_credit_cycles,25
+rru-1g475,bench_small_beyond_m2_s2_plane0_credit_cycles,29
+rru-1g475,bench_small_beyond_m2_s2_plane1_credit_cycles,28
 rru-1g475,bench_small_beyond_m2_s2_window_credit_cycles,7
-rru-1g475,bench_small_beyond_m2_s3_cells_per_cycle,0.991
-rru-1g475,bench_small_beyond_m2_s3_credit_cycles,40
+rru-1g475,bench_small_beyond_m2_s3_cells_per_cycle,0.993
+rru-1g475,bench_small_beyond_m2_s3_credit_cycles,31
 rru-1g475,bench_small_beyond_m2_s3_peak_cells,36
 rru-1g475,bench_small_beyond_m2_s3_peak_stored,20
-rru-1g475,bench_small_beyond_m2_s3_plane0_credit_cycles,30
-rru-1g475,bench_small_beyond_m2_s3_plane1_credit_cycles,40
+rru-1g475,bench_small_beyond_m2_s3_plane0_credit_cycles,31
+rru-1g475,bench_small_beyond_m2_s3_plane1_credit_cycles,28
 rru-1g475,bench_small_beyond_m2_s3_window_credit_cycles,7
 rru-1g475,bench_small_beyond_m4_c2_s1_cells_per_cycle,0.995
-rru-1g475,bench_small_beyond_m4_c2_s1_credit_cycles,44
+rru-1g475,bench_small_beyond_m4_c2_s1_credit_cycles,41
 rru-1g475,bench_small_beyond_m4_c2_s1_peak_cells,40
 rru-1g475,bench_small_beyond_m4_c2_s1_peak_stored,12
-rru-1g475,bench_small_beyond_m4_c2_s1_plane0_credit_cycles,44
+rru-1g475,bench_small_beyond_m4_c2_s1_plane0_credit_cycles,41
 rru-1g475,bench_small_beyond_m4_c2_s1_plane1_credit_cycles,37
 rru-1g475,bench_small_beyond_m4_c2_s1_window_credit_cycles,7
 rru-1g475,bench_small_burst_credit_cycles,7
@@ -89,10 +89,10 @@ rru-1g475,bench_small_burst_peak_cells,32
 rru-1g475,bench_small_burst_peak_stored,16
 rru-1g475,bench_small_burst_plane0_credit_cycles,7
 rru-1g475,bench_small_burst_plane1_credit_cycles,7
-rru-1g475,bench_small_egress_gbps,375
+rru-1g475,bench_small_egress_gbps,375.8
 rru-1g475,bench_small_saturated_credit_cycles,36
 rru-1g475,bench_small_saturated_plane0_credit_cycles,36
-rru-1g475,bench_small_saturated_plane1_credit_cycles,17
+rru-1g475,bench_small_saturated_plane1_credit_cycles,9
 rru-1g475,bench_small_window_credit_cycles,7
 rru-1g475,bench_stall_behind_discards_s1_plane0_credit_cycles,7
 rru-1g475,bench_stall_behind_discards_s1_plane1_credit_cycles,7
@@ -145,25 +145,25 @@ rru-1g475,bench_stall_lag_lost_s1_hold_full,0
 rru-1g475,bench_stall_lag_lost_s1_last_judged_cycles,52
 rru-1g475,bench_stall_lag_lost_s1_plane0_credit_cycles,7
 rru-1g475,bench_stall_lag_lost_s1_plane1_credit_cycles,7
-rru-1g475,bench_stall_lag_s14_credit_cycles,21
+rru-1g475,bench_stall_lag_s14_credit_cycles,24
 rru-1g475,bench_stall_lag_s14_drop_window,0
 rru-1g475,bench_stall_lag_s14_hold_full,0
-rru-1g475,bench_stall_lag_s14_plane0_credit_cycles,21
-rru-1g475,bench_stall_lag_s14_plane1_credit_cycles,12
-rru-1g475,bench_stall_lag_s1_credit_cycles,30
+rru-1g475,bench_stall_lag_s14_plane0_credit_cycles,24
+rru-1g475,bench_stall_lag_s14_plane1_credit_cycles,7
+rru-1g475,bench_stall_lag_s1_credit_cycles,20
 rru-1g475,bench_stall_lag_s1_drop_window,0
 rru-1g475,bench_stall_lag_s1_hold_full,0
-rru-1g475,bench_stall_lag_s1_plane0_credit_cycles,7
-rru-1g475,bench_stall_lag_s1_plane1_credit_cycles,30
-rru-1g475,bench_stall_lag_s33_credit_cycles,12
+rru-1g475,bench_stall_lag_s1_plane0_credit_cycles,20
+rru-1g475,bench_stall_lag_s1_plane1_credit_cycles,8
+rru-1g475,bench_stall_lag_s33_credit_cycles,19
 rru-1g475,bench_stall_lag_s33_drop_window,0
 rru-1g475,bench_stall_lag_s33_hold_full,0
-rru-1g475,bench_stall_lag_s33_plane0_credit_cycles,6
-rru-1g475,bench_stall_lag_s33_plane1_credit_cycles,12
-rru-1g475,bench_stall_lag_s4_credit_cycles,24
+rru-1g475,bench_stall_lag_s33_plane0_credit_cycles,19
+rru-1g475,bench_stall_lag_s33_plane1_credit_cycles,6
+rru-1g475,bench_stall_lag_s4_credit_cycles,21
 rru-1g475,bench_stall_lag_s4_drop_window,0
 rru-1g475,bench_stall_lag_s4_hold_full,0
-rru-1g475,bench_stall_lag_s4_plane0_credit_cycles,24
+rru-1g475,bench_stall_lag_s4_plane0_credit_cycles,21
 rru-1g475,bench_stall_lag_s4_plane1_credit_cycles,7
 rru-1g475,bench_stall_old_held_s1_hold_full,0
 rru-1g475,bench_stall_old_held_s1_plane0_credit_cycles,7
@@ -178,9 +178,9 @@ rru-1g475,bench_stall_old_kill_s1_plane1_stop_cycles,6
 rru-1g475,bench_stall_overtake_s21_credit_cycles,8
 rru-1g475,bench_stall_overtake_s21_plane0_credit_cycles,7
 rru-1g475,bench_stall_overtake_s21_plane1_credit_cycles,8
-rru-1g475,bench_stall_overtake_s6_credit_cycles,30
-rru-1g475,bench_stall_overtake_s6_plane0_credit_cycles,30
-rru-1g475,bench_stall_overtake_s6_plane1_credit_cycles,7
+rru-1g475,bench_stall_overtake_s6_credit_cycles,8
+rru-1g475,bench_stall_overtake_s6_plane0_credit_cycles,7
+rru-1g475,bench_stall_overtake_s6_plane1_credit_cycles,8
 rru-1g475,bench_stall_release_gap_s1_credit_cycles,7
 rru-1g475,bench_stall_release_gap_s1_plane0_credit_cycles,7
 rru-1g475,bench_stall_release_gap_s1_plane1_credit_cycles,7
@@ -198,19 +198,19 @@ rru-1g475,bench_stall_uneven_s11_plane0_credit_cycles,7
 rru-1g475,bench_stall_uneven_s11_plane1_credit_cycles,7
 rru-1g475,bench_stall_unheld_s1_plane0_credit_cycles,7
 rru-1g475,bench_stall_unheld_s1_plane1_credit_cycles,7
-rru-1g475,cell_area_um2,25242.6
+rru-1g475,cell_area_um2,25052
 rru-1g475,core_area_um2,53948.2
 rru-1g475,die_area_um2,56475.8
 rru-1g475,excepted_endpoints,10764
 rru-1g475,exceptions,11
-rru-1g475,hold_slack_ns,0.011807
+rru-1g475,hold_slack_ns,0.011931
 rru-1g475,max_delays_ns,5.678
 rru-1g475,period_ns,0.678
-rru-1g475,power_mw,192.175
-rru-1g475,setup_slack_ns,0.029729
-rru-1g475,synth_cells,118917
-rru-1g475,timed_endpoints,149380
-rru-1g475,wire_length_um,1.40128e+06
+rru-1g475,power_mw,189.141
+rru-1g475,setup_slack_ns,0.020115
+rru-1g475,synth_cells,119014
+rru-1g475,timed_endpoints,149392
+rru-1g475,wire_length_um,1.43383e+06
 rru-1g55,bench_egress_gbps,396.2
 rru-1g55,bench_egress_window_end_ns,5871.3
 rru-1g55,bench_egress_window_start_ns,1994.6

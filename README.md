@@ -4,25 +4,35 @@ Louny-RRU is the packet reassembly and reorder slice of a line-card fabric inter
 32-byte cells from the fabric planes, rebuilds the packets of the 32 sources that it owns in a banked
 cell buffer, puts each source's packets back in sequence, and sends them to the egress queue manager
 at one cell per core cycle. The block `rru` is one flat ASAP7 layout with 12 SRAM macros, built with
-two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.4 is
+two fabric planes (run record "Trial synthesis and the number of planes" in runs/). Release 2.5 is
 one layout for two bins, `core_clk` at 678 ps (1.475 GHz) or 645 ps (1.55 GHz), with `fab_clk` at
 1.0 GHz and `mgmt_clk` at 250 MHz, in release 1.x's slot with the same outline, pins and pin order.
 
-![routed layout, release 2.4](runs/pictures/release_2_4.png)
+![routed layout, release 2.5](runs/pictures/release_2_5.png)
 
-Release 2.4 (release commit 8032bdc, tag `v2.4`) returns every credit within the window limit by the
-10th `fab_clk` cycle in three traffic shapes that release 2.3 returned late (see Release 2.4 and
-Status). It is **signed off in the 1.475 GHz bin**: its release run (`make signoff-1g475` from a clean clone,
-run record "Release 2.4 sign-off") gave **SIGNOFF PASS** for `rru-1g475` with 29 checks passed, the
-lock check run and release 2.2's outline, pins and pin order held by the frozen table, and every one
-of the project's own checks passed but the starting utilization, which is listed. Setup in func mode
-at 678 ps is +29.7, +125.4 and +160.8 ps at SS, TT and FF, hold +29.8, +19.9 and +11.8 ps, the static
-IR drop 2.28% on VDD and 2.30% on VSS, and core_clk skew without offsets 24.6 ps at SS. Its final DEF has sha256 697a82c9... It is **not signed off in the 1.55 GHz
-bin**: no release run of that bin was made on this layout, and the sign-off's slack check alone
-(`signoff run signoff/rru-1g55.toml --only slack` on the same DEF) gives setup in func mode at SS 3.3
-ps short, listed in `signoff/pending` with the starting utilization of 65.9% against 62%.
+Release 2.5 (release commit 93a444e, tag `v2.5`) returns every credit within the window limit by the
+10th `fab_clk` cycle in two traffic shapes that release 2.4 returned late (see Release 2.5 and
+Status). It is **not signed off in the 1.475 GHz bin**: its release run (`make signoff-1g475` from a
+clean clone, run record "Release 2.5 sign-off") gave **SIGNOFF FAIL** for `rru-1g475` on the
+gate-level bench alone. One of its 24 runs of the routed netlist, `+test=reset_min` at 678 ps from a
+random start state (seed 3), returns one credit after 15 fab cycles against 10. The same run fails
+in the same way from random start states of release 2.4's RTL (seeds 39, 43, 44 and 76 of 200), and
+a random start of the ingress crossing FIFO alone brings it in 8 of 100 seeds, so the fault predates
+release 2.5; it is listed in `signoff/pending` and not yet mended. Its other 28 checks passed, with
+the lock check run and release 2.2's outline, pins and pin order held by the frozen table, and every
+one of the project's own checks passed but the listed starting utilization. Setup in func mode at
+678 ps is +20.1, +121.3 and +159.3 ps at SS, TT and FF, hold +28.4, +21.3 and +11.9 ps, and the
+static IR drop 2.28% on VDD and 2.32% on VSS. Its final DEF has sha256 1cc29175... It is **not
+signed off in the 1.55 GHz bin** either: no release run of that bin was made, and the sign-off's
+slack check alone on the same DEF gives setup in func mode at SS 12.9 ps short, listed in
+`signoff/pending` with the starting utilization of 65.9% against 62%. In the saturating regime two
+runs at 678 ps return a credit one fab cycle after the bound of t + 47 (see Status). Release 2.4
+stays the release signed off in the 1.475 GHz bin.
 
-Release 2.3 (tag `v2.3`, release commit cb53d0e) is signed off in the 1.475 GHz bin (`rru-1g475`,
+Release 2.4 (tag `v2.4`, release commit 8032bdc) is signed off in the 1.475 GHz bin (`rru-1g475`,
+SIGNOFF PASS, 29 checks) and not in the 1.55 GHz bin (setup 3.3 ps short at SS); it returns
+credits late in the two shapes that release 2.5 mends (design review, Release 2.5 credit return, M9
+and M10). Release 2.3 (tag `v2.3`, release commit cb53d0e) is signed off in the 1.475 GHz bin (`rru-1g475`,
 SIGNOFF PASS, 29 checks) and not in the 1.55 GHz bin (setup 11.1 ps short at SS); it returns
 credits late in the three shapes that release 2.4 mends (design review, Release 2.3 defects, M6 to
 M8). Release 2.2 (tag `v2.2`, release commit db87670) is signed off in the 1.55 GHz bin (`rru-1g55`,
@@ -37,99 +47,107 @@ checks), with the same stall. Release 1.0 (tag `v1.0`) is not signed off.
 
 ## Targets and results
 
-Release 2.4's figures are from its 1.475 GHz release run (run record "Release 2.4 sign-off"): `make
-signoff-1g475` from a clean clone of 8032bdc, through synthesis, the flow with its ECO round, the
+Release 2.5's figures are from its 1.475 GHz release run (run record "Release 2.5 sign-off"): `make
+signoff-1g475` from a clean clone of 93a444e, through synthesis, the flow with its ECO round, the
 hand-off views, release 2.2's database, the whole sign-off of `signoff/rru-1g475.toml` and the
 project's own checks at 678 ps. Figures at 645 ps are from the sign-off's slack check alone on the
-same DEF (`signoff run signoff/rru-1g55.toml --only slack`, its shift run at SS only). Release
-2.3's are from its 1.475 GHz release run and its 1.55 GHz release run of the same DEF (run record
-"Release 2.3 sign-off"), and release 1.1's from its release run (run record "Release 1.1 sign-off",
-configuration `rru-eco1`). Releases 2.0 to 2.2 have their figures in their own release records. Setup is at SS 0.63 V 100 C with 5%
-OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the project's check of `make
+same DEF (`signoff run signoff/rru-1g55.toml --only slack`). Release 2.4's are from its 1.475 GHz
+release run (run record "Release 2.4 sign-off"), and release 1.1's from its release run (run record
+"Release 1.1 sign-off", configuration `rru-eco1`). Releases 2.0 to 2.3 have their figures in their
+own release records. Setup is at SS 0.63 V 100 C with 5% OCV, and hold at SS and FF. "Sign-off" names the sign-off check, "own" the project's check of `make
 checks`, "bench" the testbench run that the sign-off's bench check reads.
 
-| target | specification | release 1.1 (1.475 GHz) | release 2.3 (1.475 GHz; 1.55 GHz where given) | release 2.4 (1.475 GHz; 1.55 GHz where given) | source |
+| target | specification | release 1.1 (1.475 GHz) | release 2.4 (1.475 GHz; 1.55 GHz where given) | release 2.5 (1.475 GHz; 1.55 GHz where given) | source |
 |---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 645 (1.475 GHz bin: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +21.9 / +116.2 / +151.6 ps, TNS 0; at 645 ps **-11.1** (TNS -27.9, 4 endpoints) / +83.2 / +118.6 ps | +29.7 / +125.4 / +160.8 ps, TNS 0; at 645 ps **-3.3** / +92.4 / +127.8 ps (slack check alone) | sign-off slack (42 of 42) |
-| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2123.8 / +2368.7 / +2512.2 ps | +2348.6 / +2495.6 / +2583.8 ps | sign-off slack |
-| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +25.9 / +19.6 / +12.6 ps | +29.8 / +19.9 / +11.8 ps | sign-off slack |
-| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | **-13.5 ps** at 645 ps, TNS -41.1 (listed) | **-0.7 ps** at 645 ps, TNS -1.0 (listed) | flow's final report after the ECO round |
-| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +18.2, pop +43.9, context +127.8 ps (at 645 ps) | chase +19.1, pop +38.6, context +143.0 ps (at 645 ps) | `make paths` on the sign-off parasitics |
-| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 365.3 core, 354.4 fab, 189.8 mgmt ps (SS) | 362.5 core, 351.7 fab, 215.1 mgmt ps (SS) | own clock check |
-| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 36.7 ps core, 35.7 ps fab (SS); 23.6 ps core (FF) | 24.6 ps core, 24.8 ps fab (SS); 21.9 ps core (FF) | own clock check |
-| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -44.4 to -45.0 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -42.4 to -50.8 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
-| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 324.9, 63.7, 12.2 ps | 325.4, 64.2, 15.5 ps | sign-off clocks |
-| hold-buffer share | under 7% of cell area | 5.51% | 4.91% (1,247.8 of 25,436.1 um2; 5.38% with delay cells) | 4.50% (1,136.1 of 25,242.6 um2; 4.97% with delay cells) | own check |
-| SLVT share | at most 32% of cells | 10.12% | 12.67% | 12.70% | own check |
-| starting utilization | 62% | 63.9% placed (release 1.0) | **66.3%** at the floorplan (listed), 68.3% placed, 72.5% routed | **65.9%** at the floorplan (listed), 68.0% placed, 72.1% routed | flow log, own floorplan check, sign-off |
+| setup, func, SS / TT / FF | 645 (1.475 GHz bin: 678) / 1000 / 4000 ps, 5% OCV | +20.7 / +118.7 / +153.9 ps | +29.7 / +125.4 / +160.8 ps, TNS 0; at 645 ps **-3.3** / +92.4 / +127.8 ps (slack check alone) | +20.1 / +121.3 / +159.3 ps, TNS 0; at 645 ps **-12.9** / +88.3 ps at SS / TT (slack check alone, stopped before FF) | sign-off slack (42 of 42) |
+| setup, shift, SS / TT / FF | 5 ns on every clock | +2203.4 / +2427.4 / +2545.3 ps | +2348.6 / +2495.6 / +2583.8 ps | +2251.5 / +2445.4 / +2549.5 ps | sign-off slack |
+| hold, both modes, SS / TT / FF | 8 ps uncertainty | +27.8 / +21.7 / +13.5 ps | +29.8 / +19.9 / +11.8 ps | +28.4 / +21.3 / +11.9 ps | sign-off slack |
+| core_clk setup in the flow | 20 ps uncertainty | +16.9 ps (release 1.0) | **-0.7 ps** at 645 ps, TNS -1.0 (listed) | **-15.7 ps** at 645 ps, TNS -569.0 (listed) | flow's final report after the ECO round |
+| three loops at SS | met | chase +43.7, pop +79.8, context +123.2 ps (release 1.0) | chase +19.1, pop +38.6, context +143.0 ps (at 645 ps) | chase +3.0, pop +40.4, context +116.6 ps (at 645 ps) | `make paths` on the sign-off parasitics |
+| insertion delay | at most 380 ps | 299.9 core, 334.0 fab, 148.2 mgmt ps (SS) | 362.5 core, 351.7 fab, 215.1 mgmt ps (SS) | 344.7 core, 349.8 fab, 203.2 mgmt ps (SS) | own clock check |
+| skew without offsets | at most 60 ps | 49.0 ps core, 43.9 ps fab (SS) | 24.6 ps core, 24.8 ps fab (SS); 21.9 ps core (FF) | 32.2 ps core, 37.8 ps fab (SS); 25.6 ps core (FF) | own clock check |
+| scheduled offsets | within 120 ps, port registers none | none | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -42.4 to -50.8 ps at SS, none at a port (`runs/skew-table.csv`) | 19 registers, the arbiter group at -40 and the chase at -35 ps planned, -40.8 to -48.1 ps at SS, none at a port (`runs/skew-table.csv`) | own clock check |
+| clock latency, skew, port skew | sign-off limits | 298.5, 47.4, 25.4 ps | 325.4, 64.2, 15.5 ps | 309.3, 62.5, 12.6 ps | sign-off clocks |
+| hold-buffer share | under 7% of cell area | 5.51% | 4.50% (1,136.1 of 25,242.6 um2; 4.97% with delay cells) | 4.90% (1,226.7 of 25,052.0 um2; 5.29% with delay cells) | own check |
+| SLVT share | at most 32% of cells | 10.12% | 12.70% | 11.47% | own check |
+| starting utilization | 62% | 63.9% placed (release 1.0) | **65.9%** at the floorplan (listed), 68.0% placed, 72.1% routed | **65.9%** at the floorplan (listed), 68.1% placed, 71.8% routed | flow log, own floorplan check, sign-off |
 | die area | at most 56,500 um2 | 56,475.8 um2 | 56,475.8 um2, unchanged (frozen outline) | 56,475.8 um2, unchanged (frozen outline) | sign-off placement |
 | router violations, DRC, LVS | none, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off routing, drc, lvs |
-| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.28% VDD, 2.31% VSS (2.39% and 2.43% at 645 ps) | 2.28% VDD, 2.30% VSS | sign-off ir |
-| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.35% VDD, 1.30% VSS (at 645 ps) | 1.30% VDD, 1.35% VSS (at 678 ps) | `make ir-share` |
-| power at TT | none given | 188.2 mW, 100.0 in the macros | 190.8 mW, 100.1 in the macros (199.3 mW at 645 ps) | 192.2 mW, 100.2 in the macros | sign-off power |
-| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 377.3 Gb/s at 678 ps (396.2 at 645 ps) | 377.2 Gb/s at 678 ps (396.0 at 646 ps) | bench, `+test=workload` |
-| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 396.3 at the bench's 646 ps, 377.6 at 678) | **375.3 Gb/s** | **375.4 Gb/s** at 678 ps (393.5 at 645 ps) | **375.0 Gb/s** at 678 ps (393.7 at 646 ps); standing backlog at least 375.1 and 393.6 Gb/s over seeds 1 to 40 (see Status) | bench, `+test=small` |
+| static IR drop, sign-off | 3% per rail, at most release 1.x's | 2.55% VDD, 2.74% VSS | 2.28% VDD, 2.30% VSS | 2.28% VDD, 2.32% VSS | sign-off ir |
+| static IR drop, block's share | 2% | 1.81% VDD, **2.36% VSS** | 1.30% VDD, 1.35% VSS (at 678 ps) | 1.33% VDD, 1.66% VSS (at 678 ps) | `make ir-share` |
+| power at TT | none given | 188.2 mW, 100.0 in the macros | 192.2 mW, 100.2 in the macros | 189.1 mW, 100.2 in the macros | sign-off power |
+| sustained egress | 377.0 / 395.6 Gb/s | 377.3 Gb/s | 377.2 Gb/s at 678 ps (396.0 at 646 ps) | 377.2 Gb/s at 678 ps (396.0 at 646 ps) | bench, `+test=workload` |
+| one-cell packets behind a backlog | one cell per core cycle (396.9 Gb/s at 645 ps, 396.3 at the bench's 646 ps, 377.6 at 678) | **375.3 Gb/s** | **375.0 Gb/s** at 678 ps (393.7 at 646 ps); standing backlog at least 375.1 and 393.6 Gb/s over seeds 1 to 40 (see Status) | **375.8 Gb/s** at 678 ps (393.7 at 646 ps); standing backlog at least 374.3 and 392.8 Gb/s (see Status) | bench, `+test=small` |
 | ingress per plane | 253 Gb/s | 256.0 Gb/s | 256.0 Gb/s | 256.0 Gb/s | bench, `+test=burst` |
-| credit return | 10 fab cycles; 47 saturated | 7; 22 | 7; 37; above the limit 42 at most in the listed runs; **late within the limit** in the traffic of design review M6 and M7 | 7 in every run, the three credit shapes included; 36; above the limit 44 at most in the listed runs (`make sim-beyond`: 42 saturated, two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | bench |
+| credit return | 10 fab cycles; 47 saturated | 7; 22 | 7 in every run, the three credit shapes included; 36; above the limit 44 at most in the listed runs (`make sim-beyond`: 42 saturated, two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | 7 in every run within the limit, the five credit shapes included; 36; above the limit **48** in two listed runs at 678 ps (`make sim-beyond`: two-cell bursts refused at `RESERVE` at 3 of 180 seeds, listed) | bench |
 | release latency | 8 core cycles | 7 | 7 | 7 | `make check-release-latency` |
-| coverage | 90% lines and branches | 99.16%, 98.78% | 98.99%, 98.59% | 98.89%, 98.45% | sign-off coverage |
-| mutants | 26 of 30 | 26 of 30 | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | sign-off mutants |
+| coverage | 90% lines and branches | 99.16%, 98.78% | 98.89%, 98.45% | 98.92%, 98.18% | sign-off coverage |
+| mutants | 26 of 30 | 26 of 30 | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 16 of 20) | 27 of 30 at 678 and 645 ps (survivors 1, 8, 12; control 15 of 20) | sign-off mutants |
 | equivalence | proved | proved | proved (6 of 6) | proved (6 of 6) | sign-off equiv |
-| hand-off views | read back | pass | pass at 678 ps (the SS model's core_clk minimum period 658.5 ps); at 645 ps the views check **fails** on it | pass at 678 ps (the SS model's core_clk minimum period 646.0 ps, above 645 ps) | own views check |
-| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 119,793 synthesized, 160,223 placed, 36,958 registers | 118,917 synthesized, 158,142 placed, 36,452 registers | sign-off |
+| hand-off views | read back | pass | pass at 678 ps (the SS model's core_clk minimum period 646.0 ps, above 645 ps) | pass at 678 ps (the SS model's core_clk minimum period 660.8 ps) | own views check |
+| cells | about 80,000 synthesized (sign-off bar 120,000; the sign-off run is sized for about 110,000) | 104,869 synthesized, 144,189 placed | 118,917 synthesized, 158,142 placed, 36,452 registers | 119,014 synthesized (118,604 in the size check), 156,080 placed, 36,456 registers | sign-off |
 
 ## Status
 
-Release 2.4 (release commit 8032bdc; later commits change records, documents and pending rows only):
+Release 2.5 (release commit 93a444e; later commits add the one-cell floors' target and a stall
+phase to the testbench, and change records, documents and pending rows):
 
-- **Signed off in the 1.475 GHz bin** (`rru-1g475`, SIGNOFF PASS, 29 checks; run record "Release 2.4
-  sign-off"). Not signed off in the 1.55 GHz bin: no release run of that bin was made, and the
-  sign-off's slack check alone on the same DEF gives setup at SS in func mode 3.3 ps short (listed in
-  `signoff/pending`), from the discard queue's newer flag through the egress front, the chase's
-  head-bank select and the buffer arbiter's late switch into its candidate entries. The SS timing
-  model's core_clk minimum period is 646.0 ps, above 645.
-- Within the window limit every credit returns by the 10th `fab_clk` cycle in the three shapes of
-  `make sim-credit` at two to four planes and at both periods, where release 2.3 returned them after
-  up to 56 cycles (design review, Release 2.3 defects, M6 to M8; run record "Release 2.4 credit
-  return"). `make sim` passes at 646 ps but for `make sim-beyond` below.
+- **Not signed off in the 1.475 GHz bin** (`rru-1g475`, SIGNOFF FAIL on the gate-level bench alone;
+  run record "Release 2.5 sign-off"): `+test=reset_min` from one random start state of the routed
+  netlist returns a credit after 15 fab cycles, a fault of the crossing FIFO's start state that
+  release 2.4's RTL shares (listed in `signoff/pending` as `rru-1g475:gatesim`). Not signed off in
+  the 1.55 GHz bin: no release run of that bin was made, and the sign-off's slack check alone on the
+  same DEF gives setup at SS in func mode 12.9 ps short (listed).
+- Within the window limit every credit returns by the 10th `fab_clk` cycle in the five shapes of
+  `make sim-credit` at two to four planes and at both periods, where release 2.4 returned them after
+  up to 33 cycles in the pairs rounds and 21 in the long-interleave rounds (design review, Release 2.5
+  credit return, M9 and M10; run record "Release 2.5 credit return"). `make sim` passes at 646 ps but
+  for `make sim-beyond` below.
+- The saturating regime's bound of t + 47 at 678 ps is missed in two runs, a listed miss:
+  `+test=small` at seed 13 and `make sim-beyond`'s two-cell run at seed 11 each return a credit after
+  48 fab cycles and fail, where release 2.4 returns them within the bound (36 at seed 13). Over seeds 1 to 400 at 678
+  ps the small run's three worst saturated credits are 45, 46 and 48 (release 2.4: 44, 45 and 46),
+  and at the bench's 646 ps 44 against t + 45. The older-first report order changes which of two
+  same-source heads goes first and shifts this tail; the cause of the late credits is not traced.
+- `make sim-beyond` passes 89 of 90 runs at 646 ps and 87 of 90 at 678 ps, a listed miss: two-cell
+  bursts beyond the egress rate have a packet refused at `RESERVE` at seed 16 (646 ps) and at seeds
+  23 and 25 (678 ps, as in release 2.4), besides seed 11 above. These bursts bring `FREE_SLOTS` to
+  within 30 slots of `RESERVE` (run record "Release 2.4 credit return").
 - Reports outside their window wait in a hold per plane until no older cell is on another plane's
   path or in a hold, by aged stamps of `fab_clk` cycles taken at the ports, and discarded packets have
-  a queue of their own (design plan, Arrival order). Each of release 2.3's four defects has a phase
-  that fails on its first RTL and passes now (run record "Release 2.3 defects").
+  a queue of their own (design plan, Arrival order).
 - The order of two stamps is exact while either cell has waited at most 384 fab cycles. After a
   longer wait of both, as behind a long stretch of `eg_ready` low, a report beyond its window can be
   judged, and discarded, ahead of an older report of its source; no wait stops a plane.
-- Synthesis gives 118,917 cells (118,529 without buffers and ties in the sign-off's size check),
-  against the planned 80,000, the sign-off's bar of 120,000 and the 110,000 that the sign-off run is
-  sized for (run record "Synthesis size of release 2.3").
+- Synthesis gives 119,014 cells (118,604 in the sign-off's size check), against the planned
+  80,000, the sign-off's bar of 120,000 and the 110,000 that the sign-off run is sized for (run
+  record "Synthesis size of release 2.3").
 - The starting utilization is 65.9% against the specification's 62%: the core is release 1.x's, which
   the frozen table holds, and the synthesis fills it further. The floorplan check judges it and shows
   the miss as listed in `signoff/pending`.
-- The mutants drawn on release 2.4's RTL score 27 of 30 at 678 ps (its release run) and at 645 ps
+- The mutants drawn on release 2.5's RTL score 27 of 30 at 678 ps (its release run) and at 645 ps
   (`make ci`'s sign-off run) against the bar of 26; survivor 1 is equivalent, and 8 and 12 have no
-  test (run record "Mutant score of release 2.3").
+  test (run record "Mutant score of release 2.3"). Control mutants score 15 of 20. Control survivor
+  95 inverts one unrolled test of the spare-slot search in the allocator; a spare that never loads
+  is caught by the stall run's long-interleave phase at 678 ps, added after the release run, but
+  this mutant, which changes one step of the search, is not.
 - One-cell packets behind a standing backlog are delivered below one cell per core cycle (377.6 Gb/s
   at 678 ps, 396.3 Gb/s at the bench's 646 ps). In-order one-cell packets of all 32 sources, each on
   a random plane and at most two sequences ahead of its source's oldest incomplete packet, every plane
   at full rate, turnarounds of 0 to 6 fab cycles, `eg_ready` high and TIMEOUT 16,384, give at least
-  375.1 Gb/s at 678 ps and 393.6 Gb/s at 646 ps in the worst of three 20,000-core-cycle windows
-  after 4,000 cycles of warm-up, over seeds 1 to 40 (`+test=small +backlog_planes=random`), and at
-  least 375.7 and 394.2 Gb/s with each source kept on one plane (`+backlog_planes=fixed`). The
+  374.3 Gb/s at 678 ps and 392.8 Gb/s at 646 ps in the worst of three 20,000-core-cycle windows
+  after 4,000 cycles of warm-up (`+test=small +backlog_planes=random`), and at least 375.2 and 393.7
+  Gb/s with each source kept on one plane (`+backlog_planes=fixed`). Each floor is the worst of seeds
+  1 to 400 less three standard deviations of the runs' figures, and `make sim-backlog` holds every
+  run to it (it fails at 678 ps on seed 13 above, whose backlog figures are within the floors). The
   targets table's figure is the small run's own backlog at its default seed: one-cell packets of 16
   sources, every plane at the rate of its credits, each source at most 11 sequences ahead of its
-  oldest undelivered packet, over 5,000 beats after the first 1,000; over seeds 1 to 40 it reads
-  374.6 to 376.2 Gb/s at 678 ps and 393.2 to 394.6 Gb/s at 646 ps (run record "Release 2.4 credit
-  return").
-- `make sim-beyond` passes 89 of 90 runs at 646 ps and 88 of 90 at 678 ps, a listed miss: two-cell
-  bursts beyond the egress rate have 1 to 3 packets refused at `RESERVE` at seeds 8, 23 and 25. These
-  bursts bring `FREE_SLOTS` to within 30 slots of `RESERVE` at every seed, and over seeds 1 to 90 at
-  678 ps release 2.3's RTL refuses at 2 seeds and release 2.4's, which returns credits sooner, at 4
-  (run record "Release 2.4 credit return").
-- The tie turn and the crowded wait are unchanged from release 2.3: release 2.4 removes the cancelled
-  writes that started the lag of design review M7, and a lag between the planes' report paths from
-  another cause would still be kept by the turn. Trial versions of the offers lost a legal packet to
-  `DROP_WINDOW` at four planes in one run each, which release 2.4's RTL did not do in 832 runs; that
-  path was not traced.
+  oldest undelivered packet, over 5,000 beats after the first 1,000.
+- A lag between the planes' report paths is taken back at the source's spare rate, 0.1 report a core
+  cycle at 0.90 offered, so a lag formed under traffic closer to one report a core cycle from one
+  source takes longer to clear. Trial versions of release 2.4's offers lost a legal packet to
+  `DROP_WINDOW` at four planes in one run each, which neither release 2.4's nor 2.5's RTL did in the
+  runs of the run records; that path was not traced.
 - With `eg_ready` held low long enough, window discards fill the discard queue and the planes wait for
   the egress.
 
@@ -170,6 +188,27 @@ the netlist still move the clock tree: release 2.2's two layouts differed by 22 
 
 The block is flat, so its one level is its flat timing: the requirements' flat timing across a
 hierarchy is the sign-off run's own slack check on this layout, and no separate script is needed.
+
+## Release 2.5
+
+Release 2.5 returns every credit within the window limit by the 10th `fab_clk` cycle in two traffic
+shapes that release 2.4 returned up to 33 cycles late, at two to four planes and at both clock
+periods (design review, Release 2.5 credit return, M9 and M10; run record "Release 2.5 credit
+return"). What changed:
+
+- Among head reports of one source the older stamp goes first, compared a cycle ahead off the grant
+  path, and the tie turn orders only reports of the same fab cycle. A plane whose report path has
+  fallen behind another's under one source's same-cycle pairs now catches up, where the tie turn
+  kept the lag until the crowded wait starved both planes (M9).
+- A plane that holds both offers and its spare lends its allocation ways for the cycle to a plane
+  that holds no offer, and banks whose free lists are short are drawn after the others, so one plane
+  at its full rate stays supplied at four planes whatever the fill of the banks (M10).
+- The stall run has a phase of each shape (`+pairs_rounds_seed`, `+long_interleave_seed`), and
+  `make sim-credit` runs the five shapes at 195 seeds and plane counts.
+- `make sim-backlog` runs the one-cell backlog traffic at 400 seeds in both plane modes and holds every
+  run to the floors that Status gives.
+- The changes reach the report grant and the allocator, so release 2.5 is a new layout of the design,
+  held to release 2.2's outline, pins and pin order by the frozen table.
 
 ## Release 2.4
 
@@ -333,7 +372,7 @@ with the ASAP7 platform, and the tools named in [tools/README.rst](tools/README.
 which tool runs each step.
 
 | command | what it does |
-|---|---|---|---|---|---|
+|---|---|
 | `make ci` | the landing check: reference-model tests, the bench from a random start, `signoff run --only lock,design,bench,mutants,coverage` and the release-latency check beside the flow through detailed routing and the ECO round with its gate, the equivalence proof of its netlist, the early sign-off on the placed DEF, the floorplan and scan check, the IR analysis's feed points against the final layout, and the self-tests of the project's own checks |
 | `make sim` | the testbench's twelve runs in Verilator, from zero and from a random start state, `make sim-beyond`, `make sim-three-planes`, `make sim-four-planes`, `make sim-tie-rate` and `make sim-credit` |
 | `make model`, `make model-switches` | the Murphi models of the protocol, the pipeline and the reorder manager, and the reorder model with release 2.1's logic switched back in, which shows each hazard's counterexample (not in CI) |
@@ -355,6 +394,7 @@ which tool runs each step.
 | `make sim-three-planes`, `make sim-four-planes` | the stall run's discard phases, lag rounds and tie phases in a build of the bench at three planes, and its tie phases at four planes, at `TB_PERIOD_NS` |
 | `make sim-tie-rate` | the stall run's tie-rate phase alone at seeds 1 to 40 at `TB_PERIOD_NS` |
 | `make sim-credit` | five traffic shapes within the window limit, each held to the 10-cycle credit return: in-order one-cell packets on two planes at uneven rates, one source's same-cycle pairs with E on either plane, once and in three rounds, packets of 3 to 64 cells on every plane at the rate of its credits, and six long packets interleaved cell by cell on one plane in four rounds, with short packets on another plane in every second round, at 195 seeds and plane counts of two to four at `TB_PERIOD_NS` |
+| `make sim-backlog` | one-cell packets of every source behind a standing backlog (`+test=small +backlog_planes=random` and `fixed`) at seeds 1 to 400 at `TB_PERIOD_NS` (0.678 or 0.645), each run the worst of its three windows, held to the floors of Status; about 12 minutes at `SIM_JOBS=8` |
 | `make trace-reorder` | one source's reports, releases and window state, and the reports taken against the packets released |
 | `make credit-probe` | each late plane credit of the run in `PROBE_ARGS` on the RTL in `BENCH_RTL`, with what kept the head report from its grant over the cell's wait |
 
