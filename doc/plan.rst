@@ -166,8 +166,8 @@ slot. Offers rotate over the banks: in every cycle each bank is a candidate of e
 over ceil(``BANKS`` / ``PLANES``) ways a plane in turn, so at three and four planes a plane refills
 from 1.5 banks a cycle on average. A plane that holds both offers and its spare draws nothing, so in
 that cycle its ways are lent to the next plane, after a turning step, that holds no offer at all. A
-plane that draws alone, or whose own banks have run dry, then refills from the idle planes' banks too
-and keeps its full rate whatever the fill of the banks. A plane that still holds an offer can write its
+plane that draws alone, or whose own banks have run dry, then refills from the idle planes' banks too.
+A plane that still holds an offer can write its
 next cell and borrows nothing. A plane's offers refill first from banks whose free lists hold 8 nodes
 or more, then from shorter lists, so that one plane's draw does not empty some banks ahead of the
 rest. At three and four planes a bank with four or more queued writes over all planes is the last that

@@ -202,7 +202,7 @@ return"). What changed:
   kept the lag until the crowded wait starved both planes (M9).
 - A plane that holds both offers and its spare lends its allocation ways for the cycle to a plane
   that holds no offer, and banks whose free lists are short are drawn after the others, so one plane
-  at its full rate stays supplied at four planes whatever the fill of the banks (M10).
+  at its full rate beside idle planes stays supplied at four planes (M10).
 - The stall run has a phase of each shape (`+pairs_rounds_seed`, `+long_interleave_seed`), and
   `make sim-credit` runs the five shapes at 195 seeds and plane counts.
 - `make sim-backlog` runs the one-cell backlog traffic at 400 seeds in both plane modes and holds every
